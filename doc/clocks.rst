@@ -1,0 +1,187 @@
+Clock and reset plan
+====================
+
+The uploader has eight clocks in six domains. Each cable's forwarded clock drives an edge
+clock and a divided receive clock in its own bank. One PLL on the board oscillator makes
+the core, SRAM and register clocks, and a second PLL deskews the clock that the USB bridge
+supplies. All domains are treated as asynchronous to each other, including the three
+outputs of the system PLL, because nextpnr neither relates PLL outputs nor honours false
+paths. Every crossing therefore goes through a FIFO, a handshake or a synchroniser, and
+its routed delay is bounded instead of timed.
+
+Clocks
+------
+
+==============  ==========  ==================================================  ==========
+Net             Frequency   Source                                              Domain
+==============  ==========  ==================================================  ==========
+rx0_eclk        300 MHz     ``cable0_clk`` (PCLKT6_0) into ECLKSYNCB, bank 6    rx0 gearing
+rx1_eclk        300 MHz     ``cable1_clk`` (PCLKT3_0) into ECLKSYNCB, bank 3    rx1 gearing
+rx0_clk         150 MHz     CLKDIVF of rx0_eclk, ``DIV="2.0"``                  rx0
+rx1_clk         150 MHz     CLKDIVF of rx1_eclk, ``DIV="2.0"``                  rx1
+core_clk        100 MHz     system PLL CLKOP                                    core
+sram_clk        133.33 MHz  system PLL CLKOS                                    sram
+reg_clk         50 MHz      system PLL CLKOS2                                   reg
+bridge_pll_clk  100 MHz     deskew PLL CLKOP from ``bridge_clk``                bridge
+==============  ==========  ==================================================  ==========
+
+The net names in the first column must exist in ``wicket_tu_top`` as wires on those clock
+nets, because the LPF constrains them by name (``FREQUENCY NET``). A submodule may name
+the same net differently, since nextpnr takes every alias. A name that matches no net only
+draws a warning from nextpnr (``does not exist in design, ignoring clock constraint``), so
+the image flow must treat that warning as an error. The input pins carry their own
+``FREQUENCY PORT`` lines: ``osc_clk`` and ``bridge_clk`` at 100 MHz, ``cable0_clk`` and
+``cable1_clk`` at 300 MHz.
+
+The edge clock reaches the ECLKSYNCB of its bank over the dedicated route from the PCLK
+pin, and the IDDRX2F of every lane takes both the edge clock and the CLKDIVF output. The
+ECLKSYNCB ``STOP`` input and the CLKDIVF ``RST`` input belong to the link monitor, which
+pulses the CLKDIVF reset only once the forwarded clock is back inside its frequency window.
+
+System PLL
+----------
+
+The system PLL is the EHXPLLL at the upper-right corner, fed by ``osc_clk`` on its
+dedicated input pin (URC_GPLL1T_IN). Its feedback comes from CLKOP.
+
+=============  =====  =================================================
+Parameter      Value  Reason
+=============  =====  =================================================
+CLKI_DIV       1      phase detector at 100 MHz
+CLKFB_DIV      1      CLKOP / 1 = 100 MHz matches the phase detector
+FEEDBK_PATH    CLKOP
+CLKOP_DIV      4      VCO = 100 MHz x 4 = 400 MHz, CLKOP = 100 MHz
+CLKOS_DIV      3      400 / 3 = 133.33 MHz
+CLKOS2_DIV     8      400 / 8 = 50 MHz
+CLKOP_CPHASE   3      0 degrees (divider - 1)
+CLKOS_CPHASE   2      0 degrees
+CLKOS2_CPHASE  7      0 degrees
+all FPHASE     0
+=============  =====  =================================================
+
+The checks against the PLL limits of the ECP5 family data sheet:
+
+- Phase detector 100 MHz, inside 3.125 to 400 MHz.
+- VCO 400 MHz, at the lower end of the 400 to 800 MHz range. The three outputs need a VCO
+  that is a common multiple of 100, 133.33 and 50 MHz, and the only two inside the range
+  are 400 and 800 MHz, both at a limit. We keep 400 MHz (dividers 4, 3 and 8). The other
+  choice is 800 MHz with dividers 8, 6 and 16.
+- Outputs 50 to 133.33 MHz, inside 3.125 to 400 MHz.
+
+An output with divider N is at 0 degrees when its coarse phase is N - 1 VCO cycles and its
+fine phase is 0. The phases only matter for how the three outputs line up, and since all
+crossings are asynchronous no logic depends on it.
+
+Deskew PLL
+----------
+
+The bridge clock pin ``bridge_clk`` is on ULC_GPLL1T_IN, the dedicated input of the
+upper-left EHXPLLL. That PLL runs with CLKI_DIV 1, CLKFB_DIV 1, CLKOP_DIV 4 (VCO 400 MHz),
+CLKOP_CPHASE 3 and FPHASE 0, and takes its feedback (FEEDBK_PATH CLKOP) from the
+globally buffered ``bridge_pll_clk`` net. The feedback then includes the clock tree, so the
+clock at the bridge I/O registers lines up with the clock at the pin. nextpnr does not model
+this compensation, so the bridge timing budget in the interface document carries it as an
+assumed figure.
+
+Resets
+------
+
+Every domain has its own reset, named ``<domain>_reset`` and active high. It is asserted
+asynchronously and released by a two-flop synchroniser in its own domain, so it releases on
+that domain's clock edge.
+
+==============  ============================================  ===================================
+Reset           Asserted by                                   Also resets
+==============  ============================================  ===================================
+all domains     ``board_reset_n`` low, or the system PLL not  epoch counter (back to 0)
+                locked
+core_reset      all-domain reset                              flush reader and both ends of the
+                                                              descriptor, urgent and free-half
+                                                              FIFOs (through an sram_clk copy)
+sram_reset      all-domain reset                              ring pointers and ring sequence
+                                                              number
+reg_reset       all-domain reset                              register file, pending snapshots
+rx0_reset       all-domain reset, or port 0 going down in     receive logic of port 0, not the
+                the core-domain link monitor                  skid committed count and its
+                                                              synchronisers
+rx1_reset       as rx0_reset, for port 1                      as rx0_reset, for port 1
+bridge_reset    all-domain reset, the deskew PLL not locked,  both ends of the drain FIFO and of
+                or no bridge clock edge for 2 us              the command and response FIFOs
+==============  ============================================  ===================================
+
+- The epoch counter is reset only by the all-domain reset. It keeps its value through a
+  core reset alone and steps once at the end of each core reset.
+- A core reset alone leaves the ring as it is, so pages already written are still drained.
+  Its copy in sram_clk holds the flush reader and the sram ends of the core FIFOs.
+- The bridge clock is watched from core_clk in the same way as the receive clocks. A
+  divider on ``bridge_pll_clk`` that is never reset feeds a two-flop synchroniser, and no
+  edge for 2 us counts as an absent clock. The bridge reset also reaches the sram ends of
+  the drain FIFO and the reg ends of the command and response FIFOs through synchronised
+  copies, so these FIFOs are always emptied from both sides at once.
+- A FIFO read side treats the FIFO as empty while its write side is in reset, and no port
+  accepts a transfer while the logic behind it is in reset.
+
+Crossings
+---------
+
+=======================  ===============  ====================================================  ==========
+Crossing                 From, to         Kind                                                  Bound (ns)
+=======================  ===============  ====================================================  ==========
+skid frames              rxN, core        EBR FIFO, Gray count of committed frames forward      5.0
+                                          and Gray count of consumed frames back
+beat and status toggles  rxN, core        toggle per valid beat and per event, two-flop         5.0
+                                          synchronisers, Gray counters for counts
+rx clock probe           rxN, core        rx_clk / 16 square wave from a divider that is        5.0
+                                          never reset, two-flop synchroniser, edge counter
+receive reset            core, rxN        link monitor into the rx reset synchroniser,          5.0
+                                          CLKDIVF reset and ECLKSYNCB stop (asynchronous)
+receive settings         reg, rxN         quasi-static, changed only while the port is          5.0
+                                          down, two-flop synchronisers
+page data                core, sram       the page EBRs, written on core_clk and read on        none
+                                          sram_clk, ordered by the descriptor FIFO
+page descriptors         core, sram       small FIFO (bank, half), Gray pointers                5.5
+urgent entries           core, sram       small FIFO, Gray pointers                             5.5
+free halves              sram, core       small FIFO, Gray pointers                             5.5
+core reset copy          core, sram       reset synchroniser in sram_clk                        5.5
+drain                    sram, bridge     EBR FIFO, Gray pointers both ways                     5.5
+sent count               bridge, sram     Gray count of page packets sent                       5.5
+bridge reset copy        bridge, sram     reset synchroniser in sram_clk                        5.5
+acknowledge              reg, sram        ACK register, held data and a request toggle          5.5
+ring status              sram, reg        handshake snapshot of the ring counts and flags       5.5
+commands                 bridge, reg      small FIFO, Gray pointers                             7.5
+responses and events     reg, bridge      small FIFO, Gray pointers                             7.5
+bridge reset copy        bridge, reg      reset synchroniser in reg_clk                         7.5
+core status              core, reg        handshake snapshot of port counters and epoch         7.5
+control                  reg, core        handshake (port enables, flush request)               7.5
+bridge clock probe       bridge, core     divider that is never reset, two-flop synchroniser    7.5
+=======================  ===============  ====================================================  ==========
+
+N is 0 or 1, and the rx rows hold for both ports. The page EBRs have no fabric path
+between the two clocks. A page's last word is written before its descriptor enters the
+descriptor FIFO, and the FIFO's pointer synchroniser adds at least two sram_clk cycles, so
+the flush reader never reads a half that is still being written.
+
+Delay bounds
+------------
+
+The bound of a crossing is the largest routed delay allowed from the launching register
+to the first register of the other domain, in the placed and routed design. For a Gray bus
+it also bounds the skew between its bits. A Gray count steps at most once per source
+cycle, so a skew below the source period leaves at most one bit in flight, and a skew
+below the destination period keeps one sample from mixing two codes. We take three
+quarters of the shorter of the two periods, rounded down to 0.5 ns:
+
+=========================  ====================  ==========
+Clock pair                 Shorter period        Bound (ns)
+=========================  ====================  ==========
+rxN with core or reg       6.67 ns (150 MHz)     5.0
+sram with core or bridge   7.5 ns (133.33 MHz)   5.5
+sram with reg              7.5 ns (133.33 MHz)   5.5
+core, bridge and reg       10 ns (100 MHz)       7.5
+=========================  ====================  ==========
+
+Handshake and quasi-static crossings get the same bound, which is far more than they
+need. nextpnr reports the largest cross-domain delay for each ordered clock pair (``Max
+delay posedge A -> posedge B``), so the check compares that figure with the smallest bound
+of the pair's crossings. A path between two clocks that share no crossing in the table
+(for example rx0 and sram) is a fault.
