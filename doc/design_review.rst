@@ -1,0 +1,184 @@
+Design review
+=============
+
+The plan was reviewed before any design work against the requirements, by working
+concrete cases through it and recomputing its budgets. Findings R1 to R11 come from the
+first reading and R12 to R16 from a second reading of the amended plan. R17 is a later
+change of the architecture whose review is still to be done. Every fix is part of the
+specification. The state column gives the state of the covering test or run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 9 25 18 12
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - R1
+     - A skid write pointer counted in bank pairs and published per frame jumps by 32, so
+       two Gray bits change at once. A core sample decodes as 63, the core reads a frame
+       still arriving, and every later frame is read one pair off without an error.
+     - critical
+     - Publish a Gray count of committed frames that steps by one, return a Gray count of
+       consumed frames, derive beat addresses from the counts.
+     - Drifting-clock run with an assertion that the synchronised count steps by 0 or 1,
+       and the bit-exact stream compare.
+     - planned, with the skid buffer and the top-level testbench
+   * - R2
+     - The per-bank coder state (run 16, residue 31, fill 5, half 1, word address 8,
+       sequence 16 bits) is about 80 bits against a 36-bit EBR word. Padding every code
+       to a word instead makes sparse traffic 2.7 times larger.
+     - major
+     - Three EBRs per lane, first cycle written into the page at open. The EBR total
+       becomes 162.
+     - Model compare across page boundaries with one-change codes, synthesis utilisation.
+     - planned, with the coder RTL and the image
+   * - R3
+     - SRAM read data was to be captured on a phase-shifted clock, but an ECP5 I/O cell has
+       one clock, so one direction lands in fabric flops with untimed pad routes and an
+       unlisted 36-bit crossing.
+     - major
+     - Every SRAM pin on sram_clk, capture on the rising edge four cycles after the
+       address with a fixed input delay. No capture clock.
+     - ZBT timing budget in the interface specification, SRAM model at the minimum and
+       maximum delays.
+     - budget present, model run planned with the ZBT controller
+   * - R4
+     - With two flush readers, both halves of one hot bank can be read at once through
+       one EBR read port, mixing two pages. Two 128-to-1 trees of 32 bits also need 5,400
+       to 8,100 LUTs against 3,000 for the stager.
+     - major
+     - One flush reader, one page at a time, reading the page EBRs on sram_clk through an
+       OR tree of zeroed outputs. 4.27 Gb/s against 3.8 Gb/s of writes.
+     - Page model with both halves queued, full ring released with one hot bank, full-length
+       run at 3.8 Gb/s of writes.
+     - planned, with the page model, the stager and the full runs
+   * - R5
+     - A pulled cable resets the receiver with half a frame in the skid. The Gray pointer
+       drops to 0, the core reads a torn frame and later believes 17 frames are held, or
+       the retrained writer finds the FIFO full and never commits.
+     - critical
+     - Committed count and its synchronisers outside the receive reset, rewind only the
+       uncommitted address, empty a crossing FIFO only from both sides, gap flag on the
+       first frame after retraining.
+     - Pulled cable mid-frame and mid-training, decoded traces equal to the stimulus
+       outside one marked gap.
+     - planned, with the receiver and the top-level testbench
+   * - R6
+     - After a lost frame the first frame after training fails the continuity check and
+       the port goes down again without end. The 2 us symbol window also cuts off a delay
+       scan that takes several microseconds.
+     - critical
+     - Arm the continuity check and the symbol window only once the port is up and its
+       first header is found, that header is the new base, and training has its own
+       100 us timeout.
+     - CRC error and cycle jump followed by a completed retrain, cable plugged back in.
+     - planned, with the link model, the receiver and the link monitor
+   * - R7
+     - A chattering open clock input at 10 MHz gives rx_clk at 5 MHz, which keeps an edge
+       detector in that clock quiet and stretches a symbol timer to 60 us. A divider held
+       in the receive reset never restarts after a dead clock.
+     - critical
+     - Both detectors in core_clk, a frequency window of 8 to 11 probe edges per
+       microsecond, a divider that is never reset, CLKDIVF reset pulsed once the clock is
+       good.
+     - Chattering clock, stopped clock and stuck lanes, each caught within 10 us in the
+       testbench (2.07 us by the budget).
+     - planned, with the link monitor and the top-level testbench
+   * - R8
+     - A USB suspend stops the bridge clock mid-packet and resets the bridge side of the
+       drain FIFO alone. Stale words go out as page data, the pages already read are lost
+       without a mark, and every later cycle of those banks decodes wrong.
+     - critical
+     - Reset both sides of the drain FIFO together, ring pointers in the sram domain,
+       resend from the oldest unacknowledged slot, host drops truncated packets and
+       duplicate pages (see R14 for the freeing rule).
+     - Bridge clock stopped mid-packet and bridge reset alone in mid-traffic, decoded
+       traces equal to the stimulus.
+     - planned, with the page ring, the upload engine and the page model
+   * - R9
+     - With cable 0 pulled, a register read of port 0 waits for an acknowledge in rx0_clk
+       and blocks every later access, port 1 included. After the reset, stale handshake
+       state replays.
+     - major
+     - Receive status only through core-domain copies, receive settings quasi-static and
+       changed only while the port is down.
+     - Reads and writes of both ports with cable 0 pulled, an access in the first cycle
+       after each reset ends.
+     - planned, with the register file and the top-level testbench
+   * - R10
+     - 16.4 / 2.2 = 7.45, so a 7.5:1 threshold holds no overhead. Page headers, packet
+       words and padding take about 3 % of the bridge, and register traffic shares it.
+       At 7.5:1 the ring fills and the emulator stalls.
+     - major
+     - Thresholds derived from the page format with 1 % of bridge time for registers,
+       7.8:1 without stalls and 4.4:1 at the SRAM limit.
+     - Full-length Verilator runs just above and below each threshold.
+     - planned, with the full runs
+   * - R11
+     - The EBR sites split about 112 and 96 between the die halves, not 104 each.
+     - minor
+     - Floorplan from the device's real sites. A port needs 78 (64 page, 4 skid, 4 prior,
+       6 coder state).
+     - Floorplan report of the placed design.
+     - planned, with the floorplan
+   * - R12
+     - A gap pass opens the other half of a bank while that half is still queued, so the
+       flush reader copies a page being rewritten. A page at 8,060 bits with a pending run
+       needs a third half, since the closing run goes into a new page that must close too.
+     - critical
+     - Gap and flush passes only when the other half of both banks is free. Every page
+       keeps an 18-bit reserve, so any pending run fits (used <= 8,046 after every group).
+       A pass can stall the port for about 250 us.
+     - Gap pass with a queued half, gap pass on pages filled to the reserve, page model.
+     - planned, with the page model, the coder and the top-level testbench
+   * - R13
+     - With whole pages in alternate SRAMs, the flush writes one SRAM while the drain reads
+       the other, and the two fall into lockstep that limits writes to about 2.2 Gb/s
+       instead of 3.8 Gb/s.
+     - major
+     - Stripe every page over both SRAMs (even words in SRAM 0, odd in SRAM 1) with a
+       write FIFO per controller. Each SRAM then sees 1.9 Gb/s of writes and 1.1 Gb/s of
+       reads, 79 % of its cycles with turnarounds.
+     - Full-length run at 3.8 Gb/s of writes with the drain running.
+     - planned, with the page ring and the full runs
+   * - R14
+     - Ring slots are freed when the bridge takes a page, before the host has it. A USB
+       reset then loses the pages in the chip's buffers, and the resend cannot reach them.
+     - critical
+     - Free a slot only when the host acknowledges it through ACK. After a bridge reset
+       the drain restarts at the oldest unacknowledged slot.
+     - Bridge reset with unacknowledged pages, ACK going backwards and beyond the pages
+       sent, page model.
+     - planned, with the page ring, the register file and the page model
+   * - R15
+     - Flushing in close order stalls a port when one hot bank waits behind 127 pages. At
+       one literal per cycle the hot bank fills a page in 61 us, while the pages ahead take
+       about 250 us, so the port stalls even at a mean compression near 12:1.
+     - major
+     - A normal and an urgent queue. A bank whose open half passes half full while its
+       other half is queued is served next. About 15 banks crossing at once are served in
+       time, more stall briefly.
+     - Urgent flush with one hot bank behind a full queue, page model.
+     - planned, with the stager, the flush reader and the page model
+   * - R16
+     - A core reset alone leaves stale descriptors in the core to sram FIFOs and restarts
+       the sequence numbers, so the host cannot tell old pages from new ones and decodes
+       new codes against old words.
+     - critical
+     - An 8-bit epoch kept through a core reset in every page header, the decoder
+       restarts on a change, and a core reset also resets the flush reader and both ends
+       of its FIFOs.
+     - Core reset alone in mid-traffic, decoder test with an epoch change.
+     - decoder test in progress, reset test planned with the top-level testbench
+   * - R17
+     - Stager write path with four write queues per lane, each writing the EBRs of 8
+       banks, added after the review. Architecture change.
+     - pending
+     - Review pending. Working figures in the specification (75 % queue load, 24-word
+       close backlog, 32-entry queues).
+     - To be named by its review.
+     - planned, review of the stager write path

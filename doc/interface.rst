@@ -1,0 +1,551 @@
+Interface specification
+=======================
+
+The uploader has three external interfaces besides its clock and reset pins: two emulator
+cables, two ZBT SRAMs and one USB FIFO bridge. The host sees the design only through the
+bridge, as a stream of packets upstream and of commands downstream. Pin names, balls and
+I/O standards are in the "Pin and bank plan", clocks and resets in the "Clock and reset
+plan". The frame layout on the cable, the coded format and the page layout are in the
+specification. Figures marked (assumed) are not taken from a data sheet of a chosen part
+and must be checked when the parts are chosen.
+
+Cable
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 16 54
+
+   * - Port
+     - Dir
+     - Standard
+     - Meaning
+   * - cableN_clk
+     - in
+     - LVDS
+     - forwarded clock, 300 MHz, data at both edges
+   * - cableN_lane[15:0]
+     - in
+     - LVDS
+     - 600 Mb/s per lane, lane i carries beat bits 4i to 4i+3, bit 4i first
+   * - cableN_credit
+     - out
+     - LVDS
+     - level, high while the emulator may start frames
+   * - cableN_link
+     - out
+     - LVDS
+     - level, high while the port is up and accepting frames
+
+Emulator to board
+~~~~~~~~~~~~~~~~~
+
+- While link-status is low the emulator sends the training pattern on every lane and no
+  frames. It abandons a frame in progress as soon as it sees link-status drop.
+- While link-status is high it sends idle beats and frames. A frame is never split.
+- It starts a frame only while it sees credit high. After it sees credit drop it may still
+  start up to 8 frames (assumed). The board never relies on a smaller number.
+- Cycle numbers step by one between frames. After link-status rises again the first frame
+  may carry any cycle number above all numbers sent before, and the board takes it as the
+  new base.
+- Lane skew is at most 2 UI (assumed). The eye position of each lane is found in training,
+  so the clock to data phase is free.
+- The emulator sends at most 2 M frames per second. The cable allows 2.27 M.
+
+Board to emulator
+~~~~~~~~~~~~~~~~~
+
+Both pairs are levels driven from core_clk flops. The emulator samples them
+asynchronously.
+
+- Credit drops when the committed frames not yet consumed plus one reach 6, and returns
+  when they fall to 4. It is also low while the port is not up.
+- From the commit that takes the count to 6 to the credit pin going low takes at most
+  5 core cycles (50 ns). With the cable (assumed 25 ns) and the emulator's input
+  synchroniser (assumed 100 ns), the emulator sees the drop within one frame time
+  (440 ns), so at most 15 of the 16 skid frames are ever in use.
+- Link-status is high only in the up state. It drops within 2.1 us of a pulled cable, a
+  dead or chattering clock or a failed frame check, and within 50 ns of a CONTROL write
+  that disables the port reaching the core.
+- When link-status rises, the first beats the board expects are idle beats or a header.
+
+SRAM
+----
+
+Each SRAM is a pipelined ZBT (NoBL) synchronous SRAM of 1M x 36, run at sram_clk
+(133.33 MHz, 7.5 ns). The pins belong to the ring's ZBT controllers. Every SRAM pin is in
+an I/O cell clocked by sram_clk.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 70
+
+   * - Port
+     - Dir
+     - Meaning
+   * - sramN_clk
+     - out
+     - sram_clk forwarded through an output DDR cell (D0 = 0, D1 = 1), so it rises at the
+       SRAM half a cycle after the launch edge of the other pins
+   * - sramN_address[19:0]
+     - out
+     - word address
+   * - sramN_data[35:0]
+     - inout
+     - [31:0] page word, [35:32] parity, driven 0 on writes and ignored on reads
+   * - sramN_cen_n
+     - out
+     - clock enable, low except in reset
+   * - sramN_ce_n
+     - out
+     - chip enable, low for a read or write cycle, high for an idle cycle and in reset
+   * - sramN_we_n
+     - out
+     - low for a write cycle
+   * - sramN_adv_ld
+     - out
+     - low, every cycle loads a new address (no bursts)
+   * - sramN_oe_n
+     - out
+     - low during read data cycles, high otherwise and in reset
+   * - sramN_bw_n[3:0]
+     - out
+     - all low on writes (whole words)
+
+The board ties the SRAM's other chip enables active, MODE to linear burst and ZZ low.
+
+Addressing
+~~~~~~~~~~
+
+The ring has 8,192 slots of 256 page words. Word w of slot s is in SRAM w mod 2 at address
+128s + floor(w/2), so slot s fills addresses 128s to 128s + 127 of each SRAM and the 13
+slot bits are address [19:7]. A page is written as 4 + ceil(used/32) words. The words
+after them keep old contents and are never read.
+
+Cycles
+~~~~~~
+
+A cycle's address and control leave the FPGA at a rising edge R0 of sram_clk. For a write
+the FPGA drives the data from R2, two cycles later, so it meets the SRAM's clock edge two
+cycles after the address. For a read the SRAM drives the data after its second clock edge
+following the address, and the FPGA captures it in the input register at R4 with an input
+delay of 1.6 ns (64 taps of 25 ps, assumed). The read latency is thus four sram_clk cycles
+from the address register to the input register. The controller leaves one idle data
+cycle (ce_n high) at every change of direction and otherwise issues a cycle every clock.
+
+Timing budget at 133.33 MHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Assumed figures
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Figure
+     - Min
+     - Max
+   * - FPGA output, clock to pad (LVCMOS33, 8 mA, fast), assumed
+     - 1.5 ns
+     - 4.5 ns
+   * - Skew between the forwarded clock and the other outputs of one bank, assumed
+     - 
+     - 0.5 ns
+   * - Board flight time, each way, assumed
+     - 0.3 ns
+     - 0.5 ns
+   * - SRAM input setup and hold (200 MHz grade), assumed
+     - 1.4 ns, 0.4 ns
+     - 
+   * - SRAM clock to output, output hold, assumed
+     - 1.0 ns
+     - 3.2 ns
+   * - SRAM output to high impedance after the clock, assumed
+     - 
+     - 3.2 ns
+   * - FPGA input register setup and hold at the pad after the input delay, assumed
+     - 0.5 ns, 0.5 ns
+     - 
+   * - FPGA clock insertion, equal for launch and capture (cancels), assumed
+     - 
+     - 
+
+.. list-table:: Budget
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Path
+     - Arithmetic
+     - Slack
+   * - Address, control and write data setup at the SRAM
+     - 3.75 - 0.5 skew - 1.4
+     - 1.85 ns
+   * - Address, control and write data hold at the SRAM
+     - 3.75 - 0.5 skew - 0.4
+     - 2.85 ns
+   * - Read data setup at R4 (30.0 ns)
+     - 3.75 + 15 + 4.5 + 0.5 + 3.2 + 0.5 + 1.6 = 29.05, against 30.0 - 0.5
+     - 0.45 ns
+   * - Read data hold at R4
+     - 3.75 + 22.5 + 1.5 + 0.3 + 1.0 + 0.3 + 1.6 = 30.95, against 30.0 + 0.5
+     - 0.45 ns
+   * - Bus release, read then write with one idle cycle
+     - SRAM off 3.2 ns after its edge, FPGA on 3.25 ns after the same edge
+     - 0.05 ns
+
+The capture edge is R4, the rising edge. The falling edge before it (26.25 ns) comes
+before the latest data (27.45 ns at the pad) and the next falling edge (33.75 ns) would
+need an input delay of 4.9 ns, beyond the delay cell's range. The read eye at the pad is
+only 2.3 ns with these figures, because the FPGA output spread counts twice, so the
+testbench runs the SRAM model at both corners. The bus release margin is the tightest
+figure and depends on the SRAM part chosen.
+
+Bridge
+------
+
+The bridge is a 32-bit synchronous FIFO bridge at 100 MHz. Its clock comes from the
+bridge chip through the deskew PLL, so the I/O registers see the clock as it is at the
+pin. All pins are in I/O cells clocked by that clock, and data is launched and captured on
+the rising edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 72
+
+   * - Port
+     - Dir
+     - Meaning
+   * - bridge_clk
+     - in
+     - 100 MHz from the bridge chip
+   * - bridge_data[31:0]
+     - inout
+     - word, byte 0 on [7:0]
+   * - bridge_be[3:0]
+     - inout
+     - byte enables, driven 4'hF on writes, must be 4'hF on reads
+   * - bridge_txe_n
+     - in
+     - low while the chip can take a word
+   * - bridge_rxf_n
+     - in
+     - low while the chip has a word for the FPGA
+   * - bridge_wr_n
+     - out
+     - low on write cycles
+   * - bridge_rd_n
+     - out
+     - low on read cycles
+   * - bridge_oe_n
+     - out
+     - low while the chip drives data and be
+   * - bridge_siwu_n
+     - out
+     - held high, unused
+   * - bridge_reset_n
+     - out
+     - low during the all-domain reset, high otherwise
+
+Write and read cycles
+~~~~~~~~~~~~~~~~~~~~~
+
+- A word is written at a rising edge where wr_n and txe_n are both low. The FPGA sees
+  txe_n one cycle late through its input register. It therefore keeps the last two words
+  it drove and drives again, in order, every word that met txe_n high.
+- A word is read at a rising edge where oe_n, rd_n and rxf_n are all low. The FPGA keeps
+  the captured word only if the rxf_n captured at the same edge was low. It holds rd_n
+  low only while the command FIFO has room for two more words. A word with be other than
+  4'hF is dropped.
+- Turnaround, write to read. After the last write cycle the FPGA releases data and be,
+  drives oe_n low one cycle later and rd_n low the cycle after, so two cycles carry no
+  data.
+- Turnaround, read to write. The FPGA raises rd_n and oe_n together and drives data one
+  cycle later, after the chip has released the bus.
+- The interface turns to reading when rxf_n is low, at most 64 words after it began
+  writing, and reads until rxf_n goes high. Reads may come in the middle of an upstream
+  packet, which then continues. The upstream word stream is unchanged by this.
+
+Timing budget at 100 MHz
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Assumed figures
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Figure
+     - Min
+     - Max
+   * - Bridge chip output valid after its clock (data, be, txe_n, rxf_n), assumed
+     - 1.0 ns
+     - 7.0 ns
+   * - Bridge chip input setup and hold, assumed
+     - 1.0 ns, 0.0 ns
+     - 
+   * - FPGA output, clock to pad, assumed
+     - 1.5 ns
+     - 4.5 ns
+   * - FPGA input register setup and hold at the pad, assumed
+     - 1.0 ns, 0.3 ns
+     - 
+   * - Deskew PLL phase error at the I/O registers, assumed
+     - -0.3 ns
+     - 0.3 ns
+   * - Board flight time, assumed
+     - 0.3 ns
+     - 0.5 ns
+
+.. list-table:: Budget
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Path
+     - Arithmetic
+     - Slack
+   * - FPGA to chip, setup
+     - 10 - (4.5 + 0.5 + 0.3) - 1.0
+     - 3.7 ns
+   * - FPGA to chip, hold
+     - 1.5 + 0.3 - 0.3 - 0.0
+     - 1.5 ns
+   * - Chip to FPGA, setup
+     - 10 - (7.0 + 0.5 + 0.3) - 1.0
+     - 1.2 ns
+   * - Chip to FPGA, hold
+     - 1.0 + 0.3 - 0.3 - 0.3
+     - 0.7 ns
+
+Upstream packets
+~~~~~~~~~~~~~~~~
+
+Every packet is P + 3 words, sent without gaps in the upstream word stream, and packets
+never interleave.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Word
+     - Contents
+   * - 0
+     - [31:24] sync 8'hA5, [23:20] type, [19:16] 0, [15:0] payload word count P
+   * - 1
+     - packet number, 32 bits (PAGE packets only, 0 for other types)
+   * - 2 to P + 1
+     - payload
+   * - P + 2
+     - CRC-32 (zlib) over words 0 to P + 1, each word as 4 bytes, least significant first
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 8 66
+
+   * - Type
+     - Name
+     - P
+     - Payload
+   * - 1
+     - PAGE
+     - 4 + ceil(used/32)
+     - page words 0 to 3, then body words 0 to ceil(used/32) - 1
+   * - 2
+     - REGISTER
+     - 2
+     - {[31:16] 0, [15:0] address}, data
+   * - 3
+     - LINK_EVENT
+     - 3
+     - {[31:24] 0, [23:16] cause, [15:8] event, [7:1] 0, [0] port},
+       cycle [31:0], {[31:16] 0, [15:0] cycle [47:32]}
+   * - 4
+     - FLUSH_DONE
+     - 3
+     - {[31:1] 0, [0] port}, cycle [31:0], {[31:16] 0, [15:0] cycle [47:32]}
+
+- The packet number of a page is its ring sequence number, which counts every page written
+  to the ring since the last sram reset, from 0, and wraps at 2^32.
+- LINK_EVENT event 1 is down, 2 is up. Cause 0 is none (port disabled, or an up event),
+  1 a bad clock, 2 the symbol timeout, 3 a frame check failure, 4 the training timeout.
+  A down event carries the last committed cycle, an up event 0.
+- FLUSH_DONE carries the last coded cycle of the port, 0 if none in this epoch.
+- At a packet boundary the order of choice is a register response, then an event, then a
+  page.
+
+The host keeps the last page packet number it received in order and writes it to ACK. It
+drops a packet with a bad sync or CRC and looks for the next sync word after the failed
+header. It drops a page it already holds (same port, bank, epoch and sequence number),
+orders each bank's pages by sequence number and restarts a port's decoding when the epoch
+changes. A page with packet number 0 that follows any number other than 2^32 - 1 shows a
+sram reset, after which the host's in-order count restarts.
+
+Commands
+~~~~~~~~
+
+A command is two words downstream.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Word
+     - Contents
+   * - 0
+     - [31:24] sync 8'h5A, [23:20] op (1 write, 2 read), [19:16] 0, [15:0] address
+   * - 1
+     - data (ignored for a read, but always sent)
+
+A read is answered by one REGISTER packet. A write has no answer. A first word without
+the sync, or with another op, is dropped alone, and the parser takes the next word as a
+possible first word.
+
+Registers
+---------
+
+Word addresses, 32-bit registers, on reg_clk. A read of an address not in the table
+returns 0. A write to a read-only or unused address is ignored. Counters are 32 bits and
+wrap.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 8 12 46
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x000
+     - ID
+     - RO
+     - 0x5754_5531
+     - design identifier
+   * - 0x001
+     - VERSION
+     - RO
+     - 0x0000_0001
+     - [7:0] coded-format version 1
+   * - 0x002
+     - CONTROL
+     - RW
+     - 0x0000_0003
+     - [0] port 0 enable, [1] port 1 enable, [4] flush request (write 1, reads 0)
+   * - 0x003
+     - STATUS
+     - RO
+     -
+     - [0] port 0 up, [1] port 1 up, [2] port 0 training, [3] port 1 training,
+       [4] ring full (W - A = 8,192), [5] ring empty (W = A), [6] flush busy,
+       [15:8] epoch
+   * - 0x004
+     - ACK
+     - RW
+     - 0xFFFF_FFFF
+     - write, packet number of the last page packet received in order. Read, A - 1
+   * - 0x005
+     - RING_WRITTEN
+     - RO
+     - 0
+     - W, pages written to the ring
+   * - 0x006
+     - RING_SENT
+     - RO
+     - 0
+     - S, next packet number to send
+   * - 0x007
+     - RING_LEVEL
+     - RO
+     - 0
+     - W - A, slots in use
+   * - 0x010 + 16p
+     - PORT_FRAMES
+     - RO
+     - 0
+     - frames committed, port p
+   * - 0x011 + 16p
+     - PORT_CHECK_ERRORS
+     - RO
+     - 0
+     - frame check failures
+   * - 0x012 + 16p
+     - PORT_LINK_LOSSES
+     - RO
+     - 0
+     - down events other than a disable
+   * - 0x013 + 16p
+     - PORT_STALL_US
+     - RO
+     - 0
+     - microseconds with credit low, the port down included
+   * - 0x014 + 16p
+     - PORT_LAST_CYCLE_LO
+     - RO
+     - 0
+     - last committed cycle [31:0]
+   * - 0x015 + 16p
+     - PORT_LAST_CYCLE_HI
+     - RO
+     - 0
+     - [15:0] last committed cycle [47:32], from the snapshot of the last LO read
+   * - 0x100 to 0x17F
+     - reserved
+     -
+     -
+     - per-signal masks, read 0 now
+
+- Ring registers are reset by the sram reset, port counters by the core reset, CONTROL by
+  the reg reset. The epoch is reset only by the all-domain reset.
+- Flush busy is set by the write that requests the flush and cleared when both ports'
+  FLUSH_DONE events are queued, or when a core reset ends.
+- Every read is answered from a snapshot taken when the command is executed, from core or
+  sram copies. No read waits on a receive clock.
+
+Collisions and order
+--------------------
+
+Where two requests meet on one address or resource, the outcome is as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Case
+     - Outcome
+   * - Two commands back to back
+     - Executed in order. Answers come in command order, and a read after a write of the
+       same register returns the written value (CONTROL bit 4 reads 0).
+   * - ACK of a packet number never sent (beyond the highest S since the sram reset)
+     - Ignored, A and S unchanged.
+   * - ACK going backwards (below A - 1)
+     - Ignored. ACK equal to A - 1 changes nothing.
+   * - ACK of a page still in the drain FIFO or being sent
+     - Taken (the host may not do this). A and S move past it, and the slot may be
+       reused after its last word has left the SRAM.
+   * - ACK write during a bridge reset
+     - No command arrives during the reset. An ACK already crossing to the ring is taken
+       before or after S = A, and the order is free, since S = max(S, A) gives the same
+       result.
+   * - ACK or flush request during a reg reset
+     - Lost if not yet across, and the host repeats it. ACK is cumulative, so a repeat is
+       harmless.
+   * - Flush request while a flush runs (flush busy)
+     - Ignored, no second FLUSH_DONE. The host requests again after busy clears.
+   * - Flush request during a core reset
+     - Dropped, flush busy clears at the end of the reset, no FLUSH_DONE.
+   * - Flush request and a gap pass due at the same frame boundary
+     - The flush pass runs first.
+   * - Flush request with a port down or disabled
+     - That port's pass runs at once, on its committed frames only.
+   * - Register read of a port whose cable is pulled
+     - Answered at once from the core copies (counters frozen, STATUS down or training).
+   * - PORT_LAST_CYCLE_LO then HI
+     - HI returns the upper bits of the LO read's snapshot, so the pair never tears.
+   * - CONTROL write that disables a port mid-frame
+     - The port goes down within 50 ns of the write reaching the core, the partial frame
+       is discarded, committed frames are still coded, and a down event with cause 0 is
+       sent. Enabling it again trains the port, and the first frame carries the gap flag.
+   * - Credit drop while a frame is on the cable
+     - The frame completes and is committed if it passes its check.
+   * - Link-status drop while a frame is on the cable
+     - The frame is discarded, and its cycle lies in the marked gap.
+   * - Bridge reset in the middle of a packet
+     - The packet is cut short and the host drops it. Pages are sent again from A,
+       register answers and events in flight are lost.
+   * - Event and page ready at one packet boundary
+     - The event goes first, the page follows.

@@ -1,0 +1,31 @@
+# MODEL UNIT TESTS
+
+MODEL_TESTS_BUILD := $(BUILD)/model_tests
+MODEL_TESTS_LIB := $(BUILD)/model/libwtu.a
+MODEL_TESTS_CXX ?= g++
+MODEL_TESTS_CXXFLAGS := -std=c++17 -O2 -Wall -Wextra -Imodel/include -Itests/model
+MODEL_TESTS_SOURCES := $(wildcard tests/model/*.cpp)
+MODEL_TESTS_OBJECTS := $(patsubst tests/model/%.cpp,$(MODEL_TESTS_BUILD)/%.o,$(MODEL_TESTS_SOURCES))
+MODEL_TESTS_RUNNER := $(MODEL_TESTS_BUILD)/model_tests
+
+.PHONY: model-test
+TEST_TARGETS += model-test
+
+$(MODEL_TESTS_BUILD)/%.o: tests/model/%.cpp
+	@mkdir -p $(@D)
+	$(MODEL_TESTS_CXX) $(MODEL_TESTS_CXXFLAGS) -MMD -MP -c $< -o $@
+
+$(MODEL_TESTS_RUNNER): $(MODEL_TESTS_OBJECTS) $(MODEL_TESTS_LIB)
+	$(MODEL_TESTS_CXX) $^ -o $@
+
+-include $(wildcard $(MODEL_TESTS_BUILD)/*.d)
+
+# The planted run must fail every one of its tests, or the checks themselves are broken
+model-test: model-build $(MODEL_TESTS_RUNNER)
+	set -o pipefail; timeout 1200 $(MODEL_TESTS_RUNNER) | tee $(MODEL_TESTS_BUILD)/results.txt
+	tail -n 1 $(MODEL_TESTS_BUILD)/results.txt | grep -Eq '^[1-9][0-9]* passed, 0 failed$$'
+	planted=$$($(MODEL_TESTS_RUNNER) --list | grep -c '(planted)'); \
+	if timeout 600 $(MODEL_TESTS_RUNNER) --planted > $(MODEL_TESTS_BUILD)/planted.txt; then \
+	    echo "model-test: the planted run passed" >&2; exit 1; fi; \
+	if [ "$$planted" -lt 1 ] || [ "$$(tail -n 1 $(MODEL_TESTS_BUILD)/planted.txt)" != "0 passed, $$planted failed" ]; then \
+	    echo "model-test: $$planted planted faults, planted run ended with: $$(tail -n 1 $(MODEL_TESTS_BUILD)/planted.txt)" >&2; exit 1; fi
