@@ -1,0 +1,127 @@
+// Pin registers of one ZBT SRAM, all on sram_clk.
+module sram_io (
+  input  logic        clk,
+  input  logic        reset,
+  input  logic [19:0] address,
+  input  logic        adv_ld,
+  input  logic        cen_n,
+  input  logic        ce_n,
+  input  logic        we_n,
+  input  logic        oe_n,
+  input  logic [3:0]  bw_n,
+  input  logic [35:0] write_data,
+  input  logic        write_drive,
+  output logic [35:0] read_data,
+  output logic        pad_clk,
+  output logic [19:0] pad_address,
+  output logic        pad_adv_ld,
+  output logic        pad_cen_n,
+  output logic        pad_ce_n,
+  output logic        pad_we_n,
+  output logic        pad_oe_n,
+  output logic [3:0]  pad_bw_n,
+  inout  wire  [35:0] pad_data
+);
+
+  // FORWARDED CLOCK
+
+  // The SRAM clock rises at the falling edge of sram_clk, so address,
+  // control and write data are centred on it with half a period each side.
+  ODDRX1F clock_out (
+    .SCLK (clk),
+    .RST  (1'b0),
+    .D0   (1'b0),
+    .D1   (1'b1),
+    .Q    (pad_clk)
+  );
+
+  // ADDRESS
+
+  for (genvar bit_index = 0; bit_index < 20; bit_index++) begin : gen_address
+    OFS1P3DX address_register (
+      .SCLK (clk),
+      .SP   (1'b1),
+      .CD   (reset),
+      .D    (address[bit_index]),
+      .Q    (pad_address[bit_index])
+    );
+  end
+
+  OFS1P3DX adv_ld_register (
+    .SCLK (clk),
+    .SP   (1'b1),
+    .CD   (reset),
+    .D    (adv_ld),
+    .Q    (pad_adv_ld)
+  );
+
+  // CONTROLS
+
+  // Active-low controls are preset, so a reset deselects the SRAM at once.
+  logic [7:0] control;
+  logic [7:0] pad_control;
+
+  assign control = {bw_n, oe_n, we_n, ce_n, cen_n};
+  assign {pad_bw_n, pad_oe_n, pad_we_n, pad_ce_n, pad_cen_n} = pad_control;
+
+  for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : gen_control
+    OFS1P3BX control_register (
+      .SCLK (clk),
+      .SP   (1'b1),
+      .PD   (reset),
+      .D    (control[bit_index]),
+      .Q    (pad_control[bit_index])
+    );
+  end
+
+  // DATA
+
+  // Read data is captured at the rising edge behind a fixed input delay
+  // of 64 taps (1.6 ns), which moves the SRAM's data eye onto that edge.
+  for (genvar bit_index = 0; bit_index < 36; bit_index++) begin : gen_data
+    logic drive_value;
+    logic tristate;
+    logic pad_value;
+    logic delayed;
+
+    OFS1P3DX output_register (
+      .SCLK (clk),
+      .SP   (1'b1),
+      .CD   (reset),
+      .D    (write_data[bit_index]),
+      .Q    (drive_value)
+    );
+
+    OFS1P3BX tristate_register (
+      .SCLK (clk),
+      .SP   (1'b1),
+      .PD   (reset),
+      .D    (!write_drive),
+      .Q    (tristate)
+    );
+
+    BB buffer (
+      .I (drive_value),
+      .T (tristate),
+      .O (pad_value),
+      .B (pad_data[bit_index])
+    );
+
+    DELAYG #(
+      .DEL_MODE  ("USER_DEFINED"),
+      .DEL_VALUE (64)
+    ) input_delay (
+      .A (pad_value),
+      .Z (delayed)
+    );
+
+    IFS1P3DX input_register (
+      .SCLK (clk),
+      .SP   (1'b1),
+      .CD   (reset),
+      .D    (delayed),
+      .Q    (read_data[bit_index])
+    );
+  end
+
+endmodule
