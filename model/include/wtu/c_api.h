@@ -1,0 +1,49 @@
+#pragma once
+
+/* Plain C entry points for SystemVerilog DPI-C (chandle, int, int unsigned, longint unsigned). */
+
+#include <stdint.h>
+
+#ifdef __cplusplus
+extern "C" {
+#endif
+
+/* STIMULUS: activity 0 idle, 1 sparse, 2 toggle, 3 edge; fraction of 2^20 */
+void* wtu_stim_new(int activity, uint32_t fraction, uint64_t seed, uint64_t first_cycle);
+void wtu_stim_free(void* stim);
+void wtu_stim_next(void* stim);                 /* makes the next frame current */
+void wtu_stim_skip(void* stim, uint64_t cycles);
+uint64_t wtu_stim_cycle(void* stim);            /* cycle of the current frame */
+uint64_t wtu_stim_word(void* stim, int bank);
+uint64_t wtu_stim_beat(void* stim, int beat);   /* beat 0..65 of the current frame */
+uint64_t wtu_idle_beat(void);
+uint64_t wtu_training_beat(int k);
+
+/* CODER */
+void* wtu_coder_new(int port, int epoch);
+void wtu_coder_free(void* coder);
+void wtu_coder_set_word(void* coder, int bank, uint64_t word);
+void wtu_coder_frame(void* coder, uint64_t cycle);  /* codes the words set so far */
+void wtu_coder_gap(void* coder, uint64_t next_cycle);
+void wtu_coder_flush(void* coder);
+uint64_t wtu_coder_stream_length(void* coder, int bank);
+int wtu_coder_stream_bit(void* coder, int bank, uint64_t index);
+uint64_t wtu_coder_coded_bits(void* coder);
+
+/* DECODER: wtu_decoder_refresh() rebuilds the traces that the segment calls read */
+void* wtu_decoder_new(void);
+void wtu_decoder_free(void* decoder);
+void wtu_decoder_feed(void* decoder, uint32_t word);
+uint32_t wtu_decoder_ack(void* decoder);
+void wtu_decoder_refresh(void* decoder);
+int wtu_decoder_segments(void* decoder, int port);   /* all epochs, oldest first */
+int wtu_decoder_segment_epoch(void* decoder, int port, int segment);
+int wtu_decoder_segment_gap(void* decoder, int port, int segment);
+uint64_t wtu_decoder_segment_first(void* decoder, int port, int segment);
+uint64_t wtu_decoder_segment_cycles(void* decoder, int port, int segment);
+uint64_t wtu_decoder_word(void* decoder, int port, int segment, uint64_t index, int bank);
+uint64_t wtu_decoder_stat(void* decoder, int field);  /* Decoder::Stats fields in order */
+
+#ifdef __cplusplus
+}
+#endif

@@ -1,0 +1,286 @@
+#include <cstdio>
+#include <cstring>
+#include <string>
+#include <vector>
+
+#include "wtu/c_api.h"
+#include "wtu/model.hpp"
+#include "wtu/roundtrip.hpp"
+
+namespace {
+
+int failures = 0;
+
+void check(bool condition, const std::string& what) {
+  if (!condition) {
+    std::printf("FAIL %s\n", what.c_str());
+    ++failures;
+  }
+}
+
+std::vector<bool> bits_of(uint64_t value, int width) {
+  std::vector<bool> bits;
+  for (int i = 0; i < width; ++i) bits.push_back((value >> i) & 1);
+  return bits;
+}
+
+std::vector<bool> join(std::initializer_list<std::vector<bool>> parts) {
+  std::vector<bool> all;
+  for (const auto& part : parts) all.insert(all.end(), part.begin(), part.end());
+  return all;
+}
+
+wtu::Frame frame_of(uint64_t cycle, uint64_t bank0 = 0) {
+  wtu::Frame frame{cycle, {}};
+  frame.bank[0] = bank0;
+  return frame;
+}
+
+// CRC AND FRAMES
+void test_frames() {
+  const char* text = "123456789";
+  check(wtu::crc32(reinterpret_cast<const uint8_t*>(text), std::strlen(text)) == 0xCBF43926u, "crc32 check value");
+  check(wtu::crc32(reinterpret_cast<const uint8_t*>(text + 4), 5, wtu::crc32(reinterpret_cast<const uint8_t*>(text), 4)) ==
+            0xCBF43926u, "crc32 continued");
+
+  wtu::Stimulus stimulus(wtu::Activity::Sparse, wtu::rate_fraction(5), 7, 0x123456789ABCull);
+  wtu::Frame frame = stimulus.next();
+  auto beats = wtu::frame_beats(frame);
+  wtu::Frame parsed;
+  check(beats[0] >> 56 == 0xD2 && (beats[0] & wtu::kCycleMask) == 0x123456789ABCull, "header beat");
+  check(beats[65] >> 32 == 0x3CA55AC3u, "check marker");
+  check(wtu::parse_frame_beats(beats, &parsed) && parsed.bank == frame.bank, "frame beats parse");
+  beats[17] ^= uint64_t(1) << 40;
+  check(!wtu::parse_frame_beats(beats, &parsed), "flipped payload bit is caught");
+  check(wtu::training_beat(0) == 0x6666666666666666ull && wtu::training_beat(3) == 0xFFFFFFFFFFFFFFFFull,
+        "training beats");
+
+  wtu::Prng prng(1);
+  uint64_t first = prng.next();
+  check(first == 0x47E4CE4B896CDD1Dull, "xorshift64* first draw");
+}
+
+// CODE WORDS
+void test_codes() {
+  wtu::Coder coder(1, 3);
+  coder.frame(frame_of(100, 0));                       // forced literal of a zero word
+  coder.frame(frame_of(101, uint64_t(1) << 5));        // SPARSE {5}
+  for (uint64_t c = 102; c < 118; ++c) coder.frame(frame_of(c, uint64_t(1) << 5));
+  coder.frame(frame_of(118, (uint64_t(1) << 5) | (uint64_t(1) << 63)));  // SHORT_RUN 16, SPARSE {63}
+  for (uint64_t c = 119; c < 136; ++c) coder.frame(frame_of(c, (uint64_t(1) << 5) | (uint64_t(1) << 63)));
+  coder.frame(frame_of(136, ~uint64_t(0)));            // LONG_RUN 17, LITERAL of 62 changes
+
+  std::vector<bool> want = join({bits_of(3, 2), bits_of(0, 64),
+                                 bits_of(2, 2), bits_of(0, 3), bits_of(5, 6),
+                                 bits_of(0, 2), bits_of(15, 4), bits_of(2, 2), bits_of(0, 3), bits_of(63, 6),
+                                 bits_of(1, 2), bits_of(16, 16),
+                                 bits_of(3, 2), bits_of(~((uint64_t(1) << 5) | (uint64_t(1) << 63)), 64)});
+  check(coder.code_stream(0) == want, "bank 0 code words");
+  check(coder.code_stream(1).size() == 66 && coder.pending_run(1) == 36, "bank 1 literal then a pending run");
+
+  coder.flush();
+  auto pages = coder.take_pages();
+  check(pages.size() == 64, "flush closes every bank");
+  wtu::PageHeader h = wtu::page_header(pages[0]);
+  check(h.bank == 0 && h.port == 1 && h.epoch == 3 && h.sequence == 0 && h.first_cycle == 100 && h.start &&
+            !h.gap && h.flush && h.used == int(want.size()),
+        "page header after flush");
+  check(wtu::page_body_bits(pages[0]) == want, "page body holds the codes");
+  int words = wtu::kHeaderWords + wtu::page_body_words(h.used);
+  bool zero_tail = true;
+  for (int w = words; w < wtu::kPageWords; ++w) zero_tail = zero_tail && pages[0][w] == 0;
+  check(zero_tail, "words past the body are zero");
+  check(wtu::page_packet(9, pages[0]).size() == size_t(words + 3), "trimmed page packet");
+
+  // Flush again with nothing new: every bank is empty with no run, so nothing closes.
+  coder.flush();
+  check(coder.take_pages().empty(), "flush leaves empty banks alone");
+  // A gap on an empty page rewrites its header and closes nothing.
+  coder.gap(500);
+  check(coder.take_pages().empty(), "gap on empty pages closes nothing");
+  wtu::PageHeader open = wtu::page_header(coder.open_page(0));
+  check(open.gap && open.first_cycle == 500 && open.sequence == 1 && !open.start, "gap rewrites the open header");
+}
+
+// RUN LIMIT
+void test_run_max() {
+  wtu::Coder coder(0, 0);
+  coder.frame(frame_of(0));
+  for (uint64_t c = 1; c <= 65536; ++c) coder.frame(frame_of(c));
+  check(coder.pending_run(0) == 0 && coder.code_stream(0).size() == 66 + 18, "run of 65536 emitted at once");
+  coder.frame(frame_of(65537));
+  coder.gap(70000);
+  auto pages = coder.take_pages();
+  std::vector<bool> want = join({bits_of(3, 2), bits_of(0, 64), bits_of(1, 2), bits_of(65535, 16),
+                                 bits_of(0, 2), bits_of(0, 4)});
+  check(pages.size() == 64 && wtu::page_body_bits(pages[0]) == want, "gap pass emits the pending run");
+}
+
+// PAGE FILL
+// 121 literals (7986 bits) and four one-change SPARSE codes (11 bits each) give 8030 bits.
+// A two-change SPARSE (17 bits) would then leave 17 bits, less than the reserve, so it opens
+// the next page.
+void test_fill() {
+  wtu::Coder coder(0, 0);
+  uint64_t word = 0;
+  for (uint64_t c = 0; c < 121; ++c) {
+    word = c & 1 ? 0 : ~uint64_t(0);
+    coder.frame(frame_of(c, word));
+  }
+  for (uint64_t c = 121; c < 125; ++c) coder.frame(frame_of(c, word ^= 1));
+  check(coder.take_pages().empty() && coder.used_bits(0) == 8030, "page holds 8030 bits");
+  coder.frame(frame_of(125, word ^= 6));
+  auto pages = coder.take_pages();
+  check(pages.size() == 1 && wtu::page_header(pages[0]).used == 8030, "fill close keeps the reserve");
+  check(coder.used_bits(0) == 17 && coder.half(0) == 1 && coder.sequence(0) == 1, "next page opened");
+  wtu::PageHeader open = wtu::page_header(coder.open_page(0));
+  check(open.first_cycle == 125 && !open.start, "opening group sets first cycle");
+}
+
+// DECODER CHUNKING
+void test_chunking() {
+  wtu::Uploader uploader;
+  wtu::Stimulus stimulus(wtu::Activity::Edge, wtu::rate_fraction(20), 3, 50);
+  for (int c = 0; c < 3000; ++c) uploader.event(c & 1, {wtu::StreamEvent::kFrame, stimulus.next(), 0});
+  uploader.finish();
+  std::vector<uint32_t> words = uploader.take_words();
+  wtu::Decoder whole, single;
+  whole.feed(words.data(), words.size());
+  for (uint32_t word : words) single.feed(&word, 1);
+  for (int port = 0; port < 2; ++port) {
+    auto a = whole.trace(port), b = single.trace(port);
+    check(a.size() == 1 && b.size() == 1 && a[0].segments.size() == 1 && b[0].segments.size() == 1 &&
+              a[0].segments[0].words == b[0].segments[0].words,
+          "decoding does not depend on chunking");
+  }
+  check(whole.last_in_order_packet() == uploader.pages_sent() - 1, "ACK value after an in-order stream");
+  check(whole.stats().events == 2, "two FLUSH_DONE packets");
+}
+
+// SEQUENCE WRAP
+// A flush after every frame closes a page per bank per cycle, so 65,836 frames take every
+// bank's sequence number past 65535. Pages of a cycle arrive in reverse bank order, and
+// each cycle a page from 200 cycles back is sent again.
+void test_sequence_wrap() {
+  wtu::Coder coder(0, 7);
+  wtu::Decoder decoder;
+  wtu::Stimulus stimulus(wtu::Activity::Sparse, wtu::rate_fraction(1), 5, 0);
+  std::vector<wtu::Frame> frames;
+  std::vector<std::vector<uint32_t>> sent;
+  const size_t count = 65536 + 300;
+  for (size_t c = 0; c < count; ++c) {
+    frames.push_back(stimulus.next());
+    coder.frame(frames.back());
+    coder.flush();
+    auto pages = coder.take_pages();
+    for (auto page = pages.rbegin(); page != pages.rend(); ++page) {
+      sent.push_back(wtu::page_packet(uint32_t(sent.size()), *page));
+      decoder.feed(sent.back().data(), sent.back().size());
+    }
+    if (c >= 200) {
+      const auto& again = sent[sent.size() - 200 * 64];
+      decoder.feed(again.data(), again.size());
+    }
+  }
+  auto traces = decoder.trace(0);
+  bool equal = traces.size() == 1 && traces[0].segments.size() == 1 && traces[0].segments[0].words.size() == count;
+  for (size_t c = 0; equal && c < count; ++c) equal = traces[0].segments[0].words[c] == frames[c].bank;
+  check(coder.sequence(0) == 300, "sequence numbers wrapped");
+  check(equal, "trace across the sequence wrap");
+  check(decoder.stats().duplicates == count - 200 && decoder.held_pages() == 0, "resent pages dropped across the wrap");
+  check(decoder.last_in_order_packet() == sent.size() - 1, "ACK across the wrap");
+}
+
+// C ENTRY POINTS
+void test_c_api() {
+  void* stim = wtu_stim_new(3, wtu::rate_fraction(10), 9, 40);
+  void* coder = wtu_coder_new(1, 2);
+  wtu::Stimulus stimulus(wtu::Activity::Edge, wtu::rate_fraction(10), 9, 40);
+  wtu::Coder reference(1, 2);
+  wtu::Uploader uploader(2);
+  bool same_frames = true;
+  for (int c = 0; c < 500; ++c) {
+    wtu_stim_next(stim);
+    wtu::Frame frame = stimulus.next();
+    same_frames = same_frames && wtu_stim_cycle(stim) == frame.cycle && wtu_stim_beat(stim, 65) == wtu::frame_beats(frame)[65];
+    for (int bank = 0; bank < wtu::kBanks; ++bank) wtu_coder_set_word(coder, bank, wtu_stim_word(stim, bank));
+    wtu_coder_frame(coder, wtu_stim_cycle(stim));
+    reference.frame(frame);
+    uploader.event(1, {wtu::StreamEvent::kFrame, frame, 0});
+  }
+  uploader.finish();
+  check(same_frames, "C stimulus matches");
+  bool same_stream = true;
+  for (int bank = 0; bank < wtu::kBanks; ++bank) {
+    const auto& want = reference.code_stream(bank);
+    same_stream = same_stream && wtu_coder_stream_length(coder, bank) == want.size();
+    for (size_t i = 0; same_stream && i < want.size(); ++i) same_stream = wtu_coder_stream_bit(coder, bank, i) == want[i];
+  }
+  check(same_stream, "C coder streams match");
+
+  void* decoder = wtu_decoder_new();
+  for (uint32_t word : uploader.take_words()) wtu_decoder_feed(decoder, word);
+  wtu_decoder_refresh(decoder);
+  check(wtu_decoder_segments(decoder, 1) == 1 && wtu_decoder_segment_first(decoder, 1, 0) == 40 &&
+            wtu_decoder_segment_cycles(decoder, 1, 0) == 500 && wtu_decoder_word(decoder, 1, 0, 499, 63) == wtu_stim_word(stim, 63),
+        "C decoder trace");
+  wtu_decoder_free(decoder);
+  wtu_coder_free(coder);
+  wtu_stim_free(stim);
+}
+
+// ROUND TRIPS
+void test_round_trips() {
+  struct Case { wtu::Activity activity; double rate; uint64_t cycles; };
+  const Case cases[] = {{wtu::Activity::Idle, 0, 140000},  {wtu::Activity::Sparse, 0.1, 20000},
+                        {wtu::Activity::Sparse, 3, 6000},  {wtu::Activity::Toggle, 100, 3000},
+                        {wtu::Activity::Edge, 1, 20000},   {wtu::Activity::Edge, 30, 6000}};
+  uint64_t tight_fits = 0;
+  for (const Case& c : cases) {
+    for (uint64_t seed = 1; seed <= 2; ++seed) {
+      wtu::RoundTripOptions options;
+      options.activity = c.activity;
+      options.fraction = wtu::rate_fraction(c.rate);
+      options.cycles = c.cycles;
+      options.seed = seed;
+      bool idle = c.activity == wtu::Activity::Idle;
+      options.gaps = idle ? 0 : 2;
+      options.flushes = idle ? 0 : 2;
+      options.resets = seed == 2 && !idle ? 1 : 0;
+      options.faults = true;
+      wtu::RoundTripResult result = wtu::round_trip(options);
+      check(result.ok, std::string("round trip ") + wtu::activity_name(c.activity) + " " + std::to_string(c.rate) +
+                           "%: " + result.message);
+      tight_fits += result.coder[0].tight_fits + result.coder[1].tight_fits;
+      if (c.activity == wtu::Activity::Idle) check(result.coder[0].run_max > 0, "idle reaches the run limit");
+    }
+  }
+  check(tight_fits > 0, "some group fills a page exactly to the reserve");
+
+  // Planted fault: one page body bit flipped under a good CRC must break the round trip.
+  wtu::RoundTripOptions bad;
+  bad.activity = wtu::Activity::Sparse;
+  bad.fraction = wtu::rate_fraction(1);
+  bad.cycles = 2000;
+  bad.corrupt_page = 5;
+  check(!wtu::round_trip(bad).ok, "corrupted page is detected");
+}
+
+}  // namespace
+
+int main() {
+  test_frames();
+  test_codes();
+  test_run_max();
+  test_fill();
+  test_sequence_wrap();
+  test_chunking();
+  test_c_api();
+  test_round_trips();
+  if (failures) {
+    std::printf("model smoke: %d failures\n", failures);
+    return 1;
+  }
+  std::printf("model smoke: pass\n");
+  return 0;
+}

@@ -1,0 +1,52 @@
+#!/usr/bin/env bash
+# Tools end to end: stimulus, coding and decoding through files, compared with the stimulus.
+set -euo pipefail
+bin=$1
+run=$2
+mkdir -p "$run"
+
+# Frames and trace lines reduced to "<cycle> <words>", with gaps marked alike
+frames_view() { awk '$1=="F"{$1=""; print substr($0,2)} $1=="G"{print "# gap"}' "$1"; }
+trace_view() {
+    awk -v port="$2" '$1!="#"{last=$1} $1==port{$1=""; print substr($0,2)} $0=="# gap" && last==port{print}' "$1"
+}
+
+for class in idle sparse toggle edge; do
+    "$bin/wtu-stim" --class $class --rate 2 --seed 11 --cycles 4000 --first-cycle 1000 \
+        --gap 1500:7 --flush 2500 -o "$run/$class.frames"
+    "$bin/wtu-stim" --class $class --rate 2 --seed 12 --cycles 4000 -o "$run/$class.frames1"
+    "$bin/wtu-code" --pages "$run/$class.pages" -o "$run/$class.packets" "$run/$class.frames" "$run/$class.frames1" 2>/dev/null
+    "$bin/wtu-decode" --chunk 333 -o "$run/$class.trace" "$run/$class.packets" 2>/dev/null
+    for port in 0 1; do
+        frames="$run/$class.frames"
+        [ $port = 1 ] && frames="$run/$class.frames1"
+        if ! diff -q <(frames_view "$frames") <(trace_view "$run/$class.trace" $port) >/dev/null; then
+            echo "model tools: $class port $port trace differs from its frames" >&2
+            exit 1
+        fi
+    done
+done
+
+# Planted fault: a word of the packet stream changed must show up in the comparison.
+python3 - "$run/sparse.packets" "$run/sparse.bad" <<'PY'
+import sys
+data = bytearray(open(sys.argv[1], "rb").read())
+data[4 * 1000] ^= 0x10
+open(sys.argv[2], "wb").write(data)
+PY
+"$bin/wtu-decode" -o "$run/sparse.badtrace" "$run/sparse.bad" 2>/dev/null || true
+if diff -q <(frames_view "$run/sparse.frames") <(trace_view "$run/sparse.badtrace" 0) >/dev/null &&
+   diff -q <(frames_view "$run/sparse.frames1") <(trace_view "$run/sparse.badtrace" 1) >/dev/null; then
+    echo "model tools: corrupted stream was not detected" >&2
+    exit 1
+fi
+
+# Planted fault in the coder side: the round trip reports a corrupted page.
+if "$bin/wtu-roundtrip" --class sparse --rate 1 --cycles 2000 --corrupt-page 3 >/dev/null; then
+    echo "model tools: wtu-roundtrip passed a corrupted page" >&2
+    exit 1
+fi
+
+"$bin/wtu-roundtrip" --class edge --rate 10 --cycles 20000 --gaps 3 --flushes 3 --resets 1 --faults
+"$bin/wtu-figures" --cycles 2000 >/dev/null
+echo "model tools: pass"

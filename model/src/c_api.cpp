@@ -1,0 +1,122 @@
+#include "wtu/c_api.h"
+
+#include "wtu/model.hpp"
+
+namespace {
+
+struct StimulusHandle {
+  wtu::Stimulus stimulus;
+  wtu::Frame frame{};
+  std::array<uint64_t, 66> beats{};
+};
+
+struct CoderHandle {
+  wtu::Coder coder;
+  wtu::Frame frame{};
+};
+
+struct FlatSegment {
+  int epoch;
+  const wtu::Segment* segment;
+};
+
+struct DecoderHandle {
+  wtu::Decoder decoder;
+  std::array<std::vector<wtu::PortTrace>, 2> traces;
+  std::array<std::vector<FlatSegment>, 2> segments;
+};
+
+const wtu::Segment& segment_of(void* decoder, int port, int segment) {
+  return *static_cast<DecoderHandle*>(decoder)->segments.at(port & 1).at(segment).segment;
+}
+
+}  // namespace
+
+extern "C" {
+
+// STIMULUS
+void* wtu_stim_new(int activity, uint32_t fraction, uint64_t seed, uint64_t first_cycle) {
+  return new StimulusHandle{wtu::Stimulus(wtu::Activity(activity & 3), fraction, seed, first_cycle), {}, {}};
+}
+void wtu_stim_free(void* stim) { delete static_cast<StimulusHandle*>(stim); }
+void wtu_stim_next(void* stim) {
+  auto* handle = static_cast<StimulusHandle*>(stim);
+  handle->frame = handle->stimulus.next();
+  handle->beats = wtu::frame_beats(handle->frame);
+}
+void wtu_stim_skip(void* stim, uint64_t cycles) { static_cast<StimulusHandle*>(stim)->stimulus.skip(cycles); }
+uint64_t wtu_stim_cycle(void* stim) { return static_cast<StimulusHandle*>(stim)->frame.cycle; }
+uint64_t wtu_stim_word(void* stim, int bank) { return static_cast<StimulusHandle*>(stim)->frame.bank.at(bank); }
+uint64_t wtu_stim_beat(void* stim, int beat) { return static_cast<StimulusHandle*>(stim)->beats.at(beat); }
+uint64_t wtu_idle_beat(void) { return wtu::idle_beat(); }
+uint64_t wtu_training_beat(int k) { return wtu::training_beat(k); }
+
+// CODER
+void* wtu_coder_new(int port, int epoch) { return new CoderHandle{wtu::Coder(port, uint8_t(epoch)), {}}; }
+void wtu_coder_free(void* coder) { delete static_cast<CoderHandle*>(coder); }
+void wtu_coder_set_word(void* coder, int bank, uint64_t word) {
+  static_cast<CoderHandle*>(coder)->frame.bank.at(bank) = word;
+}
+void wtu_coder_frame(void* coder, uint64_t cycle) {
+  auto* handle = static_cast<CoderHandle*>(coder);
+  handle->frame.cycle = cycle;
+  handle->coder.frame(handle->frame);
+  handle->coder.take_pages();
+}
+void wtu_coder_gap(void* coder, uint64_t next_cycle) {
+  static_cast<CoderHandle*>(coder)->coder.gap(next_cycle);
+  static_cast<CoderHandle*>(coder)->coder.take_pages();
+}
+void wtu_coder_flush(void* coder) {
+  static_cast<CoderHandle*>(coder)->coder.flush();
+  static_cast<CoderHandle*>(coder)->coder.take_pages();
+}
+uint64_t wtu_coder_stream_length(void* coder, int bank) {
+  return static_cast<CoderHandle*>(coder)->coder.code_stream(bank).size();
+}
+int wtu_coder_stream_bit(void* coder, int bank, uint64_t index) {
+  return static_cast<CoderHandle*>(coder)->coder.code_stream(bank).at(index);
+}
+uint64_t wtu_coder_coded_bits(void* coder) { return static_cast<CoderHandle*>(coder)->coder.coded_bits(); }
+
+// DECODER
+void* wtu_decoder_new(void) { return new DecoderHandle; }
+void wtu_decoder_free(void* decoder) { delete static_cast<DecoderHandle*>(decoder); }
+void wtu_decoder_feed(void* decoder, uint32_t word) { static_cast<DecoderHandle*>(decoder)->decoder.feed(&word, 1); }
+uint32_t wtu_decoder_ack(void* decoder) { return static_cast<DecoderHandle*>(decoder)->decoder.last_in_order_packet(); }
+void wtu_decoder_refresh(void* decoder) {
+  auto* handle = static_cast<DecoderHandle*>(decoder);
+  for (int port = 0; port < wtu::kPorts; ++port) {
+    handle->traces[port] = handle->decoder.trace(port);
+    handle->segments[port].clear();
+    for (const auto& trace : handle->traces[port])
+      for (const auto& segment : trace.segments) handle->segments[port].push_back({trace.epoch, &segment});
+  }
+}
+int wtu_decoder_segments(void* decoder, int port) {
+  return int(static_cast<DecoderHandle*>(decoder)->segments.at(port & 1).size());
+}
+int wtu_decoder_segment_epoch(void* decoder, int port, int segment) {
+  return static_cast<DecoderHandle*>(decoder)->segments.at(port & 1).at(segment).epoch;
+}
+int wtu_decoder_segment_gap(void* decoder, int port, int segment) {
+  return segment_of(decoder, port, segment).after_gap;
+}
+uint64_t wtu_decoder_segment_first(void* decoder, int port, int segment) {
+  return segment_of(decoder, port, segment).first_cycle;
+}
+uint64_t wtu_decoder_segment_cycles(void* decoder, int port, int segment) {
+  return segment_of(decoder, port, segment).words.size();
+}
+uint64_t wtu_decoder_word(void* decoder, int port, int segment, uint64_t index, int bank) {
+  return segment_of(decoder, port, segment).words.at(index).at(bank);
+}
+uint64_t wtu_decoder_stat(void* decoder, int field) {
+  wtu::Decoder::Stats s = static_cast<DecoderHandle*>(decoder)->decoder.stats();
+  const uint64_t values[] = {s.packets,       s.pages,     s.duplicates,  s.truncated,
+                             s.crc_errors,    s.events,    s.registers,   s.skipped_words,
+                             s.bad_pages,     s.decode_errors, s.discontinuities};
+  return field >= 0 && field < int(sizeof values / sizeof values[0]) ? values[field] : 0;
+}
+
+}  // extern "C"
