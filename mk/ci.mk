@@ -1,0 +1,6 @@
+# CI
+TEST_TARGETS += image-pack
+
+.PHONY: print-test-targets
+print-test-targets:
+	@echo $(LINT_TARGETS) $(TEST_TARGETS)
