@@ -1,0 +1,292 @@
+// Skid buffer of 16 checked frames between a receive clock and the core clock.
+module skid_buffer (
+  // WRITE SIDE
+  input  logic         rx_clk,
+  input  logic         rx_reset,
+  input  logic         rx_fifo_reset,
+  input  logic         write_valid,
+  input  logic [5:0]   write_index,
+  input  logic [63:0]  write_data,
+  input  logic [47:0]  write_cycle,
+  input  logic         write_commit,
+  output logic         write_space,
+
+  // READ SIDE
+  input  logic         core_clk,
+  input  logic         core_reset,
+  input  logic         core_fifo_reset,
+  output logic         pair_valid,
+  input  logic         pair_ready,
+  output logic [127:0] pair_data,
+  output logic [4:0]   pair_index,
+  output logic [47:0]  frame_cycle,
+  output logic         frame_gap,
+  output logic [4:0]   level
+);
+
+  function automatic logic [4:0] to_gray(input logic [4:0] binary);
+    return binary ^ (binary >> 1);
+  endfunction
+
+  function automatic logic [4:0] from_gray(input logic [4:0] gray);
+    logic [4:0] binary;
+    binary[4] = gray[4];
+    for (int i = 3; i >= 0; i--)
+      binary[i] = binary[i+1] ^ gray[i];
+    return binary;
+  endfunction
+
+  // STORAGE
+  // Beat 2k of slot s goes to the even bank and beat 2k+1 to the odd bank,
+  // both at address 32s+k. The cycle number and gap flag of each slot sit
+  // in a small LUT memory so that the read side has them with pair 0.
+  logic [63:0] even_bank [512];
+  logic [63:0] odd_bank  [512];
+  logic [48:0] slot_info [16];
+
+  // COMMITTED COUNT
+  // The count, its synchronisers and the gap flag are kept through a
+  // receive reset. Commits pass through commit_q first because the receive
+  // reset may cut write_commit at any instant.
+  logic [4:0] committed;
+  logic [4:0] committed_plus;          // committed + 1
+  logic [4:0] committed_gray;
+  logic       commit_q;
+  logic       has_committed;
+  logic       gap_pending;
+  logic [4:0] consumed_rx;
+
+  (* async_reg = "true" *) logic [1:0] reset_seen;
+  (* async_reg = "true" *) logic [4:0] consumed_gray_meta;
+  (* async_reg = "true" *) logic [4:0] consumed_gray_rx;
+
+  logic [4:0] consumed_gray;
+
+  always_ff @(posedge rx_clk or posedge rx_fifo_reset)
+    if (rx_fifo_reset) begin
+      committed          <= '0;
+      committed_plus     <= 5'd1;
+      committed_gray     <= '0;
+      commit_q           <= 1'b0;
+      has_committed      <= 1'b0;
+      gap_pending        <= 1'b0;
+      reset_seen         <= '0;
+      consumed_gray_meta <= '0;
+      consumed_gray_rx   <= '0;
+      consumed_rx        <= '0;
+    end else begin
+      commit_q <= write_commit;
+      if (commit_q) begin
+        committed      <= committed_plus;
+        committed_plus <= committed_plus + 5'd1;
+        committed_gray <= to_gray(committed_plus);
+      end
+      has_committed <= has_committed || commit_q;
+
+      // Gap after any receive reset that follows a committed frame
+      /* verilator lint_off SYNCASYNCNET */
+      reset_seen <= {reset_seen[0], rx_reset};
+      /* verilator lint_on SYNCASYNCNET */
+      if (reset_seen[1] && has_committed)
+        gap_pending <= 1'b1;
+      else if (commit_q)
+        gap_pending <= 1'b0;
+
+      consumed_gray_meta <= consumed_gray;
+      consumed_gray_rx   <= consumed_gray_meta;
+      consumed_rx        <= from_gray(consumed_gray_rx);
+    end
+
+  // A frame in commit_q is already counted, so the first beats of a frame
+  // that follows at once go to the slot after it. Every term here is kept
+  // through the receive reset.
+  logic [4:0] slot_count;
+
+  assign slot_count = commit_q ? committed_plus : committed;
+
+  // Fill is registered for timing. The registered value plus this cycle's
+  // commit can only overstate the fill, because frames are only ever taken
+  // away by the read side.
+  logic [4:0] fill_q;
+  logic [5:0] fill_bound;
+  logic       space_now;
+
+  assign fill_bound = 6'(fill_q) + 6'(commit_q);
+  assign space_now  = fill_bound <= 6'd15;
+
+  // The receiver asks one cycle into the frame; the frame in write_commit
+  // is counted too, as it reaches commit_q next.
+  always_ff @(posedge rx_clk or posedge rx_fifo_reset)
+    if (rx_fifo_reset) begin
+      fill_q      <= '0;
+      write_space <= 1'b0;
+    end else begin
+      fill_q      <= slot_count - consumed_rx;
+      write_space <= fill_bound + 6'(write_commit) <= 6'd15;
+    end
+
+  // BEAT WRITES
+  // The slot is always the next one to commit, so a write cut short by the
+  // receive reset can only touch a slot the read side does not own.
+  logic        write_even_q;
+  logic        write_odd_q;
+  logic        info_write_q;
+  logic [8:0]  write_address_q;
+  logic [63:0] write_data_q;
+  logic [3:0]  info_address_q;
+  logic [48:0] info_data_q;
+
+  always_ff @(posedge rx_clk or posedge rx_fifo_reset)
+    if (rx_fifo_reset) begin
+      write_even_q <= 1'b0;
+      write_odd_q  <= 1'b0;
+      info_write_q <= 1'b0;
+    end else begin
+      write_even_q <= write_valid && space_now && !write_index[0];
+      write_odd_q  <= write_valid && space_now && write_index[0];
+      info_write_q <= write_valid && space_now && write_index == 6'd0;
+    end
+
+  always_ff @(posedge rx_clk) begin
+    write_address_q <= {slot_count[3:0], write_index[5:1]};
+    write_data_q    <= write_data;
+    info_address_q  <= slot_count[3:0];
+    info_data_q     <= {gap_pending && !commit_q, write_cycle};
+  end
+
+  always_ff @(posedge rx_clk) begin
+    if (write_even_q)
+      even_bank[write_address_q] <= write_data_q;
+    if (write_odd_q)
+      odd_bank[write_address_q] <= write_data_q;
+    if (info_write_q)
+      slot_info[info_address_q] <= info_data_q;
+  end
+
+  // CONSUMED COUNT
+  // Kept through a core reset like the committed count; a core reset only
+  // restarts the frame being read from its first pair.
+  (* async_reg = "true" *) logic [4:0] committed_gray_meta;
+  (* async_reg = "true" *) logic [4:0] committed_gray_core;
+
+  logic [4:0] committed_core;
+  logic [4:0] consumed;
+  logic       done_q;
+  logic       frame_done;
+
+  always_ff @(posedge core_clk or posedge core_fifo_reset)
+    if (core_fifo_reset) begin
+      committed_gray_meta <= '0;
+      committed_gray_core <= '0;
+      consumed            <= '0;
+      consumed_gray       <= '0;
+      done_q              <= 1'b0;
+    end else begin
+      committed_gray_meta <= committed_gray;
+      committed_gray_core <= committed_gray_meta;
+      done_q              <= frame_done;
+      if (done_q) begin
+        consumed      <= consumed + 5'd1;
+        consumed_gray <= to_gray(consumed + 5'd1);
+      end
+    end
+
+  assign committed_core = from_gray(committed_gray_core);
+
+  logic [4:0] consumed_now;
+
+  assign consumed_now = consumed + 5'(done_q);
+
+  // READ PIPELINE
+  // Stage A is the bank output, which holds while its read enable is low;
+  // stage B is the output register.
+  logic        valid_a;
+  logic        ahead;                  // issue has moved on to the next frame
+  logic [4:0]  issue_pair;
+  logic [4:0]  issue_frame;
+  logic        issue;
+  logic        advance;
+  logic [4:0]  pair_a;
+  logic [47:0] cycle_a;
+  logic        gap_a;
+  logic [63:0] even_a;
+  logic [63:0] odd_a;
+
+  assign issue_frame = consumed_now + 5'(ahead);
+  assign advance     = !pair_valid || pair_ready;
+  assign issue       = issue_frame != committed_core && (!valid_a || advance);
+  assign frame_done  = pair_valid && pair_ready && pair_index == 5'd31;
+
+  always_ff @(posedge core_clk)
+    if (issue) begin
+      even_a          <= even_bank[{issue_frame[3:0], issue_pair}];
+      odd_a           <= odd_bank[{issue_frame[3:0], issue_pair}];
+      {gap_a, cycle_a} <= slot_info[issue_frame[3:0]];
+      pair_a          <= issue_pair;
+    end
+
+  // A FIFO reset empties the pipeline as well.
+  logic read_reset;
+
+  assign read_reset = core_reset || core_fifo_reset;
+
+  always_ff @(posedge core_clk or posedge read_reset)
+    if (read_reset) begin
+      valid_a    <= 1'b0;
+      ahead      <= 1'b0;
+      issue_pair <= '0;
+      pair_valid <= 1'b0;
+    end else begin
+      if (issue)
+        valid_a <= 1'b1;
+      else if (advance)
+        valid_a <= 1'b0;
+      if (advance)
+        pair_valid <= valid_a;
+      if (issue)
+        issue_pair <= issue_pair + 5'd1;
+      if (issue && issue_pair == 5'd31 && !frame_done)
+        ahead <= 1'b1;
+      else if (frame_done && !(issue && issue_pair == 5'd31))
+        ahead <= 1'b0;
+    end
+
+  always_ff @(posedge core_clk)
+    if (advance && valid_a) begin
+      pair_data   <= {odd_a, even_a};
+      pair_index  <= pair_a;
+      frame_cycle <= cycle_a;
+      frame_gap   <= gap_a;
+    end
+
+  // The level stays true through a core reset because credit is built from it.
+  always_ff @(posedge core_clk or posedge core_fifo_reset)
+    if (core_fifo_reset)
+      level <= '0;
+    else
+      level <= committed_core - consumed_now;
+
+`ifndef SYNTHESIS
+  /* verilator lint_off SYNCASYNCNET */
+  // CHECKS
+  logic [4:0] committed_core_last;
+  logic       counting;
+
+  always_ff @(posedge core_clk) begin
+    committed_core_last <= committed_core;
+    counting            <= !core_fifo_reset;
+    if (counting && !core_fifo_reset)
+      assert (5'(committed_core - committed_core_last) <= 5'd1)
+        else $error("skid_buffer: committed count stepped from %0d to %0d", committed_core_last, committed_core);
+    if (!core_fifo_reset)
+      assert (5'(committed_core - consumed) <= 5'd16)
+        else $error("skid_buffer: level %0d above 16", 5'(committed_core - consumed));
+  end
+
+  always_ff @(posedge rx_clk)
+    if (!rx_fifo_reset && write_valid)
+      assert (space_now) else $error("skid_buffer: beat written with the buffer full");
+  /* verilator lint_on SYNCASYNCNET */
+`endif
+
+endmodule
