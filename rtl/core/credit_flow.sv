@@ -1,0 +1,52 @@
+// Credit level of one port from its skid level, and the stall time counter.
+module credit_flow #(
+  parameter int DROP_FRAMES   = 6,       // level + 1 at or above this drops credit
+  parameter int RETURN_FRAMES = 4,       // level + 1 at or below this returns it
+  parameter int US_CYCLES     = 100
+) (
+  input  logic        core_clk,
+  input  logic        core_reset,
+  input  logic        port_up,
+  input  logic [4:0]  level,             // committed frames not yet consumed
+  output logic        credit,
+  output logic [31:0] stall_microseconds
+);
+
+  localparam int US_WIDTH = $clog2(US_CYCLES);
+
+  // LEVEL WITH HYSTERESIS
+  // One frame is always taken to be in reception, hence level + 1.
+  logic [5:0] frames_held;
+  logic       credit_level;
+
+  assign frames_held = {1'b0, level} + 6'd1;
+
+  always_ff @(posedge core_clk or posedge core_reset)
+    if (core_reset)
+      credit_level <= 1'b0;
+    else if (!port_up || frames_held >= 6'(DROP_FRAMES))
+      credit_level <= 1'b0;
+    else if (frames_held <= 6'(RETURN_FRAMES))
+      credit_level <= 1'b1;
+
+  // The pad flop in the cable I/O cell registers this, so credit falls in
+  // the same cycle as link-status.
+  assign credit = credit_level && port_up;
+
+  // STALL TIME
+  logic [US_WIDTH-1:0] low_cycles;
+
+  always_ff @(posedge core_clk or posedge core_reset)
+    if (core_reset) begin
+      low_cycles         <= '0;
+      stall_microseconds <= '0;
+    end else if (!credit) begin
+      if (low_cycles == US_WIDTH'(US_CYCLES - 1)) begin
+        low_cycles         <= '0;
+        stall_microseconds <= stall_microseconds + 32'd1;
+      end else begin
+        low_cycles <= low_cycles + 1'b1;
+      end
+    end
+
+endmodule
