@@ -80,6 +80,8 @@ def main():
                 handle.write(case)
             if run([checker, report_path, "--log", path] + CLOCKS) == 0:
                 failures.append(f"report check accepts a log with {name}")
+        if run([checker, report_path, "--clock", "core_clk=100"]) == 0:
+            failures.append("report check accepts a reported clock without a target")
         unplaced = copy.deepcopy(routed)
         first = next(iter(unplaced["modules"]["top"]["cells"].values()))
         del first["attributes"]["NEXTPNR_BEL"]

@@ -124,7 +124,11 @@ def main():
         lines.append(f"  {name:<18} {achieved:8.2f} MHz  target {target:7.2f} MHz  {verdict}")
         if verdict == "FAIL":
             failures.append(f"{name} reaches {achieved:.2f} MHz against {target:.2f} MHz")
-        if name in expected and abs(target - expected[name]) > TOLERANCE * expected[name]:
+        # Every reported clock needs its own target, so that a dropped --clock cannot
+        # hide an eased constraint.
+        if name not in expected:
+            failures.append(f"{name} is in the report but has no --clock target")
+        elif abs(target - expected[name]) > TOLERANCE * expected[name]:
             failures.append(f"{name} is constrained to {target:.2f} MHz, expected {expected[name]:.2f} MHz")
         if logged is not None:
             if name not in logged:
