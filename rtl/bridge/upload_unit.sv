@@ -1,0 +1,297 @@
+// Upload engine, bridge interface, command parser and register file with their crossing FIFOs.
+module upload_unit (
+  // CLOCKS AND RESETS
+  input  logic             bridge_clk,
+  input  logic             bridge_reset,
+  input  logic             reg_clk,
+  input  logic             reg_reset,
+  input  logic             core_clk,
+  input  logic             core_reset,
+
+  // BRIDGE PIN REGISTERS
+  output logic [31:0]      bridge_write_data,
+  output logic [3:0]       bridge_write_be,
+  output logic             bridge_write_drive,
+  input  logic [31:0]      bridge_read_data,
+  input  logic [3:0]       bridge_read_be,
+  input  logic             bridge_txe_n,
+  input  logic             bridge_rxf_n,
+  output logic             bridge_wr_n,
+  output logic             bridge_rd_n,
+  output logic             bridge_oe_n,
+  output logic             bridge_siwu_n,
+
+  // DRAIN STREAM
+  input  logic             drain_valid,
+  output logic             drain_ready,
+  input  logic [31:0]      drain_data,
+  input  logic             drain_first,
+  input  logic             drain_last,
+  input  logic [31:0]      drain_packet_number,
+  input  logic             drain_abort,
+  output logic             page_done,
+
+  // EVENTS
+  input  logic             event_valid,
+  input  logic [3:0]       event_type,
+  input  logic [95:0]      event_payload,
+  output logic             event_ready,
+  output logic [4:0]       event_free,
+
+  // STATUS SNAPSHOT
+  input  logic [1:0]       port_up,
+  input  logic [1:0]       port_training,
+  input  logic [1:0][31:0] port_frames,
+  input  logic [1:0][31:0] port_check_errors,
+  input  logic [1:0][31:0] port_link_losses,
+  input  logic [1:0][31:0] port_stall_us,
+  input  logic [1:0][47:0] port_last_cycle,
+  input  logic [31:0]      ring_written,
+  input  logic [31:0]      ring_sent,
+  input  logic [31:0]      ring_acknowledged,
+  input  logic [7:0]       epoch,
+  input  logic             flush_complete,
+
+  // CONTROL
+  output logic [1:0]       port_enable,
+  output logic             flush_request,
+  output logic             flush_busy,
+  output logic [31:0]      ack_value,
+  output logic             ack_write,
+
+  // BRIDGE STATUS
+  output logic [15:0]      dropped_command_words,
+  output logic             command_lost,
+  output logic             order_error
+);
+
+  // FIFO RESETS
+  // A crossing FIFO is emptied from both sides at once. The register FIFOs
+  // follow a bridge or a reg reset, the event FIFO a bridge or a core reset.
+  // Each side sees its own domain reset directly and the other one through a
+  // synchroniser, so a side leaves reset with its own domain.
+  logic reg_reset_bridge;
+  logic core_reset_bridge;
+  logic bridge_reset_reg;
+  logic bridge_reset_core;
+  logic link_reset_bridge;
+  logic link_reset_reg;
+  logic event_reset_bridge;
+  logic event_reset_core;
+
+  reset_sync reg_reset_bridge_sync (
+    .clk         (bridge_clk),
+    .async_reset (reg_reset),
+    .reset       (reg_reset_bridge)
+  );
+
+  reset_sync core_reset_bridge_sync (
+    .clk         (bridge_clk),
+    .async_reset (core_reset),
+    .reset       (core_reset_bridge)
+  );
+
+  reset_sync bridge_reset_reg_sync (
+    .clk         (reg_clk),
+    .async_reset (bridge_reset),
+    .reset       (bridge_reset_reg)
+  );
+
+  reset_sync bridge_reset_core_sync (
+    .clk         (core_clk),
+    .async_reset (bridge_reset),
+    .reset       (bridge_reset_core)
+  );
+
+  assign link_reset_bridge  = bridge_reset || reg_reset_bridge;
+  assign link_reset_reg     = reg_reset || bridge_reset_reg;
+  assign event_reset_bridge = bridge_reset || core_reset_bridge;
+  assign event_reset_core   = core_reset || bridge_reset_core;
+
+  // EVENT FIFO
+  logic        queued_event_valid;
+  logic [3:0]  queued_event_type;
+  logic [95:0] queued_event_payload;
+  logic        queued_event_take;
+
+  bridge_fifo #(
+    .WIDTH        (100),
+    .ADDRESS_BITS (4)
+  ) event_fifo (
+    .write_clk   (core_clk),
+    .write_reset (event_reset_core),
+    .write_valid (event_valid),
+    .write_data  ({event_type, event_payload}),
+    .write_ready (event_ready),
+    .write_free  (event_free),
+    .read_clk    (bridge_clk),
+    .read_reset  (event_reset_bridge),
+    .read_valid  (queued_event_valid),
+    .read_data   ({queued_event_type, queued_event_payload}),
+    .read_ready  (queued_event_take)
+  );
+
+  // RESPONSE FIFO
+  logic        response_valid;
+  logic [15:0] response_address;
+  logic [31:0] response_data;
+  logic        response_ready;
+  logic        queued_response_valid;
+  logic [15:0] queued_response_address;
+  logic [31:0] queued_response_data;
+  logic        queued_response_take;
+
+  bridge_fifo #(
+    .WIDTH        (48),
+    .ADDRESS_BITS (4)
+  ) response_fifo (
+    .write_clk   (reg_clk),
+    .write_reset (link_reset_reg),
+    .write_valid (response_valid),
+    .write_data  ({response_address, response_data}),
+    .write_ready (response_ready),
+    .write_free  (),
+    .read_clk    (bridge_clk),
+    .read_reset  (link_reset_bridge),
+    .read_valid  (queued_response_valid),
+    .read_data   ({queued_response_address, queued_response_data}),
+    .read_ready  (queued_response_take)
+  );
+
+  // UPLOAD ENGINE
+  logic        word_valid;
+  logic [31:0] word_data;
+  logic        word_ready;
+
+  upload_engine upload_engine (
+    .clk                 (bridge_clk),
+    .reset               (bridge_reset),
+    .drain_valid         (drain_valid),
+    .drain_ready         (drain_ready),
+    .drain_data          (drain_data),
+    .drain_first         (drain_first),
+    .drain_last          (drain_last),
+    .drain_packet_number (drain_packet_number),
+    .drain_abort         (drain_abort),
+    .response_valid      (queued_response_valid),
+    .response_address    (queued_response_address),
+    .response_data       (queued_response_data),
+    .response_take       (queued_response_take),
+    .event_valid         (queued_event_valid),
+    .event_type          (queued_event_type),
+    .event_payload       (queued_event_payload),
+    .event_take          (queued_event_take),
+    .word_valid          (word_valid),
+    .word_data           (word_data),
+    .word_ready          (word_ready),
+    .page_done           (page_done)
+  );
+
+  // BRIDGE INTERFACE
+  logic        read_valid;
+  logic [31:0] read_word;
+  logic        read_room;
+
+  bridge_interface bridge_interface (
+    .clk         (bridge_clk),
+    .reset       (bridge_reset),
+    .word_valid  (word_valid),
+    .word_data   (word_data),
+    .word_ready  (word_ready),
+    .read_valid  (read_valid),
+    .read_word   (read_word),
+    .read_room   (read_room),
+    .order_error (order_error),
+    .write_data  (bridge_write_data),
+    .write_be    (bridge_write_be),
+    .write_drive (bridge_write_drive),
+    .read_data   (bridge_read_data),
+    .read_be     (bridge_read_be),
+    .txe_n       (bridge_txe_n),
+    .rxf_n       (bridge_rxf_n),
+    .wr_n        (bridge_wr_n),
+    .rd_n        (bridge_rd_n),
+    .oe_n        (bridge_oe_n),
+    .siwu_n      (bridge_siwu_n)
+  );
+
+  // COMMAND PARSER AND FIFO
+  logic        parsed_valid;
+  logic        parsed_write;
+  logic [15:0] parsed_address;
+  logic [31:0] parsed_data;
+  logic        parsed_ready;
+  logic [4:0]  command_free;
+
+  command_parser command_parser (
+    .clk             (bridge_clk),
+    .reset           (bridge_reset),
+    .read_valid      (read_valid),
+    .read_word       (read_word),
+    .read_room       (read_room),
+    .command_valid   (parsed_valid),
+    .command_write   (parsed_write),
+    .command_address (parsed_address),
+    .command_data    (parsed_data),
+    .command_ready   (parsed_ready),
+    .command_free    (command_free),
+    .dropped_words   (dropped_command_words),
+    .command_lost    (command_lost)
+  );
+
+  logic        command_valid;
+  logic        command_write;
+  logic [15:0] command_address;
+  logic [31:0] command_data;
+  logic        command_take;
+
+  bridge_fifo #(
+    .WIDTH        (49),
+    .ADDRESS_BITS (4)
+  ) command_fifo (
+    .write_clk   (bridge_clk),
+    .write_reset (link_reset_bridge),
+    .write_valid (parsed_valid),
+    .write_data  ({parsed_write, parsed_address, parsed_data}),
+    .write_ready (parsed_ready),
+    .write_free  (command_free),
+    .read_clk    (reg_clk),
+    .read_reset  (link_reset_reg),
+    .read_valid  (command_valid),
+    .read_data   ({command_write, command_address, command_data}),
+    .read_ready  (command_take)
+  );
+
+  // REGISTER FILE
+  register_file register_file (
+    .clk               (reg_clk),
+    .reset             (reg_reset),
+    .command_valid     (command_valid),
+    .command_write     (command_write),
+    .command_address   (command_address),
+    .command_data      (command_data),
+    .command_take      (command_take),
+    .response_valid    (response_valid),
+    .response_address  (response_address),
+    .response_data     (response_data),
+    .response_ready    (response_ready),
+    .port_up           (port_up),
+    .port_training     (port_training),
+    .port_frames       (port_frames),
+    .port_check_errors (port_check_errors),
+    .port_link_losses  (port_link_losses),
+    .port_stall_us     (port_stall_us),
+    .port_last_cycle   (port_last_cycle),
+    .ring_written      (ring_written),
+    .ring_sent         (ring_sent),
+    .ring_acknowledged (ring_acknowledged),
+    .epoch             (epoch),
+    .flush_complete    (flush_complete),
+    .port_enable       (port_enable),
+    .flush_request     (flush_request),
+    .flush_busy        (flush_busy),
+    .ack_value         (ack_value),
+    .ack_write         (ack_write)
+  );
+
+endmodule
