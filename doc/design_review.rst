@@ -4,8 +4,12 @@ Design review
 The plan was reviewed before any design work against the requirements, by working
 concrete cases through it and recomputing its budgets. Findings R1 to R11 come from the
 first reading and R12 to R16 from a second reading of the amended plan. R17 is a later
-change of the architecture whose review is still to be done. Every fix is part of the
-specification. The state column gives the state of the covering test or run.
+change of the architecture, the stager write path, and R18 to R25 come from its review
+together with the other changes that the specification made to the plan (urgent queue,
+striping, acknowledged freeing, epoch, pass admission, flush pass, trimmed pages). Rows
+marked RTL are faults of the RTL in progress against the specification, not of the
+architecture. The fixes of R18 to R25 are still to be written into the specification. The
+state column gives the state of the covering test or run.
 
 .. list-table::
    :header-rows: 1
@@ -176,9 +180,104 @@ specification. The state column gives the state of the covering test or run.
      - decoder test in progress, reset test planned with the top-level testbench
    * - R17
      - Stager write path with four write queues per lane, each writing the EBRs of 8
-       banks, added after the review. Architecture change.
-     - pending
-     - Review pending. Working figures in the specification (75 % queue load, 24-word
-       close backlog, 32-entry queues).
-     - To be named by its review.
-     - planned, review of the stager write path
+       banks, added after the review. Reviewed: a queue gets at most 7 words per visit
+       every 4 cycles. All 8 banks closing in one frame give a peak of 28 of 32 entries,
+       a gap pass closing all 8 gives 20 (6 words each). All-toggling load with page
+       headers is 2.10 words per 4 cycles (53 %). Word 3 precedes the close marker.
+     - sound
+     - None for the write path itself. Faults of the other changes are R18 to R25. The
+       RTL holds a bundle in 4 slots per queue instead (at most 4 words, header words in
+       separate RAMs, see R24).
+     - Stager unit testbench, top level with all banks closing in one frame and a gap
+       pass.
+     - planned, with the stager
+   * - R18
+     - An urgent entry is pushed for a half that the reader has already taken from the
+       normal queue, and only normal entries are skipped. A hot bank (one literal per
+       cycle) closes B at 0 us, B waits behind 15 pages, is taken at 29.7 us and copied
+       until 31.7 us, and the open half passes 4,032 bits at 31 us, so (bank, B) enters
+       the urgent queue. B is copied again. With the ring full the copy waits past 61 us,
+       B is reopened and read while written, and the host keeps that torn page and drops
+       the real one.
+     - critical
+     - The reader keeps per bank the closed and taken half and drops any entry, urgent or
+       normal, of a bank with no queued half (as the flush reader RTL does).
+     - Page model with the queues as written (stale entries, planted fault 5), urgent
+       event while the half is being copied.
+     - planned, with the page model and the stager
+   * - R19
+     - Stale normal entries overflow the 128-entry descriptor FIFO. Both ports all-toggling
+       from a new epoch with the host paused: after the ring fills, all 128 banks hold a
+       queued half (128 normal entries) and an open half past 4,032 bits (128 urgent). An
+       ACK frees one slot, the reader serves urgent bank 0, bank 0 closes and pushes a
+       129th entry while its stale one waits behind 127 urgent entries. The descriptor is
+       lost or the stager must stall past admission.
+     - major
+     - Move every descriptor and urgent event at once into per-bank tables in the sram
+       domain and pick the next page from the tables, urgent first, so no entry goes
+       stale. Event FIFOs then only need to cover the crossing.
+     - Page model at full queues, top level with a paused host and all-toggling activity.
+     - planned, with the page model and the top-level testbench
+   * - R20
+     - The ring rules allow reuse of a slot that the drain reader is reading. Ring full,
+       A = 100, bridge reset sets S = 100 and the drain re-reads slot 100. A late ACK of
+       105 sets A = 106 and S = 106, the level W - A allows packet 8,292 into slot 100,
+       and packet 100 goes out torn. If the drain then steps S to 107, packet 106 is never
+       sent and ACK stops at 105 until the ring stalls.
+     - major
+     - State that a slot is not written while the drain reader reads it, that the drain
+       reader sets S = max(S, n + 1) after page n and restarts from A once A has passed
+       it (the page ring RTL does both).
+     - Ring testbench, ACK beyond the page being read after a bridge reset with a full
+       ring.
+     - planned, with the page ring
+   * - R21
+     - A flush pass with the ring full waits for the host. Ring full, host requests a
+       flush and stops acknowledging until flush busy clears. The pass stops at the first
+       bank with a queued half, which needs a slot, which needs an ACK, so FLUSH_DONE
+       never comes and the port stays stalled.
+     - minor
+     - The interface states that the host keeps reading and acknowledging pages while a
+       flush is busy, and that FLUSH_DONE comes ahead of the flushed pages.
+     - Top level, flush request with a full ring and acknowledges resumed later.
+     - planned, with the top-level testbench
+   * - R22
+     - The core reset has no source of its own. The clock and reset plan asserts it only
+       with the all-domain reset, which also clears the epoch, so every epoch in use is 1
+       and the rules for a core reset alone never apply in the design. With a source,
+       256 core resets without a page in between bring the same epoch back, and new START
+       pages with sequence 0 are dropped as duplicates.
+     - minor
+     - Name the source of a core reset alone, or state that only the testbench forces
+       one. The decoder also restarts a bank at a START page.
+     - Core reset alone in the top-level testbench, decoder test with a repeated epoch.
+     - planned, with the top-level testbench and the decoder tests
+   * - R23
+     - The stager LUT figure is too low. A 32 x 45-bit queue in distributed RAM takes
+       24 DPR16X4 of 3 slices each, about 200 LUTs, so 16 queues take about 3,200, not
+       1,600, and with the 1,376-LUT OR tree the unit needs about 5,000 against 3,000.
+       The RTL page_stager synthesises (synth_ecp5, not placed) to 6,679 LUT4 and 6,050
+       flip-flops.
+     - minor
+     - Carry the stager at 6,700 LUTs in the budget (about 51,400 in all, 61 %), and
+       check it again in the placed image.
+     - Synthesis utilisation of the stager and of the image.
+     - planned, with the image
+   * - R24
+     - RTL. The stager keeps page words 0 to 2 in 12 header RAMs (3 per lane), so it uses
+       140 EBRs, and the design 174 of 208 (84 %), 84 per port, against 162 in the
+       specification.
+     - minor
+     - Put the 12 header EBRs into the block RAM budget and the floorplan (84 per port
+       still fits the 96 sites of the smaller half), or move the headers to distributed
+       RAM.
+     - Synthesis utilisation, floorplan report.
+     - planned, with the image
+   * - R25
+     - RTL. The flush reader copies all 256 words of every page, not 4 + ceil(used/32).
+       A pass that closes 128 nearly empty pages then takes 128 x 264 sram cycles
+       (253 us) instead of about 13 us, and writes 32,768 words into the ring.
+     - minor
+     - Stop the copy after word 4 + ceil(used/32) - 1, taking used from word 3.
+     - Stager testbench, word count per copied page after a flush pass.
+     - planned, with the stager
