@@ -1,0 +1,624 @@
+#include <svdpi.h>
+
+#include <algorithm>
+#include <array>
+#include <cstdint>
+#include <cstdio>
+#include <cstring>
+#include <deque>
+#include <fstream>
+#include <map>
+#include <memory>
+#include <set>
+#include <sstream>
+#include <string>
+#include <vector>
+
+#include "wtu/files.hpp"
+#include "wtu/model.hpp"
+
+namespace {
+
+// SENT FRAMES
+enum class FrameState { kSending, kComplete, kAbandoned };
+
+struct SentFrame {
+  wtu::Frame frame;
+  uint64_t start_ps = 0, end_ps = 0;
+  bool corrupt = false;
+  FrameState state = FrameState::kSending;
+};
+
+struct Window { uint64_t from_ps, to_ps; };
+
+struct Port {
+  std::unique_ptr<wtu::Stimulus> stimulus;
+  std::vector<wtu::Frame> file_frames;
+  size_t file_next = 0;
+  bool from_file = false;
+  int64_t budget = 0;                     // frames still to start, -1 unlimited
+  std::array<uint64_t, 66> beats{};
+  std::vector<SentFrame> sent;
+  std::map<uint64_t, size_t> by_cycle;
+  std::vector<Window> risk;
+  int expected_segments = -1;
+  int expected_epochs = -1;
+};
+
+std::array<Port, 2> ports;
+
+// UPSTREAM PACKETS
+struct ReceivedPage {
+  uint32_t number;
+  std::vector<uint32_t> payload;          // page words 0..3 and the used body words
+  wtu::PageHeader header;
+};
+
+struct RegisterAnswer { uint32_t address, data; };
+
+struct Upstream {
+  std::vector<uint32_t> words;
+  size_t position = 0;
+  wtu::Decoder decoder;
+  std::vector<ReceivedPage> pages;
+  std::deque<RegisterAnswer> answers;
+  std::array<std::vector<uint64_t>, 2> flush_done;
+  std::array<std::array<int, 3>, 2> link_events{};   // [port][event]
+  std::array<std::vector<int>, 2> down_causes;
+  uint64_t packets = 0, truncated = 0, other = 0;
+} upstream;
+
+bool allow_duplicates = false;
+bool allow_truncated = false;
+
+bool header_plausible(uint32_t header) {
+  const uint32_t type = (header >> 20) & 0xF;
+  const uint32_t count = header & 0xFFFF;
+  if ((header >> 24) != wtu::kPacketSync || ((header >> 16) & 0xF) != 0)
+    return false;
+  if (type == wtu::kPacketPage)
+    return count >= 4 && count <= 256;
+  if (type == wtu::kPacketRegister)
+    return count == 2;
+  if (type == wtu::kPacketLinkEvent || type == wtu::kPacketFlushDone)
+    return count == 3;
+  return false;
+}
+
+void take_packet(const uint32_t* packet, size_t count) {
+  const int type = (packet[0] >> 20) & 0xF;
+  const uint32_t* payload = packet + 2;
+  upstream.packets++;
+  if (type == wtu::kPacketPage) {
+    ReceivedPage page;
+    page.number = packet[1];
+    page.payload.assign(payload, payload + count);
+    wtu::Page raw{};
+    std::copy(payload, payload + std::min<size_t>(count, 256), raw.begin());
+    page.header = wtu::page_header(raw);
+    upstream.pages.push_back(std::move(page));
+  } else if (type == wtu::kPacketRegister) {
+    upstream.answers.push_back({payload[0] & 0xFFFF, payload[1]});
+  } else if (type == wtu::kPacketLinkEvent) {
+    const int port = payload[0] & 1;
+    const int event = (payload[0] >> 8) & 0xFF;
+    const int cause = (payload[0] >> 16) & 0xFF;
+    if (event == wtu::kLinkDown || event == wtu::kLinkUp)
+      upstream.link_events[port][event]++;
+    if (event == wtu::kLinkDown)
+      upstream.down_causes[port].push_back(cause);
+  } else if (type == wtu::kPacketFlushDone) {
+    const int port = payload[0] & 1;
+    upstream.flush_done[port].push_back(uint64_t(payload[1]) | (uint64_t(payload[2] & 0xFFFF) << 32));
+  } else {
+    upstream.other++;
+  }
+}
+
+void parse_upstream() {
+  auto& words = upstream.words;
+  while (upstream.position < words.size()) {
+    const uint32_t header = words[upstream.position];
+    if (!header_plausible(header)) {
+      upstream.position++;
+      continue;
+    }
+    const size_t count = header & 0xFFFF;
+    if (words.size() - upstream.position < count + 3)
+      return;
+    const uint32_t crc = wtu::crc32_words(&words[upstream.position], count + 2);
+    if (crc != words[upstream.position + count + 2]) {
+      upstream.truncated++;
+      upstream.position++;
+      continue;
+    }
+    take_packet(&words[upstream.position], count);
+    upstream.position += count + 3;
+  }
+}
+
+const char* state_name(FrameState state) {
+  switch (state) {
+    case FrameState::kSending: return "sending";
+    case FrameState::kComplete: return "complete";
+    default: return "abandoned";
+  }
+}
+
+bool at_risk(const Port& port, const SentFrame& sent) {
+  for (const Window& window : port.risk)
+    if (sent.end_ps >= window.from_ps && sent.start_ps <= window.to_ps)
+      return true;
+  return false;
+}
+
+// CHECKS
+struct Checker {
+  int errors = 0;
+  std::string label;
+
+  void fail(const std::string& message) {
+    errors++;
+    if (errors <= 40)
+      std::printf("ERROR %s: %s\n", label.c_str(), message.c_str());
+  }
+};
+
+std::string hex(uint64_t value) {
+  char text[24];
+  std::snprintf(text, sizeof text, "%llx", static_cast<unsigned long long>(value));
+  return text;
+}
+
+// Words of one decoded trace against the frames the emulator sent.
+void check_trace(Checker& check, int p, const std::vector<wtu::PortTrace>& traces,
+                 std::set<uint64_t>& decoded) {
+  const Port& port = ports[p];
+  for (const auto& trace : traces)
+    for (const auto& segment : trace.segments)
+      for (size_t index = 0; index < segment.words.size(); index++) {
+        const uint64_t cycle = segment.first_cycle + index;
+        if (!decoded.insert(cycle).second)
+          check.fail("port " + std::to_string(p) + " cycle " + hex(cycle) + " decoded twice");
+        auto found = port.by_cycle.find(cycle);
+        if (found == port.by_cycle.end()) {
+          check.fail("port " + std::to_string(p) + " cycle " + hex(cycle) + " decoded but never sent");
+          continue;
+        }
+        const SentFrame& sent = port.sent[found->second];
+        if (sent.state != FrameState::kComplete || sent.corrupt)
+          check.fail("port " + std::to_string(p) + " cycle " + hex(cycle) + " decoded but it was " +
+                     (sent.corrupt ? "sent with a bad CRC" : state_name(sent.state)));
+        for (int bank = 0; bank < 64; bank++)
+          if (segment.words[index][bank] != sent.frame.bank[bank]) {
+            check.fail("port " + std::to_string(p) + " cycle " + hex(cycle) + " bank " + std::to_string(bank) +
+                       " decoded " + hex(segment.words[index][bank]) + " sent " + hex(sent.frame.bank[bank]));
+            break;
+          }
+      }
+}
+
+// Every received page of one port against the coder model fed with the same frames,
+// gaps and final flush. An epoch with nothing decoded (a page missing or broken, or an
+// epoch cut short by a reset) is modelled from the first cycle of its START pages with
+// every frame sent whole, so that a broken page is still named.
+uint64_t first_decoded(const wtu::PortTrace& trace) {
+  for (const auto& segment : trace.segments)
+    if (!segment.words.empty())
+      return segment.first_cycle;
+  return UINT64_MAX;
+}
+
+void check_pages(Checker& check, int p, const std::vector<wtu::PortTrace>& traces, bool flushed,
+                 uint64_t* model_pages, uint64_t* compared) {
+  const Port& port = ports[p];
+  for (size_t e = 0; e < traces.size(); e++) {
+    const auto& trace = traces[e];
+    const bool final_epoch = e + 1 == traces.size();
+    const uint64_t stop = final_epoch ? UINT64_MAX : first_decoded(traces[e + 1]);
+    std::vector<wtu::Segment> segments;
+    for (const auto& segment : trace.segments)
+      if (!segment.words.empty())
+        segments.push_back(segment);
+    if (segments.empty()) {
+      uint64_t start = UINT64_MAX;
+      for (const auto& page : upstream.pages)
+        if (page.header.port == p && page.header.epoch == trace.epoch && page.header.start)
+          start = std::min(start, page.header.first_cycle);
+      if (start == UINT64_MAX) {
+        std::printf("%s: port %d epoch %d has no START page, its pages are not compared\n", check.label.c_str(),
+                    p, trace.epoch);
+        continue;
+      }
+      segments.push_back({start, true, {}});
+    }
+
+    wtu::Coder coder(p, trace.epoch);
+    coder.set_recording(false);
+    uint64_t last = 0;
+    for (const auto& segment : segments) {
+      coder.gap(segment.first_cycle);
+      for (size_t index = 0; index < segment.words.size(); index++) {
+        auto found = port.by_cycle.find(segment.first_cycle + index);
+        if (found != port.by_cycle.end())
+          coder.frame(port.sent[found->second].frame);
+      }
+      last = segment.first_cycle + segment.words.size() - 1;
+    }
+    // Frames coded but not decoded: on to the next epoch's first frame
+    if (!final_epoch || segments.back().words.empty())
+      for (uint64_t cycle = last + 1; cycle < stop; cycle++) {
+        auto found = port.by_cycle.find(cycle);
+        if (found == port.by_cycle.end() || port.sent[found->second].state != FrameState::kComplete ||
+            port.sent[found->second].corrupt)
+          break;
+        coder.frame(port.sent[found->second].frame);
+      }
+    if (final_epoch && flushed)
+      coder.flush();
+
+    std::map<std::pair<int, int>, wtu::Page> model;
+    for (const auto& page : coder.take_pages()) {
+      const auto header = wtu::page_header(page);
+      model[{header.bank, header.sequence}] = page;
+    }
+    *model_pages += model.size();
+
+    std::set<std::pair<int, int>> seen;
+    for (const auto& page : upstream.pages) {
+      if (page.header.port != p || page.header.epoch != trace.epoch)
+        continue;
+      const std::pair<int, int> key{page.header.bank, page.header.sequence};
+      seen.insert(key);
+      auto found = model.find(key);
+      std::string name = "port " + std::to_string(p) + " epoch " + std::to_string(trace.epoch) + " bank " +
+                         std::to_string(key.first) + " page " + std::to_string(key.second) + " (packet " +
+                         std::to_string(page.number) + ")";
+      if (found == model.end()) {
+        check.fail(name + " is not a page of the model");
+        continue;
+      }
+      const auto packet = wtu::page_packet(page.number, found->second);
+      const std::vector<uint32_t> expected(packet.begin() + 2, packet.end() - 1);
+      (*compared)++;
+      if (expected.size() != page.payload.size()) {
+        check.fail(name + " has " + std::to_string(page.payload.size()) + " words, the model " +
+                   std::to_string(expected.size()));
+        continue;
+      }
+      for (size_t word = 0; word < expected.size(); word++)
+        if (expected[word] != page.payload[word]) {
+          check.fail(name + " word " + std::to_string(word) + " is " + hex(page.payload[word]) + ", the model " +
+                     hex(expected[word]));
+          break;
+        }
+    }
+    if (final_epoch && flushed)
+      for (const auto& entry : model)
+        if (!seen.count(entry.first))
+          check.fail("port " + std::to_string(p) + " epoch " + std::to_string(trace.epoch) + " bank " +
+                     std::to_string(entry.first.first) + " page " + std::to_string(entry.first.second) +
+                     " of the model never arrived");
+  }
+}
+
+}  // namespace
+
+extern "C" {
+
+// EMULATOR STIMULUS
+void tb_emulator_generator(int port, int activity, int fraction, long long seed, long long first_cycle,
+                           long long frames) {
+  Port& target = ports.at(port & 1);
+  target.stimulus = std::make_unique<wtu::Stimulus>(wtu::Activity(activity & 3), uint32_t(fraction),
+                                                    uint64_t(seed), uint64_t(first_cycle));
+  target.from_file = false;
+  target.budget = frames;
+}
+
+int tb_emulator_file(int port, const char* path, long long frames) {
+  Port& target = ports.at(port & 1);
+  std::ifstream in(path);
+  if (!in) {
+    std::printf("ERROR cannot open the frame file %s\n", path);
+    return -1;
+  }
+  try {
+    wtu::FrameReader reader(in);
+    wtu::StreamEvent event;
+    while (reader.next(&event))
+      if (event.kind == wtu::StreamEvent::kFrame)
+        target.file_frames.push_back(event.frame);
+  } catch (const std::exception& error) {
+    std::printf("ERROR frame file %s: %s\n", path, error.what());
+    return -1;
+  }
+  target.from_file = true;
+  target.file_next = 0;
+  target.budget = frames < 0 ? int64_t(target.file_frames.size())
+                             : std::min<int64_t>(frames, int64_t(target.file_frames.size()));
+  return int(target.file_frames.size());
+}
+
+void tb_emulator_budget(int port, long long frames) { ports.at(port & 1).budget = frames; }
+
+int tb_emulator_frames_left(int port) {
+  const Port& target = ports.at(port & 1);
+  if (!target.stimulus && !target.from_file)
+    return 0;
+  return target.budget != 0;
+}
+
+unsigned long long tb_emulator_frame_begin(int port, unsigned long long now_ps, int corrupt,
+                                           unsigned long long jump) {
+  Port& target = ports.at(port & 1);
+  SentFrame sent;
+  if (target.from_file) {
+    sent.frame = target.file_frames.at(target.file_next++);
+  } else {
+    if (jump)
+      target.stimulus->skip(jump);
+    sent.frame = target.stimulus->next();
+  }
+  if (target.budget > 0)
+    target.budget--;
+  target.beats = wtu::frame_beats(sent.frame);
+  if (corrupt)
+    target.beats[65] ^= 1ull << 7;
+  sent.start_ps = now_ps;
+  sent.corrupt = corrupt != 0;
+  target.by_cycle[sent.frame.cycle] = target.sent.size();
+  target.sent.push_back(sent);
+  return sent.frame.cycle;
+}
+
+unsigned long long tb_emulator_frame_beat(int port, int beat) { return ports.at(port & 1).beats.at(beat); }
+
+void tb_emulator_frame_end(int port, unsigned long long now_ps, int abandoned) {
+  Port& target = ports.at(port & 1);
+  if (target.sent.empty())
+    return;
+  SentFrame& sent = target.sent.back();
+  sent.end_ps = now_ps;
+  sent.state = abandoned ? FrameState::kAbandoned : FrameState::kComplete;
+}
+
+// Cycle of the last complete frame and the number sent, for the host's end of test
+unsigned long long tb_emulator_last_cycle(int port) {
+  const Port& target = ports.at(port & 1);
+  for (auto it = target.sent.rbegin(); it != target.sent.rend(); ++it)
+    if (it->state == FrameState::kComplete && !it->corrupt)
+      return it->frame.cycle;
+  return 0;
+}
+
+long long tb_emulator_complete_frames(int port) {
+  long long count = 0;
+  for (const auto& sent : ports.at(port & 1).sent)
+    count += sent.state == FrameState::kComplete && !sent.corrupt;
+  return count;
+}
+
+// UPSTREAM
+void usb_bridge_upstream(const char* /*name*/, unsigned int word) {
+  upstream.words.push_back(word);
+  upstream.decoder.feed(&upstream.words.back(), 1);
+  parse_upstream();
+}
+
+unsigned int tb_host_ack_value() { return upstream.decoder.last_in_order_packet(); }
+
+int tb_host_register(int address, unsigned int* data) {
+  for (auto it = upstream.answers.begin(); it != upstream.answers.end(); ++it)
+    if (int(it->address) == address) {
+      *data = it->data;
+      upstream.answers.erase(it);
+      return 1;
+    }
+  return 0;
+}
+
+int tb_host_flush_done(int port, unsigned long long* cycle) {
+  const auto& done = upstream.flush_done.at(port & 1);
+  *cycle = done.empty() ? 0 : done.back();
+  return int(done.size());
+}
+
+int tb_host_link_events(int port, int event) { return upstream.link_events.at(port & 1).at(event & 3); }
+
+long long tb_host_words() { return (long long)upstream.words.size(); }
+long long tb_host_pages() { return (long long)upstream.pages.size(); }
+
+// CHECK SETTINGS
+void tb_check_risk(int port, unsigned long long from_ps, unsigned long long to_ps) {
+  ports.at(port & 1).risk.push_back({from_ps, to_ps});
+}
+
+void tb_check_expect(int port, int segments, int epochs) {
+  ports.at(port & 1).expected_segments = segments;
+  ports.at(port & 1).expected_epochs = epochs;
+}
+
+void tb_check_allow(int duplicates, int truncated) {
+  allow_duplicates = duplicates != 0;
+  allow_truncated = truncated != 0;
+}
+
+// FINAL CHECK
+// Returns the number of errors, each printed.
+int tb_check_run(const char* label, int flushed, const char* dump_prefix) {
+  Checker check;
+  check.label = label;
+  const auto stats = upstream.decoder.stats();
+
+  for (int p = 0; p < 2; p++) {
+    const Port& port = ports[p];
+    const auto traces = upstream.decoder.trace(p);
+    std::set<uint64_t> decoded;
+    check_trace(check, p, traces, decoded);
+
+    // Every frame sent whole outside a fault window must be in the trace
+    uint64_t required = 0, missing = 0;
+    for (const auto& sent : port.sent) {
+      if (sent.state != FrameState::kComplete || sent.corrupt || at_risk(port, sent))
+        continue;
+      required++;
+      if (!decoded.count(sent.frame.cycle)) {
+        if (++missing <= 5)
+          check.fail("port " + std::to_string(p) + " cycle " + hex(sent.frame.cycle) + " sent whole at " +
+                     std::to_string(sent.start_ps / 1000) + " ns is missing from the trace");
+      }
+    }
+    if (missing > 5)
+      check.fail("port " + std::to_string(p) + ": " + std::to_string(missing) + " frames missing in all");
+
+    int segments = 0;
+    for (const auto& trace : traces)
+      for (const auto& segment : trace.segments)
+        segments += !segment.words.empty();
+    if (port.expected_segments >= 0 && segments != port.expected_segments)
+      check.fail("port " + std::to_string(p) + " has " + std::to_string(segments) + " trace segments, expected " +
+                 std::to_string(port.expected_segments));
+    // The epoch is 1 after power-up and steps at the end of every core reset
+    if (port.expected_epochs >= 0 && (traces.empty() || traces.back().epoch != port.expected_epochs))
+      check.fail("port " + std::to_string(p) + " ends in epoch " +
+                 (traces.empty() ? std::string("none") : std::to_string(traces.back().epoch)) + ", expected " +
+                 std::to_string(port.expected_epochs));
+    if (!port.sent.empty() && decoded.empty())
+      check.fail("port " + std::to_string(p) + ": nothing decoded");
+
+    uint64_t model_pages = 0, compared = 0;
+    check_pages(check, p, traces, flushed != 0, &model_pages, &compared);
+
+    if (flushed) {
+      unsigned long long done_cycle = 0;
+      const int done = tb_host_flush_done(p, &done_cycle);
+      const uint64_t last = decoded.empty() ? 0 : *decoded.rbegin();
+      if (done == 0)
+        check.fail("port " + std::to_string(p) + ": no FLUSH_DONE packet");
+      else if (done_cycle != last)
+        check.fail("port " + std::to_string(p) + ": FLUSH_DONE carries cycle " + hex(done_cycle) +
+                   ", the last decoded cycle is " + hex(last));
+    }
+
+    std::printf("%s: port %d sent %zu frames, %llu required, %zu decoded in %d segments over %zu epochs, "
+                "%llu pages compared with %llu model pages\n",
+                label, p, port.sent.size(), (unsigned long long)required, decoded.size(), segments, traces.size(),
+                (unsigned long long)compared, (unsigned long long)model_pages);
+  }
+
+  if (!allow_truncated && (upstream.truncated || stats.truncated))
+    check.fail(std::to_string(upstream.truncated) + " truncated or bad packets upstream");
+  if (!allow_duplicates && stats.duplicates)
+    check.fail(std::to_string(stats.duplicates) + " duplicate pages upstream");
+  if (stats.bad_pages || stats.decode_errors)
+    check.fail("decoder found " + std::to_string(stats.bad_pages) + " bad pages and " +
+               std::to_string(stats.decode_errors) + " pages whose codes do not parse");
+  std::printf("%s: %zu upstream words, %llu packets, %zu pages, %llu duplicates, %llu truncated, "
+              "%llu discontinuities\n",
+              label, upstream.words.size(), (unsigned long long)upstream.packets, upstream.pages.size(),
+              (unsigned long long)stats.duplicates, (unsigned long long)upstream.truncated,
+              (unsigned long long)stats.discontinuities);
+
+  if (dump_prefix && *dump_prefix) {
+    wtu::write_words(std::string(dump_prefix) + ".upstream.bin", upstream.words);
+    std::ofstream trace(std::string(dump_prefix) + ".trace.txt");
+    for (int p = 0; p < 2; p++)
+      wtu::write_trace(trace, p, upstream.decoder.trace(p));
+  }
+  return check.errors;
+}
+
+// Down events of one port with the given cause, or with any cause but it when negative
+int tb_host_down_events(int port, int cause) {
+  int count = 0;
+  for (int seen : upstream.down_causes.at(port & 1))
+    count += cause >= 0 ? seen == cause : seen != -cause;
+  return count;
+}
+
+}  // extern "C"
+
+// CABLE-LEVEL CHECKS
+// The cable testbench reads the skid buffers directly; each bank pair is checked here.
+namespace {
+struct PairState {
+  std::set<uint64_t> consumed;
+  uint64_t current = 0;
+  int next_pair = 0;
+  bool started = false;
+  int gaps = 0;
+  int errors = 0;
+};
+std::array<PairState, 2> pair_states;
+
+void pair_fail(int port, const std::string& message) {
+  if (++pair_states[port].errors <= 20)
+    std::printf("ERROR port %d: %s\n", port, message.c_str());
+}
+}  // namespace
+
+extern "C" int tb_cable_pair(int port, unsigned long long cycle, int gap, int index, unsigned long long low,
+                             unsigned long long high) {
+  Port& target = ports.at(port & 1);
+  PairState& state = pair_states.at(port & 1);
+  const int before = state.errors;
+  if (index != state.next_pair)
+    pair_fail(port, "pair " + std::to_string(index) + " where pair " + std::to_string(state.next_pair) + " was due");
+  if (index == 0) {
+    // The specification (Link training) gives the gap flag to the first frame
+    // committed after every training, the first one after power-up included
+    if (!state.started && !gap)
+      pair_fail(port, "first frame " + hex(cycle) + " after the first training has no gap flag");
+    if (state.started && cycle != state.current + 1 && !gap)
+      pair_fail(port, "cycle " + hex(cycle) + " follows " + hex(state.current) + " without the gap flag");
+    if (gap && state.started)
+      state.gaps++;
+    if (!state.consumed.insert(cycle).second)
+      pair_fail(port, "cycle " + hex(cycle) + " read twice");
+    state.current = cycle;
+    state.started = true;
+  }
+  state.next_pair = (index + 1) % 32;
+  auto found = target.by_cycle.find(cycle);
+  if (found == target.by_cycle.end()) {
+    pair_fail(port, "cycle " + hex(cycle) + " was never sent");
+  } else {
+    const SentFrame& sent = target.sent[found->second];
+    if (sent.corrupt || sent.state != FrameState::kComplete)
+      pair_fail(port, "cycle " + hex(cycle) + " committed but it was " +
+                      (sent.corrupt ? "sent with a bad CRC" : state_name(sent.state)));
+    if (sent.frame.bank[2 * index] != low || sent.frame.bank[2 * index + 1] != high)
+      pair_fail(port, "cycle " + hex(cycle) + " pair " + std::to_string(index) + " reads " + hex(high) + "_" +
+                      hex(low) + ", sent " + hex(sent.frame.bank[2 * index + 1]) + "_" +
+                      hex(sent.frame.bank[2 * index]));
+  }
+  return state.errors - before;
+}
+
+extern "C" int tb_cable_check(const char* label) {
+  int errors = 0;
+  for (int p = 0; p < 2; p++) {
+    const Port& port = ports[p];
+    PairState& state = pair_states[p];
+    errors += state.errors;
+    uint64_t required = 0, missing = 0;
+    for (const auto& sent : port.sent) {
+      if (sent.state != FrameState::kComplete || sent.corrupt || at_risk(port, sent))
+        continue;
+      required++;
+      if (!state.consumed.count(sent.frame.cycle) && ++missing <= 5)
+        std::printf("ERROR %s: port %d cycle %s sent whole at %llu ns was never read\n", label, p,
+                    hex(sent.frame.cycle).c_str(), (unsigned long long)(sent.start_ps / 1000));
+    }
+    errors += int(missing);
+    if (port.expected_segments >= 0 && state.gaps + 1 != port.expected_segments) {
+      std::printf("ERROR %s: port %d read %d gap flags, expected %d\n", label, p, state.gaps,
+                  port.expected_segments - 1);
+      errors++;
+    }
+    std::printf("%s: port %d sent %zu frames, %llu required, %zu read, %d gap flags\n", label, p, port.sent.size(),
+                (unsigned long long)required, state.consumed.size(), state.gaps);
+  }
+  return errors;
+}
