@@ -29,7 +29,9 @@ module rx_port (
   output logic [4:0]   pair_index,
   output logic [47:0]  frame_cycle,
   output logic         frame_gap,
-  output logic [4:0]   level
+  output logic [4:0]   level,
+  output logic         frame_committed,
+  output logic [47:0]  last_commit_cycle
 );
 
   logic        beat_valid;
@@ -81,7 +83,9 @@ module rx_port (
     .pair_index      (pair_index),
     .frame_cycle     (frame_cycle),
     .frame_gap       (frame_gap),
-    .level           (level)
+    .level           (level),
+    .frame_committed   (frame_committed),
+    .last_commit_cycle (last_commit_cycle)
   );
 
 endmodule

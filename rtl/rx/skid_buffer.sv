@@ -21,7 +21,9 @@ module skid_buffer (
   output logic [4:0]   pair_index,
   output logic [47:0]  frame_cycle,
   output logic         frame_gap,
-  output logic [4:0]   level
+  output logic [4:0]   level,
+  output logic         frame_committed,     // one cycle per commit seen
+  output logic [47:0]  last_commit_cycle
 );
 
   function automatic logic [4:0] to_gray(input logic [4:0] binary);
@@ -257,6 +259,23 @@ module skid_buffer (
       pair_index  <= pair_a;
       frame_cycle <= cycle_a;
       frame_gap   <= gap_a;
+    end
+
+  // LAST COMMIT
+  // The newest committed slot is never the one being written, so its cycle
+  // number is stable while it is read here.
+  logic [4:0] committed_core_q;
+
+  always_ff @(posedge core_clk or posedge core_fifo_reset)
+    if (core_fifo_reset) begin
+      committed_core_q  <= '0;
+      frame_committed   <= 1'b0;
+      last_commit_cycle <= '0;
+    end else begin
+      committed_core_q <= committed_core;
+      frame_committed  <= committed_core != committed_core_q;
+      if (committed_core != committed_core_q)
+        last_commit_cycle <= slot_info[4'(committed_core - 5'd1)][47:0];
     end
 
   // The level stays true through a core reset because credit is built from it.

@@ -47,6 +47,8 @@ module rx_tb;
   logic [47:0]  frame_cycle;
   logic         frame_gap;
   logic [4:0]   level;
+  logic         frame_committed;
+  logic [47:0]  last_commit_cycle;
 
   rx_port dut (.*);
 
