@@ -1,0 +1,158 @@
+// Port admission: reads bank pairs from the skid buffer and inserts gap and flush passes.
+module port_admission
+  import coder_pkg::*;
+(
+    input  logic             core_clk,
+    input  logic             core_reset,
+
+    // SKID BUFFER
+    input  logic             pair_valid,
+    output logic             pair_ready,
+    input  logic [127:0]     pair_data,
+    input  logic [4:0]       pair_index,
+    input  logic [47:0]      frame_cycle,
+    input  logic             frame_gap,
+
+    // FLUSH
+    input  logic             flush_request,      // one-cycle pulse
+    output logic             flush_busy,
+    output logic [47:0]      flush_cycle,        // last coded cycle, for FLUSH_DONE
+    input  logic             lane_flush_done,    // last bundle of a flush pass left lane 0
+
+    // PAGE STATE
+    input  logic [63:0]      bank_room_ok,
+    input  logic [63:0]      other_half_free,
+
+    // VISITS TO BOTH LANES
+    output logic             visit_valid,
+    output visit_kind_t      visit_kind,
+    output logic [4:0]       visit_k,
+    output logic [1:0][63:0] visit_word,
+    output logic [47:0]      visit_cycle,
+    output logic             visit_last
+);
+
+  // PASS AND FRAME STATE
+  visit_kind_t pass_kind;      // VISIT_FRAME when no pass runs
+  logic [4:0]  k;
+  logic        in_frame;
+  logic        gap_done;       // gap pass ran for the frame at the head
+  logic        flush_pending;
+  logic [47:0] last_cycle;
+  logic [47:0] pass_cycle;
+
+  // No pair is taken while the port is in reset or in its release cycle
+  logic running;
+
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset) running <= 1'b0;
+    else running <= 1'b1;
+  end
+
+  // ADMISSION RULE
+  logic even_room, odd_room, even_free, odd_free;
+  logic frame_ok, pass_ok, at_boundary, start_flush, start_gap, frame_allowed, issue;
+
+  always_comb begin
+    even_room = bank_room_ok[{k, 1'b0}];
+    odd_room  = bank_room_ok[{k, 1'b1}];
+    even_free = other_half_free[{k, 1'b0}];
+    odd_free  = other_half_free[{k, 1'b1}];
+    frame_ok  = (even_room || even_free) && (odd_room || odd_free);
+    pass_ok   = even_free && odd_free;
+
+    at_boundary   = !in_frame && pass_kind == VISIT_FRAME;
+    start_flush   = at_boundary && flush_pending;
+    start_gap     = at_boundary && !flush_pending && pair_valid && frame_gap && !gap_done;
+    frame_allowed = running && pass_kind == VISIT_FRAME && pair_valid
+                    && (in_frame || (!flush_pending && (!frame_gap || gap_done)));
+
+    pair_ready = frame_allowed && frame_ok;
+    issue      = pass_kind == VISIT_FRAME ? pair_ready : running && pass_ok;
+  end
+
+  // LAST CODED CYCLE
+  // Taken from the visit register to keep the admission decision off its
+  // enables. A flush pass may start in the very next cycle, so it reads the
+  // visit register directly then.
+  logic frame_end;
+  assign frame_end = visit_valid && visit_kind == VISIT_FRAME && visit_last;
+
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset) last_cycle <= '0;
+    else if (frame_end) last_cycle <= visit_cycle;
+  end
+
+  // SEQUENCING
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset) begin
+      pass_kind     <= VISIT_FRAME;
+      k             <= 5'd0;
+      in_frame      <= 1'b0;
+      gap_done      <= 1'b0;
+      flush_pending <= 1'b0;
+      pass_cycle    <= '0;
+    end else begin
+      if (start_flush) begin
+        pass_kind  <= VISIT_FLUSH;
+        pass_cycle <= (frame_end ? visit_cycle : last_cycle) + 48'd1;
+      end else if (start_gap) begin
+        pass_kind  <= VISIT_GAP;
+        pass_cycle <= frame_cycle;
+      end
+
+      // A request during a pass asks for one more pass
+      if (flush_request) flush_pending <= 1'b1;
+      else if (start_flush) flush_pending <= 1'b0;
+
+      if (issue) begin
+        k <= k + 5'd1;
+        if (pass_kind == VISIT_FRAME) begin
+          in_frame <= k != 5'd31;
+          if (k == 5'd31) gap_done <= 1'b0;
+        end else if (k == 5'd31) begin
+          pass_kind <= VISIT_FRAME;
+          if (pass_kind == VISIT_GAP) gap_done <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // VISIT REGISTER
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset) visit_valid <= 1'b0;
+    else visit_valid <= issue;
+  end
+
+  always_ff @(posedge core_clk) begin
+    visit_kind  <= pass_kind;
+    visit_k     <= k;
+    visit_word  <= pass_kind == VISIT_FRAME ? pair_data : '0;
+    visit_cycle <= pass_kind == VISIT_FRAME ? frame_cycle : pass_cycle;
+    visit_last  <= k == 5'd31;
+  end
+
+  // FLUSH STATUS
+  logic flush_draining;  // last visit of a pass still in the lanes
+
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset) flush_draining <= 1'b0;
+    else if (issue && pass_kind == VISIT_FLUSH && k == 5'd31) flush_draining <= 1'b1;
+    else if (lane_flush_done) flush_draining <= 1'b0;
+  end
+
+  assign flush_cycle = last_cycle;
+  assign flush_busy  = flush_pending || pass_kind == VISIT_FLUSH || flush_draining;
+
+  // CHECKS
+`ifndef SYNTHESIS
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset) begin
+    end else if (pair_valid && pass_kind == VISIT_FRAME) begin
+      assert (pair_index == k)
+        else $error("port_admission: pair %0d presented while expecting %0d", pair_index, k);
+    end
+  end
+`endif
+
+endmodule

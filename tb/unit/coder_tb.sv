@@ -1,0 +1,73 @@
+// Developer testbench top for one coder port, driven and checked from coder_tb.cpp.
+module coder_tb
+  import coder_pkg::*;
+#(
+    parameter bit PORT = 1'b1,
+    parameter int FREE_DELAY = 4   // stager cycles from a bundle to other_half_free
+) (
+    input  logic                  core_clk,
+    input  logic                  core_reset,
+    input  logic [7:0]            epoch,
+
+    input  logic                  pair_valid,
+    output logic                  pair_ready,
+    input  logic [127:0]          pair_data,
+    input  logic [4:0]            pair_index,
+    input  logic [47:0]           frame_cycle,
+    input  logic                  frame_gap,
+
+    input  logic                  flush_request,
+    output logic                  flush_busy,
+    output logic                  flush_done,
+    output logic [47:0]           flush_cycle,
+
+    input  logic [63:0]           stager_half_free,
+    output logic [1:0]            bundle_valid,
+    output logic [1:0][4:0]       bundle_k,
+    output logic [1:0][1:0]       bundle_old_count,
+    output logic [1:0][1:0][8:0]  bundle_old_address,
+    output logic [1:0][1:0][31:0] bundle_old_data,
+    output logic [1:0]            bundle_close,
+    output logic [1:0]            bundle_close_half,
+    output logic [1:0][31:0]      bundle_close_word,
+    output logic [1:0]            bundle_open,
+    output logic [1:0]            bundle_open_half,
+    output logic [1:0][2:0][31:0] bundle_open_word,
+    output logic [1:0][1:0]       bundle_new_count,
+    output logic [1:0][2:0][8:0]  bundle_new_address,
+    output logic [1:0][2:0][31:0] bundle_new_data,
+    output logic [1:0]            half_full_crossed
+);
+
+  // STAGER LATENCY
+  // The C++ stand-in updates its half states as soon as it sees a bundle.
+  // The delay line gives other_half_free the lag of a real stager.
+  logic [FREE_DELAY-1:0][63:0] free_delay;
+  logic [63:0]                 other_half_free;
+
+  always_ff @(posedge core_clk) free_delay <= {free_delay[FREE_DELAY-2:0], stager_half_free};
+  assign other_half_free = free_delay[FREE_DELAY-1];
+
+  coder_port #(.PORT(PORT)) dut (.*);
+
+  // BUNDLE SHAPE
+  always_ff @(posedge core_clk) begin
+    if (!core_reset) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        if (bundle_valid[lane]) begin
+          assert (bundle_old_count[lane] <= 2'd2) else $error("coder_tb: lane %0d old count %0d", lane, bundle_old_count[lane]);
+          assert (!bundle_close[lane] || bundle_open[lane]) else $error("coder_tb: lane %0d close without open", lane);
+          assert (!bundle_close[lane] || bundle_open_half[lane] != bundle_close_half[lane])
+            else $error("coder_tb: lane %0d reopens the closed half", lane);
+          assert (bundle_close[lane] || bundle_old_count[lane] == 2'd0)
+            else $error("coder_tb: lane %0d old words without a close", lane);
+        end else begin
+          assert (!bundle_close[lane] && !bundle_open[lane] && bundle_old_count[lane] == 2'd0
+                  && bundle_new_count[lane] == 2'd0)
+            else $error("coder_tb: lane %0d writes without a bundle", lane);
+        end
+      end
+    end
+  end
+
+endmodule
