@@ -69,8 +69,9 @@ The checks against the PLL limits of the ECP5 family data sheet:
 - Outputs 50 to 133.33 MHz, inside 3.125 to 400 MHz.
 
 An output with divider N is at 0 degrees when its coarse phase is N - 1 VCO cycles and its
-fine phase is 0. The phases only matter for how the three outputs line up, and since all
-crossings are asynchronous no logic depends on it.
+fine phase is 0, and the RTL sets the values of the table. These phases only decide how
+the three outputs line up, and since all crossings are asynchronous no logic depends on
+them.
 
 Deskew PLL
 ----------
@@ -79,8 +80,9 @@ The bridge clock pin ``bridge_clk`` is on ULC_GPLL1T_IN, the dedicated input of 
 upper-left EHXPLLL. That PLL runs with CLKI_DIV 1, CLKFB_DIV 1, CLKOP_DIV 4 (VCO 400 MHz),
 CLKOP_CPHASE 3 and FPHASE 0, and takes its feedback (FEEDBK_PATH CLKOP) from the
 globally buffered ``bridge_pll_clk`` net. The feedback then includes the clock tree, so the
-clock at the bridge I/O registers lines up with the clock at the pin. nextpnr does not model
-this compensation, so the bridge timing budget in the interface document carries it as an
+clock at the bridge I/O registers lines up with the clock at the pin. Here the phase
+matters, since the bridge pins are timed against it. nextpnr does not model this
+compensation, so the bridge timing budget in the interface specification carries it as an
 assumed figure.
 
 Resets
@@ -95,29 +97,39 @@ Reset           Asserted by                                   Also resets
 ==============  ============================================  ===================================
 all domains     ``board_reset_n`` low, or the system PLL not  epoch counter (back to 0)
                 locked
-core_reset      all-domain reset                              flush reader and both ends of the
-                                                              descriptor, urgent and free-half
-                                                              FIFOs (through an sram_clk copy)
+core_reset      all-domain reset, a sram reset, or CONTROL    flush reader and both ends of the
+                RESTART held for four reg_clk cycles          stager's event and free-half
+                                                              FIFOs (through an sram_clk copy),
+                                                              both ends of the event FIFO
 sram_reset      all-domain reset                              ring pointers and ring sequence
                                                               number
-reg_reset       all-domain reset                              register file, pending snapshots
-rx0_reset       all-domain reset, or port 0 going down in     receive logic of port 0, not the
-                the core-domain link monitor                  skid committed count and its
-                                                              synchronisers
+reg_reset       all-domain reset                              register file, both ends of the
+                                                              command and response FIFOs
+rx0_reset       all-domain reset, a core reset, or port 0     receive logic of port 0, not the
+                going down in the core-domain link monitor    skid counts
 rx1_reset       as rx0_reset, for port 1                      as rx0_reset, for port 1
-bridge_reset    all-domain reset, the deskew PLL not locked,  both ends of the drain FIFO and of
-                or no bridge clock edge for 2 us              the command and response FIFOs
+skid resets     ``rx_fifo_reset`` of each port and            skid committed and consumed counts,
+                ``core_fifo_reset``, from the all-domain      their synchronisers, gap flag and
+                reset                                         status toggles
+bridge_reset    all-domain reset, the deskew PLL not locked,  both ends of the drain, command,
+                or no bridge clock edge for 2 us              response and event FIFOs
 ==============  ============================================  ===================================
 
 - The epoch counter is reset only by the all-domain reset. It keeps its value through a
   core reset alone and steps once at the end of each core reset.
 - A core reset alone leaves the ring as it is, so pages already written are still drained.
-  Its copy in sram_clk holds the flush reader and the sram ends of the core FIFOs.
-- The bridge clock is watched from core_clk in the same way as the receive clocks. A
+  Its copy in sram_clk holds the flush reader and the sram ends of the stager FIFOs.
+- rx_fifo_reset and core_fifo_reset are asserted together and released each in its own
+  domain. While a receive clock is absent, rx_fifo_reset stays asserted and the core side
+  sees an empty skid buffer.
+- The bridge clock is to be watched from core_clk in the same way as the receive clocks. A
   divider on ``bridge_pll_clk`` that is never reset feeds a two-flop synchroniser, and no
-  edge for 2 us counts as an absent clock. The bridge reset also reaches the sram ends of
-  the drain FIFO and the reg ends of the command and response FIFOs through synchronised
-  copies, so these FIFOs are always emptied from both sides at once.
+  edge for 2 us counts as an absent clock. The RTL does not contain this watch yet, so at
+  present the bridge reset follows only the all-domain reset and the deskew PLL lock.
+- The bridge reset also reaches the sram ends of the drain FIFO and the reg and core ends
+  of the command, response and event FIFOs through synchronised copies, and the reg and
+  core resets reach the bridge ends of those FIFOs in the same way. Each of these FIFOs is
+  thus emptied from both sides at once.
 - A FIFO read side treats the FIFO as empty while its write side is in reset, and no port
   accepts a transfer while the logic behind it is in reset.
 
@@ -128,7 +140,9 @@ Crossings
 Crossing                 From, to         Kind                                                  Bound (ns)
 =======================  ===============  ====================================================  ==========
 skid frames              rxN, core        EBR FIFO, Gray count of committed frames forward      5.0
-                                          and Gray count of consumed frames back
+                                          and Gray count of consumed frames back, slot cycle
+                                          numbers and gap flags in a LUT memory written
+                                          before the commit
 beat and status toggles  rxN, core        toggle per valid beat and per event, two-flop         5.0
                                           synchronisers, Gray counters for counts
 rx clock probe           rxN, core        rx_clk / 16 square wave from a divider that is        5.0
@@ -137,29 +151,37 @@ receive reset            core, rxN        link monitor into the rx reset synchro
                                           CLKDIVF reset and ECLKSYNCB stop (asynchronous)
 receive settings         reg, rxN         quasi-static, changed only while the port is          5.0
                                           down, two-flop synchronisers
-page data                core, sram       the page EBRs, written on core_clk and read on        none
-                                          sram_clk, ordered by the descriptor FIFO
-page descriptors         core, sram       small FIFO (bank, half), Gray pointers                5.5
-urgent entries           core, sram       small FIFO, Gray pointers                             5.5
-free halves              sram, core       small FIFO, Gray pointers                             5.5
+page data                core, sram       the page and header EBRs, written on core_clk and     none
+                                          read on sram_clk, ordered by the page descriptors
+page descriptors         core, sram       one 16-entry FIFO per lane of close and urgent        5.5
+                                          events (bank, half, urgent), Gray pointers
+free halves              sram, core       4-entry FIFO, Gray pointers                           5.5
 core reset copy          core, sram       reset synchroniser in sram_clk                        5.5
+sram reset copy          sram, core       core reset synchroniser                               5.5
 drain                    sram, bridge     EBR FIFO, Gray pointers both ways                     5.5
-sent count               bridge, sram     Gray count of page packets sent                       5.5
-bridge reset copy        bridge, sram     reset synchroniser in sram_clk                        5.5
+bridge reset copy        bridge, sram     reset synchroniser and level synchroniser in          5.5
+                                          sram_clk
 acknowledge              reg, sram        ACK register, held data and a request toggle          5.5
 ring status              sram, reg        handshake snapshot of the ring counts and flags       5.5
-commands                 bridge, reg      small FIFO, Gray pointers                             7.5
-responses and events     reg, bridge      small FIFO, Gray pointers                             7.5
+commands                 bridge, reg      16-entry FIFO, Gray pointers                          7.5
+responses                reg, bridge      16-entry FIFO, Gray pointers                          7.5
+events                   core, bridge     16-entry FIFO, Gray pointers                          7.5
 bridge reset copy        bridge, reg      reset synchroniser in reg_clk                         7.5
+reg reset copy           reg, bridge      reset synchroniser in bridge_pll_clk                  7.5
+core reset copy          core, bridge     reset synchroniser in bridge_pll_clk                  7.5
+bridge reset copy        bridge, core     reset synchroniser in core_clk                        7.5
 core status              core, reg        handshake snapshot of port counters and epoch         7.5
 control                  reg, core        handshake (port enables, flush request)               7.5
+restart                  reg, core        RESTART held four cycles, core reset synchroniser     7.5
 bridge clock probe       bridge, core     divider that is never reset, two-flop synchroniser    7.5
+                                          (not yet in the RTL)
 =======================  ===============  ====================================================  ==========
 
-N is 0 or 1, and the rx rows hold for both ports. The page EBRs have no fabric path
-between the two clocks. A page's last word is written before its descriptor enters the
-descriptor FIFO, and the FIFO's pointer synchroniser adds at least two sram_clk cycles, so
-the flush reader never reads a half that is still being written.
+N is 0 or 1, and the rx rows hold for both ports. The page and header EBRs have no fabric
+path between the two clocks. A page's close event enters its lane's FIFO one cycle after
+word 3 is written, and the FIFO's pointer synchroniser adds at least two sram_clk cycles,
+so the flush reader never reads a half that is still being written. The ring's sent count
+S stays in the sram domain, since the ring frees slots on ACK alone.
 
 Delay bounds
 ------------

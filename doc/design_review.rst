@@ -8,8 +8,8 @@ change of the architecture, the stager write path, and R18 to R25 come from its 
 together with the other changes that the specification made to the plan (urgent queue,
 striping, acknowledged freeing, epoch, pass admission, flush pass, trimmed pages). Rows
 marked RTL are faults of the RTL in progress against the specification, not of the
-architecture. The fixes of R18 to R25 are still to be written into the specification. The
-state column gives the state of the covering test or run.
+architecture. The state column says where the fix stands (in the specification, in the
+RTL) and the state of the covering test or run.
 
 .. list-table::
    :header-rows: 1
@@ -138,7 +138,8 @@ state column gives the state of the covering test or run.
        keeps an 18-bit reserve, so any pending run fits (used <= 8,046 after every group).
        A pass can stall the port for about 250 us.
      - Gap pass with a queued half, gap pass on pages filled to the reserve, page model.
-     - planned, with the page model, the coder and the top-level testbench
+     - in the specification and the RTL. Coder side in unit-coder (late half release,
+       groups steered to the reserve), page model planned
    * - R13
      - With whole pages in alternate SRAMs, the flush writes one SRAM while the drain reads
        the other, and the two fall into lockstep that limits writes to about 2.2 Gb/s
@@ -148,7 +149,7 @@ state column gives the state of the covering test or run.
        write FIFO per controller. Each SRAM then sees 1.9 Gb/s of writes and 1.1 Gb/s of
        reads, 79 % of its cycles with turnarounds.
      - Full-length run at 3.8 Gb/s of writes with the drain running.
-     - planned, with the page ring and the full runs
+     - in the specification and the RTL. Run planned with the full runs
    * - R14
      - Ring slots are freed when the bridge takes a page, before the host has it. A USB
        reset then loses the pages in the chip's buffers, and the resend cannot reach them.
@@ -157,7 +158,8 @@ state column gives the state of the covering test or run.
        the drain restarts at the oldest unacknowledged slot.
      - Bridge reset with unacknowledged pages, ACK going backwards and beyond the pages
        sent, page model.
-     - planned, with the page ring, the register file and the page model
+     - in the specification and the RTL. Host side (duplicates after a resend) in
+       model-test, ring side and page model planned
    * - R15
      - Flushing in close order stalls a port when one hot bank waits behind 127 pages. At
        one literal per cycle the hot bank fills a page in 61 us, while the pages ahead take
@@ -165,9 +167,10 @@ state column gives the state of the covering test or run.
      - major
      - A normal and an urgent queue. A bank whose open half passes half full while its
        other half is queued is served next. About 15 banks crossing at once are served in
-       time, more stall briefly.
+       time, more stall briefly. The queues are now per-bank tables (R19).
      - Urgent flush with one hot bank behind a full queue, page model.
-     - planned, with the stager, the flush reader and the page model
+     - in the specification and the RTL. Tests planned, with the stager and the page
+       model
    * - R16
      - A core reset alone leaves stale descriptors in the core to sram FIFOs and restarts
        the sequence numbers, so the host cannot tell old pages from new ones and decodes
@@ -177,7 +180,8 @@ state column gives the state of the covering test or run.
        restarts on a change, and a core reset also resets the flush reader and both ends
        of its FIFOs.
      - Core reset alone in mid-traffic, decoder test with an epoch change.
-     - decoder test in progress, reset test planned with the top-level testbench
+     - in the specification and the RTL. Decoder tests in model-test, reset test planned
+       with the top-level testbench
    * - R17
      - Stager write path with four write queues per lane, each writing the EBRs of 8
        banks, added after the review. Reviewed: a queue gets at most 7 words per visit
@@ -186,11 +190,11 @@ state column gives the state of the covering test or run.
        headers is 2.10 words per 4 cycles (53 %). Word 3 precedes the close marker.
      - sound
      - None for the write path itself. Faults of the other changes are R18 to R25. The
-       RTL holds a bundle in 4 slots per queue instead (at most 4 words, header words in
-       separate RAMs, see R24).
+       RTL holds a bundle in 4 slots per queue instead of 32 entries, since the header
+       words go to their own EBRs (R24) and at most 4 words reach a queue.
      - Stager unit testbench, top level with all banks closing in one frame and a gap
        pass.
-     - planned, with the stager
+     - slots in the specification and the RTL. Tests planned, with the stager
    * - R18
      - An urgent entry is pushed for a half that the reader has already taken from the
        normal queue, and only normal entries are skipped. A hot bank (one literal per
@@ -200,11 +204,12 @@ state column gives the state of the covering test or run.
        B is reopened and read while written, and the host keeps that torn page and drops
        the real one.
      - critical
-     - The reader keeps per bank the closed and taken half and drops any entry, urgent or
-       normal, of a bank with no queued half (as the flush reader RTL does).
+     - The reader keeps per bank the closed half and the taken half, and drops every
+       entry, urgent or normal, of a bank that has no queued half.
      - Page model with the queues as written (stale entries, planted fault 5), urgent
        event while the half is being copied.
-     - planned, with the page model and the stager
+     - in the specification and the RTL. Tests planned, with the page model and the
+       stager
    * - R19
      - Stale normal entries overflow the 128-entry descriptor FIFO. Both ports all-toggling
        from a new epoch with the host paused: after the ring fills, all 128 banks hold a
@@ -213,11 +218,12 @@ state column gives the state of the covering test or run.
        129th entry while its stale one waits behind 127 urgent entries. The descriptor is
        lost or the stager must stall past admission.
      - major
-     - Move every descriptor and urgent event at once into per-bank tables in the sram
-       domain and pick the next page from the tables, urgent first, so no entry goes
-       stale. Event FIFOs then only need to cover the crossing.
+     - Close and urgent events go at once into per-bank tables in the sram domain, and
+       the reader picks the next page from the tables, urgent first. The event FIFOs
+       (16 entries per lane) only cover the crossing and are always read.
      - Page model at full queues, top level with a paused host and all-toggling activity.
-     - planned, with the page model and the top-level testbench
+     - in the specification and the RTL. Tests planned, with the page model and the
+       top-level testbench
    * - R20
      - The ring rules allow reuse of a slot that the drain reader is reading. Ring full,
        A = 100, bridge reset sets S = 100 and the drain re-reads slot 100. A late ACK of
@@ -225,22 +231,21 @@ state column gives the state of the covering test or run.
        and packet 100 goes out torn. If the drain then steps S to 107, packet 106 is never
        sent and ACK stops at 105 until the ring stalls.
      - major
-     - State that a slot is not written while the drain reader reads it, that the drain
-       reader sets S = max(S, n + 1) after page n and restarts from A once A has passed
-       it (the page ring RTL does both).
+     - A slot is never written while the drain reader reads it. After page n the drain
+       reader sets S = max(S, n + 1), and it restarts from A once A has passed it.
      - Ring testbench, ACK beyond the page being read after a bridge reset with a full
        ring.
-     - planned, with the page ring
+     - in the specification and the RTL. Test planned, with the page ring
    * - R21
      - A flush pass with the ring full waits for the host. Ring full, host requests a
        flush and stops acknowledging until flush busy clears. The pass stops at the first
        bank with a queued half, which needs a slot, which needs an ACK, so FLUSH_DONE
        never comes and the port stays stalled.
      - minor
-     - The interface states that the host keeps reading and acknowledging pages while a
-       flush is busy, and that FLUSH_DONE comes ahead of the flushed pages.
+     - The host keeps reading and acknowledging pages while a flush is busy. FLUSH_DONE
+       comes ahead of the flushed pages.
      - Top level, flush request with a full ring and acknowledges resumed later.
-     - planned, with the top-level testbench
+     - in the interface specification. Test planned, with the top-level testbench
    * - R22
      - The core reset has no source of its own. The clock and reset plan asserts it only
        with the all-domain reset, which also clears the epoch, so every epoch in use is 1
@@ -248,10 +253,13 @@ state column gives the state of the covering test or run.
        256 core resets without a page in between bring the same epoch back, and new START
        pages with sequence 0 are dropped as duplicates.
      - minor
-     - Name the source of a core reset alone, or state that only the testbench forces
-       one. The decoder also restarts a bank at a START page.
+     - CONTROL bit 8 (RESTART, write 1, reads 0) resets the core domain and starts a new
+       epoch. A sram reset always brings a core reset with it. The decoder also restarts
+       a bank at every START page.
      - Core reset alone in the top-level testbench, decoder test with a repeated epoch.
-     - planned, with the top-level testbench and the decoder tests
+     - in the specification, RESTART in the register file RTL, the START rule not yet in
+       the decoder model. Tests planned, with the top-level testbench and the decoder
+       tests
    * - R23
      - The stager LUT figure is too low. A 32 x 45-bit queue in distributed RAM takes
        24 DPR16X4 of 3 slices each, about 200 LUTs, so 16 queues take about 3,200, not
@@ -259,25 +267,26 @@ state column gives the state of the covering test or run.
        The RTL page_stager synthesises (synth_ecp5, not placed) to 6,679 LUT4 and 6,050
        flip-flops.
      - minor
-     - Carry the stager at 6,700 LUTs in the budget (about 51,400 in all, 61 %), and
-       check it again in the placed image.
+     - Carry the stager at about 6,700 LUTs (51,400 in all, 61 %) until placement gives
+       its figure.
      - Synthesis utilisation of the stager and of the image.
-     - planned, with the image
+     - in the specification. Check planned, with the image
    * - R24
      - RTL. The stager keeps page words 0 to 2 in 12 header RAMs (3 per lane), so it uses
        140 EBRs, and the design 174 of 208 (84 %), 84 per port, against 162 in the
        specification.
      - minor
-     - Put the 12 header EBRs into the block RAM budget and the floorplan (84 per port
-       still fits the 96 sites of the smaller half), or move the headers to distributed
-       RAM.
+     - Keep the header EBRs, as built, and count them. With the command and response
+       FIFOs moved to distributed RAM the design uses 172 EBRs of 208 (83 %), 84 per
+       port, which fits the 96 sites of the smaller die half.
      - Synthesis utilisation, floorplan report.
-     - planned, with the image
+     - in the specification and the RTL. Check planned, with the image and the floorplan
    * - R25
      - RTL. The flush reader copies all 256 words of every page, not 4 + ceil(used/32).
        A pass that closes 128 nearly empty pages then takes 128 x 264 sram cycles
        (253 us) instead of about 13 us, and writes 32,768 words into the ring.
      - minor
-     - Stop the copy after word 4 + ceil(used/32) - 1, taking used from word 3.
+     - Not decided. The specification describes whole-page copies as built and counts
+       256 words per page in the SRAM budget, and the drain still trims each page.
      - Stager testbench, word count per copied page after a flush pass.
-     - planned, with the stager
+     - open

@@ -92,7 +92,8 @@ an I/O cell clocked by sram_clk.
      - word address
    * - sramN_data[35:0]
      - inout
-     - [31:0] page word, [35:32] parity, driven 0 on writes and ignored on reads
+     - [31:0] page word, [35:32] parity, driven 0 on writes and ignored on reads. Byte
+       lane i is data[8i+7:8i] with parity data[32+i]
    * - sramN_cen_n
      - out
      - clock enable, low except in reset
@@ -107,10 +108,10 @@ an I/O cell clocked by sram_clk.
      - low, every cycle loads a new address (no bursts)
    * - sramN_oe_n
      - out
-     - low during read data cycles, high otherwise and in reset
+     - low from R2 to R4 of every read (see Cycles), high otherwise and in reset
    * - sramN_bw_n[3:0]
      - out
-     - all low on writes (whole words)
+     - byte write of lane i on bw_n[i], all low on writes (whole words)
 
 The board ties the SRAM's other chip enables active, MODE to linear burst and ZZ low.
 
@@ -119,19 +120,23 @@ Addressing
 
 The ring has 8,192 slots of 256 page words. Word w of slot s is in SRAM w mod 2 at address
 128s + floor(w/2), so slot s fills addresses 128s to 128s + 127 of each SRAM and the 13
-slot bits are address [19:7]. A page is written as 4 + ceil(used/32) words. The words
-after them keep old contents and are never read.
+slot bits are address [19:7]. Every page is written whole, 256 words, and the drain reads
+back its first 4 + ceil(used/32) words.
 
 Cycles
 ~~~~~~
 
-A cycle's address and control leave the FPGA at a rising edge R0 of sram_clk. For a write
-the FPGA drives the data from R2, two cycles later, so it meets the SRAM's clock edge two
-cycles after the address. For a read the SRAM drives the data after its second clock edge
-following the address, and the FPGA captures it in the input register at R4 with an input
-delay of 1.6 ns (64 taps of 25 ps, assumed). The read latency is thus four sram_clk cycles
-from the address register to the input register. The controller leaves one idle data
-cycle (ce_n high) at every change of direction and otherwise issues a cycle every clock.
+A cycle's address and controls leave the FPGA's pad registers at a rising edge R0 of
+sram_clk. The SRAM samples them at its own clock edge half a cycle after R0, since its
+clock is sram_clk inverted (see sramN_clk). For a write the FPGA drives the data from R2,
+so the SRAM takes it at its clock edge two cycles after the address. For a read the SRAM
+drives the data after the second of its clock edges that follow the address, and the FPGA
+samples it in the input register at the rising edge R4, behind an input delay of 1.6 ns
+(DELAYG, 64 taps of 25 ps, assumed). The read latency is thus four
+sram_clk cycles from the pad address register to the input register. R3 would be too
+early, since the data reaches the input register at least 8.45 ns after R2. The
+controller leaves one idle data cycle (ce_n high) at every change of direction, unless
+the bus was idle already, and otherwise issues a cycle every clock.
 
 Timing budget at 133.33 MHz
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -242,26 +247,31 @@ the rising edge.
      - held high, unused
    * - bridge_reset_n
      - out
-     - low during the all-domain reset, high otherwise
+     - from a reg_clk register, low during the all-domain reset, high otherwise
 
 Write and read cycles
 ~~~~~~~~~~~~~~~~~~~~~
 
 - A word is written at a rising edge where wr_n and txe_n are both low. The FPGA sees
-  txe_n one cycle late through its input register. It therefore keeps the last two words
-  it drove and drives again, in order, every word that met txe_n high.
+  txe_n one cycle late through its input register. It therefore keeps up to four words
+  until the chip has taken them, and when a word meets txe_n high it drives that word and
+  the ones after it again, in order. This relies on txe_n staying high for at least two
+  cycles once it rises (assumed), so that the word after a refused one is refused too.
 - A word is read at a rising edge where oe_n, rd_n and rxf_n are all low. The FPGA keeps
   the captured word only if the rxf_n captured at the same edge was low. It holds rd_n
-  low only while the command FIFO has room for two more words. A word with be other than
-  4'hF is dropped.
+  low only while the command FIFO has room for two more commands, because up to three
+  words are in flight behind rd_n. A word with be other than 4'hF is dropped.
 - Turnaround, write to read. After the last write cycle the FPGA releases data and be,
   drives oe_n low one cycle later and rd_n low the cycle after, so two cycles carry no
   data.
 - Turnaround, read to write. The FPGA raises rd_n and oe_n together and drives data one
   cycle later, after the chip has released the bus.
-- The interface turns to reading when rxf_n is low, at most 64 words after it began
-  writing, and reads until rxf_n goes high. Reads may come in the middle of an upstream
-  packet, which then continues. The upstream word stream is unchanged by this.
+- With rxf_n low and room for two commands, the interface turns to reading after at most
+  64 written words, or at once when no upstream word waits or txe_n blocks writes. It
+  reads until rxf_n goes high or the room runs out. The burst count starts full after a
+  reset, so a command that is waiting is read before any upstream word.
+- Reads may come in the middle of an upstream packet, which then continues. The upstream
+  word stream is unchanged by this.
 
 Timing budget at 100 MHz
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -288,6 +298,9 @@ Timing budget at 100 MHz
    * - Deskew PLL phase error at the I/O registers, assumed
      - -0.3 ns
      - 0.3 ns
+   * - Bridge chip txe_n high time once it rises, assumed
+     - 2 cycles
+     - 
    * - Board flight time, assumed
      - 0.3 ns
      - 0.5 ns
@@ -364,7 +377,9 @@ never interleave.
 - LINK_EVENT event 1 is down, 2 is up. Cause 0 is none (port disabled, or an up event),
   1 a bad clock, 2 the symbol timeout, 3 a frame check failure, 4 the training timeout.
   A down event carries the last committed cycle, an up event 0.
-- FLUSH_DONE carries the last coded cycle of the port, 0 if none in this epoch.
+- FLUSH_DONE carries the last coded cycle of the port, 0 if none in this epoch. It is
+  sent when the port's flush pass leaves the coder, so it arrives ahead of the pages that
+  the pass closed.
 - At a packet boundary the order of choice is a register response, then an event, then a
   page.
 
@@ -372,8 +387,10 @@ The host keeps the last page packet number it received in order and writes it to
 drops a packet with a bad sync or CRC and looks for the next sync word after the failed
 header. It drops a page it already holds (same port, bank, epoch and sequence number),
 orders each bank's pages by sequence number and restarts a port's decoding when the epoch
-changes. A page with packet number 0 that follows any number other than 2^32 - 1 shows a
-sram reset, after which the host's in-order count restarts.
+changes. It also restarts a bank at each START page. A page with packet number 0 that follows any number
+other than 2^32 - 1 shows a sram reset, after which the host's in-order count restarts.
+While a flush is busy the host goes on reading packets and writing ACK, because the
+flushed pages may need ring slots that only its acknowledges free.
 
 Commands
 ~~~~~~~~
@@ -425,19 +442,21 @@ wrap.
      - CONTROL
      - RW
      - 0x0000_0003
-     - [0] port 0 enable, [1] port 1 enable, [4] flush request (write 1, reads 0)
+     - [0] port 0 enable, [1] port 1 enable, [4] flush request (write 1, reads 0),
+       [8] RESTART, resets the core domain and starts a new epoch (write 1, reads 0)
    * - 0x003
      - STATUS
      - RO
      -
-     - [0] port 0 up, [1] port 1 up, [2] port 0 training, [3] port 1 training,
-       [4] ring full (W - A = 8,192), [5] ring empty (W = A), [6] flush busy,
-       [15:8] epoch
+     - [0] port 0 up, [1] port 1 up, [2] port 0 training, [3] port 1 training (clock
+       restart steps included), [4] ring full (W - A = 8,192), [5] ring empty (W = A),
+       [6] flush busy, [15:8] epoch
    * - 0x004
      - ACK
      - RW
      - 0xFFFF_FFFF
-     - write, packet number of the last page packet received in order. Read, A - 1
+     - write, packet number of the last page packet received in order. Read, A - 1 from
+       the latest ring snapshot
    * - 0x005
      - RING_WRITTEN
      - RO
@@ -462,12 +481,12 @@ wrap.
      - PORT_CHECK_ERRORS
      - RO
      - 0
-     - frame check failures
+     - check failures reported by the receiver, at most one per training
    * - 0x012 + 16p
      - PORT_LINK_LOSSES
      - RO
      - 0
-     - down events other than a disable
+     - down events with a cause other than 0
    * - 0x013 + 16p
      - PORT_STALL_US
      - RO
@@ -493,8 +512,8 @@ wrap.
   the reg reset. The epoch is reset only by the all-domain reset.
 - Flush busy is set by the write that requests the flush and cleared when both ports'
   FLUSH_DONE events are queued, or when a core reset ends.
-- Every read is answered from a snapshot taken when the command is executed, from core or
-  sram copies. No read waits on a receive clock.
+- Every read is answered at once from the reg_clk copies of the core and sram figures,
+  which handshake snapshots keep up to date. No read waits on a receive clock.
 
 Collisions and order
 --------------------
@@ -514,6 +533,9 @@ Where two requests meet on one address or resource, the outcome is as follows.
      - Ignored, A and S unchanged.
    * - ACK going backwards (below A - 1)
      - Ignored. ACK equal to A - 1 changes nothing.
+   * - ACK read right after an ACK write
+     - Returns A - 1 from the latest ring snapshot, so it may still show the old value.
+       An ignored ACK never shows.
    * - ACK of a page still in the drain FIFO or being sent
      - Taken (the host may not do this). A and S move past it, and the slot may be
        reused after its last word has left the SRAM.
@@ -529,9 +551,15 @@ Where two requests meet on one address or resource, the outcome is as follows.
    * - Flush request during a core reset
      - Dropped, flush busy clears at the end of the reset, no FLUSH_DONE.
    * - Flush request and a gap pass due at the same frame boundary
-     - The flush pass runs first.
+     - The flush pass runs first if the request reached the port before the gap pass
+       started, and right after the gap pass otherwise.
    * - Flush request with a port down or disabled
-     - That port's pass runs at once, on its committed frames only.
+     - That port's pass runs at its next frame boundary, at once if it is reading no
+       frame. Committed frames still waiting are coded after it.
+   * - RESTART write
+     - A core reset. Both ports go down and retrain, the pages still in the stager are
+       lost, the epoch steps, and the committed frames are coded in the new epoch. Pages
+       already in the ring are still sent. A flush in progress ends without FLUSH_DONE.
    * - Register read of a port whose cable is pulled
      - Answered at once from the core copies (counters frozen, STATUS down or training).
    * - PORT_LAST_CYCLE_LO then HI
@@ -539,13 +567,15 @@ Where two requests meet on one address or resource, the outcome is as follows.
    * - CONTROL write that disables a port mid-frame
      - The port goes down within 50 ns of the write reaching the core, the partial frame
        is discarded, committed frames are still coded, and a down event with cause 0 is
-       sent. Enabling it again trains the port, and the first frame carries the gap flag.
+       sent if the port was up. Enabling it again trains the port, and the first frame
+       committed after that carries the gap flag.
    * - Credit drop while a frame is on the cable
      - The frame completes and is committed if it passes its check.
    * - Link-status drop while a frame is on the cable
      - The frame is discarded, and its cycle lies in the marked gap.
    * - Bridge reset in the middle of a packet
      - The packet is cut short and the host drops it. Pages are sent again from A,
-       register answers and events in flight are lost.
+       register answers and events in flight are lost. A port that goes down during the
+       reset stays down until it ends.
    * - Event and page ready at one packet boundary
      - The event goes first, the page follows.

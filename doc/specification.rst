@@ -63,11 +63,11 @@ the register file.
    * - Page stager
      - 1
      - core
-     - 128 page EBRs, write queues, half states, flush queues
+     - 128 page EBRs, 12 header EBRs, write queues, half states, page events
    * - Flush reader
      - 1
      - sram
-     - copies queued pages out of the page EBRs
+     - per-bank queue tables, copies queued pages out of the EBRs
    * - Page ring, ZBT page controllers
      - 1, 2
      - sram
@@ -140,45 +140,61 @@ Link training
 -------------
 
 The receiver gears every lane 1:4 in an IDDRX2F (Q0 is the earliest bit) and delays it in
-its own DELAYF. Training runs only while the port is in the training state, with the
+its own DELAYF. Training starts when the link monitor releases the receive reset, with the
 link-status pair low.
 
-1. Eye centring. For every lane the receiver steps the DELAYF through its whole range and
-   at each setting watches 16 beats for a stable rotation of TRAIN. The lane's delay is
-   set to the middle of its longest stable run of settings.
-2. Bit slip and beat offset. The rotation seen on a lane gives its bit slip (0 to 3), done
-   in fabric, and its beat offset within the 4-beat block.
-3. Deskew. Lanes may arrive up to 2 UI apart. The receiver delays every lane in fabric to
-   line up with the latest one. Since TRAIN repeats every 16 UI, a skew up to 8 UI would
-   still be found without ambiguity.
-4. The receiver reports training done, the link monitor raises link-status, and the
-   receiver waits for idle beats and the first header.
+1. Eye scan. All 16 DELAYF lines step together through their 128 taps. At each tap the
+   receiver waits 8 beats and then compares every lane nibble with the one four beats
+   earlier for 20 beats, and it keeps per lane the widest run of stable taps. The taps of
+   25 ps span 3.2 ns, or 1.9 UI, so the scan always holds one whole eye.
+2. Centring. Each lane is set to the middle of its widest run. A run narrower than 8 taps
+   restarts the scan.
+3. Bit slip and beat offset. The rotation of TRAIN seen on a lane gives its bit slip (0 to
+   3), done in fabric, and its beat offset within the 4-beat block.
+4. Deskew. Lanes may arrive up to 2 UI apart. The receiver delays every lane in fabric to
+   line up with the latest one. It resolves a spread below 8 bits, which covers the 2 UI
+   of the cable and up to 1.9 UI from the choice of eye.
+5. After 16 beats in which all lanes agree, the receiver reports alignment, the link
+   monitor raises link-status, and the receiver waits for idle beats and the first header.
 
-With 128 delay settings and 16 beats at each, a scan takes about 14 us. Training has its
-own timeout of 100 us, counted in core_clk, which ends a training that finds no pattern
-(cause 4). The 2 us symbol window is not armed during training.
+A training pass takes about 4,400 rx_clk cycles (29 us), most of it in the scan. A failure
+in any step restarts the scan. The link monitor ends a training that has not reached
+alignment 100 us after the receive reset was released (cause 4). This timeout is counted
+in core_clk, and the receiver's own timeout in rx_clk is not used.
 
 Once the port is up, the receiver checks every beat between frames (it must be the idle
 pattern or a header with sync 8'hD2) and every frame (sync, CRC, check marker, and a cycle
-number one above the last committed frame). The continuity check is armed only when the
-first header after training is found, and that header's cycle number is the new base. A
-frame enters the skid buffer only when its check beat passes. The first frame committed
-after every training carries the gap flag, so the core runs a gap pass before it. After
-the first training of a core epoch the pages are still empty, and the pass only rewrites
-their open headers.
+number one above the last committed frame). The continuity check is armed at the first
+frame after training, and that frame's cycle number is the new base. A frame enters the
+skid buffer only when its check beat passes and the buffer has a free slot. A frame that
+finds no slot counts as a check failure, as does a beat between frames that is neither
+idle nor a header. The receiver reports only the first failure after a receive reset and
+commits nothing more until the next one.
+
+The first frame committed after a receive reset that followed a committed frame carries
+the gap flag, so the core runs a gap pass before it. The first frame after power-up
+carries none. An epoch's START pages therefore have GAP set only if a retraining came
+before the epoch's first frame, and then the pass only rewrites their open headers.
 
 Skid buffer and credit
 ----------------------
 
 The skid buffer is an asynchronous FIFO of 16 frames. The receiver writes a frame's 64
 payload beats alternately into an even and an odd bank, each 512 entries of 72 bits (two
-EBRs), and the core reads one bank pair (128 bits) per core cycle. The spare 8 bits of
-each beat carry the frame's cycle number and gap flag. The write side publishes a Gray
-count of committed frames, which steps by one per commit, and the read side returns a
-Gray count of consumed frames. Beat addresses are derived from these counts, never
-synchronised on their own. A frame not yet committed is discarded by rewinding the write
-address to the last commit. The committed count and its synchronisers stay outside the
-receive reset.
+EBRs), and the core reads one bank pair (128 bits) per core cycle. The cycle number and
+gap flag of each of the 16 slots are kept in a LUT memory, so the spare 8 bits of the EBR
+words are unused. The write side publishes a Gray count of committed frames, which steps
+by one per commit, and the read side returns a Gray count of consumed frames. Beat
+addresses are derived from these counts, never synchronised on their own. The beats of a
+frame always go to the slot of the next commit, so a frame cut short is simply overwritten
+by the next one.
+
+The committed and consumed counts and their synchronisers are reset only by the
+all-domain reset, through rx_fifo_reset and core_fifo_reset. These two are asserted
+together and released each in its own domain. A receive reset keeps them, and so does a
+core reset alone. After a core reset the committed frames are still there, and the frame
+being read is presented again from pair 0 to the new epoch. The level stays valid through
+a core reset, because credit is built from it.
 
 The core reads at 3.125 M frames/s (32 core cycles per frame) against at most 2 M frames/s
 from the cable, so the skid stays nearly empty unless admission stalls. The credit level
@@ -234,11 +250,11 @@ Both loss detectors are timed in core_clk, which always runs.
   outside 8 to 11 means a bad clock (cause 1), so any clock below 112 MHz or above
   192 MHz is caught, a chattering open input included.
 - Symbol window. The receiver toggles a flag on every good idle, header and check beat.
-  With the port up, no toggle for 2 us of core_clk (200 cycles) means the link is lost
-  (cause 2). Inside a frame the longest stretch without a toggle is the 64 payload beats
-  (427 ns).
-- Frame check. A failed check, or a beat between frames that is neither idle nor a
-  header, takes the port down at once (cause 3).
+  The window is armed when link-status rises. With the port up, no toggle for 2 us of
+  core_clk (200 cycles) means the link is lost (cause 2). Inside a frame the longest
+  stretch without a toggle is the 64 payload beats (427 ns).
+- Frame check. A check failure reported by the receiver takes the port down at once
+  (cause 3).
 
 .. list-table:: Detection budget
    :header-rows: 1
@@ -255,15 +271,53 @@ Both loss detectors are timed in core_clk, which always runs.
    * - Total, against 10 us
      - 2.07 us
 
+Measured from the fault to link-status low, the times are well inside the budget.
+
+.. list-table:: Measured detection
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Fault
+     - Link unit testbench, 40 seeds
+     - Cable testbench, at the pin
+   * - Stuck symbols or lane
+     - 1.62 to 2.03 us
+     - 135 to 535 ns
+   * - Check failure
+     - 0.04 us
+     - CRC error 635 to 1,055 ns, cycle jump 615 to 1,005 ns
+   * - Stopped clock
+     - 0.26 to 1.18 us
+     - 115 to 495 ns
+   * - Chattering clock
+     - 0.27 to 1.76 us
+     - 355 ns
+   * - Pulled cable
+     - 0.20 to 1.23 us
+     - 385 ns
+
 When a port goes down, link-status and credit drop, the receiver is held in reset and its
-partial frame is discarded. The core goes on coding the frames already committed. A
-LINK_EVENT (down, with the cause and the last committed cycle) is queued for the host.
-Retraining starts once the clock count has been inside its window for one whole window.
-The link monitor then stops and restarts the edge clock (ECLKSYNCB stop), pulses the
-CLKDIVF reset, releases the receive reset and enters training. An up event is queued when
-training ends. A port is held down while the event FIFO has fewer than two free entries,
-so events are never dropped. A port disabled in CONTROL goes down with cause 0 and stays
-down until it is enabled again.
+partial frame is discarded. The core goes on coding the frames already committed.
+Retraining starts once the clock count has been inside its window for one whole window
+and the port's events have been taken. The link monitor then stops the edge clock
+(ECLKSYNCB stop), pulses the CLKDIVF reset, starts the edge clock again, releases the
+receive reset and enters training. Each of these steps takes 8 core cycles. STATUS shows
+the port as training from the first step to the end of training. A port disabled in
+CONTROL goes down and stays down until it is enabled again.
+
+Each port has its own queue of two events (one down, one up) in the link monitor. The
+port leaves the down state only when the event FIFO has taken both, so no event is ever
+dropped, and a port that goes down while the bridge is in reset cannot retrain until the
+reset ends. The events are:
+
+- a down event when an up port goes down, with its cause (0 for a disable) and the last
+  committed cycle, which is read 32 core cycles after the receive reset asserts so that
+  no late commit is missed,
+- one down event with cause 4 for every run of failed trainings,
+- an up event when training ends.
+
+A clock or check failure during training, or a disable while the port is not up, sends no
+event.
 
 Coded format
 ------------
@@ -378,6 +432,8 @@ while coding.
   and the group goes at the start of the new page. After every group used <= 8,046, so
   any pending run (one code of at most 18 bits) still fits when a pass closes the page.
 - A page closes when full, in a gap pass or in a flush pass.
+- After a core reset half 0 of every bank is open and half 1 is free. The header of the
+  first page is written with its first group, or by a gap pass that rewrites it.
 - Sequence numbers are 16 bits per bank, start at 0 in each epoch and step per page. A
   bank's pages leave in sequence order and the ring holds at most 8,192 pages, so the
   wrap at 65,536 can never make two pages of one bank ambiguous.
@@ -390,10 +446,11 @@ Epoch
 
 The epoch is an 8-bit counter in every page header. The all-domain reset clears it, and
 it steps at the end of every core reset (the one inside the all-domain reset included, so
-the first epoch after power-up is 1). A core reset alone keeps it. The host decoder
-restarts a port's decoding when the epoch changes, because every bank then starts again
-with a literal against a zero word. Two pages of one port could only be mistaken for the
-same epoch after 256 core resets between them.
+the first epoch after power-up is 1). A core reset alone, which the host asks for with
+CONTROL RESTART, keeps it and steps it. The host decoder restarts a port's decoding when
+the epoch changes, because every bank then starts again with a literal against a zero
+word. It also restarts a bank at every START page, so a run of 256 core resets that
+brings the same epoch back does not make the new pages look like duplicates.
 
 Passes
 ~~~~~~
@@ -410,10 +467,13 @@ port. A pass visits all 32 bank pairs of the port like a frame, one pair per cor
 - Flush pass, asked for by the host (CONTROL flush request). It runs at the port's next
   frame boundary, at once if no frame is waiting. A bank with codes or a pending run emits
   the run, closes its page with FLUSH set and opens the other half with first cycle one
-  above the last coded cycle. Other banks are left alone. When both ports have finished
-  their passes, one FLUSH_DONE event per port carries the last coded cycle (0 if none in
-  this epoch).
-- A flush pass that is due at the same boundary as a gap pass runs first.
+  above the last coded cycle. Other banks are left alone. As soon as the last bundles of
+  the pass leave the coder, the port sends its own FLUSH_DONE event with the last coded
+  cycle (0 if nothing was coded in this epoch).
+- Several flush requests before a pass starts give one pass and one FLUSH_DONE. A request
+  during a pass gives one more pass.
+- At one boundary a flush requested before the gap pass starts runs first, and one
+  requested during the gap pass runs after it.
 - A pass is admitted for a bank pair only when the other half of both banks is free.
 
 Gap and flush rules worked through
@@ -429,7 +489,7 @@ pending run of 40,000 idle cycles when the cable is pulled.
 - Without the wait the pass would have opened B while the flush reader was still copying
   it.
 - The wait is bounded by the flush of the queued pages ahead of B. With all 128 banks
-  queued it is 128 pages of at most 262 sram cycles, about 250 us, while the ring has
+  queued it is 128 pages of 264 sram cycles, about 250 us, while the ring has
   room. The port stalls for that time (its credit drops at 6 frames), which costs
   throughput and never data. With the ring full it lasts until the host acknowledges
   pages.
@@ -478,15 +538,11 @@ for the link monitor.
    * - symbol_toggle, check_fail_toggle
      - out
      - 1 each
-     - per good beat between frames, per failed check
-   * - trained
+     - per good idle, header and check beat, at the first failure after a receive reset
+   * - status_training, status_aligned, status_locked
      - out
-     - 1
-     - training done, level
-   * - frame_count, check_errors
-     - out
-     - 32 each
-     - Gray counts for the counters
+     - 1 each
+     - levels, training runs, all lanes agree, first idle or header beat seen
 
 Skid buffer
 ~~~~~~~~~~~
@@ -525,11 +581,15 @@ stream of bank pairs.
    * - frame_gap
      - out
      - 1
-     - first frame committed after a training
+     - gap flag of the frame presented
    * - level
      - out
      - 5
      - committed frames not yet wholly consumed
+   * - frame_committed, last_commit_cycle
+     - out
+     - 1, 48
+     - one cycle per commit seen, cycle number of the newest committed frame
 
 Port admission
 ~~~~~~~~~~~~~~
@@ -540,7 +600,8 @@ pair is taken only when, for both banks, the open page has room for the largest 
 its reserve (used + 84 + 18 <= 8,064) or the other half is free. A pass pair needs the
 other half free for both banks. Past admission nothing stalls, so no per-bank state is
 read twice within 32 cycles. It inserts a gap pass before a frame with frame_gap and a
-flush pass at the next frame boundary after flush_request.
+flush pass at the next frame boundary after flush_request. pair_ready stays low during a
+core reset and in the first cycle after it.
 
 .. list-table::
    :header-rows: 1
@@ -606,8 +667,10 @@ set the valid bit. Passes leave the store alone.
 Change compactor
 ~~~~~~~~~~~~~~~~
 
-One per lane, fully pipelined (five stages), one bank per core cycle. It counts the
-changed positions of the mask and lists the lowest eight in ascending order.
+One per lane, fully pipelined (five stages, a latency of 5 core cycles), one bank per core
+cycle. It counts the changed positions of the mask and lists the lowest eight in ascending
+order, also when there are more than eight. Its class follows the mask only, and the
+forced first literal is decided by the coder.
 
 .. list-table::
    :header-rows: 1
@@ -642,10 +705,18 @@ Run-length coder and bit packer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 One per lane. Per-bank state (pending run 16, packer residue 31 and fill 5, open half 1,
-word address 8, sequence 16, flags, about 80 bits) sits in 3 EBRs, read and written once
-per visit. It chooses the codes of the visit, applies the page rule and packs the group.
-The room flags for admission (used + 102 <= 8,064) are kept in flops. Per visit it emits
-one bundle to the stager, applied in this order.
+word address 8, sequence 16, START and header-written flags, 79 bits) sits in 3 EBRs,
+read and written once per visit. Valid flops that a core reset clears stand for the
+initial state, since the EBRs are not cleared. It chooses the codes of the visit, applies
+the page rule and packs the group. The room flags for admission (used + 102 <= 8,064) are
+kept in flops.
+
+A pair taken from the skid buffer in cycle t gives its bundle and room flag in cycle
+t + 15. The next visit of the same bank is taken at t + 32 at the earliest, so its state
+has been written back and no bypass is needed. other_half_free must show a close within
+17 cycles of its bundle, so that admission sees it at the bank's next visit.
+
+Per visit the coder emits one bundle to the stager, applied in this order.
 
 .. list-table::
    :header-rows: 1
@@ -670,36 +741,44 @@ Page stager
 ~~~~~~~~~~~
 
 128 page EBRs (512 x 32), one per bank, written on core_clk and read on sram_clk. Half h
-of a bank is words 256h to 256h + 255. Each lane has four write queues and bank k of a
-lane uses queue k mod 4. A queue takes the bundle of its bank every four cycles and writes
+of a bank is words 256h to 256h + 255. The page EBRs hold word 3 and the body. Words 0 to
+2 of every page go to 12 header EBRs, one per lane and header word, at entry (k, half).
+The page EBRs never write words 0 to 2, which read as 0, so the flush reader gathers a
+page from both through one OR tree.
+
+Each lane has four write queues and bank k of a lane uses queue k mod 4. A queue writes
 one word per core cycle into the EBRs of its 8 banks, which share its data and address
-lines. This keeps the write fan-out of a lane at 8 EBRs per net. A page-close marker
-travels through the same queue, so the page's descriptor (bank, half) leaves only after
-its last word is written.
+lines, so the write fan-out of a lane stays at 8 EBRs per net. A queue takes the bundle of
+its bank at most every four cycles and holds it in four word slots, which are empty again
+by the next bundle. The slots take the old words of the closing page, then word 3, then
+the new words. A coder bundle carries at most 3 body words in steady coding, and 6 words
+on a pass close or 7 on a fill close with the header words included. Without the header
+words at most 4 words reach a queue.
 
-A queue gets at most 3 words per 4 cycles in steady coding (84 bits and a 31-bit residue),
-a load of 75 %. A page close adds up to 7 words in one visit (old word, word 3, words 0 to
-2, two new words). If all 8 banks of a queue close in one frame, 56 words arrive against
-32 written, a backlog of 24 words, which clears within three frames, since a bank cannot
-close again for at least 95 groups. We size every queue at 32 entries. This write path is
-new and its review is pending (design review, R17).
-
-Each half is free, open, queued or flushing. other_half_free goes to admission. A closed
-half enters the normal descriptor FIFO. A bank enters the urgent FIFO when its open half
-reaches half full (half_full_crossed) while its other half is still queued.
+A bank's other half is busy from its close until the flush reader returns it, and
+other_half_free goes to admission. Each lane sends events to the flush reader through its
+own 16-entry FIFO, at most one per cycle. A close event (bank, half) leaves one cycle
+after word 3 has been written. An urgent event leaves when the open half reaches half full
+(half_full_crossed) while the other half is still busy.
 
 Flush reader
 ~~~~~~~~~~~~
 
-One reader on sram_clk, one page at a time. It serves the urgent FIFO first and the
-normal FIFO otherwise, and skips a normal entry whose page was already flushed as urgent.
-A bank has at most one queued half, because a page closes only when its other half is
-free, so a bank's pages leave in sequence order. The reader reads the page EBRs through a
-pipelined 128-input OR tree (unselected EBRs hold their outputs at 0) and sends words 0 to
-3 and the used body words (4 + ceil(used/32) words) to the page ring once the ring has a
-free slot. It returns the half through the free-half FIFO after the page's last word is
-read. A core reset resets the reader and both ends of the descriptor, urgent and free-half
-FIFOs.
+One reader on sram_clk, one page at a time. The events go at once into per-bank tables
+in flops: the half of the last close, the half of the last page taken, and an urgent mark
+that copies the closed half at an urgent event and at a take. A bank has at most one
+queued half, because a page closes only when its other half is free. A bank is queued
+while its closed and taken halves differ, and urgent while its mark also equals the
+closed half. An urgent event for a bank with no queued half marks nothing, so a stale
+entry is never copied, and a bank's pages leave in sequence order.
+
+A scan reads the tables of 16 banks per cycle and a whole round in 8 cycles. It keeps the
+lowest urgent and the lowest queued bank of the first group that has one, and the reader
+takes the urgent one first. A page is taken only when the ring has a free slot. The reader
+copies the whole half, 256 words, through a pipelined OR tree of the page and header EBRs
+(unselected EBRs hold their outputs at 0), and returns the half through a 4-entry
+free-half FIFO once its last word has left the EBR. A core reset resets the reader, its
+tables and both ends of the event and free-half FIFOs.
 
 .. list-table::
    :header-rows: 1
@@ -748,13 +827,18 @@ written, and the level is W - A (at most 8,192).
 
 - The ring writer takes the flush reader's stream, sends even words to controller 0 and
   odd words to controller 1, and counts the page in W after its last word has been written
-  to both SRAMs. It discards a page not yet counted when the flush reader is reset.
-- The drain reader reads slot S from both SRAMs in word order, trims it to
-  4 + ceil(used/32) words and pushes it into the drain FIFO (sram to bridge) with its
-  packet number, then steps S. It stops when S = W or the FIFO is full.
+  to both SRAMs. Every page is written whole, 256 words. The writer discards a page not
+  yet counted when the flush reader is reset.
+- The drain reader reads words 0 to 3 of slot S, takes used from word 3, reads the rest of
+  the first 4 + ceil(used/32) words in word order and pushes them into the drain FIFO
+  (sram to bridge) behind its packet number. After page n it sets S = max(S, n + 1). It
+  stops when S = W or the FIFO is full.
 - An ACK of packet number n is taken when n lies from A - 1 to H - 1 (modulo 2^32), where H
   is the highest S reached since the sram reset. Then A = n + 1 and S = max(S, A). Any other
-  value is ignored. A slot is free only once acknowledged.
+  value is ignored. A slot is free only once acknowledged. If A passes the page being
+  read, the drain reader restarts from A.
+- A slot is never written while the drain reader reads it. The next page waits for its
+  slot until the reader has finished there.
 - A bridge reset empties the drain FIFO from both sides and sets S = A, so the drain
   restarts at the oldest unacknowledged page.
 
@@ -770,11 +854,16 @@ Upload engine, bridge interface and command parser
 On bridge_clk. The upload engine builds packets (header, packet number, payload, CRC-32)
 from three sources and chooses between them only between packets, in the order register
 responses, events, pages. Page packets come from the drain FIFO, events (LINK_EVENT,
-FLUSH_DONE) from the event FIFO (core to bridge, 16 entries in distributed RAM), register
-responses from the response FIFO (reg to bridge). The bridge interface drives the FIFO
-bridge pins, and the command parser turns the host's two-word commands into entries of
-the command FIFO (bridge to reg). An entry is published only when both words are in, so a
-command never crosses half made.
+FLUSH_DONE) from the event FIFO (core to bridge), register responses from the response
+FIFO (reg to bridge). The bridge interface drives the FIFO bridge pins, and the command
+parser turns the host's two-word commands into entries of the command FIFO (bridge to
+reg). An entry is published only when both words are in, so a command never crosses half
+made. The event, command and response FIFOs hold 16 entries each in distributed RAM. The
+command and response FIFOs are emptied from both sides by a bridge or a reg reset, the
+event FIFO by a bridge or a core reset.
+
+The parser counts the first words it drops (dropped_command_words, 16 bits), but no
+register shows the count.
 
 Register file
 ~~~~~~~~~~~~~
@@ -783,14 +872,15 @@ On reg_clk. It executes commands in order, answers reads through the response FI
 holds the register map of the interface specification. Port and ring figures come from
 handshake snapshots of core and sram copies, so no access ever waits on a receive clock
 or on a port whose cable is pulled. Port enables and the flush request reach the core by
-handshake, the ACK value reaches the ring by a held value and a request toggle.
+handshake, the ACK value reaches the ring by a held value and a request toggle. RESTART
+is held for four reg_clk cycles and asserts the core reset through its synchroniser.
 
 Credit flow and link monitor
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 One link monitor per port and the credit flow, on core_clk. The link monitor keeps the
-port state (down, training, up), runs the clock and symbol windows and the training
-timeout, drives the receive reset, the CLKDIVF reset pulse and ECLKSYNCB stop, queues the
+port state (down, clock restart, training, up), runs the clock and symbol windows and the
+training timeout, drives the receive reset, the CLKDIVF reset pulse and ECLKSYNCB stop, queues the
 link events and keeps the counters (frames, check errors, link losses, microseconds with
 credit low). The credit flow sets credit high only when the port is up and level + 1 <= 4,
 low when the port is not up or level + 1 >= 6. Link-status is high only in the up state.
@@ -820,9 +910,9 @@ Rates
    * - Stager write queue
      - 4 words per 4 core cycles
      - at most 3 words
-     - 25 %, closes absorbed by depth
+     - 25 %, a close fills all 4 slots
    * - Flush reader
-     - 4.27 Gb/s raw, 4.14 Gb/s with 8 idle cycles per page
+     - 4.27 Gb/s raw, 4.14 Gb/s with 8 idle cycles per 256-word page
      - 3.8 Gb/s of writes
      - 9 %
    * - SRAMs, both
@@ -839,7 +929,8 @@ and 1.1 Gb/s of drain reads at the limit, 3.0 Gb/s against its 4.27 Gb/s raw, or
 its cycles. Runs of 8 accesses with one idle cycle per change of direction cost 1 cycle in
 9, so the controller needs 79 % of its cycles, idle cycles included. The 70 % figure thus
 holds with room. We still take 3.8 Gb/s of writes as the SRAM limit, the requirements'
-figure, although striping would let writes reach the flush reader's 4.14 Gb/s.
+figure, although striping would let writes reach the flush reader's 4.14 Gb/s. Pages are
+written whole, so the limit counts all 256 words of every page.
 
 Compression thresholds
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -849,8 +940,8 @@ time for register traffic and events, which leaves 2.178 Gb/s for page packets. 
 packet carries 4 header words, ceil(used/32) body words and 3 words of packet overhead.
 Over the fill range of a full page (7,963 to 8,046 bits) the code share of a packet is
 lowest at 7,969 bits, 250 body words, 257 packet words, 96.9 %. In the SRAM a page takes
-4 + ceil(used/32) words, and the lowest code share is 7,969 in 254 words, 98.0 %. Pages
-closed early by passes are rare and left out.
+256 words, and the lowest code share is 7,963 bits in 8,192, 97.2 %. Pages closed early
+by passes are rare and left out.
 
 .. list-table::
    :header-rows: 1
@@ -863,12 +954,12 @@ closed early by passes are rare and left out.
      - 2.178 x 0.969 = 2.110 Gb/s
      - 7.8 : 1
    * - SRAM limit
-     - 3.8 x 0.980 = 3.725 Gb/s
+     - 3.8 x 0.972 = 3.694 Gb/s
      - 4.4 : 1
 
 Codes better than 7.8:1 never stall. Between 7.8:1 and 4.4:1 the ring fills. Pages are
-written at up to 467,500 per second (3.8 Gb/s of 254-word pages) and drained at 264,800
-per second (2.178 Gb/s of 257-word packets), so the 8,192 slots last about 40 ms before
+written at up to 463,900 per second (3.8 Gb/s of 256-word pages) and drained at 264,800
+per second (2.178 Gb/s of 257-word packets), so the 8,192 slots last about 41 ms before
 admission stalls at the drain rate. Below 4.4:1 the flush path stalls admission at once.
 The stimulus and the bridge model use these two thresholds.
 
@@ -885,6 +976,9 @@ Block RAM
    * - Page stager
      - 128
      - one 512 x 32 EBR per bank, 64 banks x 2 ports
+   * - Page headers
+     - 12
+     - one 512 x 32 EBR per lane and header word, 4 lanes x 3 words
    * - Skid buffers
      - 8
      - 512 entries x 144 bits, 4 per port
@@ -893,24 +987,24 @@ Block RAM
      - 32 x 64 bits, two 36-bit-wide EBRs per lane, 4 lanes
    * - Coder state
      - 12
-     - 32 x 80 bits, three 36-bit-wide EBRs per lane, 4 lanes
+     - 32 x 79 bits, three 36-bit-wide EBRs per lane, 4 lanes
    * - ZBT write FIFOs
      - 2
      - 512 x 36, one per controller
    * - Drain FIFO
      - 2
      - 1,024 x 36 (word and tag), sram to bridge
-   * - Command and response FIFOs
-     - 2
-     - 512 x 36 each, bridge and reg
    * - Total
-     - 162
-     - of 208, 78 %
+     - 172
+     - of 208, 83 %
 
-The descriptor, urgent and free-half FIFOs (128 x 8 each), the event FIFO and the 16
-stager write queues are in distributed RAM. The unit table of the requirements gives 154
-EBRs. The difference is the coder state (3 EBRs per lane instead of 1, design review R2)
-and the skid buffers (4 per port instead of 3).
+The stager's event and free-half FIFOs, the bridge's event, command and response FIFOs
+and the skid slot tags are in distributed RAM, and the stager write slots are flops. The
+unit table of the requirements gives 154 EBRs. We use 8 more for the coder state (3 per
+lane instead of 1, design review R2), 2 more for the skid buffers (4 per port instead of
+3) and 12 for the page headers (R24), and 4 fewer in the upload unit, whose small FIFOs
+are in distributed RAM. A port needs 84 EBRs, which fit the 96 sites of the smaller die
+half.
 
 Logic
 ~~~~~
@@ -941,8 +1035,8 @@ Logic
      - 11,200
    * - Page stager and flush reader
      - 1
-     - 3,000
-     - 3,000
+     - 6,700
+     - 6,700
    * - ZBT page controller and ring
      - 2
      - 1,800
@@ -958,12 +1052,12 @@ Logic
    * - Total
      -
      -
-     - 47,700 of 83,640, 57 %
+     - 51,400 of 83,640, 61 %
 
-No unit uses a multiplier. The stager's OR tree alone takes about 1,400 LUTs (43 LUT4s
-per bit, 32 bits), and the 16 write queues add about 1,600, so the stager estimate is
-exceeded unless the queues map well into distributed RAM. This is part of the pending
-review of the write path.
+No unit uses a multiplier. The other figures are those of the requirements' unit table.
+The stager alone synthesises to 6,679 LUT4s (synth_ecp5, not placed) against 3,000 in that
+table, so we carry it at 6,700 until the placed image gives its figure (design review,
+R23).
 
 Pins
 ~~~~
@@ -998,8 +1092,9 @@ Resets
 ------
 
 Every domain has its own reset, asserted asynchronously and released in its own clock.
-The sources are in the "Clock and reset plan". A crossing FIFO is emptied only with both
-of its sides in reset, and its read side sees it empty while its write side is in reset.
+The sources are in the "Clock and reset plan". The host resets the core domain alone with
+CONTROL RESTART. A crossing FIFO is emptied only with both of its sides in reset, and its
+read side sees it empty while its write side is in reset.
 No port accepts a transfer while the logic behind it is in reset. Every valid and ready
 port holds ready low, a FIFO holds its write side full and its read side empty, the
 bridge pins stay idle and the SRAMs are deselected. Every port takes a transfer in the
@@ -1017,16 +1112,18 @@ first cycle after its reset ends.
        stop, so the link monitor takes the port down within the symbol window (cause 2)
        and retrains it. The first frame committed after retraining carries the gap flag.
        The other port is not touched.
-     - committed count and its synchronisers, committed frames, the clock divider
+     - committed and consumed counts and their synchronisers, committed frames, the clock
+       divider
    * - core
      - Admission, detectors (valid bits cleared), compactors, coders, stager half states
-       and write queues, link monitors, credit flow and counters are reset, and so are the
-       flush reader and both ends of its descriptor, urgent and free-half FIFOs, both
-       sides of the skid buffers and of the event FIFO. The ring writer drops the page it
-       had not finished. Both ports go down and retrain. Pages still in the stager are
-       lost. The epoch steps at the end, and every bank starts again with a START page
-       and a literal.
-     - epoch, ring contents and pointers, pages already in the ring (still drained)
+       and write slots, link monitors, credit flow and counters are reset, and so are the
+       flush reader with its tables, both ends of the stager's event and free-half FIFOs
+       and both ends of the event FIFO. The skid buffer presents the frame being read
+       again from pair 0. The ring writer drops the page it had not finished. Both ports
+       go down and retrain. Pages still in the stager are lost. The epoch steps at the
+       end, and every bank starts again with a START page and a literal.
+     - epoch, skid contents, counts and level, ring contents and pointers, pages already
+       in the ring (still drained)
    * - sram
      - Ring pointers, ring writer, drain reader, ZBT controllers and both sides of the
        drain FIFO are reset, and the upload engine drops a page packet in progress (the
@@ -1038,7 +1135,8 @@ first cycle after its reset ends.
      - Bridge interface, upload engine and command parser are reset, and so are both
        sides of the drain, command, response and event FIFOs. Commands, responses and
        events in flight are lost. Then S = A, and pages sent but not acknowledged are sent
-       again with their old packet numbers. The host drops them as duplicates.
+       again with their old packet numbers. The host drops them as duplicates. A port
+       that goes down during the reset stays down until it ends.
      - ring, ACK value, counters, coding
    * - reg
      - The register file, its snapshots, the reg side of the ACK crossing and both sides
@@ -1077,9 +1175,10 @@ Results are entered when the models have run.
 Verification plan
 -----------------
 
-At present none of the core data path RTL exists. The pin-level image, the C++ model and
-decoder and the Murphi models are being built, and the change compactor and the cable
-receiver are in progress. Everything else below is planned.
+The units have their RTL and most have a unit testbench, and the board top joins them
+(the pin-level image is built from the same top with placeholder logic). The top-level
+testbench has a scenario for most rows below. The state column says what exists, not what
+has passed.
 
 .. list-table::
    :header-rows: 1
@@ -1089,42 +1188,54 @@ receiver are in progress. Everything else below is planned.
      - Where
      - State
    * - Model unit tests (codes, CRC, pages, passes, decoder, round trip)
-     - make test
-     - in progress
+     - model-test
+     - written
    * - Murphi link and page models
      - make model
      - in progress
    * - Compactor unit testbench against the model's class and positions
-     - make test
-     - planned, with the compactor (in progress)
+     - unit-compactor
+     - written
+   * - Receive port with emulated lanes, skew, jitter and drifting clocks
+     - unit-rx
+     - written
+   * - Link monitors and credit flow, each fault timed and its event checked
+     - unit-link
+     - written
+   * - Coder port against the model, with gaps, flushes, core resets and a slow stager
+     - unit-coder
+     - written
+   * - Bridge, upload engine, command parser and register file
+     - unit-bridge
+     - written
    * - Top level, idle, sparse, all-toggling and bank-edge activity
      - make test
-     - planned
+     - scenario written
    * - Top level, stalls from a slow bridge, just above and below each threshold
      - make test, make full
-     - planned
+     - scenario written
    * - Top level, pulled cable mid-frame and mid-training
      - make test
-     - planned
+     - scenario written
    * - Top level, dead clock and chattering clock, detection inside 10 us
      - make test
-     - planned
+     - scenario written
    * - Top level, CRC error and cycle jump, then a completed retrain
      - make test
-     - planned
+     - scenario written
    * - Top level, each domain reset alone in mid-traffic, and an access in the first
        cycle after each reset ends
      - make test
-     - planned
+     - scenario written
    * - Top level, bridge reset with unacknowledged pages
      - make test
-     - planned
+     - scenario written
    * - Top level, flush pass, gap pass with a queued half, urgent flush
      - make test
      - planned
    * - Line coverage of the RTL, at least 90 %
      - make full
-     - planned
+     - target written
    * - Smoke test on the synthesized netlist
      - make full
      - planned
@@ -1133,7 +1244,7 @@ receiver are in progress. Everything else below is planned.
      - planned
    * - Planted-bug check
      - make test
-     - planned
+     - written
 
 The top-level testbench drives both cables from emulator models (lane skew up to 2 UI,
 drifting clocks, the 8-frame overrun, pulled cables), a ZBT SRAM model run at the minimum
