@@ -13,7 +13,7 @@ image-pack: $(IMAGE_DIR)/wicket_tu.bit
 
 $(IMAGE_DIR)/wicket_tu.json: flow/synth.tcl flow/sources.f $(IMAGE_SOURCES)
 	mkdir -p $(IMAGE_DIR)
-	IMAGE_DIR=$(IMAGE_DIR) yosys -q -l $(IMAGE_DIR)/synth.log -c flow/synth.tcl
+	PLACEHOLDER=1 IMAGE_DIR=$(IMAGE_DIR) yosys -q -l $(IMAGE_DIR)/synth.log -c flow/synth.tcl
 	cat $(IMAGE_DIR)/utilisation.txt
 
 # Also checks every clock against its target and draws the placement

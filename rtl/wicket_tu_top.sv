@@ -1,5 +1,7 @@
-// Pin-level top of the trace uploader with placeholder logic behind the I/O cells.
-module wicket_tu_top (
+// Board top of the trace uploader: clocks, resets and I/O cells around the uploader.
+module wicket_tu_top #(
+  parameter bit PLACEHOLDER = 1'b0     // pin-level image logic instead of the uploader
+) (
   input  logic        osc_clk,
   input  logic        board_reset_n,
   output logic [3:0]  led,
@@ -73,21 +75,34 @@ module wicket_tu_top (
   );
 
   // RESETS
-
+  // The board reset pin and the system PLL lock reset every domain. A sram
+  // reset or CONTROL.RESTART also resets the core, which starts a new epoch.
+  // The skid buffers' counts take the all-domain reset only.
   logic system_reset_async;
   logic bridge_reset_async;
+  logic core_reset_async;
   logic core_reset;
+  logic core_fifo_reset;
   logic sram_reset;
   logic reg_reset;
   logic bridge_reset;
+  logic restart_request;
+  logic [3:0] restart_hold;
 
   assign system_reset_async = !board_reset_n || !system_locked;
   assign bridge_reset_async = system_reset_async || !bridge_locked;
+  assign core_reset_async   = system_reset_async || sram_reset || restart_hold[3];
 
   reset_sync core_reset_sync (
     .clk         (core_clk),
-    .async_reset (system_reset_async),
+    .async_reset (core_reset_async),
     .reset       (core_reset)
+  );
+
+  reset_sync core_fifo_reset_sync (
+    .clk         (core_clk),
+    .async_reset (system_reset_async),
+    .reset       (core_fifo_reset)
   );
 
   reset_sync sram_reset_sync (
@@ -108,9 +123,17 @@ module wicket_tu_top (
     .reset       (bridge_reset)
   );
 
+  // Four reg_clk cycles of RESTART cover eight core_clk cycles.
+  always_ff @(posedge reg_clk or posedge reg_reset)
+    if (reg_reset)
+      restart_hold <= '0;
+    else if (restart_request)
+      restart_hold <= 4'b1111;
+    else
+      restart_hold <= {restart_hold[2:0], 1'b0};
+
   // CABLES
 
-  logic [1:0]  cable_activity;
   logic [63:0] rx0_lane_data;
   logic [63:0] rx1_lane_data;
   logic        rx0_reset;
@@ -144,24 +167,6 @@ module wicket_tu_top (
     .link            (link[0])
   );
 
-  cable_monitor cable0_monitor (
-    .core_clk        (core_clk),
-    .core_reset      (core_reset),
-    .rx_clk          (rx0_clk),
-    .rx_clock_probe  (rx0_clock_probe),
-    .lane_data       (rx0_lane_data),
-    .delay_cflag     (rx0_delay_cflag),
-    .delay_load_n    (rx0_delay_load_n),
-    .delay_move      (rx0_delay_move),
-    .delay_direction (rx0_delay_direction),
-    .eclk_stop       (eclk_stop[0]),
-    .clkdiv_reset    (clkdiv_reset[0]),
-    .rx_reset        (rx0_reset),
-    .credit          (credit[0]),
-    .link            (link[0]),
-    .activity        (cable_activity[0])
-  );
-
   cable_io cable1_io (
     .core_clk        (core_clk),
     .pad_clk         (cable1_clk),
@@ -182,27 +187,7 @@ module wicket_tu_top (
     .link            (link[1])
   );
 
-  cable_monitor cable1_monitor (
-    .core_clk        (core_clk),
-    .core_reset      (core_reset),
-    .rx_clk          (rx1_clk),
-    .rx_clock_probe  (rx1_clock_probe),
-    .lane_data       (rx1_lane_data),
-    .delay_cflag     (rx1_delay_cflag),
-    .delay_load_n    (rx1_delay_load_n),
-    .delay_move      (rx1_delay_move),
-    .delay_direction (rx1_delay_direction),
-    .eclk_stop       (eclk_stop[1]),
-    .clkdiv_reset    (clkdiv_reset[1]),
-    .rx_reset        (rx1_reset),
-    .credit          (credit[1]),
-    .link            (link[1]),
-    .activity        (cable_activity[1])
-  );
-
   // SRAMS
-
-  logic [1:0] sram_error;
 
   logic [19:0] sram0_address_d;
   logic        sram0_adv_ld_d, sram0_cen_n_d, sram0_ce_n_d, sram0_we_n_d, sram0_oe_n_d;
@@ -235,22 +220,6 @@ module wicket_tu_top (
     .pad_data    (sram0_data)
   );
 
-  zbt_exerciser sram0_exerciser (
-    .clk         (sram_clk),
-    .reset       (sram_reset),
-    .address     (sram0_address_d),
-    .adv_ld      (sram0_adv_ld_d),
-    .cen_n       (sram0_cen_n_d),
-    .ce_n        (sram0_ce_n_d),
-    .we_n        (sram0_we_n_d),
-    .oe_n        (sram0_oe_n_d),
-    .bw_n        (sram0_bw_n_d),
-    .write_data  (sram0_write_data),
-    .write_drive (sram0_write_drive),
-    .read_data   (sram0_read_data),
-    .error       (sram_error[0])
-  );
-
   logic [19:0] sram1_address_d;
   logic        sram1_adv_ld_d, sram1_cen_n_d, sram1_ce_n_d, sram1_we_n_d, sram1_oe_n_d;
   logic [3:0]  sram1_bw_n_d;
@@ -280,22 +249,6 @@ module wicket_tu_top (
     .pad_oe_n    (sram1_oe_n),
     .pad_bw_n    (sram1_bw_n),
     .pad_data    (sram1_data)
-  );
-
-  zbt_exerciser sram1_exerciser (
-    .clk         (sram_clk),
-    .reset       (sram_reset),
-    .address     (sram1_address_d),
-    .adv_ld      (sram1_adv_ld_d),
-    .cen_n       (sram1_cen_n_d),
-    .ce_n        (sram1_ce_n_d),
-    .we_n        (sram1_we_n_d),
-    .oe_n        (sram1_oe_n_d),
-    .bw_n        (sram1_bw_n_d),
-    .write_data  (sram1_write_data),
-    .write_drive (sram1_write_drive),
-    .read_data   (sram1_read_data),
-    .error       (sram_error[1])
   );
 
   // BRIDGE
@@ -339,21 +292,205 @@ module wicket_tu_top (
     .pad_reset_n  (bridge_reset_n)
   );
 
-  bridge_loopback bridge_loopback (
-    .clk         (bridge_pll_clk),
-    .reset       (bridge_reset),
-    .read_data   (bridge_read_data),
-    .read_be     (bridge_read_be),
-    .txe_n       (bridge_txe_n_q),
-    .rxf_n       (bridge_rxf_n_q),
-    .write_data  (bridge_write_data),
-    .write_be    (bridge_write_be),
-    .write_drive (bridge_write_drive),
-    .wr_n        (bridge_wr_n_d),
-    .rd_n        (bridge_rd_n_d),
-    .oe_n        (bridge_oe_n_d),
-    .siwu_n      (bridge_siwu_n_d)
-  );
+  // LOGIC BEHIND THE PINS
+
+  logic [1:0] cable_activity;
+  logic [1:0] sram_error;
+
+  if (PLACEHOLDER) begin : gen_image
+    assign restart_request = 1'b0;
+
+    cable_monitor cable0_monitor (
+      .core_clk        (core_clk),
+      .core_reset      (core_reset),
+      .rx_clk          (rx0_clk),
+      .rx_clock_probe  (rx0_clock_probe),
+      .lane_data       (rx0_lane_data),
+      .delay_cflag     (rx0_delay_cflag),
+      .delay_load_n    (rx0_delay_load_n),
+      .delay_move      (rx0_delay_move),
+      .delay_direction (rx0_delay_direction),
+      .eclk_stop       (eclk_stop[0]),
+      .clkdiv_reset    (clkdiv_reset[0]),
+      .rx_reset        (rx0_reset),
+      .credit          (credit[0]),
+      .link            (link[0]),
+      .activity        (cable_activity[0])
+    );
+
+    cable_monitor cable1_monitor (
+      .core_clk        (core_clk),
+      .core_reset      (core_reset),
+      .rx_clk          (rx1_clk),
+      .rx_clock_probe  (rx1_clock_probe),
+      .lane_data       (rx1_lane_data),
+      .delay_cflag     (rx1_delay_cflag),
+      .delay_load_n    (rx1_delay_load_n),
+      .delay_move      (rx1_delay_move),
+      .delay_direction (rx1_delay_direction),
+      .eclk_stop       (eclk_stop[1]),
+      .clkdiv_reset    (clkdiv_reset[1]),
+      .rx_reset        (rx1_reset),
+      .credit          (credit[1]),
+      .link            (link[1]),
+      .activity        (cable_activity[1])
+    );
+
+    zbt_exerciser sram0_exerciser (
+      .clk         (sram_clk),
+      .reset       (sram_reset),
+      .address     (sram0_address_d),
+      .adv_ld      (sram0_adv_ld_d),
+      .cen_n       (sram0_cen_n_d),
+      .ce_n        (sram0_ce_n_d),
+      .we_n        (sram0_we_n_d),
+      .oe_n        (sram0_oe_n_d),
+      .bw_n        (sram0_bw_n_d),
+      .write_data  (sram0_write_data),
+      .write_drive (sram0_write_drive),
+      .read_data   (sram0_read_data),
+      .error       (sram_error[0])
+    );
+
+    zbt_exerciser sram1_exerciser (
+      .clk         (sram_clk),
+      .reset       (sram_reset),
+      .address     (sram1_address_d),
+      .adv_ld      (sram1_adv_ld_d),
+      .cen_n       (sram1_cen_n_d),
+      .ce_n        (sram1_ce_n_d),
+      .we_n        (sram1_we_n_d),
+      .oe_n        (sram1_oe_n_d),
+      .bw_n        (sram1_bw_n_d),
+      .write_data  (sram1_write_data),
+      .write_drive (sram1_write_drive),
+      .read_data   (sram1_read_data),
+      .error       (sram_error[1])
+    );
+
+    bridge_loopback bridge_loopback (
+      .clk         (bridge_pll_clk),
+      .reset       (bridge_reset),
+      .read_data   (bridge_read_data),
+      .read_be     (bridge_read_be),
+      .txe_n       (bridge_txe_n_q),
+      .rxf_n       (bridge_rxf_n_q),
+      .write_data  (bridge_write_data),
+      .write_be    (bridge_write_be),
+      .write_drive (bridge_write_drive),
+      .wr_n        (bridge_wr_n_d),
+      .rd_n        (bridge_rd_n_d),
+      .oe_n        (bridge_oe_n_d),
+      .siwu_n      (bridge_siwu_n_d)
+    );
+  end else begin : gen_uploader
+    logic [1:0] rx_reset_request;
+    logic [1:0] rx_fifo_reset;
+    logic       ring_full;
+
+    // Receive resets follow the link monitor; the skid counts only the all-domain reset.
+    reset_sync rx0_reset_sync (
+      .clk         (rx0_clk),
+      .async_reset (system_reset_async || rx_reset_request[0]),
+      .reset       (rx0_reset)
+    );
+
+    reset_sync rx1_reset_sync (
+      .clk         (rx1_clk),
+      .async_reset (system_reset_async || rx_reset_request[1]),
+      .reset       (rx1_reset)
+    );
+
+    reset_sync rx0_fifo_reset_sync (
+      .clk         (rx0_clk),
+      .async_reset (system_reset_async),
+      .reset       (rx_fifo_reset[0])
+    );
+
+    reset_sync rx1_fifo_reset_sync (
+      .clk         (rx1_clk),
+      .async_reset (system_reset_async),
+      .reset       (rx_fifo_reset[1])
+    );
+
+    logic [1:0][15:0] delay_load_n;
+    logic [1:0][15:0] delay_move;
+    logic [1:0][15:0] delay_direction;
+    logic [1:0][19:0] sram_address;
+    logic [1:0]       sram_adv_ld;
+    logic [1:0]       sram_cen_n;
+    logic [1:0]       sram_ce_n;
+    logic [1:0]       sram_we_n;
+    logic [1:0]       sram_oe_n;
+    logic [1:0][3:0]  sram_bw_n;
+    logic [1:0][35:0] sram_write_data;
+    logic [1:0]       sram_write_drive;
+
+    assign {rx1_delay_load_n, rx0_delay_load_n}       = delay_load_n;
+    assign {rx1_delay_move, rx0_delay_move}           = delay_move;
+    assign {rx1_delay_direction, rx0_delay_direction} = delay_direction;
+    assign {sram1_address_d, sram0_address_d}         = sram_address;
+    assign {sram1_adv_ld_d, sram0_adv_ld_d}           = sram_adv_ld;
+    assign {sram1_cen_n_d, sram0_cen_n_d}             = sram_cen_n;
+    assign {sram1_ce_n_d, sram0_ce_n_d}               = sram_ce_n;
+    assign {sram1_we_n_d, sram0_we_n_d}               = sram_we_n;
+    assign {sram1_oe_n_d, sram0_oe_n_d}               = sram_oe_n;
+    assign {sram1_bw_n_d, sram0_bw_n_d}               = sram_bw_n;
+    assign {sram1_write_data, sram0_write_data}       = sram_write_data;
+    assign {sram1_write_drive, sram0_write_drive}     = sram_write_drive;
+
+    wicket_tu_core uploader (
+      .core_clk           (core_clk),
+      .core_reset         (core_reset),
+      .core_fifo_reset    (core_fifo_reset),
+      .sram_clk           (sram_clk),
+      .sram_reset         (sram_reset),
+      .reg_clk            (reg_clk),
+      .reg_reset          (reg_reset),
+      .bridge_clk         (bridge_pll_clk),
+      .bridge_reset       (bridge_reset),
+      .rx_clk             ({rx1_clk, rx0_clk}),
+      .rx_reset           ({rx1_reset, rx0_reset}),
+      .rx_fifo_reset      (rx_fifo_reset),
+      .rx_reset_request   (rx_reset_request),
+      .restart_request    (restart_request),
+      .rx_clock_probe     ({rx1_clock_probe, rx0_clock_probe}),
+      .lane_data          ({rx1_lane_data, rx0_lane_data}),
+      .delay_load_n       (delay_load_n),
+      .delay_move         (delay_move),
+      .delay_direction    (delay_direction),
+      .delay_cflag        ({rx1_delay_cflag, rx0_delay_cflag}),
+      .eclk_stop          (eclk_stop),
+      .clkdiv_reset       (clkdiv_reset),
+      .credit             (credit),
+      .link               (link),
+      .sram_address       (sram_address),
+      .sram_adv_ld        (sram_adv_ld),
+      .sram_cen_n         (sram_cen_n),
+      .sram_ce_n          (sram_ce_n),
+      .sram_we_n          (sram_we_n),
+      .sram_oe_n          (sram_oe_n),
+      .sram_bw_n          (sram_bw_n),
+      .sram_write_data    (sram_write_data),
+      .sram_write_drive   (sram_write_drive),
+      .sram_read_data     ({sram1_read_data, sram0_read_data}),
+      .bridge_write_data  (bridge_write_data),
+      .bridge_write_be    (bridge_write_be),
+      .bridge_write_drive (bridge_write_drive),
+      .bridge_read_data   (bridge_read_data),
+      .bridge_read_be     (bridge_read_be),
+      .bridge_txe_n       (bridge_txe_n_q),
+      .bridge_rxf_n       (bridge_rxf_n_q),
+      .bridge_wr_n        (bridge_wr_n_d),
+      .bridge_rd_n        (bridge_rd_n_d),
+      .bridge_oe_n        (bridge_oe_n_d),
+      .bridge_siwu_n      (bridge_siwu_n_d),
+      .port_up            (cable_activity),
+      .ring_full          (ring_full)
+    );
+
+    assign sram_error = {1'b0, ring_full};
+  end
 
   // LEDS
 

@@ -58,6 +58,7 @@ module upload_unit (
   output logic             flush_busy,
   output logic [31:0]      ack_value,
   output logic             ack_write,
+  output logic             restart,
 
   // BRIDGE STATUS
   output logic [15:0]      dropped_command_words,
@@ -291,7 +292,8 @@ module upload_unit (
     .flush_request     (flush_request),
     .flush_busy        (flush_busy),
     .ack_value         (ack_value),
-    .ack_write         (ack_write)
+    .ack_write         (ack_write),
+    .restart           (restart)
   );
 
 endmodule

@@ -35,7 +35,8 @@ module register_file (
   output logic             flush_request,      // pulse
   output logic             flush_busy,
   output logic [31:0]      ack_value,
-  output logic             ack_write           // pulse with a new ack_value
+  output logic             ack_write,          // pulse with a new ack_value
+  output logic             restart             // pulse, CONTROL.RESTART
 );
 
   localparam logic [31:0] ID        = 32'h5754_5531;
@@ -117,11 +118,13 @@ module register_file (
       flush_busy      <= 1'b0;
       ack_value       <= '1;
       ack_write       <= 1'b0;
+      restart         <= 1'b0;
       latched_high[0] <= '0;
       latched_high[1] <= '0;
     end else begin
       flush_request <= 1'b0;
       ack_write     <= 1'b0;
+      restart       <= 1'b0;
 
       if (flush_complete)
         flush_busy <= 1'b0;
@@ -129,6 +132,7 @@ module register_file (
       // A flush asked for while one runs is ignored.
       if (write && command_address == ADDRESS_CONTROL) begin
         port_enable <= command_data[1:0];
+        restart     <= command_data[8];
         if (command_data[4] && !flush_busy) begin
           flush_request <= 1'b1;
           flush_busy    <= 1'b1;

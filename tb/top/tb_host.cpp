@@ -230,7 +230,7 @@ void check_pages(Checker& check, int p, const std::vector<wtu::PortTrace>& trace
                     p, trace.epoch);
         continue;
       }
-      segments.push_back({start, true, {}});
+      segments.push_back({start, false, {}});
     }
 
     wtu::Coder coder(p, trace.epoch);

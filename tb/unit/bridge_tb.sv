@@ -170,6 +170,7 @@ module bridge_tb;
   logic             flush_busy;
   logic [31:0]      ack_value;
   logic             ack_write;
+  logic             restart;
   logic [15:0]      dropped_command_words;
   logic             command_lost;
   logic             order_error;
@@ -222,6 +223,7 @@ module bridge_tb;
     .flush_busy            (flush_busy),
     .ack_value             (ack_value),
     .ack_write             (ack_write),
+    .restart               (restart),
     .dropped_command_words (dropped_command_words),
     .command_lost          (command_lost),
     .order_error           (order_error)
@@ -673,6 +675,12 @@ module bridge_tb;
     if (flush_request)
       flush_pulses++;
 
+  int restart_pulses = 0;
+
+  always @(posedge reg_clk)
+    if (restart)
+      restart_pulses++;
+
   // REGISTER FILE ALONE
   // A second register file checks an access in the very first cycle after
   // its reset ends, with the command presented at the releasing edge.
@@ -690,6 +698,7 @@ module bridge_tb;
   logic        solo_flush_busy;
   logic [31:0] solo_ack_value;
   logic        solo_ack_write;
+  logic        solo_restart;
 
   register_file solo (
     .clk               (reg_clk),
@@ -719,7 +728,8 @@ module bridge_tb;
     .flush_request     (solo_flush_request),
     .flush_busy        (solo_flush_busy),
     .ack_value         (solo_ack_value),
-    .ack_write         (solo_ack_write)
+    .ack_write         (solo_ack_write),
+    .restart           (solo_restart)
   );
 
   task automatic solo_first_cycle(input logic write, input logic [15:0] address,
@@ -835,6 +845,13 @@ module bridge_tb;
     #0.5 flush_complete = 1'b0;
     host_read(ADDRESS_STATUS, 32'h0000_0000, 32'h0000_0040);
     wait_answers();
+
+    // RESTART pulses once per write and reads back as 0
+    host_write(ADDRESS_CONTROL, 32'h0000_0103);
+    host_read(ADDRESS_CONTROL, 32'h0000_0003);
+    wait_answers();
+    if (restart_pulses != 1)
+      fail($sformatf("%0d restart pulses for one CONTROL write with RESTART", restart_pulses));
 
     // LO then HI never tears
     host_read(16'h014, 32'h1111_0041);
