@@ -1,0 +1,92 @@
+// Synchronous first-word-fall-through FIFO in block RAM with a fabric output buffer.
+module ring_fifo #(
+  parameter int WIDTH        = 36,
+  parameter int ADDRESS_BITS = 9
+) (
+  input  logic                  clk,
+  input  logic                  reset,
+  input  logic                  write_valid,
+  input  logic [WIDTH-1:0]      write_data,
+  output logic                  write_ready,
+  output logic [ADDRESS_BITS:0] stored,        // entries in the block RAM
+  output logic                  read_valid,
+  output logic [WIDTH-1:0]      read_data,
+  input  logic                  read_ready
+);
+
+  localparam int DEPTH = 1 << ADDRESS_BITS;
+
+  logic [WIDTH-1:0]        memory [DEPTH];
+  logic [ADDRESS_BITS-1:0] write_address;
+  logic [ADDRESS_BITS-1:0] read_address;
+  logic [WIDTH-1:0]        fetched;
+  logic [WIDTH-1:0]        arriving;
+  logic                    fetch;
+  logic [1:0]              fetch_pending;
+  logic                    push;
+  logic                    pop;
+
+  // The block RAM output goes straight into a flop, because its clock to
+  // output delay leaves no room for logic at sram_clk. A read thus takes
+  // two cycles, and a four-entry buffer behind it lets the fetch decision
+  // ignore this cycle's pop, so the head is always a flop.
+  logic [WIDTH-1:0] buffer [4];
+  logic [2:0]       buffer_count;
+
+  assign write_ready = !stored[ADDRESS_BITS];
+  assign push        = write_valid && write_ready;
+  assign pop         = read_ready && read_valid;
+  assign fetch       = (stored != '0) &&
+                       (buffer_count + 3'(fetch_pending[0]) + 3'(fetch_pending[1]) <= 3'd3);
+  assign read_valid  = (buffer_count != '0);
+  assign read_data   = buffer[0];
+
+  // STORAGE
+  always_ff @(posedge clk)
+    if (push)
+      memory[write_address] <= write_data;
+
+  always_ff @(posedge clk)
+    if (fetch)
+      fetched <= memory[read_address];
+
+  always_ff @(posedge clk)
+    arriving <= fetched;
+
+  always_ff @(posedge clk or posedge reset)
+    if (reset) begin
+      write_address <= '0;
+      read_address  <= '0;
+      stored        <= '0;
+      fetch_pending <= '0;
+    end else begin
+      if (push)
+        write_address <= write_address + 1'b1;
+      if (fetch)
+        read_address <= read_address + 1'b1;
+      stored        <= stored + {{ADDRESS_BITS{1'b0}}, push} - {{ADDRESS_BITS{1'b0}}, fetch};
+      fetch_pending <= {fetch_pending[0], fetch};
+    end
+
+  // OUTPUT BUFFER
+  logic [2:0] kept;
+
+  assign kept = buffer_count - {2'b00, pop};
+
+  always_ff @(posedge clk or posedge reset)
+    if (reset)
+      buffer_count <= '0;
+    else
+      buffer_count <= kept + {2'b00, fetch_pending[1]};
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      buffer[0] <= buffer[1];
+      buffer[1] <= buffer[2];
+      buffer[2] <= buffer[3];
+    end
+    if (fetch_pending[1])
+      buffer[kept[1:0]] <= arriving;
+  end
+
+endmodule

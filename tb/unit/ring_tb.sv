@@ -1,0 +1,796 @@
+// Developer testbench of the page ring with two ZBT models at one corner of the SRAM timing budget.
+`timescale 1ps / 1ps
+
+module ring_tb;
+
+  localparam int          SLOTS        = 8192;
+  localparam int          MAX_USED     = 8064;
+  localparam logic [31:0] NONE         = 32'hFFFF_FFFF;
+  localparam real         WRITE_TARGET = 3.8;       // Gb/s
+  localparam real         DRAIN_TARGET = 2.2;
+
+  int errors = 0;
+
+  task automatic fail(input string message);
+    errors++;
+    $display("ERROR: %s at %0t ps", message, $time);
+    if (errors >= 20)
+      $fatal(1, "ring_tb: too many errors");
+  endtask
+
+  // CLOCKS
+  // The bridge clock wanders a little around 100 MHz and can be stopped
+  logic sram_clk       = 1'b0;
+  logic bridge_clk     = 1'b0;
+  logic reg_clk        = 1'b0;
+  int   bridge_half_ps = 5000;
+  bit   bridge_stopped = 1'b0;
+
+  always #3750 sram_clk = !sram_clk;
+  always #10000 reg_clk = !reg_clk;
+
+  initial forever begin
+    #(bridge_half_ps * 1ps);
+    if (!bridge_stopped)
+      bridge_clk = !bridge_clk;
+    if (($urandom % 32) == 0)
+      bridge_half_ps = 4990 + int'($urandom % 21);
+  end
+
+  // DEVICE
+  logic        sram_reset   = 1'b1;
+  logic        flush_reset  = 1'b1;
+  logic        bridge_reset = 1'b1;
+  logic        reg_reset    = 1'b1;
+
+  logic        page_valid      = 1'b0;
+  logic        page_ready;
+  logic [7:0]  page_word_index = '0;
+  logic [31:0] page_data       = '0;
+  logic        page_last       = 1'b0;
+  logic        ring_slot_free;
+
+  logic        drain_valid;
+  logic        drain_ready = 1'b0;
+  logic [31:0] drain_data;
+  logic        drain_first;
+  logic        drain_last;
+  logic [31:0] drain_packet_number;
+
+  logic        ack_write = 1'b0;
+  logic [31:0] ack_value = '0;
+  logic [31:0] ring_written;
+  logic [31:0] ring_sent;
+  logic [31:0] ring_acknowledged;
+  logic [31:0] ring_level;
+  logic        ring_full;
+  logic        ring_empty;
+
+  logic [19:0] sram_address [2];
+  logic        sram_adv_ld [2], sram_cen_n [2], sram_ce_n [2], sram_we_n [2], sram_oe_n [2];
+  logic [3:0]  sram_bw_n [2];
+  logic [35:0] sram_write_data [2];
+  logic        sram_write_drive [2];
+  logic [35:0] sram_read_data [2];
+
+  page_ring dut (
+    .sram_clk            (sram_clk),
+    .sram_reset          (sram_reset),
+    .flush_reset         (flush_reset),
+    .page_valid          (page_valid),
+    .page_ready          (page_ready),
+    .page_word_index     (page_word_index),
+    .page_data           (page_data),
+    .page_last           (page_last),
+    .ring_slot_free      (ring_slot_free),
+    .bridge_clk          (bridge_clk),
+    .bridge_reset        (bridge_reset),
+    .drain_valid         (drain_valid),
+    .drain_ready         (drain_ready),
+    .drain_data          (drain_data),
+    .drain_first         (drain_first),
+    .drain_last          (drain_last),
+    .drain_packet_number (drain_packet_number),
+    .reg_clk             (reg_clk),
+    .reg_reset           (reg_reset),
+    .ack_write           (ack_write),
+    .ack_value           (ack_value),
+    .ring_written        (ring_written),
+    .ring_sent           (ring_sent),
+    .ring_acknowledged   (ring_acknowledged),
+    .ring_level          (ring_level),
+    .ring_full           (ring_full),
+    .ring_empty          (ring_empty),
+    .sram0_address       (sram_address[0]),
+    .sram0_adv_ld        (sram_adv_ld[0]),
+    .sram0_cen_n         (sram_cen_n[0]),
+    .sram0_ce_n          (sram_ce_n[0]),
+    .sram0_we_n          (sram_we_n[0]),
+    .sram0_oe_n          (sram_oe_n[0]),
+    .sram0_bw_n          (sram_bw_n[0]),
+    .sram0_write_data    (sram_write_data[0]),
+    .sram0_write_drive   (sram_write_drive[0]),
+    .sram0_read_data     (sram_read_data[0]),
+    .sram1_address       (sram_address[1]),
+    .sram1_adv_ld        (sram_adv_ld[1]),
+    .sram1_cen_n         (sram_cen_n[1]),
+    .sram1_ce_n          (sram_ce_n[1]),
+    .sram1_we_n          (sram_we_n[1]),
+    .sram1_oe_n          (sram_oe_n[1]),
+    .sram1_bw_n          (sram_bw_n[1]),
+    .sram1_write_data    (sram_write_data[1]),
+    .sram1_write_drive   (sram_write_drive[1]),
+    .sram1_read_data     (sram_read_data[1])
+  );
+
+  // BOARD
+  wire        pad_clk [2];
+  wire [19:0] pad_address [2];
+  wire        pad_adv_ld [2], pad_cen_n [2], pad_ce_n [2], pad_we_n [2], pad_oe_n [2];
+  wire [3:0]  pad_bw_n [2];
+  wire [35:0] pad_data0;
+  wire [35:0] pad_data1;
+
+  sram_io io0 (
+    .clk (sram_clk), .reset (sram_reset),
+    .address (sram_address[0]), .adv_ld (sram_adv_ld[0]), .cen_n (sram_cen_n[0]),
+    .ce_n (sram_ce_n[0]), .we_n (sram_we_n[0]), .oe_n (sram_oe_n[0]), .bw_n (sram_bw_n[0]),
+    .write_data (sram_write_data[0]), .write_drive (sram_write_drive[0]),
+    .read_data (sram_read_data[0]),
+    .pad_clk (pad_clk[0]), .pad_address (pad_address[0]), .pad_adv_ld (pad_adv_ld[0]),
+    .pad_cen_n (pad_cen_n[0]), .pad_ce_n (pad_ce_n[0]), .pad_we_n (pad_we_n[0]),
+    .pad_oe_n (pad_oe_n[0]), .pad_bw_n (pad_bw_n[0]), .pad_data (pad_data0)
+  );
+
+  sram_io io1 (
+    .clk (sram_clk), .reset (sram_reset),
+    .address (sram_address[1]), .adv_ld (sram_adv_ld[1]), .cen_n (sram_cen_n[1]),
+    .ce_n (sram_ce_n[1]), .we_n (sram_we_n[1]), .oe_n (sram_oe_n[1]), .bw_n (sram_bw_n[1]),
+    .write_data (sram_write_data[1]), .write_drive (sram_write_drive[1]),
+    .read_data (sram_read_data[1]),
+    .pad_clk (pad_clk[1]), .pad_address (pad_address[1]), .pad_adv_ld (pad_adv_ld[1]),
+    .pad_cen_n (pad_cen_n[1]), .pad_ce_n (pad_ce_n[1]), .pad_we_n (pad_we_n[1]),
+    .pad_oe_n (pad_oe_n[1]), .pad_bw_n (pad_bw_n[1]), .pad_data (pad_data1)
+  );
+
+  zbt_sram #(.NAME ("sram0")) model0 (
+    .clk (pad_clk[0]), .cen_n (pad_cen_n[0]), .ce_n (pad_ce_n[0]), .we_n (pad_we_n[0]),
+    .adv_ld (pad_adv_ld[0]), .oe_n (pad_oe_n[0]), .bw_n (pad_bw_n[0]),
+    .address (pad_address[0]), .dq (pad_data0),
+    .host_drive (io0.gen_data[0].buffer.drive_enable)
+  );
+
+  zbt_sram #(.NAME ("sram1")) model1 (
+    .clk (pad_clk[1]), .cen_n (pad_cen_n[1]), .ce_n (pad_ce_n[1]), .we_n (pad_we_n[1]),
+    .adv_ld (pad_adv_ld[1]), .oe_n (pad_oe_n[1]), .bw_n (pad_bw_n[1]),
+    .address (pad_address[1]), .dq (pad_data1),
+    .host_drive (io1.gen_data[0].buffer.drive_enable)
+  );
+
+  // CORNERS
+  // Figures of the SRAM timing budget in the interface specification, with
+  // the flight time folded into the FPGA output and the SRAM output delays
+  string corner;
+
+  task automatic set_corner();
+    if (!$value$plusargs("corner=%s", corner))
+      corner = "max";
+    if (corner == "min") begin
+      ring_board::output_ps = 1500 + 300;
+      foreach_model(1000 + 300, 1000 + 300, 1000 + 300, 3200 + 300);
+    end else if (corner == "max") begin
+      ring_board::output_ps = 4500 + 500;
+      foreach_model(3200 + 500, 1000 + 500, 1000 + 500, 3200 + 500);
+    end else
+      $fatal(1, "unknown corner %s", corner);
+    $display("corner %s: FPGA output %0d ps, SRAM output %0d ps, hold %0d ps",
+             corner, ring_board::output_ps, model0.clock_to_output_ps, model0.output_hold_ps);
+  endtask
+
+  task automatic foreach_model(input longint to_output, input longint hold, input longint low_z, input longint high_z);
+    model0.clock_to_output_ps = to_output;
+    model0.output_hold_ps     = hold;
+    model0.clock_to_low_z_ps  = low_z;
+    model0.clock_to_high_z_ps = high_z;
+    model1.clock_to_output_ps = to_output;
+    model1.output_hold_ps     = hold;
+    model1.clock_to_low_z_ps  = low_z;
+    model1.clock_to_high_z_ps = high_z;
+  endtask
+
+  // PAGES
+  // A page is known by its serial number, and every word follows from the
+  // serial and the used bits. Packet numbers map back to serials.
+  int unsigned serial_of [int unsigned];
+  int          used_of   [int unsigned];
+  int unsigned next_serial = 1;
+  int unsigned next_number = 0;
+
+  function automatic logic [31:0] mix(input int unsigned serial, input int index);
+    logic [31:0] value;
+    value = serial * 32'h9E37_79B9 ^ index * 32'h85EB_CA6B;
+    value = value ^ (value >> 15);
+    value = value * 32'h2C1B_3C6D;
+    return value ^ (value >> 13);
+  endfunction
+
+  function automatic logic [31:0] page_word(input int unsigned serial, input int used, input int index);
+    case (index)
+      0:       return serial;
+      3:       return {18'd0, serial[0], 13'(used)};
+      default: return mix(serial, index);
+    endcase
+  endfunction
+
+  function automatic int page_length(input int used);
+    return 4 + (used + 31) / 32;
+  endfunction
+
+  // SOURCE
+  // Stands in for the flush reader. A token bucket sets the offered rate,
+  // and a page starts only when the ring shows a free slot after the last
+  // word of the page before. The testbench drives and samples at falling
+  // edges, where every ready and valid of the ring is settled for the next
+  // rising edge.
+  real         source_rate   = 1.0;
+  real         source_tokens = 0.0;
+  longint      words_written = 0;
+  int          pages_sent    = 0;
+  bit          source_busy   = 1'b0;
+  time         source_time   = 0;
+
+  task automatic source_cycle();
+    @(negedge sram_clk);
+    source_time = $time;
+    source_tokens += source_rate;
+    if (source_tokens > 8.0)
+      source_tokens = 8.0;
+  endtask
+
+  task automatic offer(input logic [31:0] data, input int index, input bit last);
+    while (source_tokens < 1.0)
+      source_cycle();
+    page_valid      = 1'b1;
+    page_data       = data;
+    page_word_index = 8'(index);
+    page_last       = last;
+    while (!page_ready)
+      source_cycle();
+    source_tokens -= 1.0;
+    words_written++;
+    source_cycle();
+    page_valid = 1'b0;
+  endtask
+
+  // Sends a page, or its first words only when cut is positive
+  task automatic send_page(input int used, input int cut = 0);
+    int unsigned serial;
+    int          length;
+    serial = next_serial++;
+    length = page_length(used);
+    if ($time != source_time)
+      source_cycle();
+    while (!ring_slot_free)
+      source_cycle();
+    for (int index = 0; index < length; index++) begin
+      if (cut > 0 && index == cut)
+        return;
+      offer(page_word(serial, used, index), index, index == length - 1);
+    end
+    used_of[serial]        = used;
+    serial_of[next_number] = serial;
+    next_number++;
+    pages_sent++;
+  endtask
+
+  typedef enum {
+    MIXED,
+    FULL,
+    TINY
+  } size_t;
+
+  function automatic int pick_used(input size_t size);
+    case (size)
+      FULL:    return 7963 + int'($urandom % 84);
+      TINY:    return 6 + int'($urandom % 27);
+      default: begin
+        case ($urandom % 8)
+          0:       return 0;
+          1:       return MAX_USED;
+          2:       return 32 * int'($urandom % 253);
+          default: return int'($urandom % (MAX_USED + 1));
+        endcase
+      end
+    endcase
+  endfunction
+
+  task automatic send_pages(input int count, input size_t size);
+    source_busy = 1'b1;
+    for (int page = 0; page < count; page++)
+      send_page(pick_used(size));
+    source_busy = 1'b0;
+  endtask
+
+  // SINK
+  // Stands in for the upload engine and the host. It checks every word,
+  // keeps the last packet number received in order and drops duplicates.
+  real         sink_rate      = 0.6875;
+  real         sink_tokens    = 0.0;
+  bit          sink_enabled   = 1'b1;
+  bit          in_packet      = 1'b0;
+  logic [31:0] packet_number;
+  int          packet_index;
+  logic [31:0] last_in_order  = NONE;
+  longint      words_drained  = 0;
+  int          duplicates     = 0;
+  int          packets        = 0;
+  bit          expect_restart = 1'b0;
+  logic [31:0] restart_number;
+
+  always @(negedge bridge_clk) begin
+    sink_tokens += sink_rate;
+    if (sink_tokens > 4.0)
+      sink_tokens = 4.0;
+    drain_ready = sink_enabled && sink_tokens >= 1.0;
+    if (drain_valid && drain_ready)
+      sink_tokens -= 1.0;
+    if (bridge_reset) begin
+      if (drain_valid)
+        fail("drain_valid during a bridge reset");
+      in_packet = 1'b0;
+    end else if (drain_valid && drain_ready) begin
+      if (drain_first) begin
+        if (in_packet)
+          fail("first word inside a packet");
+        in_packet     = 1'b1;
+        packet_number = drain_packet_number;
+        packet_index  = 0;
+        if (expect_restart) begin
+          expect_restart = 1'b0;
+          if (packet_number != restart_number)
+            fail($sformatf("drain restarted at %0d, A was %0d", packet_number, restart_number));
+        end
+        if (!serial_of.exists(packet_number))
+          fail($sformatf("packet %0d was never written", packet_number));
+      end else if (!in_packet)
+        fail("word outside a packet");
+      if (in_packet && serial_of.exists(packet_number)) begin
+        int unsigned serial;
+        int          used;
+        serial = serial_of[packet_number];
+        used   = used_of[serial];
+        if (drain_data != page_word(serial, used, packet_index))
+          fail($sformatf("packet %0d word %0d is %h, expected %h", packet_number, packet_index,
+                         drain_data, page_word(serial, used, packet_index)));
+        if (drain_last != (packet_index == page_length(used) - 1))
+          fail($sformatf("packet %0d: last on word %0d of %0d", packet_number, packet_index,
+                         page_length(used)));
+        words_drained++;
+        packet_index++;
+        if (drain_last) begin
+          in_packet = 1'b0;
+          packets++;
+          if (packet_number == last_in_order + 32'd1)
+            last_in_order = packet_number;
+          else if (signed'(packet_number - last_in_order) <= 0)
+            duplicates++;
+          else
+            fail($sformatf("packet %0d after %0d", packet_number, last_in_order));
+        end
+      end
+    end
+  end
+
+  // HOST ACKNOWLEDGE
+  bit          ack_auto   = 1'b1;
+  logic [31:0] last_acked = NONE;
+  int          ack_timer  = 0;
+
+  // Writes one ACK every microsecond at most. With the process off, the
+  // phases drive ack_write themselves.
+  always @(negedge reg_clk) begin
+    if (ack_auto)
+      ack_write = 1'b0;
+    ack_timer++;
+    if (ack_auto && !reg_reset && ack_timer >= 50 && last_in_order != last_acked) begin
+      ack_timer  = 0;
+      ack_write  = 1'b1;
+      ack_value  = last_in_order;
+      last_acked = last_in_order;
+    end
+  end
+
+  task automatic stop_auto_ack();
+    ack_auto = 1'b0;
+    @(negedge reg_clk);
+    ack_write = 1'b0;
+  endtask
+
+  task automatic send_ack(input logic [31:0] value);
+    @(negedge reg_clk);
+    ack_write = 1'b1;
+    ack_value = value;
+    @(negedge reg_clk);
+    ack_write = 1'b0;
+  endtask
+
+  // WAITS
+  task automatic wait_drained(input int limit_us);
+    time deadline;
+    deadline = $time + time'(limit_us) * 1000000;
+    while (last_in_order != next_number - 32'd1 || source_busy) begin
+      #1us;
+      if ($time > deadline) begin
+        fail($sformatf("drain stalled: %0d of %0d pages in order", last_in_order + 1, next_number));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_status(input logic [31:0] acknowledged, input logic [31:0] written,
+                             input logic [31:0] sent, input string label);
+    time deadline;
+    deadline = $time + 64'd20_000_000;
+    while (ring_acknowledged != acknowledged || ring_written != written || ring_sent != sent) begin
+      #200ns;
+      if ($time > deadline) begin
+        fail($sformatf("%s: W %0d S %0d A %0d, expected W %0d S %0d A %0d", label, ring_written,
+                       ring_sent, ring_acknowledged, written, sent, acknowledged));
+        return;
+      end
+    end
+    if (ring_level != written - acknowledged)
+      fail($sformatf("%s: level %0d", label, ring_level));
+    if (ring_empty != (written == acknowledged) || ring_full != (written - acknowledged == SLOTS))
+      fail($sformatf("%s: full %0d empty %0d", label, ring_full, ring_empty));
+  endtask
+
+  task automatic wait_acknowledged(input logic [31:0] acknowledged, input string label);
+    time deadline;
+    deadline = $time + 64'd20_000_000;
+    while (ring_acknowledged != acknowledged) begin
+      #200ns;
+      if ($time > deadline) begin
+        fail($sformatf("%s: A %0d, expected %0d", label, ring_acknowledged, acknowledged));
+        return;
+      end
+    end
+  endtask
+
+  // Releases a reset at a falling edge of its clock
+  task automatic release_after(ref logic reset, ref logic clk);
+    @(negedge clk);
+    reset = 1'b0;
+  endtask
+
+  // PHASES
+  task automatic phase_basic();
+    $display("basic: 300 pages of mixed sizes, source at full rate");
+    source_rate = 1.0;
+    sink_rate   = 0.6875;
+    send_pages(300, MIXED);
+    wait_drained(2000);
+    #5us;
+    wait_status(next_number, next_number, next_number, "basic");
+  endtask
+
+  task automatic phase_throughput();
+    longint written_start, drained_start, reads_start, writes_start;
+    time    start;
+    real    write_rate, drain_rate, busy;
+    $display("throughput: full pages offered at %0.2f Gb/s, drain at %0.2f Gb/s", WRITE_TARGET, DRAIN_TARGET);
+    source_rate = WRITE_TARGET / (32.0 * 133.333333 / 1000.0);
+    sink_rate   = DRAIN_TARGET / 3.2;
+    fork
+      send_pages(150, FULL);
+    join_none
+    #40us;
+    written_start = words_written;
+    drained_start = words_drained;
+    reads_start   = model0.reads + model1.reads;
+    writes_start  = model0.writes + model1.writes;
+    start         = $time;
+    #250us;
+    write_rate = real'(words_written - written_start) * 32.0 / real'(($time - start) / 1ps) * 1000.0;
+    drain_rate = real'(words_drained - drained_start) * 32.0 / real'(($time - start) / 1ps) * 1000.0;
+    busy = real'(model0.reads + model1.reads - reads_start + model0.writes + model1.writes - writes_start)
+           / (2.0 * real'(($time - start) / 1ps) / 7500.0);
+    $display("throughput: writes %0.3f Gb/s, drain %0.3f Gb/s, SRAM cycles with an access %0.1f %%",
+             write_rate, drain_rate, 100.0 * busy);
+    if (write_rate < WRITE_TARGET * 0.995)
+      fail($sformatf("write rate %0.3f Gb/s below %0.2f", write_rate, WRITE_TARGET));
+    if (drain_rate < DRAIN_TARGET * 0.99)
+      fail($sformatf("drain rate %0.3f Gb/s below %0.2f", drain_rate, DRAIN_TARGET));
+
+    // Largest write rate with the drain still at its rate
+    wait (!source_busy);
+    source_rate = 1.0;
+    fork
+      send_pages(60, FULL);
+    join_none
+    #10us;
+    written_start = words_written;
+    drained_start = words_drained;
+    start         = $time;
+    #80us;
+    write_rate = real'(words_written - written_start) * 32.0 / real'(($time - start) / 1ps) * 1000.0;
+    drain_rate = real'(words_drained - drained_start) * 32.0 / real'(($time - start) / 1ps) * 1000.0;
+    $display("throughput: source unthrottled, writes %0.3f Gb/s, drain %0.3f Gb/s", write_rate, drain_rate);
+    if (drain_rate < DRAIN_TARGET * 0.99)
+      fail($sformatf("drain rate %0.3f Gb/s below %0.2f with writes unthrottled", drain_rate, DRAIN_TARGET));
+    wait (!source_busy);
+    sink_rate = 1.0;
+    wait_drained(2000);
+    sink_rate = 0.6875;
+    #5us;
+    wait_status(next_number, next_number, next_number, "throughput");
+  endtask
+
+  task automatic phase_ack_rules();
+    logic [31:0] base;
+    $display("ACK rules");
+    stop_auto_ack();
+    sink_enabled = 1'b0;
+    base         = next_number;
+    send_pages(20, TINY);
+    wait_status(base, base + 20, base + 20, "pages held in the drain FIFO");
+
+    send_ack(base + 20);
+    #3us;
+    wait_status(base, base + 20, base + 20, "ACK of H ignored");
+    send_ack(base + 1000);
+    #3us;
+    wait_status(base, base + 20, base + 20, "ACK beyond H ignored");
+    send_ack(base - 5);
+    #3us;
+    wait_status(base, base + 20, base + 20, "ACK going backwards ignored");
+    send_ack(base - 1);
+    #3us;
+    wait_status(base, base + 20, base + 20, "ACK of A - 1 changes nothing");
+    send_ack(base + 9);
+    wait_status(base + 10, base + 20, base + 20, "ACK of a page in the drain FIFO taken");
+
+    sink_enabled = 1'b1;
+    wait_drained(200);
+    send_ack(base + 19);
+    wait_status(base + 20, base + 20, base + 20, "ACK of H - 1 taken");
+    last_acked = base + 19;
+    ack_auto   = 1'b1;
+  endtask
+
+  task automatic phase_bridge_reset();
+    logic [31:0] acknowledged;
+    logic [31:0] resent;
+    int          duplicates_before;
+    $display("bridge reset in the middle of a packet, clock stopped");
+    duplicates_before = duplicates;
+    sink_rate         = 0.6875;
+    stop_auto_ack();
+    fork
+      send_pages(80, MIXED);
+    join_none
+    wait (last_in_order != NONE && last_in_order - last_acked >= 8);
+    acknowledged = last_in_order - 32'd3;
+    send_ack(acknowledged - 32'd1);
+    last_acked = acknowledged - 32'd1;
+    wait_acknowledged(acknowledged, "A before the bridge reset");
+    wait (in_packet && packet_index > 2);
+    #1371;
+    bridge_reset   = 1'b1;
+    bridge_stopped = 1'b1;
+    #1us;
+    bridge_stopped = 1'b0;
+    #300ns;
+    restart_number = acknowledged;
+    expect_restart = 1'b1;
+    $display("bridge reset: A %0d, last in order %0d, cut packet %0d", acknowledged, last_in_order, packet_number);
+    resent = last_in_order - acknowledged + 32'd1;
+    release_after(bridge_reset, bridge_clk);
+    wait (!expect_restart && last_in_order == acknowledged + resent);
+    ack_auto = 1'b1;
+    wait_drained(3000);
+    if (duplicates - duplicates_before != int'(resent))
+      fail($sformatf("%0d pages sent again after the bridge reset, expected %0d",
+                     duplicates - duplicates_before, resent));
+    $display("bridge reset: %0d pages sent again and dropped as duplicates", duplicates - duplicates_before);
+    #5us;
+    wait_status(next_number, next_number, next_number, "bridge reset");
+  endtask
+
+  task automatic phase_core_reset();
+    int unsigned aborted_serial;
+    $display("core reset in the middle of a page");
+    source_rate = 1.0;
+    send_pages(3, MIXED);
+    aborted_serial = next_serial;
+    send_page(4000, 37);
+    flush_reset = 1'b1;
+    repeat (4) begin
+      @(negedge sram_clk);
+      if (page_ready)
+        fail("page_ready during the core reset");
+    end
+    release_after(flush_reset, sram_clk);
+    // The first cycle after the reset takes a page word
+    send_page(5000);
+    send_pages(3, MIXED);
+    // A page cut after its first word only
+    send_page(100, 1);
+    flush_reset = 1'b1;
+    @(negedge sram_clk);
+    release_after(flush_reset, sram_clk);
+    send_pages(3, MIXED);
+    if (serial_of[next_number - 32'd7] != aborted_serial + 32'd1)
+      fail("the page after the core reset did not take the dropped page's number");
+    wait_drained(500);
+    #5us;
+    wait_status(next_number, next_number, next_number, "core reset");
+  endtask
+
+  task automatic phase_first_cycle();
+    $display("a page word in the first cycle after the core reset");
+    while (!ring_slot_free)
+      @(negedge sram_clk);
+    flush_reset = 1'b1;
+    repeat (3) @(negedge sram_clk);
+    flush_reset     = 1'b0;
+    page_valid      = 1'b1;
+    page_word_index = '0;
+    page_data       = page_word(next_serial, 64, 0);
+    page_last       = 1'b0;
+    #1;
+    if (!page_ready)
+      fail("page word refused in the first cycle after the core reset");
+    words_written++;
+    @(negedge sram_clk);
+    for (int index = 1; index < page_length(64); index++)
+      offer(page_word(next_serial, 64, index), index, index == page_length(64) - 1);
+    used_of[next_serial]   = 64;
+    serial_of[next_number] = next_serial;
+    next_serial++;
+    next_number++;
+    wait_drained(200);
+  endtask
+
+  task automatic phase_reg_reset();
+    logic [31:0] written;
+    $display("reg reset with an ACK crossing, then an ACK in the first cycle after it");
+    stop_auto_ack();
+    sink_enabled = 1'b1;
+    send_pages(10, TINY);
+    wait_drained(200);
+    written = next_number;
+    #3us;
+    @(negedge reg_clk);
+    ack_write = 1'b1;
+    ack_value = written - 32'd5;
+    @(negedge reg_clk);
+    ack_write = 1'b0;
+    #7ns;
+    reg_reset = 1'b1;
+    #2us;
+    release_after(reg_reset, reg_clk);
+    #1;
+    if (ring_written != written)
+      fail($sformatf("RING_WRITTEN reads %0d just after the reg reset", ring_written));
+    ack_write = 1'b1;
+    ack_value = written - 32'd1;
+    @(negedge reg_clk);
+    ack_write = 1'b0;
+    wait_status(written, written, written, "ACK in the first cycle after the reg reset");
+    last_acked = written - 32'd1;
+    ack_auto   = 1'b1;
+  endtask
+
+  task automatic phase_full();
+    time         stalled;
+    logic [31:0] acknowledged;
+    $display("ring full: %0d tiny pages with the drain stopped", SLOTS);
+    stop_auto_ack();
+    sink_enabled = 1'b0;
+    source_rate  = 1.0;
+    #2us;
+    acknowledged = last_acked + 32'd1;
+    wait_status(acknowledged, next_number, ring_sent, "before the fill");
+    fork
+      send_pages(SLOTS + 10, TINY);
+    join_none
+    wait (next_number - acknowledged == SLOTS);
+    stalled = $time;
+    #5us;
+    if (next_number - acknowledged != SLOTS)
+      fail("a page went into a full ring");
+    if (ring_slot_free)
+      fail("ring_slot_free with the ring full");
+    wait_status(acknowledged, acknowledged + SLOTS, ring_sent, "ring full");
+    if (!ring_full)
+      fail("ring full not shown");
+    $display("ring full: level %0d, full %0d after %0t", ring_level, ring_full, stalled);
+    sink_rate    = 1.0;
+    sink_enabled = 1'b1;
+    ack_auto     = 1'b1;
+    wait_drained(5000);
+    sink_rate = 0.6875;
+    #5us;
+    wait_status(next_number, next_number, next_number, "after the fill");
+  endtask
+
+  // The I/O cells go to their reset values at once, and CEN high freezes
+  // the SRAM pipeline, so a write cut by the reset takes an undriven bus at
+  // the first enabled edge after it. The ring drops its pages anyway, and
+  // the models excuse their complaints from the reset to shortly after it.
+  task automatic phase_sram_reset();
+    $display("sram reset with a core reset, packet numbers restart at 0");
+    fork
+      send_pages(40, MIXED);
+    join_none
+    #30us;
+    stop_auto_ack();
+    disable fork;
+    @(negedge sram_clk);
+    #1234;
+    model0.excused = 1'b1;
+    model1.excused = 1'b1;
+    sram_reset   = 1'b1;
+    flush_reset  = 1'b1;
+    page_valid   = 1'b0;
+    source_busy  = 1'b0;
+    #1us;
+    @(negedge bridge_clk);
+    in_packet      = 1'b0;
+    last_in_order  = NONE;
+    last_acked     = NONE;
+    next_number    = 0;
+    serial_of.delete();
+    source_tokens  = 0.0;
+    fork
+      release_after(flush_reset, sram_clk);
+      release_after(sram_reset, sram_clk);
+    join
+    repeat (8) @(negedge sram_clk);
+    model0.excused = 1'b0;
+    model1.excused = 1'b0;
+    ack_auto = 1'b1;
+    send_pages(30, MIXED);
+    wait_drained(2000);
+    #5us;
+    wait_status(next_number, next_number, next_number, "after the sram reset");
+  endtask
+
+  // RUN
+  initial begin
+    set_corner();
+    #100ns;
+    fork
+      release_after(sram_reset, sram_clk);
+      release_after(flush_reset, sram_clk);
+      release_after(bridge_reset, bridge_clk);
+      release_after(reg_reset, reg_clk);
+    join
+    phase_basic();
+    phase_throughput();
+    phase_ack_rules();
+    phase_bridge_reset();
+    phase_core_reset();
+    phase_first_cycle();
+    phase_reg_reset();
+    phase_full();
+    phase_sram_reset();
+
+    errors += model0.errors + model1.errors + ring_board::errors;
+    $display("sram reset: %0d model complaints excused around the asynchronous reset",
+             model0.excused_errors + model1.excused_errors);
+    $display("corner %s: %0d pages written, %0d packets drained, %0d duplicates, %0d unwritten reads",
+             corner, pages_sent, packets, duplicates, model0.unwritten_reads + model1.unwritten_reads);
+    if (errors != 0)
+      $fatal(1, "ring_tb: %0d errors", errors);
+    $display("ring_tb: PASS");
+    $finish;
+  end
+
+  initial begin
+    #20ms;
+    $fatal(1, "ring_tb: timeout");
+  end
+
+endmodule
