@@ -1170,7 +1170,29 @@ state does not expect is an error.
 Model findings
 ~~~~~~~~~~~~~~
 
-Results are entered when the models have run.
+Both models were run with ``make model-link model-page model-murphi-selftest`` (rumur
+2025.02.02, 12 threads), each within five minutes.
+
+- The link model passes at the real figures (skid of 16 frames, credit low at level + 1 >= 6
+  and high at <= 4, overrun of 8) with safety, deadlock and liveness checks, in 1.08 M states.
+  The margin is two frames: credit dropping at 9, or an overrun of 11, overflows the skid.
+- The page model found that the flush queues as first written have no depth bound. A page
+  flushed through the urgent queue leaves its normal entry behind, and stale entries pile up
+  behind urgent work; with two banks the urgent queue overflows at one entry per bank. The
+  modelled fix keeps at most one entry per bank in each queue (a membership bit) and
+  flushes whatever half the bank has queued, dropping an entry whose bank has none. With it
+  the model passes (41.6 M states with one core reset). The flush reader as built goes
+  further and picks pages from per-bank tables, which are bounded by construction.
+- The page model also showed that a host which keeps only each bank's latest epoch can take
+  an old-epoch page, re-sent after a bridge reset, for an epoch change. The host therefore
+  treats a page packet numbered at or below its last in-order packet as a duplicate.
+- The drain liveness check runs on a smaller configuration (no core reset, sequence numbers
+  modulo 2), because at full size it did not finish within five minutes.
+
+What the models leave out: the second port, more than one bank pair, write queues shared by
+8 banks with real word counts, code contents and packet layout, skid addresses and Gray codes,
+sram-domain resets, register traffic and the detection timers. Each counterexample is kept
+in ``tests/cases/murphi`` and re-run by the self-test.
 
 Verification plan
 -----------------
