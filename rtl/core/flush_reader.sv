@@ -253,12 +253,12 @@ module flush_reader (
     end
 
   // READ PIPELINE
-  // Issue register, address copies, RAM read register, OR of each 8-RAM
-  // group, OR of a lane's groups, final OR. Unselected page RAMs and header
-  // RAMs hold their read registers at 0. Page words 0 to 2 come from the
-  // header RAMs, while the page RAM reads its never-written words 0 to 2,
-  // which are 0.
-  localparam int READ_LATENCY = 6;
+  // Issue register, address copies, RAM read register, RAM output register
+  // in fabric, OR of each 8-RAM group, OR of a lane's groups, final OR.
+  // Unselected page RAMs and header RAMs hold their read registers at 0.
+  // Page words 0 to 2 come from the header RAMs, while the page RAM reads
+  // its never-written words 0 to 2, which are 0.
+  localparam int READ_LATENCY = 7;
 
   logic            issued;
   logic [7:0]      issued_word;

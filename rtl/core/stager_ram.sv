@@ -20,9 +20,16 @@ module stager_ram (
   always_ff @(posedge write_clk)
     if (write_enable) storage[write_address] <= write_data;
 
-  // The output register is held at 0 while the RAM is not selected
+  // The RAM's own read register is held at 0 while the RAM is not
+  // selected. A fabric register follows it, because the RAM's clock to
+  // output time leaves no room for routing and logic at the sram clock.
+  logic [31:0] read_word;
+
   always_ff @(posedge read_clk)
-    if (read_zero) read_data <= '0;
-    else read_data <= storage[read_address];
+    if (read_zero) read_word <= '0;
+    else read_word <= storage[read_address];
+
+  always_ff @(posedge read_clk)
+    read_data <= read_word;
 
 endmodule
