@@ -15,7 +15,10 @@ module credit_flow #(
   localparam int US_WIDTH = $clog2(US_CYCLES);
 
   // LEVEL WITH HYSTERESIS
-  // One frame is always taken to be in reception, hence level + 1.
+  // One frame is always taken to be in reception, hence level + 1. While
+  // the port is down the level still sets credit_level outside the band, so
+  // credit rises in the same cycle as link-status and the emulator never
+  // sees link-status high with credit low over an empty skid buffer.
   logic [5:0] frames_held;
   logic       credit_level;
 
@@ -24,10 +27,12 @@ module credit_flow #(
   always_ff @(posedge core_clk or posedge core_reset)
     if (core_reset)
       credit_level <= 1'b0;
-    else if (!port_up || frames_held >= 6'(DROP_FRAMES))
+    else if (frames_held >= 6'(DROP_FRAMES))
       credit_level <= 1'b0;
     else if (frames_held <= 6'(RETURN_FRAMES))
       credit_level <= 1'b1;
+    else if (!port_up)
+      credit_level <= 1'b0;
 
   // The pad flop in the cable I/O cell registers this, so credit falls in
   // the same cycle as link-status.

@@ -176,6 +176,9 @@ module link_tb;
           fail($sformatf("port %0d: credit high at level %0d", p, level_last[p]));
         if (up_last[p] && port_up[p] && level_last[p] + 1 <= 4 && !credit[p])
           fail($sformatf("port %0d: credit low at level %0d", p, level_last[p]));
+        // Credit rises with link-status, else an emulator sees a stall at every start
+        if (!up_last[p] && port_up[p] && level_last[p] + 1 <= 4 && !credit[p])
+          fail($sformatf("port %0d: credit low as the port came up at level %0d", p, level_last[p]));
         if (credit[p] && !link[p])
           fail($sformatf("port %0d: credit high without link-status", p));
         if (link[p] && rx_reset[p])
