@@ -117,6 +117,16 @@ module wicket_tu_top #(
     .reset       (reg_reset)
   );
 
+  // The bridge chip is reset by the all-domain reset only, never by a reg
+  // reset alone, which would drop the commands waiting in the chip.
+  logic chip_reset;
+
+  reset_sync chip_reset_sync (
+    .clk         (reg_clk),
+    .async_reset (system_reset_async),
+    .reset       (chip_reset)
+  );
+
   reset_sync bridge_reset_sync (
     .clk         (bridge_pll_clk),
     .async_reset (bridge_reset_async),
@@ -280,7 +290,7 @@ module wicket_tu_top #(
     .rd_n         (bridge_rd_n_d),
     .oe_n         (bridge_oe_n_d),
     .siwu_n       (bridge_siwu_n_d),
-    .chip_reset_n (!reg_reset),
+    .chip_reset_n (!chip_reset),
     .pad_data     (bridge_data),
     .pad_be       (bridge_be),
     .pad_txe_n    (bridge_txe_n),
