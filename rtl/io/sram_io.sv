@@ -36,12 +36,17 @@ module sram_io (
   );
 
   // ADDRESS
+  // The output and tristate registers take the reset through their D
+  // inputs, so a reset deselects the SRAM and releases the bus at the next
+  // rising edge, launched like any other cycle. An asynchronous clear would
+  // move the pins inside the SRAM's setup window. At configuration the
+  // preset registers start high.
 
   for (genvar bit_index = 0; bit_index < 20; bit_index++) begin : gen_address
     OFS1P3DX address_register (
       .SCLK (clk),
       .SP   (1'b1),
-      .CD   (reset),
+      .CD   (1'b0),
       .D    (address[bit_index]),
       .Q    (pad_address[bit_index])
     );
@@ -50,25 +55,24 @@ module sram_io (
   OFS1P3DX adv_ld_register (
     .SCLK (clk),
     .SP   (1'b1),
-    .CD   (reset),
+    .CD   (1'b0),
     .D    (adv_ld),
     .Q    (pad_adv_ld)
   );
 
   // CONTROLS
 
-  // Active-low controls are preset, so a reset deselects the SRAM at once.
   logic [7:0] control;
   logic [7:0] pad_control;
 
-  assign control = {bw_n, oe_n, we_n, ce_n, cen_n};
+  assign control = reset ? 8'hFF : {bw_n, oe_n, we_n, ce_n, cen_n};
   assign {pad_bw_n, pad_oe_n, pad_we_n, pad_ce_n, pad_cen_n} = pad_control;
 
   for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : gen_control
     OFS1P3BX control_register (
       .SCLK (clk),
       .SP   (1'b1),
-      .PD   (reset),
+      .PD   (1'b0),
       .D    (control[bit_index]),
       .Q    (pad_control[bit_index])
     );
@@ -87,7 +91,7 @@ module sram_io (
     OFS1P3DX output_register (
       .SCLK (clk),
       .SP   (1'b1),
-      .CD   (reset),
+      .CD   (1'b0),
       .D    (write_data[bit_index]),
       .Q    (drive_value)
     );
@@ -95,8 +99,8 @@ module sram_io (
     OFS1P3BX tristate_register (
       .SCLK (clk),
       .SP   (1'b1),
-      .PD   (reset),
-      .D    (!write_drive),
+      .PD   (1'b0),
+      .D    (reset || !write_drive),
       .Q    (tristate)
     );
 
