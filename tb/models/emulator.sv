@@ -54,6 +54,8 @@ module emulator #(
 
   // FIGURES
   longint frames_started   = 0;
+  longint first_frame_ps   = 0;       // start of the first frame and of the latest one
+  longint last_frame_ps    = 0;
   longint frames_sent      = 0;
   longint frames_abandoned = 0;
   longint overrun_frames   = 0;
@@ -184,6 +186,9 @@ module emulator #(
         corrupt_next = 1'b0;
         jump_next    = 0;
         frames_started++;
+        if (frames_started == 1)
+          first_frame_ps = now_ps;
+        last_frame_ps = now_ps;
         next_frame_ps = now_ps + cycle_period_ps;
         in_frame      = 1'b1;
         frame_beat    = 1;

@@ -75,10 +75,12 @@ int main(int argc, char** argv) {
       now += 250000;
       tb_emulator_frame_end(port, now, 0);
 
-      // A core reset loses the open pages, and both ports retrain into the new epoch
+      // A core reset loses the open pages, and both ports retrain into the new
+      // epoch. The first frame after power-up follows no committed frame, so
+      // no gap comes before it.
       if (plant == "reset" && index == frames / 2 && port == 0)
         uploader.event(0, {wtu::StreamEvent::kReset, {}, 0});
-      if (index == 0 || (plant == "reset" && index == frames / 2))
+      if (plant == "reset" && index == frames / 2)
         uploader.event(port, {wtu::StreamEvent::kGap, {}, event.frame.cycle});
       if (port == 0 && index == frames / 2) {
         if (plant == "word-changed")

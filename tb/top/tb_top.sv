@@ -181,7 +181,6 @@ module tb_top;
     logic [31:0] value;
     $display("%0t ps: %s reset alone for %0d us", $time, domain, hold_us);
     bridge_reads  = bridge.words_read;
-    sram_accesses = sram0.reads + sram0.writes + sram1.reads + sram1.writes;
     case (domain)
       "rx0":    force dut.rx0_reset = 1'b1;
       "rx1":    force dut.rx1_reset = 1'b1;
@@ -191,6 +190,11 @@ module tb_top;
       "reg":    force dut.reg_reset = 1'b1;
       default:  $fatal(1, "unknown domain %s", domain);
     endcase
+    // The SRAM pins change at rising edges of sram_clk, so the access launched
+    // at the last one before the reset still reaches the SRAM half a cycle later
+    if (domain == "sram")
+      @(posedge dut.sram_clk);
+    sram_accesses = sram0.reads + sram0.writes + sram1.reads + sram1.writes;
     #(hold_us * 1us - 500ns);
     bridge.send_command({8'h5A, 4'h2, 4'h0, ID}, 32'h0);
     #500ns;
@@ -288,7 +292,8 @@ module tb_top;
   // ring and acknowledge everything.
   task automatic drain_and_flush(input int limit_us);
     time start;
-    logic [31:0] written, value;
+    logic [31:0] written, value, settled_written;
+    bit settled;
     longint unsigned cycle, done_cycle;
 
     // The drain runs at the bridge's rate whatever the scenario set
@@ -322,11 +327,25 @@ module tb_top;
       end
     end
 
-    start = $time;
+    // FLUSH_DONE comes ahead of the pages that the pass closed, and the flush
+    // reader copies one page in about 2 us. The stager is taken to be empty
+    // once every page written has arrived and been acknowledged, so the ring
+    // has room, and no page was written in the 10 us after.
+    start   = $time;
+    settled = 1'b0;
     forever begin
       host_read(RING_WRITTEN, written);
-      if (tb_host_ack_value() + 1 == written && written !== 'x)
-        break;
+      if (written !== 'x && tb_host_ack_value() + 1 == written) begin
+        if (settled && written == settled_written)
+          break;
+        if (ack_written != tb_host_ack_value()) begin
+          ack_written = tb_host_ack_value();
+          host_write(ACK, ack_written);
+        end
+        settled         = 1'b1;
+        settled_written = written;
+      end else
+        settled = 1'b0;
       #10us;
       if ($time - start > limit_us * 1us) begin
         fail($sformatf("ring written %0d, pages received in order %0d", written, tb_host_ack_value() + 1));
@@ -378,20 +397,14 @@ module tb_top;
 
   // Frame rate of one port, from the first frame's start to the last one's
   bit  no_stall = 1'b0;
-  time first_frame [2] = '{0, 0};
-  time last_frame  [2] = '{0, 0};
-
-  always @(emulator0.frames_started)
-    if (emulator0.frames_started == 1) first_frame[0] = $time; else last_frame[0] = $time;
-  always @(emulator1.frames_started)
-    if (emulator1.frames_started == 1) first_frame[1] = $time; else last_frame[1] = $time;
-
   function automatic real rate_mhz(input int p);
-    longint count;
-    count = frames_started(p);
-    if (count < 2 || last_frame[p] <= first_frame[p])
+    longint count, first_ps, last_ps;
+    count    = frames_started(p);
+    first_ps = p == 0 ? emulator0.first_frame_ps : emulator1.first_frame_ps;
+    last_ps  = p == 0 ? emulator0.last_frame_ps : emulator1.last_frame_ps;
+    if (count < 2 || last_ps <= first_ps)
       return 0.0;
-    return real'(count - 1) / (real'(last_frame[p] - first_frame[p]) * 1.0e-6);
+    return real'(count - 1) / (real'(last_ps - first_ps) * 1.0e-6);
   endfunction
 
   // SETUP
@@ -435,6 +448,7 @@ module tb_top;
   initial begin
     string activity_name, corner, dump, file0;
     int    activity, fraction, frames, seed;
+    int    activity1, fraction1;
     int    expected_segments [2];
     int    expected_epochs;
     bit    flushed;
@@ -455,12 +469,31 @@ module tb_top;
       "idle":   begin activity = 0; fraction = 0; end
       "toggle": begin activity = 2; fraction = 1 << 20; end
       "edge":   begin activity = 3; fraction = 1 << 17; end
-      "stall":  begin activity = 3; fraction = 1 << 19; end
       "stall_ring": begin activity = 2; fraction = 1 << 20; end
       default: ;
     endcase
-    if ($value$plusargs("activity=%d", activity)) ;
-    if ($value$plusargs("fraction=%d", fraction)) ;
+    activity1 = activity;
+    fraction1 = fraction;
+
+    // Bank-edge activity outruns the flush path only after thousands of
+    // frames. All-toggling banks need a third page from frame 243, when the
+    // flush reader has copied about 30 of the 64 first pages of a port, so
+    // port 0 toggles. Port 1 stays idle to keep the final drain short.
+    if (test == "stall") begin
+      activity  = 2;
+      fraction  = 1 << 20;
+      activity1 = 0;
+      fraction1 = 0;
+    end
+
+    if ($value$plusargs("activity=%d", activity)) begin
+      activity1 = activity;
+      fraction1 = fraction;
+    end
+    if ($value$plusargs("fraction=%d", fraction))
+      fraction1 = fraction;
+    if ($value$plusargs("activity1=%d", activity1)) ;
+    if ($value$plusargs("fraction1=%d", fraction1)) ;
 
     board_corner(corner);
     cable_setup();
@@ -469,9 +502,9 @@ module tb_top;
         $fatal(1, "cannot use the frame file %s", file0);
     end else
       tb_emulator_generator(0, activity, fraction, longint'(seed), 64'h100, frames);
-    tb_emulator_generator(1, activity, fraction, longint'(seed) * 31 + 5, 64'h7_0000_0000, frames);
-    $display("%s: activity %0d, fraction %0d, %0d frames per port, corner %s, seed %0d", test, activity, fraction,
-             frames, corner, seed);
+    tb_emulator_generator(1, activity1, fraction1, longint'(seed) * 31 + 5, 64'h7_0000_0000, frames);
+    $display("%s: activity %0d/%0d, fraction %0d/%0d, %0d frames per port, corner %s, seed %0d", test, activity,
+             activity1, fraction, fraction1, frames, corner, seed);
 
     expected_segments = '{1, 1};
     expected_epochs   = 1;
@@ -552,6 +585,9 @@ module tb_top;
           tb_check_risk(p, 0, longint'($time) + 2_000_000);
         expected_segments = '{-1, -1};
         expected_epochs   = 2;
+        // A sram reset cuts short the page packet in progress, and the host drops it
+        if (test == "reset_sram")
+          tb_check_allow(0, 1);
       end
       "reset_bridge", "reset_reg": begin
         #(150us);

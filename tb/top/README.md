@@ -23,8 +23,10 @@ At the end of a run we compare three things.
   models.
 
 The host writes ACK every 20 us with the last page received in order. At the end it waits
-for the last sent cycle to be committed, requests a flush, waits for both FLUSH_DONE
-packets and for every page written to the ring.
+for the last sent cycle to be committed, requests a flush and waits for both FLUSH_DONE
+packets. These come ahead of the pages that the pass closed, which the flush reader copies
+at about 2 us a page, so the host then waits until it holds and has acknowledged every page
+written to the ring and no further page is written in the next 10 us.
 
 ## Models
 
@@ -55,6 +57,7 @@ Scenarios of `tb_top` (`+test=`): `idle`, `sparse`, `toggle`, `edge`, `stall`,
 `stall_ring`, `pull`, `pull_chatter`, `dead_clock`, `chatter`, `crc`, `jump`, `stuck`,
 `reset_rx0`, `reset_rx1`, `reset_core`, `reset_sram`, `reset_bridge`, `reset_reg`,
 `bridge_unacked`, `env`. Other plusargs: `+frames=`, `+seed=`, `+corner=`, `+no_stall`,
+`+activity=`, `+fraction=` (stimulus of both ports), `+activity1=`, `+fraction1=` (port 1 alone),
 `+file0=` (port 0 frames from a frame file), `+dump=` (upstream words and traces),
 `+limit_us=`.
 
