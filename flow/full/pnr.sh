@@ -1,0 +1,52 @@
+#!/usr/bin/env bash
+set -uo pipefail
+
+usage() {
+    echo "usage: pnr.sh NETLIST OUT_DIR SEED [PRE_PLACE_SCRIPT]" >&2
+    exit 2
+}
+[[ $# -eq 3 || $# -eq 4 ]] || usage
+netlist=$1
+out=$2
+seed=$3
+pre_place=${4:-}
+
+for tool in nextpnr-ecp5 sha256sum; do
+    command -v "$tool" >/dev/null || { echo "pnr: $tool not found" >&2; exit 2; }
+done
+for file in "$netlist" constraints/wicket_tu.lpf ${pre_place:+"$pre_place"}; do
+    [[ -f $file ]] || { echo "pnr: $file not found" >&2; exit 2; }
+done
+mkdir -p "$out"
+rm -f "$out"/run.txt "$out"/nextpnr_report.json "$out"/wicket_tu_routed.json "$out"/wicket_tu.sdf
+
+# The build folder is shared, so each run keeps the netlist that it placed
+cp "$netlist" "$out/wicket_tu.json"
+netlist_sum=$(sha256sum "$out/wicket_tu.json" | cut -c1-16)
+
+# PLACE AND ROUTE
+# One core: nextpnr also starts OpenMP threads unless OMP_NUM_THREADS limits them.
+# A run that misses timing exits non-zero but still writes its reports, so the
+# checks decide.
+pre_place_options=()
+[[ -n $pre_place ]] && pre_place_options=(--pre-place "$pre_place")
+TIMEFORMAT='%R %U %S'
+{ time OMP_NUM_THREADS=1 nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
+    --json "$out/wicket_tu.json" \
+    --lpf constraints/wicket_tu.lpf \
+    --seed "$seed" \
+    --placer static \
+    "${pre_place_options[@]}" \
+    --write "$out/wicket_tu_routed.json" \
+    --textcfg "$out/wicket_tu.config" \
+    --report "$out/nextpnr_report.json" \
+    --sdf "$out/wicket_tu.sdf" \
+    --log "$out/nextpnr.log" \
+    --quiet >"$out/nextpnr.out" 2>&1; echo $? >"$out/nextpnr.status"; } 2>"$out/time.txt"
+
+{
+    echo "seed $seed"
+    echo "netlist $netlist_sum"
+    echo "pre-place ${pre_place:-none}"
+    echo "time $(cat "$out/time.txt")"
+} >"$out/run.txt"
