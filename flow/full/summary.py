@@ -8,7 +8,7 @@ import sys
 
 CLOCKS = ["core_clk", "sram_clk", "reg_clk", "bridge_pll_clk", "rx0_clk", "rx1_clk"]
 CHECKS = ["nextpnr", "report", "crossings", "placement"]
-FMAX_LINE = re.compile(r"^Info: Max frequency for clock +'([^']+)': ([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)$")
+FMAX_LINE = re.compile(r"^(?:Info|ERROR): Max frequency for clock +'([^']+)': ([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)$")
 PAIR_LINE = re.compile(r"^ +(\S+) -> (\S+) +([0-9.]+) ns +bound +([0-9.]+|-) ns")
 
 
@@ -30,7 +30,8 @@ def read_seed(run_dir, seed):
         if key not in result:
             raise SummaryError(f"{path} has no '{key}' line")
 
-    # Fmax from the log, which nextpnr writes even when it stops on a timing failure
+    # Fmax from the log, which nextpnr writes even when it stops on a timing failure.
+    # A missed clock is an ERROR line, and the last block is the routed one.
     result["fmax"] = {}
     log = os.path.join(folder, "nextpnr.log")
     if os.path.exists(log):
@@ -159,6 +160,16 @@ def command_record(args):
         lines.append("")
     lines.append(f"Committed seed {committed['seed']}, after routing:")
     lines.append("")
+    report = os.path.join(committed["folder"], "nextpnr_report.json")
+    if os.path.exists(report):
+        with open(report, encoding="utf-8") as handle:
+            used = json.load(handle)["utilization"]
+        lines.append("| Resource | Used | Available |")
+        lines.append("|---|---|---|")
+        for kind in ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "TRELLIS_IO", "IOLOGIC", "SIOLOGIC", "EHXPLLL"):
+            if kind in used:
+                lines.append(f"| {kind} | {used[kind]['used']:,} | {used[kind]['available']:,} |")
+        lines.append("")
     lines.append("```")
     with open(os.path.join(committed["folder"], "report_check.txt"), encoding="utf-8") as handle:
         lines.extend(handle.read().rstrip().splitlines())
