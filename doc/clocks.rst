@@ -171,6 +171,8 @@ reg reset copy           reg, bridge      reset synchroniser in bridge_pll_clk  
 core reset copy          core, bridge     reset synchroniser in bridge_pll_clk                  7.5
 bridge reset copy        bridge, core     reset synchroniser in core_clk                        7.5
 core status              core, reg        handshake snapshot of port counters and epoch         7.5
+flush complete           core, reg        pulse through a toggle and a two-flop synchroniser    7.5
+core reset to reg         core, reg        two-flop synchroniser, ends a waiting flush request   7.5
 control                  reg, core        handshake (port enables, flush request)               7.5
 restart                  reg, core        RESTART held four cycles, core reset synchroniser     7.5
 bridge clock probe       bridge, core     divider that is never reset, two-flop synchroniser    7.5

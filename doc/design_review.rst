@@ -28,9 +28,10 @@ RTL) and the state of the covering test or run.
      - critical
      - Publish a Gray count of committed frames that steps by one, return a Gray count of
        consumed frames, derive beat addresses from the counts.
-     - Drifting-clock run with an assertion that the synchronised count steps by 0 or 1,
-       and the bit-exact stream compare.
-     - planned, with the skid buffer and the top-level testbench
+     - tb-top-smoke, every run (cable clocks off by 100 ppm and drifting, the skid
+       buffer's assertion that the synchronised count steps by 0 or 1, pages compared bit
+       for bit with the model). unit-rx with a wandering core clock.
+     - tests present
    * - R2
      - The per-bank coder state (run 16, residue 31, fill 5, half 1, word address 8,
        sequence 16 bits) is about 80 bits against a 36-bit EBR word. Padding every code
@@ -38,8 +39,9 @@ RTL) and the state of the covering test or run.
      - major
      - Three EBRs per lane, first cycle written into the page at open. The EBR total
        becomes 162.
-     - Model compare across page boundaries with one-change codes, synthesis utilisation.
-     - planned, with the coder RTL and the image
+     - unit-coder, every page compared with the model across page boundaries (cases
+       sparse-low and boundary). Block RAM count in the whole-design synthesis run.
+     - test present, synthesis run recorded (see R24)
    * - R3
      - SRAM read data was to be captured on a phase-shifted clock, but an ECP5 I/O cell has
        one clock, so one direction lands in fabric flops with untimed pad routes and an
@@ -47,9 +49,10 @@ RTL) and the state of the covering test or run.
      - major
      - Every SRAM pin on sram_clk, capture on the rising edge four cycles after the
        address with a fixed input delay. No capture clock.
-     - ZBT timing budget in the interface specification, SRAM model at the minimum and
-       maximum delays.
-     - budget present, model run planned with the ZBT controller
+     - ZBT timing budget in the interface specification. unit-ring and tb-top-smoke with
+       the SRAM models at the minimum and maximum delays of the budget (tb-top-smoke takes
+       the maximum on odd seeds).
+     - budget and tests present
    * - R4
      - With two flush readers, both halves of one hot bank can be read at once through
        one EBR read port, mixing two pages. Two 128-to-1 trees of 32 bits also need 5,400
@@ -57,9 +60,10 @@ RTL) and the state of the covering test or run.
      - major
      - One flush reader, one page at a time, reading the page EBRs on sram_clk through an
        OR tree of zeroed outputs. 4.27 Gb/s against 3.8 Gb/s of writes.
-     - Page model with both halves queued, full ring released with one hot bank, full-length
-       run at 3.8 Gb/s of writes.
-     - planned, with the page model, the stager and the full runs
+     - model-page (one flush reader, both halves of a bank queued). unit-ring at 3.8 Gb/s
+       of writes covers the ring side only. Full ring released with one hot bank and the
+       full-length run are planned, with tb-top-full.
+     - page model present, top-level runs planned
    * - R5
      - A pulled cable resets the receiver with half a frame in the skid. The Gray pointer
        drops to 0, the core reads a torn frame and later believes 17 frames are held, or
@@ -68,9 +72,10 @@ RTL) and the state of the covering test or run.
      - Committed count and its synchronisers outside the receive reset, rewind only the
        uncommitted address, empty a crossing FIFO only from both sides, gap flag on the
        first frame after retraining.
-     - Pulled cable mid-frame and mid-training, decoded traces equal to the stimulus
-       outside one marked gap.
-     - planned, with the receiver and the top-level testbench
+     - unit-rx (pull at beat 30 of a frame), unit-link (pull mid-frame and mid-training),
+       tb-top-smoke, runs pull and pull_chatter (pull at 100 us of traffic, not aligned to
+       a frame, decoded trace compared outside one gap).
+     - tests present, top-level pull mid-training planned
    * - R6
      - After a lost frame the first frame after training fails the continuity check and
        the port goes down again without end. The 2 us symbol window also cuts off a delay
@@ -79,8 +84,10 @@ RTL) and the state of the covering test or run.
      - Arm the continuity check and the symbol window only once the port is up and its
        first header is found, that header is the new base, and training has its own
        100 us timeout.
-     - CRC error and cycle jump followed by a completed retrain, cable plugged back in.
-     - planned, with the link model, the receiver and the link monitor
+     - tb-top-smoke, runs crc and jump (port down, retrained, two trace segments), run
+       pull for the cable plugged back in. unit-rx and unit-link, with the training
+       timeout in unit-link.
+     - tests present
    * - R7
      - A chattering open clock input at 10 MHz gives rx_clk at 5 MHz, which keeps an edge
        detector in that clock quiet and stretches a symbol timer to 60 us. A divider held
@@ -89,9 +96,11 @@ RTL) and the state of the covering test or run.
      - Both detectors in core_clk, a frequency window of 8 to 11 probe edges per
        microsecond, a divider that is never reset, CLKDIVF reset pulsed once the clock is
        good.
-     - Chattering clock, stopped clock and stuck lanes, each caught within 10 us in the
-       testbench (2.07 us by the budget).
-     - planned, with the link monitor and the top-level testbench
+     - tb-top-smoke, runs chatter (clock edges 20 to 200 ns apart), dead_clock and stuck,
+       each timed to link-status low against 10 us and the interface's figure. unit-link,
+       model-murphi-selftest (divider held in reset, planted, caught by the retrain
+       check).
+     - tests present
    * - R8
      - A USB suspend stops the bridge clock mid-packet and resets the bridge side of the
        drain FIFO alone. Stale words go out as page data, the pages already read are lost
@@ -100,9 +109,10 @@ RTL) and the state of the covering test or run.
      - Reset both sides of the drain FIFO together, ring pointers in the sram domain,
        resend from the oldest unacknowledged slot, host drops truncated packets and
        duplicate pages (see R14 for the freeing rule).
-     - Bridge clock stopped mid-packet and bridge reset alone in mid-traffic, decoded
-       traces equal to the stimulus.
-     - planned, with the page ring, the upload engine and the page model
+     - tb-top-smoke, run bridge_unacked (bridge clock stopped for 5 us with pages
+       unacknowledged) and run reset_bridge (bridge reset alone in traffic). unit-ring and
+       unit-bridge with a bridge reset inside a page packet.
+     - tests present
    * - R9
      - With cable 0 pulled, a register read of port 0 waits for an acknowledge in rx0_clk
        and blocks every later access, port 1 included. After the reset, stale handshake
@@ -110,9 +120,11 @@ RTL) and the state of the covering test or run.
      - major
      - Receive status only through core-domain copies, receive settings quasi-static and
        changed only while the port is down.
-     - Reads and writes of both ports with cable 0 pulled, an access in the first cycle
-       after each reset ends.
-     - planned, with the register file and the top-level testbench
+     - tb-top-smoke, runs reset_rx0 to reset_reg (a read of ID waits in the bridge chip as
+       each domain reset is released). unit-bridge checks a transfer in the first cycle
+       after each of its resets. Reads of both ports with cable 0 pulled are planned, with
+       the top-level testbench.
+     - first-cycle tests present, reads with a pulled cable planned
    * - R10
      - 16.4 / 2.2 = 7.45, so a 7.5:1 threshold holds no overhead. Page headers, packet
        words and padding take about 3 % of the bridge, and register traffic shares it.
@@ -120,7 +132,8 @@ RTL) and the state of the covering test or run.
      - major
      - Thresholds derived from the page format with 1 % of bridge time for registers,
        7.8:1 without stalls and 4.4:1 at the SRAM limit.
-     - Full-length Verilator runs just above and below each threshold.
+     - Full-length Verilator runs just above and below each threshold, planned with
+       tb-top-full. Its list has no run at the thresholds yet.
      - planned, with the full runs
    * - R11
      - The EBR sites split about 112 and 96 between the die halves, not 104 each.
@@ -128,7 +141,7 @@ RTL) and the state of the covering test or run.
      - Floorplan from the device's real sites. A port needs 78 (64 page, 4 skid, 4 prior,
        6 coder state).
      - Floorplan report of the placed design.
-     - planned, with the floorplan
+     - planned, with the floorplan (no floorplan run has finished)
    * - R12
      - A gap pass opens the other half of a bank while that half is still queued, so the
        flush reader copies a page being rewritten. A page at 8,060 bits with a pending run
@@ -137,9 +150,11 @@ RTL) and the state of the covering test or run.
      - Gap and flush passes only when the other half of both banks is free. Every page
        keeps an 18-bit reserve, so any pending run fits (used <= 8,046 after every group).
        A pass can stall the port for about 250 us.
-     - Gap pass with a queued half, gap pass on pages filled to the reserve, page model.
-     - in the specification and the RTL. Coder side in unit-coder (late half release,
-       groups steered to the reserve), page model planned
+     - unit-coder (late half release, groups steered to the reserve). model-page (gap pass
+       only with the other half free, planted fault 1 caught by model-murphi-selftest).
+       Top-level gap pass with a queued half planned.
+     - in the specification and the RTL. Unit and model tests present, top-level case
+       planned
    * - R13
      - With whole pages in alternate SRAMs, the flush writes one SRAM while the drain reads
        the other, and the two fall into lockstep that limits writes to about 2.2 Gb/s
@@ -148,18 +163,20 @@ RTL) and the state of the covering test or run.
      - Stripe every page over both SRAMs (even words in SRAM 0, odd in SRAM 1) with a
        write FIFO per controller. Each SRAM then sees 1.9 Gb/s of writes and 1.1 Gb/s of
        reads, 79 % of its cycles with turnarounds.
-     - Full-length run at 3.8 Gb/s of writes with the drain running.
-     - in the specification and the RTL. Run planned with the full runs
+     - unit-ring, throughput phase (3.8 Gb/s of full pages striped over both SRAM models
+       for 250 us with the drain at 2.2 Gb/s, both corners). Full-length top-level run
+       planned, with tb-top-full.
+     - in the specification and the RTL. Unit test present, full run planned
    * - R14
      - Ring slots are freed when the bridge takes a page, before the host has it. A USB
        reset then loses the pages in the chip's buffers, and the resend cannot reach them.
      - critical
      - Free a slot only when the host acknowledges it through ACK. After a bridge reset
        the drain restarts at the oldest unacknowledged slot.
-     - Bridge reset with unacknowledged pages, ACK going backwards and beyond the pages
-       sent, page model.
-     - in the specification and the RTL. Host side (duplicates after a resend) in
-       model-test, ring side and page model planned
+     - unit-ring (ACK going backwards and beyond the pages sent, bridge reset with
+       unacknowledged pages), tb-top-smoke, run bridge_unacked, model-page (slot reused
+       only after its acknowledge). Host side in model-test.
+     - in the specification and the RTL. Tests present
    * - R15
      - Flushing in close order stalls a port when one hot bank waits behind 127 pages. At
        one literal per cycle the hot bank fills a page in 61 us, while the pages ahead take
@@ -168,9 +185,9 @@ RTL) and the state of the covering test or run.
      - A normal and an urgent queue. A bank whose open half passes half full while its
        other half is queued is served next. About 15 banks crossing at once are served in
        time, more stall briefly. The queues are now per-bank tables (R19).
-     - Urgent flush with one hot bank behind a full queue, page model.
-     - in the specification and the RTL. Tests planned, with the stager and the page
-       model
+     - unit-stager (hot banks behind ring holds, an urgent flush required and its wait
+       bounded), model-page.
+     - in the specification and the RTL. Tests present
    * - R16
      - A core reset alone leaves stale descriptors in the core to sram FIFOs and restarts
        the sequence numbers, so the host cannot tell old pages from new ones and decodes
@@ -179,9 +196,9 @@ RTL) and the state of the covering test or run.
      - An 8-bit epoch kept through a core reset in every page header, the decoder
        restarts on a change, and a core reset also resets the flush reader and both ends
        of its FIFOs.
-     - Core reset alone in mid-traffic, decoder test with an epoch change.
-     - in the specification and the RTL. Decoder tests in model-test, reset test planned
-       with the top-level testbench
+     - tb-top-smoke, run reset_core (core reset alone in traffic, new epoch checked, pages
+       compared with the model). Decoder tests with an epoch change in model-test.
+     - in the specification and the RTL. Tests present
    * - R17
      - Stager write path with four write queues per lane, each writing the EBRs of 8
        banks, added after the review. Reviewed: a queue gets at most 7 words per visit
@@ -192,9 +209,11 @@ RTL) and the state of the covering test or run.
      - None for the write path itself. Faults of the other changes are R18 to R25. The
        RTL holds a bundle in 4 slots per queue instead of 32 entries, since the header
        words go to their own EBRs (R24) and at most 4 words reach a queue.
-     - Stager unit testbench, top level with all banks closing in one frame and a gap
-       pass.
-     - slots in the specification and the RTL. Tests planned, with the stager
+     - unit-stager (every bank closing in one round, then passes in mixed traffic).
+       tb-top-smoke, run toggle (every bank codes a literal every frame). A gap pass with
+       all banks closing is planned, with the top-level testbench.
+     - slots in the specification and the RTL. Unit test present, top-level gap pass
+       planned
    * - R18
      - An urgent entry is pushed for a half that the reader has already taken from the
        normal queue, and only normal entries are skipped. A hot bank (one literal per
@@ -206,10 +225,10 @@ RTL) and the state of the covering test or run.
      - critical
      - The reader keeps per bank the closed half and the taken half, and drops every
        entry, urgent or normal, of a bank that has no queued half.
-     - Page model with the queues as written (stale entries, planted fault 5), urgent
-       event while the half is being copied.
-     - in the specification and the RTL. Tests planned, with the page model and the
-       stager
+     - model-murphi-selftest (flush reader without the queued check, planted fault 5,
+       caught). unit-stager checks every flushed page. An urgent event while the half is
+       copied is planned as a directed case, with the stager.
+     - in the specification and the RTL. Model test present, directed case planned
    * - R19
      - Stale normal entries overflow the 128-entry descriptor FIFO. Both ports all-toggling
        from a new epoch with the host paused: after the ring fills, all 128 banks hold a
@@ -221,9 +240,10 @@ RTL) and the state of the covering test or run.
      - Close and urgent events go at once into per-bank tables in the sram domain, and
        the reader picks the next page from the tables, urgent first. The event FIFOs
        (16 entries per lane) only cover the crossing and are always read.
-     - Page model at full queues, top level with a paused host and all-toggling activity.
-     - in the specification and the RTL. Tests planned, with the page model and the
-       top-level testbench
+     - model-page and model-murphi-selftest (queues as written overflow, one entry per
+       bank passes). The per-bank tables as built are not modelled. Top level with a
+       paused host and all-toggling activity planned.
+     - in the specification and the RTL. Model tests present, top-level run planned
    * - R20
      - The ring rules allow reuse of a slot that the drain reader is reading. Ring full,
        A = 100, bridge reset sets S = 100 and the drain re-reads slot 100. A late ACK of
@@ -233,9 +253,10 @@ RTL) and the state of the covering test or run.
      - major
      - A slot is never written while the drain reader reads it. After page n the drain
        reader sets S = max(S, n + 1), and it restarts from A once A has passed it.
-     - Ring testbench, ACK beyond the page being read after a bridge reset with a full
-       ring.
-     - in the specification and the RTL. Test planned, with the page ring
+     - unit-ring has the bridge reset, the ACK rules and a full ring in separate phases.
+       ACK beyond the page being read after a bridge reset with a full ring is planned,
+       with unit-ring.
+     - in the specification and the RTL. Test planned
    * - R21
      - A flush pass with the ring full waits for the host. Ring full, host requests a
        flush and stops acknowledging until flush busy clears. The pass stops at the first
@@ -256,10 +277,10 @@ RTL) and the state of the covering test or run.
      - CONTROL bit 8 (RESTART, write 1, reads 0) resets the core domain and starts a new
        epoch. A sram reset always brings a core reset with it. The decoder also restarts
        a bank at every START page.
-     - Core reset alone in the top-level testbench, decoder test with a repeated epoch.
+     - tb-top-smoke, run reset_core (core reset alone). unit-bridge (RESTART pulses once
+       per write, reads 0). Decoder test with a repeated epoch planned.
      - in the specification, RESTART in the register file RTL, the START rule not yet in
-       the decoder model. Tests planned, with the top-level testbench and the decoder
-       tests
+       the decoder model. Top-level and register tests present, decoder test planned
    * - R23
      - The stager LUT figure is too low. A 32 x 45-bit queue in distributed RAM takes
        24 DPR16X4 of 3 slices each, about 200 LUTs, so 16 queues take about 3,200, not
@@ -269,8 +290,9 @@ RTL) and the state of the covering test or run.
      - minor
      - Carry the stager at about 6,700 LUTs (51,400 in all, 61 %) until placement gives
        its figure.
-     - Synthesis utilisation of the stager and of the image.
-     - in the specification. Check planned, with the image
+     - Out-of-context synthesis of the stager (6,532 LUT4) and whole-design synthesis
+       (30,845 LUT4), both in the run records.
+     - in the specification. Runs recorded
    * - R24
      - RTL. The stager keeps page words 0 to 2 in 12 header RAMs (3 per lane), so it uses
        140 EBRs, and the design 174 of 208 (84 %), 84 per port, against 162 in the
@@ -279,8 +301,8 @@ RTL) and the state of the covering test or run.
      - Keep the header EBRs, as built, and count them. With the command and response
        FIFOs moved to distributed RAM the design uses 172 EBRs of 208 (83 %), 84 per
        port, which fits the 96 sites of the smaller die half.
-     - Synthesis utilisation, floorplan report.
-     - in the specification and the RTL. Check planned, with the image and the floorplan
+     - Whole-design synthesis (172 EBRs of 208, in the run records), floorplan report.
+     - in the specification and the RTL. Synthesis run recorded, floorplan planned
    * - R25
      - RTL. The flush reader copies all 256 words of every page, not 4 + ceil(used/32).
        A pass that closes 128 nearly empty pages then takes 128 x 264 sram cycles
@@ -288,5 +310,5 @@ RTL) and the state of the covering test or run.
      - minor
      - Not decided. The specification describes whole-page copies as built and counts
        256 words per page in the SRAM budget, and the drain still trims each page.
-     - Stager testbench, word count per copied page after a flush pass.
+     - unit-stager checks that every copy runs to word 255, the whole-page copy as built.
      - open

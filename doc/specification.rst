@@ -1197,76 +1197,92 @@ in ``tests/cases/murphi`` and re-run by the self-test.
 Verification plan
 -----------------
 
-The units have their RTL and most have a unit testbench, and the board top joins them
-(the pin-level image is built from the same top with placeholder logic). The top-level
+The units have their RTL and a unit testbench each, and the board top joins them (the
+pin-level image is built from the same top with placeholder logic). The top-level
 testbench has a scenario for most rows below. The state column says what exists, not what
 has passed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 62 18 20
+   :widths: 50 30 20
 
    * - Test or run
      - Where
      - State
    * - Model unit tests (codes, CRC, pages, passes, decoder, round trip)
-     - model-test
-     - written
-   * - Murphi link and page models
-     - make model
-     - in progress
+     - model-test, model-selftest
+     - present
+   * - Murphi link and page models, each planted fault caught
+     - model-link, model-page, model-murphi-selftest
+     - present
    * - Compactor unit testbench against the model's class and positions
      - unit-compactor
-     - written
+     - present
    * - Receive port with emulated lanes, skew, jitter and drifting clocks
      - unit-rx
-     - written
+     - present
    * - Link monitors and credit flow, each fault timed and its event checked
      - unit-link
-     - written
+     - present
    * - Coder port against the model, with gaps, flushes, core resets and a slow stager
      - unit-coder
-     - written
+     - present
+   * - Page stager against a bank model, with hot banks, passes and core resets
+     - unit-stager
+     - present
+   * - Page ring with two ZBT models at both corners, ACK rules and resets
+     - unit-ring
+     - present
+   * - Clock-crossing library
+     - unit-lib
+     - present
    * - Bridge, upload engine, command parser and register file
      - unit-bridge
-     - written
+     - present
    * - Top level, idle, sparse, all-toggling and bank-edge activity
-     - make test
-     - scenario written
-   * - Top level, stalls from a slow bridge, just above and below each threshold
-     - make test, make full
-     - scenario written
+     - tb-top-smoke, runs idle, sparse, toggle, edge and file
+     - present
+   * - Top level, stalls from a slow bridge
+     - tb-top-smoke, run stall
+     - present
+   * - Top level, just above and below each threshold
+     - tb-top-full
+     - planned
    * - Top level, pulled cable mid-frame and mid-training
-     - make test
-     - scenario written
+     - tb-top-smoke, runs pull and pull_chatter
+     - pull in traffic present, mid-training planned
    * - Top level, dead clock and chattering clock, detection inside 10 us
-     - make test
-     - scenario written
+     - tb-top-smoke, runs dead_clock, chatter and stuck
+     - present
    * - Top level, CRC error and cycle jump, then a completed retrain
-     - make test
-     - scenario written
+     - tb-top-smoke, runs crc and jump
+     - present
    * - Top level, each domain reset alone in mid-traffic, and an access in the first
        cycle after each reset ends
-     - make test
-     - scenario written
+     - tb-top-smoke, runs reset_rx0, reset_rx1, reset_core, reset_sram, reset_bridge and
+       reset_reg
+     - present
    * - Top level, bridge reset with unacknowledged pages
-     - make test
-     - scenario written
+     - tb-top-smoke, run bridge_unacked
+     - present
    * - Top level, flush pass, gap pass with a queued half, urgent flush
-     - make test
-     - planned
+     - tb-top-smoke
+     - a flush pass ends every run, the directed cases planned
+   * - Top level, the long runs of every scenario
+     - tb-top-full
+     - list present, not run
    * - Line coverage of the RTL, at least 90 %
-     - make full
-     - target written
+     - tb-top-coverage
+     - target present, not run on the integrated design
    * - Smoke test on the synthesized netlist
-     - make full
+     - none
      - planned
    * - Four-state run in Icarus, no unknown control output after reset
-     - make test
+     - none
      - planned
    * - Planted-bug check
-     - make test
-     - written
+     - plant-check
+     - present
 
 The top-level testbench drives both cables from emulator models (lane skew up to 2 UI,
 drifting clocks, the 8-frame overrun, pulled cables), a ZBT SRAM model run at the minimum
