@@ -119,10 +119,12 @@ module sram_io (
       .Z (delayed)
     );
 
+    // No clear here: the data pin's I/O cell has one LSR for its input,
+    // output and tristate registers, and read data in reset is ignored.
     IFS1P3DX input_register (
       .SCLK (clk),
       .SP   (1'b1),
-      .CD   (reset),
+      .CD   (1'b0),
       .D    (delayed),
       .Q    (read_data[bit_index])
     );
