@@ -1,6 +1,6 @@
 # Compression figures of the coded format
 
-We measured how well the coded format compresses each activity class, and where each class falls against the bridge and SRAM limits. The figures come from the bit-exact coder model through `make model-figures`, which runs `build/model/bin/wtu-figures --cycles 1000000 --seed 1` from the working tree before the first commit. Each row codes one port for 1,000,000 cycles with the stimulus generator of the model and ends with a flush pass. Both ports are taken to carry the same activity.
+We measured how well the coded format compresses each activity class, and where each class falls against the bridge and SRAM limits. The figures come from the bit-exact coder model through `make model-figures`, which runs `build/model/bin/wtu-figures --cycles 1000000 --seed 1` from the model sources that were then committed as 1383a44. Each row codes one port for 1,000,000 cycles with the stimulus generator of the model and ends with a flush pass. Both ports are taken to carry the same activity.
 
 ## Thresholds
 

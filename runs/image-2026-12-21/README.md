@@ -1,6 +1,6 @@
 # Pin-level image, first place and route
 
-Built from the working tree before the first commit, with Yosys 0.69+post (read_slang
+Built from the image sources that were then committed as f1de190, with Yosys 0.69+post (read_slang
 front end), nextpnr-ecp5 0.11.1 and ecppack from Project Trellis 1.4-12-ge821bcb. The run is
 `make image-pack`: synthesis, place and route on the committed seed 1 with the static
 placer and `constraints/wicket_tu.lpf` alone, the report check, the placement drawing and
