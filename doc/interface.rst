@@ -395,6 +395,12 @@ never interleave.
   the pass closed.
 - At a packet boundary the order of choice is a register response, then an event, then a
   page.
+- A read's answer therefore waits for the command to be read, which happens after at most
+  64 upstream words (see Write and read cycles), for the register file (a few reg_clk
+  cycles, or longer behind a full response FIFO), and then for at most the rest of one
+  page packet, 259 words, before its own 5 words go out. At the host it arrives after the
+  words that the bridge chip already holds: for example, behind a full 4,096-byte chip
+  buffer that the host empties at a tenth of the bridge's rate, about 135 us in all.
 
 The host keeps the last page packet number it received in order and writes it to ACK. It
 drops a packet with a bad sync or CRC and looks for the next sync word after the failed

@@ -28,6 +28,8 @@ def section(title, path, required):
             raise RecordError(f"{path} is missing")
         return [f"## {title}", "", f"No output: {path} was not written.", ""]
     text = path.read_text().rstrip()
+    if path.suffix == ".log":
+        text = "\n".join(text.splitlines()[-12:])
     return [f"## {title}", "", "```", text, "```", ""]
 
 
@@ -51,9 +53,13 @@ def main():
         # A run that passed must have left its figures; a failed one may not have
         outputs = [
             ("Whole design, four seeds", "full-record", args.full_run / "record.md"),
-            ("Long runs", "tb-top-full", args.build / "tb_top/top/full/figures.txt"),
+            ("Long runs, results", "tb-top-full", args.build / "tb_top/top/full/summary.txt"),
+            ("Long runs, figures", "tb-top-full", args.build / "tb_top/top/full/figures.txt"),
             ("Line coverage", "tb-top-coverage", args.build / "tb_top/coverage/line_coverage.md"),
             ("Netlist smoke runs", "tb-top-netlist", args.build / "netlist/clean/runs/summary.txt"),
+            ("Planted netlist", "tb-top-netlist-plant", args.build / "netlist/plant/runs/summary.txt"),
+            ("Four-state run, end of log", "fourstate", args.build / "fourstate/clean/run.log"),
+            ("Planted four-state copy, end of log", "fourstate-plant", args.build / "fourstate/plant/run.log"),
         ]
         for title, run, path in outputs:
             lines += section(title, path, run in passed)

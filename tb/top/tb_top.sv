@@ -242,9 +242,23 @@ module tb_top;
     bridge.send_command({8'h5A, 4'h1, 4'h0, address}, data);
   endtask
 
-  task automatic host_read(input logic [15:0] address, output logic [31:0] data, input int limit_us = 100);
+  // An answer waits for at most 64 upstream words before the command is
+  // read, one page packet (259 words) at the packet boundary, and then the
+  // words that the bridge chip already holds, all at the host's rate set in
+  // the bridge model (interface specification, Upstream packets). The limit
+  // is half as long again plus 20 us, and never below 100 us.
+  function automatic int read_limit_us();
+    real words, us;
+    words = real'(bridge.TX_CAPACITY + 64 + 259 + 5);
+    us = words * real'(bridge.rate_denominator) / real'(bridge.rate_numerator) * bridge.CLOCK_PERIOD_NS / 1000.0;
+    return us * 1.5 + 20.0 > 100.0 ? int'(us * 1.5 + 20.0) : 100;
+  endfunction
+
+  task automatic host_read(input logic [15:0] address, output logic [31:0] data, input int limit_us = 0);
     int unsigned value;
     time         start;
+    if (limit_us == 0)
+      limit_us = read_limit_us();
     bridge.send_command({8'h5A, 4'h2, 4'h0, address}, 32'h0);
     start = $time;
     while (tb_host_register(int'(address), value) == 0) begin
@@ -928,16 +942,32 @@ module tb_top;
           fail("credit did not stall both emulators");
       end
       "stall", "stall_ring": begin
-        // Bridge at a tenth of its rate with txe_n stalls. In a short run the
-        // flush path stops the emulators, in a long one the full ring does.
+        // Bridge at a tenth of its rate with txe_n stalls. In stall the flush
+        // path stops the emulators. In stall_ring both ports toggle until the
+        // ring is full, the host reads STATUS every 50 us, and 500 us after
+        // STATUS shows the ring full the host goes back to the bridge's rate.
         bridge.rate_numerator     = 1;
         bridge.rate_denominator   = 10;
         bridge.txe_stall_permille = 20;
         if (test == "stall_ring") begin
+          time full_at;
+          longint drops_at_full [2];
           while (frames_started(0) < frames || frames_started(1) < frames) begin
             #50us;
             host_read(STATUS, value);
+            if (value[4] && !ring_full_seen) begin
+              full_at = $time;
+              drops_at_full = credit_drops;
+              $display("%0t ps: STATUS shows the ring full, frames %0d/%0d", $time, frames_started(0), frames_started(1));
+            end
             ring_full_seen |= value[4];
+            if (ring_full_seen && bridge.rate_denominator == 10 && $time - full_at >= 500us) begin
+              $display("%0t ps: host back at the bridge's rate, credit drops %0d/%0d since the ring filled",
+                       $time, credit_drops[0] - drops_at_full[0], credit_drops[1] - drops_at_full[1]);
+              bridge.rate_numerator     = 11;
+              bridge.rate_denominator   = 16;
+              bridge.txe_stall_permille = 0;
+            end
           end
           if (!ring_full_seen)
             fail("the ring never filled");

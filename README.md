@@ -52,7 +52,7 @@ it takes about 20 minutes from a clean clone (37 targets, commit 442c3dd). Other
 | `make model` | Murphi link and page models and their self-test (outside CI, about 5 minutes) |
 | `make full-record` | whole design: synthesis, place and route with the floorplan on the committed seed and three others side by side, Fmax and hold per clock, crossing margins, unit table, and the bitstream of the committed seed when it passes (about 20 minutes) |
 | `make full` | every full-size run outside CI: the above, out-of-context timing of every unit, long top-level runs, coverage, netlist smoke, four-state plant |
-| `make release` | every release run from a clean checkout, one after another, and the release record with the commit |
+| `make release` | every release run from a clean checkout, each with its own log: the long top-level runs beside the whole design, coverage, netlist and four-state runs in turn, then the release record with the commit (about two hours) |
 
 ## Status
 
