@@ -196,6 +196,13 @@ word 3 is written, and the FIFO's pointer synchroniser adds at least two sram_cl
 so the flush reader never reads a half that is still being written. The ring's sent count
 S stays in the sram domain, since the ring frees slots on ACK alone.
 
+The core status handshake has its source in core_clk and its target in reg_clk, and a
+core reset alone resets only its source side. A word in flight is then lost or delivered
+twice, never mixed, if the source reset lasts more than three reg_clk cycles, so that the
+target sees the request fall before the source loads the next word. A core reset alone
+comes only from RESTART, held for four reg_clk cycles, so it is long enough. The ring
+status handshake is reset on both sides by the all-domain reset only.
+
 Delay bounds
 ------------
 

@@ -227,6 +227,19 @@ void test_c_api() {
   wtu_decoder_free(decoder);
   wtu_coder_free(coder);
   wtu_stim_free(stim);
+
+  // Every activity class reaches the model, and an unknown one is refused
+  check(wtu_stim_new(5, 0, 1, 0) == nullptr && wtu_stim_new(-1, 0, 1, 0) == nullptr, "C stimulus refuses an unknown activity");
+  void* hot = wtu_stim_new(4, wtu::rate_fraction(10), 3, 0);
+  wtu::Stimulus hot_reference(wtu::Activity::Hot, wtu::rate_fraction(10), 3, 0);
+  bool same_hot = hot != nullptr;
+  for (int c = 0; same_hot && c < 50; ++c) {
+    wtu_stim_next(hot);
+    wtu::Frame frame = hot_reference.next();
+    for (int bank = 0; bank < wtu::kBanks; ++bank) same_hot = same_hot && wtu_stim_word(hot, bank) == frame.bank[bank];
+  }
+  check(same_hot, "C stimulus of the hot activity matches");
+  if (hot != nullptr) wtu_stim_free(hot);
 }
 
 // ROUND TRIPS

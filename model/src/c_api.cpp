@@ -36,7 +36,8 @@ extern "C" {
 
 // STIMULUS
 void* wtu_stim_new(int activity, uint32_t fraction, uint64_t seed, uint64_t first_cycle) {
-  return new StimulusHandle{wtu::Stimulus(wtu::Activity(activity & 3), fraction, seed, first_cycle), {}, {}};
+  if (activity < int(wtu::Activity::Idle) || activity > int(wtu::Activity::Hot)) return nullptr;
+  return new StimulusHandle{wtu::Stimulus(wtu::Activity(activity), fraction, seed, first_cycle), {}, {}};
 }
 void wtu_stim_free(void* stim) { delete static_cast<StimulusHandle*>(stim); }
 void wtu_stim_next(void* stim) {

@@ -17,8 +17,11 @@ module handshake_sync #(
 );
 
   // The word is held in the source register from request to acknowledge,
-  // so the target samples it only while it is stable. Both sides must be
-  // reset together.
+  // so the target samples it only while it is stable. Either side may be
+  // reset alone: a word in flight is then lost or delivered twice, never
+  // mixed, as long as a source reset lasts more than three target_clk
+  // cycles, so that the target sees the request fall. A shorter one could
+  // let the source load the next word while the target samples the last.
   logic             request;
   logic             acknowledge;
   logic             request_synced;

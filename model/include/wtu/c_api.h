@@ -8,7 +8,8 @@
 extern "C" {
 #endif
 
-/* STIMULUS: activity 0 idle, 1 sparse, 2 toggle, 3 edge; fraction of 2^20 */
+/* STIMULUS: activity 0 idle, 1 sparse, 2 toggle, 3 edge, 4 hot; fraction of 2^20.
+   wtu_stim_new returns NULL for any other activity. */
 void* wtu_stim_new(int activity, uint32_t fraction, uint64_t seed, uint64_t first_cycle);
 void wtu_stim_free(void* stim);
 void wtu_stim_next(void* stim);                 /* makes the next frame current */
