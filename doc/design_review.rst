@@ -6,7 +6,8 @@ concrete cases through it and recomputing its budgets. Findings R1 to R11 come f
 first reading and R12 to R16 from a second reading of the amended plan. R17 is a later
 change of the architecture, the stager write path, and R18 to R25 come from its review
 together with the other changes that the specification made to the plan (urgent queue,
-striping, acknowledged freeing, epoch, pass admission, flush pass, trimmed pages). Rows
+striping, acknowledged freeing, epoch, pass admission, flush pass, trimmed pages). R26
+was found by a long top-level run and is a fault of the specification's flush rule. Rows
 marked RTL are faults of the RTL in progress against the specification, not of the
 architecture. The state column says where the fix stands (in the specification, in the
 RTL) and the state of the covering test or run.
@@ -335,3 +336,19 @@ RTL) and the state of the covering test or run.
        tb-top-full, case r25_gap_cost (a gap pass of 64 nearly empty pages on port 0
        while port 1 codes the hot-bank case at 12:1): port 1 stalls for 0 us.
      - open. The cost measured at this load is no stall
+   * - R26
+     - A flush pass ran at the port's next frame boundary, ahead of frames already
+       committed to the skid buffer. A host that read PORT_LAST_CYCLE, saw the emulator's
+       last cycle and asked for a flush lost up to 16 frames in open pages: the long
+       toggle run of 4,000 frames, whose coder was stalled by the flush path when the
+       last frames arrived, missed the last 6 and 7 frames of its ports.
+     - major
+     - The skid buffer notes its committed count at the request, and the pass waits until
+       the consumed count reaches it, so FLUSH_DONE carries at least the last cycle
+       committed before the request.
+     - unit-rx (the due flag against the taken frames, 262 marks); unit-coder (flushes
+       with the next frame committed, FLUSH_DONE against the model); tb-top-directed,
+       case flush_due (toggle, the flush asked for as soon as the last frame is
+       committed; the old admission fails it with FLUSH_DONE 14 and 13 frames short); every
+       top-level run now checks FLUSH_DONE against the last committed cycle.
+     - in the specification and the RTL. Tests present

@@ -125,7 +125,16 @@ Rules that keep the floorplan legal
   the cells of one cluster can carry the names of two units. The script finds the clusters
   from the connections that form them (carry, flip-flop data input, wide multiplexer and
   distributed RAM write lines) and gives every cell of a cluster the region that most of
-  its cells have. On the current netlist that moves 678 cells.
+  its cells have, and it stops with an error if any two linked cells still lie in two
+  regions. On the netlist with the flush mark that moves 985 cells.
+- Until the flush mark was added, the script left the root of each cluster (the cell
+  that the union of linked cells ends at) out of the vote and out of the move, and 295
+  linked pairs kept two regions. The closed runs placed anyway. The flush mark gave a LUT
+  named after port 0's skid buffer that drives the data input of a flip-flop of port 1;
+  the LUT was such a root, the pair had no legal site, and the static placer legalised
+  for over 28 minutes on every seed until the runs were stopped. The heap placer named
+  the cell ("Unable to find legal placement"). The old script with the new check fails
+  on that netlist with 295 pairs.
 - Regions are loose, a half or a box of a few thousand sites. The static placer ignores
   regions in its global placement, so a cell whose region lies far from where the solver
   put it is moved there only at legalisation, by a random search that widens slowly.

@@ -392,7 +392,8 @@ never interleave.
   A down event carries the last committed cycle, an up event 0.
 - FLUSH_DONE carries the last coded cycle of the port, 0 if none in this epoch. It is
   sent when the port's flush pass leaves the coder, so it arrives ahead of the pages that
-  the pass closed.
+  the pass closed. The pass waits until every frame committed before the request has been
+  coded, so the cycle is at least the PORT_LAST_CYCLE that the host read before it asked.
 - At a packet boundary the order of choice is a register response, then an event, then a
   page.
 - A read's answer therefore waits for the command to be read, which happens after at most
@@ -656,11 +657,17 @@ reg_clk cycles count from the cycle in which the register file executes the comm
      - Dropped. Flush busy clears while the core reset is held, and no FLUSH_DONE
        follows.
    * - Flush request and a gap pass due at the same frame boundary
-     - The flush pass runs first if the request reached the port before the gap pass
-       started, and right after the gap pass otherwise.
+     - If the frame with the gap flag was committed before the request, the gap pass and
+       that frame come first. Otherwise the flush pass runs first if the request reached
+       the port before the gap pass started, and right after the gap pass if not.
+   * - Flush request with committed frames still waiting in the skid buffer
+     - The pass waits until they have been coded, up to 16 frames, so it covers every
+       frame committed before the request. Frames committed after the request are coded
+       after the pass. If the coder is stalled, because the stager's halves wait for ring
+       slots, the pass waits with it.
    * - Flush request with a port down or disabled
-     - That port's pass runs at its next frame boundary, at once if it is reading no
-       frame. Committed frames still waiting are coded after it.
+     - That port's pass runs once the frames committed before the request have been
+       coded, at once if there are none.
    * - RESTART write
      - A core reset. Both ports go down and retrain, the pages still in the stager are
        lost, the epoch steps, and the committed frames are coded in the new epoch. Pages

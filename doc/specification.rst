@@ -197,7 +197,13 @@ being read is presented again from pair 0 to the new epoch. The level stays vali
 a core reset, because credit is built from it.
 
 The core reads at 3.125 M frames/s (32 core cycles per frame) against at most 2 M frames/s
-from the cable, so the skid stays nearly empty unless admission stalls. The credit level
+from the cable, so the skid stays nearly empty unless admission stalls.
+
+A flush request notes the committed count in the core domain (flush_mark), and
+flush_frames_due stays high until the consumed count reaches it. The consumed count steps
+by one and the mark is at most 16 frames ahead of it, so the two meet exactly. Both
+comparisons, with and without the frame whose last pair was taken in the previous cycle,
+are registered, so admission sees a single LUT. The mark is reset with the counts. The credit level
 counts the committed frames not yet consumed (level) plus one frame always taken to be in
 reception.
 
@@ -472,8 +478,10 @@ port. A pass visits all 32 bank pairs of the port like a frame, one pair per cor
   A bank with an empty page and no run only has its open header rewritten with the same
   first cycle and GAP. The prior-cycle store is kept, so the post-gap frame is coded
   against the last word before the gap.
-- Flush pass, asked for by the host (CONTROL flush request). It runs at the port's next
-  frame boundary, at once if no frame is waiting. A bank with codes or a pending run emits
+- Flush pass, asked for by the host (CONTROL flush request). It runs at the first frame
+  boundary at which every frame committed to the skid buffer before the request has been
+  read, at once if there is none. Frames committed later wait for it. A bank with codes or
+  a pending run emits
   the run, closes its page with FLUSH set and opens the other half with first cycle one
   above the last coded cycle. Other banks are left alone. As soon as the last bundles of
   the pass leave the coder, the port sends its own FLUSH_DONE event with the last coded
@@ -481,7 +489,8 @@ port. A pass visits all 32 bank pairs of the port like a frame, one pair per cor
 - Several flush requests before a pass starts give one pass and one FLUSH_DONE. A request
   during a pass gives one more pass.
 - At one boundary a flush requested before the gap pass starts runs first, and one
-  requested during the gap pass runs after it.
+  requested during the gap pass runs after it, unless the frame with the gap flag was
+  committed before the request: then the gap pass and the frame come first.
 - A pass is admitted for a bank pair only when the other half of both banks is free.
 
 Gap and flush rules worked through
@@ -603,6 +612,14 @@ cycles after its count is seen in core_clk.
      - out
      - 1, 48
      - one cycle per commit seen, cycle number of the newest committed frame
+   * - flush_mark
+     - in
+     - 1
+     - pulse with the flush request: note the committed count
+   * - flush_frames_due
+     - out
+     - 1
+     - a frame committed at the last mark is not yet wholly consumed
 
 Port admission
 ~~~~~~~~~~~~~~
@@ -615,8 +632,9 @@ other half free for both banks. Admission registers these flags for pair k and p
 one cycle ahead and decides on the set that matches k, so it sees them one cycle late.
 Past admission nothing stalls, so no per-bank state is
 read twice within 32 cycles. It inserts a gap pass before a frame with frame_gap and a
-flush pass at the next frame boundary after flush_request. pair_ready stays low during a
-core reset and in the first cycle after it.
+flush pass after flush_request, at the first frame boundary with flush_frames_due low.
+While the flush waits, frames go on being admitted, and none once it may start.
+pair_ready stays low during a core reset and in the first cycle after it.
 
 .. list-table::
    :header-rows: 1
@@ -634,6 +652,10 @@ core reset and in the first cycle after it.
      - in
      - 1
      - pulse from the register file, synchronised
+   * - flush_frames_due
+     - in
+     - 1
+     - from the skid buffer: a frame committed before the request is still unread
    * - bank_room_ok
      - in
      - 64

@@ -47,6 +47,7 @@ def main():
                                 check=True).stdout.strip()
         passed = {name for name, result, _ in runs if result == "pass"}
         lines = [f"# Release runs of commit {commit}", "",
+                 "Written by scripts/release_record.py from the outputs of `make release`.", "",
                  "| Run | Result | Minutes |", "|---|---|---|"]
         lines += [f"| {name} | {result} | {seconds / 60:.0f} |" for name, result, seconds in runs]
         lines.append("")

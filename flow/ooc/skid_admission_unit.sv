@@ -55,6 +55,7 @@ module skid_admission_unit
   logic [127:0] pair_data;
   logic [4:0]   pair_index;
   logic [47:0]  frame_cycle;
+  logic         flush_frames_due;
   logic         frame_gap;
 
   skid_buffer skid (
@@ -78,7 +79,9 @@ module skid_admission_unit
     .frame_gap,
     .level,
     .frame_committed,
-    .last_commit_cycle
+    .last_commit_cycle,
+    .flush_mark       (flush_request),
+    .flush_frames_due
   );
 
   // ADMISSION
@@ -105,6 +108,7 @@ module skid_admission_unit
     .frame_cycle,
     .frame_gap,
     .flush_request,
+    .flush_frames_due,
     .flush_busy,
     .flush_cycle,
     .lane_flush_done (flush_done),

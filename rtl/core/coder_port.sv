@@ -18,6 +18,7 @@ module coder_port
 
     // FLUSH
     input  logic                  flush_request,
+    input  logic                  flush_frames_due,  // frames committed before the request wait
     output logic                  flush_busy,
     output logic                  flush_done,        // with the pass's last bundles
     output logic [47:0]           flush_cycle,       // last coded cycle
@@ -67,6 +68,7 @@ module coder_port
     .frame_cycle,
     .frame_gap,
     .flush_request,
+    .flush_frames_due,
     .flush_busy,
     .flush_cycle,
     .lane_flush_done(lane_flush_done[0]),

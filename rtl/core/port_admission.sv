@@ -15,6 +15,7 @@ module port_admission
 
     // FLUSH
     input  logic             flush_request,      // one-cycle pulse
+    input  logic             flush_frames_due,   // a frame committed before the request is unread
     output logic             flush_busy,
     output logic [47:0]      flush_cycle,        // last coded cycle, for FLUSH_DONE
     input  logic             lane_flush_done,    // last bundle of a flush pass left lane 0
@@ -70,10 +71,12 @@ module port_admission
     pass_ok   = even_free && odd_free;
 
     at_boundary   = !in_frame && pass_kind == VISIT_FRAME;
-    start_flush   = at_boundary && flush_pending;
-    start_gap     = at_boundary && !flush_pending && pair_valid && frame_gap && !gap_done;
+    // A flush pass waits for the frames committed before its request, so a
+    // frame, and the gap pass before it, goes first while any is due.
+    start_flush   = at_boundary && flush_pending && !flush_frames_due;
+    start_gap     = at_boundary && (!flush_pending || flush_frames_due) && pair_valid && frame_gap && !gap_done;
     frame_allowed = running && pass_kind == VISIT_FRAME && pair_valid
-                    && (in_frame || (!flush_pending && (!frame_gap || gap_done)));
+                    && (in_frame || ((!flush_pending || flush_frames_due) && (!frame_gap || gap_done)));
 
     pair_ready = frame_allowed && frame_ok;
     issue      = pass_kind == VISIT_FRAME ? pair_ready : running && pass_ok;

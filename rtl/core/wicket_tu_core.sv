@@ -85,6 +85,8 @@ module wicket_tu_core (
   logic [1:0][4:0]        level;
   logic [1:0]             frame_committed;
   logic [1:0][47:0]       last_commit_cycle;
+  logic                   flush_request;
+  logic [1:0]             flush_frames_due;
   logic [1:0]             symbol_toggle;
   logic [1:0]             check_fail_toggle;
   logic [1:0]             status_training;
@@ -119,7 +121,9 @@ module wicket_tu_core (
       .frame_gap         (frame_gap[p]),
       .level             (level[p]),
       .frame_committed   (frame_committed[p]),
-      .last_commit_cycle (last_commit_cycle[p])
+      .last_commit_cycle (last_commit_cycle[p]),
+      .flush_mark        (flush_request),
+      .flush_frames_due  (flush_frames_due[p])
     );
   end
 
@@ -185,7 +189,6 @@ module wicket_tu_core (
   // A request reaches both ports at once; it is complete when both ports
   // have reported their pass, or when a core reset drops it.
   logic       flush_request_reg;
-  logic       flush_request;
   logic [1:0] flush_busy;
   logic [1:0] flush_done;
   logic [1:0][47:0] flush_cycle;
@@ -273,6 +276,7 @@ module wicket_tu_core (
       .frame_cycle        (frame_cycle[p]),
       .frame_gap          (frame_gap[p]),
       .flush_request      (flush_request),
+      .flush_frames_due   (flush_frames_due[p]),
       .flush_busy         (flush_busy[p]),
       .flush_done         (flush_done[p]),
       .flush_cycle        (flush_cycle[p]),

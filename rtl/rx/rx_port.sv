@@ -31,7 +31,9 @@ module rx_port (
   output logic         frame_gap,
   output logic [4:0]   level,
   output logic         frame_committed,
-  output logic [47:0]  last_commit_cycle
+  output logic [47:0]  last_commit_cycle,
+  input  logic         flush_mark,
+  output logic         flush_frames_due
 );
 
   logic        beat_valid;
@@ -85,7 +87,9 @@ module rx_port (
     .frame_gap       (frame_gap),
     .level           (level),
     .frame_committed   (frame_committed),
-    .last_commit_cycle (last_commit_cycle)
+    .last_commit_cycle (last_commit_cycle),
+    .flush_mark        (flush_mark),
+    .flush_frames_due  (flush_frames_due)
   );
 
 endmodule

@@ -23,7 +23,9 @@ module skid_buffer (
   output logic         frame_gap,
   output logic [4:0]   level,
   output logic         frame_committed,     // one cycle per commit seen
-  output logic [47:0]  last_commit_cycle
+  output logic [47:0]  last_commit_cycle,
+  input  logic         flush_mark,          // pulse: note the frames committed now
+  output logic         flush_frames_due     // a frame noted at the last mark is not yet consumed
 );
 
   function automatic logic [4:0] to_gray(input logic [4:0] binary);
@@ -333,6 +335,33 @@ module skid_buffer (
       if (committed_core != committed_core_q)
         last_commit_cycle <= slot_info[4'(committed_core - 5'd1)][47:0];
     end
+
+  // FLUSH MARK
+  // A flush request notes the committed count, and the flush pass waits until
+  // every frame up to it has been consumed, so that it covers every frame
+  // committed before the request. consumed_now steps by one at most, and the
+  // mark is never more than 16 ahead of it, so equality is reached exactly.
+  // Both comparisons are registered for the next cycle, in which done_q
+  // chooses between them, so the admission decision sees one LUT.
+  logic [4:0] mark;
+  logic [4:0] mark_next;
+  logic       mark_equal_q;      // consumed == mark
+  logic       mark_equal_one_q;  // consumed + 1 == mark
+
+  assign mark_next = flush_mark ? committed_core : mark;
+
+  always_ff @(posedge core_clk or posedge core_fifo_reset)
+    if (core_fifo_reset) begin
+      mark             <= '0;
+      mark_equal_q     <= 1'b1;
+      mark_equal_one_q <= 1'b0;
+    end else begin
+      mark             <= mark_next;
+      mark_equal_q     <= consumed_now == mark_next;
+      mark_equal_one_q <= 5'(consumed_now + 5'd1) == mark_next;
+    end
+
+  assign flush_frames_due = done_q ? !mark_equal_one_q : !mark_equal_q;
 
   // The level stays true through a core reset because credit is built from it.
   always_ff @(posedge core_clk or posedge core_fifo_reset)

@@ -162,6 +162,7 @@ def join(first, second):
         parent[first] = second
 
 
+pairs = []  # two cells that nextpnr places in one cluster
 for name, cell in cells.items():
     if cell.type == "TRELLIS_FF":
         links = [port_net(cell, "DI")]
@@ -169,15 +170,18 @@ for name, cell in cells.items():
         links = [port_net(cell, port) for port in ("FCI", "FXA", "FXB", "WAD0", "WD")]
         block = re.match(r"(.*)\$RAMW_BLOCK\d*$", name)
         if block and block.group(1) + "$RAMW_SLICE" in cells:
-            join(name, block.group(1) + "$RAMW_SLICE")
+            pairs.append((name, block.group(1) + "$RAMW_SLICE"))
     else:
         continue
     for net in links:
         if net is not None and net.driver.cell is not None and net.driver.cell.type in CONSTRAINED_TYPES:
-            join(name, net.driver.cell.name)
+            pairs.append((name, net.driver.cell.name))
+for first, second in pairs:
+    join(first, second)
 
+# Every member, the roots included: a root is a value of parent, never a key
 clusters = {}
-for name in list(parent):
+for name in set(parent) | set(parent.values()):
     clusters.setdefault(root(name), []).append(name)
 moved = 0
 for cluster in clusters.values():
@@ -193,6 +197,11 @@ for cluster in clusters.values():
         if name in unit_of and unit_of[name] != region:
             unit_of[name] = region
             moved += 1
+# Checked on the linked pairs themselves, not on the clusters built from them
+apart = [(first, second) for first, second in pairs
+         if first in unit_of and second in unit_of and unit_of[first] != unit_of[second]]
+if apart:
+    raise RuntimeError(f"floorplan: {len(apart)} linked cell pairs in two regions, first {apart[0]}")
 print(f"floorplan: {len(clusters)} clusters, {moved} cells moved to the region of their cluster")
 
 # PAGE RAM GROUPS

@@ -93,6 +93,8 @@ module tb_cable;
       .core_clk          (core_clk),
       .core_reset        (core_reset),
       .core_fifo_reset   (core_reset),
+      .flush_mark        (1'b0),
+      .flush_frames_due  (),
       .lane_data         (lane_data[p]),
       .delay_load_n      (delay_load_n[p]),
       .delay_move        (delay_move[p]),

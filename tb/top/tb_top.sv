@@ -657,6 +657,12 @@ module tb_top;
         break;
       end
     end
+    // The pass covers every frame committed before the request, and the
+    // host read the emulator's last cycle as committed before it asked.
+    for (int p = 0; p < 2; p++)
+      if (tb_host_flush_done(p, done_cycle) != done_before[p] && done_cycle != tb_emulator_last_cycle(p))
+        fail($sformatf("port %0d FLUSH_DONE carries cycle %h, the last committed before the request was %h", p,
+                       done_cycle, tb_emulator_last_cycle(p)));
 
     // FLUSH_DONE comes ahead of the pages that the pass closed, and the flush
     // reader copies one page in about 2 us. The stager is taken to be empty
@@ -1337,10 +1343,17 @@ module tb_top;
 `endif
     endcase
 
-    // Let the emulators run out of frames
-    while (frames_started(0) < frames || frames_started(1) < frames)
+    // Let the emulators run out of frames. With +flush_at_once the host
+    // flushes as soon as the last frames are committed, while the coder may
+    // still have committed frames to read.
+    if ($test$plusargs("flush_at_once")) begin
+      while (frames_started(0) < frames || frames_started(1) < frames)
+        #1us;
+    end else begin
+      while (frames_started(0) < frames || frames_started(1) < frames)
+        #20us;
       #20us;
-    #20us;
+    end
     sampling = 1'b0;
     draining = 1'b1;
     // A page drains in about 3.8 us at the bridge's rate

@@ -220,6 +220,7 @@ class Harness {
   int pair_ = 0;
   int wait_ = 0;
   bool flush_pulse_ = false;
+  uint64_t due_flushes_ = 0;  // flushes requested with the next frame already committed
   int reset_left_ = 0;
   bool early_flush_done_ = false;
 
@@ -307,6 +308,7 @@ void Harness::start_reset() {
   reset_standin();
   reset_left_ = kResetCycles - 1;
   frame_gap_ = false;
+  top_->flush_frames_due = 0;
   const Event* event = source_->peek();
   if (event && event->kind == Event::kFrame) start_frame();
   present(presenting_);
@@ -348,6 +350,7 @@ void Harness::drive() {
     if (pair_ > 0 && !early_flush_done_ && event && event->kind == Event::kFlush && chance(0.05)) {
       source_->pop();
       pulse_flush();
+      top_->flush_frames_due = 1;  // the frame being read was committed before the request
       early_flush_done_ = true;
     } else if (event && event->kind == Event::kReset && chance(0.05)) {
       source_->pop();
@@ -379,6 +382,18 @@ void Harness::drive() {
       frame_gap_ = true;
       ++gaps_;
     } else if (e.kind == Event::kFlush) {
+      // Sometimes the next frame was committed before the request: the skid
+      // buffer then shows a frame due, and the pass must wait for it.
+      const Event* next = source_->peek();
+      if (next && next->kind == Event::kFrame && chance(0.3)) {
+        start_frame();
+        pulse_flush();
+        top_->flush_frames_due = 1;
+        early_flush_done_ = true;
+        ++due_flushes_;
+        present(chance(phase_->valid_chance));
+        return;
+      }
       pulse_flush();
       wait_ = int(random(0, 3));
       return;
@@ -415,6 +430,7 @@ void Harness::tick() {
       presenting_ = false;
       frame_gap_ = false;
       early_flush_done_ = false;
+      top_->flush_frames_due = 0;  // the skid's count reaches the mark a cycle after the last take
       wait_ = int(random(0, phase_->idle_max));
     }
   }
@@ -657,6 +673,7 @@ int Harness::run() {
   drain();
   add_stats();
 
+  std::printf("flushes with the next frame due %llu\n", (unsigned long long)due_flushes_);
   std::printf("pages %llu, frames %llu, gaps %llu, flushes %llu, resets %llu, stall cycles %llu, "
               "refused in reset %llu, half-full crossings %llu, one bit over %llu\n",
               (unsigned long long)pages_checked_, (unsigned long long)frames_, (unsigned long long)gaps_,
@@ -678,7 +695,8 @@ int Harness::run() {
       {"tight fits", totals_.tight_fits}, {"one bit over", one_over_}, {"short runs", totals_.short_runs},
       {"long runs", totals_.long_runs}, {"run max", quick_ ? 1 : totals_.run_max},
       {"sparse", totals_.sparse}, {"literals", totals_.literals}, {"admission stalls", stall_cycles_},
-      {"resets", resets_}, {"half-full crossings", crossings_}, {"pages", pages_checked_}};
+      {"resets", resets_}, {"half-full crossings", crossings_}, {"pages", pages_checked_},
+      {"flushes with a frame due", due_flushes_}};
   for (const auto& item : coverage)
     if (item.count == 0) fail("coverage: no %s", item.name);
 

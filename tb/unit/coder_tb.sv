@@ -17,6 +17,7 @@ module coder_tb
     input  logic                  frame_gap,
 
     input  logic                  flush_request,
+    input  logic                  flush_frames_due,
     output logic                  flush_busy,
     output logic                  flush_done,
     output logic [47:0]           flush_cycle,

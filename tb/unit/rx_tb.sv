@@ -49,6 +49,8 @@ module rx_tb;
   logic [4:0]   level;
   logic         frame_committed;
   logic [47:0]  last_commit_cycle;
+  logic         flush_mark      = 1'b0;
+  logic         flush_frames_due;
 
   rx_port dut (.*);
 
@@ -404,6 +406,10 @@ module rx_tb;
   int         since_reset = 0;
   int         level_checks = 0;
   int         stream_checks = 0;
+  logic [4:0] mark_ref;                  // committed count at the last flush mark
+  int         mark_checks = 0;
+  int         marks = 0;
+  int         due_cycles = 0;
 
   always @(posedge core_clk) begin
     if (core_fifo_reset) begin
@@ -411,7 +417,20 @@ module rx_tb;
       taken_before   = '0;
       committed_last = '0;
       level_armed    = 0;
+      mark_ref       = '0;
     end else begin
+      // FLUSH MARK: a frame is due while the last pairs taken up to the
+      // previous cycle fall short of the committed count at the last mark.
+      mark_checks++;
+      due_cycles += int'(flush_frames_due === 1'b1);
+      if (flush_frames_due !== (taken_frames != mark_ref))
+        fail($sformatf("flush_frames_due %b with %0d frames taken and the mark at %0d", flush_frames_due,
+                       taken_frames, mark_ref));
+      if (flush_mark) begin
+        mark_ref = dut.skid.committed_core;
+        marks++;
+      end
+      flush_mark <= ($urandom % 300) == 0;
       if (level_armed >= 3) begin
         level_checks++;
         if (level != 5'(committed_last - taken_before))
@@ -588,6 +607,9 @@ module rx_tb;
       fail($sformatf("only %0d level and %0d stream checks ran", level_checks, stream_checks));
     if (timeouts != 1)
       fail($sformatf("%0d training timeouts where only the stuck lane's was due", timeouts));
+    if (marks < 10 || due_cycles < 100)
+      fail($sformatf("only %0d flush marks and %0d cycles with a frame due", marks, due_cycles));
+    $display("rx_tb: %0d flush marks, %0d cycles with a frame due, %0d mark checks", marks, due_cycles, mark_checks);
 
     $display("rx_tb: %0d frames sent, %0d read, %0d gaps, %0d resets, %0d check failures, %0d timeouts, max level %0d, longest training %0d cycles, %0d level and %0d stream checks",
              frames_sent, frames_read, gaps_read, resets, fail_events, timeouts, max_level, longest_training,

@@ -61,7 +61,11 @@ Scenarios of `tb_top` (`+test=`): `idle`, `sparse`, `toggle`, `edge`, `stall`,
 `bridge_unacked`, `env`, and the directed cases below. Other plusargs: `+frames=`, `+seed=`, `+corner=`, `+no_stall`,
 `+activity=`, `+fraction=` (stimulus of both ports), `+activity1=`, `+fraction1=` (port 1 alone),
 `+file0=` (port 0 frames from a frame file), `+dump=` (upstream words and traces),
-`+limit_us=`, `+break=` (see below).
+`+limit_us=`, `+break=` (see below), `+flush_at_once` (the final flush is asked for as soon
+as the last frames are committed, not 20 to 40 us later).
+
+At the end of every run the host waits until PORT_LAST_CYCLE shows each emulator's last
+cycle, asks for a flush, and checks that each FLUSH_DONE carries that cycle.
 
 ## Directed cases
 
@@ -86,6 +90,7 @@ together at 13.5:1 (model, 4,000 frames). The short cases are in
 | `r19_ring_epoch` | `ring_epoch`: both ports all-toggling from a RESTART, the host paused until the ring is full | the stager's event FIFOs never refuse an event, every bank holds a queued half with the ring full, the first page taken after the ACK is urgent | none |
 | `r20_ring_reset` | `ring_reset`: ACKs held until the ring is full, then a USB reset and at once an ACK of every page received | STATUS shows the ring full, the first page after the reset is the oldest unacknowledged, the ACK lies beyond it | none |
 | `r21_ring_flush` | `ring_flush`: ACKs held until the ring is full, a flush requested, ACKs resumed 100 us later | both FLUSH_DONE within 3 ms of the ACKs resuming | none |
+| `flush_due` | `toggle` with 256 frames and `+flush_at_once`: the last frames wait in the skid buffer behind a stalled coder when the flush is asked for | the end checks: FLUSH_DONE carries the last committed cycle and no frame is missing (a flush pass that overtakes the waiting frames fails both) | none |
 
 A paused host (`tb_host_pause`) leaves the words it receives unparsed, so it neither
 acknowledges pages nor sees register answers until it resumes. The bridge model's
