@@ -19,7 +19,7 @@ for file in "$netlist" "$lpf" ${pre_place:+"$pre_place"}; do
     [[ -f $file ]] || { echo "pnr: $file not found" >&2; exit 2; }
 done
 mkdir -p "$out"
-rm -f "$out"/run.txt "$out"/nextpnr_report.json "$out"/wicket_tu_routed.json "$out"/wicket_tu.sdf
+rm -f "$out"/run.txt "$out"/nextpnr.status "$out"/nextpnr_report.json "$out"/wicket_tu_routed.json "$out"/wicket_tu.sdf
 
 # The build folder is shared, so each run keeps the netlist that it placed
 cp "$netlist" "$out/wicket_tu.json"
