@@ -184,7 +184,8 @@ bridge reset copy        bridge, core     reset synchroniser in core_clk        
 core status              core, reg        handshake snapshot of port counters and epoch         7.5
 flush complete           core, reg        pulse through a toggle and a two-flop synchroniser    7.5
 core reset to reg         core, reg        two-flop synchroniser, ends a waiting flush request   7.5
-control                  reg, core        handshake (port enables, flush request)               7.5
+control                  reg, core        two-flop synchronisers (port enables), pulse          7.5
+                                          synchroniser (flush request)
 restart                  reg, core        RESTART held four cycles, core reset synchroniser     7.5
 bridge clock watch       sram, bridge     absent flag into the bridge reset synchroniser        5.5
                                           (asynchronous assertion)

@@ -345,7 +345,7 @@ RTL) and the state of the covering test or run.
      - major
      - The skid buffer notes its committed count at the request, and the pass waits until
        the consumed count reaches it, so FLUSH_DONE carries at least the last cycle
-       committed before the request.
+       committed before the request in the same epoch.
      - unit-rx (the due flag against the taken frames, 262 marks); unit-coder (flushes
        with the next frame committed, FLUSH_DONE against the model); tb-top-directed,
        case flush_due (toggle, the flush asked for as soon as the last frame is

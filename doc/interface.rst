@@ -393,7 +393,9 @@ never interleave.
 - FLUSH_DONE carries the last coded cycle of the port, 0 if none in this epoch. It is
   sent when the port's flush pass leaves the coder, so it arrives ahead of the pages that
   the pass closed. The pass waits until every frame committed before the request has been
-  coded, so the cycle is at least the PORT_LAST_CYCLE that the host read before it asked.
+  coded. Without a core reset between the host's PORT_LAST_CYCLE read and the pass, the
+  cycle is therefore at least the value read. After a core reset it counts only frames
+  coded in the new epoch, and is 0 if there are none.
 - At a packet boundary the order of choice is a register response, then an event, then a
   page.
 - A read's answer therefore waits for the command to be read, which happens after at most
@@ -652,14 +654,15 @@ reg_clk cycles count from the cycle in which the register file executes the comm
        and a half queued for the ring is freed only once its page has a slot. The pass,
        its FLUSH_DONE and the end of flush busy therefore wait until the host acknowledges
        pages, which it must go on doing while busy is set. With no half queued, the pass
-       runs at once and its pages wait in the stager.
+       runs once the frames committed before the request have been coded, and its pages
+       wait in the stager.
    * - Flush request during a core reset, or in the same CONTROL write as RESTART
      - Dropped. Flush busy clears while the core reset is held, and no FLUSH_DONE
        follows.
    * - Flush request and a gap pass due at the same frame boundary
-     - If the frame with the gap flag was committed before the request, the gap pass and
-       that frame come first. Otherwise the flush pass runs first if the request reached
-       the port before the gap pass started, and right after the gap pass if not.
+     - The order follows the commit of the frame with the gap flag. If it was committed
+       before the request, which is always so once its gap pass has started, the gap pass
+       and that frame come first. Otherwise the flush pass runs first.
    * - Flush request with committed frames still waiting in the skid buffer
      - The pass waits until they have been coded, up to 16 frames, so it covers every
        frame committed before the request. Frames committed after the request are coded

@@ -197,15 +197,17 @@ being read is presented again from pair 0 to the new epoch. The level stays vali
 a core reset, because credit is built from it.
 
 The core reads at 3.125 M frames/s (32 core cycles per frame) against at most 2 M frames/s
-from the cable, so the skid stays nearly empty unless admission stalls.
-
-A flush request notes the committed count in the core domain (flush_mark), and
-flush_frames_due stays high until the consumed count reaches it. The consumed count steps
-by one and the mark is at most 16 frames ahead of it, so the two meet exactly. Both
-comparisons, with and without the frame whose last pair was taken in the previous cycle,
-are registered, so admission sees a single LUT. The mark is reset with the counts. The credit level
+from the cable, so the skid stays nearly empty unless admission stalls. The credit level
 counts the committed frames not yet consumed (level) plus one frame always taken to be in
 reception.
+
+A flush request notes the committed count in the core domain (flush_mark), and
+flush_frames_due is high while the consumed count differs from that mark. The consumed
+count steps by one and the mark is at most 16 frames ahead of it, so the two meet
+exactly. Once the count has passed the mark the flag rises again, so admission reads it
+only while a flush is pending. Both comparisons, with and without the frame whose last
+pair was taken in the previous cycle, are registered, so the flag adds no compare or carry
+chain to the admission decision. The mark is reset with the counts.
 
 .. list-table:: Credit thresholds
    :header-rows: 1
@@ -488,9 +490,9 @@ port. A pass visits all 32 bank pairs of the port like a frame, one pair per cor
   cycle (0 if nothing was coded in this epoch).
 - Several flush requests before a pass starts give one pass and one FLUSH_DONE. A request
   during a pass gives one more pass.
-- At one boundary a flush requested before the gap pass starts runs first, and one
-  requested during the gap pass runs after it, unless the frame with the gap flag was
-  committed before the request: then the gap pass and the frame come first.
+- At one boundary the order follows the commit of the frame with the gap flag. If it was
+  committed before the request, which is always so once its gap pass has started, the gap
+  pass and that frame come first. Otherwise the flush pass runs first.
 - A pass is admitted for a bank pair only when the other half of both banks is free.
 
 Gap and flush rules worked through
@@ -619,7 +621,7 @@ cycles after its count is seen in core_clk.
    * - flush_frames_due
      - out
      - 1
-     - a frame committed at the last mark is not yet wholly consumed
+     - the consumed count differs from the last mark; read only while a flush is pending
 
 Port admission
 ~~~~~~~~~~~~~~
@@ -924,8 +926,9 @@ Register file
 On reg_clk. It executes commands in order, answers reads through the response FIFO and
 holds the register map of the interface specification. Port and ring figures come from
 handshake snapshots of core and sram copies, so no access ever waits on a receive clock
-or on a port whose cable is pulled. Port enables and the flush request reach the core by
-handshake, the ACK value reaches the ring by a held value and a request toggle. RESTART
+or on a port whose cable is pulled. Port enables reach the core through two-flop
+synchronisers and the flush request through a pulse synchroniser (a toggle and two flops),
+the ACK value reaches the ring by a held value and a request toggle. RESTART
 is held for four reg_clk cycles and asserts the core reset through its synchroniser.
 
 Credit flow and link monitor

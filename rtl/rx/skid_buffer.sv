@@ -25,7 +25,7 @@ module skid_buffer (
   output logic         frame_committed,     // one cycle per commit seen
   output logic [47:0]  last_commit_cycle,
   input  logic         flush_mark,          // pulse: note the frames committed now
-  output logic         flush_frames_due     // a frame noted at the last mark is not yet consumed
+  output logic         flush_frames_due     // consumed count differs from the mark; read while a flush is pending
 );
 
   function automatic logic [4:0] to_gray(input logic [4:0] binary);
@@ -341,8 +341,10 @@ module skid_buffer (
   // every frame up to it has been consumed, so that it covers every frame
   // committed before the request. consumed_now steps by one at most, and the
   // mark is never more than 16 ahead of it, so equality is reached exactly.
-  // Both comparisons are registered for the next cycle, in which done_q
-  // chooses between them, so the admission decision sees one LUT.
+  // Past the mark the flag rises again; admission reads it only while a
+  // flush is pending. Both comparisons are registered for the next cycle, in
+  // which done_q chooses between them, so the flag adds no compare or carry
+  // chain to the admission decision.
   logic [4:0] mark;
   logic [4:0] mark_next;
   logic       mark_equal_q;      // consumed == mark
