@@ -351,4 +351,9 @@ RTL) and the state of the covering test or run.
        case flush_due (toggle, the flush asked for as soon as the last frame is
        committed; the old admission fails it with FLUSH_DONE 14 and 13 frames short); every
        top-level run now checks FLUSH_DONE against the last committed cycle.
-     - in the specification and the RTL. Tests present
+     - in the specification and the RTL. Tests present. The change was worked through
+       for requests at every timing against commits and takes, repeated requests, a core
+       reset while pending, gap frames before and after the request and a full ring, in
+       the RTL and in a scratch testbench of the skid buffer and admission that catches
+       three mutants: no fault in the logic, six sentences of the documents corrected. Not
+       covered there: an all-domain reset in mid-run
