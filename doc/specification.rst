@@ -1307,9 +1307,11 @@ has passed.
      - tb-top-smoke, run stall
      - present
    * - Top level, just above and below each threshold
-     - tb-top-full, runs rate_no_stall and sram_limit
-     - above the no-stall threshold (8.1:1) and at 93 % of the SRAM limit passed; below
-       each not run
+     - tb-top-full, runs rate_no_stall, rate_past_threshold, sram_limit, sram_limit_high
+       and sram_past_limit
+     - present. All pass in the release run: 8.1:1 with no credit drop, demand a little
+       above the bridge's rate, and SRAM writes of 3.54, 3.68 and 3.84 Gb/s with no stall.
+       The runs past a threshold are 5 ms long, inside what the ring absorbs
    * - Top level, pulled cable mid-frame and mid-training, each cable alone
      - tb-top-smoke, runs pull and pull_chatter; tb-top-directed, cases r5_pull_training
        and pull_each
@@ -1331,17 +1333,18 @@ has passed.
        r9_pulled_reads
      - present
    * - Top level, flush pass, gap pass with a queued half, urgent flush, hot bank at 12:1
-     - tb-top-smoke (a flush pass ends every run); tb-top-directed, cases r12_gap_queued
-       and r18_urgent_copy; tb-top-full, cases r15_hot_bank, r18_urgent and r25_gap_cost
+     - tb-top-smoke (a flush pass ends every run, and FLUSH_DONE must carry the last
+       committed cycle); tb-top-directed, cases r12_gap_queued, r18_urgent_copy and
+       flush_due; tb-top-full, cases r15_hot_bank, r18_urgent and r25_gap_cost
      - present
    * - Top level, the long runs of every scenario, the full ring (R19 to R21)
      - tb-top-full
-     - list present. Rate, SRAM-limit, ring-fill, hot-bank, the three full-ring runs and
-       eight long smoke scenarios passed; stall_ring fails; idle, sparse, toggle and stall
-       not finished
+     - present. All 27 runs pass in the release run. The first release run, on the
+       earlier flush rule, failed toggle (R26)
    * - Line coverage of the RTL, at least 90 %
      - tb-top-coverage
-     - 94.6 % over the env, smoke and directed runs, every missed line with a reason
+     - 94.7 % over the env, smoke and directed runs in the release run, every missed line
+       with a reason
    * - Smoke test on the synthesized netlist, and a planted netlist caught
      - tb-top-netlist, tb-top-netlist-plant
      - present. Sparse and pull pass; the planted netlist fails sparse

@@ -43,7 +43,8 @@ It runs lint, the model and decoder tests, every unit testbench, the top-level t
 environment, smoke and directed runs, the four-state run, the pin plan freeze check, the
 hold and crossing check self-tests, synthesis of the whole design, the pin-level image
 through place and route and pack, and the planted-bug check. On this machine (15 cores)
-it takes about 20 minutes from a clean clone (37 targets, commit 442c3dd). Other targets:
+it takes about 20 minutes from a clean clone (37 targets, commit 442c3dd; 23 minutes on
+commit 1b31a5f while place and route and the release runs shared the machine). Other targets:
 
 | Target | What it does |
 |---|---|
@@ -52,21 +53,21 @@ it takes about 20 minutes from a clean clone (37 targets, commit 442c3dd). Other
 | `make model` | Murphi link and page models and their self-test (outside CI, about 5 minutes) |
 | `make full-record` | whole design: synthesis, place and route with the floorplan on the committed seed and three others side by side, Fmax and hold per clock, crossing margins, unit table, and the bitstream of the committed seed when it passes (about 20 minutes) |
 | `make full` | every full-size run outside CI: the above, out-of-context timing of every unit, long top-level runs, coverage, netlist smoke, four-state plant |
-| `make release` | every release run from a clean checkout, each with its own log: the long top-level runs beside the whole design, coverage, netlist and four-state runs in turn, then the release record with the commit (about two hours) |
+| `make release` | every release run from a clean checkout, each with its own log: the long top-level runs beside the whole design, coverage, netlist and four-state runs in turn, then the release record with the commit (72 minutes for release 1.0) |
 
 ## Status
 
-The figures below come from the runs named with them. The whole-design figures come from
-commit 5c0d651, whose RTL, constraints and flow are those of this commit; only the
-crossing check's map, documents, models and testbenches changed since.
+Release 1.0 is the release run of commit 9185f96 (runs/release-1.0): `make release` from a
+clean clone, every run on that one commit. The figures below come from it unless another
+run is named. Later commits change only comments, documents and run records.
 
 Met:
-- Whole design closed on the device (runs/full-20261221-floorplan): with the floorplan,
-  every clock meets its target on the committed seed and the three others (sram_clk 133.5
-  to 143.7 MHz against 133.33, core_clk 119.6 to 135.4 against 100, rx clocks 187 to
-  215 against 150), hold passes on every seed (worst 0.317 ns at the fast corner), every
-  crossing of the clock and reset plan is within its routed bound, and the committed seed
-  packs. 31,650 LUT4 (38 %), 32,374 FF, 172 of 208 EBRs.
+- Whole design closed on the device: with the floorplan, every clock meets its target on
+  the committed seed and the three others (sram_clk 137.8 to 149.5 MHz against 133.33,
+  core_clk 107.5 to 115.3 against 100, rx clocks 193 to 214 against 150, bridge_pll_clk
+  127 to 138 against 100), hold passes on every seed (worst 0.317 ns at the fast corner),
+  every crossing of the clock and reset plan is within its routed bound (smallest margin
+  1.11 ns), and the committed seed packs. 31,722 LUT4 (38 %), 32,388 FF, 172 of 208 EBRs.
 - Pin, bank and clock plan frozen. The freeze check compares the LPF, the pinout table and
   the top-level ports, and its self-test shows 23 bad inputs caught.
 - Pin-level image: every board port with its I/O cell places, routes and packs; every clock
@@ -78,48 +79,56 @@ Met:
   specification (Protocol models).
 - Every unit has its own unit testbench, the DP16KD simulation model and the bridge clock
   watch included.
-- The top-level testbench passes its 20 smoke runs and the directed cases of review rows
-  R5, R8, R9, R12 and R18 and a pull of each cable alone. Every page received is compared
-  bit for bit with the model and every decoded cycle with the stimulus.
-- Long runs with figures measured by the testbench (runs/tb-long-20261221, on working
-  trees of this day before the last ring changes): 2.0000 M cycles/s a port with no
-  credit drop, SRAM writes 3.54 Gb/s with the drain at 2.07 Gb/s at once, the ring filled
-  to 8,192 pages with credit held and recovery, the hot bank at 11.8:1 without a stall,
-  pull and dead clock caught in 1.2 us and 0.7 us.
-- The full-ring cases of review rows R19, R20 and R21 pass on the RTL of 5c0d651
-  (runs/tb-ring-20261221).
-- Line coverage of the RTL by the env, smoke and directed runs: 94.6 % with a reason for
-  every missed line (runs/coverage-20261221, on a working tree of this day).
-- The synthesised netlist of the RTL of 5c0d651 passes the sparse and pull smoke runs
-  against the same checks (tb-top-netlist), and a netlist with one coder LUT inverted
-  fails the sparse run (tb-top-netlist-plant).
+- The top-level testbench passes its 20 smoke runs and 7 directed cases (review rows R5,
+  R8, R9, R12, R18, R26 and a pull of each cable alone). Every page received is compared
+  bit for bit with the model, every decoded cycle with the stimulus, and every FLUSH_DONE
+  with the last committed cycle.
+- All 27 long runs pass, each with the figures that the testbench measures:
+  - 2.0000 M cycles/s a port with no credit drop at 8.1:1 (rate_no_stall), and still none
+    with demand a little above the bridge's rate over 10,000 frames (rate_past_threshold,
+    the ring absorbing 30,000 pages/s);
+  - SRAM writes of 3.537, 3.684 and 3.841 Gb/s with the drain at 2.07 to 2.08 Gb/s and
+    the bridge at 2.08 to 2.09 Gb/s at once, the ring level rising at their difference,
+    no stall (sram_limit, sram_limit_high, sram_past_limit);
+  - the ring filled to 8,192 pages, credit held on both ports, recovery when the host
+    acknowledges (ring_fill), and the ring filled under a bridge at a tenth of its rate
+    with STATUS read every 50 us (stall_ring);
+  - the hot bank at about 12:1 without a stall (hot_bank, r15_hot_bank), urgent pages
+    taken ahead of waiting ones (r18_urgent), the full-ring cases R19 to R21;
+  - a pulled cable caught in 1.2 us and a dead clock in 0.7 us, a gap in that port only and
+    retraining in 30 us without reconfiguration (pull, dead_clock, chatter, crc);
+  - the long versions of idle (140,000 frames), sparse, toggle, edge and stall, the resets
+    and the lane model comparison.
+- Line coverage of the RTL by the env, smoke and directed runs: 94.7 %, with a reason for
+  every missed line.
+- The synthesised netlist passes the sparse and pull smoke runs against the same checks,
+  and a netlist with one coder LUT inverted fails the sparse run.
 - The four-state Icarus run shows no unknown control output after reset, and fails on a
   copy with an unreset link monitor.
 - Hold is timed on every seed by the flow's own check, which agrees with nextpnr's
   arrivals and fails on three planted cases and twelve broken reports.
 - The planted-bug check catches all four rows of its table, one of them in the flow.
 
-Open (see the known issues):
-- Release 1.0: the release target exists, but its runs (whole design, all long runs,
-  coverage, netlist smoke, four-state) have not been run together on one commit.
-- The long stall_ring run fails and four long runs have not finished (see the known
-  issues).
-- Out-of-context timing of the page stager and page ring against the unit goal.
+Open (see the known issues): out-of-context timing of the page stager and page ring
+against the unit goal, the per-signal mask, and hardware.
 
 ## Known issues
 
 - The page stager does not finish routing out of context in 90 minutes, and the page ring
   reaches 159.9 to 161.2 MHz out of context against the 177 MHz unit goal of a third above
   sram_clk (runs/ooc-stager-20261221-outreg, runs/ooc-ring-20261221-drain). In the
-  floorplanned whole design neither limits, but sram_clk passes by only 0.1 % on seed 4;
-  the worst path runs from the flush reader's output counters to the ring writer's output
-  register, 6.0 ns of its 7.5 ns in routing.
-- The SRAM-limit run reached 3.54 Gb/s of writes, 93 % of the 3.8 Gb/s figure, and no run
-  sits just below either threshold.
-- Of the long versions of the smoke scenarios (runs/tb-long-20261221-smoke), eight pass,
-  stall_ring fails (a STATUS read under a bridge throttled to a tenth of its rate found
-  no answer within the testbench's 100 us limit; not traced), and idle, sparse, toggle and
-  stall did not finish in the session.
+  floorplanned whole design neither limits; sram_clk passes by 3.3 % on seed 4.
+- core_clk passes by 7.5 % on seed 3 of the release run. Its worst path runs from port 1's
+  link monitor into the receiver box: the floorplan's pattern for the receive reset
+  synchronisers also takes link monitor cells that yosys named after the synchroniser's
+  input net, and puts them beside the cable pins. A pattern limited to the synchroniser's
+  own flops gives receiver boxes of equal content (the floorplan script's own counts; that
+  trial was stopped before placement finished, for another fault), and is not in this
+  release.
+- The runs just past each threshold are 10,000 frames (5 ms) long, shorter than the 40 ms
+  that the ring absorbs, so they show the ring level rising and no stall. A stall from
+  coding worse than the bridge's rate is shown only with the host slowed or paused
+  (ring_fill, stall_ring), and one from the SRAM limit by the all-toggling runs.
 - The netlist smoke test runs the scenarios that need no probe below the board top. The
   domain resets and the directed cases that read the uploader's internal state run on the
   RTL only, and of the others only sparse and pull have been run on the netlist.
