@@ -105,6 +105,9 @@ sram_reset      all-domain reset                              ring pointers and 
                                                               number
 reg_reset       all-domain reset                              register file, both ends of the
                                                               command and response FIFOs
+mask resets     ``core_fifo_reset`` and ``reg_mask_reset``,   mask selections, the core's
+                from the all-domain reset                     selection synchronisers and the
+                                                              acknowledge synchronisers
 rx0_reset       all-domain reset, a core reset, or port 0     receive logic of port 0, not the
                 going down in the core-domain link monitor    skid counts
 rx1_reset       as rx0_reset, for port 1                      as rx0_reset, for port 1
@@ -187,6 +190,13 @@ core reset to reg         core, reg        two-flop synchroniser, ends a waiting
 control                  reg, core        two-flop synchronisers (port enables), pulse          7.5
                                           synchroniser (flush request)
 restart                  reg, core        RESTART held four cycles, core reset synchroniser     7.5
+mask copies              reg, core        distributed RAM in each detector, written on          7.5
+                                          reg_clk, read on core_clk, only the copy that the
+                                          core does not select is written
+mask selection           reg, core        2-bit selection stepping one bit at a time,           7.5
+                                          two-flop synchronisers outside the core reset
+mask acknowledge         core, reg        2-bit adopted selection, two-flop synchronisers       7.5
+                                          outside the reg reset
 bridge clock watch       sram, bridge     absent flag into the bridge reset synchroniser        5.5
                                           (asynchronous assertion)
 =======================  ===============  ====================================================  ==========
@@ -196,6 +206,15 @@ path between the two clocks. A page's close event enters its lane's FIFO one cyc
 word 3 is written, and the FIFO's pointer synchroniser adds at least two sram_clk cycles,
 so the flush reader never reads a half that is still being written. The ring's sent count
 S stays in the sram domain, since the ring frees slots on ACK alone.
+
+The mask copies are a crossing by protocol. The register file writes only the staging copy
+and refuses staging writes while an apply is busy, and busy clears only after the core's
+acknowledge, which follows the last visit that could read the old copy by at least 32
+core cycles. An accepted apply comes at least one reg_clk cycle after the last staging
+write, and the core sees the new selection two to three core cycles after that, so a
+written word is read no sooner than 40 ns after its write edge. The 7.5 ns bound covers
+the RAM's write-to-output path with room. The selection and the acknowledge change one
+bit per step, like a Gray count, so a sample never mixes two values.
 
 The core status handshake has its source in core_clk and its target in reg_clk, and a
 core reset alone resets only its source side. A word in flight is then lost or delivered

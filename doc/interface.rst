@@ -121,7 +121,7 @@ Addressing
 The ring has 8,192 slots of 256 page words. Word w of slot s is in SRAM w mod 2 at address
 128s + floor(w/2), so slot s fills addresses 128s to 128s + 127 of each SRAM and the 13
 slot bits are address [19:7]. Every page is written whole, 256 words, and the drain reads
-back its first 4 + ceil(used/32) words.
+back its first 6 + ceil(used/32) words.
 
 Cycles
 ~~~~~~
@@ -369,8 +369,8 @@ never interleave.
      - Payload
    * - 1
      - PAGE
-     - 4 + ceil(used/32)
-     - page words 0 to 3, then body words 0 to ceil(used/32) - 1
+     - 6 + ceil(used/32)
+     - page words 0 to 5, then body words 0 to ceil(used/32) - 1
    * - 2
      - REGISTER
      - 2
@@ -478,8 +478,8 @@ wrap.
    * - 0x001
      - VERSION
      - RO
-     - 0x0000_0001
-     - [7:0] coded-format version 1
+     - 0x0000_0002
+     - [7:0] coded-format version 2
    * - 0x002
      - CONTROL
      - RW
@@ -492,7 +492,9 @@ wrap.
      -
      - [0] port 0 up, [1] port 1 up, [2] port 0 training, [3] port 1 training (clock
        restart steps included), [4] ring full (W - A = 8,192), [5] ring empty (W = A),
-       [6] flush busy, [15:8] epoch
+       [6] flush busy, [15:8] epoch, [16] port 0 apply busy, [17] port 1 apply busy,
+       [18] port 0 mask error, [19] port 1 mask error, [20] port 0 mask in force,
+       [21] port 1 mask in force
    * - 0x004
      - ACK
      - RW
@@ -514,6 +516,12 @@ wrap.
      - RO
      - 0
      - W - A, slots in use
+   * - 0x008
+     - MASK_CONTROL
+     - WO
+     - 
+     - [0] apply port 0, [1] apply port 1, [8] clear port 0 mask error, [9] clear port 1
+       mask error, each on a write of 1. Reads 0
    * - 0x010 + 16p
      - PORT_FRAMES
      - RO
@@ -544,18 +552,51 @@ wrap.
      - RO
      - 0
      - [15:0] last committed cycle [47:32], from the snapshot of the last LO read
-   * - 0x100 to 0x17F
-     - reserved
-     -
-     -
-     - per-signal masks, read 0 now
+   * - 0x016 + 16p
+     - MASK_STAGED
+     - RO
+     - 0
+     - [7:0] staging words of port p written since the last switch, each counted once
+       (0 to 128)
+   * - 0x100 + 128p + w
+     - MASK_STAGING
+     - WO
+     - 
+     - word w (0 to 127) of port p's staging mask, bit j masks signal 32w + j (bank w/2).
+       Reads 0
 
-- Ring registers are reset by the sram reset, port counters by the core reset, CONTROL by
-  the reg reset. The epoch is reset only by the all-domain reset.
+- Ring registers are reset by the sram reset, port counters by the core reset, CONTROL,
+  MASK_STAGED and the mask error bits by the reg reset. The epoch, the mask selection
+  (apply busy and mask in force) and the mask copies are reset only by the all-domain
+  reset.
 - Flush busy is set by the write that requests the flush and cleared when both ports'
   FLUSH_DONE events are queued, or when a core reset ends.
 - Every read is answered at once from the reg_clk copies of the core and sram figures,
   which handshake snapshots keep up to date. No read waits on a receive clock.
+
+Per-signal masks
+~~~~~~~~~~~~~~~~
+
+A set mask bit drops its signal before coding. The host writes all 128 MASK_STAGING words
+of a port, checks that MASK_STAGED reads 128 if it wants to, and writes the port's apply
+bit in MASK_CONTROL. The port then switches to the new mask at a frame boundary, and
+apply busy clears once it has. The rule for the host is:
+
+- Write every word of the staging mask before each apply, because an apply is accepted
+  only with all 128 written since the last switch. The staging copy is the one that was
+  active before the last switch, so a word not written again would carry an old mask.
+- Keep reading packets and writing ACK while apply busy is set, as while a flush is busy,
+  since the pass may need ring slots that only acknowledges free.
+- Wait for apply busy to clear before writing the next staging word of that port. Writes
+  and applies while busy are refused.
+- Read STATUS after an apply. A refused staging write or apply sets the port's mask error
+  bit, which stays set until MASK_CONTROL clears it, and a refused apply leaves the old
+  mask in force. Recover by clearing the error and writing all 128 words and the apply
+  again.
+
+Pages carry the mask in force over their cycles (words 4 and 5), so the decoder needs no
+other record of when a mask changed. The first cycle coded with a new mask is the first
+cycle of the pages opened by its mask pass.
 
 Collisions and order
 --------------------
@@ -685,6 +726,56 @@ reg_clk cycles count from the cycle in which the register file executes the comm
      - A RESTART executed up to four reg_clk cycles after another extends the same core
        reset, and the epoch steps once. Six or more cycles apart, each gives its own core
        reset and epoch step. At five cycles either can happen.
+
+.. list-table:: Masks
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Case
+     - Outcome
+   * - Staging write or apply while that port's apply is busy
+     - Refused, and the port's mask error bit is set. The staging copy, the written map
+       and the selection are unchanged. The other port is not affected.
+   * - Apply with fewer than 128 staging words written since the last switch
+     - Refused, and the mask error bit is set. The map is kept, so the missing words can
+       be written and the apply repeated.
+   * - Apply and clear of the error bit in one MASK_CONTROL write
+     - The clear comes first, so a refused apply leaves the error bit set.
+   * - Apply of both ports in one write
+     - Each port is judged alone. Their passes run independently.
+   * - Apply while a flush pass is waiting or running
+     - A flush pass already running finishes first. Otherwise the mask pass goes first at
+       the next frame boundary and the flush pass follows. FLUSH_DONE carries the last
+       coded cycle as always.
+   * - Apply while a gap pass is due
+     - A gap pass already running finishes first, and the mask pass then rewrites words 4
+       and 5 of the pages that it opened. Otherwise the mask pass goes first and the gap
+       pass rewrites the headers of the empty pages with GAP.
+   * - Apply to a port that is disabled, down or training
+     - The mask pass runs at once, since no frame is being read, and busy clears within a
+       few microseconds. The pages that it opens start one above the last coded cycle, and
+       the gap pass of the first frame after retraining rewrites them.
+   * - Apply with the ring full
+     - The pass waits at each bank pair whose other half is queued, so busy stays set
+       until the host acknowledges pages. Frames wait behind the pass and credit drops.
+   * - Apply, then RESTART before busy clears
+     - The core reset drops the pass, the core adopts the new selection during the reset
+       and busy clears. The new epoch's pages carry the new mask. Pages closed before the
+       reset carry the old one.
+   * - RESTART, then a new staging mask and an apply
+     - The mask in force across the RESTART is the last one applied. The staging copy is
+       the other copy, as before the reset, and the next apply switches to it with a pass.
+   * - Apply or staging write during a core reset
+     - Accepted. The core takes an apply without a pass when its reset ends.
+   * - Staging writes lost in a bridge reset
+     - The written map lacks them, MASK_STAGED reads below 128, and the apply is refused
+       with the error bit set.
+   * - Reg reset with an apply busy
+     - The selection and the acknowledge's synchroniser are kept, so the pass runs and busy
+       clears as without the reset. The written map, MASK_STAGED and the error bits are
+       cleared. A staging write in the first reg_clk cycle after the reset is kept.
+   * - Staging write in the first cycle after a core, reg or bridge reset ends
+     - Kept. No reset makes the register file walk or clear the mask RAM.
 
 .. list-table:: Ports, events and packets
    :header-rows: 1

@@ -6,7 +6,8 @@ emulated cycle on each of two cables, and streams a coded trace of both to a hos
 cable brings 16 LVDS lanes at 600 Mb/s and a forwarded clock. We XOR every word with the
 previous cycle's word of the same port, cut the change mask into 64 banks of 64 signals,
 and code every bank on its own as an idle run, a short list of changed positions or a
-literal mask. The codes of a bank fill a double-buffered page in its own block RAM. Full
+literal mask. The host can mask any of the 8,192 signals, and a masked signal never counts
+as changed. The codes of a bank fill a double-buffered page in its own block RAM. Full
 pages go to a ring in two ZBT SRAMs and are drained to the host through a 32-bit USB FIFO
 bridge, which also carries the register bus. When the coders or the drain fall behind, a
 credit pair on each cable stops the emulator, so no cycle is lost or repeated. A pulled
@@ -50,8 +51,8 @@ the register file.
      - the only stall point, inserts gap and flush passes
    * - Change detector
      - 4
-     - core
-     - prior-cycle store and XOR
+     - core, reg
+     - prior-cycle store, mask copies, XOR
    * - Change compactor
      - 4
      - core
@@ -63,7 +64,7 @@ the register file.
    * - Page stager
      - 1
      - core
-     - 128 page EBRs, 12 header EBRs, write queues, half states, page events
+     - 128 page EBRs, 20 header EBRs, write queues, half states, page events
    * - Flush reader
      - 1
      - sram
@@ -79,7 +80,7 @@ the register file.
    * - Register file
      - 1
      - reg
-     - register map, snapshots, acknowledge
+     - register map, snapshots, acknowledge, staging masks and apply
    * - Credit flow and link monitor
      - 2
      - core
@@ -330,13 +331,17 @@ event.
 Coded format
 ------------
 
-Every bank of a port is coded on its own. Its change mask in cycle c is
-m(c) = word(c) XOR word(c-1). After a core reset the previous word counts as 0, and the
-first coded cycle of every bank is a literal, whatever its change count.
+This is coded-format version 2, which the VERSION register reports. Every bank of a port
+is coded on its own. With signal mask s(c) of the bank in cycle c (a set bit drops the
+signal, see Per-signal mask) and prior word p(c), the change mask is
+m(c) = (word(c) XOR p(c)) AND NOT s(c). The prior word is then updated to
+p(c+1) = (word(c) AND NOT s(c)) OR (p(c) AND s(c)), so a masked signal keeps its last coded
+value. After a core reset the prior word counts as 0, and the first coded cycle of every
+bank is a literal, whatever its change count, carrying 0 for masked signals.
 
 Codes are appended to the body of the bank's open page. A field of width w and value v is
 appended with v[0] first, and stream bit k of the body goes to body word k/32, bit k mod 32.
-Body word 0 is page word 4. Every code begins with its 2-bit type.
+Body word 0 is page word 6. Every code begins with its 2-bit type.
 
 .. list-table:: Codes
    :header-rows: 1
@@ -380,9 +385,9 @@ Body word 0 is page word 4. Every code begins with its 2-bit type.
 Pages
 ~~~~~
 
-A page is one half of a bank's page EBR, 256 words of 32 bits. Words 0 to 2 are written
-when the page opens, word 3 when it closes, and the body (words 4 to 255, 8,064 bits)
-while coding.
+A page is one half of a bank's page EBR, 256 words of 32 bits. Words 0 to 2, 4 and 5 are
+written when the page opens, word 3 when it closes, and the body (words 6 to 255, 8,000
+bits) while coding.
 
 .. list-table:: Page header
    :header-rows: 1
@@ -423,31 +428,45 @@ while coding.
      - 0
    * - 3
      - [12:0]
-     - used bits, the number of code bits in the body (0 to 8,064)
+     - used bits, the number of code bits in the body (0 to 8,000)
    * -
      - [13]
      - FLUSH, closed by a flush pass
    * -
-     - [31:14]
+     - [14]
+     - MASK, closed by a mask pass
+   * -
+     - [31:15]
      - 0
+   * - 4
+     - [31:0]
+     - signal mask [31:0], in force over every cycle of the page
+   * - 5
+     - [31:0]
+     - signal mask [63:32]
 
 - The first cycle of a page is the first cycle covered by its first code. For a group
   that opens a page it is the current cycle minus the pending run. The decoder works out
   the cycles a page covers from its codes.
 - Unused bits of the last body word are 0. Words past it are undefined and never sent.
 - Every page keeps an 18-bit reserve for a closing run. A group goes into the open page
-  only if used + group + 18 <= 8,064. Otherwise the page is closed, the other half opens
-  and the group goes at the start of the new page. After every group used <= 8,046, so
+  only if used + group + 18 <= 8,000. Otherwise the page is closed, the other half opens
+  and the group goes at the start of the new page. After every group used <= 7,982, so
   any pending run (one code of at most 18 bits) still fits when a pass closes the page.
-- A page closes when full, in a gap pass or in a flush pass.
+- A page closes when full, in a gap pass, in a flush pass or in a mask pass.
+- Words 4 and 5 hold the bank's signal mask when the page's header was written. A mask pass
+  closes every page that holds codes or has a pending run, and rewrites words 4 and 5 of
+  an open page whose header is written but which holds nothing, so the mask is the same
+  over every cycle that a page covers.
 - After a core reset half 0 of every bank is open and half 1 is free. The header of the
   first page is written with its first group, or by a gap pass that rewrites it.
 - Sequence numbers are 16 bits per bank, start at 0 in each epoch and step per page. A
   bank's pages leave in sequence order and the ring holds at most 8,192 pages, so the
   wrap at 65,536 can never make two pages of one bank ambiguous.
 
-A full page holds between 7,963 bits (an 84-bit group refused at 7,963) and 8,046 bits of
-codes, and a literal-only page holds 121 literals (7,986 bits).
+A full page holds between 7,899 bits (an 84-bit group refused at 7,899) and 7,982 bits of
+codes, and a literal-only page holds 120 literals (7,920 bits). Version 1 had a 4-word
+header and 8,064 body bits.
 
 Epoch
 ~~~~~
@@ -488,11 +507,24 @@ port. A pass visits all 32 bank pairs of the port like a frame, one pair per cor
   above the last coded cycle. Other banks are left alone. As soon as the last bundles of
   the pass leave the coder, the port sends its own FLUSH_DONE event with the last coded
   cycle (0 if nothing was coded in this epoch).
+- Mask pass, when the host applies a new mask to the port (see Per-signal mask). It runs
+  at the first frame boundary after the apply reaches admission, at once if no frame is
+  being read. A bank with codes or a pending run emits the run, closes its page with MASK
+  set and opens the other half with first cycle one above the last coded cycle. A bank
+  with an empty page and no run whose header is written only has words 4 and 5 of its
+  open page rewritten, and a bank whose header is not yet written is left alone. Every
+  visit of the pass already carries the new mask, so the opened and rewritten headers show
+  it.
 - Several flush requests before a pass starts give one pass and one FLUSH_DONE. A request
   during a pass gives one more pass.
 - At one boundary the order follows the commit of the frame with the gap flag. If it was
   committed before the request, which is always so once its gap pass has started, the gap
   pass and that frame come first. Otherwise the flush pass runs first.
+- A mask pass that is due goes before a flush pass or a gap pass that has not started, and
+  a pass already running finishes first. Either order leaves every page with the mask in
+  force over its cycles. A gap pass after a mask pass finds every page empty and rewrites
+  its header with GAP, and a mask pass after a gap or flush pass rewrites words 4 and 5 of
+  the pages that those opened.
 - A pass is admitted for a bank pair only when the other half of both banks is free.
 
 Gap and flush rules worked through
@@ -512,6 +544,75 @@ pending run of 40,000 idle cycles when the cable is pulled.
   room. The port stalls for that time (its credit drops at 6 frames), which costs
   throughput and never data. With the ring full it lasts until the host acknowledges
   pages.
+
+Per-signal mask
+---------------
+
+Every signal of both ports has a mask bit, and a masked signal never counts as changed
+(see Coded format). The mask is meant for noisy probes that would otherwise code worse than
+the bridge can drain.
+
+- Copies. Each change detector keeps two copies of the masks of its 32 banks (2 x 32 x 64
+  bits) in distributed RAM, written on reg_clk and read on core_clk. One copy is active
+  and the other is the staging copy. The core reads only the active copy and the register
+  file writes only the staging copy.
+- Selection. Per port the register file keeps a 2-bit selection that moves only along
+  00, 01, 11, 01, 11 and so on, one bit per step. 00 means that no mask is in force (every
+  signal unmasked, copy 0 nominally active), 01 that copy 1 is active and 11 that copy 0
+  is active. The staging copy is the other one. An accepted apply takes the selection one
+  step, so the first apply after the all-domain reset brings a mask into force and later
+  applies swap the copies. The selection is reset only by the all-domain reset.
+- Adoption. The core synchronises the selection with two flops that only the all-domain
+  reset clears. When admission sees it differ from the port's own copy, it runs a mask pass
+  (see Passes) whose visits, and every visit after them, read the new copy. It returns the
+  selection to the register file as an acknowledge once the last visit of the pass has been
+  issued. During a core reset the core follows the selection without a pass, so a core reset
+  never makes the staging copy active behind the register file, and the pages of the new
+  epoch open with the mask that the register file holds.
+- Apply. An apply is accepted only when the port's apply is not busy and all 128 staging
+  words of the port have been written since the last switch. Busy runs from the accepted
+  apply until the acknowledge matches the selection in reg_clk. A staging write while busy
+  and an apply that is busy or incomplete are refused. Nothing is held, so the register
+  bus never waits for a pass, and the refusal sets the port's sticky mask error bit. The
+  two ports apply independently.
+- Written map. Per port the register file keeps one flag per staging word, set by an
+  accepted staging write and cleared by an accepted apply and by a reg reset, and a count
+  of the flags set, which MASK_STAGED shows. An apply needs the count at 128, so staging
+  words lost in a bridge reset or refused while busy are never applied unseen.
+- Record. Words 4 and 5 of every page hold the mask in force over the page's cycles, so
+  pages sent again after a bridge reset still say which signals were masked. The decoder
+  reports a masked signal as untraced for the cycles of the page and reconstructs the
+  others exactly. A signal unmasked after it changed is coded as a change in its first
+  unmasked cycle, because the prior word kept its last coded value.
+
+The detector reads the mask of a visit in the visit's cycle and registers it, so the only
+logic that the mask adds behind the prior-cycle store is one LUT per bit for the change
+mask and one for the write-back. The raw 64-bit mask travels with the visit through the
+compactor to the coder, which writes it into words 4 and 5 when it writes a header.
+
+A mask pass closes up to 64 pages of the port, one per bank with codes or a pending run.
+Pages are copied whole, so an apply costs the flush reader up to 64 pages of 264 sram_clk
+cycles, about 127 us, shared with the other port's pages. Writing the 128 staging words of
+a port takes 256 command words, about 3 us of bridge time with the command reads
+interleaved.
+
+.. list-table:: Apply timeline, port idle or coding
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Step
+     - Time
+   * - Apply command executed, selection steps, busy set
+     - reg_clk cycle t
+   * - Selection seen by admission
+     - 2 to 3 core cycles later
+   * - Mask pass starts
+     - at the next frame boundary, up to 32 core cycles (one frame being read), or
+       longer while a pass waits for a free half
+   * - Last visit of the pass issued, acknowledge set
+     - 32 core cycles after the pass starts, when every bank pair has its other half free
+   * - Busy clears
+     - 2 to 3 reg_clk cycles after the acknowledge
 
 Units
 -----
@@ -629,14 +730,17 @@ Port admission
 One per port, on core_clk. It reads the skid stream and issues one visit per core cycle
 to both lanes of its port in lockstep (lane 0 gets bank 2k, lane 1 bank 2k + 1). A frame
 pair is taken only when, for both banks, the open page has room for the largest group and
-its reserve (used + 84 + 18 <= 8,064) or the other half is free. A pass pair needs the
+its reserve (used + 84 + 18 <= 8,000) or the other half is free. A pass pair needs the
 other half free for both banks. Admission registers these flags for pair k and pair k + 1
 one cycle ahead and decides on the set that matches k, so it sees them one cycle late.
 Past admission nothing stalls, so no per-bank state is
-read twice within 32 cycles. It inserts a gap pass before a frame with frame_gap and a
-flush pass after flush_request, at the first frame boundary with flush_frames_due low.
-While the flush waits, frames go on being admitted, and none once it may start.
-pair_ready stays low during a core reset and in the first cycle after it.
+read twice within 32 cycles. It inserts a gap pass before a frame with frame_gap, a
+flush pass after flush_request, at the first frame boundary with flush_frames_due low,
+and a mask pass at the first frame boundary at which the synchronised mask selection
+differs from the port's copy. While the flush waits, frames go on being admitted, and none
+once it may start. pair_ready stays low during a core reset and in the first cycle after
+it. During a core reset and in that first cycle, the visit selection and the acknowledge
+load the synchronised selection.
 
 .. list-table::
    :header-rows: 1
@@ -670,10 +774,22 @@ pair_ready stays low during a core reset and in the first cycle after it.
      - out
      - 1
      - a visit is issued
+   * - mask_selection
+     - in
+     - 2
+     - the register file's selection, synchronised by two flops outside the core reset
+   * - mask_acknowledge
+     - out
+     - 2
+     - selection adopted, set when the last visit of a mask pass is issued
    * - visit_kind
      - out
      - 2
-     - FRAME, GAP or FLUSH
+     - FRAME, GAP, FLUSH or MASK
+   * - visit_selection
+     - out
+     - 2
+     - mask selection of the visit, the new one from the first visit of a mask pass
    * - visit_index
      - out
      - 5
@@ -685,7 +801,7 @@ pair_ready stays low during a core reset and in the first cycle after it.
    * - visit_cycle
      - out
      - 48
-     - frame's cycle, post-gap cycle for GAP, last coded cycle + 1 for FLUSH
+     - frame's cycle, post-gap cycle for GAP, last coded cycle + 1 for FLUSH and MASK
    * - visit_last
      - out
      - 1
@@ -699,9 +815,46 @@ Change detector
 ~~~~~~~~~~~~~~~
 
 One per lane. The prior-cycle store holds 32 words of 64 bits in 2 EBRs, with a valid bit
-per entry in flops that a core reset clears. It outputs mask = word XOR prior (prior taken
-as 0 when invalid) and forced_literal = not valid. FRAME visits write the word back and
-set the valid bit. Passes leave the store alone.
+per entry in flops that a core reset clears. The mask copies hold 64 entries of 64 bits,
+entry (copy, k), in distributed RAM with its write port on reg_clk. In the visit's cycle
+the detector reads entry (copy, k) of the visit's selection, or 0 when the selection is
+00, and registers it. It outputs change = (word XOR prior) AND NOT mask, with prior taken
+as 0 when invalid, forced_literal = not valid, and the raw mask for the header. FRAME
+visits write (word AND NOT mask) OR (prior AND mask) back and set the valid bit. Passes
+leave the store alone and output a change of 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 10 58
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - visit fields
+     - in
+     -
+     - as admission's visit outputs, with visit_selection
+   * - mask_write_enable
+     - in
+     - 1
+     - reg_clk, registered in the register file
+   * - mask_write_copy, mask_write_k, mask_write_upper
+     - in
+     - 1, 5, 1
+     - entry and which 32 bits
+   * - mask_write_data
+     - in
+     - 32
+     - signals 32 x upper to 32 x upper + 31 of bank 2k + lane
+   * - out_change, out_forced_literal
+     - out
+     - 64, 1
+     - to the compactor
+   * - out_signal_mask
+     - out
+     - 64
+     - mask of the visit, 0 when no mask is in force, for words 4 and 5
 
 Change compactor
 ~~~~~~~~~~~~~~~~
@@ -770,6 +923,8 @@ Per visit the coder emits one bundle to the stager, applied in this order.
      - half and word 3 value
    * - open
      - half and words 0 to 2 (also used to rewrite an empty page's header in a gap pass)
+   * - mask_write
+     - words 4 and 5 of the open half, with every open and on a mask pass's rewrite
    * - new_words
      - 0 to 3 body words, with addresses
    * - half_full_crossed
@@ -786,9 +941,9 @@ the 36-bit pseudo dual port mode, written through port A on core_clk with four b
 enables and read through port B on sram_clk, with REGMODE OUTREG on both halves and
 RESETMODE SYNC. Inference would leave REGMODE NOREG, for which nextpnr times the read at
 4.1 to 4.3 ns instead of 0.74 ns. The page EBRs hold word 3 and the body. Words 0 to
-2 of every page go to 12 header EBRs, one per lane and header word, at entry (k, half).
-The page EBRs never write words 0 to 2, which read as 0, so the flush reader gathers a
-page from both through one OR tree.
+2, 4 and 5 of every page go to 20 header EBRs, one per lane and header word, at entry
+(k, half). The page EBRs never write words 0 to 2, 4 and 5, which read as 0, so the flush
+reader gathers a page from both through one OR tree.
 
 Each lane has four write queues and bank k of a lane uses queue k mod 4. A queue writes
 one word per core cycle into the EBRs of its 8 banks, which share its data and address
@@ -881,8 +1036,8 @@ written, and the level is W - A (at most 8,192).
   yet counted when the flush reader is reset. It takes the page stream through a
   two-entry stage with a registered ready and registers its words to the controllers, and
   each controller's write FIFO leaves room for three words when it drops ready.
-- The drain reader reads words 0 to 3 of slot S, takes used from word 3, reads the rest of
-  the first 4 + ceil(used/32) words in word order and pushes them into the drain FIFO
+- The drain reader reads words 0 to 5 of slot S, takes used from word 3, reads the rest of
+  the first 6 + ceil(used/32) words in word order and pushes them into the drain FIFO
   (sram to bridge) behind its packet number. After page n it sets S = max(S, n + 1). It
   stops when S = W or the FIFO is full. S follows a page, and an ACK, by a few sram_clk
   cycles. A page whose last word entered the drain FIFO within four sram_clk cycles before
@@ -924,7 +1079,10 @@ Register file
 ~~~~~~~~~~~~~
 
 On reg_clk. It executes commands in order, answers reads through the response FIFO and
-holds the register map of the interface specification. Port and ring figures come from
+holds the register map of the interface specification. It keeps each port's mask
+selection, written map, staging count, busy and error bits (see Per-signal mask) and
+registers staging writes into a write bus to the four detectors (enable, port, copy, word,
+data), which changes only in the cycle after an accepted write. Port and ring figures come from
 handshake snapshots of core and sram copies, so no access ever waits on a receive clock
 or on a port whose cable is pulled. Port enables reach the core through two-flop
 synchronisers and the flush request through a pulse synchroniser (a toggle and two flops),
@@ -993,11 +1151,11 @@ Compression thresholds
 
 Both ports carry 2 x 4,096 x 2 M = 16.38 Gb/s of probe data. We allow 1 % of the bridge's
 time for register traffic and events, which leaves 2.178 Gb/s for page packets. A page
-packet carries 4 header words, ceil(used/32) body words and 3 words of packet overhead.
-Over the fill range of a full page (7,963 to 8,046 bits) the code share of a packet is
-lowest at 7,969 bits, 250 body words, 257 packet words, 96.9 %. In the SRAM a page takes
-256 words, and the lowest code share is 7,963 bits in 8,192, 97.2 %. Pages closed early
-by passes are rare and left out.
+packet carries 6 header words, ceil(used/32) body words and 3 words of packet overhead.
+Over the fill range of a full page (7,899 to 7,982 bits) the code share of a packet is
+lowest at 7,905 bits, 248 body words, 257 packet words, 96.1 %. In the SRAM a page takes
+256 words, and the lowest code share is 7,899 bits in 8,192, 96.4 %. Pages closed early
+by passes are rare and left out. Version 1, with 4 header words, gave 96.9 % and 97.2 %.
 
 .. list-table::
    :header-rows: 1
@@ -1007,16 +1165,16 @@ by passes are rare and left out.
      - Code rate
      - Compression
    * - No stall, bridge limit
-     - 2.178 x 0.969 = 2.110 Gb/s
-     - 7.8 : 1
+     - 2.178 x 0.961 = 2.094 Gb/s
+     - 7.8 : 1 (7.83)
    * - SRAM limit
-     - 3.8 x 0.972 = 3.694 Gb/s
-     - 4.4 : 1
+     - 3.8 x 0.964 = 3.664 Gb/s
+     - 4.5 : 1 (4.47)
 
-Codes better than 7.8:1 never stall. Between 7.8:1 and 4.4:1 the ring fills. Pages are
+Codes better than 7.8:1 never stall. Between 7.8:1 and 4.5:1 the ring fills. Pages are
 written at up to 463,900 per second (3.8 Gb/s of 256-word pages) and drained at 264,800
 per second (2.178 Gb/s of 257-word packets), so the 8,192 slots last about 41 ms before
-admission stalls at the drain rate. Below 4.4:1 the flush path stalls admission at once.
+admission stalls at the drain rate. Below 4.5:1 the flush path stalls admission at once.
 The stimulus and the bridge model use these two thresholds.
 
 Block RAM
@@ -1033,8 +1191,8 @@ Block RAM
      - 128
      - one 512 x 32 EBR per bank, 64 banks x 2 ports
    * - Page headers
-     - 12
-     - one 512 x 32 EBR per lane and header word, 4 lanes x 3 words
+     - 20
+     - one 512 x 32 EBR per lane and header word, 4 lanes x 5 words
    * - Skid buffers
      - 8
      - 512 entries x 144 bits, 4 per port
@@ -1051,16 +1209,16 @@ Block RAM
      - 2
      - 1,024 x 36 (word and tag), sram to bridge
    * - Total
-     - 172
-     - of 208, 83 %
+     - 180
+     - of 208, 87 %
 
 The stager's event and free-half FIFOs, the bridge's event, command and response FIFOs
-and the skid slot tags are in distributed RAM, and the stager write slots are flops. The
-unit table of the requirements gives 154 EBRs. We use 8 more for the coder state (3 per
-lane instead of 1, design review R2), 2 more for the skid buffers (4 per port instead of
-3) and 12 for the page headers (R24), and 4 fewer in the upload unit, whose small FIFOs
-are in distributed RAM. A port needs 84 EBRs, which fit the 96 sites of the smaller die
-half.
+and the skid slot tags and the mask copies are in distributed RAM, and the stager write
+slots are flops. The unit table of the requirements gives 154 EBRs. We use 8 more for the
+coder state (3 per lane instead of 1, design review R2), 2 more for the skid buffers (4 per
+port instead of 3) and 20 for the page headers (R24, M4), and 4 fewer in the upload unit,
+whose small FIFOs are in distributed RAM. A port needs 88 EBRs, which fit the 96 sites of
+the smaller die half.
 
 Logic
 ~~~~~
@@ -1179,9 +1337,12 @@ first cycle after its reset ends.
        and both ends of the event FIFO. The skid buffer presents the frame being read
        again from pair 0. The ring writer drops the page it had not finished. Both ports
        go down and retrain. Pages still in the stager are lost. The epoch steps at the
-       end, and every bank starts again with a START page and a literal.
+       end, and every bank starts again with a START page and a literal. A mask pass due
+       or running is dropped, the port's copy follows the register file's selection
+       during the reset, and the acknowledge with it, so a pending apply ends without a
+       pass and the new epoch's pages carry the new mask.
      - epoch, skid contents, counts and level, ring contents and pointers, pages already
-       in the ring (still drained)
+       in the ring (still drained), mask copies, mask selection and its synchroniser
    * - sram
      - Ring pointers, ring writer, drain reader, ZBT controllers and both sides of the
        drain FIFO are reset, and the upload engine drops a page packet in progress (the
@@ -1194,14 +1355,25 @@ first cycle after its reset ends.
        sides of the drain, command, response and event FIFOs. Commands, responses and
        events in flight are lost. Then S = A, and pages sent but not acknowledged are sent
        again with their old packet numbers. The host drops them as duplicates. A port
-       that goes down during the reset stays down until it ends.
-     - ring, ACK value, counters, coding
+       that goes down during the reset stays down until it ends. Staging writes in flight
+       are lost, which the written map shows, so a later apply is refused.
+     - ring, ACK value, counters, coding, mask state
    * - reg
      - The register file, its snapshots, the reg side of the ACK crossing and both sides
        of the command and response FIFOs are reset. CONTROL returns to 0x3 and is sent to
        the core again, so a port disabled by the host is enabled. An ACK or flush request
-       not yet across is lost, and the host repeats it.
-     - counters, ring, coding, epoch
+       not yet across is lost, and the host repeats it. The written maps, staging counts
+       and mask error bits are cleared, so every staging word must be written again
+       before the next apply.
+     - counters, ring, coding, epoch, mask copies, mask selection and the acknowledge's
+       synchroniser (all-domain reset only), so busy and an apply under way carry on
+
+A staging write is accepted during a core reset, since nothing behind it is in the core
+domain: it goes into the staging copy, which the core never reads, and into the written
+map, which is kept in reg_clk. An apply during a core reset is accepted too, and the core
+takes it without a pass as the reset ends. After the all-domain reset every selection is
+00, so no mask is in force until the first apply, and no RAM has to be cleared. A
+staging write in the first reg_clk cycle after any reset ends is kept.
 
 Protocol models
 ---------------
@@ -1361,6 +1533,26 @@ has passed.
    * - Planted-bug check
      - plant-check
      - present
+   * - Per-signal mask in the model and decoder: detector rule, version 2 pages, masked
+       signals untraced for exactly their pages' cycles, a signal unmasked after changing
+     - model-test, model-selftest
+     - planned
+   * - Mask copies, selection, mask pass and header words in the coder port and stager
+     - unit-coder, unit-stager
+     - planned
+   * - Register window, apply, written map, refusals and error bits
+     - unit-bridge
+     - planned
+   * - Top level, applies in full-rate traffic on both ports, unmask after change, all
+       signals masked, no signal masked, apply to a disabled or down port, during a flush,
+       with the ring full, after RESTART, after lost staging words, core and reg resets
+       with an apply pending and a staging write in the first cycle after each reset
+     - tb-top-smoke, tb-top-directed
+     - planned
+   * - Top level, noisy probes at 2 M cycles/s a port, stalling without the mask and
+       running 10,000 frames a port without a credit drop with it
+     - tb-top-full, runs noisy_unmasked and noisy_masked
+     - planned
 
 The top-level testbench drives both cables from emulator models (lane skew up to 2 UI,
 drifting clocks, the 8-frame overrun, pulled cables), a ZBT SRAM model run at the minimum
