@@ -190,7 +190,7 @@ core reset to reg         core, reg        two-flop synchroniser, ends a waiting
 control                  reg, core        two-flop synchronisers (port enables), pulse          7.5
                                           synchroniser (flush request)
 restart                  reg, core        RESTART held four cycles, core reset synchroniser     7.5
-mask copies              reg, core        distributed RAM in each detector, written on          7.5
+mask copies              reg, core        distributed RAM in each detector, written on          none
                                           reg_clk, read on core_clk, only the copy that the
                                           core does not select is written
 mask selection           reg, core        2-bit selection stepping one bit at a time,           7.5
@@ -207,14 +207,17 @@ word 3 is written, and the FIFO's pointer synchroniser adds at least two sram_cl
 so the flush reader never reads a half that is still being written. The ring's sent count
 S stays in the sram domain, since the ring frees slots on ACK alone.
 
-The mask copies are a crossing by protocol. The register file writes only the staging copy
-and refuses staging writes while an apply is busy, and busy clears only after the core's
-acknowledge, which follows the last visit that could read the old copy by at least 32
-core cycles. An accepted apply comes at least one reg_clk cycle after the last staging
-write, and the core sees the new selection two to three core cycles after that, so a
-written word is read no sooner than 40 ns after its write edge. The 7.5 ns bound covers
-the RAM's write-to-output path with room. The selection and the acknowledge change one
-bit per step, like a Gray count, so a sample never mixes two values.
+The mask copies are a crossing by protocol, like the page EBRs, and nextpnr reports no
+path from the write clock through a DPR16X4 to a reader. The register file writes only
+the staging copy and refuses staging writes while an apply is busy, and busy clears only
+after the core's acknowledge, which follows the last visit that could read the old copy
+by at least 32 core cycles. The write bus is registered, so the last staging word is
+written into the RAM at the reg_clk edge at which an apply in the next command steps the
+selection at the earliest. The selection then passes two synchroniser flops, the
+admission decision and the visit register before the detector reads the RAM, so the new
+word is read at least 20 ns, and typically 30 ns, after its write edge, against a few
+nanoseconds of write-to-output delay. The selection and the acknowledge change one bit
+per step, like a Gray count, so a sample never mixes two values.
 
 The core status handshake has its source in core_clk and its target in reg_clk, and a
 core reset alone resets only its source side. A word in flight is then lost or delivered

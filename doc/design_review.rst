@@ -7,7 +7,9 @@ first reading and R12 to R16 from a second reading of the amended plan. R17 is a
 change of the architecture, the stager write path, and R18 to R25 come from its review
 together with the other changes that the specification made to the plan (urgent queue,
 striping, acknowledged freeing, epoch, pass admission, flush pass, trimmed pages). R26
-was found by a long top-level run and is a fault of the specification's flush rule. Rows
+was found by a long top-level run and is a fault of the specification's flush rule. R27
+to R31 come from the review of the per-signal mask, a change of the architecture, and R32
+to R40 from a reading of the mask's written specification before its RTL. Rows
 marked RTL are faults of the RTL in progress against the specification, not of the
 architecture. The state column says where the fix stands (in the specification, in the
 RTL) and the state of the covering test or run.
@@ -357,3 +359,161 @@ RTL) and the state of the covering test or run.
        the RTL and in a scratch testbench of the skid buffer and admission that catches
        three mutants: no fault in the logic, six sentences of the documents corrected. Not
        covered there: an all-domain reset in mid-run
+   * - R27
+     - The core's copy select was reset by a core reset. Copy 1 is active after an apply,
+       RESTART sets the core back to copy 0 and the noisy probes return, and the host's
+       next staging writes land in the copy that the detector reads, mid-page, under
+       headers that show the old mask.
+     - critical
+     - The register file owns a 2-bit selection per port (00, 01, 11, 01 and so on), reset
+       only by the all-domain reset. The core synchronises it outside the core reset, runs
+       a mask pass when it differs, returns it as an acknowledge, and loads it during a core
+       reset without a pass.
+     - tb-top-directed: apply, RESTART with the skid empty and again mid-pass, 128 new
+       staging words and an apply. Pages between the two applies carry the first mask, and
+       the streams equal the model. A sweep of RESTART over every visit of the pass.
+     - in the specification. RTL and tests in progress
+   * - R28
+     - A staging write held while the apply is busy blocks the register bus. An apply to a
+       disabled port stays busy, and the CONTROL enable behind the held write never runs.
+       With the ring full the pass waits for an ACK that waits behind the held write.
+     - critical
+     - Staging writes and applies while busy are refused and set a sticky error bit. The
+       pass runs at once when no frame is being read, and the host goes on reading packets
+       and acknowledging while busy.
+     - unit-bridge (a refused write and a CONTROL write in the next reg_clk cycle).
+       tb-top-directed: apply to a disabled port, apply with the ring full (STATUS answered
+       while busy, busy clearing only after acknowledges resume).
+     - in the specification and the interface specification. RTL and tests in progress
+   * - R29
+     - A 2.1 us bridge clock stop empties the command FIFO with seven staging words in it,
+       and the apply makes an old bank mask active, so 64 signals go untraced without
+       notice.
+     - major
+     - A written map of the 128 staging words per port, cleared by an accepted apply and a
+       reg reset, shown in MASK_STAGED. An apply with fewer than 128 is refused with the
+       error bit. Rewritten words lost in a bridge reset are R34.
+     - unit-bridge (map and count). tb-top-directed: staging words lost in a bridge clock
+       stop, MASK_STAGED below 128, apply refused.
+     - in the specification. RTL and tests in progress
+   * - R30
+     - The two mask header words are written when a page opens and need two header EBRs a
+       lane. With the mask copies in EBRs too, the design takes 188 EBRs and 92 a port, and
+       the right half has no room left for the ring RAMs.
+     - major
+     - Mask copies in distributed RAM (64 DPR16X4 a lane), header words in 20 header EBRs:
+       180 of 208, 88 a port against 96 sites. Without ram_style "distributed" yosys maps
+       the copies to two DP16KD a lane, which gives 188 again (R36).
+     - Whole-design synthesis with a gate at 180 DP16KD and none in a change detector, and
+       scripts/floorplan/placement_report.py with each port's 88 EBRs in its half.
+     - in the specification. Runs in progress
+   * - R31
+     - A clear walk of the mask RAM after a reset overwrites a staging write that waited in
+       the bridge chip and arrives in the second reg_clk cycle after the all-domain reset.
+     - minor
+     - No walk. Selection 00 reads 0 instead of the RAM, and an apply needs all 128 words
+       written, so uncleared RAM is never read.
+     - tb-top-smoke, runs reset_core, reset_reg, reset_bridge and the all-domain reset: a
+       staging write in the first reg_clk cycle after the reset, then the other 127 words
+       and an apply. Words 4 and 5 of the next pages show that word.
+     - in the specification. RTL and tests in progress
+   * - R32
+     - The coder, the bundle table, the worked gap example, the stager and the floorplan
+       kept version-1 figures (room used + 102 <= 8,064, half full 4,032, 8,046 and 8,064,
+       6 and 7 words with the header words, 84 EBRs a port). A coder built to its room rule
+       reports room at used 7,950 with its other half queued. The next 84-bit group
+       (7,950 + 84 + 18 > 8,000) then closes into the queued half, which is R12's torn
+       page.
+     - major
+     - Body 8,000 bits everywhere: room at used <= 7,898, half full 4,000, worked example
+       7,982, 8,000 and 7,996, 8 and 9 words with the header words, 88 EBRs and 8 spare in
+       the right half. The limits are given once, from the body size.
+     - unit-coder with a bank held between 7,899 and 7,982 bits and its other half busy,
+       with the pass-rule assertion at every visit. An elaboration check of the package's
+       room limit (7,898) and half-full point (4,000). model-test for 7,899, 7,982 and 120
+       literals.
+     - in the specification. RTL and tests in progress
+   * - R33
+     - The gap pass's rewrite of an empty page was specified as words 0 to 2. After an
+       apply, RESTART with the skid empty gives a gap pass before the first frame, and the
+       page in half 0 keeps words 4 and 5 of that half's last header from before the apply.
+       Signals masked only by the new mask show as traced and constant.
+     - major
+     - Every header write, the gap pass's rewrite included, writes words 0 to 2, 4 and 5,
+       and mask_write comes with every open.
+     - tb-top-directed: apply, RESTART with the skid empty, every START page of the new
+       epoch carrying the mask in force, decoded unmasked signals equal to the stimulus.
+       The RTL's page-mask assertion in the coder.
+     - in the specification. RTL and tests in progress
+   * - R34
+     - The written map cannot see a rewrite. The host writes mask A, then mask B, a bridge
+       clock stop loses seven of B's words, and the flags set by A keep MASK_STAGED at 128,
+       so the apply takes seven words of A.
+     - minor
+     - A bridge reset clears the written maps in reg_clk. The host writes all 128 words
+       again after any bridge reset.
+     - unit-bridge and tb-top-directed with this case: MASK_STAGED 0 after the stop, apply
+       refused with the error bit.
+     - in the specification and the interface specification. RTL and tests in progress
+   * - R35
+     - nextpnr reports no path from reg_clk through a DPR16X4 to a core_clk flop, so the
+       mask copies' 7.5 ns bound has no routed figure. A registered write bus writes the
+       RAM at the edge at which an apply in the next command steps the selection, so the
+       new word is read about 30 ns, and at least 20 ns, after its write, not 40 ns.
+     - minor
+     - The crossing is bound by protocol, with the separation counted from the RAM write
+       edge (two synchroniser flops, the visit register and the detector register). The
+       table marks it as having no routed path.
+     - unit-coder or a detector unit test with the apply in the reg_clk cycle after the
+       128th staging write, and the first pass visit reading the new word.
+     - in the clock and reset plan. Test in progress
+   * - R36
+     - The logic table kept the change detector at 600 LUTs. One lane's mask copies and
+       detector logic place at 779 TRELLIS_COMB and 64 TRELLIS_RAMW against 65 without the
+       mask, about 2,860 LUT4 and 256 RAM slices more for four lanes, plus the register
+       window and the raw mask carried to the coder. Unforced, the copies become two
+       DP16KD a lane.
+     - minor
+     - Carry the detector at about 1,400 LUTs and the total at about 55,000 (66 %). The
+       copies are forced into distributed RAM, and the flow fails above 180 DP16KD.
+     - Out-of-context synthesis of the detector. Whole-design utilisation with the EBR
+       gate.
+     - detector figure pending the whole-design synthesis with the mask
+   * - R37
+     - The no-stall threshold is 7.83:1 and the text says codes better than 7.8:1 never
+       stall. At 7.81:1 the page packets need 2.098 Gb/s against 2.094 Gb/s, and the ring
+       fills.
+     - minor
+     - State 7.83:1, or round up to 7.9:1, and set the stimulus's no-stall point above it.
+     - tb-top-full, run rate_no_stall between 7.83:1 and 7.9:1, no credit drop.
+     - in the specification. The existing rate_no_stall run is at 8.1:1
+   * - R38
+     - An apply to a port that has just gone down was said to run at once and clear busy
+       within a few microseconds. The pass waits at every pair whose other half is queued,
+       up to about 250 us with ring room and until acknowledges with the ring full.
+     - minor
+     - Give those bounds in the masks table.
+     - tb-top-directed: pull a cable with frames in the skid and halves queued, then apply.
+       Check the busy time and the gap pass's rewrite of the pages that the pass opened.
+     - in the interface specification. Test in progress
+   * - R39
+     - A reg reset alone, asserted just before the edge after an accepted staging write,
+       can clear the write bus's port, copy and word while the RAM still sees the enable.
+       Entry (copy 0, k 0) of port 0 is then written while it is the active copy, a mask
+       change without a pass. Only a forced reg reset can do this, since the reg reset's
+       only source also clears the selection.
+     - minor
+     - No reset on the write bus's port, copy, word and data flops, only on the enable.
+     - A structural check on the synthesised netlist that those flops have no reset.
+     - in the specification. RTL and check in progress
+   * - R40
+     - A bridge reset between the two words of a staging write leaves its data word in the
+       chip. Data 0x5A10_0002 followed by the first word 0x5A10_0105 of the next staging
+       write is taken as a CONTROL write that disables port 1 and fires RESTART. The mask
+       adds 256 host-chosen data words per apply.
+     - minor
+     - A host rule to purge the chip's downstream buffer after a USB reset. A check field
+       in the command format (for example 4 bits of word 1 in word 0 [19:16]) would close
+       it in the design and is not built.
+     - none in the design. The host rule is stated in the interface specification.
+     - host rule in the interface specification. No design fix: listed in the known issues

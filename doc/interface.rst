@@ -454,6 +454,13 @@ A read is answered by one REGISTER packet. A write has no answer. A first word w
 the sync, or with another op, is dropped alone, and the parser takes the next word as a
 possible first word.
 
+A bridge reset that falls between the two words of a command leaves the data word in the
+chip, and the parser takes it as a first word. A data word that happens to carry the
+sync and a valid op is then executed as a command with the next word as its data, for
+example a staging word of 0x5A10_0002 as a CONTROL write. The host must therefore purge
+the chip's downstream buffer after a USB reset before it sends commands again. The design
+has no check that could tell such a word from a command.
+
 Registers
 ---------
 
@@ -494,7 +501,8 @@ wrap.
        restart steps included), [4] ring full (W - A = 8,192), [5] ring empty (W = A),
        [6] flush busy, [15:8] epoch, [16] port 0 apply busy, [17] port 1 apply busy,
        [18] port 0 mask error, [19] port 1 mask error, [20] port 0 mask in force,
-       [21] port 1 mask in force
+       [21] port 1 mask in force (an apply has been accepted since the all-domain reset;
+       the switch itself shows when apply busy clears)
    * - 0x004
      - ACK
      - RW
@@ -589,6 +597,7 @@ apply busy clears once it has. The rule for the host is:
   since the pass may need ring slots that only acknowledges free.
 - Wait for apply busy to clear before writing the next staging word of that port. Writes
   and applies while busy are refused.
+- Write all 128 staging words again after a bridge reset, which clears the written map.
 - Read STATUS after an apply. A refused staging write or apply sets the port's mask error
   bit, which stays set until MASK_CONTROL clears it, and a refused apply leaves the old
   mask in force. Recover by clearing the error and writing all 128 words and the apply
@@ -752,9 +761,12 @@ reg_clk cycles count from the cycle in which the register file executes the comm
        and 5 of the pages that it opened. Otherwise the mask pass goes first and the gap
        pass rewrites the headers of the empty pages with GAP.
    * - Apply to a port that is disabled, down or training
-     - The mask pass runs at once, since no frame is being read, and busy clears within a
-       few microseconds. The pages that it opens start one above the last coded cycle, and
-       the gap pass of the first frame after retraining rewrites them.
+     - The mask pass runs at the next frame boundary, at once if no frame is being read,
+       and ahead of committed frames still waiting. It waits at every bank pair whose
+       other half is queued, so busy lasts up to about 250 us with room in the ring and
+       until acknowledges free slots with the ring full. The pages that it opens start one
+       above the last coded cycle, and the gap pass of the first frame after retraining
+       rewrites them.
    * - Apply with the ring full
      - The pass waits at each bank pair whose other half is queued, so busy stays set
        until the host acknowledges pages. Frames wait behind the pass and credit drops.
@@ -766,10 +778,16 @@ reg_clk cycles count from the cycle in which the register file executes the comm
      - The mask in force across the RESTART is the last one applied. The staging copy is
        the other copy, as before the reset, and the next apply switches to it with a pass.
    * - Apply or staging write during a core reset
-     - Accepted. The core takes an apply without a pass when its reset ends.
+     - Accepted. A selection that reaches the core before its reset ends is taken without
+       a pass, and one that arrives in the last cycles of the reset or after it gets a
+       mask pass. Either way every page carries the mask in force over its cycles.
+   * - Staging write or apply in the reg_clk cycle in which busy clears
+     - Judged by busy in the cycle in which the command executes: refused if the
+       acknowledge has not yet arrived in that cycle, accepted otherwise.
    * - Staging writes lost in a bridge reset
-     - The written map lacks them, MASK_STAGED reads below 128, and the apply is refused
-       with the error bit set.
+     - The bridge reset clears the written maps when it reaches reg_clk, so MASK_STAGED
+       reads 0 after it and an apply is refused with the error bit set until all 128 words
+       are written again.
    * - Reg reset with an apply busy
      - The selection and the acknowledge's synchroniser are kept, so the pass runs and busy
        clears as without the reset. The written map, MASK_STAGED and the error bits are

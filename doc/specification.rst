@@ -454,7 +454,9 @@ bits) while coding.
   and the group goes at the start of the new page. After every group used <= 7,982, so
   any pending run (one code of at most 18 bits) still fits when a pass closes the page.
 - A page closes when full, in a gap pass, in a flush pass or in a mask pass.
-- Words 4 and 5 hold the bank's signal mask when the page's header was written. A mask pass
+- Words 4 and 5 hold the bank's signal mask when the page's header was written. Every
+  header write, the gap pass's rewrite of an empty page included, writes words 0 to 2, 4
+  and 5 together. A mask pass
   closes every page that holds codes or has a pending run, and rewrites words 4 and 5 of
   an open page whose header is written but which holds nothing, so the mask is the same
   over every cycle that a page covers.
@@ -530,12 +532,12 @@ port. A pass visits all 32 bank pairs of the port like a frame, one pair per cor
 Gap and flush rules worked through
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Take a bank whose open half A holds 8,046 bits, with half B queued for flushing and a
+Take a bank whose open half A holds 7,982 bits, with half B queued for flushing and a
 pending run of 40,000 idle cycles when the cable is pulled.
 
 - The gap pass for its pair waits until B is free. It then emits LONG_RUN(40,000), 18
-  bits, into A (8,064 bits), closes A and opens B with GAP. Without the reserve, A could
-  have held 8,060 bits, the run would have gone into B, and B would have needed closing
+  bits, into A (8,000 bits), closes A and opens B with GAP. Without the reserve, A could
+  have held 7,996 bits, the run would have gone into B, and B would have needed closing
   too, leaving no half for the post-gap page.
 - Without the wait the pass would have opened B while the flush reader was still copying
   it.
@@ -566,9 +568,11 @@ the bridge can drain.
   reset clears. When admission sees it differ from the port's own copy, it runs a mask pass
   (see Passes) whose visits, and every visit after them, read the new copy. It returns the
   selection to the register file as an acknowledge once the last visit of the pass has been
-  issued. During a core reset the core follows the selection without a pass, so a core reset
-  never makes the staging copy active behind the register file, and the pages of the new
-  epoch open with the mask that the register file holds.
+  issued. The port's copy and acknowledge registers are reset only by the all-domain
+  reset. During a core reset and in its first cycle after, the core follows the selection
+  without a pass, so a core reset never makes the staging copy active behind the register
+  file. A selection that reaches the core's synchroniser before the reset ends is taken
+  this way, and one that arrives later gets a mask pass like any other.
 - Apply. An apply is accepted only when the port's apply is not busy and all 128 staging
   words of the port have been written since the last switch. Busy runs from the accepted
   apply until the acknowledge matches the selection in reg_clk. A staging write while busy
@@ -576,9 +580,13 @@ the bridge can drain.
   bus never waits for a pass, and the refusal sets the port's sticky mask error bit. The
   two ports apply independently.
 - Written map. Per port the register file keeps one flag per staging word, set by an
-  accepted staging write and cleared by an accepted apply and by a reg reset, and a count
-  of the flags set, which MASK_STAGED shows. An apply needs the count at 128, so staging
-  words lost in a bridge reset or refused while busy are never applied unseen.
+  accepted staging write and cleared by an accepted apply, by a reg reset and while the
+  bridge reset reaches reg_clk, and a count of the flags set, which MASK_STAGED shows. An
+  apply needs the count at 128, so staging words lost in a bridge reset or refused while
+  busy are never applied unseen, a word written again and then lost included.
+- Write bus. Only the write enable of the registered write bus is reset. Its port, copy,
+  word and data flops have no reset, so a reset arriving next to a write can never move
+  the write to another entry.
 - Record. Words 4 and 5 of every page hold the mask in force over the page's cycles, so
   pages sent again after a bridge reset still say which signals were masked. The decoder
   reports a masked signal as untraced for the cycles of the page and reconstructs the
@@ -900,7 +908,8 @@ One per lane. Per-bank state (pending run 16, packer residue 31 and fill 5, open
 word address 8, sequence 16, START and header-written flags, 79 bits) sits in 3 EBRs,
 read and written once per visit. Valid flops that a core reset clears stand for the
 initial state, since the EBRs are not cleared. It chooses the codes of the visit, applies
-the page rule and packs the group. The room flags for admission (used + 102 <= 8,064) are
+the page rule and packs the group. The room flags for admission (used + 102 <= 8,000, so
+used <= 7,898) are
 kept in flops.
 
 A pair taken from the skid buffer in cycle t gives its bundle and room flag in cycle
@@ -928,7 +937,7 @@ Per visit the coder emits one bundle to the stager, applied in this order.
    * - new_words
      - 0 to 3 body words, with addresses
    * - half_full_crossed
-     - the open half reached 4,032 used bits in this visit
+     - the open half reached 4,000 used bits, half the body, in this visit
 
 Addresses are 9 bits, half times 256 plus the word.
 
@@ -950,9 +959,9 @@ one word per core cycle into the EBRs of its 8 banks, which share its data and a
 lines, so the write fan-out of a lane stays at 8 EBRs per net. A queue takes the bundle of
 its bank at most every four cycles and holds it in four word slots, which are empty again
 by the next bundle. The slots take the old words of the closing page, then word 3, then
-the new words. A coder bundle carries at most 3 body words in steady coding, and 6 words
-on a pass close or 7 on a fill close with the header words included. Without the header
-words at most 4 words reach a queue.
+the new words. A coder bundle carries at most 3 body words in steady coding, and 8 words
+on a pass close or 9 on a fill close with the five header words included. Without the
+header words at most 4 words reach a queue.
 
 A bank's other half is busy from its close until the flush reader returns it, and
 other_half_free goes to admission. Each lane sends events to the flush reader through its
@@ -1166,15 +1175,15 @@ by passes are rare and left out. Version 1, with 4 header words, gave 96.9 % and
      - Compression
    * - No stall, bridge limit
      - 2.178 x 0.961 = 2.094 Gb/s
-     - 7.8 : 1 (7.83)
+     - 7.83 : 1
    * - SRAM limit
      - 3.8 x 0.964 = 3.664 Gb/s
-     - 4.5 : 1 (4.47)
+     - 4.47 : 1
 
-Codes better than 7.8:1 never stall. Between 7.8:1 and 4.5:1 the ring fills. Pages are
+Codes better than 7.83:1 never stall. Between 7.83:1 and 4.47:1 the ring fills. Pages are
 written at up to 463,900 per second (3.8 Gb/s of 256-word pages) and drained at 264,800
 per second (2.178 Gb/s of 257-word packets), so the 8,192 slots last about 41 ms before
-admission stalls at the drain rate. Below 4.5:1 the flush path stalls admission at once.
+admission stalls at the drain rate. Below 4.47:1 the flush path stalls admission at once.
 The stimulus and the bridge model use these two thresholds.
 
 Block RAM

@@ -5,9 +5,10 @@ import re
 # name, first unit wins). {port} is the port number. Only prefixes are matched, so leaf
 # cells may be renamed or added inside a unit.
 UNITS = [
-    ("receiver {port}", [r"\.gen_rx\[{port}\]\.rx_port\.receiver\.", r"(^|\.)rx{port}_(fifo_)?reset_sync\."]),
+    ("receiver {port}", [r"\.gen_rx\[{port}\]\.rx_port\.receiver\.", r"(^|\.)rx{port}_(fifo_)?reset_sync\.(chain|reset)_"]),
     ("half {port}", [r"\.gen_rx\[{port}\]\.rx_port\.", r"\.gen_coder\[{port}\]\.coder_port\.",
                      r"\.link_control\.gen_port\[{port}\]\.",
+                     r"(^|\.)rx{port}_reset_sync\.async_reset_",
                      r"\.page_stager\.{stager}\."]),
 ]
 
