@@ -15,6 +15,7 @@ const
   CORE_RESETS : 1;
   CHECK_DRAIN : 0;       -- the drain liveness run uses 1 and no core reset
   HOST_BY_NUMBER : 1;    -- 0 the host drops repeats of the bank's latest pages only
+  MASK_APPLIES : 1;      -- 0 the host never applies a mask, every selection stays 00
 
   -- Planted faults for make model-murphi-selftest, 0 in the real model:
   -- 1 gap pass admitted without the other half free
@@ -22,6 +23,11 @@ const
   -- 3 pair admitted every cycle, before the coder state is written back
   -- 4 drain skips the cut page after a bridge reset
   -- 5 flush reader does not check that an entry's page is still queued
+  -- 6 mask pass leaves the mask words of an empty opened page alone
+  -- 7 core reset loads copy 0 (selection 11) instead of following the selection
+  -- 8 staging write accepted while the apply is busy
+  -- 9 mask pass visit reads the copy in force before the pass
+  -- 10 core reset loads the copy from the selection but keeps the acknowledge
   BREAK : 0;
 
 type
@@ -32,9 +38,12 @@ type
   epoch_t : 0..CORE_RESETS;
   age_t : 0..PIPE_CYCLES;
   ring_index_t : 0..RING_SLOTS;
+  selection_t : 0..3;    -- bit 0 mask in force, bit 1 copy 0 active, 10 never legal
+  copy_t : 0..1;
+  mask_t : 0..2;         -- mask identity: none, copy 0, copy 1
 
   half_state_t : enum { FREE, OPEN, CLOSING, QUEUED, FLUSHING, RETURNING };
-  visit_t : enum { NONE, FRAME, GAP_PASS, FLUSH_PASS };
+  visit_t : enum { NONE, FRAME, GAP_PASS, FLUSH_PASS, MASK_PASS };
   group_t : enum { IDLE, CHANGE };
   entry_kind_t : enum { WORD, MARKER, URGENT };
 
@@ -59,6 +68,8 @@ var
   current : array [bank_t] of half_t;
   used : array [bank_t] of units_t;
   run : array [bank_t] of boolean;
+  run_mask : array [bank_t] of mask_t;      -- mask of the pending run's cycles
+  page_mask : array [bank_t] of mask_t;     -- words 4 and 5 of the open page, undefined until written
   sequence : array [bank_t] of sequence_t;
   urgent_sent : array [bank_t] of boolean;
   epoch : epoch_t;
@@ -68,6 +79,7 @@ var
   flight_age : age_t;
   flight_visit : visit_t;
   flight_group : array [bank_t] of group_t;
+  flight_mask : mask_t;                     -- read by the detector at admission
 
   -- page halves: what the core has seen free, and the real state
   free_seen : array [bank_t] of array [half_t] of boolean;
@@ -102,10 +114,69 @@ var
 
   core_resets : 0..CORE_RESETS;
 
+  -- mask selection, register file side
+  selection : selection_t;
+  acknowledge_seen : selection_t;           -- acknowledge through its synchroniser
+
+  -- mask selection, core side
+  selection_seen : selection_t;             -- selection through its synchroniser
+  port_copy : selection_t;                  -- selection that admission gives its visits
+  acknowledge : selection_t;
+
 -- HELPERS
 function other(h : half_t) : half_t;
 begin
   return 1 - h;
+end;
+
+-- MASK SELECTION
+function in_force(s : selection_t) : boolean;
+begin
+  return s % 2 = 1;
+end;
+
+function active_copy(s : selection_t) : copy_t;
+begin
+  if s = 1 then return 1; endif;
+  return 0;
+end;
+
+function staging_copy(s : selection_t) : copy_t;
+begin
+  return 1 - active_copy(s);
+end;
+
+function mask_of(s : selection_t) : mask_t;
+begin
+  if !in_force(s) then return 0; endif;
+  return 1 + active_copy(s);
+end;
+
+function next_selection(s : selection_t) : selection_t;
+begin
+  switch s
+  case 0: return 1;
+  case 1: return 3;
+  else return 1;
+  endswitch;
+end;
+
+function busy() : boolean;
+begin
+  return acknowledge_seen != selection;
+end;
+
+function mask_due() : boolean;
+begin
+  return selection_seen != port_copy;
+end;
+
+-- The core reads a copy through the selection that its visits carry, and
+-- through the synchronised selection once a mask pass adopts it.
+function core_reads(c : copy_t) : boolean;
+begin
+  return in_force(port_copy) & active_copy(port_copy) = c |
+         in_force(selection_seen) & active_copy(selection_seen) = c;
 end;
 
 function frame_room(b : bank_t) : boolean;
@@ -165,6 +236,7 @@ var h : half_t;
 begin
   h := current[b];
   assert half_state[b][h] = OPEN "closing a page that is not open";
+  assert !isundefined(page_mask[b]) "page closed without a mask";
   half_state[b][h] := CLOSING;
   if BREAK = 2 then
     half_state[b][h] := QUEUED;
@@ -189,32 +261,49 @@ begin
   current[b] := h;
   used[b] := 0;
   urgent_sent[b] := false;
+  page_mask[b] := flight_mask;
   push_write(b, WORD, h);    -- open header
 end;
 
+procedure check_mask(b : bank_t; m : mask_t);
+begin
+  if page_mask[b] != m then
+    error "page mask is not the mask of every cycle it covers";
+  endif;
+end;
+
+-- The first group after a core reset writes the header of half 0.
 procedure place(b : bank_t; units : units_t);
 begin
   if used[b] + units + RESERVE_UNITS > PAGE_UNITS then
     close_page(b);
     open_other(b);
   endif;
+  if isundefined(page_mask[b]) then page_mask[b] := flight_mask; endif;
+  check_mask(b, flight_mask);
+  if run[b] then check_mask(b, run_mask[b]); endif;
   used[b] := used[b] + units;
   push_write(b, WORD, current[b]);
 end;
 
--- A pass closes a page that holds codes or a pending run. An empty page
--- only has its open header rewritten.
+-- A pass closes a page that holds codes or a pending run. On an empty
+-- page a gap pass rewrites the open header, and a mask pass rewrites words
+-- 4 and 5 when the header has been written.
 procedure pass(b : bank_t);
 begin
   if used[b] > 0 | run[b] then
     if run[b] then
+      check_mask(b, run_mask[b]);
       used[b] := used[b] + 1;
       push_write(b, WORD, current[b]);
       run[b] := false;
+      undefine run_mask[b];
     endif;
     close_page(b);
     open_other(b);
-  elsif flight_visit = GAP_PASS then
+  elsif flight_visit = GAP_PASS |
+        flight_visit = MASK_PASS & !isundefined(page_mask[b]) & BREAK != 6 then
+    page_mask[b] := flight_mask;
     push_write(b, WORD, current[b]);
   endif;
 end;
@@ -227,12 +316,18 @@ begin
   case FRAME:
     switch flight_group[b]
     case IDLE:
+      if !run[b] then
+        run_mask[b] := flight_mask;
+      elsif run_mask[b] != flight_mask then
+        error "page mask is not the mask of every cycle it covers";
+      endif;
       run[b] := true;
     case CHANGE:
       if run[b] then place(b, 2); else place(b, 1); endif;
       run[b] := false;
+      undefine run_mask[b];
     endswitch;
-  case GAP_PASS, FLUSH_PASS:
+  case GAP_PASS, FLUSH_PASS, MASK_PASS:
     pass(b);
   endswitch;
 
@@ -287,6 +382,9 @@ ruleset visit : visit_t; group0 : group_t; group1 : group_t do
   rule "core cycle"
     (visit = FRAME | (group0 = IDLE & group1 = IDLE)) &
     (visit = NONE | BREAK = 3 | !flight_valid) &
+    (visit = NONE | (visit = MASK_PASS) = mask_due()) &
+    (visit != FRAME | (group0 = CHANGE | !isundefined(page_mask[0])) &
+                      (group1 = CHANGE | !isundefined(page_mask[1]))) &
     admitted(visit)
   ==>
   begin
@@ -298,6 +396,7 @@ ruleset visit : visit_t; group0 : group_t; group1 : group_t do
         undefine flight_age;
         undefine flight_visit;
         undefine flight_group;
+        undefine flight_mask;
       else
         flight_age := flight_age + 1;
       endif;
@@ -308,7 +407,7 @@ ruleset visit : visit_t; group0 : group_t; group1 : group_t do
       if write_count[b] > 0 then land(b); endif;
     end;
 
-    -- admission and coder state read
+    -- admission, detector mask read and coder state read
     if visit != NONE then
       if flight_valid then error "coder state read before write-back"; endif;
       flight_valid := true;
@@ -316,6 +415,13 @@ ruleset visit : visit_t; group0 : group_t; group1 : group_t do
       flight_visit := visit;
       flight_group[0] := group0;
       flight_group[1] := group1;
+      if BREAK = 9 then flight_mask := mask_of(port_copy); endif;
+      if visit = MASK_PASS then
+        -- one bank pair, so the first visit of the pass is also its last
+        port_copy := selection_seen;
+        acknowledge := selection_seen;
+      endif;
+      if BREAK != 9 then flight_mask := mask_of(port_copy); endif;
     endif;
   end;
 end;
@@ -328,6 +434,8 @@ begin
     current[b] := 0;
     used[b] := 0;
     run[b] := false;
+    undefine run_mask[b];
+    undefine page_mask[b];
     sequence[b] := 0;
     urgent_sent[b] := false;
     free_seen[b][0] := false;
@@ -345,6 +453,7 @@ begin
   undefine flight_age;
   undefine flight_visit;
   undefine flight_group;
+  undefine flight_mask;
   undefine normal_queue;
   normal_count := 0;
   undefine urgent_queue;
@@ -355,6 +464,10 @@ begin
   end;
   reader_busy := false;
   undefine reader_page;
+
+  -- the copy and acknowledge follow the selection, a due pass is dropped
+  if BREAK = 7 then port_copy := 3; else port_copy := selection_seen; endif;
+  if BREAK != 10 then acknowledge := selection_seen; endif;
 end;
 
 -- SRAM CLOCK
@@ -511,6 +624,47 @@ begin
   host_ahead := 0;
 end;
 
+-- REGISTER FILE AND HOST
+-- A refused staging write or apply changes nothing but the error bit, which
+-- is not modelled, so only accepted ones are rules.
+rule "host writes staging word" MASK_APPLIES = 1 & (!busy() | BREAK = 8) ==>
+begin
+  if core_reads(staging_copy(selection)) then
+    error "staging copy written while the core can read it";
+  endif;
+end;
+
+rule "host applies mask" MASK_APPLIES = 1 & !busy() ==>
+begin
+  selection := next_selection(selection);
+end;
+
+-- Each synchroniser bit samples its source on its own, so a sample taken
+-- while one bit changes holds the old or the new value.
+ruleset bit : 0..1 do
+  rule "selection bit crosses"
+    (selection / (bit + 1)) % 2 != (selection_seen / (bit + 1)) % 2
+  ==>
+  begin
+    if (selection_seen / (bit + 1)) % 2 = 1 then
+      selection_seen := selection_seen - (bit + 1);
+    else
+      selection_seen := selection_seen + (bit + 1);
+    endif;
+  end;
+
+  rule "acknowledge bit crosses"
+    (acknowledge / (bit + 1)) % 2 != (acknowledge_seen / (bit + 1)) % 2
+  ==>
+  begin
+    if (acknowledge_seen / (bit + 1)) % 2 = 1 then
+      acknowledge_seen := acknowledge_seen - (bit + 1);
+    else
+      acknowledge_seen := acknowledge_seen + (bit + 1);
+    endif;
+  end;
+end;
+
 -- START
 startstate "board reset"
 begin
@@ -520,6 +674,8 @@ begin
     current[b] := 0;
     used[b] := 0;
     run[b] := false;
+    undefine run_mask[b];
+    undefine page_mask[b];
     sequence[b] := 0;
     urgent_sent[b] := false;
     free_seen[b][0] := false;
@@ -539,6 +695,7 @@ begin
   undefine flight_age;
   undefine flight_visit;
   undefine flight_group;
+  undefine flight_mask;
   undefine normal_queue;
   normal_count := 0;
   undefine urgent_queue;
@@ -549,6 +706,11 @@ begin
   end;
   reader_busy := false;
   undefine reader_page;
+  selection := 0;
+  acknowledge_seen := 0;
+  selection_seen := 0;
+  port_copy := 0;
+  acknowledge := 0;
   undefine ring;
   ring_count := 0;
   ring_sent := 0;
@@ -563,8 +725,12 @@ invariant "core sees a half free only when it is"
   end end;
 invariant "exactly one open half per bank"
   forall b : bank_t do half_state[b][current[b]] = OPEN end;
-liveness "flushed pages reach the host" CHECK_DRAIN = 0 |
-  ring_count = 0 & normal_count = 0 & urgent_count = 0 & !reader_busy &
+invariant "selection samples never mix two steps"
+  selection_seen != 2 & acknowledge_seen != 2;
+invariant "apply busy clear while the core codes another selection"
+  busy() | port_copy = selection;
+liveness "flushed pages reach the host and apply busy clears" CHECK_DRAIN = 0 |
+  !busy() & ring_count = 0 & normal_count = 0 & urgent_count = 0 & !reader_busy &
   forall b : bank_t do forall h : half_t do
     half_state[b][h] = FREE | half_state[b][h] = OPEN
   end end;

@@ -1,9 +1,11 @@
 #include <cstdio>
 #include <cstring>
+#include <sstream>
 #include <string>
 #include <vector>
 
 #include "wtu/c_api.h"
+#include "wtu/files.hpp"
 #include "wtu/model.hpp"
 #include "wtu/roundtrip.hpp"
 
@@ -117,21 +119,21 @@ void test_run_max() {
 }
 
 // PAGE FILL
-// 121 literals (7986 bits) and four one-change SPARSE codes (11 bits each) give 8030 bits.
-// A two-change SPARSE (17 bits) would then leave 17 bits, less than the reserve, so it opens
+// 120 literals (7920 bits) and five one-change SPARSE codes (11 bits each) give 7975 bits.
+// A two-change SPARSE (17 bits) would then leave 8 bits, less than the reserve, so it opens
 // the next page.
 void test_fill() {
   wtu::Coder coder(0, 0);
   uint64_t word = 0;
-  for (uint64_t c = 0; c < 121; ++c) {
+  for (uint64_t c = 0; c < 120; ++c) {
     word = c & 1 ? 0 : ~uint64_t(0);
     coder.frame(frame_of(c, word));
   }
-  for (uint64_t c = 121; c < 125; ++c) coder.frame(frame_of(c, word ^= 1));
-  check(coder.take_pages().empty() && coder.used_bits(0) == 8030, "page holds 8030 bits");
+  for (uint64_t c = 120; c < 125; ++c) coder.frame(frame_of(c, word ^= 1));
+  check(coder.take_pages().empty() && coder.used_bits(0) == 7975, "page holds 7975 bits");
   coder.frame(frame_of(125, word ^= 6));
   auto pages = coder.take_pages();
-  check(pages.size() == 1 && wtu::page_header(pages[0]).used == 8030, "fill close keeps the reserve");
+  check(pages.size() == 1 && wtu::page_header(pages[0]).used == 7975, "fill close keeps the reserve");
   check(coder.used_bits(0) == 17 && coder.half(0) == 1 && coder.sequence(0) == 1, "next page opened");
   wtu::PageHeader open = wtu::page_header(coder.open_page(0));
   check(open.first_cycle == 125 && !open.start, "opening group sets first cycle");
@@ -229,7 +231,7 @@ void test_c_api() {
   wtu_stim_free(stim);
 
   // Every activity class reaches the model, and an unknown one is refused
-  check(wtu_stim_new(5, 0, 1, 0) == nullptr && wtu_stim_new(-1, 0, 1, 0) == nullptr, "C stimulus refuses an unknown activity");
+  check(wtu_stim_new(6, 0, 1, 0) == nullptr && wtu_stim_new(-1, 0, 1, 0) == nullptr, "C stimulus refuses an unknown activity");
   void* hot = wtu_stim_new(4, wtu::rate_fraction(10), 3, 0);
   wtu::Stimulus hot_reference(wtu::Activity::Hot, wtu::rate_fraction(10), 3, 0);
   bool same_hot = hot != nullptr;
@@ -279,6 +281,268 @@ void test_round_trips() {
   check(!wtu::round_trip(bad).ok, "corrupted page is detected");
 }
 
+// MASKED DETECTOR
+// Bank 0 masks signals 4..7 from the start. The forced literal carries 0x0F, the change of
+// signals 4 and 5 in cycle 1 is dropped, and once unmasked in cycle 3 it is coded as a change
+// against the last coded value.
+void test_mask_detector() {
+  wtu::Coder coder(0, 1);
+  wtu::Masks masks{};
+  masks[0] = 0xF0;
+  coder.mask(masks);
+  check(coder.take_pages().empty() && coder.signal_mask(0) == 0xF0 && coder.signal_mask(1) == 0 &&
+            coder.stats().mask_closes == 0 && coder.stats().mask_rewrites == 0,
+        "mask before the first frame only sets the masks");
+  std::vector<wtu::Page> pages;
+  auto take = [&]() {
+    for (const wtu::Page& page : coder.take_pages()) pages.push_back(page);
+  };
+  coder.frame(frame_of(0, 0xFF));
+  coder.frame(frame_of(1, 0x3F));
+  coder.frame(frame_of(2, 0x3E));
+  coder.mask(wtu::Masks{});
+  take();
+  check(pages.size() == 64 && coder.stats().mask_closes == 64, "mask pass closes every bank with codes or a run");
+  coder.frame(frame_of(3, 0x3E));
+  coder.flush();
+  take();
+
+  std::vector<bool> want = join({bits_of(3, 2), bits_of(0x0F, 64), bits_of(0, 2), bits_of(0, 4), bits_of(2, 2),
+                                 bits_of(0, 3), bits_of(0, 6), bits_of(2, 2), bits_of(1, 3), bits_of(4, 6),
+                                 bits_of(5, 6)});
+  check(coder.code_stream(0) == want, "masked bank code words");
+  wtu::PageHeader closed = wtu::page_header(pages[0]);
+  check(closed.bank == 0 && closed.mask_pass && !closed.flush && closed.mask == 0xF0 && closed.used == 83 &&
+            closed.first_cycle == 0 && closed.reserved_zero && pages[0][4] == 0xF0 && pages[0][5] == 0,
+        "page closed by the mask pass keeps its mask");
+  wtu::PageHeader idle = wtu::page_header(pages[1]);
+  check(idle.bank == 1 && idle.mask_pass && idle.mask == 0 && idle.used == 66 + 6, "idle bank closed with its run");
+  wtu::PageHeader next = wtu::page_header(pages[64]);
+  check(next.bank == 0 && next.first_cycle == 3 && next.flush && !next.mask_pass && next.mask == 0 && next.sequence == 1,
+        "page after the mask pass");
+
+  wtu::Decoder decoder;
+  for (size_t i = 0; i < pages.size(); ++i) {
+    auto packet = wtu::page_packet(uint32_t(i), pages[i]);
+    decoder.feed(packet.data(), packet.size());
+  }
+  auto traces = decoder.trace(0);
+  bool shape = traces.size() == 1 && traces[0].segments.size() == 1 && traces[0].segments[0].words.size() == 4 &&
+               traces[0].segments[0].masks.size() == 4;
+  check(shape, "masked trace shape");
+  if (shape) {
+    const wtu::Segment& segment = traces[0].segments[0];
+    const uint64_t words[] = {0x0F, 0x0F, 0x0E, 0x3E}, mask[] = {0xF0, 0xF0, 0xF0, 0};
+    bool same = decoder.stats().decode_errors == 0;
+    for (int c = 0; c < 4; ++c)
+      same = same && segment.words[c][0] == words[c] && segment.masks[c][0] == mask[c] && segment.words[c][1] == 0 &&
+             segment.masks[c][1] == 0;
+    check(same, "masked signals read 0 and are reported masked for their pages' cycles");
+  }
+
+  // A change of a masked signal cannot be coded, so the decoder refuses the page
+  wtu::Page bad = pages[0];
+  bad[4] = 0x01;
+  wtu::Decoder refusing;
+  auto packet = wtu::page_packet(0, bad);
+  refusing.feed(packet.data(), packet.size());
+  check(refusing.stats().decode_errors == 1, "change of a masked signal is a decode error");
+}
+
+// MASK PASS
+// Banks with codes or a run close with MASK; empty banks with a written header only get
+// words 4 and 5 again, also after a gap pass.
+void test_mask_pass() {
+  wtu::Coder coder(1, 5);
+  wtu::Masks first{}, second{};
+  for (int bank = 0; bank < wtu::kBanks; ++bank) {
+    first[bank] = wtu::noisy_mask(bank);
+    second[bank] = uint64_t(0x8000000100000000ull) | uint64_t(bank);
+  }
+  coder.frame(frame_of(10, 1));
+  coder.frame(frame_of(11, 3));
+  coder.mask(first);
+  auto pages = coder.take_pages();
+  bool closed = pages.size() == 64;
+  for (const wtu::Page& page : pages) {
+    wtu::PageHeader h = wtu::page_header(page);
+    closed = closed && h.mask_pass && !h.flush && h.mask == 0 && h.first_cycle == 10 && (page[3] >> 14) == 1;
+  }
+  check(closed, "mask pass closes with MASK and the old mask");
+  wtu::PageHeader opened = wtu::page_header(coder.open_page(17));
+  check(opened.first_cycle == 12 && opened.mask == first[17] && opened.sequence == 1 && !opened.gap,
+        "mask pass opens the other half with the new mask");
+
+  coder.mask(second);
+  check(coder.take_pages().empty() && coder.stats().mask_rewrites == 64, "second mask pass only rewrites");
+  wtu::Page open = coder.open_page(40);
+  check(open[4] == uint32_t(second[40]) && open[5] == uint32_t(second[40] >> 32) && open[1] == 12,
+        "rewrite puts the new mask in words 4 and 5");
+
+  coder.gap(100);
+  coder.mask(first);
+  coder.flush();
+  check(coder.take_pages().empty(), "gap and mask passes on empty pages close nothing");
+  wtu::PageHeader rewritten = wtu::page_header(coder.open_page(3));
+  check(rewritten.gap && rewritten.first_cycle == 100 && rewritten.mask == first[3], "gap header with the new mask");
+
+  coder.frame(frame_of(100, 3));
+  coder.flush();
+  pages = coder.take_pages();
+  wtu::PageHeader last = wtu::page_header(pages.at(3));
+  check(pages.size() == 64 && last.bank == 3 && last.gap && last.flush && last.mask == first[3] && last.sequence == 1,
+        "page coded after the passes carries the mask in force");
+}
+
+// NOISY STIMULUS
+void test_noisy() {
+  check(wtu::noisy_mask(0) == ((uint64_t(1) << 0) | (uint64_t(1) << 21) | (uint64_t(1) << 42)) &&
+            wtu::noisy_mask(17) == ((uint64_t(1) << 21) | (uint64_t(1) << 42) | (uint64_t(1) << 63)),
+        "noisy signal positions");
+  bool three = true;
+  for (int bank = 0; bank < wtu::kBanks; ++bank)
+    three = three && __builtin_popcountll(wtu::noisy_mask(bank)) == 3 && wtu_noisy_mask(bank) == wtu::noisy_mask(bank);
+  check(three, "three noisy signals per bank");
+
+  wtu::Stimulus stimulus(wtu::Activity::Noisy, 0, 4, 0);
+  void* handle = wtu_stim_new(5, 0, 4, 0);
+  wtu::Frame previous = stimulus.next();
+  wtu_stim_next(handle);
+  bool toggling = handle != nullptr;
+  for (int c = 1; toggling && c < 100; ++c) {
+    wtu::Frame frame = stimulus.next();
+    wtu_stim_next(handle);
+    for (int bank = 0; bank < wtu::kBanks; ++bank)
+      toggling = toggling && (frame.bank[bank] ^ previous.bank[bank]) == wtu::noisy_mask(bank) &&
+                 wtu_stim_word(handle, bank) == frame.bank[bank];
+    previous = frame;
+  }
+  check(toggling, "noisy signals toggle every cycle, C stimulus alike");
+  if (handle != nullptr) wtu_stim_free(handle);
+
+  wtu::Stimulus sparse(wtu::Activity::Noisy, wtu::rate_fraction(5), 4, 0);
+  sparse.next();
+  uint64_t others = 0;
+  for (int c = 0; c < 200; ++c) {
+    wtu::Frame before = previous;
+    previous = sparse.next();
+    if (c == 0) continue;
+    for (int bank = 0; bank < wtu::kBanks; ++bank) others += __builtin_popcountll((previous.bank[bank] ^ before.bank[bank]) & ~wtu::noisy_mask(bank));
+  }
+  check(others > 0, "noisy activity adds sparse changes");
+}
+
+// MASK FILES AND C ENTRY POINTS
+void test_mask_interfaces() {
+  wtu::StreamEvent event{wtu::StreamEvent::kMask, {}, 0};
+  for (int bank = 0; bank < wtu::kBanks; ++bank) event.mask[bank] = wtu::noisy_mask(bank) * uint64_t(bank + 1);
+  std::stringstream file;
+  wtu::write_event(file, event);
+  wtu::FrameReader reader(file);
+  wtu::StreamEvent read;
+  check(reader.next(&read) && read.kind == wtu::StreamEvent::kMask && read.mask == event.mask, "M line read back");
+  std::stringstream bad("M 1 2 3\n");
+  wtu::FrameReader bad_reader(bad);
+  bool refused = false;
+  try {
+    bad_reader.next(&read);
+  } catch (const std::runtime_error&) {
+    refused = true;
+  }
+  check(refused, "short M line refused");
+
+  // Uploader: masks follow a core reset into the next epoch
+  wtu::Uploader uploader;
+  wtu::Stimulus stimulus(wtu::Activity::Noisy, wtu::rate_fraction(1), 8, 0);
+  uploader.event(1, event);
+  for (int c = 0; c < 50; ++c) uploader.event(1, {wtu::StreamEvent::kFrame, stimulus.next(), 0});
+  uploader.event(1, {wtu::StreamEvent::kFlush, {}, 0});
+  uploader.event(1, {wtu::StreamEvent::kReset, {}, 0});
+  check(uploader.coder(1).signal_mask(9) == event.mask[9] && uploader.coder(0).signal_mask(9) == 0,
+        "core reset keeps the masks");
+  for (int c = 0; c < 50; ++c) uploader.event(1, {wtu::StreamEvent::kFrame, stimulus.next(), 0});
+  uploader.finish();
+  wtu::Decoder decoder;
+  auto words = uploader.take_words();
+  decoder.feed(words.data(), words.size());
+  auto traces = decoder.trace(1);
+  bool masked = traces.size() == 2;
+  for (const auto& trace : traces)
+    for (const auto& segment : trace.segments)
+      for (size_t i = 0; masked && i < segment.words.size(); ++i)
+        masked = segment.masks[i] == event.mask && (segment.words[i][9] & event.mask[9]) == 0;
+  check(masked, "both epochs decode with the mask");
+
+  std::stringstream trace;
+  wtu::write_trace(trace, 1, traces);
+  std::string text = trace.str();
+  size_t lines = 0;
+  for (size_t at = text.find("# mask 1 "); at != std::string::npos; at = text.find("# mask 1 ", at + 1)) ++lines;
+  check(lines == 1 && text.find("# mask 1 " + wtu::hex(event.mask[0], 16)) != std::string::npos,
+        "trace file gives the mask once");
+
+  // C coder and decoder
+  void* coder = wtu_coder_new(0, 0);
+  wtu::Coder reference(0, 0);
+  wtu::Uploader both;
+  for (int bank = 0; bank < wtu::kBanks; ++bank) wtu_coder_set_mask(coder, bank, event.mask[bank]);
+  check(wtu_coder_signal_mask(coder, 5) == 0, "C mask not in force before the pass");
+  wtu_coder_mask(coder);
+  reference.mask(event.mask);
+  both.event(0, event);
+  wtu::Stimulus source(wtu::Activity::Noisy, wtu::rate_fraction(2), 3, 0);
+  for (int c = 0; c < 300; ++c) {
+    if (c == 150) {
+      for (int bank = 0; bank < wtu::kBanks; ++bank) wtu_coder_set_mask(coder, bank, 0);
+      wtu_coder_mask(coder);
+      reference.mask(wtu::Masks{});
+      both.event(0, {wtu::StreamEvent::kMask, {}, 0});
+    }
+    wtu::Frame frame = source.next();
+    for (int bank = 0; bank < wtu::kBanks; ++bank) wtu_coder_set_word(coder, bank, frame.bank[bank]);
+    wtu_coder_frame(coder, frame.cycle);
+    reference.frame(frame);
+    both.event(0, {wtu::StreamEvent::kFrame, frame, 0});
+  }
+  bool same = true;
+  for (int bank = 0; bank < wtu::kBanks; ++bank) {
+    const auto& want = reference.code_stream(bank);
+    same = same && wtu_coder_stream_length(coder, bank) == want.size();
+    for (size_t i = 0; same && i < want.size(); ++i) same = wtu_coder_stream_bit(coder, bank, i) == want[i];
+  }
+  check(same, "C coder with masks matches");
+  both.finish();
+  void* host = wtu_decoder_new();
+  for (uint32_t word : both.take_words()) wtu_decoder_feed(host, word);
+  wtu_decoder_refresh(host);
+  check(wtu_decoder_segments(host, 0) == 1 && wtu_decoder_segment_cycles(host, 0, 0) == 300 &&
+            wtu_decoder_mask(host, 0, 0, 149, 7) == event.mask[7] && wtu_decoder_mask(host, 0, 0, 150, 7) == 0 &&
+            (wtu_decoder_word(host, 0, 0, 149, 7) & event.mask[7]) == 0,
+        "C decoder masks");
+  wtu_decoder_free(host);
+  wtu_coder_free(coder);
+}
+
+// MASKED ROUND TRIPS
+void test_mask_round_trips() {
+  for (uint64_t seed = 1; seed <= 3; ++seed) {
+    wtu::RoundTripOptions options;
+    options.activity = seed == 3 ? wtu::Activity::Edge : wtu::Activity::Noisy;
+    options.fraction = wtu::rate_fraction(seed == 3 ? 20 : 1);
+    options.cycles = 8000;
+    options.seed = seed;
+    options.gaps = 2;
+    options.flushes = 2;
+    options.resets = seed == 2 ? 1 : 0;
+    options.masks = 6;
+    options.start_masked = seed == 1;
+    options.faults = true;
+    wtu::RoundTripResult result = wtu::round_trip(options);
+    check(result.ok, "masked round trip seed " + std::to_string(seed) + ": " + result.message);
+    check(result.coder[0].mask_closes + result.coder[1].mask_closes > 0, "masked round trip closes pages");
+  }
+}
+
 }  // namespace
 
 int main() {
@@ -290,6 +554,11 @@ int main() {
   test_chunking();
   test_c_api();
   test_round_trips();
+  test_mask_detector();
+  test_mask_pass();
+  test_noisy();
+  test_mask_interfaces();
+  test_mask_round_trips();
   if (failures) {
     std::printf("model smoke: %d failures\n", failures);
     return 1;

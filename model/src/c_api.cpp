@@ -13,6 +13,7 @@ struct StimulusHandle {
 struct CoderHandle {
   wtu::Coder coder;
   wtu::Frame frame{};
+  wtu::Masks masks{};  // for the next mask pass
 };
 
 struct FlatSegment {
@@ -36,7 +37,7 @@ extern "C" {
 
 // STIMULUS
 void* wtu_stim_new(int activity, uint32_t fraction, uint64_t seed, uint64_t first_cycle) {
-  if (activity < int(wtu::Activity::Idle) || activity > int(wtu::Activity::Hot)) return nullptr;
+  if (activity < int(wtu::Activity::Idle) || activity > int(wtu::Activity::Noisy)) return nullptr;
   return new StimulusHandle{wtu::Stimulus(wtu::Activity(activity), fraction, seed, first_cycle), {}, {}};
 }
 void wtu_stim_free(void* stim) { delete static_cast<StimulusHandle*>(stim); }
@@ -51,9 +52,10 @@ uint64_t wtu_stim_word(void* stim, int bank) { return static_cast<StimulusHandle
 uint64_t wtu_stim_beat(void* stim, int beat) { return static_cast<StimulusHandle*>(stim)->beats.at(beat); }
 uint64_t wtu_idle_beat(void) { return wtu::idle_beat(); }
 uint64_t wtu_training_beat(int k) { return wtu::training_beat(k); }
+uint64_t wtu_noisy_mask(int bank) { return wtu::noisy_mask(bank); }
 
 // CODER
-void* wtu_coder_new(int port, int epoch) { return new CoderHandle{wtu::Coder(port, uint8_t(epoch)), {}}; }
+void* wtu_coder_new(int port, int epoch) { return new CoderHandle{wtu::Coder(port, uint8_t(epoch)), {}, {}}; }
 void wtu_coder_free(void* coder) { delete static_cast<CoderHandle*>(coder); }
 void wtu_coder_set_word(void* coder, int bank, uint64_t word) {
   static_cast<CoderHandle*>(coder)->frame.bank.at(bank) = word;
@@ -72,6 +74,15 @@ void wtu_coder_flush(void* coder) {
   static_cast<CoderHandle*>(coder)->coder.flush();
   static_cast<CoderHandle*>(coder)->coder.take_pages();
 }
+void wtu_coder_set_mask(void* coder, int bank, uint64_t mask) {
+  static_cast<CoderHandle*>(coder)->masks.at(bank) = mask;
+}
+void wtu_coder_mask(void* coder) {
+  auto* handle = static_cast<CoderHandle*>(coder);
+  handle->coder.mask(handle->masks);
+  handle->coder.take_pages();
+}
+uint64_t wtu_coder_signal_mask(void* coder, int bank) { return static_cast<CoderHandle*>(coder)->coder.signal_mask(bank); }
 uint64_t wtu_coder_stream_length(void* coder, int bank) {
   return static_cast<CoderHandle*>(coder)->coder.code_stream(bank).size();
 }
@@ -111,6 +122,9 @@ uint64_t wtu_decoder_segment_cycles(void* decoder, int port, int segment) {
 }
 uint64_t wtu_decoder_word(void* decoder, int port, int segment, uint64_t index, int bank) {
   return segment_of(decoder, port, segment).words.at(index).at(bank);
+}
+uint64_t wtu_decoder_mask(void* decoder, int port, int segment, uint64_t index, int bank) {
+  return segment_of(decoder, port, segment).masks.at(index).at(bank);
 }
 uint64_t wtu_decoder_stat(void* decoder, int field) {
   wtu::Decoder::Stats s = static_cast<DecoderHandle*>(decoder)->decoder.stats();

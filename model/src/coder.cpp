@@ -5,16 +5,23 @@
 
 namespace wtu {
 
+namespace {
+
+constexpr uint32_t kFlushBit = 1u << 13, kMaskBit = 1u << 14;
+
+}  // namespace
+
 Coder::Coder(int port, uint8_t epoch) : port_(port & 1), epoch_(epoch) {}
 
 void Coder::frame(const Frame& f) {
   uint64_t cycle = f.cycle & kCycleMask;
   bool first = !any_frame_;
 
+  // A masked signal never changes and keeps its last coded value in the store.
   for (int index = 0; index < kBanks; ++index) {
     Bank& bank = banks_[index];
-    uint64_t mask = f.bank[index] ^ bank.prior;
-    bank.prior = f.bank[index];
+    uint64_t mask = (f.bank[index] ^ bank.prior) & ~bank.mask;
+    bank.prior = (f.bank[index] & ~bank.mask) | (bank.prior & bank.mask);
 
     // IDLE CYCLE
     if (mask == 0 && !first) {
@@ -49,7 +56,7 @@ void Coder::gap(uint64_t next_cycle) {
     Bank& bank = banks_[index];
     if (bank.used > 0 || bank.run > 0) {
       if (bank.run > 0) emit_run(index);
-      close(index, false);
+      close(index, 0);
       ++stats_.gap_closes;
     } else {
       ++stats_.header_rewrites;
@@ -57,6 +64,7 @@ void Coder::gap(uint64_t next_cycle) {
     bank.first_cycle = next_cycle;
     bank.first_known = true;
     bank.gap = true;
+    bank.header_mask = bank.mask;
   }
 }
 
@@ -65,12 +73,35 @@ void Coder::flush() {
     Bank& bank = banks_[index];
     if (bank.used == 0 && bank.run == 0) continue;
     if (bank.run > 0) emit_run(index);
-    close(index, true);
+    close(index, kFlushBit);
     ++stats_.flush_closes;
     bank.first_cycle = (last_cycle_ + 1) & kCycleMask;
     bank.first_known = true;
+    bank.header_mask = bank.mask;
   }
 }
+
+// MASK PASS
+// A page never spans two masks: one with codes or a run is closed under its old mask, and
+// an empty one whose header is written takes the new mask in words 4 and 5.
+void Coder::mask(const Masks& masks) {
+  for (int index = 0; index < kBanks; ++index) {
+    Bank& bank = banks_[index];
+    if (bank.used > 0 || bank.run > 0) {
+      if (bank.run > 0) emit_run(index);
+      close(index, kMaskBit);
+      ++stats_.mask_closes;
+      bank.first_cycle = (last_cycle_ + 1) & kCycleMask;
+      bank.first_known = true;
+    } else if (bank.first_known) {
+      ++stats_.mask_rewrites;
+    }
+    bank.mask = masks[index];
+    if (bank.first_known) bank.header_mask = bank.mask;
+  }
+}
+
+uint64_t Coder::signal_mask(int bank) const { return banks_.at(bank).mask; }
 
 std::vector<Page> Coder::take_pages() {
   std::vector<Page> pages;
@@ -103,7 +134,7 @@ void Coder::place(int index, const Code* codes, int count, uint64_t start_cycle,
 
   if (is_group) {
     if (bank.used + bits + kReserveBits > kBodyBits) {
-      close(index, false);
+      close(index, 0);
       ++stats_.fill_closes;
     }
     if (bank.used + bits + kReserveBits == kBodyBits) ++stats_.tight_fits;
@@ -113,6 +144,7 @@ void Coder::place(int index, const Code* codes, int count, uint64_t start_cycle,
   if (bank.used == 0 && !bank.first_known) {
     bank.first_cycle = start_cycle & kCycleMask;
     bank.first_known = true;
+    bank.header_mask = bank.mask;
   }
   for (int i = 0; i < count; ++i) append(bank, codes[i]);
 }
@@ -172,13 +204,15 @@ void Coder::write_header(int index, Page& page) const {
   page[1] = uint32_t(bank.first_cycle);
   page[2] = uint32_t((bank.first_cycle >> 32) & 0xFFFF) | (uint32_t(bank.start) << 16) | (uint32_t(bank.gap) << 17);
   page[3] = 0;
+  page[4] = uint32_t(bank.header_mask);
+  page[5] = uint32_t(bank.header_mask >> 32);
 }
 
-void Coder::close(int index, bool flush) {
+void Coder::close(int index, uint32_t pass_bits) {
   Bank& bank = banks_[index];
   Page page = bank.page;
   write_header(index, page);
-  page[3] = uint32_t(bank.used) | (uint32_t(flush) << 13);
+  page[3] = uint32_t(bank.used) | pass_bits;
   closed_.push_back(page);
   ++stats_.pages_closed;
   open_next(bank);

@@ -107,7 +107,9 @@ PageHeader page_header(const Page& page) {
   h.gap = (page[2] >> 17) & 1;
   h.used = page[3] & 0x1FFF;
   h.flush = (page[3] >> 13) & 1;
-  h.reserved_zero = !(page[0] & 0x80) && !(page[2] >> 18) && !(page[3] >> 14) && h.used <= kBodyBits;
+  h.mask_pass = (page[3] >> 14) & 1;
+  h.mask = page[4] | (uint64_t(page[5]) << 32);
+  h.reserved_zero = !(page[0] & 0x80) && !(page[2] >> 18) && !(page[3] >> 15) && h.used <= kBodyBits;
   return h;
 }
 

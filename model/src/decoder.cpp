@@ -187,12 +187,17 @@ size_t Decoder::held_pages() const {
 }
 
 // BANK DECODING
+// The prior word keeps the last coded value of a masked signal, and the trace shows the
+// signal as 0 while masked. A change of a masked signal cannot be coded, so it breaks the bank.
 void Decoder::place(BankState& bank, const Page& page) {
   if (bank.broken) return;
   PageHeader header = page_header(page);
   std::vector<bool> body = page_body_bits(page);
   std::vector<Code> codes;
-  if (!parse_codes(body, 0, body.size(), &codes)) {
+  bool masked_change = false;
+  bool parsed = parse_codes(body, 0, body.size(), &codes);
+  for (const Code& code : codes) masked_change = masked_change || (code.mask & header.mask);
+  if (!parsed || masked_change) {
     bank.broken = true;
     ++stats_.decode_errors;
     return;
@@ -210,11 +215,13 @@ void Decoder::place(BankState& bank, const Page& page) {
   BankSegment& segment = bank.segments.back();
   for (const Code& code : codes) {
     if (code.type == kSparse || code.type == kLiteral) bank.prior ^= code.mask;
+    uint64_t word = bank.prior & ~header.mask;
     auto& spans = segment.spans;
-    if (!spans.empty() && spans.back().word == bank.prior && spans.back().first + spans.back().count == segment.end)
+    if (!spans.empty() && spans.back().word == word && spans.back().mask == header.mask &&
+        spans.back().first + spans.back().count == segment.end)
       spans.back().count += code.cycles;
     else
-      spans.push_back(Span{segment.end, code.cycles, bank.prior});
+      spans.push_back(Span{segment.end, code.cycles, word, header.mask});
     segment.end += code.cycles;
   }
 }
@@ -240,14 +247,16 @@ std::vector<PortTrace> Decoder::trace(int port) const {
       }
       if (end <= first) continue;
 
-      Segment segment{first, after_gap, {}};
+      Segment segment{first, after_gap, {}, {}};
       segment.words.resize(end - first);
+      segment.masks.resize(end - first);
       for (int b = 0; b < kBanks; ++b) {
         const auto& spans = epoch.banks[b].segments[k].spans;
         size_t at = 0;
         for (uint64_t cycle = first; cycle < end; ++cycle) {
           while (spans[at].first + spans[at].count <= cycle) ++at;
           segment.words[cycle - first][b] = spans[at].word;
+          segment.masks[cycle - first][b] = spans[at].mask;
         }
       }
       trace.segments.push_back(std::move(segment));

@@ -59,6 +59,10 @@ bool FrameReader::next(StreamEvent* event) {
       event->kind = StreamEvent::kFlush;
     } else if (kind == "R") {
       event->kind = StreamEvent::kReset;
+    } else if (kind == "M") {
+      event->kind = StreamEvent::kMask;
+      for (auto& word : event->mask)
+        if (!(fields >> token) || !parse_hex(token, &word)) fail("expected 64 hex mask words");
     } else {
       fail("unknown line kind");
     }
@@ -75,22 +79,35 @@ void write_frame(std::ostream& out, const Frame& frame) {
   out << line << '\n';
 }
 
+void write_masks(std::ostream& out, const std::string& prefix, const Masks& masks) {
+  std::string line = prefix;
+  line.reserve(prefix.size() + 64 * 17 + 1);
+  for (uint64_t word : masks) line += " " + hex(word, 16);
+  out << line << '\n';
+}
+
 void write_event(std::ostream& out, const StreamEvent& event) {
   switch (event.kind) {
     case StreamEvent::kFrame: write_frame(out, event.frame); break;
     case StreamEvent::kGap: out << "G " << hex(event.cycle, 12) << '\n'; break;
     case StreamEvent::kFlush: out << "X\n"; break;
     case StreamEvent::kReset: out << "R\n"; break;
+    case StreamEvent::kMask: write_masks(out, "M", event.mask); break;
   }
 }
 
 void write_trace(std::ostream& out, int port, const std::vector<PortTrace>& traces) {
+  Masks masks{};
   for (const PortTrace& trace : traces) {
     out << "# epoch " << int(trace.epoch) << '\n';
     for (size_t s = 0; s < trace.segments.size(); ++s) {
       const Segment& segment = trace.segments[s];
       if (s > 0) out << "# gap\n";
       for (size_t i = 0; i < segment.words.size(); ++i) {
+        if (i < segment.masks.size() && segment.masks[i] != masks) {
+          masks = segment.masks[i];
+          write_masks(out, "# mask " + std::to_string(port), masks);
+        }
         std::string line = std::to_string(port) + " " + hex(segment.first_cycle + i, 12);
         for (uint64_t word : segment.words[i]) line += " " + hex(word, 16);
         out << line << '\n';

@@ -11,7 +11,7 @@ namespace {
 struct ExpectedSegment {
   uint64_t first_cycle;
   bool after_gap;
-  std::vector<std::array<uint64_t, 64>> words;
+  std::vector<std::array<uint64_t, 64>> words, masks;
 };
 
 struct ExpectedEpoch {
@@ -19,7 +19,8 @@ struct ExpectedEpoch {
   std::vector<ExpectedSegment> segments;
 };
 
-// Expected traces of one port: a gap or a reset starts a new segment.
+// Expected traces of one port: a gap or a reset starts a new segment, and masked signals
+// read 0.
 class Expectation {
  public:
   explicit Expectation(uint8_t epoch) { epochs_.push_back({epoch, {}}); }
@@ -27,11 +28,17 @@ class Expectation {
     switch (event.kind) {
       case StreamEvent::kFrame: {
         auto& segments = epochs_.back().segments;
-        if (segments.empty() || pending_gap_) segments.push_back({event.frame.cycle, pending_gap_, {}});
+        if (segments.empty() || pending_gap_) segments.push_back({event.frame.cycle, pending_gap_, {}, {}});
         pending_gap_ = false;
-        segments.back().words.push_back(event.frame.bank);
+        std::array<uint64_t, 64> words;
+        for (int bank = 0; bank < kBanks; ++bank) words[bank] = event.frame.bank[bank] & ~mask_[bank];
+        segments.back().words.push_back(words);
+        segments.back().masks.push_back(mask_);
         break;
       }
+      case StreamEvent::kMask:
+        mask_ = event.mask;
+        break;
       case StreamEvent::kGap:
         pending_gap_ = true;
         break;
@@ -48,6 +55,7 @@ class Expectation {
  private:
   std::vector<ExpectedEpoch> epochs_;
   bool pending_gap_ = false;
+  Masks mask_{};
 };
 
 std::string compare(int port, const std::vector<ExpectedEpoch>& expected, const std::vector<PortTrace>& decoded,
@@ -81,6 +89,11 @@ std::string compare(int port, const std::vector<ExpectedEpoch>& expected, const 
         return error.str();
       }
       for (size_t i = 0; i < got.words.size(); ++i) {
+        if (got.masks.size() != got.words.size() || got.masks[i] != ref.masks[i]) {
+          error << "port " << port << " epoch " << int(trace.epoch) << " cycle " << ref.first_cycle + i
+                << ": decoded mask differs from the mask in force";
+          return error.str();
+        }
         if (got.words[i] != ref.words[i]) {
           int bank = 0;
           while (got.words[i][bank] == ref.words[i][bank]) ++bank;
@@ -135,6 +148,17 @@ std::vector<uint32_t> disturb(const std::vector<std::vector<uint32_t>>& packets,
   return words;
 }
 
+// Noisy signals, no mask, or about one signal in eight at random
+Masks draw_masks(Prng& prng) {
+  Masks masks{};
+  uint64_t choice = prng.next() % 3;
+  for (int bank = 0; bank < kBanks; ++bank) {
+    if (choice == 0) masks[bank] = noisy_mask(bank);
+    if (choice == 2) masks[bank] = prng.next() & prng.next() & prng.next();
+  }
+  return masks;
+}
+
 }  // namespace
 
 RoundTripResult round_trip(const RoundTripOptions& options) {
@@ -149,6 +173,7 @@ RoundTripResult round_trip(const RoundTripOptions& options) {
   scatter(options.gaps, StreamEvent::kGap);
   scatter(options.flushes, StreamEvent::kFlush);
   scatter(options.resets, StreamEvent::kReset);
+  scatter(options.masks, StreamEvent::kMask);
 
   // STIMULUS AND CODING
   Uploader uploader(0);
@@ -157,6 +182,14 @@ RoundTripResult round_trip(const RoundTripOptions& options) {
   for (int port = 0; port < kPorts; ++port) {
     stimulus.emplace_back(options.activity, options.fraction, options.seed + port, options.first_cycle + port * 1000);
     expectation.emplace_back(0);
+  }
+  if (options.start_masked) {
+    StreamEvent noisy{StreamEvent::kMask, {}, 0};
+    for (int bank = 0; bank < kBanks; ++bank) noisy.mask[bank] = noisy_mask(bank);
+    for (int port = 0; port < kPorts; ++port) {
+      uploader.event(port, noisy);
+      expectation[port].event(noisy);
+    }
   }
   std::vector<std::vector<uint32_t>> packets;
   auto collect = [&]() {
@@ -169,6 +202,7 @@ RoundTripResult round_trip(const RoundTripOptions& options) {
     for (int port = 0; port < kPorts; ++port) {
       for (auto it = range.first; it != range.second; ++it) {
         StreamEvent event{it->second, {}, 0};
+        if (event.kind == StreamEvent::kMask) event.mask = draw_masks(places);
         if (event.kind == StreamEvent::kReset && port == 1) {
           expectation[port].event(event);
           continue;

@@ -41,12 +41,21 @@ const char* activity_name(Activity activity) {
     case Activity::Toggle: return "toggle";
     case Activity::Edge: return "edge";
     case Activity::Hot: return "hot";
+    case Activity::Noisy: return "noisy";
   }
   return "?";
 }
 
+// Offsets of 21 and 42 keep the three signals apart, and a step of 5 per bank puts them on
+// every position over the 64 banks, bank edges included (bank 0 has 0, bank 17 has 63).
+uint64_t noisy_mask(int bank) {
+  uint64_t mask = 0;
+  for (int k = 0; k < 3; ++k) mask |= uint64_t(1) << ((5 * (bank & 63) + 21 * k) % 64);
+  return mask;
+}
+
 bool parse_activity(const std::string& name, Activity* activity) {
-  for (Activity a : {Activity::Idle, Activity::Sparse, Activity::Toggle, Activity::Edge, Activity::Hot}) {
+  for (Activity a : {Activity::Idle, Activity::Sparse, Activity::Toggle, Activity::Edge, Activity::Hot, Activity::Noisy}) {
     if (name == activity_name(a)) {
       *activity = a;
       return true;
@@ -94,6 +103,9 @@ Frame Stimulus::next() {
       for (int b = 0; b < kBanks; ++b)
         if ((cycle_ + b) % 4 == 0) mask[b] = uint64_t(1) << (prng_.next() >> 58);
       mask[kBanks - 1] |= bernoulli_word(prng_, fraction_);
+      break;
+    case Activity::Noisy:
+      for (int b = 0; b < kBanks; ++b) mask[b] = bernoulli_word(prng_, fraction_) | noisy_mask(b);
       break;
   }
 

@@ -25,16 +25,22 @@ void Uploader::event(int port, const StreamEvent& event) {
       drain(port & 1);
       packets_.push_back(flush_done_packet(port & 1, coder.last_cycle()));
       return;
+    case StreamEvent::kMask:
+      coder.mask(event.mask);
+      break;
     case StreamEvent::kReset:
-      // Closed pages are already in the ring; open pages are lost.
+      // Closed pages are already in the ring; open pages are lost. The masks stay in force.
       for (int p = 0; p < kPorts; ++p) {
         drain(p);
         retired_bits_ += coders_[p]->coded_bits();
       }
       ++epoch_;
       for (int p = 0; p < kPorts; ++p) {
+        Masks masks;
+        for (int bank = 0; bank < kBanks; ++bank) masks[bank] = coders_[p]->signal_mask(bank);
         coders_[p] = std::make_unique<Coder>(p, epoch_);
         coders_[p]->set_recording(recording_);
+        coders_[p]->mask(masks);
       }
       return;
   }

@@ -22,7 +22,8 @@ void dump_page(std::ostream& out, uint32_t number, const wtu::Page& page) {
   wtu::PageHeader h = wtu::page_header(page);
   out << "page " << number << " port " << h.port << " bank " << h.bank << " epoch " << int(h.epoch)
       << " sequence " << h.sequence << " first " << wtu::hex(h.first_cycle, 12) << " used " << h.used
-      << (h.start ? " START" : "") << (h.gap ? " GAP" : "") << (h.flush ? " FLUSH" : "") << '\n';
+      << (h.start ? " START" : "") << (h.gap ? " GAP" : "") << (h.flush ? " FLUSH" : "")
+      << (h.mask_pass ? " MASK" : "") << " mask " << wtu::hex(h.mask, 16) << '\n';
   int words = wtu::kHeaderWords + wtu::page_body_words(h.used);
   for (int w = 0; w < words; ++w) out << (w % 8 ? " " : "  ") << wtu::hex(page[w], 8) << (w % 8 == 7 || w == words - 1 ? "\n" : "");
 }

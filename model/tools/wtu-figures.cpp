@@ -11,13 +11,16 @@ namespace {
 // BUDGET FIGURES
 // Probe data is 4096 bits per port per cycle at 2 M cycles/s. The bridge carries about
 // 2.2 Gb/s, of which we leave 1 % to register and event packets. The SRAMs have 3.8 Gb/s
-// for writes and store a page trimmed to its header and used body words.
+// for writes, and every page is written whole (256 words).
 constexpr double kCycleRate = 2.0e6;
 constexpr double kRawBitsPerPort = 4096;
 constexpr double kBridgeRate = 2.2e9;
 constexpr double kRegisterAllowance = 0.01;
 constexpr double kSramWriteRate = 3.8e9;
 constexpr int kPacketOverheadWords = 3;
+
+// Noisy rows: sparse at this rate plus three signals per bank toggling every cycle
+constexpr double kNoisyRate = 0.5;
 
 void usage() {
   std::cerr << "usage: wtu-figures [--cycles N] [--seed N]\n";
@@ -45,15 +48,16 @@ int main(int argc, char** argv) {
   }
 
   // THRESHOLDS
-  // A page closed by fill holds 7963 to 8046 code bits (an 84-bit group is refused from
-  // 7963 on, and the reserve stops every page at 8046). We take the lowest code share over
-  // that range, on the bridge (with packet words) and in the SRAM.
+  // A page closed by fill holds from the first fill at which the largest group is refused
+  // up to the body less the reserve. We take the lowest code share over that range, on the
+  // bridge (header, used body words and packet words) and in the SRAM (the whole page).
   double bridge_efficiency = 1, sram_efficiency = 1;
   int bridge_worst = 0, sram_worst = 0;
-  for (int used = wtu::kBodyBits - wtu::kReserveBits - wtu::kMaxGroupBits + 1;
-       used <= wtu::kBodyBits - wtu::kReserveBits; ++used) {
-    double page_bits = 32.0 * (wtu::kHeaderWords + wtu::page_body_words(used));
-    double bridge = used / (page_bits + 32.0 * kPacketOverheadWords), sram = used / page_bits;
+  const int fill_low = wtu::kBodyBits - wtu::kReserveBits - wtu::kMaxGroupBits + 1;
+  const int fill_high = wtu::kBodyBits - wtu::kReserveBits;
+  for (int used = fill_low; used <= fill_high; ++used) {
+    double packet_bits = 32.0 * (wtu::kHeaderWords + wtu::page_body_words(used) + kPacketOverheadWords);
+    double bridge = used / packet_bits, sram = used / (32.0 * wtu::kPageWords);
     if (bridge < bridge_efficiency) bridge_efficiency = bridge, bridge_worst = used;
     if (sram < sram_efficiency) sram_efficiency = sram, sram_worst = used;
   }
@@ -64,15 +68,22 @@ int main(int argc, char** argv) {
 
   std::vector<Row> rows;
   std::vector<double> rates = {0, 0.1, 0.3, 1, 2, 3, 10, 30, 100};
-  struct Point { wtu::Activity activity; double rate; };
-  std::vector<Point> points = {{wtu::Activity::Idle, 0}, {wtu::Activity::Toggle, 100}};
+  struct Point { wtu::Activity activity; double rate; bool masked; };
+  std::vector<Point> points = {{wtu::Activity::Idle, 0, false}, {wtu::Activity::Toggle, 100, false}};
   for (wtu::Activity activity : {wtu::Activity::Sparse, wtu::Activity::Edge})
-    for (double rate : rates) points.push_back({activity, rate});
+    for (double rate : rates) points.push_back({activity, rate, false});
+  points.push_back({wtu::Activity::Noisy, kNoisyRate, false});
+  points.push_back({wtu::Activity::Noisy, kNoisyRate, true});
 
   for (const Point& point : points) {
     wtu::Stimulus stimulus(point.activity, wtu::rate_fraction(point.rate), seed, 0);
     wtu::Coder coder(0, 0);
     coder.set_recording(false);
+    if (point.masked) {
+      wtu::Masks masks;
+      for (int bank = 0; bank < wtu::kBanks; ++bank) masks[bank] = wtu::noisy_mask(bank);
+      coder.mask(masks);
+    }
     uint64_t packet_words = 0, pages = 0;
     for (uint64_t c = 0; c < cycles; ++c) {
       coder.frame(stimulus.next());
@@ -88,7 +99,7 @@ int main(int argc, char** argv) {
     }
 
     Row row;
-    row.name = wtu::activity_name(point.activity);
+    row.name = std::string(wtu::activity_name(point.activity)) + (point.masked ? " masked" : "");
     row.rate = point.rate;
     row.toggles = double(stimulus.toggles()) / double(cycles - 1);
     row.bits = double(coder.coded_bits()) / double(cycles);
@@ -97,7 +108,7 @@ int main(int argc, char** argv) {
     row.wire_ratio = kRawBitsPerPort / row.wire_bits;
     row.overhead = 100.0 * (row.wire_bits - row.bits) / row.wire_bits;
     row.pages = double(pages) / double(cycles);
-    row.sram_bits = 32.0 * double(packet_words - kPacketOverheadWords * pages) / double(cycles);
+    row.sram_bits = 32.0 * wtu::kPageWords * double(pages) / double(cycles);
     double bridge_load = 2 * row.wire_bits * kCycleRate;
     double sram_load = 2 * row.sram_bits * kCycleRate;
     if (bridge_load <= bridge_payload)
@@ -112,10 +123,14 @@ int main(int argc, char** argv) {
   // TABLE
   std::printf("Compression of one port, %llu cycles per row, seed %llu, both ports alike.\n\n",
               static_cast<unsigned long long>(cycles), static_cast<unsigned long long>(seed));
-  std::printf("No-stall threshold %.2f:1 (bridge %.1f Gb/s, %.0f %% for registers, %.1f %% code share at %d bits).\n",
-              no_stall, kBridgeRate / 1e9, 100 * kRegisterAllowance, 100 * bridge_efficiency, bridge_worst);
-  std::printf("SRAM limit %.2f:1 (%.1f Gb/s of writes, %.1f %% code share at %d bits).\n\n", sram_limit,
-              kSramWriteRate / 1e9, 100 * sram_efficiency, sram_worst);
+  std::printf("Full pages hold %d to %d code bits (format version %d, %d header words, %d body bits).\n", fill_low,
+              fill_high, wtu::kFormatVersion, wtu::kHeaderWords, wtu::kBodyBits);
+  std::printf("No-stall threshold %.2f:1 (bridge %.1f Gb/s, %.0f %% for registers, %.1f %% code share at %d bits, "
+              "%d packet words).\n",
+              no_stall, kBridgeRate / 1e9, 100 * kRegisterAllowance, 100 * bridge_efficiency, bridge_worst,
+              wtu::kHeaderWords + wtu::page_body_words(bridge_worst) + kPacketOverheadWords);
+  std::printf("SRAM limit %.2f:1 (%.1f Gb/s of writes, %.1f %% code share at %d bits, %d words per page).\n\n",
+              sram_limit, kSramWriteRate / 1e9, 100 * sram_efficiency, sram_worst, wtu::kPageWords);
   std::printf("| class | rate %% | toggles/cycle | code bits/cycle | code ratio | wire bits/cycle | wire ratio | "
               "overhead %% | pages/cycle | both ports |\n");
   std::printf("|---|---|---|---|---|---|---|---|---|---|\n");

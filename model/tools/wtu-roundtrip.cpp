@@ -7,9 +7,11 @@
 namespace {
 
 void usage() {
-  std::cerr << "usage: wtu-roundtrip --class idle|sparse|toggle|edge [--rate PERCENT] [--seed N]\n"
+  std::cerr << "usage: wtu-roundtrip --class idle|sparse|toggle|edge|hot|noisy [--rate PERCENT] [--seed N]\n"
                "                     [--cycles N] [--first-cycle N] [--gaps N] [--flushes N] [--resets N]\n"
-               "                     [--faults] [--no-final-flush] [--corrupt-page INDEX]\n";
+               "                     [--masks N] [--masked] [--faults] [--no-final-flush] [--corrupt-page INDEX]\n"
+               "--masks places mask passes (noisy, none or random masks), --masked masks the noisy\n"
+               "signals from the start.\n";
   std::exit(2);
 }
 
@@ -35,6 +37,8 @@ int main(int argc, char** argv) {
     else if (option == "--gaps") options.gaps = int(number());
     else if (option == "--flushes") options.flushes = int(number());
     else if (option == "--resets") options.resets = int(number());
+    else if (option == "--masks") options.masks = int(number());
+    else if (option == "--masked") options.start_masked = true;
     else if (option == "--faults") options.faults = true;
     else if (option == "--no-final-flush") options.final_flush = false;
     else if (option == "--corrupt-page") options.corrupt_page = long(number());
@@ -48,7 +52,10 @@ int main(int argc, char** argv) {
             << wtu::rate_percent(options.fraction) << "% seed " << options.seed << ": frames " << result.frames
             << " pages " << result.pages << " words " << result.packet_words << " compared " << result.compared_cycles
             << " tight_fits " << result.coder[0].tight_fits + result.coder[1].tight_fits
-            << " run_max " << result.coder[0].run_max + result.coder[1].run_max << " duplicates " << d.duplicates << " truncated " << d.truncated << " crc_errors " << d.crc_errors
+            << " run_max " << result.coder[0].run_max + result.coder[1].run_max
+            << " mask_closes " << result.coder[0].mask_closes + result.coder[1].mask_closes
+            << " mask_rewrites " << result.coder[0].mask_rewrites + result.coder[1].mask_rewrites
+            << " duplicates " << d.duplicates << " truncated " << d.truncated << " crc_errors " << d.crc_errors
             << " -> " << (result.ok ? "PASS" : "FAIL " + result.message) << "\n";
   return result.ok ? 0 : 1;
 }

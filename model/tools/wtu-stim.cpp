@@ -10,10 +10,11 @@
 namespace {
 
 void usage() {
-  std::cerr << "usage: wtu-stim --class idle|sparse|toggle|edge [--rate PERCENT] [--seed N] --cycles N\n"
+  std::cerr << "usage: wtu-stim --class idle|sparse|toggle|edge|hot|noisy [--rate PERCENT] [--seed N] --cycles N\n"
                "                [--first-cycle HEX] [--gap INDEX[:LOST]]... [--flush INDEX]...\n"
-               "                [--reset INDEX]... [-o FILE]\n"
-               "Events are placed before frame INDEX (0-based); INDEX = cycles puts them at the end.\n";
+               "                [--reset INDEX]... [--mask INDEX:noisy|none|all|FILE]... [-o FILE]\n"
+               "Events are placed before frame INDEX (0-based); INDEX = cycles puts them at the end.\n"
+               "A mask FILE holds 64 hexadecimal bank masks, bank 0 first.\n";
   std::exit(2);
 }
 
@@ -22,6 +23,31 @@ uint64_t number(const std::string& text) {
   uint64_t value = std::strtoull(text.c_str(), &end, 0);
   if (text.empty() || *end) usage();
   return value;
+}
+
+wtu::Masks masks_of(const std::string& spec) {
+  wtu::Masks masks{};
+  if (spec == "none") return masks;
+  if (spec == "noisy" || spec == "all") {
+    for (int bank = 0; bank < wtu::kBanks; ++bank) masks[bank] = spec == "all" ? ~uint64_t(0) : wtu::noisy_mask(bank);
+    return masks;
+  }
+
+  std::ifstream in(spec);
+  std::string token;
+  int count = 0;
+  bool good = bool(in);
+  while (good && in >> token) {
+    char* end;
+    uint64_t value = std::strtoull(token.c_str(), &end, 16);
+    good = !*end && token.size() <= 16 && count < wtu::kBanks;
+    if (good) masks[count++] = value;
+  }
+  if (!good || count != wtu::kBanks) {
+    std::cerr << "wtu-stim: " << spec << ": expected 64 hexadecimal masks\n";
+    std::exit(1);
+  }
+  return masks;
 }
 
 }  // namespace
@@ -60,6 +86,12 @@ int main(int argc, char** argv) {
       events.emplace(number(value), wtu::StreamEvent{wtu::StreamEvent::kFlush, {}, 0});
     } else if (option == "--reset") {
       events.emplace(number(value), wtu::StreamEvent{wtu::StreamEvent::kReset, {}, 0});
+    } else if (option == "--mask") {
+      size_t colon = value.find(':');
+      if (colon == std::string::npos) usage();
+      wtu::StreamEvent event{wtu::StreamEvent::kMask, {}, 0};
+      event.mask = masks_of(value.substr(colon + 1));
+      events.emplace(number(value.substr(0, colon)), event);
     } else if (option == "-o") {
       output = value;
     } else {

@@ -231,7 +231,7 @@ Bits body_bits(const Page& page) {
 std::vector<Code> read_codes(const Page& page) {
   if (page[0] & 0x80) throw std::runtime_error("word 0 bit 7 set");
   if (page[2] >> 18) throw std::runtime_error("word 2 reserved bits set");
-  if (page[3] >> 14) throw std::runtime_error("word 3 reserved bits set");
+  if (page[3] >> 15) throw std::runtime_error("word 3 reserved bits set");
   const Header header = read_header(page);
   if (header.used > kBodyBits) throw std::runtime_error("used bits past the body");
   const Bits bits = body_bits(page);

@@ -9,8 +9,8 @@ namespace ref {
 
 constexpr int kBanks = 64;
 constexpr int kPageWords = 256;
-constexpr int kHeaderWords = 4;
-constexpr int kBodyBits = 8064;
+constexpr int kHeaderWords = 6;
+constexpr int kBodyBits = 8000;
 constexpr int kReserveBits = 18;
 constexpr int kMaxSparse = 8;
 

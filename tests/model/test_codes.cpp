@@ -32,8 +32,10 @@ void check_page(const wtu::Page& page, uint32_t word0, uint32_t word1, uint32_t 
   CHECK_EQ(page[1], word1);
   CHECK_EQ(page[2], word2);
   CHECK_EQ(page[3], word3);
-  for (size_t i = 0; i < body.size(); ++i) CHECK_MSG(page[4 + i] == body[i], "body word " << i << " = 0x" << std::hex << page[4 + i] << ", expected 0x" << body[i]);
-  for (size_t i = 4 + body.size(); i < 256; ++i) CHECK_MSG(page[i] == 0, "word " << i << " past the body is 0x" << std::hex << page[i]);
+  CHECK_EQ(page[4], 0u);
+  CHECK_EQ(page[5], 0u);
+  for (size_t i = 0; i < body.size(); ++i) CHECK_MSG(page[6 + i] == body[i], "body word " << i << " = 0x" << std::hex << page[6 + i] << ", expected 0x" << body[i]);
+  for (size_t i = 6 + body.size(); i < 256; ++i) CHECK_MSG(page[i] == 0, "word " << i << " past the body is 0x" << std::hex << page[i]);
 }
 
 std::vector<bool> bits_of(uint64_t value, int width) {

@@ -50,28 +50,28 @@ TEST(packet_event_words) {
 }
 
 TEST(packet_page_words) {
-  // Bank 5 page holding the forced literal of a zero word: P = 4 + 3, packet number 42
+  // Bank 5 page holding the forced literal of a zero word: P = 6 + 3, packet number 42
   wtu::Page page{};
   page[0] = 5;
   page[1] = 0x10;
   page[2] = 0x10000;
   page[3] = 66 | 0x2000;
-  page[4] = 3;
+  page[6] = 3;
   const auto packet = wtu::page_packet(42, page);
-  const std::vector<uint32_t> expected = {0xA5100007u, 42, 5, 0x10, 0x10000, 66 | 0x2000, 3, 0, 0, 0xCE3F4301u};
+  const std::vector<uint32_t> expected = {0xA5100009u, 42, 5, 0x10, 0x10000, 66 | 0x2000, 0, 0, 3, 0, 0, 0xD19598F6u};
   CHECK(packet == expected);
 }
 
 TEST(packet_page_trim_lengths) {
-  // P = 4 + ceil(used / 32), whatever lies past the used body words
-  for (int used : {1, 31, 32, 33, 66, 96, 97, 8031, 8032, 8033, 8046, 8064}) {
+  // P = 6 + ceil(used / 32), whatever lies past the used body words
+  for (int used : {1, 31, 32, 33, 66, 96, 97, 7967, 7968, 7969, 7982, 8000}) {
     wtu::Page page;
     for (int word = 0; word < 256; ++word) page[word] = 0x01010101u * uint32_t(word);
     page[0] = 0x00070041u;
     page[2] = 0;
     page[3] = uint32_t(used);
     const auto packet = wtu::page_packet(0xDEADBEEFu, page);
-    const size_t payload = 4 + size_t(used + 31) / 32;
+    const size_t payload = 6 + size_t(used + 31) / 32;
     REQUIRE(packet.size() == payload + 3);
     CHECK_EQ(packet[0], 0xA5100000u | uint32_t(payload));
     CHECK_EQ(packet[1], 0xDEADBEEFu);

@@ -40,7 +40,7 @@ Both code_and_compare(const support::Events& events) {
 // HEADERS AND SEQUENCE
 
 TEST(page_sequence_start_and_first_cycle) {
-  // Bank 0 codes a LITERAL every cycle, so 121 fit a page (121 * 66 + 66 + 18 > 8064)
+  // Bank 0 codes a LITERAL every cycle, so 120 fit a page (120 * 66 + 66 + 18 > 8000)
   Script script(Activity::idle, 0, 1, 1000);
   script.frames(1);
   for (int i = 0; i < 499; ++i) {
@@ -57,8 +57,8 @@ TEST(page_sequence_start_and_first_cycle) {
     CHECK_EQ(header.sequence, uint16_t(i));
     CHECK_EQ(header.start, i == 0);
     CHECK_EQ(header.gap, false);
-    CHECK_EQ(header.first_cycle, uint64_t(1000 + 121 * i));
-    CHECK_EQ(header.used, i < 4 ? 121 * 66 : 16 * 66);
+    CHECK_EQ(header.first_cycle, uint64_t(1000 + 120 * i));
+    CHECK_EQ(header.used, i < 4 ? 120 * 66 : 20 * 66);
     CHECK_EQ(header.flush, i == 4);
   }
 
@@ -138,14 +138,14 @@ TEST(page_sequence_wrap) {
 // PAGE BOUNDARIES
 
 TEST(boundary_group_fits_exactly) {
-  // 116 LITERALs (7656), 4 x (LONG_RUN + SPARSE8) (284), SPARSE8 (53): used 7993. Then
-  // SHORT_RUN(3) + SPARSE7 (53): 7993 + 53 + 18 = 8064 fits, used 8046. The next SPARSE1
-  // needs 8046 + 11 + 18 > 8064 and opens page 1.
+  // 118 LITERALs (7788), LONG_RUN + SPARSE8 (71), SPARSE8 (53), SPARSE2 (17): used 7929.
+  // Then SHORT_RUN(3) + SPARSE7 (53): 7929 + 53 + 18 = 8000 fits, used 7982. The next
+  // SPARSE1 needs 7982 + 11 + 18 > 8000 and opens page 1.
   Script script(Activity::idle, 0, 4, 500);
   script.frames(1);
-  literals(script, 115);
-  for (int i = 0; i < 4; ++i) long_run_sparse8(script);
-  script.change(sparse_mask(8));
+  literals(script, 117);
+  long_run_sparse8(script);
+  script.change(sparse_mask(8)).change(sparse_mask(2));
   script.idle(3).change(sparse_mask(7));
   const uint64_t last_in_page = script.next_cycle() - 1;
   script.change(sparse_mask(1)).flush();
@@ -157,26 +157,25 @@ TEST(boundary_group_fits_exactly) {
     REQUIRE(pages.size() == 2);
     const ref::Header first = ref::read_header(pages[0]);
     const ref::Header second = ref::read_header(pages[1]);
-    CHECK_EQ(first.used, 8046);
+    CHECK_EQ(first.used, 7982);
     CHECK(!first.flush);
     CHECK_EQ(second.first_cycle, last_in_page + 1);
     CHECK_EQ(second.used, 11);
     CHECK(second.flush);
     CHECK(!second.start);
-    // 8046 bits end in body word 251 (bits 8032..8063), bits 14..31 zero
+    // 7982 bits end in body word 249 (bits 7968..7999, page word 255), bits 14..31 zero
     CHECK_EQ(pages[0][255] >> 14, 0u);
   }
 }
 
 TEST(boundary_group_one_bit_over) {
-  // 118 LITERALs (7788), 2 x (LONG_RUN + SPARSE8) (142), SPARSE8 (53), SPARSE1 (11): used
-  // 7994. SHORT_RUN(3) + SPARSE7 (53) needs 8065 > 8064, so page 0 closes at 7994 and page 1
-  // opens with the group, its first cycle three cycles before the change.
+  // 118 LITERALs (7788), 2 x (LONG_RUN + SPARSE8) (142): used 7930. SHORT_RUN(3) +
+  // SPARSE7 (53) needs 8001 > 8000, so page 0 closes at 7930 and page 1 opens with the
+  // group, its first cycle three cycles before the change.
   Script script(Activity::idle, 0, 5, 0);
   script.frames(1);
   literals(script, 117);
   for (int i = 0; i < 2; ++i) long_run_sparse8(script);
-  script.change(sparse_mask(8)).change(sparse_mask(1));
   const uint64_t run_start = script.next_cycle();
   script.idle(3).change(sparse_mask(7)).flush();
 
@@ -187,7 +186,7 @@ TEST(boundary_group_one_bit_over) {
     REQUIRE(pages.size() == 2);
     const ref::Header first = ref::read_header(pages[0]);
     const ref::Header second = ref::read_header(pages[1]);
-    CHECK_EQ(first.used, 7994);
+    CHECK_EQ(first.used, 7930);
     CHECK(!first.flush);
     CHECK_EQ(second.first_cycle, run_start);
     CHECK_EQ(second.used, 53);
@@ -196,18 +195,18 @@ TEST(boundary_group_one_bit_over) {
     uint64_t body = 0 | 2u << 2;
     body |= uint64_t(2 | 6 << 2) << 6;
     for (int i = 0; i < 7; ++i) body |= uint64_t(20 + i) << (11 + 6 * i);
-    CHECK_EQ(pages[1][4], uint32_t(body));
-    CHECK_EQ(pages[1][5], uint32_t(body >> 32));
+    CHECK_EQ(pages[1][6], uint32_t(body));
+    CHECK_EQ(pages[1][7], uint32_t(body >> 32));
   }
 }
 
 TEST(boundary_run_max_fits_exactly) {
-  // 120 LITERALs (7920) and SPARSE 1, 2, 2, 2, 3, 3 (108): used 8028, so the run-max code
-  // fits with 8028 + 18 + 18 = 8064. The next change opens page 1.
+  // 120 LITERALs (7920) and four SPARSE1 (44): used 7964, so the run-max code fits with
+  // 7964 + 18 + 18 = 8000. The next change opens page 1.
   Script script(Activity::idle, 0, 6, 0);
   script.frames(1);
   literals(script, 119);
-  for (int count : {1, 2, 2, 2, 3, 3}) script.change(sparse_mask(count));
+  for (int i = 0; i < 4; ++i) script.change(sparse_mask(1));
   script.idle(65536);
   const uint64_t change = script.next_cycle();
   script.change(sparse_mask(1)).flush();
@@ -216,19 +215,19 @@ TEST(boundary_run_max_fits_exactly) {
   CHECK(both.same);
   const auto pages = bank_pages(both.model, 9);
   REQUIRE(pages.size() == 2);
-  CHECK_EQ(ref::read_header(pages[0]).used, 8046);
+  CHECK_EQ(ref::read_header(pages[0]).used, 7982);
   CHECK_EQ(ref::read_header(pages[1]).first_cycle, change);
   CHECK_EQ(ref::read_header(pages[1]).used, 11);
 }
 
 TEST(boundary_run_max_opens_page) {
-  // At used 8046 the run-max code does not fit: page 1 starts 65535 cycles before the
+  // At used 7982 the run-max code does not fit: page 1 starts 65535 cycles before the
   // cycle that completes the run and holds only LONG_RUN(65536)
   Script script(Activity::idle, 0, 7, 0);
   script.frames(1);
-  literals(script, 115);
-  for (int i = 0; i < 4; ++i) long_run_sparse8(script);
-  script.change(sparse_mask(8));
+  literals(script, 117);
+  long_run_sparse8(script);
+  script.change(sparse_mask(8)).change(sparse_mask(2));
   script.idle(3).change(sparse_mask(7));
   const uint64_t run_start = script.next_cycle();
   script.idle(65536).flush();
@@ -237,24 +236,24 @@ TEST(boundary_run_max_opens_page) {
   CHECK(both.same);
   const auto pages = bank_pages(both.model, 62);
   REQUIRE(pages.size() == 2);
-  CHECK_EQ(ref::read_header(pages[0]).used, 8046);
+  CHECK_EQ(ref::read_header(pages[0]).used, 7982);
   CHECK(!ref::read_header(pages[0]).flush);
   const ref::Header second = ref::read_header(pages[1]);
   CHECK_EQ(second.first_cycle, run_start);
   CHECK_EQ(second.used, 18);
   CHECK(second.flush);
-  CHECK_EQ(pages[1][4], 0x3FFFDu);
+  CHECK_EQ(pages[1][6], 0x3FFFDu);
 }
 
 TEST(boundary_closing_run_fills_body) {
-  // At used 8046 a pending run of 65535 cycles still fits when a gap or a flush closes the
-  // page: LONG_RUN n = 65534 takes bits 8046..8063 and used becomes 8064
+  // At used 7982 a pending run of 65535 cycles still fits when a gap or a flush closes the
+  // page: LONG_RUN n = 65534 takes bits 7982..7999 and used becomes 8000
   for (bool gap : {true, false}) {
     Script script(Activity::idle, 0, 8, 1ull << 40);
     script.frames(1);
-    literals(script, 115);
-    for (int i = 0; i < 4; ++i) long_run_sparse8(script);
-    script.change(sparse_mask(8));
+    literals(script, 117);
+    long_run_sparse8(script);
+    script.change(sparse_mask(8)).change(sparse_mask(2));
     script.idle(3).change(sparse_mask(7));
     script.idle(65535);
     if (gap) script.gap(2).frames(5);
@@ -265,7 +264,7 @@ TEST(boundary_closing_run_fills_body) {
     const auto pages = bank_pages(both.model, 17);
     REQUIRE(pages.size() == (gap ? 2u : 1u));
     const ref::Header header = ref::read_header(pages[0]);
-    CHECK_EQ(header.used, 8064);
+    CHECK_EQ(header.used, 8000);
     CHECK_EQ(header.flush, !gap);
     CHECK_EQ(pages[0][255] >> 14, 0x3FFF9u);
     support::round_trip(0, 0, script.events);
@@ -304,7 +303,7 @@ TEST(boundary_long_fill_compare) {
     CHECK_MSG(both.same, "rate " << rate);
     for (const auto& page : both.model) {
       const ref::Header header = ref::read_header(page);
-      CHECK(header.used <= 8046 || (header.flush && header.used <= 8064));
+      CHECK(header.used <= 7982 || (header.flush && header.used <= 8000));
     }
   }
 }

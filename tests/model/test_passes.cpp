@@ -48,7 +48,7 @@ TEST(gap_closes_page_with_codes_and_run) {
     REQUIRE(pages.size() == 1);
     // LITERAL(0) then SHORT_RUN n = 3 (bits 68 and 69), closed plain by the gap
     check_header(pages[0], 0, 0, true, false, 72, false);
-    CHECK_EQ(pages[0][6], 0x30u);
+    CHECK_EQ(pages[0][8], 0x30u);
   }
 
   // The post-gap frame equals the last word before the gap, so it is idle, not a LITERAL
@@ -65,8 +65,8 @@ TEST(gap_closes_page_with_codes_and_run) {
     CHECK_EQ(pages[0][2], 0x20000u);
     CHECK_EQ(pages[0][3], 17u | 0x2000u);
     // SHORT_RUN(1) is six zero bits, then SPARSE position 9 = (2 | 9 << 5) << 6
-    CHECK_EQ(pages[0][4], 0x4880u);
-    CHECK_EQ(pages[0][5], 0u);
+    CHECK_EQ(pages[0][6], 0x4880u);
+    CHECK_EQ(pages[0][7], 0u);
   }
 }
 
@@ -86,7 +86,7 @@ TEST(gap_prior_word_kept) {
     check_header(own[0], 0, 10, true, false, 66, false);
     check_header(own[1], 1, 1000, false, true, 11, true);
     // SPARSE position 63: 2 | 0 << 2 | 63 << 5
-    CHECK_EQ(own[1][4], 2u | 63u << 5);
+    CHECK_EQ(own[1][6], 2u | 63u << 5);
   }
 }
 
@@ -104,14 +104,14 @@ TEST(gap_run_only_page) {
     const auto pages = bank_pages(closed, bank);
     REQUIRE(pages.size() == 1);
     check_header(pages[0], 1, 5, false, false, 6, false);
-    CHECK_EQ(pages[0][4], 8u);  // SHORT_RUN n = 2
+    CHECK_EQ(pages[0][6], 8u);  // SHORT_RUN n = 2
   }
   coder.frame(frame(50, 0));
   coder.flush();
   const auto after = coder.take_pages();
   REQUIRE(after.size() == 64);
   check_header(bank_pages(after, 33)[0], 2, 50, false, true, 6, true);
-  CHECK_EQ(bank_pages(after, 33)[0][4], 0u);
+  CHECK_EQ(bank_pages(after, 33)[0][6], 0u);
 }
 
 TEST(gap_empty_page_rewritten) {
@@ -129,7 +129,7 @@ TEST(gap_empty_page_rewritten) {
   REQUIRE(pages.size() == 64);
   for (int bank = 0; bank < 64; ++bank) {
     check_header(bank_pages(pages, bank)[0], 1, 50, false, true, 17, true);
-    CHECK_EQ(bank_pages(pages, bank)[0][4], 0x4880u);
+    CHECK_EQ(bank_pages(pages, bank)[0][6], 0x4880u);
   }
 }
 
@@ -184,7 +184,7 @@ TEST(flush_closes_codes_and_runs) {
   REQUIRE(first.size() == 64);
   check_header(bank_pages(first, 0)[0], 0, 0, true, false, 10 * 66, true);
   check_header(bank_pages(first, 1)[0], 0, 0, true, false, 66 + 6, true);
-  CHECK_EQ(bank_pages(first, 1)[0][6], 0x80u);  // SHORT_RUN n = 8 from bit 66
+  CHECK_EQ(bank_pages(first, 1)[0][8], 0x80u);  // SHORT_RUN n = 8 from bit 66
 
   for (uint64_t cycle = 10; cycle < 13; ++cycle) {
     next.cycle = cycle;
@@ -196,9 +196,9 @@ TEST(flush_closes_codes_and_runs) {
   REQUIRE(second.size() == 64);
   check_header(bank_pages(second, 0)[0], 1, 10, false, false, 3 * 66, true);
   check_header(bank_pages(second, 1)[0], 1, 10, false, false, 6, true);
-  CHECK_EQ(bank_pages(second, 1)[0][4], 2u << 2);  // SHORT_RUN n = 2
+  CHECK_EQ(bank_pages(second, 1)[0][6], 2u << 2);  // SHORT_RUN n = 2
   // LITERAL of all ones
-  CHECK_EQ(bank_pages(second, 0)[0][4], 0xFFFFFFFFu);
+  CHECK_EQ(bank_pages(second, 0)[0][6], 0xFFFFFFFFu);
 }
 
 TEST(flush_leaves_empty_banks) {

@@ -8,7 +8,7 @@
 extern "C" {
 #endif
 
-/* STIMULUS: activity 0 idle, 1 sparse, 2 toggle, 3 edge, 4 hot; fraction of 2^20.
+/* STIMULUS: activity 0 idle, 1 sparse, 2 toggle, 3 edge, 4 hot, 5 noisy; fraction of 2^20.
    wtu_stim_new returns NULL for any other activity. */
 void* wtu_stim_new(int activity, uint32_t fraction, uint64_t seed, uint64_t first_cycle);
 void wtu_stim_free(void* stim);
@@ -19,6 +19,7 @@ uint64_t wtu_stim_word(void* stim, int bank);
 uint64_t wtu_stim_beat(void* stim, int beat);   /* beat 0..65 of the current frame */
 uint64_t wtu_idle_beat(void);
 uint64_t wtu_training_beat(int k);
+uint64_t wtu_noisy_mask(int bank);              /* noisy signals of a bank */
 
 /* CODER */
 void* wtu_coder_new(int port, int epoch);
@@ -27,6 +28,9 @@ void wtu_coder_set_word(void* coder, int bank, uint64_t word);
 void wtu_coder_frame(void* coder, uint64_t cycle);  /* codes the words set so far */
 void wtu_coder_gap(void* coder, uint64_t next_cycle);
 void wtu_coder_flush(void* coder);
+void wtu_coder_set_mask(void* coder, int bank, uint64_t mask);  /* for the next mask pass */
+void wtu_coder_mask(void* coder);                   /* mask pass with the masks set so far */
+uint64_t wtu_coder_signal_mask(void* coder, int bank);          /* mask in force */
 uint64_t wtu_coder_stream_length(void* coder, int bank);
 int wtu_coder_stream_bit(void* coder, int bank, uint64_t index);
 uint64_t wtu_coder_coded_bits(void* coder);
@@ -43,6 +47,7 @@ int wtu_decoder_segment_gap(void* decoder, int port, int segment);
 uint64_t wtu_decoder_segment_first(void* decoder, int port, int segment);
 uint64_t wtu_decoder_segment_cycles(void* decoder, int port, int segment);
 uint64_t wtu_decoder_word(void* decoder, int port, int segment, uint64_t index, int bank);
+uint64_t wtu_decoder_mask(void* decoder, int port, int segment, uint64_t index, int bank);
 uint64_t wtu_decoder_stat(void* decoder, int field);  /* Decoder::Stats fields in order */
 
 #ifdef __cplusplus

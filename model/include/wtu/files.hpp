@@ -12,7 +12,8 @@ namespace wtu {
 
 // FRAME FILES
 // Lines: "F <cycle> <64 words>", "G <cycle>" (gap before that cycle), "X" (flush pass),
-// and as a model extension "R" (core reset, next epoch). Blank lines and "#" lines are skipped.
+// "M <64 words>" (mask pass with these bank masks), and as a model extension "R" (core reset,
+// next epoch, masks kept). Blank lines and "#" lines are skipped.
 class FrameReader {
  public:
   explicit FrameReader(std::istream& in) : in_(in) {}
@@ -26,10 +27,13 @@ class FrameReader {
 
 void write_frame(std::ostream& out, const Frame& frame);
 void write_event(std::ostream& out, const StreamEvent& event);
+void write_masks(std::ostream& out, const std::string& prefix, const Masks& masks);  // prefix, 64 words
 
 // TRACE FILES
 // Lines: "<port> <cycle> <64 words>" per cycle, "# gap" between segments, "# epoch <n>"
-// ahead of each epoch's segments.
+// ahead of each epoch's segments, and "# mask <port> <64 words>" ahead of the first cycle
+// line of the port whose masks differ from the last such line (all 0 before the first).
+// Masked bits of a word are 0 and mean untraced.
 void write_trace(std::ostream& out, int port, const std::vector<PortTrace>& traces);
 
 // PACKET STREAMS (little-endian 32-bit words)

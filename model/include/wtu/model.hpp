@@ -11,8 +11,8 @@
 
 namespace wtu {
 
-constexpr int kPorts = 2, kBanks = 64, kPageWords = 256, kHeaderWords = 4;
-constexpr int kBodyBits = 8064, kReserveBits = 18, kMaxSparse = 8;
+constexpr int kPorts = 2, kBanks = 64, kPageWords = 256, kHeaderWords = 6;
+constexpr int kBodyBits = 8000, kReserveBits = 18, kMaxSparse = 8;
 
 // FORMAT CONSTANTS
 constexpr int kBodyWords = kPageWords - kHeaderWords;
@@ -26,7 +26,7 @@ constexpr uint32_t kCheckMarker = 0x3CA55AC3u;
 constexpr uint16_t kTrainWord = 0xF0A6;
 constexpr uint32_t kPacketSync = 0xA5;
 constexpr uint32_t kCommandSync = 0x5A;
-constexpr int kFormatVersion = 1;
+constexpr int kFormatVersion = 2;
 
 enum CodeType { kShortRun = 0, kLongRun = 1, kSparse = 2, kLiteral = 3 };
 enum PacketType { kPacketPage = 1, kPacketRegister = 2, kPacketLinkEvent = 3, kPacketFlushDone = 4 };
@@ -74,9 +74,12 @@ uint64_t bernoulli_word(Prng& prng, uint32_t fraction);
 
 // Hot: every bank changes one signal every fourth cycle, banks staggered, and bank 63 also
 // toggles each signal with the given fraction (kRateOne codes a literal every cycle).
-enum class Activity { Idle, Sparse, Toggle, Edge, Hot };
+// Noisy: sparse activity plus the three signals of noisy_mask(bank) toggling every cycle.
+enum class Activity { Idle, Sparse, Toggle, Edge, Hot, Noisy };
 const char* activity_name(Activity activity);
 bool parse_activity(const std::string& name, Activity* activity);
+uint64_t noisy_mask(int bank);  // signals (5 * bank + 21 * k) mod 64, k = 0, 1, 2
+using Masks = std::array<uint64_t, 64>;
 
 class Stimulus {
  public:
@@ -118,6 +121,8 @@ struct PageHeader {
   bool start, gap, flush;
   int used;
   bool reserved_zero;  // reserved header bits are all zero and used <= kBodyBits
+  bool mask_pass;      // word 3 bit 14, closed by a mask pass
+  uint64_t mask;       // words 4 and 5, signal mask over the page's cycles
 };
 PageHeader page_header(const Page& page);
 std::vector<bool> page_body_bits(const Page& page);  // the used body bits
@@ -126,6 +131,7 @@ int page_body_words(int used_bits);                   // ceil(used / 32)
 struct CoderStats {
   uint64_t frames = 0, groups = 0, pages_closed = 0;
   uint64_t fill_closes = 0, gap_closes = 0, flush_closes = 0, header_rewrites = 0;
+  uint64_t mask_closes = 0, mask_rewrites = 0;  // mask pass: pages closed, words 4 and 5 rewritten
   uint64_t tight_fits = 0;  // groups placed with used + group + reserve == body exactly
   uint64_t short_runs = 0, long_runs = 0, run_max = 0, sparse = 0, literals = 0;
 };
@@ -137,6 +143,10 @@ class Coder {
   void frame(const Frame& f);          // code one frame (cycle numbers must step by 1 unless after gap())
   void gap(uint64_t next_cycle);       // gap pass before the frame with this cycle number
   void flush();                        // flush pass at the current frame boundary
+  // Mask pass at the current frame boundary, after which the new masks are in force. Before
+  // a bank's first header is written it only sets the bank's mask.
+  void mask(const Masks& masks);
+  uint64_t signal_mask(int bank) const;  // mask in force
   std::vector<Page> take_pages();      // pages closed since the last call, in close order
   // per-bank code bit stream (all codes ever emitted, page boundaries removed) for comparisons
   const std::vector<bool>& code_stream(int bank) const;
@@ -160,6 +170,8 @@ class Coder {
  private:
   struct Bank {
     uint64_t prior = 0;
+    uint64_t mask = 0;         // in force
+    uint64_t header_mask = 0;  // words 4 and 5 of the open page
     uint32_t run = 0;
     int half = 0;
     int used = 0;
@@ -174,7 +186,7 @@ class Coder {
   void emit_run(int index);
   void field(Bank& bank, uint64_t value, int width);
   void append(Bank& bank, const Code& code);
-  void close(int index, bool flush);
+  void close(int index, uint32_t pass_bits);  // word 3 bits: FLUSH or MASK
   void open_next(Bank& bank);
   void write_header(int index, Page& page) const;
 
@@ -201,7 +213,14 @@ std::vector<uint32_t> flush_done_packet(int port, uint64_t last_cycle);
 std::vector<uint32_t> command_words(int op, uint16_t address, uint32_t data);  // downstream
 
 // Decoder: host side
-struct Segment { uint64_t first_cycle; bool after_gap; std::vector<std::array<uint64_t,64>> words; };
+// masks[i][bank] is the mask in force in cycle first_cycle + i, and its bits of words[i][bank]
+// are 0 (untraced)
+struct Segment {
+  uint64_t first_cycle;
+  bool after_gap;
+  std::vector<std::array<uint64_t, 64>> words;
+  std::vector<std::array<uint64_t, 64>> masks{};
+};
 struct PortTrace { uint8_t epoch; std::vector<Segment> segments; };
 class Decoder {
  public:
@@ -227,7 +246,7 @@ class Decoder {
   size_t buffered_words() const { return buffer_.size() - position_; }
 
  private:
-  struct Span { uint64_t first, count, word; };
+  struct Span { uint64_t first, count, word, mask; };
   struct BankSegment { uint64_t first, end; bool after_gap; std::vector<Span> spans; };
   struct BankState {
     uint16_t next_sequence = 0;
@@ -265,12 +284,14 @@ class Decoder {
 };
 
 // UPLOAD PATH
-// Events of one port's stream: a frame, a gap before a cycle, a flush pass, or a core reset
-// (which starts a new epoch for both ports and loses the open pages).
+// Events of one port's stream: a frame, a gap before a cycle, a flush pass, a core reset
+// (which starts a new epoch for both ports and loses the open pages, keeping the masks) or a
+// mask pass with new masks.
 struct StreamEvent {
-  enum Kind { kFrame, kGap, kFlush, kReset } kind;
+  enum Kind { kFrame, kGap, kFlush, kReset, kMask } kind;
   Frame frame;
   uint64_t cycle;  // gap: cycle of the frame after the gap
+  Masks mask{};    // mask pass
 };
 
 // Both ports' coders with the ring numbering and the packet stream they produce. Pages go

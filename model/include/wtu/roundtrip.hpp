@@ -15,6 +15,8 @@ struct RoundTripOptions {
   uint64_t cycles = 1000;
   uint64_t first_cycle = 0;
   int gaps = 0, flushes = 0, resets = 0;  // events at random frame indices
+  int masks = 0;                          // mask passes: noisy, none or random masks
+  bool start_masked = false;              // noisy signals masked from the start
   bool faults = false;                    // reorder, truncate and resend, junk words
   bool final_flush = true;
   long corrupt_page = -1;                 // flip one body bit of this page packet and redo its CRC

@@ -1,6 +1,6 @@
 # Coder model and host decoder
 
-The model codes frames exactly as the coder lanes and page stager do and writes the same page and packet words. The host decoder reads the upstream packet stream back into per-port traces. The testbench compares each bank's code stream with `Coder::code_stream()` bit for bit and the decoded traces with its stimulus, and every compression figure of the project comes from this model. The formats themselves are defined in the specification (cable frame, coded format, page layout and bridge packet sections). This note covers only what the model adds or had to decide.
+The model codes frames exactly as the coder lanes and page stager do and writes the same page and packet words, in coded-format version 2 (6-word page header with the signal mask, 8,000 body bits). The host decoder reads the upstream packet stream back into per-port traces. The testbench compares each bank's code stream with `Coder::code_stream()` bit for bit and the decoded traces with its stimulus, and every compression figure of the project comes from this model. The formats themselves are defined in the specification (cable frame, coded format, page layout and bridge packet sections). This note covers only what the model adds or had to decide.
 
 ## Build
 
@@ -12,7 +12,7 @@ The model codes frames exactly as the coder lanes and page stager do and writes 
 | Headers | `model/include` (`MODEL_INCLUDE`): `wtu/model.hpp`, `wtu/files.hpp`, `wtu/roundtrip.hpp`, `wtu/c_api.h` |
 | Tools | `build/model/bin/` (`MODEL_BIN`) |
 
-`wtu/c_api.h` gives the stimulus, coder and decoder as plain C functions on opaque handles, for DPI-C imports (`chandle`, `int`, `int unsigned`, `longint unsigned`).
+`wtu/c_api.h` gives the stimulus, coder and decoder as plain C functions on opaque handles, for DPI-C imports (`chandle`, `int`, `int unsigned`, `longint unsigned`). The coder takes masks with `wtu_coder_set_mask()` per bank and applies them with a mask pass in `wtu_coder_mask()`, and `wtu_decoder_mask()` reads the mask in force for a decoded cycle.
 
 `make model-selftest` runs our smoke tests and is part of `make test`. `make model-figures` writes the compression table to `build/model/figures/compression.md` and is part of `make full`.
 
@@ -20,13 +20,13 @@ The model codes frames exactly as the coder lanes and page stager do and writes 
 
 | Tool | Does |
 |---|---|
-| `wtu-stim` | activity class, rate, seed and cycle count to a frame file, with optional gap, flush and reset events |
+| `wtu-stim` | activity class, rate, seed and cycle count to a frame file, with optional gap, flush, reset and mask events (`--mask INDEX:noisy\|none\|all\|FILE`, a file of 64 hexadecimal bank masks) |
 | `wtu-code` | one or two frame files (port 0, port 1) to a packet stream, optional page dump (`--pages`) and code streams (`--streams`) |
 | `wtu-decode` | packet stream to a trace file, fed in chunks of `--chunk` words |
-| `wtu-figures` | compression table for each class and rate |
-| `wtu-roundtrip` | stimulus to packets to decoder and back, compared with the stimulus, optionally through bridge faults |
+| `wtu-figures` | compression table for each class and rate, with the two thresholds worked out from the page format |
+| `wtu-roundtrip` | stimulus to packets to decoder and back, compared with the stimulus, optionally through bridge faults and mask passes (`--masks N`, `--masked`) |
 
-A frame file holds `F <cycle> <64 words>`, `G <cycle>` and `X` lines. We add `R`, a core reset: both ports start a new epoch and the open pages are lost, as in the hardware. A trace file holds `<port> <cycle> <64 words>` lines, `# gap` between segments and `# epoch <n>` ahead of each epoch. Port 0 comes first, and a `# gap` line belongs to the port of the lines around it. Words are hexadecimal, 16 digits, and cycles 12 digits.
+A frame file holds `F <cycle> <64 words>`, `G <cycle>`, `X` and `M <64 masks>` lines. An `M` line is a mask pass with the given bank masks at that frame boundary. We add `R`, a core reset: both ports start a new epoch and the open pages are lost, as in the hardware, while the masks stay in force. A trace file holds `<port> <cycle> <64 words>` lines, `# gap` between segments and `# epoch <n>` ahead of each epoch. Port 0 comes first, and a `# gap` line belongs to the port of the lines around it. A line `# mask <port> <64 masks>` comes ahead of the first cycle line of that port whose masks differ from the port's last mask line, and the masks are all 0 before the first one. A masked bit of a word is 0 and means that the signal was not traced in that cycle. Readers that skip `#` lines read the words as before. Words and masks are hexadecimal, 16 digits, and cycles 12 digits.
 
 ## Stimulus
 
@@ -42,6 +42,10 @@ The testbench can regenerate any stimulus from the class, rate and seed. The PRN
 | toggle | all ones in every bank |
 | sparse | one Bernoulli word per bank, bank 0 first |
 | edge | Bernoulli words `low` and `high` give bit 0 (from `low` bit b) and bit 63 (from `high` bit b) of bank b; then a Bernoulli word each is ORed into bank 0 and bank 63 |
+| hot | one PRNG-chosen signal in bank b when (cycle + b) is a multiple of 4, and a Bernoulli word ORed into bank 63 |
+| noisy | one Bernoulli word per bank, bank 0 first, ORed with the bank's three noisy signals |
+
+The noisy signals of bank b are positions (5b + 21k) mod 64 for k = 0, 1, 2 (`noisy_mask(b)`), and they toggle in every cycle. Over the 64 banks they cover every position. Bank 0 has position 0 and bank 17 position 63.
 
 Edge activity puts changes on bank-edge positions and edge banks, and its mixed group sizes close pages at many fill levels, including groups that leave exactly the reserve (counted as `tight_fits`). A gap skips cycle numbers without drawing.
 
@@ -50,6 +54,7 @@ Edge activity puts changes on bank-edge positions and edge banks, and its mixed 
 - Packets are judged only once all their words are present, so any chunking gives the same result. A bad type, length or CRC drops the candidate, and the scan resumes at the word after its header.
 - Pages are kept per port, epoch and bank and placed in sequence order. A page whose sequence number is behind the next one to place (16-bit serial arithmetic) or already held is a duplicate.
 - A page with GAP, or one whose first cycle does not follow the bank's last decoded cycle, starts a new segment. Segment k of a port holds the cycles that segment k of all 64 banks cover.
+- Words 4 and 5 of a page give the mask over all its cycles. A masked signal reads 0 in `Segment::words` and has its bit set in `Segment::masks`. The prior word keeps its last coded value, so a signal unmasked after it changed comes back with the change coded in its first unmasked cycle. A SPARSE or LITERAL code that changes a masked signal is a decode error, and the bank stops there.
 - A new epoch restarts the port with prior words of 0. Epochs are listed in the order in which their first page arrives, never by 8-bit serial order, in which an epoch 255 core resets later looks older.
 - The 8-bit epoch comes back to the same value after 256 core resets. A START page for a bank that already has a START page in the epoch is a duplicate if its first cycle is the same, and otherwise begins a new epoch of that number. A page goes to the newest epoch of its number, unless its packet number shows a page of the older one resent after a bridge reset.
 - `last_in_order_packet()` is one less than the lowest page packet number not yet received, counting from 0, so it is `0xFFFFFFFF` before any page. Packets received out of order are remembered, so the value catches up once the gap is filled. A new page numbered behind that point means the ring restarted, and tracking restarts there.
@@ -68,5 +73,8 @@ Edge activity puts changes on bank-edge positions and edge banks, and its mixed 
 
 - `Decoder::Stats` is declared ahead of `stats()`, because C++ does not allow a type to be defined in a return type. Its six leading fields are as specified, and the rest are added at the end.
 - `Coder::frame()` takes the cycle number from the frame and does not check it. A page opened by a fill takes its first cycle from its first group, and a page opened by a pass takes it from the pass.
-- A gap or flush pass emits the pending run without the reserve test, since the reserve left room for it. A flush before any frame closes nothing, and its FLUSH_DONE packet reports cycle 0.
+- A gap, flush or mask pass emits the pending run without the reserve test, since the reserve left room for it. A flush before any frame closes nothing, and its FLUSH_DONE packet reports cycle 0.
+- A bank's header is written with its first group or by a gap pass, and every later page opens with its header written. `Coder::mask()` before either only sets the masks, which is how a new `Coder` of the next epoch takes over the masks of the old one.
+- `CoderStats` counts the pages that mask passes close (`mask_closes`) and the open pages whose words 4 and 5 they rewrite (`mask_rewrites`).
+- `wtu-figures` counts a whole 256-word page per page against the SRAM limit and the trimmed packet against the bridge, and its noisy rows use 0.5 % sparse activity, once unmasked and once with the noisy signals masked from the start. Their toggle counts include the masked signals.
 - `Coder::set_recording(false)` stops recording code streams, which long figure runs need.
