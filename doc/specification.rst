@@ -1544,8 +1544,10 @@ has passed.
      - present
    * - Per-signal mask in the model and decoder: detector rule, version 2 pages, masked
        signals untraced for exactly their pages' cycles, a signal unmasked after changing
-     - model-test, model-selftest
-     - planned
+     - model-test (15 mask tests and two planted ones), model-selftest
+     - present. Each mask test fails on at least one of 20 faults planted in a copy of
+       the model, among them a store that takes the word for masked bits and a version 1
+       page reader
    * - Mask copies, selection, mask pass and header words in the coder port and stager
      - unit-coder, unit-stager
      - planned
