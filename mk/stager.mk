@@ -79,4 +79,4 @@ ooc-stager-arcs: $(OOC_STAGER_DIR)/page_stager.json scripts/ram_arc_check.py
 	OMP_NUM_THREADS=1 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --json $< \
 	  --pre-pack $(OOC_STAGER_DIR)/clocks.py --threads 1 --pack-only --sdf $(OOC_STAGER_DIR)/packed.sdf \
 	  -q -l $(OOC_STAGER_DIR)/pack.log
-	python3 scripts/ram_arc_check.py --clock sram_clk --expect-rams 140 --sdf $(OOC_STAGER_DIR)/packed.sdf --netlist $<
+	python3 scripts/ram_arc_check.py --clock sram_clk --expect-rams 148 --sdf $(OOC_STAGER_DIR)/packed.sdf --netlist $<

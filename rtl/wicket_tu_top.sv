@@ -85,6 +85,7 @@ module wicket_tu_top #(
   logic core_fifo_reset;
   logic sram_reset;
   logic reg_reset;
+  logic reg_mask_reset;
   logic bridge_reset;
   logic restart_request;
   logic [3:0] restart_hold;
@@ -117,6 +118,14 @@ module wicket_tu_top #(
     .clk         (reg_clk),
     .async_reset (system_reset_async),
     .reset       (reg_reset)
+  );
+
+  // The mask selections and the acknowledge's synchroniser take the
+  // all-domain reset alone, so an apply outlives a reg reset.
+  reset_sync reg_mask_reset_sync (
+    .clk         (reg_clk),
+    .async_reset (system_reset_async),
+    .reset       (reg_mask_reset)
   );
 
   // The bridge chip is reset by the all-domain reset only, never by a reg
@@ -479,6 +488,7 @@ module wicket_tu_top #(
       .sram_reset         (sram_reset),
       .reg_clk            (reg_clk),
       .reg_reset          (reg_reset),
+      .reg_mask_reset     (reg_mask_reset),
       .bridge_clk         (bridge_pll_clk),
       .bridge_reset       (bridge_reset),
       .rx_clk             ({rx1_clk, rx0_clk}),

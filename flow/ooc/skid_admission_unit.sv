@@ -21,6 +21,13 @@ module skid_admission_unit
     input  logic             flush_request,
     input  logic [63:0]      other_half_free,
     input  logic [31:0]      odd_room_ok,        // lane 1 is left out
+    input  logic [1:0]       mask_selection,
+    output logic [1:0]       mask_acknowledge,
+    input  logic             mask_write_enable,
+    input  logic             mask_write_copy,
+    input  logic [4:0]       mask_write_k,
+    input  logic             mask_write_upper,
+    input  logic [31:0]      mask_write_data,
     output logic [4:0]       level,
     output logic             frame_committed,
     output logic [47:0]      last_commit_cycle,
@@ -42,6 +49,8 @@ module skid_admission_unit
     output logic             bundle_open,
     output logic             bundle_open_half,
     output logic [2:0][31:0] bundle_open_word,
+    output logic             bundle_mask_write,
+    output logic [1:0][31:0] bundle_open_mask,
     output logic [1:0]       bundle_new_count,
     output logic [2:0][8:0]  bundle_new_address,
     output logic [2:0][31:0] bundle_new_data,
@@ -87,6 +96,7 @@ module skid_admission_unit
   // ADMISSION
   logic             visit_valid;
   visit_kind_t      visit_kind;
+  logic [1:0]       visit_selection;
   logic [4:0]       visit_k;
   logic [1:0][63:0] visit_word;
   logic [47:0]      visit_cycle;
@@ -101,6 +111,7 @@ module skid_admission_unit
   port_admission admission (
     .core_clk,
     .core_reset,
+    .core_fifo_reset,
     .pair_valid,
     .pair_ready,
     .pair_data,
@@ -112,10 +123,13 @@ module skid_admission_unit
     .flush_busy,
     .flush_cycle,
     .lane_flush_done (flush_done),
+    .mask_selection,
+    .mask_acknowledge,
     .bank_room_ok,
     .other_half_free,
     .visit_valid,
     .visit_kind,
+    .visit_selection,
     .visit_k,
     .visit_word,
     .visit_cycle,
@@ -125,16 +139,25 @@ module skid_admission_unit
   assign odd_visit_word = visit_word[1];
 
   // LANE 0
+  // The staging write port runs on core_clk here, a stricter target than
+  // reg_clk, so that the unit keeps its two clocks
   coder_lane #(.PORT(1'b0), .LANE(1'b0)) lane (
     .core_clk,
     .core_reset,
     .epoch,
     .visit_valid,
     .visit_kind,
+    .visit_selection,
     .visit_k,
     .visit_word (visit_word[0]),
     .visit_cycle,
     .visit_last,
+    .reg_clk    (core_clk),
+    .mask_write_enable,
+    .mask_write_copy,
+    .mask_write_k,
+    .mask_write_upper,
+    .mask_write_data,
     .room_ok    (even_room_ok),
     .bundle_valid,
     .bundle_k,
@@ -147,6 +170,8 @@ module skid_admission_unit
     .bundle_open,
     .bundle_open_half,
     .bundle_open_word,
+    .bundle_mask_write,
+    .bundle_open_mask,
     .bundle_new_count,
     .bundle_new_address,
     .bundle_new_data,

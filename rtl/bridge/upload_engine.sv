@@ -34,6 +34,7 @@ module upload_engine (
   localparam logic [7:0] SYNC          = 8'hA5;
   localparam logic [3:0] TYPE_PAGE     = 4'd1;
   localparam logic [3:0] TYPE_REGISTER = 4'd2;
+  localparam logic [15:0] HEADER_WORDS = 16'd6;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -83,7 +84,7 @@ module upload_engine (
   function automatic logic [15:0] page_payload(logic [12:0] used);
     logic [15:0] rounded;
     rounded = 16'(used) + 16'd31;
-    return 16'd4 + (rounded >> 5);
+    return HEADER_WORDS + (rounded >> 5);
   endfunction
 
   // SOURCE CHOICE
@@ -216,7 +217,7 @@ module upload_engine (
           end else if (start_page) begin
             page          <= 1'b1;
             packet_type   <= TYPE_PAGE;
-            payload_count <= 16'd4;
+            payload_count <= HEADER_WORDS;
             packet_number <= drain_packet_number;
             held[0]       <= drain_data;
             header_index  <= 2'd1;
@@ -229,6 +230,7 @@ module upload_engine (
         end
 
         // Words 0 to 3 are held back because word 3 sets P in the header.
+        // Words 4 and 5 follow from the drain with the body.
         PAGE_HEADER:
           if (drain_valid && drain_ready) begin
             held[header_index] <= drain_data;

@@ -5,6 +5,7 @@ module upload_unit (
   input  logic             bridge_reset,
   input  logic             reg_clk,
   input  logic             reg_reset,
+  input  logic             mask_reset,         // all-domain reset in reg_clk
   input  logic             core_clk,
   input  logic             core_reset,
 
@@ -59,6 +60,15 @@ module upload_unit (
   output logic [31:0]      ack_value,
   output logic             ack_write,
   output logic             restart,
+
+  // MASKS
+  output logic [1:0][1:0]  mask_selection,
+  output logic             mask_write_enable,
+  output logic             mask_write_port,
+  output logic             mask_write_copy,
+  output logic [6:0]       mask_write_word,
+  output logic [31:0]      mask_write_data,
+  input  logic [1:0][1:0]  mask_acknowledge,
 
   // BRIDGE STATUS
   output logic [15:0]      dropped_command_words,
@@ -267,6 +277,8 @@ module upload_unit (
   register_file register_file (
     .clk               (reg_clk),
     .reset             (reg_reset),
+    .mask_reset        (mask_reset),
+    .bridge_reset_seen (bridge_reset_reg),
     .command_valid     (command_valid),
     .command_write     (command_write),
     .command_address   (command_address),
@@ -293,7 +305,14 @@ module upload_unit (
     .flush_busy        (flush_busy),
     .ack_value         (ack_value),
     .ack_write         (ack_write),
-    .restart           (restart)
+    .restart           (restart),
+    .mask_selection    (mask_selection),
+    .mask_write_enable (mask_write_enable),
+    .mask_write_port   (mask_write_port),
+    .mask_write_copy   (mask_write_copy),
+    .mask_write_word   (mask_write_word),
+    .mask_write_data   (mask_write_data),
+    .mask_acknowledge  (mask_acknowledge)
   );
 
 endmodule

@@ -13,10 +13,19 @@ module coder_lane
     // VISIT
     input  logic             visit_valid,
     input  visit_kind_t      visit_kind,
+    input  logic [1:0]       visit_selection,
     input  logic [4:0]       visit_k,
     input  logic [63:0]      visit_word,
     input  logic [47:0]      visit_cycle,
     input  logic             visit_last,
+
+    // STAGING WRITES TO THIS LANE, reg_clk
+    input  logic             reg_clk,
+    input  logic             mask_write_enable,
+    input  logic             mask_write_copy,
+    input  logic [4:0]       mask_write_k,
+    input  logic             mask_write_upper,
+    input  logic [31:0]      mask_write_data,
 
     // ADMISSION
     output logic [31:0]      room_ok,
@@ -33,6 +42,8 @@ module coder_lane
     output logic             bundle_open,
     output logic             bundle_open_half,
     output logic [2:0][31:0] bundle_open_word,
+    output logic             bundle_mask_write,
+    output logic [1:0][31:0] bundle_open_mask,
     output logic [1:0]       bundle_new_count,
     output logic [2:0][8:0]  bundle_new_address,
     output logic [2:0][31:0] bundle_new_data,
@@ -48,27 +59,37 @@ module coder_lane
   logic        change_last;
   logic [63:0] change_mask;
   logic        change_forced;
+  logic [63:0] change_signal_mask;
 
   change_detector detector (
     .core_clk,
     .core_reset,
     .visit_valid,
     .visit_kind,
+    .visit_selection,
     .visit_k,
     .visit_word,
     .visit_cycle,
     .visit_last,
+    .reg_clk,
+    .mask_write_enable,
+    .mask_write_copy,
+    .mask_write_k,
+    .mask_write_upper,
+    .mask_write_data,
     .out_valid         (change_valid),
     .out_kind          (change_kind),
     .out_k             (change_k),
     .out_cycle         (change_cycle),
     .out_last          (change_last),
-    .out_mask          (change_mask),
-    .out_forced_literal(change_forced)
+    .out_change        (change_mask),
+    .out_forced_literal(change_forced),
+    .out_signal_mask   (change_signal_mask)
   );
 
   // COMPACTOR
   typedef struct packed {
+    logic [63:0] signal_mask;
     logic        forced;
     visit_kind_t kind;
     logic [4:0]  k;
@@ -83,8 +104,8 @@ module coder_lane
   change_class_t   class_kind;
   logic [7:0][5:0] class_position;
 
-  assign sideband_in = '{forced: change_forced, kind: change_kind, k: change_k, cycle: change_cycle,
-                         last: change_last};
+  assign sideband_in = '{signal_mask: change_signal_mask, forced: change_forced, kind: change_kind,
+                         k: change_k, cycle: change_cycle, last: change_last};
 
   change_compactor #(.SIDEBAND_WIDTH($bits(sideband_t))) compactor (
     .core_clk,
@@ -115,6 +136,7 @@ module coder_lane
     .in_count         (class_count),
     .in_position      (class_position),
     .in_mask          (class_mask),
+    .in_signal_mask   (sideband_out.signal_mask),
     .room_ok,
     .bundle_valid,
     .bundle_k,
@@ -127,6 +149,8 @@ module coder_lane
     .bundle_open,
     .bundle_open_half,
     .bundle_open_word,
+    .bundle_mask_write,
+    .bundle_open_mask,
     .bundle_new_count,
     .bundle_new_address,
     .bundle_new_data,

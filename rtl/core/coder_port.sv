@@ -6,6 +6,7 @@ module coder_port
 ) (
     input  logic                  core_clk,
     input  logic                  core_reset,
+    input  logic                  core_fifo_reset,   // all-domain reset only
     input  logic [7:0]            epoch,
 
     // SKID BUFFER
@@ -23,6 +24,16 @@ module coder_port
     output logic                  flush_done,        // with the pass's last bundles
     output logic [47:0]           flush_cycle,       // last coded cycle
 
+    // MASK
+    input  logic [1:0]            mask_selection,    // synchronised
+    output logic [1:0]            mask_acknowledge,
+    input  logic                  reg_clk,
+    input  logic                  mask_write_enable, // staging write bus, reg_clk
+    input  logic                  mask_write_port,
+    input  logic                  mask_write_copy,
+    input  logic [6:0]            mask_write_word,   // bank word / 2, upper half word % 2
+    input  logic [31:0]           mask_write_data,
+
     // STAGER, INDEXED BY LANE
     input  logic [63:0]           other_half_free,   // by bank
     output logic [1:0]            bundle_valid,
@@ -36,6 +47,8 @@ module coder_port
     output logic [1:0]            bundle_open,
     output logic [1:0]            bundle_open_half,
     output logic [1:0][2:0][31:0] bundle_open_word,
+    output logic [1:0]            bundle_mask_write,
+    output logic [1:0][1:0][31:0] bundle_open_mask,
     output logic [1:0][1:0]       bundle_new_count,
     output logic [1:0][2:0][8:0]  bundle_new_address,
     output logic [1:0][2:0][31:0] bundle_new_data,
@@ -45,6 +58,7 @@ module coder_port
   // ADMISSION
   logic             visit_valid;
   visit_kind_t      visit_kind;
+  logic [1:0]       visit_selection;
   logic [4:0]       visit_k;
   logic [1:0][63:0] visit_word;
   logic [47:0]      visit_cycle;
@@ -61,6 +75,7 @@ module coder_port
   port_admission admission (
     .core_clk,
     .core_reset,
+    .core_fifo_reset,
     .pair_valid,
     .pair_ready,
     .pair_data,
@@ -72,10 +87,13 @@ module coder_port
     .flush_busy,
     .flush_cycle,
     .lane_flush_done(lane_flush_done[0]),
+    .mask_selection,
+    .mask_acknowledge,
     .bank_room_ok,
     .other_half_free,
     .visit_valid,
     .visit_kind,
+    .visit_selection,
     .visit_k,
     .visit_word,
     .visit_cycle,
@@ -83,6 +101,8 @@ module coder_port
   );
 
   // LANES
+  // Staging word w of a port is half w % 2 of bank w / 2, so bit 1 picks
+  // the lane and bits 6 to 2 the entry
   for (genvar lane = 0; lane < 2; lane++) begin : gen_lane
     coder_lane #(.PORT(PORT), .LANE(lane)) lane_coder (
       .core_clk,
@@ -90,10 +110,17 @@ module coder_port
       .epoch,
       .visit_valid,
       .visit_kind,
+      .visit_selection,
       .visit_k,
       .visit_word        (visit_word[lane]),
       .visit_cycle,
       .visit_last,
+      .reg_clk,
+      .mask_write_enable (mask_write_enable && mask_write_port == PORT && mask_write_word[1] == 1'(lane)),
+      .mask_write_copy,
+      .mask_write_k      (mask_write_word[6:2]),
+      .mask_write_upper  (mask_write_word[0]),
+      .mask_write_data,
       .room_ok           (room_ok[lane]),
       .bundle_valid      (bundle_valid[lane]),
       .bundle_k          (bundle_k[lane]),
@@ -106,6 +133,8 @@ module coder_port
       .bundle_open       (bundle_open[lane]),
       .bundle_open_half  (bundle_open_half[lane]),
       .bundle_open_word  (bundle_open_word[lane]),
+      .bundle_mask_write (bundle_mask_write[lane]),
+      .bundle_open_mask  (bundle_open_mask[lane]),
       .bundle_new_count  (bundle_new_count[lane]),
       .bundle_new_address(bundle_new_address[lane]),
       .bundle_new_data   (bundle_new_data[lane]),

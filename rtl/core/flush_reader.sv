@@ -20,8 +20,8 @@ module flush_reader (
   output logic [127:0]           page_read_zero,
   input  logic [127:0][31:0]     page_read_data,
   output logic [3:0][8:0]        header_read_address, // per lane
-  output logic [3:0][2:0]        header_read_zero,
-  input  logic [3:0][2:0][31:0]  header_read_data,
+  output logic [3:0][4:0]        header_read_zero,    // words 0, 1, 2, 4 and 5
+  input  logic [3:0][4:0][31:0]  header_read_data,
 
   // PAGE STREAM TO THE RING WRITER
   output logic                   page_valid,
@@ -256,9 +256,10 @@ module flush_reader (
   // Issue register, address copies, RAM read, RAM output register, OR of
   // 4 RAMs, OR of a write queue's two groups, OR of a lane, final OR.
   // Unselected page RAMs and header RAMs hold their output registers at 0.
-  // Page words 0 to 2 come from the header RAMs, while the page RAM reads
-  // its never-written words 0 to 2, which are 0.
+  // Page words 0 to 2, 4 and 5 come from the header RAMs, while the page
+  // RAM reads its never-written words 0 to 2, 4 and 5, which are 0.
   localparam int READ_LATENCY = 8;
+  localparam logic [4:0][7:0] HEADER_WORD = {8'd5, 8'd4, 8'd2, 8'd1, 8'd0};
 
   logic [7:0]      issued_word;
   logic [3:0][3:0] group_select;
@@ -282,8 +283,9 @@ module flush_reader (
           for (int k = 0; k < 32; k++)
             page_read_zero[bank_of(2'(lane), 5'(k))] <= !(take_high[lane][k/4] && take_low[k%4]);
       for (int lane = 0; lane < 4; lane++)
-        for (int word = 0; word < 3; word++)
-          header_read_zero[lane][word] <= !(pipe_valid[1] && pipe_word[1] == 8'(word) && lane_select[lane]);
+        for (int word = 0; word < 5; word++)
+          header_read_zero[lane][word] <= !(pipe_valid[1] && pipe_word[1] == HEADER_WORD[word]
+                                            && lane_select[lane]);
     end
 
   // Each group of 8 RAMs has its own copy of the read address, loaded only
@@ -308,8 +310,8 @@ module flush_reader (
   // The first stage ORs 4 RAMs of one write queue, which share the write
   // lines, so placement keeps each group together. Every stage is
   // registered, so each route spans one step of the tree.
-  logic [35:0][31:0] quad_next;      // 32 page groups, 4 header groups
-  logic [35:0][31:0] quad_or;
+  logic [39:0][31:0] quad_next;      // 32 page groups, 8 header groups
+  logic [39:0][31:0] quad_or;
   logic [19:0][31:0] queue_next;     // 16 write queues, 4 header groups
   logic [19:0][31:0] queue_or;
   logic [3:0][31:0]  lane_next;
@@ -325,14 +327,16 @@ module flush_reader (
           for (int j = 0; j < 4; j++)
             quad_next[8*lane + 2*queue + part] |= page_read_data[bank_of(2'(lane), 5'(queue + 16*part + 4*j))];
         end
-    for (int lane = 0; lane < 4; lane++)
+    for (int lane = 0; lane < 4; lane++) begin
       quad_next[32 + lane] = header_read_data[lane][0] | header_read_data[lane][1]
                              | header_read_data[lane][2];
+      quad_next[36 + lane] = header_read_data[lane][3] | header_read_data[lane][4];
+    end
 
     for (int lane = 0; lane < 4; lane++) begin
       for (int queue = 0; queue < 4; queue++)
         queue_next[4*lane + queue] = quad_or[8*lane + 2*queue] | quad_or[8*lane + 2*queue + 1];
-      queue_next[16 + lane] = quad_or[32 + lane];
+      queue_next[16 + lane] = quad_or[32 + lane] | quad_or[36 + lane];
     end
 
     for (int lane = 0; lane < 4; lane++)

@@ -1,4 +1,4 @@
-// Page stager: 128 page RAMs, their write queues, half states and the flush reader.
+// Page stager: 128 page RAMs, 20 header RAMs, their write queues, half states and the flush reader.
 module page_stager (
   // CORE SIDE
   input  logic                  core_clk,
@@ -16,6 +16,8 @@ module page_stager (
   input  logic [3:0]            bundle_open,
   input  logic [3:0]            bundle_open_half,
   input  logic [3:0][2:0][31:0] bundle_open_word,
+  input  logic [3:0]            bundle_mask_write,
+  input  logic [3:0][1:0][31:0] bundle_open_mask,
   input  logic [3:0][1:0]       bundle_new_count,
   input  logic [3:0][2:0][8:0]  bundle_new_address,
   input  logic [3:0][2:0][31:0] bundle_new_data,
@@ -50,9 +52,9 @@ module page_stager (
   logic [3:0][3:0][7:0]  page_write_enable;
   logic [3:0][3:0][8:0]  page_write_address;
   logic [3:0][3:0][31:0] page_write_data;
-  logic [3:0]            header_write_enable;
+  logic [3:0][4:0]       header_write_enable;
   logic [3:0][8:0]       header_write_address;
-  logic [3:0][2:0][31:0] header_write_data;
+  logic [3:0][4:0][31:0] header_write_data;
   logic [3:0]            lane_event_valid;
   logic [3:0]            lane_event_urgent;
   logic [3:0][4:0]       lane_event_k;
@@ -78,6 +80,8 @@ module page_stager (
       .bundle_open          (bundle_open[lane]),
       .bundle_open_half     (bundle_open_half[lane]),
       .bundle_open_word     (bundle_open_word[lane]),
+      .bundle_mask_write    (bundle_mask_write[lane]),
+      .bundle_open_mask     (bundle_open_mask[lane]),
       .bundle_new_count     (bundle_new_count[lane]),
       .bundle_new_address   (bundle_new_address[lane]),
       .bundle_new_data      (bundle_new_data[lane]),
@@ -173,15 +177,16 @@ module page_stager (
   end
 
   // HEADER RAMS, one per lane and header word, entry (k, half)
+  // Index 0 to 4 holds page words 0, 1, 2, 4 and 5.
   logic [3:0][8:0]       header_read_address;
-  logic [3:0][2:0]       header_read_zero;
-  logic [3:0][2:0][31:0] header_read_data;
+  logic [3:0][4:0]       header_read_zero;
+  logic [3:0][4:0][31:0] header_read_data;
 
   for (genvar lane = 0; lane < 4; lane++) begin : headers
-    for (genvar word = 0; word < 3; word++) begin : words
+    for (genvar word = 0; word < 5; word++) begin : words
       stager_ram header_ram (
         .write_clk     (core_clk),
-        .write_enable  (header_write_enable[lane]),
+        .write_enable  (header_write_enable[lane][word]),
         .write_address (header_write_address[lane]),
         .write_data    (header_write_data[lane][word]),
         .read_clk      (sram_clk),

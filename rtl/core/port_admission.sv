@@ -1,9 +1,10 @@
-// Port admission: reads bank pairs from the skid buffer and inserts gap and flush passes.
+// Port admission: reads bank pairs from the skid buffer and inserts gap, flush and mask passes.
 module port_admission
   import coder_pkg::*;
 (
     input  logic             core_clk,
     input  logic             core_reset,
+    input  logic             core_fifo_reset,    // all-domain reset only
 
     // SKID BUFFER
     input  logic             pair_valid,
@@ -20,6 +21,10 @@ module port_admission
     output logic [47:0]      flush_cycle,        // last coded cycle, for FLUSH_DONE
     input  logic             lane_flush_done,    // last bundle of a flush pass left lane 0
 
+    // MASK
+    input  logic [1:0]       mask_selection,     // synchronised, steps one bit at a time
+    output logic [1:0]       mask_acknowledge,
+
     // PAGE STATE
     input  logic [63:0]      bank_room_ok,
     input  logic [63:0]      other_half_free,
@@ -27,6 +32,7 @@ module port_admission
     // VISITS TO BOTH LANES
     output logic             visit_valid,
     output visit_kind_t      visit_kind,
+    output logic [1:0]       visit_selection,
     output logic [4:0]       visit_k,
     output logic [1:0][63:0] visit_word,
     output logic [47:0]      visit_cycle,
@@ -63,7 +69,8 @@ module port_admission
 
   // ADMISSION RULE
   logic even_room, odd_room, even_free, odd_free;
-  logic frame_ok, pass_ok, at_boundary, start_flush, start_gap, frame_allowed, issue;
+  logic frame_ok, pass_ok, at_boundary, start_mask, start_flush, start_gap, frame_allowed, issue;
+  logic mask_due;    // registered: the selection differs from the port's copy
 
   always_comb begin
     {odd_free, even_free, odd_room, even_room} = advanced ? flags_after : flags_same;
@@ -71,12 +78,16 @@ module port_admission
     pass_ok   = even_free && odd_free;
 
     at_boundary   = !in_frame && pass_kind == VISIT_FRAME;
-    // A flush pass waits for the frames committed before its request, so a
+    // A due mask pass goes before any other pass that has not started. A
+    // flush pass waits for the frames committed before its request, so a
     // frame, and the gap pass before it, goes first while any is due.
-    start_flush   = at_boundary && flush_pending && !flush_frames_due;
-    start_gap     = at_boundary && (!flush_pending || flush_frames_due) && pair_valid && frame_gap && !gap_done;
+    start_mask    = at_boundary && mask_due;
+    start_flush   = at_boundary && !mask_due && flush_pending && !flush_frames_due;
+    start_gap     = at_boundary && !mask_due && (!flush_pending || flush_frames_due) && pair_valid
+                    && frame_gap && !gap_done;
     frame_allowed = running && pass_kind == VISIT_FRAME && pair_valid
-                    && (in_frame || ((!flush_pending || flush_frames_due) && (!frame_gap || gap_done)));
+                    && (in_frame || (!mask_due && (!flush_pending || flush_frames_due)
+                                     && (!frame_gap || gap_done)));
 
     pair_ready = frame_allowed && frame_ok;
     issue      = pass_kind == VISIT_FRAME ? pair_ready : running && pass_ok;
@@ -120,8 +131,8 @@ module port_admission
       flush_pending <= 1'b0;
       pass_cycle    <= '0;
     end else begin
-      if (start_flush) begin
-        pass_kind  <= VISIT_FLUSH;
+      if (start_mask || start_flush) begin
+        pass_kind  <= start_mask ? VISIT_MASK : VISIT_FLUSH;
         pass_cycle <= frame_end ? visit_cycle + 48'd1 : last_cycle + 48'd1;
       end else if (start_gap) begin
         pass_kind  <= VISIT_GAP;
@@ -160,6 +171,38 @@ module port_admission
     visit_last  <= k == 5'd31;
   end
 
+  // MASK SELECTION
+  // The port's copy takes the new selection as a mask pass starts, so every
+  // visit of the pass reads the new mask, and the acknowledge follows when
+  // the pass's last visit is issued. During a core reset and its release
+  // cycle both load the selection, so a reset adopts it without a pass.
+  // Only the all-domain reset clears them, as it does the selection.
+  logic [1:0] port_selection;
+  logic [1:0] selection_next;
+
+  assign selection_next = !running || start_mask ? mask_selection : port_selection;
+
+  always_ff @(posedge core_clk or posedge core_fifo_reset) begin
+    if (core_fifo_reset) begin
+      port_selection   <= 2'b00;
+      mask_acknowledge <= 2'b00;
+    end else begin
+      port_selection <= selection_next;
+      if (!running) mask_acknowledge <= mask_selection;
+      else if (issue && pass_kind == VISIT_MASK && k == 5'd31) mask_acknowledge <= port_selection;
+    end
+  end
+
+  // Registered so that the selection's route from its synchroniser stays
+  // off the admission decision. It reads 0 in the cycle after the copy
+  // has been loaded.
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset) mask_due <= 1'b0;
+    else mask_due <= mask_selection != selection_next;
+  end
+
+  always_ff @(posedge core_clk) visit_selection <= port_selection;
+
   // FLUSH STATUS
   logic flush_draining;  // last visit of a pass still in the lanes
 
@@ -174,10 +217,50 @@ module port_admission
 
   // CHECKS
 `ifndef SYNTHESIS
+  // A visit's selection changes only at the first visit of a mask pass, and
+  // the acknowledge only at a pass's last visit or in reset
+  logic       visit_seen;
+  logic [1:0] visit_selection_last;
+
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset) visit_seen <= 1'b0;
+    else begin
+      if (visit_valid) begin
+        visit_seen           <= 1'b1;
+        visit_selection_last <= visit_selection;
+        assert (!visit_seen || visit_selection == visit_selection_last
+                || (visit_kind == VISIT_MASK && visit_k == 5'd0))
+          else $error("port_admission: selection %b of pair %0d changes outside a mask pass",
+                      visit_selection, visit_k);
+        assert (visit_kind != VISIT_MASK || visit_selection == port_selection)
+          else $error("port_admission: mask pass visit with the old selection");
+      end
+    end
+  end
+
+  logic [1:0] acknowledge_last;
+  logic       running_last;
+
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset) running_last <= 1'b0;
+    else begin
+      running_last <= running;
+      if (running_last && mask_acknowledge != acknowledge_last)
+        assert (visit_valid && visit_kind == VISIT_MASK && visit_last
+                && visit_selection == mask_acknowledge)
+          else $error("port_admission: acknowledge %b outside a mask pass's last visit",
+                      mask_acknowledge);
+    end
+  end
+
+  always_ff @(posedge core_clk) acknowledge_last <= mask_acknowledge;
+
   always_ff @(posedge core_clk or posedge core_reset) begin
     if (core_reset) begin
     end else begin
       assert (k_after == k + 5'd1) else $error("port_admission: k + 1 out of step");
+      assert ($countones(selection_next ^ port_selection) <= 1 && port_selection != 2'b10)
+        else $error("port_admission: selection %b after %b", selection_next, port_selection);
       if (pair_valid && pass_kind == VISIT_FRAME)
         assert (pair_index == k)
           else $error("port_admission: pair %0d presented while expecting %0d", pair_index, k);

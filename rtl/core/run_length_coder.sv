@@ -21,9 +21,10 @@ module run_length_coder
     input  logic [6:0]       in_count,
     input  logic [7:0][5:0]  in_position,
     input  logic [63:0]      in_mask,
+    input  logic [63:0]      in_signal_mask,     // mask in force, for header words 4 and 5
 
     // ADMISSION
-    output logic [31:0]      room_ok,            // per k: used + 84 + 18 <= 8064
+    output logic [31:0]      room_ok,            // per k: used + 84 + 18 <= 8000
 
     // STAGER BUNDLE
     output logic             bundle_valid,
@@ -37,6 +38,8 @@ module run_length_coder
     output logic             bundle_open,
     output logic             bundle_open_half,
     output logic [2:0][31:0] bundle_open_word,
+    output logic             bundle_mask_write,  // words 4 and 5 of the open half
+    output logic [1:0][31:0] bundle_open_mask,
     output logic [1:0]       bundle_new_count,
     output logic [2:0][8:0]  bundle_new_address,
     output logic [2:0][31:0] bundle_new_data,
@@ -79,6 +82,7 @@ module run_length_coder
   logic [6:0]      s1_count;
   logic [7:0][5:0] s1_position;
   logic [63:0]     s1_mask;
+  logic [63:0]     s1_signal_mask;
   logic            s1_state_valid;
 
   always_ff @(posedge core_clk) state_read <= state_store[in_k];
@@ -97,6 +101,7 @@ module run_length_coder
     s1_class       <= in_class;
     s1_count       <= in_count;
     s1_mask        <= in_mask;
+    s1_signal_mask <= in_signal_mask;
     s1_state_valid <= state_valid[in_k];
     for (int i = 0; i < 8; i++) s1_position[i] <= 7'(i) < in_count ? in_position[i] : 6'd0;
   end
@@ -112,6 +117,7 @@ module run_length_coder
   logic [6:0]      s2_count;
   logic [7:0][5:0] s2_position;
   logic [63:0]     s2_mask;
+  logic [63:0]     s2_signal_mask;
   bank_state_t     s2_state;
 
   always_ff @(posedge core_clk or posedge core_reset) begin
@@ -120,16 +126,17 @@ module run_length_coder
   end
 
   always_ff @(posedge core_clk) begin
-    s2_kind     <= s1_kind;
-    s2_k        <= s1_k;
-    s2_cycle    <= s1_cycle;
-    s2_last     <= s1_last;
-    s2_forced   <= s1_forced;
-    s2_class    <= s1_class;
-    s2_count    <= s1_count;
-    s2_position <= s1_position;
-    s2_mask     <= s1_mask;
-    s2_state    <= s1_state_valid ? bank_state_t'(state_read) : INITIAL_STATE;
+    s2_kind        <= s1_kind;
+    s2_k           <= s1_k;
+    s2_cycle       <= s1_cycle;
+    s2_last        <= s1_last;
+    s2_forced      <= s1_forced;
+    s2_class       <= s1_class;
+    s2_count       <= s1_count;
+    s2_position    <= s1_position;
+    s2_mask        <= s1_mask;
+    s2_signal_mask <= s1_signal_mask;
+    s2_state       <= s1_state_valid ? bank_state_t'(state_read) : INITIAL_STATE;
   end
 
   // CODES
@@ -163,6 +170,8 @@ module run_length_coder
   logic [15:0]     s3_run_next;
   logic            s3_pass_close;
   logic            s3_rewrite;
+  logic            s3_mask_rewrite;
+  logic [63:0]     s3_signal_mask;
   logic [12:0]     s3_used;
   logic [12:0]     s3_room;            // bits a group may take under the reserve
   bank_state_t     s3_state;
@@ -210,6 +219,11 @@ module run_length_coder
     s3_run_next   <= frame_visit && !is_change && !run_max ? s2_state.run + 16'd1 : 16'd0;
     s3_pass_close <= !frame_visit && (used != 13'd0 || s2_state.run != 16'd0);
     s3_rewrite    <= s2_kind == VISIT_GAP && used == 13'd0 && s2_state.run == 16'd0;
+    // A mask pass leaves a page alone whose header is not yet written,
+    // because the header will be written with the new mask
+    s3_mask_rewrite <= s2_kind == VISIT_MASK && used == 13'd0 && s2_state.run == 16'd0
+                       && s2_state.opened;
+    s3_signal_mask  <= s2_signal_mask;
   end
 
   // FIT
@@ -239,6 +253,8 @@ module run_length_coder
   logic            d_fill_close;
   logic            d_pass_close;
   logic            d_rewrite;
+  logic            d_mask_rewrite;
+  logic [63:0]     d_signal_mask;
   logic [12:0]     d_used;
   logic [12:0]     d_used_group;       // used after the group if it fits
   logic [15:0]     d_run_next;
@@ -263,6 +279,8 @@ module run_length_coder
     d_fill_close  <= s3_has_group && s3_room[12:7] == 6'd0 && group_bits > s3_room[6:0];
     d_pass_close  <= s3_pass_close;
     d_rewrite     <= s3_rewrite;
+    d_mask_rewrite <= s3_mask_rewrite;
+    d_signal_mask  <= s3_signal_mask;
     d_used        <= s3_used;
     d_used_group  <= s3_used + 13'(group_bits);
     d_run_next    <= s3_run_next;
@@ -300,6 +318,8 @@ module run_length_coder
   logic            s4_open_half;
   logic [2:0][31:0] s4_open_word;
   logic [31:0]     s4_close_word;
+  logic            s4_mask_rewrite;
+  logic [63:0]     s4_signal_mask;
   logic [15:0]     s4_run_next;
   logic            s4_room_ok;
   bank_state_t     s4_state;
@@ -324,8 +344,10 @@ module run_length_coder
     s4_open_word[0] <= {open_sequence, epoch, 1'b0, PORT, bank};
     s4_open_word[1] <= first_cycle[31:0];
     s4_open_word[2] <= {14'd0, d_kind == VISIT_GAP, d_state.start && !close, first_cycle[47:32]};
-    s4_close_word   <= {18'd0, d_kind == VISIT_FLUSH,
+    s4_close_word   <= {17'd0, d_kind == VISIT_MASK, d_kind == VISIT_FLUSH,
                         d_pass_close ? d_used + 13'(d_run_bits) : d_used};
+    s4_mask_rewrite <= d_mask_rewrite;
+    s4_signal_mask  <= d_signal_mask;
     s4_run_next     <= d_run_next;
     s4_room_ok      <= used_after <= 13'(ROOM_LIMIT);
     s4_state        <= d_state;
@@ -344,6 +366,8 @@ module run_length_coder
   logic            s5_open_half;
   logic [2:0][31:0] s5_open_word;
   logic [31:0]     s5_close_word;
+  logic            s5_mask_rewrite;
+  logic [63:0]     s5_signal_mask;
   logic [15:0]     s5_run_next;
   logic            s5_room_ok;
   bank_state_t     s5_state;
@@ -365,6 +389,8 @@ module run_length_coder
     s5_open_half  <= s4_open_half;
     s5_open_word  <= s4_open_word;
     s5_close_word <= s4_close_word;
+    s5_mask_rewrite <= s4_mask_rewrite;
+    s5_signal_mask  <= s4_signal_mask;
     s5_run_next   <= s4_run_next;
     s5_room_ok    <= s4_room_ok;
     s5_state      <= s4_state;
@@ -435,6 +461,7 @@ module run_length_coder
       bundle_old_count  <= 2'd0;
       bundle_close      <= 1'b0;
       bundle_open       <= 1'b0;
+      bundle_mask_write <= 1'b0;
       bundle_new_count  <= 2'd0;
       half_full_crossed <= 1'b0;
       flush_done        <= 1'b0;
@@ -443,6 +470,7 @@ module run_length_coder
       flush_done        <= s5_valid && s5_flush_last;
       bundle_close      <= s5_valid && (s5_fill_close || s5_pass_close);
       bundle_open       <= s5_valid && s5_open;
+      bundle_mask_write <= s5_valid && (s5_open || s5_mask_rewrite);
       half_full_crossed <= s5_valid && !s5_fill_close && !s5_pass_close
                            && old_used < 13'(HALF_FULL_BITS) && next_used >= 13'(HALF_FULL_BITS);
       if (!s5_valid) bundle_old_count <= 2'd0;
@@ -459,6 +487,7 @@ module run_length_coder
     bundle_close_word <= s5_close_word;
     bundle_open_half  <= s5_open_half;
     bundle_open_word  <= s5_open_word;
+    bundle_open_mask  <= s5_signal_mask;
     for (int i = 0; i < 2; i++)
       bundle_old_address[i] <= {s5_state.half, s5_state.word + 8'(HEADER_WORDS + i)};
     bundle_old_data[0] <= s5_fill_close ? 32'(s5_state.residue) : s5_packed[31:0];
@@ -495,6 +524,28 @@ module run_length_coder
       assert (s5_room_ok == (next_used <= 13'(ROOM_LIMIT)))
         else $error("run_length_coder: room flag disagrees with %0d used bits", next_used);
     end
+  end
+
+  // Every cycle of a page is coded under the mask of its header, so a visit
+  // that writes no header words carries the mask of the open page. A mask
+  // rewrite only touches an empty, opened page with no pending run.
+  logic [63:0] page_mask [32];
+
+  always_ff @(posedge core_clk) begin
+    if (s5_valid) begin
+      if (s5_open || s5_mask_rewrite) page_mask[s5_k] <= s5_signal_mask;
+      else if (s5_state.opened)
+        assert (s5_signal_mask == page_mask[s5_k])
+          else $error("run_length_coder: bank %0d visit mask %h differs from its page's %h",
+                      {s5_k, LANE}, s5_signal_mask, page_mask[s5_k]);
+      if (s5_mask_rewrite)
+        assert (s5_pass && !s5_open && !s5_fill_close && !s5_pass_close && s5_state.opened
+                && old_used == 13'd0 && s5_state.run == 16'd0)
+          else $error("run_length_coder: bank %0d mask rewrite of a page in use", {s5_k, LANE});
+    end
+    if (bundle_valid)
+      assert (!bundle_open || bundle_mask_write)
+        else $error("run_length_coder: bank %0d opened without its mask words", {bundle_k, LANE});
   end
 `endif
 

@@ -17,6 +17,8 @@ module stager_lane #(
   input  logic             bundle_open,
   input  logic             bundle_open_half,
   input  logic [2:0][31:0] bundle_open_word,
+  input  logic             bundle_mask_write,
+  input  logic [1:0][31:0] bundle_open_mask,
   input  logic [1:0]       bundle_new_count,
   input  logic [2:0][8:0]  bundle_new_address,
   input  logic [2:0][31:0] bundle_new_data,
@@ -32,10 +34,10 @@ module stager_lane #(
   output logic [3:0][8:0]  page_write_address,
   output logic [3:0][31:0] page_write_data,
 
-  // HEADER RAM WRITE PORT, words 0 to 2 of the opened page
-  output logic             header_write_enable,
+  // HEADER RAM WRITE PORTS, words 0, 1, 2, 4 and 5 of the open page
+  output logic [4:0]       header_write_enable,
   output logic [8:0]       header_write_address,
-  output logic [2:0][31:0] header_write_data,
+  output logic [4:0][31:0] header_write_data,
 
   // DESCRIPTOR EVENTS TO THE FLUSH READER
   output logic             event_valid,
@@ -58,6 +60,8 @@ module stager_lane #(
   logic             in_open;
   logic             in_open_half;
   logic [2:0][31:0] in_open_word;
+  logic             in_mask_write;
+  logic [1:0][31:0] in_open_mask;
   logic [1:0]       in_new_count;
   logic [2:0][8:0]  in_new_address;
   logic [2:0][31:0] in_new_data;
@@ -65,15 +69,17 @@ module stager_lane #(
 
   always_ff @(posedge core_clk or posedge core_reset)
     if (core_reset) begin
-      in_valid     <= 1'b0;
-      in_close     <= 1'b0;
-      in_open      <= 1'b0;
-      in_half_full <= 1'b0;
+      in_valid      <= 1'b0;
+      in_close      <= 1'b0;
+      in_open       <= 1'b0;
+      in_mask_write <= 1'b0;
+      in_half_full  <= 1'b0;
     end else begin
-      in_valid     <= bundle_valid;
-      in_close     <= bundle_valid && bundle_close;
-      in_open      <= bundle_valid && bundle_open;
-      in_half_full <= bundle_valid && half_full_crossed;
+      in_valid      <= bundle_valid;
+      in_close      <= bundle_valid && bundle_close;
+      in_open       <= bundle_valid && bundle_open;
+      in_mask_write <= bundle_valid && bundle_mask_write;
+      in_half_full  <= bundle_valid && half_full_crossed;
     end
 
   always_ff @(posedge core_clk) begin
@@ -85,17 +91,19 @@ module stager_lane #(
     in_close_word  <= bundle_close_word;
     in_open_half   <= bundle_open_half;
     in_open_word   <= bundle_open_word;
+    in_open_mask   <= bundle_open_mask;
     in_new_count   <= bundle_new_count;
     in_new_address <= bundle_new_address;
     in_new_data    <= bundle_new_data;
   end
 
   // HEADER WRITES
-  // Words 0 to 2 go to the lane's header RAMs at entry (k, half), so a page
-  // close puts at most four words into a queue.
-  assign header_write_enable  = in_open;
+  // Words 0 to 2, 4 and 5 go to the lane's header RAMs at entry (k, half),
+  // so a page close puts at most four words into a queue. A mask pass
+  // rewrites words 4 and 5 of an empty page alone.
+  assign header_write_enable  = {in_mask_write, in_mask_write, in_open, in_open, in_open};
   assign header_write_address = {3'd0, in_k, in_open_half};
-  assign header_write_data    = in_open_word;
+  assign header_write_data    = {in_open_mask, in_open_word};
 
   // SLOTS
   // Queue order: closing page words first, then word 3 (the close marker),
@@ -216,6 +224,8 @@ module stager_lane #(
       open_half <= '0;
     end else begin
       if (in_valid) begin
+        assert (!in_open || in_mask_write)
+          else $error("page_stager: bank %0d opened without words 4 and 5", global_bank(in_k));
         if (in_close) begin
           assert (other_state[in_k] == HALF_FREE)
             else $error("page_stager: bank %0d closes half %0d while its other half is busy",
@@ -233,6 +243,9 @@ module stager_lane #(
             else $error("page_stager: bank %0d old words without a close", global_bank(in_k));
           assert (!in_open || in_open_half == open_half[in_k])
             else $error("page_stager: bank %0d opens half %0d while half %0d is open",
+                        global_bank(in_k), in_open_half, open_half[in_k]);
+          assert (!in_mask_write || in_open_half == open_half[in_k])
+            else $error("page_stager: bank %0d mask words to half %0d while half %0d is open",
                         global_bank(in_k), in_open_half, open_half[in_k]);
         end
       end
@@ -254,8 +267,9 @@ module stager_lane #(
       for (int q = 0; q < 4; q++)
         for (int j = 0; j < 8; j++)
           if (page_write_enable[q][j]) begin
-            assert (page_write_address[q][7:0] >= 8'd3)
-              else $error("page_stager: header word written through a queue");
+            assert (page_write_address[q][7:0] == 8'd3 || page_write_address[q][7:0] >= 8'd6)
+              else $error("page_stager: header word %0d written through a queue",
+                          page_write_address[q][7:0]);
             assert (!(page_write_address[q][8] != open_half[4*j+q]
                       && other_state[4*j+q] == HALF_QUEUED))
               else $error("page_stager: write to bank %0d half %0d while it is queued or flushing",

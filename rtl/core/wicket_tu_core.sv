@@ -8,6 +8,7 @@ module wicket_tu_core (
   input  logic              sram_reset,
   input  logic              reg_clk,
   input  logic              reg_reset,
+  input  logic              reg_mask_reset,    // all-domain reset only
   input  logic              bridge_clk,
   input  logic              bridge_reset,
   input  logic [1:0]        rx_clk,
@@ -257,10 +258,44 @@ module wicket_tu_core (
   logic [3:0]            bundle_open;
   logic [3:0]            bundle_open_half;
   logic [3:0][2:0][31:0] bundle_open_word;
+  logic [3:0]            bundle_mask_write;
+  logic [3:0][1:0][31:0] bundle_open_mask;
   logic [3:0][1:0]       bundle_new_count;
   logic [3:0][2:0][8:0]  bundle_new_address;
   logic [3:0][2:0][31:0] bundle_new_data;
   logic [3:0]            half_full_crossed;
+
+  // MASKS
+  // The selection and the acknowledge cross one bit per step, and only the
+  // all-domain reset clears their synchronisers, so neither a core nor a
+  // reg reset alone loses an apply.
+  logic [1:0][1:0] mask_selection_reg;
+  logic [1:0][1:0] mask_selection;
+  logic [1:0][1:0] mask_acknowledge;
+  logic [1:0][1:0] mask_acknowledge_reg;
+  logic            mask_write_enable;
+  logic            mask_write_port;
+  logic            mask_write_copy;
+  logic [6:0]      mask_write_word;
+  logic [31:0]     mask_write_data;
+
+  sync_2ff #(
+    .WIDTH (4)
+  ) mask_selection_sync (
+    .clk    (core_clk),
+    .reset  (core_fifo_reset),
+    .data   (mask_selection_reg),
+    .synced (mask_selection)
+  );
+
+  sync_2ff #(
+    .WIDTH (4)
+  ) mask_acknowledge_sync (
+    .clk    (reg_clk),
+    .reset  (reg_mask_reset),
+    .data   (mask_acknowledge),
+    .synced (mask_acknowledge_reg)
+  );
 
   for (genvar p = 0; p < 2; p++) begin : gen_coder
     coder_port #(
@@ -268,6 +303,7 @@ module wicket_tu_core (
     ) coder_port (
       .core_clk           (core_clk),
       .core_reset         (core_reset),
+      .core_fifo_reset    (core_fifo_reset),
       .epoch              (epoch),
       .pair_valid         (pair_valid[p]),
       .pair_ready         (pair_ready[p]),
@@ -280,6 +316,14 @@ module wicket_tu_core (
       .flush_busy         (flush_busy[p]),
       .flush_done         (flush_done[p]),
       .flush_cycle        (flush_cycle[p]),
+      .mask_selection     (mask_selection[p]),
+      .mask_acknowledge   (mask_acknowledge[p]),
+      .reg_clk            (reg_clk),
+      .mask_write_enable  (mask_write_enable),
+      .mask_write_port    (mask_write_port),
+      .mask_write_copy    (mask_write_copy),
+      .mask_write_word    (mask_write_word),
+      .mask_write_data    (mask_write_data),
       .other_half_free    (other_half_free[64*p +: 64]),
       .bundle_valid       (bundle_valid[2*p +: 2]),
       .bundle_k           (bundle_k[2*p +: 2]),
@@ -292,6 +336,8 @@ module wicket_tu_core (
       .bundle_open        (bundle_open[2*p +: 2]),
       .bundle_open_half   (bundle_open_half[2*p +: 2]),
       .bundle_open_word   (bundle_open_word[2*p +: 2]),
+      .bundle_mask_write  (bundle_mask_write[2*p +: 2]),
+      .bundle_open_mask   (bundle_open_mask[2*p +: 2]),
       .bundle_new_count   (bundle_new_count[2*p +: 2]),
       .bundle_new_address (bundle_new_address[2*p +: 2]),
       .bundle_new_data    (bundle_new_data[2*p +: 2]),
@@ -370,6 +416,8 @@ module wicket_tu_core (
     .bundle_open        (bundle_open),
     .bundle_open_half   (bundle_open_half),
     .bundle_open_word   (bundle_open_word),
+    .bundle_mask_write  (bundle_mask_write),
+    .bundle_open_mask   (bundle_open_mask),
     .bundle_new_count   (bundle_new_count),
     .bundle_new_address (bundle_new_address),
     .bundle_new_data    (bundle_new_data),
@@ -566,6 +614,14 @@ module wicket_tu_core (
     .ack_value             (ack_value),
     .ack_write             (ack_write),
     .restart               (restart_request),
+    .mask_reset            (reg_mask_reset),
+    .mask_selection        (mask_selection_reg),
+    .mask_write_enable     (mask_write_enable),
+    .mask_write_port       (mask_write_port),
+    .mask_write_copy       (mask_write_copy),
+    .mask_write_word       (mask_write_word),
+    .mask_write_data       (mask_write_data),
+    .mask_acknowledge      (mask_acknowledge_reg),
     .dropped_command_words (dropped_command_words),
     .command_lost          (command_lost),
     .order_error           (order_error)

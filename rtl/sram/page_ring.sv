@@ -276,8 +276,11 @@ module page_ring #(
   // POINTERS
   // W counts a page once both controllers have put its last word on the
   // bus. P counts the pages the ring writer has finished, and P plus the
-  // page in progress decides whether the next page has a slot.
+  // page in progress decides whether the next page has a slot. P takes the
+  // writer's last-word flag a cycle late, and the slot figure adds that
+  // cycle back, so the flag feeds one flop by the writer and not the count.
   logic [31:0] finished;
+  logic        finish_late;
   logic [8:0]  ahead_count [2];
   logic [1:0]  ahead_some;                // ahead_count is not zero
   logic [31:0] sent;
@@ -290,11 +293,13 @@ module page_ring #(
     if (sram_reset) begin
       written        <= '0;
       finished       <= '0;
+      finish_late    <= 1'b0;
       ahead_count[0] <= '0;
       ahead_count[1] <= '0;
       ahead_some     <= '0;
     end else begin
-      if (page_done)
+      finish_late <= page_done;
+      if (finish_late)
         finished <= finished + 32'd1;
       if (both_written)
         written <= written + 32'd1;
@@ -321,7 +326,7 @@ module page_ring #(
       next_page      <= '0;
       ring_slot_free <= 1'b1;
     end else begin
-      next_page      <= finished + 32'(page_busy);
+      next_page      <= finished + 32'(page_busy) + 32'(finish_late);
       ring_slot_free <= (next_use < 32'(SLOTS)) &&
                         !(slot_busy && busy_slot == next_page[SLOT_BITS-1:0]);
     end

@@ -31,7 +31,8 @@ module ring_drain_reader #(
 
   localparam int         RETURN_BITS  = 4;
   localparam int         RETURN_DEPTH = 1 << RETURN_BITS;
-  localparam int         MAX_USED     = 8064;
+  localparam int         MAX_USED     = 8000;
+  localparam int         HEADER_WORDS = 6;
   localparam logic [1:0] TAG_NUMBER   = 2'b01;
   localparam logic [1:0] TAG_LAST     = 2'b10;
 
@@ -181,7 +182,7 @@ module ring_drain_reader #(
     end
 
   // PAGE SEQUENCE
-  // Words 0 to 3 are read first. Word 3 is the second read of SRAM 1 and
+  // Words 0 to 5 are read first. Word 3 is the second read of SRAM 1 and
   // holds the used bits, which set the length of the rest. The comparisons
   // of number with A and W are registered, so IDLE waits a cycle after
   // number changes.
@@ -239,7 +240,8 @@ module ring_drain_reader #(
       end
       if (header_arrived) begin
         header_seen   <= 1'b1;
-        header_length <= header_over ? 9'(4 + MAX_USED / 32) : 9'd4 + header_words;
+        header_length <= header_over ? 9'(HEADER_WORDS + MAX_USED / 32) :
+                                       9'(HEADER_WORDS) + header_words;
       end
 
       case (state)
@@ -251,8 +253,8 @@ module ring_drain_reader #(
             state        <= HEADER;
             index[0]     <= '0;
             index[1]     <= '0;
-            remaining[0] <= 8'd2;
-            remaining[1] <= 8'd2;
+            remaining[0] <= 8'(HEADER_WORDS / 2);
+            remaining[1] <= 8'(HEADER_WORDS / 2);
             remaining_zero <= '0;
             header_seen  <= 1'b0;
           end
@@ -262,10 +264,10 @@ module ring_drain_reader #(
         WAIT:
           if (descriptor_push) begin
             state        <= BODY;
-            remaining[0] <= 8'((header_length + 9'd1) >> 1) - 8'd2;
-            remaining[1] <= 8'(header_length >> 1) - 8'd2;
-            remaining_zero[0] <= (header_length <= 9'd4);
-            remaining_zero[1] <= (header_length <= 9'd5);
+            remaining[0] <= 8'((header_length + 9'd1) >> 1) - 8'(HEADER_WORDS / 2);
+            remaining[1] <= 8'(header_length >> 1) - 8'(HEADER_WORDS / 2);
+            remaining_zero[0] <= (header_length <= 9'(HEADER_WORDS));
+            remaining_zero[1] <= (header_length <= 9'(HEADER_WORDS + 1));
           end
         BODY:
           if (&remaining_zero) begin
