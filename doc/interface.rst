@@ -793,7 +793,9 @@ reg_clk cycles count from the cycle in which the register file executes the comm
        clears as without the reset. The written map, MASK_STAGED and the error bits are
        cleared. A staging write in the first reg_clk cycle after the reset is kept.
    * - Staging write in the first cycle after a core, reg or bridge reset ends
-     - Kept. No reset makes the register file walk or clear the mask RAM.
+     - Kept, unless the port's apply is busy (an apply accepted before a reg or bridge
+       reset stays busy through it). No reset makes the register file walk or clear the
+       mask RAM.
 
 .. list-table:: Ports, events and packets
    :header-rows: 1

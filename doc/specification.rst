@@ -1365,8 +1365,9 @@ first cycle after its reset ends.
        events in flight are lost. Then S = A, and pages sent but not acknowledged are sent
        again with their old packet numbers. The host drops them as duplicates. A port
        that goes down during the reset stays down until it ends. Staging writes in flight
-       are lost, which the written map shows, so a later apply is refused.
-     - ring, ACK value, counters, coding, mask state
+       are lost, and the written maps and staging counts are cleared as the reset reaches
+       reg_clk, so an apply is refused until every staging word is written again.
+     - ring, ACK value, counters, coding, mask copies, selections, busy and error bits
    * - reg
      - The register file, its snapshots, the reg side of the ACK crossing and both sides
        of the command and response FIFOs are reset. CONTROL returns to 0x3 and is sent to
@@ -1382,7 +1383,8 @@ domain: it goes into the staging copy, which the core never reads, and into the 
 map, which is kept in reg_clk. An apply during a core reset is accepted too, and the core
 takes it without a pass as the reset ends. After the all-domain reset every selection is
 00, so no mask is in force until the first apply, and no RAM has to be cleared. A
-staging write in the first reg_clk cycle after any reset ends is kept.
+staging write in the first reg_clk cycle after any reset ends is kept, unless its port's
+apply is busy, which a reg or bridge reset alone does not end.
 
 Protocol models
 ---------------

@@ -26,7 +26,7 @@ unit-ring: $(RING_BUILD)/unit/ring_tb
 	timeout 300 $< +corner=min +verilator+seed+$(RING_SEED) > $(RING_BUILD)/unit/min.log 2>&1 & min=$$!; \
 	timeout 300 $< +corner=max +verilator+seed+$(RING_SEED) > $(RING_BUILD)/unit/max.log 2>&1; max=$$?; \
 	wait $$min; min=$$?; \
-	for corner in min max; do grep -E "^(corner|throughput|bridge reset:|ring full:|ERROR)|ring_tb: " \
+	for corner in min max; do grep -E "^(corner|page lengths:|throughput|bridge reset:|ring full:|ERROR)|ring_tb: " \
 	  $(RING_BUILD)/unit/$$corner.log; done; \
 	[ $$min -eq 0 ] && [ $$max -eq 0 ] && \
 	grep -q "^ring_tb: PASS" $(RING_BUILD)/unit/min.log && grep -q "^ring_tb: PASS" $(RING_BUILD)/unit/max.log

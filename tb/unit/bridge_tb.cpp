@@ -27,7 +27,7 @@ uint32_t word_crc(const uint32_t* data, size_t count) {
 
 bool count_ok(unsigned type, unsigned count) {
   switch (type) {
-    case 1: return count >= 4 && count <= 256;
+    case 1: return count >= 6 && count <= 256;
     case 2: return count == 2;
     case 3:
     case 4: return count == 3;

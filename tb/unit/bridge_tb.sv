@@ -19,6 +19,12 @@ module bridge_tb;
   localparam logic [15:0] ADDRESS_RING_WRITTEN = 16'h005;
   localparam logic [15:0] ADDRESS_RING_SENT    = 16'h006;
   localparam logic [15:0] ADDRESS_RING_LEVEL   = 16'h007;
+  localparam logic [15:0] ADDRESS_MASK_CONTROL = 16'h008;
+  localparam logic [15:0] ADDRESS_MASK_STAGED  = 16'h016;   // + 16p
+  localparam logic [15:0] ADDRESS_MASK_STAGING = 16'h100;   // + 128p + w
+  localparam logic [31:0] VERSION              = 32'h0000_0002;
+  localparam int          HEADER_WORDS         = 6;
+  localparam int          BODY_BITS            = 8000;
 
   int errors = 0;
 
@@ -174,6 +180,21 @@ module bridge_tb;
   logic [15:0]      dropped_command_words;
   logic             command_lost;
   logic             order_error;
+  logic             mask_reset;
+  logic [1:0][1:0]  mask_selection;
+  logic             mask_write_enable;
+  logic             mask_write_port;
+  logic             mask_write_copy;
+  logic [6:0]       mask_write_word;
+  logic [31:0]      mask_write_data;
+  logic [1:0][1:0]  mask_acknowledge;
+
+  // The selection flops see the all-domain reset only.
+  reset_sync mask_reset_sync (
+    .clk         (reg_clk),
+    .async_reset (all_reset),
+    .reset       (mask_reset)
+  );
 
   upload_unit dut (
     .bridge_clk            (bridge_clk),
@@ -226,8 +247,60 @@ module bridge_tb;
     .restart               (restart),
     .dropped_command_words (dropped_command_words),
     .command_lost          (command_lost),
-    .order_error           (order_error)
+    .order_error           (order_error),
+    .mask_reset            (mask_reset),
+    .mask_selection        (mask_selection),
+    .mask_write_enable     (mask_write_enable),
+    .mask_write_port       (mask_write_port),
+    .mask_write_copy       (mask_write_copy),
+    .mask_write_word       (mask_write_word),
+    .mask_write_data       (mask_write_data),
+    .mask_acknowledge      (mask_acknowledge)
   );
+
+  // CORE SIDE OF THE MASKS
+  // Each port's core copy follows the selection, seen through two core_clk
+  // flops, after a pass of pass_cycles core cycles. pass_hold keeps a pass
+  // from ending. The copy comes back through two reg_clk flops as the
+  // acknowledge, and only the all-domain reset clears any of them.
+  logic [1:0][1:0] selection_meta   = '0;
+  logic [1:0][1:0] selection_core   = '0;
+  logic [1:0][1:0] core_copy        = '0;
+  logic [1:0][1:0] acknowledge_meta = '0;
+  logic [1:0][1:0] acknowledge_reg  = '0;
+  bit   [1:0]      pass_hold        = '0;
+  int              pass_cycles      = 32;
+  int              pass_count [2]   = '{0, 0};
+
+  always @(posedge core_clk or posedge all_reset)
+    if (all_reset) begin
+      selection_meta <= '0;
+      selection_core <= '0;
+      core_copy      <= '0;
+      pass_count     <= '{0, 0};
+    end else begin
+      selection_meta <= mask_selection;
+      selection_core <= selection_meta;
+      for (int p = 0; p < 2; p++)
+        if (selection_core[p] == core_copy[p] || pass_hold[p])
+          pass_count[p] <= 0;
+        else if (pass_count[p] >= pass_cycles - 1) begin
+          core_copy[p]  <= selection_core[p];
+          pass_count[p] <= 0;
+        end else
+          pass_count[p] <= pass_count[p] + 1;
+    end
+
+  always @(posedge reg_clk or posedge mask_reset)
+    if (mask_reset) begin
+      acknowledge_meta <= '0;
+      acknowledge_reg  <= '0;
+    end else begin
+      acknowledge_meta <= core_copy;
+      acknowledge_reg  <= acknowledge_meta;
+    end
+
+  assign mask_acknowledge = acknowledge_reg;
 
   // REFERENCE CRC
   // Bit by bit over bytes, low byte of each word first, as zlib does.
@@ -261,20 +334,20 @@ module bridge_tb;
       1: return 1;
       2: return 32;
       3: return 33;
-      4: return 8064;
-      5: return 8046;
-      default: return int'($urandom_range(8064));
+      4: return BODY_BITS;
+      5: return BODY_BITS - 18;
+      default: return int'($urandom_range(BODY_BITS));
     endcase
   endfunction
 
   initial
     for (int page = 0; page < PAGES; page++) begin
       automatic int used = used_bits(page);
-      page_length[page] = 4 + (used + 31) / 32;
+      page_length[page] = HEADER_WORDS + (used + 31) / 32;
       page_words[page][0] = {16'(page), 8'h01, 1'b0, 1'(page % 2), 6'(page % 64)};
       page_words[page][1] = $urandom;
       page_words[page][2] = $urandom & 32'h0003_FFFF;
-      page_words[page][3] = 32'(used) | (page % 5 == 0 ? 32'h2000 : 32'h0);
+      page_words[page][3] = 32'(used) | (page % 5 == 0 ? 32'h2000 : page % 5 == 3 ? 32'h4000 : 32'h0);
       for (int w = 4; w < 256; w++)
         page_words[page][w] = $urandom;
     end
@@ -413,7 +486,7 @@ module bridge_tb;
 
   function automatic bit count_ok(input logic [3:0] kind, input int count);
     case (kind)
-      4'd1:    return count >= 4 && count <= 256;
+      4'd1:    return count >= HEADER_WORDS && count <= 256;
       4'd2:    return count == 2;
       4'd3:    return count == 3;
       4'd4:    return count == 3;
@@ -681,6 +754,224 @@ module bridge_tb;
     if (restart)
       restart_pulses++;
 
+  // MASK HOST
+  // The register file's mask state as the specification gives it. Every
+  // expectation is taken from it when the command is sent. That holds
+  // because a port's pass is held for as long as its apply is busy, and
+  // end_pass waits for busy to clear before the next command.
+  typedef struct packed {
+    logic        port;
+    logic        copy;
+    logic [6:0]  word;
+    logic [31:0] data;
+  } mask_write_t;
+
+  typedef struct {
+    mask_write_t write;
+    bit          lossy;                    // a reset may drop it
+  } due_write_t;
+
+  due_write_t  mask_writes_due [$];
+  bit [127:0]  staged [2];
+  logic [1:0]  model_selection [2] = '{2'b00, 2'b00};
+  bit          apply_busy [2];
+  bit          mask_error [2];
+  int          applies_taken [2];
+  int          mask_refusals    = 0;
+  int          mask_writes_seen = 0;
+  int          mask_writes_lost = 0;
+  int          mask_checks      = 0;
+  int          mask_serial      = 0;
+  bit          stage_lossy      = 1'b0;
+
+  function automatic logic staging_copy(input int port);
+    return !(model_selection[port][0] && !model_selection[port][1]);
+  endfunction
+
+  function automatic logic [31:0] next_mask_data();
+    mask_serial++;
+    return {12'(mask_serial), 20'($urandom)};
+  endfunction
+
+  task automatic stage_word(input int port, input int word, input logic [31:0] data);
+    due_write_t due;
+    host_write(ADDRESS_MASK_STAGING + 16'(128 * port + word), data);
+    if (apply_busy[port]) begin
+      mask_error[port] = 1'b1;
+      mask_refusals++;
+      return;
+    end
+    due.write = '{1'(port), staging_copy(port), 7'(word), data};
+    due.lossy = stage_lossy;
+    mask_writes_due.push_back(due);
+    if (!stage_lossy)
+      staged[port][word] = 1'b1;
+  endtask
+
+  // Writes count distinct words in a shuffled order, a few of them twice
+  task automatic stage_port(input int port, input int count, input int repeats = 3);
+    int order [128];
+    foreach (order[i])
+      order[i] = i;
+    order.shuffle();
+    for (int i = 0; i < count; i++) begin
+      stage_word(port, order[i], next_mask_data());
+      if (i < repeats)
+        stage_word(port, order[i], next_mask_data());
+    end
+  endtask
+
+  task automatic stage_missing(input int port);
+    for (int word = 0; word < 128; word++)
+      if (!staged[port][word])
+        stage_word(port, word, next_mask_data());
+  endtask
+
+  task automatic mask_control(input logic [31:0] value);
+    host_write(ADDRESS_MASK_CONTROL, value);
+    for (int port = 0; port < 2; port++)
+      if (value[8 + port])
+        mask_error[port] = 1'b0;
+    for (int port = 0; port < 2; port++)
+      if (value[port]) begin
+        if (apply_busy[port] || $countones(staged[port]) != 128) begin
+          mask_error[port] = 1'b1;
+          mask_refusals++;
+        end else begin
+          if (!pass_hold[port])
+            fail($sformatf("testbench: apply of port %0d without its pass held", port));
+          model_selection[port] = model_selection[port] == 2'b01 ? 2'b11 : 2'b01;
+          apply_busy[port]      = 1'b1;
+          staged[port]          = '0;
+          applies_taken[port]++;
+        end
+      end
+  endtask
+
+  // A reg reset clears the written maps and the error bits only.
+  function automatic void reg_reset_masks();
+    foreach (staged[port]) begin
+      staged[port]     = '0;
+      mask_error[port] = 1'b0;
+    end
+  endfunction
+
+  function automatic logic [31:0] status_masks();
+    logic [31:0] value = '0;
+    for (int port = 0; port < 2; port++) begin
+      value[16 + port] = apply_busy[port];
+      value[18 + port] = mask_error[port];
+      value[20 + port] = model_selection[port] != 2'b00;
+    end
+    return value;
+  endfunction
+
+  // Mask in force is left out while the port's apply is busy, since the
+  // switch may or may not have happened.
+  function automatic logic [31:0] status_masks_known();
+    logic [31:0] known = 32'h000F_0000;
+    for (int port = 0; port < 2; port++)
+      known[20 + port] = !apply_busy[port];
+    return known;
+  endfunction
+
+  // Every write sent before the reads has been executed once they answer.
+  // The write-only registers read 0 whatever the state.
+  task automatic check_masks(input string label);
+    int errors_before = errors;
+    for (int port = 0; port < 2; port++)
+      host_read(ADDRESS_MASK_STAGED + 16'(16 * port), 32'($countones(staged[port])));
+    host_read(ADDRESS_STATUS, status_masks(), status_masks_known());
+    host_read(ADDRESS_MASK_CONTROL, 32'h0);
+    host_read(ADDRESS_MASK_STAGING + 16'($urandom_range(255)), 32'h0);
+    wait_answers(200000);
+    if (errors != errors_before)
+      fail($sformatf("%s: register answers differ", label));
+    while (mask_writes_due.size() > 0 && mask_writes_due[0].lossy) begin
+      void'(mask_writes_due.pop_front());
+      mask_writes_lost++;
+    end
+    if (mask_writes_due.size() != 0)
+      fail($sformatf("%s: %0d staging writes never reached the write bus", label,
+                     mask_writes_due.size()));
+    mask_writes_due = {};
+    for (int port = 0; port < 2; port++)
+      if (mask_selection[port] !== model_selection[port])
+        fail($sformatf("%s: port %0d selection %b, expected %b", label, port, mask_selection[port],
+                       model_selection[port]));
+    mask_checks++;
+  endtask
+
+  // Holds the pass a while with busy read back, then lets it end and waits
+  // for busy to clear, which may happen only once the acknowledge matches.
+  task automatic end_pass(input int port, input int hold_ns = 3000);
+    int waited = 0;
+    #(hold_ns);
+    host_read(ADDRESS_STATUS, 32'h1 << (16 + port), 32'h1 << (16 + port));
+    wait_answers(200000);
+    pass_cycles     = $urandom_range(1, 120);
+    pass_hold[port] = 1'b0;
+    do begin
+      host_read(ADDRESS_STATUS, 32'h0, 32'h0);
+      wait_answers(200000);
+      waited++;
+      if (!last_response[16 + port] && mask_acknowledge[port] != mask_selection[port])
+        fail($sformatf("port %0d apply busy cleared with acknowledge %b and selection %b", port,
+                       mask_acknowledge[port], mask_selection[port]));
+    end while (last_response[16 + port] && waited < 50);
+    if (last_response[16 + port])
+      fail($sformatf("port %0d apply busy did not clear after its pass", port));
+    apply_busy[port] = 1'b0;
+  endtask
+
+  // WRITE BUS AND SELECTION MONITORS
+  logic [1:0][1:0] selection_seen = '0;
+  int              selection_steps [2];
+  bit              reg_reset_before = 1'b1;
+
+  always @(posedge reg_clk) begin
+    if (mask_write_enable) begin
+      automatic mask_write_t seen = '{mask_write_port, mask_write_copy, mask_write_word,
+                                      mask_write_data};
+      mask_writes_seen++;
+      if (reg_reset && reg_reset_before)
+        fail("staging write on the write bus during a reg reset");
+      while (mask_writes_due.size() > 0 && mask_writes_due[0].lossy &&
+             mask_writes_due[0].write != seen) begin
+        void'(mask_writes_due.pop_front());
+        mask_writes_lost++;
+      end
+      if (mask_writes_due.size() == 0)
+        fail($sformatf("unexpected staging write: port %0d copy %0d word %0d data %h", seen.port,
+                       seen.copy, seen.word, seen.data));
+      else begin
+        if (mask_writes_due[0].write != seen)
+          fail($sformatf("staging write port %0d copy %0d word %0d data %h, expected %0d %0d %0d %h",
+                         seen.port, seen.copy, seen.word, seen.data,
+                         mask_writes_due[0].write.port, mask_writes_due[0].write.copy,
+                         mask_writes_due[0].write.word, mask_writes_due[0].write.data));
+        else if (mask_writes_due[0].lossy)
+          staged[seen.port][seen.word] = 1'b1;
+        void'(mask_writes_due.pop_front());
+      end
+    end
+    reg_reset_before = reg_reset;
+
+    for (int port = 0; port < 2; port++)
+      if (mask_selection[port] != selection_seen[port]) begin
+        if (!mask_reset && (reg_reset || reg_kill))
+          fail($sformatf("port %0d selection moved during a reg reset", port));
+        else if (!mask_reset && !(selection_seen[port] == 2'b00 && mask_selection[port] == 2'b01 ||
+                   selection_seen[port] == 2'b01 && mask_selection[port] == 2'b11 ||
+                   selection_seen[port] == 2'b11 && mask_selection[port] == 2'b01))
+          fail($sformatf("port %0d selection stepped from %b to %b", port, selection_seen[port],
+                         mask_selection[port]));
+        if (!mask_reset)
+          selection_steps[port]++;
+        selection_seen[port] = mask_selection[port];
+      end
+  end
+
   // REGISTER FILE ALONE
   // A second register file checks an access in the very first cycle after
   // its reset ends, with the command presented at the releasing edge.
@@ -699,6 +990,14 @@ module bridge_tb;
   logic [31:0] solo_ack_value;
   logic        solo_ack_write;
   logic        solo_restart;
+  logic        solo_mask_reset = 1'b1;
+  logic [1:0][1:0] solo_selection;
+  logic        solo_write_enable;
+  logic        solo_write_port;
+  logic        solo_write_copy;
+  logic [6:0]  solo_write_word;
+  logic [31:0] solo_write_data;
+  logic [1:0][1:0] solo_acknowledge = '0;
 
   register_file solo (
     .clk               (reg_clk),
@@ -729,7 +1028,15 @@ module bridge_tb;
     .flush_busy        (solo_flush_busy),
     .ack_value         (solo_ack_value),
     .ack_write         (solo_ack_write),
-    .restart           (solo_restart)
+    .restart           (solo_restart),
+    .mask_reset        (solo_mask_reset),
+    .mask_selection    (solo_selection),
+    .mask_write_enable (solo_write_enable),
+    .mask_write_port   (solo_write_port),
+    .mask_write_copy   (solo_write_copy),
+    .mask_write_word   (solo_write_word),
+    .mask_write_data   (solo_write_data),
+    .mask_acknowledge  (solo_acknowledge)
   );
 
   task automatic solo_first_cycle(input logic write, input logic [15:0] address,
@@ -757,6 +1064,224 @@ module bridge_tb;
       fail("first-cycle write of CONTROL not taken");
   endtask
 
+  // Answers and staging writes of the lone register file, sampled at the
+  // edges that take them
+  logic [31:0] solo_answers [$];
+  mask_write_t solo_writes [$];
+  int          solo_mask_checks = 0;
+
+  always @(posedge reg_clk) begin
+    if (!solo_reset && solo_response_valid)
+      solo_answers.push_back(solo_response_data);
+    if (solo_write_enable)
+      solo_writes.push_back('{solo_write_port, solo_write_copy, solo_write_word, solo_write_data});
+  end
+
+  // Called just after a rising edge, returns just after the edge that took
+  // the command, so calls follow each other without a gap.
+  task automatic solo_command(input logic write, input logic [15:0] address, input logic [31:0] data);
+    solo_valid   = 1'b1;
+    solo_write   = write;
+    solo_address = address;
+    solo_data    = data;
+    @(negedge reg_clk);
+    for (int waited = 0; !solo_take && waited < 8; waited++)
+      @(negedge reg_clk);
+    if (!solo_take)
+      fail($sformatf("lone register file did not take the command to %h", address));
+    @(posedge reg_clk);
+    #0.5;
+    solo_valid = 1'b0;
+  endtask
+
+  task automatic solo_read(input logic [15:0] address, output logic [31:0] value);
+    solo_answers.delete();
+    solo_command(1'b0, address, 32'h0);
+    for (int waited = 0; solo_answers.size() == 0 && waited < 8; waited++) begin
+      @(posedge reg_clk);
+      #0.5;
+    end
+    value = '0;
+    if (solo_answers.size() == 0)
+      fail($sformatf("lone register file gave no answer from %h", address));
+    else
+      value = solo_answers.pop_front();
+  endtask
+
+  task automatic solo_expect(input logic [15:0] address, input logic [31:0] value,
+                             input logic [31:0] known, input string label);
+    logic [31:0] answer;
+    solo_read(address, answer);
+    if (((answer ^ value) & known) != 0)
+      fail($sformatf("%s: %h reads %h, expected %h in bits %h", label, address, answer, value, known));
+    solo_mask_checks++;
+  endtask
+
+  function automatic void solo_check_writes(input mask_write_t expected [$], input string label);
+    if (solo_writes.size() != expected.size())
+      fail($sformatf("%s: %0d writes on the write bus, expected %0d", label, solo_writes.size(),
+                     expected.size()));
+    else
+      foreach (expected[i])
+        if (solo_writes[i] != expected[i])
+          fail($sformatf("%s: write %0d is port %0d copy %0d word %0d data %h, expected %0d %0d %0d %h",
+                         label, i, solo_writes[i].port, solo_writes[i].copy, solo_writes[i].word,
+                         solo_writes[i].data, expected[i].port, expected[i].copy, expected[i].word,
+                         expected[i].data));
+    solo_writes.delete();
+    solo_mask_checks++;
+  endfunction
+
+  // The mask side cycle by cycle, with the acknowledge driven directly
+  task automatic solo_masks();
+    logic [1:0][1:0] selection;
+    logic [31:0]     data;
+    logic [31:0]     answer;
+    mask_write_t     expected [$];
+    int              reads;
+
+    // All-domain reset
+    @(posedge reg_clk);
+    #0.5;
+    solo_reset       = 1'b1;
+    solo_mask_reset  = 1'b1;
+    solo_acknowledge = '0;
+    repeat (2) @(posedge reg_clk);
+    #0.5;
+    solo_mask_reset = 1'b0;
+    @(posedge reg_clk);
+    #0.5;
+
+    // A staging write in the first cycle after the reset, registered onto
+    // the bus in the next cycle and held there for one cycle only
+    solo_writes.delete();
+    data         = next_mask_data();
+    solo_reset   = 1'b0;
+    solo_valid   = 1'b1;
+    solo_write   = 1'b1;
+    solo_address = ADDRESS_MASK_STAGING + 16'(128 + 69);
+    solo_data    = data;
+    #0.5;
+    if (!solo_take)
+      fail("staging write not taken in the first cycle after the reset");
+    if (solo_write_enable)
+      fail("write bus follows a staging write in the cycle that takes it");
+    @(posedge reg_clk);
+    #0.5;
+    solo_valid   = 1'b0;
+    solo_address = ADDRESS_MASK_STAGING + 16'(5);
+    solo_data    = ~data;
+    #0.5;
+    if (!solo_write_enable ||
+        {solo_write_port, solo_write_copy, solo_write_word, solo_write_data} != {2'b11, 7'd69, data})
+      fail($sformatf("write bus %b port %0d copy %0d word %0d data %h after a first-cycle write",
+                     solo_write_enable, solo_write_port, solo_write_copy, solo_write_word,
+                     solo_write_data));
+    @(posedge reg_clk);
+    #0.5;
+    if (solo_write_enable)
+      fail("write bus held for a second cycle");
+    expected = '{'{1'b1, 1'b1, 7'd69, data}};
+    solo_check_writes(expected, "first-cycle staging write");
+    solo_expect(ADDRESS_MASK_STAGED + 16'h10, 32'd1, '1, "first-cycle staging write counted");
+    solo_expect(ADDRESS_MASK_STAGED, 32'd0, '1, "port 0 count");
+    solo_expect(ADDRESS_STATUS, 32'h0, 32'h003F_0000, "mask bits after the all-domain reset");
+    if (solo_selection != '0)
+      fail($sformatf("selection %b after the all-domain reset", solo_selection));
+
+    // 128 words back to back, each on the bus once and in order
+    expected = {};
+    for (int word = 0; word < 128; word++) begin
+      data = next_mask_data();
+      expected.push_back('{1'b0, 1'b1, 7'(word), data});
+      solo_command(1'b1, ADDRESS_MASK_STAGING + 16'(word), data);
+    end
+    @(posedge reg_clk);
+    #0.5;
+    solo_check_writes(expected, "back-to-back staging writes");
+    solo_expect(ADDRESS_MASK_STAGED, 32'd128, '1, "port 0 complete");
+
+    // An apply steps the selection flops at once or one edge later
+    solo_command(1'b1, ADDRESS_MASK_CONTROL, 32'h1);
+    for (int waited = 0; solo_selection[0] != 2'b01 && waited < 2; waited++) begin
+      @(posedge reg_clk);
+      #0.5;
+    end
+    if (solo_selection != {2'b00, 2'b01})
+      fail($sformatf("selection %b after the first apply of port 0", solo_selection));
+    solo_expect(ADDRESS_STATUS, 32'h0001_0000, 32'h000F_0000, "apply taken");
+    solo_expect(ADDRESS_MASK_STAGED, 32'd0, '1, "map cleared by the apply");
+
+    // Refused while busy
+    solo_command(1'b1, ADDRESS_MASK_STAGING + 16'd3, next_mask_data());
+    repeat (2) @(posedge reg_clk);
+    #0.5;
+    expected = {};
+    solo_check_writes(expected, "staging write while busy");
+    solo_expect(ADDRESS_STATUS, 32'h0005_0000, 32'h000F_0000, "staging write while busy refused");
+    solo_expect(ADDRESS_MASK_STAGED, 32'd0, '1, "refused write not counted");
+
+    // A reg reset alone keeps the selection and busy
+    selection = solo_selection;
+    solo_reset = 1'b1;
+    repeat (3) begin
+      @(posedge reg_clk);
+      #0.5;
+      if (solo_selection != selection)
+        fail($sformatf("selection %b during a reg reset, was %b", solo_selection, selection));
+    end
+    solo_writes.delete();
+    data         = next_mask_data();
+    solo_reset   = 1'b0;
+    solo_valid   = 1'b1;
+    solo_write   = 1'b1;
+    solo_address = ADDRESS_MASK_STAGING + 16'(128 + 127);
+    solo_data    = data;
+    #0.5;
+    if (!solo_take)
+      fail("staging write not taken in the first cycle after a reg reset");
+    @(posedge reg_clk);
+    #0.5;
+    solo_valid = 1'b0;
+    @(posedge reg_clk);
+    #0.5;
+    expected = '{'{1'b1, 1'b1, 7'd127, data}};
+    solo_check_writes(expected, "staging write in the first cycle after a reg reset");
+    if (solo_selection != selection)
+      fail($sformatf("selection %b after a reg reset, was %b", solo_selection, selection));
+    solo_expect(ADDRESS_STATUS, 32'h0001_0000, 32'h000F_0000, "reg reset keeps busy, clears the error");
+    solo_expect(ADDRESS_MASK_STAGED, 32'd0, '1, "port 0 count after a reg reset");
+    solo_expect(ADDRESS_MASK_STAGED + 16'h10, 32'd1, '1, "port 1 count after a reg reset");
+
+    // Busy ends when the acknowledge matches the selection, not when it moves
+    solo_acknowledge[0] = 2'b11;
+    repeat (6)
+      solo_expect(ADDRESS_STATUS, 32'h0001_0000, 32'h0001_0000, "busy with acknowledge 11, selection 01");
+    solo_acknowledge[0] = 2'b01;
+    reads = 0;
+    do begin
+      solo_read(ADDRESS_STATUS, answer);
+      reads++;
+    end while (answer[16] && reads < 8);
+    if (reads > 3)
+      fail($sformatf("busy cleared only at the %0d-th read after the acknowledge matched", reads));
+    solo_expect(ADDRESS_STATUS, 32'h0010_0000, 32'h003F_0000, "switched, mask in force");
+
+    // The all-domain reset returns the selection to 00
+    solo_reset      = 1'b1;
+    solo_mask_reset = 1'b1;
+    repeat (2) @(posedge reg_clk);
+    #0.5;
+    solo_acknowledge = '0;
+    if (solo_selection != '0)
+      fail($sformatf("selection %b in the all-domain reset", solo_selection));
+    solo_reset      = 1'b0;
+    solo_mask_reset = 1'b0;
+    @(posedge reg_clk);
+    #0.5;
+    solo_expect(ADDRESS_STATUS, 32'h0, 32'h003F_0000, "mask bits after the second all-domain reset");
+  endtask
+
   // SCENARIO
   task automatic wait_page_midway();
     do @(posedge bridge_clk);
@@ -767,7 +1292,7 @@ module bridge_tb;
 
   task automatic static_reads();
     host_read(ADDRESS_ID, 32'h5754_5531);
-    host_read(ADDRESS_VERSION, 32'h1);
+    host_read(ADDRESS_VERSION, VERSION);
     host_read(16'h010, port_frames[0]);
     host_read(16'h021, port_check_errors[1]);
     host_read(16'h012, port_link_losses[0]);
@@ -780,8 +1305,12 @@ module bridge_tb;
   int          pages_before;
   bit          host_partial;
   int          first_oe_delay;
-  logic [15:0] unmapped [11] = '{16'h008, 16'h00F, 16'h016, 16'h01F, 16'h026, 16'h030, 16'h100,
-                                 16'h17F, 16'h1010, 16'h8002, 16'hFFFF};
+  logic [15:0] unmapped [13] = '{16'h009, 16'h00F, 16'h017, 16'h01F, 16'h027, 16'h030, 16'h0FF,
+                                 16'h200, 16'h1010, 16'h1100, 16'h8002, 16'h8100, 16'hFFFF};
+  int          repeated_words [6] = '{0, 1, 1, 127, 0, 100};
+  logic [15:0] beside_window [10] = '{16'h009, 16'h018, 16'h017, 16'h027, 16'h0FF, 16'h200,
+                                      16'h280, 16'h1100, 16'h1180, 16'h8100};
+  logic [15:0] read_zero [5] = '{ADDRESS_MASK_CONTROL, 16'h100, 16'h17F, 16'h180, 16'h1FF};
 
   initial begin
     port_up            = 2'b01;
@@ -800,11 +1329,12 @@ module bridge_tb;
     // Register file alone, first cycle after reset
     solo_first_cycle(1'b0, ADDRESS_CONTROL, 32'h0);
     solo_first_cycle(1'b1, ADDRESS_CONTROL, 32'h1);
+    solo_masks();
 
     // REGISTER MAP
     $display("%0t register map", $time);
     host_read(ADDRESS_ID, 32'h5754_5531);
-    host_read(ADDRESS_VERSION, 32'h0000_0001);
+    host_read(ADDRESS_VERSION, VERSION);
     host_read(ADDRESS_CONTROL, 32'h0000_0003);
     host_read(ADDRESS_STATUS, {16'h0, 8'h5C, 8'b0000_1001}, 32'hFFFF_FFCF);
     host_read(16'h010, 32'h1111_0001);
@@ -817,7 +1347,9 @@ module bridge_tb;
     host_read(16'h023, 32'h2222_0032);
     foreach (unmapped[i])
       host_read(unmapped[i], 32'h0);
-    wait_answers();
+    foreach (read_zero[i])
+      host_read(read_zero[i], 32'h0);
+    check_masks("after the all-domain reset");
 
     // Writes, read-only addresses and the flush request
     host_write(ADDRESS_CONTROL, 32'h0000_0001);
@@ -868,7 +1400,7 @@ module bridge_tb;
     bridge.push_word(32'h1234_5678);
     bridge.push_word({8'h5A, 4'd3, 4'd0, 16'h0});
     bridge.push_word({8'h5A, 4'd2, 4'd0, 16'h0}, 4'h7);
-    host_read(ADDRESS_VERSION, 32'h1);
+    host_read(ADDRESS_VERSION, VERSION);
     wait_answers();
     if (dropped_command_words != 16'd2)
       fail($sformatf("%0d dropped command words, expected 2", dropped_command_words));
@@ -909,6 +1441,11 @@ module bridge_tb;
     static_reads();
     truncated_before = bad_packets + skipped_words;
     wait_page_midway();
+    // Port 1's staging words go out with the reset about 1 us behind them,
+    // so the first are executed and the rest are lost in the chip or FIFO.
+    stage_lossy = 1'b1;
+    stage_port(1, 128, 0);
+    repeat (60) @(posedge reg_clk);
     fork
       bridge.usb_reset(3000.0);
       begin
@@ -944,7 +1481,27 @@ module bridge_tb;
     if (!host_partial)
       $display("%0t the bridge reset fell between two packets at the host", $time);
 
-    // Write rate with the ring backlog and a host that takes every word
+    // The bridge reset clears both written maps, since it may have lost a
+    // word written again, so the apply is refused.
+    stage_lossy = 1'b0;
+    $display("%0t %0d of 128 staging words of port 1 written before the bridge reset", $time,
+             $countones(staged[1]));
+    if ($countones(staged[1]) == 0)
+      fail("no staging write reached the write bus before the bridge reset");
+    staged[0] = '0;
+    staged[1] = '0;
+    check_masks("staging writes cut by a bridge reset");
+    if (mask_writes_lost == 0)
+      fail("no staging write was lost in the bridge reset");
+    else begin
+      mask_control(32'h0000_0002);
+      check_masks("apply after staging words lost in a bridge reset");
+      mask_control(32'h0000_0200);
+    end
+
+    // Write rate with the ring backlog and a host that takes every word. Each
+    // short page or event costs a few idle cycles, and over 400 cycles their
+    // number swings too much, so the window is 1,200 cycles.
     bridge.rate_numerator     = 16;
     bridge.rxf_gap_percent    = 0;
     bridge.txe_stall_permille = 0;
@@ -953,18 +1510,18 @@ module bridge_tb;
     begin
       automatic longint written = bridge.words_written;
       automatic int     backlog = int'(ring_written - ring_send);
-      #4000;
+      #12000;
       written = bridge.words_written - written;
-      $display("%0t %0d words written in 400 cycles with %0d pages waiting", $time, written,
+      $display("%0t %0d words written in 1200 cycles with %0d pages waiting", $time, written,
                backlog);
-      if (backlog < 4 || written < 360)
-        fail($sformatf("write rate %0d words in 400 cycles, %0d pages waiting", written,
+      if (backlog < 4 || written < 1080)
+        fail($sformatf("write rate %0d words in 1200 cycles, %0d pages waiting", written,
                        backlog));
     end
 
     // Commands in the middle of long write runs
     for (int i = 0; i < 20; i++) begin
-      host_read(ADDRESS_VERSION, 32'h1);
+      host_read(ADDRESS_VERSION, VERSION);
       #300;
     end
     wait_answers();
@@ -978,6 +1535,17 @@ module bridge_tb;
     host_write(ADDRESS_CONTROL, 32'h2);
     host_read(ADDRESS_CONTROL, 32'h2);
     wait_answers();
+
+    // Port 0's apply stays busy through the reset, and both ports have
+    // staged words and an error bit.
+    pass_hold[0] = 1'b1;
+    stage_port(0, 128);
+    mask_control(32'h0000_0001);
+    stage_word(0, 9, next_mask_data());
+    stage_port(1, 10, 0);
+    mask_control(32'h0000_0002);
+    check_masks("before the reg reset");
+
     truncated_before = bad_packets + skipped_words;
     for (int i = 0; i < 4; i++)
       static_reads();
@@ -985,12 +1553,19 @@ module bridge_tb;
     reg_reset_phase = 1'b1;
     reg_kill = 1'b1;
     mark_lossy(0);
+    // Staging writes wait in the chip and are executed after the reset.
+    reg_reset_masks();
+    for (int word = 100; word < 104; word++)
+      stage_word(1, word, next_mask_data());
     #300;
     reg_kill = 1'b0;
     @(negedge reg_reset);
     #1000 reg_reset_phase = 1'b0;
     host_read(ADDRESS_CONTROL, 32'h3);
     wait_answers();
+    check_masks("after the reg reset");
+    end_pass(0);
+    check_masks("pass ended after the reg reset");
     if (port_enable != 2'b11)
       fail($sformatf("port_enable %b after a reg reset", port_enable));
     if (bad_packets + skipped_words != truncated_before)
@@ -1021,6 +1596,84 @@ module bridge_tb;
     @(negedge dut.event_reset_core);
     @(posedge core_clk);
     event_eager = 1'b0;
+
+    // MASKS
+    $display("%0t masks", $time);
+    foreach (repeated_words[i])
+      stage_word(1, repeated_words[i], next_mask_data());
+    foreach (beside_window[i])
+      host_write(beside_window[i], next_mask_data());
+    host_write(ADDRESS_MASK_STAGED, 32'h80);
+    host_write(ADDRESS_MASK_STAGED + 16'h10, 32'hFF);
+    host_write(ADDRESS_MASK_CONTROL, 32'hFFFF_FCFC);
+    for (int address = 'h100; address < 'h200; address++)
+      host_read(16'(address), 32'h0);
+    check_masks("distinct words, other addresses and the whole window read");
+
+    // Refusals and clears
+    mask_control(32'h0000_0001);
+    check_masks("apply with no words staged");
+    mask_control(32'h0000_0101);
+    check_masks("clear and refused apply in one write");
+    mask_control(32'h0000_0200);
+    check_masks("clear of the other port");
+    mask_control(32'h0000_0100);
+    check_masks("clear");
+    mask_control(32'h0000_0002);
+    check_masks("apply of port 1 with a few words");
+
+    // Busy port 0 refuses, port 1 goes on
+    stage_port(0, 128);
+    stage_port(1, 60);
+    pass_hold[0] = 1'b1;
+    mask_control(32'h0000_0001);
+    check_masks("apply of port 0");
+    stage_word(0, 5, next_mask_data());
+    mask_control(32'h0000_0001);
+    stage_missing(1);
+    check_masks("refused on the busy port, taken on the other");
+    pass_hold[1] = 1'b1;
+    mask_control(32'h0000_0202);
+    check_masks("clear and apply of port 1 in one write");
+    end_pass(1);
+    check_masks("port 1 switched with port 0 busy");
+    end_pass(0);
+    check_masks("port 0 switched, error kept");
+
+    // An incomplete map is kept, so the last word completes it
+    stage_port(0, 127);
+    pass_hold[0] = 1'b1;
+    mask_control(32'h0000_0101);
+    check_masks("apply with 127 words");
+    stage_missing(0);
+    mask_control(32'h0000_0101);
+    check_masks("apply once the last word is written");
+    mask_control(32'h0000_0002);
+    stage_port(1, 128);
+    pass_hold[1] = 1'b1;
+    mask_control(32'h0000_0002);
+    check_masks("error kept through an accepted apply");
+    end_pass(0);
+    end_pass(1);
+    check_masks("both switched");
+
+    // Both ports in one write
+    stage_port(0, 128);
+    stage_port(1, 128);
+    pass_hold = 2'b11;
+    mask_control(32'h0000_0303);
+    check_masks("apply of both ports in one write");
+    end_pass(1);
+    check_masks("port 1 switched alone");
+    end_pass(0);
+    stage_port(0, 128);
+    stage_port(1, 50);
+    pass_hold[0] = 1'b1;
+    mask_control(32'h0000_0003);
+    check_masks("apply of both ports with port 1 incomplete");
+    end_pass(0, 0);
+    mask_control(32'h0000_0300);
+    check_masks("last switch");
 
     // END OF TRAFFIC
     $display("%0t waiting for the last pages", $time);
@@ -1068,6 +1721,15 @@ module bridge_tb;
       fail("txe_n never refused a word");
     if (pages_rewound == 0)
       fail("no page was sent again after the bridge reset");
+    if (mask_checks < 25 || solo_mask_checks < 23)
+      fail($sformatf("only %0d mask checks and %0d on the lone register file ran", mask_checks,
+                     solo_mask_checks));
+    for (int port = 0; port < 2; port++)
+      if (selection_steps[port] != applies_taken[port])
+        fail($sformatf("port %0d selection stepped %0d times for %0d applies taken", port,
+                       selection_steps[port], applies_taken[port]));
+    if (mask_writes_due.size() != 0)
+      fail($sformatf("%0d staging writes never reached the write bus", mask_writes_due.size()));
 
     bridge_tb_dpi_counts(dpi_pages, dpi_registers, dpi_events, dpi_bad);
     if (dpi_pages != good_pages || dpi_registers != good_registers || dpi_events != good_events)
@@ -1084,6 +1746,10 @@ module bridge_tb;
              bridge.words_dropped, bridge.words_read);
     $display("first-cycle checks %0d, longest write run with a command waiting %0d words",
              first_cycle_checks, longest_wait);
+    $display("masks: %0d staging writes on the bus, %0d lost in the bridge reset, %0d refused",
+             mask_writes_seen, mask_writes_lost, mask_refusals);
+    $display("masks: applies taken %0d and %0d, %0d checks, %0d on the lone register file",
+             applies_taken[0], applies_taken[1], mask_checks, solo_mask_checks);
     if (errors != 0)
       $fatal(1, "bridge_tb: %0d errors", errors);
     $display("bridge_tb: PASS");

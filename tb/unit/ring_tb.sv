@@ -4,7 +4,8 @@
 module ring_tb;
 
   localparam int          SLOTS        = 8192;
-  localparam int          MAX_USED     = 8064;
+  localparam int          MAX_USED     = 8000;      // body bits, coded-format version 2
+  localparam int          HEADER_WORDS = 6;
   localparam logic [31:0] NONE         = 32'hFFFF_FFFF;
   localparam real         WRITE_TARGET = 3.8;       // Gb/s
   localparam real         DRAIN_TARGET = 2.2;
@@ -217,13 +218,13 @@ module ring_tb;
   function automatic logic [31:0] page_word(input int unsigned serial, input int used, input int index);
     case (index)
       0:       return serial;
-      3:       return {18'd0, serial[0], 13'(used)};
+      3:       return {17'd0, serial[1] && !serial[0], serial[0], 13'(used)};
       default: return mix(serial, index);
     endcase
   endfunction
 
   function automatic int page_length(input int used);
-    return 4 + (used + 31) / 32;
+    return HEADER_WORDS + (used + 31) / 32;
   endfunction
 
   // SOURCE
@@ -291,13 +292,13 @@ module ring_tb;
 
   function automatic int pick_used(input size_t size);
     case (size)
-      FULL:    return 7963 + int'($urandom % 84);
+      FULL:    return 7899 + int'($urandom % 84);
       TINY:    return 6 + int'($urandom % 27);
       default: begin
         case ($urandom % 8)
           0:       return 0;
           1:       return MAX_USED;
-          2:       return 32 * int'($urandom % 253);
+          2:       return 32 * int'($urandom % (MAX_USED / 32 + 1));
           default: return int'($urandom % (MAX_USED + 1));
         endcase
       end
@@ -472,6 +473,37 @@ module ring_tb;
     wait_drained(2000);
     #5us;
     wait_status(next_number, next_number, next_number, "basic");
+  endtask
+
+  // Boundary fills one page at a time with the drain idle in between, so
+  // every SRAM read in the window belongs to the page in hand.
+  localparam int BOUNDARY_USED [12] = '{0, 1, 31, 32, 33, 64, 65, 4000, 7968, 7969, 7999, 8000};
+
+  task automatic phase_lengths();
+    longint reads_before;
+    longint reads;
+    int     drained_before;
+    $display("page lengths: %0d header words and ceil(used/32) body words", HEADER_WORDS);
+    source_rate = 1.0;
+    sink_rate   = 1.0;
+    foreach (BOUNDARY_USED[i]) begin
+      wait_drained(200);
+      #2us;
+      reads_before   = model0.reads + model1.reads;
+      drained_before = packets;
+      send_page(BOUNDARY_USED[i]);
+      wait_drained(200);
+      #2us;
+      reads = model0.reads + model1.reads - reads_before;
+      if (packets != drained_before + 1)
+        fail($sformatf("used %0d: %0d packets drained", BOUNDARY_USED[i], packets - drained_before));
+      if (reads != longint'(page_length(BOUNDARY_USED[i])))
+        fail($sformatf("used %0d: the drain read %0d words, expected %0d", BOUNDARY_USED[i], reads,
+                       page_length(BOUNDARY_USED[i])));
+    end
+    $display("page lengths: %0d fills from 0 to %0d bits drained at their lengths", $size(BOUNDARY_USED),
+             MAX_USED);
+    sink_rate = 0.6875;
   endtask
 
   task automatic phase_throughput();
@@ -768,6 +800,7 @@ module ring_tb;
       release_after(reg_reset, reg_clk);
     join
     phase_basic();
+    phase_lengths();
     phase_throughput();
     phase_ack_rules();
     phase_bridge_reset();
