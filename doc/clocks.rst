@@ -251,6 +251,12 @@ delay posedge A -> posedge B``), so the check compares that figure with the smal
 of the pair's crossings. A path between two clocks that share no crossing in the table
 (for example rx0 and sram) is a fault.
 
+nextpnr has no arc from the write clock of a distributed RAM (DPR16X4) to its read data,
+so the check counts such a RAM as a crossing of two domains when its read data reach a
+register of the other domain through logic alone, and a row of the table must claim it.
+Its data are bounded by the protocol around the RAM (the Gray pointers of a FIFO or the
+mask selection), not by a routed delay.
+
 Hold
 ----
 

@@ -213,6 +213,7 @@ def read_routed(path, clock_domains, crossing_domains):
 
     clock_pins = {}
     memories = []
+    lut_rams = []
     types = {}
     for name, cell in module.get("cells", {}).items():
         types[name] = cell.get("type")
@@ -226,9 +227,13 @@ def read_routed(path, clock_domains, crossing_domains):
             domains = sorted(set(pins.values()) & crossing_domains)
             if len(domains) > 1:
                 memories.append((name, cell["type"], domains))
+        if cell.get("type") == "TRELLIS_COMB" and cell.get("parameters", {}).get("MODE") == "DPRAM":
+            if "WCK" not in pins:
+                raise CheckError(f"{path}: LUT RAM {name} has no write clock on a global clock net")
+            lut_rams.append((name, pins["WCK"]))
     if not clock_pins:
         raise CheckError(f"{path}: no cell has a pin on a global clock net")
-    return clock_pins, memories, types
+    return clock_pins, memories, lut_rams, types
 
 
 # SDF TIMING GRAPH
@@ -297,9 +302,8 @@ def read_sdf(path):
     return arcs, wires, checks
 
 
-def analyse(arcs, wires, checks, clock_pins, types):
-    # Arrival times per launch domain, as nextpnr computes them: clock-to-output at a
-    # register, then cell and routing delays to the data pin of a register, plus setup.
+def timing_graph(arcs, wires, clock_pins):
+    # A cell arc from a clock pin starts a path, so the graph stops at every register
     successors = defaultdict(list)
     indegree = defaultdict(int)
     starts = []
@@ -315,6 +319,30 @@ def analyse(arcs, wires, checks, clock_pins, types):
             continue
         successors[(driver, pin)].append(((sink, sink_pin), delay))
         indegree[(sink, sink_pin)] += 1
+    return successors, indegree, starts
+
+
+def setup_checks(checks, clock_pins, types):
+    setups = {}
+    for cell, data, clock, setup in checks:
+        domain = clock_pins.get(cell, {}).get(clock)
+        if domain is None:
+            continue
+        # nextpnr 0.11.1 checks a block RAM's RSTB against CLKA, but the yosys
+        # mapping makes RSTB the reset of the read port on CLKB, so we take the
+        # port's own clock and keep nextpnr's for the comparison with its log.
+        actual = domain
+        if types.get(cell) == "DP16KD" and data in ("RSTA", "RSTB"):
+            actual = clock_pins.get(cell, {}).get("CLK" + data[-1], domain)
+        key = (cell, data, domain, actual)
+        setups[key] = max(setups.get(key, 0.0), setup)
+    return setups
+
+
+def analyse(arcs, wires, checks, clock_pins, types):
+    # Arrival times per launch domain, as nextpnr computes them: clock-to-output at a
+    # register, then cell and routing delays to the data pin of a register, plus setup.
+    successors, indegree, starts = timing_graph(arcs, wires, clock_pins)
 
     arrival = defaultdict(dict)
     for node, domain, delay, cell in starts:
@@ -340,26 +368,42 @@ def analyse(arcs, wires, checks, clock_pins, types):
     if visited != len(nodes):
         raise CheckError(f"timing graph has a combinational loop ({len(nodes) - visited} pins left)")
 
-    setups = {}
-    for cell, data, clock, setup in checks:
-        domain = clock_pins.get(cell, {}).get(clock)
-        if domain is None:
-            continue
-        # nextpnr 0.11.1 checks a block RAM's RSTB against CLKA, but the yosys
-        # mapping makes RSTB the reset of the read port on CLKB, so we take the
-        # port's own clock and keep nextpnr's for the comparison with its log.
-        actual = domain
-        if types.get(cell) == "DP16KD" and data in ("RSTA", "RSTB"):
-            actual = clock_pins.get(cell, {}).get("CLK" + data[-1], domain)
-        key = (cell, data, domain, actual)
-        setups[key] = max(setups.get(key, 0.0), setup)
-
     endpoints = []
-    for (cell, data, modelled, capture), setup in setups.items():
+    for (cell, data, modelled, capture), setup in setup_checks(checks, clock_pins, types).items():
         for launch, (time, source) in arrival.get((cell, data), {}).items():
             endpoints.append({"cell": cell, "pin": data, "launch": launch, "capture": capture,
                               "modelled": modelled, "delay": time + setup, "source": source})
     return endpoints
+
+
+def lut_ram_memories(lut_rams, arcs, wires, checks, clock_pins, types, crossing_domains):
+    # nextpnr has no arc from WCK to the read data of a DPR16X4, so a LUT RAM written
+    # in one domain and read in another shows no cross-domain path. We follow its read
+    # data through logic to the registers it reaches and take their domains as read ports.
+    successors, _, _ = timing_graph(arcs, wires, clock_pins)
+    captures = defaultdict(set)
+    for cell, data, _, capture in setup_checks(checks, clock_pins, types):
+        captures[(cell, data)].add(capture)
+    outputs = defaultdict(set)
+    for cell, _, output, _ in arcs:
+        outputs[cell].add(output)
+
+    memories = []
+    for name, write in lut_rams:
+        reached = set()
+        pending = [(name, output) for output in outputs[name]]
+        seen = set(pending)
+        while pending:
+            node = pending.pop()
+            reached |= captures.get(node, set())
+            for target, _ in successors.get(node, ()):
+                if target not in seen:
+                    seen.add(target)
+                    pending.append(target)
+        domains = sorted(({write} | reached) & crossing_domains)
+        if len(domains) > 1:
+            memories.append((name, "LUT RAM", domains))
+    return memories
 
 
 # NEXTPNR LOG
@@ -429,7 +473,7 @@ def attribute(endpoints, memories, crossings):
         if owner is None:
             unlisted_memories.append((name, kind, domains))
         else:
-            owner["memories"].append(name)
+            owner["memories"].append(kind)
     return unlisted, unlisted_memories
 
 
@@ -451,9 +495,10 @@ def main():
         read_map(args.map, crossings)
         read_absent(args.absent, crossings)
         crossing_domains = {domain for crossing in crossings for domain in crossing["domains"]}
-        clock_pins, memories, types = read_routed(args.routed, clock_domains, crossing_domains)
+        clock_pins, memories, lut_rams, types = read_routed(args.routed, clock_domains, crossing_domains)
         arcs, wires, checks = read_sdf(args.sdf)
         endpoints = analyse(arcs, wires, checks, clock_pins, types)
+        memories += lut_ram_memories(lut_rams, arcs, wires, checks, clock_pins, types, crossing_domains)
         logged = log_pairs(args.log, clock_domains)
     except (OSError, ValueError, KeyError, CheckError) as error:
         print(f"crossing_check: {error}", file=sys.stderr)
@@ -511,7 +556,10 @@ def main():
         bound = crossing["bound"]
         bound_text = f"{bound:4.1f}" if bound is not None else "none"
         exists = bool(found or crossing["memories"])
-        detail = f"{len(found)} endpoints" + (f", {len(crossing['memories'])} RAMs" if crossing["memories"] else "")
+        block_rams = sum(1 for kind in crossing["memories"] if kind != "LUT RAM")
+        lut_ram_count = len(crossing["memories"]) - block_rams
+        detail = (f"{len(found)} endpoints" + (f", {block_rams} RAMs" if block_rams else "")
+                  + (f", {lut_ram_count} LUT RAMs" if lut_ram_count else ""))
         if "absent" in crossing:
             if exists:
                 verdict = "FAIL, listed absent but found"

@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import json
 import os
 import shutil
 import subprocess
@@ -29,8 +30,16 @@ def build(cases, scratch):
     if pnr.returncode != 0:
         raise RuntimeError(f"nextpnr failed: {pnr.stderr.strip()}")
 
+    # Both distributed RAMs must be LUT RAM cells, or the case proves nothing about them
+    with open(os.path.join(scratch, "routed.json"), encoding="utf-8") as handle:
+        cells = next(iter(json.load(handle)["modules"].values()))["cells"]
+    for memory in ("tag_storage", "history_storage"):
+        if not any(name.startswith(memory) and cell.get("parameters", {}).get("MODE") == "DPRAM"
+                   for name, cell in cells.items()):
+            raise RuntimeError(f"{memory} is not a LUT RAM in the routed design")
 
-def variants(cases):
+
+def variants(cases, scratch):
     def text(name):
         with open(os.path.join(cases, name), encoding="utf-8") as handle:
             return handle.read()
@@ -62,6 +71,20 @@ def variants(cases):
     yield "RAM missing from the plan", "plan+map", (
         plan.replace("ram        a, b      block RAM, no fabric path         none\n", ""),
         mapping.replace("ram   | a, b | ram_storage\n", "")), "1 dual-clock cells belong to no listed crossing"
+    yield "LUT RAM missing from the plan", "plan+map", (
+        plan.replace("tags       a, b      distributed RAM, no fabric path   none\n", ""),
+        mapping.replace("tags  | a, b | tag_storage\n", "")), "LUT RAM tag_storage"
+    yield "LUT RAM read in its own domain listed as a crossing", "plan+map", (
+        plan.replace("later      a, b", "history    a, b      distributed RAM, no fabric path   none\nlater      a, b"),
+        mapping + "history | a, b | history_storage\n"), "history (a, b): not found"
+
+    with open(os.path.join(scratch, "routed.json"), encoding="utf-8") as handle:
+        design = json.load(handle)
+    cells = next(iter(design["modules"].values()))["cells"]
+    ram = next(name for name in sorted(cells) if name.startswith("tag_storage") and "DPRAM" in name)
+    cells[ram]["connections"]["WCK"] = []
+    yield "LUT RAM without a global write clock", "routed", json.dumps(design), \
+        f"LUT RAM {ram} has no write clock"
     yield "absent crossing not listed", "absent", "", "later (a, b): not found"
     yield "present crossing listed absent", "absent", absent + "flag | a, b | wrongly listed\n", \
         "listed as absent"
@@ -97,7 +120,7 @@ def main():
         failures.append(f"the passing case fails: {passing.stdout.strip()} {passing.stderr.strip()}")
 
     cases_run = 0
-    for name, keys, contents, expected in variants(cases):
+    for name, keys, contents, expected in variants(cases, scratch):
         overrides = {}
         for key, content in zip(keys.split("+"), contents if "+" in keys else (contents,)):
             overrides[key] = os.path.join(scratch, f"variant.{key}")

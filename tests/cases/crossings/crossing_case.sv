@@ -51,6 +51,33 @@ module crossing_case (
     else read_data <= ram_storage[read_address];
   end
 
-  assign led = {flag_sync[1] ^ (^read_data), count_sync};
+  // DISTRIBUTED RAM, WRITTEN ON A AND READ ON B
+  (* ram_style = "distributed" *) logic [3:0] tag_storage [16];
+  logic [3:0] tag_write_address = '0;
+  logic [3:0] tag_read_address = '0;
+  logic [3:0] tag_read_data = '0;
+
+  always_ff @(posedge clk_a) begin
+    tag_write_address <= tag_write_address + 4'd1;
+    tag_storage[tag_write_address] <= tag_write_address ^ count_sync;
+  end
+
+  always_ff @(posedge clk_b) begin
+    tag_read_address <= tag_read_address + 4'd5;
+    tag_read_data    <= tag_storage[tag_read_address];
+  end
+
+  // DISTRIBUTED RAM, WRITTEN AND READ ON A
+  (* ram_style = "distributed" *) logic [3:0] history_storage [16];
+  logic [3:0] history_read_address = '0;
+  logic [3:0] history_read_data = '0;
+
+  always_ff @(posedge clk_a) begin
+    history_storage[tag_write_address] <= {count_sync, toggle_a};
+    history_read_address <= history_read_address + 4'd3;
+    history_read_data    <= history_storage[history_read_address];
+  end
+
+  assign led = {flag_sync[1] ^ (^read_data) ^ (^tag_read_data) ^ (^history_read_data), count_sync};
 
 endmodule

@@ -65,6 +65,12 @@ so the check fails if its timing model drifts from nextpnr's.
   lists it with a reason. A listed crossing that is found fails, so the list stays true.
 - A crossing with the bound `none` (the page EBRs) must have no fabric path.
 
+nextpnr has no timing arc from the write clock of a distributed RAM to its read data, so
+the check follows the read data of each LUT RAM cell (`TRELLIS_COMB` in `DPRAM` mode)
+through logic to the registers it reaches. A cell read in a domain other than that of its
+`WCK` pin counts as a RAM of both domains and is claimed like a block RAM, while a cell
+read only in its own write domain is no crossing.
+
 Paths from or to an I/O pin (`<async>` in nextpnr) are not crossings and are left out.
 
 nextpnr-ecp5 0.11.1 checks the RSTB pin of a block RAM against CLKA, but the yosys
