@@ -74,7 +74,9 @@ module async_fifo #(
     else read_binary_synced <= read_binary_decoded;
 
   // READ SIDE
-  assign read_valid = !read_reset && write_binary_synced != read_binary;
+  // The read reset clears both pointers at once, so read_valid needs no term
+  // of its own for it, and the reset net stays off the pointer's next value.
+  assign read_valid = write_binary_synced != read_binary;
 
   gray_counter #(.WIDTH(POINTER_BITS)) read_pointer (
     .clk       (read_clk),
