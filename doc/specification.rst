@@ -1246,8 +1246,8 @@ Logic
      - 4,000
    * - Change detector
      - 4
-     - 600
-     - 2,400
+     - 700
+     - 2,800
    * - Change compactor
      - 4
      - 4,500
@@ -1275,14 +1275,17 @@ Logic
    * - Total
      -
      -
-     - 51,400 of 83,640, 61 %
+     - 51,800 of 83,640, 62 %
 
 No unit uses a multiplier. The other figures are those of the requirements' unit table.
 The receive port synthesises to 2,213 LUTs out of context (runs/ooc-rx-core-20261221)
 against 2,000 in that table, the two-entry read FIFO included.
 The stager alone synthesises to 6,679 LUT4s (synth_ecp5, not placed) against 3,000 in that
 table, so we carry it at 6,700 until the placed image gives its figure (design review,
-R23).
+R23). With the mask copies each change detector synthesises to 701 to 706 LUT4, its 64
+DPR16X4 counted as four LUTs each (runs/full-mask-20261221), against 600 in that table,
+so we carry it at 700 (R36). The copies are in distributed RAM by a ram_style attribute,
+since yosys would otherwise put them in two EBRs a lane.
 
 Pins
 ~~~~
