@@ -1410,6 +1410,17 @@ state does not expect is an error.
   leave in sequence order, that a slot is reused only after its acknowledge, and that no
   state deadlocks. It leaves out code contents, page sizes beyond a few groups and the
   full 8,192 slots.
+- The page model also covers the mask apply of its port. The selection steps one bit at a
+  time and crosses through two flops, so a sample holds the old or the new value. The mask
+  pass runs at the next boundary ahead of a gap or flush pass that has not started, and
+  the acknowledge is set at its last visit and crosses back. Apply busy refuses staging
+  writes and applies, and a core reset loads the copy and the acknowledge from the
+  selection. It checks that every cycle a page covers was coded with the mask in its words
+  4 and 5, that no staging write lands in a copy the core can read, that busy is clear only
+  while the port codes with the selected mask, and that busy can always clear while the
+  host acknowledges. A frame and a mask pass are one visit each, so it leaves out the rest
+  of the frame in progress at an apply, the wait inside a pass, the written map, the error
+  bits and mask contents.
 
 Model findings
 ~~~~~~~~~~~~~~
@@ -1432,10 +1443,31 @@ Both models were run with ``make model-link model-page model-murphi-selftest`` (
   treats a page packet numbered at or below its last in-order packet as a duplicate.
 - The drain liveness check runs on a smaller configuration (no core reset, sequence numbers
   modulo 2), because at full size it did not finish within five minutes.
+- The mask apply as specified passes. The full combination did not fit in five minutes, so
+  the page model runs in four configurations. The full size without applies reaches 41.6 M
+  states in 81 s. The mask run, with any number of applies, one ring slot and sequence
+  numbers modulo 2, reaches 30.5 M states in 63 s. The drain liveness run reaches 4.1 M
+  states in 57 s. The apply liveness run, with one apply, a core reset, one ring slot and
+  masks told apart only by their selection, reaches 11.1 M states in 90 s.
+- Planted faults show what the apply rules guard against. A core reset that clears the
+  port's copy lets busy clear while the port codes without the mask. One that keeps the
+  acknowledge leaves busy set for good, because the copy then matches the selection and no
+  pass is ever due. An acknowledge set when the selection arrives clears busy while the old
+  copy is still in use, and a staging write accepted while busy lands in the copy that the
+  core reads. A mask pass that does not rewrite an empty page's words 4 and 5, or whose
+  visits read the old copy, leaves a page whose mask differs from the one its cycles were
+  coded with. Each trace is kept in ``tests/cases/murphi``.
+- Choices made in the mask model: a frame and a mask pass are one visit each, the
+  detector reads the copy in the admission cycle, and a staging write writes the whole
+  copy in one step. A mask identity names a copy rather than its contents. With
+  one bank pair the model cannot tell an acknowledge at the first visit of a pass from one
+  at its last.
 
 What the models leave out: the second port, more than one bank pair, write queues shared by
 8 banks with real word counts, code contents and packet layout, skid addresses and Gray codes,
-sram-domain resets, register traffic and the detection timers. Each counterexample is kept
+sram-domain resets, register traffic and the detection timers, the frame in progress at an
+apply and the wait inside a mask pass, the written map and the mask error bits, and a
+second apply in the liveness run. Each counterexample is kept
 in ``tests/cases/murphi`` and re-run by the self-test.
 
 Verification plan

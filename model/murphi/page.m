@@ -14,8 +14,12 @@ const
   SEQUENCE_MODULUS : 4;
   CORE_RESETS : 1;
   CHECK_DRAIN : 0;       -- the drain liveness run uses 1 and no core reset
+  CHECK_APPLY : 0;       -- the apply liveness run uses 1
   HOST_BY_NUMBER : 1;    -- 0 the host drops repeats of the bank's latest pages only
   MASK_APPLIES : 1;      -- 0 the host never applies a mask, every selection stays 00
+  MASK_IDENTITIES : 1;   -- 0 every mask counts as the same, for the liveness runs
+  APPLY_LIMIT : 0;       -- applies per run for the liveness runs, 0 no limit
+  CHANGE_FRAMES : 1;     -- 0 only a bank's first frame after a reset has changes
 
   -- Planted faults for make model-murphi-selftest, 0 in the real model:
   -- 1 gap pass admitted without the other half free
@@ -24,10 +28,12 @@ const
   -- 4 drain skips the cut page after a bridge reset
   -- 5 flush reader does not check that an entry's page is still queued
   -- 6 mask pass leaves the mask words of an empty opened page alone
-  -- 7 core reset loads copy 0 (selection 11) instead of following the selection
+  -- 7 core reset clears the port's copy to 00 instead of following the selection
   -- 8 staging write accepted while the apply is busy
   -- 9 mask pass visit reads the copy in force before the pass
   -- 10 core reset loads the copy from the selection but keeps the acknowledge
+  -- 11 apply accepted while busy
+  -- 12 acknowledge set when the selection arrives, ahead of the mask pass
   BREAK : 0;
 
 type
@@ -113,6 +119,7 @@ var
   host_sequence : array [bank_t] of sequence_t;
 
   core_resets : 0..CORE_RESETS;
+  applies : 0..APPLY_LIMIT;
 
   -- mask selection, register file side
   selection : selection_t;
@@ -148,7 +155,7 @@ end;
 
 function mask_of(s : selection_t) : mask_t;
 begin
-  if !in_force(s) then return 0; endif;
+  if MASK_IDENTITIES = 0 | !in_force(s) then return 0; endif;
   return 1 + active_copy(s);
 end;
 
@@ -236,7 +243,6 @@ var h : half_t;
 begin
   h := current[b];
   assert half_state[b][h] = OPEN "closing a page that is not open";
-  assert !isundefined(page_mask[b]) "page closed without a mask";
   half_state[b][h] := CLOSING;
   if BREAK = 2 then
     half_state[b][h] := QUEUED;
@@ -377,14 +383,20 @@ begin
   reader_page.half := h;
 end;
 
+-- The first frame after a reset is a literal against a zero prior word.
+function forced_literal(b : bank_t; g : group_t) : boolean;
+begin
+  if isundefined(page_mask[b]) then return g = CHANGE; endif;
+  return g = IDLE | CHANGE_FRAMES = 1;
+end;
+
 -- CORE CLOCK
 ruleset visit : visit_t; group0 : group_t; group1 : group_t do
   rule "core cycle"
     (visit = FRAME | (group0 = IDLE & group1 = IDLE)) &
     (visit = NONE | BREAK = 3 | !flight_valid) &
     (visit = NONE | (visit = MASK_PASS) = mask_due()) &
-    (visit != FRAME | (group0 = CHANGE | !isundefined(page_mask[0])) &
-                      (group1 = CHANGE | !isundefined(page_mask[1]))) &
+    (visit != FRAME | forced_literal(0, group0) & forced_literal(1, group1)) &
     admitted(visit)
   ==>
   begin
@@ -415,13 +427,13 @@ ruleset visit : visit_t; group0 : group_t; group1 : group_t do
       flight_visit := visit;
       flight_group[0] := group0;
       flight_group[1] := group1;
-      if BREAK = 9 then flight_mask := mask_of(port_copy); endif;
+      flight_mask := mask_of(port_copy);
       if visit = MASK_PASS then
         -- one bank pair, so the first visit of the pass is also its last
         port_copy := selection_seen;
         acknowledge := selection_seen;
+        if BREAK != 9 then flight_mask := mask_of(port_copy); endif;
       endif;
-      if BREAK != 9 then flight_mask := mask_of(port_copy); endif;
     endif;
   end;
 end;
@@ -466,7 +478,7 @@ begin
   undefine reader_page;
 
   -- the copy and acknowledge follow the selection, a due pass is dropped
-  if BREAK = 7 then port_copy := 3; else port_copy := selection_seen; endif;
+  if BREAK = 7 then port_copy := 0; else port_copy := selection_seen; endif;
   if BREAK != 10 then acknowledge := selection_seen; endif;
 end;
 
@@ -627,20 +639,23 @@ end;
 -- REGISTER FILE AND HOST
 -- A refused staging write or apply changes nothing but the error bit, which
 -- is not modelled, so only accepted ones are rules.
-rule "host writes staging word" MASK_APPLIES = 1 & (!busy() | BREAK = 8) ==>
+rule "host writes staging mask" MASK_APPLIES = 1 & (!busy() | BREAK = 8) ==>
 begin
   if core_reads(staging_copy(selection)) then
     error "staging copy written while the core can read it";
   endif;
 end;
 
-rule "host applies mask" MASK_APPLIES = 1 & !busy() ==>
+rule "host applies mask" MASK_APPLIES = 1 & (!busy() | BREAK = 11) &
+  (APPLY_LIMIT = 0 | applies < APPLY_LIMIT)
+==>
 begin
   selection := next_selection(selection);
+  if APPLY_LIMIT > 0 then applies := applies + 1; endif;
 end;
 
 -- Each synchroniser bit samples its source on its own, so a sample taken
--- while one bit changes holds the old or the new value.
+-- while one bit changes holds the old or the new value. Bit b weighs b + 1.
 ruleset bit : 0..1 do
   rule "selection bit crosses"
     (selection / (bit + 1)) % 2 != (selection_seen / (bit + 1)) % 2
@@ -651,6 +666,7 @@ ruleset bit : 0..1 do
     else
       selection_seen := selection_seen + (bit + 1);
     endif;
+    if BREAK = 12 then acknowledge := selection_seen; endif;
   end;
 
   rule "acknowledge bit crosses"
@@ -670,6 +686,7 @@ startstate "board reset"
 begin
   epoch := 0;
   core_resets := 0;
+  applies := 0;
   for b : bank_t do
     current[b] := 0;
     used[b] := 0;
@@ -729,8 +746,9 @@ invariant "selection samples never mix two steps"
   selection_seen != 2 & acknowledge_seen != 2;
 invariant "apply busy clear while the core codes another selection"
   busy() | port_copy = selection;
-liveness "flushed pages reach the host and apply busy clears" CHECK_DRAIN = 0 |
-  !busy() & ring_count = 0 & normal_count = 0 & urgent_count = 0 & !reader_busy &
+liveness "flushed pages reach the host" CHECK_DRAIN = 0 |
+  ring_count = 0 & normal_count = 0 & urgent_count = 0 & !reader_busy &
   forall b : bank_t do forall h : half_t do
     half_state[b][h] = FREE | half_state[b][h] = OPEN
   end end;
+liveness "apply busy clears" CHECK_APPLY = 0 | !busy();

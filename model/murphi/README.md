@@ -4,13 +4,14 @@ We check two protocols in Murphi with rumur before their RTL is written. The
 link model covers one cable port from the emulator to the core's reads of the
 skid buffer. The page model follows one port's bank pair cycle by cycle from
 admission through the page stager, the flush reader, the ring and the drain
-to the host. Each model states its sizes as constants at the top, and the
+to the host, together with the apply of a new per-signal mask. Each model
+states its sizes as constants at the top, and the
 `BREAK` constant plants the faults that the self-test expects to be caught.
 
 | Target | Runs | In |
 |---|---|---|
 | `make model-link` | link model, safety, deadlock and liveness | `make model` |
-| `make model-page` | page model with a core reset, then the smaller drain liveness run | `make model` |
+| `make model-page` | page model at full size without mask applies, the mask run, then the drain and apply liveness runs | `make model` |
 | `make model-murphi-selftest` | planted faults and the kept counterexamples, each must fail with its own message | `make model` |
 | `make model-murphi-syntax` | rumur generation and C compile of both models, no run | `make lint` |
 
@@ -98,6 +99,26 @@ queue writes one entry to the page RAM. The flush reader, the free-half
 returns, the drain, the bridge reset and the host are separate rules, so
 their order against the core cycles is free.
 
+The mask apply adds the register file's 2-bit selection (00, then 01 and 11
+in turn) and the acknowledge as it arrives through its synchroniser. Apply
+busy is the two differing. The host may write the staging copy or apply
+whenever busy is clear. Each bit of the selection and of the acknowledge
+crosses in its own step, so a sample taken while a bit changes holds the old
+or the new value. On the core side the model keeps the synchronised
+selection, the port's copy and the acknowledge. When the synchronised
+selection differs from the copy, the pair's next visit must be a mask pass,
+so no frame, gap pass or flush pass goes before it, and the pass waits like
+any pass for the other half of both banks to be free. The pass visit adopts
+the selection and sets the acknowledge. A core reset drops a due pass and
+loads the copy and the acknowledge from the synchronised selection.
+
+Every visit carries the mask identity that the detector reads at admission,
+which is none for selection 00 and otherwise the active copy. The coder keeps
+the identity of each bank's open page (words 4 and 5, undefined until the
+header is written) and of its pending run. A mask pass closes a page with
+codes or a pending run, rewrites the mask of an empty page whose header is
+written, and leaves a bank alone whose header is not yet written.
+
 We had to decide the following where the design is silent:
 
 - A write queue entry stands for a group's words, an open header, a close
@@ -122,6 +143,19 @@ We had to decide the following where the design is silent:
 - The host drops every page packet whose packet number is not the next in
   order, and acknowledges all pages received in order. The ACK write is one
   step.
+- A frame is one visit of the bank pair, so every visit ends a frame, and a
+  mask pass is a single visit that is both its first and its last. The copy
+  is adopted and the acknowledge set in the step that issues it.
+- The detector reads the mask copy in the admission step, together with the
+  coder state, and the mask then travels with the visit.
+- The first frame of a bank after a reset has changes (the forced literal),
+  so a bank never holds a pending run before its header is written.
+- A staging write is one step for the whole staging copy. The written map
+  and the mask error bits are not modelled, and a refused write or apply is
+  no step.
+- A mask identity names the copy, not its contents. A copy is never written
+  while the core can read it (checked below), so its contents are fixed for
+  as long as it is active.
 
 Checks:
 
@@ -133,12 +167,34 @@ Checks:
 - each bank's pages reach the host in sequence order, none lost or
   repeated, and every epoch starts at sequence 0
 - no queue overflows, and no deadlock (stuttering check)
+- every cycle coded into a page, the cycles of a pending run included, was
+  coded with the mask that the page's words 4 and 5 hold, and a pending run
+  never spans two masks
+- no staging write lands in a copy that the port's copy or the synchronised
+  selection makes active
+- apply busy is clear only while the port codes with the register file's
+  selection
+- a synchronised sample of the selection or the acknowledge never mixes two
+  steps
 - in the drain run, from every reachable state the ring, the flush queues
   and the stager can empty (rumur `liveness`)
+- in the apply run, from every reachable state apply busy can clear, which
+  takes the host's acknowledges when the ring is full (rumur `liveness`)
 
-The drain liveness proof takes most of the run time, so it runs with no core
-reset and with sequence numbers modulo 2, and the main run carries the
-property switched off (`CHECK_DRAIN=0`).
+The whole combination does not fit in five minutes, so `make model-page`
+runs four configurations:
+
+| Run | Mask applies | Leaves out |
+|---|---|---|
+| page | none (`MASK_APPLIES=0`) | the mask apply |
+| page-mask | any number | the second ring slot, sequence numbers beyond modulo 2 |
+| page-drain | none | the mask apply, the core reset, sequence numbers beyond modulo 2, the apply liveness |
+| page-apply | one per run (`APPLY_LIMIT=1`) | the second apply (a swap of copies), the second ring slot, sequence numbers, mask identities (`MASK_IDENTITIES=0`), the drain liveness |
+
+The liveness proofs run on one thread after the search, so they take most of
+their run time. The mask run's stuttering check is weaker than the full
+run's, because an apply is a way out of any state with busy clear. The full
+run and the two liveness runs cover deadlock.
 
 ## Findings
 
@@ -169,6 +225,24 @@ unacknowledged, and a bridge reset sends the old page again after the new
 one. The host must drop it by packet number. The trace is in
 `page-host-epoch-duplicate.txt`.
 
+The mask apply as specified passes. The planted faults show what its rules
+guard against, and their traces are kept in `tests/cases/murphi/`:
+
+- The core reset must load both the copy and the acknowledge from the
+  synchronised selection. A copy cleared to 00 lets apply busy clear while
+  the port codes without the mask (`page-mask-reset-clears-copy.txt`), and an
+  acknowledge kept through the reset leaves busy set for good, since the
+  copy then matches the selection and no pass is ever due
+  (`page-mask-reset-keeps-acknowledge.txt`).
+- The acknowledge must wait for the mask pass. Set when the selection
+  arrives, it clears busy while the port still codes with the old copy
+  (`page-mask-early-acknowledge.txt`).
+- A staging write accepted while busy lands in the copy that the core reads
+  until its pass (`page-mask-write-while-busy.txt`).
+
+With one bank pair the pass's first visit is also its last, so the model
+cannot tell an acknowledge at the first visit of a pass from one at its last.
+
 ## Planted faults
 
 | Run | Fault | Expected |
@@ -185,18 +259,37 @@ one. The host must drop it by packet number. The trace is in
 | page-unchecked-entry | flush reader does not check the entry's page is queued | flush reader read a page that is not queued |
 | page-urgent-fifo, page-normal-fifo | flush queues as written | queue overflow |
 | page-host-by-key | host keeps only the latest epoch per bank | page of an older epoch |
+| page-mask-no-rewrite | mask pass leaves the mask words of an empty page alone | page mask is not the mask of every cycle it covers |
+| page-mask-reset-clears-copy | core reset clears the port's copy to 00 | apply busy clear while the core codes another selection |
+| page-mask-write-while-busy | staging write accepted while busy | staging copy written while the core can read it |
+| page-mask-pass-old-copy | mask pass visit reads the copy in force before the pass | page mask is not the mask of every cycle it covers |
+| page-mask-reset-keeps-acknowledge | core reset keeps the acknowledge | liveness "apply busy clears" violated |
+| page-mask-apply-while-busy | apply accepted while busy | selection samples never mix two steps |
+| page-mask-early-acknowledge | acknowledge set when the selection arrives | apply busy clear while the core codes another selection |
+| page-apply-small | the acknowledge fault's configuration without the fault | pass |
+
+The page faults up to page-host-by-key run without mask applies. The mask
+faults run at the mask run's size, and the acknowledge fault in a small
+liveness configuration in which only a bank's first frame after a reset has
+changes (`CHANGE_FRAMES=0`).
 
 ## Results
 
 Runs of `make model-link model-page model-murphi-selftest` on the 15-core
-build machine:
+build machine, shared with other jobs (load average 3 to 8):
 
 | Run | Threads | States | Rules fired | Time |
 |---|---|---|---|---|
-| link | 12 | 1,080,564 | 5,862,120 | 5 s |
-| page | 12 | 41,608,904 | 199,506,328 | 77 s |
-| page-drain | 12 | 4,132,524 | 18,747,136 | 54 s |
-| 14 self-test runs | 1 | 9 to 1,784,098 each | | about 90 s in all |
+| link | 12 | 1,080,564 | 5,862,120 | 3 s |
+| page | 12 | 41,612,383 | 199,518,249 | 81 s |
+| page-mask | 12 | 30,537,102 | 155,373,612 | 63 s |
+| page-drain | 12 | 4,132,531 | 18,747,146 | 57 s |
+| page-apply | 12 | 11,079,111 | 57,961,723 | 90 s |
+| 22 self-test runs | 1 | 6 to 1,597,844 each | | about 150 s in all |
+
+At a load average of 12 to 20 the four page runs took 149, 90, 60 and 97 s.
+With two applies per run the apply liveness run reaches 20,294,643 states
+and took 226 s at that load, too close to the limit to keep.
 
 The self-test runs use one thread, so that the first error found does not
 depend on thread scheduling.
@@ -217,3 +310,13 @@ depend on thread scheduling.
 - Fairness: the liveness checks show that progress is reachable, not that it
   always happens.
 - More than one core reset per run, and sequence numbers beyond modulo 4.
+- The rest of the frame in progress at an apply, and the wait between the
+  first and last visits of a mask pass. Both last one visit in the model.
+- The written map, MASK_STAGED, the mask error bits, and the reg and bridge
+  resets of the register file, which keep the selection and the
+  acknowledge's synchroniser.
+- Mask contents and the detector rule. A mask identity names a copy, so two
+  periods in which one copy is active are told apart only by the cycles
+  coded under the other copy between them.
+- The write-to-read timing of the mask copies, which is a delay bound of the
+  crossing rather than an order.
