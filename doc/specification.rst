@@ -745,7 +745,8 @@ Past admission nothing stalls, so no per-bank state is
 read twice within 32 cycles. It inserts a gap pass before a frame with frame_gap, a
 flush pass after flush_request, at the first frame boundary with flush_frames_due low,
 and a mask pass at the first frame boundary at which the synchronised mask selection
-differs from the port's copy. While the flush waits, frames go on being admitted, and none
+differs from the port's copy, one core cycle after the synchronised selection changes,
+since that comparison is registered. While the flush waits, frames go on being admitted, and none
 once it may start. pair_ready stays low during a core reset and in the first cycle after
 it. During a core reset and in that first cycle, the visit selection and the acknowledge
 load the synchronised selection.
@@ -1587,10 +1588,12 @@ has passed.
        page reader
    * - Mask copies, selection, mask pass and header words in the coder port and stager
      - unit-coder, unit-stager
-     - planned
+     - present. 17 faults planted in copies of the coder port and 5 in the stager, each
+       caught
    * - Register window, apply, written map, refusals and error bits
-     - unit-bridge
-     - planned
+     - unit-bridge, unit-ring
+     - present. 22 faults planted in copies of the register file and upload engine and 3
+       in the drain reader, each caught
    * - Top level, applies in full-rate traffic on both ports, unmask after change, all
        signals masked, no signal masked, apply to a disabled or down port, during a flush,
        with the ring full, after RESTART, after lost staging words, core and reg resets

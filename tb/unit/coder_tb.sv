@@ -22,6 +22,26 @@ module coder_tb
     output logic                  flush_done,
     output logic [47:0]           flush_cycle,
 
+    // REGISTER SIDE
+    input  logic                  reg_clk,
+    input  logic                  core_fifo_reset,        // all-domain reset, clears both synchronisers
+    input  logic [1:0]            register_selection,     // the register file's selection flops
+    output logic [1:0]            register_acknowledge,   // acknowledge after its synchroniser
+    input  logic                  mask_write_enable,
+    input  logic                  mask_write_port,
+    input  logic                  mask_write_copy,
+    input  logic [6:0]            mask_write_word,
+    input  logic [31:0]           mask_write_data,
+    output logic [1:0]            mask_selection,         // after its synchroniser, as the port sees it
+    output logic [1:0]            mask_acknowledge,
+
+    // VISITS AT ADMISSION'S OUTPUT
+    output logic                  observed_visit_valid,
+    output logic [1:0]            observed_visit_kind,
+    output logic [4:0]            observed_visit_k,
+    output logic [1:0]            observed_visit_selection,
+    output logic [1:0]            observed_pair0_free,    // other_half_free of banks 0 and 1 as admission sees it
+
     input  logic [63:0]           stager_half_free,
     output logic [1:0]            bundle_valid,
     output logic [1:0][4:0]       bundle_k,
@@ -34,6 +54,8 @@ module coder_tb
     output logic [1:0]            bundle_open,
     output logic [1:0]            bundle_open_half,
     output logic [1:0][2:0][31:0] bundle_open_word,
+    output logic [1:0]            bundle_mask_write,
+    output logic [1:0][1:0][31:0] bundle_open_mask,
     output logic [1:0][1:0]       bundle_new_count,
     output logic [1:0][2:0][8:0]  bundle_new_address,
     output logic [1:0][2:0][31:0] bundle_new_data,
@@ -49,8 +71,28 @@ module coder_tb
 
   always_ff @(posedge core_clk) free_delay <= {free_delay[FREE_DELAY-2:0], stager_half_free};
   assign other_half_free = free_delay[FREE_DELAY-1];
+  assign observed_pair0_free = other_half_free[1:0];
+
+  // SELECTION AND ACKNOWLEDGE CROSSINGS
+  // Two flops each way, cleared only by the all-domain reset as in the core
+  logic [1:0] selection_meta, acknowledge_meta;
+
+  always_ff @(posedge core_clk or posedge core_fifo_reset) begin
+    if (core_fifo_reset) {mask_selection, selection_meta} <= '0;
+    else {mask_selection, selection_meta} <= {selection_meta, register_selection};
+  end
+
+  always_ff @(posedge reg_clk or posedge core_fifo_reset) begin
+    if (core_fifo_reset) {register_acknowledge, acknowledge_meta} <= '0;
+    else {register_acknowledge, acknowledge_meta} <= {acknowledge_meta, mask_acknowledge};
+  end
 
   coder_port #(.PORT(PORT)) dut (.*);
+
+  assign observed_visit_valid     = dut.visit_valid;
+  assign observed_visit_kind      = 2'(dut.visit_kind);
+  assign observed_visit_k         = dut.visit_k;
+  assign observed_visit_selection = dut.visit_selection;
 
   // ADMISSION AGAINST THE UNDELAYED HALF STATES
   // A visit issued in one cycle appears on the visit register in the next.
@@ -88,9 +130,11 @@ module coder_tb
             else $error("coder_tb: lane %0d reopens the closed half", lane);
           assert (bundle_close[lane] || bundle_old_count[lane] == 2'd0)
             else $error("coder_tb: lane %0d old words without a close", lane);
+          assert (!bundle_open[lane] || bundle_mask_write[lane])
+            else $error("coder_tb: lane %0d opens a page without writing words 4 and 5", lane);
         end else begin
-          assert (!bundle_close[lane] && !bundle_open[lane] && bundle_old_count[lane] == 2'd0
-                  && bundle_new_count[lane] == 2'd0)
+          assert (!bundle_close[lane] && !bundle_open[lane] && !bundle_mask_write[lane]
+                  && bundle_old_count[lane] == 2'd0 && bundle_new_count[lane] == 2'd0)
             else $error("coder_tb: lane %0d writes without a bundle", lane);
         end
       end
