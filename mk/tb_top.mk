@@ -53,12 +53,15 @@ $(TB_TOP_BUILD)/selftest/checker_selftest: tb/top/checker_selftest.cpp $(TB_TOP_
 	g++ -std=c++17 -O2 -Wall -Wextra -Werror -Imodel/include -I$$(verilator --getenv VERILATOR_ROOT)/include/vltstd \
 	  tb/top/checker_selftest.cpp $(TB_TOP_HOST) $(TB_TOP_LIB) -o $@
 
-# Every checker plant must be caught, and the clean stream must pass
-TB_TOP_PLANTS := page-bit page-dropped word-changed extra-gap frame-lost duplicate no-flush-done bad-crc
+# Every checker plant must be caught, and every clean stream must pass
+TB_TOP_PLANTS := page-bit page-dropped word-changed extra-gap frame-lost duplicate no-flush-done bad-crc \
+                 mask-unmasked mask-late mask-bit
+TB_TOP_CLEAN := none reset mask mask-reset
 
 tb-top-selftest: $(TB_TOP_BUILD)/selftest/checker_selftest
-	$< none 400 > $(TB_TOP_BUILD)/selftest/none.log
-	$< reset 400 > $(TB_TOP_BUILD)/selftest/reset.log
+	for clean in $(TB_TOP_CLEAN); do \
+	  $< $$clean 400 > $(TB_TOP_BUILD)/selftest/$$clean.log || exit 1; \
+	done
 	for plant in $(TB_TOP_PLANTS); do \
 	  $< $$plant 400 > $(TB_TOP_BUILD)/selftest/$$plant.log || exit 1; \
 	done

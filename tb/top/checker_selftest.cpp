@@ -18,6 +18,12 @@ void usb_bridge_upstream(const char* name, unsigned int word);
 void tb_check_expect(int port, int segments, int epochs);
 void tb_check_risk(int port, unsigned long long from_ps, unsigned long long to_ps);
 int tb_check_run(const char* label, int flushed, const char* dump_prefix);
+void tb_mask_write(int port, int word, unsigned int data);
+void tb_mask_apply(int port);
+int tb_mask_selection(int port, int bits);
+void tb_pass_record_on();
+void tb_core_reset_end();
+void tb_pass_start(int port, int kind, unsigned long long cycle, unsigned long long time_ps);
 }
 
 namespace {
@@ -33,7 +39,23 @@ const char* const kPlants[] = {
     "duplicate",      // one page packet sent twice
     "no-flush-done",  // the FLUSH_DONE packets left out
     "bad-crc",        // one packet with a bad CRC
+    "mask",           // clean stream with mask passes on port 0, from a pass record
+    "mask-reset",     // the same with a core reset, whose epoch opens with the mask in force
+    "mask-unmasked",  // the board leaves unmasked a signal that the host masked
+    "mask-late",      // the board's mask pass comes one frame after the recorded one
+    "mask-bit",       // an unmasked bit coded wrong while a mask is in force
 };
+
+// Port 0's masks: random signals, with bank 0 wholly masked and bank 63 not at all
+wtu::Masks random_masks(uint64_t seed) {
+  wtu::Prng prng(seed);
+  wtu::Masks masks{};
+  for (int bank = 0; bank < 64; bank++)
+    masks[bank] = prng.next() & prng.next();
+  masks[0] = ~uint64_t(0);
+  masks[63] = 0;
+  return masks;
+}
 
 void fix_crc(std::vector<uint32_t>& packet) {
   packet.back() = wtu::crc32_words(packet.data(), packet.size() - 1);
@@ -56,14 +78,50 @@ int main(int argc, char** argv) {
     return 2;
   }
 
+  // A mask plant runs with a pass record, as the RTL build has, the others without
+  const bool recorded = plant.rfind("mask", 0) == 0;
+  const bool reset = plant == "reset" || plant == "mask-reset";
+  if (recorded) {
+    tb_pass_record_on();
+    tb_core_reset_end();
+  }
+
   // Both ports send edge activity, as the emulators would
   wtu::Uploader uploader(1);
   tb_emulator_generator(0, 3, 1 << 17, 11, 0x100, frames);
   tb_emulator_generator(1, 1, 1 << 14, 12, 0x700000000ll, frames);
   uint64_t now = 0;
+  int selection = 0;
+  const wtu::Masks first_masks = random_masks(31), second_masks = random_masks(32);
+
+  auto record = [&](int port, int kind, uint64_t cycle) {
+    if (recorded)
+      tb_pass_start(port, kind, cycle, now);
+  };
+  // The host writes the staging words and applies, the register file switches, and the
+  // board runs the pass at the next frame boundary with the masks it was given
+  auto apply = [&](const wtu::Masks& host, const wtu::Masks& board, bool pass_now) {
+    for (int word = 0; word < 128; word++)
+      tb_mask_write(0, word, uint32_t(host[word / 2] >> (32 * (word & 1))));
+    tb_mask_apply(0);
+    selection = selection == 1 ? 2 : 1;
+    if (tb_mask_selection(0, selection == 1 ? 1 : 3) != 0)
+      std::printf("selftest: the host's selection did not step\n");
+    record(0, 3, uploader.coder(0).last_cycle() + 1);
+    wtu::StreamEvent event{};
+    event.kind = wtu::StreamEvent::kMask;
+    event.mask = board;
+    if (pass_now)
+      uploader.event(0, event);
+    return event;
+  };
+  wtu::StreamEvent late_pass{};
+  bool late_due = false;
+
   for (long long index = 0; index < frames; index++)
     for (int port = 0; port < 2; port++) {
-      wtu::StreamEvent event{wtu::StreamEvent::kFrame, {}, 0};
+      wtu::StreamEvent event{};
+      event.kind = wtu::StreamEvent::kFrame;
       event.frame.cycle = tb_emulator_frame_begin(port, now, 0, 0);
       std::array<uint64_t, 66> beats;
       for (int beat = 0; beat < 66; beat++)
@@ -75,25 +133,65 @@ int main(int argc, char** argv) {
       now += 250000;
       tb_emulator_frame_end(port, now, 0);
 
+      // Masks on port 0 over its second and third quarters, then none
+      if (recorded && port == 0 && index == frames / 4) {
+        wtu::Masks board = first_masks;
+        if (plant == "mask-unmasked")
+          board[5] &= board[5] - 1;
+        late_pass = apply(first_masks, board, plant != "mask-late");
+        late_due = plant == "mask-late";
+      }
+      if (recorded && port == 0 && index == frames / 2 + 7)
+        apply(second_masks, second_masks, true);
+      if (recorded && port == 0 && index == 3 * frames / 4)
+        apply(wtu::Masks{}, wtu::Masks{}, true);
+
       // A core reset loses the open pages, and both ports retrain into the new
       // epoch. The first frame after power-up follows no committed frame, so
       // no gap comes before it.
-      if (plant == "reset" && index == frames / 2 && port == 0)
-        uploader.event(0, {wtu::StreamEvent::kReset, {}, 0});
-      if (plant == "reset" && index == frames / 2)
-        uploader.event(port, {wtu::StreamEvent::kGap, {}, event.frame.cycle});
+      if (reset && index == frames / 2 && port == 0) {
+        wtu::StreamEvent reset_event{};
+        reset_event.kind = wtu::StreamEvent::kReset;
+        uploader.event(0, reset_event);
+        if (recorded)
+          tb_core_reset_end();
+      }
+      if (reset && index == frames / 2) {
+        wtu::StreamEvent gap{};
+        gap.kind = wtu::StreamEvent::kGap;
+        gap.cycle = event.frame.cycle;
+        record(port, 1, gap.cycle);
+        uploader.event(port, gap);
+      }
       if (port == 0 && index == frames / 2) {
         if (plant == "word-changed")
           event.frame.bank[17] ^= 1ull << 40;
-        if (plant == "extra-gap")
-          uploader.event(port, {wtu::StreamEvent::kGap, {}, event.frame.cycle});
+        if (plant == "extra-gap") {
+          wtu::StreamEvent gap{};
+          gap.kind = wtu::StreamEvent::kGap;
+          gap.cycle = event.frame.cycle;
+          uploader.event(port, gap);
+        }
         if (plant == "frame-lost")
           continue;
       }
-      if (port == 0 && index == frames / 2 + 1 && plant == "frame-lost")
-        uploader.event(port, {wtu::StreamEvent::kGap, {}, event.frame.cycle});
+      if (port == 0 && index == frames / 2 + 1 && plant == "frame-lost") {
+        wtu::StreamEvent gap{};
+        gap.kind = wtu::StreamEvent::kGap;
+        gap.cycle = event.frame.cycle;
+        uploader.event(port, gap);
+      }
+      // An unmasked signal of bank 17 coded wrong under the first masks
+      if (port == 0 && index == 3 * frames / 8 && plant == "mask-bit")
+        event.frame.bank[17] ^= ~first_masks[17] & (first_masks[17] + 1);
       uploader.event(port, event);
+      if (port == 0 && late_due) {
+        uploader.event(0, late_pass);
+        late_due = false;
+      }
     }
+  for (int port = 0; port < 2; port++)
+    record(port, 2, uploader.coder(port).last_cycle() + 1);
   uploader.finish();
 
   // Packets, with the plant applied
@@ -123,7 +221,7 @@ int main(int argc, char** argv) {
     for (uint32_t word : packet)
       usb_bridge_upstream("selftest", word);
 
-  if (plant == "reset") {
+  if (reset) {
     for (int port = 0; port < 2; port++) {
       tb_check_risk(port, 0, now / 2);
       tb_check_expect(port, -1, 2);
@@ -134,7 +232,8 @@ int main(int argc, char** argv) {
   }
   const int errors = tb_check_run(plant.c_str(), 1, "");
   std::printf("selftest %s: %zu pages, %d errors\n", plant.c_str(), pages, errors);
-  const bool expected = plant == "none" || plant == "reset" ? errors == 0 : errors > 0;
+  const bool clean = plant == "none" || plant == "reset" || plant == "mask" || plant == "mask-reset";
+  const bool expected = clean ? errors == 0 : errors > 0;
   std::printf("selftest %s: %s\n", plant.c_str(), expected ? "as expected" : "NOT as expected");
   return expected ? 0 : 1;
 }

@@ -51,7 +51,7 @@ std::array<Port, 2> ports;
 struct ReceivedPage {
   uint32_t number;
   size_t position;                        // upstream word index of the packet header
-  std::vector<uint32_t> payload;          // page words 0..3 and the used body words
+  std::vector<uint32_t> payload;          // page words 0..5 and the used body words
   wtu::PageHeader header;
 };
 
@@ -72,9 +72,94 @@ struct Upstream {
 bool allow_duplicates = false;
 bool allow_truncated = false;
 
+// Register answers taken from behind a packet cut short, by upstream word index
+std::set<size_t> early_answers;
+
 // A paused host leaves the words in its driver's buffer, so nothing is parsed or acknowledged
 bool host_paused = false;
 std::vector<uint32_t> paused_words;
+
+// MASKS
+// The testbench's own account of each port's staging copies, from the words it wrote, and
+// of the selection, which steps once per apply that it expects to be accepted. The register
+// file's selection, seen through a probe, picks the copy in force.
+struct MaskPort {
+  std::array<std::array<uint32_t, 128>, 2> copy{};
+  std::array<std::array<bool, 128>, 2> copy_written{};
+  int intended = 0;          // selection after the applies expected accepted: 0 is 00, 1 is 01, 2 is 11
+  int pending = 0;           // applies expected accepted and not yet seen at the register file
+  int selection = 0;         // at the register file
+  wtu::Masks in_force{};     // of the register file's selection
+  int switches = 0;
+};
+
+std::array<MaskPort, 2> mask_ports;
+
+int selection_bits(int state) { return state == 0 ? 0 : state == 1 ? 1 : 3; }
+int selection_after(int state) { return state == 1 ? 2 : 1; }
+int active_copy(int state) { return state == 1 ? 1 : 0; }
+int staging_copy(int state) { return state == 1 ? 0 : 1; }
+
+// PASS RECORD
+// Builds with probes record the first visit of every pass (kind, port, visit cycle) in
+// order, and every end of a core reset. The model then replays exactly these passes.
+enum PassKind { kPassGap = 1, kPassFlush = 2, kPassMask = 3 };
+
+struct PassRecord {
+  int epoch;                 // core resets ended before the pass, 1 after power-up
+  int kind;
+  uint64_t cycle;            // visit cycle: post-gap cycle, or last coded cycle + 1
+  uint64_t time_ps;
+  wtu::Masks masks;          // mask pass: the masks it brings into force
+};
+
+bool passes_recorded = false;
+int core_epochs = 0;
+std::array<std::vector<PassRecord>, 2> pass_records;
+std::map<int, std::array<wtu::Masks, 2>> epoch_masks;   // masks in force as each epoch starts
+
+// Mask in force over the cycles of one epoch of one port
+struct MaskTimeline {
+  wtu::Masks initial{};
+  std::vector<std::pair<uint64_t, wtu::Masks>> changes;   // from this cycle on
+
+  const wtu::Masks& at(uint64_t cycle) const {
+    const wtu::Masks* masks = &initial;
+    for (const auto& change : changes)
+      if (change.first <= cycle)
+        masks = &change.second;
+    return *masks;
+  }
+};
+
+// Epoch counter of an 8-bit epoch number seen in the pages, the newest that matches
+int epoch_counter(uint8_t epoch) {
+  for (int counter = core_epochs; counter > 0; counter--)
+    if (uint8_t(counter) == epoch)
+      return counter;
+  return -1;
+}
+
+std::vector<PassRecord> epoch_passes(int p, uint8_t epoch) {
+  std::vector<PassRecord> passes;
+  const int counter = epoch_counter(epoch);
+  for (const auto& record : pass_records[p])
+    if (record.epoch == counter)
+      passes.push_back(record);
+  return passes;
+}
+
+MaskTimeline mask_timeline(int p, uint8_t epoch) {
+  MaskTimeline timeline;
+  const int counter = epoch_counter(epoch);
+  auto found = epoch_masks.find(counter);
+  if (found != epoch_masks.end())
+    timeline.initial = found->second[p];
+  for (const auto& record : epoch_passes(p, epoch))
+    if (record.kind == kPassMask)
+      timeline.changes.push_back({record.cycle, record.masks});
+  return timeline;
+}
 
 bool header_plausible(uint32_t header) {
   const uint32_t type = (header >> 20) & 0xF;
@@ -82,7 +167,7 @@ bool header_plausible(uint32_t header) {
   if ((header >> 24) != wtu::kPacketSync || ((header >> 16) & 0xF) != 0)
     return false;
   if (type == wtu::kPacketPage)
-    return count >= 4 && count <= 256;
+    return count >= wtu::kHeaderWords && count <= wtu::kPageWords;
   if (type == wtu::kPacketRegister)
     return count == 2;
   if (type == wtu::kPacketLinkEvent || type == wtu::kPacketFlushDone)
@@ -104,7 +189,8 @@ void take_packet(const uint32_t* packet, size_t count) {
     page.header = wtu::page_header(raw);
     upstream.pages.push_back(std::move(page));
   } else if (type == wtu::kPacketRegister) {
-    upstream.answers.push_back({payload[0] & 0xFFFF, payload[1]});
+    if (!early_answers.count(size_t(packet - upstream.words.data())))
+      upstream.answers.push_back({payload[0] & 0xFFFF, payload[1]});
   } else if (type == wtu::kPacketLinkEvent) {
     const int port = payload[0] & 1;
     const int event = (payload[0] >> 8) & 0xFF;
@@ -176,38 +262,68 @@ std::string hex(uint64_t value) {
   return text;
 }
 
-// Words of one decoded trace against the frames the emulator sent.
+// Words of one decoded trace against the frames the emulator sent. Unmasked signals must
+// equal the frame, masked ones read 0, and the decoded mask must be the one expected in
+// force in that cycle, exactly.
 void check_trace(Checker& check, int p, const std::vector<wtu::PortTrace>& traces,
-                 std::set<uint64_t>& decoded) {
+                 std::set<uint64_t>& decoded, uint64_t* masked_cycles) {
   const Port& port = ports[p];
-  for (const auto& trace : traces)
-    for (const auto& segment : trace.segments)
+  const std::string name = "port " + std::to_string(p);
+  int mask_errors = 0;
+  for (const auto& trace : traces) {
+    const MaskTimeline timeline = mask_timeline(p, trace.epoch);
+    for (const auto& segment : trace.segments) {
+      if (segment.masks.size() != segment.words.size()) {
+        check.fail(name + " segment at cycle " + hex(segment.first_cycle) + " has " +
+                   std::to_string(segment.masks.size()) + " masks for " + std::to_string(segment.words.size()) +
+                   " cycles");
+        continue;
+      }
       for (size_t index = 0; index < segment.words.size(); index++) {
         const uint64_t cycle = segment.first_cycle + index;
+        const wtu::Masks& expected = timeline.at(cycle);
+        bool masked = false;
+        for (int bank = 0; bank < 64; bank++) {
+          masked |= expected[bank] != 0;
+          if (segment.masks[index][bank] != expected[bank] && ++mask_errors <= 5)
+            check.fail(name + " epoch " + std::to_string(trace.epoch) + " cycle " + hex(cycle) + " bank " +
+                       std::to_string(bank) + " decoded mask " + hex(segment.masks[index][bank]) + ", in force " +
+                       hex(expected[bank]));
+        }
+        *masked_cycles += masked;
         if (!decoded.insert(cycle).second)
-          check.fail("port " + std::to_string(p) + " cycle " + hex(cycle) + " decoded twice");
+          check.fail(name + " cycle " + hex(cycle) + " decoded twice");
         auto found = port.by_cycle.find(cycle);
         if (found == port.by_cycle.end()) {
-          check.fail("port " + std::to_string(p) + " cycle " + hex(cycle) + " decoded but never sent");
+          check.fail(name + " cycle " + hex(cycle) + " decoded but never sent");
           continue;
         }
         const SentFrame& sent = port.sent[found->second];
         if (sent.state != FrameState::kComplete || sent.corrupt)
-          check.fail("port " + std::to_string(p) + " cycle " + hex(cycle) + " decoded but it was " +
+          check.fail(name + " cycle " + hex(cycle) + " decoded but it was " +
                      (sent.corrupt ? "sent with a bad CRC" : state_name(sent.state)));
-        for (int bank = 0; bank < 64; bank++)
-          if (segment.words[index][bank] != sent.frame.bank[bank]) {
-            check.fail("port " + std::to_string(p) + " cycle " + hex(cycle) + " bank " + std::to_string(bank) +
-                       " decoded " + hex(segment.words[index][bank]) + " sent " + hex(sent.frame.bank[bank]));
+        for (int bank = 0; bank < 64; bank++) {
+          const uint64_t word = segment.words[index][bank];
+          if (((word ^ sent.frame.bank[bank]) & ~expected[bank]) != 0 || (word & expected[bank]) != 0) {
+            check.fail(name + " cycle " + hex(cycle) + " bank " + std::to_string(bank) + " decoded " + hex(word) +
+                       " sent " + hex(sent.frame.bank[bank]) + " mask in force " + hex(expected[bank]));
             break;
           }
+        }
       }
+    }
+  }
+  if (mask_errors > 5)
+    check.fail(name + ": " + std::to_string(mask_errors) + " decoded masks differ from the masks in force in all");
 }
 
-// Every received page of one port against the coder model fed with the same frames,
-// gaps and final flush. An epoch with nothing decoded (a page missing or broken, or an
-// epoch cut short by a reset) is modelled from the first cycle of its START pages with
-// every frame sent whole, so that a broken page is still named.
+// Every received page of one port against the coder model fed with the same frames and
+// passes. With a pass record the model takes the recorded passes in their order, each
+// before the first frame at or above its visit cycle. Without one it takes a gap at every
+// trace segment, a flush after the cycle that each FLUSH_DONE carries and the final flush.
+// An epoch with nothing decoded (a page missing or broken, or an epoch cut short by a
+// reset) is modelled from the first cycle of its START pages with every frame sent whole,
+// so that a broken page is still named.
 uint64_t first_decoded(const wtu::PortTrace& trace) {
   for (const auto& segment : trace.segments)
     if (!segment.words.empty())
@@ -236,27 +352,53 @@ void check_pages(Checker& check, int p, const std::vector<wtu::PortTrace>& trace
                     p, trace.epoch);
         continue;
       }
-      segments.push_back({start, false, {}});
+      wtu::Segment first{};
+      first.first_cycle = start;
+      segments.push_back(first);
     }
 
     wtu::Coder coder(p, trace.epoch);
     coder.set_recording(false);
+    const std::vector<PassRecord> passes = passes_recorded ? epoch_passes(p, trace.epoch) : std::vector<PassRecord>{};
+    size_t next_pass = 0;
+    if (passes_recorded)
+      coder.mask(mask_timeline(p, trace.epoch).initial);
+    auto passes_before = [&](uint64_t cycle) {
+      for (; next_pass < passes.size() && passes[next_pass].cycle <= cycle; next_pass++) {
+        const PassRecord& pass = passes[next_pass];
+        if (pass.kind == kPassGap)
+          coder.gap(pass.cycle);
+        else if (pass.kind == kPassFlush)
+          coder.flush();
+        else
+          coder.mask(pass.masks);
+      }
+    };
+
     // Flush passes requested during the run, each after the cycle its FLUSH_DONE carries
-    std::set<uint64_t> mid_flush(upstream.flush_done[p].begin(), upstream.flush_done[p].end());
-    if (flushed && !upstream.flush_done[p].empty())
-      mid_flush.erase(upstream.flush_done[p].back());
-    mid_flush.erase(0);
+    std::set<uint64_t> mid_flush;
+    if (!passes_recorded) {
+      mid_flush.insert(upstream.flush_done[p].begin(), upstream.flush_done[p].end());
+      if (flushed && !upstream.flush_done[p].empty())
+        mid_flush.erase(upstream.flush_done[p].back());
+      mid_flush.erase(0);
+    }
+    auto code_frame = [&](uint64_t cycle, const wtu::Frame& frame) {
+      passes_before(cycle);
+      coder.frame(frame);
+      if (mid_flush.count(cycle))
+        coder.flush();
+    };
+
     uint64_t last = 0;
     for (const auto& segment : segments) {
       // An epoch's first page carries GAP only when a retraining came before its first frame
-      if (&segment != &segments.front() || segment.after_gap)
+      if (!passes_recorded && (&segment != &segments.front() || segment.after_gap))
         coder.gap(segment.first_cycle);
       for (size_t index = 0; index < segment.words.size(); index++) {
         auto found = port.by_cycle.find(segment.first_cycle + index);
         if (found != port.by_cycle.end())
-          coder.frame(port.sent[found->second].frame);
-        if (mid_flush.count(segment.first_cycle + index))
-          coder.flush();
+          code_frame(segment.first_cycle + index, port.sent[found->second].frame);
       }
       last = segment.first_cycle + segment.words.size() - 1;
     }
@@ -267,11 +409,10 @@ void check_pages(Checker& check, int p, const std::vector<wtu::PortTrace>& trace
         if (found == port.by_cycle.end() || port.sent[found->second].state != FrameState::kComplete ||
             port.sent[found->second].corrupt)
           break;
-        coder.frame(port.sent[found->second].frame);
-        if (mid_flush.count(cycle))
-          coder.flush();
+        code_frame(cycle, port.sent[found->second].frame);
       }
-    if (final_epoch && flushed)
+    passes_before(UINT64_MAX);
+    if (!passes_recorded && final_epoch && flushed)
       coder.flush();
 
     std::map<std::pair<int, int>, wtu::Page> model;
@@ -454,6 +595,19 @@ int tb_host_register(int address, unsigned int* data) {
       upstream.answers.erase(it);
       return 1;
     }
+  // A packet cut short by a reset holds the parser until words of its full length have
+  // arrived. A register answer behind it is taken at once if its CRC holds.
+  const auto& words = upstream.words;
+  for (size_t at = upstream.position + 1; at + 5 <= words.size(); at++) {
+    const uint32_t header = words[at];
+    if ((header >> 24) != wtu::kPacketSync || ((header >> 20) & 0xF) != wtu::kPacketRegister ||
+        (header & 0xFFFFF) != 2 || early_answers.count(at) || int(words[at + 2] & 0xFFFF) != address ||
+        wtu::crc32_words(&words[at], 4) != words[at + 4])
+      continue;
+    early_answers.insert(at);
+    *data = words[at + 3];
+    return 1;
+  }
   return 0;
 }
 
@@ -467,6 +621,100 @@ int tb_host_link_events(int port, int event) { return upstream.link_events.at(po
 
 long long tb_host_words() { return (long long)upstream.words.size(); }
 long long tb_host_pages() { return (long long)upstream.pages.size(); }
+
+// MASKS
+// A staging word the testbench writes and expects to be taken, into the staging copy of the
+// selection that its accepted applies lead to
+void tb_mask_write(int port, int word, unsigned int data) {
+  MaskPort& mask = mask_ports.at(port & 1);
+  const int copy = staging_copy(mask.intended);
+  mask.copy[copy].at(word & 127) = data;
+  mask.copy_written[copy].at(word & 127) = true;
+}
+
+void tb_mask_apply(int port) {
+  MaskPort& mask = mask_ports.at(port & 1);
+  mask.intended = selection_after(mask.intended);
+  mask.pending++;
+}
+
+// The register file's selection of a port changed (probe). Returns 0 if the step is one
+// that an accepted apply explains, else prints why and returns 1.
+int tb_mask_selection(int port, int bits) {
+  MaskPort& mask = mask_ports.at(port & 1);
+  const int next = selection_after(mask.selection);
+  if (mask.pending == 0 || bits != selection_bits(next)) {
+    std::printf("ERROR port %d mask selection steps from %d%d to %d%d, %d applies expected to be taken\n", port,
+                selection_bits(mask.selection) >> 1, selection_bits(mask.selection) & 1, (bits >> 1) & 1, bits & 1,
+                mask.pending);
+    return 1;
+  }
+  mask.pending--;
+  mask.selection = next;
+  mask.switches++;
+  const int copy = active_copy(next);
+  for (int word = 0; word < 128; word++) {
+    if (!mask.copy_written[copy][word]) {
+      std::printf("ERROR port %d copy %d word %d becomes active but the testbench never wrote it\n", port, copy, word);
+      return 1;
+    }
+    const uint64_t half = uint64_t(mask.copy[copy][word]) << (32 * (word & 1));
+    mask.in_force[word / 2] = (word & 1) ? (mask.in_force[word / 2] & 0xFFFFFFFFull) | half
+                                         : (mask.in_force[word / 2] & ~0xFFFFFFFFull) | half;
+  }
+  return 0;
+}
+
+unsigned long long tb_mask_in_force(int port, int bank) { return mask_ports.at(port & 1).in_force.at(bank & 63); }
+
+unsigned long long tb_noisy_mask(int bank) { return wtu::noisy_mask(bank); }
+
+// PASS RECORD
+void tb_pass_record_on() { passes_recorded = true; }
+
+// End of a core reset: a new epoch opens with the masks of the register file's selection
+void tb_core_reset_end() {
+  core_epochs++;
+  epoch_masks[core_epochs] = {mask_ports[0].in_force, mask_ports[1].in_force};
+}
+
+void tb_pass_start(int port, int kind, unsigned long long cycle, unsigned long long time_ps) {
+  PassRecord record{core_epochs, kind, cycle, time_ps, {}};
+  if (kind == kPassMask)
+    record.masks = mask_ports.at(port & 1).in_force;
+  pass_records.at(port & 1).push_back(record);
+}
+
+int tb_pass_count(int port, int kind) {
+  int count = 0;
+  for (const auto& record : pass_records.at(port & 1))
+    count += record.kind == kind;
+  return count;
+}
+
+// Signals masked by one mask pass and unmasked by a later one whose value changed in
+// between: the last value coded before the first pass against the first frame after the
+// second. Each signal counts once per pair of passes.
+long long tb_mask_changed_while_masked(int port) {
+  const Port& target = ports.at(port & 1);
+  long long count = 0;
+  std::vector<std::pair<uint64_t, wtu::Masks>> states;
+  for (const auto& record : pass_records.at(port & 1))
+    if (record.kind == kPassMask)
+      states.push_back({record.cycle, record.masks});
+  for (size_t i = 0; i + 1 < states.size(); i++) {
+    auto before = target.by_cycle.find(states[i].first - 1);
+    auto after = target.by_cycle.lower_bound(states[i + 1].first);
+    if (before == target.by_cycle.end() || after == target.by_cycle.end())
+      continue;
+    for (int bank = 0; bank < 64; bank++) {
+      const uint64_t unmasked = states[i].second[bank] & ~states[i + 1].second[bank];
+      const uint64_t changed = target.sent[before->second].frame.bank[bank] ^ target.sent[after->second].frame.bank[bank];
+      count += __builtin_popcountll(unmasked & changed);
+    }
+  }
+  return count;
+}
 
 // CHECK SETTINGS
 void tb_check_risk(int port, unsigned long long from_ps, unsigned long long to_ps) {
@@ -494,7 +742,8 @@ int tb_check_run(const char* label, int flushed, const char* dump_prefix) {
     const Port& port = ports[p];
     const auto traces = upstream.decoder.trace(p);
     std::set<uint64_t> decoded;
-    check_trace(check, p, traces, decoded);
+    uint64_t masked_cycles = 0;
+    check_trace(check, p, traces, decoded, &masked_cycles);
 
     // Every frame sent whole outside a fault window must be in the trace
     uint64_t required = 0, missing = 0;
@@ -529,6 +778,25 @@ int tb_check_run(const char* label, int flushed, const char* dump_prefix) {
     uint64_t model_pages = 0, compared = 0;
     check_pages(check, p, traces, flushed != 0, &model_pages, &compared);
 
+    // Each FLUSH_DONE belongs to a recorded flush pass, in order, and carries the pass's
+    // last coded cycle. A pass cut short by a core reset sends none.
+    int gap_passes = 0, flush_passes = 0, mask_passes = 0;
+    if (passes_recorded) {
+      size_t next = 0;
+      for (const auto& record : pass_records[p]) {
+        gap_passes += record.kind == kPassGap;
+        mask_passes += record.kind == kPassMask;
+        if (record.kind != kPassFlush)
+          continue;
+        flush_passes++;
+        if (next < upstream.flush_done[p].size() && upstream.flush_done[p][next] == record.cycle - 1)
+          next++;
+      }
+      if (next != upstream.flush_done[p].size())
+        check.fail("port " + std::to_string(p) + " FLUSH_DONE " + std::to_string(next) + " carries cycle " +
+                   hex(upstream.flush_done[p][next]) + ", which ends no recorded flush pass");
+    }
+
     if (flushed) {
       unsigned long long done_cycle = 0;
       const int done = tb_host_flush_done(p, &done_cycle);
@@ -541,9 +809,15 @@ int tb_check_run(const char* label, int flushed, const char* dump_prefix) {
     }
 
     std::printf("%s: port %d sent %zu frames, %llu required, %zu decoded in %d segments over %zu epochs, "
-                "%llu pages compared with %llu model pages\n",
+                "%llu pages compared with %llu model pages, %llu cycles with a mask in force\n",
                 label, p, port.sent.size(), (unsigned long long)required, decoded.size(), segments, traces.size(),
-                (unsigned long long)compared, (unsigned long long)model_pages);
+                (unsigned long long)compared, (unsigned long long)model_pages, (unsigned long long)masked_cycles);
+    if (passes_recorded)
+      std::printf("%s: port %d passes recorded: %d gap, %d flush, %d mask; %d switches at the register file\n",
+                  label, p, gap_passes, flush_passes, mask_passes, mask_ports[p].switches);
+    if (mask_ports[p].pending != 0)
+      check.fail("port " + std::to_string(p) + ": " + std::to_string(mask_ports[p].pending) +
+                 " applies expected to be taken never switched the register file's selection");
   }
 
   if (!allow_truncated && (upstream.truncated || stats.truncated))

@@ -17,6 +17,8 @@
 `define TB_ENGINE     `TB_CORE.upload_unit.upload_engine
 `define TB_ADMISSION0 `TB_CORE.gen_coder[0].coder_port.admission
 `define TB_ADMISSION1 `TB_CORE.gen_coder[1].coder_port.admission
+`define TB_UPLOAD     `TB_CORE.upload_unit
+`define TB_REGISTERS  `TB_CORE.upload_unit.register_file
 `endif
 
 module tb_top;
@@ -41,6 +43,16 @@ module tb_top;
   import "DPI-C" function int tb_check_run(input string label, input int flushed, input string dump_prefix);
   import "DPI-C" function void tb_host_pause(input int on);
   import "DPI-C" function longint tb_host_first_page_from(input longint position);
+  import "DPI-C" function void tb_mask_write(input int port, input int word, input int unsigned data);
+  import "DPI-C" function void tb_mask_apply(input int port);
+  import "DPI-C" function int tb_mask_selection(input int port, input int bits);
+  import "DPI-C" function longint unsigned tb_noisy_mask(input int bank);
+  import "DPI-C" function void tb_pass_record_on();
+  import "DPI-C" function void tb_core_reset_end();
+  import "DPI-C" function void tb_pass_start(input int port, input int kind, input longint unsigned cycle,
+                                             input longint unsigned time_ps);
+  import "DPI-C" function int tb_pass_count(input int port, input int kind);
+  import "DPI-C" function longint tb_mask_changed_while_masked(input int port);
 
   // REGISTERS
   localparam logic [15:0] ID           = 16'h000;
@@ -57,7 +69,12 @@ module tb_top;
   localparam logic [15:0] PORT_STALL_US     = 16'h013;
   localparam logic [15:0] PORT_LAST_LO = 16'h014;
   localparam logic [15:0] PORT_LAST_HI = 16'h015;
+  localparam logic [15:0] MASK_CONTROL = 16'h008;
+  localparam logic [15:0] MASK_STAGED  = 16'h016;
+  localparam logic [15:0] MASK_STAGING = 16'h100;
   localparam logic [31:0] ID_VALUE     = 32'h5754_5531;
+
+  typedef logic [63:0] masks_t [64];   // one mask per bank
 
   // BOARD
   logic        osc_clk       = 1'b0;
@@ -233,6 +250,137 @@ module tb_top;
   `TB_PASS_WATCH(1, `TB_ADMISSION1)
 `endif
 
+  // PASS RECORD
+  // The first visit of every pass and the end of every core reset go to the host, which
+  // replays exactly these passes through the coder model and expects the masks of the
+  // register file's selection from each mask pass on, and from the start of each epoch.
+  int  core_resets_ended = 0;
+  time selection_time [2] = '{0, 0};     // the register file's selection last stepped
+  longint mask_delay_ns [2] = '{-1, -1}; // longest step to first visit of the mask pass
+
+`ifndef TB_NETLIST
+  // The nets settle at time 0, which is no reset
+  always @(negedge dut.core_reset)
+    if ($time > 0) begin
+      core_resets_ended++;
+      tb_core_reset_end();
+    end
+
+  // SELECTION WATCH
+  // Every step of the register file's selection must come from an apply that the
+  // testbench expects to be taken
+  logic [1:0][1:0] selection_last = '0;
+
+  always @(`TB_UPLOAD.mask_selection) begin
+    for (int p = 0; p < 2; p++)
+      if (`TB_UPLOAD.mask_selection[p] !== selection_last[p]) begin
+        selection_last[p] = `TB_UPLOAD.mask_selection[p];
+        selection_time[p] = $time;
+        $display("%0t ps: port %0d mask selection %b at the register file", $time, p, selection_last[p]);
+        if (tb_mask_selection(p, int'(selection_last[p])) != 0)
+          fail($sformatf("port %0d mask selection stepped to %b without an apply expected to be taken", p,
+                         selection_last[p]));
+      end
+  end
+
+  // MASK PASS WATCH
+  // The selection reaches admission 2 to 3 core cycles after the register file, seen here
+  // one cycle later. The mask pass must then start at the first frame boundary. The due
+  // flag is registered, so a frame or pass decided in the cycle in which the selection
+  // arrives is allowed. A pass already running finishes first.
+  bit  mask_due_seen   [2] = '{0, 0};
+  int  mask_due_cycles [2] = '{0, 0};
+  bit  boundary_last   [2] = '{0, 0};
+  bit  boundary_reported [2] = '{0, 0};
+  int  mask_passes_seen [2] = '{0, 0};
+  logic [1:0] admission_selection [2] = '{2'b00, 2'b00};
+  logic [1:0] pass_kind_last [2] = '{2'd0, 2'd0};
+
+  function automatic string pass_name(input int kind);
+    return kind == 1 ? "gap" : kind == 2 ? "flush" : kind == 3 ? "mask" : "frame";
+  endfunction
+
+  `define TB_MASK_WATCH(P, ADMISSION) \
+  always @(posedge dut.core_clk) begin \
+    if (ADMISSION.visit_valid && ADMISSION.visit_k == 5'd0 && ADMISSION.visit_kind != 2'd0) begin \
+      tb_pass_start(P, int'(ADMISSION.visit_kind), longint'(ADMISSION.visit_cycle), longint'($time)); \
+      $display("%0t ps: port %0d %s pass, visit cycle %h", $time, P, pass_name(int'(ADMISSION.visit_kind)), \
+               ADMISSION.visit_cycle); \
+      if (ADMISSION.visit_kind == 2'd3) begin \
+        if (longint'(($time - selection_time[P]) / 1000) > mask_delay_ns[P]) \
+          mask_delay_ns[P] = longint'(($time - selection_time[P]) / 1000); \
+        $display("%0t ps: port %0d mask pass %0d ns after the register file's selection stepped", $time, P, \
+                 ($time - selection_time[P]) / 1000); \
+      end \
+    end \
+    if (!ADMISSION.running) begin \
+      mask_due_seen[P] = 1'b0; \
+      boundary_last[P] = 1'b0; \
+      admission_selection[P] = ADMISSION.mask_selection; \
+    end else begin \
+      if (ADMISSION.mask_selection != admission_selection[P]) begin \
+        if ($time - selection_time[P] > 40ns) \
+          fail($sformatf("port %0d selection reached admission %0d ns after the register file, more than 4 core cycles", \
+                         P, ($time - selection_time[P]) / 1000)); \
+        admission_selection[P] = ADMISSION.mask_selection; \
+        mask_due_seen[P] = 1'b1; \
+        mask_due_cycles[P] = 0; \
+        boundary_reported[P] = 1'b0; \
+      end else if (mask_due_seen[P]) \
+        mask_due_cycles[P]++; \
+      if (ADMISSION.pass_kind != pass_kind_last[P] && ADMISSION.pass_kind == 2'd3) begin \
+        mask_passes_seen[P]++; \
+        if (!mask_due_seen[P]) \
+          fail($sformatf("port %0d mask pass without a new selection", P)); \
+        mask_due_seen[P] = 1'b0; \
+      end \
+      if (mask_due_seen[P] && mask_due_cycles[P] >= 1 && ADMISSION.issue && ADMISSION.pass_kind == 2'd0 \
+          && ADMISSION.k == 5'd0) \
+        fail($sformatf("port %0d frame taken %0d core cycles after the new selection reached admission, ahead of its mask pass", \
+                       P, mask_due_cycles[P])); \
+      if (mask_due_seen[P] && mask_due_cycles[P] >= 2 && ADMISSION.pass_kind != pass_kind_last[P] \
+          && ADMISSION.pass_kind inside {2'd1, 2'd2}) \
+        fail($sformatf("port %0d %s pass started %0d core cycles after the new selection reached admission, ahead of its mask pass", \
+                       P, pass_name(int'(ADMISSION.pass_kind)), mask_due_cycles[P])); \
+      if (mask_due_seen[P] && mask_due_cycles[P] >= 2 && boundary_last[P] && ADMISSION.pass_kind == 2'd0 \
+          && !ADMISSION.in_frame && !boundary_reported[P]) begin \
+        fail($sformatf("port %0d at a frame boundary %0d core cycles after the new selection arrived, and no mask pass", \
+                       P, mask_due_cycles[P])); \
+        boundary_reported[P] = 1'b1; \
+      end \
+      boundary_last[P] = ADMISSION.pass_kind == 2'd0 && !ADMISSION.in_frame; \
+    end \
+    pass_kind_last[P] = ADMISSION.pass_kind; \
+  end
+
+  `TB_MASK_WATCH(0, `TB_ADMISSION0)
+  `TB_MASK_WATCH(1, `TB_ADMISSION1)
+
+  // +break=mask_late holds port 0's due flag low for 100 core cycles after each new
+  // selection reaches admission, so frames go ahead of the mask pass.
+  // +break=selection_late holds admission's selection of port 0 for 10 core cycles after
+  // each step at the register file.
+  initial begin
+    string name;
+    logic [1:0] held;
+    if ($value$plusargs("break=%s", name) && name == "mask_late")
+      forever begin
+        @(`TB_ADMISSION0.mask_selection);
+        force `TB_ADMISSION0.mask_due = 1'b0;
+        repeat (100) @(posedge dut.core_clk);
+        release `TB_ADMISSION0.mask_due;
+      end
+    if (name == "selection_late")
+      forever begin
+        held = `TB_ADMISSION0.mask_selection;
+        @(`TB_UPLOAD.mask_selection[0]);
+        force `TB_ADMISSION0.mask_selection = held;
+        repeat (10) @(posedge dut.core_clk);
+        release `TB_ADMISSION0.mask_selection;
+      end
+  end
+`endif
+
   // HOST
   // Commands go through the bridge model. Answers are taken from the
   // upstream packets that the host code parses.
@@ -338,6 +486,77 @@ module tb_top;
     host_read(ID, value, 50);
     if (value !== ID_VALUE)
       fail($sformatf("ID read after the %s reset gave %h", domain, value));
+  endtask
+
+  // A core reset alone while staging writes of a port stream through. The release comes
+  // at the falling edge of core_clk after staging word 40 or a later one has been seen
+  // waiting at the register file at a falling edge of reg_clk, so the earlier words are
+  // taken during the reset and that one in the first reg_clk cycle after it ends.
+  task automatic core_reset_staging(input int p, input masks_t masks, input int hold_us);
+    time start;
+    logic [6:0] word;
+    $display("%0t ps: core reset alone for %0d us, staging writes of port %0d through its end", $time, hold_us, p);
+    force dut.core_reset = 1'b1;
+    #(hold_us * 1us - 1us);
+    mask_stage(p, masks);
+    start = $time;
+    forever begin
+      @(negedge dut.reg_clk);
+      if (`TB_REGISTERS.command_valid && `TB_REGISTERS.command_write
+          && `TB_REGISTERS.command_address[15:7] == 9'(2 + p) && `TB_REGISTERS.command_address[6:0] >= 7'd40)
+        break;
+      if ($time - start > 20us) begin
+        fail("no staging write reached the register file within 20 us");
+        break;
+      end
+    end
+    word = `TB_REGISTERS.command_address[6:0];
+    @(negedge dut.core_clk);
+    release dut.core_reset;
+    @(posedge dut.reg_clk);
+    #1ps;
+    if (`TB_UPLOAD.mask_write_enable !== 1'b1 || `TB_UPLOAD.mask_write_word !== word)
+      fail($sformatf("the staging write of word %0d was not taken in the first reg_clk cycle after the core reset", word));
+    else
+      $display("%0t ps: staging write of word %0d taken in the first reg_clk cycle after the core reset", $time, word);
+  endtask
+
+  // A reg reset alone with staging word 0 of a port waiting in the bridge chip at the
+  // release. The command FIFO is reset with the reg domain, so the word arrives as soon
+  // as the path from the chip allows; the cycle is reported.
+  task automatic reg_reset_staging(input int p, input masks_t masks, input int hold_us);
+    int cycles;
+    bit acknowledging;
+    $display("%0t ps: reg reset alone for %0d us, staging word 0 of port %0d waiting", $time, hold_us, p);
+    acknowledging = ack_enabled;
+    ack_enabled = 1'b0;
+    force dut.reg_reset = 1'b1;
+    #(hold_us * 1us - 500ns);
+    mask_stage(p, masks, 0, 0);
+    #500ns;
+    @(negedge dut.reg_clk);
+    release dut.reg_reset;
+    cycles = 0;
+    do begin
+      @(posedge dut.reg_clk);
+      cycles++;
+      #1ps;
+    end while (`TB_UPLOAD.mask_write_enable !== 1'b1 && cycles < 200);
+    if (cycles >= 200)
+      fail("no staging write taken within 200 reg_clk cycles of the reg reset");
+    else
+      $display("%0t ps: staging write taken in reg_clk cycle %0d after the reg reset", $time, cycles - 1);
+    ack_enabled = acknowledging;
+  endtask
+
+  // Waits for the register file's selection of a port to step after an apply
+  task automatic wait_selection(input int p, input time since);
+    time start;
+    start = $time;
+    while (selection_time[p] <= since && $time - start < 20us)
+      #10ns;
+    if (selection_time[p] <= since)
+      fail($sformatf("port %0d selection did not step within 20 us of the apply", p));
   endtask
 `endif
 
@@ -459,6 +678,108 @@ module tb_top;
       #1us;
     end
   endtask
+
+  // MASK HELPERS
+  // Staging word w of a port holds signals 32w to 32w + 31, bank w / 2.
+  int mask_applies [2] = '{0, 0};        // applies expected to be taken
+  int mask_drops   [2] = '{0, 0};        // of them, passes a core reset may drop
+
+  function automatic logic [31:0] staging_word(input masks_t masks, input int w);
+    return masks[w / 2][32 * (w % 2) +: 32];
+  endfunction
+
+  // Writes staging words first to last of a port, each expected to be taken
+  task automatic mask_stage(input int p, input masks_t masks, input int first = 0, input int last = 127);
+    for (int w = first; w <= last; w++) begin
+      host_write(MASK_STAGING + 16'(128 * p + w), staging_word(masks, w));
+      tb_mask_write(p, w, staging_word(masks, w));
+    end
+  endtask
+
+  // Apply bits of MASK_CONTROL; the ports in taken are expected to switch
+  task automatic mask_apply(input logic [1:0] ports, input logic [1:0] taken);
+    host_write(MASK_CONTROL, {30'h0, ports});
+    for (int p = 0; p < 2; p++)
+      if (taken[p]) begin
+        tb_mask_apply(p);
+        mask_applies[p]++;
+      end
+  endtask
+
+  task automatic read_mask_staged(input int p, output int count);
+    logic [31:0] value;
+    host_read(MASK_STAGED + 16'(16 * p), value);
+    count = value === 'x ? -1 : int'(value);
+  endtask
+
+  // Polls STATUS until the port's apply busy clears. The ACK loop goes on meanwhile.
+  task automatic mask_wait(input int p, input int limit_us, output logic [31:0] status);
+    time start;
+    start = $time;
+    forever begin
+      host_read(STATUS, status);
+      if (status[16 + p] === 1'b0)
+        break;
+      if ($time - start > limit_us * 1us) begin
+        fail($sformatf("port %0d apply busy for %0d us, STATUS %h", p, limit_us, status));
+        return;
+      end
+      #2us;
+    end
+    $display("%0t ps: port %0d apply busy clear after %0d ns, STATUS %h", $time, p, ($time - start) / 1000, status);
+  endtask
+
+  // Stages a whole mask, checks MASK_STAGED, applies and waits for the switch, then
+  // checks that the error bit is clear and a mask is in force
+  // A pass waits at each bank pair whose other half is still queued, and one apply can
+  // close 64 pages of a port, about 130 us of flush reader time, so the limit is generous.
+  task automatic mask_set(input logic [1:0] ports, input masks_t masks [2], input int limit_us = 2000);
+    logic [31:0] status;
+    int count;
+    for (int p = 0; p < 2; p++)
+      if (ports[p]) begin
+        mask_stage(p, masks[p]);
+        read_mask_staged(p, count);
+        if (count != 128)
+          fail($sformatf("port %0d MASK_STAGED %0d after 128 staging writes", p, count));
+      end
+    $display("%0t ps: mask apply, ports %b", $time, ports);
+    mask_apply(ports, ports);
+    for (int p = 0; p < 2; p++)
+      if (ports[p]) begin
+        mask_wait(p, limit_us, status);
+        if (status[18 + p] !== 1'b0 || status[20 + p] !== 1'b1)
+          fail($sformatf("STATUS %h after the apply to port %0d: mask error set or no mask in force", status, p));
+        read_mask_staged(p, count);
+        if (count != 0)
+          fail($sformatf("port %0d MASK_STAGED %0d after the switch", p, count));
+      end
+  endtask
+
+  // Masks that differ from apply to apply: whole banks masked or free, and random
+  // signals. A staging word never begins with the command sync, so a word taken as a
+  // command header after a lost first word is dropped.
+  function automatic void random_masks(output masks_t masks);
+    for (int bank = 0; bank < 64; bank++) begin
+      case ($urandom_range(7))
+        0: masks[bank] = '1;
+        1: masks[bank] = '0;
+        default: masks[bank] = {$urandom, $urandom} & {$urandom, $urandom};
+      endcase
+      if (masks[bank][31:24] == 8'h5A) masks[bank][24] = 1'b0;
+      if (masks[bank][63:56] == 8'h5A) masks[bank][56] = 1'b0;
+    end
+  endfunction
+
+  function automatic void noisy_masks(output masks_t masks);
+    for (int bank = 0; bank < 64; bank++)
+      masks[bank] = tb_noisy_mask(bank);
+  endfunction
+
+  function automatic void fill_masks(output masks_t masks, input logic [63:0] value);
+    for (int bank = 0; bank < 64; bank++)
+      masks[bank] = value;
+  endfunction
 
   // Port registers, each read timed
   typedef struct {
@@ -801,6 +1122,9 @@ module tb_top;
     no_stall = $test$plusargs("no_stall");
     // A directed case's own check is shown to fail with +break=
     if (!$value$plusargs("break=%s", break_name)) break_name = "";
+`ifndef TB_NETLIST
+    tb_pass_record_on();
+`endif
 `ifdef TB_NETLIST
     if ($test$plusargs("require_urgent_copy"))
       $fatal(1, "%s: FAILED, +require_urgent_copy reads the flush reader, which the netlist build does not probe", test);
@@ -841,6 +1165,17 @@ module tb_top;
       "ring_epoch", "ring_reset", "ring_flush": begin
         activity = 2; fraction = 1 << 20; activity1 = 2; fraction1 = 1 << 20;
       end
+      default: ;
+    endcase
+
+    // Mask cases. Port 0 of mask_all toggles every signal, so its masked quarter codes
+    // nothing but runs. Noisy activity (5) adds three signals per bank that toggle every
+    // cycle to sparse changes at the given fraction.
+    case (test)
+      "mask_all":       begin activity = 2; fraction = 1 << 20; activity1 = 1; fraction1 = 1 << 14; end
+      "mask_ring_full": begin activity = 2; fraction = 1 << 20; activity1 = 2; fraction1 = 1 << 20; end
+      "mask_restart", "mask_lost_words", "mask_reset_core": begin fraction = 1 << 16; fraction1 = 1 << 16; end
+      "noisy_unmasked", "noisy_masked": begin activity = 5; fraction = 5243; activity1 = 5; fraction1 = 5243; end
       default: ;
     endcase
 
@@ -888,8 +1223,8 @@ module tb_top;
     if (value !== ID_VALUE)
       $fatal(1, "%s: FAILED, ID register read gave %h (the core does not answer the host)", test, value);
     host_read(VERSION, value);
-    if (value !== 32'h1)
-      fail($sformatf("VERSION %h", value));
+    if (value !== 32'h2)
+      fail($sformatf("VERSION %h, coded-format version 2 expected", value));
     host_read(CONTROL, value);
     if (value !== 32'h3)
       fail($sformatf("CONTROL %h after reset", value));
@@ -897,6 +1232,15 @@ module tb_top;
     wait_link(0, 200);
     wait_link(1, 200);
     $display("%0t ps: both ports up", $time);
+
+    // The noisy signals of both ports masked before the first frame
+    if (test == "noisy_masked") begin
+      masks_t noisy [2];
+      noisy_masks(noisy[0]);
+      noisy_masks(noisy[1]);
+      mask_set(2'b11, noisy);
+    end
+
     emulator0.frames_enabled = 1'b1;
     emulator1.frames_enabled = 1'b1;
     sampling = 1'b1;
@@ -1224,6 +1568,284 @@ module tb_top;
                          first_page, oldest));
         tb_check_allow(1, 1);
       end
+      "mask_apply": begin
+        // Applies on one port, on the other, on both in one write and on both in turn
+        masks_t masks [2];
+        #(60us);
+        for (int round = 0; round < 4; round++) begin
+          random_masks(masks[0]);
+          random_masks(masks[1]);
+          case (round)
+            0: mask_set(2'b01, masks);
+            1: mask_set(2'b10, masks);
+            2: mask_set(2'b11, masks);
+            default: begin
+              mask_set(2'b01, masks);
+              mask_set(2'b10, masks);
+            end
+          endcase
+          #(40us);
+        end
+      end
+      "mask_unmask": begin
+        // Banks 8 to 15 of port 0 masked whole for 60 us, then every signal unmasked
+        masks_t masks [2];
+        #(60us);
+        random_masks(masks[0]);
+        for (int bank = 8; bank < 16; bank++)
+          masks[0][bank] = '1;
+        mask_set(2'b01, masks);
+        #(60us);
+        fill_masks(masks[0], '0);
+        mask_set(2'b01, masks);
+      end
+      "mask_all": begin
+        // Every signal of the toggling port 0 masked, then none
+        masks_t masks [2];
+        #(50us);
+        fill_masks(masks[0], '1);
+        mask_set(2'b01, masks, 2000);
+        #(80us);
+        fill_masks(masks[0], '0);
+        mask_set(2'b01, masks, 2000);
+      end
+      "mask_disabled": begin
+        // Port 0 disabled in CONTROL, a mask applied, the port enabled again
+        masks_t masks [2];
+        time start;
+        #(60us);
+        fault_start[0] = $time;
+        host_write(CONTROL, 32'h2);
+        start = $time;
+        while (link_pins[0] && $time - start < 20us)
+          #100ns;
+        if (link_pins[0])
+          fail("port 0 link-status high 20 us after the disable");
+        random_masks(masks[0]);
+        mask_set(2'b01, masks, 300);
+        host_read(STATUS, value);
+        if (value[0] !== 1'b0)
+          fail($sformatf("STATUS %h with port 0 disabled", value));
+        #(20us);
+        host_write(CONTROL, 32'h3);
+        wait_link(0, 300);
+        tb_check_risk(0, longint'(fault_start[0]) - 2_000_000, longint'($time) + 2_000_000);
+        expected_segments[0] = 2;
+      end
+      "mask_down": begin
+        // Cable 0 pulled and a mask applied while the port is down, another while it
+        // trains, which waits for the halves that the first pass queued, so the gap
+        // pass may wait behind it. The interface gives busy up to about 250 us.
+        masks_t masks [2];
+        time start;
+        #(60us);
+        fault_start[0] = $time;
+        set_fault(0, "pull", 1'b1);
+        start = $time;
+        while (link_pins[0] && $time - start < 20us)
+          #100ns;
+        if (link_pins[0])
+          fail("port 0 link-status high 20 us after the pull");
+        random_masks(masks[0]);
+        mask_set(2'b01, masks, 300);
+        #(10us);
+        set_fault(0, "pull", 1'b0);
+        wait_training(0, 100);
+        random_masks(masks[0]);
+        mask_set(2'b01, masks);
+        host_read(STATUS, value);
+        $display("%0t ps: STATUS %h after the apply in training", $time, value);
+        wait_link(0, 300);
+        tb_check_risk(0, longint'(fault_start[0]) - 2_000_000, longint'($time) + 2_000_000);
+        expected_segments[0] = 2;
+      end
+      "mask_flush": begin
+        // A flush request and an apply of both ports back to back, in both orders
+        masks_t masks [2];
+        int done_before [2];
+        longint unsigned done_cycle;
+        time start;
+        #(60us);
+        for (int order = 0; order < 2; order++) begin
+          random_masks(masks[0]);
+          random_masks(masks[1]);
+          mask_stage(0, masks[0]);
+          mask_stage(1, masks[1]);
+          for (int p = 0; p < 2; p++)
+            done_before[p] = tb_host_flush_done(p, done_cycle);
+          $display("%0t ps: %s", $time, order == 0 ? "flush request, then apply" : "apply, then flush request");
+          if (order == 0) begin
+            host_write(CONTROL, 32'h13);
+            mask_apply(2'b11, 2'b11);
+          end else begin
+            mask_apply(2'b11, 2'b11);
+            host_write(CONTROL, 32'h13);
+          end
+          mask_wait(0, 2000, value);
+          mask_wait(1, 2000, value);
+          start = $time;
+          while ((tb_host_flush_done(0, done_cycle) == done_before[0] || tb_host_flush_done(1, done_cycle) == done_before[1])
+                 && $time - start < 2000us)
+            #2us;
+          if (tb_host_flush_done(0, done_cycle) == done_before[0] || tb_host_flush_done(1, done_cycle) == done_before[1])
+            fail("no FLUSH_DONE for both ports within 2 ms of the apply");
+          #(30us);
+        end
+      end
+      "mask_restart": begin
+        // An apply and RESTART right behind it, then a new mask written and applied
+        masks_t masks [2];
+        time start;
+        #(60us);
+        random_masks(masks[0]);
+        mask_stage(0, masks[0]);
+        mask_apply(2'b01, 2'b01);
+        host_write(CONTROL, 32'h103);
+        mask_drops[0]++;
+        start = $time;
+        while (link_pins != 2'b00 && $time - start < 20us)
+          #100ns;
+        if (link_pins != 2'b00)
+          fail("RESTART did not take both ports down");
+        wait_link(0, 300);
+        wait_link(1, 300);
+        for (int p = 0; p < 2; p++)
+          tb_check_risk(p, 0, longint'($time) + 2_000_000);
+        expected_segments = '{-1, -1};
+        expected_epochs   = 2;
+        mask_wait(0, 20, value);
+        if (value[18] !== 1'b0 || value[20] !== 1'b1)
+          fail($sformatf("STATUS %h after RESTART, mask error set or no mask in force", value));
+        #(40us);
+        random_masks(masks[0]);
+        mask_set(2'b01, masks);
+        #(40us);
+      end
+      "mask_lost_words": begin
+        // With upstream held, the register answers fill the response FIFO and a read
+        // waits at the head of the command FIFO with staging writes behind it. The bridge
+        // clock then stops for 3 us, the bridge domain resets and those writes are lost.
+        masks_t masks [2];
+        int staged, kept;
+        longint read_before;
+        time start;
+        #(60us);
+        random_masks(masks[0]);
+        ack_enabled = 1'b0;
+        bridge.rate_numerator = 0;
+        start = $time;
+        while (bridge.words_written - bridge.words_delivered < bridge.TX_CAPACITY && $time - start < 200us)
+          #1us;
+        #(5us);
+        repeat (18)
+          bridge.send_command({8'h5A, 4'h2, 4'h0, VERSION}, 32'h0);
+        mask_stage(0, masks[0]);
+        read_before = -1;
+        while (bridge.words_read != read_before) begin
+          read_before = bridge.words_read;
+          #2us;
+        end
+        $display("%0t ps: commands wait, %0d downstream words read; bridge clock stopped for 3 us", $time,
+                 bridge.words_read);
+        force dut.bridge_locked = 1'b1;
+        bridge.clock_stop(3000.0);
+        #(5us);
+        release dut.bridge_locked;
+        bridge.rate_numerator = 11;
+        ack_enabled = 1'b1;
+        read_mask_staged(0, staged);
+        $display("%0t ps: MASK_STAGED %0d after the bridge clock stop", $time, staged);
+        if (staged < 0 || staged >= 128)
+          fail($sformatf("MASK_STAGED %0d, no staging word was lost in the clock stop", staged));
+        mask_apply(2'b01, 2'b00);
+        host_read(STATUS, value);
+        if (value[18] !== 1'b1 || value[16] !== 1'b0 || value[20] !== 1'b0)
+          fail($sformatf("STATUS %h after an apply with %0d staging words, expected it refused", value, staged));
+        read_mask_staged(0, kept);
+        if (kept != staged)
+          fail($sformatf("MASK_STAGED %0d after the refused apply, %0d before", kept, staged));
+        host_write(MASK_CONTROL, 32'h100);
+        host_read(STATUS, value);
+        if (value[18] !== 1'b0)
+          fail($sformatf("STATUS %h, the mask error did not clear", value));
+        mask_set(2'b01, masks);
+        tb_check_allow(1, 1);
+      end
+      "mask_reset_core", "mask_reset_reg": begin
+        // An apply taken and at once a reset of one domain alone, with staging writes of
+        // the next mask through its end, then that mask applied
+        masks_t masks [2];
+        time applied;
+        int staged;
+        #(80us);
+        random_masks(masks[0]);
+        mask_stage(0, masks[0]);
+        applied = $time;
+        mask_apply(2'b01, 2'b01);
+        wait_selection(0, applied);
+        random_masks(masks[0]);
+        if (test == "mask_reset_core") begin
+          mask_drops[0]++;
+          core_reset_staging(0, masks[0], 2);
+          wait_link(0, 300);
+          wait_link(1, 300);
+          for (int p = 0; p < 2; p++)
+            tb_check_risk(p, 0, longint'($time) + 2_000_000);
+          expected_segments = '{-1, -1};
+          expected_epochs   = 2;
+        end else begin
+          reg_reset_staging(0, masks[0], 2);
+          host_read(CONTROL, value);
+          if (value !== 32'h3)
+            fail($sformatf("CONTROL %h after the reg reset", value));
+        end
+        mask_wait(0, 20, value);
+        if (value[18] !== 1'b0 || value[20] !== 1'b1)
+          fail($sformatf("STATUS %h after the %s reset, mask error set or no mask in force", value,
+                         test == "mask_reset_core" ? "core" : "reg"));
+        read_mask_staged(0, staged);
+        if (staged != (test == "mask_reset_core" ? 128 : 1))
+          fail($sformatf("MASK_STAGED %0d after the reset", staged));
+        if (test == "mask_reset_reg")
+          mask_stage(0, masks[0], 1, 127);
+        #(20us);
+        mask_apply(2'b01, 2'b01);
+        mask_wait(0, 2000, value);
+        if (value[18] !== 1'b0)
+          fail($sformatf("STATUS %h, the apply after the reset was refused", value));
+        #(40us);
+      end
+      "mask_ring_full": begin
+        // An apply with the ring full and the host holding its acknowledges: the pass
+        // waits, a staging write meanwhile is refused, and acknowledges end the wait
+        masks_t masks [2];
+        int staged;
+        random_masks(masks[0]);
+        ack_enabled = 1'b0;
+        mask_stage(0, masks[0]);
+        wait_ring_full(30000);
+        #(20us);
+        mask_apply(2'b01, 2'b01);
+        #(100us);
+        host_read(STATUS, value);
+        if (value[16] !== 1'b1 || value[4] !== 1'b1)
+          fail($sformatf("STATUS %h 100 us after the apply with the ring full, expected busy and full", value));
+        host_write(MASK_STAGING, 32'h0);
+        host_read(STATUS, value);
+        if (value[18] !== 1'b1)
+          fail($sformatf("STATUS %h after a staging write while busy, expected the mask error", value));
+        read_mask_staged(0, staged);
+        if (staged != 0)
+          fail($sformatf("MASK_STAGED %0d after a refused staging write", staged));
+        host_write(MASK_CONTROL, 32'h100);
+        ack_enabled = 1'b1;
+        ack_written = tb_host_ack_value();
+        host_write(ACK, ack_written);
+        mask_wait(0, 3000, value);
+        if (value[18] !== 1'b0)
+          fail($sformatf("STATUS %h, the mask error did not clear", value));
+      end
+      "noisy_unmasked", "noisy_masked": ;
       "ring_epoch": begin
         // Both ports all-toggling from a new epoch, the host paused until
         // the ring is full, then released
@@ -1393,6 +2015,29 @@ module tb_top;
       fail("no urgent event came for a bank while its page was being copied");
     if (test inside {"ring_epoch", "ring_reset", "ring_flush"} && event_refused != 0)
       fail($sformatf("the stager's event FIFOs refused %0d events", event_refused));
+    // Mask passes: one per apply taken, less those that a core reset may drop
+    for (int p = 0; p < 2; p++) begin
+      int passes;
+      passes = tb_pass_count(p, 3);
+      $display("%s: port %0d %0d applies taken, %0d mask passes, longest from the register file to the pass %0d ns",
+               test, p, mask_applies[p], passes, mask_delay_ns[p]);
+      if (passes > mask_applies[p] || passes < mask_applies[p] - mask_drops[p])
+        fail($sformatf("port %0d ran %0d mask passes for %0d applies taken", p, passes, mask_applies[p]));
+    end
+    if (core_resets_ended != expected_epochs)
+      fail($sformatf("%0d core resets ended, the run expects epoch %0d", core_resets_ended, expected_epochs));
+    if (test == "mask_unmask") begin
+      longint changed;
+      changed = tb_mask_changed_while_masked(0);
+      $display("%s: %0d signals changed while masked and were then unmasked", test, changed);
+      if (changed == 0)
+        fail("no signal changed while masked");
+    end
+    if (test == "noisy_unmasked" && (credit_drops[0] == 0 || credit_drops[1] == 0))
+      fail($sformatf("noisy activity without the mask dropped credit %0d/%0d times, it must stall", credit_drops[0],
+                     credit_drops[1]));
+    if (test == "noisy_masked" && credit_drops[0] + credit_drops[1] != 0)
+      fail($sformatf("credit dropped %0d/%0d times with the noisy signals masked", credit_drops[0], credit_drops[1]));
 `endif
     errors += tb_check_run(test, int'(flushed), dump);
     errors += sram0.errors + sram1.errors + ecp5_board::errors + bridge.protocol_errors;

@@ -11,17 +11,35 @@ word, feeds the host decoder and, at the end, checks the run against the coder m
 
 At the end of a run we compare three things.
 
-- Every cycle of the decoded traces equals the frame the emulator sent for that cycle, and
-  every frame sent whole outside a fault window is in the trace. A cycle decoded twice, one
-  never sent, or one sent with a bad CRC fails the run.
+- Every cycle of the decoded traces equals the frame the emulator sent for that cycle in
+  every unmasked signal, masked signals read 0, and the decoded mask of every bank is
+  exactly the mask in force in that cycle. Every frame sent whole outside a fault window is
+  in the trace. A cycle decoded twice, one never sent, or one sent with a bad CRC fails the
+  run.
 - Every page packet received equals, word for word, the page that the coder model makes
-  from the same frames, gap passes and final flush pass. After the flush every page of the
-  model must have arrived. With no trace decoded, the model is fed every frame sent whole,
-  so a broken page is still named. A flush requested during the run is modelled after the
-  cycle that its FLUSH_DONE carries.
+  from the same frames and passes. After the final flush every page of the model must have
+  arrived. With no trace decoded, the model is fed every frame sent whole, so a broken page
+  is still named.
 - The number of trace segments per port, the link-status drops at the pins, the LINK_EVENT
   down packets, the FLUSH_DONE cycle and the bus checks of the SRAM, bridge and I/O cell
   models.
+
+The RTL build records the first visit of every pass at both port admission units (kind,
+port and visit cycle, in order) and the end of every core reset. The model replays exactly
+these passes, each before the first frame at or above its visit cycle, and each FLUSH_DONE
+must carry the last coded cycle of a recorded flush pass. The netlist build has no probes,
+so it takes a gap at every trace segment, a flush after the cycle that each FLUSH_DONE
+carries and the final flush, and it runs no mask case.
+
+The masks in force come from what the host wrote. It keeps both staging copies of each
+port from its own MASK_STAGING writes, and a probe on the register file's selection tells
+it when an apply has switched. Every step of the selection must come from an apply that
+the testbench expects to be taken. A mask pass brings the register file's mask into force
+from its visit cycle on, and each epoch opens with the mask in force at the end of its core
+reset. At both admission units we check that, once the new selection has arrived, no frame
+and no gap or flush pass starts before the mask pass, and that admission never waits at a
+frame boundary with the pass due. The time from the selection step to the pass's first
+visit is reported, since it includes the wait for free halves.
 
 The host writes ACK every 20 us with the last page received in order. At the end it waits
 for the last sent cycle to be committed, requests a flush and waits for both FLUSH_DONE
@@ -49,7 +67,7 @@ The SRAM model runs at the minimum or maximum corner of the interface timing bud
 
 | Target | Runs |
 |---|---|
-| `tb-top-env` | checker self-test on model-made streams with 8 planted faults, `tb_ecp5` (primitive models), `tb_cable` (emulators, cable I/O, receive ports and link monitors; traffic and six cable faults), `tb_top +test=env` at both corners |
+| `tb-top-env` | checker self-test on model-made streams (four clean streams, two of them with mask passes from a pass record, and 11 planted faults), `tb_ecp5` (primitive models), `tb_cable` (emulators, cable I/O, receive ports and link monitors; traffic and six cable faults), `tb_top +test=env` at both corners |
 | `tb-top-smoke` | the scenarios of `tests/cases/top/smoke.txt`, three at a time |
 | `tb-top-directed` | the directed cases of `tests/cases/top/directed.txt` |
 | `tb-top-full` | the long runs of `tests/cases/top/full.txt` |
@@ -58,7 +76,8 @@ The SRAM model runs at the minimum or maximum corner of the interface timing bud
 Scenarios of `tb_top` (`+test=`): `idle`, `sparse`, `toggle`, `edge`, `stall`,
 `stall_ring`, `pull`, `pull_chatter`, `dead_clock`, `chatter`, `crc`, `jump`, `stuck`,
 `reset_rx0`, `reset_rx1`, `reset_core`, `reset_sram`, `reset_bridge`, `reset_reg`,
-`bridge_unacked`, `env`, and the directed cases below. Other plusargs: `+frames=`, `+seed=`, `+corner=`, `+no_stall`,
+`bridge_unacked`, `env`, `noisy_unmasked`, `noisy_masked`, and the directed and mask cases
+below. Other plusargs: `+frames=`, `+seed=`, `+corner=`, `+no_stall`,
 `+activity=`, `+fraction=` (stimulus of both ports), `+activity1=`, `+fraction1=` (port 1 alone),
 `+file0=` (port 0 frames from a frame file), `+dump=` (upstream words and traces),
 `+limit_us=`, `+break=` (see below), `+flush_at_once` (the final flush is asked for as soon
@@ -100,3 +119,45 @@ also empties them.
 A domain reset alone is forced on the domain's reset net in the board top and released just
 after a falling edge of the domain's clock, with a register read already waiting in the
 bridge chip. Cable faults are timed from the fault to link-status low at the pin.
+
+## Mask cases
+
+The host stages a mask by writing the 128 MASK_STAGING words of a port, checks that
+MASK_STAGED reads 128, applies it through MASK_CONTROL and reads STATUS every 2 us until
+apply busy clears, with the ACK loop still running. It then expects the mask error clear,
+a mask in force and MASK_STAGED at 0. One apply can close 64 pages of a port, and a pass
+waits at each bank pair whose other half is still queued, so busy may last a few hundred
+microseconds in traffic. Random masks mask whole banks, leave others free and mask random
+signals, and no staging word begins with the command sync.
+
+Each case also checks that every apply taken ran one mask pass, or none when a core reset
+may have dropped it, and that the run ends in the expected epoch. The short cases are in
+`tests/cases/top/directed.txt`, the long ones in `tests/cases/top/full.txt`.
+
+| Case | Scenario | Own check |
+|---|---|---|
+| `mask_apply` | `mask_apply`: sparse traffic, random masks applied to port 0, to port 1, to both in one MASK_CONTROL write and to both in turn | the end checks with the masks in force |
+| `mask_unmask` | `mask_unmask`: banks 8 to 15 of port 0 masked whole for 60 us, then no mask | signals that changed while masked and were then unmasked, counted from the stimulus (at least one) |
+| `mask_all` | `mask_all`: port 0 all-toggling, every signal masked, then none | STATUS shows a mask in force with the mask of none |
+| `m2_mask_disabled` | `mask_disabled`: port 0 disabled in CONTROL, an apply, port 0 enabled | busy clears within 300 us without a frame (the interface gives about 250 us), one trace gap |
+| `mask_down` | `mask_down`: cable 0 pulled, an apply while down, another while the port trains | as `m2_mask_disabled` for both applies |
+| `mask_flush` | `mask_flush`: a flush request and an apply of both ports back to back, in both orders | both FLUSH_DONE arrive, each the last coded cycle of a recorded flush pass |
+| `m1_mask_restart` | `mask_restart`: an apply with RESTART right behind it, then a new mask written and applied | busy clear and a mask in force after the reset, the new epoch opens with the applied mask |
+| `m3_mask_lost_words` | `mask_lost_words`: upstream held until the answers fill the response FIFO and a read waits at the head of the command FIFO with staging writes behind it, then the bridge clock stopped for 3 us | MASK_STAGED below 128, the apply refused with the mask error set and the map kept, the error cleared, all words written again and applied |
+| `m5_mask_reset_core` | `mask_reset_core`: an apply taken and at once a core reset alone, staging writes of the next mask through its end | a staging write taken in the first reg_clk cycle after the reset, busy clear, MASK_STAGED 128, the next apply taken |
+| `m5_mask_reset_reg` | `mask_reset_reg`: an apply taken and at once a reg reset alone, staging word 0 waiting in the bridge chip | the pass runs through the reset, CONTROL 0x3, MASK_STAGED 1, the other 127 words written and the apply taken with word 0 kept |
+| `m2_mask_ring_full` | `mask_ring_full`: both ports all-toggling, ACKs held until the ring is full, then an apply | busy and ring full 100 us later, a staging write meanwhile refused with the mask error, busy clear once ACKs resume |
+| `noisy_unmasked` | `noisy_unmasked`: activity 5 (0.5 % sparse and three noisy signals a bank) on both ports at 2 M cycles/s | credit drops on both ports, reported with the stall time |
+| `noisy_masked` | `noisy_masked`: the same with the noisy signals masked before the first frame, 10,000 frames a port, `+no_stall` | no credit drop |
+
+With `+break=mask_late` the testbench holds port 0's mask due flag low for 100 core
+cycles after each new selection reaches admission, and `mask_apply` fails the order check.
+With `+break=selection_late` it holds admission's selection of port 0 for 10 core cycles
+after each step at the register file, and `mask_apply` fails the check that the selection
+arrives within 4 core cycles.
+
+In `m5_mask_reset_core` the reset is released at the falling edge of core_clk after a
+staging write has been seen waiting at the register file at a falling edge of reg_clk, so
+that write is taken in the first reg_clk cycle after the reset. A reg reset empties the
+command FIFO with the reg domain, so in `m5_mask_reset_reg` the waiting word can only
+arrive a few cycles later, and the run reports the cycle.
