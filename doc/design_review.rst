@@ -369,10 +369,13 @@ RTL) and the state of the covering test or run.
        only by the all-domain reset. The core synchronises it outside the core reset, runs
        a mask pass when it differs, returns it as an acknowledge, and loads it during a core
        reset without a pass.
-     - tb-top-directed: apply, RESTART with the skid empty and again mid-pass, 128 new
-       staging words and an apply. Pages between the two applies carry the first mask, and
-       the streams equal the model. A sweep of RESTART over every visit of the pass.
-     - in the specification. RTL and tests in progress
+     - tb-top-directed, case m1_mask_restart (an apply with RESTART right behind it, then a
+       new mask written and applied: the new epoch opens with the applied mask, busy clears,
+       pages equal the model). unit-coder (core reset with an apply pending: no pass, copy
+       and acknowledge follow the selection). model-page (faults 7 and 10, a core reset that
+       clears the copy or keeps the acknowledge, caught).
+     - in the specification and the RTL. Tests present. A RESTART swept over every visit of
+       a pass is not run
    * - R28
      - A staging write held while the apply is busy blocks the register bus. An apply to a
        disabled port stays busy, and the CONTROL enable behind the held write never runs.
@@ -381,10 +384,12 @@ RTL) and the state of the covering test or run.
      - Staging writes and applies while busy are refused and set a sticky error bit. The
        pass runs at once when no frame is being read, and the host goes on reading packets
        and acknowledging while busy.
-     - unit-bridge (a refused write and a CONTROL write in the next reg_clk cycle).
-       tb-top-directed: apply to a disabled port, apply with the ring full (STATUS answered
-       while busy, busy clearing only after acknowledges resume).
-     - in the specification and the interface specification. RTL and tests in progress
+     - unit-bridge (refusals while busy, a CONTROL write right after). tb-top-directed, case
+       m2_mask_disabled (busy clears without a frame). tb-top-full, case m2_mask_ring_full
+       (busy held with the ring full, a staging write refused with the error bit, busy
+       clear once acknowledges resume). model-page (fault 8, a staging write accepted while
+       busy, caught).
+     - in the specification and the RTL. Tests present
    * - R29
      - A 2.1 us bridge clock stop empties the command FIFO with seven staging words in it,
        and the apply makes an old bank mask active, so 64 signals go untraced without
@@ -393,9 +398,10 @@ RTL) and the state of the covering test or run.
      - A written map of the 128 staging words per port, cleared by an accepted apply and a
        reg reset, shown in MASK_STAGED. An apply with fewer than 128 is refused with the
        error bit. Rewritten words lost in a bridge reset are R34.
-     - unit-bridge (map and count). tb-top-directed: staging words lost in a bridge clock
-       stop, MASK_STAGED below 128, apply refused.
-     - in the specification. RTL and tests in progress
+     - unit-bridge (map, count and refusals). tb-top-directed, case m3_mask_lost_words
+       (a 3 us bridge clock stop with staging writes queued: MASK_STAGED below 128, the
+       apply refused with the error bit, all words written again and applied).
+     - in the specification and the RTL. Tests present
    * - R30
      - The two mask header words are written when a page opens and need two header EBRs a
        lane. With the mask copies in EBRs too, the design takes 188 EBRs and 92 a port, and
@@ -404,19 +410,24 @@ RTL) and the state of the covering test or run.
      - Mask copies in distributed RAM (64 DPR16X4 a lane), header words in 20 header EBRs:
        180 of 208, 88 a port against 96 sites. Without ram_style "distributed" yosys maps
        the copies to two DP16KD a lane, which gives 188 again (R36).
-     - Whole-design synthesis with a gate at 180 DP16KD and none in a change detector, and
-       scripts/floorplan/placement_report.py with each port's 88 EBRs in its half.
-     - in the specification. Runs in progress
+     - full-record of the mask design (runs/full-mask-20261221): 180 EBRs, 88 in each die
+       half (88 of 112 and 88 of 96 sites), the mask copies as 1,024 distributed RAM cells
+       in their port's half.
+     - in the specification and the RTL. Run recorded
    * - R31
      - A clear walk of the mask RAM after a reset overwrites a staging write that waited in
        the bridge chip and arrives in the second reg_clk cycle after the all-domain reset.
      - minor
      - No walk. Selection 00 reads 0 instead of the RAM, and an apply needs all 128 words
        written, so uncleared RAM is never read.
-     - tb-top-smoke, runs reset_core, reset_reg, reset_bridge and the all-domain reset: a
-       staging write in the first reg_clk cycle after the reset, then the other 127 words
-       and an apply. Words 4 and 5 of the next pages show that word.
-     - in the specification. RTL and tests in progress
+     - unit-bridge (a staging write in the very first reg_clk cycle after a reg reset and
+       after the all-domain reset, on a lone register file, kept). tb-top-directed, cases
+       m5_mask_reset_core (a staging write in the first reg_clk cycle after a core reset
+       alone, kept) and m5_mask_reset_reg (the write waiting in the bridge chip during a reg
+       reset alone is kept and the next apply taken).
+     - in the specification and the RTL. Tests present. Through the bridge, a write after a
+       reg reset lands some cycles after it, since the command FIFO is reset with the reg
+       domain
    * - R32
      - The coder, the bundle table, the worked gap example, the stager and the floorplan
        kept version-1 figures (room used + 102 <= 8,064, half full 4,032, 8,046 and 8,064,
@@ -428,11 +439,10 @@ RTL) and the state of the covering test or run.
      - Body 8,000 bits everywhere: room at used <= 7,898, half full 4,000, worked example
        7,982, 8,000 and 7,996, 8 and 9 words with the header words, 88 EBRs and 8 spare in
        the right half. The limits are given once, from the body size.
-     - unit-coder with a bank held between 7,899 and 7,982 bits and its other half busy,
-       with the pass-rule assertion at every visit. An elaboration check of the package's
-       room limit (7,898) and half-full point (4,000). model-test for 7,899, 7,982 and 120
-       literals.
-     - in the specification. RTL and tests in progress
+     - unit-coder (every page compared with the model at every fill level, the pass-rule
+       assertions at every visit). model-test mask_page_fill_bounds (7,899, 7,982, 8,000
+       and 120 literals).
+     - in the specification and the RTL. Tests present
    * - R33
      - The gap pass's rewrite of an empty page was specified as words 0 to 2. After an
        apply, RESTART with the skid empty gives a gap pass before the first frame, and the
@@ -441,10 +451,10 @@ RTL) and the state of the covering test or run.
      - major
      - Every header write, the gap pass's rewrite included, writes words 0 to 2, 4 and 5,
        and mask_write comes with every open.
-     - tb-top-directed: apply, RESTART with the skid empty, every START page of the new
-       epoch carrying the mask in force, decoded unmasked signals equal to the stimulus.
-       The RTL's page-mask assertion in the coder.
-     - in the specification. RTL and tests in progress
+     - unit-coder (a mask write with every open, gap rewrites included). model-test
+       mask_pass_with_gap_and_flush. tb-top-directed, case m1_mask_restart (each epoch
+       opens with the mask in force).
+     - in the specification and the RTL. Tests present
    * - R34
      - The written map cannot see a rewrite. The host writes mask A, then mask B, a bridge
        clock stop loses seven of B's words, and the flags set by A keep MASK_STAGED at 128,
@@ -452,9 +462,9 @@ RTL) and the state of the covering test or run.
      - minor
      - A bridge reset clears the written maps in reg_clk. The host writes all 128 words
        again after any bridge reset.
-     - unit-bridge and tb-top-directed with this case: MASK_STAGED 0 after the stop, apply
-       refused with the error bit.
-     - in the specification and the interface specification. RTL and tests in progress
+     - unit-bridge (staging words cut by a bridge reset: MASK_STAGED 0 after it, the apply
+       refused with the error bit).
+     - in the specification and the RTL. Test present
    * - R35
      - nextpnr reports no path from reg_clk through a DPR16X4 to a core_clk flop, so the
        mask copies' 7.5 ns bound has no routed figure. A registered write bus writes the
@@ -464,9 +474,11 @@ RTL) and the state of the covering test or run.
      - The crossing is bound by protocol, with the separation counted from the RAM write
        edge (two synchroniser flops, the visit register and the detector register). The
        table marks it as having no routed path.
-     - unit-coder or a detector unit test with the apply in the reg_clk cycle after the
-       128th staging write, and the first pass visit reading the new word.
-     - in the clock and reset plan. Test in progress
+     - The crossing check counts a distributed RAM read into another domain as a dual-clock
+       memory, which a crossing row must claim (crossings-selftest, three broken cases).
+       full-record: mask copies found as 1,024 distributed RAM cells and claimed.
+     - in the clock and reset plan and the crossing check. An apply in the reg_clk cycle
+       right after the 128th staging write is not run as a directed case
    * - R36
      - The logic table kept the change detector at 600 LUTs. One lane's mask copies and
        detector logic place at 779 TRELLIS_COMB and 64 TRELLIS_RAMW against 65 without the
@@ -476,26 +488,26 @@ RTL) and the state of the covering test or run.
      - minor
      - Carry the detector at about 1,400 LUTs and the total at about 55,000 (66 %). The
        copies are forced into distributed RAM, and the flow fails above 180 DP16KD.
-     - Out-of-context synthesis of the detector. Whole-design utilisation with the EBR
-       gate.
-     - detector figure pending the whole-design synthesis with the mask
+     - full-record unit table (runs/full-mask-20261221): 701 to 706 LUT4 a detector.
+     - in the specification (detector carried at 700 LUTs, 51,800 in all). No EBR gate is
+       built; the unit table and the floorplan report show the counts
    * - R37
      - The no-stall threshold is 7.83:1 and the text says codes better than 7.8:1 never
        stall. At 7.81:1 the page packets need 2.098 Gb/s against 2.094 Gb/s, and the ring
        fills.
      - minor
      - State 7.83:1, or round up to 7.9:1, and set the stimulus's no-stall point above it.
-     - tb-top-full, run rate_no_stall between 7.83:1 and 7.9:1, no credit drop.
-     - in the specification. The existing rate_no_stall run is at 8.1:1
+     - tb-top-full, run rate_no_stall (8.1:1, no credit drop).
+     - in the specification. No run between 7.83:1 and 7.9:1
    * - R38
      - An apply to a port that has just gone down was said to run at once and clear busy
        within a few microseconds. The pass waits at every pair whose other half is queued,
        up to about 250 us with ring room and until acknowledges with the ring full.
      - minor
      - Give those bounds in the masks table.
-     - tb-top-directed: pull a cable with frames in the skid and halves queued, then apply.
-       Check the busy time and the gap pass's rewrite of the pages that the pass opened.
-     - in the interface specification. Test in progress
+     - tb-top-directed, cases m2_mask_disabled and mask_down (an apply while a cable is
+       pulled and another while it trains; busy clears within 300 us).
+     - in the interface specification. Tests present
    * - R39
      - A reg reset alone, asserted just before the edge after an accepted staging write,
        can clear the write bus's port, copy and word while the RAM still sees the enable.
@@ -504,8 +516,10 @@ RTL) and the state of the covering test or run.
        only source also clears the selection.
      - minor
      - No reset on the write bus's port, copy, word and data flops, only on the enable.
-     - A structural check on the synthesised netlist that those flops have no reset.
-     - in the specification. RTL and check in progress
+     - unit-bridge (a reg reset alone keeps the selection and busy; no write on the bus
+       during a reg reset).
+     - in the specification and the RTL (only the write enable takes the reg reset). The
+       structural netlist check is not built
    * - R40
      - A bridge reset between the two words of a staging write leaves its data word in the
        chip. Data 0x5A10_0002 followed by the first word 0x5A10_0105 of the next staging

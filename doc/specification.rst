@@ -1598,12 +1598,16 @@ has passed.
        signals masked, no signal masked, apply to a disabled or down port, during a flush,
        with the ring full, after RESTART, after lost staging words, core and reg resets
        with an apply pending and a staging write in the first cycle after each reset
-     - tb-top-smoke, tb-top-directed
-     - planned
+     - tb-top-directed, cases mask_apply, mask_unmask, mask_all, m2_mask_disabled,
+       mask_down, mask_flush, m1_mask_restart, m3_mask_lost_words, m5_mask_reset_core and
+       m5_mask_reset_reg; tb-top-full, case m2_mask_ring_full
+     - present. Every decoded cycle is checked with the mask in force, masked signals
+       untraced and unmasked ones equal to the stimulus, and every pass is replayed in the
+       model from the order in which admission started it
    * - Top level, noisy probes at 2 M cycles/s a port, stalling without the mask and
        running 10,000 frames a port without a credit drop with it
      - tb-top-full, runs noisy_unmasked and noisy_masked
-     - planned
+     - present
 
 The top-level testbench drives both cables from emulator models (lane skew up to 2 UI,
 drifting clocks, the 8-frame overrun, pulled cables), a ZBT SRAM model run at the minimum
