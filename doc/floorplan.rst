@@ -22,19 +22,20 @@ Every row has a gap of four tiles between columns 64 and 69 at the centre clock 
 the script splits the die in that gap, after column 66. The left half then has 28 sites per
 row and 112 in all, the right half 24 per row and 96, as design review row R11 found.
 
-A port needs 84 block RAMs. R11 counts 78 (64 page RAMs, 4 skid buffer, 4 prior-cycle store,
-6 coder state) and leaves out the 6 header RAMs of the port's two lanes, which the stager
-added later (R24). The four ring RAMs (two ZBT write FIFOs, two for the drain FIFO) are not
-constrained.
+A port needs 88 block RAMs. R11 counts 78 (64 page RAMs, 4 skid buffer, 4 prior-cycle store,
+6 coder state) and leaves out the 10 header RAMs of the port's two lanes (words 0 to 2,
+4 and 5 of each page), which the stager added later (R24, R30). The four ring RAMs (two
+ZBT write FIFOs, two for the drain FIFO) are not constrained. The mask copies are
+distributed RAM and go to their port's half with the rest of its detectors.
 
 ==========  =====  ====  ====  =====  ====  =======  =====  ==========
 Half        Pages  Head  Skid  Prior  Code  Port     Sites  Spare
 ==========  =====  ====  ====  =====  ====  =======  =====  ==========
-left, 0     64     6     4     4      6     84       112    28
-right, 1    64     6     4     4      6     84       96     12
+left, 0     64     10    4     4      6     88       112    24
+right, 1    64     10    4     4      6     88       96     8
 ==========  =====  ====  ====  =====  ====  =======  =====  ==========
 
-Port 1 takes the right half because its cable is in bank 3 on the right side. Its 12 spare
+Port 1 takes the right half because its cable is in bank 3 on the right side. Its 8 spare
 sites hold at most the four ring RAMs, so the right half must not take a third coder lane
 or more FIFOs without moving a ring RAM to the left.
 
@@ -76,13 +77,15 @@ Regions
 ===========  ================  =================================================  ==================================
 Region       Box (tiles)       Cells                                              Reason
 ===========  ================  =================================================  ==================================
-receiver 0   X0-24, Y41-83     ``gen_rx[0].rx_port.receiver``, rx0 reset          150 MHz gearing, alignment,
-                               synchronisers                                      deskew and frame check beside
+receiver 0   X0-24, Y41-83     ``gen_rx[0].rx_port.receiver``, the flops of the   150 MHz gearing, alignment,
+                               rx0 reset synchronisers                            deskew and frame check beside
                                                                                   bank 6
 receiver 1   X102-126, Y41-83  as receiver 0, port 1                              as receiver 0, beside bank 3
 half 0       X0-66, Y0-95      rest of ``gen_rx[0].rx_port`` (skid buffer),       the port's coder lanes and block
-                               coder port 0, link monitor 0, stager lanes 0 and   RAMs stay on the side of its
-                               1 with their events, headers and half states       cable and page RAMs
+                               coder port 0, link monitor 0 with the logic in     RAMs stay on the side of its
+                               front of the rx0 reset synchroniser, stager lanes  cable and page RAMs
+                               0 and 1 with their events, headers and half
+                               states
 half 1       X67-126, Y0-95    as half 0, port 1, stager lanes 2 and 3            as half 0
 ===========  ================  =================================================  ==================================
 
@@ -93,20 +96,31 @@ rx1_clk. The stager's blocks are split by index, the
 lower half of each index range going to port 0, so the split follows the number of lanes and
 banks in the netlist.
 
-The pre-place output gives the demand against the sites of each box:
+The receiver boxes take only the flip-flops of the receive reset synchronisers
+(``rxN_reset_sync.chain`` and ``reset``). Yosys names the logic in front of a
+synchroniser after its input net, and until the mask release the box also took that logic,
+about 100 cells of each port's link monitor, which then sat beside the cable pins and set
+core_clk at 107.5 MHz (runs/floorplan-pattern-20261221). That logic now goes to its port's
+half.
 
-=============  ==========  ==========  ==========
-Region         LUT4        FF          EBR
-=============  ==========  ==========  ==========
-receiver 0     1,723 of    1,835 of    none
+The pre-place output of the mask design (runs/full-mask-20261221) gives the demand against
+the sites of each box:
+
+=============  ==========  ==========  ==================  ==========
+Region         LUT4        FF          EBR                 RAM writes
+=============  ==========  ==========  ==================  ==========
+receiver 0     1,707 of    1,814 of    none                6 of 897
                7,176       7,176
-receiver 1     1,734 of    1,825 of    none
+receiver 1     1,701 of    1,814 of    none                6 of 897
                7,176       7,176
-half 0         9,560 of    12,572 of   20 of 112, plus 64
-               44,200      44,200      page RAMs fixed
-half 1         9,644 of    12,577 of   20 of 96, plus 64
-               39,440      39,440      page RAMs fixed
-=============  ==========  ==========  ==========
+half 0         11,442 of   12,809 of   24 of 112, plus 64  157 of
+               44,200      44,200      page RAMs fixed     5,525
+half 1         11,315 of   12,732 of   24 of 96, plus 64   157 of
+               39,440      39,440      page RAMs fixed     4,930
+=============  ==========  ==========  ==================  ==========
+
+The report line ``half 1 EBRs 88 of 96`` counts the receiver, the half and its page RAM
+groups together.
 
 The half counts exclude the receiver's own cells, which lie inside the half too. The script
 stops nextpnr with a message when a region holds no cell, when a region needs more than
@@ -126,7 +140,7 @@ Rules that keep the floorplan legal
   from the connections that form them (carry, flip-flop data input, wide multiplexer and
   distributed RAM write lines) and gives every cell of a cluster the region that most of
   its cells have, and it stops with an error if any two linked cells still lie in two
-  regions. On the netlist with the flush mark that moves 985 cells.
+  regions. On the netlist of the mask release that moves 976 cells.
 - Until the flush mark was added, the script left the root of each cluster (the cell
   that the union of linked cells ends at) out of the vote and out of the move, and 295
   linked pairs kept two regions. The closed runs placed anyway. The flush mark gave a LUT
@@ -208,6 +222,11 @@ With the registered ring paths of commit 5c0d651 as well, every seed of 1 to 4 m
 every clock and hold with the floorplan (sram_clk 133.5 to 143.7 MHz, core_clk 119.6 to
 135.4 MHz, runs/full-20261221-floorplan), and place and route takes 11 minutes a seed.
 
+With the mask and the narrowed receiver boxes (commit 3cfeb8d, runs/full-mask-20261221)
+every seed of 1 to 4 meets every clock: core_clk 139.1 to 143.4 MHz, sram_clk 148.3 to
+158.3 MHz, bridge_pll_clk 104.8 to 120.4 MHz, with 88 block RAMs of each port in its own
+half, and place and route takes 12 to 13 minutes a seed.
+
 The picture ``runs/floorplan-20261221/placement.png`` shows seed 1 with the
 receiver and half boxes and the page RAM groups outlined, drawn by
 ``scripts/placement_png.py --regions`` from the routed JSON and the floorplan output.
@@ -220,14 +239,9 @@ RAMs of each port lie in the other half.
 Open
 ----
 
-- On the netlist of the runs above sram_clk misses on every seed (120.90 to 130.75 MHz).
-  The remaining paths are logic depth inside the ring (drain reader and drain FIFO, ring
-  writer and ZBT write FIFO), which placement cannot shorten much. On the later netlist
-  with RAM output registers seed 1 passes and seeds 2 and 3 miss by up to 6 %.
-- core_clk misses on seed 1 (97.01 MHz) on the admission to skid buffer path, which the
-  extra admission register stage will cut. On the later netlist core_clk passes on every
-  run. We did not box the skid buffer and admission more tightly, because the static placer
-  took over 12 minutes to legalise such a box.
-- The crossing check finds every crossing within its bound on the floorplanned seeds,
-  apart from the bridge clock watch, which that netlist does not contain yet. Hold was not
-  checked, since these runs did not write the detailed timing report.
+- The ring, the upload unit and the register file are placed freely. bridge_pll_clk has
+  the least margin of the mask design, 4.8 % on seed 2, on the path from the command
+  FIFO's count to the tristate control of the bridge data pins.
+- The link monitor's receive reset request flop now sits in its port's half, and the
+  receive reset crossing of port 1 passes by 0.36 ns on seed 2 (4.64 ns against 5.0 ns).
+  Its leaf name is yosys's, so the script does not pick it out by name.
