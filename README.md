@@ -58,78 +58,68 @@ shared the machine. Other targets:
 
 ## Status
 
-Release 1.0 is the release run of commit 9185f96 (runs/release-1.0): `make release` from a
-clean clone, every run on that one commit. The figures below come from it unless another
-run is named. Later commits change only comments, documents and run records.
+Release 1.0 is the release run of commit 9185f96 (runs/release-1.0). Since then the
+per-signal mask has been added (coded-format version 2), and release 1.1 is being
+prepared. The figures below name the run and commit they come from.
 
-Met:
-- Whole design closed on the device: with the floorplan, every clock meets its target on
-  the committed seed and the three others (sram_clk 137.8 to 149.5 MHz against 133.33,
-  core_clk 107.5 to 115.3 against 100, rx clocks 193 to 214 against 150, bridge_pll_clk
-  127 to 138 against 100), hold passes on every seed (worst 0.317 ns at the fast corner),
-  every crossing of the clock and reset plan is within its routed bound (smallest margin
-  1.11 ns), and the committed seed packs. 31,722 LUT4 (38 %), 32,388 FF, 172 of 208 EBRs.
-- Pin, bank and clock plan frozen. The freeze check compares the LPF, the pinout table and
-  the top-level ports, and its self-test shows 23 bad inputs caught.
-- Pin-level image: every board port with its I/O cell places, routes and packs; every clock
-  meets its target on the committed seed and three others (runs/image-2026-12-21).
-- Coded format, bit-exact C++ model and host decoder, with the rule for a START page of a
-  repeated epoch; 81 unit tests written from the format pass; compression figures in
-  runs/compression-20261221 (no-stall threshold 7.8:1, SRAM limit 4.4:1).
-- Both Murphi protocol models pass within five minutes; the findings are in the
-  specification (Protocol models).
-- Every unit has its own unit testbench, the DP16KD simulation model and the bridge clock
-  watch included.
-- The top-level testbench passes its 20 smoke runs and 7 directed cases (review rows R5,
-  R8, R9, R12, R18, R26 and a pull of each cable alone). Every page received is compared
-  bit for bit with the model, every decoded cycle with the stimulus, and every FLUSH_DONE
-  with the last committed cycle.
-- All 27 long runs pass, each with the figures that the testbench measures:
-  - 2.0000 M cycles/s a port with no credit drop at 8.1:1 (rate_no_stall), and still none
-    with demand a little above the bridge's rate over 10,000 frames (rate_past_threshold,
-    the ring absorbing 30,000 pages/s);
-  - SRAM writes of 3.537, 3.684 and 3.841 Gb/s with the drain at 2.07 to 2.08 Gb/s and
-    the bridge at 2.08 to 2.09 Gb/s at once, the ring level rising at their difference,
-    no stall (sram_limit, sram_limit_high, sram_past_limit);
-  - the ring filled to 8,192 pages, credit held on both ports, recovery when the host
-    acknowledges (ring_fill), and the ring filled under a bridge at a tenth of its rate
-    with STATUS read every 50 us (stall_ring);
-  - the hot bank at about 12:1 without a stall (hot_bank, r15_hot_bank), urgent pages
-    taken ahead of waiting ones (r18_urgent), the full-ring cases R19 to R21;
-  - a pulled cable caught in 1.2 us and a dead clock in 0.7 us, a gap in that port only and
-    retraining in 30 us without reconfiguration (pull, dead_clock, chatter, crc);
-  - the long versions of idle (140,000 frames), sparse, toggle, edge and stall, the resets
-    and the lane model comparison.
-- Line coverage of the RTL by the env, smoke and directed runs: 94.7 %, with a reason for
-  every missed line.
-- The synthesised netlist passes the sparse and pull smoke runs against the same checks,
-  and a netlist with one coder LUT inverted fails the sparse run.
-- The four-state Icarus run shows no unknown control output after reset, and fails on a
-  copy with an unreset link monitor.
-- Hold is timed on every seed by the flow's own check, which agrees with nextpnr's
-  arrivals and fails on three planted cases and twelve broken reports.
-- The planted-bug check catches all four rows of its table, one of them in the flow.
+Met with the mask:
+- Whole design closed again (runs/full-mask-20261221, commit 3cfeb8d): every clock meets
+  its target on the committed seed and the three others (core_clk 139.1 to 143.4 MHz
+  against 100, sram_clk 148.3 to 158.3 against 133.33, bridge_pll_clk 104.8 to 120.4
+  against 100, reg_clk 103.1 to 111.4 against 50, rx clocks 181.0 to 192.8 against 150),
+  hold passes on every seed (worst 0.317 ns), all 33 crossings of the clock and reset plan
+  are within their bounds (smallest margin 0.36 ns) and the committed seed packs. 35,663
+  LUT4 (43 %), 36,745 FF, 180 of 208 EBRs, 88 in each die half.
+- The floorplan's receiver boxes take only the receive reset synchronisers' flops, which
+  lifts core_clk on its worst seed from 107.5 to 142.0 MHz on the release 1.0 RTL
+  (runs/floorplan-pattern-20261221).
+- Model, decoder and stimulus on version 2: 96 model tests pass, 15 of them for the mask,
+  written from the specification and each seen to fail on planted faults. The thresholds
+  recomputed from the page format are 7.83:1 (no stall) and 4.47:1 (SRAM limit). Noisy
+  probes (0.5 % sparse and three signals a bank toggling every cycle) code at 2.6:1
+  unmasked and 14.8:1 with them masked (runs/compression-mask-20261221).
+- The page model covers the mask apply and passes in four configurations within five
+  minutes each; seven planted faults of the apply are caught.
+- Unit testbenches of the coder port, stager, register file and ring cover the mask, with
+  50 faults planted in copies of the RTL, each caught.
+- Top-level: the smoke runs pass, and 17 directed cases, ten of them for the mask (applies
+  in traffic on both ports, unmask after change, all and none masked, a disabled and a
+  pulled port, a flush, RESTART, lost staging words, core and reg resets with an apply
+  pending). Every decoded cycle is checked with the mask in force. The long runs
+  noisy_unmasked (credit drops on both ports, 1.27 M cycles/s a port) and noisy_masked
+  (10,000 frames a port at 2.0 M cycles/s, no credit drop) pass, run on their own.
 
-Open (see the known issues): out-of-context timing of the page stager and page ring
-against the unit goal, the per-signal mask, and hardware.
+Met at release 1.0 (runs/release-1.0, commit 9185f96) and not yet run again with the mask:
+- All 27 long runs: 2.0000 M cycles/s a port with no credit drop at 8.1:1; SRAM writes of
+  3.537, 3.684 and 3.841 Gb/s with the drain at 2.07 to 2.08 Gb/s and no stall; the ring
+  filled to 8,192 pages with credit held and recovery; the hot bank at about 12:1; a pulled
+  cable caught in 1.2 us and a dead clock in 0.7 us with a gap in that port only and
+  retraining in 30 us; long idle, sparse, toggle, edge, stall, resets and the full-ring
+  cases R19 to R21.
+- Line coverage 94.7 % with a reason for every missed line; the sparse and pull smoke runs
+  on the synthesised netlist, and a planted netlist caught; the four-state Icarus run, and
+  its unreset copy caught.
+
+Still met on the current tree: the pin, bank and clock plan with its freeze check, the
+pin-level image, hold and crossing checks with their self-tests, and the planted-bug check
+(four rows caught). Open: release 1.1 from a clean checkout, and hardware.
 
 ## Known issues
 
 - The page stager does not finish routing out of context in 90 minutes, and the page ring
   reaches 159.9 to 161.2 MHz out of context against the 177 MHz unit goal of a third above
   sram_clk (runs/ooc-stager-20261221-outreg, runs/ooc-ring-20261221-drain). In the
-  floorplanned whole design neither limits; sram_clk passes by 3.3 % on seed 4.
-- core_clk passes by 7.5 % on seed 3 of the release run. Its worst path runs from port 1's
-  link monitor into the receiver box: the floorplan's pattern for the receive reset
-  synchronisers also takes link monitor cells that yosys named after the synchroniser's
-  input net, and puts them beside the cable pins. A pattern limited to the synchroniser's
-  own flops gives receiver boxes of equal content (the floorplan script's own counts; that
-  trial was stopped before placement finished, for another fault), and is not in this
-  release.
+  floorplanned whole design neither limits.
+- bridge_pll_clk has the least margin of the mask design, 4.8 % on seed 2, on the path from
+  the command FIFO's count through the room test to the tristate control of the bridge
+  data pins. A registered room flag was tried and dropped, since it moved the bridge's
+  write rate in the unit testbench below its 90 % check on one seed of six.
+- The receive reset crossing of port 1 passes by 0.36 ns on seed 2 (4.64 ns against
+  5.0 ns), since the link monitor's request flop now sits in its port's half.
 - The runs just past each threshold are 10,000 frames (5 ms) long, shorter than the 40 ms
   that the ring absorbs, so they show the ring level rising and no stall. A stall from
-  coding worse than the bridge's rate is shown only with the host slowed or paused
-  (ring_fill, stall_ring), and one from the SRAM limit by the all-toggling runs.
+  coding worse than the bridge's rate is shown with the host slowed or paused (ring_fill,
+  stall_ring), and from the SRAM limit by the all-toggling and noisy_unmasked runs.
 - The netlist smoke test runs the scenarios that need no probe below the board top. The
   domain resets and the directed cases that read the uploader's internal state run on the
   RTL only, and of the others only sparse and pull have been run on the netlist.
@@ -137,17 +127,23 @@ against the unit goal, the per-signal mask, and hardware.
   bridge clock being 100 MHz (a quarter-period sample spacing). The deskew PLL's behaviour
   when its input stops has not been checked on a device.
 - nextpnr-ecp5 0.11.1 prints hold only on failure, relates derived clocks with the sign
-  reversed and times a 36-bit EBR's RSTB on its write clock; the flow's hold check and
-  RAM arc check work around these. Global clock skew and on-chip variation are not
-  modelled.
+  reversed, times a 36-bit EBR's RSTB on its write clock and has no timing arc from a
+  distributed RAM's write clock to its read data; the flow's hold, RAM arc and crossing
+  checks work around these. Global clock skew and on-chip variation are not modelled.
 - The DP16KD model's reset and output-register behaviour follows the primitive's ports; it
   has not been confirmed against the vendor's guide or silicon.
 - The flush reader copies whole 256-word pages (review row R25). A gap pass of 64 nearly
-  empty pages beside a 12:1 port stalled that port for 0 us, so it stays as built.
+  empty pages beside a 12:1 port stalled that port for 0 us in release 1.0.
 - The top-level hot-bank case also passes with the urgent candidate forced off, so it does
   not show that the urgent queue is needed at that load.
-- The receive port synthesises to 2,213 LUTs against 2,000 in the specification's table,
-  and the stager to about 6,500 against 3,000 in the requirements' table; the estimates are
-  not targets.
-- The per-signal mask of the change detectors is not built.
+- A bridge reset between the two words of a command leaves the data word in the bridge
+  chip, where a word that looks like a command is executed (review row R40). The host must
+  purge the chip's downstream buffer after a USB reset; the design has no check field.
+- A RESTART swept over every visit of a mask pass, an apply in the reg_clk cycle right
+  after the 128th staging write, a run between 7.83:1 and 7.9:1 and the structural check
+  that only the staging write enable takes the reg reset (review rows R27, R35, R37, R39)
+  are not run.
+- The estimates of the requirements' unit table are not targets: the receive port
+  synthesises to about 2,200 LUTs against 2,000, the stager to about 6,900 against 3,000
+  and each change detector, with its mask copies, to about 700 against 600.
 - No code has run on hardware.
