@@ -788,6 +788,10 @@ reg_clk cycles count from the cycle in which the register file executes the comm
      - The bridge reset clears the written maps when it reaches reg_clk, so MASK_STAGED
        reads 0 after it and an apply is refused with the error bit set until all 128 words
        are written again.
+   * - Bridge reset with an apply busy
+     - The selection, the pass and the acknowledge are not in the bridge domain, so the
+       pass runs and busy clears as without the reset. The written maps are cleared, and
+       STATUS can be read again once the reset ends.
    * - Reg reset with an apply busy
      - The selection and the acknowledge's synchroniser are kept, so the pass runs and busy
        clears as without the reset. The written map, MASK_STAGED and the error bits are
