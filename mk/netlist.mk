@@ -44,7 +44,8 @@ $(NETLIST_BUILD)/%/tb_top: $(NETLIST_BUILD)/%/wicket_tu.v $(NETLIST_MODELS) $(NE
 	  $< $(NETLIST_BENCH) $(abspath $(MODEL_LIB)) > $(@D)/verilator.log 2>&1 || { tail -20 $(@D)/verilator.log; exit 1; }
 
 tb-top-netlist: $(NETLIST_BUILD)/clean/tb_top
-	$(NETLIST_RUN) --binary $< --list tests/cases/netlist/smoke.txt --out $(NETLIST_BUILD)/clean/runs --timeout 14400
+	$(NETLIST_RUN) --binary $< --list tests/cases/netlist/smoke.txt --list tests/cases/top/netlist.txt \
+	  --out $(NETLIST_BUILD)/clean/runs --timeout 14400
 
 # The planted netlist must fail the sparse run in the checker, not by a crash or a time-out
 tb-top-netlist-plant: $(NETLIST_BUILD)/plant/tb_top

@@ -44,6 +44,10 @@ const char* const kPlants[] = {
     "mask-unmasked",  // the board leaves unmasked a signal that the host masked
     "mask-late",      // the board's mask pass comes one frame after the recorded one
     "mask-bit",       // an unmasked bit coded wrong while a mask is in force
+    "mask-placed",    // clean stream with mask passes on port 0 and no pass record, as the
+                      // netlist build has, so the passes are placed from the pages
+    "mask-placed-unmasked",  // the same, the board leaving unmasked a signal the host masked
+    "mask-placed-missing",   // the same, the board never running the last apply's pass
 };
 
 // Port 0's masks: random signals, with bank 0 wholly masked and bank 63 not at all
@@ -79,7 +83,8 @@ int main(int argc, char** argv) {
   }
 
   // A mask plant runs with a pass record, as the RTL build has, the others without
-  const bool recorded = plant.rfind("mask", 0) == 0;
+  const bool masked = plant.rfind("mask", 0) == 0;
+  const bool recorded = masked && plant.rfind("mask-placed", 0) != 0;
   const bool reset = plant == "reset" || plant == "mask-reset";
   if (recorded) {
     tb_pass_record_on();
@@ -134,17 +139,17 @@ int main(int argc, char** argv) {
       tb_emulator_frame_end(port, now, 0);
 
       // Masks on port 0 over its second and third quarters, then none
-      if (recorded && port == 0 && index == frames / 4) {
+      if (masked && port == 0 && index == frames / 4) {
         wtu::Masks board = first_masks;
-        if (plant == "mask-unmasked")
+        if (plant == "mask-unmasked" || plant == "mask-placed-unmasked")
           board[5] &= board[5] - 1;
         late_pass = apply(first_masks, board, plant != "mask-late");
         late_due = plant == "mask-late";
       }
-      if (recorded && port == 0 && index == frames / 2 + 7)
+      if (masked && port == 0 && index == frames / 2 + 7)
         apply(second_masks, second_masks, true);
-      if (recorded && port == 0 && index == 3 * frames / 4)
-        apply(wtu::Masks{}, wtu::Masks{}, true);
+      if (masked && port == 0 && index == 3 * frames / 4)
+        apply(wtu::Masks{}, wtu::Masks{}, plant != "mask-placed-missing");
 
       // A core reset loses the open pages, and both ports retrain into the new
       // epoch. The first frame after power-up follows no committed frame, so
@@ -232,7 +237,8 @@ int main(int argc, char** argv) {
   }
   const int errors = tb_check_run(plant.c_str(), 1, "");
   std::printf("selftest %s: %zu pages, %d errors\n", plant.c_str(), pages, errors);
-  const bool clean = plant == "none" || plant == "reset" || plant == "mask" || plant == "mask-reset";
+  const bool clean = plant == "none" || plant == "reset" || plant == "mask" || plant == "mask-reset" ||
+                     plant == "mask-placed";
   const bool expected = clean ? errors == 0 : errors > 0;
   std::printf("selftest %s: %s\n", plant.c_str(), expected ? "as expected" : "NOT as expected");
   return expected ? 0 : 1;

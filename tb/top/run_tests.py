@@ -52,7 +52,7 @@ def run_one(binary, out, name, plusargs, timeout, extra):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--binary", required=True)
-    parser.add_argument("--list", required=True)
+    parser.add_argument("--list", required=True, action="append", help="run list, may be given more than once")
     parser.add_argument("--out", required=True)
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--timeout", type=int, default=600)
@@ -63,13 +63,17 @@ def main():
 
     if not os.access(args.binary, os.X_OK):
         raise SystemExit(f"{args.binary}: not built")
-    runs = read_list(args.list)
+    runs = [run for path in args.list for run in read_list(path)]
+    names = [name for name, _ in runs]
+    repeated = sorted({name for name in names if names.count(name) > 1})
+    if repeated:
+        raise SystemExit(f"runs named more than once: {', '.join(repeated)}")
     for setting in args.set:
         key, _, value = setting.partition("=")
         runs = [(name, [a.replace("{" + key + "}", value) for a in plusargs]) for name, plusargs in runs]
     unset = sorted({a for _, plusargs in runs for a in plusargs if re.search(r"\{[a-z]+\}", a)})
     if unset:
-        raise SystemExit(f"{args.list}: no value for {', '.join(unset)}")
+        raise SystemExit(f"{', '.join(args.list)}: no value for {', '.join(unset)}")
     if args.only:
         wanted = set(args.only.split(","))
         unknown = wanted - {name for name, _ in runs}

@@ -12,6 +12,7 @@
 #include <set>
 #include <sstream>
 #include <string>
+#include <tuple>
 #include <vector>
 
 #include "wtu/files.hpp"
@@ -91,6 +92,7 @@ struct MaskPort {
   int selection = 0;         // at the register file
   wtu::Masks in_force{};     // of the register file's selection
   int switches = 0;
+  std::vector<wtu::Masks> history;   // in force after each switch
 };
 
 std::array<MaskPort, 2> mask_ports;
@@ -117,6 +119,10 @@ bool passes_recorded = false;
 int core_epochs = 0;
 std::array<std::vector<PassRecord>, 2> pass_records;
 std::map<int, std::array<wtu::Masks, 2>> epoch_masks;   // masks in force as each epoch starts
+
+// Without a pass record, mask passes are placed from the pages (see infer_mask_passes), by
+// the 8-bit epoch of their pages
+std::array<std::map<int, std::vector<PassRecord>>, 2> inferred_masks;
 
 // Mask in force over the cycles of one epoch of one port
 struct MaskTimeline {
@@ -151,6 +157,13 @@ std::vector<PassRecord> epoch_passes(int p, uint8_t epoch) {
 
 MaskTimeline mask_timeline(int p, uint8_t epoch) {
   MaskTimeline timeline;
+  if (!passes_recorded) {
+    auto found = inferred_masks[p].find(epoch);
+    if (found != inferred_masks[p].end())
+      for (const auto& record : found->second)
+        timeline.changes.push_back({record.cycle, record.masks});
+    return timeline;
+  }
   const int counter = epoch_counter(epoch);
   auto found = epoch_masks.find(counter);
   if (found != epoch_masks.end())
@@ -317,6 +330,54 @@ void check_trace(Checker& check, int p, const std::vector<wtu::PortTrace>& trace
     check.fail(name + ": " + std::to_string(mask_errors) + " decoded masks differ from the masks in force in all");
 }
 
+// Mask passes of a run without a pass record. A page closed with MASK ends at its port's
+// pass, and the next page of its bank opens at the pass's visit cycle, so every such page
+// names the cycle of one pass. The passes, in cycle order over the port's epochs in the
+// order of their first page, take the masks of the switches in order. A pass that closed
+// no page leaves no trace, so their count must equal the switches.
+void infer_mask_passes(Checker& check) {
+  for (int p = 0; p < 2; p++) {
+    inferred_masks[p].clear();
+    std::map<std::tuple<int, int, int>, uint64_t> first_cycle;   // (epoch, bank, sequence)
+    std::vector<int> epochs;
+    for (const auto& page : upstream.pages) {
+      if (page.header.port != p)
+        continue;
+      first_cycle[{page.header.epoch, page.header.bank, page.header.sequence}] = page.header.first_cycle;
+      if (std::find(epochs.begin(), epochs.end(), int(page.header.epoch)) == epochs.end())
+        epochs.push_back(page.header.epoch);
+    }
+    std::map<int, std::set<uint64_t>> cycles;
+    for (const auto& page : upstream.pages) {
+      if (page.header.port != p || !page.header.mask_pass)
+        continue;
+      auto next = first_cycle.find({page.header.epoch, page.header.bank, (page.header.sequence + 1) & 0xFFFF});
+      if (next == first_cycle.end()) {
+        check.fail("port " + std::to_string(p) + " bank " + std::to_string(page.header.bank) + " page " +
+                   std::to_string(page.header.sequence) + " closed by a mask pass has no next page to place the pass");
+        continue;
+      }
+      cycles[page.header.epoch].insert(next->second);
+    }
+    size_t used = 0;
+    const auto& history = mask_ports[p].history;
+    for (int epoch : epochs)
+      for (uint64_t cycle : cycles[epoch]) {
+        PassRecord record{epoch, kPassMask, cycle, 0, {}};
+        if (used < history.size())
+          record.masks = history[used];
+        used++;
+        inferred_masks[p][epoch].push_back(record);
+      }
+    if (used || mask_ports[p].switches)
+      std::printf("%s: port %d mask passes placed from the pages: %zu, %d switches\n", check.label.c_str(), p, used,
+                  mask_ports[p].switches);
+    if (used != size_t(mask_ports[p].switches))
+      check.fail("port " + std::to_string(p) + ": " + std::to_string(used) + " mask passes placed from the pages for " +
+                 std::to_string(mask_ports[p].switches) + " switches of the selection");
+  }
+}
+
 // Every received page of one port against the coder model fed with the same frames and
 // passes. With a pass record the model takes the recorded passes in their order, each
 // before the first frame at or above its visit cycle. Without one it takes a gap at every
@@ -359,7 +420,11 @@ void check_pages(Checker& check, int p, const std::vector<wtu::PortTrace>& trace
 
     wtu::Coder coder(p, trace.epoch);
     coder.set_recording(false);
-    const std::vector<PassRecord> passes = passes_recorded ? epoch_passes(p, trace.epoch) : std::vector<PassRecord>{};
+    std::vector<PassRecord> passes;
+    if (passes_recorded)
+      passes = epoch_passes(p, trace.epoch);
+    else if (inferred_masks[p].count(trace.epoch))
+      passes = inferred_masks[p].at(trace.epoch);
     size_t next_pass = 0;
     if (passes_recorded)
       coder.mask(mask_timeline(p, trace.epoch).initial);
@@ -662,8 +727,12 @@ int tb_mask_selection(int port, int bits) {
     mask.in_force[word / 2] = (word & 1) ? (mask.in_force[word / 2] & 0xFFFFFFFFull) | half
                                          : (mask.in_force[word / 2] & ~0xFFFFFFFFull) | half;
   }
+  mask.history.push_back(mask.in_force);
   return 0;
 }
+
+// Bits of the selection that the next accepted apply of a port leads to
+int tb_mask_selection_next(int port) { return selection_bits(selection_after(mask_ports.at(port & 1).selection)); }
 
 unsigned long long tb_mask_in_force(int port, int bank) { return mask_ports.at(port & 1).in_force.at(bank & 63); }
 
@@ -737,6 +806,8 @@ int tb_check_run(const char* label, int flushed, const char* dump_prefix) {
   Checker check;
   check.label = label;
   const auto stats = upstream.decoder.stats();
+  if (!passes_recorded)
+    infer_mask_passes(check);
 
   for (int p = 0; p < 2; p++) {
     const Port& port = ports[p];

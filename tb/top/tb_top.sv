@@ -46,6 +46,7 @@ module tb_top;
   import "DPI-C" function void tb_mask_write(input int port, input int word, input int unsigned data);
   import "DPI-C" function void tb_mask_apply(input int port);
   import "DPI-C" function int tb_mask_selection(input int port, input int bits);
+  import "DPI-C" function int tb_mask_selection_next(input int port);
   import "DPI-C" function longint unsigned tb_noisy_mask(input int bank);
   import "DPI-C" function void tb_pass_record_on();
   import "DPI-C" function void tb_core_reset_end();
@@ -181,9 +182,34 @@ module tb_top;
   longint port_takes [2] = '{0, 0};
   bit     last_take_urgent = 1'b0;
 
+  // Page copies by port and by what closed the page (word 3: 0 neither, 1 FLUSH, 2 MASK),
+  // from the take to the last word at the reader's output, and how long each bank's closed
+  // half waited in the tables before its take (bank 64p + 2k + l)
+  longint copy_pages [2][3];
+  time    copy_time  [2][3];
+  time    copy_done  [2][3];
+  time    copy_taken = 0;
+  int     copy_port = 0, copy_kind = 0;
+  time    closed_at    [128];
+  time    wait_longest [128];
+
+  initial
+    for (int p = 0; p < 2; p++)
+      for (int kind = 0; kind < 3; kind++) begin
+        copy_pages[p][kind] = 0;
+        copy_time[p][kind]  = 0;
+        copy_done[p][kind]  = 0;
+      end
+
+  function automatic void waits_clear();
+    for (int bank = 0; bank < 128; bank++)
+      wait_longest[bank] = 0;
+  endfunction
+
 `ifndef TB_NETLIST
   always @(posedge `TB_READER.sram_clk) begin
     if (`TB_READER.take) begin
+      int bank;
       reader_takes++;
       port_takes[`TB_READER.take_entry[6]]++;
       last_take_urgent = `TB_READER.urgent_valid;
@@ -192,11 +218,29 @@ module tb_top;
         if (`TB_READER.normal_valid && `TB_READER.normal_entry != `TB_READER.urgent_entry)
           urgent_ahead++;
       end
+      bank = {`TB_READER.take_lane[1], `TB_READER.take_k, `TB_READER.take_lane[0]};
+      copy_taken = $time;
+      if ($time - closed_at[bank] > wait_longest[bank])
+        wait_longest[bank] = $time - closed_at[bank];
     end
-    for (int lane = 0; lane < 4; lane++)
+    for (int lane = 0; lane < 4; lane++) begin
       if (`TB_READER.event_valid[lane] && `TB_READER.event_urgent[lane] && `TB_READER.state != 0
           && `TB_READER.page_entry == {2'(lane), `TB_READER.event_k[lane]})
         urgent_in_copy++;
+      if (`TB_READER.event_valid[lane] && !`TB_READER.event_urgent[lane])
+        closed_at[{lane[1], `TB_READER.event_k[lane], lane[0]}] = $time;
+    end
+    if (`TB_READER.page_valid && `TB_READER.page_ready) begin
+      if (`TB_READER.page_word_index == 8'd0)
+        copy_port = int'(`TB_READER.page_data[6]);
+      if (`TB_READER.page_word_index == 8'd3)
+        copy_kind = `TB_READER.page_data[14] ? 2 : `TB_READER.page_data[13] ? 1 : 0;
+      if (`TB_READER.page_last) begin
+        copy_pages[copy_port][copy_kind]++;
+        copy_time[copy_port][copy_kind] += $time - copy_taken;
+        copy_done[copy_port][copy_kind] = $time;
+      end
+    end
   end
 
   // Banks with a queued half in the reader's tables, or urgent ones only
@@ -227,18 +271,23 @@ module tb_top;
   // Gap passes per port, the banks whose other half was busy when the pass
   // started, the cycles it waited, and the rule that a pass visits a bank
   // pair only when the other half of both banks is free.
-  int gap_passes [2]      = '{0, 0};
-  int gap_queued [2]      = '{0, 0};
-  int gap_wait_cycles [2] = '{0, 0};
+  int  gap_passes [2]      = '{0, 0};
+  int  gap_queued [2]      = '{0, 0};
+  int  gap_wait_cycles [2] = '{0, 0};
+  time gap_started [2]     = '{0, 0};
+  time gap_ended [2]       = '{0, 0};   // last visit of the latest gap pass issued
 
 `ifndef TB_NETLIST
   `define TB_PASS_WATCH(P, ADMISSION) \
   always @(posedge dut.core_clk) begin \
     if (ADMISSION.start_gap) begin \
       gap_passes[P]++; \
+      gap_started[P] = $time; \
       gap_queued[P] = 64 - $countones(ADMISSION.other_half_free); \
       $display("%0t ps: port %0d gap pass, %0d banks with the other half busy", $time, P, gap_queued[P]); \
     end \
+    if (ADMISSION.issue && ADMISSION.pass_kind == 1 && ADMISSION.k == 5'd31) \
+      gap_ended[P] = $time; \
     if (ADMISSION.running && ADMISSION.pass_kind == 1 && !ADMISSION.pass_ok) \
       gap_wait_cycles[P]++; \
     if (ADMISSION.issue && ADMISSION.pass_kind != 0 \
@@ -248,6 +297,33 @@ module tb_top;
 
   `TB_PASS_WATCH(0, `TB_ADMISSION0)
   `TB_PASS_WATCH(1, `TB_ADMISSION1)
+`endif
+
+  // CLOSE WATCH
+  // Pages closed per port where each lane's coder decides, by cause: 0 a full page, then a
+  // gap, flush or mask pass (word 3 bits 13 and 14 tell a flush or mask close from a gap's)
+  longint closes [2][4];
+
+  initial
+    for (int p = 0; p < 2; p++)
+      for (int kind = 0; kind < 4; kind++)
+        closes[p][kind] = 0;
+
+`ifndef TB_NETLIST
+  `define TB_CLOSE_WATCH(P, L) \
+  always @(posedge dut.core_clk) \
+    if (`TB_CORE.gen_coder[P].coder_port.gen_lane[L].lane_coder.coder.s5_valid) begin \
+      if (`TB_CORE.gen_coder[P].coder_port.gen_lane[L].lane_coder.coder.s5_fill_close) \
+        closes[P][0]++; \
+      else if (`TB_CORE.gen_coder[P].coder_port.gen_lane[L].lane_coder.coder.s5_pass_close) \
+        closes[P][`TB_CORE.gen_coder[P].coder_port.gen_lane[L].lane_coder.coder.s5_close_word[14] ? 3 : \
+                  `TB_CORE.gen_coder[P].coder_port.gen_lane[L].lane_coder.coder.s5_close_word[13] ? 2 : 1]++; \
+    end
+
+  `TB_CLOSE_WATCH(0, 0)
+  `TB_CLOSE_WATCH(0, 1)
+  `TB_CLOSE_WATCH(1, 0)
+  `TB_CLOSE_WATCH(1, 1)
 `endif
 
   // PASS RECORD
@@ -696,13 +772,23 @@ module tb_top;
     end
   endtask
 
-  // Apply bits of MASK_CONTROL; the ports in taken are expected to switch
+  // Apply bits of MASK_CONTROL; the ports in taken are expected to switch. Without probes
+  // the host steps its account of the selection at once, since the register file's
+  // selection cannot be watched (mask_set checks the switch through STATUS).
+  time mask_applied [2] = '{0, 0};
+  time mask_busy    [2] = '{0, 0};       // apply to busy clear seen in STATUS
+
   task automatic mask_apply(input logic [1:0] ports, input logic [1:0] taken);
     host_write(MASK_CONTROL, {30'h0, ports});
     for (int p = 0; p < 2; p++)
       if (taken[p]) begin
         tb_mask_apply(p);
         mask_applies[p]++;
+        mask_applied[p] = $time;
+`ifdef TB_NETLIST
+        if (tb_mask_selection(p, tb_mask_selection_next(p)) != 0)
+          fail($sformatf("port %0d apply not explained", p));
+`endif
       end
   endtask
 
@@ -726,6 +812,7 @@ module tb_top;
       end
       #2us;
     end
+    mask_busy[p] = $time - mask_applied[p];
     $display("%0t ps: port %0d apply busy clear after %0d ns, STATUS %h", $time, p, ($time - start) / 1000, status);
   endtask
 
@@ -734,7 +821,11 @@ module tb_top;
   // A pass waits at each bank pair whose other half is still queued, and one apply can
   // close 64 pages of a port, about 130 us of flush reader time, so the limit is generous.
   task automatic mask_set(input logic [1:0] ports, input masks_t masks [2], input int limit_us = 2000);
-    logic [31:0] status;
+    mask_stage_all(ports, masks);
+    mask_apply_wait(ports, limit_us);
+  endtask
+
+  task automatic mask_stage_all(input logic [1:0] ports, input masks_t masks [2]);
     int count;
     for (int p = 0; p < 2; p++)
       if (ports[p]) begin
@@ -743,6 +834,11 @@ module tb_top;
         if (count != 128)
           fail($sformatf("port %0d MASK_STAGED %0d after 128 staging writes", p, count));
       end
+  endtask
+
+  task automatic mask_apply_wait(input logic [1:0] ports, input int limit_us = 2000);
+    logic [31:0] status;
+    int count;
     $display("%0t ps: mask apply, ports %b", $time, ports);
     mask_apply(ports, ports);
     for (int p = 0; p < 2; p++)
@@ -935,6 +1031,107 @@ module tb_top;
     end
   endfunction
 
+  // COST OF PASSES
+  // Figures from a mark to the moment that the reader has copied every page closed so far:
+  // pages closed per port and cause, pages copied and copy time, credit-low time, credit
+  // drops and stall time per port. Closes 0 and 1 (full page, gap pass) both copy as cause
+  // 0, 2 as 1 (FLUSH) and 3 as 2 (MASK). The copies count every page copied after the
+  // mark, pages queued before it included.
+  time    cost_start = 0;
+  longint cost_closes [2][4];
+  longint cost_pages  [2][3];
+  time    cost_copy   [2][3];
+  time    cost_low    [2];
+  longint cost_drops  [2];
+  longint cost_stall  [2];
+
+  function automatic time credit_low_now(input int p);
+    return credit_low_ps[p] + (credit_held[p] ? $time - credit_fell[p] : 0);
+  endfunction
+
+  function automatic longint stall_beats(input int p);
+    return p == 0 ? emulator0.stall_beats : emulator1.stall_beats;
+  endfunction
+
+  function automatic void cost_mark();
+    cost_start = $time;
+    for (int p = 0; p < 2; p++) begin
+      for (int kind = 0; kind < 4; kind++)
+        cost_closes[p][kind] = closes[p][kind];
+      for (int kind = 0; kind < 3; kind++) begin
+        cost_pages[p][kind] = copy_pages[p][kind];
+        cost_copy[p][kind]  = copy_time[p][kind];
+      end
+      cost_low[p]   = credit_low_now(p);
+      cost_drops[p] = credit_drops[p];
+      cost_stall[p] = stall_beats(p);
+    end
+    waits_clear();
+  endfunction
+
+  // Every page closed up to the given counts has been copied
+  function automatic bit cost_copied(input longint target [2][4]);
+    for (int p = 0; p < 2; p++)
+      if (copy_pages[p][0] < target[p][0] + target[p][1] || copy_pages[p][1] < target[p][2]
+          || copy_pages[p][2] < target[p][3])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Waits, after a pass has issued its last visit, until every page closed so far has been
+  // copied. The counts run from power-up, so a run that uses this has no core reset.
+  task automatic cost_settle(input int limit_us);
+    time start;
+    longint target [2][4];
+    target = closes;
+    start = $time;
+    while (!cost_copied(target) && $time - start < limit_us * 1us)
+      #1us;
+    if (!cost_copied(target))
+      fail($sformatf("pages closed by %0d ns not all copied within %0d us", start / 1000, limit_us));
+  endtask
+
+  function automatic string us_text(input time value);
+    return $sformatf("%.2f", real'(value) / 1.0e6);
+  endfunction
+
+  function automatic void cost_report(input string name);
+    time last, busy;
+    longint pages;
+    last  = 0;
+    busy  = 0;
+    pages = 0;
+    for (int p = 0; p < 2; p++) begin
+      string port;
+      port = $sformatf("%s_port%0d_", name, p);
+      figure({port, "full_closes"}, $sformatf("%0d", closes[p][0] - cost_closes[p][0]));
+      figure({port, "gap_closes"}, $sformatf("%0d", closes[p][1] - cost_closes[p][1]));
+      figure({port, "mask_closes"}, $sformatf("%0d", closes[p][3] - cost_closes[p][3]));
+      figure({port, "mask_copies"}, $sformatf("%0d", copy_pages[p][2] - cost_pages[p][2]));
+      figure({port, "mask_copy_time"}, us_text(copy_time[p][2] - cost_copy[p][2]), "us");
+      figure({port, "other_copies"}, $sformatf("%0d", copy_pages[p][0] + copy_pages[p][1] - cost_pages[p][0]
+                                                     - cost_pages[p][1]));
+      figure({port, "credit_low"}, us_text(credit_low_now(p) - cost_low[p]), "us");
+      figure({port, "credit_drops"}, $sformatf("%0d", credit_drops[p] - cost_drops[p]));
+      figure({port, "stall_time"}, $sformatf("%.2f", real'(stall_beats(p) - cost_stall[p]) / 150.0), "us");
+      for (int kind = 0; kind < 3; kind++) begin
+        pages += copy_pages[p][kind] - cost_pages[p][kind];
+        busy  += copy_time[p][kind] - cost_copy[p][kind];
+        if (copy_pages[p][kind] != cost_pages[p][kind] && copy_done[p][kind] > last)
+          last = copy_done[p][kind];
+      end
+    end
+    figure({name, "_reader_copies"}, $sformatf("%0d", pages));
+    figure({name, "_reader_busy"}, us_text(busy), "us");
+    figure({name, "_last_copy"}, us_text(last > cost_start ? last - cost_start : 0), "us after the mark");
+    $display("%0t ps: %s: closes full/gap/mask %0d/%0d/%0d and %0d/%0d/%0d, reader %0d copies in %s us, last %s us after the mark; credit low %s/%s us, stall %0d/%0d beats",
+             $time, name, closes[0][0] - cost_closes[0][0], closes[0][1] - cost_closes[0][1],
+             closes[0][3] - cost_closes[0][3], closes[1][0] - cost_closes[1][0], closes[1][1] - cost_closes[1][1],
+             closes[1][3] - cost_closes[1][3], pages, us_text(busy), us_text(last > cost_start ? last - cost_start : 0),
+             us_text(credit_low_now(0) - cost_low[0]), us_text(credit_low_now(1) - cost_low[1]),
+             stall_beats(0) - cost_stall[0], stall_beats(1) - cost_stall[1]);
+  endfunction
+
   // END OF TEST
   // Wait for the emulators' last frames to be committed, flush, drain the
   // ring and acknowledge everything.
@@ -1113,6 +1310,7 @@ module tb_top;
     bit    ring_full_seen;
     logic [31:0] value;
     string break_name;
+    int    expect_stall;
 
     if (!$value$plusargs("test=%s", test))         test = "sparse";
     if (!$value$plusargs("frames=%d", frames))     frames = 1000;
@@ -1120,10 +1318,13 @@ module tb_top;
     if (!$value$plusargs("corner=%s", corner))     corner = seed % 2 ? "max" : "min";
     if (!$value$plusargs("dump=%s", dump))         dump = "";
     no_stall = $test$plusargs("no_stall");
+    if (!$value$plusargs("expect_stall=%d", expect_stall)) expect_stall = -1;
     // A directed case's own check is shown to fail with +break=
     if (!$value$plusargs("break=%s", break_name)) break_name = "";
 `ifndef TB_NETLIST
-    tb_pass_record_on();
+    // +no_pass_record leaves the host to place the passes as in the netlist build
+    if (!$test$plusargs("no_pass_record"))
+      tb_pass_record_on();
 `endif
 `ifdef TB_NETLIST
     if ($test$plusargs("require_urgent_copy"))
@@ -1162,6 +1363,9 @@ module tb_top;
       "hot_bank":   begin activity = 4; fraction = 1 << 20; activity1 = 4; fraction1 = 0; end
       "urgent":     begin activity = 4; fraction = 1 << 20; activity1 = 4; fraction1 = 1 << 20; end
       "gap_cost":   begin activity = 0; fraction = 0; activity1 = 4; fraction1 = 1 << 20; end
+      "gap_all":    begin activity = 4; fraction = 0; activity1 = 4; fraction1 = 0; end
+      "urgent_burst": begin activity = 4; fraction = 0; activity1 = 4; fraction1 = 1 << 20; end
+      "mask_cost":  begin activity = 4; fraction = 1 << 20; activity1 = 4; fraction1 = 0; end
       "ring_epoch", "ring_reset", "ring_flush": begin
         activity = 2; fraction = 1 << 20; activity1 = 2; fraction1 = 1 << 20;
       end
@@ -1485,6 +1689,25 @@ module tb_top;
         if (break_name == "both")
           expected_segments = '{3, 2};
       end
+      "mask_apply": begin
+        // Applies on one port, on the other, on both in one write and on both in turn
+        masks_t masks [2];
+        #(60us);
+        for (int round = 0; round < 4; round++) begin
+          random_masks(masks[0]);
+          random_masks(masks[1]);
+          case (round)
+            0: mask_set(2'b01, masks);
+            1: mask_set(2'b10, masks);
+            2: mask_set(2'b11, masks);
+            default: begin
+              mask_set(2'b01, masks);
+              mask_set(2'b10, masks);
+            end
+          endcase
+          #(40us);
+        end
+      end
 `ifndef TB_NETLIST
       "gap_queued": begin
         // Port 0 all-toggling, so pages queue for the flush reader when the
@@ -1534,6 +1757,117 @@ module tb_top;
         if (gap_passes[0] != 1)
           fail($sformatf("port 0 ran %0d gap passes", gap_passes[0]));
       end
+      "gap_all": begin
+        // Both cables pulled at once while every bank of both ports holds codes or a
+        // pending run, so the gap pass of each port closes all 64 of its banks and 128
+        // pages reach the write queues and the reader together
+        time start;
+        #(100us);
+        cost_mark();
+        for (int p = 0; p < 2; p++) begin
+          fault_start[p] = $time;
+          set_fault(p, "pull", 1'b1);
+        end
+        start = $time;
+        while (link_pins != 2'b00 && $time - start < 20us)
+          #100ns;
+        if (link_pins != 2'b00)
+          fail($sformatf("link-status %b 20 us after both cables were pulled", link_pins));
+        $display("%0t ps: both cables pulled, link-status low", $time);
+        #(10us);
+        set_fault(0, "pull", 1'b0);
+        set_fault(1, "pull", 1'b0);
+        wait_link(0, 300);
+        wait_link(1, 300);
+        for (int p = 0; p < 2; p++)
+          tb_check_risk(p, longint'(fault_start[p]) - 2_000_000, longint'($time) + 2_000_000);
+        expected_segments = '{2, 2};
+        start = $time;
+        while ((gap_ended[0] <= gap_started[0] || gap_ended[1] <= gap_started[1]) && $time - start < 200us)
+          #1us;
+        cost_settle(1000);
+        cost_report("gap");
+        for (int p = 0; p < 2; p++) begin
+          figure($sformatf("gap_port%0d_pass", p), $sformatf("%0d", (gap_ended[p] - gap_started[p]) / 1000), "ns");
+          $display("%s: port %0d gap pass closed %0d banks in %0d ns, %0d banks busy at its start", test, p,
+                   closes[p][1] - cost_closes[p][1], (gap_ended[p] - gap_started[p]) / 1000, gap_queued[p]);
+          if (gap_passes[p] != 1 || closes[p][1] - cost_closes[p][1] != 64)
+            fail($sformatf("port %0d ran %0d gap passes closing %0d banks, expected one closing all 64", p,
+                           gap_passes[p], closes[p][1] - cost_closes[p][1]));
+        end
+        figure("gap_passes_apart", $sformatf("%0d", (gap_started[0] > gap_started[1] ? gap_started[0] - gap_started[1]
+                                                                                      : gap_started[1] - gap_started[0]) / 1000), "ns");
+        start = gap_started[0] > gap_started[1] ? gap_started[0] : gap_started[1];
+        figure("gap_copied", us_text((copy_done[0][0] > copy_done[1][0] ? copy_done[0][0] : copy_done[1][0]) - start),
+               "us after the later pass");
+        if (event_refused != 0)
+          fail($sformatf("the stager's event FIFOs refused %0d events", event_refused));
+      end
+      "urgent_burst": begin
+        // A mask apply on both ports at once closes every bank, 128 whole-page copies of
+        // about 2 us, while port 1's hot bank (bank 127, found last in its scan group) fills
+        // a page in 61 us. Without the urgent rule it waits behind most of them.
+        masks_t masks [2];
+        time start;
+        if (break_name == "urgent")
+          force `TB_READER.urgent_valid = 1'b0;
+        noisy_masks(masks[0]);
+        noisy_masks(masks[1]);
+        #(100us);
+        mask_stage_all(2'b11, masks);
+        // Just after the hot bank's other half comes back, so neither pass waits for it
+        start = $time;
+        while (`TB_CORE.page_stager.other_half_free[127] && $time - start < 200us)
+          #10ns;
+        while (!`TB_CORE.page_stager.other_half_free[127] && $time - start < 200us)
+          #10ns;
+        cost_mark();
+        mask_apply_wait(2'b11, 300);
+        cost_settle(1500);
+        cost_report("apply");
+        figure("hot_bank_wait", us_text(wait_longest[127]), "us");
+        figure("apply_busy", $sformatf("%s/%s", us_text(mask_busy[0]), us_text(mask_busy[1])), "us");
+        $display("%s: hot bank 127 waited at most %s us for the reader after the apply", test,
+                 us_text(wait_longest[127]));
+        for (int p = 0; p < 2; p++)
+          if (closes[p][3] - cost_closes[p][3] != 64)
+            fail($sformatf("port %0d mask pass closed %0d banks, expected all 64", p, closes[p][3] - cost_closes[p][3]));
+      end
+      "mask_cost": begin
+        // Applies on the hot-bank load: to port 0 (12:1 with its hot bank), to port 1, to
+        // both at once, and to port 0 again while the pages of an apply to both are still
+        // queued, so that its pass waits for them. Each pass closes every bank of its
+        // port, and the reader copies every page whole.
+        masks_t masks [2];
+        string  name;
+        #(100us);
+        for (int round = 0; round < 4; round++) begin
+          logic [1:0] ports;
+          ports = round == 0 ? 2'b01 : round == 1 ? 2'b10 : round == 2 ? 2'b11 : 2'b01;
+          name  = round == 0 ? "apply0" : round == 1 ? "apply1" : round == 2 ? "apply_both" : "apply0_queued";
+          if (round == 1 || round == 2) begin
+            fill_masks(masks[0], '0);
+            fill_masks(masks[1], '0);
+          end else begin
+            noisy_masks(masks[0]);
+            noisy_masks(masks[1]);
+          end
+          if (round == 3)
+            mask_set(2'b11, masks, 1000);
+          mask_stage_all(ports, masks);
+          cost_mark();
+          mask_apply_wait(ports, 1000);
+          cost_settle(1500);
+          cost_report(name);
+          for (int p = 0; p < 2; p++) begin
+            if (ports[p])
+              figure($sformatf("%s_port%0d_busy", name, p), us_text(mask_busy[p]), "us");
+            if (closes[p][3] - cost_closes[p][3] != (ports[p] ? 64 : 0))
+              fail($sformatf("%s: port %0d mask passes closed %0d banks", name, p, closes[p][3] - cost_closes[p][3]));
+          end
+          #(20us);
+        end
+      end
       "bridge_stop": begin
         // The bridge clock stops inside a page packet with pages unacknowledged
         int unsigned oldest;
@@ -1567,25 +1901,6 @@ module tb_top;
           fail($sformatf("the first page packet after the restart is %0d, the oldest unacknowledged page %0d",
                          first_page, oldest));
         tb_check_allow(1, 1);
-      end
-      "mask_apply": begin
-        // Applies on one port, on the other, on both in one write and on both in turn
-        masks_t masks [2];
-        #(60us);
-        for (int round = 0; round < 4; round++) begin
-          random_masks(masks[0]);
-          random_masks(masks[1]);
-          case (round)
-            0: mask_set(2'b01, masks);
-            1: mask_set(2'b10, masks);
-            2: mask_set(2'b11, masks);
-            default: begin
-              mask_set(2'b01, masks);
-              mask_set(2'b10, masks);
-            end
-          endcase
-          #(40us);
-        end
       end
       "mask_unmask": begin
         // Banks 8 to 15 of port 0 masked whole for 60 us, then every signal unmasked
@@ -2001,13 +2316,22 @@ module tb_top;
                     emulator1.overrun_frames != 0)
       fail($sformatf("the emulators stalled (%0d/%0d beats) at a rate that must not stall",
                      emulator0.stall_beats, emulator1.stall_beats));
+    // The run passes only if the port's credit dropped with its link up
+    if (expect_stall >= 0) begin
+      if (credit_drops[expect_stall] == 0)
+        fail($sformatf("port %0d never dropped credit, a stall was expected", expect_stall));
+      else
+        $display("%s: port %0d stalled as expected, %0d credit drops, credit low %s us, %0d stall beats", test,
+                 expect_stall, credit_drops[expect_stall], us_text(credit_low_now(expect_stall)),
+                 stall_beats(expect_stall));
+    end
     $display("%s: frame rate %.3f/%.3f M frames/s from the first frame to the last", test,
              rate_mhz(0), rate_mhz(1));
 `ifndef TB_NETLIST
     $display("%s: flush reader took %0d pages (%0d/%0d per port), %0d urgent, %0d of them ahead of a normal page, %0d urgent events during a copy of their bank; stall beats %0d/%0d; events refused %0d",
              test, reader_takes, port_takes[0], port_takes[1], urgent_takes, urgent_ahead, urgent_in_copy,
              emulator0.stall_beats, emulator1.stall_beats, event_refused);
-    if (test inside {"hot_bank", "urgent"} && urgent_takes == 0)
+    if ((test inside {"hot_bank", "urgent"} || (test == "urgent_burst" && break_name != "urgent")) && urgent_takes == 0)
       fail("no page was taken through the urgent path");
     if (test == "urgent" && urgent_ahead == 0)
       fail("no urgent page was taken ahead of a waiting normal page");

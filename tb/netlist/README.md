@@ -4,7 +4,7 @@ We run the whole-design netlist of `full-synth` (`$(FULL_DIR)/wicket_tu.json`) i
 top-level testbench in place of the board top's RTL, against the same checks. At build
 time yosys writes the netlist out as Verilog into `build/netlist/`, and Verilator compiles
 it with the testbench, the board models and the host code. `make tb-top-netlist` runs
-the list in `tests/cases/netlist/smoke.txt`.
+the lists in `tests/cases/netlist/smoke.txt` and `tests/cases/top/netlist.txt`.
 `make tb-top-netlist-plant` runs the sparse scenario on a netlist with one LUT changed,
 which must fail. Both are part of `make full`, not of CI.
 
@@ -57,6 +57,12 @@ start, after both ports are up, with `FAILED, not in the netlist build`, and
 `+require_urgent_copy` stops at time zero. Without `TB_NETLIST` the preprocessed testbench
 is the same text as before the guards were added.
 
+Without the probe on the register file's selection, the host takes an apply as switched
+when it writes MASK_CONTROL, and the checker places each mask pass from the pages that the
+pass closed with MASK (the top-level testbench's notes, section Checks). Only passes that
+close a page can be placed, so of the mask scenarios only `mask_apply`, whose applies all
+come in traffic, is built for the netlist.
+
 These scenarios run on the RTL only.
 
 | Scenario | Cases | Needs |
@@ -67,13 +73,15 @@ These scenarios run on the RTL only.
 | `hot_bank`, `urgent` | `r15_hot_bank`, `r18_urgent`, `hot_bank` | the flush reader's urgent path |
 | `bridge_stop` | `r8_bridge_stop` | the upload engine's state, forces on the bridge clock watch and the deskew PLL's LOCK |
 | `ring_epoch`, `ring_reset`, `ring_flush` | `r19_ring_epoch`, `r20_ring_reset`, `r21_ring_flush` | the page ring's full flag and the reader's tables |
+| `gap_all`, `urgent_burst`, `mask_cost` | `r17_gap_all`, `r15_urgent_burst`, `r15_urgent_burst_off`, `r25_mask_cost` | the coders' closes, the reader's copies and takes, a force on the reader's urgent candidate |
+| the other mask scenarios, `noisy_unmasked`, `noisy_masked` | the other mask cases, the noisy runs | written against the pass record. Some run passes that close no page, which the pages cannot place (`noisy_masked` applies before the first frame), and some use the selection or ring watches or a domain reset |
 
 The domain resets stay on the RTL because in the netlist a force reaches only the loads
 left on that name (`core_reset`, for one, is an alias assigned from another net). Every
 other scenario (`idle`, `sparse`, `toggle`, `edge`, `file`,
 `stall`, `stall_ring`, `ring_fill`, the cable faults, `bridge_unacked`, `pull_training`,
-`pulled_reads`, `pull_each` and `env`) builds for the netlist, but only `sparse` and
-`pull` have been run on it.
+`pulled_reads`, `pull_each`, `mask_apply` and `env`) builds for the netlist, and `sparse`,
+`pull`, `toggle` and `mask_apply` have been run on it.
 
 ## Runs
 
@@ -97,6 +105,26 @@ netlist's build, in 239.8 s and 132.6 s (4.43 and 4.40 us/s), so the netlist ran
 the guards in, the RTL build passed the whole smoke list (20 runs) and the directed list
 (6 runs). On the netlist build, `reset_core` and `gap_queued` stopped with the message above after
 32.7 us and `+require_urgent_copy` at time zero.
+
+After the per-signal mask we synthesised the tree at 41f173a the same way (1 minute 48 s)
+and ran `make tb-top-netlist` with `NETLIST_JOBS=3`, the two added runs included. The
+netlist had 28,141 LUT4, 37,130 TRELLIS_FF (385 in I/O cells), 1,853 CCU2C, 2,448 PFUMX,
+219 L6MUX21, 421 TRELLIS_DPR16X4 and 180 DP16KD (148 with OUTREG). Verilator built it in
+384 s with three jobs, and the four runs took 418 s side by side, three at a time, so the
+target took 13 minutes 23 s. `mask_apply` is the RTL directed case on the pin lane model.
+
+| Run | Frames per port | Simulated | Wall | Speed | Result |
+|---|---|---|---|---|---|
+| sparse | 1,000 | 1,064 us | 281.0 s | 3.79 us/s | passed, 128 pages per port equal to the model's |
+| pull | 400 | 583 us | 150.0 s | 3.89 us/s | passed, port 0 in two segments, 128 and 64 pages equal to the model's |
+| mask_apply | 1,200 | 1,556 us | 417.9 s | 3.72 us/s | passed, three mask passes per port placed from the pages for three applies, 256 and 265 pages equal to the model's, 1,074 and 980 cycles decoded with a mask in force |
+| toggle | 150 | 723 us | 212.6 s | 3.40 us/s | passed, 128 pages per port equal to the model's |
+
+The RTL build placed the passes of `mask_apply` from the pages in the same way
+(`+no_pass_record`, sampled lanes) and passed, as did `toggle`. The placing itself is
+checked by the checker self-test, where a stream whose board leaves a masked signal
+unmasked and one whose board skips the last apply's pass both fail with passes placed
+from the pages. The planted netlist was not built again.
 
 `plant_lut.py` inverts the INIT of the LUT that feeds the lowest LUT-fed bit of the first
 coder lane's packed word (`s5_packed[0]`, INIT F1F0 to 0E0F on the netlist at f109f5a).

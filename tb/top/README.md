@@ -29,12 +29,20 @@ port and visit cycle, in order) and the end of every core reset. The model repla
 these passes, each before the first frame at or above its visit cycle, and each FLUSH_DONE
 must carry the last coded cycle of a recorded flush pass. The netlist build has no probes,
 so it takes a gap at every trace segment, a flush after the cycle that each FLUSH_DONE
-carries and the final flush, and it runs no mask case.
+carries and the final flush. It places mask passes from the pages. A page closed with MASK
+ends at its port's pass, and the next page of its bank opens at the pass's visit cycle, so
+each such page names the cycle of one pass. The passes of a port, in cycle order, take the
+masks of its applies in order, and their number must equal the applies taken. A pass that
+closes no page (an apply before the first frame, or two applies with no frame between)
+cannot be placed this way and fails that count, so only `mask_apply` runs on the netlist.
+`+no_pass_record` makes the RTL build place its passes the same way.
 
 The masks in force come from what the host wrote. It keeps both staging copies of each
 port from its own MASK_STAGING writes, and a probe on the register file's selection tells
 it when an apply has switched. Every step of the selection must come from an apply that
-the testbench expects to be taken. A mask pass brings the register file's mask into force
+the testbench expects to be taken. Without the probe the host takes every apply that it
+expects to be accepted as switched when it writes MASK_CONTROL, and STATUS must then show
+busy clear, no mask error and a mask in force. A mask pass brings the register file's mask into force
 from its visit cycle on, and each epoch opens with the mask in force at the end of its core
 reset. At both admission units we check that, once the new selection has arrived, no frame
 and no gap or flush pass starts before the mask pass, and that admission never waits at a
@@ -67,10 +75,11 @@ The SRAM model runs at the minimum or maximum corner of the interface timing bud
 
 | Target | Runs |
 |---|---|
-| `tb-top-env` | checker self-test on model-made streams (four clean streams, two of them with mask passes from a pass record, and 11 planted faults), `tb_ecp5` (primitive models), `tb_cable` (emulators, cable I/O, receive ports and link monitors; traffic and six cable faults), `tb_top +test=env` at both corners |
+| `tb-top-env` | checker self-test on model-made streams (five clean streams, two of them with mask passes from a pass record and one with mask passes placed from the pages, and 13 planted faults), `tb_ecp5` (primitive models), `tb_cable` (emulators, cable I/O, receive ports and link monitors; traffic and six cable faults), `tb_top +test=env` at both corners |
 | `tb-top-smoke` | the scenarios of `tests/cases/top/smoke.txt`, three at a time |
 | `tb-top-directed` | the directed cases of `tests/cases/top/directed.txt` |
 | `tb-top-full` | the long runs of `tests/cases/top/full.txt` |
+| `tb-top-netlist` | the runs of `tests/cases/top/netlist.txt` on the synthesised netlist, beside the netlist smoke list (see the netlist smoke test's notes) |
 | `tb-top-coverage` | the smoke runs with `--coverage-line`, then `line_coverage.py` |
 
 Scenarios of `tb_top` (`+test=`): `idle`, `sparse`, `toggle`, `edge`, `stall`,
@@ -81,7 +90,9 @@ below. Other plusargs: `+frames=`, `+seed=`, `+corner=`, `+no_stall`,
 `+activity=`, `+fraction=` (stimulus of both ports), `+activity1=`, `+fraction1=` (port 1 alone),
 `+file0=` (port 0 frames from a frame file), `+dump=` (upstream words and traces),
 `+limit_us=`, `+break=` (see below), `+flush_at_once` (the final flush is asked for as soon
-as the last frames are committed, not 20 to 40 us later).
+as the last frames are committed, not 20 to 40 us later), `+no_pass_record` (see Checks)
+and `+expect_stall=P`. With `+expect_stall=P` a run passes only if port P's credit drops
+while its link-status is high, so a case that must stall is listed as a run that passes.
 
 At the end of every run the host waits until PORT_LAST_CYCLE shows each emulator's last
 cycle, asks for a flush, and checks that each FLUSH_DONE carries that cycle.
@@ -110,6 +121,30 @@ together at 13.5:1 (model, 4,000 frames). The short cases are in
 | `r20_ring_reset` | `ring_reset`: ACKs held until the ring is full, then a USB reset and at once an ACK of every page received | STATUS shows the ring full, the first page after the reset is the oldest unacknowledged, the ACK lies beyond it | none |
 | `r21_ring_flush` | `ring_flush`: ACKs held until the ring is full, a flush requested, ACKs resumed 100 us later | both FLUSH_DONE within 3 ms of the ACKs resuming | none |
 | `flush_due` | `toggle` with 256 frames and `+flush_at_once`: the last frames wait in the skid buffer behind a stalled coder when the flush is asked for | the end checks: FLUSH_DONE carries the last committed cycle and no frame is missing (a flush pass that overtakes the waiting frames fails both) | none |
+| `r17_gap_all` | `gap_all`: activity 4 without a hot bank on both ports, both cables pulled at once | one gap pass per port closing all 64 banks, no event refused; figures of the passes and the copies | none |
+| `r15_urgent_burst` | `urgent_burst`: activity 4, the hot bank on port 1 only (bank 127), noisy masks applied to both ports in one write just after bank 127's other half returns, `+no_stall` | every bank of both ports closed by the passes, a page taken through the urgent path; figures of the apply | `urgent` |
+| `r15_urgent_burst_off` | the same with `+break=urgent` and `+expect_stall=1` | port 1 must drop credit | none |
+| `r25_mask_cost` | `mask_cost`: the load of `hot_bank`, applies to port 0, to port 1, to both, and to port 0 again while the pages of an apply to both are queued | every applied port's pass closes all 64 banks; figures of each apply | none |
+
+The pass cases count closes where each lane's coder decides them (a full page, or a gap,
+flush or mask pass) and page copies at the flush reader's output, from the take to the
+last word, by the cause in word 3. After each pass they wait until every page closed so
+far has been copied, then report per phase, with the phase's name in front: per port the
+closes by cause, the MASK pages copied and their copy time, the other pages copied, the
+credit-low time, credit drops and stall time, and for the reader all copies, their copy
+time and the last copy's end after the phase began. `urgent_burst` also reports how long
+bank 127's closed half waited for its take at most (`hot_bank_wait`) and each port's busy
+time. The reader keeps the lowest bank of the first scan group that has a queued bank,
+and the scan moves on by one group a cycle, so bank 127 is the last of the 16 banks of its
+group. On the RTL of commit 41f173a each page copy took 1.99 us, and the cases gave these
+figures.
+
+| Case | Figures |
+|---|---|
+| `r17_gap_all` | 64 gap closes per port, passes of 320 ns each starting 50 ns apart with no busy half, 128 copies in 255.4 us, the last done 257.5 us after the later pass, no stall |
+| `r15_urgent_burst` | 64 mask closes per port, 132 copies in 263.3 us, bank 127 waited at most 31.9 us, three urgent takes, no stall |
+| `r15_urgent_burst_off` | the same closes, 130 copies in 259.4 us, bank 127 waited 192.7 us against the 61 us in which its open page fills, port 1 credit low 136.4 us and 132.1 us of stall |
+| `r25_mask_cost` | an apply to port 0 (12.2:1) or to port 1 alone: 64 closes copied within 133 us, busy 2.8 us, no stall on either port. To both: 128 closes copied within 266 us, no stall. To port 0 right after an apply to both: the pass waited for the queued halves of port 0, busy 305.6 us, port 0 credit low 304.9 us and 300.7 us of stall, port 1 none |
 
 A paused host (`tb_host_pause`) leaves the words it receives unparsed, so it neither
 acknowledges pages nor sees register answers until it resumes. The bridge model's
