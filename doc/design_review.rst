@@ -199,10 +199,13 @@ RTL) and the state of the covering test or run.
        time, more stall briefly. The queues are now per-bank tables (R19).
      - unit-stager (hot banks behind ring holds, an urgent flush required and its wait
        bounded), model-page. tb-top-full, case r15_hot_bank (127 banks changing every
-       fourth cycle, one literal bank, 12.2:1 on port 0, no stall allowed).
-     - in the specification and the RTL. Tests present. The top-level case also passes
-       with the urgent candidate forced off, so it does not show that the urgent queue is
-       needed at this load
+       fourth cycle, one literal bank, 12.2:1 on port 0, no stall allowed). tb-top-directed,
+       cases r15_urgent_burst and r15_urgent_burst_off (the hot-bank load with masks applied
+       to both ports at once, 132 pages queued: with the urgent rule bank 127 waits at most
+       31.9 us and nothing stalls; with the urgent candidate forced off it waits 192.7 us
+       against the 61 us in which its open page fills, and port 1 stalls for 132 us).
+     - in the specification and the RTL. Tests present. The urgent queue is shown to be
+       needed at the burst load; at the steady hot-bank load it is not
    * - R16
      - A core reset alone leaves stale descriptors in the core to sram FIFOs and restarts
        the sequence numbers, so the host cannot tell old pages from new ones and decodes
@@ -225,10 +228,11 @@ RTL) and the state of the covering test or run.
        RTL holds a bundle in 4 slots per queue instead of 32 entries, since the header
        words go to their own EBRs (R24) and at most 4 words reach a queue.
      - unit-stager (every bank closing in one round, then passes in mixed traffic).
-       tb-top-smoke, run toggle (every bank codes a literal every frame). A gap pass with
-       all banks closing is planned, with the top-level testbench.
-     - slots in the specification and the RTL. Unit test present, top-level gap pass
-       planned
+       tb-top-smoke, run toggle (every bank codes a literal every frame). tb-top-directed,
+       case r17_gap_all (both cables pulled with every bank holding codes: each gap pass
+       closes 64 banks in 320 ns, 128 copies in 255 us, no stall, no refused event, pages
+       equal to the model).
+     - slots in the specification and the RTL. Tests present
    * - R18
      - An urgent entry is pushed for a half that the reader has already taken from the
        normal queue, and only normal entries are skipped. A hot bank (one literal per
@@ -335,9 +339,16 @@ RTL) and the state of the covering test or run.
      - Not decided. The specification describes whole-page copies as built and counts
        256 words per page in the SRAM budget, and the drain still trims each page.
      - unit-stager checks that every copy runs to word 255, the whole-page copy as built.
-       tb-top-full, case r25_gap_cost (a gap pass of 64 nearly empty pages on port 0
-       while port 1 codes the hot-bank case at 12:1): port 1 stalls for 0 us.
-     - open. The cost measured at this load is no stall
+       tb-top-full, case r25_gap_cost (a gap pass of 64 nearly empty pages on port 0 while
+       port 1 codes the hot-bank case at 12:1): port 1 stalls for 0 us. tb-top-directed,
+       case r25_mask_cost at the hot-bank load: an apply to either port closes 64 pages,
+       copied within 131 to 133 us, and stalls neither port; an apply to both closes 128,
+       copied within 266 us, no stall; an apply to port 0 right after that waits for its
+       queued pages and stalls port 0 for 301 us.
+     - decided: whole-page copies stay. A single apply or gap pass costs no stall at the
+       hot-bank load. An apply within about 270 us of the last one waits for its pages and
+       stalls its port for up to about 300 us, which costs throughput and never data, and
+       the specification states it
    * - R26
      - A flush pass ran at the port's next frame boundary, ahead of frames already
        committed to the skid buffer. A host that read PORT_LAST_CYCLE, saw the emulator's

@@ -600,7 +600,13 @@ compactor to the coder, which writes it into words 4 and 5 when it writes a head
 
 A mask pass closes up to 64 pages of the port, one per bank with codes or a pending run.
 Pages are copied whole, so an apply costs the flush reader up to 64 pages of 264 sram_clk
-cycles, about 127 us, shared with the other port's pages. Writing the 128 staging words of
+cycles, about 127 us, shared with the other port's pages. At the hot-bank load (about
+12:1) an apply to one port was copied within 133 us and an apply to both within 266 us,
+with no stall on either port (tb-top-directed, case r25_mask_cost). A pass waits at each
+bank pair whose other half is still queued, so an apply to a port within about 270 us of
+its last one stalls that port until those pages are copied, 301 us in that case. This
+costs throughput and never data, and a host that wants no stall leaves that time between
+applies to one port. Writing the 128 staging words of
 a port takes 256 command words, about 3 us of bridge time with the command reads
 interleaved.
 
@@ -1553,8 +1559,9 @@ has passed.
      - present
    * - Top level, flush pass, gap pass with a queued half, urgent flush, hot bank at 12:1
      - tb-top-smoke (a flush pass ends every run, and FLUSH_DONE must carry the last
-       committed cycle); tb-top-directed, cases r12_gap_queued, r18_urgent_copy and
-       flush_due; tb-top-full, cases r15_hot_bank, r18_urgent and r25_gap_cost
+       committed cycle); tb-top-directed, cases r12_gap_queued, r18_urgent_copy,
+       flush_due, r17_gap_all, r15_urgent_burst, r15_urgent_burst_off (expected to stall)
+       and r25_mask_cost; tb-top-full, cases r15_hot_bank, r18_urgent and r25_gap_cost
      - present
    * - Top level, the long runs of every scenario, the full ring (R19 to R21)
      - tb-top-full
@@ -1566,7 +1573,10 @@ has passed.
        with a reason
    * - Smoke test on the synthesized netlist, and a planted netlist caught
      - tb-top-netlist, tb-top-netlist-plant
-     - present. Sparse and pull pass; the planted netlist fails sparse
+     - present. Sparse, pull, a mask apply in traffic and all-toggling runs. The mask
+       passes are placed from the pages' MASK flag there, since the netlist has no probes;
+       the other mask cases need a pass that closes no page or a probe, and run on the RTL
+       only
    * - Four-state run in Icarus, no unknown control output after reset, and an unreset
        flop caught
      - fourstate, fourstate-plant
