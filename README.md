@@ -120,9 +120,10 @@ pin-level image, hold and crossing checks with their self-tests, and the planted
   that the ring absorbs, so they show the ring level rising and no stall. A stall from
   coding worse than the bridge's rate is shown with the host slowed or paused (ring_fill,
   stall_ring), and from the SRAM limit by the all-toggling and noisy_unmasked runs.
-- The netlist smoke test runs the scenarios that need no probe below the board top. The
+- The netlist smoke test runs sparse, pull, a mask apply in traffic and all-toggling. The
   domain resets and the directed cases that read the uploader's internal state run on the
-  RTL only, and of the others only sparse and pull have been run on the netlist.
+  RTL only. On the netlist the mask passes are placed from the pages, so an apply whose
+  pass closes no page cannot run there.
 - The bridge clock watch samples the bridge clock pin on sram_clk and relies on the
   bridge clock being 100 MHz (a quarter-period sample spacing). The deskew PLL's behaviour
   when its input stops has not been checked on a device.
@@ -132,10 +133,12 @@ pin-level image, hold and crossing checks with their self-tests, and the planted
   checks work around these. Global clock skew and on-chip variation are not modelled.
 - The DP16KD model's reset and output-register behaviour follows the primitive's ports; it
   has not been confirmed against the vendor's guide or silicon.
-- The flush reader copies whole 256-word pages (review row R25). A gap pass of 64 nearly
-  empty pages beside a 12:1 port stalled that port for 0 us in release 1.0.
-- The top-level hot-bank case also passes with the urgent candidate forced off, so it does
-  not show that the urgent queue is needed at that load.
+- The flush reader copies whole 256-word pages (review row R25, decided: kept). An apply
+  at the hot-bank load costs 131 to 266 us of copying and no stall, but an apply to a port
+  within about 270 us of its last one waits for those pages and stalls the port for about
+  300 us (r25_mask_cost).
+- The urgent queue is needed only at a burst load (r15_urgent_burst fails with it off);
+  the steady hot-bank case passes without it.
 - A bridge reset between the two words of a command leaves the data word in the bridge
   chip, where a word that looks like a command is executed (review row R40). The host must
   purge the chip's downstream buffer after a USB reset; the design has no check field.
