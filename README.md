@@ -54,55 +54,60 @@ shared the machine. Other targets:
 | `make model` | Murphi link and page models and their self-test (outside CI, about 5 minutes) |
 | `make full-record` | whole design: synthesis, place and route with the floorplan on the committed seed and three others side by side, Fmax and hold per clock, crossing margins, unit table, and the bitstream of the committed seed when it passes (about 20 minutes) |
 | `make full` | every full-size run outside CI: the above, out-of-context timing of every unit, long top-level runs, coverage, netlist smoke, four-state plant |
-| `make release` | every release run from a clean checkout, each with its own log: the long top-level runs beside the whole design, coverage, netlist and four-state runs in turn, then the release record with the commit (72 minutes for release 1.0) |
+| `make release` | every release run from a clean checkout, each with its own log: the long top-level runs beside the whole design, coverage, netlist and four-state runs in turn, then the release record with the commit (73 minutes for release 1.1) |
 
 ## Status
 
-Release 1.0 is the release run of commit 9185f96 (runs/release-1.0). Since then the
-per-signal mask has been added (coded-format version 2), and release 1.1 is being
-prepared. The figures below name the run and commit they come from.
+Release 1.1 is the release run of commit 4d3337a (runs/release-1.1): `make release` from a
+clean clone, every run on that one commit, 73 minutes. It adds the per-signal mask
+(coded-format version 2). The figures below come from it unless another run is named.
+Later commits change only documents and run records.
 
-Met with the mask:
-- Whole design closed again (runs/full-mask-20261221, commit 3cfeb8d): every clock meets
-  its target on the committed seed and the three others (core_clk 139.1 to 143.4 MHz
-  against 100, sram_clk 148.3 to 158.3 against 133.33, bridge_pll_clk 104.8 to 120.4
-  against 100, reg_clk 103.1 to 111.4 against 50, rx clocks 181.0 to 192.8 against 150),
-  hold passes on every seed (worst 0.317 ns), all 33 crossings of the clock and reset plan
-  are within their bounds (smallest margin 0.36 ns) and the committed seed packs. 35,663
-  LUT4 (43 %), 36,745 FF, 180 of 208 EBRs, 88 in each die half.
+Met:
+- Whole design closed on the device with the mask: every clock meets its target on the
+  committed seed and the three others (core_clk 139.1 to 143.4 MHz against 100, sram_clk
+  148.3 to 158.3 against 133.33, bridge_pll_clk 104.8 to 120.4 against 100, reg_clk 103.1
+  to 111.4 against 50, rx clocks 181.0 to 192.8 against 150), hold passes on every seed
+  (worst 0.317 ns at the fast corner), all 33 crossings of the clock and reset plan are
+  within their routed bounds (smallest margin 0.36 ns), and the committed seed packs.
+  35,663 LUT4 (43 %), 36,745 FF, 180 of 208 EBRs, 88 in each die half.
 - The floorplan's receiver boxes take only the receive reset synchronisers' flops, which
-  lifts core_clk on its worst seed from 107.5 to 142.0 MHz on the release 1.0 RTL
-  (runs/floorplan-pattern-20261221).
-- Model, decoder and stimulus on version 2: 96 model tests pass, 15 of them for the mask,
-  written from the specification and each seen to fail on planted faults. The thresholds
-  recomputed from the page format are 7.83:1 (no stall) and 4.47:1 (SRAM limit). Noisy
-  probes (0.5 % sparse and three signals a bank toggling every cycle) code at 2.6:1
-  unmasked and 14.8:1 with them masked (runs/compression-mask-20261221).
-- The page model covers the mask apply and passes in four configurations within five
-  minutes each; seven planted faults of the apply are caught.
-- Unit testbenches of the coder port, stager, register file and ring cover the mask, with
-  50 faults planted in copies of the RTL, each caught.
-- Top-level: the smoke runs pass, and 17 directed cases, ten of them for the mask (applies
-  in traffic on both ports, unmask after change, all and none masked, a disabled and a
-  pulled port, a flush, RESTART, lost staging words, core and reg resets with an apply
-  pending). Every decoded cycle is checked with the mask in force. The long runs
-  noisy_unmasked (credit drops on both ports, 1.27 M cycles/s a port) and noisy_masked
-  (10,000 frames a port at 2.0 M cycles/s, no credit drop) pass, run on their own.
+  lifts core_clk's worst seed from 107.5 MHz (release 1.0) to 139.1 MHz.
+- Pin, bank and clock plan frozen, with its freeze check and 23 bad inputs caught; the
+  pin-level image places, routes and packs (runs/image-2026-12-21).
+- Per-signal mask: specified (detector rule, copies, selection, apply, written map, resets,
+  collisions, crossings), reviewed (rows R27 to R40 of the design review), model-checked
+  in the page model, built, and covered by unit and top-level tests.
+- Coded-format version 2, bit-exact C++ model and host decoder: 96 unit tests pass, 15 for
+  the mask. Thresholds from the page format: 7.83:1 (no stall) and 4.47:1 (SRAM limit).
+  Noisy probes code at 2.6:1 unmasked and 14.8:1 masked (runs/compression-mask-20261221).
+- Both Murphi models pass within five minutes per configuration, the mask apply included.
+- Every unit has its own unit testbench; those of the coder port, stager, register file and
+  ring cover the mask, with 50 faults planted in copies of the RTL, each caught.
+- The top-level testbench passes its 20 smoke runs and 21 directed cases, among them ten
+  mask cases (M1, M2, M3, M5 of the review), a gap pass closing every bank, a load that
+  needs the urgent queue (and stalls without it) and the cost of mask applies. Every page
+  received is compared bit for bit with the model, every decoded cycle with the stimulus
+  and the mask in force, and every FLUSH_DONE with the last committed cycle.
+- All 30 long runs pass with testbench figures: noisy probes at 2 M cycles/s stall without
+  the mask (1.27 M cycles/s a port, about 50 credit drops) and run 10,000 frames a port
+  with no credit drop with it; 2.0000 M cycles/s a port at 8.1:1 with no credit drop; SRAM
+  writes of 3.569 and 3.716 Gb/s with no stall; the ring filled with credit held and
+  recovery; a pulled cable caught in 1.2 us and a dead clock in 0.7 us with a gap in that
+  port only and retraining in 30 us; the long idle, sparse, toggle, edge, stall, reset and
+  full-ring runs.
+- Line coverage of the RTL by the env, smoke and directed runs: 95.3 %, with a reason for
+  every missed line (runs/coverage-mask-20261222 gives the list).
+- The synthesised netlist passes sparse, pull, a mask apply in traffic and all-toggling;
+  a netlist with one coder LUT inverted fails.
+- The four-state Icarus run shows no unknown control output after reset, and fails on a
+  copy with an unreset link monitor.
+- Hold is timed on every seed by the flow's own check; the crossing check counts
+  distributed RAM read across domains as a crossing memory; both have self-tests with
+  planted cases.
+- The planted-bug check catches all four rows of its table, one of them in the flow.
 
-Met at release 1.0 (runs/release-1.0, commit 9185f96) and not yet run again with the mask:
-- All 27 long runs: 2.0000 M cycles/s a port with no credit drop at 8.1:1; SRAM writes of
-  3.537, 3.684 and 3.841 Gb/s with the drain at 2.07 to 2.08 Gb/s and no stall; the ring
-  filled to 8,192 pages with credit held and recovery; the hot bank at about 12:1; a pulled
-  cable caught in 1.2 us and a dead clock in 0.7 us with a gap in that port only and
-  retraining in 30 us; long idle, sparse, toggle, edge, stall, resets and the full-ring
-  cases R19 to R21.
-- Line coverage 94.7 % with a reason for every missed line; the sparse and pull smoke runs
-  on the synthesised netlist, and a planted netlist caught; the four-state Icarus run, and
-  its unreset copy caught.
-
-Still met on the current tree: the pin, bank and clock plan with its freeze check, the
-pin-level image, hold and crossing checks with their self-tests, and the planted-bug check
-(four rows caught). Open: release 1.1 from a clean checkout, and hardware.
+Open: hardware, and the items in the known issues below.
 
 ## Known issues
 
