@@ -43,9 +43,8 @@ It runs lint, the model and decoder tests, every unit testbench, the top-level t
 environment, smoke and directed runs, the four-state run, the pin plan freeze check, the
 hold and crossing check self-tests, synthesis of the whole design, the pin-level image
 through place and route and pack, and the planted-bug check. On this machine (15 cores)
-it takes 15 minutes from a clean clone on an otherwise idle machine (37 targets, commit
-feab8c0), and 23 minutes on commit 1b31a5f while place and route and the release runs
-shared the machine. Other targets:
+it takes 20 minutes from a clean clone with an empty HOME on an otherwise idle machine
+(37 targets, all passing, commit 4d3337a, the release 1.1 commit). Other targets:
 
 | Target | What it does |
 |---|---|
