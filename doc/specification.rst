@@ -1232,7 +1232,7 @@ The stager's event and free-half FIFOs, the bridge's event, command and response
 and the skid slot tags and the mask copies are in distributed RAM, and the stager write
 slots are flops. The unit table of the requirements gives 154 EBRs. We use 8 more for the
 coder state (3 per lane instead of 1, design review R2), 2 more for the skid buffers (4 per
-port instead of 3) and 20 for the page headers (R24, M4), and 4 fewer in the upload unit,
+port instead of 3) and 20 for the page headers (R24, R30), and 4 fewer in the upload unit,
 whose small FIFOs are in distributed RAM. A port needs 88 EBRs, which fit the 96 sites of
 the smaller die half.
 

@@ -60,7 +60,7 @@ it takes 20 minutes from a clean clone with an empty HOME on an otherwise idle m
 Release 1.1 is the release run of commit 4d3337a (runs/release-1.1): `make release` from a
 clean clone, every run on that one commit, 73 minutes. It adds the per-signal mask
 (coded-format version 2). The figures below come from it unless another run is named.
-Later commits change only documents and run records.
+Later commits change only documents, comments and run records.
 
 Met:
 - Whole design closed on the device with the mask: every clock meets its target on the
@@ -84,7 +84,7 @@ Met:
 - Every unit has its own unit testbench; those of the coder port, stager, register file and
   ring cover the mask, with 50 faults planted in copies of the RTL, each caught.
 - The top-level testbench passes its 20 smoke runs and 21 directed cases, among them ten
-  mask cases (M1, M2, M3, M5 of the review), a gap pass closing every bank, a load that
+  mask cases (review rows R27, R28, R29 and R31), a gap pass closing every bank, a load that
   needs the urgent queue (and stalls without it) and the cost of mask applies. Every page
   received is compared bit for bit with the model, every decoded cycle with the stimulus
   and the mask in force, and every FLUSH_DONE with the last committed cycle.
