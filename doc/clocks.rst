@@ -147,6 +147,42 @@ bridge_reset    all-domain reset, the deskew PLL not locked,  both ends of the d
 - A FIFO read side treats the FIFO as empty while its write side is in reset, and no port
   accepts a transfer while the logic behind it is in reset.
 
+The bring-up registers and state take these resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Register or state
+     - Reset
+   * - Source registers (select, profile, N, seed, divider, base)
+     - all-domain reset only, in reg_clk
+   * - Source state, acknowledge, cycle counter and captured configuration, and the select's
+       synchroniser in core_clk and the acknowledge's in reg_clk
+     - all-domain reset only
+   * - Source pipeline and pacing count
+     - core reset
+   * - Source error bits, SRAM test error bit, SCRATCH, TEST_CONTROL, COMMAND_ERRORS
+     - reg reset
+   * - Frequency counters and figures, CLOCK_STATUS bit 8
+     - reg reset (the dividers are never reset)
+   * - Lane figure holding registers and flags (rxN), their synchronisers and edge flops
+       in reg_clk
+     - all-domain reset only
+   * - Lane figure copies and valid bits
+     - reg reset
+   * - PORT_TRAININGS, PORT_TRAINING_FAILURES, PORT_CAUSES, cable clock present
+     - core reset
+   * - SRAM test engines, their results and the hold of the ring writer and drain
+     - sram reset
+   * - Reg copies of the SRAM test results
+     - reg reset, loaded again by the next snapshot
+   * - SRAM test start toggle and held background and word count, TEST request toggle and
+       held count
+     - none, like every pulse crossing
+   * - TEST burst count and sequence number, the parser's held first word
+     - bridge reset
+
 Crossings
 ---------
 
@@ -184,7 +220,9 @@ bridge reset copy        bridge, reg      reset synchroniser in reg_clk         
 reg reset copy           reg, bridge      reset synchroniser in bridge_pll_clk                  7.5
 core reset copy          core, bridge     reset synchroniser in bridge_pll_clk                  7.5
 bridge reset copy        bridge, core     reset synchroniser in core_clk                        7.5
-core status              core, reg        handshake snapshot of port counters and epoch         7.5
+core status              core, reg        handshake snapshot of port counters and epoch,        7.5
+                                          training counts and causes and the cable clock
+                                          present bits
 flush complete           core, reg        pulse through a toggle and a two-flop synchroniser    7.5
 core reset to reg         core, reg        two-flop synchroniser, ends a waiting flush request   7.5
 control                  reg, core        two-flop synchronisers (port enables), pulse          7.5
@@ -199,6 +237,30 @@ mask acknowledge         core, reg        2-bit adopted selection, two-flop sync
                                           outside the reg reset
 bridge clock watch       sram, bridge     absent flag into the bridge reset synchroniser        5.5
                                           (asynchronous assertion)
+lane figures             rxN, reg         holding register of 16 x 24 bits, written when a      15.0
+                                          training ends with alignment, and a toggle one
+                                          rx_clk cycle later into a two-flop synchroniser
+                                          and an edge detector, copied on the edge
+                                          (quasi-static)
+rx clock probe           rxN, reg         rx_clk / 16 square wave, a second two-flop            15.0
+                                          synchroniser, edge counter over the frequency gate
+bridge clock probe       bridge, reg      bridge_pll_clk / 16 from a divider that is never      7.5
+                                          reset, two-flop synchroniser, edge counter
+bridge clock present     sram, reg        clock watch's absent flag, two-flop synchroniser      5.5
+source select            reg, core        written select, two-flop synchroniser, all-domain     7.5
+                                          reset only
+source acknowledge       core, reg        admission's source state, two-flop synchroniser,      7.5
+                                          all-domain reset only
+source configuration     reg, core        seed, profile, count, divider and base,               7.5
+                                          quasi-static, captured at the switch
+core quiet               core, sram       level, two-flop synchroniser, judged once at a        5.5
+                                          SRAM test start
+SRAM test start          reg, sram        pulse synchroniser, background and word count         5.5
+                                          held from the start (quasi-static)
+SRAM test results        sram, reg        handshake snapshot of busy, result, background,       5.5
+                                          error count and first failure
+TEST burst               reg, bridge      held count and a request toggle, two-flop             7.5
+                                          synchroniser, no reset on the toggle
 =======================  ===============  ====================================================  ==========
 
 N is 0 or 1, and the rx rows hold for both ports. The page and header EBRs have no fabric
@@ -226,6 +288,30 @@ target sees the request fall before the source loads the next word. A core reset
 comes only from RESTART, held for four reg_clk cycles, so it is long enough. The ring
 status handshake is reset on both sides by the all-domain reset only.
 
+The PLL LOCK outputs have no launching clock, so they are not a crossing between two
+domains and have no row. Each enters a two-flop synchroniser in reg_clk like any
+asynchronous input, and nextpnr reports no path for them to bound.
+
+The source select and its acknowledge are one bit each and work like the mask selection
+and its acknowledge. Both take only the all-domain reset, so neither a core nor a reg
+reset makes a switch. The source configuration is written only while the source is
+neither selected nor select busy, at the latest at the reg_clk edge that writes the
+select. Admission captures it at the switch, which comes at least two core_clk edges after
+the select was first sampled, so the configuration has been stable for at least 20 ns,
+against a bound of 7.5 ns.
+
+Core quiet is judged once, in the first sram_clk cycle that sees a start, and the level may
+be a few cycles old by then. Anything that makes the core busy after it was sampled leaves
+its pages in the stager until the test ends, because the ring writer is held, so a stale
+level can delay pages but never reach the ring or the test. The background and word count
+of a start are held beside the request toggle from the accepted start to the end of the
+test, so they settle before the toggle is seen and are quasi-static for the engines.
+
+The TEST burst count is held beside its request toggle, which has no reset, as in every
+pulse crossing of the library, so a reset on either side never reads as a request. The
+bridge side ends a burst in its own reset. A reg reset therefore neither starts nor ends
+a burst.
+
 Delay bounds
 ------------
 
@@ -243,6 +329,7 @@ rxN with core              6.67 ns (150 MHz)     5.0
 sram with core or bridge   7.5 ns (133.33 MHz)   5.5
 sram with reg              7.5 ns (133.33 MHz)   5.5
 core, bridge and reg       10 ns (100 MHz)       7.5
+rxN with reg               protocol, see below   15.0
 =========================  ====================  ==========
 
 Handshake and quasi-static crossings get the same bound, which is far more than they
@@ -250,6 +337,19 @@ need. nextpnr reports the largest cross-domain delay for each ordered clock pair
 delay posedge A -> posedge B``), so the check compares that figure with the smallest bound
 of the pair's crossings. A path between two clocks that share no crossing in the table
 (for example rx0 and sram) is a fault.
+
+The rx and reg domains share only the lane figures and the second synchroniser of the rx
+clock probe. The rule above would give 5.0 ns from the rx_clk period, which a path from a
+receiver at the side of the die to the register file need not meet, so we bound the pair
+by its protocol. The holding register is written at least one rx_clk cycle (6.67 ns)
+before the toggle is launched, and the register file loads its copy at least two reg_clk
+edges after the toggle reaches the first synchroniser flop, so at least 20 ns after its
+arrival. A figure bit may therefore take up to 26.7 ns longer to arrive than the toggle,
+less the setup time of the copy. We bound both at 15.0 ns, three quarters of the reg_clk
+period, which leaves more than 11 ns. The holding register changes again only at the end
+of another training, at least 29 us later. The probe is a square wave whose levels last 8
+rx_clk cycles (53 ns), so a fixed routed delay below 15 ns shifts all its edges alike and
+moves a 1 ms count by at most one edge, which is the 16 kHz resolution.
 
 nextpnr has no arc from the write clock of a distributed RAM (DPR16X4) to its read data,
 so the check counts such a RAM as a crossing of two domains when its read data reach a

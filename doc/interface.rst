@@ -1,13 +1,13 @@
 Interface specification
 =======================
 
-The uploader has three external interfaces besides its clock and reset pins: two emulator
-cables, two ZBT SRAMs and one USB FIFO bridge. The host sees the design only through the
-bridge, as a stream of packets upstream and of commands downstream. Pin names, balls and
-I/O standards are in the "Pin and bank plan", clocks and resets in the "Clock and reset
-plan". The frame layout on the cable, the coded format and the page layout are in the
-specification. Figures marked (assumed) are not taken from a data sheet of a chosen part
-and must be checked when the parts are chosen.
+The uploader has three external interfaces besides its clock and reset pins and its four
+LEDs: two emulator cables, two ZBT SRAMs and one USB FIFO bridge. The host sees the design
+only through the bridge, as a stream of packets upstream and of commands downstream. Pin
+names, balls and I/O standards are in the "Pin and bank plan", clocks and resets in the
+"Clock and reset plan". The frame layout on the cable, the coded format and the page
+layout are in the specification. Figures marked (assumed) are not taken from a data sheet
+of a chosen part and must be checked when the parts are chosen.
 
 Cable
 -----
@@ -259,32 +259,35 @@ Write and read cycles
   cycles once it rises (assumed), so that the word after a refused one is refused too.
 - A word is read at a rising edge where oe_n, rd_n and rxf_n are all low. The FPGA keeps
   the captured word only if the rxf_n captured at the same edge was low. It holds rd_n
-  low only while the command FIFO has room for two more commands, because up to three
-  words are in flight behind rd_n. A word with be other than 4'hF is dropped.
+  low only while the command FIFO has at least three free entries, because up to three
+  words are in flight behind rd_n and each word can add one entry (see Commands). A word
+  with be other than 4'hF is dropped.
 - Turnaround, write to read. After the last write cycle the FPGA releases data and be,
   drives oe_n low one cycle later and rd_n low the cycle after, so two cycles carry no
   data.
 - Turnaround, read to write. The FPGA raises rd_n and oe_n together and drives data one
   cycle later, after the chip has released the bus.
-- With rxf_n low and room for two commands, the interface turns to reading after at most
-  64 written words, or at once when no upstream word waits or txe_n blocks writes. It
-  reads until rxf_n goes high or the room runs out. The burst count starts full after a
-  reset, so a command that is waiting is read before any upstream word.
+- With rxf_n low and three free command entries, the interface turns to reading after at
+  most 64 written words, or at once when no upstream word waits or txe_n blocks writes.
+  It reads until rxf_n goes high or the room runs out. The burst count starts full after
+  a reset, so a command that is waiting is read before any upstream word.
 - Reads may come in the middle of an upstream packet, which then continues. The upstream
   word stream is unchanged by this.
 
 Bridge clock stop
 ~~~~~~~~~~~~~~~~~
 
-The bridge chip may stop ``bridge_clk``, for example in a USB suspend. A watch in core_clk
-counts the edges of ``bridge_pll_clk``, the deskew PLL's output, through a divider by 16
-that is never reset. It asserts the bridge reset 2.03 to 2.11 us after the last rising edge
-of ``bridge_pll_clk``, so a stop shorter than 2.03 us never resets the bridge domain by
-itself. Once the clock is back, the watch lets the bridge reset go 1.22 to 1.30 us after
-the first rising edge, and the reset synchroniser releases it at the second rising edge of
-``bridge_pll_clk`` after that. The deskew PLL losing lock also holds the bridge reset,
-whatever the length of the stop. A bridge reset from either source has the effects given
-under Collisions and order.
+The bridge chip may stop ``bridge_clk``, for example in a USB suspend. A watch in sram_clk
+samples the ``bridge_clk`` pin as data and counts the clock absent after 275 sram_clk
+cycles (2.06 us) without a change of the sampled level, so a stop shorter than 2.06 us
+never resets the bridge domain by itself. The absent flag asserts the bridge reset. Once
+the clock is back, the watch lets the bridge reset go after 48 changes of the sampled
+level (about 0.72 us), and the reset synchroniser releases it at the second rising edge of
+``bridge_pll_clk`` after that. The unit testbench measures 2.07 to 2.09 us from the last
+edge to the reset and 0.71 to 0.74 us from the first edge back to the release. The clock
+and reset plan gives the reasons for watching the pin. The deskew PLL losing lock also
+holds the bridge reset, whatever the length of the stop. A bridge reset from either source
+has the effects given under Collisions and order.
 
 Timing budget at 100 MHz
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -353,7 +356,8 @@ never interleave.
    * - 0
      - [31:24] sync 8'hA5, [23:20] type, [19:16] 0, [15:0] payload word count P
    * - 1
-     - packet number, 32 bits (PAGE packets only, 0 for other types)
+     - packet number, 32 bits, of a PAGE packet, TEST sequence number of a TEST packet, 0
+       for other types
    * - 2 to P + 1
      - payload
    * - P + 2
@@ -384,6 +388,15 @@ never interleave.
      - FLUSH_DONE
      - 3
      - {[31:1] 0, [0] port}, cycle [31:0], {[31:16] 0, [15:0] cycle [47:32]}
+   * - 5
+     - TEST
+     - 4
+     - word j (0 to 3) is rotl32(32'h0000_0001, (4t + j) mod 32), inverted for odd j,
+       where t is the TEST sequence number
+   * - 6
+     - ERROR
+     - 2
+     - {[31:8] 0, [7:0] command-format version 2}, the rejected first word
 
 - The packet number of a page is its ring sequence number, which counts every page written
   to the ring since the last sram reset, from 0, and wraps at 2^32.
@@ -396,8 +409,16 @@ never interleave.
   coded. Without a core reset between the host's PORT_LAST_CYCLE read and the pass, the
   cycle is therefore at least the value read. After a core reset it counts only frames
   coded in the new epoch, and is 0 if there are none.
-- At a packet boundary the order of choice is a register response, then an event, then a
-  page.
+- TEST packets are numbered from 0 within their burst (see TEST bursts). Over eight packets
+  every data line carries a one walking through zeros in payload words 0 and 2 and a zero
+  walking through ones in words 1 and 3. Packet 1, for example, carries 0x0000_0010,
+  0xFFFF_FFDF, 0x0000_0040 and 0xFFFF_FF7F. TEST packets never touch the ring's packet
+  numbers or ACK.
+- An ERROR packet answers a command that failed its check (see Commands), in command order
+  with the register responses.
+- At a packet boundary the order of choice is a register response or ERROR packet (the
+  response FIFO, in command order), then an event, then a page, then a TEST packet. A TEST
+  burst therefore delays a page by at most one TEST packet (7 words).
 - A read's answer therefore waits for the command to be read, which happens after at most
   64 upstream words (see Write and read cycles), for the register file (a few reg_clk
   cycles, or longer behind a full response FIFO), and then for at most the rest of one
@@ -437,7 +458,8 @@ flushed pages may need ring slots that only its acknowledges free.
 Commands
 ~~~~~~~~
 
-A command is two words downstream.
+A command is two words downstream, in command-format version 2, which VERSION reports.
+Version 1 began every command with the sync byte 8'h5A and had no check.
 
 .. list-table::
    :header-rows: 1
@@ -446,20 +468,95 @@ A command is two words downstream.
    * - Word
      - Contents
    * - 0
-     - [31:24] sync 8'h5A, [23:20] op (1 write, 2 read), [19:16] 0, [15:0] address
+     - [31:16] check, [15:12] op (1 write, 2 read), [11:0] address
    * - 1
      - data (ignored for a read, but always sent)
 
-A read is answered by one REGISTER packet. A write has no answer. A first word without
-the sync, or with another op, is dropped alone, and the parser takes the next word as a
-possible first word.
+The check is the CRC-16/CCITT-FALSE, also called CRC-16/IBM-3740: polynomial 0x1021,
+initial value 0xFFFF, no reflection and no final XOR. It is taken over the 48 bits
+{word0[15:0], word1[31:0]} most significant bit first, that is over the bytes word0[15:8],
+word0[7:0], word1[31:24], word1[23:16], word1[15:8] and word1[7:0]. The ASCII bytes
+"123456789" give 0x29B1.
 
-A bridge reset that falls between the two words of a command leaves the data word in the
-chip, and the parser takes it as a first word. A data word that happens to carry the
-sync and a valid op is then executed as a command with the next word as its data, for
-example a staging word of 0x5A10_0002 as a CONTROL write. The host must therefore purge
-the chip's downstream buffer after a USB reset before it sends commands again. The design
-has no check that could tell such a word from a command.
+.. list-table:: Example commands
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Command
+     - Word 0
+     - Word 1
+   * - Read ID
+     - 0x3B18_2000
+     - 0x0000_0000
+   * - Read VERSION
+     - 0x9149_2001
+     - 0x0000_0000
+   * - Write 0x1234_5678 to SCRATCH
+     - 0x08C4_1009
+     - 0x1234_5678
+
+A read is answered by one REGISTER packet. A write has no answer.
+
+The parser holds at most one first word. A word that arrives while none is held becomes
+the held first word. With the next word the pair is a command if its check matches and
+its op is 1 or 2. The command then goes to the command FIFO and nothing is held. Otherwise
+the pair has failed. An ERROR entry carrying the held first word goes to the command FIFO,
+and the new word becomes the held first word, so the parser moves on by one word. A failed
+command is never executed. The register file executes an ERROR entry in its place among
+the commands, counts it in COMMAND_ERRORS and answers with an ERROR packet through the
+response FIFO. Every word read adds at most one entry to the command FIFO, which is why
+the bridge reads only while three entries are free.
+
+A data word taken as a first word is executed only if the pair that it forms with the next
+word passes. For a fixed first word and any upper half of the next word, the lower 16 bits
+of the next word map one to one onto the check, so with a uniformly random next word the
+check matches with probability 2^-16 (1.5 x 10^-5). That is the worst case, a stale word
+whose op field holds 1 or 2. A random pair passes with 2^-16 x 2/16 = 1.9 x 10^-6.
+
+A host of format 1 gets ERROR packets, each carrying the command-format version, in answer
+to its commands. Its first words always fail, since their bits [15:12] are address bits, 0
+at every address of the map, and a data word that the parser takes as a first word passes
+at most with the probability above.
+
+A bridge reset that falls between the two words of a command loses the first word, which
+was held in the parser, and leaves the data word in the chip. After the reset the parser
+takes that word as a first word. Its pair with the first word of the next command fails
+the check, except with the probability above, so the stale word is answered by an ERROR
+packet and never executed, and the next command is taken whole one word later. The
+interrupted command is lost, like every command in flight at a bridge reset, and the host
+sends it again. Purging the chip's downstream buffer after a USB reset saves the ERROR
+packet, but the design no longer relies on it.
+
+LEDs
+----
+
+The four LEDs need no register access, so they are the first thing to look at on a new
+board. A high output lights its LED (assumed board wiring).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 48
+
+   * - LED
+     - Lit while
+     - Blinks while
+   * - led[0]
+     - the system PLL is locked, straight from its LOCK output
+     - the ring is full (STATUS bit 4) or the last SRAM test failed
+   * - led[1]
+     - the deskew PLL is locked
+     - never
+   * - led[2]
+     - port 0 is up
+     - port 0's source is selected (STATUS bit 26), whatever the port state
+   * - led[3]
+     - port 1 is up
+     - port 1's source is selected (STATUS bit 27)
+
+A blinking LED follows bit 23 of a free-running reg_clk counter, 2^24 cycles a period at
+50 MHz, so it blinks at about 3 Hz. The lock outputs drive the LEDs without a register,
+because a register on reg_clk could not show the loss of the clock it runs on. While the
+system PLL is unlocked the whole design is held in the all-domain reset and led[0] is dark.
 
 Registers
 ---------
@@ -485,8 +582,8 @@ wrap.
    * - 0x001
      - VERSION
      - RO
-     - 0x0000_0002
-     - [7:0] coded-format version 2
+     - 0x0000_0202
+     - [7:0] coded-format version 2, [15:8] command-format version 2
    * - 0x002
      - CONTROL
      - RW
@@ -502,7 +599,10 @@ wrap.
        [6] flush busy, [15:8] epoch, [16] port 0 apply busy, [17] port 1 apply busy,
        [18] port 0 mask error, [19] port 1 mask error, [20] port 0 mask in force,
        [21] port 1 mask in force (an apply has been accepted since the all-domain reset;
-       the switch itself shows when apply busy clears)
+       the switch itself shows when apply busy clears), [22] port 0 select busy, [23] port
+       1 select busy, [24] port 0 source error, [25] port 1 source error, [26] port 0
+       source selected (in force), [27] port 1 source selected, [28] SRAM test busy,
+       [29] SRAM test error
    * - 0x004
      - ACK
      - RW
@@ -530,11 +630,49 @@ wrap.
      - 
      - [0] apply port 0, [1] apply port 1, [8] clear port 0 mask error, [9] clear port 1
        mask error, each on a write of 1. Reads 0
+   * - 0x009
+     - SCRATCH
+     - RW
+     - 0
+     - any value, read back as written
+   * - 0x00A
+     - CLOCK_STATUS
+     - RO
+     -
+     - [0] system PLL locked, [1] deskew PLL locked, [2] bridge clock present, [3] cable 0
+       clock present, [4] cable 1 clock present, [8] frequency figures valid (a whole
+       gate has ended since the reg reset)
+   * - 0x00B
+     - CABLE0_FREQUENCY
+     - RO
+     - 0
+     - cable 0's rx_clk (half its forwarded clock) in kHz, see Clock figures
+   * - 0x00C
+     - CABLE1_FREQUENCY
+     - RO
+     - 0
+     - the same for cable 1
+   * - 0x00D
+     - BRIDGE_FREQUENCY
+     - RO
+     - 0
+     - bridge_pll_clk in kHz
+   * - 0x00E
+     - TEST_CONTROL
+     - RW
+     - 0
+     - write, [23:0] number of TEST packets to send now, 0 ends a burst. Read, the last
+       value written
+   * - 0x00F
+     - COMMAND_ERRORS
+     - RO
+     - 0
+     - commands that failed their check (ERROR entries executed)
    * - 0x010 + 16p
      - PORT_FRAMES
      - RO
      - 0
-     - frames committed, port p
+     - frames committed, port p. In source mode, source frames whose last pair was taken
    * - 0x011 + 16p
      - PORT_CHECK_ERRORS
      - RO
@@ -549,12 +687,13 @@ wrap.
      - PORT_STALL_US
      - RO
      - 0
-     - microseconds with credit low, the port down included
+     - microseconds with credit low, the port down included. In source mode,
+       microseconds with a held cycle
    * - 0x014 + 16p
      - PORT_LAST_CYCLE_LO
      - RO
      - 0
-     - last committed cycle [31:0]
+     - last committed cycle [31:0], in source mode the last source cycle taken
    * - 0x015 + 16p
      - PORT_LAST_CYCLE_HI
      - RO
@@ -566,6 +705,102 @@ wrap.
      - 0
      - [7:0] staging words of port p written since the last switch, each counted once
        (0 to 128)
+   * - 0x017 + 16p
+     - SOURCE_CONTROL
+     - RW
+     - 0 (all-domain)
+     - write, [0] select, [6:4] profile (0 idle, 1 sparse, 2 bank-edge, 3 all-toggling,
+       4 random literal, 5 to 7 act as 0), [11:8] sparse count N (1 to 8, 0 gives idle
+       words, 9 to 15 act as 8), [16] clear source error (reads 0). Read, [0] select as
+       written, [6:4], [11:8]
+   * - 0x018 + 16p
+     - SOURCE_SEED
+     - RW
+     - 0 (all-domain)
+     - seed S
+   * - 0x019 + 16p
+     - SOURCE_DIVIDER
+     - RW
+     - 50 (all-domain)
+     - [15:0] D, least core cycles from one source frame's start to the next, below 32
+       acts as 32
+   * - 0x01A + 16p
+     - SOURCE_BASE_LO
+     - RW
+     - 0 (all-domain)
+     - first source cycle B [31:0]
+   * - 0x01B + 16p
+     - SOURCE_BASE_HI
+     - RW
+     - 0 (all-domain)
+     - [15:0] first source cycle B [47:32]
+   * - 0x01C + 16p
+     - PORT_TRAININGS
+     - RO
+     - 0
+     - trainings started
+   * - 0x01D + 16p
+     - PORT_TRAINING_FAILURES
+     - RO
+     - 0
+     - trainings ended without alignment (training timeout, or a bad clock or check
+       failure while training)
+   * - 0x01E + 16p
+     - PORT_CAUSES
+     - RO
+     - 0
+     - [2:0] cause of the last link loss (1 to 4, as in LINK_EVENT), [10:8] cause of the
+       last failed training (1 bad clock, 3 check failure, 4 timeout)
+   * - 0x030
+     - SRAM_TEST_CONTROL
+     - RW
+     - 0
+     - write, [0] start (reads 0), [5:4] background (0 solid, 1 checkerboard, 2
+       address-in-data, 3 acts as 0), [8] clear SRAM test error (reads 0). Read, [5:4]
+   * - 0x031
+     - SRAM_TEST_WORDS
+     - RW
+     - 0x0010_0000
+     - [20:0] WORDS, addresses tested from 0 (1 to 2^20, 0 and values above 2^20 act as
+       2^20)
+   * - 0x032
+     - SRAM_TEST_STATUS
+     - RO
+     - 0
+     - [0] busy, [1] passed, [2] failed, [3] aborted, [5:4] background of the last test,
+       [8] device of the first failure
+   * - 0x033
+     - SRAM_TEST_ERRORS
+     - RO
+     - 0
+     - failing word reads of both devices, saturating at 2^32 - 1
+   * - 0x034
+     - SRAM_TEST_ADDRESS
+     - RO
+     - 0
+     - first failure, [19:0] address, [24] device, [30:28] March element (0 to 5)
+   * - 0x035
+     - SRAM_TEST_EXPECTED
+     - RO
+     - 0
+     - first failure, expected word [31:0]
+   * - 0x036
+     - SRAM_TEST_READ
+     - RO
+     - 0
+     - first failure, word read [31:0]
+   * - 0x037
+     - SRAM_TEST_PARITY
+     - RO
+     - 0
+     - first failure, [3:0] expected [35:32], [19:16] read [35:32]
+   * - 0x040 + 16p + i
+     - LANE_FIGURES
+     - RO
+     - 0
+     - lane i (0 to 15) of port p in the last training that ended with alignment: [7:0]
+       eye width in taps, [14:8] chosen DELAYF tap, [19:16] deskew delay in bits, [23:20]
+       rotation of TRAIN seen, [31] valid
    * - 0x100 + 128p + w
      - MASK_STAGING
      - WO
@@ -577,6 +812,15 @@ wrap.
   MASK_STAGED and the mask error bits by the reg reset. The epoch, the mask selection
   (apply busy and mask in force) and the mask copies are reset only by the all-domain
   reset.
+- The source registers (SOURCE_CONTROL to SOURCE_BASE_HI) and the source state that
+  STATUS shows as selected are reset only by the all-domain reset, so a reg reset never
+  changes a running source. The source error bits take the reg reset.
+- PORT_TRAININGS, PORT_TRAINING_FAILURES, PORT_CAUSES and the cable clock present bits are
+  core figures, reset by the core reset. SCRATCH, TEST_CONTROL, COMMAND_ERRORS, the SRAM
+  test error bit, the frequency figures and the lane figures are reset by the reg reset.
+  The SRAM test registers are reg copies of the engines' results, cleared by the reg
+  reset and loaded again by the next sram snapshot. The SRAM test itself is reset only by
+  the sram reset.
 - Flush busy is set by the write that requests the flush and cleared when both ports'
   FLUSH_DONE events are queued, or when a core reset ends.
 - Every read is answered at once from the reg_clk copies of the core and sram figures,
@@ -607,6 +851,110 @@ Pages carry the mask in force over their cycles (words 4 and 5), so the decoder 
 other record of when a mask changed. The first cycle coded with a new mask is the first
 cycle of the pages opened by its mask pass.
 
+Clock figures
+~~~~~~~~~~~~~
+
+CABLE0_FREQUENCY, CABLE1_FREQUENCY and BRIDGE_FREQUENCY each count the rising edges of a
+divide-by-16 square wave of their clock, from a divider that is never reset, over a gate
+of 50,000 reg_clk cycles (1.000 ms at 50 MHz). At the end of every gate the register takes
+16 times the count, which is the frequency in kHz with a resolution of 16 kHz. A cable's
+figure is that of its rx_clk, half the forwarded clock, so a 150 MHz rx_clk reads
+150,000 (+-16) and bridge_pll_clk at 100 MHz reads 100,000 (+-16). The gate is counted on
+reg_clk, which the system PLL makes from the board oscillator, so the figures are only as
+accurate as that oscillator. After a reg reset the figures read 0 and CLOCK_STATUS bit 8
+is clear until the first gate has ended, 1 ms later. A stopped clock reads 0 from the end
+of the first gate that it spends wholly stopped.
+
+A cable clock counts as present while the link monitor's last 1 us clock window counted 8
+to 11 probe edges, the same window that takes a port down for a bad clock. The bridge
+clock counts as present while the bridge clock watch does not report it absent. The lock
+bits are the PLLs' LOCK outputs through two-flop synchronisers. Bit 0 reads 1 whenever a
+read is answered at all, since the design is held in reset while the system PLL is
+unlocked.
+
+LANE_FIGURES show, per lane, what the port's last training that ended with alignment
+found: the width of the widest run of stable taps in the eye scan, the tap chosen at its
+centre, the deskew delay of 0 to 15 bits applied to the lane, and the rotation of TRAIN
+seen on it, which gives the lane's bit slip and beat offset. A tap is about 25 ps
+(assumed), so one UI of 1.667 ns is about 67 taps. The figures of a port's 16 lanes are
+copied together when a training ends with alignment, so a read never mixes two trainings.
+They stay through a pulled cable, a receive reset, a core reset and the failed trainings
+that follow, and a reg reset clears them until the port's next training ends.
+
+Pattern source
+~~~~~~~~~~~~~~
+
+Each port has a pattern source that can stand in for its cable, so that the whole path from
+admission to the host runs with known words and no emulator (see the specification, Board
+bring-up and self-test). The rules for the host are:
+
+- Disable the port in CONTROL first. A select request, a SOURCE_CONTROL write whose select
+  differs from the current one, is accepted only while the port's enable bit is 0, its
+  select is not busy and no SRAM test is busy.
+- Write SOURCE_SEED, SOURCE_DIVIDER, SOURCE_BASE_LO and SOURCE_BASE_HI before the select.
+  Profile and N may go in the selecting write. These writes are refused while the source
+  is selected or select busy. A SOURCE_CONTROL write that leaves profile and N as they are
+  does not count as a write of them, so a deselect is written with the same profile and N.
+- Before every select, write a base above every cycle held for the port in the current
+  epoch, because the source starts again at the base at every switch. Put a RESTART between
+  a source run and a cable run in either order, because the emulator does not know the
+  source's cycle numbers (design review, R44).
+- Wait for select busy to clear (STATUS bits 22 and 23) and keep reading packets and
+  writing ACK meanwhile. The switch waits until the frames committed before it have been
+  coded and every pass that is due has run, and these may need ring slots.
+- Read STATUS after the writes. A refused write sets the port's source error bit, which
+  stays set until SOURCE_CONTROL bit 16 clears it. The clear is applied before the rest of
+  the write.
+- Leave the enable bit at 0 while the source is selected. The port ignores it then, but a
+  deselect is refused while it is set.
+- End a source run by deselecting, waiting for busy to clear and flushing. FLUSH_DONE
+  carries the last source cycle coded. Wait until every bank's pages reach that cycle
+  before a RESTART, which would lose the pages still in the stager.
+
+While the source runs, PORT_FRAMES counts its frames and PORT_STALL_US the microseconds in
+which admission held it, so the host reads the rate and the share of stalls. It decodes the
+port's pages and compares every cycle from the base on with the model's words for the
+seed, profile and N.
+
+SRAM test
+~~~~~~~~~
+
+The SRAM test runs March C- over both SRAMs at once (see the specification). The rules for
+the host are:
+
+- Before a start, write both enable bits 0, deselect both sources and wait for select busy
+  to clear, and let any flush or apply finish. Then read and acknowledge pages until STATUS
+  shows the ring empty (bit 5). After a flush this means every page up to the FLUSH_DONE
+  cycle, so that nothing is left in the stager either.
+- Write SRAM_TEST_WORDS if less than the whole device is to be tested, then
+  SRAM_TEST_CONTROL with the background and the start bit. Poll SRAM_TEST_STATUS until busy
+  clears, after 18 x WORDS sram_clk cycles, 141.6 ms for 2^20 words.
+- A start that the register file refuses sets the SRAM test error bit and leaves
+  SRAM_TEST_STATUS as it was. A start refused in sram_clk, because a page was still on its
+  way to the ring or the core was not quiet, sets the error bit too, and SRAM_TEST_STATUS
+  then shows neither passed, failed nor aborted. Clear the error bit (SRAM_TEST_CONTROL
+  bit 8) and start again once the ring is empty. SRAM_TEST_ERRORS and the first failure
+  are those of the last test that ran, and are valid only while SRAM_TEST_STATUS shows
+  passed, failed or aborted.
+- While the test is busy, do not enable a port, flush, select a source, apply a mask or
+  start again. Each is refused and sets the error bit. RESTART is taken and does not
+  disturb the test.
+- The test overwrites the tested words of both SRAMs. The ring holds no page after it and
+  its counts are unchanged, so traffic can start again at once.
+
+TEST bursts
+~~~~~~~~~~~
+
+A TEST_CONTROL write of N starts a burst of N TEST packets at once, replacing a burst in
+progress, and their sequence numbers start again from 0. A write of 0 ends a burst. TEST
+packets are sent only when no register response, ERROR packet, event or page waits, so with
+the ring empty and little register traffic they fill the bridge. The host measures the
+rate from the words received and the time between the first and the last packet of the
+burst. A packet is 7 words (28 bytes), so 1,000,000 packets take about 0.1 s at 2.2 Gb/s.
+TEST packets are not acknowledged and their numbers are apart from the page packet numbers.
+A bridge reset ends a burst and cuts short the packet in progress, which the host drops,
+and the host writes TEST_CONTROL again to go on.
+
 Collisions and order
 --------------------
 
@@ -624,7 +972,7 @@ reg_clk cycles count from the cycle in which the register file executes the comm
        same register returns the written value (CONTROL bit 4 reads 0).
    * - Read while the response FIFO is full
      - The read waits at the head of the command FIFO, and every later command waits
-       behind it, writes included. With fewer than two free command entries the bridge
+       behind it, writes included. With fewer than three free command entries the bridge
        stops reading, so further commands wait in the bridge chip. Nothing is dropped.
    * - Read in the reg_clk cycle in which a new snapshot lands
      - Returns the previous snapshot. A read never mixes two core snapshots or two ring
@@ -834,8 +1182,119 @@ reg_clk cycles count from the cycle in which the register file executes the comm
      - The packet is cut short and the host drops it. Pages are sent again from A,
        register answers and events in flight are lost. A port that goes down during the
        reset stays down until it ends.
-   * - Bridge clock stopped for less than 2.03 us
+   * - Bridge clock stopped for less than 2.06 us
      - No bridge reset from the watch. If the deskew PLL keeps its lock, the bridge domain
        stops with its clock and goes on where it stopped.
    * - Event and page ready at one packet boundary
      - The event goes first, the page follows.
+
+.. list-table:: Bring-up and self-test
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Case
+     - Outcome
+   * - Select request with committed frames in the skid buffer
+     - Accepted, since the port is disabled. Admission goes on coding the committed frames
+       and switches at the first frame boundary with the skid level at 0 and no pass due
+       or running. The gap pass with cycle B runs there, so no page holds cycles of both
+       sources and no cable frame is read after the switch (design review, R41). Select
+       busy stays set until then, for up to 16 frames, or longer while the coder waits for
+       ring slots.
+   * - Select or deselect request while a flush or an apply is busy
+     - Accepted. The switch waits until the flush or mask pass has run, and a flush pass
+       waits for the frames committed before its request as always. FLUSH_DONE therefore
+       carries the last cycle of the old source.
+   * - Flush request or apply while the source runs
+     - The pass runs at the next source frame boundary, since no skid frame can be due.
+       FLUSH_DONE carries the last source cycle coded.
+   * - Select request with the port enabled, its select busy or a SRAM test busy
+     - Refused. The select is unchanged and the port's source error bit is set. During a
+       SRAM test the SRAM test error bit is set too.
+   * - Profile, N, seed, divider or base written while the source is selected or select
+       busy
+     - Refused. The register is unchanged and the source error bit is set. The core keeps
+       the configuration that it captured at the switch.
+   * - Select request in the reg_clk cycle in which select busy clears
+     - Judged by busy in the cycle in which the command executes: refused if the
+       acknowledge has not yet arrived in that cycle, accepted otherwise.
+   * - RESTART while the source runs
+     - A core reset. The source's cycle counter, selection and captured configuration are
+       kept. The frame being presented is presented again from pair 0 as soon as the reset
+       ends, and the new epoch begins with it. Only the cycles of the pages lost with the
+       stager are missing. The port stays in source mode and sends no event, the other port
+       retrains, and the port counters start again from 0.
+   * - RESTART while select busy
+     - Busy stays set through the core reset, and the switch happens at the first allowed
+       frame boundary after it.
+   * - RESTART while the SRAM test runs
+     - Taken. The test runs on and reports as usual, since the writer and drain stay held
+       and the flush reader, which the core reset resets, has nothing to hand over. The
+       epoch steps.
+   * - SRAM test start while a flushed page is still on its way to the ring
+     - Flush busy has cleared, because it clears when FLUSH_DONE is queued, so the register
+       file accepts the start. In sram_clk the flush reader is not idle, the writer holds a
+       page or W differs from A, so the test is refused. Busy clears, SRAM_TEST_STATUS
+       shows neither passed, failed nor aborted, and the SRAM test error bit is set. The
+       page is written and sent as usual (design review, R43).
+   * - SRAM test start with pages in the ring not yet acknowledged
+     - Refused in sram_clk (W differs from A), as above.
+   * - Cable pulled while its port is in source mode
+     - The link monitor sees the port disabled and the cable held in receive reset, so no
+       link loss is counted, no gap pass, event or change of PORT_CAUSES follows, and the
+       source runs on. CLOCK_STATUS shows the cable clock absent, its frequency reads 0
+       from the next whole gate, and the lane figures are kept. The other port is not
+       affected.
+   * - Pulled cable or receive reset of a port in cable mode
+     - LANE_FIGURES keep the last training that ended with alignment until the next one
+       does. PORT_TRAININGS counts every training started, and PORT_TRAINING_FAILURES and
+       PORT_CAUSES the trainings that fail.
+   * - CONTROL enable or flush, select request, apply or SRAM test start while the SRAM
+       test is busy
+     - That part of the write is refused and sets the SRAM test error bit. Refused enable
+       bits are left 0, and the rest of the write (a disable, RESTART, a clear) takes
+       effect.
+   * - Reg reset during a SRAM test
+     - The test runs on. CONTROL returns to 0x3, so both ports are enabled and train while
+       it runs, and their committed frames are coded. The pages wait in the stager until
+       the test ends, since the writer is held, and a port stalls once its halves are
+       queued. The SRAM test registers read 0 and the error bit is clear until the next
+       sram snapshot lands, after which busy and the results show again. A start before
+       that snapshot is refused.
+   * - Reg reset while the source runs
+     - The source registers, the select and the acknowledge are kept, so the source runs on
+       and select busy is unchanged. The source error bits are cleared. CONTROL returns to
+       0x3, which the port ignores in source mode, but a deselect is refused until the
+       host writes the port's enable bit 0 again.
+   * - Bridge reset during a TEST burst
+     - The burst ends and its count is dropped, and the packet in progress is cut short
+       (the host drops it). No TEST packet follows until TEST_CONTROL is written again. It
+       still reads the value written.
+   * - Reg reset during a TEST burst
+     - The burst runs on, and TEST_CONTROL reads 0.
+   * - TEST_CONTROL write during a burst
+     - The packet in progress is finished, and the new burst follows it, numbered from 0.
+       Two writes in consecutive reg_clk cycles may merge into one burst with the later
+       count.
+   * - Page, event or answer waiting during a TEST burst
+     - It goes after the TEST packet in progress, at most 7 words later.
+   * - Bridge reset between the two words of a command
+     - The stale data word is answered by an ERROR packet and counted in COMMAND_ERRORS,
+       and the next command is executed (see Commands). The interrupted command is lost.
+   * - Access in the first cycle after a core reset ends
+     - Source register writes and select requests are judged as at any time, and a switch
+       that is due happens at the first allowed frame boundary. PORT_TRAININGS,
+       PORT_TRAINING_FAILURES and PORT_CAUSES read the last snapshot before the reset until
+       the first one after it lands, within 0.1 us, and then count from 0.
+   * - Access in the first cycle after a reg reset ends
+     - A SCRATCH, TEST_CONTROL or source register write is kept, and the source registers
+       read as before the reset. A SRAM test start is refused, because CONTROL is 0x3 and
+       no sram snapshot has landed yet. LANE_FIGURES read 0, and the frequency figures 0
+       with CLOCK_STATUS bit 8 clear until the first gate has ended.
+   * - Access in the first cycle after a bridge reset ends
+     - The parser holds no word, so the first command read is taken whole unless a stale
+       data word comes first. A TEST_CONTROL write starts a burst numbered from 0.
+   * - Sram reset during a SRAM test (testbench only, since on the board a sram reset
+       comes with the all-domain reset)
+     - The test ends and SRAM_TEST_STATUS shows aborted. A start after the reset is judged
+       as any other.

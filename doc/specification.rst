@@ -12,7 +12,9 @@ pages go to a ring in two ZBT SRAMs and are drained to the host through a 32-bit
 bridge, which also carries the register bus. When the coders or the drain fall behind, a
 credit pair on each cable stops the emulator, so no cycle is lost or repeated. A pulled
 cable or a dead clock leaves a marked gap in the trace of its own port, and the port
-retrains without reconfiguration.
+retrains without reconfiguration. For board bring-up each port has a pattern source that
+can stand in for its cable, both SRAMs can be tested from the registers, and the registers
+show clock, lane and training figures.
 
 The device is an LFE5U-85F, speed grade 8, in the 756-ball caBGA. Pins and banks are in
 the "Pin and bank plan", clocks, resets and clock crossings in the "Clock and reset plan".
@@ -85,6 +87,18 @@ the register file.
      - 2
      - core
      - credit and link-status levels, link-loss detection, counters
+   * - Pattern source
+     - 2
+     - core
+     - known words for bring-up in place of the skid buffer's frames
+   * - SRAM test engine
+     - 2
+     - sram
+     - March C- through its ZBT controller
+   * - Clock status and lane figures
+     - 1
+     - reg, rxN
+     - lock bits, frequency counters, copies of the lane figures
 
 Cable frames
 ------------
@@ -331,7 +345,7 @@ event.
 Coded format
 ------------
 
-This is coded-format version 2, which the VERSION register reports. Every bank of a port
+This is coded-format version 2, which VERSION bits [7:0] report. Every bank of a port
 is coded on its own. With signal mask s(c) of the bank in cycle c (a set bit drops the
 signal, see Per-signal mask) and prior word p(c), the change mask is
 m(c) = (word(c) XOR p(c)) AND NOT s(c). The prior word is then updated to
@@ -628,10 +642,303 @@ interleaved.
    * - Busy clears
      - 2 to 3 reg_clk cycles after the acknowledge
 
+Board bring-up and self-test
+----------------------------
+
+A new board is brought up, and every built board tested, before an emulator is attached,
+and the board team needs the link margins once one is. For this each port has a pattern
+source that stands in for its cable, each ZBT controller has a memory test, the upload
+engine can send TEST packets, and the registers show PLL locks, clock frequencies, lane
+figures and training counts. Every command carries a check. The coded format, pins, clocks
+and floorplan regions are unchanged. The order of use and the expected figures are in the
+"Board bring-up guide", and the registers and host rules in the interface specification.
+
+Pattern source operation
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each port has a pattern source on core_clk in front of port admission. Once the host
+selects it, admission reads bank pairs from the source instead of the skid buffer. The
+source makes the 64 bank words of a cycle from a seed, the cycle number and a profile, so
+the model reproduces them bit for bit and the host compares its decoded trace with the
+model's words, with no emulator attached.
+
+At the switch to the source the core captures the seed S, the profile, the sparse count N,
+the divider D and the base B from the source registers. Profiles 5 to 7 act as 0, N above
+8 acts as 8 and D below 32 acts as 32. Words are 64 bits, sums are taken modulo 2^64, and
+rotl64(v, r) rotates v left by r bits.
+
+- Key. K = {S, S XOR 32'h9E37_79B9}, with S in bits [63:32].
+- Background of bank b (0 to 63). R(b) = K XOR {8{2'b00, b[5:0]}}, so every octet of K is
+  XORed with b.
+- Generator for the 48-bit cycle c and the bank b. Start from
+  v = {c[47:0], 10'b0, b[5:0]} XOR K and apply three rounds of
+  v = v + (rotl64(v, 32) XOR K) followed by v = v XOR rotl64(v, 13) XOR rotl64(v, 41).
+  G(c, b) is the final v.
+- Octet pick sel_N(g), for N from 1 to 8. With o = g[2:0], octet t (0 to 7) is chosen when
+  (t - o) mod 8 < N, and a chosen octet contributes the one bit 8t + g[3t+5:3t+3]. So
+  sel_N(g) has exactly N bits set, each in its own octet.
+
+.. list-table:: Profiles
+   :header-rows: 1
+   :widths: 20 52 28
+
+   * - Profile
+     - Word of bank b in cycle c
+     - Changes per bank and cycle
+   * - 0 idle
+     - R(b)
+     - 0
+   * - 1 sparse
+     - R(b) XOR sel_N(G({c[47:1], 1'b0}, b)) for odd c, R(b) for even c. N = 0 gives
+       R(b)
+     - N
+   * - 2 bank-edge
+     - R(b) XOR 64'h8000_0000_0000_0001 for odd c, R(b) for even c
+     - 2, signals 0 and 63
+   * - 3 all-toggling
+     - NOT R(b) for odd c, R(b) for even c
+     - 64
+   * - 4 random literal
+     - G(c, b)
+     - about 32
+
+In the sparse profile the set picked for an odd cycle is applied in that cycle and removed
+in the next, so exactly N signals of every bank change in every cycle, and every cycle
+codes as one SPARSE code of 5 + 6N bits per bank. Bank-edge cycles code as SPARSE codes of
+17 bits, and the last two profiles as literals. The first cycle of an epoch is a literal
+in every profile, as always.
+
+.. list-table:: Worked values for S = 1
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Value
+     - Word
+   * - K
+     - 0x0000_0001_9E37_79B8
+   * - R(5)
+     - 0x0505_0504_9B32_7CBD
+   * - G(0, 0)
+     - 0xD031_3009_EAAA_AF96
+   * - G(2, 5)
+     - 0x217E_F1AF_47B9_BA29
+   * - sel_3(G(2, 5)), bits 8, 21 and 27
+     - 0x0000_0000_0820_0100
+   * - Sparse word, N = 3, bank 5, cycle 3
+     - 0x0505_0504_9312_7DBD
+
+The first source frame after a switch has cycle B, and every later frame one more. The
+source's cycle counter steps when admission takes the last pair of a frame. The first pair
+of a frame is presented once the last pair of the previous frame has been taken and at
+least D core cycles have passed since the previous frame's first pair was taken. The first
+frame after the switch is presented at once, behind the switch's gap pass. The pairs of a
+frame are presented back to back as admission takes them. The source therefore runs at
+100 MHz / D frames per second at most, 2 M cycles/s at the reset value D = 50 and
+3.125 M cycles/s, admission's own rate, at D = 32. It takes no credit, so it stalls only
+where admission stalls, on the room and free-half flags and behind passes (design review,
+R42).
+
+A held cycle is a core cycle in which the source presents a pair that admission does not
+take. In source mode PORT_STALL_US counts the 1 us windows (100 core cycles) with at least
+one held cycle, and PORT_FRAMES and PORT_LAST_CYCLE count a source frame when its last
+pair is taken. Credit is not counted in source mode.
+
+While a port is in source mode its credit and link-status pairs are low, and its link
+monitor treats the port as disabled whatever CONTROL says. The cable is held in receive
+reset, no training runs, and no loss, gap or event comes from the cable, so an attached
+emulator sees the port not ready and waits. flush_frames_due is 0, so a flush pass runs at
+the next source frame boundary.
+
+Admission keeps its own source state. The host's select reaches core_clk through two
+flops that only the all-domain reset clears. When it differs from admission's state,
+admission switches at the first frame boundary at which the skid level is 0 (no committed
+frame unread and none being read) and no flush, gap or mask pass is due or running.
+
+- To the source, admission captures the configuration, runs a gap pass with cycle B and
+  then presents source frames.
+- To the cable, admission stops taking source frames at a frame boundary and owes a gap
+  pass, which runs before the first cable frame whatever that frame's gap flag.
+
+No page therefore holds cycles of both sources, and no cable frame committed before a
+switch is read after it (R41). At the switch admission sets its acknowledge to its new
+state. The acknowledge is reset only by the all-domain reset and returns to reg_clk
+through two flops, and STATUS shows it as source selected. Select busy is the written
+select differing from the acknowledge. A core reset does not end busy, and the switch
+happens after the reset, at the first allowed boundary.
+
+A select request, a SOURCE_CONTROL write whose select differs from the current one, is
+accepted only while the port's CONTROL enable bit is 0, its select is not busy and no SRAM
+test is busy. Profile, N, seed, divider and base are written only while the source is
+neither selected nor select busy, and a SOURCE_CONTROL write counts as a write of profile
+and N only where it changes them. A refused write leaves the register as it was and sets
+the port's sticky source error bit, and the clear bit is applied before the rest of the
+write. Since the configuration changes only while the core does not use it, it crosses to
+core_clk as a quasi-static value captured at the switch. Source cycles start again at B at
+every switch, so the host writes a base above every cycle that it holds for the port
+before each select (R44).
+
+The source registers and the select take only the all-domain reset, and so do the
+source's cycle counter, its selection state and the captured configuration, so neither a
+reg reset nor a core reset changes a running source. A core reset empties the source's
+pipeline and restarts its pacing, and the frame being presented is presented again from
+pair 0, as the skid buffer does. A RESTART thus neither loses nor repeats a source cycle,
+apart from the cycles in the pages lost with the stager.
+
+SRAM test
+~~~~~~~~~
+
+Each ZBT controller has a test engine on sram_clk. Both engines run together, so a test
+covers both SRAMs at once, 36 bits a word. It runs March C- over the addresses 0 to
+WORDS - 1, with WORDS from SRAM_TEST_WORDS. Up means address 0 first.
+
+.. list-table:: March C-
+   :header-rows: 1
+   :widths: 12 16 72
+
+   * - Element
+     - Order
+     - Operations at each address
+   * - 0
+     - up
+     - write D
+   * - 1
+     - up
+     - read D, write NOT D
+   * - 2
+     - up
+     - read NOT D, write D
+   * - 3
+     - down
+     - read D, write NOT D
+   * - 4
+     - down
+     - read NOT D, write D
+   * - 5
+     - up
+     - read D
+
+The background D(a) of the 20-bit address a is 36'h0 (solid), 36'h5_5555_5555 at even and
+36'hA_AAAA_AAAA at odd addresses (checkerboard), or {a[15:0], a[19:0]} (address-in-data).
+Checkerboard puts opposite values on neighbouring data lines, so it also shows shorts
+between them. Address-in-data writes the address into every word, so the word read back
+names the address whose write reached the cell. The parity bits are tested like the
+others, although the ring writes them as 0.
+
+The engines issue through their controllers with the controllers' bus rule, a cycle every
+clock and one idle cycle at each change of direction. Elements 0 and 5 take one cycle per
+address and each of elements 1 to 4 takes four (read, idle, write, idle), so a test takes
+18 x WORDS sram_clk cycles and a few more for the pipeline, or 141.6 ms for 2^20 words at
+133.33 MHz, per background. A read is compared in the input register stage, where the
+controller takes its read data. Every mismatching 36-bit word of a device counts one error
+in SRAM_TEST_ERRORS, which saturates at 2^32 - 1. The first mismatch is recorded with its
+device, address, element, expected and read word. When both devices fail first in the
+same cycle, device 0 is recorded.
+
+A start is judged twice. The register file accepts it only when both CONTROL enable bits
+are 0, neither port's source is selected or select busy, flush busy and apply busy are
+clear, no test is busy and a sram snapshot has landed since the reg reset. Otherwise it
+refuses the start with the SRAM test error bit. An accepted start sets busy and crosses to
+sram_clk through a pulse synchroniser, with the background and WORDS held beside it. In
+the first sram_clk cycle that sees it, the ring accepts it only when
+
+- the ring writer holds no page and W = A,
+- the flush reader is idle, with no queued bank, no page in copy and its event FIFOs
+  empty,
+- the core reports quiet.
+
+Core quiet is a core_clk level, synchronised into sram_clk by two flops, which is set while
+both ports' admission stands idle at a frame boundary with no pass due or running, both
+skid levels are 0, no source is selected and every bank's other half is free. If any
+condition fails the test is refused. Busy clears, SRAM_TEST_STATUS shows neither passed,
+failed nor aborted, and the error bit is set. The second judgement is needed because flush
+busy clears when both FLUSH_DONE events are queued, while the flushed pages may still wait
+in the stager or in the ring writer, and W counts a page only after its last word (R43).
+The engines clear their counts and first failure only when they accept a start, so after
+a refusal these still hold the last test's figures, which are valid only while
+SRAM_TEST_STATUS shows passed, failed or aborted.
+
+From the accepted start to the end of the test the ring writer and the drain reader are
+held, so no page is written to or read from the ring, and the pages that the flush reader
+would copy wait in the stager. The ring's counts do not change, and since W = A = S at the
+start the ring holds no page after the test. While the test is busy the register file
+refuses the enable and flush bits of a CONTROL write, a select request, an apply and
+another start, and sets the error bit. The rest of such a write takes effect. RESTART and
+a bridge reset do not affect a running test. A sram reset ends it and the reg side shows
+aborted. On the board a sram reset comes only with the all-domain reset, so only the
+testbench sees this.
+
+The engines return busy, the result (passed, failed or aborted), the background, the error
+count and the first failure to reg_clk in a handshake snapshot. A reg reset clears the reg
+copies. The test runs on, and busy and the results return with the next snapshot.
+
+Clock status and frequencies
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register file measures both rx_clk and bridge_pll_clk against reg_clk. Each of these
+clocks has a divide-by-16 square wave from a divider that is never reset: the receiver's
+rx_clock_probe for a cable, and a new divider on bridge_pll_clk. The wave is synchronised
+into reg_clk by two flops, and its rising edges are counted over a gate of 50,000 reg_clk
+cycles (1.000 ms). At the end of every gate 16 times the count goes to the register, the
+frequency in kHz with a resolution of 16 kHz. The synchroniser needs every level of the
+wave to last a reg_clk cycle, which holds for clocks up to 400 MHz. The gate runs from the
+reg reset, and CLOCK_STATUS bit 8 is set once the first gate has ended.
+
+CLOCK_STATUS takes the LOCK outputs of the system and deskew PLLs through two-flop
+synchronisers. The bridge clock is present while the clock watch in sram_clk does not
+report it absent, synchronised into reg_clk by two flops. A cable clock is present while
+the link monitor's last 1 us clock window counted 8 to 11 probe edges, and this bit comes
+in the core status snapshot.
+
+Lane figures and training counts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When a training ends with alignment, the receiver copies the figures of its 16 lanes into
+a holding register on rx_clk and toggles a flag one cycle later. Per lane these are the
+width of the widest run of stable taps in the eye scan (8 bits), the DELAYF tap chosen at
+its centre (7 bits), the deskew delay applied to the lane, 0 to 15 bits (4 bits), and the
+rotation of TRAIN seen on it (4 bits). The register file copies the holding register when
+it sees the flag change, through a two-flop synchroniser and an edge detector, and sets
+the valid bits. The holding register, the flag and the flag's synchroniser and edge flop
+take only the all-domain reset, and the reg copy takes the reg reset. The figures of the
+last good training therefore survive a pulled cable, a receive reset, a core reset and
+the failed trainings after them, and a read never mixes two trainings. After a reg reset
+alone the copy reads 0 until the port's next training ends.
+
+Per port the link monitor counts the trainings started, one per release of the receive
+reset into training, and the trainings that end without alignment: a training timeout
+(cause 4), or a bad clock (cause 1) or check failure (cause 3) while training. The
+receiver's own restarts of the scan inside one training are not counted. It also keeps the
+cause of the last link loss, that of the last down event with a cause other than 0, and
+the cause of the last failed training. These are core figures, cleared by the core reset,
+and they reach reg_clk in the core status snapshot. No training starts in source mode.
+
+TEST packets
+~~~~~~~~~~~~
+
+A TEST_CONTROL write passes its count to bridge_pll_clk as a held value with a request
+toggle. The upload engine then sends that many TEST packets, with t = 0, 1 and so on in
+word 1 and payload word j = rotl32(32'h0000_0001, (4t + j) mod 32), inverted for odd j. It
+chooses a TEST packet only when no response, event or page waits, so a page waits at most
+one TEST packet (7 words). A new count replaces the burst after the packet in progress, a
+count of 0 ends it, and a bridge reset ends it and drops the count. A reg reset does not
+reach the burst. TEST packets never touch the ring's packet numbers or ACK.
+
+Command check
+~~~~~~~~~~~~~
+
+The command parser checks every pair of words with the CRC-16 of the interface
+specification's command format and, after a failure, pushes an ERROR entry and moves on
+by one word. Every word read adds at most one entry to the command FIFO, so the bridge
+reads only while three entries are free. The register file executes an ERROR entry in
+command order, counts it in COMMAND_ERRORS and answers with an ERROR packet through the
+response FIFO. A stale data word is executed with a probability of at most 2^-16, even one
+that carries a valid op, below the target of 1 in 10,000 (design review, R45).
+
 Units
 -----
 
-Port lists are given by group. Every unit has its domain clock and reset. Widths are bits.
+Port lists are given by group, and the module port lists are those of the RTL. Every unit
+has its domain clock and reset. Widths are bits.
 
 Cable receiver
 ~~~~~~~~~~~~~~
@@ -677,6 +984,11 @@ for the link monitor.
      - out
      - 1 each
      - levels, training runs, all lanes agree, first idle or header beat seen
+   * - lane_figures, figures_toggle
+     - out
+     - 16 x 24, 1
+     - holding register of the last training that ended with alignment, toggled one
+       cycle after it is written (see Lane figures and training counts)
 
 Skid buffer
 ~~~~~~~~~~~
@@ -755,7 +1067,9 @@ differs from the port's copy, one core cycle after the synchronised selection ch
 since that comparison is registered. While the flush waits, frames go on being admitted, and none
 once it may start. pair_ready stays low during a core reset and in the first cycle after
 it. During a core reset and in that first cycle, the visit selection and the acknowledge
-load the synchronised selection.
+load the synchronised selection. Admission also makes the switch between the skid
+buffer and the pattern source, and in source mode it reads the source's stream, which has
+the skid stream's form with frame_gap 0 (see Pattern source operation).
 
 .. list-table::
    :header-rows: 1
@@ -825,6 +1139,27 @@ load the synchronised selection.
      - out
      - 1, 48
      - flush pass ended, last coded cycle
+   * - source stream
+     - in
+     -
+     - from the pattern source, as the skid stream
+   * - source_selection
+     - in
+     - 1
+     - the register file's select, synchronised by two flops outside the core reset
+   * - source_acknowledge
+     - out
+     - 1
+     - admission's source state, set at the switch, all-domain reset only
+   * - source_start
+     - out
+     - 1
+     - pulse at the switch to the source, which captures the configuration and loads the
+       cycle counter with B
+   * - source_run
+     - out
+     - 1
+     - the port is in source mode, to the source, the link monitor and the credit flow
 
 Change detector
 ~~~~~~~~~~~~~~~
@@ -1078,18 +1413,21 @@ Upload engine, bridge interface and command parser
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 On bridge_clk. The upload engine builds packets (header, packet number, payload, CRC-32)
-from three sources and chooses between them only between packets, in the order register
-responses, events, pages. Page packets come from the drain FIFO, events (LINK_EVENT,
-FLUSH_DONE) from the event FIFO (core to bridge), register responses from the response
-FIFO (reg to bridge). The bridge interface drives the FIFO bridge pins, and the command
-parser turns the host's two-word commands into entries of the command FIFO (bridge to
-reg). An entry is published only when both words are in, so a command never crosses half
-made. The event, command and response FIFOs hold 16 entries each in distributed RAM. The
-command and response FIFOs are emptied from both sides by a bridge or a reg reset, the
-event FIFO by a bridge or a core reset.
+from four sources and chooses between them only between packets, in the order register
+responses and ERROR packets, events, pages, TEST packets. Page packets come from the drain
+FIFO, events (LINK_EVENT, FLUSH_DONE) from the event FIFO (core to bridge), register
+responses from the response FIFO (reg to bridge). The bridge interface drives the FIFO
+bridge pins, and the command parser turns the host's two-word commands into entries of the
+command FIFO (bridge to reg). An entry is published only when both words are in, so a
+command never crosses half made. The event, command and response FIFOs hold 16 entries
+each in distributed RAM. The command and response FIFOs are emptied from both sides by a
+bridge or a reg reset, the event FIFO by a bridge or a core reset.
 
-The parser counts the first words it drops (dropped_command_words, 16 bits), but no
-register shows the count.
+The parser checks every pair of words and pushes an ERROR entry for a pair that fails
+(see Command check). The upload engine makes TEST packets itself from the burst count
+that crosses from the register file (see TEST packets). The bridge side must meet
+133.33 MHz out of context on bridge_pll_clk, a third above its 100 MHz, because that clock
+had the least margin before the check and the TEST packets were added.
 
 Register file
 ~~~~~~~~~~~~~
@@ -1105,6 +1443,12 @@ synchronisers and the flush request through a pulse synchroniser (a toggle and t
 the ACK value reaches the ring by a held value and a request toggle. RESTART
 is held for four reg_clk cycles and asserts the core reset through its synchroniser.
 
+It also holds SCRATCH, COMMAND_ERRORS, the TEST burst count, the source registers with
+their refusal rules, the SRAM test start with its refusal rules and the reg copies of the
+test results, and it executes ERROR entries. The source registers and selects take only
+the all-domain reset. The frequency counters and the lane figure copies are described
+under Clock status and lane figures.
+
 Credit flow and link monitor
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1112,8 +1456,141 @@ One link monitor per port and the credit flow, on core_clk. The link monitor kee
 port state (down, clock restart, training, up), runs the clock and symbol windows and the
 training timeout, drives the receive reset, the CLKDIVF reset pulse and ECLKSYNCB stop, queues the
 link events and keeps the counters (frames, check errors, link losses, microseconds with
-credit low). The credit flow sets credit high only when the port is up and level + 1 <= 4,
-low when the port is not up or level + 1 >= 6. Link-status is high only in the up state.
+credit low, trainings, failed trainings and their causes). The credit flow sets credit high
+only when the port is up and level + 1 <= 4, low when the port is not up or level + 1 >= 6.
+Link-status is high only in the up state. In source mode (source_run from admission) the
+link monitor treats the port as disabled, credit is low, and the frame and stall counters
+follow the source (see Pattern source operation).
+
+Pattern source
+~~~~~~~~~~~~~~
+
+One per port, on core_clk. It computes the words of two banks per core cycle, one per
+generator pipeline, and presents them as bank pairs in the skid stream's form. Its cycle
+counter, selection state and captured configuration take only the all-domain reset, and
+its pipeline and pacing count take the core reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 12 50
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - seed, profile, sparse_count, divider, base
+     - in
+     - 32, 3, 4, 16, 48
+     - from the register file, already limited to values that act as themselves,
+       quasi-static
+   * - start
+     - in
+     - 1
+     - from admission, capture the configuration and load the cycle counter with the base
+   * - run
+     - in
+     - 1
+     - from admission, the source presents frames only while it is high, and low empties
+       its pipeline
+   * - pair_valid, pair_ready
+     - out, in
+     - 1 each
+     - as in the skid buffer
+   * - pair_data, pair_index, frame_cycle
+     - out
+     - 128, 5, 48
+     - as in the skid buffer, frame_gap is 0
+   * - held
+     - out
+     - 1
+     - a pair is presented and not taken, to the stall counter
+
+SRAM test engine
+~~~~~~~~~~~~~~~~
+
+One per ZBT controller, on sram_clk. The two engines start together from the ring's
+judgement and run in step, and the ring merges their results, device 0 first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 12 50
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - test_start
+     - in
+     - 1
+     - pulse, start accepted in sram_clk
+   * - test_background, test_words
+     - in
+     - 2, 21
+     - held in the register file from the accepted start, limited to 0 to 2 and 1 to 2^20
+   * - test_busy
+     - out
+     - 1
+     - the test runs, the ring writer and drain are held
+   * - access side
+     - out
+     -
+     - read or write, address 20, data 36, into the controller's access path
+   * - read side
+     - in
+     -
+     - read data 36 and its valid, from the input register stage
+   * - error_count
+     - out
+     - 32
+     - failing word reads of this device, saturating
+   * - first failure
+     - out
+     -
+     - valid, address 20, element 3, expected 36, read 36
+
+Clock status and lane figures
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the register file on reg_clk, with the holding registers in the receivers. It keeps
+the frequency counters, the lock and clock present synchronisers and the lane figure
+copies described under Board bring-up and self-test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 12 50
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - system_locked, bridge_locked
+     - in
+     - 1 each
+     - PLL LOCK outputs, asynchronous
+   * - bridge_clock_absent
+     - in
+     - 1
+     - sram_clk, from the bridge clock watch
+   * - cable_clock_probe
+     - in
+     - 2
+     - rx_clock_probe of each cable, rx_clk / 16
+   * - bridge_clock_probe
+     - in
+     - 1
+     - bridge_pll_clk / 16, from a divider that is never reset
+   * - cable_clock_present
+     - in
+     - 2
+     - from the core status snapshot
+   * - lane_figures, figures_toggle
+     - in
+     - 2 x 16 x 24, 2
+     - rxN, the receivers' holding registers and flags
+   * - CLOCK_STATUS, frequencies, LANE_FIGURES
+     - out
+     -
+     - to the register map
 
 Budgets
 -------
@@ -1228,13 +1705,13 @@ Block RAM
      - 180
      - of 208, 87 %
 
-The stager's event and free-half FIFOs, the bridge's event, command and response FIFOs
-and the skid slot tags and the mask copies are in distributed RAM, and the stager write
-slots are flops. The unit table of the requirements gives 154 EBRs. We use 8 more for the
-coder state (3 per lane instead of 1, design review R2), 2 more for the skid buffers (4 per
-port instead of 3) and 20 for the page headers (R24, R30), and 4 fewer in the upload unit,
-whose small FIFOs are in distributed RAM. A port needs 88 EBRs, which fit the 96 sites of
-the smaller die half.
+The stager's event and free-half FIFOs, the bridge's event, command and response FIFOs and
+the skid slot tags and the mask copies are in distributed RAM, and the stager write slots
+are flops. The bring-up units use no EBR. The unit table of the requirements gives 154
+EBRs. We use 8 more for the coder state (3 per lane instead of 1, design review R2), 2
+more for the skid buffers (4 per port instead of 3) and 20 for the page headers (R24,
+R30), and 4 fewer in the upload unit, whose small FIFOs are in distributed RAM. A port
+needs 88 EBRs, which fit the 96 sites of the smaller die half.
 
 Logic
 ~~~~~
@@ -1279,10 +1756,22 @@ Logic
      - 1
      - 2,000
      - 2,000
+   * - Pattern source
+     - 2
+     - 1,000
+     - 2,000
+   * - SRAM test engine
+     - 2
+     - 300
+     - 600
+   * - Clock status, lane figures, training counts
+     - 1
+     - 400
+     - 400
    * - Total
      -
      -
-     - 51,800 of 83,640, 62 %
+     - 54,800 of 83,640, 66 %
 
 No unit uses a multiplier. The other figures are those of the requirements' unit table.
 The receive port synthesises to 2,213 LUTs out of context (runs/ooc-rx-core-20261221)
@@ -1293,6 +1782,14 @@ R23). With the mask copies each change detector synthesises to 701 to 706 LUT4, 
 DPR16X4 counted as four LUTs each (runs/full-mask-20261221), against 600 in that table,
 so we carry it at 700 (R36). The copies are in distributed RAM by a ram_style attribute,
 since yosys would otherwise put them in two EBRs a lane.
+
+The bring-up units are estimates until they are synthesised. A pattern source is two
+generator pipelines of three rounds, each round a 64-bit adder and XORs, with the octet
+pick and the pacing, about 1,000 LUTs. A SRAM test engine is an address counter, the
+background and compare logic of 36 bits and a small sequencer, about 300. The status row
+holds the frequency counters and the read path of the lane figures, about 400, and the
+lane figures' flops. The command check and the TEST packets are carried in the upload
+engine's 3,500.
 
 Pins
 ~~~~
@@ -1346,9 +1843,10 @@ first cycle after its reset ends.
      - The receiver loses alignment and its partial frame is discarded. The symbol flags
        stop, so the link monitor takes the port down within the symbol window (cause 2)
        and retrains it. The first frame committed after retraining carries the gap flag.
-       The other port is not touched.
+       The other port is not touched. A port in source mode is already held in receive
+       reset and is not affected.
      - committed and consumed counts and their synchronisers, committed frames, the clock
-       divider
+       divider, the lane figures' holding register and flag
    * - core
      - Admission, detectors (valid bits cleared), compactors, coders, stager half states
        and write slots, link monitors, credit flow and counters are reset, and so are the
@@ -1359,16 +1857,21 @@ first cycle after its reset ends.
        end, and every bank starts again with a START page and a literal. A mask pass due
        or running is dropped, the port's copy follows the register file's selection
        during the reset, and the acknowledge with it, so a pending apply ends without a
-       pass and the new epoch's pages carry the new mask.
+       pass and the new epoch's pages carry the new mask. The pattern source's pipeline is
+       emptied and its pacing restarts, and the frame being presented is presented again
+       from pair 0. A source switch that is due waits until the reset ends. The training
+       counts and causes are cleared.
      - epoch, skid contents, counts and level, ring contents and pointers, pages already
-       in the ring (still drained), mask copies, mask selection and its synchroniser
+       in the ring (still drained), mask copies, mask selection and its synchroniser,
+       source registers, the source's cycle counter, selection, captured configuration and
+       acknowledge, a running SRAM test, a TEST burst, the lane figures
    * - sram
      - Ring pointers, ring writer, drain reader, ZBT controllers and both sides of the
        drain FIFO are reset, and the upload engine drops a page packet in progress (the
        host sees it truncated). The ring's pages are lost, so a sram reset always brings
        a core reset with it and the host restarts at the new epoch. Packet numbers restart
-       at 0.
-     - nothing of the ring
+       at 0. A running SRAM test ends, and the reg side shows it aborted.
+     - nothing of the ring. The source runs on after the core reset that comes with it
    * - bridge
      - Bridge interface, upload engine and command parser are reset, and so are both
        sides of the drain, command, response and event FIFOs. Commands, responses and
@@ -1376,17 +1879,24 @@ first cycle after its reset ends.
        again with their old packet numbers. The host drops them as duplicates. A port
        that goes down during the reset stays down until it ends. Staging writes in flight
        are lost, and the written maps and staging counts are cleared as the reset reaches
-       reg_clk, so an apply is refused until every staging word is written again.
-     - ring, ACK value, counters, coding, mask copies, selections, busy and error bits
+       reg_clk, so an apply is refused until every staging word is written again. A TEST
+       burst ends and its count is dropped, and a first word held by the parser is lost.
+     - ring, ACK value, counters, coding, mask copies, selections, busy and error bits,
+       the source and its registers, a running SRAM test, TEST_CONTROL as written
    * - reg
      - The register file, its snapshots, the reg side of the ACK crossing and both sides
        of the command and response FIFOs are reset. CONTROL returns to 0x3 and is sent to
        the core again, so a port disabled by the host is enabled. An ACK or flush request
        not yet across is lost, and the host repeats it. The written maps, staging counts
        and mask error bits are cleared, so every staging word must be written again
-       before the next apply.
+       before the next apply. SCRATCH, TEST_CONTROL, COMMAND_ERRORS, the source and SRAM
+       test error bits, the frequency figures and the lane figure copies are cleared. The
+       SRAM test registers read 0 until the next sram snapshot, and a start is refused
+       until then.
      - counters, ring, coding, epoch, mask copies, mask selection and the acknowledge's
-       synchroniser (all-domain reset only), so busy and an apply under way carry on
+       synchroniser (all-domain reset only), so busy and an apply under way carry on. The
+       source registers, select and acknowledge (all-domain reset only), so a running
+       source carries on. A running SRAM test and its results, a TEST burst
 
 A staging write is accepted during a core reset, since nothing behind it is in the core
 domain: it goes into the staging copy, which the core never reads, and into the written
@@ -1618,6 +2128,62 @@ has passed.
        running 10,000 frames a port without a credit drop with it
      - tb-top-full, runs noisy_unmasked and noisy_masked
      - present
+   * - Top level, the bring-up sequence of the "Board bring-up guide" as one case: clock
+       figures, SCRATCH, a TEST burst, the SRAM test with each background, the source on
+       both ports with the host compare, RESTART, then the cable with its lane figures
+     - tb-top-directed, case bringup_sequence
+     - planned
+   * - Top level, source selected with frames committed and a flush requested, then back
+       to the cable, every decoded cycle checked (R41)
+     - tb-top-directed, case r41_source_committed
+     - planned
+   * - Top level, source at 2 M cycles/s a port, sparse with no stall and all-toggling
+       with the stall figure reported (R42)
+     - tb-top-full, case r42_source_rate
+     - planned
+   * - Top level, SRAM test started right after a flush with pages still queued, refused
+       or waiting, and every page decoded (R43)
+     - tb-top-directed, case r43_sram_test_after_flush
+     - planned
+   * - Top level, a cable run, a source run from a base above it and a cable run again,
+       with no repeated or backward cycle (R44)
+     - tb-top-directed, case r44_source_base
+     - planned
+   * - Top level, the R40 sequence after a bridge reset, the stale word refused and
+       counted, and random misaligned pairs in the unit testbench with the measured pass
+       rate (R45)
+     - tb-top-directed, case r45_stale_command; unit-bridge
+     - planned
+   * - Top level, SRAM test with each background on a clean SRAM model and with a planted
+       cell, data-line and address-line fault, each first failure as the "Board bring-up
+       guide" reads it
+     - tb-top-directed, cases sram_test_clean and sram_test_planted
+     - planned
+   * - Top level, each domain reset alone during a source run, a SRAM test and a TEST
+       burst, and an access to the new registers in the first cycle after each reset
+       ends
+     - tb-top-directed, cases source_resets, sram_test_resets and test_burst_resets
+     - planned
+   * - Top level, a cable pulled while its port is in source mode: no loss, gap or event,
+       the other port not affected
+     - tb-top-directed, case source_pull
+     - planned
+   * - Top level, lane figures through a pulled cable and a reg reset
+     - tb-top-directed, case lane_figures
+     - planned
+   * - Structural check of the register file: only the write enable of the staging write
+       bus takes the reg reset, and a copy whose bus flops take it fails (R39)
+     - r39-write-bus-reset
+     - present
+   * - Top level, RESTART swept over every cycle of a mask pass
+     - tb-top-directed, case restart_mask_sweep
+     - planned
+   * - Top level, an apply in the reg_clk cycle right after the 128th staging write (R35)
+     - tb-top-directed, case apply_after_last_word
+     - planned
+   * - Top level, a run between 7.83:1 and 7.9:1 with no credit drop (R37)
+     - tb-top-full, run rate_between
+     - planned
 
 The top-level testbench drives both cables from emulator models (lane skew up to 2 UI,
 drifting clocks, the 8-frame overrun, pulled cables), a ZBT SRAM model run at the minimum

@@ -9,7 +9,7 @@ MODEL_CXXFLAGS := -std=c++17 -O2 -Wall -Wextra -Werror -I$(MODEL_INCLUDE)
 
 MODEL_SOURCES := $(wildcard model/src/*.cpp)
 MODEL_OBJECTS := $(patsubst model/src/%.cpp,$(MODEL_BUILD)/obj/%.o,$(MODEL_SOURCES))
-MODEL_TOOLS := wtu-stim wtu-code wtu-decode wtu-figures wtu-roundtrip
+MODEL_TOOLS := wtu-stim wtu-code wtu-decode wtu-figures wtu-roundtrip wtu-command-check
 MODEL_TOOL_BINS := $(addprefix $(MODEL_BIN)/,$(MODEL_TOOLS))
 
 .PHONY: model-build model-selftest model-figures
@@ -58,3 +58,13 @@ model-figures: model-build
 	cat $(MODEL_BUILD)/figures/compression.md
 
 FULL_TARGETS += model-figures
+
+# COMMAND CHECK RATES (at least 2^24 misaligned pairs of each kind, outside CI)
+.PHONY: model-command-check
+model-command-check: model-build
+	@mkdir -p $(MODEL_BUILD)/figures
+	$(MODEL_BIN)/wtu-command-check --pairs 16777216 > $(MODEL_BUILD)/figures/command_check.md || \
+	    { cat $(MODEL_BUILD)/figures/command_check.md; exit 1; }
+	cat $(MODEL_BUILD)/figures/command_check.md
+
+FULL_TARGETS += model-command-check

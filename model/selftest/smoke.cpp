@@ -1,3 +1,4 @@
+#include <algorithm>
 #include <cstdio>
 #include <cstring>
 #include <sstream>
@@ -242,6 +243,208 @@ void test_c_api() {
   }
   check(same_hot, "C stimulus of the hot activity matches");
   if (hot != nullptr) wtu_stim_free(hot);
+}
+
+// COMMANDS
+// Expected words come from a bitwise CRC-16/CCITT-FALSE written apart from the model.
+void test_commands() {
+  const char* text = "123456789";
+  check(wtu::crc16_ccitt(reinterpret_cast<const uint8_t*>(text), 9) == 0x29B1, "crc16 check value");
+  check(wtu::command_words(1, 0x00E, 5) == std::vector<uint32_t>{0x8B99100Eu, 5} &&
+            wtu::command_words(2, 0x001, 0) == std::vector<uint32_t>{0x91492001u, 0} &&
+            wtu::command_words(1, 0x017, 0x12345678u)[0] == 0xC3361017u &&
+            wtu::command_words(2, 0xFFF, 0xFFFFFFFFu)[0] == 0x3D7B2FFFu,
+        "command words with their check");
+  check(wtu::command_words(2, 0x000, 0)[0] == 0x3B182000u && wtu::command_words(1, 0x009, 0x12345678u)[0] == 0x08C41009u,
+        "example commands of the interface specification");
+  check(wtu::kVersion == 0x0202, "version register value");
+
+  // A flipped bit in either word fails the pair, and so does a good check with a bad op
+  const auto command = wtu::command_words(1, 0x017, 0x12345678u);
+  bool caught = wtu::command_valid(command[0], command[1]);
+  for (int bit = 0; bit < 64; ++bit) {
+    uint32_t word0 = command[0] ^ (bit < 32 ? 1u << bit : 0), word1 = command[1] ^ (bit < 32 ? 0 : 1u << (bit - 32));
+    caught = caught && !wtu::command_valid(word0, word1);
+  }
+  check(caught, "every single-bit error fails the check");
+  bool ops = true;
+  for (int op = 0; op < 16; ++op) {
+    const auto words = wtu::command_words(op, 0x123, 0xCAFEF00Du);
+    ops = ops && wtu::command_check(words[0], words[1]) == words[0] >> 16 &&
+          wtu::command_valid(words[0], words[1]) == (op == 1 || op == 2);
+  }
+  check(ops, "only ops 1 and 2 pass");
+
+  // One-word move: a stale first word and a lost first word each give one ERROR entry
+  std::vector<uint32_t> words = wtu::command_words(1, 0x00E, 5);
+  words.push_back(0x5A100002u);
+  for (uint32_t word : wtu::command_words(2, 0x001, 0)) words.push_back(word);
+  words.push_back(wtu::command_words(1, 0x017, 0x12345678u)[1]);
+  for (uint32_t word : wtu::command_words(1, 0x00E, 5)) words.push_back(word);
+  words.push_back(0x77u);
+  const auto entries = wtu::parse_commands(words);
+  auto is_command = [](const wtu::CommandEntry& e, int op, uint16_t address, uint32_t data) {
+    return !e.error && e.op == op && e.address == address && e.data == data;
+  };
+  check(entries.size() == 5 && is_command(entries[0], 1, 0x00E, 5) && entries[1].error &&
+            entries[1].first_word == 0x5A100002u && is_command(entries[2], 2, 0x001, 0) && entries[3].error &&
+            entries[3].first_word == 0x12345678u && is_command(entries[4], 1, 0x00E, 5),
+        "parser entries with the one-word move");
+  wtu::CommandParser parser;
+  wtu::CommandEntry entry;
+  for (uint32_t word : words) parser.push(word, &entry);
+  check(parser.holding() && parser.held() == 0x77u, "last word held");
+
+  // Format 1 host: every word but the last is rejected
+  const auto old = wtu::parse_commands({0x5A20000Eu, 0, 0x5A100009u, 0xABCDu});
+  check(old.size() == 3 && old[0].error && old[0].first_word == 0x5A20000Eu && old[1].error && old[1].first_word == 0 &&
+            old[2].error && old[2].first_word == 0x5A100009u,
+        "format 1 commands rejected");
+
+  check(wtu_command_word0(2, 0xFFF, 0xFFFFFFFFu) == 0x3D7B2FFFu && wtu_command_check(0x3D7B2FFFu, 0xFFFFFFFFu) == 0x3D7B &&
+            wtu_command_valid(0x3D7B2FFFu, 0xFFFFFFFFu) == 1 && wtu_command_valid(0x3D7B2FFFu, 0xFFFFFFFEu) == 0,
+        "C command entry points");
+}
+
+// TEST AND ERROR PACKETS
+// Four bursts go between the pages of a stream: the first loses packets 4 and 5 to a bad
+// CRC, the second has a wrong payload in packet 2, the third loses its packets 0 to 2, and
+// the fourth loses 0 to 6, so that it starts at the number on which the third ended.
+void test_test_packets() {
+  check(wtu::test_word(0, 0) == 1 && wtu::test_word(0, 1) == 0xFFFFFFFDu && wtu::test_word(7, 2) == 0x40000000u &&
+            wtu::test_word(8, 3) == 0xFFFFFFF7u,
+        "walking patterns");
+  const auto error = wtu::error_packet(0x5A100002u);
+  check(error.size() == 5 && error[0] == 0xA5600002u && error[1] == 0 && error[2] == 2 && error[3] == 0x5A100002u,
+        "ERROR packet words");
+
+  wtu::Uploader uploader;
+  wtu::Stimulus stimulus(wtu::Activity::Sparse, wtu::rate_fraction(10), 21, 0);
+  for (int c = 0; c < 2000; ++c) uploader.event(c & 1, {wtu::StreamEvent::kFrame, stimulus.next(), 0});
+  uploader.finish();
+  const auto packets = uploader.packets();
+
+  std::vector<std::vector<uint32_t>> extra;
+  for (uint32_t t = 0; t < 10; ++t) {
+    extra.push_back(wtu::test_packet(t));
+    if (t == 4 || t == 5) extra.back()[3] ^= 1;
+  }
+  extra.push_back(wtu::error_packet(0x5A100002u));
+  for (uint32_t t = 0; t < 6; ++t) {
+    extra.push_back(wtu::test_packet(t));
+    if (t == 2) {
+      extra.back()[2] = 0;
+      extra.back().back() = wtu::crc32_words(extra.back().data(), extra.back().size() - 1);
+    }
+  }
+  for (uint32_t t = 3; t < 8; ++t) extra.push_back(wtu::test_packet(t));
+  for (uint32_t t = 7; t < 9; ++t) extra.push_back(wtu::test_packet(t));
+  extra.push_back(wtu::error_packet(0xA5100006u));
+
+  std::vector<uint32_t> clean, mixed;
+  for (size_t i = 0; i < packets.size(); ++i) {
+    clean.insert(clean.end(), packets[i].begin(), packets[i].end());
+    mixed.insert(mixed.end(), packets[i].begin(), packets[i].end());
+    for (size_t k = i * extra.size() / packets.size(); k < (i + 1) * extra.size() / packets.size(); ++k)
+      mixed.insert(mixed.end(), extra[k].begin(), extra[k].end());
+  }
+  wtu::Decoder plain, decoder;
+  plain.feed(clean.data(), clean.size());
+  for (size_t at = 0; at < mixed.size(); at += 7) decoder.feed(mixed.data() + at, std::min<size_t>(7, mixed.size() - at));
+
+  bool same = true;
+  for (int port = 0; port < 2; ++port) {
+    auto a = plain.trace(port), b = decoder.trace(port);
+    same = same && a.size() == 1 && b.size() == 1 && a[0].segments.size() == b[0].segments.size() &&
+           a[0].segments[0].words == b[0].segments[0].words;
+  }
+  check(same, "TEST and ERROR packets leave the traces alone");
+  check(decoder.last_in_order_packet() == uploader.pages_sent() - 1 && decoder.stats().pages == plain.stats().pages,
+        "TEST and ERROR packets leave the ACK value alone");
+
+  const auto stats = decoder.stats();
+  const auto& bursts = decoder.test_bursts();
+  check(stats.test_packets == 21 && stats.test_bad == 1 && stats.test_missing == 12 && stats.error_packets == 2 &&
+            stats.events == 2 && stats.crc_errors == 2,
+        "TEST and ERROR packet counts");
+  check(bursts.size() == 4 && bursts[0].good == 8 && bursts[0].bad == 0 &&
+            bursts[0].gaps == std::vector<std::pair<uint32_t, uint32_t>>{{4, 2}} && bursts[1].good == 5 &&
+            bursts[1].bad == 1 && bursts[1].gaps.empty() && bursts[2].first == 3 && bursts[2].last == 7 &&
+            bursts[2].missing == 3 && bursts[2].gaps == std::vector<std::pair<uint32_t, uint32_t>>{{0, 3}} &&
+            bursts[3].first == 7 && bursts[3].good == 2 && bursts[3].missing == 7,
+        "TEST bursts, their gaps and bad payloads");
+  std::vector<uint32_t> rejected;
+  for (const auto& event : decoder.events())
+    if (event.type == wtu::kPacketError && event.payload.size() == 2 && event.payload[0] == 2)
+      rejected.push_back(event.payload[1]);
+  check(rejected == std::vector<uint32_t>{0x5A100002u, 0xA5100006u}, "ERROR packets keep the rejected words in order");
+
+  void* host = wtu_decoder_new();
+  for (uint32_t word : mixed) wtu_decoder_feed(host, word);
+  int last = wtu_decoder_events(host) - 1;
+  check(wtu_decoder_stat(host, 11) == 21 && wtu_decoder_stat(host, 12) == 1 && wtu_decoder_stat(host, 13) == 12 &&
+            wtu_decoder_stat(host, 14) == 2 && last >= 0 && wtu_decoder_event_type(host, last) == wtu::kPacketError &&
+            wtu_decoder_event_word(host, last, 1) == 0xA5100006u && wtu_decoder_test_bursts(host) == 4 &&
+            wtu_decoder_test_burst(host, 1, 1) == 1 && wtu_decoder_test_burst(host, 2, 3) == 3,
+        "C decoder TEST and ERROR figures");
+  wtu_decoder_free(host);
+}
+
+// PATTERN SOURCE
+// Expected words come from a reading of the generator written apart from the model.
+void test_source() {
+  struct Vector { uint32_t seed; int profile, count; uint64_t cycle; int bank; uint64_t word; };
+  const Vector vectors[] = {
+      {0, 0, 0, 0, 0, 0x000000009E3779B9ull},
+      {0, 4, 0, 0, 0, 0x2ECB1F2C454A224Dull},
+      {1, 4, 0, 1, 0, 0x91B5963F0E3E61C1ull},
+      {0x12345678, 4, 0, 0x123456789ABCull, 63, 0x105E17D66D69E0B0ull},
+      {0xDEADBEEF, 1, 1, 1, 5, 0xDBA8BBE8459FC253ull},
+      {0xDEADBEEF, 1, 3, 7, 17, 0x8FBCAFFE518BDE67ull},
+      {0xDEADBEEF, 1, 8, 0xFFFFFFFFFFFFull, 63, 0xA18291F07B85FCE9ull},
+      {0xDEADBEEF, 1, 12, 3, 0, 0xFE2DAEED489EE75Eull},
+      {0xDEADBEEF, 1, 0, 3, 0, 0xDEADBEEF409AC756ull},
+      {0xCAFEF00D, 2, 0, 1, 40, 0x62D6D8257CE1A19Dull},
+      {0xCAFEF00D, 3, 0, 1, 40, 0x1D2927DA831E5E63ull},
+      {0xCAFEF00D, 6, 5, 1, 40, 0xE2D6D8257CE1A19Cull},
+  };
+  bool match = true;
+  for (const Vector& v : vectors)
+    match = match && wtu::source_word({v.seed, v.profile, v.count, 0}, v.cycle, v.bank) == v.word &&
+            wtu_source_word(v.seed, v.profile, v.count, v.cycle, v.bank) == v.word;
+  check(match, "source words against the reference vectors");
+
+  // Sparse: exactly N signals of every bank change in every cycle
+  bool exact = true;
+  for (int count = 0; count <= 15; ++count) {
+    wtu::SourceConfig config{0x0BADCAFEu + uint32_t(count), wtu::kSourceSparse, count, 0xFFFFFFFFFFF0ull};
+    wtu::PatternSource source(config);
+    wtu::Frame before = source.next();
+    for (int c = 0; c < 40; ++c) {
+      wtu::Frame frame = source.next();
+      for (int bank = 0; bank < wtu::kBanks; ++bank)
+        exact = exact && __builtin_popcountll(frame.bank[bank] ^ before.bank[bank]) == std::min(count, 8);
+      before = frame;
+    }
+  }
+  check(exact, "sparse source changes N signals per bank and cycle");
+
+  // Frames from the base on, the same through the C entry points
+  wtu::SourceConfig config{0x600DF00Du, wtu::kSourceRandomLiteral, 0, 0xFFFFFFFFFFFEull};
+  wtu::PatternSource source(config);
+  void* handle = wtu_source_new(config.seed, config.profile, config.count, config.base);
+  bool ordered = true;
+  const uint64_t cycles[] = {0xFFFFFFFFFFFEull, 0xFFFFFFFFFFFFull, 0, 1};
+  for (uint64_t cycle : cycles) {
+    wtu::Frame frame = source.next();
+    wtu_source_next(handle);
+    ordered = ordered && frame.cycle == cycle && wtu_source_cycle(handle) == cycle;
+    for (int bank = 0; bank < wtu::kBanks; ++bank)
+      ordered = ordered && frame.bank[bank] == wtu::source_generator(config.seed, cycle, bank) &&
+                wtu_source_bank(handle, bank) == frame.bank[bank];
+  }
+  wtu_source_free(handle);
+  check(ordered, "source frames step from the base and wrap at 2^48");
 }
 
 // ROUND TRIPS
@@ -553,6 +756,9 @@ int main() {
   test_sequence_wrap();
   test_chunking();
   test_c_api();
+  test_commands();
+  test_test_packets();
+  test_source();
   test_round_trips();
   test_mask_detector();
   test_mask_pass();

@@ -100,4 +100,12 @@ fi
 "$bin/wtu-roundtrip" --class edge --rate 10 --cycles 20000 --gaps 3 --flushes 3 --resets 1 --faults
 "$bin/wtu-roundtrip" --class noisy --rate 1 --cycles 20000 --gaps 3 --flushes 3 --resets 1 --masks 6 --masked --faults
 "$bin/wtu-figures" --cycles 2000 >/dev/null
+
+# Command check rates on 2^22 pairs of each kind, and a check one bit weaker that must be caught
+"$bin/wtu-command-check" --pairs 4194304 > "$run/command_check.md"
+if "$bin/wtu-command-check" --pairs 4194304 --plant > "$run/command_check_planted.md" ||
+   ! grep -q '| check | .* | outside |' "$run/command_check_planted.md"; then
+    echo "model tools: wtu-command-check passed a check with bit 15 ignored" >&2
+    exit 1
+fi
 echo "model tools: pass"

@@ -10,6 +10,11 @@ struct StimulusHandle {
   std::array<uint64_t, 66> beats{};
 };
 
+struct SourceHandle {
+  wtu::PatternSource source;
+  wtu::Frame frame{};
+};
+
 struct CoderHandle {
   wtu::Coder coder;
   wtu::Frame frame{};
@@ -53,6 +58,31 @@ uint64_t wtu_stim_beat(void* stim, int beat) { return static_cast<StimulusHandle
 uint64_t wtu_idle_beat(void) { return wtu::idle_beat(); }
 uint64_t wtu_training_beat(int k) { return wtu::training_beat(k); }
 uint64_t wtu_noisy_mask(int bank) { return wtu::noisy_mask(bank); }
+
+// PATTERN SOURCE
+uint64_t wtu_source_word(uint32_t seed, int profile, int count, uint64_t cycle, int bank) {
+  return wtu::source_word(wtu::SourceConfig{seed, profile, count, 0}, cycle, bank);
+}
+uint64_t wtu_source_generator(uint32_t seed, uint64_t cycle, int bank) { return wtu::source_generator(seed, cycle, bank); }
+uint64_t wtu_source_background(uint32_t seed, int bank) { return wtu::source_background(seed, bank); }
+void* wtu_source_new(uint32_t seed, int profile, int count, uint64_t base) {
+  return new SourceHandle{wtu::PatternSource(wtu::SourceConfig{seed, profile, count, base}), {}};
+}
+void wtu_source_free(void* source) { delete static_cast<SourceHandle*>(source); }
+void wtu_source_next(void* source) {
+  auto* handle = static_cast<SourceHandle*>(source);
+  handle->frame = handle->source.next();
+}
+uint64_t wtu_source_cycle(void* source) { return static_cast<SourceHandle*>(source)->frame.cycle; }
+uint64_t wtu_source_bank(void* source, int bank) { return static_cast<SourceHandle*>(source)->frame.bank.at(bank); }
+
+// COMMANDS
+uint32_t wtu_command_word0(int op, uint32_t address, uint32_t data) {
+  return wtu::command_words(op, uint16_t(address & 0xFFF), data)[0];
+}
+uint32_t wtu_command_check(uint32_t word0, uint32_t word1) { return wtu::command_check(word0, word1); }
+int wtu_command_valid(uint32_t word0, uint32_t word1) { return wtu::command_valid(word0, word1); }
+uint32_t wtu_test_word(uint32_t sequence, int word) { return wtu::test_word(sequence, word & 3); }
 
 // CODER
 void* wtu_coder_new(int port, int epoch) { return new CoderHandle{wtu::Coder(port, uint8_t(epoch)), {}, {}}; }
@@ -130,7 +160,24 @@ uint64_t wtu_decoder_stat(void* decoder, int field) {
   wtu::Decoder::Stats s = static_cast<DecoderHandle*>(decoder)->decoder.stats();
   const uint64_t values[] = {s.packets,       s.pages,     s.duplicates,  s.truncated,
                              s.crc_errors,    s.events,    s.registers,   s.skipped_words,
-                             s.bad_pages,     s.decode_errors, s.discontinuities};
+                             s.bad_pages,     s.decode_errors, s.discontinuities, s.test_packets,
+                             s.test_bad,      s.test_missing,  s.error_packets};
+  return field >= 0 && field < int(sizeof values / sizeof values[0]) ? values[field] : 0;
+}
+int wtu_decoder_events(void* decoder) { return int(static_cast<DecoderHandle*>(decoder)->decoder.events().size()); }
+int wtu_decoder_event_type(void* decoder, int event) {
+  return static_cast<DecoderHandle*>(decoder)->decoder.events().at(event).type;
+}
+uint32_t wtu_decoder_event_word(void* decoder, int event, int word) {
+  const auto& payload = static_cast<DecoderHandle*>(decoder)->decoder.events().at(event).payload;
+  return word >= 0 && size_t(word) < payload.size() ? payload[word] : 0;
+}
+int wtu_decoder_test_bursts(void* decoder) {
+  return int(static_cast<DecoderHandle*>(decoder)->decoder.test_bursts().size());
+}
+uint64_t wtu_decoder_test_burst(void* decoder, int burst, int field) {
+  const auto& b = static_cast<DecoderHandle*>(decoder)->decoder.test_bursts().at(burst);
+  const uint64_t values[] = {b.good, b.bad, b.missing, b.first, b.last};
   return field >= 0 && field < int(sizeof values / sizeof values[0]) ? values[field] : 0;
 }
 

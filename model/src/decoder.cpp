@@ -55,6 +55,8 @@ bool Decoder::header_plausible(uint32_t header) const {
     case kPacketRegister: return count == 2;
     case kPacketLinkEvent: return count == 3;
     case kPacketFlushDone: return count == 3;
+    case kPacketTest: return count == 4;
+    case kPacketError: return count == 2;
   }
   return false;
 }
@@ -66,8 +68,14 @@ void Decoder::accept(const uint32_t* packet, size_t n) {
     accept_page(packet[1], packet + 2, n - 3);
     return;
   }
+  if (type == kPacketTest) {
+    accept_test(packet[1], packet + 2);
+    return;
+  }
   if (type == kPacketRegister)
     ++stats_.registers;
+  else if (type == kPacketError)
+    ++stats_.error_packets;
   else
     ++stats_.events;
   events_.push_back(Event{type, std::vector<uint32_t>(packet + 2, packet + n - 1)});
@@ -129,6 +137,36 @@ void Decoder::accept_page(uint32_t number, const uint32_t* payload, size_t n) {
     place(bank, next->second);
     bank.held.erase(next);
     ++bank.next_sequence;
+  }
+}
+
+// TEST PACKETS
+// Their numbers belong to the burst alone, so they never reach the ACK tracking.
+void Decoder::accept_test(uint32_t sequence, const uint32_t* payload) {
+  ++stats_.test_packets;
+  uint32_t expected = 0;
+  if (test_bursts_.empty() || sequence <= test_bursts_.back().last) {
+    test_bursts_.emplace_back();
+    test_bursts_.back().first = sequence;
+  } else {
+    expected = test_bursts_.back().last + 1;
+  }
+
+  TestBurst& burst = test_bursts_.back();
+  if (sequence > expected) {
+    burst.gaps.emplace_back(expected, sequence - expected);
+    burst.missing += sequence - expected;
+    stats_.test_missing += sequence - expected;
+  }
+  burst.last = sequence;
+
+  bool good = true;
+  for (int word = 0; word < 4; ++word) good = good && payload[word] == test_word(sequence, word);
+  if (good) {
+    ++burst.good;
+  } else {
+    ++burst.bad;
+    ++stats_.test_bad;
   }
 }
 

@@ -36,8 +36,20 @@ std::vector<uint32_t> flush_done_packet(int port, uint64_t last_cycle) {
   return event_packet(kPacketFlushDone, {uint32_t(port & 1), uint32_t(last_cycle), uint32_t((last_cycle >> 32) & 0xFFFF)});
 }
 
-std::vector<uint32_t> command_words(int op, uint16_t address, uint32_t data) {
-  return {(kCommandSync << 24) | (uint32_t(op & 0xF) << 20) | address, data};
+uint32_t test_word(uint32_t sequence, int word) {
+  uint32_t shift = (4 * sequence + uint32_t(word)) % 32;
+  uint32_t one = (1u << shift);
+  return (word & 1) ? ~one : one;
+}
+
+std::vector<uint32_t> test_packet(uint32_t sequence) {
+  std::vector<uint32_t> payload;
+  for (int word = 0; word < 4; ++word) payload.push_back(test_word(sequence, word));
+  return make_packet(kPacketTest, sequence, payload);
+}
+
+std::vector<uint32_t> error_packet(uint32_t rejected_word) {
+  return event_packet(kPacketError, {uint32_t(kCommandFormatVersion), rejected_word});
 }
 
 }  // namespace wtu

@@ -52,7 +52,9 @@ int main(int argc, char** argv) {
     wtu::Decoder::Stats s = decoder.stats();
     std::cerr << "wtu-decode: packets " << s.packets << " pages " << s.pages << " duplicates " << s.duplicates
               << " truncated " << s.truncated << " crc_errors " << s.crc_errors << " events " << s.events
-              << " held " << decoder.held_pages() << " ack " << decoder.last_in_order_packet() << "\n";
+              << " held " << decoder.held_pages() << " ack " << decoder.last_in_order_packet() << " tests "
+              << s.test_packets << " test_bad " << s.test_bad << " test_missing " << s.test_missing << " errors "
+              << s.error_packets << "\n";
     if (s.decode_errors || s.bad_pages) {
       std::cerr << "wtu-decode: " << s.decode_errors << " decode errors, " << s.bad_pages << " bad pages\n";
       return 1;

@@ -21,6 +21,23 @@ uint64_t wtu_idle_beat(void);
 uint64_t wtu_training_beat(int k);
 uint64_t wtu_noisy_mask(int bank);              /* noisy signals of a bank */
 
+/* PATTERN SOURCE: seed, profile and count as written to SOURCE_SEED and SOURCE_CONTROL
+   (profiles 5-7 act as idle, count 0 gives idle words, counts above 8 act as 8) */
+uint64_t wtu_source_word(uint32_t seed, int profile, int count, uint64_t cycle, int bank);
+uint64_t wtu_source_generator(uint32_t seed, uint64_t cycle, int bank);
+uint64_t wtu_source_background(uint32_t seed, int bank);
+void* wtu_source_new(uint32_t seed, int profile, int count, uint64_t base);
+void wtu_source_free(void* source);
+void wtu_source_next(void* source);             /* makes the next frame current, the first from base */
+uint64_t wtu_source_cycle(void* source);        /* cycle of the current frame */
+uint64_t wtu_source_bank(void* source, int bank);
+
+/* COMMANDS (format 2) */
+uint32_t wtu_command_word0(int op, uint32_t address, uint32_t data);  /* with its check */
+uint32_t wtu_command_check(uint32_t word0, uint32_t word1);           /* check of the pair */
+int wtu_command_valid(uint32_t word0, uint32_t word1);                /* 1 if the parser takes the pair */
+uint32_t wtu_test_word(uint32_t sequence, int word);                  /* TEST payload word 0..3 */
+
 /* CODER */
 void* wtu_coder_new(int port, int epoch);
 void wtu_coder_free(void* coder);
@@ -49,6 +66,11 @@ uint64_t wtu_decoder_segment_cycles(void* decoder, int port, int segment);
 uint64_t wtu_decoder_word(void* decoder, int port, int segment, uint64_t index, int bank);
 uint64_t wtu_decoder_mask(void* decoder, int port, int segment, uint64_t index, int bank);
 uint64_t wtu_decoder_stat(void* decoder, int field);  /* Decoder::Stats fields in order */
+int wtu_decoder_events(void* decoder);                /* REGISTER, LINK_EVENT, FLUSH_DONE, ERROR */
+int wtu_decoder_event_type(void* decoder, int event);
+uint32_t wtu_decoder_event_word(void* decoder, int event, int word);  /* payload word, 0 past the end */
+int wtu_decoder_test_bursts(void* decoder);
+uint64_t wtu_decoder_test_burst(void* decoder, int burst, int field);  /* good, bad, missing, first, last */
 
 #ifdef __cplusplus
 }

@@ -7,6 +7,7 @@
 #include <memory>
 #include <set>
 #include <string>
+#include <utility>
 #include <vector>
 
 namespace wtu {
@@ -25,11 +26,15 @@ constexpr uint64_t kHeaderSync = 0xD2;
 constexpr uint32_t kCheckMarker = 0x3CA55AC3u;
 constexpr uint16_t kTrainWord = 0xF0A6;
 constexpr uint32_t kPacketSync = 0xA5;
-constexpr uint32_t kCommandSync = 0x5A;
+constexpr uint32_t kCommandSync = 0x5A;  // command format 1, still sent by old hosts
 constexpr int kFormatVersion = 2;
+constexpr int kCommandFormatVersion = 2;
+constexpr uint32_t kVersion = (uint32_t(kCommandFormatVersion) << 8) | uint32_t(kFormatVersion);
 
 enum CodeType { kShortRun = 0, kLongRun = 1, kSparse = 2, kLiteral = 3 };
-enum PacketType { kPacketPage = 1, kPacketRegister = 2, kPacketLinkEvent = 3, kPacketFlushDone = 4 };
+enum PacketType { kPacketPage = 1, kPacketRegister = 2, kPacketLinkEvent = 3, kPacketFlushDone = 4, kPacketTest = 5,
+                  kPacketError = 6 };
+enum CommandOp { kOpWrite = 1, kOpRead = 2 };
 enum LinkEvent { kLinkDown = 1, kLinkUp = 2 };
 enum LinkCause { kCauseNone = 0, kCauseClock = 1, kCauseSymbolTimeout = 2, kCauseCheckFailure = 3,
                  kCauseTrainingTimeout = 4 };
@@ -210,7 +215,70 @@ std::vector<uint32_t> make_packet(int type, uint32_t number, const std::vector<u
 std::vector<uint32_t> register_packet(uint16_t address, uint32_t data);
 std::vector<uint32_t> link_event_packet(int port, int event, int cause, uint64_t cycle);
 std::vector<uint32_t> flush_done_packet(int port, uint64_t last_cycle);
-std::vector<uint32_t> command_words(int op, uint16_t address, uint32_t data);  // downstream
+// TEST payload word j of sequence number t: walking one in words 0 and 2, walking zero in 1 and 3
+uint32_t test_word(uint32_t sequence, int word);
+std::vector<uint32_t> test_packet(uint32_t sequence);      // type 5, word 1 holds the sequence number
+std::vector<uint32_t> error_packet(uint32_t rejected_word);  // type 6, with the command-format version
+
+// COMMANDS (format 2, downstream)
+// Word 0 is {[31:16] check, [15:12] op, [11:0] address}, word 1 the data. The check is
+// CRC-16/CCITT-FALSE over word0[15:0] and word 1, most significant byte first.
+uint16_t crc16_ccitt(const uint8_t* data, size_t n, uint16_t seed = 0xFFFF);
+uint16_t command_check(uint32_t word0, uint32_t word1);  // ignores word0[31:16]
+bool command_valid(uint32_t word0, uint32_t word1);      // check matches and op is 1 or 2
+std::vector<uint32_t> command_words(int op, uint16_t address, uint32_t data);  // address[11:0]
+
+struct CommandEntry {
+  bool error;           // failed pair, first_word is the rejected word
+  int op;               // command: 1 write, 2 read
+  uint16_t address;
+  uint32_t data;
+  uint32_t first_word;  // word 0 of the pair
+};
+
+// Parser: a word that arrives while none is held is held as a first word. The next word
+// completes the pair, which gives a command (nothing held after it) or an ERROR entry
+// (the new word is held in its place).
+class CommandParser {
+ public:
+  bool push(uint32_t word, CommandEntry* entry);  // true if the word gave an entry
+  bool holding() const { return holding_; }
+  uint32_t held() const { return held_; }
+  void reset() { holding_ = false; }  // bridge reset
+
+ private:
+  bool holding_ = false;
+  uint32_t held_ = 0;
+};
+std::vector<CommandEntry> parse_commands(const std::vector<uint32_t>& words);
+
+// PATTERN SOURCE
+// Register values as written: profile 0 idle, 1 sparse, 2 bank-edge, 3 all-toggling,
+// 4 random literal, 5-7 act as 0. Count N of the sparse profile: 0 gives idle words, 9-15 act as 8.
+enum SourceProfile { kSourceIdle = 0, kSourceSparse = 1, kSourceBankEdge = 2, kSourceAllToggling = 3,
+                     kSourceRandomLiteral = 4 };
+struct SourceConfig {
+  uint32_t seed = 0;
+  int profile = 0;
+  int count = 0;
+  uint64_t base = 0;  // cycle of the first source frame
+};
+uint64_t source_key(uint32_t seed);
+uint64_t source_background(uint32_t seed, int bank);
+uint64_t source_generator(uint32_t seed, uint64_t cycle, int bank);
+uint64_t source_select(uint64_t generator, int count);  // N of the 8 octets, one bit each
+uint64_t source_word(const SourceConfig& config, uint64_t cycle, int bank);
+
+class PatternSource {
+ public:
+  explicit PatternSource(const SourceConfig& config);
+  Frame next();  // frames from the base cycle on, cycle numbers step by 1 and wrap at 2^48
+  uint64_t next_cycle() const { return cycle_; }
+
+ private:
+  SourceConfig config_;
+  uint64_t cycle_;
+};
 
 // Decoder: host side
 // masks[i][bank] is the mask in force in cycle first_cycle + i, and its bits of words[i][bank]
@@ -231,8 +299,20 @@ class Decoder {
     uint64_t bad_pages;        // page packets with a good CRC but an inconsistent header
     uint64_t decode_errors;    // pages whose codes do not parse (the bank stops there)
     uint64_t discontinuities;  // pages without GAP whose first cycle does not follow on
+    uint64_t test_packets;     // TEST packets
+    uint64_t test_bad;         // TEST packets whose payload is not the walking patterns
+    uint64_t test_missing;     // TEST sequence numbers skipped within bursts
+    uint64_t error_packets;    // ERROR packets (also in events())
   };
   struct Event { int type; std::vector<uint32_t> payload; };
+  // TEST packets of one burst. A sequence number that is not above the last one received
+  // begins a new burst, so a burst that loses its first packets starts with a gap.
+  struct TestBurst {
+    uint64_t good = 0, bad = 0;  // payload equal to the walking patterns or not
+    uint64_t missing = 0;        // sequence numbers skipped
+    uint32_t first = 0, last = 0;
+    std::vector<std::pair<uint32_t, uint32_t>> gaps;  // first skipped sequence number, count
+  };
 
   void feed(const uint32_t* words, size_t n);   // raw upstream word stream, any chunking
   // traces rebuilt so far: every cycle covered by all 64 banks of the port, in order; a
@@ -241,7 +321,9 @@ class Decoder {
   uint32_t last_in_order_packet() const;          // value the host would write to ACK
   Stats stats() const;
 
-  const std::vector<Event>& events() const { return events_; }  // non-page packets, in order
+  // REGISTER, LINK_EVENT, FLUSH_DONE and ERROR packets, in order
+  const std::vector<Event>& events() const { return events_; }
+  const std::vector<TestBurst>& test_bursts() const { return test_bursts_; }
   size_t held_pages() const;                                     // waiting for an earlier sequence
   size_t buffered_words() const { return buffer_.size() - position_; }
 
@@ -270,6 +352,7 @@ class Decoder {
   bool header_plausible(uint32_t header) const;
   void accept(const uint32_t* packet, size_t n);
   void accept_page(uint32_t number, const uint32_t* payload, size_t n);
+  void accept_test(uint32_t sequence, const uint32_t* payload);
   EpochState* find_epoch(int port, const PageHeader& header, uint32_t number);
   void note_packet_number(uint32_t number, bool new_page);
   void place(BankState& bank, const Page& page);
@@ -278,6 +361,7 @@ class Decoder {
   size_t position_ = 0;
   std::array<std::vector<EpochState>, 2> ports_;
   std::vector<Event> events_;
+  std::vector<TestBurst> test_bursts_;
   uint32_t expected_packet_ = 0;
   std::set<uint32_t> ahead_packets_;
   Stats stats_{};

@@ -1,6 +1,6 @@
 # Coder model and host decoder
 
-The model codes frames exactly as the coder lanes and page stager do and writes the same page and packet words, in coded-format version 2 (6-word page header with the signal mask, 8,000 body bits). The host decoder reads the upstream packet stream back into per-port traces. The testbench compares each bank's code stream with `Coder::code_stream()` bit for bit and the decoded traces with its stimulus, and every compression figure of the project comes from this model. The formats themselves are defined in the specification (cable frame, coded format, page layout and bridge packet sections). This note covers only what the model adds or had to decide.
+The model codes frames exactly as the coder lanes and page stager do and writes the same page and packet words, in coded-format version 2 (6-word page header with the signal mask, 8,000 body bits). The host decoder reads the upstream packet stream back into per-port traces. The model also holds command format 2 with its parser, the TEST and ERROR packets, and the pattern source that a port can select in place of its cable. The testbench compares each bank's code stream with `Coder::code_stream()` bit for bit and the decoded traces with its stimulus, and every compression figure of the project comes from this model. The formats themselves are defined in the specification (cable frame, coded format, page layout and bridge packet sections). This note covers only what the model adds or had to decide.
 
 ## Build
 
@@ -12,9 +12,9 @@ The model codes frames exactly as the coder lanes and page stager do and writes 
 | Headers | `model/include` (`MODEL_INCLUDE`): `wtu/model.hpp`, `wtu/files.hpp`, `wtu/roundtrip.hpp`, `wtu/c_api.h` |
 | Tools | `build/model/bin/` (`MODEL_BIN`) |
 
-`wtu/c_api.h` gives the stimulus, coder and decoder as plain C functions on opaque handles, for DPI-C imports (`chandle`, `int`, `int unsigned`, `longint unsigned`). The coder takes masks with `wtu_coder_set_mask()` per bank and applies them with a mask pass in `wtu_coder_mask()`, and `wtu_decoder_mask()` reads the mask in force for a decoded cycle.
+`wtu/c_api.h` gives the stimulus, pattern source, command words, coder and decoder as plain C functions on opaque handles, for DPI-C imports (`chandle`, `int`, `int unsigned`, `longint unsigned`). The coder takes masks with `wtu_coder_set_mask()` per bank and applies them with a mask pass in `wtu_coder_mask()`, and `wtu_decoder_mask()` reads the mask in force for a decoded cycle.
 
-`make model-selftest` runs our smoke tests and is part of `make test`. `make model-figures` writes the compression table to `build/model/figures/compression.md` and is part of `make full`.
+`make model-selftest` runs our smoke tests and a short command-check run, and is part of `make test`. `make model-figures` writes the compression table to `build/model/figures/compression.md`, and `make model-command-check` writes the command-check rates to `build/model/figures/command_check.md`. Both are part of `make full`.
 
 ## Tools
 
@@ -25,6 +25,7 @@ The model codes frames exactly as the coder lanes and page stager do and writes 
 | `wtu-decode` | packet stream to a trace file, fed in chunks of `--chunk` words |
 | `wtu-figures` | compression table for each class and rate, with the two thresholds worked out from the page format |
 | `wtu-roundtrip` | stimulus to packets to decoder and back, compared with the stimulus, optionally through bridge faults and mask passes (`--masks N`, `--masked`) |
+| `wtu-command-check` | rate at which misaligned word pairs pass the command check, against its expected value (`--pairs N`, `--seed N`) |
 
 A frame file holds `F <cycle> <64 words>`, `G <cycle>`, `X` and `M <64 masks>` lines. An `M` line is a mask pass with the given bank masks at that frame boundary. We add `R`, a core reset: both ports start a new epoch and the open pages are lost, as in the hardware, while the masks stay in force. A trace file holds `<port> <cycle> <64 words>` lines, `# gap` between segments and `# epoch <n>` ahead of each epoch. Port 0 comes first, and a `# gap` line belongs to the port of the lines around it. A line `# mask <port> <64 masks>` comes ahead of the first cycle line of that port whose masks differ from the port's last mask line, and the masks are all 0 before the first one. A masked bit of a word is 0 and means that the signal was not traced in that cycle. Readers that skip `#` lines read the words as before. Words and masks are hexadecimal, 16 digits, and cycles 12 digits.
 
@@ -68,6 +69,29 @@ Edge activity puts changes on bank-edge positions and edge banks, and its mixed 
 | crc_errors | candidates dropped for a bad CRC (also in truncated) |
 | events | LINK_EVENT and FLUSH_DONE packets |
 | registers, skipped_words, bad_pages, decode_errors, discontinuities | added fields, see the header |
+| test_packets, test_bad, test_missing | TEST packets, those with a wrong payload, sequence numbers skipped within bursts |
+| error_packets | ERROR packets |
+
+TEST and ERROR packets never reach the page decoding or the ACK value. A TEST packet's payload is compared with the walking patterns of its sequence number and counted good or bad in its burst (`test_bursts()`), which also lists the skipped sequence numbers. A sequence number that is not above the last one received begins a new burst, which starts with a gap if its first packets were lost. If a new burst loses every packet up to a number above the last one of the burst before, we read it as that burst going on after a gap. ERROR packets go to `events()` with their payload, the command-format version and the rejected word, in the order in which they arrive.
+
+## Commands
+
+`command_words()` writes format 2 (check, op, 12-bit address, then the data word), and `command_valid()` passes a pair whose check matches and whose op is 1 or 2. The check is CRC-16/CCITT-FALSE over word 0 [15:0] and the data word, most significant byte first, so "123456789" gives 0x29B1. `CommandParser` takes the downstream words one at a time and gives each completed pair as a command or as an ERROR entry with the rejected first word. After a failed pair it holds the second word as the next first word, so a lost word costs one ERROR entry and the commands after it are executed as sent.
+
+`wtu-command-check` measures how often misaligned pairs pass. It drives random commands through the parser and, every 4 to 7 words, drops a word or puts in a stale format 1 word (sync 0x5A, op 1 or 2), half of them with 1 or 2 in [15:12] as well. Each pair is classed by its first word, and each row gives the rate of the check alone and of the check with a valid op, a 95 % Clopper-Pearson interval, and the 99.9 % acceptance interval of the exact binomial at the expected rate. The run fails if any count lies outside its acceptance interval or if an aligned command is not executed. `--plant` ignores check bit 15, which doubles the rates, and the self-test requires that run to fail. With `--pairs 16777216` and seed 1 it judges 138 million commands in about 11 s.
+
+| First word of the pair | Pairs | Check passed | Rate | Expected | With valid op | Rate | Expected |
+|---|---|---|---|---|---|---|---|
+| data word (its first word lost) | 25,166,820 | 412 | 1.64e-5 | 2^-16 = 1.53e-5 | 47 | 1.87e-6 | 2^-16 x 2/16 = 1.91e-6 |
+| first word (its data word lost) | 25,167,472 | 414 | 1.65e-5 | 2^-16 | 414 | 1.65e-5 | 2^-16 |
+| stale format 1 word | 16,777,216 | 258 | 1.54e-5 | 2^-16 | 37 | 2.21e-6 | 2^-16 x 2/16 |
+| stale format 1 word, [15:12] 1 or 2 | 16,782,120 | 253 | 1.51e-5 | 2^-16 | 253 | 1.51e-5 | 2^-16 |
+
+Every count lies inside its 99.9 % acceptance interval. A first word whose data word was lost always holds a valid op, so its pairs pass as often as the check alone, and so do stale words that hold 1 or 2 in [15:12].
+
+## Pattern source
+
+`source_word()` gives the word of a bank in a cycle from the seed, profile and sparse count, and `PatternSource` gives the frames from the base cycle on, so the testbench can compare decoded cycles of a port in source mode with the model. The profile and count are taken as written to SOURCE_CONTROL, so profiles 5 to 7 give idle words, a count of 0 gives idle words and counts above 8 act as 8. `source_key()`, `source_background()`, `source_generator()` and `source_select()` expose the steps of the generator for unit testbenches. Cycle numbers wrap at 2^48, and the pacing and switching of the source belong to the RTL alone.
 
 ## Choices
 
