@@ -20,6 +20,13 @@ $(MODEL_TESTS_RUNNER): $(MODEL_TESTS_OBJECTS) $(MODEL_TESTS_LIB)
 
 -include $(wildcard $(MODEL_TESTS_BUILD)/*.d)
 
+# Planted faults in copies of the model, each to be caught by the tests its row names
+MODEL_TESTS_PLANTED := tests/cases/model/planted.txt
+MODEL_TESTS_COVERED := tests/model/test_source.cpp tests/model/test_commands.cpp tests/model/test_packets_bringup.cpp
+MODEL_TESTS_PLANT := python3 tests/model/plant_model.py --table $(MODEL_TESTS_PLANTED) --library $(MODEL_TESTS_LIB) \
+  --runner $(MODEL_TESTS_RUNNER) --out $(MODEL_TESTS_BUILD)/plant --cxx $(MODEL_TESTS_CXX) \
+  --flags="$(filter-out -Werror,$(MODEL_CXXFLAGS))" $(addprefix --cover ,$(MODEL_TESTS_COVERED)) --jobs 3
+
 # The planted run must fail every one of its tests, or the checks themselves are broken
 model-test: model-build $(MODEL_TESTS_RUNNER)
 	set -o pipefail; timeout 1200 $(MODEL_TESTS_RUNNER) | tee $(MODEL_TESTS_BUILD)/results.txt
@@ -29,3 +36,4 @@ model-test: model-build $(MODEL_TESTS_RUNNER)
 	    echo "model-test: the planted run passed" >&2; exit 1; fi; \
 	if [ "$$planted" -lt 1 ] || [ "$$(tail -n 1 $(MODEL_TESTS_BUILD)/planted.txt)" != "0 passed, $$planted failed" ]; then \
 	    echo "model-test: $$planted planted faults, planted run ended with: $$(tail -n 1 $(MODEL_TESTS_BUILD)/planted.txt)" >&2; exit 1; fi
+	$(MODEL_TESTS_PLANT) $(MODEL_TESTS_OBJECTS)

@@ -321,4 +321,124 @@ std::vector<uint32_t> page_packet(uint32_t number, const Page& page) {
   return packet(kTypePage, number, payload);
 }
 
+uint32_t test_word(uint32_t sequence, int word) {
+  const int line = int((uint64_t(sequence) * 4 + uint64_t(word)) % 32);
+  const uint32_t walking = uint32_t(1) << line;
+  return word % 2 ? ~walking : walking;
+}
+
+std::vector<uint32_t> test_packet(uint32_t sequence) {
+  std::vector<uint32_t> payload;
+  for (int word = 0; word < 4; ++word) payload.push_back(test_word(sequence, word));
+  return packet(kTypeTest, sequence, payload);
+}
+
+std::vector<uint32_t> error_packet(uint32_t rejected) { return packet(kTypeError, 0, {2, rejected}); }
+
+// COMMAND FORMAT 2
+
+// Bit-serial register, message bits entering at the top
+uint16_t crc16(const uint8_t* data, size_t n) {
+  uint32_t crc = 0xFFFF;
+  for (size_t i = 0; i < n; ++i) {
+    for (int bit = 7; bit >= 0; --bit) {
+      const uint32_t feedback = ((crc >> 15) ^ (data[i] >> bit)) & 1u;
+      crc = (crc << 1) & 0xFFFF;
+      if (feedback) crc ^= 0x1021;
+    }
+  }
+  return uint16_t(crc);
+}
+
+uint16_t command_check(uint32_t word0, uint32_t word1) {
+  const uint8_t bytes[6] = {uint8_t(word0 >> 8), uint8_t(word0), uint8_t(word1 >> 24),
+                            uint8_t(word1 >> 16), uint8_t(word1 >> 8), uint8_t(word1)};
+  return crc16(bytes, 6);
+}
+
+uint32_t command_word0(int op, uint32_t address, uint32_t data) {
+  const uint32_t low = uint32_t(op & 15) << 12 | (address & 0xFFF);
+  return uint32_t(command_check(low, data)) << 16 | low;
+}
+
+bool command_valid(uint32_t word0, uint32_t word1) {
+  const uint32_t op = (word0 >> 12) & 15;
+  return (word0 >> 16) == command_check(word0, word1) && (op == 1 || op == 2);
+}
+
+Parsed parse_commands(const std::vector<uint32_t>& words) {
+  Parsed parsed;
+  for (uint32_t word : words) {
+    if (!parsed.holding) {
+      parsed.holding = true;
+      parsed.held = word;
+      continue;
+    }
+    if (command_valid(parsed.held, word)) {
+      parsed.entries.push_back({false, parsed.held, word});
+      parsed.holding = false;
+    } else {
+      parsed.entries.push_back({true, parsed.held, word});
+      parsed.held = word;
+    }
+  }
+  return parsed;
+}
+
+// PATTERN SOURCE
+
+uint64_t rotl64(uint64_t value, int shift) {
+  shift &= 63;
+  return shift ? value << shift | value >> (64 - shift) : value;
+}
+
+uint64_t source_key(uint32_t seed) { return uint64_t(seed) << 32 | (seed ^ 0x9E3779B9u); }
+
+uint64_t source_background(uint32_t seed, int bank) {
+  uint64_t octets = 0;
+  for (int octet = 0; octet < 8; ++octet) octets |= uint64_t(bank & 63) << (8 * octet);
+  return source_key(seed) ^ octets;
+}
+
+uint64_t source_generator(uint32_t seed, uint64_t cycle, int bank) {
+  const uint64_t key = source_key(seed);
+  uint64_t value = ((cycle & 0xFFFFFFFFFFFFull) << 16 | uint64_t(bank & 63)) ^ key;
+  for (int round = 0; round < 3; ++round) {
+    value += rotl64(value, 32) ^ key;
+    value ^= rotl64(value, 13) ^ rotl64(value, 41);
+  }
+  return value;
+}
+
+uint64_t source_select(uint64_t generator, int count) {
+  const int offset = int(generator & 7);
+  uint64_t bits = 0;
+  for (int octet = 0; octet < 8; ++octet) {
+    if ((octet - offset + 8) % 8 >= count) continue;
+    const int position = int(generator >> (3 * octet + 3)) & 7;
+    bits |= uint64_t(1) << (8 * octet + position);
+  }
+  return bits;
+}
+
+uint64_t source_word(uint32_t seed, int profile, int count, uint64_t cycle, int bank) {
+  cycle &= 0xFFFFFFFFFFFFull;
+  const uint64_t background = source_background(seed, bank);
+  const bool odd = cycle & 1;
+  if (count > 8) count = 8;
+  switch (profile) {
+    case 1:
+      if (!odd || count == 0) return background;
+      return background ^ source_select(source_generator(seed, cycle - 1, bank), count);
+    case 2:
+      return odd ? background ^ 0x8000000000000001ull : background;
+    case 3:
+      return odd ? ~background : background;
+    case 4:
+      return source_generator(seed, cycle, bank);
+    default:
+      return background;
+  }
+}
+
 }  // namespace ref

@@ -16,6 +16,7 @@ constexpr int kMaxSparse = 8;
 
 constexpr int kShortRun = 0, kLongRun = 1, kSparse = 2, kLiteral = 3;
 constexpr int kTypePage = 1, kTypeRegister = 2, kTypeLinkEvent = 3, kTypeFlushDone = 4;
+constexpr int kTypeTest = 5, kTypeError = 6;
 
 using Page = std::array<uint32_t, kPageWords>;
 using Bits = std::vector<bool>;
@@ -120,5 +121,37 @@ std::vector<BankWord> decode_bank(const std::vector<Page>& pages);
 // PACKETS
 std::vector<uint32_t> packet(int type, uint32_t number, const std::vector<uint32_t>& payload);
 std::vector<uint32_t> page_packet(uint32_t number, const Page& page);
+uint32_t test_word(uint32_t sequence, int word);
+std::vector<uint32_t> test_packet(uint32_t sequence);
+std::vector<uint32_t> error_packet(uint32_t rejected);
+
+// COMMAND FORMAT 2
+uint16_t crc16(const uint8_t* data, size_t n);
+uint16_t command_check(uint32_t word0, uint32_t word1);
+uint32_t command_word0(int op, uint32_t address, uint32_t data);
+bool command_valid(uint32_t word0, uint32_t word1);
+
+// One entry per completed pair: a command (error false) or an ERROR entry with the rejected
+// first word. A word left without a partner is returned in held.
+struct CommandEntry {
+  bool error;
+  uint32_t first;
+  uint32_t second;
+};
+struct Parsed {
+  std::vector<CommandEntry> entries;
+  bool holding = false;
+  uint32_t held = 0;
+};
+Parsed parse_commands(const std::vector<uint32_t>& words);
+
+// PATTERN SOURCE
+uint64_t rotl64(uint64_t value, int shift);
+uint64_t source_key(uint32_t seed);
+uint64_t source_background(uint32_t seed, int bank);
+uint64_t source_generator(uint32_t seed, uint64_t cycle, int bank);
+uint64_t source_select(uint64_t generator, int count);
+// Profile and count as written to SOURCE_CONTROL, cycle taken modulo 2^48
+uint64_t source_word(uint32_t seed, int profile, int count, uint64_t cycle, int bank);
 
 }  // namespace ref

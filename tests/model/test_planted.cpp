@@ -69,3 +69,42 @@ PLANTED_TEST(planted_exception) {
   // A test that throws counts as failed
   throw std::runtime_error("planted exception");
 }
+
+PLANTED_TEST(planted_command_check_bit) {
+  // Read VERSION of the interface specification with check bit 16 flipped
+  CHECK_EQ(wtu::command_words(wtu::kOpRead, 0x001, 0)[0], 0x91482001u);
+}
+
+PLANTED_TEST(planted_source_octet_from_next_field) {
+  // Expected pick with each octet's bit taken one field position higher
+  ref::Random random(81);
+  for (int trial = 0; trial < 100; ++trial) {
+    const uint64_t generator = random.next();
+    const int offset = int(generator & 7);
+    uint64_t expected = 0;
+    for (int step = 0; step < 3; ++step) {
+      const int octet = (offset + step) % 8;
+      expected |= uint64_t(1) << (8 * octet + int((generator >> (3 * octet + 4)) & 7));
+    }
+    CHECK_EQ(wtu::source_select(generator, 3), expected);
+  }
+}
+
+PLANTED_TEST(planted_test_word_next_sequence) {
+  // Payload of packet t expected to walk as packet t + 1
+  for (uint32_t sequence = 0; sequence < 8; ++sequence)
+    for (int word = 0; word < 4; ++word) CHECK_EQ(wtu::test_word(sequence, word), ref::test_word(sequence + 1, word));
+}
+
+PLANTED_TEST(planted_parser_two_word_move) {
+  // A lost data word expected to cost both words of the failed pair
+  const auto a = wtu::command_words(wtu::kOpWrite, 0x009, 0x11223344u);
+  const auto b = wtu::command_words(wtu::kOpRead, 0x000, 0);
+  const auto c = wtu::command_words(wtu::kOpRead, 0x001, 0);
+  const auto entries = wtu::parse_commands({a[0], b[0], b[1], c[0], c[1]});
+  REQUIRE(entries.size() == 3);
+  CHECK(entries[0].error);
+  CHECK(entries[1].error);
+  CHECK_EQ(entries[1].first_word, b[1]);
+  CHECK(!entries[2].error);
+}
