@@ -17,7 +17,9 @@ or that follow from it. What a board measures comes from its own run.
 Clocks and locks
 ----------------
 
-Power the board with the bridge connected and no cable attached, and read:
+Power the board with the bridge connected and no cable attached, and read the registers
+below. Read CLOCK_STATUS twice, since bits 9 and 10 record any loss of the deskew PLL lock
+or of the bridge clock since the reset and the first read clears them.
 
 .. list-table::
    :header-rows: 1
@@ -34,7 +36,8 @@ Power the board with the bridge connected and no cable attached, and read:
      - 0x0000_0202
    * - CLOCK_STATUS
      - 0x00A
-     - 0x0000_0107: both PLLs locked, bridge clock present, no cable clock, figures valid
+     - 0x0000_0107 in the second read: both PLLs locked, bridge clock present, no cable
+       clock, figures valid, no loss since the first read
    * - BRIDGE_FREQUENCY
      - 0x00D
      - 100,000 (0x0001_86A0), to within 16 and the tolerance of the two oscillators
@@ -61,6 +64,10 @@ A wrong figure points to:
   tolerance, and more than that is the bridge chip's clock setting.
 - CLOCK_STATUS bit 8 clear more than 1 ms after the reset, or bit 2 clear while commands
   are answered. The counters or the clock watch do not work, which is a design fault.
+- CLOCK_STATUS bit 9 or 10 set in a later read. The deskew PLL lost its lock (bit 9), or
+  the bridge chip stopped its clock for more than 2 us (bit 10), since the previous read,
+  and the commands and answers in flight then were lost. Bit 9 points to the PLL's input
+  clock or supply, bit 10 alone to the bridge chip or a USB suspend.
 
 LEDs
 ----
@@ -90,7 +97,8 @@ TEST burst
 ----------
 
 Write CONTROL (0x002) = 0x0000_0000 so that no port can send pages, then TEST_CONTROL
-(0x00E) = 1,000,000 (0x000F_4240). TEST_CONTROL reads back 1,000,000.
+(0x00E) = 1,000,000 (0x000F_4240). TEST_CONTROL reads 0x800F_4240 while the burst runs and
+0x000F_4240 once it has ended.
 
 The host receives 1,000,000 TEST packets (type 5) with sequence numbers 0 to 999,999 in
 word 1, each 7 words, 28,000,000 bytes in all, with every CRC good and every payload as
@@ -212,7 +220,8 @@ no emulator. Both ports stay disabled. For port 0:
    * - Write SOURCE_BASE_LO, SOURCE_BASE_HI
      - 0x01A, 0x01B
      - B
-     - above every cycle held for the port in this epoch, any value after a RESTART
+     - above every source cycle held for the port in this epoch, any value after a
+       RESTART. Bit 47 of B is 1 whatever is written
    * - Write SOURCE_CONTROL
      - 0x017
      - 0x0000_0111
@@ -221,10 +230,10 @@ no emulator. Both ports stay disabled. For port 0:
      - 0x003
      -
      - bit 26 set, bits 24 and 29 clear, led[2] blinking
-   * - Read PORT_FRAMES, PORT_STALL_US twice, 1 s apart
-     - 0x010, 0x013
+   * - Read PORT_FRAMES, PORT_SOURCE_HELD twice, 1 s apart
+     - 0x010, 0x01F
      -
-     - frames up by 2,000,000, stall count unchanged
+     - frames up by 2,000,000, held count unchanged
    * - Write SOURCE_CONTROL
      - 0x017
      - 0x0000_0110
@@ -251,7 +260,8 @@ SRAM timing under traffic rather than to a faulty part.
 The profiles load the path differently. At 2 M cycles/s the bridge carries about
 2.094 Gb/s of codes, which is 16.4 bits a bank and cycle for one port and 8.2 for two, and
 the SRAM limit of 3.664 Gb/s is 28.6 and 14.3 bits. The figures below follow from these and
-the page format. While a port stalls, PORT_STALL_US rises in most microseconds.
+the page format. While a port stalls, PORT_SOURCE_HELD counts the core cycles in which the
+source is held, and PORT_STALL_US rises in most microseconds.
 
 .. list-table::
    :header-rows: 1
@@ -271,7 +281,8 @@ the page format. While a port stalls, PORT_STALL_US rises in most microseconds.
      - 0x0000_0111
      - 11
      - no stall
-     - the ring fills in about 90 ms, then about 1.49 M cycles/s a port
+     - the ring fills in about 90 ms, then about 1.49 M cycles/s a port. No stall at
+       D = 68 (1.47 M cycles/s a port)
    * - sparse N = 2, or bank-edge
      - 0x0000_0211, 0x0000_0021
      - 17
@@ -291,19 +302,22 @@ decoded words.
 RESTART
 -------
 
-Before a cable run, end the source runs with a RESTART, so that the cable's cycle numbers
-never meet the source's in one epoch. Wait until every bank's decoded pages reach the
-FLUSH_DONE cycle, since a RESTART loses the pages still in the stager, then write CONTROL
-(0x002) = 0x0000_0100. The epoch in STATUS bits 15:8 steps by one and the port counters
-read 0. A RESTART goes between a cable run and a later source run as well.
+Source cycles lie above 2^47 and the emulator's below, so a cable run after a source run
+would step the port's cycles back. End the source runs with a RESTART before a cable run.
+Wait until every bank's decoded pages reach the FLUSH_DONE cycle, since a RESTART loses the
+pages still in the stager, then write CONTROL (0x002) = 0x0000_0100. The epoch in STATUS
+bits 15:8 steps by one and the port counters read 0. A source run after a cable run needs
+no RESTART, since its cycles step forward.
 
 Cable
 -----
 
 Attach the emulator to cable 0 and let it send the training pattern. CLOCK_STATUS bit 3 is
 set and CABLE0_FREQUENCY reads 150,000, to within 16 and the tolerance of the emulator's
-and the board's oscillators. Then write CONTROL = 0x0000_0001. STATUS shows port 0
-training (bit 2) and then up (bit 0), and led[2] is lit. A training takes about 29 us.
+and the board's oscillators. Read it with the port disabled, as here, since the clock
+restarts of a port that keeps failing its training lower the figure. Then write
+CONTROL = 0x0000_0001. STATUS shows port 0 training (bit 2) and then up (bit 0), and
+led[2] is lit. A training takes about 29 us.
 
 .. list-table::
    :header-rows: 1

@@ -162,26 +162,41 @@ The bring-up registers and state take these resets.
      - all-domain reset only
    * - Source pipeline and pacing count
      - core reset
-   * - Source error bits, SRAM test error bit, SCRATCH, TEST_CONTROL, COMMAND_ERRORS
+   * - Source error bits, SRAM test error bit, SCRATCH, TEST_CONTROL [23:0],
+       COMMAND_ERRORS, SRAM_TEST_CONTROL, SRAM_TEST_WORDS
      - reg reset
+   * - CLOCK_STATUS bits 9 and 10
+     - reg reset, and cleared by a read of CLOCK_STATUS
    * - Frequency counters and figures, CLOCK_STATUS bit 8
      - reg reset (the dividers are never reset)
-   * - Lane figure holding registers and flags (rxN), their synchronisers and edge flops
-       in reg_clk
-     - all-domain reset only
+   * - Lane figure staging copy and its load enable (rxN)
+     - receive reset, synchronous only
+   * - Lane figure holding registers and flags (rxN)
+     - all-domain reset only, no other asynchronous reset
+   * - Lane figure flag synchronisers and edge flops in reg_clk
+     - none
    * - Lane figure copies and valid bits
      - reg reset
-   * - PORT_TRAININGS, PORT_TRAINING_FAILURES, PORT_CAUSES, cable clock present
+   * - PORT_TRAININGS, PORT_TRAINING_FAILURES, PORT_CAUSES, PORT_SOURCE_HELD, cable clock
+       present
      - core reset
-   * - SRAM test engines, their results and the hold of the ring writer and drain
+   * - Core quiet
+     - core reset, and held at 0 for 32 core cycles after it
+   * - SRAM test engines, their results, their running level and the hold of the ring
+       writer and drain
      - sram reset
-   * - Reg copies of the SRAM test results
-     - reg reset, loaded again by the next snapshot
-   * - SRAM test start toggle and held background and word count, TEST request toggle and
+   * - SRAM test running level's synchroniser in core_clk
+     - all-domain reset only
+   * - SRAM test request count in reg_clk, its echo in sram_clk, and the reg copies of the
+       results
+     - all-domain reset only
+   * - Held background and word count of a SRAM test request, TEST request toggle and
        held count
      - none, like every pulse crossing
-   * - TEST burst count and sequence number, the parser's held first word
+   * - TEST burst count, sequence number and running level, the parser's held first word
      - bridge reset
+   * - TEST burst running level's synchroniser in reg_clk
+     - reg reset
 
 Crossings
 ---------
@@ -237,10 +252,11 @@ mask acknowledge         core, reg        2-bit adopted selection, two-flop sync
                                           outside the reg reset
 bridge clock watch       sram, bridge     absent flag into the bridge reset synchroniser        5.5
                                           (asynchronous assertion)
-lane figures             rxN, reg         holding register of 16 x 24 bits, written when a      15.0
-                                          training ends with alignment, and a toggle one
-                                          rx_clk cycle later into a two-flop synchroniser
-                                          and an edge detector, copied on the edge
+lane figures             rxN, reg         holding register of 16 x 24 bits, loaded from a       15.0
+                                          copy staged one rx_clk cycle earlier when a training
+                                          ends with alignment, and a toggle one rx_clk cycle
+                                          after the load into a two-flop synchroniser and an
+                                          edge detector without reset, copied on the edge
                                           (quasi-static)
 rx clock probe           rxN, reg         rx_clk / 16 square wave, a second two-flop            15.0
                                           synchroniser, edge counter over the frequency gate
@@ -254,13 +270,18 @@ source acknowledge       core, reg        admission's source state, two-flop syn
 source configuration     reg, core        seed, profile, count, divider and base,               7.5
                                           quasi-static, captured at the switch
 core quiet               core, sram       level, two-flop synchroniser, judged once at a        5.5
-                                          SRAM test start
-SRAM test start          reg, sram        pulse synchroniser, background and word count         5.5
-                                          held from the start (quasi-static)
+                                          SRAM test request
+SRAM test request        reg, sram        Gray request count stepping once per accepted         5.5
+                                          start, two-flop synchroniser, background and word
+                                          count held beside it (quasi-static)
 SRAM test results        sram, reg        handshake snapshot of busy, result, background,       5.5
-                                          error count and first failure
+                                          error count, first failure and the request count
+                                          answered last
+SRAM test running        sram, core       level of the running engines, two-flop                5.5
+                                          synchroniser, all-domain reset only
 TEST burst               reg, bridge      held count and a request toggle, two-flop             7.5
                                           synchroniser, no reset on the toggle
+TEST burst running       bridge, reg      level, two-flop synchroniser, TEST_CONTROL [31]       7.5
 =======================  ===============  ====================================================  ==========
 
 N is 0 or 1, and the rx rows hold for both ports. The page and header EBRs have no fabric
@@ -300,17 +321,20 @@ select. Admission captures it at the switch, which comes at least two core_clk e
 the select was first sampled, so the configuration has been stable for at least 20 ns,
 against a bound of 7.5 ns.
 
-Core quiet is judged once, in the first sram_clk cycle that sees a start, and the level may
-be a few cycles old by then. Anything that makes the core busy after it was sampled leaves
-its pages in the stager until the test ends, because the ring writer is held, so a stale
-level can delay pages but never reach the ring or the test. The background and word count
-of a start are held beside the request toggle from the accepted start to the end of the
-test, so they settle before the toggle is seen and are quasi-static for the engines.
+Core quiet is judged once, in the first sram_clk cycle that sees a request, and the level
+may be a few cycles old by then. It rises only after both ports have been drained and
+admission idle for 32 core cycles, which covers the coder latency, the stager's write
+slots and the close event, so the last page closed is already in the flush reader's event
+FIFO, which the same judgement reads. From the accepted start the running level holds both
+ports down, so nothing can make the core busy during the test. The background and word
+count stay beside the request count until the next request, which the register file
+refuses while the test is busy, so they settle before the count is seen and are
+quasi-static for the engines.
 
 The TEST burst count is held beside its request toggle, which has no reset, as in every
 pulse crossing of the library, so a reset on either side never reads as a request. The
 bridge side ends a burst in its own reset. A reg reset therefore neither starts nor ends
-a burst.
+a burst. The bridge side's burst-running level returns through two flops in reg_clk.
 
 Delay bounds
 ------------

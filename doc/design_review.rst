@@ -526,11 +526,13 @@ RTL) and the state of the covering test or run.
        change without a pass. Only a forced reg reset can do this, since the reg reset's
        only source also clears the selection.
      - minor
-     - No reset on the write bus's port, copy, word and data flops, only on the enable.
+     - The reg reset only on the write enable. The write bus's port, copy, word and data
+       flops take only the all-domain reset, which also clears the selections.
      - unit-bridge (a reg reset alone keeps the selection and busy; no write on the bus
-       during a reg reset).
-     - in the specification and the RTL (only the write enable takes the reg reset). The
-       structural netlist check is not built
+       during a reg reset). r39-write-bus-reset, a structural check that only the enable
+       takes the reg reset, failing on a copy whose bus flops take it.
+     - in the specification and the RTL (only the write enable takes the reg reset).
+       Structural check present, passing on the register file and catching its planted copy
    * - R40
      - A bridge reset between the two words of a staging write leaves its data word in the
        chip. Data 0x5A10_0002 followed by the first word 0x5A10_0105 of the next staging
@@ -541,4 +543,324 @@ RTL) and the state of the covering test or run.
        in the command format (for example 4 bits of word 1 in word 0 [19:16]) would close
        it in the design and is not built.
      - none in the design. The host rule is stated in the interface specification.
-     - host rule in the interface specification. No design fix: listed in the known issues
+     - host rule in the interface specification. Closed in the design by the command check
+       of R45, which executes a stale word at most once in 65,536, when its tests pass.
+       Until then listed in the known issues
+
+Board bring-up and self-test
+----------------------------
+
+We read the bring-up and self-test plan against the requirements and the built design's
+specification, interface specification and clock and reset plan, followed the RTL wherever
+the plan relies on existing behaviour, and worked each case cycle by cycle, with scratch
+models and out-of-context synthesis for the new figures. R41 to R45 come from the first
+reading and were fixed in the plan, and R46 to R57 come from a reading of the amended plan.
+The Fix column gives each fix as it was decided, and says what was chosen where the
+decision differs from the fix proposed with the finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 9 25 18 12
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - R41
+     - Port 0 is disabled in mid-traffic with frame 7,000,124 committed behind the frame
+       being read, and the source is selected at once. The frame stays in the skid buffer,
+       a flush never completes while the source runs, and when the cable returns the stale
+       frame is coded against the source's last word as the cycle after it.
+     - critical
+     - Admission switches only at a frame boundary at which the port is drained, the skid
+       level is 0 and no flush, gap or mask pass is due or running, runs a gap pass at each
+       switch and shows select busy until then. flush_frames_due reads 0 in source mode.
+       The drain condition and the hold-down from the synchronised select come from R46.
+     - r41_source_committed (select with frames committed and a flush requested, then
+       back to the cable, every decoded cycle checked), bringup
+     - in the specification; RTL and tests in progress
+   * - R42
+     - In source mode the cable is held in receive reset, so the port never comes up and
+       its credit stays low. A source that waits for credit never issues a frame, and one
+       that follows the skid level is never throttled.
+     - major
+     - The source is paced by its divider D (at least 32 core cycles a frame) and by
+       admission's ready alone, and the credit and link-status pairs stay low. Its held
+       cycles count in PORT_SOURCE_HELD and, by 1 us window, in PORT_STALL_US. The rates of
+       the profiles and the no-stall settings are R54.
+     - r42_source_rate (sparse at 2 M cycles/s with no stall, all-toggling with the stall
+       figure reported)
+     - in the specification; RTL and tests in progress
+   * - R43
+     - Flush busy clears when both FLUSH_DONE events are queued, while up to 128 closed
+       halves still wait in the stager. The ring writer counts a page in W only after its
+       last word is written, so W = A reads empty while the test overwrites the page being
+       written, and a page with a good CRC and a false header is sent later.
+     - major
+     - The start is judged in sram_clk with the ring writer idle and its count of pages
+       taken P = W = A, the write FIFOs and write stages empty (R47), the drain and flush
+       readers idle with the event FIFOs empty, and the core quiet by the stricter rule of
+       R48. The writer and the drain are held for the whole test.
+     - r43_sram_test_after_flush (start right after a flush with pages queued, refused or
+       waiting, every page decoded), sram_test_clean (W, A and S unchanged by a test)
+     - in the specification; RTL and tests in progress
+   * - R44
+     - The emulator reached cycle 5,000,000 in this epoch and the source then runs cycles
+       0 to 99,999, so FLUSH_DONE reports a cycle below PORT_LAST_CYCLE. After 256 source
+       runs, each behind a RESTART, the epoch number comes back and START pages at cycle 0
+       are dropped as resends.
+     - major
+     - Source cycles start at a 48-bit base B that the host writes above every source cycle
+       it holds for the port in the epoch, and a gap pass runs at each switch. Bit 47 of B
+       is always 1, and the bring-up guide puts a RESTART between a source run and a later
+       cable run (R51).
+     - r44_source_base (cable run, source run from a base above it, cable run again)
+     - in the specification; RTL and tests in progress
+   * - R45
+     - A stale data word such as 0x5A10_0002 already carries the old sync and a valid op,
+       so only the check tells it from a command, and an 8-bit check passes it once in
+       256. A host of the old format cannot read VERSION to learn of the change.
+     - minor
+     - Command format 2 carries a CRC-16/CCITT-FALSE of word 0 [15:0] and word 1 in
+       word 0 [31:16]. A pair that fails is never executed, is counted in COMMAND_ERRORS
+       and answered by an ERROR packet with the command-format version, and the parser
+       keeps the second word as the next first word. A stale word is executed only when
+       the check matches, 2^-16 (1.5e-5) with a valid op field and never otherwise, so
+       R40's word (op field 0) is always refused. A scratch model of the rule passed 186
+       of 12 M random stale pairs with a valid op field (1.55e-5). An old-format first
+       word never passes, because its op field holds address bits [15:12], which are 0 for
+       every register. Worked through a bridge reset that leaves a data word, a run of
+       junk words and an old-format host, the parser is back in step at the first good
+       pair. An ERROR entry waits behind a full response FIFO as a read does, so a flood
+       of failing words is held back and never lost, and it takes upstream time ahead of
+       pages as a flood of reads does. The read room is R50.
+     - r45_stale_command (the R40 sequence after a bridge reset, the stale word refused,
+       counted and answered, the next command executed), a unit-bridge case of random
+       misaligned pairs giving the measured pass rate
+     - in the specification; RTL and tests in progress. Closes R40 when its tests pass
+   * - R46
+     - The host writes CONTROL with port 0 disabled and then SOURCE_CONTROL with select
+       set, one reg_clk cycle apart, while frames arrive at 2 M frames/s. The disable
+       reaches the link monitor through its synchroniser and asserts the receive reset,
+       but frame C's check beat passed just before, and its commit reaches the skid level
+       up to about 4 core cycles later (the down event reads the last committed cycle 32
+       cycles after the reset for this reason). The select arrives about 2 core cycles
+       behind the enable, admission sees level 0 at the boundary and switches, and level
+       then reads 1. With a window of about 30 ns in a 500 ns frame period, about 6 % of
+       such switches strand a frame. C waits through the source run and is read as the
+       first cable frame after the return, behind the owed gap pass, so the port's cycles
+       step back from B + n to C. An enable written while
+       select is busy does the same, since the port is forced down only from the switch
+       on.
+     - major
+     - As proposed. The link monitor sees the port disabled while the synchronised select
+       or admission's source state is set, and admission switches only once the link
+       monitor reports the port drained (down with its receive reset asserted for 32 core
+       cycles), with the skid level at 0 and no pass due or running. A CONTROL write that
+       sets the enable of a port whose select is busy has that bit refused, kept 0, with
+       the source error bit. An enable written while the source is in force is kept and has
+       no effect, and a deselect is refused until it is cleared.
+     - r46_source_late_commit (disable and select in back-to-back commands swept over the
+       frame phase, and an enable written while select is busy. No cable frame is coded
+       after the switch to the source, and every decoded cycle rises)
+     - in the specification; RTL and tests in progress
+   * - R47
+     - The last page of a flush is written with every earlier page acknowledged. The ring
+       writer takes its last word in sram cycle 0 and page_busy falls at edge 1. The word
+       enters the controller's write FIFO at edge 2, issues in cycle 5 and gives
+       page_written at edge 8, and W steps at edge 9. In cycles 1 to 8 the writer holds no
+       page and W = A, while the flush reader has already returned the half and the core
+       reports quiet. A start judged there begins with the page's last words still in the
+       write FIFOs. If the controller issues them first, M0 overwrites the slot, W steps
+       during the test and the page is sent afterwards with March data under a good CRC,
+       which is R43's failure. If the test holds the FIFO, W = A + 1 after the test.
+     - major
+     - As proposed, with the drain reader added. The sram side accepts a start only with
+       the ring writer idle and its count of pages taken P = W = A, both ZBT write FIFOs
+       and the write stages empty, the drain and flush readers idle and the core quiet.
+     - r47_sram_test_write_fifo (the start swept over every sram cycle from the last
+       page's last word to W stepping, each start refused or run with the page decoded
+       intact), sram_test_clean
+     - in the specification; RTL and tests in progress
+   * - R48
+     - The core's quiet level turns true one cycle after admission takes the last pair of
+       the last frame. That frame's bundles leave the coders 15 cycles later and a close
+       enters the flush reader's event FIFO about 20 core cycles after the take, while the
+       level crosses in 2 sram cycles, so a start judged in the 200 ns between finds every
+       queue empty. A frame that commits after the receive reset (R46) is coded during the
+       test in the same way. A reg reset alone during a test (a testbench case) returns
+       CONTROL to 0x3 and sends both enables to the core, which no refusal covers, so both
+       ports train and code. Their pages wait at the held writer for up to 141.6 ms per
+       background with credit low, and W = A + n after the test.
+     - minor
+     - Core quiet is 0 during a core reset and for 32 core cycles after it, and is set only
+       with both link monitors down and drained, the skid levels 0, no source selected,
+       admission idle with no pass due or running for 32 consecutive core cycles and every
+       other half free. While the engines run, their running level crosses to core_clk as
+       sram_test_running (two flops, all-domain reset only, a new sram to core crossing
+       bound at 5.5 ns), and the link monitors hold both ports down while it is set.
+     - r48_sram_test_quiet (the start swept over the 40 core cycles after the last take
+       and over the drain after a disable, a reg reset alone during a test, a start after
+       a source run)
+     - in the specification; RTL and tests in progress
+   * - R49
+     - The start sets busy in reg_clk, and busy and the results come back with the ring
+       snapshots, which run without pause. A snapshot taken in sram_clk just before the
+       request arrives lands 2 to 3 reg_clk cycles after the start with the engine idle and
+       no result, so busy clears while the test starts, the refusals lift and the host
+       reads no pass, fail, abort or error. After a reg reset alone the copies read idle
+       until the next snapshot. CONTROL = 0 and a start sent in the next two commands are
+       accepted, and the sram side's conditions all hold during a running test, so the
+       engine is started again. WORDS and the background are not captured with the
+       request, stay writable during a test, and the reg reset returns WORDS to 2^20.
+     - minor
+     - The register file sends WORDS and the background with the request as held values and
+       steps a request count, and the sram side echoes the count of the last request
+       answered in the result snapshot. Busy holds while the count differs from the echo
+       and then follows the engines. Chosen: the request count and the reg copies of the
+       results take only the all-domain reset, rather than the reg_clk copy of the sram
+       reset, so a reg reset alone keeps busy and the results. The sram side answers a
+       start as refused while its engines run, and a SRAM_TEST_WORDS write or a change of
+       background while busy is refused with the SRAM test error bit.
+     - r49_sram_test_status (a start with a snapshot in flight, a reg reset alone during a
+       test followed by CONTROL and a start, WORDS written during a test),
+       sram_test_planted (the first failure's device, address, element, expected and read
+       word)
+     - in the specification; RTL and tests in progress
+   * - R50
+     - The read room of three entries counts the words driven on rd_n in the last allowed
+       cycle and the two before it, which the command FIFO's count does not yet hold. It is
+       right only if the check is decided in the cycle the word arrives. Out of context at
+       133.33 MHz (85k device, speed 8), a parser that forms the CRC of the held and the
+       new word in that cycle reaches 121.6 MHz, and one that forms the held word's share
+       when it is stored reaches 134.6 to 140.2 MHz on seeds 1 to 3, from a fabric
+       register rather than the I/O cell. A registered check leaves four words uncounted,
+       and registering the path from the FIFO count to rd_n, the least-margin path of
+       release 1.1, adds a fifth. With a room of three, failing words behind a full
+       response FIFO then overflow the command FIFO and a word is lost unanswered.
+     - minor
+     - As proposed. The parser forms the held word's share of the check when it stores the
+       word, so a pair is judged one cycle after its second word. The read room is three
+       entries plus one for each register that the check or the restructure adds, five with
+       the pair register and the registered room flag, and the interface specification
+       gives it once.
+     - unit-bridge case (failing words behind a full response FIFO, none lost, each
+       answered), the bridge's out-of-context run at 133.33 MHz
+     - in the specification; RTL and tests in progress
+   * - R51
+     - Cable run to cycle 5,000,000, source run from B = 5,000,001 for 100,000 cycles,
+       RESTART, cable again. The emulator knows only its own numbers and carries on above
+       5,000,000, at 5,000,124 for example, so the port's cycles fall by 99,876 and
+       5,000,124 to 5,100,000 are used twice. An emulator that resumes at 5,000,001 opens
+       START pages with the first cycle of the source epoch's START pages, and once the
+       epoch number has come round the host drops them as resends. r44_source_base cannot
+       pass with an emulator that behaves as specified.
+     - major
+     - As proposed. SOURCE_BASE_HI bit 15 always reads 1 and bit 47 of the captured base is
+       1, so source cycles lie in [2^47, 2^48) and the emulator's stay below 2^47. A switch
+       from the cable to the source always steps the cycles forward within an epoch, and
+       the bring-up guide puts a RESTART between a source run and a later cable run.
+     - r51_cable_after_source (cable, source, RESTART, cable resuming one above its last
+       cycle, no number used twice, the fall only at the epoch change), r44_source_base
+     - in the specification; RTL and tests in progress
+   * - R52
+     - The lane figures and the capture enable come from receiver flops that the receive
+       reset clears asynchronously. A training timeout or a disable that asserts it within
+       the capture edge's setup and hold loads some of the port's 368 holding flops and
+       not others, and some figures as 0, while the flag, outside that reset, may toggle, so
+       the reg side copies a mixed snapshot and sets valid. The flag's reg-side
+       synchroniser and edge flop take the reg reset. After one training the flag is 1,
+       the reset clears the synchroniser, the edge comes again and the copy is reloaded
+       with valid set. After two trainings it stays clear.
+     - minor
+     - As proposed. The figures and the load enable are staged one rx_clk cycle before the
+       holding register in flops that take the receive reset only synchronously, the
+       holding register and flag have no asynchronous reset but the all-domain one, the
+       flag toggles one cycle after the load, and its reg-side synchroniser and edge flop
+       have no reset. The copy and its valid bits take the reg reset, so after a reg reset
+       the figures read 0 and invalid until the next training ends.
+     - unit-rx (receive reset at each offset from 2 cycles before to 2 after the capture,
+       the copy wholly old or wholly new), r52_lane_figures_reset (reg reset alone after
+       one and after two trainings)
+     - in the specification; RTL and tests in progress
+   * - R53
+     - CLOCK_STATUS bits 0 to 2 read 1 in every answered read. A system PLL out of lock
+       holds the all-domain reset, reg domain included. A deskew PLL out of lock or an
+       absent bridge clock holds the bridge reset, which empties the reg ends of the
+       command and response FIFOs through their reset copies, so a read executed while
+       either bit is 0 loses its answer. The guide's first step cannot fail, and a bad
+       deskew PLL gives no answer at all. The cable frequency is read through the gated
+       rx_clk, which a port whose training times out every 101 us stops for 24 core cycles
+       each time, so 150 MHz reads about 149,640, not 150,000 with a tolerance of 16.
+     - minor
+     - Bit 0 is stated to read 1 in every answered read, bits 1 and 2 stay levels, and new
+       sticky bits 9 (deskew PLL lock lost) and 10 (bridge clock lost) are set when their
+       level falls. Chosen: the sticky bits are cleared by a read of CLOCK_STATUS and by
+       the reg reset, rather than by a write. The interface specification states that a
+       cable's frequency holds only while its link monitor does not stop the edge clock.
+     - r53_clock_sticky (clock status after a deskew PLL unlock and a bridge clock stop,
+       the bits cleared by the read, cable frequency with the port disabled and while it
+       fails training)
+     - in the specification; RTL and tests in progress
+   * - R54
+     - Sparse codes 11 bits a bank and cycle with N = 1 (5.8:1), so both ports at
+       2 M cycles/s need 2.82 Gb/s of code against the 2.094 Gb/s of the no-stall
+       threshold. The ring fills in about 91 ms and the source is held from then on. N of 2
+       or more, and bank-edge, code 17 bits (3.8:1), which is past the SRAM limit at once.
+       A window with one held cycle counts a whole microsecond, so a flush, gap or mask
+       pass (a presented pair waits up to 32 cycles) and the release cycle after a core
+       reset count as stall. PORT_STALL_US also counts credit-low time in cable mode, so
+       the time from the disable to the switch and after the return is added in. A sparse
+       run that codes without a stall reads at least 1 after its closing flush.
+     - minor
+     - A new register, PORT_SOURCE_HELD (0x01F + 16p, core reset), counts the held source
+       cycles. Chosen: every cycle with a pair presented and not taken counts, rather than
+       only pairs refused for room or a busy half. PORT_STALL_US keeps its 1 us window
+       rule. The no-stall runs use sparse N = 1 at D = 50 on one port or at D = 68 on both,
+       and the specification states these rates.
+     - r42_source_rate with those settings and the held count checked, r54_source_stall
+       (a flush in a sparse run, all-toggling held cycles)
+     - in the specification; RTL and tests in progress
+   * - R55
+     - The source is costed at 1,000 LUTs a port. The generator and word select of one
+       bank pair synthesise to 1,324 LUT4 and 192 CCU2C (1,708 LUTs counted as the run
+       records do), with 595 flip-flops, and reach 184 MHz out of context with one round
+       per pipeline stage. With the three rounds in one cycle they reach 72 MHz. A port
+       with its pacing and counters takes about 1,800, and the design about 56,500 of
+       83,640 (68 %), not 54,900.
+     - minor
+     - Carry the source at about 1,800 LUTs a port. Recomputed from the specification's
+       logic table, which stood at 54,800, the total is 56,400 of 83,640 (67 %). No EBR is
+       needed, so the count stays at 180.
+     - Whole-design synthesis with the source (unit table and EBR count)
+     - in the specification; RTL and tests in progress
+   * - R56
+     - The rx clock probe is counted in reg_clk and the lane figures cross from rx_clk to
+       reg_clk, a clock pair that the design has not had since R9. The delay-bound table
+       of the clock and reset plan has no row for rxN with reg, so the crossing check
+       reports these paths as faults, and the crossings table lists none of the new
+       crossings.
+     - minor
+     - Chosen: rx with reg bound at 15.0 ns by its protocol, with the derivation under the
+       delay-bound table, rather than at 5.0 ns. Every new crossing has a row, the SRAM
+       test running level (sram to core, 5.5 ns) and the TEST burst running level (bridge
+       to reg, 7.5 ns) among them.
+     - crossing check on the whole design (full-record)
+     - in the specification; RTL and tests in progress
+   * - R57
+     - A bridge reset drops the TEST count, so it is kept in the bridge domain. A reg reset
+       alone during a burst of 1,000,000 packets returns TEST_CONTROL to 0 while the burst
+       runs on for about 100 ms at the bridge's rate. A burst dropped by a bridge reset,
+       or a write whose start reaches the bridge during its reset, leaves TEST_CONTROL
+       reading N with no burst sent. The plan states the effect of no reset but the
+       bridge reset on the count.
+     - minor
+     - As proposed. TEST_CONTROL reads back the last value written in [23:0], and [31]
+       shows the bridge's burst-running level through two flops in reg_clk (a new bridge to
+       reg crossing, 7.5 ns). A reg reset neither starts nor ends a burst and clears
+       [23:0], and a bridge reset ends a burst.
+     - r57_test_burst_reset (reg reset alone and bridge reset in a burst, and a write
+       right after a bridge reset)
+     - in the specification; RTL and tests in progress

@@ -47,7 +47,8 @@ Emulator to board
   start up to 8 frames (assumed). The board never relies on a smaller number.
 - Cycle numbers step by one between frames. After link-status rises again the first frame
   may carry any cycle number above all numbers sent before, and the board takes it as the
-  new base.
+  new base. Cycle numbers stay below 2^47, which the pattern source's cycles lie above
+  (2.2 years at 2 M cycles/s).
 - Lane skew is at most 2 UI (assumed). The eye position of each lane is found in training,
   so the clock to data phase is free.
 - The emulator sends at most 2 M frames per second. The cable allows 2.27 M.
@@ -259,18 +260,21 @@ Write and read cycles
   cycles once it rises (assumed), so that the word after a refused one is refused too.
 - A word is read at a rising edge where oe_n, rd_n and rxf_n are all low. The FPGA keeps
   the captured word only if the rxf_n captured at the same edge was low. It holds rd_n
-  low only while the command FIFO has at least three free entries, because up to three
-  words are in flight behind rd_n and each word can add one entry (see Commands). A word
-  with be other than 4'hF is dropped.
+  low only while the command FIFO has at least three free entries besides one for each
+  pair that the parser has formed and not yet pushed. Up to three words are in flight
+  behind rd_n and each word can add one entry (see Commands), the check judges a pair
+  one cycle after its second word, and the room flag is registered, so the room reaches
+  five free entries when both pairs are pending. A word with be other than 4'hF is
+  dropped.
 - Turnaround, write to read. After the last write cycle the FPGA releases data and be,
   drives oe_n low one cycle later and rd_n low the cycle after, so two cycles carry no
   data.
 - Turnaround, read to write. The FPGA raises rd_n and oe_n together and drives data one
   cycle later, after the chip has released the bus.
-- With rxf_n low and three free command entries, the interface turns to reading after at
-  most 64 written words, or at once when no upstream word waits or txe_n blocks writes.
-  It reads until rxf_n goes high or the room runs out. The burst count starts full after
-  a reset, so a command that is waiting is read before any upstream word.
+- With rxf_n low and read room, the interface turns to reading after at most 64 written
+  words, or at once when no upstream word waits or txe_n blocks writes. It reads until
+  rxf_n goes high or the room runs out. The burst count starts full after a reset, so a
+  command that is waiting is read before any upstream word.
 - Reads may come in the middle of an upstream packet, which then continues. The upstream
   word stream is unchanged by this.
 
@@ -504,8 +508,8 @@ the pair has failed. An ERROR entry carrying the held first word goes to the com
 and the new word becomes the held first word, so the parser moves on by one word. A failed
 command is never executed. The register file executes an ERROR entry in its place among
 the commands, counts it in COMMAND_ERRORS and answers with an ERROR packet through the
-response FIFO. Every word read adds at most one entry to the command FIFO, which is why
-the bridge reads only while three entries are free.
+response FIFO. Every word read adds at most one entry to the command FIFO, which the read
+room counts (see Write and read cycles).
 
 A data word taken as a first word is executed only if the pair that it forms with the next
 word passes. For a fixed first word and any upper half of the next word, the lower 16 bits
@@ -641,7 +645,8 @@ wrap.
      -
      - [0] system PLL locked, [1] deskew PLL locked, [2] bridge clock present, [3] cable 0
        clock present, [4] cable 1 clock present, [8] frequency figures valid (a whole
-       gate has ended since the reg reset)
+       gate has ended since the reg reset), [9] deskew PLL lock lost, [10] bridge clock
+       lost (9 and 10 sticky, cleared by a read of CLOCK_STATUS), see Clock figures
    * - 0x00B
      - CABLE0_FREQUENCY
      - RO
@@ -661,8 +666,9 @@ wrap.
      - TEST_CONTROL
      - RW
      - 0
-     - write, [23:0] number of TEST packets to send now, 0 ends a burst. Read, the last
-       value written
+     - write, [23:0] number of TEST packets to send now, 0 ends a burst. Read, [23:0] the
+       last value written, [31] a burst is running (the bridge's level, a few reg_clk
+       cycles late)
    * - 0x00F
      - COMMAND_ERRORS
      - RO
@@ -732,8 +738,9 @@ wrap.
    * - 0x01B + 16p
      - SOURCE_BASE_HI
      - RW
-     - 0 (all-domain)
-     - [15:0] first source cycle B [47:32]
+     - 0x0000_8000 (all-domain)
+     - [15:0] first source cycle B [47:32]. Bit 15 (B [47]) reads 1 and is 1 in the base
+       whatever is written
    * - 0x01C + 16p
      - PORT_TRAININGS
      - RO
@@ -751,6 +758,11 @@ wrap.
      - 0
      - [2:0] cause of the last link loss (1 to 4, as in LINK_EVENT), [10:8] cause of the
        last failed training (1 bad clock, 3 check failure, 4 timeout)
+   * - 0x01F + 16p
+     - PORT_SOURCE_HELD
+     - RO
+     - 0
+     - core cycles in which the source presented a pair that admission did not take
    * - 0x030
      - SRAM_TEST_CONTROL
      - RW
@@ -766,33 +778,33 @@ wrap.
    * - 0x032
      - SRAM_TEST_STATUS
      - RO
-     - 0
+     - 0 (all-domain)
      - [0] busy, [1] passed, [2] failed, [3] aborted, [5:4] background of the last test,
        [8] device of the first failure
    * - 0x033
      - SRAM_TEST_ERRORS
      - RO
-     - 0
+     - 0 (all-domain)
      - failing word reads of both devices, saturating at 2^32 - 1
    * - 0x034
      - SRAM_TEST_ADDRESS
      - RO
-     - 0
+     - 0 (all-domain)
      - first failure, [19:0] address, [24] device, [30:28] March element (0 to 5)
    * - 0x035
      - SRAM_TEST_EXPECTED
      - RO
-     - 0
+     - 0 (all-domain)
      - first failure, expected word [31:0]
    * - 0x036
      - SRAM_TEST_READ
      - RO
-     - 0
+     - 0 (all-domain)
      - first failure, word read [31:0]
    * - 0x037
      - SRAM_TEST_PARITY
      - RO
-     - 0
+     - 0 (all-domain)
      - first failure, [3:0] expected [35:32], [19:16] read [35:32]
    * - 0x040 + 16p + i
      - LANE_FIGURES
@@ -815,12 +827,13 @@ wrap.
 - The source registers (SOURCE_CONTROL to SOURCE_BASE_HI) and the source state that
   STATUS shows as selected are reset only by the all-domain reset, so a reg reset never
   changes a running source. The source error bits take the reg reset.
-- PORT_TRAININGS, PORT_TRAINING_FAILURES, PORT_CAUSES and the cable clock present bits are
-  core figures, reset by the core reset. SCRATCH, TEST_CONTROL, COMMAND_ERRORS, the SRAM
-  test error bit, the frequency figures and the lane figures are reset by the reg reset.
-  The SRAM test registers are reg copies of the engines' results, cleared by the reg
-  reset and loaded again by the next sram snapshot. The SRAM test itself is reset only by
-  the sram reset.
+- PORT_TRAININGS, PORT_TRAINING_FAILURES, PORT_CAUSES, PORT_SOURCE_HELD and the cable
+  clock present bits are core figures, reset by the core reset. SCRATCH, TEST_CONTROL
+  [23:0], COMMAND_ERRORS, SRAM_TEST_CONTROL, SRAM_TEST_WORDS, the SRAM test error bit,
+  CLOCK_STATUS bits 9 and 10, the frequency figures and the lane figures are reset by the
+  reg reset. SRAM_TEST_STATUS to SRAM_TEST_PARITY are reg copies of the engines' results,
+  reset only by the all-domain reset, so a reg reset keeps busy and the results. The SRAM
+  test itself is reset only by the sram reset.
 - Flush busy is set by the write that requests the flush and cleared when both ports'
   FLUSH_DONE events are queued, or when a core reset ends.
 - Every read is answered at once from the reg_clk copies of the core and sram figures,
@@ -863,14 +876,22 @@ figure is that of its rx_clk, half the forwarded clock, so a 150 MHz rx_clk read
 reg_clk, which the system PLL makes from the board oscillator, so the figures are only as
 accurate as that oscillator. After a reg reset the figures read 0 and CLOCK_STATUS bit 8
 is clear until the first gate has ended, 1 ms later. A stopped clock reads 0 from the end
-of the first gate that it spends wholly stopped.
+of the first gate that it spends wholly stopped. A cable's figure holds to 16 kHz only
+while its link monitor does not stop the edge clock, that is for a port that is up,
+disabled or in source mode. The clock restart before every training stops the edge clock
+for some core cycles, so a port that keeps failing training reads below its clock.
 
 A cable clock counts as present while the link monitor's last 1 us clock window counted 8
 to 11 probe edges, the same window that takes a port down for a bad clock. The bridge
 clock counts as present while the bridge clock watch does not report it absent. The lock
 bits are the PLLs' LOCK outputs through two-flop synchronisers. Bit 0 reads 1 whenever a
 read is answered at all, since the design is held in reset while the system PLL is
-unlocked.
+unlocked. Bits 1 and 2 read 1 in nearly every answered read as well, because a deskew PLL
+out of lock or an absent bridge clock holds the bridge reset, which loses the answer of a
+read executed meanwhile. Bits 9 and 10 therefore record a loss. Bit 9 is set when the
+synchronised deskew PLL lock falls, and bit 10 when the bridge clock present level falls.
+A read of CLOCK_STATUS returns them and clears them, and a fall in the reg_clk cycle of
+that read sets its bit again for the next read.
 
 LANE_FIGURES show, per lane, what the port's last training that ended with alignment
 found: the width of the widest run of stable taps in the eye scan, the tap chosen at its
@@ -879,7 +900,8 @@ seen on it, which gives the lane's bit slip and beat offset. A tap is about 25 p
 (assumed), so one UI of 1.667 ns is about 67 taps. The figures of a port's 16 lanes are
 copied together when a training ends with alignment, so a read never mixes two trainings.
 They stay through a pulled cable, a receive reset, a core reset and the failed trainings
-that follow, and a reg reset clears them until the port's next training ends.
+that follow, and a reg reset clears them, valid bits included, until the port's next
+training ends.
 
 Pattern source
 ~~~~~~~~~~~~~~
@@ -895,26 +917,30 @@ bring-up and self-test). The rules for the host are:
   Profile and N may go in the selecting write. These writes are refused while the source
   is selected or select busy. A SOURCE_CONTROL write that leaves profile and N as they are
   does not count as a write of them, so a deselect is written with the same profile and N.
-- Before every select, write a base above every cycle held for the port in the current
-  epoch, because the source starts again at the base at every switch. Put a RESTART between
-  a source run and a cable run in either order, because the emulator does not know the
-  source's cycle numbers (design review, R44).
+- Before every select, write a base above every source cycle held for the port in the
+  current epoch, because the source starts again at the base at every switch. Bit 47 of
+  the base is always 1, so source cycles lie above every emulator cycle and a switch from
+  the cable to the source always steps the port's cycles forward. Put a RESTART between a
+  source run and a later cable run, since the emulator's cycles would step back (design
+  review, R44 and R51).
 - Wait for select busy to clear (STATUS bits 22 and 23) and keep reading packets and
-  writing ACK meanwhile. The switch waits until the frames committed before it have been
-  coded and every pass that is due has run, and these may need ring slots.
+  writing ACK meanwhile. The port is held down from the select on, and the switch waits
+  until its receive reset has been held for 32 core cycles, the frames committed before
+  it have been coded and every pass that is due has run, and these may need ring slots.
 - Read STATUS after the writes. A refused write sets the port's source error bit, which
   stays set until SOURCE_CONTROL bit 16 clears it. The clear is applied before the rest of
   the write.
-- Leave the enable bit at 0 while the source is selected. The port ignores it then, but a
-  deselect is refused while it is set.
+- Leave the enable bit at 0 while the source is selected or select busy. While select is
+  busy an enable is refused and sets the source error bit. Once the source is in force an
+  enable is kept and ignored, but a deselect is refused while it is set.
 - End a source run by deselecting, waiting for busy to clear and flushing. FLUSH_DONE
   carries the last source cycle coded. Wait until every bank's pages reach that cycle
   before a RESTART, which would lose the pages still in the stager.
 
-While the source runs, PORT_FRAMES counts its frames and PORT_STALL_US the microseconds in
-which admission held it, so the host reads the rate and the share of stalls. It decodes the
-port's pages and compares every cycle from the base on with the model's words for the
-seed, profile and N.
+While the source runs, PORT_FRAMES counts its frames, PORT_SOURCE_HELD the core cycles in
+which admission held it and PORT_STALL_US the microseconds that contain such a cycle, so
+the host reads the rate and the share of stalls. It decodes the port's pages and compares
+every cycle from the base on with the model's words for the seed, profile and N.
 
 SRAM test
 ~~~~~~~~~
@@ -936,9 +962,9 @@ the host are:
   bit 8) and start again once the ring is empty. SRAM_TEST_ERRORS and the first failure
   are those of the last test that ran, and are valid only while SRAM_TEST_STATUS shows
   passed, failed or aborted.
-- While the test is busy, do not enable a port, flush, select a source, apply a mask or
-  start again. Each is refused and sets the error bit. RESTART is taken and does not
-  disturb the test.
+- While the test is busy, do not enable a port, flush, select a source, apply a mask,
+  write SRAM_TEST_WORDS or another background, or start again. Each is refused and sets
+  the error bit. RESTART is taken and does not disturb the test.
 - The test overwrites the tested words of both SRAMs. The ring holds no page after it and
   its counts are unchanged, so traffic can start again at once.
 
@@ -953,7 +979,8 @@ rate from the words received and the time between the first and the last packet 
 burst. A packet is 7 words (28 bytes), so 1,000,000 packets take about 0.1 s at 2.2 Gb/s.
 TEST packets are not acknowledged and their numbers are apart from the page packet numbers.
 A bridge reset ends a burst and cuts short the packet in progress, which the host drops,
-and the host writes TEST_CONTROL again to go on.
+and the host writes TEST_CONTROL again to go on. TEST_CONTROL [31] shows whether a burst is
+running, so the host sees there the end of a burst, whatever ended it.
 
 Collisions and order
 --------------------
@@ -972,8 +999,9 @@ reg_clk cycles count from the cycle in which the register file executes the comm
        same register returns the written value (CONTROL bit 4 reads 0).
    * - Read while the response FIFO is full
      - The read waits at the head of the command FIFO, and every later command waits
-       behind it, writes included. With fewer than three free command entries the bridge
-       stops reading, so further commands wait in the bridge chip. Nothing is dropped.
+       behind it, writes included. Once the read room runs out (see Write and read
+       cycles) the bridge stops reading, so further commands wait in the bridge chip.
+       Nothing is dropped.
    * - Read in the reg_clk cycle in which a new snapshot lands
      - Returns the previous snapshot. A read never mixes two core snapshots or two ring
        snapshots, but STATUS bits 4 and 5 and the ring registers come from the ring
@@ -1195,12 +1223,18 @@ reg_clk cycles count from the cycle in which the register file executes the comm
    * - Case
      - Outcome
    * - Select request with committed frames in the skid buffer
-     - Accepted, since the port is disabled. Admission goes on coding the committed frames
-       and switches at the first frame boundary with the skid level at 0 and no pass due
-       or running. The gap pass with cycle B runs there, so no page holds cycles of both
-       sources and no cable frame is read after the switch (design review, R41). Select
-       busy stays set until then, for up to 16 frames, or longer while the coder waits for
-       ring slots.
+     - Accepted, since the port is disabled. The port is held down from the synchronised
+       select on. Admission goes on coding the committed frames and switches at the first
+       frame boundary at which the port has been drained, the skid level is 0 and no pass
+       is due or running. The gap pass with cycle B runs there, so no page holds cycles of
+       both sources and no cable frame is read after the switch (design review, R41).
+       Select busy stays set until then, for up to 16 frames, or longer while the coder
+       waits for ring slots.
+   * - Disable and select request in consecutive commands, with a frame passing its check
+       as the receive reset asserts
+     - The frame's commit reaches the skid level within the link monitor's 32-cycle drain,
+       before admission may switch, so it is coded as a cable frame ahead of the gap pass
+       (R46).
    * - Select or deselect request while a flush or an apply is busy
      - Accepted. The switch waits until the flush or mask pass has run, and a flush pass
        waits for the frames committed before its request as always. FLUSH_DONE therefore
@@ -1211,6 +1245,12 @@ reg_clk cycles count from the cycle in which the register file executes the comm
    * - Select request with the port enabled, its select busy or a SRAM test busy
      - Refused. The select is unchanged and the port's source error bit is set. During a
        SRAM test the SRAM test error bit is set too.
+   * - CONTROL write that sets the enable of a port whose select is busy
+     - That enable bit is refused. It stays 0 and the port's source error bit is set, and
+       the rest of the write takes effect (R46).
+   * - CONTROL write that sets the enable of a port whose source is in force
+     - Kept, and ignored while the port is in source mode. A deselect is refused until the
+       enable is written 0 again.
    * - Profile, N, seed, divider or base written while the source is selected or select
        busy
      - Refused. The register is unchanged and the source error bit is set. The core keeps
@@ -1229,16 +1269,21 @@ reg_clk cycles count from the cycle in which the register file executes the comm
        frame boundary after it.
    * - RESTART while the SRAM test runs
      - Taken. The test runs on and reports as usual, since the writer and drain stay held
-       and the flush reader, which the core reset resets, has nothing to hand over. The
-       epoch steps.
+       and the flush reader, which the core reset resets, has nothing to hand over. Both
+       ports stay down, since the running level's synchroniser outlives the core reset.
+       The epoch steps.
    * - SRAM test start while a flushed page is still on its way to the ring
      - Flush busy has cleared, because it clears when FLUSH_DONE is queued, so the register
-       file accepts the start. In sram_clk the flush reader is not idle, the writer holds a
-       page or W differs from A, so the test is refused. Busy clears, SRAM_TEST_STATUS
-       shows neither passed, failed nor aborted, and the SRAM test error bit is set. The
-       page is written and sent as usual (design review, R43).
+       file accepts the start. In sram_clk the flush reader is not idle, the ring writer is
+       not idle, its count of pages taken differs from W or A, or a word waits in a write
+       FIFO or stage register, so the test is refused. Busy clears, SRAM_TEST_STATUS shows
+       neither passed, failed nor aborted, and the SRAM test error bit is set. The page is
+       written and sent as usual (design review, R43 and R47).
    * - SRAM test start with pages in the ring not yet acknowledged
      - Refused in sram_clk (W differs from A), as above.
+   * - SRAM test request that reaches sram_clk while the engines run
+     - Answered as refused, and the running test goes on. The register file's busy
+       follows the engines through a reg reset, so it never sends such a request itself.
    * - Cable pulled while its port is in source mode
      - The link monitor sees the port disabled and the cable held in receive reset, so no
        link loss is counted, no gap pass, event or change of PORT_CAUSES follows, and the
@@ -1249,18 +1294,17 @@ reg_clk cycles count from the cycle in which the register file executes the comm
      - LANE_FIGURES keep the last training that ended with alignment until the next one
        does. PORT_TRAININGS counts every training started, and PORT_TRAINING_FAILURES and
        PORT_CAUSES the trainings that fail.
-   * - CONTROL enable or flush, select request, apply or SRAM test start while the SRAM
-       test is busy
+   * - CONTROL enable or flush, select request, apply, SRAM test start, SRAM_TEST_WORDS
+       write or change of background while the SRAM test is busy
      - That part of the write is refused and sets the SRAM test error bit. Refused enable
        bits are left 0, and the rest of the write (a disable, RESTART, a clear) takes
-       effect.
+       effect. A SRAM_TEST_CONTROL write counts as a change of background only where it
+       changes it. The test uses the background and WORDS sent with its request.
    * - Reg reset during a SRAM test
-     - The test runs on. CONTROL returns to 0x3, so both ports are enabled and train while
-       it runs, and their committed frames are coded. The pages wait in the stager until
-       the test ends, since the writer is held, and a port stalls once its halves are
-       queued. The SRAM test registers read 0 and the error bit is clear until the next
-       sram snapshot lands, after which busy and the results show again. A start before
-       that snapshot is refused.
+     - The test runs on, and SRAM_TEST_STATUS to SRAM_TEST_PARITY, busy included, keep
+       their values (R49). The error bit, SRAM_TEST_WORDS and the background return to
+       their reset values. CONTROL returns to 0x3, but the link monitors hold both ports
+       down while the test runs, so the ports train only once it has ended (R48).
    * - Reg reset while the source runs
      - The source registers, the select and the acknowledge are kept, so the source runs on
        and select busy is unchanged. The source error bits are cleared. CONTROL returns to
@@ -1268,10 +1312,14 @@ reg_clk cycles count from the cycle in which the register file executes the comm
        host writes the port's enable bit 0 again.
    * - Bridge reset during a TEST burst
      - The burst ends and its count is dropped, and the packet in progress is cut short
-       (the host drops it). No TEST packet follows until TEST_CONTROL is written again. It
-       still reads the value written.
+       (the host drops it). No TEST packet follows until TEST_CONTROL is written again.
+       TEST_CONTROL [23:0] still reads the value written and [31] clears (R57).
+   * - TEST_CONTROL write whose request reaches the bridge side during a bridge reset
+     - The order is free. The burst starts after the reset or not at all, and
+       TEST_CONTROL [31] shows which.
    * - Reg reset during a TEST burst
-     - The burst runs on, and TEST_CONTROL reads 0.
+     - The burst runs on. TEST_CONTROL [23:0] reads 0 and [31] stays set until the burst
+       ends.
    * - TEST_CONTROL write during a burst
      - The packet in progress is finished, and the new burst follows it, numbered from 0.
        Two writes in consecutive reg_clk cycles may merge into one burst with the later
@@ -1288,9 +1336,11 @@ reg_clk cycles count from the cycle in which the register file executes the comm
        the first one after it lands, within 0.1 us, and then count from 0.
    * - Access in the first cycle after a reg reset ends
      - A SCRATCH, TEST_CONTROL or source register write is kept, and the source registers
-       read as before the reset. A SRAM test start is refused, because CONTROL is 0x3 and
-       no sram snapshot has landed yet. LANE_FIGURES read 0, and the frequency figures 0
-       with CLOCK_STATUS bit 8 clear until the first gate has ended.
+       and the SRAM test registers read as before the reset. A SRAM test start is refused,
+       because CONTROL is 0x3. LANE_FIGURES read 0, and the frequency figures 0 with
+       CLOCK_STATUS bit 8 clear until the first gate has ended.
+   * - CLOCK_STATUS read in the reg_clk cycle in which bit 1 or 2 falls
+     - The read returns bit 9 or 10 as it was, and the loss sets it for the next read.
    * - Access in the first cycle after a bridge reset ends
      - The parser holds no word, so the first command read is taken whole unless a stale
        data word comes first. A TEST_CONTROL write starts a burst numbered from 0.

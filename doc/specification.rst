@@ -598,9 +598,10 @@ the bridge can drain.
   bridge reset reaches reg_clk, and a count of the flags set, which MASK_STAGED shows. An
   apply needs the count at 128, so staging words lost in a bridge reset or refused while
   busy are never applied unseen, a word written again and then lost included.
-- Write bus. Only the write enable of the registered write bus is reset. Its port, copy,
-  word and data flops have no reset, so a reset arriving next to a write can never move
-  the write to another entry.
+- Write bus. Only the write enable of the registered write bus takes the reg reset. Its
+  port, copy, word and data flops take only the all-domain reset, which also clears the
+  selections, so a reg reset arriving next to a write can never move the write to another
+  entry.
 - Record. Words 4 and 5 of every page hold the mask in force over the page's cycles, so
   pages sent again after a bridge reset still say which signals were masked. The decoder
   reports a masked signal as untraced for the cycles of the page and reconstructs the
@@ -664,8 +665,8 @@ model's words, with no emulator attached.
 
 At the switch to the source the core captures the seed S, the profile, the sparse count N,
 the divider D and the base B from the source registers. Profiles 5 to 7 act as 0, N above
-8 acts as 8 and D below 32 acts as 32. Words are 64 bits, sums are taken modulo 2^64, and
-rotl64(v, r) rotates v left by r bits.
+8 acts as 8, D below 32 acts as 32, and bit 47 of B is always 1. Words are 64 bits, sums
+are taken modulo 2^64, and rotl64(v, r) rotates v left by r bits.
 
 - Key. K = {S, S XOR 32'h9E37_79B9}, with S in bits [63:32].
 - Background of bank b (0 to 63). R(b) = K XOR {8{2'b00, b[5:0]}}, so every octet of K is
@@ -736,23 +737,33 @@ frame are presented back to back as admission takes them. The source therefore r
 100 MHz / D frames per second at most, 2 M cycles/s at the reset value D = 50 and
 3.125 M cycles/s, admission's own rate, at D = 32. It takes no credit, so it stalls only
 where admission stalls, on the room and free-half flags and behind passes (design review,
-R42).
+R42). In the sparse profile with N = 1 every bank codes 11 bits a cycle, so one port at
+D = 50 needs 1.41 Gb/s of codes and both ports at D = 68 (1.47 M cycles/s each) need
+2.07 Gb/s, both below the no-stall threshold of 2.094 Gb/s (see Compression thresholds).
+The top-level runs that must not stall use these settings (R54).
 
 A held cycle is a core cycle in which the source presents a pair that admission does not
-take. In source mode PORT_STALL_US counts the 1 us windows (100 core cycles) with at least
-one held cycle, and PORT_FRAMES and PORT_LAST_CYCLE count a source frame when its last
-pair is taken. Credit is not counted in source mode.
+take. PORT_SOURCE_HELD counts the held cycles. In source mode PORT_STALL_US counts the 1 us
+windows (100 core cycles) with at least one held cycle, and PORT_FRAMES and
+PORT_LAST_CYCLE count a source frame when its last pair is taken. Credit is not counted in
+source mode.
 
-While a port is in source mode its credit and link-status pairs are low, and its link
-monitor treats the port as disabled whatever CONTROL says. The cable is held in receive
-reset, no training runs, and no loss, gap or event comes from the cable, so an attached
-emulator sees the port not ready and waits. flush_frames_due is 0, so a flush pass runs at
-the next source frame boundary.
+The link monitor treats the port as disabled, whatever CONTROL says, while the
+synchronised select or admission's source state is set, so the port is held down from the
+moment the select reaches core_clk until admission is back on the cable. Its credit and
+link-status pairs are then low, the cable is held in receive reset, no training runs, and
+no loss, gap or event comes from the cable, so an attached emulator sees the port not
+ready and waits. flush_frames_due is 0 in source mode, so a flush pass runs at the next
+source frame boundary.
 
 Admission keeps its own source state. The host's select reaches core_clk through two
 flops that only the all-domain reset clears. When it differs from admission's state,
-admission switches at the first frame boundary at which the skid level is 0 (no committed
-frame unread and none being read) and no flush, gap or mask pass is due or running.
+admission switches at the first frame boundary at which the port is drained, the skid
+level is 0 (no committed frame unread and none being read) and no flush, gap or mask pass
+is due or running. The link monitor reports the port drained once it has been down with
+its receive reset asserted for 32 core cycles, the wait after which a down event reads the
+last committed cycle, so a frame whose check passed just before the receive reset has
+reached the skid level by then (R46).
 
 - To the source, admission captures the configuration, runs a gap pass with cycle B and
   then presents source frames.
@@ -760,7 +771,7 @@ frame unread and none being read) and no flush, gap or mask pass is due or runni
   pass, which runs before the first cable frame whatever that frame's gap flag.
 
 No page therefore holds cycles of both sources, and no cable frame committed before a
-switch is read after it (R41). At the switch admission sets its acknowledge to its new
+switch is read after it (R41, R46). At the switch admission sets its acknowledge to its new
 state. The acknowledge is reset only by the all-domain reset and returns to reg_clk
 through two flops, and STATUS shows it as source selected. Select busy is the written
 select differing from the acknowledge. A core reset does not end busy, and the switch
@@ -768,14 +779,18 @@ happens after the reset, at the first allowed boundary.
 
 A select request, a SOURCE_CONTROL write whose select differs from the current one, is
 accepted only while the port's CONTROL enable bit is 0, its select is not busy and no SRAM
-test is busy. Profile, N, seed, divider and base are written only while the source is
-neither selected nor select busy, and a SOURCE_CONTROL write counts as a write of profile
-and N only where it changes them. A refused write leaves the register as it was and sets
-the port's sticky source error bit, and the clear bit is applied before the rest of the
-write. Since the configuration changes only while the core does not use it, it crosses to
-core_clk as a quasi-static value captured at the switch. Source cycles start again at B at
-every switch, so the host writes a base above every cycle that it holds for the port
-before each select (R44).
+test is busy. A CONTROL write that sets the enable bit of a port whose select is busy has
+that bit refused, so it stays 0 (R46). Profile, N, seed, divider and base are written only
+while the source is neither selected nor select busy, and a SOURCE_CONTROL write counts as
+a write of profile and N only where it changes them. A refused write leaves the register
+as it was and sets the port's sticky source error bit, and the clear bit is applied before
+the rest of the write. Since the configuration changes only while the core does not use
+it, it crosses to core_clk as a quasi-static value captured at the switch. Source cycles
+start again at B at every switch, so before each select the host writes a base above every
+source cycle that it holds for the port in the epoch (R44). Since bit 47 of B is 1, source
+cycles lie from 2^47 to 2^48 - 1, while the emulator's stay below 2^47. A switch from the
+cable to the source therefore always steps the port's cycles forward, and the return to
+the cable needs a RESTART, whose new epoch the host orders by arrival (R51).
 
 The source registers and the select take only the all-domain reset, and so do the
 source's cycle counter, its selection state and the captured configuration, so neither a
@@ -836,40 +851,54 @@ same cycle, device 0 is recorded.
 
 A start is judged twice. The register file accepts it only when both CONTROL enable bits
 are 0, neither port's source is selected or select busy, flush busy and apply busy are
-clear, no test is busy and a sram snapshot has landed since the reg reset. Otherwise it
-refuses the start with the SRAM test error bit. An accepted start sets busy and crosses to
-sram_clk through a pulse synchroniser, with the background and WORDS held beside it. In
-the first sram_clk cycle that sees it, the ring accepts it only when
+clear and no test is busy. Otherwise it refuses the start with the SRAM test error bit. An
+accepted start sets busy and steps the register file's request count, which crosses to
+sram_clk with the background and WORDS held beside it. In the first sram_clk cycle that
+sees the new count, the ring accepts the request only when
 
-- the ring writer holds no page and W = A,
-- the flush reader is idle, with no queued bank, no page in copy and its event FIFOs
-  empty,
+- the engines are not running,
+- the ring writer is idle and its count of pages taken, P, equals W and A, both ZBT write
+  FIFOs are empty and no write waits in the stage registers (R47),
+- the drain reader is idle, and the flush reader is idle with no queued bank, no page in
+  copy and its event FIFOs empty,
 - the core reports quiet.
 
-Core quiet is a core_clk level, synchronised into sram_clk by two flops, which is set while
-both ports' admission stands idle at a frame boundary with no pass due or running, both
-skid levels are 0, no source is selected and every bank's other half is free. If any
-condition fails the test is refused. Busy clears, SRAM_TEST_STATUS shows neither passed,
-failed nor aborted, and the error bit is set. The second judgement is needed because flush
-busy clears when both FLUSH_DONE events are queued, while the flushed pages may still wait
-in the stager or in the ring writer, and W counts a page only after its last word (R43).
-The engines clear their counts and first failure only when they accept a start, so after
-a refusal these still hold the last test's figures, which are valid only while
-SRAM_TEST_STATUS shows passed, failed or aborted.
+Core quiet is a core_clk level, synchronised into sram_clk by two flops. It is set only
+when both link monitors report their ports down and drained, both skid levels are 0, no
+source is selected, every bank's other half is free, and both ports' admission has stood
+idle at a frame boundary, with no pass due or running, for at least 32 consecutive core
+cycles. It is 0 during a core reset and for 32 core cycles after it. The 32 idle cycles
+cover the coder latency, the stager's write slots and the close event, so the pages of
+the last frame coded have reached the flush reader's event FIFOs when the level rises
+(R48). If any condition fails the request is refused. Busy clears, SRAM_TEST_STATUS shows
+neither passed, failed nor aborted, and the error bit is set. The second judgement is
+needed because flush busy clears when both FLUSH_DONE events are queued, while the flushed
+pages may still wait in the stager, in the ring writer or in the write FIFOs, and W counts
+a page only after its last word (R43). The engines clear their counts and first failure
+only when they accept a start, so after a refusal these still hold the last test's
+figures, which are valid only while SRAM_TEST_STATUS shows passed, failed or aborted.
 
 From the accepted start to the end of the test the ring writer and the drain reader are
 held, so no page is written to or read from the ring, and the pages that the flush reader
 would copy wait in the stager. The ring's counts do not change, and since W = A = S at the
-start the ring holds no page after the test. While the test is busy the register file
-refuses the enable and flush bits of a CONTROL write, a select request, an apply and
-another start, and sets the error bit. The rest of such a write takes effect. RESTART and
+start the ring holds no page after the test. While the engines run, their running level
+crosses to core_clk as sram_test_running through two flops that take only the all-domain
+reset, and both link monitors treat their ports as disabled while it is set, so no port
+trains or codes during a test, whatever CONTROL holds (R48). While the test is busy the
+register file refuses the enable and flush bits of a CONTROL write, a select request, an
+apply, another start, a SRAM_TEST_WORDS write and a SRAM_TEST_CONTROL write that changes
+the background, and sets the error bit. The rest of such a write takes effect. RESTART and
 a bridge reset do not affect a running test. A sram reset ends it and the reg side shows
 aborted. On the board a sram reset comes only with the all-domain reset, so only the
 testbench sees this.
 
-The engines return busy, the result (passed, failed or aborted), the background, the error
-count and the first failure to reg_clk in a handshake snapshot. A reg reset clears the reg
-copies. The test runs on, and busy and the results return with the next snapshot.
+The ring returns the engines' busy, the result (passed, failed, aborted or refused), the
+background, the error count, the first failure and the request count of the last request
+answered to reg_clk in a handshake snapshot. The register file shows the test busy while
+its request count differs from that echo or the snapshot shows the engines running, so a
+snapshot taken before the request arrived never clears busy. The request count and the reg
+copies of the results take only the all-domain reset, so a reg reset alone keeps busy and
+the results, and busy goes on following the engines (R49).
 
 Clock status and frequencies
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -887,22 +916,28 @@ CLOCK_STATUS takes the LOCK outputs of the system and deskew PLLs through two-fl
 synchronisers. The bridge clock is present while the clock watch in sram_clk does not
 report it absent, synchronised into reg_clk by two flops. A cable clock is present while
 the link monitor's last 1 us clock window counted 8 to 11 probe edges, and this bit comes
-in the core status snapshot.
+in the core status snapshot. Two sticky bits keep a loss of the deskew PLL lock or of the
+bridge clock until CLOCK_STATUS is read (interface specification, Clock figures, and design
+review, R53).
 
 Lane figures and training counts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-When a training ends with alignment, the receiver copies the figures of its 16 lanes into
-a holding register on rx_clk and toggles a flag one cycle later. Per lane these are the
-width of the widest run of stable taps in the eye scan (8 bits), the DELAYF tap chosen at
-its centre (7 bits), the deskew delay applied to the lane, 0 to 15 bits (4 bits), and the
-rotation of TRAIN seen on it (4 bits). The register file copies the holding register when
-it sees the flag change, through a two-flop synchroniser and an edge detector, and sets
-the valid bits. The holding register, the flag and the flag's synchroniser and edge flop
-take only the all-domain reset, and the reg copy takes the reg reset. The figures of the
-last good training therefore survive a pulled cable, a receive reset, a core reset and
-the failed trainings after them, and a read never mixes two trainings. After a reg reset
-alone the copy reads 0 until the port's next training ends.
+When a training ends with alignment, the receiver loads the figures of its 16 lanes into
+a holding register on rx_clk and toggles a flag one cycle after the load. Per lane these
+are the width of the widest run of stable taps in the eye scan (8 bits), the DELAYF tap
+chosen at its centre (7 bits), the deskew delay applied to the lane, 0 to 15 bits
+(4 bits), and the rotation of TRAIN seen on it (4 bits). The figures and the load enable
+are staged one rx_clk cycle before the holding register in flops that take the receive
+reset only synchronously, so a receive reset that asserts next to the end of a training
+leaves the holding register wholly old or wholly new. The holding register and the flag
+have no asynchronous reset other than the all-domain one. The register file copies the
+holding register when it sees the flag change, through a two-flop synchroniser and an
+edge detector that have no reset, and sets the valid bits. The copy and its valid bits
+take the reg reset, so after a reg reset alone the figures read 0 and invalid until the
+port's next training ends, and the untouched synchroniser does not copy them again (R52).
+The figures of the last good training survive a pulled cable, a receive reset, a core
+reset and the failed trainings after them, and a read never mixes two trainings.
 
 Per port the link monitor counts the trainings started, one per release of the receive
 reset into training, and the trainings that end without alignment: a training timeout
@@ -920,19 +955,24 @@ toggle. The upload engine then sends that many TEST packets, with t = 0, 1 and s
 word 1 and payload word j = rotl32(32'h0000_0001, (4t + j) mod 32), inverted for odd j. It
 chooses a TEST packet only when no response, event or page waits, so a page waits at most
 one TEST packet (7 words). A new count replaces the burst after the packet in progress, a
-count of 0 ends it, and a bridge reset ends it and drops the count. A reg reset does not
-reach the burst. TEST packets never touch the ring's packet numbers or ACK.
+count of 0 ends it, and a bridge reset ends it and drops the count. A reg reset neither
+starts nor ends a burst, and it clears only the value that TEST_CONTROL reads back. The
+upload engine's burst-running level returns to reg_clk through two flops and shows in
+TEST_CONTROL [31] (R57). TEST packets never touch the ring's packet numbers or ACK.
 
 Command check
 ~~~~~~~~~~~~~
 
 The command parser checks every pair of words with the CRC-16 of the interface
 specification's command format and, after a failure, pushes an ERROR entry and moves on
-by one word. Every word read adds at most one entry to the command FIFO, so the bridge
-reads only while three entries are free. The register file executes an ERROR entry in
-command order, counts it in COMMAND_ERRORS and answers with an ERROR packet through the
-response FIFO. A stale data word is executed with a probability of at most 2^-16, even one
-that carries a valid op, below the target of 1 in 10,000 (design review, R45).
+by one word. The parser forms a held word's share of the check when it stores the word,
+so a pair is judged in the cycle after its second word arrives. Every word read adds at
+most one entry to the command FIFO, and the bridge's read room counts every word in flight
+and every pair not yet pushed (interface specification, Write and read cycles, and design
+review, R50). The register file executes an ERROR entry in command order, counts it in
+COMMAND_ERRORS and answers with an ERROR packet through the response FIFO. A stale data
+word is executed with a probability of at most 2^-16, even one that carries a valid op,
+below the target of 1 in 10,000 (design review, R45).
 
 Units
 -----
@@ -1156,6 +1196,11 @@ the skid stream's form with frame_gap 0 (see Pattern source operation).
      - 1
      - pulse at the switch to the source, which captures the configuration and loads the
        cycle counter with B
+   * - receive_drained
+     - in
+     - 1
+     - from the link monitor, the port has been down with its receive reset asserted for
+       32 core cycles
    * - source_run
      - out
      - 1
@@ -1444,23 +1489,26 @@ the ACK value reaches the ring by a held value and a request toggle. RESTART
 is held for four reg_clk cycles and asserts the core reset through its synchroniser.
 
 It also holds SCRATCH, COMMAND_ERRORS, the TEST burst count, the source registers with
-their refusal rules, the SRAM test start with its refusal rules and the reg copies of the
-test results, and it executes ERROR entries. The source registers and selects take only
-the all-domain reset. The frequency counters and the lane figure copies are described
-under Clock status and lane figures.
+their refusal rules, the SRAM test start with its refusal rules, its request count and the
+reg copies of the test results, and it executes ERROR entries. The source registers and
+selects take only the all-domain reset. The frequency counters and the lane figure copies
+are described under Clock status and lane figures.
 
 Credit flow and link monitor
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 One link monitor per port and the credit flow, on core_clk. The link monitor keeps the
 port state (down, clock restart, training, up), runs the clock and symbol windows and the
-training timeout, drives the receive reset, the CLKDIVF reset pulse and ECLKSYNCB stop, queues the
-link events and keeps the counters (frames, check errors, link losses, microseconds with
-credit low, trainings, failed trainings and their causes). The credit flow sets credit high
-only when the port is up and level + 1 <= 4, low when the port is not up or level + 1 >= 6.
-Link-status is high only in the up state. In source mode (source_run from admission) the
-link monitor treats the port as disabled, credit is low, and the frame and stall counters
-follow the source (see Pattern source operation).
+training timeout, drives the receive reset, the CLKDIVF reset pulse and ECLKSYNCB stop,
+queues the link events and keeps the counters (frames, check errors, link losses,
+microseconds with credit low, trainings, failed trainings and their causes, held source
+cycles). The credit flow sets credit high only when the port is up and level + 1 <= 4, low
+when the port is not up or level + 1 >= 6. Link-status is high only in the up state. The
+link monitor treats the port as disabled while its CONTROL enable is 0, while the
+synchronised select or admission's source state is set, and while the synchronised
+sram_test_running is set. It reports receive_drained once the port has been down with its
+receive reset asserted for 32 core cycles. In source mode credit is low, and the frame,
+stall and held counters follow the source (see Pattern source operation).
 
 Pattern source
 ~~~~~~~~~~~~~~
@@ -1503,7 +1551,7 @@ its pipeline and pacing count take the core reset.
    * - held
      - out
      - 1
-     - a pair is presented and not taken, to the stall counter
+     - a pair is presented and not taken, to the stall and held counters
 
 SRAM test engine
 ~~~~~~~~~~~~~~~~
@@ -1526,11 +1574,12 @@ judgement and run in step, and the ring merges their results, device 0 first.
    * - test_background, test_words
      - in
      - 2, 21
-     - held in the register file from the accepted start, limited to 0 to 2 and 1 to 2^20
+     - held beside the request count, limited to 0 to 2 and 1 to 2^20
    * - test_busy
      - out
      - 1
-     - the test runs, the ring writer and drain are held
+     - the test runs, the ring writer and drain are held, and sram_test_running goes to
+       the core
    * - access side
      - out
      -
@@ -1758,8 +1807,8 @@ Logic
      - 2,000
    * - Pattern source
      - 2
-     - 1,000
-     - 2,000
+     - 1,800
+     - 3,600
    * - SRAM test engine
      - 2
      - 300
@@ -1771,7 +1820,7 @@ Logic
    * - Total
      -
      -
-     - 54,800 of 83,640, 66 %
+     - 56,400 of 83,640, 67 %
 
 No unit uses a multiplier. The other figures are those of the requirements' unit table.
 The receive port synthesises to 2,213 LUTs out of context (runs/ooc-rx-core-20261221)
@@ -1783,13 +1832,13 @@ DPR16X4 counted as four LUTs each (runs/full-mask-20261221), against 600 in that
 so we carry it at 700 (R36). The copies are in distributed RAM by a ram_style attribute,
 since yosys would otherwise put them in two EBRs a lane.
 
-The bring-up units are estimates until they are synthesised. A pattern source is two
+The bring-up units are estimates until they are synthesised. A pattern source, two
 generator pipelines of three rounds, each round a 64-bit adder and XORs, with the octet
-pick and the pacing, about 1,000 LUTs. A SRAM test engine is an address counter, the
-background and compare logic of 36 bits and a small sequencer, about 300. The status row
-holds the frequency counters and the read path of the lane figures, about 400, and the
-lane figures' flops. The command check and the TEST packets are carried in the upload
-engine's 3,500.
+pick, the pacing and its counters, is carried at about 1,800 LUTs (design review, R55). A
+SRAM test engine is an address counter, the background and compare logic of 36 bits and a
+small sequencer, about 300. The status row holds the frequency counters and the read path
+of the lane figures, about 400, and the lane figures' flops. The command check and the
+TEST packets are carried in the upload engine's 3,500.
 
 Pins
 ~~~~
@@ -1860,17 +1909,20 @@ first cycle after its reset ends.
        pass and the new epoch's pages carry the new mask. The pattern source's pipeline is
        emptied and its pacing restarts, and the frame being presented is presented again
        from pair 0. A source switch that is due waits until the reset ends. The training
-       counts and causes are cleared.
+       counts, causes and held source cycles are cleared. Core quiet is 0 during the reset
+       and for 32 core cycles after it.
      - epoch, skid contents, counts and level, ring contents and pointers, pages already
        in the ring (still drained), mask copies, mask selection and its synchroniser,
        source registers, the source's cycle counter, selection, captured configuration and
-       acknowledge, a running SRAM test, a TEST burst, the lane figures
+       acknowledge, a running SRAM test and the synchroniser of its running level (so the
+       ports stay down), a TEST burst, the lane figures
    * - sram
      - Ring pointers, ring writer, drain reader, ZBT controllers and both sides of the
        drain FIFO are reset, and the upload engine drops a page packet in progress (the
        host sees it truncated). The ring's pages are lost, so a sram reset always brings
        a core reset with it and the host restarts at the new epoch. Packet numbers restart
-       at 0. A running SRAM test ends, and the reg side shows it aborted.
+       at 0. A running SRAM test ends, and the reg side shows it aborted. The running
+       level falls and no longer holds the ports down.
      - nothing of the ring. The source runs on after the core reset that comes with it
    * - bridge
      - Bridge interface, upload engine and command parser are reset, and so are both
@@ -1882,21 +1934,22 @@ first cycle after its reset ends.
        reg_clk, so an apply is refused until every staging word is written again. A TEST
        burst ends and its count is dropped, and a first word held by the parser is lost.
      - ring, ACK value, counters, coding, mask copies, selections, busy and error bits,
-       the source and its registers, a running SRAM test, TEST_CONTROL as written
+       the source and its registers, a running SRAM test, TEST_CONTROL [23:0] as written
    * - reg
      - The register file, its snapshots, the reg side of the ACK crossing and both sides
        of the command and response FIFOs are reset. CONTROL returns to 0x3 and is sent to
-       the core again, so a port disabled by the host is enabled. An ACK or flush request
-       not yet across is lost, and the host repeats it. The written maps, staging counts
-       and mask error bits are cleared, so every staging word must be written again
-       before the next apply. SCRATCH, TEST_CONTROL, COMMAND_ERRORS, the source and SRAM
-       test error bits, the frequency figures and the lane figure copies are cleared. The
-       SRAM test registers read 0 until the next sram snapshot, and a start is refused
-       until then.
+       the core again, so a port disabled by the host is enabled and trains once any SRAM
+       test has ended. An ACK or flush request not yet across is lost, and the host
+       repeats it. The written maps, staging counts and mask error bits are cleared, so
+       every staging word must be written again before the next apply. SCRATCH,
+       TEST_CONTROL [23:0], COMMAND_ERRORS, SRAM_TEST_CONTROL, SRAM_TEST_WORDS, the source
+       and SRAM test error bits, CLOCK_STATUS bits 9 and 10, the frequency figures and the
+       lane figure copies are cleared.
      - counters, ring, coding, epoch, mask copies, mask selection and the acknowledge's
        synchroniser (all-domain reset only), so busy and an apply under way carry on. The
        source registers, select and acknowledge (all-domain reset only), so a running
-       source carries on. A running SRAM test and its results, a TEST burst
+       source carries on. A running SRAM test, its request count and the reg copies of its
+       results (all-domain reset only), so busy and the results carry on. A TEST burst
 
 A staging write is accepted during a core reset, since nothing behind it is in the core
 domain: it goes into the staging copy, which the core never reads, and into the written
@@ -2137,8 +2190,8 @@ has passed.
        to the cable, every decoded cycle checked (R41)
      - tb-top-directed, case r41_source_committed
      - planned
-   * - Top level, source at 2 M cycles/s a port, sparse with no stall and all-toggling
-       with the stall figure reported (R42)
+   * - Top level, source sparse with N = 1 and no stall, on one port at D = 50 and on both
+       at D = 68, and all-toggling with the stall and held figures reported (R42, R54)
      - tb-top-full, case r42_source_rate
      - planned
    * - Top level, SRAM test started right after a flush with pages still queued, refused
@@ -2153,6 +2206,52 @@ has passed.
        counted, and random misaligned pairs in the unit testbench with the measured pass
        rate (R45)
      - tb-top-directed, case r45_stale_command; unit-bridge
+     - planned
+   * - Top level, a disable and a select in consecutive commands swept over the frame
+       phase, and an enable written while select is busy: no cable frame coded after the
+       switch (R46)
+     - tb-top-directed, case r46_source_late_commit
+     - planned
+   * - Top level, a SRAM test start swept over every sram cycle from a page's last word to
+       W stepping, each start refused or run with the page decoded intact (R47)
+     - tb-top-directed, case r47_sram_test_write_fifo
+     - planned
+   * - Top level, a SRAM test start swept over the cycles after the last take and the drain
+       after a disable, a reg reset alone during a test, a start after a source run (R48)
+     - tb-top-directed, case r48_sram_test_quiet
+     - planned
+   * - Top level, a start with a snapshot in flight, a reg reset alone during a test
+       followed by CONTROL and a start, WORDS and background written during a test (R49)
+     - tb-top-directed, case r49_sram_test_status
+     - planned
+   * - Failing words behind a full response FIFO, none lost and each answered, and the
+       bridge out of context at 133.33 MHz (R50)
+     - unit-bridge; the bridge's out-of-context run
+     - planned
+   * - Top level, cable, source, RESTART and cable again, resuming one above the last
+       cable cycle, no number used twice (R51)
+     - tb-top-directed, case r51_cable_after_source
+     - planned
+   * - Receive reset at every offset around the end of a training, the holding register
+       wholly old or wholly new; a reg reset alone after one and after two trainings (R52)
+     - unit-rx; tb-top-directed, case r52_lane_figures_reset
+     - planned
+   * - Top level, CLOCK_STATUS bits 9 and 10 after a deskew PLL unlock and a bridge clock
+       stop, cleared by the read; cable frequency while disabled and while training fails
+       (R53)
+     - tb-top-directed, case r53_clock_sticky
+     - planned
+   * - Top level, PORT_SOURCE_HELD and PORT_STALL_US in a sparse run with a flush and in an
+       all-toggling run (R54)
+     - tb-top-directed, case r54_source_stall
+     - planned
+   * - Pattern source and whole design against the logic table (R55), every crossing of
+       the clock and reset plan found and bounded, rx with reg included (R56)
+     - full-synth unit table; full-record crossing check
+     - planned
+   * - Top level, a reg reset alone and a bridge reset during a TEST burst, and a write
+       right after a bridge reset, TEST_CONTROL [31] checked (R57)
+     - tb-top-directed, case r57_test_burst_reset
      - planned
    * - Top level, SRAM test with each background on a clean SRAM model and with a planted
        cell, data-line and address-line fault, each first failure as the "Board bring-up
