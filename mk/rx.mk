@@ -33,8 +33,8 @@ ooc-rx: flow/ooc/ooc.sh flow/ooc/ooc_report.py $(RX_RTL)
 # side and the admission decision are timed together
 RX_CORE_RTL := rtl/core/compactor_pkg.sv rtl/core/coder_pkg.sv rtl/core/compactor_merge.sv \
                rtl/core/change_compactor.sv rtl/core/change_detector.sv rtl/core/run_length_coder.sv \
-               rtl/core/coder_lane.sv rtl/core/port_admission.sv rtl/rx/skid_buffer.sv \
-               flow/ooc/skid_admission_unit.sv
+               rtl/core/coder_lane.sv rtl/core/pattern_source.sv rtl/core/port_admission.sv \
+               rtl/rx/skid_buffer.sv flow/ooc/skid_admission_unit.sv
 
 .PHONY: ooc-rx-core
 FULL_TARGETS += ooc-rx-core

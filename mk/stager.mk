@@ -80,3 +80,15 @@ ooc-stager-arcs: $(OOC_STAGER_DIR)/page_stager.json scripts/ram_arc_check.py
 	  --pre-pack $(OOC_STAGER_DIR)/clocks.py --threads 1 --pack-only --sdf $(OOC_STAGER_DIR)/packed.sdf \
 	  -q -l $(OOC_STAGER_DIR)/pack.log
 	python3 scripts/ram_arc_check.py --clock sram_clk --expect-rams 148 --sdf $(OOC_STAGER_DIR)/packed.sdf --netlist $<
+
+# Every planted copy of the flush reader must fail unit-stager by the check that its row names
+.PHONY: unit-stager-plant
+TEST_TARGETS += unit-stager-plant
+
+unit-stager-plant: tb/unit/planted_run.py tests/cases/link/stager_planted.txt tb/unit/stager_tb.sv $(STAGER_RTL) \
+                   $(STAGER_MODELS)
+	python3 tb/unit/planted_run.py --table tests/cases/link/stager_planted.txt --check unit-stager --jobs 3 \
+	  --out $(STAGER_BUILD)/plant \
+	  --build "verilator --binary --timing --assert -Wno-fatal -O2 --timescale 1ns/1ps --top-module stager_tb \
+	    -Mdir {dir} -o stager_tb {sources} $(STAGER_MODELS) tb/unit/stager_tb.sv" \
+	  --run "timeout 60 {dir}/stager_tb +verilator+seed+$(STAGER_SEED)" $(STAGER_RTL)

@@ -1,4 +1,4 @@
-// Timing unit of one skid buffer, its port admission and coder lane 0.
+// Timing unit of one skid buffer, the pattern source, their port admission and coder lane 0.
 module skid_admission_unit
   import coder_pkg::*;
 (
@@ -33,6 +33,18 @@ module skid_admission_unit
     output logic [47:0]      last_commit_cycle,
     output logic             flush_busy,
     output logic [47:0]      flush_cycle,
+    input  logic             receive_drained,
+    input  logic             source_selection,
+    output logic             source_acknowledge,
+    input  logic [31:0]      source_seed,
+    input  logic [2:0]       source_profile,
+    input  logic [3:0]       source_count,
+    input  logic [15:0]      source_divider,
+    input  logic [47:0]      source_base,
+    output logic             source_held,
+    output logic             source_frame,
+    output logic [47:0]      source_frame_cycle,
+    output logic             port_idle,
 
     // LANE 1 VISITS
     output logic [63:0]      odd_visit_word,
@@ -93,6 +105,34 @@ module skid_admission_unit
     .flush_frames_due
   );
 
+  // PATTERN SOURCE
+  logic             source_start;
+  logic             source_run;
+  logic             source_valid;
+  logic             source_ready;
+  logic [127:0]     source_data;
+  logic [4:0]       source_index;
+  logic [47:0]      source_cycle;
+
+  pattern_source source (
+    .core_clk,
+    .core_reset,
+    .core_fifo_reset,
+    .seed         (source_seed),
+    .profile      (source_profile),
+    .sparse_count (source_count),
+    .divider      (source_divider),
+    .base         (source_base),
+    .start        (source_start),
+    .run          (source_run),
+    .pair_valid   (source_valid),
+    .pair_ready   (source_ready),
+    .pair_data    (source_data),
+    .pair_index   (source_index),
+    .frame_cycle  (source_cycle),
+    .held         (source_held)
+  );
+
   // ADMISSION
   logic             visit_valid;
   visit_kind_t      visit_kind;
@@ -118,6 +158,19 @@ module skid_admission_unit
     .pair_index,
     .frame_cycle,
     .frame_gap,
+    .level,
+    .receive_drained,
+    .source_selection,
+    .source_acknowledge,
+    .source_start,
+    .source_run,
+    .source_valid,
+    .source_ready,
+    .source_data,
+    .source_index,
+    .source_cycle,
+    .source_frame,
+    .source_frame_cycle,
     .flush_request,
     .flush_frames_due,
     .flush_busy,
@@ -133,7 +186,8 @@ module skid_admission_unit
     .visit_k,
     .visit_word,
     .visit_cycle,
-    .visit_last
+    .visit_last,
+    .idle (port_idle)
   );
 
   assign odd_visit_word = visit_word[1];

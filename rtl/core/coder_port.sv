@@ -1,4 +1,4 @@
-// Coder port: admission and the two coder lanes of one probe port.
+// Coder port: pattern source, admission and the two coder lanes of one probe port.
 module coder_port
   import coder_pkg::*;
 #(
@@ -16,6 +16,21 @@ module coder_port
     input  logic [4:0]            pair_index,
     input  logic [47:0]           frame_cycle,
     input  logic                  frame_gap,
+    input  logic [4:0]            level,
+    input  logic                  receive_drained,   // from the link monitor
+
+    // PATTERN SOURCE
+    input  logic                  source_selection,  // synchronised
+    output logic                  source_acknowledge,
+    input  logic [31:0]           source_seed,       // register side, held while selected
+    input  logic [2:0]            source_profile,
+    input  logic [3:0]            source_count,
+    input  logic [15:0]           source_divider,
+    input  logic [47:0]           source_base,
+    output logic                  source_held,
+    output logic                  source_frame,      // last pair of a source frame taken
+    output logic [47:0]           source_frame_cycle,
+    output logic                  port_idle,
 
     // FLUSH
     input  logic                  flush_request,
@@ -55,6 +70,34 @@ module coder_port
     output logic [1:0]            half_full_crossed
 );
 
+  // PATTERN SOURCE
+  logic             source_start;
+  logic             source_run;
+  logic             source_valid;
+  logic             source_ready;
+  logic [127:0]     source_data;
+  logic [4:0]       source_index;
+  logic [47:0]      source_cycle;
+
+  pattern_source source (
+    .core_clk,
+    .core_reset,
+    .core_fifo_reset,
+    .seed         (source_seed),
+    .profile      (source_profile),
+    .sparse_count (source_count),
+    .divider      (source_divider),
+    .base         (source_base),
+    .start        (source_start),
+    .run          (source_run),
+    .pair_valid   (source_valid),
+    .pair_ready   (source_ready),
+    .pair_data    (source_data),
+    .pair_index   (source_index),
+    .frame_cycle  (source_cycle),
+    .held         (source_held)
+  );
+
   // ADMISSION
   logic             visit_valid;
   visit_kind_t      visit_kind;
@@ -82,6 +125,19 @@ module coder_port
     .pair_index,
     .frame_cycle,
     .frame_gap,
+    .level,
+    .receive_drained,
+    .source_selection,
+    .source_acknowledge,
+    .source_start,
+    .source_run,
+    .source_valid,
+    .source_ready,
+    .source_data,
+    .source_index,
+    .source_cycle,
+    .source_frame,
+    .source_frame_cycle,
     .flush_request,
     .flush_frames_due,
     .flush_busy,
@@ -97,7 +153,8 @@ module coder_port
     .visit_k,
     .visit_word,
     .visit_cycle,
-    .visit_last
+    .visit_last,
+    .idle (port_idle)
   );
 
   // LANES

@@ -29,7 +29,8 @@ module flush_reader (
   output logic [7:0]             page_word_index,
   output logic [31:0]            page_data,
   output logic                   page_last,
-  input  logic                   ring_slot_free
+  input  logic                   ring_slot_free,
+  output logic                   idle              // nothing queued, in copy or arriving
 );
 
   localparam int OUTPUT_DEPTH = 16;
@@ -398,6 +399,25 @@ module flush_reader (
   assign free_valid = output_push && pipe_word[READ_LATENCY-1] == 8'd255;
   assign free_bank  = bank_of(page_entry[6:5], page_entry[4:0]);
   assign free_half  = page_half;
+
+  // IDLE
+  // A table changes two edges after its event, and the scan reaches every
+  // group within 8 cycles and finds a queued bank two stages later, so 15
+  // quiet cycles in a row have seen every bank since the last event.
+  logic [3:0] quiet_cycles;
+
+  always_ff @(posedge sram_clk or posedge reader_reset)
+    if (reader_reset) begin
+      quiet_cycles <= '0;
+      idle         <= 1'b0;
+    end else begin
+      if (event_valid != '0 || close_low != '0 || urgent_low != '0 || found_queued != '0 ||
+          state != PICK || output_level != '0 || page_valid)
+        quiet_cycles <= '0;
+      else if (quiet_cycles != 4'd15)
+        quiet_cycles <= quiet_cycles + 4'd1;
+      idle <= (quiet_cycles == 4'd15) && event_valid == '0;
+    end
 
   // CHECKS
 `ifndef SYNTHESIS

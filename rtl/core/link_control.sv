@@ -6,6 +6,8 @@ module link_control #(
   input  logic             core_clk,
   input  logic             core_reset,
   input  logic [1:0]       port_enable,
+  input  logic [1:0]       source_mode,       // pattern source selected or in force
+  input  logic             sram_test_running, // synchronised, holds both ports down
 
   // RECEIVE SIDES, ASYNCHRONOUS
   input  logic [1:0]       rx_clock_probe,
@@ -16,14 +18,17 @@ module link_control #(
   output logic [1:0]       clkdiv_reset,
   output logic [1:0]       eclk_stop,
 
-  // SKID BUFFERS
+  // FRAMES
   input  logic [1:0]       frame_committed,
   input  logic [1:0][47:0] last_commit_cycle,
   input  logic [1:0][4:0]  level,
+  input  logic [1:0]       source_frame,      // last pair of a source frame taken
+  input  logic [1:0]       source_held,       // a source pair presented and not taken
 
   // CABLE LEVELS
   output logic [1:0]       credit,
   output logic [1:0]       link,
+  output logic [1:0]       receive_drained,
 
   // LINK EVENTS
   output logic             event_valid,
@@ -40,7 +45,13 @@ module link_control #(
   output logic [1:0][31:0] frames,
   output logic [1:0][31:0] check_errors,
   output logic [1:0][31:0] link_losses,
-  output logic [1:0][31:0] stall_microseconds
+  output logic [1:0][31:0] stall_microseconds,
+  output logic [1:0][31:0] source_held_cycles,
+  output logic [1:0][31:0] trainings,
+  output logic [1:0][31:0] training_failures,
+  output logic [1:0][2:0]  loss_cause,
+  output logic [1:0][2:0]  failure_cause,
+  output logic [1:0]       clock_present
 );
 
   logic [1:0]       port_event_valid;
@@ -57,6 +68,8 @@ module link_control #(
       .core_clk          (core_clk),
       .core_reset        (core_reset),
       .port_enable       (port_enable[port]),
+      .source_mode       (source_mode[port]),
+      .sram_test_running (sram_test_running),
       .rx_clock_probe    (rx_clock_probe[port]),
       .symbol_toggle     (symbol_toggle[port]),
       .check_fail_toggle (check_fail_toggle[port]),
@@ -66,9 +79,12 @@ module link_control #(
       .eclk_stop         (eclk_stop[port]),
       .frame_committed   (frame_committed[port]),
       .last_commit_cycle (last_commit_cycle[port]),
+      .source_frame      (source_frame[port]),
       .port_up           (port_up[port]),
       .port_training     (port_training[port]),
       .link              (link[port]),
+      .receive_drained   (receive_drained[port]),
+      .clock_present     (clock_present[port]),
       .event_valid       (port_event_valid[port]),
       .event_ready       (port_event_ready[port]),
       .event_kind        (port_event_kind[port]),
@@ -76,7 +92,11 @@ module link_control #(
       .event_cycle       (port_event_cycle[port]),
       .frames            (frames[port]),
       .check_errors      (check_errors[port]),
-      .link_losses       (link_losses[port])
+      .link_losses       (link_losses[port]),
+      .trainings         (trainings[port]),
+      .training_failures (training_failures[port]),
+      .loss_cause        (loss_cause[port]),
+      .failure_cause     (failure_cause[port])
     );
 
     credit_flow flow (
@@ -84,8 +104,11 @@ module link_control #(
       .core_reset         (core_reset),
       .port_up            (port_up[port]),
       .level              (level[port]),
+      .source_mode        (source_mode[port]),
+      .source_held        (source_held[port]),
       .credit             (credit[port]),
-      .stall_microseconds (stall_microseconds[port])
+      .stall_microseconds (stall_microseconds[port]),
+      .source_held_cycles (source_held_cycles[port])
     );
   end
 

@@ -11,6 +11,8 @@ module link_monitor #(
   input  logic        core_clk,
   input  logic        core_reset,
   input  logic        port_enable,
+  input  logic        source_mode,       // the pattern source drives the port
+  input  logic        sram_test_running, // synchronised, the SRAM test holds every port down
 
   // RECEIVE SIDE, ASYNCHRONOUS
   input  logic        rx_clock_probe,
@@ -21,14 +23,17 @@ module link_monitor #(
   output logic        clkdiv_reset,
   output logic        eclk_stop,
 
-  // SKID BUFFER
+  // FRAMES
   input  logic        frame_committed,   // one cycle per commit
   input  logic [47:0] last_commit_cycle,
+  input  logic        source_frame,      // last pair of a source frame taken
 
   // PORT LEVELS
   output logic        port_up,
   output logic        port_training,
   output logic        link,
+  output logic        receive_drained,   // receive reset held long enough that no commit follows
+  output logic        clock_present,     // the last clock window was in range
 
   // LINK EVENTS
   output logic        event_valid,
@@ -40,7 +45,11 @@ module link_monitor #(
   // COUNTERS
   output logic [31:0] frames,
   output logic [31:0] check_errors,
-  output logic [31:0] link_losses
+  output logic [31:0] link_losses,
+  output logic [31:0] trainings,
+  output logic [31:0] training_failures,
+  output logic [2:0]  loss_cause,
+  output logic [2:0]  failure_cause
 );
 
   localparam logic [1:0] EVENT_DOWN = 2'd1;
@@ -121,7 +130,14 @@ module link_monitor #(
     .window_good (window_good)
   );
 
-  assign clock_bad = window_end && !window_good;
+  assign clock_bad     = window_end && !window_good;
+  assign clock_present = window_good;
+
+  // A port in source mode or during the SRAM test is seen as disabled, so
+  // its receiver stays in reset and it neither trains nor reports a loss
+  logic enabled;
+
+  assign enabled = port_enable && !source_mode && !sram_test_running;
 
   // PORT STATE
   typedef enum logic [1:0] {DOWN, SYNC, TRAINING, UP} port_state_t;
@@ -160,7 +176,7 @@ module link_monitor #(
       fault_cause = CAUSE_CHECK;
     else if (timer == TIMER_WIDTH'(SYMBOL_CYCLES - 1) && !symbol_seen)
       fault_cause = CAUSE_SYMBOL;
-    else if (!port_enable)
+    else if (!enabled)
       fault_cause = CAUSE_NONE;
     else
       fault = 1'b0;
@@ -168,21 +184,25 @@ module link_monitor #(
 
   always_ff @(posedge core_clk or posedge core_reset)
     if (core_reset) begin
-      state          <= DOWN;
-      timer          <= '0;
-      cause          <= CAUSE_NONE;
-      clock_ready    <= 1'b0;
-      down_due       <= 1'b0;
-      timeout_told   <= 1'b0;
-      window_restart <= 1'b1;
-      rx_reset       <= 1'b1;
-      clkdiv_reset   <= 1'b0;
-      eclk_stop      <= 1'b0;
-      up_pending     <= 1'b0;
-      down_pending   <= 1'b0;
-      down_cause     <= CAUSE_NONE;
-      down_cycle     <= '0;
-      link_losses    <= '0;
+      state             <= DOWN;
+      timer             <= '0;
+      cause             <= CAUSE_NONE;
+      clock_ready       <= 1'b0;
+      down_due          <= 1'b0;
+      timeout_told      <= 1'b0;
+      window_restart    <= 1'b1;
+      rx_reset          <= 1'b1;
+      clkdiv_reset      <= 1'b0;
+      eclk_stop         <= 1'b0;
+      up_pending        <= 1'b0;
+      down_pending      <= 1'b0;
+      down_cause        <= CAUSE_NONE;
+      down_cycle        <= '0;
+      link_losses       <= '0;
+      loss_cause        <= CAUSE_NONE;
+      trainings         <= '0;
+      training_failures <= '0;
+      failure_cause     <= CAUSE_NONE;
     end else begin
       window_restart <= 1'b0;
 
@@ -207,11 +227,13 @@ module link_monitor #(
             down_pending <= 1'b1;
             down_cycle   <= last_commit_cycle;
             down_cause   <= cause;
-            if (cause != CAUSE_NONE)
+            if (cause != CAUSE_NONE) begin
               link_losses <= link_losses + 32'd1;
+              loss_cause  <= cause;
+            end
           end
 
-          if (drained && !down_due && queue_empty && clock_ready && port_enable) begin
+          if (drained && !down_due && queue_empty && clock_ready && enabled) begin
             state          <= SYNC;
             timer          <= '0;
             window_restart <= 1'b1;
@@ -226,7 +248,7 @@ module link_monitor #(
           clkdiv_reset   <= timer >= TIMER_WIDTH'(SYNC_CYCLES - 1)
                             && timer < TIMER_WIDTH'(2 * SYNC_CYCLES - 1);
           eclk_stop      <= timer < TIMER_WIDTH'(3 * SYNC_CYCLES - 1);
-          if (!port_enable) begin
+          if (!enabled) begin
             state          <= DOWN;
             timer          <= '0;
             clock_ready    <= 1'b0;
@@ -237,28 +259,35 @@ module link_monitor #(
             timer          <= '0;
             window_restart <= 1'b0;
             rx_reset       <= 1'b0;
+            trainings      <= trainings + 32'd1;
           end
         end
 
         // The symbol window is not armed while the delays are scanned
         TRAINING: begin
           timer <= timer + 1'b1;
-          if (clock_bad || fail_seen || !port_enable) begin
+          if (clock_bad || fail_seen || !enabled) begin
             state          <= DOWN;
             cause          <= clock_bad ? CAUSE_CLOCK : fail_seen ? CAUSE_CHECK : CAUSE_NONE;
             timer          <= '0;
             clock_ready    <= 1'b0;
             window_restart <= 1'b1;
             rx_reset       <= 1'b1;
+            if (clock_bad || fail_seen) begin
+              training_failures <= training_failures + 32'd1;
+              failure_cause     <= clock_bad ? CAUSE_CLOCK : CAUSE_CHECK;
+            end
           end else if (timer == TIMER_WIDTH'(TRAIN_CYCLES - 1)) begin
-            state          <= DOWN;
-            cause          <= CAUSE_TRAINING;
-            down_due       <= !timeout_told;
-            timeout_told   <= 1'b1;
-            timer          <= '0;
-            clock_ready    <= 1'b0;
-            window_restart <= 1'b1;
-            rx_reset       <= 1'b1;
+            state             <= DOWN;
+            cause             <= CAUSE_TRAINING;
+            training_failures <= training_failures + 32'd1;
+            failure_cause     <= CAUSE_TRAINING;
+            down_due          <= !timeout_told;
+            timeout_told      <= 1'b1;
+            timer             <= '0;
+            clock_ready       <= 1'b0;
+            window_restart    <= 1'b1;
+            rx_reset          <= 1'b1;
           end else if (aligned) begin
             state        <= UP;
             timer        <= '0;
@@ -289,6 +318,8 @@ module link_monitor #(
   assign port_training = state == SYNC || state == TRAINING;
   assign link          = state == UP;
 
+  assign receive_drained = state == DOWN && drained;
+
   assign event_valid = up_pending || down_pending;
   assign event_kind  = up_pending ? EVENT_UP : EVENT_DOWN;
   assign event_cause = up_pending ? CAUSE_NONE : down_cause;
@@ -300,8 +331,8 @@ module link_monitor #(
       frames       <= '0;
       check_errors <= '0;
     end else begin
-      if (frame_committed)
-        frames <= frames + 32'd1;
+      if (frame_committed || source_frame)
+        frames <= frames + 32'(frame_committed) + 32'(source_frame);
       if (fail_seen)
         check_errors <= check_errors + 32'd1;
     end

@@ -34,7 +34,8 @@ module page_stager (
   output logic [7:0]            page_word_index,
   output logic [31:0]           page_data,
   output logic                  page_last,
-  input  logic                  ring_slot_free
+  input  logic                  ring_slot_free,
+  output logic                  reader_idle       // flush reader, nothing queued or in copy
 );
 
   // RESET OF THE SRAM SIDE
@@ -229,7 +230,8 @@ module page_stager (
     .page_word_index     (page_word_index),
     .page_data           (page_data),
     .page_last           (page_last),
-    .ring_slot_free      (ring_slot_free)
+    .ring_slot_free      (ring_slot_free),
+    .idle                (reader_idle)
   );
 
   // CHECKS

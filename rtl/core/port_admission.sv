@@ -1,4 +1,4 @@
-// Port admission: reads bank pairs from the skid buffer and inserts gap, flush and mask passes.
+// Port admission: reads bank pairs from the skid buffer or the pattern source and inserts gap, flush and mask passes.
 module port_admission
   import coder_pkg::*;
 (
@@ -13,6 +13,21 @@ module port_admission
     input  logic [4:0]       pair_index,
     input  logic [47:0]      frame_cycle,
     input  logic             frame_gap,
+    input  logic [4:0]       level,              // committed frames not yet wholly consumed
+    input  logic             receive_drained,    // receiver held in reset, no late commit can follow
+
+    // PATTERN SOURCE
+    input  logic             source_selection,   // synchronised, all-domain reset only
+    output logic             source_acknowledge, // the source is in force
+    output logic             source_start,       // registered: capture the configuration
+    output logic             source_run,
+    input  logic             source_valid,
+    output logic             source_ready,
+    input  logic [127:0]     source_data,
+    input  logic [4:0]       source_index,
+    input  logic [47:0]      source_cycle,
+    output logic             source_frame,       // last pair of a source frame taken, with the visit
+    output logic [47:0]      source_frame_cycle,
 
     // FLUSH
     input  logic             flush_request,      // one-cycle pulse
@@ -36,7 +51,10 @@ module port_admission
     output logic [4:0]       visit_k,
     output logic [1:0][63:0] visit_word,
     output logic [47:0]      visit_cycle,
-    output logic             visit_last
+    output logic             visit_last,
+
+    // STATUS
+    output logic             idle                // frame boundary, no pass due or running, no source
 );
 
   // PASS AND FRAME STATE
@@ -51,6 +69,28 @@ module port_admission
 
   // No pair is taken while the port is in reset or in its release cycle
   logic running;
+
+  // STREAM IN FORCE
+  // The skid buffer or, in source mode, the pattern source. The source has
+  // no gap flag and no frames committed before a flush request.
+  logic         source_state;   // all-domain reset only
+  logic         gap_owed;       // a switch owes a gap pass before the next frame
+  logic         switch_due;     // registered: the selection differs from the source state
+  logic         in_valid;
+  logic [127:0] in_data;
+  logic [4:0]   in_index;
+  logic [47:0]  in_cycle;
+  logic         in_gap;
+  logic         frames_due;
+
+  always_comb begin
+    in_valid   = source_state ? source_valid : pair_valid;
+    in_data    = source_state ? source_data : pair_data;
+    in_index   = source_state ? source_index : pair_index;
+    in_cycle   = source_state ? source_cycle : frame_cycle;
+    in_gap     = !source_state && frame_gap;
+    frames_due = !source_state && flush_frames_due;
+  end
 
   always_ff @(posedge core_clk or posedge core_reset) begin
     if (core_reset) running <= 1'b0;
@@ -70,6 +110,7 @@ module port_admission
   // ADMISSION RULE
   logic even_room, odd_room, even_free, odd_free;
   logic frame_ok, pass_ok, at_boundary, start_mask, start_flush, start_gap, frame_allowed, issue;
+  logic take, gap_wanted, gap_before_frame, leaving_source, switch_now;
   logic mask_due;    // registered: the selection differs from the port's copy
 
   always_comb begin
@@ -78,19 +119,27 @@ module port_admission
     pass_ok   = even_free && odd_free;
 
     at_boundary   = !in_frame && pass_kind == VISIT_FRAME;
+
+    // The gap pass owed to a switch runs before the first cable frame, and
+    // at once in source mode, where it carries the base cycle.
+    gap_before_frame = (in_gap && !gap_done) || gap_owed;
+    gap_wanted       = source_state ? gap_owed && !source_start : in_valid && gap_before_frame;
+    leaving_source   = source_state && switch_due;
+
     // A due mask pass goes before any other pass that has not started. A
     // flush pass waits for the frames committed before its request, so a
     // frame, and the gap pass before it, goes first while any is due.
     start_mask    = at_boundary && mask_due;
-    start_flush   = at_boundary && !mask_due && flush_pending && !flush_frames_due;
-    start_gap     = at_boundary && !mask_due && (!flush_pending || flush_frames_due) && pair_valid
-                    && frame_gap && !gap_done;
-    frame_allowed = running && pass_kind == VISIT_FRAME && pair_valid
-                    && (in_frame || (!mask_due && (!flush_pending || flush_frames_due)
-                                     && (!frame_gap || gap_done)));
+    start_flush   = at_boundary && !mask_due && flush_pending && !frames_due;
+    start_gap     = at_boundary && !mask_due && (!flush_pending || frames_due) && gap_wanted;
+    frame_allowed = running && pass_kind == VISIT_FRAME && in_valid
+                    && (in_frame || (!mask_due && (!flush_pending || frames_due)
+                                     && !gap_before_frame && !leaving_source));
 
-    pair_ready = frame_allowed && frame_ok;
-    issue      = pass_kind == VISIT_FRAME ? pair_ready : running && pass_ok;
+    take         = frame_allowed && frame_ok;
+    pair_ready   = take && !source_state;
+    source_ready = take && source_state;
+    issue        = pass_kind == VISIT_FRAME ? take : running && pass_ok;
   end
 
   always_ff @(posedge core_clk or posedge core_reset) begin
@@ -136,7 +185,7 @@ module port_admission
         pass_cycle <= frame_end ? visit_cycle + 48'd1 : last_cycle + 48'd1;
       end else if (start_gap) begin
         pass_kind  <= VISIT_GAP;
-        pass_cycle <= frame_cycle;
+        pass_cycle <= in_cycle;
       end
 
       // A request during a pass asks for one more pass
@@ -154,6 +203,8 @@ module port_admission
           if (pass_kind == VISIT_GAP) gap_done <= 1'b1;
         end
       end
+
+      if (switch_now) gap_done <= 1'b0;
     end
   end
 
@@ -166,8 +217,8 @@ module port_admission
   always_ff @(posedge core_clk) begin
     visit_kind  <= pass_kind;
     visit_k     <= k;
-    visit_word  <= pass_kind == VISIT_FRAME ? pair_data : '0;
-    visit_cycle <= pass_kind == VISIT_FRAME ? frame_cycle : pass_cycle;
+    visit_word  <= pass_kind == VISIT_FRAME ? in_data : '0;
+    visit_cycle <= pass_kind == VISIT_FRAME ? in_cycle : pass_cycle;
     visit_last  <= k == 5'd31;
   end
 
@@ -202,6 +253,56 @@ module port_admission
   end
 
   always_ff @(posedge core_clk) visit_selection <= port_selection;
+
+  // SOURCE SELECTION
+  // The switch waits for a frame boundary with the port drained, the skid
+  // buffer empty and no pass due or running. Cable frames go on being taken
+  // until the skid buffer is empty, and source frames stop at the boundary.
+  // Drained means the receiver has been held in reset long enough that no
+  // late commit can follow. A gap pass owed to the cable waits for a cable
+  // frame, which cannot come while the port is held down, so it does not
+  // hold back a switch to the source, whose own gap pass replaces it. A
+  // core reset keeps the state, the acknowledge and the owed gap pass, and
+  // the switch waits until it ends.
+  assign switch_now = running && switch_due && at_boundary && !mask_due && !flush_pending
+                      && !(source_state && gap_owed) && level == 5'd0 && receive_drained;
+
+  // The source captures its configuration in the cycle after the switch,
+  // which keeps the switch decision off the capture enables, and the gap
+  // pass waits that cycle for the base cycle.
+  always_ff @(posedge core_clk or posedge core_fifo_reset) begin
+    if (core_fifo_reset) begin
+      source_state <= 1'b0;
+      gap_owed     <= 1'b0;
+      source_start <= 1'b0;
+    end else begin
+      source_start <= switch_now && !source_state;
+      if (switch_now) begin
+        source_state <= !source_state;
+        gap_owed     <= 1'b1;
+      end else if (issue && pass_kind == VISIT_GAP && k == 5'd31) begin
+        gap_owed <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset) switch_due <= 1'b0;
+    else switch_due <= source_selection != (source_state ^ switch_now);
+  end
+
+  // Source frames are counted with the visit of their last pair
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset) source_frame <= 1'b0;
+    else source_frame <= take && source_state && k == 5'd31;
+  end
+
+  assign source_frame_cycle = visit_cycle;
+  assign source_acknowledge = source_state;
+  assign source_run         = source_state && !gap_owed;
+
+  assign idle = running && at_boundary && !mask_due && !flush_pending && !source_state
+                && !switch_due && level == 5'd0;
 
   // FLUSH STATUS
   logic flush_draining;  // last visit of a pass still in the lanes
@@ -261,9 +362,12 @@ module port_admission
       assert (k_after == k + 5'd1) else $error("port_admission: k + 1 out of step");
       assert ($countones(selection_next ^ port_selection) <= 1 && port_selection != 2'b10)
         else $error("port_admission: selection %b after %b", selection_next, port_selection);
-      if (pair_valid && pass_kind == VISIT_FRAME)
-        assert (pair_index == k)
-          else $error("port_admission: pair %0d presented while expecting %0d", pair_index, k);
+      if (in_valid && pass_kind == VISIT_FRAME)
+        assert (in_index == k)
+          else $error("port_admission: pair %0d presented while expecting %0d", in_index, k);
+      if (switch_now)
+        assert (!pair_valid && !in_frame && pass_kind == VISIT_FRAME)
+          else $error("port_admission: source switch with a frame presented or under way");
     end
   end
 `endif

@@ -55,8 +55,13 @@ module wicket_tu_core (
   output logic              bridge_siwu_n,
 
   // STATUS
+  input  logic              system_locked,     // PLL LOCK outputs, asynchronous
+  input  logic              bridge_locked,
+  input  logic              bridge_clock_absent, // clock watch, sram_clk
   output logic [1:0]        port_up,
-  output logic              ring_full
+  output logic              ring_full,
+  output logic              led_sram_test_failed, // reg_clk
+  output logic [1:0]        led_source_selected   // reg_clk
 );
 
   // EPOCH
@@ -94,6 +99,8 @@ module wicket_tu_core (
   logic [1:0]             status_aligned;
   logic [1:0]             status_locked;
   logic [1:0]             train_timeout;
+  logic [1:0][15:0][23:0] rx_lane_figures;      // rx_clk, last aligned training
+  logic [1:0]             rx_figures_toggle;
 
   for (genvar p = 0; p < 2; p++) begin : gen_rx
     rx_port rx_port (
@@ -114,6 +121,8 @@ module wicket_tu_core (
       .status_aligned    (status_aligned[p]),
       .status_locked     (status_locked[p]),
       .train_timeout     (train_timeout[p]),
+      .lane_figures      (rx_lane_figures[p]),
+      .figures_toggle    (rx_figures_toggle[p]),
       .pair_valid        (pair_valid[p]),
       .pair_ready        (pair_ready[p]),
       .pair_data         (pair_data[p]),
@@ -144,6 +153,19 @@ module wicket_tu_core (
   logic [1:0][31:0] port_check_errors;
   logic [1:0][31:0] port_link_losses;
   logic [1:0][31:0] port_stall_us;
+  logic [1:0][31:0] port_trainings;
+  logic [1:0][31:0] port_training_failures;
+  logic [1:0][2:0]  port_loss_cause;
+  logic [1:0][2:0]  port_failure_cause;
+  logic [1:0]       cable_clock_present;
+  logic [1:0]       receive_drained;
+  logic [1:0][47:0] port_last_cycle;
+  logic [1:0]       source_mode;          // source selected or in force
+  logic [1:0]       source_held;
+  logic [1:0][31:0] port_source_held;
+  logic [1:0]       source_frame;
+  logic [1:0][47:0] source_frame_cycle;
+  logic             sram_test_running_core; // both ports held down, see PAGE RING
 
   sync_2ff #(
     .WIDTH       (2),
@@ -159,6 +181,8 @@ module wicket_tu_core (
     .core_clk           (core_clk),
     .core_reset         (core_reset),
     .port_enable        (port_enable),
+    .source_mode        (source_mode),
+    .sram_test_running  (sram_test_running_core),
     .rx_clock_probe     (rx_clock_probe),
     .symbol_toggle      (symbol_toggle),
     .check_fail_toggle  (check_fail_toggle),
@@ -169,8 +193,11 @@ module wicket_tu_core (
     .frame_committed    (frame_committed),
     .last_commit_cycle  (last_commit_cycle),
     .level              (level),
+    .source_frame       (source_frame),
+    .source_held        (source_held),
     .credit             (credit),
     .link               (link),
+    .receive_drained    (receive_drained),
     .event_valid        (link_event_valid),
     .event_ready        (link_event_ready),
     .event_port         (link_event_port),
@@ -183,8 +210,39 @@ module wicket_tu_core (
     .frames             (port_frames),
     .check_errors       (port_check_errors),
     .link_losses        (port_link_losses),
-    .stall_microseconds (port_stall_us)
+    .stall_microseconds (port_stall_us),
+    .source_held_cycles (port_source_held),
+    .trainings          (port_trainings),
+    .training_failures  (port_training_failures),
+    .loss_cause         (port_loss_cause),
+    .failure_cause      (port_failure_cause),
+    .clock_present      (cable_clock_present)
   );
+
+  // LAST FRAME CYCLE
+  // The newer of the last committed cable frame and the last source frame
+  // taken. Like the skid buffer's own, it survives a core reset.
+  logic [1:0]       source_newest;
+  logic [1:0][47:0] source_last_cycle;
+
+  always_ff @(posedge core_clk or posedge core_fifo_reset)
+    if (core_fifo_reset)
+      source_newest <= '0;
+    else
+      for (int p = 0; p < 2; p++)
+        if (frame_committed[p])
+          source_newest[p] <= 1'b0;
+        else if (source_frame[p])
+          source_newest[p] <= 1'b1;
+
+  always_ff @(posedge core_clk)
+    for (int p = 0; p < 2; p++)
+      if (source_frame[p])
+        source_last_cycle[p] <= source_frame_cycle[p];
+
+  always_comb
+    for (int p = 0; p < 2; p++)
+      port_last_cycle[p] = source_newest[p] ? source_last_cycle[p] : last_commit_cycle[p];
 
   // FLUSH REQUESTS
   // A request reaches both ports at once; it is complete when both ports
@@ -297,6 +355,33 @@ module wicket_tu_core (
     .synced (mask_acknowledge_reg)
   );
 
+  // PATTERN SOURCES
+  // The select crosses like the mask selection. The configuration is
+  // captured at the switch, and the register file refuses to change it
+  // while the select is busy or the source selected, so it is quasi-static.
+  logic [1:0]       source_select_reg;
+  logic [1:0][2:0]  source_profile;
+  logic [1:0][3:0]  source_count;
+  logic [1:0][31:0] source_seed;
+  logic [1:0][15:0] source_divider;
+  logic [1:0][47:0] source_base;
+  logic [1:0]       source_selection;
+  logic [1:0]       source_acknowledge;
+  logic [1:0]       port_idle;
+
+  sync_2ff #(
+    .WIDTH (2)
+  ) source_selection_sync (
+    .clk    (core_clk),
+    .reset  (core_fifo_reset),
+    .data   (source_select_reg),
+    .synced (source_selection)
+  );
+
+  // The link monitor sees the port disabled from the select onwards, so
+  // that the receiver is in reset and the skid buffer empties for the switch
+  assign source_mode = source_selection | source_acknowledge;
+
   for (genvar p = 0; p < 2; p++) begin : gen_coder
     coder_port #(
       .PORT (1'(p))
@@ -311,6 +396,19 @@ module wicket_tu_core (
       .pair_index         (pair_index[p]),
       .frame_cycle        (frame_cycle[p]),
       .frame_gap          (frame_gap[p]),
+      .level              (level[p]),
+      .receive_drained    (receive_drained[p]),
+      .source_selection   (source_selection[p]),
+      .source_acknowledge (source_acknowledge[p]),
+      .source_seed        (source_seed[p]),
+      .source_profile     (source_profile[p]),
+      .source_count       (source_count[p]),
+      .source_divider     (source_divider[p]),
+      .source_base        (source_base[p]),
+      .source_held        (source_held[p]),
+      .source_frame       (source_frame[p]),
+      .source_frame_cycle (source_frame_cycle[p]),
+      .port_idle          (port_idle[p]),
       .flush_request      (flush_request),
       .flush_frames_due   (flush_frames_due[p]),
       .flush_busy         (flush_busy[p]),
@@ -344,6 +442,33 @@ module wicket_tu_core (
       .half_full_crossed  (half_full_crossed[2*p +: 2])
     );
   end
+
+  // QUIET CORE
+  // For the SRAM test start. Both ports down and drained, neither in source
+  // mode, both admissions idle and every other half free for 64 cycles. A
+  // visit's close may reach other_half_free 31 cycles after its issue
+  // (bundle at 15, close within 16 more), which 32 cycles would only just
+  // cover, so we wait 64.
+  logic       ports_idle;
+  logic       halves_free;
+  logic [5:0] quiet_cycles;
+  logic       core_quiet;
+
+  always_ff @(posedge core_clk or posedge core_reset)
+    if (core_reset) begin
+      ports_idle   <= 1'b0;
+      halves_free  <= 1'b0;
+      quiet_cycles <= '0;
+      core_quiet   <= 1'b0;
+    end else begin
+      ports_idle   <= &port_idle && &receive_drained && source_mode == '0;
+      halves_free  <= &other_half_free;
+      if (!(ports_idle && halves_free))
+        quiet_cycles <= '0;
+      else if (quiet_cycles != '1)
+        quiet_cycles <= quiet_cycles + 6'd1;
+      core_quiet <= ports_idle && halves_free && quiet_cycles == '1;
+    end
 
   // EVENTS
   // Link events first, then each port's FLUSH_DONE, one at a time into the
@@ -401,6 +526,7 @@ module wicket_tu_core (
   logic [31:0] page_data;
   logic        page_last;
   logic        ring_slot_free;
+  logic        reader_idle;
 
   page_stager page_stager (
     .core_clk           (core_clk),
@@ -431,7 +557,8 @@ module wicket_tu_core (
     .page_word_index    (page_word_index),
     .page_data          (page_data),
     .page_last          (page_last),
-    .ring_slot_free     (ring_slot_free)
+    .ring_slot_free     (ring_slot_free),
+    .reader_idle        (reader_idle)
   );
 
   // PAGE RING
@@ -450,11 +577,37 @@ module wicket_tu_core (
   logic [31:0] ring_acknowledged;
   logic [31:0] ring_level;
   logic        ring_empty;
+  logic        sram_test_start;
+  logic [1:0]  sram_test_background;
+  logic [20:0] sram_test_words;
+  logic        sram_test_busy;
+  logic        sram_test_passed;
+  logic        sram_test_failed;
+  logic        sram_test_aborted;
+  logic        sram_test_refused;
+  logic [7:0]  sram_test_answers;
+  logic [1:0]  sram_test_tested_background;
+  logic [31:0] sram_test_errors;
+  logic        sram_test_device;
+  logic [19:0] sram_test_address;
+  logic [2:0]  sram_test_element;
+  logic [35:0] sram_test_expected;
+  logic [35:0] sram_test_read;
+  logic        sram_test_running;      // sram_clk level
+
+  // Only the all-domain reset clears it, so a core reset keeps the ports down
+  sync_2ff sram_test_running_sync (
+    .clk    (core_clk),
+    .reset  (core_fifo_reset),
+    .data   (sram_test_running),
+    .synced (sram_test_running_core)
+  );
 
   page_ring page_ring (
     .sram_clk            (sram_clk),
     .sram_reset          (sram_reset),
     .flush_reset         (reader_reset),
+    .all_reset           (reg_mask_reset),
     .page_valid          (page_valid),
     .page_ready          (page_ready),
     .page_word_index     (page_word_index),
@@ -479,6 +632,25 @@ module wicket_tu_core (
     .ring_level          (ring_level),
     .ring_full           (ring_full),
     .ring_empty          (ring_empty),
+    .core_quiet                  (core_quiet),
+    .flush_idle                  (reader_idle),
+    .sram_test_running           (sram_test_running),
+    .sram_test_start             (sram_test_start),
+    .sram_test_background        (sram_test_background),
+    .sram_test_words             (sram_test_words),
+    .sram_test_busy              (sram_test_busy),
+    .sram_test_passed            (sram_test_passed),
+    .sram_test_failed            (sram_test_failed),
+    .sram_test_aborted           (sram_test_aborted),
+    .sram_test_refused           (sram_test_refused),
+    .sram_test_answers           (sram_test_answers),
+    .sram_test_tested_background (sram_test_tested_background),
+    .sram_test_errors            (sram_test_errors),
+    .sram_test_device            (sram_test_device),
+    .sram_test_address           (sram_test_address),
+    .sram_test_element           (sram_test_element),
+    .sram_test_expected          (sram_test_expected),
+    .sram_test_read              (sram_test_read),
     .sram0_address       (sram_address[0]),
     .sram0_adv_ld        (sram_adv_ld[0]),
     .sram0_cen_n         (sram_cen_n[0]),
@@ -512,7 +684,7 @@ module wicket_tu_core (
   // STATUS SNAPSHOT
   // The core's status crosses to reg_clk as one word through a handshake
   // that repeats for as long as both sides are out of reset.
-  localparam int STATUS_WIDTH = 2 + 2 + 4 * 64 + 96 + 8;
+  localparam int STATUS_WIDTH = 2 + 2 + 4 * 64 + 96 + 8 + 2 * 64 + 2 * 6 + 2 + 64;
 
   logic                    status_ready;
   logic                    status_valid_reg;
@@ -522,7 +694,9 @@ module wicket_tu_core (
   logic                    status_reset_reg;
 
   assign status_core = {port_up, port_training, port_frames, port_check_errors,
-                        port_link_losses, port_stall_us, last_commit_cycle, epoch};
+                        port_link_losses, port_stall_us, port_last_cycle, epoch,
+                        port_trainings, port_training_failures, port_loss_cause,
+                        port_failure_cause, cable_clock_present, port_source_held};
 
   handshake_sync #(
     .WIDTH (STATUS_WIDTH)
@@ -552,9 +726,17 @@ module wicket_tu_core (
   logic [1:0][31:0] reg_port_stall_us;
   logic [1:0][47:0] reg_port_last_cycle;
   logic [7:0]       reg_epoch;
+  logic [1:0][31:0] reg_port_trainings;
+  logic [1:0][31:0] reg_port_training_failures;
+  logic [1:0][2:0]  reg_port_loss_cause;
+  logic [1:0][2:0]  reg_port_failure_cause;
+  logic [1:0]       reg_cable_clock_present;
+  logic [1:0][31:0] reg_port_source_held;
 
   assign {reg_port_up, reg_port_training, reg_port_frames, reg_port_check_errors,
-          reg_port_link_losses, reg_port_stall_us, reg_port_last_cycle, reg_epoch} = status_held;
+          reg_port_link_losses, reg_port_stall_us, reg_port_last_cycle, reg_epoch,
+          reg_port_trainings, reg_port_training_failures, reg_port_loss_cause,
+          reg_port_failure_cause, reg_cable_clock_present, reg_port_source_held} = status_held;
 
   // UPLOAD, BRIDGE AND REGISTERS
 
@@ -564,6 +746,54 @@ module wicket_tu_core (
   logic [15:0] dropped_command_words;
   logic        command_lost;
   logic        order_error;
+  logic        bridge_pll_probe;
+
+  // Clock status and lane figures
+  logic                   system_pll_locked;
+  logic                   deskew_pll_locked;
+  logic                   bridge_clock_present;
+  logic                   frequency_valid;
+  logic [1:0][31:0]       cable_frequency;
+  logic [31:0]            bridge_frequency;
+  logic [1:0][15:0][31:0] reg_lane_figures;
+
+  clock_status clock_status (
+    .reg_clk              (reg_clk),
+    .reg_reset            (reg_reset),
+    .system_locked        (system_locked),
+    .bridge_locked        (bridge_locked),
+    .bridge_clock_absent  (bridge_clock_absent),
+    .rx_clock_probe       (rx_clock_probe),
+    .bridge_clock_probe   (bridge_pll_probe),
+    .system_pll_locked    (system_pll_locked),
+    .deskew_pll_locked    (deskew_pll_locked),
+    .bridge_clock_present (bridge_clock_present),
+    .frequency_valid      (frequency_valid),
+    .cable_frequency      (cable_frequency),
+    .bridge_frequency     (bridge_frequency)
+  );
+
+  lane_figure_copy lane_figure_copy (
+    .reg_clk        (reg_clk),
+    .reg_reset      (reg_reset),
+    .figures_toggle (rx_figures_toggle),
+    .figures_held   (rx_lane_figures),
+    .lane_figures   (reg_lane_figures)
+  );
+
+  // Pattern sources
+  // The acknowledge's synchroniser takes the all-domain reset only, like the
+  // mask acknowledge, so select busy carries on through a reg reset.
+  logic [1:0]       source_acknowledge_reg;
+
+  sync_2ff #(
+    .WIDTH (2)
+  ) source_acknowledge_sync (
+    .clk    (reg_clk),
+    .reset  (reg_mask_reset),
+    .data   (source_acknowledge),
+    .synced (source_acknowledge_reg)
+  );
 
   upload_unit upload_unit (
     .bridge_clk            (bridge_clk),
@@ -622,9 +852,48 @@ module wicket_tu_core (
     .mask_write_word       (mask_write_word),
     .mask_write_data       (mask_write_data),
     .mask_acknowledge      (mask_acknowledge_reg),
+    .port_trainings        (reg_port_trainings),
+    .port_training_failures (reg_port_training_failures),
+    .port_loss_cause       (reg_port_loss_cause),
+    .port_failure_cause    (reg_port_failure_cause),
+    .port_source_held      (reg_port_source_held),
+    .cable_clock_present   (reg_cable_clock_present),
+    .system_pll_locked     (system_pll_locked),
+    .deskew_pll_locked     (deskew_pll_locked),
+    .bridge_clock_present  (bridge_clock_present),
+    .frequency_valid       (frequency_valid),
+    .cable_frequency       (cable_frequency),
+    .bridge_frequency      (bridge_frequency),
+    .lane_figures          (reg_lane_figures),
+    .source_select         (source_select_reg),
+    .source_profile        (source_profile),
+    .source_count          (source_count),
+    .source_seed           (source_seed),
+    .source_divider        (source_divider),
+    .source_base           (source_base),
+    .source_acknowledge    (source_acknowledge_reg),
+    .sram_test_start       (sram_test_start),
+    .sram_test_background  (sram_test_background),
+    .sram_test_words       (sram_test_words),
+    .sram_result_answers   (sram_test_answers),
+    .sram_result_refused   (sram_test_refused),
+    .sram_result_busy      (sram_test_busy),
+    .sram_result_passed    (sram_test_passed),
+    .sram_result_failed    (sram_test_failed),
+    .sram_result_aborted   (sram_test_aborted),
+    .sram_result_background (sram_test_tested_background),
+    .sram_result_errors    (sram_test_errors),
+    .sram_result_device    (sram_test_device),
+    .sram_result_address   (sram_test_address),
+    .sram_result_element   (sram_test_element),
+    .sram_result_expected  (sram_test_expected),
+    .sram_result_read      (sram_test_read),
+    .sram_test_failed      (led_sram_test_failed),
+    .source_selected       (led_source_selected),
     .dropped_command_words (dropped_command_words),
     .command_lost          (command_lost),
-    .order_error           (order_error)
+    .order_error           (order_error),
+    .bridge_pll_probe      (bridge_pll_probe)
   );
 
 endmodule

@@ -33,7 +33,11 @@ module cable_receiver #(
   output logic        status_training,
   output logic        status_aligned,
   output logic        status_locked,
-  output logic        train_timeout
+  output logic        train_timeout,
+
+  // LANE FIGURES OF THE LAST ALIGNED TRAINING
+  output logic [15:0][23:0] lane_figures,  // rotation, delay bits, tap, eye taps per lane
+  output logic        figures_toggle
 );
 
   localparam logic [15:0] TRAIN         = 16'hF0A6;
@@ -180,6 +184,7 @@ module cable_receiver #(
 
   // CENTRING STEPS
   logic [LANES-1:0][6:0] centre;
+  logic [LANES-1:0][7:0] eye_width;
   logic [LANES-1:0]      step_match;
 
   always_ff @(posedge rx_clk)
@@ -455,8 +460,10 @@ module cable_receiver #(
       eyes_shut <= 1'b0;
     else if (track_valid && track_centre && eye_taps < 8'(MIN_EYE_TAPS))
       eyes_shut <= 1'b1;
-    if (track_valid && track_centre)
-      centre[tracked_lane] <= eye_end - eye_taps[7:1];
+    if (track_valid && track_centre) begin
+      centre[tracked_lane]    <= eye_end - eye_taps[7:1];
+      eye_width[tracked_lane] <= eye_taps;
+    end
   end
 
   // LANE CONTROLS
@@ -514,6 +521,56 @@ module cable_receiver #(
     .fail_event   (fail_event),
     .locked       (status_locked)
   );
+
+  // LANE FIGURES
+  // Every figure of a training sits in a register that holds still from the
+  // centring walk or the delay step until the next scan. The figures and
+  // the load enable are staged one cycle before the holding register in
+  // flops that see the receive reset only as a synchronous clear. A receive
+  // reset that asserts next to the capture can then upset only the stage,
+  // which settles within the cycle, so the holding register takes all of
+  // the new figures or none. The toggle follows one cycle after the load.
+  logic [LANES-1:0][3:0]  deskew_delay;
+  logic                   aligned_start;
+  logic                   figures_capture;   // staged load enable
+  logic [LANES-1:0][23:0] figures_staged;
+  logic                   figures_written;
+
+  always_ff @(posedge rx_clk)
+    for (int i = 0; i < LANES; i++)
+      if (delay_load[i])
+        deskew_delay[i] <= delay_bits;
+
+  always_ff @(posedge rx_clk or posedge link_reset)
+    if (link_reset)
+      aligned_start <= 1'b0;
+    else
+      aligned_start <= state == ALIGNED && !status_aligned;
+
+  /* verilator lint_off SYNCASYNCNET */
+  always_ff @(posedge rx_clk) begin
+    if (link_reset)
+      figures_capture <= 1'b0;
+    else
+      figures_capture <= aligned_start;
+    if (aligned_start)
+      for (int i = 0; i < LANES; i++)
+        figures_staged[i] <= {lane_rotation[i], deskew_delay[i], 1'b0, centre[i], eye_width[i]};
+  end
+  /* verilator lint_on SYNCASYNCNET */
+
+  // Holding register and flag, all-domain reset only
+  always_ff @(posedge rx_clk or posedge toggle_reset)
+    if (toggle_reset) begin
+      figures_written <= 1'b0;
+      figures_toggle  <= 1'b0;
+      lane_figures    <= '0;
+    end else begin
+      figures_written <= figures_capture;
+      figures_toggle  <= figures_toggle ^ figures_written;
+      if (figures_capture)
+        lane_figures <= figures_staged;
+    end
 
   // STATUS
   logic [TIMEOUT_WIDTH-1:0] timeout_count;

@@ -21,6 +21,8 @@ module rx_port (
   output logic         status_aligned,
   output logic         status_locked,
   output logic         train_timeout,
+  output logic [15:0][23:0] lane_figures,
+  output logic         figures_toggle,
 
   // FRAMES, CORE_CLK
   output logic         pair_valid,
@@ -63,7 +65,9 @@ module rx_port (
     .status_training   (status_training),
     .status_aligned    (status_aligned),
     .status_locked     (status_locked),
-    .train_timeout     (train_timeout)
+    .train_timeout     (train_timeout),
+    .lane_figures      (lane_figures),
+    .figures_toggle    (figures_toggle)
   );
 
   skid_buffer skid (

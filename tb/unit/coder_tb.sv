@@ -87,6 +87,22 @@ module coder_tb
     else {register_acknowledge, acknowledge_meta} <= {acknowledge_meta, mask_acknowledge};
   end
 
+  // PATTERN SOURCE
+  // Not selected here, so the skid stream stays in force throughout
+  logic [4:0]  level              = '0;
+  logic        receive_drained    = 1'b1;
+  logic        source_selection   = 1'b0;
+  logic [31:0] source_seed        = '0;
+  logic [2:0]  source_profile     = '0;
+  logic [3:0]  source_count       = '0;
+  logic [15:0] source_divider     = 16'd50;
+  logic [47:0] source_base        = '0;
+  logic        source_acknowledge;
+  logic        source_held;
+  logic        source_frame;
+  logic [47:0] source_frame_cycle;
+  logic        port_idle;
+
   coder_port #(.PORT(PORT)) dut (.*);
 
   assign observed_visit_valid     = dut.visit_valid;

@@ -43,6 +43,17 @@ module link_tb;
   logic [1:0][31:0] check_errors;
   logic [1:0][31:0] link_losses;
   logic [1:0][31:0] stall_microseconds;
+  logic [1:0]       source_mode  = '0;
+  logic [1:0]       source_frame = '0;
+  logic [1:0]       source_held  = '0;
+  logic [1:0][31:0] source_held_cycles;
+  logic             sram_test_running = 1'b0;
+  logic [1:0]       receive_drained;
+  logic [1:0][31:0] trainings;
+  logic [1:0][31:0] training_failures;
+  logic [1:0][2:0]  loss_cause;
+  logic [1:0][2:0]  failure_cause;
+  logic [1:0]       clock_present;
 
   link_control dut (.*);
 
@@ -100,6 +111,7 @@ module link_tb;
   logic [2:0] next_cause [2] = '{3'd0, 3'd0};
   int events_seen [2] = '{0, 0};
   int losses_seen [2] = '{0, 0};
+  logic [2:0] loss_cause_seen [2] = '{3'd0, 3'd0};
   logic [1:0] link_last = '0;
   bit random_ready = 1'b1;
   bit hold_ready   = 1'b0;
@@ -136,8 +148,10 @@ module link_tb;
             fail($sformatf("port %0d: packet payload %h", p, event_payload));
           if (event_kind == EVENT_UP && event_cycle != '0)
             fail($sformatf("port %0d: up event cycle %h", p, event_cycle));
-          if (event_kind == EVENT_DOWN && event_cause != 3'd0)
+          if (event_kind == EVENT_DOWN && event_cause != 3'd0) begin
             losses_seen[p]++;
+            loss_cause_seen[p] = want.cause;
+          end
         end
       end
 
@@ -165,7 +179,15 @@ module link_tb;
   logic [1:0]      credit_last = '0;
   logic [1:0]      up_last     = '0;
   logic [1:0][4:0] level_last  = '0;
-  longint          low_cycles [2] = '{0, 0};
+
+  // Stall time: every 100 cycles of credit low with the cable, and in
+  // source mode every whole 1 us window with a held cycle, timed from the
+  // change of mode
+  longint          stall_expected [2] = '{0, 0};
+  longint          held_expected [2]  = '{0, 0};
+  int              stall_partial [2]  = '{0, 0};
+  bit              held_in_window [2] = '{1'b0, 1'b0};
+  logic [1:0]      mode_seen = '0;
 
   always @(posedge core_clk) begin
     for (int p = 0; p < 2; p++) begin
@@ -183,14 +205,88 @@ module link_tb;
           fail($sformatf("port %0d: credit high without link-status", p));
         if (link[p] && rx_reset[p])
           fail($sformatf("port %0d: link-status high with the receiver in reset", p));
-        if (!credit[p])
-          low_cycles[p]++;
+        if (source_held[p])
+          held_expected[p]++;
+        if (source_mode[p] != mode_seen[p]) begin
+          stall_partial[p]  = 0;
+          held_in_window[p] = 1'b0;
+        end else if (source_mode[p]) begin
+          held_in_window[p] |= source_held[p];
+          if (++stall_partial[p] == 100) begin
+            stall_partial[p] = 0;
+            if (held_in_window[p])
+              stall_expected[p]++;
+            held_in_window[p] = 1'b0;
+          end
+        end else if (!credit[p]) begin
+          if (++stall_partial[p] == 100) begin
+            stall_partial[p] = 0;
+            stall_expected[p]++;
+          end
+        end
       end
     end
+    mode_seen   = core_reset ? 2'b00 : source_mode;
     credit_last = credit;
     up_last     = port_up;
     level_last  = level;
   end
+
+  // TRAININGS, CLOCK PRESENCE AND THE DRAINED RECEIVER
+  // A training starts when the receive reset is released. It fails when the
+  // reset returns before link-status rose, unless the port was disabled,
+  // and its cause is read from the stand-in: a bad clock, a timeout after
+  // 100 us, or else a check failure.
+  int         trainings_seen [2]     = '{0, 0};
+  int         failures_seen [2]      = '{0, 0};
+  logic [2:0] failure_cause_seen [2] = '{3'd0, 3'd0};
+  realtime    released_at [2];
+  int         reset_run [2]          = '{0, 0};
+  logic [1:0] rx_reset_last          = '1;
+  logic [1:0] link_before            = '0;
+  logic [1:0] unclocked_up           = '0;
+
+  function automatic bit clock_bad_at(input int p);
+    return p == 0 ? side0.clock_mode != side0.CLOCK_NORMAL || side0.garbage
+                  : side1.clock_mode != side1.CLOCK_NORMAL || side1.garbage;
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (core_reset) begin
+      trainings_seen     = '{0, 0};
+      failures_seen      = '{0, 0};
+      failure_cause_seen = '{3'd0, 3'd0};
+      reset_run          = '{0, 0};
+      rx_reset_last      = '1;
+      link_before        = '0;
+      unclocked_up       = '0;
+    end else begin
+      for (int p = 0; p < 2; p++) begin
+        if (rx_reset_last[p] && !rx_reset[p]) begin
+          trainings_seen[p]++;
+          released_at[p] = $realtime;
+        end
+        if (!rx_reset_last[p] && rx_reset[p] && !link_before[p] && port_enable[p] && !source_mode[p]) begin
+          failures_seen[p]++;
+          failure_cause_seen[p] = clock_bad_at(p) ? 3'd1 : $realtime - released_at[p] > 99.0 * US ? 3'd4 : 3'd3;
+        end
+        reset_run[p] = rx_reset[p] ? reset_run[p] + 1 : 0;
+        if (receive_drained[p] && reset_run[p] < 32)
+          fail($sformatf("port %0d: receiver drained after %0d cycles of receive reset", p, reset_run[p]));
+        // The window that takes the port down shows with it for one cycle
+        if (port_up[p] && unclocked_up[p])
+          fail($sformatf("port %0d: up without its clock present", p));
+        unclocked_up[p] = port_up[p] && !clock_present[p];
+      end
+      rx_reset_last = rx_reset;
+      link_before   = link;
+    end
+  end
+
+  task automatic check_clock(input int p, input logic present, input string when);
+    if (clock_present[p] !== present)
+      fail($sformatf("port %0d %s: clock present %b, expected %b", p, when, clock_present[p], present));
+  endtask
 
   // Divider reset only under a stopped edge clock and a good receive clock
   always @(posedge clkdiv_reset[0])
@@ -284,6 +380,7 @@ module link_tb;
   // Counter baselines, taken at each core reset
   int commits_base [2];
   int failures_base [2];
+  int source_frames_sent [2] = '{0, 0};
 
   task automatic check_counters(input string when);
     int commits_now [2];
@@ -293,19 +390,37 @@ module link_tb;
     commits_now   = '{side0.commits, side1.commits};
     failures_now  = '{side0.failures, side1.failures};
     for (int p = 0; p < 2; p++) begin
-      if (frames[p] != 32'(commits_now[p] - commits_base[p]))
-        fail($sformatf("port %0d %s: frames %0d, expected %0d", p, when, frames[p], commits_now[p] - commits_base[p]));
+      if (frames[p] != 32'(commits_now[p] - commits_base[p] + source_frames_sent[p]))
+        fail($sformatf("port %0d %s: frames %0d, expected %0d", p, when, frames[p],
+                       commits_now[p] - commits_base[p] + source_frames_sent[p]));
       if (check_errors[p] != 32'(failures_now[p] - failures_base[p]))
         fail($sformatf("port %0d %s: check errors %0d, expected %0d", p, when, check_errors[p],
                        failures_now[p] - failures_base[p]));
       if (link_losses[p] != 32'(losses_seen[p]))
         fail($sformatf("port %0d %s: link losses %0d, expected %0d", p, when, link_losses[p], losses_seen[p]));
-      if (longint'(stall_microseconds[p]) != low_cycles[p] / 100)
-        fail($sformatf("port %0d %s: stall %0d us, expected %0d", p, when, stall_microseconds[p], low_cycles[p] / 100));
+      if (longint'(stall_microseconds[p]) != stall_expected[p])
+        fail($sformatf("port %0d %s: stall %0d us, expected %0d", p, when, stall_microseconds[p], stall_expected[p]));
+      if (longint'(source_held_cycles[p]) != held_expected[p])
+        fail($sformatf("port %0d %s: held source cycles %0d, expected %0d", p, when, source_held_cycles[p],
+                       held_expected[p]));
+      if (trainings[p] != 32'(trainings_seen[p]))
+        fail($sformatf("port %0d %s: trainings %0d, expected %0d", p, when, trainings[p], trainings_seen[p]));
+      if (training_failures[p] != 32'(failures_seen[p]))
+        fail($sformatf("port %0d %s: training failures %0d, expected %0d", p, when, training_failures[p],
+                       failures_seen[p]));
+      if (failure_cause[p] != failure_cause_seen[p])
+        fail($sformatf("port %0d %s: failed training cause %0d, expected %0d", p, when, failure_cause[p],
+                       failure_cause_seen[p]));
+      if (loss_cause[p] != loss_cause_seen[p])
+        fail($sformatf("port %0d %s: loss cause %0d, expected %0d", p, when, loss_cause[p], loss_cause_seen[p]));
     end
     $display("%0.3f us counters %s: frames %0d %0d, check errors %0d %0d, losses %0d %0d, stall us %0d %0d",
              $realtime / US, when, frames[0], frames[1], check_errors[0], check_errors[1],
              link_losses[0], link_losses[1], stall_microseconds[0], stall_microseconds[1]);
+    $display("%0.3f us trainings %0d %0d, failed %0d %0d, causes of loss %0d %0d and failure %0d %0d, held %0d %0d",
+             $realtime / US, trainings[0], trainings[1], training_failures[0], training_failures[1],
+             loss_cause[0], loss_cause[1], failure_cause[0], failure_cause[1], source_held_cycles[0],
+             source_held_cycles[1]);
   endtask
 
   task automatic wait_mid_frame(input int p);
@@ -320,6 +435,9 @@ module link_tb;
   realtime start_time;
   int      frames_before;
   int      first_port;
+  int      trainings_before;
+  int      events_before;
+  logic [31:0] stall_before;
 
   initial begin
     $display("link_tb: start");
@@ -332,7 +450,9 @@ module link_tb;
     event_ready = 1'b1;
     @(posedge core_clk);
     #1;
-    if (event_valid || |credit || |link || rx_reset != 2'b11 || |frames || |check_errors || |link_losses)
+    if (event_valid || |credit || |link || rx_reset != 2'b11 || |frames || |check_errors || |link_losses
+        || |trainings || |training_failures || |loss_cause || |failure_cause || |clock_present
+        || |receive_drained || |source_held_cycles)
       fail("outputs not idle in the first cycle after reset");
 
     // Both ports train and run
@@ -340,6 +460,8 @@ module link_tb;
     wait_up(1);
     cycles(2000);
     check_counters("after the first training");
+    check_clock(0, 1'b1, "running");
+    check_clock(1, 1'b1, "running");
 
     // Credit hysteresis: the core stops reading port 0
     $display("%0.3f us credit hysteresis", $realtime / US);
@@ -392,8 +514,10 @@ module link_tb;
     cycles(5);
     check_cause(1, 1);
     cycles(500);
+    check_clock(1, 1'b0, "with its clock stopped");
     side1.clock_mode = side1.CLOCK_NORMAL;
     wait_up(1);
+    check_clock(1, 1'b1, "with its clock back");
 
     // Chattering clocks; the toggles go on so only the clock window can tell
     next_cause[0] = 3'd1;
@@ -410,6 +534,7 @@ module link_tb;
       if (!rx_reset[0] || port_training[0])
         fail("port 0: training started on a chattering clock");
     end
+    check_clock(0, 1'b0, "on a 10 MHz clock");
     side0.clock_mode = side0.CLOCK_NORMAL;
     side0.garbage    = 1'b0;
     wait_up(0);
@@ -428,6 +553,7 @@ module link_tb;
       if (!rx_reset[1] || port_training[1])
         fail("port 1: training started on a chattering clock");
     end
+    check_clock(1, 1'b0, "on a 400 MHz clock");
     side1.clock_mode = side1.CLOCK_NORMAL;
     side1.garbage    = 1'b0;
     wait_up(1);
@@ -547,6 +673,100 @@ module link_tb;
     drain_events();
     check_counters("after backpressure");
 
+    // Source mode: port 1 is disabled first, as the register file demands,
+    // and then enabled again while its source is in force
+    $display("%0.3f us source mode", $realtime / US);
+    next_cause[1] = 3'd0;
+    @(negedge core_clk) port_enable[1] = 1'b0;
+    wait_until_us(DETECT_LIMIT, LINK, 1, 1'b0, "link-status low");
+    cycles(100);
+    drain_events();
+    check_counters("before the switch to the source");
+    trainings_before = trainings_seen[1];
+    events_before    = events_seen[1];
+
+    // Windows of 100 cycles from the change of mode, held cycles in windows
+    // 0, 2, 3, 4 and 5 and none in 1 and 6
+    @(negedge core_clk) source_mode[1] = 1'b1;
+    @(posedge core_clk);
+    stall_before = stall_microseconds[1];
+    for (int n = 1; n <= 700; n++) begin
+      @(negedge core_clk);
+      port_enable[1]  = n >= 5;
+      source_held[1]  = n == 50 || n == 300 || n == 301 || (n >= 480 && n < 520);
+      source_frame[1] = n == 10 || n == 20 || n == 30;
+      if (source_frame[1])
+        source_frames_sent[1]++;
+      if (!rx_reset[1] || port_training[1] || link[1] || credit[1] || !receive_drained[1])
+        fail($sformatf("port 1: not held disabled in source mode, cycle %0d: receive reset %b, training %b, link %b, credit %b, drained %b",
+                       n, rx_reset[1], port_training[1], link[1], credit[1], receive_drained[1]));
+    end
+    @(negedge core_clk) source_held[1] = 1'b0;
+    source_frame[1] = 1'b0;
+    if (stall_microseconds[1] - stall_before != 32'd5)
+      fail($sformatf("port 1: %0d stalled windows in source mode, expected 5", stall_microseconds[1] - stall_before));
+
+    start_time = $realtime;
+    while ($realtime - start_time < 30.0 * US) begin
+      @(posedge core_clk);
+      if (!rx_reset[1] || port_training[1] || link[1] || credit[1])
+        fail("port 1: trained in source mode");
+    end
+    if (trainings_seen[1] != trainings_before || events_seen[1] != events_before || expected[1].size() != 0)
+      fail("port 1: training or events in source mode");
+    check_counters("in source mode");
+
+    @(negedge core_clk) source_mode[1] = 1'b0;
+    wait_up(1);
+    drain_events();
+    check_counters("after the source");
+
+    // SRAM test: the running level holds both ports down whatever their
+    // enables. Port 1 is disabled first, as the register file demands, and
+    // enabled during the test. Port 0 is still up, so it goes down as on a
+    // disable, with a down event of cause 0 and no loss.
+    $display("%0.3f us SRAM test hold", $realtime / US);
+    next_cause[0] = 3'd0;
+    next_cause[1] = 3'd0;
+    @(negedge core_clk) port_enable[1] = 1'b0;
+    wait_until_us(DETECT_LIMIT, LINK, 1, 1'b0, "link-status low");
+    cycles(100);
+    drain_events();
+    check_counters("before the SRAM test");
+    trainings_before = trainings_seen[0] + trainings_seen[1];
+    events_before    = events_seen[0] + events_seen[1];
+
+    @(negedge core_clk) sram_test_running = 1'b1;
+    fault_time = $realtime;
+    detect("SRAM test running", 0, fault_time, 0, 1'b1, 50_000.0);
+    cycles(5);
+    drain_events();
+    if (events_seen[0] + events_seen[1] != events_before + 1)
+      fail($sformatf("%0d events as the SRAM test started, expected port 0's down event alone",
+                     events_seen[0] + events_seen[1] - events_before));
+    events_before = events_seen[0] + events_seen[1];
+    start_time = $realtime;
+    while ($realtime - start_time < 40.0 * US) begin
+      @(negedge core_clk);
+      if ($realtime - start_time > 10.0 * US)
+        port_enable[1] = 1'b1;
+      for (int p = 0; p < 2; p++)
+        if (!rx_reset[p] || port_training[p] || link[p] || credit[p]
+            || (!receive_drained[p] && $realtime - fault_time > 0.5 * US))
+          fail($sformatf("port %0d: not held down by the SRAM test: receive reset %b, training %b, link %b, credit %b, drained %b",
+                         p, rx_reset[p], port_training[p], link[p], credit[p], receive_drained[p]));
+    end
+    if (trainings_seen[0] + trainings_seen[1] != trainings_before || events_seen[0] + events_seen[1] != events_before
+        || expected[0].size() != 0 || expected[1].size() != 0)
+      fail("training or events while the SRAM test runs");
+    check_counters("during the SRAM test");
+
+    @(negedge core_clk) sram_test_running = 1'b0;
+    wait_up(0);
+    wait_up(1);
+    drain_events();
+    check_counters("after the SRAM test");
+
     // Core reset alone in mid-traffic
     $display("%0.3f us core reset", $realtime / US);
     wait_mid_frame(1);
@@ -556,8 +776,13 @@ module link_tb;
     if (|link || |credit || rx_reset != 2'b11 || event_valid)
       fail("link, credit or events not dropped at once by the core reset");
     cycles(4);
-    losses_seen   = '{0, 0};
-    low_cycles    = '{0, 0};
+    losses_seen        = '{0, 0};
+    loss_cause_seen    = '{3'd0, 3'd0};
+    stall_expected     = '{0, 0};
+    held_expected      = '{0, 0};
+    stall_partial      = '{0, 0};
+    held_in_window     = '{1'b0, 1'b0};
+    source_frames_sent = '{0, 0};
     @(negedge core_clk) core_reset = 1'b0;
     commits_base  = '{side0.commits, side1.commits};
     failures_base = '{side0.failures, side1.failures};
@@ -566,7 +791,8 @@ module link_tb;
     @(posedge core_clk);
     #1;
     if (event_valid || |credit || |link || rx_reset != 2'b11 || |frames || |check_errors || |link_losses
-        || |stall_microseconds)
+        || |stall_microseconds || |trainings || |training_failures || |loss_cause || |failure_cause
+        || |clock_present || |receive_drained || |source_held_cycles)
       fail("outputs not idle in the first cycle after the core reset");
     hold_ready = 1'b0;
     wait_up(0);

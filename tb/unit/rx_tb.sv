@@ -51,6 +51,8 @@ module rx_tb;
   logic [47:0]  last_commit_cycle;
   logic         flush_mark      = 1'b0;
   logic         flush_frames_due;
+  logic [15:0][23:0] lane_figures;
+  logic         figures_toggle;
 
   rx_port dut (.*);
 
@@ -175,6 +177,148 @@ module rx_tb;
     lane_data <= sampled;
   end
 
+  // LANE FIGURES
+  // At every alignment the lane model works out what the receiver must
+  // report: each lane's widest stable run over the 128 taps and its centre,
+  // and bit delays that line the lanes up at the taps chosen. The holding
+  // register must show them two cycles after status_aligned is seen and the
+  // toggle must follow one cycle later, never at another time. A receive
+  // reset near the capture may cancel the load, and then the register must
+  // keep the last figures whole and the toggle must stay.
+  logic [15:0][23:0] figures_seen;
+  logic              toggle_seen;
+  logic              figure_aligned_last = 1'b0;
+  logic [15:0][23:0] figures_expected;
+  logic [15:0][23:0] figures_before;
+  int                figure_age = -1;
+  int                figure_checks = 0;
+  bit                figures_started = 0;
+  bit                figure_reset_seen = 0;
+  int                figures_kept = 0;
+
+  // The lane placement and delay lines at the alignment, since a receive
+  // reset before the check places the lanes again
+  int align_base;
+  int align_skew [16];
+  int align_tap [16];
+
+  function automatic int lane_bits(input int lane, input int lane_tap);
+    return (align_base + align_skew[lane] + TAP_PS * lane_tap) / UI_PS;
+  endfunction
+
+  function automatic bit tap_stable(input int lane, input int lane_tap);
+    int phase;
+    phase = (base_ps + skew_ps[lane] + TAP_PS * lane_tap) % UI_PS;
+    return phase >= JITTER_PS && phase <= UI_PS - JITTER_PS;
+  endfunction
+
+  task automatic expect_figures();
+    align_base = base_ps;
+    align_skew = skew_ps;
+    align_tap  = tap;
+    for (int i = 0; i < 16; i++) begin
+      int run;
+      int widest;
+      int widest_end;
+      run = 0;
+      widest = 0;
+      widest_end = 0;
+      for (int t = 0; t < 128; t++) begin
+        run = tap_stable(i, t) ? run + 1 : 0;
+        if (run > widest) begin
+          widest     = run;
+          widest_end = t;
+        end
+      end
+      figures_expected[i][7:0]   = 8'(widest);
+      figures_expected[i][14:8]  = 7'(widest_end - widest / 2);
+      figures_expected[i][15]    = 1'b0;
+      figures_expected[i][19:16] = trained_delay[i];
+      figures_expected[i][23:20] = 4'h0;
+    end
+  endtask
+
+  // The rotation is not predicted from the model, only its relation to the
+  // bit delays: a lane one bit later sees a rotation one lower, and the
+  // fabric delay keeps the rotation's bit slip.
+  task automatic check_figures();
+    int total;
+    int rotation_sum;
+    int delay_least;
+    total        = -1;
+    rotation_sum = -1;
+    delay_least  = 16;
+    for (int i = 0; i < 16; i++) begin
+      int bits;
+      int delay;
+      int rotation;
+      bits     = lane_bits(i, int'(lane_figures[i][14:8]));
+      delay    = int'(lane_figures[i][19:16]);
+      rotation = int'(lane_figures[i][23:20]);
+      if (lane_figures[i][7:0] != figures_expected[i][7:0])
+        fail($sformatf("lane %0d eye width %0d taps, the model's widest run is %0d", i,
+                       lane_figures[i][7:0], figures_expected[i][7:0]));
+      if (lane_figures[i][14:8] != figures_expected[i][14:8] || int'(lane_figures[i][14:8]) != align_tap[i])
+        fail($sformatf("lane %0d tap %0d, the model's centre is %0d and its delay line is at %0d", i,
+                       lane_figures[i][14:8], figures_expected[i][14:8], align_tap[i]));
+      if (lane_figures[i][15] != 1'b0)
+        fail($sformatf("lane %0d figure bit 15 set", i));
+      if (lane_figures[i][19:16] != figures_expected[i][19:16])
+        fail($sformatf("lane %0d deskew delay %0d bits, the lane is set to %0d", i,
+                       lane_figures[i][19:16], figures_expected[i][19:16]));
+      if (total >= 0 && bits + delay != total)
+        fail($sformatf("lane %0d deskew delay %0d bits with %0d bits on the cable, other lanes total %0d",
+                       i, delay, bits, total));
+      if (rotation_sum >= 0 && (rotation + bits) % 16 != rotation_sum)
+        fail($sformatf("lane %0d rotation %0d with %0d bits on the cable, other lanes sum to %0d mod 16",
+                       i, rotation, bits, rotation_sum));
+      if (rotation % 4 != delay % 4)
+        fail($sformatf("lane %0d rotation %0d does not match its deskew delay %0d in the bit slip", i,
+                       rotation, delay));
+      total        = bits + delay;
+      rotation_sum = (rotation + bits) % 16;
+      delay_least  = delay < delay_least ? delay : delay_least;
+    end
+    if (delay_least > 3)
+      fail($sformatf("the latest lane is delayed %0d bits, more than its bit slip", delay_least));
+  endtask
+
+  always @(posedge rx_clk) begin
+    if (status_aligned && !figure_aligned_last) begin
+      if (figure_age >= 0)
+        fail("alignment before the last one's figures were out");
+      expect_figures();
+      figure_age        = 0;
+      figures_before    = lane_figures;
+      figure_reset_seen = 0;
+    end else if (figure_age >= 0) begin
+      figure_age++;
+    end
+    if (figure_age >= 0 && rx_reset)
+      figure_reset_seen = 1;
+    if (figures_started && lane_figures != figures_seen && figure_age != 2)
+      fail($sformatf("lane figures changed %0d cycles after an alignment", figure_age));
+    if (figures_started && figures_toggle != toggle_seen && figure_age != 3)
+      fail($sformatf("figure toggle changed %0d cycles after an alignment", figure_age));
+    if (figure_age == 3) begin
+      if (figures_toggle != toggle_seen) begin
+        figure_checks++;
+        check_figures();
+      end else if (!figure_reset_seen) begin
+        fail("figure toggle did not follow the lane figures");
+      end else if (lane_figures != figures_before) begin
+        fail("lane figures neither old nor new after a receive reset at the capture");
+      end else begin
+        figures_kept++;
+      end
+      figure_age = -1;
+    end
+    figures_seen        = lane_figures;
+    toggle_seen         = figures_toggle;
+    figures_started     = !rx_fifo_reset;
+    figure_aligned_last = status_aligned;
+  end
+
   // LINK MONITOR STAND-IN
   // Brings the link up a while after alignment and resets the receiver on
   // a check failure, a training timeout or a pulled cable.
@@ -191,6 +335,12 @@ module rx_tb;
   int     timeouts = 0;
   longint reset_times [$];
   bit     reset_replace = 1;
+  int     capture_reset_age = -1;    // reset the next alignment this many cycles after it is seen
+  int     capture_age = -1;
+  logic   capture_aligned_last = 1'b0;
+  logic   receiver_aligned;
+
+  assign receiver_aligned = dut.receiver.state == dut.receiver.ALIGNED;
 
   // One training pass takes about 4,400 cycles; a longer one means a retry.
   int     training_cycles = 0;
@@ -224,6 +374,19 @@ module rx_tb;
     if (train_timeout && !rx_reset) begin
       timeouts++;
       start = 1;
+    end
+    // Counted from the receiver's first cycle in its aligned state, one
+    // cycle ahead of status_aligned, so that age 0 is two cycles before
+    // the holding register's load
+    if (capture_reset_age >= 0 && receiver_aligned && !capture_aligned_last)
+      capture_age = 0;
+    else if (capture_age >= 0)
+      capture_age++;
+    capture_aligned_last = receiver_aligned;
+    if (capture_age >= 0 && capture_age == capture_reset_age) begin
+      capture_age       = -1;
+      capture_reset_age = -1;
+      start             = 1;
     end
     if (start && !rx_reset) begin
       pull_request = 0;
@@ -498,6 +661,8 @@ module rx_tb;
   initial begin
     int resets_before;
     int timeouts_before;
+    int capture_loads;
+    int capture_kept;
     place_lanes();
 
     // Power-up: both FIFO resets together, then the link comes up
@@ -559,6 +724,33 @@ module rx_tb;
     $display("%0t link up after the stuck lane", $time);
     wait_frames(30);
 
+    // Receive reset swept from two cycles before the capture of the lane
+    // figures to two after it. Each load is whole or cancelled whole, and
+    // the sweep must see both.
+    capture_loads = 0;
+    capture_kept  = 0;
+    for (int age = 0; age <= 4; age++) begin
+      logic toggle_before;
+      toggle_before     = figures_toggle;
+      capture_reset_age = age;
+      pull_request      = 1;
+      while (capture_reset_age >= 0)
+        @(posedge rx_clk);
+      wait_rx(10);
+      if (figures_toggle != toggle_before) begin
+        capture_loads++;
+        $display("%0t receive reset %0d cycles into the aligned state: lane figures loaded", $time, age);
+      end else begin
+        capture_kept++;
+        $display("%0t receive reset %0d cycles into the aligned state: lane figures kept", $time, age);
+      end
+      wait_link();
+      wait_frames(10);
+    end
+    if (capture_kept == 0 || capture_loads == 0)
+      fail($sformatf("the receive reset sweep kept the figures %0d times and loaded them %0d times",
+                     capture_kept, capture_loads));
+
     // Core reset in mid-frame: the frame is read again from its first pair
     while (!(pair_valid && pair_index == 5'd12))
       @(posedge core_clk);
@@ -607,8 +799,11 @@ module rx_tb;
       fail($sformatf("only %0d level and %0d stream checks ran", level_checks, stream_checks));
     if (timeouts != 1)
       fail($sformatf("%0d training timeouts where only the stuck lane's was due", timeouts));
+    if (figure_checks < 5)
+      fail($sformatf("lane figures checked after only %0d trainings", figure_checks));
     if (marks < 10 || due_cycles < 100)
       fail($sformatf("only %0d flush marks and %0d cycles with a frame due", marks, due_cycles));
+    $display("rx_tb: lane figures checked after %0d trainings", figure_checks);
     $display("rx_tb: %0d flush marks, %0d cycles with a frame due, %0d mark checks", marks, due_cycles, mark_checks);
 
     $display("rx_tb: %0d frames sent, %0d read, %0d gaps, %0d resets, %0d check failures, %0d timeouts, max level %0d, longest training %0d cycles, %0d level and %0d stream checks",

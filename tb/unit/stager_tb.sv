@@ -53,6 +53,7 @@ module stager_tb;
   logic [31:0]           page_data;
   logic                  page_last;
   logic                  ring_slot_free = 1'b0;
+  logic                  reader_idle;
 
   page_stager dut (.*);
 
@@ -385,14 +386,24 @@ module stager_tb;
   int        last_index = 255;
   bit        word0_seen = 1'b0;
 
+  // Every page is queued by an event, so one that starts with no event since
+  // the reader reported idle was queued while it did
+  bit        idle_since_event = 1'b0;
+
   always @(posedge sram_clk) begin
     if (reader_reset) begin
       if (page_valid) fail("page word presented while the reader is in reset");
-      collect_count = 0;
-      last_index    = 255;
-      word0_seen    = 1'b0;
+      if (reader_idle) fail("flush reader idle in reset");
+      collect_count    = 0;
+      last_index       = 255;
+      word0_seen       = 1'b0;
+      idle_since_event = 1'b0;
     end else begin
+      if (reader_idle && page_valid) fail("flush reader idle with a page word presented");
+      if (reader_idle) idle_since_event = 1'b1;
+      if (dut.reader.event_valid != '0) idle_since_event = 1'b0;
       if (page_valid && page_word_index == 8'd0 && !word0_seen) begin
+        if (idle_since_event) fail("page started with no event since the flush reader reported idle");
         word0_seen = 1'b1;
         check_urgent(page_data);
       end
@@ -572,6 +583,11 @@ module stager_tb;
              pages_checked, mask_rewrites);
 
     drain();
+    fork
+      wait (reader_idle);
+      #1000 fail("flush reader not idle a microsecond after the drain");
+    join_any
+    disable fork;
     $display("%0t drained: %0d closes, %0d pages checked, %0d urgent", $time, closes,
              pages_checked, urgent_pages);
     -> ram_scan;
