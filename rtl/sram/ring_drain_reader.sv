@@ -5,6 +5,8 @@ module ring_drain_reader #(
   input  logic                 clk,
   input  logic                 reset,
   input  logic                 abort,            // bridge reset, synchronised
+  input  logic                 hold,             // no page started
+  output logic                 idle,             // no page in hand, nothing in flight
 
   // POINTERS
   input  logic [31:0]          written,          // W
@@ -51,7 +53,7 @@ module ring_drain_reader #(
   logic        settled;              // the flags below follow number
   logic        behind;               // A is past number
   logic        skip;                 // A is past number + 1
-  logic        waiting;              // number != W
+  logic        waiting;              // number != W and not held
   logic [7:0]  index [2];
   logic [7:0]  remaining [2];
   logic [1:0]  remaining_zero;
@@ -194,7 +196,7 @@ module ring_drain_reader #(
     end else begin
       behind  <= lag[31];
       skip    <= lag[31] && !(&lag);
-      waiting <= (number != written);
+      waiting <= (number != written) && !hold;
     end
 
   assign start_page = (state == IDLE) && settled && !behind && waiting;
@@ -394,5 +396,13 @@ module ring_drain_reader #(
       else if (room >= 12'd48)
         open <= 1'b1;
     end
+
+  // IDLE
+  always_ff @(posedge clk or posedge reset)
+    if (reset)
+      idle <= 1'b0;
+    else
+      idle <= state == IDLE && !start_page && outstanding[0] == '0 && outstanding[1] == '0 &&
+              buffer_valid == '0 && descriptor_valid == '0 && !merging && !page_ended && !page_pushed;
 
 endmodule

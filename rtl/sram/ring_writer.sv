@@ -21,7 +21,8 @@ module ring_writer (
 
   // PAGE COUNT
   output logic        page_busy,         // a page is in progress
-  output logic        page_done          // its last word goes to the controllers this cycle
+  output logic        page_done,         // its last word goes to the controllers this cycle
+  output logic        idle               // no word held, staged or registered
 );
 
   // Each word is held until the next one arrives, so the last word of each
@@ -92,6 +93,7 @@ module ring_writer (
   end
 
   assign take_ready = !reset && !flush_reset && (&write_ready) && (page_busy || slot_free);
+  assign idle       = !main_valid && !spare_valid && !page_busy && write_valid == '0;
   assign accept     = main_valid && take_ready;
   assign page_done  = accept && main_last;
 

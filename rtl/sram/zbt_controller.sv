@@ -14,6 +14,7 @@ module zbt_controller #(
   input  logic                   write_last,       // last word of a page for this SRAM
   output logic                   write_ready,
   output logic                   page_written,     // pulse, a page's last word is on the bus
+  output logic                   idle,             // nothing queued or in flight
 
   // READS
   // Requests wait in a queue of 16, and the reader never has more than 16
@@ -24,6 +25,19 @@ module zbt_controller #(
   output logic                   return_valid,
   output logic [31:0]            return_data,
   output logic                   return_tag,
+
+  // SELF-TEST ACCESS PATH
+  // The engine paces its own accesses with the bus rule. The ring starts a
+  // test only with this controller idle and holds its writer and drain
+  // reader until the test has ended, so the two never issue together, and
+  // the controller's first access after a test comes many cycles after the
+  // engine's last. The checks below cover both.
+  input  logic                   test_hold,
+  input  logic                   access_read,
+  input  logic                   access_write,
+  input  logic [SLOT_BITS+6:0]   access_address,
+  input  logic [35:0]            access_data,
+  output logic                   test_read_valid,  // with sram_read_data
 
   // SRAM I/O CELLS
   output logic [SLOT_BITS+6:0]   sram_address,
@@ -175,6 +189,17 @@ module zbt_controller #(
     end
 
   // COMMANDS
+  logic test_access;
+  logic any_write;
+
+  logic [ADDRESS_BITS-1:0] other_address;
+
+  // The engine's address joins the read queue's ahead of the scheduler's
+  // decision, so the decision still meets one multiplexer before the flop
+  assign test_access   = access_read || access_write;
+  assign any_write     = issue_write || access_write;
+  assign other_address = test_access ? access_address : read_head[ADDRESS_BITS-1:0];
+
   always_ff @(posedge clk or posedge reset)
     if (reset) begin
       sram_address <= '0;
@@ -184,19 +209,19 @@ module zbt_controller #(
       sram_we_n    <= 1'b1;
       sram_bw_n    <= 4'hF;
     end else begin
-      sram_address <= issue_write ? issue_address : read_head[ADDRESS_BITS-1:0];
+      sram_address <= issue_write ? issue_address : other_address;
       sram_adv_ld  <= 1'b0;
       sram_cen_n   <= 1'b0;
-      sram_ce_n    <= !(issue_write || issue_read);
-      sram_we_n    <= !issue_write;
-      sram_bw_n    <= issue_write ? 4'h0 : 4'hF;
+      sram_ce_n    <= !(issue_write || issue_read || test_access);
+      sram_we_n    <= !any_write;
+      sram_bw_n    <= any_write ? 4'h0 : 4'hF;
     end
 
   // WRITE DATA
   // Data reaches the I/O cells two cycles after its command
   logic [1:0]  write_stage_valid;
   logic [1:0]  write_stage_last;
-  logic [31:0] write_stage_data [2];
+  logic [35:0] write_stage_data [2];
 
   always_ff @(posedge clk or posedge reset)
     if (reset) begin
@@ -205,39 +230,81 @@ module zbt_controller #(
       sram_write_drive  <= 1'b0;
       page_written      <= 1'b0;
     end else begin
-      write_stage_valid <= {write_stage_valid[0], issue_write};
+      write_stage_valid <= {write_stage_valid[0], any_write};
       write_stage_last  <= {write_stage_last[0], issue_write && queue_entry[33]};
       sram_write_drive  <= write_stage_valid[1];
       page_written      <= write_stage_last[1];
     end
 
   always_ff @(posedge clk) begin
-    write_stage_data[0] <= queue_entry[31:0];
+    write_stage_data[0] <= access_write ? access_data : {4'h0, queue_entry[31:0]};
     write_stage_data[1] <= write_stage_data[0];
-    sram_write_data     <= {4'h0, write_stage_data[1]};
+    sram_write_data     <= write_stage_data[1];
   end
 
   // READ DATA
   // Output enable covers the two pad cycles around the capture edge
   logic [RETURN_STAGE:0] read_stage;
   logic [RETURN_STAGE:0] tag_stage;
+  logic [RETURN_STAGE:0] test_stage;
 
   always_ff @(posedge clk or posedge reset)
     if (reset) begin
       read_stage   <= '0;
       tag_stage    <= '0;
+      test_stage   <= '0;
       sram_oe_n    <= 1'b1;
       return_valid <= 1'b0;
       return_tag   <= 1'b0;
     end else begin
       read_stage   <= {read_stage[RETURN_STAGE-1:0], issue_read};
       tag_stage    <= {tag_stage[RETURN_STAGE-1:0], issue_read && read_head[ADDRESS_BITS]};
-      sram_oe_n    <= !(read_stage[1] || read_stage[2]);
+      test_stage   <= {test_stage[RETURN_STAGE-1:0], access_read};
+      sram_oe_n    <= !(read_stage[1] || read_stage[2] || test_stage[1] || test_stage[2]);
       return_valid <= read_stage[RETURN_STAGE];
       return_tag   <= tag_stage[RETURN_STAGE];
     end
 
+  // The engine takes its word from the input register in the cycle in
+  // which return_data would
+  assign test_read_valid = test_stage[RETURN_STAGE];
+
   always_ff @(posedge clk)
     return_data <= sram_read_data[31:0];
+
+  // IDLE
+  always_ff @(posedge clk or posedge reset)
+    if (reset)
+      idle <= 1'b0;
+    else
+      idle <= !write_valid && !queue_valid && queue_stored == '0 && write_stage_valid == '0 &&
+              !read_valid && read_stage == '0 && test_stage == '0;
+
+`ifndef SYNTHESIS
+  // The bus rule: a cycle every clock, and an idle cycle between a read
+  // and a write in either order
+  logic command_read;
+  logic command_write;
+
+  always_ff @(posedge clk or posedge reset)
+    if (reset) begin
+      command_read  <= 1'b0;
+      command_write <= 1'b0;
+    end else begin
+      command_read  <= !sram_ce_n && sram_we_n;
+      command_write <= !sram_ce_n && !sram_we_n;
+    end
+
+  always_ff @(posedge clk) begin
+    if (test_access)
+      assert (test_hold) else $error("zbt_controller: self-test access without the hold");
+    if (test_hold)
+      assert (!issue_write && !issue_read) else $error("zbt_controller: own access while the self-test holds the bus");
+    if (!sram_ce_n && !sram_we_n)
+      assert (!command_read) else $error("zbt_controller: write right after a read");
+    if (!sram_ce_n && sram_we_n)
+      assert (!command_write) else $error("zbt_controller: read right after a write");
+  end
+`endif
 
 endmodule

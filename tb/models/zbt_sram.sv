@@ -34,8 +34,107 @@ module zbt_sram #(
   int unwritten_reads     = 0;
 
   // STORAGE
+  // Every word of the device is held, so a memory test over the whole device reads back
+  // exactly what it wrote
   logic [35:0] memory  [1 << ADDRESS_BITS];
   bit          written [1 << ADDRESS_BITS];
+
+  // PLANTED FAULTS
+  // Set from plusargs named after the instance, for example +sram0_stuck_cell=1F00,7,1,
+  // or by the testbench through plant() and clear_faults() between tests:
+  //   stuck_cell=A,B,V     bit B of the cell at address A (hex) always holds V
+  //   short_address=J,K    address lines J and K shorted, both read as their AND
+  //   open_address=J       address line J open, read as 0 by the device
+  //   short_data=I,J       data lines I and J shorted, both carry their AND either way
+  // A short is taken as wired-AND and an open input as low, so the faults are repeatable.
+  // The faults act on the cells and pins of this model only, so a cell that the
+  // address faults never reach keeps what it held.
+  bit                      stuck_on = 1'b0;
+  logic [ADDRESS_BITS-1:0] stuck_address = '0;
+  int                      stuck_bit = 0, stuck_value = 0;
+  int                      short_address [2] = '{-1, -1};
+  int                      open_address = -1;
+  int                      short_data [2] = '{-1, -1};
+
+  function automatic void clear_faults();
+    stuck_on      = 1'b0;
+    short_address = '{-1, -1};
+    open_address  = -1;
+    short_data    = '{-1, -1};
+  endfunction
+
+  function automatic void plant(input string kind, input string text);
+    int first, second, third;
+    if (kind == "stuck_cell") begin
+      if ($sscanf(text, "%h,%d,%d", first, second, third) != 3 || first < 0 || first >= (1 << ADDRESS_BITS)
+          || second < 0 || second > 35 || third < 0 || third > 1)
+        $fatal(1, "%s: stuck_cell=%s, expected address,bit,value", NAME, text);
+      stuck_on      = 1'b1;
+      stuck_address = ADDRESS_BITS'(first);
+      stuck_bit     = second;
+      stuck_value   = third;
+      $display("%s: cell %h bit %0d stuck at %0d", NAME, stuck_address, stuck_bit, stuck_value);
+    end else if (kind == "short_address") begin
+      if ($sscanf(text, "%d,%d", first, second) != 2 || first < 0 || second < 0 || first >= ADDRESS_BITS
+          || second >= ADDRESS_BITS || first == second)
+        $fatal(1, "%s: short_address=%s, expected two address lines", NAME, text);
+      short_address = '{first, second};
+      $display("%s: address lines %0d and %0d shorted", NAME, first, second);
+    end else if (kind == "open_address") begin
+      if ($sscanf(text, "%d", first) != 1 || first < 0 || first >= ADDRESS_BITS)
+        $fatal(1, "%s: open_address=%s, no such address line", NAME, text);
+      open_address = first;
+      $display("%s: address line %0d open", NAME, first);
+    end else if (kind == "short_data") begin
+      if ($sscanf(text, "%d,%d", first, second) != 2 || first < 0 || second < 0 || first > 35 || second > 35
+          || first == second)
+        $fatal(1, "%s: short_data=%s, expected two data lines", NAME, text);
+      short_data = '{first, second};
+      $display("%s: data lines %0d and %0d shorted", NAME, first, second);
+    end else
+      $fatal(1, "%s: no fault named %s", NAME, kind);
+  endfunction
+
+  initial begin
+    string text;
+    if ($value$plusargs({NAME, "_stuck_cell=%s"}, text))
+      plant("stuck_cell", text);
+    if ($value$plusargs({NAME, "_short_address=%s"}, text))
+      plant("short_address", text);
+    if ($value$plusargs({NAME, "_open_address=%s"}, text))
+      plant("open_address", text);
+    if ($value$plusargs({NAME, "_short_data=%s"}, text))
+      plant("short_data", text);
+  end
+
+  // Address of the cells that a command reaches
+  function automatic logic [ADDRESS_BITS-1:0] cell_address(input logic [ADDRESS_BITS-1:0] value);
+    logic both;
+    if (short_address[0] >= 0) begin
+      both = value[short_address[0]] & value[short_address[1]];
+      value[short_address[0]] = both;
+      value[short_address[1]] = both;
+    end
+    if (open_address >= 0)
+      value[open_address] = 1'b0;
+    return value;
+  endfunction
+
+  function automatic logic [35:0] shorted(input logic [35:0] value);
+    logic both;
+    if (short_data[0] >= 0) begin
+      both = value[short_data[0]] & value[short_data[1]];
+      value[short_data[0]] = both;
+      value[short_data[1]] = both;
+    end
+    return value;
+  endfunction
+
+  function automatic logic [35:0] stored(input logic [ADDRESS_BITS-1:0] at, input logic [35:0] value);
+    if (stuck_on && at == stuck_address)
+      value[stuck_bit] = 1'(stuck_value);
+    return value;
+  endfunction
 
   // PIPELINE
   typedef enum logic [1:0] {
@@ -86,6 +185,7 @@ module zbt_sram #(
   logic        drive_on    = 1'b0;
   logic [35:0] drive_value = '0;
   int unsigned drive_serial = 0;
+  int          drive_pending = 0;       // scheduled changes still to come, so that an idle edge can skip its own
 
   function automatic logic [35:0] invalid(input logic [35:0] value);
 `ifdef VERILATOR
@@ -97,10 +197,21 @@ module zbt_sram #(
 
   assign dq = (drive_on && !oe_n) ? drive_value : 36'bz;
 
+  // In cycle mode the outputs change at the clock edge itself. It serves
+  // runs over the whole device behind a cycle-level stand-in for the pin
+  // cells, and leaves the bus timing to the timed runs.
+  bit cycle_mode = 1'b0;
+
   task automatic schedule_output(input bit reading, input logic [35:0] value, input bit known);
     int unsigned serial;
     drive_serial++;
+    if (cycle_mode) begin
+      drive_on    = reading;
+      drive_value = (reading && known) ? value : invalid(value);
+      return;
+    end
     serial = drive_serial;
+    drive_pending++;
     fork
       begin
         if (reading) begin
@@ -127,6 +238,7 @@ module zbt_sram #(
           if (serial == drive_serial)
             drive_on = 1'b0;
         end
+        drive_pending--;
       end
     join_none
   endtask
@@ -139,7 +251,8 @@ module zbt_sram #(
 
   always @(posedge clk) begin
     command_t   next;
-    logic [35:0] value;
+    logic [35:0] value, bus;
+    logic [ADDRESS_BITS-1:0] at;
 
     // Setup of the inputs sampled at this edge
     if (started && $time - last_input_change < setup_ps)
@@ -154,26 +267,29 @@ module zbt_sram #(
           fail("write data setup violated");
         if (!host_drive)
           fail("write data cycle with the bus not driven");
-        value = written[stage[1].address] ? memory[stage[1].address] : 36'b0;
+        at    = cell_address(stage[1].address);
+        bus   = shorted(dq);
+        value = written[at] ? memory[at] : 36'b0;
         for (int lane = 0; lane < 4; lane++)
           if (!stage[1].bw_n[lane]) begin
-            value[8*lane +: 8] = dq[8*lane +: 8];
-            value[32 + lane]   = dq[32 + lane];
+            value[8*lane +: 8] = bus[8*lane +: 8];
+            value[32 + lane]   = bus[32 + lane];
           end
         if ($isunknown(value))
           fail("unknown write data");
-        memory[stage[1].address]  = value;
-        written[stage[1].address] = 1'b1;
+        memory[at]  = stored(at, value);
+        written[at] = 1'b1;
         writes++;
       end
 
       // Read data after the second edge following its address
       if (stage[1].operation == READ) begin
+        at = cell_address(stage[1].address);
         reads++;
-        if (!written[stage[1].address])
+        if (!written[at])
           unwritten_reads++;
-        schedule_output(1'b1, memory[stage[1].address], written[stage[1].address]);
-      end else
+        schedule_output(1'b1, shorted(stored(at, memory[at])), written[at]);
+      end else if (drive_on || drive_pending != 0)
         schedule_output(1'b0, '0, 1'b0);
 
       // New command, or the next address of a linear burst

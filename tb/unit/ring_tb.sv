@@ -39,6 +39,7 @@ module ring_tb;
   end
 
   // DEVICE
+  logic        all_reset    = 1'b1;
   logic        sram_reset   = 1'b1;
   logic        flush_reset  = 1'b1;
   logic        bridge_reset = 1'b1;
@@ -67,6 +68,26 @@ module ring_tb;
   logic        ring_full;
   logic        ring_empty;
 
+  logic        core_quiet           = 1'b1;
+  logic        flush_idle           = 1'b1;
+  logic        sram_test_start      = 1'b0;
+  logic [1:0]  sram_test_background = '0;
+  logic [20:0] sram_test_words      = '0;
+  logic        sram_test_busy;
+  logic        sram_test_passed;
+  logic        sram_test_failed;
+  logic        sram_test_aborted;
+  logic        sram_test_refused;
+  logic [7:0]  sram_test_answers;
+  logic [1:0]  sram_test_tested_background;
+  logic [31:0] sram_test_errors;
+  logic        sram_test_device;
+  logic [19:0] sram_test_address;
+  logic [2:0]  sram_test_element;
+  logic [35:0] sram_test_expected;
+  logic [35:0] sram_test_read;
+  logic        sram_test_running;
+
   logic [19:0] sram_address [2];
   logic        sram_adv_ld [2], sram_cen_n [2], sram_ce_n [2], sram_we_n [2], sram_oe_n [2];
   logic [3:0]  sram_bw_n [2];
@@ -78,6 +99,7 @@ module ring_tb;
     .sram_clk            (sram_clk),
     .sram_reset          (sram_reset),
     .flush_reset         (flush_reset),
+    .all_reset           (all_reset),
     .page_valid          (page_valid),
     .page_ready          (page_ready),
     .page_word_index     (page_word_index),
@@ -102,6 +124,25 @@ module ring_tb;
     .ring_level          (ring_level),
     .ring_full           (ring_full),
     .ring_empty          (ring_empty),
+    .core_quiet                  (core_quiet),
+    .flush_idle                  (flush_idle),
+    .sram_test_start             (sram_test_start),
+    .sram_test_background        (sram_test_background),
+    .sram_test_words             (sram_test_words),
+    .sram_test_busy              (sram_test_busy),
+    .sram_test_passed            (sram_test_passed),
+    .sram_test_failed            (sram_test_failed),
+    .sram_test_aborted           (sram_test_aborted),
+    .sram_test_refused           (sram_test_refused),
+    .sram_test_answers           (sram_test_answers),
+    .sram_test_tested_background (sram_test_tested_background),
+    .sram_test_errors            (sram_test_errors),
+    .sram_test_device            (sram_test_device),
+    .sram_test_address           (sram_test_address),
+    .sram_test_element           (sram_test_element),
+    .sram_test_expected          (sram_test_expected),
+    .sram_test_read              (sram_test_read),
+    .sram_test_running           (sram_test_running),
     .sram0_address       (sram_address[0]),
     .sram0_adv_ld        (sram_adv_ld[0]),
     .sram0_cen_n         (sram_cen_n[0]),
@@ -789,26 +830,524 @@ module ring_tb;
     wait_status(next_number, next_number, next_number, "after the sram reset");
   endtask
 
-  // RUN
-  initial begin
-    set_corner();
+  // SRAM TEST
+  // The testbench stands in for the register file: one start pulse, then
+  // the answer is the next answer count in the reg_clk results. A test
+  // holds the ring for 18 cycles a word and TEST_TAIL more: the start, the
+  // idle cycle after M0 and the way from the last read's command to its
+  // count.
+  localparam int TEST_TAIL = 13;
+
+  int          tests_started = 0;
+  int          test_cycles   = 0;          // accepting edge to finishing edge
+  longint      test_writes [2];
+  longint      test_reads [2];
+  logic [31:0] test_pointers [3];
+  int          held_pages    = 0;          // pages offered while a test ran
+
+  function automatic logic [35:0] test_pattern(input logic [19:0] address, input logic [1:0] kind);
+    case (kind)
+      2'd1:    return address[0] ? 36'hA_AAAA_AAAA : 36'h5_5555_5555;
+      2'd2:    return {address[15:0], address};
+      default: return '0;
+    endcase
+  endfunction
+
+  // The hold as the ring sees it: no slot offered, nothing sent to the
+  // controllers or asked of them, and the pointers as they were
+  always @(posedge sram_clk) begin
+    static int     count = 0;
+    static longint writes_before [2];
+    static longint reads_before [2];
+    if (dut.test_running && !sram_reset) begin
+      if (count == 0) begin
+        tests_started++;
+        writes_before = '{model0.writes, model1.writes};
+        reads_before  = '{model0.reads, model1.reads};
+        test_pointers = '{dut.written, dut.sent, dut.acknowledged};
+      end
+      count++;
+      if (ring_slot_free)
+        fail("ring_slot_free during an SRAM test");
+      if (dut.write_valid != '0 || dut.read_request != '0 || dut.page_done)
+        fail("ring access during an SRAM test");
+      if (source_busy)
+        held_pages++;
+    end else if (count != 0) begin
+      if (!sram_reset) begin
+        test_cycles = count;
+        test_writes = '{model0.writes - writes_before[0], model1.writes - writes_before[1]};
+        test_reads  = '{model0.reads - reads_before[0], model1.reads - reads_before[1]};
+        if (dut.written != test_pointers[0] || dut.sent != test_pointers[1] ||
+            dut.acknowledged != test_pointers[2] || dut.written != dut.acknowledged ||
+            dut.sent != dut.acknowledged)
+          fail($sformatf("pointers after the SRAM test W %0d S %0d A %0d, before W %0d S %0d A %0d",
+                         dut.written, dut.sent, dut.acknowledged, test_pointers[0], test_pointers[1],
+                         test_pointers[2]));
+      end
+      count = 0;
+    end
+  end
+
+  // The bus rule at each controller's pad side: an idle cycle between a
+  // read and a write in either order, tests or not
+  always @(posedge sram_clk) begin
+    static bit last_read [2]  = '{1'b0, 1'b0};
+    static bit last_write [2] = '{1'b0, 1'b0};
+    for (int device = 0; device < 2; device++) begin
+      bit read_cycle, write_cycle;
+      read_cycle  = !sram_ce_n[device] && sram_we_n[device];
+      write_cycle = !sram_ce_n[device] && !sram_we_n[device];
+      if ((read_cycle && last_write[device]) || (write_cycle && last_read[device]))
+        fail($sformatf("SRAM %0d: change of direction without an idle cycle", device));
+      last_read[device]  = read_cycle;
+      last_write[device] = write_cycle;
+    end
+  end
+
+  task automatic request_test(input logic [1:0] background, input int words);
+    @(negedge reg_clk);
+    sram_test_background = background;
+    sram_test_words      = 21'(words);
+    sram_test_start      = 1'b1;
+    @(negedge reg_clk);
+    sram_test_start = 1'b0;
+    if (!sram_test_busy)
+      fail("busy not shown in the cycle after a start");
+  endtask
+
+  // Waits for the answer count and checks the outcome flags. An answer
+  // given while a test runs leaves busy set.
+  task automatic expect_answer(input logic [7:0] answers, input string outcome, input string label,
+                               input bit running = 1'b0);
+    time deadline;
+    deadline = $time + 64'd5_000_000_000;
+    while (sram_test_answers != answers || (sram_test_busy && !running)) begin
+      #100ns;
+      if ($time > deadline) begin
+        fail($sformatf("%s: no answer, %0d answers, busy %0d", label, sram_test_answers, sram_test_busy));
+        return;
+      end
+    end
+    if (outcome != "" &&
+        {sram_test_passed, sram_test_failed, sram_test_aborted, sram_test_refused} !=
+        {outcome == "passed", outcome == "failed", outcome == "aborted", outcome == "refused"})
+      fail($sformatf("%s: passed %0d failed %0d aborted %0d refused %0d, expected %s", label,
+                     sram_test_passed, sram_test_failed, sram_test_aborted, sram_test_refused, outcome));
+  endtask
+
+  task automatic check_traffic(input int words, input string label);
+    if (test_cycles != 18 * words + TEST_TAIL)
+      fail($sformatf("%s: held %0d cycles, expected %0d", label, test_cycles, 18 * words + TEST_TAIL));
+    for (int device = 0; device < 2; device++)
+      if (test_writes[device] != 5 * words || test_reads[device] != 5 * words)
+        fail($sformatf("%s: SRAM %0d took %0d writes and %0d reads, expected %0d each", label, device,
+                       test_writes[device], test_reads[device], 5 * words));
+  endtask
+
+  // Every word of a clean test's range holds D at the end, and the words
+  // past it are untouched
+  task automatic check_memory(input logic [1:0] background, input int words, input string label);
+    for (int address = 0; address < words; address++)
+      if (model0.memory[address] !== test_pattern(20'(address), background) ||
+          model1.memory[address] !== test_pattern(20'(address), background)) begin
+        fail($sformatf("%s: address %0d holds %h and %h, expected %h", label, address,
+                       model0.memory[address], model1.memory[address], test_pattern(20'(address), background)));
+        return;
+      end
+  endtask
+
+  task automatic settle_ring(input string label);
+    source_rate = 1.0;
+    sink_rate   = 1.0;
+    wait_drained(500);
+    #5us;
+    wait_status(next_number, next_number, next_number, label);
+  endtask
+
+  // Starts refused by the ring's state: pages not acknowledged, a page in
+  // the writer, the core or the flush reader not quiet
+  task automatic phase_test_refusals();
+    logic [7:0]  answers;
+    logic [31:0] base;
+    int          started;
+    $display("sram test: starts refused by the ring's state");
+    settle_ring("before the SRAM tests");
+    answers = sram_test_answers;
+    started = tests_started;
+
+    stop_auto_ack();
+    base = next_number;
+    send_pages(2, TINY);
+    wait_drained(200);
+    wait_status(base, base + 2, base + 2, "two pages not acknowledged");
+    request_test(2'd0, 64);
+    answers++;
+    expect_answer(answers, "refused", "start with W != A");
+    send_ack(base + 1);
+    last_acked = base + 1;
+    ack_auto   = 1'b1;
+    wait_status(base + 2, base + 2, base + 2, "two pages acknowledged");
+
+    send_page(4000, 37);
+    request_test(2'd0, 64);
+    answers++;
+    expect_answer(answers, "refused", "start with a page in the writer");
+    flush_reset = 1'b1;
+    repeat (3) @(negedge sram_clk);
+    release_after(flush_reset, sram_clk);
+
+    core_quiet = 1'b0;
+    #1us;
+    request_test(2'd0, 64);
+    answers++;
+    expect_answer(answers, "refused", "start with the core not quiet");
+    core_quiet = 1'b1;
+    flush_idle = 1'b0;
+    request_test(2'd0, 64);
+    answers++;
+    expect_answer(answers, "refused", "start with the flush reader busy");
+    flush_idle = 1'b1;
+    if (tests_started != started)
+      fail("a refused start held the ring");
+    $display("sram test: refused with W != A, a page in the writer, the core or the flush reader busy");
+  endtask
+
+  // A start swept over a page on its way through the writer and the write
+  // FIFOs. Each start is either refused, or taken before the page began,
+  // which then waits for the test and is written and drained whole.
+  int judged_writer_busy = 0;
+  int judged_written_behind = 0;
+
+  // +show_judgement prints the flags of every judgement
+  always @(posedge sram_clk)
+    if (dut.decide && $test$plusargs("show_judgement"))
+      $display("judged %0d at %0t: ok %0d ring %0d flush %0d quiet %0d running %0d writer %0d page %0d controllers %b reader %0d P %0d W %0d A %0d",
+               dut.judged_count, $time, dut.judge_ok, dut.ring_idle, dut.flush_idle, dut.core_quiet_sram,
+               dut.test_running, dut.writer_idle, dut.page_valid, dut.controller_idle, dut.reader_idle,
+               dut.finished, dut.written, dut.acknowledged);
+
+  always @(posedge sram_clk)
+    if (dut.decide && !dut.accept) begin
+      if (!dut.writer_idle || dut.page_valid)
+        judged_writer_busy++;
+      else if (dut.finished != dut.written)
+        judged_written_behind++;
+    end
+
+  task automatic phase_test_sweep();
+    logic [7:0] answers;
+    int         accepted = 0;
+    int         refused  = 0;
+    $display("sram test: a start swept over a page's way into the ring");
+    settle_ring("before the sweep");
+    answers = sram_test_answers;
+    for (int offset = -12; offset < 28; offset++) begin
+      fork
+        begin
+          repeat (offset < 0 ? -offset : 0) @(negedge sram_clk);
+          request_test(2'd1, 2);
+        end
+        begin
+          repeat (offset > 0 ? offset : 0) @(negedge sram_clk);
+          send_page(32);
+        end
+      join
+      answers++;
+      expect_answer(answers, "", "sweep", 1'b1);
+      wait (!sram_test_busy);
+      if (sram_test_passed)
+        accepted++;
+      else if (sram_test_refused)
+        refused++;
+      else
+        fail($sformatf("sweep offset %0d: neither passed nor refused", offset));
+      settle_ring("after a start of the sweep");
+    end
+    $display("sram test: %0d starts passed, %0d refused, %0d with the writer busy, %0d with P != W",
+             accepted, refused, judged_writer_busy, judged_written_behind);
+    if (accepted == 0 || judged_writer_busy == 0 || judged_written_behind == 0)
+      fail("the sweep missed a passed start, a busy writer or a page not yet in W");
+  endtask
+
+  // Clean tests of each background, pages held while one runs, a second
+  // start while the engines run, and a test through the other resets
+  task automatic phase_test_clean();
+    logic [7:0] answers;
+    int         held_before;
+    $display("sram test: a test at a page boundary, with pages offered during it");
+    settle_ring("page boundary");
+    answers = sram_test_answers;
+    send_pages(3, MIXED);
+    settle_ring("page boundary");
+    held_before = held_pages;
+    request_test(2'd1, 200);
+    wait (dut.test_running);
+    fork
+      send_pages(2, MIXED);
+    join_none
+    answers++;
+    expect_answer(answers, "passed", "test at a page boundary");
+    check_traffic(200, "test at a page boundary");
+    check_memory(2'd1, 200, "test at a page boundary");
+    if (sram_test_errors != 0 || sram_test_tested_background != 2'd1)
+      fail("test at a page boundary: figures of a passed test");
+    if (held_pages == held_before)
+      fail("test at a page boundary: no page was offered while it ran");
+    wait (!source_busy);
+    settle_ring("pages held during the test");
+    $display("sram test: %0d words held the ring for %0d cycles, the held pages drained after it", 200,
+             test_cycles);
+
+    for (int background = 0; background < 4; background++) begin
+      request_test(2'(background), 1 + background * 7);
+      answers++;
+      expect_answer(answers, "passed", $sformatf("background %0d", background));
+      check_traffic(1 + background * 7, $sformatf("background %0d", background));
+      check_memory(background == 3 ? 2'd0 : 2'(background), 1 + background * 7,
+                   $sformatf("background %0d", background));
+      if (sram_test_tested_background != (background == 3 ? 2'd0 : 2'(background)))
+        fail($sformatf("background %0d shown as %0d", background, sram_test_tested_background));
+    end
+    $display("sram test: backgrounds 0 to 3 passed, 3 run as solid");
+
+    request_test(2'd2, 300);
+    wait (dut.test_running);
+    #1us;
+    request_test(2'd0, 64);
+    answers += 2;
+    expect_answer(answers, "refused", "start while the engines run", 1'b1);
+    if (!sram_test_busy)
+      fail("busy cleared by a start refused while the engines run");
+    wait (!sram_test_busy);
+    if (sram_test_answers != answers || !sram_test_passed)
+      fail("the running test did not pass after a refused start");
+    check_traffic(300, "test after a refused start");
+    check_memory(2'd2, 300, "test after a refused start");
+    $display("sram test: a start while the engines ran was refused and the test went on");
+
+    $display("sram test: a test through a core reset, a bridge reset and a reg reset");
+    request_test(2'd2, 400);
+    wait (dut.test_running);
+    #5us;
+    flush_reset = 1'b1;
     #100ns;
+    release_after(flush_reset, sram_clk);
+    #5us;
+    bridge_reset = 1'b1;
+    #1us;
+    release_after(bridge_reset, bridge_clk);
+    #5us;
+    reg_reset = 1'b1;
+    #1us;
+    release_after(reg_reset, reg_clk);
+    #1;
+    if (!sram_test_busy || sram_test_answers != answers)
+      fail("busy or the answer count lost in the reg reset");
+    answers++;
+    expect_answer(answers, "passed", "test through the resets");
+    check_traffic(400, "test through the resets");
+    check_memory(2'd2, 400, "test through the resets");
+  endtask
+
+  // Words changed in the models while a test runs
+  task automatic phase_test_faults();
+    logic [7:0] answers;
+    $display("sram test: words changed in the SRAM models during M1");
+    settle_ring("before the faults");
+    answers = sram_test_answers;
+    request_test(2'd1, 64);
+    wait (dut.gen_engine[0].engine.element == 3'd1);
+    model0.memory[12] ^= 36'h0_0000_0008;
+    model1.memory[12] ^= 36'h2_0000_0000;
+    model1.memory[20] ^= 36'h8_0000_0000;
+    answers++;
+    expect_answer(answers, "failed", "test with changed words");
+    check_traffic(64, "test with changed words");
+    if (sram_test_errors != 3 || sram_test_device != 1'b0 || sram_test_address != 20'd12 ||
+        sram_test_element != 3'd1 || sram_test_expected != test_pattern(20'd12, 2'd1) ||
+        sram_test_read != (test_pattern(20'd12, 2'd1) ^ 36'h0_0000_0008))
+      fail($sformatf("test with changed words: %0d errors, first SRAM %0d address %0d element %0d expected %h read %h",
+                     sram_test_errors, sram_test_device, sram_test_address, sram_test_element,
+                     sram_test_expected, sram_test_read));
+    $display("sram test: %0d errors, first SRAM %0d address %0d element %0d expected %h read %h",
+             sram_test_errors, sram_test_device, sram_test_address, sram_test_element, sram_test_expected,
+             sram_test_read);
+
+    // SRAM 1 first, in M3 on the way down, on a parity bit, and SRAM 1
+    // alone on the last read of M5, which the engines still count in step
+    request_test(2'd2, 64);
+    wait (dut.gen_engine[0].engine.element == 3'd3);
+    model0.memory[5]  ^= 36'h0_0001_0000;
+    model1.memory[40] ^= 36'h4_0000_0000;
+    wait (dut.gen_engine[0].engine.element == 3'd5);
+    model1.memory[63] ^= 36'h0_0000_0001;
+    answers++;
+    expect_answer(answers, "failed", "test with a parity bit changed");
+    if (sram_test_errors != 3 || sram_test_device != 1'b1 || sram_test_address != 20'd40 ||
+        sram_test_element != 3'd3 || sram_test_expected != test_pattern(20'd40, 2'd2) ||
+        sram_test_read != (test_pattern(20'd40, 2'd2) ^ 36'h4_0000_0000))
+      fail($sformatf("test with a parity bit changed: %0d errors, first SRAM %0d address %0d element %0d expected %h read %h",
+                     sram_test_errors, sram_test_device, sram_test_address, sram_test_element,
+                     sram_test_expected, sram_test_read));
+
+    // A refusal keeps the figures of the last test
+    core_quiet = 1'b0;
+    #1us;
+    request_test(2'd0, 8);
+    answers++;
+    expect_answer(answers, "refused", "start refused after a failed test");
+    core_quiet = 1'b1;
+    if (sram_test_errors != 3 || sram_test_device != 1'b1 || sram_test_address != 20'd40)
+      fail("a refused start changed the figures of the last test");
+    $display("sram test: SRAM 1 first in M3 on parity bit 34, figures kept through a refusal");
+    send_pages(4, MIXED);
+    settle_ring("after the faults");
+  endtask
+
+  // The reset cuts the test's accesses, which the models excuse as in the
+  // sram reset phase
+  task automatic sram_reset_pulse();
+    stop_auto_ack();
+    model0.excused = 1'b1;
+    model1.excused = 1'b1;
+    sram_reset     = 1'b1;
+    flush_reset    = 1'b1;
+    #600ns;
+    @(negedge bridge_clk);
+    in_packet     = 1'b0;
+    last_in_order = NONE;
+    last_acked    = NONE;
+    next_number   = 0;
+    serial_of.delete();
+    source_tokens = 0.0;
+    fork
+      release_after(flush_reset, sram_clk);
+      release_after(sram_reset, sram_clk);
+    join
+    repeat (8) @(negedge sram_clk);
+    model0.excused = 1'b0;
+    model1.excused = 1'b0;
+    ack_auto = 1'b1;
+  endtask
+
+  task automatic phase_test_abort();
+    logic [7:0] answers;
+    $display("sram test: a sram reset ends a test, and a start sent during a reset is judged after it");
+    settle_ring("before the aborted test");
+    answers = sram_test_answers;
+    request_test(2'd0, 4096);
+    wait (dut.gen_engine[0].engine.element == 3'd1);
+    model1.memory[100] ^= 36'h0_0000_0100;
+    wait (dut.gen_engine[0].engine.element == 3'd2);
+    #5us;
+    sram_reset_pulse();
+    answers++;
+    expect_answer(answers, "aborted", "test cut by the sram reset");
+    if (tests_started == 0 || dut.test_running)
+      fail("the test ran on through the sram reset");
+    if (sram_test_errors != 1 || sram_test_device != 1'b1 || sram_test_address != 20'd100 ||
+        sram_test_element != 3'd1 || sram_test_read != 36'h0_0000_0100)
+      fail($sformatf("aborted test: %0d errors, first SRAM %0d address %0d element %0d read %h",
+                     sram_test_errors, sram_test_device, sram_test_address, sram_test_element, sram_test_read));
+
+    fork
+      sram_reset_pulse();
+      begin
+        #300ns;
+        request_test(2'd2, 100);
+      end
+    join
+    answers++;
+    expect_answer(answers, "passed", "start sent during the sram reset");
+    check_traffic(100, "start sent during the sram reset");
+    send_pages(10, MIXED);
+    settle_ring("after the aborted test");
+    $display("sram test: aborted with its figures, then the start from the reset passed, %0d tests held the ring",
+             tests_started);
+  endtask
+
+  // The all-domain reset clears the answers and the figures that a sram
+  // reset alone keeps
+  task automatic phase_all_reset();
+    $display("sram test: all-domain reset");
+    request_test(2'd1, 16);
+    wait (dut.gen_engine[0].engine.element == 3'd1);
+    model0.memory[3] ^= 36'h0_0000_0004;
+    expect_answer(sram_test_answers + 8'd1, "failed", "test before the all-domain reset");
+    stop_auto_ack();
+    model0.excused = 1'b1;
+    model1.excused = 1'b1;
+    {all_reset, sram_reset, flush_reset, bridge_reset, reg_reset} = '1;
+    #1us;
+    @(negedge bridge_clk);
+    in_packet     = 1'b0;
+    last_in_order = NONE;
+    last_acked    = NONE;
+    next_number   = 0;
+    serial_of.delete();
+    all_reset = 1'b0;
     fork
       release_after(sram_reset, sram_clk);
       release_after(flush_reset, sram_clk);
       release_after(bridge_reset, bridge_clk);
       release_after(reg_reset, reg_clk);
     join
-    phase_basic();
-    phase_lengths();
-    phase_throughput();
-    phase_ack_rules();
-    phase_bridge_reset();
-    phase_core_reset();
-    phase_first_cycle();
-    phase_reg_reset();
-    phase_full();
-    phase_sram_reset();
+    repeat (8) @(negedge sram_clk);
+    model0.excused = 1'b0;
+    model1.excused = 1'b0;
+    ack_auto = 1'b1;
+    #2us;
+    if (sram_test_busy || sram_test_answers != 0 || sram_test_passed || sram_test_failed ||
+        sram_test_aborted || sram_test_refused || sram_test_errors != 0 || sram_test_device ||
+        sram_test_address != 0 || sram_test_expected != 0 || sram_test_read != 0 ||
+        sram_test_tested_background != 0)
+      fail($sformatf("after the all-domain reset: busy %0d answers %0d errors %0d address %0d",
+                     sram_test_busy, sram_test_answers, sram_test_errors, sram_test_address));
+    request_test(2'd2, 16);
+    expect_answer(8'd1, "passed", "test after the all-domain reset");
+    send_pages(5, MIXED);
+    settle_ring("after the all-domain reset");
+    $display("sram test: answers and figures cleared by the all-domain reset, a test passed after it");
+  endtask
+
+  // RUN
+  initial begin
+    set_corner();
+    #100ns;
+    all_reset = 1'b0;
+    fork
+      release_after(sram_reset, sram_clk);
+      release_after(flush_reset, sram_clk);
+      release_after(bridge_reset, bridge_clk);
+      release_after(reg_reset, reg_clk);
+    join
+    // +sram_test_only leaves out the phases that do not involve the SRAM test
+    if ($test$plusargs("sram_test_only")) begin
+      phase_test_refusals();
+      phase_test_sweep();
+      phase_test_clean();
+      phase_test_faults();
+      phase_test_abort();
+      phase_all_reset();
+    end else begin
+      phase_basic();
+      phase_lengths();
+      phase_throughput();
+      phase_ack_rules();
+      phase_bridge_reset();
+      phase_core_reset();
+      phase_first_cycle();
+      phase_reg_reset();
+      phase_test_refusals();
+      phase_test_sweep();
+      phase_test_clean();
+      phase_test_faults();
+      phase_full();
+      phase_sram_reset();
+      phase_test_abort();
+      phase_all_reset();
+    end
 
     errors += model0.errors + model1.errors + ring_board::errors;
     $display("sram reset: %0d model complaints excused around the asynchronous reset",
