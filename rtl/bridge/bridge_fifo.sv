@@ -1,4 +1,4 @@
-// Small asynchronous FIFO in distributed RAM, Gray pointers both ways, first word falls through.
+// Small asynchronous FIFO in distributed RAM, Gray pointers both ways, first word shown from a register.
 module bridge_fifo #(
   parameter int WIDTH        = 32,
   parameter int ADDRESS_BITS = 4
@@ -34,7 +34,7 @@ module bridge_fifo #(
     return value;
   endfunction
 
-  logic [WIDTH-1:0] memory [DEPTH];
+  (* ram_style = "distributed" *) logic [WIDTH-1:0] memory [DEPTH];
 
   logic [BITS-1:0] write_count;
   logic [BITS-1:0] write_gray;
@@ -79,32 +79,43 @@ module bridge_fifo #(
 
   // READ
   logic [BITS-1:0] write_seen;
+  logic [BITS-1:0] read_next;
+  logic [ADDRESS_BITS-1:0] read_address;
   logic            pop;
 
   (* async_reg = "true" *) logic [BITS-1:0] write_gray_sync [2];
 
-  assign pop = read_valid && read_ready;
+  assign pop        = read_valid && read_ready;
+  assign write_seen = from_gray(write_gray_sync[1]);
+  assign read_next  = read_count + 1'b1;
 
+  // read_data is the word at the next read count, registered. A word is
+  // shown valid two cycles after its write at the earliest, so the register
+  // has taken it by then.
+  assign read_address = pop ? read_next[ADDRESS_BITS-1:0] : read_count[ADDRESS_BITS-1:0];
+
+  always_ff @(posedge read_clk)
+    read_data <= memory[read_address];
+
+  // read_valid is registered from the next counts, so a reader's choice
+  // starts at a flop, and the pop only selects between two compares. Both
+  // sides leave a common reset with equal counts, so the read side shows
+  // empty until the write side has pushed.
   always_ff @(posedge read_clk or posedge read_reset)
     if (read_reset) begin
       read_count         <= '0;
       read_gray          <= '0;
       write_gray_sync[0] <= '0;
       write_gray_sync[1] <= '0;
-      write_seen         <= '0;
+      read_valid         <= 1'b0;
     end else begin
       write_gray_sync[0] <= write_gray;
       write_gray_sync[1] <= write_gray_sync[0];
-      write_seen         <= from_gray(write_gray_sync[1]);
+      read_valid         <= pop ? write_seen != read_next : write_seen != read_count;
       if (pop) begin
-        read_count <= read_count + 1'b1;
-        read_gray  <= to_gray(read_count + 1'b1);
+        read_count <= read_next;
+        read_gray  <= to_gray(read_next);
       end
     end
-
-  // Both sides leave a common reset with equal counts, so the read side
-  // shows empty until the write side has pushed.
-  assign read_valid = !read_reset && write_seen != read_count;
-  assign read_data  = memory[read_count[ADDRESS_BITS-1:0]];
 
 endmodule

@@ -13,7 +13,7 @@ module bridge_interface #(
   // DOWNSTREAM WORDS
   output logic        read_valid,
   output logic [31:0] read_word,
-  input  logic        read_room,         // command FIFO takes two more commands
+  input  logic        read_room,         // registered, room in the command FIFO for every word in flight
   output logic        order_error,       // a word was taken after a refused one
 
   // PIN REGISTERS
@@ -49,31 +49,45 @@ module bridge_interface #(
   logic [2:0]  fill;
   logic [2:0]  issue;
   logic [2:0]  commit;
-  logic        have_word;
+  logic [2:0]  issue_next;
+  logic [2:0]  fill_next;
+  logic        have_word;            // issue != fill, registered
+  logic        push;
+  logic        accepted;
+  logic        space;
+  logic        ready;
 
-  assign word_ready = !reset && (fill - commit) != 3'd4;
-  assign have_word  = issue != fill;
+  assign push = word_valid && word_ready;
 
   always_ff @(posedge clk)
-    if (word_valid && word_ready)
+    if (push)
       window[fill[1:0]] <= word_data;
 
   // BUS DIRECTION
-  // burst starts full, so a command waiting at the end of a reset is read
-  // before any upstream word.
+  // The turn and the data drive are flops decided a cycle ahead, so the
+  // tristate control of the 36 data and byte enable pins comes straight
+  // from a flop. The read side sees rxf_n and the room flag directly. A
+  // reset leaves the bus in the turn to reading, so a command waiting at the
+  // end of a reset is read before any upstream word.
   logic       turn;
+  logic       drive;
   logic       leave;
   logic       write_go;
+  logic       writing_next;
+  logic       turn_next;
   logic [6:0] burst;
+  logic       burst_full;
 
-  assign turn = state == WRITE && !rxf_n && read_room &&
-                (burst >= 7'(BURST_WORDS) || !(have_word && !txe_n));
-  assign leave    = state == READ && (rxf_n || !read_room);
-  assign write_go = state == WRITE && !turn && !txe_n && have_word;
+  assign write_go     = drive && !txe_n && have_word;
+  assign leave        = state == READ && (rxf_n || !read_room);
+  assign burst_full   = 8'(burst) + 8'(write_go) >= 8'(BURST_WORDS);
+  assign writing_next = (state == WRITE && !turn) || leave;
+  assign turn_next    = state == WRITE && !turn && !rxf_n && read_room &&
+                        (burst_full || !(have_word && !txe_n));
 
   assign write_data  = window[issue[1:0]];
   assign write_be    = 4'hF;
-  assign write_drive = state == WRITE && !turn;
+  assign write_drive = drive;
   assign wr_n        = !write_go;
   assign oe_n        = !(state == OUTPUT_ENABLE || (state == READ && !leave));
   assign rd_n        = !(state == READ && !leave);
@@ -89,16 +103,29 @@ module bridge_interface #(
   logic judged;
   logic refused;
 
-  assign judged  = write_pipe[1];
-  assign refused = judged && txe_n;
+  assign judged   = write_pipe[1];
+  assign refused  = judged && txe_n;
+  assign accepted = judged && !txe_n;
+
+  // word_ready and have_word are registered from the next pointers, so the
+  // engine's load enables and the write strobe start at flops. drive is
+  // the same as state == WRITE && !turn.
+  assign issue_next = refused ? commit : issue + 3'(write_go);
+  assign fill_next  = fill + 3'(push);
+  assign space      = 3'(fill_next - commit - 3'(accepted)) != 3'd4;
+  assign word_ready = ready && !reset;
 
   always_ff @(posedge clk or posedge reset)
     if (reset) begin
-      state         <= WRITE;
+      state         <= OUTPUT_ENABLE;
+      turn          <= 1'b0;
+      drive         <= 1'b0;
+      ready         <= 1'b1;
+      have_word     <= 1'b0;
       fill          <= '0;
       issue         <= '0;
       commit        <= '0;
-      burst         <= 7'(BURST_WORDS);
+      burst         <= '0;
       write_pipe[0] <= 1'b0;
       write_pipe[1] <= 1'b0;
       index_pipe[0] <= '0;
@@ -107,8 +134,12 @@ module bridge_interface #(
       read_pipe[1]  <= 1'b0;
       order_error   <= 1'b0;
     end else begin
-      if (word_valid && word_ready)
-        fill <= fill + 3'd1;
+      fill      <= fill_next;
+      issue     <= issue_next;
+      have_word <= issue_next != fill_next;
+      ready     <= space;
+      turn  <= turn_next;
+      drive <= writing_next && !turn_next;
 
       write_pipe[0] <= write_go;
       write_pipe[1] <= write_pipe[0];
@@ -120,15 +151,11 @@ module bridge_interface #(
       // A refused word and the one after it are driven again in order. The
       // chip holds txe_n high for at least two cycles, so the word after a
       // refused one is refused too.
-      if (judged && !txe_n) begin
+      if (accepted) begin
         commit <= commit + 3'd1;
         if (index_pipe[1] != commit)
           order_error <= 1'b1;
       end
-      if (refused)
-        issue <= commit;
-      else if (write_go)
-        issue <= issue + 3'd1;
 
       case (state)
         WRITE:

@@ -52,6 +52,23 @@ module upload_unit (
   input  logic [31:0]      ring_acknowledged,
   input  logic [7:0]       epoch,
   input  logic             flush_complete,
+  input  logic [1:0][31:0] port_trainings,
+  input  logic [1:0][31:0] port_training_failures,
+  input  logic [1:0][2:0]  port_loss_cause,
+  input  logic [1:0][2:0]  port_failure_cause,
+  input  logic [1:0][31:0] port_source_held,
+  input  logic [1:0]       cable_clock_present,
+
+  // CLOCK STATUS
+  input  logic             system_pll_locked,
+  input  logic             deskew_pll_locked,
+  input  logic             bridge_clock_present,
+  input  logic             frequency_valid,
+  input  logic [1:0][31:0] cable_frequency,
+  input  logic [31:0]      bridge_frequency,
+
+  // LANE FIGURES
+  input  logic [1:0][15:0][31:0] lane_figures,
 
   // CONTROL
   output logic [1:0]       port_enable,
@@ -70,10 +87,42 @@ module upload_unit (
   output logic [31:0]      mask_write_data,
   input  logic [1:0][1:0]  mask_acknowledge,
 
+  // PATTERN SOURCES
+  output logic [1:0]       source_select,
+  output logic [1:0][2:0]  source_profile,
+  output logic [1:0][3:0]  source_count,
+  output logic [1:0][31:0] source_seed,
+  output logic [1:0][15:0] source_divider,
+  output logic [1:0][47:0] source_base,
+  input  logic [1:0]       source_acknowledge,
+
+  // SRAM TEST
+  output logic             sram_test_start,
+  output logic [1:0]       sram_test_background,
+  output logic [20:0]      sram_test_words,
+  input  logic [7:0]       sram_result_answers,
+  input  logic             sram_result_refused,
+  input  logic             sram_result_busy,
+  input  logic             sram_result_passed,
+  input  logic             sram_result_failed,
+  input  logic             sram_result_aborted,
+  input  logic [1:0]       sram_result_background,
+  input  logic [31:0]      sram_result_errors,
+  input  logic             sram_result_device,
+  input  logic [19:0]      sram_result_address,
+  input  logic [2:0]       sram_result_element,
+  input  logic [35:0]      sram_result_expected,
+  input  logic [35:0]      sram_result_read,
+
+  // LEDS
+  output logic             sram_test_failed,
+  output logic [1:0]       source_selected,
+
   // BRIDGE STATUS
   output logic [15:0]      dropped_command_words,
   output logic             command_lost,
-  output logic             order_error
+  output logic             order_error,
+  output logic             bridge_pll_probe    // bridge_clk / 16, never reset
 );
 
   // FIFO RESETS
@@ -144,29 +193,60 @@ module upload_unit (
 
   // RESPONSE FIFO
   logic        response_valid;
+  logic        response_error;
   logic [15:0] response_address;
   logic [31:0] response_data;
   logic        response_ready;
   logic        queued_response_valid;
+  logic        queued_response_error;
   logic [15:0] queued_response_address;
   logic [31:0] queued_response_data;
   logic        queued_response_take;
 
   bridge_fifo #(
-    .WIDTH        (48),
+    .WIDTH        (49),
     .ADDRESS_BITS (4)
   ) response_fifo (
     .write_clk   (reg_clk),
     .write_reset (link_reset_reg),
     .write_valid (response_valid),
-    .write_data  ({response_address, response_data}),
+    .write_data  ({response_error, response_address, response_data}),
     .write_ready (response_ready),
     .write_free  (),
     .read_clk    (bridge_clk),
     .read_reset  (link_reset_bridge),
     .read_valid  (queued_response_valid),
-    .read_data   ({queued_response_address, queued_response_data}),
+    .read_data   ({queued_response_error, queued_response_address, queued_response_data}),
     .read_ready  (queued_response_take)
+  );
+
+  // TEST BURSTS
+  logic        test_write;
+  logic [23:0] test_count;
+  logic        burst_start;
+  logic [23:0] burst_count;
+  logic        burst_any;
+  logic        burst_running;
+  logic        test_running;
+
+  test_burst_crossing test_crossing (
+    .reg_clk       (reg_clk),
+    .reg_reset     (reg_reset),
+    .test_write    (test_write),
+    .test_count    (test_count),
+    .running       (test_running),
+    .bridge_clk    (bridge_clk),
+    .bridge_reset  (bridge_reset),
+    .burst_start   (burst_start),
+    .burst_count   (burst_count),
+    .burst_any     (burst_any),
+    .burst_running (burst_running)
+  );
+
+  // BRIDGE CLOCK PROBE
+  clock_probe_divider bridge_clock_probe (
+    .clk   (bridge_clk),
+    .probe (bridge_pll_probe)
   );
 
   // UPLOAD ENGINE
@@ -185,6 +265,7 @@ module upload_unit (
     .drain_packet_number (drain_packet_number),
     .drain_abort         (drain_abort),
     .response_valid      (queued_response_valid),
+    .response_error      (queued_response_error),
     .response_address    (queued_response_address),
     .response_data       (queued_response_data),
     .response_take       (queued_response_take),
@@ -192,6 +273,10 @@ module upload_unit (
     .event_type          (queued_event_type),
     .event_payload       (queued_event_payload),
     .event_take          (queued_event_take),
+    .test_start          (burst_start),
+    .test_count          (burst_count),
+    .test_any            (burst_any),
+    .test_running        (burst_running),
     .word_valid          (word_valid),
     .word_data           (word_data),
     .word_ready          (word_ready),
@@ -228,8 +313,9 @@ module upload_unit (
 
   // COMMAND PARSER AND FIFO
   logic        parsed_valid;
+  logic        parsed_error;
   logic        parsed_write;
-  logic [15:0] parsed_address;
+  logic [11:0] parsed_address;
   logic [31:0] parsed_data;
   logic        parsed_ready;
   logic [4:0]  command_free;
@@ -241,6 +327,7 @@ module upload_unit (
     .read_word       (read_word),
     .read_room       (read_room),
     .command_valid   (parsed_valid),
+    .command_error   (parsed_error),
     .command_write   (parsed_write),
     .command_address (parsed_address),
     .command_data    (parsed_data),
@@ -251,68 +338,115 @@ module upload_unit (
   );
 
   logic        command_valid;
+  logic        command_error;
   logic        command_write;
+  logic [11:0] queued_address;
   logic [15:0] command_address;
   logic [31:0] command_data;
   logic        command_take;
 
   bridge_fifo #(
-    .WIDTH        (49),
+    .WIDTH        (46),
     .ADDRESS_BITS (4)
   ) command_fifo (
     .write_clk   (bridge_clk),
     .write_reset (link_reset_bridge),
     .write_valid (parsed_valid),
-    .write_data  ({parsed_write, parsed_address, parsed_data}),
+    .write_data  ({parsed_error, parsed_write, parsed_address, parsed_data}),
     .write_ready (parsed_ready),
     .write_free  (command_free),
     .read_clk    (reg_clk),
     .read_reset  (link_reset_reg),
     .read_valid  (command_valid),
-    .read_data   ({command_write, command_address, command_data}),
+    .read_data   ({command_error, command_write, queued_address, command_data}),
     .read_ready  (command_take)
   );
 
+  assign command_address = {4'h0, queued_address};
+
   // REGISTER FILE
   register_file register_file (
-    .clk               (reg_clk),
-    .reset             (reg_reset),
-    .mask_reset        (mask_reset),
-    .bridge_reset_seen (bridge_reset_reg),
-    .command_valid     (command_valid),
-    .command_write     (command_write),
-    .command_address   (command_address),
-    .command_data      (command_data),
-    .command_take      (command_take),
-    .response_valid    (response_valid),
-    .response_address  (response_address),
-    .response_data     (response_data),
-    .response_ready    (response_ready),
-    .port_up           (port_up),
-    .port_training     (port_training),
-    .port_frames       (port_frames),
-    .port_check_errors (port_check_errors),
-    .port_link_losses  (port_link_losses),
-    .port_stall_us     (port_stall_us),
-    .port_last_cycle   (port_last_cycle),
-    .ring_written      (ring_written),
-    .ring_sent         (ring_sent),
-    .ring_acknowledged (ring_acknowledged),
-    .epoch             (epoch),
-    .flush_complete    (flush_complete),
-    .port_enable       (port_enable),
-    .flush_request     (flush_request),
-    .flush_busy        (flush_busy),
-    .ack_value         (ack_value),
-    .ack_write         (ack_write),
-    .restart           (restart),
-    .mask_selection    (mask_selection),
-    .mask_write_enable (mask_write_enable),
-    .mask_write_port   (mask_write_port),
-    .mask_write_copy   (mask_write_copy),
-    .mask_write_word   (mask_write_word),
-    .mask_write_data   (mask_write_data),
-    .mask_acknowledge  (mask_acknowledge)
+    .clk                    (reg_clk),
+    .reset                  (reg_reset),
+    .mask_reset             (mask_reset),
+    .bridge_reset_seen      (bridge_reset_reg),
+    .command_valid          (command_valid),
+    .command_write          (command_write),
+    .command_error          (command_error),
+    .command_address        (command_address),
+    .command_data           (command_data),
+    .command_take           (command_take),
+    .response_valid         (response_valid),
+    .response_error         (response_error),
+    .response_address       (response_address),
+    .response_data          (response_data),
+    .response_ready         (response_ready),
+    .port_up                (port_up),
+    .port_training          (port_training),
+    .port_frames            (port_frames),
+    .port_check_errors      (port_check_errors),
+    .port_link_losses       (port_link_losses),
+    .port_stall_us          (port_stall_us),
+    .port_last_cycle        (port_last_cycle),
+    .port_trainings         (port_trainings),
+    .port_training_failures (port_training_failures),
+    .port_loss_cause        (port_loss_cause),
+    .port_failure_cause     (port_failure_cause),
+    .port_source_held       (port_source_held),
+    .cable_clock_present    (cable_clock_present),
+    .ring_written           (ring_written),
+    .ring_sent              (ring_sent),
+    .ring_acknowledged      (ring_acknowledged),
+    .epoch                  (epoch),
+    .flush_complete         (flush_complete),
+    .system_pll_locked      (system_pll_locked),
+    .deskew_pll_locked      (deskew_pll_locked),
+    .bridge_clock_present   (bridge_clock_present),
+    .frequency_valid        (frequency_valid),
+    .cable_frequency        (cable_frequency),
+    .bridge_frequency       (bridge_frequency),
+    .lane_figures           (lane_figures),
+    .port_enable            (port_enable),
+    .flush_request          (flush_request),
+    .flush_busy             (flush_busy),
+    .ack_value              (ack_value),
+    .ack_write              (ack_write),
+    .restart                (restart),
+    .test_write             (test_write),
+    .test_count             (test_count),
+    .test_running           (test_running),
+    .mask_selection         (mask_selection),
+    .mask_write_enable      (mask_write_enable),
+    .mask_write_port        (mask_write_port),
+    .mask_write_copy        (mask_write_copy),
+    .mask_write_word        (mask_write_word),
+    .mask_write_data        (mask_write_data),
+    .mask_acknowledge       (mask_acknowledge),
+    .source_select          (source_select),
+    .source_profile         (source_profile),
+    .source_count           (source_count),
+    .source_seed            (source_seed),
+    .source_divider         (source_divider),
+    .source_base            (source_base),
+    .source_acknowledge     (source_acknowledge),
+    .sram_test_start        (sram_test_start),
+    .sram_test_background   (sram_test_background),
+    .sram_test_words        (sram_test_words),
+    .sram_result_answers    (sram_result_answers),
+    .sram_result_refused    (sram_result_refused),
+    .sram_result_busy       (sram_result_busy),
+    .sram_result_passed     (sram_result_passed),
+    .sram_result_failed     (sram_result_failed),
+    .sram_result_aborted    (sram_result_aborted),
+    .sram_result_background (sram_result_background),
+    .sram_result_errors     (sram_result_errors),
+    .sram_result_device     (sram_result_device),
+    .sram_result_address    (sram_result_address),
+    .sram_result_element    (sram_result_element),
+    .sram_result_expected   (sram_result_expected),
+    .sram_result_read       (sram_result_read),
+    .sram_test_failed       (sram_test_failed),
+    .source_selected        (source_selected)
   );
 
 endmodule

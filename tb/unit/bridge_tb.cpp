@@ -12,6 +12,8 @@ size_t position = 0;
 int pages = 0;
 int registers = 0;
 int events = 0;
+int errors = 0;
+int tests = 0;
 int bad = 0;
 uLong running_crc = 0;
 
@@ -31,6 +33,8 @@ bool count_ok(unsigned type, unsigned count) {
     case 2: return count == 2;
     case 3:
     case 4: return count == 3;
+    case 5: return count == 4;
+    case 6: return count == 2;
     default: return false;
   }
 }
@@ -53,6 +57,8 @@ void parse() {
     }
     if (type == 1) ++pages;
     else if (type == 2) ++registers;
+    else if (type == 5) ++tests;
+    else if (type == 6) ++errors;
     else ++events;
     position += count + 3;
   }
@@ -71,10 +77,12 @@ extern "C" void usb_bridge_upstream(const char* name, unsigned int word) {
 }
 
 extern "C" void bridge_tb_dpi_counts(int* page_count, int* register_count, int* event_count,
-                                     int* bad_count) {
+                                     int* error_count, int* test_count, int* bad_count) {
   *page_count = pages;
   *register_count = registers;
   *event_count = events;
+  *error_count = errors;
+  *test_count = tests;
   *bad_count = bad;
 }
 

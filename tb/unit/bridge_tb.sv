@@ -4,7 +4,8 @@
 module bridge_tb;
 
   import "DPI-C" function void bridge_tb_dpi_counts(output int pages, output int registers,
-                                                    output int events, output int bad);
+                                                    output int events, output int errors,
+                                                    output int tests, output int bad);
   import "DPI-C" function int unsigned bridge_tb_zlib_crc(input int unsigned word, input int first);
 
   localparam int PAGES       = 96;
@@ -20,9 +21,12 @@ module bridge_tb;
   localparam logic [15:0] ADDRESS_RING_SENT    = 16'h006;
   localparam logic [15:0] ADDRESS_RING_LEVEL   = 16'h007;
   localparam logic [15:0] ADDRESS_MASK_CONTROL = 16'h008;
+  localparam logic [15:0] ADDRESS_SCRATCH      = 16'h009;
+  localparam logic [15:0] ADDRESS_TEST_CONTROL = 16'h00E;
+  localparam logic [15:0] ADDRESS_COMMAND_ERRORS = 16'h00F;
   localparam logic [15:0] ADDRESS_MASK_STAGED  = 16'h016;   // + 16p
   localparam logic [15:0] ADDRESS_MASK_STAGING = 16'h100;   // + 128p + w
-  localparam logic [31:0] VERSION              = 32'h0000_0002;
+  localparam logic [31:0] VERSION              = 32'h0000_0202;
   localparam int          HEADER_WORDS         = 6;
   localparam int          BODY_BITS            = 8000;
 
@@ -255,7 +259,45 @@ module bridge_tb;
     .mask_write_copy       (mask_write_copy),
     .mask_write_word       (mask_write_word),
     .mask_write_data       (mask_write_data),
-    .mask_acknowledge      (mask_acknowledge)
+    .mask_acknowledge      (mask_acknowledge),
+    .port_trainings        ('0),
+    .port_training_failures ('0),
+    .port_loss_cause       ('0),
+    .port_failure_cause    ('0),
+    .port_source_held      ('0),
+    .cable_clock_present   (2'b00),
+    .system_pll_locked     (1'b1),
+    .deskew_pll_locked     (1'b1),
+    .bridge_clock_present  (1'b1),
+    .frequency_valid       (1'b0),
+    .cable_frequency       ('0),
+    .bridge_frequency      ('0),
+    .lane_figures          ('0),
+    .source_select         (),
+    .source_profile        (),
+    .source_count          (),
+    .source_seed           (),
+    .source_divider        (),
+    .source_base           (),
+    .source_acknowledge    (2'b00),
+    .sram_test_start       (),
+    .sram_test_background  (),
+    .sram_test_words       (),
+    .sram_result_answers   ('0),
+    .sram_result_refused   (1'b0),
+    .sram_result_busy      (1'b0),
+    .sram_result_passed    (1'b0),
+    .sram_result_failed    (1'b0),
+    .sram_result_aborted   (1'b0),
+    .sram_result_background (2'b00),
+    .sram_result_errors    ('0),
+    .sram_result_device    (1'b0),
+    .sram_result_address   ('0),
+    .sram_result_element   ('0),
+    .sram_result_expected  ('0),
+    .sram_result_read      ('0),
+    .sram_test_failed      (),
+    .source_selected       ()
   );
 
   // CORE SIDE OF THE MASKS
@@ -468,6 +510,7 @@ module bridge_tb;
     logic [31:0] value;
     logic [31:0] mask;
     bit          may_lose;
+    bit          error;                    // ERROR answer, value holds the rejected word
   } expect_t;
 
   expect_t     expected [$];
@@ -480,6 +523,7 @@ module bridge_tb;
   int          good_pages       = 0;
   int          good_registers   = 0;
   int          good_events      = 0;
+  int          good_errors      = 0;
   int          responses_lost   = 0;
   bit          received [PAGES];
   logic [31:0] last_response;
@@ -490,6 +534,8 @@ module bridge_tb;
       4'd2:    return count == 2;
       4'd3:    return count == 3;
       4'd4:    return count == 3;
+      4'd5:    return count == 4;
+      4'd6:    return count == 2;
       default: return 0;
     endcase
   endfunction
@@ -530,7 +576,8 @@ module bridge_tb;
     if (packet[1] != 0 || packet[2][31:16] != 0)
       fail($sformatf("register packet fields %h %h", packet[1], packet[2]));
     foreach (expected[i])
-      if (expected[i].address == address && ((value ^ expected[i].value) & expected[i].mask) == 0) begin
+      if (!expected[i].error && expected[i].address == address &&
+          ((value ^ expected[i].value) & expected[i].mask) == 0) begin
         for (int j = 0; j < i; j++) begin
           if (!expected[0].may_lose)
             fail($sformatf("read of %h gave no answer before the read of %h", expected[0].address,
@@ -542,6 +589,68 @@ module bridge_tb;
         return;
       end
     fail($sformatf("unexpected read answer %h from %h", value, address));
+  endfunction
+
+  // An ERROR packet answers a rejected first word, in order with the reads.
+  function automatic void take_error(input logic [31:0] packet [$]);
+    logic [31:0] rejected = packet[3];
+    good_errors++;
+    if (packet[1] != 0 || packet[2] != 32'h0000_0002)
+      fail($sformatf("error packet fields %h %h", packet[1], packet[2]));
+    foreach (expected[i])
+      if (expected[i].error && expected[i].value == rejected) begin
+        for (int j = 0; j < i; j++) begin
+          if (!expected[0].may_lose)
+            fail($sformatf("answer %s%h missing before the error of %h",
+                           expected[0].error ? "to the rejected word " : "from ",
+                           expected[0].error ? expected[0].value : 32'(expected[0].address),
+                           rejected));
+          void'(expected.pop_front());
+          responses_lost++;
+        end
+        void'(expected.pop_front());
+        return;
+      end
+    fail($sformatf("unexpected error packet for the word %h", rejected));
+  endfunction
+
+  // TEST PACKETS
+  // Every TEST_CONTROL write of N > 0 waits here until its packet 0 arrives.
+  // Between two starts the numbers step by one and stay below N.
+  int test_starts [$];
+  int test_size     = 0;
+  int test_next     = -1;                  // -1 once a bridge reset has ended the burst
+  int test_received = 0;                   // packets of the burst being received
+  int good_tests    = 0;
+
+  function automatic logic [31:0] test_word(input int number, input int index);
+    logic [31:0] one = 32'h1 << ((4 * number + index) % 32);
+    return index % 2 == 1 ? ~one : one;
+  endfunction
+
+  initial
+    if (test_word(1, 0) != 32'h0000_0010 || test_word(1, 1) != 32'hFFFF_FFDF ||
+        test_word(1, 2) != 32'h0000_0040 || test_word(1, 3) != 32'hFFFF_FF7F)
+      fail("testbench: TEST words differ from the interface example");
+
+  function automatic void take_test(input logic [31:0] packet [$]);
+    int number = int'(packet[1]);
+    good_tests++;
+    for (int j = 0; j < 4; j++)
+      if (packet[2 + j] != test_word(number, j)) begin
+        fail($sformatf("TEST packet %0d word %0d is %h, expected %h", number, j, packet[2 + j],
+                       test_word(number, j)));
+        break;
+      end
+    if (number == 0 && test_starts.size() > 0) begin
+      test_size     = test_starts.pop_front();
+      test_received = 0;
+    end else if (number != test_next)
+      fail($sformatf("TEST packet %0d where %0d was due", number, test_next));
+    if (number >= test_size)
+      fail($sformatf("TEST packet %0d of a burst of %0d", number, test_size));
+    test_next = number + 1;
+    test_received++;
   endfunction
 
   function automatic void take_event(input logic [31:0] packet [$]);
@@ -592,12 +701,83 @@ module bridge_tb;
       case (kind)
         4'd1:    take_page(packet);
         4'd2:    take_register(packet);
+        4'd5:    take_test(packet);
+        4'd6:    take_error(packet);
         default: take_event(packet);
       endcase
     end
   endfunction
 
   // COMMANDS
+  // CRC-16/CCITT-FALSE bit by bit over bytes, most significant bit first
+  function automatic logic [15:0] command_crc(input logic [7:0] message [$]);
+    logic [15:0] crc = 16'hFFFF;
+    foreach (message[i])
+      for (int b = 7; b >= 0; b--) begin
+        logic feedback = crc[15] ^ message[i][b];
+        crc = {crc[14:0], 1'b0} ^ (feedback ? 16'h1021 : 16'h0);
+      end
+    return crc;
+  endfunction
+
+  function automatic logic [31:0] command_word(input logic [3:0] op, input logic [15:0] address,
+                                               input logic [31:0] data);
+    logic [15:0] low = {op, address[11:0]};
+    if (address > 16'hFFF)
+      fail($sformatf("testbench: address %h beyond the command's 12 bits", address));
+    return {command_crc('{low[15:8], low[7:0], data[31:24], data[23:16], data[15:8], data[7:0]}),
+            low};
+  endfunction
+
+  initial begin
+    if (command_crc('{"1", "2", "3", "4", "5", "6", "7", "8", "9"}) != 16'h29B1)
+      fail("testbench: command check misses its test vector");
+    if (command_word(4'd2, 16'h000, 32'h0) != 32'h3B18_2000 ||
+        command_word(4'd2, 16'h001, 32'h0) != 32'h9149_2001 ||
+        command_word(4'd1, 16'h009, 32'h1234_5678) != 32'h08C4_1009)
+      fail("testbench: command words differ from the interface examples");
+  end
+
+  // The parser rule of the interface specification, one word at a time.
+  // A pair is a command if its check matches and its op is 1 or 2.
+  function automatic bit command_passes(input logic [31:0] first, input logic [31:0] second);
+    logic [15:0] low = first[15:0];
+    return (low[15:12] == 4'd1 || low[15:12] == 4'd2) &&
+           command_crc('{low[15:8], low[7:0], second[31:24], second[23:16], second[15:8],
+                         second[7:0]}) == first[31:16];
+  endfunction
+
+  // Returns 1 when the word completes a pair, with the pair's first word
+  // and whether it failed. A failed pair keeps its second word held.
+  typedef struct {
+    bit          holding;
+    logic [31:0] held;
+  } rule_t;
+
+  function automatic bit rule_push(input rule_t state, input logic [31:0] word,
+                                   output rule_t next, output bit error,
+                                   output logic [31:0] first);
+    error     = 1'b0;
+    first     = state.held;
+    next.held = word;
+    if (!state.holding) begin
+      next.holding = 1'b1;
+      return 1'b0;
+    end
+    error        = !command_passes(state.held, word);
+    next.holding = error;
+    return 1'b1;
+  endfunction
+
+  // A word whose op field is neither 1 nor 2 fails as a first word, so it
+  // is answered by an ERROR packet whatever follows it.
+  function automatic logic [31:0] junk_word();
+    logic [31:0] word;
+    do word = $urandom;
+    while (word[15:12] == 4'd1 || word[15:12] == 4'd2);
+    return word;
+  endfunction
+
   task automatic host_read(input logic [15:0] address, input logic [31:0] value,
                            input logic [31:0] mask = '1);
     expect_t entry;
@@ -606,11 +786,21 @@ module bridge_tb;
     entry.mask     = mask;
     entry.may_lose = 0;
     expected.push_back(entry);
-    bridge.send_command({8'h5A, 4'd2, 4'd0, address}, 32'h0);
+    bridge.send_command(command_word(4'd2, address, 32'h0), 32'h0);
   endtask
 
   task automatic host_write(input logic [15:0] address, input logic [31:0] value);
-    bridge.send_command({8'h5A, 4'd1, 4'd0, address}, value);
+    bridge.send_command(command_word(4'd1, address, value), value);
+  endtask
+
+  // A word that is not taken as a command is answered by an ERROR packet.
+  task automatic host_rejected(input logic [31:0] word);
+    expect_t entry;
+    entry.value    = word;
+    entry.error    = 1;
+    entry.may_lose = 0;
+    expected.push_back(entry);
+    bridge.push_word(word);
   endtask
 
   function automatic int answers_due();
@@ -753,6 +943,224 @@ module bridge_tb;
   always @(posedge reg_clk)
     if (restart)
       restart_pulses++;
+
+  // PARSER ALONE
+  // A second parser on its own fast clock takes words straight from the
+  // testbench, and each entry is compared with the rule in the cycle after
+  // the word that completes its pair. For a first word with a valid op and
+  // a fixed upper half of the next word, exactly one of the 65,536 lower
+  // halves passes, so every round of the sweep sees one pass.
+  localparam int PARSER_SWEEPS = 2;
+
+  typedef struct {
+    bit          valid;
+    bit          error;
+    bit          write;
+    logic [11:0] address;
+    logic [31:0] data;
+  } parser_entry_t;
+
+  logic        parser_clk   = 1'b0;
+  logic        parser_reset = 1'b1;
+  logic        parser_valid = 1'b0;
+  logic [31:0] parser_word  = '0;
+  logic        parser_entry;
+  logic        parser_error;
+  logic        parser_write;
+  logic [11:0] parser_address;
+  logic [31:0] parser_data;
+
+  command_parser solo_parser (
+    .clk             (parser_clk),
+    .reset           (parser_reset),
+    .read_valid      (parser_valid),
+    .read_word       (parser_word),
+    .read_room       (),
+    .command_valid   (parser_entry),
+    .command_error   (parser_error),
+    .command_write   (parser_write),
+    .command_address (parser_address),
+    .command_data    (parser_data),
+    .command_ready   (1'b1),
+    .command_free    (5'd16),
+    .dropped_words   (),
+    .command_lost    ()
+  );
+
+  initial forever #0.5 parser_clk = !parser_clk;
+
+  logic [32:0]   parser_feed [$];          // {valid, word}
+  parser_entry_t parser_due [$];
+  rule_t         parser_rule    = '{1'b0, 32'h0};
+  logic [31:0]   sweep_first    = '0;
+  int            parser_entries = 0;
+  int            parser_passes  = 0;
+  int            sweep_passes [PARSER_SWEEPS];
+  int            sweep_round    = -1;
+  bit            parser_done    = 1'b0;
+
+  always @(posedge parser_clk) begin
+    logic [32:0]   feed;
+    parser_entry_t due;
+    bit            error;
+    logic [31:0]   first;
+    bit            paired;
+    rule_t         next;
+
+    // The outputs show the entry of the word presented two edges ago
+    if (parser_due.size() >= 2) begin
+      due = parser_due.pop_front();
+      if (parser_entry !== due.valid)
+        fail($sformatf("lone parser: entry %b where %b was due", parser_entry, due.valid));
+      else if (due.valid && (parser_error !== due.error || parser_data !== due.data ||
+               (!due.error && (parser_write !== due.write || parser_address !== due.address))))
+        fail($sformatf("lone parser: entry error %b write %b address %h data %h, expected %b %b %h %h",
+                       parser_error, parser_write, parser_address, parser_data, due.error,
+                       due.write, due.address, due.data));
+    end
+
+    feed = parser_reset || parser_feed.size() == 0 ? 33'h0 : parser_feed.pop_front();
+    parser_valid <= feed[32];
+    parser_word  <= feed[31:0];
+    due    = '{0, 0, 0, 12'h0, 32'h0};
+    paired = 1'b0;
+    if (feed[32]) begin
+      paired      = rule_push(parser_rule, feed[31:0], next, error, first);
+      parser_rule = next;
+    end
+    if (paired) begin
+      due = '{1, error, first[15:12] == 4'd1, first[11:0], error ? first : feed[31:0]};
+      parser_entries++;
+      if (!error) begin
+        parser_passes++;
+        if (sweep_round >= 0 && first == sweep_first)
+          sweep_passes[sweep_round]++;
+      end
+    end
+    parser_due.push_back(due);
+  end
+
+  function automatic void parser_push(input logic [31:0] word);
+    if ($urandom_range(15) == 0)
+      parser_feed.push_back(33'h0);
+    parser_feed.push_back({1'b1, word});
+  endfunction
+
+  initial begin
+    logic [31:0] first;
+    logic [15:0] upper;
+    bit          clash;
+
+    repeat (4) @(posedge parser_clk);
+    #0.2 parser_reset = 1'b0;
+
+    // Commands, lone first words, stray data words and junk in random order
+    for (int item = 0; item < 20000; item++) begin
+      automatic logic [31:0] data = $urandom;
+      first = command_word(4'($urandom_range(1, 2)), 16'($urandom_range(4095)), data);
+      case ($urandom_range(3))
+        0: begin
+          parser_push(first);
+          parser_push(data);
+        end
+        1: parser_push(first);
+        2: parser_push(data);
+        default: parser_push($urandom_range(1) ? junk_word() : {$urandom} & 32'hFFFF_2FFF);
+      endcase
+    end
+
+    // Each sweep alternates a fixed first word with every lower half under a
+    // fixed upper half. The upper half is chosen so that no sweep word, as a
+    // first word, passes with the fixed word behind it, which keeps the
+    // pairs aligned.
+    for (int round = 0; round < PARSER_SWEEPS; round++) begin
+      while (parser_feed.size() != 0 || parser_due.size() > 2)
+        @(posedge parser_clk);
+      sweep_first = {16'($urandom), round == 0 ? 4'd2 : 4'd1, 12'($urandom)};
+      do begin
+        upper = 16'($urandom);
+        clash = 1'b0;
+        for (int low = 0; low < 65536 && !clash; low++)
+          if (low[15:12] == 4'd1 || low[15:12] == 4'd2)
+            clash = command_passes({upper, 16'(low)}, sweep_first);
+      end while (clash);
+      // A held word is answered, and the junk word after it fails ahead of
+      // the sweep's first word
+      if (parser_rule.holding)
+        parser_push(junk_word());
+      sweep_round = round;
+      for (int low = 0; low < 65536; low++) begin
+        parser_push(sweep_first);
+        parser_push({upper, 16'(low)});
+      end
+    end
+    while (parser_feed.size() != 0 || parser_due.size() > 2)
+      @(posedge parser_clk);
+    repeat (4) @(posedge parser_clk);
+    parser_done = 1'b1;
+  end
+
+  // ENGINE OUTPUT
+  // Follows the packets that leave the engine. A page, event or answer that
+  // waits sees at most one TEST packet begin before it goes, and after a
+  // burst ends by a write of 0 at most the one in progress, after a bridge
+  // reset none. page_done never follows a packet other than a page.
+  int         engine_left  = 0;
+  logic [3:0] engine_type  = '0;
+  int         engine_tests = 0;
+  int         tests_past [3];
+  int         tests_after_end = 0;
+  int         test_end_limit  = 0;
+  bit         test_ended      = 1'b1;
+  int         priority_checks = 0;
+
+  always @(posedge bridge_clk)
+    if (bridge_reset) begin
+      engine_left     = 0;
+      tests_past      = '{0, 0, 0};
+      test_ended      = 1'b1;
+      test_end_limit  = 0;
+      tests_after_end = 0;
+    end else begin
+      automatic bit waiting [3] = '{drain_valid, dut.queued_response_valid,
+                                    dut.queued_event_valid};
+      automatic string source [3] = '{"a page", "an answer", "an event"};
+      for (int i = 0; i < 3; i++)
+        if (!waiting[i])
+          tests_past[i] = 0;
+      if (page_done && engine_type != 4'd1)
+        fail($sformatf("page_done after a packet of type %0d", engine_type));
+      if (dut.upload_engine.cut)
+        engine_left = 0;
+      else if (dut.word_valid && dut.word_ready) begin
+        if (engine_left == 0) begin
+          engine_type = dut.word_data[23:20];
+          engine_left = int'(dut.word_data[15:0]) + 2;
+          if (engine_type == 4'd5) begin
+            engine_tests++;
+            for (int i = 0; i < 3; i++)
+              if (waiting[i]) begin
+                priority_checks++;
+                tests_past[i]++;
+                if (tests_past[i] > 1)
+                  fail($sformatf("%0d TEST packets began while %s waited", tests_past[i],
+                                 source[i]));
+              end
+            if (test_ended) begin
+              tests_after_end++;
+              if (tests_after_end > test_end_limit)
+                fail($sformatf("%0d TEST packets began after the burst ended", tests_after_end));
+            end
+          end
+        end else
+          engine_left--;
+      end
+      if (dut.burst_start) begin
+        test_ended      = !dut.burst_any;
+        test_end_limit  = 1;
+        tests_after_end = 0;
+      end
+    end
 
   // MASK HOST
   // The register file's mask state as the specification gives it. Every
@@ -1004,10 +1412,12 @@ module bridge_tb;
     .reset             (solo_reset),
     .command_valid     (solo_valid),
     .command_write     (solo_write),
+    .command_error     (1'b0),
     .command_address   (solo_address),
     .command_data      (solo_data),
     .command_take      (solo_take),
     .response_valid    (solo_response_valid),
+    .response_error    (),
     .response_address  (solo_response_address),
     .response_data     (solo_response_data),
     .response_ready    (1'b1),
@@ -1036,7 +1446,48 @@ module bridge_tb;
     .mask_write_copy   (solo_write_copy),
     .mask_write_word   (solo_write_word),
     .mask_write_data   (solo_write_data),
-    .mask_acknowledge  (solo_acknowledge)
+    .mask_acknowledge  (solo_acknowledge),
+    .test_write        (),
+    .test_count        (),
+    .test_running      (1'b0),
+    .port_trainings    ('0),
+    .port_training_failures ('0),
+    .port_loss_cause   ('0),
+    .port_failure_cause ('0),
+    .port_source_held  ('0),
+    .cable_clock_present (2'b00),
+    .system_pll_locked (1'b1),
+    .deskew_pll_locked (1'b1),
+    .bridge_clock_present (1'b1),
+    .frequency_valid   (1'b0),
+    .cable_frequency   ('0),
+    .bridge_frequency  ('0),
+    .lane_figures      ('0),
+    .source_select     (),
+    .source_profile    (),
+    .source_count      (),
+    .source_seed       (),
+    .source_divider    (),
+    .source_base       (),
+    .source_acknowledge (2'b00),
+    .sram_test_start   (),
+    .sram_test_background (),
+    .sram_test_words   (),
+    .sram_result_answers ('0),
+    .sram_result_refused (1'b0),
+    .sram_result_busy  (1'b0),
+    .sram_result_passed (1'b0),
+    .sram_result_failed (1'b0),
+    .sram_result_aborted (1'b0),
+    .sram_result_background (2'b00),
+    .sram_result_errors ('0),
+    .sram_result_device (1'b0),
+    .sram_result_address ('0),
+    .sram_result_element ('0),
+    .sram_result_expected ('0),
+    .sram_result_read  ('0),
+    .sram_test_failed  (),
+    .source_selected   ()
   );
 
   task automatic solo_first_cycle(input logic write, input logic [15:0] address,
@@ -1283,9 +1734,10 @@ module bridge_tb;
   endtask
 
   // SCENARIO
+  // Engine state 2 is BODY, the page words from the drain
   task automatic wait_page_midway();
     do @(posedge bridge_clk);
-    while (!(dut.upload_engine.state == 3'd4 && dut.upload_engine.page &&
+    while (!(dut.upload_engine.state == 3'd2 && dut.upload_engine.page &&
              dut.upload_engine.payload_count > 40 &&
              dut.upload_engine.payload_count - dut.upload_engine.payload_left > 12));
   endtask
@@ -1301,15 +1753,158 @@ module bridge_tb;
     host_read(ADDRESS_RING_SENT, 0, 0);
   endtask
 
+  // TEST BURSTS
+  task automatic test_control(input int count);
+    host_write(ADDRESS_TEST_CONTROL, 32'(count));
+    if (count > 0)
+      test_starts.push_back(count);
+  endtask
+
+  // Waits until the host holds packet first_count - 1 or later of the last
+  // burst written
+  task automatic wait_tests(input int first_count, input string label);
+    int waited = 0;
+    while (!(test_starts.size() == 0 && test_received >= first_count) && waited < 2000) begin
+      #100;
+      waited++;
+    end
+    if (waited >= 2000)
+      fail($sformatf("%s: %0d TEST packets received, %0d awaited", label, test_received,
+                     first_count));
+  endtask
+
+  // The host holds the whole burst, and the running level has fallen on both
+  // sides of the crossing.
+  task automatic wait_test_burst(input int count, input string label);
+    int waited = 0;
+    while (!(test_starts.size() == 0 && test_size == count && test_received == count) &&
+           waited < 8000) begin
+      #100;
+      waited++;
+    end
+    if (waited >= 8000)
+      fail($sformatf("%s: %0d of %0d TEST packets received", label, test_received, count));
+    repeat (4) @(posedge reg_clk);
+    if (dut.burst_running || dut.test_crossing.running)
+      fail($sformatf("%s: burst still shown running (bridge %b, reg %b)", label, dut.burst_running,
+                     dut.test_crossing.running));
+  endtask
+
+  task automatic check_running(input string label);
+    if (!dut.burst_running || !dut.test_crossing.running)
+      fail($sformatf("%s: burst not shown running (bridge %b, reg %b)", label, dut.burst_running,
+                     dut.test_crossing.running));
+    running_checks++;
+  endtask
+
+  int          running_checks = 0;
+  int          test_bursts_checked = 0;
+  logic [31:0] command_errors_before;
+  int          free_lowest = 16;
+  bit          watch_free  = 1'b0;
+
+  always @(posedge bridge_clk)
+    if (watch_free && int'(dut.command_fifo.write_free) < free_lowest && !dut.link_reset_bridge)
+      free_lowest = int'(dut.command_fifo.write_free);
+
+  task automatic read_command_errors(output logic [31:0] value);
+    host_read(ADDRESS_COMMAND_ERRORS, 32'h0, 32'h0);
+    wait_answers();
+    value = last_response;
+  endtask
+
+  // Words in random order through the pins: commands, lone first words,
+  // stray data words and junk. The rule gives every answer, and a word that
+  // would complete a pair that was not sent as a command is drawn again.
+  int misaligned_errors = 0;
+
+  task automatic misaligned_words(input int items, inout logic [31:0] scratch);
+    rule_t rule = '{1'b0, 32'h0};
+    for (int item = 0; item < items; item++) begin
+      logic [31:0] words [$];
+      int          kind;
+      bit          clean;
+      do begin
+        automatic logic [31:0] data    = $urandom;
+        automatic logic [15:0] address = $urandom_range(2) == 2 ? ADDRESS_SCRATCH :
+                                         16'($urandom_range(1));
+        automatic rule_t       trial   = rule;
+        kind  = $urandom_range(4);
+        words = {};
+        case (kind)
+          0: words = '{command_word(4'd2, address, data), data};
+          1: words = '{command_word(4'd1, ADDRESS_SCRATCH, data), data};
+          2: words = '{command_word(4'd2, address, data)};
+          3: words = '{data};
+          default: words = '{junk_word()};
+        endcase
+        clean = 1'b1;
+        foreach (words[w]) begin
+          bit          error;
+          logic [31:0] first;
+          bit          paired;
+          rule_t       next;
+          paired = rule_push(trial, words[w], next, error, first);
+          trial  = next;
+          if (paired && !error && !(kind <= 1 && w == 1))
+            clean = 1'b0;
+        end
+      end while (!clean);
+
+      foreach (words[w]) begin
+        bit          error;
+        logic [31:0] first;
+        bit          paired;
+        rule_t       next;
+        paired = rule_push(rule, words[w], next, error, first);
+        rule   = next;
+        if (paired) begin
+          if (error) begin
+            expect_t entry;
+            entry.value    = first;
+            entry.error    = 1;
+            entry.may_lose = 0;
+            expected.push_back(entry);
+            misaligned_errors++;
+          end else if (kind == 1)
+            scratch = words[1];
+          else begin
+            expect_t entry;
+            entry.address  = first[11:0];
+            entry.value    = first[11:0] == ADDRESS_SCRATCH ? scratch :
+                             first[11:0] == ADDRESS_VERSION ? VERSION : 32'h5754_5531;
+            entry.mask     = '1;
+            entry.error    = 0;
+            entry.may_lose = 0;
+            expected.push_back(entry);
+          end
+        end
+        bridge.push_word(words[w]);
+      end
+    end
+
+    // A word still held is answered once the junk word behind it arrives,
+    // and the junk word itself once the next command's first word does.
+    if (rule.holding) begin
+      automatic logic [31:0] junk = junk_word();
+      if (command_passes(rule.held, junk))
+        fail("testbench: junk word completes a command");
+      expected.push_back('{16'h0, rule.held, '1, 0, 1});
+      misaligned_errors++;
+      host_rejected(junk);
+      misaligned_errors++;
+    end
+  endtask
+
   int          truncated_before;
   int          pages_before;
   bit          host_partial;
   int          first_oe_delay;
   logic [15:0] unmapped [13] = '{16'h009, 16'h00F, 16'h017, 16'h01F, 16'h027, 16'h030, 16'h0FF,
-                                 16'h200, 16'h1010, 16'h1100, 16'h8002, 16'h8100, 16'hFFFF};
+                                 16'h200, 16'hC10, 16'h900, 16'h802, 16'hF00, 16'hFFF};
   int          repeated_words [6] = '{0, 1, 1, 127, 0, 100};
   logic [15:0] beside_window [10] = '{16'h009, 16'h018, 16'h017, 16'h027, 16'h0FF, 16'h200,
-                                      16'h280, 16'h1100, 16'h1180, 16'h8100};
+                                      16'h280, 16'h900, 16'h980, 16'hF00};
   logic [15:0] read_zero [5] = '{ADDRESS_MASK_CONTROL, 16'h100, 16'h17F, 16'h180, 16'h1FF};
 
   initial begin
@@ -1396,14 +1991,18 @@ module bridge_tb;
     host_read(16'h025, 32'h0000_BEEF);
     wait_answers();
 
-    // Bad first words are dropped alone
-    bridge.push_word(32'h1234_5678);
-    bridge.push_word({8'h5A, 4'd3, 4'd0, 16'h0});
-    bridge.push_word({8'h5A, 4'd2, 4'd0, 16'h0}, 4'h7);
+    // A failed pair rejects its first word alone, and its second word is
+    // taken as the next first word. Here a stray word, a command with a
+    // good check and op 3, and that command's data word are rejected in
+    // turn, and a word with partial byte enables is dropped unseen.
+    host_rejected(32'h1234_5678);
+    host_rejected(command_word(4'd3, ADDRESS_VERSION, 32'h0));
+    host_rejected(32'h0);
+    bridge.push_word(command_word(4'd2, ADDRESS_VERSION, 32'h0), 4'h7);
     host_read(ADDRESS_VERSION, VERSION);
     wait_answers();
-    if (dropped_command_words != 16'd2)
-      fail($sformatf("%0d dropped command words, expected 2", dropped_command_words));
+    if (dropped_command_words != 16'd3)
+      fail($sformatf("%0d dropped command words, expected 3", dropped_command_words));
 
     // THROTTLED BRIDGE
     $display("%0t throttled bridge", $time);
@@ -1525,6 +2124,78 @@ module bridge_tb;
       #300;
     end
     wait_answers();
+
+    // DRAIN RESET IN THE MIDDLE OF A PAGE PACKET
+    $display("%0t drain reset mid-packet", $time);
+    truncated_before = bad_packets + skipped_words;
+    wait_page_midway();
+    pages_before = good_pages;
+    #0.5 drain_abort = 1'b1;
+    repeat (5) @(posedge bridge_clk);
+    #0.5 drain_abort = 1'b0;
+    for (int waited = 0; good_pages < pages_before + 2 && waited < 50; waited++)
+      #1000;
+    if (bad_packets + skipped_words == truncated_before)
+      fail("no truncated packet seen after the drain reset");
+
+    // TEST BURSTS
+    // The burst is written with the ring backlog still waiting, so its
+    // packets go only in the gaps between pages, events and answers. The
+    // drain has no gaps here, so a page that waits shows drain_valid.
+    $display("%0t TEST bursts behind pages, events and answers", $time);
+    bridge.rate_numerator     = 11;
+    bridge.rxf_gap_percent    = 30;
+    bridge.txe_stall_permille = 60;
+    test_control(400);
+    for (int round = 0; round < 10; round++) begin
+      static_reads();
+      #(2000 + $urandom_range(2000));
+    end
+    wait_tests(60, "burst of 400");
+    check_running("burst of 400");
+    host_read(ADDRESS_TEST_CONTROL, 32'h8000_0190);
+    if (ring_send >= ring_written)
+      $display("%0t the ring backlog had drained when the burst reached packet 60", $time);
+    wait_test_burst(400, "burst of 400 behind traffic");
+    host_read(ADDRESS_TEST_CONTROL, 32'h0000_0190);
+    wait_answers();
+    test_bursts_checked++;
+
+    // A write during a burst lets the packet in progress finish, and the new
+    // burst follows it from 0.
+    truncated_before = bad_packets + skipped_words;
+    test_control(300);
+    wait_tests(40, "burst of 300");
+    test_control(25);
+    wait_test_burst(25, "burst of 25 replacing one of 300");
+    if (bad_packets + skipped_words != truncated_before)
+      fail("a TEST_CONTROL write during a burst cut a packet");
+    test_bursts_checked++;
+
+    // A write of 0 ends the burst after at most the packet in progress.
+    test_control(100000);
+    wait_tests(30, "burst of 100000");
+    check_running("burst of 100000");
+    test_control(0);
+    begin
+      automatic int waited = 0;
+      automatic int engine_before;
+      while (dut.burst_running && waited < 5000) begin
+        #10;
+        waited += 10;
+      end
+      if (dut.burst_running)
+        fail("a write of 0 did not end the burst");
+      engine_before = engine_tests;
+      #5000;
+      if (engine_tests != engine_before)
+        fail("TEST packets after the burst ended");
+    end
+    wait_answers();
+    if (test_received >= 100000 || bad_packets + skipped_words != truncated_before)
+      fail($sformatf("burst ended by a write of 0: %0d packets, %0d bad or skipped words",
+                     test_received, bad_packets + skipped_words - truncated_before));
+    test_bursts_checked++;
     bridge.rate_numerator     = 11;
     bridge.rxf_gap_percent    = 30;
     bridge.txe_stall_permille = 60;
@@ -1547,6 +2218,8 @@ module bridge_tb;
     check_masks("before the reg reset");
 
     truncated_before = bad_packets + skipped_words;
+    test_control(150);
+    wait_tests(10, "burst of 150");
     for (int i = 0; i < 4; i++)
       static_reads();
     #300;
@@ -1560,9 +2233,18 @@ module bridge_tb;
     #300;
     reg_kill = 1'b0;
     @(negedge reg_reset);
+    // A reg reset neither starts nor ends a burst, and TEST_CONTROL reads 0.
+    repeat (4) @(posedge reg_clk);
+    if (dut.burst_running)
+      check_running("burst through a reg reset");
+    else
+      fail("the burst of 150 ended before the reg reset did");
     #1000 reg_reset_phase = 1'b0;
     host_read(ADDRESS_CONTROL, 32'h3);
+    host_read(ADDRESS_TEST_CONTROL, 32'h0, 32'h00FF_FFFF);
     wait_answers();
+    wait_test_burst(150, "burst of 150 through a reg reset");
+    test_bursts_checked++;
     check_masks("after the reg reset");
     end_pass(0);
     check_masks("pass ended after the reg reset");
@@ -1570,19 +2252,6 @@ module bridge_tb;
       fail($sformatf("port_enable %b after a reg reset", port_enable));
     if (bad_packets + skipped_words != truncated_before)
       fail("a reg reset disturbed the upstream packets");
-
-    // DRAIN RESET IN THE MIDDLE OF A PAGE PACKET
-    $display("%0t drain reset mid-packet", $time);
-    truncated_before = bad_packets + skipped_words;
-    wait_page_midway();
-    pages_before = good_pages;
-    #0.5 drain_abort = 1'b1;
-    repeat (5) @(posedge bridge_clk);
-    #0.5 drain_abort = 1'b0;
-    for (int waited = 0; good_pages < pages_before + 2 && waited < 50; waited++)
-      #1000;
-    if (bad_packets + skipped_words == truncated_before)
-      fail("no truncated packet seen after the drain reset");
 
     // CORE RESET ALONE
     // An event waits at the FIFO through the reset and goes in at once.
@@ -1675,6 +2344,126 @@ module bridge_tb;
     mask_control(32'h0000_0300);
     check_masks("last switch");
 
+    // BRIDGE RESET DURING A TEST BURST (R57)
+    // The chip drops its buffers, so no packet of the old burst reaches the
+    // host afterwards, and none leaves the engine.
+    $display("%0t bridge reset during a TEST burst", $time);
+    host_acks = 1'b0;
+    test_control(100000);
+    wait_tests(40, "burst of 100000");
+    check_running("burst before the bridge reset");
+    fork
+      bridge.usb_reset(2000.0);
+      begin
+        #100;
+        bridge_kill = 1'b1;
+        mark_lossy(1);
+        repeat (4) @(posedge reg_clk);
+        test_starts = {};
+        test_next   = -1;
+        wait (bridge.running);
+        #25;
+        bridge_kill = 1'b0;
+      end
+    join
+    @(negedge bridge_reset);
+    repeat (4) @(posedge reg_clk);
+    if (dut.burst_running || dut.test_crossing.running)
+      fail("burst shown running after the bridge reset");
+    host_read(ADDRESS_TEST_CONTROL, 32'(100000));
+    begin
+      automatic int engine_before = engine_tests;
+      automatic int host_before   = good_tests;
+      #5000;
+      if (engine_tests != engine_before || good_tests != host_before)
+        fail("TEST packets after the bridge reset ended the burst");
+    end
+    test_bursts_checked++;
+
+    // A write just after the reset starts a burst numbered from 0
+    test_control(30);
+    wait_test_burst(30, "burst of 30 after the bridge reset");
+    wait_answers();
+    test_bursts_checked++;
+
+    // STALE DATA WORD AFTER A BRIDGE RESET (R45)
+    // The reset falls after the first word of a SCRATCH write has been read,
+    // with its data word 0x5A10_0002 still in the chip. The data word is
+    // then a first word, refused and counted, and the next command is
+    // executed whole.
+    $display("%0t stale data word after a bridge reset", $time);
+    bridge.rxf_gap_percent = 0;
+    host_write(ADDRESS_SCRATCH, 32'h0BAD_F00D);
+    read_command_errors(command_errors_before);
+    begin
+      automatic logic [31:0] first  = command_word(4'd1, ADDRESS_SCRATCH, 32'h5A10_0002);
+      automatic int          waited = 0;
+      bridge.push_word(first);
+      while (!(dut.command_parser.held_valid && dut.command_parser.last_word == first) &&
+             waited < 1000) begin
+        @(posedge bridge_clk);
+        waited++;
+      end
+      if (waited >= 1000)
+        fail("the first word of the interrupted command was never held");
+      bridge_kill = 1'b1;
+      mark_lossy(1);
+      host_rejected(32'h5A10_0002);
+      #300;
+      bridge_kill = 1'b0;
+      @(negedge bridge_reset);
+      host_write(ADDRESS_SCRATCH, 32'hC0DE_0045);
+      host_read(ADDRESS_SCRATCH, 32'hC0DE_0045);
+      host_read(ADDRESS_COMMAND_ERRORS, command_errors_before + 32'd1);
+      wait_answers();
+    end
+
+    // FAILING WORDS BEHIND A FULL RESPONSE FIFO (R50)
+    // With the host stalled the answers back up into the register file, and
+    // then every junk word is an entry of its own. The read room must stop
+    // rd_n before the command FIFO overflows, and every word is answered.
+    $display("%0t failing words behind a full response FIFO", $time);
+    read_command_errors(command_errors_before);
+    bridge.rate_numerator = 0;
+    #15000;
+    free_lowest = 16;
+    watch_free  = 1'b1;
+    for (int i = 0; i < 3; i++)
+      static_reads();
+    for (int i = 0; i < 100; i++) begin
+      host_rejected(junk_word());
+      if (i % 25 == 24)
+        host_read(ADDRESS_VERSION, VERSION);
+    end
+    #20000;
+    if (free_lowest > 2)
+      fail($sformatf("command FIFO not filled by the failing words, %0d free at the least",
+                     free_lowest));
+    $display("%0t %0d free command FIFO entries at the least behind the full response FIFO", $time,
+             free_lowest);
+    watch_free            = 1'b0;
+    bridge.rate_numerator = 11;
+    wait_answers(200000);
+    host_read(ADDRESS_COMMAND_ERRORS, command_errors_before + 32'd100);
+    wait_answers();
+
+    // MISALIGNED WORDS
+    $display("%0t misaligned words", $time);
+    read_command_errors(command_errors_before);
+    bridge.rxf_gap_percent = 30;
+    misaligned_errors      = 0;
+    begin
+      automatic logic [31:0] scratch = 32'hC0DE_0045;
+      misaligned_words(300, scratch);
+      host_read(ADDRESS_SCRATCH, scratch);
+    end
+    wait_answers(200000);
+    host_read(ADDRESS_COMMAND_ERRORS, command_errors_before + 32'(misaligned_errors));
+    wait_answers();
+    $display("%0t %0d of the misaligned words answered by ERROR packets", $time,
+             misaligned_errors);
+    host_acks = 1'b1;
+
     // END OF TRAFFIC
     $display("%0t waiting for the last pages", $time);
     bridge.txe_stall_permille = 0;
@@ -1702,6 +2491,8 @@ module bridge_tb;
     int dpi_pages;
     int dpi_registers;
     int dpi_events;
+    int dpi_errors;
+    int dpi_tests;
     int dpi_bad;
 
     for (int page = 0; page < PAGES; page++)
@@ -1730,17 +2521,32 @@ module bridge_tb;
                        selection_steps[port], applies_taken[port]));
     if (mask_writes_due.size() != 0)
       fail($sformatf("%0d staging writes never reached the write bus", mask_writes_due.size()));
+    if (test_bursts_checked < 6 || running_checks < 4 || priority_checks == 0)
+      fail($sformatf("only %0d TEST bursts, %0d running checks and %0d priority checks ran",
+                     test_bursts_checked, running_checks, priority_checks));
+    if (!parser_done)
+      fail("the lone parser did not finish its words");
+    for (int round = 0; round < PARSER_SWEEPS; round++)
+      if (sweep_passes[round] != 1)
+        fail($sformatf("sweep %0d: %0d of 65536 lower halves passed, expected 1", round,
+                       sweep_passes[round]));
 
-    bridge_tb_dpi_counts(dpi_pages, dpi_registers, dpi_events, dpi_bad);
-    if (dpi_pages != good_pages || dpi_registers != good_registers || dpi_events != good_events)
-      fail($sformatf("zlib parser counted %0d/%0d/%0d packets, host %0d/%0d/%0d", dpi_pages,
-                     dpi_registers, dpi_events, good_pages, good_registers, good_events));
+    bridge_tb_dpi_counts(dpi_pages, dpi_registers, dpi_events, dpi_errors, dpi_tests, dpi_bad);
+    if (dpi_pages != good_pages || dpi_registers != good_registers || dpi_events != good_events ||
+        dpi_errors != good_errors || dpi_tests != good_tests)
+      fail($sformatf("zlib parser counted %0d/%0d/%0d/%0d/%0d packets, host %0d/%0d/%0d/%0d/%0d",
+                     dpi_pages, dpi_registers, dpi_events, dpi_errors, dpi_tests, good_pages,
+                     good_registers, good_events, good_errors, good_tests));
 
-    $display("pages %0d (%0d duplicates, %0d rewound), registers %0d, events %0d of %0d pushed",
-             good_pages, page_duplicates, pages_rewound, good_registers, good_events,
+    $display("pages %0d (%0d duplicates, %0d rewound), registers %0d, errors %0d, events %0d of %0d pushed",
+             good_pages, page_duplicates, pages_rewound, good_registers, good_errors, good_events,
              events_pushed);
     $display("bad packets %0d, skipped words %0d, answers lost in resets %0d", bad_packets,
              skipped_words, responses_lost);
+    $display("TEST packets %0d at the host, %0d from the engine, %0d bursts checked, %0d priority checks",
+             good_tests, engine_tests, test_bursts_checked, priority_checks);
+    $display("lone parser: %0d entries, %0d passed, sweeps passed %0d and %0d of 65536",
+             parser_entries, parser_passes, sweep_passes[0], sweep_passes[1]);
     $display("words written %0d, refused %0d, delivered %0d, dropped by the chip %0d, read %0d",
              bridge.words_written, bridge.words_refused, bridge.words_delivered,
              bridge.words_dropped, bridge.words_read);
