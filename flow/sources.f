@@ -35,6 +35,7 @@ rtl/core/link_control.sv
 rtl/core/link_event_merge.sv
 rtl/core/link_monitor.sv
 rtl/core/page_stager.sv
+rtl/core/pattern_source.sv
 rtl/core/port_admission.sv
 rtl/core/run_length_coder.sv
 rtl/core/stager_lane.sv
@@ -43,10 +44,15 @@ rtl/core/stager_write_queue.sv
 rtl/core/wicket_tu_core.sv
 rtl/bridge/bridge_fifo.sv
 rtl/bridge/bridge_interface.sv
+rtl/bridge/clock_probe_divider.sv
 rtl/bridge/command_parser.sv
 rtl/bridge/crc32_word.sv
+rtl/bridge/test_burst_crossing.sv
 rtl/bridge/upload_engine.sv
 rtl/bridge/upload_unit.sv
+rtl/reg/clock_frequency.sv
+rtl/reg/clock_status.sv
+rtl/reg/lane_figure_copy.sv
 rtl/reg/register_file.sv
 rtl/sram/page_ring.sv
 rtl/sram/ring_ack_crossing.sv
@@ -56,5 +62,7 @@ rtl/sram/ring_fifo.sv
 rtl/sram/ring_lut_fifo.sv
 rtl/sram/ring_status_crossing.sv
 rtl/sram/ring_writer.sv
+rtl/sram/sram_test.sv
+rtl/sram/sram_test_crossing.sv
 rtl/sram/zbt_controller.sv
 rtl/wicket_tu_top.sv

@@ -337,9 +337,13 @@ module wicket_tu_top #(
 
   logic [1:0] cable_activity;
   logic [1:0] sram_error;
+  logic       sram_test_failed;
+  logic [1:0] source_selected;
 
   if (PLACEHOLDER) begin : gen_image
-    assign restart_request = 1'b0;
+    assign restart_request  = 1'b0;
+    assign sram_test_failed = 1'b0;
+    assign source_selected  = '0;
 
     cable_monitor cable0_monitor (
       .core_clk        (core_clk),
@@ -527,8 +531,13 @@ module wicket_tu_top #(
       .bridge_rd_n        (bridge_rd_n_d),
       .bridge_oe_n        (bridge_oe_n_d),
       .bridge_siwu_n      (bridge_siwu_n_d),
-      .port_up            (cable_activity),
-      .ring_full          (ring_full)
+      .system_locked        (system_locked),
+      .bridge_locked        (bridge_locked),
+      .bridge_clock_absent  (bridge_clock_absent),
+      .port_up              (cable_activity),
+      .ring_full            (ring_full),
+      .led_sram_test_failed (sram_test_failed),
+      .led_source_selected  (source_selected)
     );
 
     assign sram_error = {1'b0, ring_full};
@@ -537,13 +546,15 @@ module wicket_tu_top #(
   // LEDS
 
   status_leds status_leds (
-    .reg_clk        (reg_clk),
-    .reg_reset      (reg_reset),
-    .system_locked  (system_locked),
-    .bridge_locked  (bridge_locked),
-    .cable_activity (cable_activity),
-    .sram_error     (sram_error),
-    .led            (led)
+    .reg_clk          (reg_clk),
+    .reg_reset        (reg_reset),
+    .system_locked    (system_locked),
+    .bridge_locked    (bridge_locked),
+    .sram_error       (sram_error),
+    .sram_test_failed (sram_test_failed),
+    .port_up          (cable_activity),
+    .source_selected  (source_selected),
+    .led              (led)
   );
 
 endmodule
