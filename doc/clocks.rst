@@ -181,10 +181,13 @@ The bring-up registers and state take these resets.
        present
      - core reset
    * - Core quiet
-     - core reset, and held at 0 for 32 core cycles after it
-   * - SRAM test engines, their results, their running level and the hold of the ring
+     - core reset, and held at 0 for 64 core cycles after it
+   * - SRAM test engines' state, result flags, running level and the hold of the ring
        writer and drain
      - sram reset
+   * - SRAM test error count, first failure and background of the last test, in sram_clk
+     - all-domain reset only (the ring's sram_clk copy of it), so a sram reset alone keeps
+       the figures of the aborted test
    * - SRAM test running level's synchroniser in core_clk
      - all-domain reset only
    * - SRAM test request count in reg_clk, its echo in sram_clk, and the reg copies of the
@@ -323,7 +326,7 @@ against a bound of 7.5 ns.
 
 Core quiet is judged once, in the first sram_clk cycle that sees a request, and the level
 may be a few cycles old by then. It rises only after both ports have been drained and
-admission idle for 32 core cycles, which covers the coder latency, the stager's write
+admission idle for 64 core cycles, which covers the coder latency, the stager's write
 slots and the close event, so the last page closed is already in the flush reader's event
 FIFO, which the same judgement reads. From the accepted start the running level holds both
 ports down, so nothing can make the core busy during the test. The background and word

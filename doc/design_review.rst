@@ -695,10 +695,11 @@ decision differs from the fix proposed with the finding.
        ports train and code. Their pages wait at the held writer for up to 141.6 ms per
        background with credit low, and W = A + n after the test.
      - minor
-     - Core quiet is 0 during a core reset and for 32 core cycles after it, and is set only
+     - Core quiet is 0 during a core reset and for 64 core cycles after it, and is set only
        with both link monitors down and drained, the skid levels 0, no source selected,
-       admission idle with no pass due or running for 32 consecutive core cycles and every
-       other half free. While the engines run, their running level crosses to core_clk as
+       admission idle with no pass due or running and every other half free for 64
+       consecutive core cycles. Chosen: 64 cycles rather than the 32 proposed, since a
+       visit's close can reach the other-half-free flags 31 cycles after the visit. While the engines run, their running level crosses to core_clk as
        sram_test_running (two flops, all-domain reset only, a new sram to core crossing
        bound at 5.5 ns), and the link monitors hold both ports down while it is set.
      - r48_sram_test_quiet (the start swept over the 40 core cycles after the last take

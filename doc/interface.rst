@@ -93,8 +93,9 @@ an I/O cell clocked by sram_clk.
      - word address
    * - sramN_data[35:0]
      - inout
-     - [31:0] page word, [35:32] parity, driven 0 on writes and ignored on reads. Byte
-       lane i is data[8i+7:8i] with parity data[32+i]
+     - [31:0] page word, [35:32] parity, driven 0 on page writes and ignored on page reads.
+       The SRAM test writes and compares all 36 bits. Byte lane i is data[8i+7:8i] with
+       parity data[32+i]
    * - sramN_cen_n
      - out
      - clock enable, low except in reset
@@ -273,8 +274,8 @@ Write and read cycles
   cycle later, after the chip has released the bus.
 - With rxf_n low and read room, the interface turns to reading after at most 64 written
   words, or at once when no upstream word waits or txe_n blocks writes. It reads until
-  rxf_n goes high or the room runs out. The burst count starts full after a reset, so a
-  command that is waiting is read before any upstream word.
+  rxf_n goes high or the room runs out. After a reset the interface starts in the turn to
+  reading, so a command that is waiting is read before any upstream word.
 - Reads may come in the middle of an upstream packet, which then continues. The upstream
   word stream is unchanged by this.
 
@@ -414,8 +415,10 @@ never interleave.
   cycle is therefore at least the value read. After a core reset it counts only frames
   coded in the new epoch, and is 0 if there are none.
 - TEST packets are numbered from 0 within their burst (see TEST bursts). Over eight packets
-  every data line carries a one walking through zeros in payload words 0 and 2 and a zero
-  walking through ones in words 1 and 3. Packet 1, for example, carries 0x0000_0010,
+  a one walks through zeros over the even data lines in payload words 0 and 2, and a zero
+  walks through ones over the odd lines in words 1 and 3. Every line thus carries both
+  levels in every packet, and each line is the one line apart from the rest in one word of
+  every eight packets, which is enough to tell a stuck line and a short between any two. Packet 1, for example, carries 0x0000_0010,
   0xFFFF_FFDF, 0x0000_0040 and 0xFFFF_FF7F. TEST packets never touch the ring's packet
   numbers or ACK.
 - An ERROR packet answers a command that failed its check (see Commands), in command order

@@ -701,7 +701,7 @@ are taken modulo 2^64, and rotl64(v, r) rotates v left by r bits.
      - 64
    * - 4 random literal
      - G(c, b)
-     - about 32
+     - about 31, at least 11 in the samples measured (runs/source-profile-20261222)
 
 In the sparse profile the set picked for an odd cycle is applied in that cycle and removed
 in the next, so exactly N signals of every bank change in every cycle, and every cycle
@@ -732,8 +732,14 @@ The first source frame after a switch has cycle B, and every later frame one mor
 source's cycle counter steps when admission takes the last pair of a frame. The first pair
 of a frame is presented once the last pair of the previous frame has been taken and at
 least D core cycles have passed since the previous frame's first pair was taken. The first
-frame after the switch is presented at once, behind the switch's gap pass. The pairs of a
-frame are presented back to back as admission takes them. The source therefore runs at
+frame after the switch is presented at once, behind the switch's gap pass. Until that
+pass has ended the source presents nothing, so the wait counts neither as held cycles nor
+as stall, although the pass can itself wait for free halves, for example while the pages
+of an earlier run are still copied. The pairs of a frame are presented back to back as
+admission takes them. A frame held at admission does not delay the next: its first pair
+is presented in the cycle after the last pair's take, once D cycles have passed. The cycle
+counter is 48 bits and wraps from 2^48 - 1 to 0, which leaves the range of source cycles,
+so the host chooses a base at least the run's length below 2^48. The source therefore runs at
 100 MHz / D frames per second at most, 2 M cycles/s at the reset value D = 50 and
 3.125 M cycles/s, admission's own rate, at D = 32. It takes no credit, so it stalls only
 where admission stalls, on the room and free-half flags and behind passes (design review,
@@ -852,9 +858,14 @@ same cycle, device 0 is recorded.
 A start is judged twice. The register file accepts it only when both CONTROL enable bits
 are 0, neither port's source is selected or select busy, flush busy and apply busy are
 clear and no test is busy. Otherwise it refuses the start with the SRAM test error bit. An
-accepted start sets busy and steps the register file's request count, which crosses to
-sram_clk with the background and WORDS held beside it. In the first sram_clk cycle that
-sees the new count, the ring accepts the request only when
+accepted start sets busy and steps the request count, which the register file's start
+pulse steps on the reg side of the ring's crossing, and which crosses to sram_clk with the
+background and WORDS held beside it. The first sram_clk cycle that sees the new count
+stops new pages at the ring writer, and the ring judges the conditions over that cycle
+and the next two, so that a page that the writer took in the cycle before is seen. It
+judges a request that arrives in the first 15 sram_clk cycles after a sram reset once
+they have passed. The ring accepts the
+request only when
 
 - the engines are not running,
 - the ring writer is idle and its count of pages taken, P, equals W and A, both ZBT write
@@ -866,11 +877,13 @@ sees the new count, the ring accepts the request only when
 Core quiet is a core_clk level, synchronised into sram_clk by two flops. It is set only
 when both link monitors report their ports down and drained, both skid levels are 0, no
 source is selected, every bank's other half is free, and both ports' admission has stood
-idle at a frame boundary, with no pass due or running, for at least 32 consecutive core
-cycles. It is 0 during a core reset and for 32 core cycles after it. The 32 idle cycles
-cover the coder latency, the stager's write slots and the close event, so the pages of
-the last frame coded have reached the flush reader's event FIFOs when the level rises
-(R48). If any condition fails the request is refused. Busy clears, SRAM_TEST_STATUS shows
+idle at a frame boundary, with no pass due or running, and every other half free, for
+64 consecutive core cycles. It is 0 during a core reset and for 64 core cycles after it.
+A visit's close can reach the other-half-free flags up to 31 cycles after the visit (the
+bundle leaves the coder after 15 and the close follows within 16), which 32 idle cycles
+would only just cover, so the level waits 64. They cover the coder latency, the stager's
+write slots and the close event, so the pages of the last frame coded have reached the
+flush reader's event FIFOs when the level rises (R48). If any condition fails the request is refused. Busy clears, SRAM_TEST_STATUS shows
 neither passed, failed nor aborted, and the error bit is set. The second judgement is
 needed because flush busy clears when both FLUSH_DONE events are queued, while the flushed
 pages may still wait in the stager, in the ring writer or in the write FIFOs, and W counts
@@ -1910,7 +1923,7 @@ first cycle after its reset ends.
        emptied and its pacing restarts, and the frame being presented is presented again
        from pair 0. A source switch that is due waits until the reset ends. The training
        counts, causes and held source cycles are cleared. Core quiet is 0 during the reset
-       and for 32 core cycles after it.
+       and for 64 core cycles after it.
      - epoch, skid contents, counts and level, ring contents and pointers, pages already
        in the ring (still drained), mask copies, mask selection and its synchroniser,
        source registers, the source's cycle counter, selection, captured configuration and
