@@ -285,6 +285,9 @@ SRAM test running        sram, core       level of the running engines, two-flop
 TEST burst               reg, bridge      held count and a request toggle, two-flop             7.5
                                           synchroniser, no reset on the toggle
 TEST burst running       bridge, reg      level, two-flop synchroniser, TEST_CONTROL [31]       7.5
+all-domain reset copy    reg, sram        the all-domain reset into a reset synchroniser in     5.5
+                                          sram_clk, for the SRAM test's figures, which a sram
+                                          reset alone keeps
 =======================  ===============  ====================================================  ==========
 
 N is 0 or 1, and the rx rows hold for both ports. The page and header EBRs have no fabric

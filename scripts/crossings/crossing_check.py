@@ -170,12 +170,21 @@ def match_rows(crossings, name, row, where):
 def read_map(path, crossings):
     for number, name, row, text in read_entries(path, "patterns"):
         rows = match_rows(crossings, name, row, f"{path}:{number}")
-        # A pattern names the capturing register, or with from: the launching one
-        try:
-            patterns = [("source", re.compile(pattern[len("from:"):])) if pattern.startswith("from:")
-                        else ("cell", re.compile(pattern)) for pattern in text.split()]
-        except re.error as error:
-            raise CheckError(f"{path}:{number}: bad pattern: {error}")
+        # A pattern names the capturing register, or with from: the launching one.
+        # With src: or fromsrc: it matches the register's source location instead
+        # (file:line of the RTL, as Yosys records it), for registers whose cell names
+        # synthesis took from other nets.
+        patterns = []
+        for pattern in text.split():
+            key = "cell"
+            for prefix, prefix_key in (("fromsrc:", "source_src"), ("from:", "source"), ("src:", "cell_src")):
+                if pattern.startswith(prefix):
+                    key, pattern = prefix_key, pattern[len(prefix):]
+                    break
+            try:
+                patterns.append((key, re.compile(pattern)))
+            except re.error as error:
+                raise CheckError(f"{path}:{number}: bad pattern: {error}")
         for crossing in rows:
             crossing.setdefault("patterns", []).extend(patterns)
     for crossing in crossings:
@@ -215,8 +224,11 @@ def read_routed(path, clock_domains, crossing_domains):
     memories = []
     lut_rams = []
     types = {}
+    sources = {}
     for name, cell in module.get("cells", {}).items():
         types[name] = cell.get("type")
+        # The first location of the src attribute is the RTL's, the rest the cell library's
+        sources[name] = cell.get("attributes", {}).get("src", "").split("|")[0]
         pins = {}
         for port, bits in cell.get("connections", {}).items():
             if cell.get("port_directions", {}).get(port) == "input" and len(bits) == 1 and bits[0] in global_bits:
@@ -233,7 +245,7 @@ def read_routed(path, clock_domains, crossing_domains):
             lut_rams.append((name, pins["WCK"]))
     if not clock_pins:
         raise CheckError(f"{path}: no cell has a pin on a global clock net")
-    return clock_pins, memories, lut_rams, types
+    return clock_pins, memories, lut_rams, types, sources
 
 
 # SDF TIMING GRAPH
@@ -495,9 +507,12 @@ def main():
         read_map(args.map, crossings)
         read_absent(args.absent, crossings)
         crossing_domains = {domain for crossing in crossings for domain in crossing["domains"]}
-        clock_pins, memories, lut_rams, types = read_routed(args.routed, clock_domains, crossing_domains)
+        clock_pins, memories, lut_rams, types, sources = read_routed(args.routed, clock_domains, crossing_domains)
         arcs, wires, checks = read_sdf(args.sdf)
         endpoints = analyse(arcs, wires, checks, clock_pins, types)
+        for endpoint in endpoints:
+            endpoint["cell_src"] = sources.get(endpoint["cell"], "")
+            endpoint["source_src"] = sources.get(endpoint["source"], "")
         memories += lut_ram_memories(lut_rams, arcs, wires, checks, clock_pins, types, crossing_domains)
         logged = log_pairs(args.log, clock_domains)
     except (OSError, ValueError, KeyError, CheckError) as error:
@@ -586,7 +601,8 @@ def main():
         lines.append("cross-domain paths that no crossing claims")
         for endpoint in sorted(unlisted, key=lambda endpoint: -endpoint["delay"]):
             lines.append(f"  {endpoint['launch']:>7} -> {endpoint['capture']:<7} {endpoint['delay']:6.2f} ns  "
-                         f"{endpoint['source']} -> {endpoint['cell']}.{endpoint['pin']}")
+                         f"{endpoint['source']} -> {endpoint['cell']}.{endpoint['pin']}"
+                         f"  [{endpoint['source_src'] or '?'} -> {endpoint['cell_src'] or '?'}]")
         for name, kind, domains in unlisted_memories:
             lines.append(f"  {kind} {name} on {', '.join(domains)}")
         failures.append(f"{len(unlisted)} cross-domain endpoints and {len(unlisted_memories)} dual-clock cells "

@@ -93,6 +93,10 @@ def variants(cases, scratch):
     yield "pattern that matches nothing", "map", mapping.replace("flag_sync", "flag_synchroniser"), \
         "belong to no listed crossing"
     yield "map row not in the plan", "map", mapping + "other | a, b | other\n", "is not a row of the crossing table"
+    yield "source location that matches nothing", "map", mapping.replace("flag_sync", "src:no_such_file\\.sv"), \
+        "belong to no listed crossing"
+    yield "launching source location that matches nothing", "map", \
+        mapping.replace("flag_sync", "fromsrc:no_such_file\\.sv"), "belong to no listed crossing"
 
 
 def main():
@@ -165,6 +169,17 @@ def main():
         cases_run += 1
         if result.returncode == 0:
             failures.append(f"{name}: accepted")
+
+    # The flag crossing claimed by the RTL file of its registers instead of their names
+    # passes as the name does, so a source-location pattern is read and applied
+    located = os.path.join(scratch, "located.map")
+    with open(inputs["map"], encoding="utf-8") as handle:
+        mapping = handle.read()
+    with open(located, "w", encoding="utf-8") as handle:
+        handle.write(mapping.replace("flag_sync", "src:crossing_case\\.sv fromsrc:crossing_case\\.sv"))
+    result = check({"map": located})
+    if result.returncode != 0 or "flag (a, b)" not in result.stdout:
+        failures.append(f"flag claimed by source location: rejected: {result.stdout.strip()} {result.stderr.strip()}")
 
     for failure in failures:
         print(f"FAIL: {failure}")
