@@ -13,6 +13,10 @@ IMAGE_TARGETS :=
 MODEL_TARGETS :=
 FULL_TARGETS :=
 
+# Planted copies built and run side by side by each unit's plant target. CI sets more,
+# since it runs one target at a time on an otherwise idle machine.
+UNIT_PLANT_JOBS ?= 3
+
 include $(sort $(wildcard mk/*.mk))
 
 lint: $(LINT_TARGETS)

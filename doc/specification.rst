@@ -2194,6 +2194,46 @@ has passed.
        running 10,000 frames a port without a credit drop with it
      - tb-top-full, runs noisy_unmasked and noisy_masked
      - present
+   * - Pattern source against the model's words for every profile, the worked values, the
+       acts-as limits, pacing with and without held frames, run low, core and all-domain
+       resets
+     - unit-source, unit-source-plant
+     - present. 27 faults planted in copies of the source, each caught
+   * - Admission's switch between cable and source: drained boundary, gap pass at each
+       switch, late commits, deselects right after a switch, over eight seeds (R41, R46)
+     - unit-admission, unit-admission-plant
+     - present. 9 faults planted in copies of admission, each caught
+   * - SRAM test engine on a full-size device: every address for each background, run time,
+       the pin sequence of March C- and the bus rule, the first failure of a stuck cell,
+       shorted and open address lines and shorted data lines against the testbench's own
+       March reference
+     - unit-sram-test (clean backgrounds and one fault at full size), unit-sram-test-full
+       (every fault at full size, outside CI), unit-sram-test-plant
+     - present. 13 faults planted in copies of the engine and controller, each caught
+   * - Page ring with the SRAM test: clean tests, starts refused for the writer, P, W, A,
+       the flush reader and core quiet, a start swept around a page, a start while running,
+       a sram reset mid-test and the all-domain reset (R43, R47, R49)
+     - unit-ring, unit-ring-plant (outside CI)
+     - present. 16 faults planted, each caught; a fault that removes the drain's hold is
+       not caught, since with W = A = S at the start the drain has nothing to read
+   * - Register file's bring-up registers: addresses, reset values and domains, refusals
+       and sticky error bits, request count and echo, held cycles, TEST_CONTROL [31]
+       (R46, R49, R51, R53, R54, R57)
+     - unit-register, unit-register-plant
+     - present. 1,597 checks; 53 faults planted in copies of the register file, each caught
+   * - Clock status, frequency gates and lane-figure copies, with the receiver's holding
+       register (R52, R53)
+     - unit-status, unit-status-plant, unit-rx-plant
+     - present. 10 faults planted in the status units and 9 in the receiver, each caught
+   * - Command check: good pairs, every single-bit error, stale data words, an ERROR entry
+       for each failing pair in the cycle after its second word (R45)
+     - unit-command-check, unit-command-check-plant
+     - present. 7 faults planted in copies of the parser, each caught
+   * - Bridge with TEST bursts, ERROR packets, the stale word after a bridge reset and
+       failing words behind a full response FIFO (R45, R50, R57)
+     - unit-bridge, unit-bridge-plant (outside CI)
+     - present. 23 faults planted, each caught. The bridge out of context reaches 150.1 MHz
+       or more on bridge_pll_clk (runs/ooc-bridge-20261222)
    * - Top level, the bring-up sequence of the "Board bring-up guide" as one case: clock
        figures, SCRATCH, a TEST burst, the SRAM test with each background, the source on
        both ports with the host compare, RESTART, then the cable with its lane figures
@@ -2240,7 +2280,8 @@ has passed.
    * - Failing words behind a full response FIFO, none lost and each answered, and the
        bridge out of context at 133.33 MHz (R50)
      - unit-bridge; the bridge's out-of-context run
-     - planned
+     - present. None lost, every word answered, with the command FIFO at 0 free; 150.1 MHz
+       or more on bridge_pll_clk out of context
    * - Top level, cable, source, RESTART and cable again, resuming one above the last
        cable cycle, no number used twice (R51)
      - tb-top-directed, case r51_cable_after_source

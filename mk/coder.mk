@@ -61,7 +61,7 @@ unit-admission: $(CODER_BUILD)/unit/admission_tb
 unit-admission-plant: tb/unit/planted_run.py tests/cases/link/admission_planted.txt tb/unit/admission_tb.sv \
                       $(ADMISSION_RTL)
 	python3 tb/unit/planted_run.py --table tests/cases/link/admission_planted.txt --check unit-admission \
-	  --jobs 3 --out $(CODER_BUILD)/admission-plant \
+	  --jobs $(UNIT_PLANT_JOBS) --out $(CODER_BUILD)/admission-plant \
 	  --build '$(ADMISSION_VERILATOR) -j 1 --top-module admission_tb -Mdir {dir} -o admission_tb \
 	    {sources} tb/unit/admission_tb.sv' \
 	  --run 'for seed in $(ADMISSION_SEEDS); do timeout 120 {dir}/admission_tb +verilator+seed+$$seed \

@@ -23,7 +23,7 @@ COMMAND_CHECK_PLANTED := tests/cases/command_check/planted.txt
 
 unit-command-check-plant: tb/unit/planted_run.py $(COMMAND_CHECK_PLANTED) tb/unit/command_check_tb.sv \
                           $(COMMAND_CHECK_RTL) $(MODEL_LIB)
-	python3 tb/unit/planted_run.py --table $(COMMAND_CHECK_PLANTED) --check unit-command-check --jobs 3 \
+	python3 tb/unit/planted_run.py --table $(COMMAND_CHECK_PLANTED) --check unit-command-check --jobs $(UNIT_PLANT_JOBS) \
 	  --out $(COMMAND_CHECK_BUILD)/plant \
 	  --build '$(COMMAND_CHECK_VERILATOR) -j 1 --top-module command_check_tb -Mdir {dir} -o command_check_tb \
 	    {sources} tb/unit/command_check_tb.sv $(abspath $(MODEL_LIB))' \

@@ -22,7 +22,7 @@ unit-register: $(REGISTER_BUILD)/unit/register_tb
 REGISTER_PLANT_CXX := -MAKEFLAGS 'OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0'
 
 unit-register-plant: tb/unit/planted_run.py $(REGISTER_PLANTED) tb/unit/register_tb.sv $(REGISTER_RTL)
-	python3 tb/unit/planted_run.py --table $(REGISTER_PLANTED) --check unit-register --jobs 3 \
+	python3 tb/unit/planted_run.py --table $(REGISTER_PLANTED) --check unit-register --jobs $(UNIT_PLANT_JOBS) \
 	  --out $(REGISTER_BUILD)/plant \
 	  --build "$(REGISTER_VERILATOR) $(REGISTER_PLANT_CXX) -Mdir {dir} -o register_tb tb/unit/register_tb.sv {sources}" \
 	  --run "timeout 60 {dir}/register_tb +verilator+seed+$(REGISTER_SEED)" $(REGISTER_RTL)

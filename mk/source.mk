@@ -11,6 +11,6 @@ ooc-source: $(OOC_FLOW) rtl/core/pattern_source.sv
 
 # Each fault of the table, planted in a copy of the link RTL, must fail unit-link's testbench
 unit-link-plant: tb/unit/link_plant.py tests/cases/link/plants.json $(LINK_RTL) $(LINK_TB) rtl/clocking/reset_sync.sv
-	python3 tb/unit/link_plant.py --table tests/cases/link/plants.json --jobs 3 \
+	python3 tb/unit/link_plant.py --table tests/cases/link/plants.json --jobs $(UNIT_PLANT_JOBS) \
 	  --sources "$(LINK_RTL) rtl/clocking/reset_sync.sv" --testbench "$(LINK_TB)" \
 	  --out $(SOURCE_BUILD)/link-plant

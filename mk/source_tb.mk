@@ -26,7 +26,7 @@ unit-source: $(SOURCE_TB_BUILD)/unit/source_tb
 SOURCE_TB_PLANTED := tests/cases/source/planted.txt
 
 unit-source-plant: tb/unit/planted_run.py $(SOURCE_TB_PLANTED) tb/unit/source_tb.sv $(SOURCE_TB_RTL) $(MODEL_LIB)
-	python3 tb/unit/planted_run.py --table $(SOURCE_TB_PLANTED) --check unit-source --jobs 3 \
+	python3 tb/unit/planted_run.py --table $(SOURCE_TB_PLANTED) --check unit-source --jobs $(UNIT_PLANT_JOBS) \
 	  --out $(SOURCE_TB_BUILD)/plant \
 	  --build '$(SOURCE_TB_VERILATOR) -j 1 --top-module source_tb -Mdir {dir} -o source_tb \
 	    {sources} tb/unit/source_tb.sv $(abspath $(MODEL_LIB))' \

@@ -58,7 +58,7 @@ unit-sram-test-plant: $(SRAM_TEST_BUILD)/cycle/sram_test_tb tb/unit/planted_run.
                       $(SRAM_TEST_CASES)/plant.txt
 	timeout 60 $< +cases=$(SRAM_TEST_CASES)/plant.txt $(SRAM_TEST_RUN) > $(SRAM_TEST_BUILD)/cycle/plant.log 2>&1 || \
 	  { cat $(SRAM_TEST_BUILD)/cycle/plant.log; exit 1; }
-	python3 tb/unit/planted_run.py --table $(SRAM_TEST_CASES)/planted.txt --check unit-sram-test --jobs 3 \
+	python3 tb/unit/planted_run.py --table $(SRAM_TEST_CASES)/planted.txt --check unit-sram-test --jobs $(UNIT_PLANT_JOBS) \
 	  --out $(SRAM_TEST_BUILD)/plant \
 	  --build '$(SRAM_TEST_PLANT_VERILATOR) -j 1 -Mdir {dir} tb/models/ecp5/ecp5_board.sv tb/models/zbt_sram.sv \
 	    {sources} $(filter-out rtl/sram/zbt_controller.sv,$(SRAM_TEST_RTL)) tb/unit/sram_test_tb.sv' \

@@ -87,7 +87,7 @@ TEST_TARGETS += unit-stager-plant
 
 unit-stager-plant: tb/unit/planted_run.py tests/cases/link/stager_planted.txt tb/unit/stager_tb.sv $(STAGER_RTL) \
                    $(STAGER_MODELS)
-	python3 tb/unit/planted_run.py --table tests/cases/link/stager_planted.txt --check unit-stager --jobs 3 \
+	python3 tb/unit/planted_run.py --table tests/cases/link/stager_planted.txt --check unit-stager --jobs $(UNIT_PLANT_JOBS) \
 	  --out $(STAGER_BUILD)/plant \
 	  --build "verilator --binary --timing --assert -Wno-fatal -O2 --timescale 1ns/1ps --top-module stager_tb \
 	    -Mdir {dir} -o stager_tb {sources} $(STAGER_MODELS) tb/unit/stager_tb.sv" \

@@ -23,7 +23,7 @@ unit-status: $(STATUS_BUILD)/unit/status_tb
 
 # Every planted copy must fail its testbench by the check that its row names
 STATUS_PLANTED := tests/cases/status/planted.txt
-STATUS_PLANT_RUN := python3 tb/unit/planted_run.py --table $(STATUS_PLANTED) --jobs 3
+STATUS_PLANT_RUN := python3 tb/unit/planted_run.py --table $(STATUS_PLANTED) --jobs $(UNIT_PLANT_JOBS)
 
 .PHONY: unit-rx-plant unit-status-plant
 TEST_TARGETS += unit-rx-plant unit-status-plant

@@ -71,7 +71,7 @@ def main():
     testbench = arguments.testbench.split()
     os.makedirs(arguments.out, exist_ok=True)
 
-    with concurrent.futures.ThreadPoolExecutor(max_workers=min(arguments.jobs, 4)) as pool:
+    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, arguments.jobs)) as pool:
         results = list(pool.map(lambda row: run_row(row, sources, testbench, arguments.out), rows))
 
     missed = 0

@@ -121,7 +121,7 @@ def main():
         return 1
 
     # The sources as they are must pass, or no fault can be shown caught by its check
-    jobs = max(1, min(args.jobs, 4))
+    jobs = max(1, args.jobs)
     with concurrent.futures.ThreadPoolExecutor(jobs) as pool:
         unplanted = pool.submit(build_and_run, None, args, os.path.join(args.out, "unplanted"))
         outcomes = list(pool.map(lambda row: build_and_run(row, args, os.path.join(args.out, row["name"])), rows))
