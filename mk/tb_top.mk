@@ -55,8 +55,9 @@ $(TB_TOP_BUILD)/selftest/checker_selftest: tb/top/checker_selftest.cpp $(TB_TOP_
 
 # Every checker plant must be caught, and every clean stream must pass
 TB_TOP_PLANTS := page-bit page-dropped word-changed extra-gap frame-lost duplicate no-flush-done bad-crc \
-                 mask-unmasked mask-late mask-bit mask-placed-unmasked mask-placed-missing
-TB_TOP_CLEAN := none reset mask mask-reset mask-placed
+                 mask-unmasked mask-late mask-bit mask-placed-unmasked mask-placed-missing \
+                 source-word source-lost source-cable test-bad frame-unrecorded
+TB_TOP_CLEAN := none reset mask mask-reset mask-reset-lost mask-placed source
 
 tb-top-selftest: $(TB_TOP_BUILD)/selftest/checker_selftest
 	for clean in $(TB_TOP_CLEAN); do \

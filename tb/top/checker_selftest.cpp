@@ -22,8 +22,18 @@ void tb_mask_write(int port, int word, unsigned int data);
 void tb_mask_apply(int port);
 int tb_mask_selection(int port, int bits);
 void tb_pass_record_on();
+void tb_frame_record_on();
+void tb_frame_taken(int port, unsigned long long cycle);
 void tb_core_reset_end();
 void tb_pass_start(int port, int kind, unsigned long long cycle, unsigned long long time_ps);
+unsigned long long tb_emulator_next_cycle(int port);
+void tb_source_config(int port, unsigned int seed, int profile, int count, unsigned long long base);
+int tb_source_switch(int port, int to_source, unsigned long long time_ps);
+void tb_source_frame(int port, unsigned long long cycle);
+int tb_host_test_bursts();
+long long tb_host_test_burst(int burst, int field);
+int tb_host_errors();
+int tb_host_error(int index, unsigned int* version, unsigned int* word);
 }
 
 namespace {
@@ -48,7 +58,20 @@ const char* const kPlants[] = {
                       // netlist build has, so the passes are placed from the pages
     "mask-placed-unmasked",  // the same, the board leaving unmasked a signal the host masked
     "mask-placed-missing",   // the same, the board never running the last apply's pass
+    "source",         // clean stream with a source run on port 0 between two cable runs
+    "source-word",    // the same, the board coding one source word other than the model's
+    "source-lost",    // the same, one source frame taken and never coded, with a gap
+    "source-cable",   // the same, the board coding a cable frame in the source run's place
+    "test-bad",       // a TEST packet whose payload is not the walking pattern
+    "mask-reset-lost",       // clean stream as mask-reset, a frame sent whole just before the
+                             // reset lost in its gap and absent from the frame record
+    "frame-unrecorded",      // mask-reset with one frame coded by the board and absent from
+                             // the frame record
 };
+
+// Every stream carries a burst of TEST packets and an ERROR packet among its other packets
+constexpr int kTestPackets = 10;
+constexpr uint32_t kRejectedWord = 0x5A100002u;
 
 // Port 0's masks: random signals, with bank 0 wholly masked and bank 63 not at all
 wtu::Masks random_masks(uint64_t seed) {
@@ -84,12 +107,16 @@ int main(int argc, char** argv) {
 
   // A mask plant runs with a pass record, as the RTL build has, the others without
   const bool masked = plant.rfind("mask", 0) == 0;
-  const bool recorded = masked && plant.rfind("mask-placed", 0) != 0;
-  const bool reset = plant == "reset" || plant == "mask-reset";
+  const bool recorded = (masked && plant.rfind("mask-placed", 0) != 0) || plant == "frame-unrecorded";
+  const bool sourced = plant.rfind("source", 0) == 0;
+  const bool reset = plant == "reset" || plant.rfind("mask-reset", 0) == 0 || plant == "frame-unrecorded";
+  // The RTL build sees the end of the power-up reset, whose epoch a source run records
   if (recorded) {
     tb_pass_record_on();
-    tb_core_reset_end();
+    tb_frame_record_on();
   }
+  if (recorded || sourced)
+    tb_core_reset_end();
 
   // Both ports send edge activity, as the emulators would
   wtu::Uploader uploader(1);
@@ -122,12 +149,58 @@ int main(int argc, char** argv) {
   };
   wtu::StreamEvent late_pass{};
   bool late_due = false;
+  uint64_t jump = 0;
+
+  // A source run on port 0 a third of the way in: a gap at the base, 40 source frames, and
+  // the cable again with the emulator's cycles above the source's behind another gap
+  auto gap_at = [&](int port, uint64_t cycle) {
+    wtu::StreamEvent gap{};
+    gap.kind = wtu::StreamEvent::kGap;
+    gap.cycle = cycle;
+    uploader.event(port, gap);
+  };
+  auto source_run = [&]() {
+    wtu::SourceConfig config;
+    config.seed = 5;
+    config.profile = wtu::kSourceSparse;
+    config.count = 3;
+    config.base = (uploader.coder(0).last_cycle() + 0x1000) & ~uint64_t(0xFFF);
+    tb_source_config(0, config.seed, config.profile, config.count, config.base);
+    tb_source_switch(0, 1, now);
+    gap_at(0, config.base);
+    wtu::PatternSource source(config);
+    wtu::Stimulus cable(wtu::Activity(3), 1 << 17, 11, config.base);
+    for (int k = 0; k < 40; k++) {
+      wtu::StreamEvent event{};
+      event.kind = wtu::StreamEvent::kFrame;
+      event.frame = source.next();
+      tb_source_frame(0, event.frame.cycle);
+      now += 500000;
+      if (k == 20 && plant == "source-word")
+        event.frame.bank[9] ^= 1ull << 5;
+      if (k == 25 && plant == "source-lost")
+        continue;
+      if (k == 26 && plant == "source-lost")
+        gap_at(0, event.frame.cycle);
+      if (k == 30 && plant == "source-cable")
+        event.frame.bank = cable.next().bank;
+      uploader.event(0, event);
+    }
+    tb_source_switch(0, 0, now);
+    jump = source.next_cycle() + 0x100 - tb_emulator_next_cycle(0);
+  };
 
   for (long long index = 0; index < frames; index++)
     for (int port = 0; port < 2; port++) {
       wtu::StreamEvent event{};
       event.kind = wtu::StreamEvent::kFrame;
-      event.frame.cycle = tb_emulator_frame_begin(port, now, 0, 0);
+      if (sourced && port == 0 && index == frames / 3)
+        source_run();
+      event.frame.cycle = tb_emulator_frame_begin(port, now, 0, port == 0 ? jump : 0);
+      if (port == 0 && jump) {
+        gap_at(0, event.frame.cycle);
+        jump = 0;
+      }
       std::array<uint64_t, 66> beats;
       for (int beat = 0; beat < 66; beat++)
         beats[beat] = tb_emulator_frame_beat(port, beat);
@@ -180,6 +253,11 @@ int main(int argc, char** argv) {
         if (plant == "frame-lost")
           continue;
       }
+      // The frame of port 0 just before the reset is sent whole and lost in its gap
+      if (port == 0 && index == frames / 2 - 1 && plant == "mask-reset-lost")
+        continue;
+      if (recorded && !(port == 0 && index == frames / 3 && plant == "frame-unrecorded"))
+        tb_frame_taken(port, event.frame.cycle);
       if (port == 0 && index == frames / 2 + 1 && plant == "frame-lost") {
         wtu::StreamEvent gap{};
         gap.kind = wtu::StreamEvent::kGap;
@@ -222,6 +300,17 @@ int main(int argc, char** argv) {
       continue;
     stream.push_back(packet);
   }
+  // TEST and ERROR packets between the fourth and fifth packets
+  std::vector<std::vector<uint32_t>> extra;
+  for (uint32_t sequence = 0; sequence < kTestPackets; sequence++) {
+    extra.push_back(wtu::test_packet(sequence));
+    if (sequence == 4 && plant == "test-bad") {
+      extra.back()[3] ^= 1u << 9;
+      fix_crc(extra.back());
+    }
+  }
+  extra.push_back(wtu::error_packet(kRejectedWord));
+  stream.insert(stream.begin() + std::min<size_t>(4, stream.size()), extra.begin(), extra.end());
   for (const auto& packet : stream)
     for (uint32_t word : packet)
       usb_bridge_upstream("selftest", word);
@@ -232,13 +321,25 @@ int main(int argc, char** argv) {
       tb_check_expect(port, -1, 2);
     }
   } else {
-    tb_check_expect(0, 1, 1);
+    tb_check_expect(0, sourced ? (plant == "source-lost" ? 4 : 3) : 1, 1);
     tb_check_expect(1, 1, 1);
   }
-  const int errors = tb_check_run(plant.c_str(), 1, "");
+  int errors = tb_check_run(plant.c_str(), 1, "");
+
+  // The burst and the ERROR packet as the host parsed them
+  unsigned int version = 0, word = 0;
+  const int found = tb_host_error(0, &version, &word);
+  if (tb_host_test_bursts() != 1 || tb_host_test_burst(0, 0) != kTestPackets || tb_host_test_burst(0, 1) != 0 ||
+      tb_host_test_burst(0, 2) != 0 || tb_host_errors() != 1 || !found ||
+      version != uint32_t(wtu::kCommandFormatVersion) || word != kRejectedWord) {
+    std::printf("ERROR %s: %d TEST bursts, %lld good, %lld bad, %lld missing; %d ERROR packets, version %u, word %x\n",
+                plant.c_str(), tb_host_test_bursts(), tb_host_test_burst(0, 0), tb_host_test_burst(0, 1),
+                tb_host_test_burst(0, 2), tb_host_errors(), version, word);
+    errors++;
+  }
   std::printf("selftest %s: %zu pages, %d errors\n", plant.c_str(), pages, errors);
   const bool clean = plant == "none" || plant == "reset" || plant == "mask" || plant == "mask-reset" ||
-                     plant == "mask-placed";
+                     plant == "mask-reset-lost" || plant == "mask-placed" || plant == "source";
   const bool expected = clean ? errors == 0 : errors > 0;
   std::printf("selftest %s: %s\n", plant.c_str(), expected ? "as expected" : "NOT as expected");
   return expected ? 0 : 1;

@@ -48,6 +48,32 @@ struct Port {
 
 std::array<Port, 2> ports;
 
+// SOURCE RUNS
+// A run is opened by the switch to the pattern source that a probe sees at port admission,
+// with the configuration that the host wrote before the select, and closed by the switch
+// back. The source frames taken between, seen at admission too, must run from the base
+// one cycle at a time. Decoded cycles of a run's epochs within its range are compared with
+// the model's source words, and every cycle of a run with no core reset in it is required.
+struct SourceRun {
+  wtu::SourceConfig config;
+  int epoch_first = 0, epoch_last = 0;   // epoch counters at the switches
+  bool open = true;
+  bool reset_inside = false;              // a core reset ended during the run
+  uint64_t frames = 0;                    // source frames taken
+  uint64_t last = 0;                      // last cycle taken, valid with frames
+  uint64_t from_ps = 0, to_ps = 0;
+};
+
+struct SourcePort {
+  wtu::SourceConfig written;              // the host's writes, taken at the next switch
+  bool configured = false;
+  std::vector<SourceRun> runs;
+  int order_errors = 0;
+};
+
+std::array<SourcePort, 2> source_ports;
+int core_epochs_seen();
+
 // UPSTREAM PACKETS
 struct ReceivedPage {
   uint32_t number;
@@ -69,6 +95,24 @@ struct Upstream {
   std::array<std::vector<int>, 2> down_causes;
   uint64_t packets = 0, truncated = 0, other = 0;
 } upstream;
+
+// TEST AND ERROR PACKETS
+// A TEST packet whose sequence number is not above the last one begins a burst. A packet
+// that fails its CRC counts as bad in the burst in progress. ERROR packets are kept with
+// the command-format version and the rejected word. Neither reaches the page checks or ACK.
+struct TestBurst {
+  uint64_t good = 0, bad = 0, missing = 0;
+  uint32_t first = 0, last = 0;
+  size_t first_position = 0, last_position = 0;   // upstream word index of the headers
+};
+
+struct ErrorPacket {
+  uint32_t version, word;
+  size_t position;
+};
+
+std::vector<TestBurst> test_bursts;
+std::vector<ErrorPacket> error_packets;
 
 bool allow_duplicates = false;
 bool allow_truncated = false;
@@ -117,8 +161,18 @@ struct PassRecord {
 
 bool passes_recorded = false;
 int core_epochs = 0;
+
+int core_epochs_seen() { return core_epochs; }
 std::array<std::vector<PassRecord>, 2> pass_records;
 std::map<int, std::array<wtu::Masks, 2>> epoch_masks;   // masks in force as each epoch starts
+
+// FRAME RECORD
+// Builds with probes also record every frame whose last pair admission issued, by epoch
+// counter. A core reset drops the frame being read, which the skid buffer presents again
+// in the new epoch, and a frame sent whole can still be lost in the reset's gap, so the
+// model codes exactly these frames rather than every frame sent.
+bool frames_recorded = false;
+std::array<std::map<int, std::vector<uint64_t>>, 2> frame_records;
 
 // Without a pass record, mask passes are placed from the pages (see infer_mask_passes), by
 // the 8-bit epoch of their pages
@@ -181,11 +235,35 @@ bool header_plausible(uint32_t header) {
     return false;
   if (type == wtu::kPacketPage)
     return count >= wtu::kHeaderWords && count <= wtu::kPageWords;
-  if (type == wtu::kPacketRegister)
+  if (type == wtu::kPacketRegister || type == wtu::kPacketError)
     return count == 2;
   if (type == wtu::kPacketLinkEvent || type == wtu::kPacketFlushDone)
     return count == 3;
+  if (type == wtu::kPacketTest)
+    return count == 4;
   return false;
+}
+
+void take_test(uint32_t sequence, const uint32_t* payload, size_t position, bool crc_good) {
+  if (test_bursts.empty() || sequence <= test_bursts.back().last) {
+    test_bursts.emplace_back();
+    test_bursts.back().first = sequence;
+    test_bursts.back().first_position = position;
+    if (sequence != 0)
+      test_bursts.back().missing += sequence;
+  } else if (sequence > test_bursts.back().last + 1) {
+    test_bursts.back().missing += sequence - test_bursts.back().last - 1;
+  }
+  TestBurst& burst = test_bursts.back();
+  burst.last = sequence;
+  burst.last_position = position;
+  bool good = crc_good;
+  for (int word = 0; word < 4 && good; word++)
+    good = payload[word] == wtu::test_word(sequence, word);
+  if (good)
+    burst.good++;
+  else
+    burst.bad++;
 }
 
 void take_packet(const uint32_t* packet, size_t count) {
@@ -215,6 +293,10 @@ void take_packet(const uint32_t* packet, size_t count) {
   } else if (type == wtu::kPacketFlushDone) {
     const int port = payload[0] & 1;
     upstream.flush_done[port].push_back(uint64_t(payload[1]) | (uint64_t(payload[2] & 0xFFFF) << 32));
+  } else if (type == wtu::kPacketTest) {
+    take_test(packet[1], payload, size_t(packet - upstream.words.data()), true);
+  } else if (type == wtu::kPacketError) {
+    error_packets.push_back({payload[0], payload[1], size_t(packet - upstream.words.data())});
   } else {
     upstream.other++;
   }
@@ -233,6 +315,8 @@ void parse_upstream() {
       return;
     const uint32_t crc = wtu::crc32_words(&words[upstream.position], count + 2);
     if (crc != words[upstream.position + count + 2]) {
+      if (((header >> 20) & 0xF) == wtu::kPacketTest)
+        take_test(words[upstream.position + 1], &words[upstream.position + 2], upstream.position, false);
       upstream.truncated++;
       upstream.position++;
       continue;
@@ -257,6 +341,48 @@ bool at_risk(const Port& port, const SentFrame& sent) {
   return false;
 }
 
+bool source_taken(const SourceRun& run, uint64_t cycle) {
+  return run.frames != 0 && cycle >= run.config.base && cycle <= run.last;
+}
+
+// Source run of a port that a cycle decoded in an epoch belongs to: the latest run of that
+// epoch that took the cycle. The host writes each base above every cycle that it holds for
+// the port in the epoch, so a cable cycle of the epoch is never one that a run took, and a
+// cycle that no run took is looked up among the emulator's frames.
+const SourceRun* source_run_at(int p, int counter, uint64_t cycle) {
+  const SourceRun* found = nullptr;
+  for (const auto& run : source_ports[p].runs) {
+    const int last_epoch = run.open ? core_epochs_seen() : run.epoch_last;
+    if (counter >= run.epoch_first && counter <= last_epoch && source_taken(run, cycle))
+      found = &run;
+  }
+  return found;
+}
+
+wtu::Frame source_frame(const SourceRun& run, uint64_t cycle) {
+  wtu::Frame frame{};
+  frame.cycle = cycle;
+  for (int bank = 0; bank < 64; bank++)
+    frame.bank[bank] = wtu::source_word(run.config, cycle, bank);
+  return frame;
+}
+
+// The frame that admission took for a cycle of an epoch: a source frame, or one that the
+// emulator sent whole with a good CRC. False if there is none.
+bool frame_taken(int p, int counter, uint64_t cycle, wtu::Frame* frame) {
+  if (const SourceRun* run = source_run_at(p, counter, cycle)) {
+    *frame = source_frame(*run, cycle);
+    return true;
+  }
+  const Port& port = ports[p];
+  auto found = port.by_cycle.find(cycle);
+  if (found == port.by_cycle.end() || port.sent[found->second].state != FrameState::kComplete ||
+      port.sent[found->second].corrupt)
+    return false;
+  *frame = port.sent[found->second].frame;
+  return true;
+}
+
 // CHECKS
 struct Checker {
   int errors = 0;
@@ -279,13 +405,24 @@ std::string hex(uint64_t value) {
 // equal the frame, masked ones read 0, and the decoded mask must be the one expected in
 // force in that cycle, exactly.
 void check_trace(Checker& check, int p, const std::vector<wtu::PortTrace>& traces,
-                 std::set<uint64_t>& decoded, uint64_t* masked_cycles) {
+                 std::set<uint64_t>& decoded, uint64_t* masked_cycles, uint64_t* source_cycles) {
   const Port& port = ports[p];
   const std::string name = "port " + std::to_string(p);
   int mask_errors = 0;
   for (const auto& trace : traces) {
     const MaskTimeline timeline = mask_timeline(p, trace.epoch);
+    const int counter = epoch_counter(trace.epoch);
+    bool any = false;
+    uint64_t previous = 0;
     for (const auto& segment : trace.segments) {
+      // Cycles rise through an epoch, from segment to segment too
+      if (!segment.words.empty()) {
+        if (any && segment.first_cycle <= previous)
+          check.fail(name + " epoch " + std::to_string(trace.epoch) + " segment at cycle " +
+                     hex(segment.first_cycle) + " follows cycle " + hex(previous) + ", a repeated or backward cycle");
+        any = true;
+        previous = segment.first_cycle + segment.words.size() - 1;
+      }
       if (segment.masks.size() != segment.words.size()) {
         check.fail(name + " segment at cycle " + hex(segment.first_cycle) + " has " +
                    std::to_string(segment.masks.size()) + " masks for " + std::to_string(segment.words.size()) +
@@ -306,6 +443,19 @@ void check_trace(Checker& check, int p, const std::vector<wtu::PortTrace>& trace
         *masked_cycles += masked;
         if (!decoded.insert(cycle).second)
           check.fail(name + " cycle " + hex(cycle) + " decoded twice");
+        if (const SourceRun* run = source_run_at(p, counter, cycle)) {
+          (*source_cycles)++;
+          const wtu::Frame frame = source_frame(*run, cycle);
+          for (int bank = 0; bank < 64; bank++) {
+            const uint64_t word = segment.words[index][bank];
+            if (((word ^ frame.bank[bank]) & ~expected[bank]) != 0 || (word & expected[bank]) != 0) {
+              check.fail(name + " cycle " + hex(cycle) + " bank " + std::to_string(bank) + " decoded " + hex(word) +
+                         ", the source's word " + hex(frame.bank[bank]) + " mask in force " + hex(expected[bank]));
+              break;
+            }
+          }
+          continue;
+        }
         auto found = port.by_cycle.find(cycle);
         if (found == port.by_cycle.end()) {
           check.fail(name + " cycle " + hex(cycle) + " decoded but never sent");
@@ -382,9 +532,11 @@ void infer_mask_passes(Checker& check) {
 // passes. With a pass record the model takes the recorded passes in their order, each
 // before the first frame at or above its visit cycle. Without one it takes a gap at every
 // trace segment, a flush after the cycle that each FLUSH_DONE carries and the final flush.
-// An epoch with nothing decoded (a page missing or broken, or an epoch cut short by a
-// reset) is modelled from the first cycle of its START pages with every frame sent whole,
-// so that a broken page is still named.
+// With a frame record the model codes exactly the frames that admission took in the
+// epoch, and every decoded cycle must be one of them. Without one, an epoch with nothing
+// decoded (a page missing or broken, or an epoch cut short by a reset) is modelled from
+// the first cycle of its START pages with every frame sent whole, so that a broken page is
+// still named.
 uint64_t first_decoded(const wtu::PortTrace& trace) {
   for (const auto& segment : trace.segments)
     if (!segment.words.empty())
@@ -408,7 +560,7 @@ void check_pages(Checker& check, int p, const std::vector<wtu::PortTrace>& trace
       for (const auto& page : upstream.pages)
         if (page.header.port == p && page.header.epoch == trace.epoch && page.header.start)
           start = std::min(start, page.header.first_cycle);
-      if (start == UINT64_MAX) {
+      if (start == UINT64_MAX && !frames_recorded) {
         std::printf("%s: port %d epoch %d has no START page, its pages are not compared\n", check.label.c_str(),
                     p, trace.epoch);
         continue;
@@ -416,6 +568,13 @@ void check_pages(Checker& check, int p, const std::vector<wtu::PortTrace>& trace
       wtu::Segment first{};
       first.first_cycle = start;
       segments.push_back(first);
+    }
+
+    const std::vector<uint64_t>* recorded_frames = nullptr;
+    if (frames_recorded) {
+      static const std::vector<uint64_t> none;
+      auto found = frame_records[p].find(epoch_counter(trace.epoch));
+      recorded_frames = found == frame_records[p].end() ? &none : &found->second;
     }
 
     wtu::Coder coder(p, trace.epoch);
@@ -456,11 +615,38 @@ void check_pages(Checker& check, int p, const std::vector<wtu::PortTrace>& trace
     };
 
     uint64_t last = 0;
+    const int counter = epoch_counter(trace.epoch);
+    wtu::Frame frame{};
+    if (recorded_frames) {
+      // Every frame that admission took in the epoch, and every decoded cycle among them
+      std::set<uint64_t> taken(recorded_frames->begin(), recorded_frames->end());
+      int unknown = 0, untaken = 0;
+      for (uint64_t cycle : *recorded_frames) {
+        if (!frame_taken(p, counter, cycle, &frame)) {
+          if (++unknown <= 5)
+            check.fail("port " + std::to_string(p) + " epoch " + std::to_string(trace.epoch) + " cycle " + hex(cycle) +
+                       " taken by admission was never sent whole nor taken from a source run");
+          continue;
+        }
+        code_frame(cycle, frame);
+      }
+      for (const auto& segment : segments)
+        for (size_t index = 0; index < segment.words.size(); index++)
+          if (!taken.count(segment.first_cycle + index) && ++untaken <= 5)
+            check.fail("port " + std::to_string(p) + " epoch " + std::to_string(trace.epoch) + " cycle " +
+                       hex(segment.first_cycle + index) + " decoded but never taken by admission in that epoch");
+    }
     for (const auto& segment : segments) {
+      if (recorded_frames)
+        break;
       // An epoch's first page carries GAP only when a retraining came before its first frame
       if (!passes_recorded && (&segment != &segments.front() || segment.after_gap))
         coder.gap(segment.first_cycle);
       for (size_t index = 0; index < segment.words.size(); index++) {
+        if (const SourceRun* run = source_run_at(p, counter, segment.first_cycle + index)) {
+          code_frame(segment.first_cycle + index, source_frame(*run, segment.first_cycle + index));
+          continue;
+        }
         auto found = port.by_cycle.find(segment.first_cycle + index);
         if (found != port.by_cycle.end())
           code_frame(segment.first_cycle + index, port.sent[found->second].frame);
@@ -468,13 +654,11 @@ void check_pages(Checker& check, int p, const std::vector<wtu::PortTrace>& trace
       last = segment.first_cycle + segment.words.size() - 1;
     }
     // Frames coded but not decoded: on to the next epoch's first frame
-    if (!final_epoch || segments.back().words.empty())
+    if (!recorded_frames && (!final_epoch || segments.back().words.empty()))
       for (uint64_t cycle = last + 1; cycle < stop; cycle++) {
-        auto found = port.by_cycle.find(cycle);
-        if (found == port.by_cycle.end() || port.sent[found->second].state != FrameState::kComplete ||
-            port.sent[found->second].corrupt)
+        if (!frame_taken(p, counter, cycle, &frame))
           break;
-        code_frame(cycle, port.sent[found->second].frame);
+        code_frame(cycle, frame);
       }
     passes_before(UINT64_MAX);
     if (!passes_recorded && final_epoch && flushed)
@@ -604,6 +788,21 @@ void tb_emulator_frame_end(int port, unsigned long long now_ps, int abandoned) {
   SentFrame& sent = target.sent.back();
   sent.end_ps = now_ps;
   sent.state = abandoned ? FrameState::kAbandoned : FrameState::kComplete;
+}
+
+// Cycle of the next frame that the emulator will begin
+unsigned long long tb_emulator_next_cycle(int port) {
+  const Port& target = ports.at(port & 1);
+  if (target.stimulus && !target.from_file)
+    return target.stimulus->next_cycle();
+  return target.sent.empty() ? 0 : (target.sent.back().frame.cycle + 1) & wtu::kCycleMask;
+}
+
+// Start of the frame that the emulator sent for a cycle, 0 if it sent none
+unsigned long long tb_emulator_start_ps(int port, unsigned long long cycle) {
+  const Port& target = ports.at(port & 1);
+  auto found = target.by_cycle.find(cycle);
+  return found == target.by_cycle.end() ? 0 : target.sent[found->second].start_ps;
 }
 
 // Cycle of the last complete frame and the number sent, for the host's end of test
@@ -741,9 +940,20 @@ unsigned long long tb_noisy_mask(int bank) { return wtu::noisy_mask(bank); }
 // PASS RECORD
 void tb_pass_record_on() { passes_recorded = true; }
 
+void tb_frame_record_on() { frames_recorded = true; }
+
+// A frame whose last pair admission issued, in the current epoch
+void tb_frame_taken(int port, unsigned long long cycle) {
+  if (frames_recorded)
+    frame_records.at(port & 1)[core_epochs].push_back(cycle & wtu::kCycleMask);
+}
+
 // End of a core reset: a new epoch opens with the masks of the register file's selection
 void tb_core_reset_end() {
   core_epochs++;
+  for (auto& source : source_ports)
+    if (!source.runs.empty() && source.runs.back().open)
+      source.runs.back().reset_inside = true;
   epoch_masks[core_epochs] = {mask_ports[0].in_force, mask_ports[1].in_force};
 }
 
@@ -785,6 +995,108 @@ long long tb_mask_changed_while_masked(int port) {
   return count;
 }
 
+// SOURCE RUNS
+// What the host wrote to the source registers of a port before a select
+void tb_source_config(int port, unsigned int seed, int profile, int count, unsigned long long base) {
+  SourcePort& source = source_ports.at(port & 1);
+  source.written.seed = seed;
+  source.written.profile = profile;
+  source.written.count = count;
+  source.written.base = base & wtu::kCycleMask;
+  source.configured = true;
+}
+
+// A switch seen at port admission: to the source opens a run, to the cable closes it.
+// Returns 0, or 1 after printing why the switch is not one the host asked for.
+int tb_source_switch(int port, int to_source, unsigned long long time_ps) {
+  SourcePort& source = source_ports.at(port & 1);
+  const bool open = !source.runs.empty() && source.runs.back().open;
+  if (to_source) {
+    if (open || !source.configured) {
+      std::printf("ERROR port %d switched to the source %s\n", port,
+                  open ? "with a source run open" : "before the host wrote its configuration");
+      return 1;
+    }
+    SourceRun run;
+    run.config = source.written;
+    run.epoch_first = core_epochs;
+    run.from_ps = time_ps;
+    source.runs.push_back(run);
+    return 0;
+  }
+  if (!open) {
+    std::printf("ERROR port %d switched to the cable with no source run open\n", port);
+    return 1;
+  }
+  source.runs.back().open = false;
+  source.runs.back().epoch_last = core_epochs;
+  source.runs.back().to_ps = time_ps;
+  return 0;
+}
+
+// A source frame whose last pair admission took
+void tb_source_frame(int port, unsigned long long cycle) {
+  SourcePort& source = source_ports.at(port & 1);
+  if (source.runs.empty() || !source.runs.back().open) {
+    if (++source.order_errors <= 5)
+      std::printf("ERROR port %d source frame %s taken with no source run open\n", port, hex(cycle).c_str());
+    return;
+  }
+  SourceRun& run = source.runs.back();
+  const uint64_t expected = run.frames ? (run.last + 1) & wtu::kCycleMask : run.config.base;
+  if (cycle != expected && ++source.order_errors <= 5)
+    std::printf("ERROR port %d source frame %s taken where %s was due\n", port, hex(cycle).c_str(),
+                hex(expected).c_str());
+  run.frames++;
+  run.last = cycle;
+}
+
+int tb_source_runs(int port) { return int(source_ports.at(port & 1).runs.size()); }
+
+// Frames taken and last cycle of a port's latest run
+long long tb_source_frames(int port) {
+  const auto& runs = source_ports.at(port & 1).runs;
+  return runs.empty() ? 0 : (long long)runs.back().frames;
+}
+
+unsigned long long tb_source_last(int port) {
+  const auto& runs = source_ports.at(port & 1).runs;
+  return runs.empty() ? 0 : runs.back().last;
+}
+
+// TEST BURSTS AND ERROR PACKETS
+int tb_host_test_bursts() { return int(test_bursts.size()); }
+
+// Field 0 good, 1 bad, 2 missing, 3 first sequence number, 4 last, 5 upstream word index of
+// the first packet, 6 of the last, of burst index (negative counts from the newest)
+long long tb_host_test_burst(int burst, int field) {
+  const int index = burst < 0 ? int(test_bursts.size()) + burst : burst;
+  if (index < 0 || index >= int(test_bursts.size()))
+    return -1;
+  const TestBurst& entry = test_bursts[index];
+  switch (field) {
+    case 0: return (long long)entry.good;
+    case 1: return (long long)entry.bad;
+    case 2: return (long long)entry.missing;
+    case 3: return entry.first;
+    case 4: return entry.last;
+    case 5: return (long long)entry.first_position;
+    case 6: return (long long)entry.last_position;
+  }
+  return -1;
+}
+
+int tb_host_errors() { return int(error_packets.size()); }
+
+// Version and rejected word of ERROR packet index; 0 if there is none
+int tb_host_error(int index, unsigned int* version, unsigned int* word) {
+  if (index < 0 || index >= int(error_packets.size()))
+    return 0;
+  *version = error_packets[index].version;
+  *word = error_packets[index].word;
+  return 1;
+}
+
 // CHECK SETTINGS
 void tb_check_risk(int port, unsigned long long from_ps, unsigned long long to_ps) {
   ports.at(port & 1).risk.push_back({from_ps, to_ps});
@@ -813,8 +1125,8 @@ int tb_check_run(const char* label, int flushed, const char* dump_prefix) {
     const Port& port = ports[p];
     const auto traces = upstream.decoder.trace(p);
     std::set<uint64_t> decoded;
-    uint64_t masked_cycles = 0;
-    check_trace(check, p, traces, decoded, &masked_cycles);
+    uint64_t masked_cycles = 0, source_cycles = 0;
+    check_trace(check, p, traces, decoded, &masked_cycles, &source_cycles);
 
     // Every frame sent whole outside a fault window must be in the trace
     uint64_t required = 0, missing = 0;
@@ -830,6 +1142,29 @@ int tb_check_run(const char* label, int flushed, const char* dump_prefix) {
     }
     if (missing > 5)
       check.fail("port " + std::to_string(p) + ": " + std::to_string(missing) + " frames missing in all");
+
+    // Every source frame taken in a run without a core reset must be in the trace, and the
+    // frames taken must have stepped one cycle at a time from the base
+    const SourcePort& source = source_ports[p];
+    uint64_t source_required = 0, source_missing = 0;
+    for (const auto& run : source.runs) {
+      if (run.open)
+        check.fail("port " + std::to_string(p) + " source run from " + hex(run.config.base) +
+                   " never switched back to the cable");
+      if (run.reset_inside || run.frames == 0)
+        continue;
+      for (uint64_t cycle = run.config.base; cycle <= run.last; cycle++) {
+        source_required++;
+        if (!decoded.count(cycle) && ++source_missing <= 5)
+          check.fail("port " + std::to_string(p) + " source cycle " + hex(cycle) + " taken by admission is missing "
+                     "from the trace");
+      }
+    }
+    if (source_missing > 5)
+      check.fail("port " + std::to_string(p) + ": " + std::to_string(source_missing) + " source cycles missing in all");
+    if (source.order_errors)
+      check.fail("port " + std::to_string(p) + ": " + std::to_string(source.order_errors) +
+                 " source frames taken out of order");
 
     int segments = 0;
     for (const auto& trace : traces)
@@ -868,10 +1203,15 @@ int tb_check_run(const char* label, int flushed, const char* dump_prefix) {
                    hex(upstream.flush_done[p][next]) + ", which ends no recorded flush pass");
     }
 
+    // The final flush carries the last cycle coded in the final epoch
+    uint64_t last = 0;
+    for (const auto& trace : traces)
+      for (const auto& segment : trace.segments)
+        if (!segment.words.empty())
+          last = segment.first_cycle + segment.words.size() - 1;
     if (flushed) {
       unsigned long long done_cycle = 0;
       const int done = tb_host_flush_done(p, &done_cycle);
-      const uint64_t last = decoded.empty() ? 0 : *decoded.rbegin();
       if (done == 0)
         check.fail("port " + std::to_string(p) + ": no FLUSH_DONE packet");
       else if (done_cycle != last)
@@ -883,6 +1223,11 @@ int tb_check_run(const char* label, int flushed, const char* dump_prefix) {
                 "%llu pages compared with %llu model pages, %llu cycles with a mask in force\n",
                 label, p, port.sent.size(), (unsigned long long)required, decoded.size(), segments, traces.size(),
                 (unsigned long long)compared, (unsigned long long)model_pages, (unsigned long long)masked_cycles);
+    if (!source.runs.empty())
+      std::printf("%s: port %d %zu source runs, %llu source cycles required, %llu decoded and compared with the "
+                  "model's source words\n",
+                  label, p, source.runs.size(), (unsigned long long)source_required,
+                  (unsigned long long)source_cycles);
     if (passes_recorded)
       std::printf("%s: port %d passes recorded: %d gap, %d flush, %d mask; %d switches at the register file\n",
                   label, p, gap_passes, flush_passes, mask_passes, mask_ports[p].switches);
@@ -899,10 +1244,10 @@ int tb_check_run(const char* label, int flushed, const char* dump_prefix) {
     check.fail("decoder found " + std::to_string(stats.bad_pages) + " bad pages and " +
                std::to_string(stats.decode_errors) + " pages whose codes do not parse");
   std::printf("%s: %zu upstream words, %llu packets, %zu pages, %llu duplicates, %llu truncated, "
-              "%llu discontinuities\n",
+              "%llu discontinuities, %zu TEST bursts, %zu ERROR packets\n",
               label, upstream.words.size(), (unsigned long long)upstream.packets, upstream.pages.size(),
               (unsigned long long)stats.duplicates, (unsigned long long)upstream.truncated,
-              (unsigned long long)stats.discontinuities);
+              (unsigned long long)stats.discontinuities, test_bursts.size(), error_packets.size());
 
   if (dump_prefix && *dump_prefix) {
     wtu::write_words(std::string(dump_prefix) + ".upstream.bin", upstream.words);

@@ -49,11 +49,29 @@ module tb_top;
   import "DPI-C" function int tb_mask_selection_next(input int port);
   import "DPI-C" function longint unsigned tb_noisy_mask(input int bank);
   import "DPI-C" function void tb_pass_record_on();
+  import "DPI-C" function void tb_frame_record_on();
+  import "DPI-C" function void tb_frame_taken(input int port, input longint unsigned cycle);
   import "DPI-C" function void tb_core_reset_end();
   import "DPI-C" function void tb_pass_start(input int port, input int kind, input longint unsigned cycle,
                                              input longint unsigned time_ps);
   import "DPI-C" function int tb_pass_count(input int port, input int kind);
   import "DPI-C" function longint tb_mask_changed_while_masked(input int port);
+  import "DPI-C" function void tb_emulator_budget(input int port, input longint frames);
+  import "DPI-C" function longint unsigned tb_emulator_start_ps(input int port, input longint unsigned cycle);
+  import "DPI-C" function longint unsigned tb_emulator_next_cycle(input int port);
+  import "DPI-C" function int unsigned wtu_command_word0(input int op, input int unsigned address,
+                                                         input int unsigned data);
+  import "DPI-C" function void tb_source_config(input int port, input int unsigned seed, input int profile,
+                                                input int count, input longint unsigned base);
+  import "DPI-C" function int tb_source_switch(input int port, input int to_source, input longint unsigned time_ps);
+  import "DPI-C" function void tb_source_frame(input int port, input longint unsigned cycle);
+  import "DPI-C" function int tb_source_runs(input int port);
+  import "DPI-C" function longint tb_source_frames(input int port);
+  import "DPI-C" function longint unsigned tb_source_last(input int port);
+  import "DPI-C" function int tb_host_test_bursts();
+  import "DPI-C" function longint tb_host_test_burst(input int burst, input int field);
+  import "DPI-C" function int tb_host_errors();
+  import "DPI-C" function int tb_host_error(input int index, output int unsigned version, output int unsigned word);
 
   // REGISTERS
   localparam logic [15:0] ID           = 16'h000;
@@ -73,7 +91,32 @@ module tb_top;
   localparam logic [15:0] MASK_CONTROL = 16'h008;
   localparam logic [15:0] MASK_STAGED  = 16'h016;
   localparam logic [15:0] MASK_STAGING = 16'h100;
+  localparam logic [15:0] SCRATCH           = 16'h009;
+  localparam logic [15:0] CLOCK_STATUS      = 16'h00A;
+  localparam logic [15:0] CABLE0_FREQUENCY  = 16'h00B;
+  localparam logic [15:0] BRIDGE_FREQUENCY  = 16'h00D;
+  localparam logic [15:0] TEST_CONTROL      = 16'h00E;
+  localparam logic [15:0] COMMAND_ERRORS    = 16'h00F;
+  localparam logic [15:0] SOURCE_CONTROL    = 16'h017;
+  localparam logic [15:0] SOURCE_SEED       = 16'h018;
+  localparam logic [15:0] SOURCE_DIVIDER    = 16'h019;
+  localparam logic [15:0] SOURCE_BASE_LO    = 16'h01A;
+  localparam logic [15:0] SOURCE_BASE_HI    = 16'h01B;
+  localparam logic [15:0] PORT_TRAININGS    = 16'h01C;
+  localparam logic [15:0] PORT_TRAINING_FAILURES = 16'h01D;
+  localparam logic [15:0] PORT_CAUSES       = 16'h01E;
+  localparam logic [15:0] SRAM_TEST_CONTROL = 16'h030;
+  localparam logic [15:0] SRAM_TEST_WORDS   = 16'h031;
+  localparam logic [15:0] SRAM_TEST_STATUS  = 16'h032;
+  localparam logic [15:0] SRAM_TEST_ERRORS  = 16'h033;
+  localparam logic [15:0] SRAM_TEST_ADDRESS = 16'h034;
+  localparam logic [15:0] SRAM_TEST_EXPECTED = 16'h035;
+  localparam logic [15:0] SRAM_TEST_READ    = 16'h036;
+  localparam logic [15:0] SRAM_TEST_PARITY  = 16'h037;
+  localparam logic [15:0] LANE_FIGURES      = 16'h040;
+  localparam logic [15:0] PORT_SOURCE_HELD  = 16'h01F;
   localparam logic [31:0] ID_VALUE     = 32'h5754_5531;
+  localparam logic [31:0] VERSION_VALUE = 32'h0000_0202;
 
   typedef logic [63:0] masks_t [64];   // one mask per bank
 
@@ -334,6 +377,16 @@ module tb_top;
   time selection_time [2] = '{0, 0};     // the register file's selection last stepped
   longint mask_delay_ns [2] = '{-1, -1}; // longest step to first visit of the mask pass
 
+  // Source switches and frames at admission (see SOURCE WATCH)
+  bit  source_state_seen  [2] = '{0, 0};
+  int  source_switches    [2] = '{0, 0};     // to the source
+  time source_switch_time [2] = '{0, 0};
+  time source_return_time [2] = '{0, 0};
+  time source_frame_ps    [2] = '{0, 0};     // latest source frame taken
+  bit  source_level_seen  [2] = '{0, 0};
+  longint unsigned cable_cycle_taken [2] = '{0, 0};   // latest cable frame taken
+  longint unsigned cable_last_taken  [2] = '{0, 0};   // at the latest switch to the source
+
 `ifndef TB_NETLIST
   // The nets settle at time 0, which is no reset
   always @(negedge dut.core_reset)
@@ -432,6 +485,55 @@ module tb_top;
   `TB_MASK_WATCH(0, `TB_ADMISSION0)
   `TB_MASK_WATCH(1, `TB_ADMISSION1)
 
+  // SOURCE WATCH
+  // Every frame whose last pair admission issues goes to the host's frame record, from
+  // which the model codes each epoch. Switches between the cable and the pattern source at
+  // each admission unit open and close
+  // the host's source runs, and every source frame taken goes to the host, which checks that
+  // the frames of a run step one cycle at a time from its base. While a port is in source
+  // mode its skid level must stay 0, and no cable frame that the emulator began before a
+  // switch to the source may be taken after it.
+
+  `define TB_SOURCE_WATCH(P, ADMISSION) \
+  always @(posedge dut.core_clk) begin \
+    if (ADMISSION.visit_valid === 1'b1 && ADMISSION.visit_kind == 2'd0 && ADMISSION.visit_last) \
+      tb_frame_taken(P, longint'(ADMISSION.visit_cycle)); \
+    if (ADMISSION.source_frame === 1'b1) begin \
+      tb_source_frame(P, longint'(ADMISSION.source_frame_cycle)); \
+      source_frame_ps[P] = $time; \
+    end \
+    if (ADMISSION.visit_valid === 1'b1 && ADMISSION.visit_kind == 2'd0 && ADMISSION.visit_k == 5'd0 \
+        && !source_state_seen[P]) begin \
+      longint unsigned started; \
+      cable_cycle_taken[P] = longint'(ADMISSION.visit_cycle); \
+      started = tb_emulator_start_ps(P, cable_cycle_taken[P]); \
+      if (source_switches[P] > 0 && started != 0 && started < longint'(source_switch_time[P])) \
+        fail($sformatf("port %0d cable frame %h begun at %0d ns is taken after the switch to the source at %0d ns", \
+                       P, cable_cycle_taken[P], started / 1000, source_switch_time[P] / 1000)); \
+    end \
+    if (source_state_seen[P] && ADMISSION.level != 5'd0 && !source_level_seen[P]) begin \
+      source_level_seen[P] = 1'b1; \
+      fail($sformatf("port %0d skid level %0d in source mode, a cable frame committed after the switch", P, \
+                     ADMISSION.level)); \
+    end \
+    if (!$isunknown(ADMISSION.source_acknowledge) && ADMISSION.source_acknowledge != source_state_seen[P]) begin \
+      source_state_seen[P] = ADMISSION.source_acknowledge; \
+      if (source_state_seen[P]) begin \
+        source_switches[P]++; \
+        source_switch_time[P] = $time; \
+        cable_last_taken[P]   = cable_cycle_taken[P]; \
+      end else \
+        source_return_time[P] = $time; \
+      $display("%0t ps: port %0d switched to the %s at admission", $time, P, source_state_seen[P] ? "source" : "cable"); \
+      if (tb_source_switch(P, int'(source_state_seen[P]), longint'($time)) != 0) \
+        fail($sformatf("port %0d switch to the %s not asked for by the host", P, \
+                       source_state_seen[P] ? "source" : "cable")); \
+    end \
+  end
+
+  `TB_SOURCE_WATCH(0, `TB_ADMISSION0)
+  `TB_SOURCE_WATCH(1, `TB_ADMISSION1)
+
   // +break=mask_late holds port 0's due flag low for 100 core cycles after each new
   // selection reaches admission, so frames go ahead of the mask pass.
   // +break=selection_late holds admission's selection of port 0 for 10 core cycles after
@@ -458,12 +560,24 @@ module tb_top;
 `endif
 
   // HOST
-  // Commands go through the bridge model. Answers are taken from the
-  // upstream packets that the host code parses.
+  // Commands go through the bridge model in command format 2, word 0 with its
+  // CRC-16 check from the model. Answers are taken from the upstream packets
+  // that the host code parses.
+  localparam int OP_WRITE = 1;
+  localparam int OP_READ  = 2;
+
+  function automatic logic [31:0] command_word0(input int op, input logic [15:0] address, input logic [31:0] data);
+    return wtu_command_word0(op, 32'(address), data);
+  endfunction
+
+  task automatic send_command(input int op, input logic [15:0] address, input logic [31:0] data);
+    bridge.send_command(command_word0(op, address, data), data);
+  endtask
+
   task automatic host_write(input logic [15:0] address, input logic [31:0] data);
     if (address != ACK && !draining)
       config_writes++;
-    bridge.send_command({8'h5A, 4'h1, 4'h0, address}, data);
+    send_command(OP_WRITE, address, data);
   endtask
 
   // An answer waits for at most 64 upstream words before the command is
@@ -479,11 +593,16 @@ module tb_top;
   endfunction
 
   task automatic host_read(input logic [15:0] address, output logic [31:0] data, input int limit_us = 0);
+    send_command(OP_READ, address, 32'h0);
+    host_answer(address, data, limit_us);
+  endtask
+
+  // The answer to a read already sent
+  task automatic host_answer(input logic [15:0] address, output logic [31:0] data, input int limit_us = 0);
     int unsigned value;
     time         start;
     if (limit_us == 0)
       limit_us = read_limit_us();
-    bridge.send_command({8'h5A, 4'h2, 4'h0, address}, 32'h0);
     start = $time;
     while (tb_host_register(int'(address), value) == 0) begin
       #200ns;
@@ -522,13 +641,55 @@ module tb_top;
 `ifndef TB_NETLIST
   // DOMAIN RESETS
   // A reset of one domain alone is forced on its net in the board top and
-  // released just after a falling edge of its own clock. A read of ID waits
-  // in the bridge chip at the release, so an access arrives at once.
-  task automatic domain_reset(input string domain, input int hold_us);
+  // released just after a falling edge of its own clock, with a read waiting.
+  // For a bridge or reg reset the read waits in the bridge chip. For the other
+  // domains it waits at the head of the command FIFO, whose take the register
+  // file is kept from until the release, so the read executes in the first
+  // reg_clk cycle after the reset ends. The take is forced rather than the
+  // FIFO's valid, which is a flop and would keep a released force until its
+  // next clock. It reads ID unless another register is given, whose answer
+  // is left in reset_read. The ACK loop pauses meanwhile, so no ACK write goes
+  // ahead of the read.
+  logic [31:0] reset_read;
+
+  // Reads executed at the register file, with the source frames taken by then, so that a
+  // register's count can be set against the probe's at the moment the read was answered
+  time         read_taken_time = 0;
+  logic [15:0] read_taken_address;
+  longint      read_source_frames [2] = '{0, 0};
+  time         read_frames_time [2] = '{0, 0};
+
+  always @(posedge dut.reg_clk)
+    if (`TB_REGISTERS.command_take === 1'b1 && `TB_REGISTERS.command_write === 1'b0
+        && `TB_REGISTERS.command_error === 1'b0) begin
+      read_taken_time    = $time;
+      read_taken_address = `TB_REGISTERS.command_address;
+      for (int p = 0; p < 2; p++)
+        if (`TB_REGISTERS.command_address == PORT_FRAMES + 16'(16 * p)) begin
+          read_source_frames[p] = tb_source_frames(p);
+          read_frames_time[p]   = $time;
+        end
+    end
+
+  // A SRAM test request that the ring refuses, with the start conditions it judged
+  always @(posedge dut.sram_clk)
+    if (`TB_CORE.page_ring.refuse === 1'b1)
+      $display("%0t ps: the ring refused SRAM test request %0d: ring idle %b (writer idle %b, page valid %b, page done %b, finish late %b, controllers idle %b, reader idle %b, P %0d, W %0d, A %0d), flush idle %b, core quiet %b, running %b",
+               $time, `TB_CORE.page_ring.judged_count, `TB_CORE.page_ring.ring_idle,
+               `TB_CORE.page_ring.writer_idle, `TB_CORE.page_ring.page_valid, `TB_CORE.page_ring.page_done,
+               `TB_CORE.page_ring.finish_late, `TB_CORE.page_ring.controller_idle, `TB_CORE.page_ring.reader_idle,
+               `TB_CORE.page_ring.finished, `TB_CORE.page_ring.written, `TB_CORE.page_ring.acknowledged,
+               `TB_CORE.page_ring.flush_idle, `TB_CORE.page_ring.core_quiet_sram, `TB_CORE.page_ring.test_running);
+
+  task automatic domain_reset(input string domain, input int hold_us, input logic [15:0] first_address = ID);
     longint bridge_reads;
     longint sram_accesses;
     logic [31:0] value;
+    bit held, acknowledging;
     $display("%0t ps: %s reset alone for %0d us", $time, domain, hold_us);
+    acknowledging = ack_enabled;
+    ack_enabled   = 1'b0;
+    held = !(domain inside {"bridge", "reg"});
     bridge_reads  = bridge.words_read;
     case (domain)
       "rx0":    force dut.rx0_reset = 1'b1;
@@ -544,9 +705,13 @@ module tb_top;
     if (domain == "sram")
       @(posedge dut.sram_clk);
     sram_accesses = sram0.reads + sram0.writes + sram1.reads + sram1.writes;
-    #(hold_us * 1us - 500ns);
-    bridge.send_command({8'h5A, 4'h2, 4'h0, ID}, 32'h0);
-    #500ns;
+    #(hold_us * 1us - 1us);
+    if (held) begin
+      @(negedge dut.reg_clk);
+      force `TB_REGISTERS.command_take = 1'b0;
+    end
+    send_command(OP_READ, first_address, 32'h0);
+    #1us;
     case (domain)
       "rx0":    begin @(negedge dut.rx0_clk);        release dut.rx0_reset;    end
       "rx1":    begin @(negedge dut.rx1_clk);        release dut.rx1_reset;    end
@@ -555,13 +720,37 @@ module tb_top;
       "bridge": begin @(negedge dut.bridge_pll_clk); release dut.bridge_reset; end
       "reg":    begin @(negedge dut.reg_clk);        release dut.reg_reset;    end
     endcase
+    if (held) begin
+      time released_at, first_edge;
+      string name;
+      released_at = $time;
+      first_edge  = 0;
+      fork begin @(posedge dut.reg_clk); first_edge = $time; end join_none
+      // +break=late_read holds the read past the first reg_clk edge
+      if ($value$plusargs("break=%s", name) && name == "late_read") begin
+        @(posedge dut.reg_clk);
+        #1ps;
+      end
+      release `TB_REGISTERS.command_take;
+      for (int cycle = 0; cycle < 10 && read_taken_time <= released_at; cycle++) begin
+        @(posedge dut.reg_clk);
+        #1ps;
+      end
+      if (read_taken_time != first_edge || read_taken_address != first_address)
+        fail($sformatf("the read of %03h waiting at the register file was not taken in the first reg_clk cycle after the %s reset (taken at %0d ps, first edge %0d ps)",
+                       first_address, domain, read_taken_time, first_edge));
+    end
     if (domain == "bridge" && bridge.words_read != bridge_reads)
       fail($sformatf("the bridge interface read %0d words while in reset", bridge.words_read - bridge_reads));
     if (domain == "sram" && sram0.reads + sram0.writes + sram1.reads + sram1.writes != sram_accesses)
       fail("the SRAMs were accessed while the sram domain was in reset");
-    host_read(ID, value, 50);
-    if (value !== ID_VALUE)
+    host_answer(first_address, value, 50);
+    ack_enabled = acknowledging;
+    reset_read  = value;
+    if (first_address == ID && value !== ID_VALUE)
       fail($sformatf("ID read after the %s reset gave %h", domain, value));
+    if (value === 'x)
+      fail($sformatf("no answer to the read of %03h waiting at the end of the %s reset", first_address, domain));
   endtask
 
   // A core reset alone while staging writes of a port stream through. The release comes
@@ -706,6 +895,15 @@ module tb_top;
     end
   endtask
 
+  task automatic wait_link_low(input logic [1:0] ports, input int limit_us);
+    time start;
+    start = $time;
+    while ((link_pins & ports) != 2'b00 && $time - start < limit_us * 1us)
+      #100ns;
+    if ((link_pins & ports) != 2'b00)
+      fail($sformatf("link-status %b %0d us after the ports %b were disabled", link_pins, limit_us, ports));
+  endtask
+
   function automatic longint frames_started(input int p);
     return p == 0 ? emulator0.frames_started : emulator1.frames_started;
   endfunction
@@ -729,7 +927,7 @@ module tb_top;
   task automatic wait_page_payload(input int limit_us);
     time start;
     start = $time;
-    while (!(`TB_ENGINE.state == 4 && `TB_ENGINE.page && `TB_ENGINE.payload_left > 16)) begin
+    while (!(`TB_ENGINE.body_word === 1'b1 && `TB_ENGINE.page && `TB_ENGINE.payload_left > 16)) begin
       #10ns;
       if ($time - start > limit_us * 1us) begin
         fail($sformatf("no page packet sent within %0d us", limit_us));
@@ -852,19 +1050,14 @@ module tb_top;
       end
   endtask
 
-  // Masks that differ from apply to apply: whole banks masked or free, and random
-  // signals. A staging word never begins with the command sync, so a word taken as a
-  // command header after a lost first word is dropped.
+  // Masks that differ from apply to apply: whole banks masked or free, and random signals
   function automatic void random_masks(output masks_t masks);
-    for (int bank = 0; bank < 64; bank++) begin
+    for (int bank = 0; bank < 64; bank++)
       case ($urandom_range(7))
         0: masks[bank] = '1;
         1: masks[bank] = '0;
         default: masks[bank] = {$urandom, $urandom} & {$urandom, $urandom};
       endcase
-      if (masks[bank][31:24] == 8'h5A) masks[bank][24] = 1'b0;
-      if (masks[bank][63:56] == 8'h5A) masks[bank][56] = 1'b0;
-    end
   endfunction
 
   function automatic void noisy_masks(output masks_t masks);
@@ -898,6 +1091,312 @@ module tb_top;
              $time, p, view.status, view.frames, view.check_errors, view.link_losses, view.stall_us, view.last,
              ($time - start) / 1000);
   endtask
+
+  // CLOCK MEASUREMENT
+  // Rising edges of the testbench's own clocks (each cable's forwarded clock and the bridge
+  // clock) sampled every 10 us, so that a frequency figure can be compared with the mean
+  // over the last millisecond. The emulators' drift has a whole number of periods in that
+  // time, so any millisecond gives the same mean.
+  localparam int CLOCK_SAMPLES = 101;
+  longint clock_edges [3] = '{0, 0, 0};
+  longint clock_sample [3][CLOCK_SAMPLES];
+  int     clock_samples = 0;
+
+  always @(posedge cable0_clk) clock_edges[0]++;
+  always @(posedge cable1_clk) clock_edges[1]++;
+  always @(posedge bridge_clk) clock_edges[2]++;
+
+  initial
+    forever begin
+      for (int c = 0; c < 3; c++)
+        clock_sample[c][clock_samples % CLOCK_SAMPLES] = clock_edges[c];
+      clock_samples++;
+      #10us;
+    end
+
+  // kHz over the last millisecond, a cable's as its rx_clk (half the forwarded clock)
+  function automatic real clock_khz(input int which);
+    longint latest, oldest;
+    if (clock_samples < CLOCK_SAMPLES)
+      return -1.0;
+    latest = clock_sample[which][(clock_samples - 1) % CLOCK_SAMPLES];
+    oldest = clock_sample[which][clock_samples % CLOCK_SAMPLES];
+    return real'(latest - oldest) / (which < 2 ? 2.0 : 1.0);
+  endfunction
+
+  // A frequency register against the testbench's clock, within the 16 kHz resolution and
+  // half a count of the testbench's own
+  task automatic check_frequency(input string name, input logic [15:0] address, input int which);
+    logic [31:0] value;
+    real expected;
+    host_read(address, value);
+    expected = clock_khz(which);
+    $display("%0t ps: %s %0d kHz, testbench clock %.1f kHz", $time, name, value, expected);
+    figure(name, $sformatf("%0d (testbench %.1f)", value, expected), "kHz");
+    if (value === 'x || expected < 0.0 || real'(value) > expected + 16.5 || real'(value) < expected - 16.5)
+      fail($sformatf("%s reads %0d kHz, the testbench's clock %.1f kHz", name, value, expected));
+  endtask
+
+  // TEST BURST
+  // Writes TEST_CONTROL and waits for the burst's last packet. The rate is taken from the
+  // words between the first and the last packet, timed to 100 ns.
+  task automatic test_burst(input int count, input int limit_us, output real gbps);
+    int  bursts;
+    time start, first_at, last_at;
+    real host_gbps;
+    logic [31:0] value;
+    gbps = 0.0;
+    bursts = tb_host_test_bursts();
+    host_write(TEST_CONTROL, 32'(count));
+    start = $time;
+    while (tb_host_test_bursts() == bursts && $time - start < 100us)
+      #100ns;
+    if (tb_host_test_bursts() == bursts) begin
+      fail("no TEST packet within 100 us of the TEST_CONTROL write");
+      return;
+    end
+    first_at = $time;
+    while (tb_host_test_burst(-1, 4) < longint'(count - 1) && $time - start < limit_us * 1us)
+      #100ns;
+    last_at = $time;
+    if (last_at > first_at)
+      gbps = real'(count - 1) * 7.0 * 32.0 / real'(last_at - first_at) * 1000.0;
+    host_gbps = 32.0 * real'(bridge.rate_numerator) / real'(bridge.rate_denominator) / bridge.CLOCK_PERIOD_NS;
+    $display("%0t ps: TEST burst of %0d: %0d good, %0d bad, %0d missing, sequence %0d to %0d, %.3f Gb/s (host %.3f Gb/s)",
+             $time, count, tb_host_test_burst(-1, 0), tb_host_test_burst(-1, 1), tb_host_test_burst(-1, 2),
+             tb_host_test_burst(-1, 3), tb_host_test_burst(-1, 4), gbps, host_gbps);
+    if (tb_host_test_bursts() != bursts + 1 || tb_host_test_burst(-1, 0) != longint'(count)
+        || tb_host_test_burst(-1, 1) != 0 || tb_host_test_burst(-1, 2) != 0 || tb_host_test_burst(-1, 3) != 0
+        || tb_host_test_burst(-1, 4) != longint'(count - 1))
+      fail($sformatf("TEST burst of %0d gave %0d bursts, %0d good, %0d bad, %0d missing, sequence %0d to %0d", count,
+                     tb_host_test_bursts() - bursts, tb_host_test_burst(-1, 0), tb_host_test_burst(-1, 1),
+                     tb_host_test_burst(-1, 2), tb_host_test_burst(-1, 3), tb_host_test_burst(-1, 4)));
+    if (gbps < 0.9 * host_gbps)
+      fail($sformatf("TEST burst at %.3f Gb/s, below 90 %% of the host's %.3f Gb/s", gbps, host_gbps));
+    host_read(TEST_CONTROL, value);
+    if (value !== 32'(count))
+      fail($sformatf("TEST_CONTROL reads %h after a write of %0d", value, count));
+  endtask
+
+  // SRAM TEST
+  // Starts one background and polls SRAM_TEST_STATUS until busy clears. March C- makes
+  // 5 x WORDS writes and 5 x WORDS reads of each device, and nothing else may reach the
+  // SRAMs while it runs, so the models' counts must step by exactly that.
+  longint sram_writes_at [2], sram_reads_at [2];
+  time    sram_started;
+
+  task automatic sram_test(input int background, input int words, output logic [31:0] status);
+    sram_test_start(background);
+    sram_test_finish(background, words, 1'b1, status);
+  endtask
+
+  task automatic sram_test_start(input int background);
+    sram_writes_at = '{sram0.writes, sram1.writes};
+    sram_reads_at  = '{sram0.reads, sram1.reads};
+    host_write(SRAM_TEST_CONTROL, 32'(1 | (background << 4)));
+    sram_started = $time;
+  endtask
+
+  // Polls until busy clears; with counted, the models' accesses must be those of March C-
+  task automatic sram_test_finish(input int background, input int words, input bit counted,
+                                  output logic [31:0] status);
+    longint writes [2], reads [2];
+    time start;
+    int limit_us;
+    writes = sram_writes_at;
+    reads  = sram_reads_at;
+    start  = sram_started;
+    limit_us = int'(real'(words) * 18.0 * 7.5e-3 * 1.5) + 200;
+    forever begin
+      host_read(SRAM_TEST_STATUS, status);
+      if (status === 'x || status[0] === 1'b0)
+        break;
+      if ($time - start > limit_us * 1us) begin
+        fail($sformatf("SRAM test busy %0d us after its start", limit_us));
+        break;
+      end
+      #5us;
+    end
+    $display("%0t ps: SRAM test, background %0d, %0d words: SRAM_TEST_STATUS %h after %0d us, device 0 %0d writes %0d reads, device 1 %0d writes %0d reads",
+             $time, background, words, status, ($time - start) / 1us, sram0.writes - writes[0], sram0.reads - reads[0],
+             sram1.writes - writes[1], sram1.reads - reads[1]);
+    if (counted && (sram0.writes - writes[0] != 5 * words || sram0.reads - reads[0] != 5 * words
+                    || sram1.writes - writes[1] != 5 * words || sram1.reads - reads[1] != 5 * words))
+      fail($sformatf("SRAM test of %0d words made %0d/%0d writes and %0d/%0d reads, March C- makes %0d of each", words,
+                     sram0.writes - writes[0], sram1.writes - writes[1], sram0.reads - reads[0],
+                     sram1.reads - reads[1], 5 * words));
+  endtask
+
+  task automatic sram_failure_report();
+    logic [31:0] address, expected, read, parity;
+    sram_first_failure(address, expected, read, parity);
+  endtask
+
+  task automatic sram_first_failure(output logic [31:0] address, expected, read, parity);
+    host_read(SRAM_TEST_ADDRESS, address);
+    host_read(SRAM_TEST_EXPECTED, expected);
+    host_read(SRAM_TEST_READ, read);
+    host_read(SRAM_TEST_PARITY, parity);
+    $display("%0t ps: SRAM test first failure: device %0d address %h element %0d, expected %h_%h read %h_%h", $time,
+             address[24], address[19:0], address[30:28], parity[3:0], expected, parity[19:16], read);
+  endtask
+
+  // LANE FIGURES
+  // A lane's tap and deskew delay make up for its arrival, so tap x tap_ps + deskew x UI
+  // plus the skew that the emulator gave the lane is the same on every lane of a cable, to
+  // within the eye centring. The spread allowed is six taps.
+  localparam real UI_PS = 1.0e6 / 600.0;
+
+  task automatic check_lanes(input int p);
+    logic [31:0] value;
+    real total [16];
+    real lowest, highest;
+    int  skew;
+    string name;
+    lowest  = 1.0e9;
+    highest = -1.0e9;
+    for (int i = 0; i < 16; i++) begin
+      host_read(LANE_FIGURES + 16'(16 * p + i), value);
+      skew = p == 0 ? emulator0.skew_ps[i] : emulator1.skew_ps[i];
+      // +break=lane_skew takes lane 5's skew as 200 ps more than the emulator gave it
+      if (i == 5 && $value$plusargs("break=%s", name) && name == "lane_skew")
+        skew += 200;
+      if (value === 'x || value[31] !== 1'b1 || value[7:0] < 8) begin
+        fail($sformatf("port %0d lane %0d LANE_FIGURES %h, not valid or an eye under 8 taps", p, i, value));
+        continue;
+      end
+      total[i] = real'(value[14:8]) * real'(ecp5_board::tap_ps) + real'(value[19:16]) * UI_PS + real'(skew);
+      if (total[i] < lowest) lowest = total[i];
+      if (total[i] > highest) highest = total[i];
+      $display("%0t ps: port %0d lane %2d eye %0d taps, tap %0d, deskew %0d bits, rotation %0d, emulator skew %0d ps, sum %.0f ps",
+               $time, p, i, value[7:0], value[14:8], value[19:16], value[23:20], skew, total[i]);
+    end
+    figure($sformatf("port%0d_lane_spread", p), $sformatf("%.0f", highest - lowest), "ps");
+    if (highest - lowest > 6.0 * real'(ecp5_board::tap_ps))
+      fail($sformatf("port %0d lane delays less the emulator's skew spread over %.0f ps", p, highest - lowest));
+  endtask
+
+  // SOURCE HELPERS
+  // The host's record of a source run is made from its own writes before the select
+  task automatic source_configure(input int p, input int unsigned seed, input int profile, input int count,
+                                  input int divider, input longint unsigned base);
+    logic [15:0] offset;
+    offset = 16'(16 * p);
+    host_write(SOURCE_SEED + offset, seed);
+    host_write(SOURCE_DIVIDER + offset, 32'(divider));
+    host_write(SOURCE_BASE_LO + offset, base[31:0]);
+    host_write(SOURCE_BASE_HI + offset, {16'h0, base[47:32]});
+    // Bit 47 of the base is 1 whatever is written
+    tb_source_config(p, seed, profile, count, base | 48'h8000_0000_0000);
+  endtask
+
+  function automatic logic [31:0] source_control(input bit select, input int profile, input int count);
+    return {20'h0, 4'(count), 1'b0, 3'(profile), 3'b000, select};
+  endfunction
+
+  // Writes the select with profile and N and polls STATUS until select busy clears
+  task automatic source_select(input int p, input bit select, input int profile, input int count,
+                               input int limit_us, output logic [31:0] status);
+    host_write(SOURCE_CONTROL + 16'(16 * p), source_control(select, profile, count));
+    source_wait(p, select, limit_us, status);
+  endtask
+
+  task automatic source_wait(input int p, input bit select, input int limit_us, output logic [31:0] status);
+    time start;
+    start = $time;
+    forever begin
+      host_read(STATUS, status);
+      if (status === 'x || status[22 + p] === 1'b0)
+        break;
+      if ($time - start > limit_us * 1us) begin
+        fail($sformatf("port %0d select busy %0d us after the %s", p, limit_us, select ? "select" : "deselect"));
+        return;
+      end
+      #2us;
+    end
+    $display("%0t ps: port %0d %s, busy clear after %0d ns, STATUS %h", $time, p, select ? "source selected" :
+             "source deselected", ($time - start) / 1000, status);
+    if (status[26 + p] !== select || status[24 + p] !== 1'b0 || status[29] !== 1'b0)
+      fail($sformatf("STATUS %h after the port %0d %s: source selected %b, source error %b, SRAM test error %b",
+                     status, p, select ? "select" : "deselect", status[26 + p], status[24 + p], status[29]));
+  endtask
+
+  // Waits until the port's latest source run has taken a number of frames. The switch's gap
+  // pass waits at each bank pair whose other half is still queued, so after an earlier run
+  // the first source frame can come some tens of microseconds after select busy clears.
+  task automatic source_frames_wait(input int p, input longint count, input int limit_us);
+    time start;
+    start = $time;
+    while (tb_source_frames(p) < count && $time - start < limit_us * 1us)
+      #1us;
+    if (tb_source_frames(p) < count)
+      fail($sformatf("port %0d source took %0d frames in %0d us, %0d expected", p, tb_source_frames(p), limit_us,
+                     count));
+    else
+      $display("%0t ps: port %0d source took %0d frames, %0d ns after the wait began", $time, p, count,
+               ($time - start) / 1000);
+  endtask
+
+  // Flush with the ports' enables as given, waiting for both FLUSH_DONE packets
+  task automatic flush_wait(input logic [1:0] enables, input int limit_us, output longint unsigned done [2]);
+    int flush_before [2];
+    longint unsigned cycle;
+    time start;
+    for (int p = 0; p < 2; p++)
+      flush_before[p] = tb_host_flush_done(p, cycle);
+    host_write(CONTROL, {27'h0, 1'b1, 2'b00, enables});
+    start = $time;
+    while ((tb_host_flush_done(0, cycle) == flush_before[0] || tb_host_flush_done(1, cycle) == flush_before[1])
+           && $time - start < limit_us * 1us)
+      #2us;
+    if (tb_host_flush_done(0, cycle) == flush_before[0] || tb_host_flush_done(1, cycle) == flush_before[1])
+      fail($sformatf("no FLUSH_DONE for both ports within %0d us of the flush request", limit_us));
+    for (int p = 0; p < 2; p++)
+      void'(tb_host_flush_done(p, done[p]));
+  endtask
+
+  // Waits until the host holds and has acknowledged every page written to the ring, with
+  // no page written in 10 us, as at the end of a run
+  task automatic pages_settle(input int limit_us);
+    logic [31:0] written, settled_written;
+    bit settled;
+    time start;
+    start   = $time;
+    settled = 1'b0;
+    forever begin
+      host_read(RING_WRITTEN, written);
+      if (written !== 'x && tb_host_ack_value() + 1 == written) begin
+        if (settled && written == settled_written)
+          break;
+        if (ack_written != tb_host_ack_value()) begin
+          ack_written = tb_host_ack_value();
+          host_write(ACK, ack_written);
+        end
+        settled         = 1'b1;
+        settled_written = written;
+      end else
+        settled = 1'b0;
+      #10us;
+      if ($time - start > limit_us * 1us) begin
+        fail($sformatf("ring written %0d, pages received in order %0d", written, tb_host_ack_value() + 1));
+        break;
+      end
+    end
+  endtask
+
+  // The port's last frame taken, from the source or from the emulator, whichever came later
+  function automatic longint unsigned port_last_expected(input int p);
+    longint frame_ps;
+    frame_ps = p == 0 ? emulator0.last_frame_ps : emulator1.last_frame_ps;
+    if (tb_source_frames(p) > 0 && longint'(source_frame_ps[p]) > frame_ps)
+      return tb_source_last(p);
+    return tb_emulator_last_cycle(p);
+  endfunction
+
+  // Source frames taken by a port's admission unit per microsecond over a time
+  function automatic real source_rate(input int p, input longint frames_before, input time since);
+    return real'(tb_source_frames(p) - frames_before) / (real'($time - since) / 1.0e6);
+  endfunction
 
   // FIGURES
   // Counters sampled every sample_us while both emulators still have frames
@@ -1137,8 +1636,7 @@ module tb_top;
   // ring and acknowledge everything.
   task automatic drain_and_flush(input int limit_us);
     time start;
-    logic [31:0] written, value, settled_written;
-    bit settled;
+    logic [31:0] value;
     longint unsigned cycle, done_cycle;
     int done_before [2];
 
@@ -1150,14 +1648,14 @@ module tb_top;
     start = $time;
     for (int p = 0; p < 2; p++) begin
       cycle = 0;
-      while (cycle != tb_emulator_last_cycle(p)) begin
+      while (cycle != port_last_expected(p)) begin
         read_last_cycle(p, cycle);
-        if (cycle == tb_emulator_last_cycle(p))
+        if (cycle == port_last_expected(p))
           break;
         #5us;
         if ($time - start > limit_us * 1us) begin
-          fail($sformatf("port %0d last committed cycle %h, the emulator's last %h", p, cycle,
-                         tb_emulator_last_cycle(p)));
+          fail($sformatf("port %0d last committed cycle %h, the last sent or taken from the source %h", p, cycle,
+                         port_last_expected(p)));
           break;
         end
       end
@@ -1178,35 +1676,15 @@ module tb_top;
     // The pass covers every frame committed before the request, and the
     // host read the emulator's last cycle as committed before it asked.
     for (int p = 0; p < 2; p++)
-      if (tb_host_flush_done(p, done_cycle) != done_before[p] && done_cycle != tb_emulator_last_cycle(p))
+      if (tb_host_flush_done(p, done_cycle) != done_before[p] && done_cycle != port_last_expected(p))
         fail($sformatf("port %0d FLUSH_DONE carries cycle %h, the last committed before the request was %h", p,
-                       done_cycle, tb_emulator_last_cycle(p)));
+                       done_cycle, port_last_expected(p)));
 
     // FLUSH_DONE comes ahead of the pages that the pass closed, and the flush
     // reader copies one page in about 2 us. The stager is taken to be empty
     // once every page written has arrived and been acknowledged, so the ring
     // has room, and no page was written in the 10 us after.
-    start   = $time;
-    settled = 1'b0;
-    forever begin
-      host_read(RING_WRITTEN, written);
-      if (written !== 'x && tb_host_ack_value() + 1 == written) begin
-        if (settled && written == settled_written)
-          break;
-        if (ack_written != tb_host_ack_value()) begin
-          ack_written = tb_host_ack_value();
-          host_write(ACK, ack_written);
-        end
-        settled         = 1'b1;
-        settled_written = written;
-      end else
-        settled = 1'b0;
-      #10us;
-      if ($time - start > limit_us * 1us) begin
-        fail($sformatf("ring written %0d, pages received in order %0d", written, tb_host_ack_value() + 1));
-        break;
-      end
-    end
+    pages_settle(limit_us);
     host_write(ACK, tb_host_ack_value());
     #5us;
     host_read(RING_LEVEL, value);
@@ -1305,6 +1783,7 @@ module tb_top;
     int    activity, fraction, frames, seed;
     int    activity1, fraction1;
     int    expected_segments [2];
+    int    expected_link_drops [2];
     int    expected_epochs;
     bit    flushed;
     bit    ring_full_seen;
@@ -1323,8 +1802,10 @@ module tb_top;
     if (!$value$plusargs("break=%s", break_name)) break_name = "";
 `ifndef TB_NETLIST
     // +no_pass_record leaves the host to place the passes as in the netlist build
-    if (!$test$plusargs("no_pass_record"))
+    if (!$test$plusargs("no_pass_record")) begin
       tb_pass_record_on();
+      tb_frame_record_on();
+    end
 `endif
 `ifdef TB_NETLIST
     if ($test$plusargs("require_urgent_copy"))
@@ -1378,8 +1859,19 @@ module tb_top;
     case (test)
       "mask_all":       begin activity = 2; fraction = 1 << 20; activity1 = 1; fraction1 = 1 << 14; end
       "mask_ring_full": begin activity = 2; fraction = 1 << 20; activity1 = 2; fraction1 = 1 << 20; end
-      "mask_restart", "mask_lost_words", "mask_reset_core": begin fraction = 1 << 16; fraction1 = 1 << 16; end
+      "mask_restart", "mask_lost_words", "mask_reset_core", "mask_restart_sweep",
+      "mask_apply_tight":
+        begin fraction = 1 << 16; fraction1 = 1 << 16; end
       "noisy_unmasked", "noisy_masked": begin activity = 5; fraction = 5243; activity1 = 5; fraction1 = 5243; end
+      default: ;
+    endcase
+
+    // Bring-up cases. Port 0 of source_committed toggles every signal, so that committed
+    // frames wait in its skid buffer, and both ports of sram_test_after_flush do, so that
+    // pages queue behind the flush.
+    case (test)
+      "source_committed":      begin activity = 2; fraction = 1 << 20; activity1 = 1; fraction1 = 1 << 14; end
+      "sram_test_after_flush": begin activity = 2; fraction = 1 << 20; activity1 = 2; fraction1 = 1 << 20; end
       default: ;
     endcase
 
@@ -1394,6 +1886,10 @@ module tb_top;
 
     board_corner(corner);
     cable_setup();
+    // The bring-up sequence starts with no cable attached
+    if (test == "bringup_sequence" && break_name != "cable_attached")
+      for (int p = 0; p < 2; p++)
+        set_fault(p, "pull", 1'b1);
     if ($value$plusargs("file0=%s", file0)) begin
       if (tb_emulator_file(0, file0, frames) < 0)
         $fatal(1, "cannot use the frame file %s", file0);
@@ -1407,6 +1903,7 @@ module tb_top;
     figure_frames = frames;
 
     expected_segments = '{1, 1};
+    expected_link_drops = '{-1, -1};
     expected_epochs   = 1;
     flushed           = 1'b1;
     ring_full_seen    = 1'b0;
@@ -1422,20 +1919,27 @@ module tb_top;
       $finish;
     end
 
+    // The model's command words against the interface specification's example commands
+    if (command_word0(OP_READ, ID, 32'h0) !== 32'h3B18_2000 || command_word0(OP_READ, VERSION, 32'h0) !== 32'h9149_2001
+        || command_word0(OP_WRITE, SCRATCH, 32'h1234_5678) !== 32'h08C4_1009)
+      $fatal(1, "%s: FAILED, the command words differ from the interface specification's examples", test);
+
     // The board must answer the host before anything else
     host_read(ID, value, 50);
     if (value !== ID_VALUE)
       $fatal(1, "%s: FAILED, ID register read gave %h (the core does not answer the host)", test, value);
     host_read(VERSION, value);
-    if (value !== 32'h2)
-      fail($sformatf("VERSION %h, coded-format version 2 expected", value));
+    if (value !== VERSION_VALUE)
+      fail($sformatf("VERSION %h, coded-format and command-format version 2 expected", value));
     host_read(CONTROL, value);
     if (value !== 32'h3)
       fail($sformatf("CONTROL %h after reset", value));
 
-    wait_link(0, 200);
-    wait_link(1, 200);
-    $display("%0t ps: both ports up", $time);
+    if (test != "bringup_sequence") begin
+      wait_link(0, 200);
+      wait_link(1, 200);
+      $display("%0t ps: both ports up", $time);
+    end
 
     // The noisy signals of both ports masked before the first frame
     if (test == "noisy_masked") begin
@@ -1445,8 +1949,8 @@ module tb_top;
       mask_set(2'b11, noisy);
     end
 
-    emulator0.frames_enabled = 1'b1;
-    emulator1.frames_enabled = 1'b1;
+    emulator0.frames_enabled = test != "bringup_sequence";
+    emulator1.frames_enabled = test != "bringup_sequence";
     sampling = 1'b1;
 
     // SCENARIO
@@ -1709,6 +2213,1164 @@ module tb_top;
         end
       end
 `ifndef TB_NETLIST
+      "bringup_sequence": begin
+        // The steps of the board bring-up guide in its order. Both cables are pulled from
+        // power-up until the cable step, as a board with no emulator attached.
+        int  sram_words, test_packets, source_us;
+        real gbps;
+        logic [31:0] status, written_before, frames_before, frames_after, stall_before, stall_after;
+        logic [31:0] control_value;
+        longint unsigned done [2], last;
+        longint taken_before;
+        time start, read_at;
+
+        if (!$value$plusargs("sram_words=%d", sram_words))     sram_words = 2048;
+        if (!$value$plusargs("test_packets=%d", test_packets)) test_packets = 2000;
+        if (!$value$plusargs("source_us=%d", source_us))       source_us = 200;
+
+        // Clocks and locks, once a whole gate has ended
+        start = $time;
+        do begin
+          #50us;
+          host_read(CLOCK_STATUS, status);
+        end while (status[8] !== 1'b1 && $time - start < 1500us);
+        while (clock_samples < CLOCK_SAMPLES)
+          #10us;
+        $display("%0t ps: CLOCK_STATUS %h, leds %b", $time, status, led);
+        if (status !== 32'h0000_0107)
+          fail($sformatf("CLOCK_STATUS %h with no cable attached, expected 00000107", status));
+        if (led !== 4'b0011)
+          fail($sformatf("leds %b with no cable attached, expected 0011", led));
+        check_frequency("bridge_frequency", BRIDGE_FREQUENCY, 2);
+        for (int p = 0; p < 2; p++) begin
+          host_read(CABLE0_FREQUENCY + 16'(p), value);
+          if (value !== 32'h0)
+            fail($sformatf("CABLE%0d_FREQUENCY %0d with the cable pulled", p, value));
+        end
+        host_read(COMMAND_ERRORS, value);
+        if (value !== 32'h0)
+          fail($sformatf("COMMAND_ERRORS %0d at power-up", value));
+
+        // SCRATCH with solid, alternating and walking-one patterns
+        for (int pattern = 0; pattern < 36; pattern++) begin
+          logic [31:0] written;
+          written = pattern == 0 ? 32'h0 : pattern == 1 ? 32'hFFFF_FFFF : pattern == 2 ? 32'h5555_5555 :
+                    pattern == 3 ? 32'hAAAA_AAAA : 32'h1 << (pattern - 4);
+          host_write(SCRATCH, written);
+          host_read(SCRATCH, value);
+          if (value !== written)
+            fail($sformatf("SCRATCH reads %h after a write of %h", value, written));
+        end
+        host_read(COMMAND_ERRORS, value);
+        if (value !== 32'h0 || tb_host_errors() != 0)
+          fail($sformatf("COMMAND_ERRORS %0d and %0d ERROR packets after the SCRATCH patterns", value, tb_host_errors()));
+
+        // TEST burst with both ports disabled
+        host_write(CONTROL, 32'h0);
+        test_burst(test_packets, 100 + test_packets / 5, gbps);
+        figure("test_burst_rate", $sformatf("%.3f", gbps), "Gb/s");
+
+        // SRAM test, each background in turn
+        host_read(STATUS, status);
+        if (status[5] !== 1'b1 || status[29:22] !== 8'h0)
+          fail($sformatf("STATUS %h before the SRAM test, expected the ring empty and bits 22 to 29 clear", status));
+        host_read(RING_WRITTEN, written_before);
+        host_write(SRAM_TEST_WORDS, 32'(sram_words));
+        for (int background = 0; background < 3; background++) begin
+          sram_test(background, sram_words, status);
+          if (status !== 32'(2 | (background << 4))) begin
+            fail($sformatf("SRAM_TEST_STATUS %h after background %0d, expected passed", status, background));
+            sram_failure_report();
+          end
+          host_read(SRAM_TEST_ERRORS, value);
+          if (value !== 32'h0)
+            fail($sformatf("SRAM_TEST_ERRORS %0d after background %0d", value, background));
+        end
+        host_read(RING_WRITTEN, value);
+        host_read(STATUS, status);
+        if (value !== written_before || status[5] !== 1'b1 || status[29:28] !== 2'b00)
+          fail($sformatf("RING_WRITTEN %0d (%0d before) and STATUS %h after the SRAM tests", value, written_before,
+                         status));
+
+        // Pattern source at 2 M cycles/s on sparse N = 1: port 0 alone, port 1 alone, then
+        // both together, each run ended with a deselect and a flush. The ring absorbs the
+        // 11 bits a bank and cycle of two ports for about 90 ms, so none of them stalls.
+        host_read(SOURCE_BASE_HI, value);
+        if (value !== 32'h0000_8000)
+          fail($sformatf("SOURCE_BASE_HI %h after reset, bit 15 (cycle bit 47) must read 1", value));
+        host_write(SOURCE_BASE_HI, 32'h0);
+        host_read(SOURCE_BASE_HI, value);
+        if (value !== 32'h0000_8000)
+          fail($sformatf("SOURCE_BASE_HI %h after a write of 0, bit 15 (cycle bit 47) must read 1", value));
+        for (int phase = 0; phase < 3; phase++) begin
+          logic [1:0] ports;
+          logic [31:0] port_frames [2][2], port_stall [2][2], port_held [2][2];
+          longint probe_frames [2][2];
+          time read_at [2][2];
+          ports = phase == 0 ? 2'b01 : phase == 1 ? 2'b10 : 2'b11;
+          for (int p = 0; p < 2; p++)
+            if (ports[p]) begin
+              last = tb_source_frames(p) > 0 ? tb_source_last(p) : 48'h0;
+              source_configure(p, 32'(1 + phase + 4 * p), 1, 1, 50,
+                               tb_source_frames(p) > 0 ? (last + 48'h1_0000) & ~48'hFFFF : 48'h1_0000_0000 * (p + 1));
+              host_write(SOURCE_CONTROL + 16'(16 * p), source_control(1'b1, 1, 1));
+            end
+          for (int p = 0; p < 2; p++)
+            if (ports[p])
+              source_wait(p, 1'b1, 200, status);
+          for (int p = 0; p < 2; p++)
+            if (ports[p])
+              source_frames_wait(p, 2, 300);
+          for (int p = 0; p < 2; p++)
+            if (ports[p]) begin
+              host_read(PORT_FRAMES + 16'(16 * p), port_frames[p][0]);
+              probe_frames[p][0] = read_source_frames[p];
+              read_at[p][0]      = read_frames_time[p];
+              host_read(PORT_STALL_US + 16'(16 * p), port_stall[p][0]);
+              host_read(PORT_SOURCE_HELD + 16'(16 * p), port_held[p][0]);
+            end
+          #(source_us * 1us);
+          // Answers wait behind the pages in the bridge chip, so the rate is taken from the
+          // source frames that admission took between the two reads' execution, and
+          // PORT_FRAMES must have counted those frames
+          for (int p = 0; p < 2; p++)
+            if (ports[p]) begin
+              real expected;
+              longint taken;
+              host_read(PORT_FRAMES + 16'(16 * p), port_frames[p][1]);
+              probe_frames[p][1] = read_source_frames[p];
+              read_at[p][1]      = read_frames_time[p];
+              host_read(PORT_STALL_US + 16'(16 * p), port_stall[p][1]);
+              host_read(PORT_SOURCE_HELD + 16'(16 * p), port_held[p][1]);
+              expected = 2.0 * real'(read_at[p][1] - read_at[p][0]) / 1.0e6;
+              taken    = probe_frames[p][1] - probe_frames[p][0];
+              $display("%0t ps: port %0d source, ports %b: %0d frames taken in %0d ns between the reads (%.0f at 2 M cycles/s), PORT_FRAMES up by %0d, PORT_STALL_US up by %0d, PORT_SOURCE_HELD up by %0d",
+                       $time, p, ports, taken, (read_at[p][1] - read_at[p][0]) / 1000, expected,
+                       port_frames[p][1] - port_frames[p][0], port_stall[p][1] - port_stall[p][0],
+                       port_held[p][1] - port_held[p][0]);
+              figure($sformatf("source_%s_port%0d_rate", phase == 2 ? "both" : "alone", p),
+                     $sformatf("%.4f", real'(taken) / real'(read_at[p][1] - read_at[p][0]) * 1.0e6), "M cycles/s");
+              if (real'(taken) < expected * 0.99 - 2.0 || real'(taken) > expected * 1.01 + 2.0
+                  || port_frames[p][1] - port_frames[p][0] > taken + 4 || port_frames[p][1] - port_frames[p][0] + 4 < taken
+                  || port_stall[p][1] != port_stall[p][0] || port_held[p][1] != port_held[p][0])
+                fail($sformatf("port %0d source, ports %b: %0d frames taken for %.0f expected, PORT_FRAMES up by %0d, PORT_STALL_US up by %0d, PORT_SOURCE_HELD up by %0d",
+                               p, ports, taken, expected, port_frames[p][1] - port_frames[p][0],
+                               port_stall[p][1] - port_stall[p][0], port_held[p][1] - port_held[p][0]));
+            end
+          for (int p = 0; p < 2; p++)
+            if (ports[p])
+              host_write(SOURCE_CONTROL + 16'(16 * p), source_control(1'b0, 1, 1));
+          for (int p = 0; p < 2; p++)
+            if (ports[p])
+              source_wait(p, 1'b0, 200, status);
+
+          // Flush with both ports disabled; FLUSH_DONE and PORT_LAST_CYCLE carry each
+          // source's last cycle
+          flush_wait(2'b00, 500, done);
+          for (int p = 0; p < 2; p++)
+            if (ports[p]) begin
+              logic [31:0] losses, check_errors;
+              read_last_cycle(p, last);
+              host_read(PORT_LINK_LOSSES + 16'(16 * p), losses);
+              host_read(PORT_CHECK_ERRORS + 16'(16 * p), check_errors);
+              $display("%0t ps: port %0d FLUSH_DONE %h, PORT_LAST_CYCLE %h, last source cycle taken %h", $time, p,
+                       done[p], last, tb_source_last(p));
+              if (done[p] != tb_source_last(p) || last != done[p] || losses !== 0 || check_errors !== 0)
+                fail($sformatf("port %0d FLUSH_DONE %h, PORT_LAST_CYCLE %h, last source cycle %h, link losses %0d, check errors %0d",
+                               p, done[p], last, tb_source_last(p), losses, check_errors));
+            end
+        end
+
+        // RESTART once every page up to the FLUSH_DONE cycles has arrived
+        pages_settle(2000);
+        host_read(STATUS, status);
+        host_write(CONTROL, 32'h100);
+        expected_epochs = 2;
+        #(20us);
+        host_read(STATUS, value);
+        if (value[15:8] !== status[15:8] + 8'd1)
+          fail($sformatf("STATUS epoch %0d after RESTART, %0d before", value[15:8], status[15:8]));
+        for (int p = 0; p < 2; p++) begin
+          host_read(PORT_FRAMES + 16'(16 * p), value);
+          if (value !== 32'h0)
+            fail($sformatf("port %0d PORT_FRAMES %0d after RESTART", p, value));
+        end
+
+        // Cables attached, their clocks measured over a whole gate, then each port trained
+        set_fault(0, "pull", 1'b0);
+        set_fault(1, "pull", 1'b0);
+        #(2100us);
+        host_read(CLOCK_STATUS, status);
+        if (status !== 32'h0000_011F)
+          fail($sformatf("CLOCK_STATUS %h with both cables attached, expected 0000011F", status));
+        check_frequency("cable0_frequency", CABLE0_FREQUENCY, 0);
+        check_frequency("cable1_frequency", CABLE0_FREQUENCY + 16'd1, 1);
+        control_value = 32'h0;
+        for (int p = 0; p < 2; p++) begin
+          logic [31:0] trainings, failures, causes;
+          control_value[p] = 1'b1;
+          start = $time;
+          host_write(CONTROL, control_value);
+          wait_link(p, 300);
+          $display("%0t ps: port %0d up %0d ns after its enable", $time, p, ($time - start) / 1000);
+          figure($sformatf("port%0d_training", p), us_text($time - start), "us");
+          host_read(PORT_TRAININGS + 16'(16 * p), trainings);
+          host_read(PORT_TRAINING_FAILURES + 16'(16 * p), failures);
+          host_read(PORT_CAUSES + 16'(16 * p), causes);
+          if (trainings !== 32'h1 || failures !== 32'h0 || causes !== 32'h0)
+            fail($sformatf("port %0d PORT_TRAININGS %0d, PORT_TRAINING_FAILURES %0d, PORT_CAUSES %h after one training",
+                           p, trainings, failures, causes));
+          check_lanes(p);
+        end
+
+        // Emulator run at 2 M cycles/s a port
+        emulator0.frames_enabled = 1'b1;
+        emulator1.frames_enabled = 1'b1;
+        #(50us);
+        begin
+          logic [31:0] port_frames [2][2], port_stall [2][2];
+          time port_read [2];
+          real expected;
+          for (int p = 0; p < 2; p++) begin
+            host_read(PORT_FRAMES + 16'(16 * p), port_frames[p][0]);
+            port_read[p] = $time;
+            host_read(PORT_STALL_US + 16'(16 * p), port_stall[p][0]);
+          end
+          #(100us);
+          for (int p = 0; p < 2; p++) begin
+            host_read(PORT_FRAMES + 16'(16 * p), port_frames[p][1]);
+            expected = 2.0 * real'($time - port_read[p]) / 1.0e6;
+            host_read(PORT_STALL_US + 16'(16 * p), port_stall[p][1]);
+            $display("%0t ps: port %0d emulator run: PORT_FRAMES up by %0d (%.0f at 2 M cycles/s), PORT_STALL_US up by %0d",
+                     $time, p, port_frames[p][1] - port_frames[p][0], expected, port_stall[p][1] - port_stall[p][0]);
+            if (real'(port_frames[p][1] - port_frames[p][0]) < expected * 0.98 - 4.0
+                || real'(port_frames[p][1] - port_frames[p][0]) > expected * 1.02 + 4.0
+                || port_stall[p][1] != port_stall[p][0])
+              fail($sformatf("port %0d emulator run: PORT_FRAMES up by %0d for %.0f expected, PORT_STALL_US up by %0d",
+                             p, port_frames[p][1] - port_frames[p][0], expected, port_stall[p][1] - port_stall[p][0]));
+          end
+        end
+        for (int p = 0; p < 2; p++) begin
+          if (tb_host_link_events(p, 2) != 1)
+            fail($sformatf("port %0d sent %0d up events, one expected at the start of the cable run", p,
+                           tb_host_link_events(p, 2)));
+        end
+        // Two source runs on each port before the RESTART, then the cable run
+        expected_segments = '{3, 3};
+      end
+      "source_committed": begin
+        // Port 0 all-toggling, so committed frames wait in its skid buffer behind a stalled
+        // coder. The port is disabled, its source selected at once and a flush requested.
+        // After a source run the cable returns with the emulator's cycles above the source's.
+        int  source_us, level_seen;
+        logic [31:0] status;
+        longint unsigned done [2], target;
+        longint unsigned base;
+        int flush_before [2];
+        longint unsigned cycle;
+        time start;
+        if (!$value$plusargs("source_us=%d", source_us)) source_us = 60;
+        base = 48'h1_0000_0000;
+        source_configure(0, 32'h0000_0041, 1, 2, 50, base);
+        #(80us);
+        start = $time;
+        while (`TB_ADMISSION0.level < 5'd2 && $time - start < 200us)
+          #10ns;
+        for (int p = 0; p < 2; p++)
+          flush_before[p] = tb_host_flush_done(p, cycle);
+        fault_start[0] = $time;
+        $display("%0t ps: port 0 skid level %0d, disable, select and flush", $time, `TB_ADMISSION0.level);
+        host_write(CONTROL, 32'h2);
+        host_write(SOURCE_CONTROL, source_control(1'b1, 1, 2));
+        host_write(CONTROL, 32'h12);
+        // The highest skid level from the requests until the switch. +break=switch_early
+        // shows admission the port drained from the requests on, so it switches with
+        // frames committed and still arriving.
+        level_seen = 0;
+        start = $time;
+        if (break_name == "switch_early")
+          force `TB_ADMISSION0.receive_drained = 1'b1;
+        while (source_switches[0] == 0 && $time - start < 500us) begin
+          @(posedge dut.core_clk);
+          if (int'(`TB_ADMISSION0.level) > level_seen)
+            level_seen = int'(`TB_ADMISSION0.level);
+        end
+        if (break_name == "switch_early")
+          release `TB_ADMISSION0.receive_drained;
+        $display("%0t ps: port 0 switched to the source with up to %0d frames committed after the requests; last cable frame taken %h",
+                 $time, level_seen, cable_last_taken[0]);
+        if (level_seen == 0)
+          fail("no frame was committed in port 0's skid buffer when the source was selected");
+        source_wait(0, 1'b1, 500, status);
+        tb_check_risk(0, longint'(fault_start[0]) - 1_000_000, longint'(last_drop[0]) + 1_000_000);
+        start = $time;
+        while ((tb_host_flush_done(0, cycle) == flush_before[0] || tb_host_flush_done(1, cycle) == flush_before[1])
+               && $time - start < 1000us)
+          #2us;
+        for (int p = 0; p < 2; p++)
+          if (tb_host_flush_done(p, done[p]) == flush_before[p])
+            fail($sformatf("port %0d sent no FLUSH_DONE", p));
+        $display("%0t ps: FLUSH_DONE port 0 %h, port 1 %h", $time, done[0], done[1]);
+        // The flush pass runs before the switch, so FLUSH_DONE carries a cable cycle
+        if (done[0] > cable_last_taken[0] || done[0] >= base)
+          fail($sformatf("port 0 FLUSH_DONE %h, the last cable frame taken before the switch %h", done[0],
+                         cable_last_taken[0]));
+        #(source_us * 1us);
+        source_select(0, 1'b0, 1, 2, 500, status);
+
+        // The emulator goes on above the source's cycles, as a rising count needs
+        target = tb_source_last(0) + 48'h100;
+        emulator0.jump_next = longint'(target - tb_emulator_next_cycle(0));
+        start = $time;
+        host_write(CONTROL, 32'h3);
+        wait_link(0, 300);
+        tb_check_risk(0, longint'(start) - 1_000_000, longint'($time) + 2_000_000);
+        expected_segments[0] = 3;
+      end
+      "source_rate": begin
+        // Port 0's source at 2 M cycles/s on sparse N = 1, then all-toggling, then port 0 on
+        // random literal with port 1 idle, each after a cable run on both ports
+        int  source_us;
+        logic [31:0] status, frames_before [2], frames_after [2], stall_before [2], stall_after [2];
+        logic [31:0] held_before [2], held_after [2];
+        longint taken [2];
+        time start, read_at;
+        real rate [2], stall_share [2], copy_us, bits, sram_limit, flush_limit;
+        longint copies, copy_ps;
+        string phase_name;
+        longint unsigned base;
+        if (!$value$plusargs("source_us=%d", source_us)) source_us = 1000;
+        while (frames_started(0) < frames || frames_started(1) < frames)
+          #10us;
+        #(20us);
+        host_write(CONTROL, 32'h0);
+        wait_link_low(2'b11, 20);
+        base = 48'h1_0000_0000;
+        for (int phase = 0; phase < 3; phase++) begin
+          int profile [2], count [2];
+          logic [1:0] ports;
+          ports      = phase == 2 ? 2'b11 : 2'b01;
+          profile[0] = phase == 0 ? 1 : phase == 1 ? 3 : 4;
+          profile[1] = 0;
+          count[0]   = phase == 0 ? 1 : 0;
+          count[1]   = 0;
+          phase_name  = phase == 0 ? "sparse" : phase == 1 ? "toggle" : "literal_idle";
+          for (int p = 0; p < 2; p++)
+            if (ports[p]) begin
+              // +break=divider runs the sparse phase at D = 60, 1.67 M cycles/s
+              source_configure(p, 32'(17 + phase + 5 * p), profile[p], count[p],
+                               phase == 0 && break_name == "divider" ? 60 : 50,
+                               p == 0 ? base : 48'h8_0000_0000 + 48'(phase) * 48'h1_0000_0000);
+              source_select(p, 1'b1, profile[p], count[p], 500, status);
+            end
+          for (int p = 0; p < 2; p++)
+            if (ports[p])
+              source_frames_wait(p, 2, 300);
+          #(20us);
+          copies  = copy_pages[0][0] + copy_pages[1][0];
+          copy_ps = copy_time[0][0] + copy_time[1][0];
+          // The rate counts the source frames taken in the window; the registers are read
+          // around it, so the stall share is taken over the time between their reads
+          for (int p = 0; p < 2; p++) begin
+            host_read(PORT_FRAMES + 16'(16 * p), frames_before[p]);
+            host_read(PORT_STALL_US + 16'(16 * p), stall_before[p]);
+            host_read(PORT_SOURCE_HELD + 16'(16 * p), held_before[p]);
+          end
+          start   = $time;
+          taken[0] = tb_source_frames(0);
+          taken[1] = tb_source_frames(1);
+          read_at = $time;
+          #(source_us * 1us);
+          for (int p = 0; p < 2; p++)
+            rate[p] = source_rate(p, taken[p], read_at);
+          for (int p = 0; p < 2; p++) begin
+            host_read(PORT_FRAMES + 16'(16 * p), frames_after[p]);
+            host_read(PORT_STALL_US + 16'(16 * p), stall_after[p]);
+            host_read(PORT_SOURCE_HELD + 16'(16 * p), held_after[p]);
+            stall_share[p] = real'(stall_after[p] - stall_before[p]) / (real'($time - start) / 1.0e6);
+          end
+          // Limits of port 0's profile: the SRAM writes (3.664 Gb/s) and the flush reader's
+          // copies at the copy time measured in this phase, both in cycles/s of coded bits
+          bits = phase == 0 ? 64.0 * 11.0 : 64.0 * 66.0;
+          copy_us = copy_pages[0][0] + copy_pages[1][0] > copies ?
+                    real'(copy_time[0][0] + copy_time[1][0] - copy_ps) / 1.0e6
+                    / real'(copy_pages[0][0] + copy_pages[1][0] - copies) : 0.0;
+          sram_limit  = 3.664e3 / bits;
+          flush_limit = copy_us > 0.0 ? 8000.0 / bits / copy_us : 0.0;
+          $display("%0t ps: %s: port 0 %.4f M cycles/s, stall %.0f %%, port 1 %.4f M cycles/s, stall %.0f %%; SRAM limit %.3f, flush limit %.3f M cycles/s (copy %.2f us)",
+                   $time, phase_name, rate[0], stall_share[0] * 100.0, rate[1], stall_share[1] * 100.0, sram_limit,
+                   flush_limit, copy_us);
+          figure({phase_name, "_port0_rate"}, $sformatf("%.4f", rate[0]), "M cycles/s");
+          figure({phase_name, "_port0_stall"}, $sformatf("%.1f", stall_share[0] * 100.0), "% of us");
+          figure({phase_name, "_port0_frames"}, $sformatf("%0d", frames_after[0] - frames_before[0]));
+          figure({phase_name, "_port0_held"}, $sformatf("%0d", held_after[0] - held_before[0]), "core cycles");
+          $display("%0t ps: %s: PORT_SOURCE_HELD up by %0d/%0d, PORT_STALL_US up by %0d/%0d", $time, phase_name,
+                   held_after[0] - held_before[0], held_after[1] - held_before[1], stall_after[0] - stall_before[0],
+                   stall_after[1] - stall_before[1]);
+          if (phase == 2) begin
+            figure({phase_name, "_port1_rate"}, $sformatf("%.4f", rate[1]), "M cycles/s");
+            figure({phase_name, "_port1_stall"}, $sformatf("%.1f", stall_share[1] * 100.0), "% of us");
+          end
+          if (phase == 1) begin
+            figure("toggle_sram_limit", $sformatf("%.4f", sram_limit), "M cycles/s");
+            figure("toggle_flush_limit", $sformatf("%.4f", flush_limit), "M cycles/s");
+            figure("toggle_copy_time", $sformatf("%.3f", copy_us), "us");
+          end
+          case (phase)
+            0: if (stall_after[0] != stall_before[0] || held_after[0] != held_before[0] || rate[0] < 1.99
+                   || rate[0] > 2.01)
+                 fail($sformatf("sparse source at %.4f M cycles/s with PORT_STALL_US up by %0d and PORT_SOURCE_HELD by %0d, expected 2 M and no stall",
+                                rate[0], stall_after[0] - stall_before[0], held_after[0] - held_before[0]));
+            1: begin
+              real limit;
+              limit = flush_limit > 0.0 && flush_limit < sram_limit ? flush_limit : sram_limit;
+              // The SRAM limit rests on the specification's 70 % bus efficiency, and the
+              // ring fills from empty in this window, so the rate is reported against the
+              // lower limit and fails only outside 0.7 to 1.4 times it
+              figure("toggle_rate_over_limit", $sformatf("%.3f", rate[0] / limit));
+              if (stall_share[0] < 0.25 || rate[0] > 1.4 * limit || rate[0] < 0.7 * limit)
+                fail($sformatf("all-toggling source at %.4f M cycles/s with %.0f %% of microseconds stalled, the lower limit %.4f",
+                               rate[0], stall_share[0] * 100.0, limit));
+              // Held cycles: at least one in every microsecond counted as stalled
+              if (held_after[0] - held_before[0] < stall_after[0] - stall_before[0])
+                fail($sformatf("all-toggling source: PORT_SOURCE_HELD up by %0d, fewer than the %0d microseconds stalled",
+                               held_after[0] - held_before[0], stall_after[0] - stall_before[0]));
+            end
+            default: if (stall_after[1] != stall_before[1] || rate[1] < 1.99)
+                 fail($sformatf("idle source on port 1 at %.4f M cycles/s with PORT_STALL_US up by %0d", rate[1],
+                                stall_after[1] - stall_before[1]));
+          endcase
+          for (int p = 0; p < 2; p++)
+            if (ports[p])
+              source_select(p, 1'b0, profile[p], count[p], 2000, status);
+          base = (tb_source_last(0) + 48'h1_0000) & ~48'hFFFF;
+        end
+        expected_segments   = '{4, 2};
+        expected_link_drops = '{1, 1};
+      end
+      "sram_test_after_flush": begin
+        // Both ports all-toggling. Both are disabled with a flush, and the SRAM test is
+        // started as soon as flush busy clears, while flushed pages still wait in the stager
+        // or the ring. The start must be refused. The test then runs once every page has
+        // been acknowledged, and traffic resumes.
+        int  sram_words, queued;
+        logic [31:0] status, test_status, written_before;
+        longint level;
+        time start;
+        if (!$value$plusargs("sram_words=%d", sram_words)) sram_words = 1024;
+        host_write(SRAM_TEST_WORDS, 32'(sram_words));
+        #(100us);
+        fault_start = '{$time, $time};
+        host_write(CONTROL, 32'h10);
+        start = $time;
+        do
+          host_read(STATUS, status);
+        while (status[6] !== 1'b0 && $time - start < 1000us);
+        wait_link_low(2'b11, 20);
+        for (int p = 0; p < 2; p++)
+          tb_check_risk(p, longint'(fault_start[p]) - 1_000_000, longint'(last_drop[p]) + 1_000_000);
+        if (break_name == "late_start")
+          pages_settle(2000);
+        queued = queued_banks(1'b0);
+        level  = ring_level_seen();
+        $display("%0t ps: flush busy clear, %0d banks queued in the stager, %0d pages in the ring; SRAM test start",
+                 $time, queued, level);
+        host_write(SRAM_TEST_CONTROL, 32'h1);
+        start = $time;
+        do
+          host_read(SRAM_TEST_STATUS, test_status);
+        while (test_status[0] !== 1'b0 && $time - start < 1000us);
+        host_read(STATUS, status);
+        $display("%0t ps: SRAM_TEST_STATUS %h, STATUS %h", $time, test_status, status);
+        figure("queued_banks_at_start", $sformatf("%0d", queued));
+        figure("ring_pages_at_start", $sformatf("%0d", level));
+        if (test_status[3:1] !== 3'b000 || status[29] !== 1'b1 || status[28] !== 1'b0)
+          fail($sformatf("SRAM test started with pages queued: SRAM_TEST_STATUS %h, STATUS %h, expected it refused",
+                         test_status, status));
+
+        // Clear the error, wait for the ring to empty and run the test
+        host_write(SRAM_TEST_CONTROL, 32'h100);
+        pages_settle(2000);
+        host_read(STATUS, status);
+        if (status[5] !== 1'b1 || status[29] !== 1'b0)
+          fail($sformatf("STATUS %h once every page was acknowledged", status));
+        host_read(RING_WRITTEN, written_before);
+        sram_test(0, sram_words, test_status);
+        if (test_status !== 32'h2) begin
+          fail($sformatf("SRAM_TEST_STATUS %h after the test on an empty ring", test_status));
+          sram_failure_report();
+        end
+        host_read(RING_WRITTEN, status);
+        if (status !== written_before)
+          fail($sformatf("RING_WRITTEN %0d after the test, %0d before", status, written_before));
+        start = $time;
+        host_write(CONTROL, 32'h3);
+        wait_link(0, 300);
+        wait_link(1, 300);
+        for (int p = 0; p < 2; p++)
+          tb_check_risk(p, longint'(start) - 1_000_000, longint'($time) + 2_000_000);
+        expected_segments = '{2, 2};
+      end
+      "source_base": begin
+        // A cable run on port 0, two source runs in the same epoch, each from a base above
+        // every cycle held for the port, a flush, RESTART and the cable again. With
+        // +break=base_repeat the second run starts again at the first one's base.
+        int  source_us;
+        logic [31:0] status;
+        longint unsigned base, first_base, done [2], last, cable_last;
+        time start;
+        if (!$value$plusargs("source_us=%d", source_us)) source_us = 60;
+        #(100us);
+        fault_start[0] = $time;
+        host_write(CONTROL, 32'h2);
+        wait_link_low(2'b01, 20);
+        tb_check_risk(0, longint'(fault_start[0]) - 1_000_000, longint'(last_drop[0]) + 1_000_000);
+        #(5us);
+        cable_last = tb_emulator_last_cycle(0);
+        base = (tb_emulator_next_cycle(0) + 48'h1000) & ~48'hFFF;
+        first_base = base;
+        for (int run = 0; run < 2; run++) begin
+          source_configure(0, 32'h0000_0044 + 32'(run), 1, 3, 50, base);
+          source_select(0, 1'b1, 1, 3, 500, status);
+          source_frames_wait(0, 2, 300);
+          #(source_us * 1us);
+          source_select(0, 1'b0, 1, 3, 500, status);
+          $display("%0t ps: port 0 source run %0d from %h to %h", $time, run, base | 48'h8000_0000_0000,
+                   tb_source_last(0));
+          base = break_name == "base_repeat" ? first_base : (tb_source_last(0) + 48'h1000) & ~48'hFFF;
+        end
+        flush_wait(2'b10, 1000, done);
+        read_last_cycle(0, last);
+        $display("%0t ps: port 0 cable run to %h, FLUSH_DONE %h, PORT_LAST_CYCLE %h", $time, cable_last, done[0],
+                 last);
+        if (done[0] != tb_source_last(0) || last != done[0] || done[0] <= cable_last)
+          fail($sformatf("port 0 FLUSH_DONE %h and PORT_LAST_CYCLE %h after a source run to %h above cable cycle %h",
+                         done[0], last, tb_source_last(0), cable_last));
+        pages_settle(2000);
+
+        // RESTART with both ports enabled; port 0's pages are all in, port 1's open pages are lost
+        start = $time;
+        host_write(CONTROL, 32'h103);
+        expected_epochs = 2;
+        wait_link(0, 300);
+        wait_link(1, 300);
+        tb_check_risk(0, longint'(start) - 1_000_000, longint'($time) + 2_000_000);
+        tb_check_risk(1, 0, longint'($time) + 2_000_000);
+        expected_segments = '{4, -1};
+      end
+      "stale_command": begin
+        // The first word of a staging write with data 5A10_0002 is read, the bridge domain
+        // is reset before the data word, which stays in the chip, and a SCRATCH write
+        // follows. The stale word must be refused, counted and answered with an ERROR
+        // packet, and the SCRATCH write executed. A format 1 command follows.
+        logic [31:0] status_before, status, errors_before, word0;
+        longint read_before;
+        int error_packets;
+        int unsigned version, rejected;
+        time start;
+        #(60us);
+        ack_enabled = 1'b0;
+        host_read(STATUS, status_before);
+        host_read(COMMAND_ERRORS, errors_before);
+        error_packets = tb_host_errors();
+        word0 = command_word0(OP_WRITE, MASK_STAGING + 16'd5, 32'h5A10_0002);
+        read_before = bridge.words_read;
+        bridge.push_word(word0);
+        start = $time;
+        while (bridge.words_read == read_before && $time - start < 20us)
+          #10ns;
+        if (bridge.words_read == read_before)
+          fail("the first word of the staging write was not read");
+        if (break_name != "no_reset") begin
+          @(negedge dut.bridge_pll_clk);
+          force dut.bridge_reset = 1'b1;
+          $display("%0t ps: bridge reset alone between the two words of a staging write", $time);
+        end
+        bridge.push_word(32'h5A10_0002);
+        host_write(SCRATCH, 32'hC0DE_0045);
+        #(2us);
+        if (break_name != "no_reset") begin
+          @(negedge dut.bridge_pll_clk);
+          release dut.bridge_reset;
+        end
+        start = $time;
+        while (tb_host_errors() == error_packets && $time - start < 50us)
+          #100ns;
+        host_read(SCRATCH, value);
+        host_read(COMMAND_ERRORS, status);
+        $display("%0t ps: %0d ERROR packets, COMMAND_ERRORS %0d (%0d before), SCRATCH %h", $time,
+                 tb_host_errors() - error_packets, status, errors_before, value);
+        if (tb_host_errors() != error_packets + 1 || tb_host_error(error_packets, version, rejected) == 0
+            || version != 32'h2 || rejected != 32'h5A10_0002)
+          fail($sformatf("%0d ERROR packets after the stale word, the first with version %h and word %h",
+                         tb_host_errors() - error_packets, version, rejected));
+        if (status !== errors_before + 1)
+          fail($sformatf("COMMAND_ERRORS %0d after the stale word, %0d before", status, errors_before));
+        if (value !== 32'hC0DE_0045)
+          fail($sformatf("SCRATCH %h, the write after the stale word was not executed", value));
+        host_read(MASK_STAGED, value);
+        if (value !== 32'h0)
+          fail($sformatf("MASK_STAGED %0d, the interrupted staging write was taken", value));
+        host_read(CONTROL, value);
+        host_read(STATUS, status);
+        if (value !== 32'h3 || status[15:8] !== status_before[15:8])
+          fail($sformatf("CONTROL %h and epoch %0d after the stale word, epoch %0d before", value, status[15:8],
+                         status_before[15:8]));
+
+        // A format 1 read of VERSION: its first word and its data word are each refused
+        error_packets = tb_host_errors();
+        bridge.send_command({8'h5A, 4'h2, 4'h0, VERSION}, 32'h0);
+        host_write(SCRATCH, 32'hC0DE_0046);
+        host_read(SCRATCH, value);
+        host_read(COMMAND_ERRORS, status);
+        if (value !== 32'hC0DE_0046 || status !== errors_before + 3 || tb_host_errors() != error_packets + 2)
+          fail($sformatf("after a format 1 command: SCRATCH %h, COMMAND_ERRORS %0d, %0d ERROR packets", value, status,
+                         tb_host_errors() - error_packets));
+        for (int i = 0; i < 2; i++)
+          if (tb_host_error(error_packets + i, version, rejected) == 0 || version != 32'h2
+              || rejected != (i == 0 ? 32'h5A20_0001 : 32'h0))
+            fail($sformatf("ERROR packet %0d of the format 1 command carries version %h and word %h", i, version,
+                           rejected));
+        ack_enabled = 1'b1;
+        tb_check_allow(1, 1);
+      end
+      "sram_test": begin
+        // Both ports disabled and the ring empty, then March C- with each background. With
+        // a fault planted in an SRAM model by plusarg, the first failure must read as the
+        // board bring-up guide reads it: a stuck cell at its address with one bit wrong, an
+        // open address line j first at address 2^j in element 1 with every bit wrong, and two
+        // shorted data lines passing solid and failing checkerboard at address 0 on the line
+        // that should read 1. +break=unplanned expects every background to pass whatever is
+        // planted, and +break=expect_other expects the failure one address higher.
+        int  sram_words, device, first_background, element, error_limit;
+        string text;
+        bit  planted, known;
+        logic [19:0] address;
+        logic [35:0] difference, expected_word, read_word;
+        logic [31:0] status, errors_read, failure_address, failure_expected, failure_read, failure_parity;
+        int  cell_bit, cell_value, line, other_line;
+        if (!$value$plusargs("sram_words=%d", sram_words)) sram_words = 4096;
+        planted = 1'b0;
+        known   = 1'b1;
+        device  = 0;
+        first_background = 0;
+        error_limit = 3;
+        for (int d = 0; d < 2; d++) begin
+          string prefix;
+          prefix = d == 0 ? "sram0_" : "sram1_";
+          if ($value$plusargs({prefix, "stuck_cell=%s"}, text)) begin
+            int cell_address;
+            void'($sscanf(text, "%h,%d,%d", cell_address, cell_bit, cell_value));
+            planted    = 1'b1;
+            device     = d;
+            address    = 20'(cell_address);
+            element    = cell_value ? 1 : 2;
+            difference = 36'h1 << cell_bit;
+          end else if ($value$plusargs({prefix, "open_address=%d"}, line)) begin
+            planted    = 1'b1;
+            device     = d;
+            address    = 20'h1 << line;
+            element    = 1;
+            difference = '1;
+            error_limit = 3 * sram_words;
+          end else if ($value$plusargs({prefix, "short_data=%s"}, text)) begin
+            void'($sscanf(text, "%d,%d", line, other_line));
+            planted    = 1'b1;
+            device     = d;
+            address    = '0;
+            element    = 1;
+            first_background = 1;
+            difference = 36'h1 << (line % 2 == 0 ? line : other_line);
+            known      = (line % 2) != (other_line % 2);
+            error_limit = 3 * sram_words;
+          end else if ($value$plusargs({prefix, "short_address=%s"}, text)) begin
+            planted = 1'b1;
+            device  = d;
+            known   = 1'b0;
+            error_limit = 3 * sram_words;
+          end
+        end
+        if (break_name == "unplanned")
+          planted = 1'b0;
+        if (break_name == "expect_other")
+          address = address + 20'd1;
+
+        #(60us);
+        fault_start = '{$time, $time};
+        host_write(CONTROL, 32'h0);
+        wait_link_low(2'b11, 20);
+        pages_settle(2000);
+        host_read(STATUS, status);
+        if (status[5] !== 1'b1 || status[29:22] !== 8'h0)
+          fail($sformatf("STATUS %h before the SRAM test, expected the ring empty and bits 22 to 29 clear", status));
+        host_write(SRAM_TEST_WORDS, 32'(sram_words));
+        for (int background = 0; background < 3; background++) begin
+          sram_test(background, sram_words, status);
+          host_read(SRAM_TEST_ERRORS, errors_read);
+          if (!planted || background < first_background) begin
+            if (status !== 32'(2 | (background << 4)) || errors_read !== 32'h0) begin
+              fail($sformatf("SRAM_TEST_STATUS %h and %0d errors after background %0d, expected passed", status,
+                             errors_read, background));
+              sram_failure_report();
+            end
+            continue;
+          end
+          sram_first_failure(failure_address, failure_expected, failure_read, failure_parity);
+          expected_word = {failure_parity[3:0], failure_expected};
+          read_word     = {failure_parity[19:16], failure_read};
+          $display("%0t ps: background %0d: SRAM_TEST_STATUS %h, %0d errors, first failure device %0d address %h element %0d, expected XOR read %h",
+                   $time, background, status, errors_read, failure_address[24], failure_address[19:0],
+                   failure_address[30:28], expected_word ^ read_word);
+          figure($sformatf("background%0d_errors", background), $sformatf("%0d", errors_read));
+          if (status[3:0] !== 4'b0100 || status[5:4] !== 2'(background) || status[8] !== 1'(device)
+              || errors_read === 32'h0)
+            fail($sformatf("SRAM_TEST_STATUS %h and %0d errors after background %0d with a fault planted in device %0d",
+                           status, errors_read, background, device));
+          else if (background == first_background && known
+                   && (failure_address[19:0] !== address || failure_address[24] !== 1'(device)
+                       || failure_address[30:28] !== 3'(element) || (expected_word ^ read_word) !== difference
+                       || errors_read > 32'(error_limit)))
+            fail($sformatf("first failure device %0d address %h element %0d, expected XOR read %h, %0d errors; the planted fault gives device %0d address %h element %0d, %h, at most %0d errors",
+                           failure_address[24], failure_address[19:0], failure_address[30:28],
+                           expected_word ^ read_word, errors_read, device, address, element, difference, error_limit));
+        end
+
+        // Traffic again on both ports, with the ring as the tests left it
+        host_read(STATUS, status);
+        if (status[5] !== 1'b1 || status[28] !== 1'b0)
+          fail($sformatf("STATUS %h after the SRAM tests, expected the ring empty and no test busy", status));
+        host_write(CONTROL, 32'h3);
+        wait_link(0, 300);
+        wait_link(1, 300);
+        for (int p = 0; p < 2; p++)
+          tb_check_risk(p, longint'(fault_start[p]) - 1_000_000, longint'($time) + 2_000_000);
+        expected_segments = '{2, 2};
+      end
+      "sram_test_resets": begin
+        // A test runs while each domain alone is reset, with a read of SRAM_TEST_STATUS
+        // waiting at the release. Only the sram reset ends it, as aborted. During the first
+        // test every request that the register file must refuse while a test runs is made
+        // once, each seen in the SRAM test error bit and then cleared. The reg reset comes
+        // last: CONTROL returns to 0x3 and the ports must stay down until the test ends.
+        int  sram_words;
+        logic [31:0] status, test_status, value_read;
+        string domains [6];
+        int  flush_before [2];
+        longint unsigned cycle, done [2];
+        bit  up_in_test;
+        time start;
+        domains = '{"rx0", "rx1", "bridge", "core", "sram", "reg"};
+        // The bridge reset resends unacknowledged pages and the sram reset cuts short the
+        // page packet in progress
+        tb_check_allow(1, 1);
+        if (!$value$plusargs("sram_words=%d", sram_words)) sram_words = 2048;
+        #(60us);
+        // Disabled with a flush, so that the core resets below find no page in the stager
+        fault_start = '{$time, $time};
+        flush_wait(2'b00, 1000, done);
+        wait_link_low(2'b11, 20);
+        pages_settle(2000);
+        host_write(SRAM_TEST_WORDS, 32'(sram_words));
+        // Staged so that an apply is refused for the test alone
+        begin
+          masks_t none;
+          fill_masks(none, '0);
+          mask_stage(0, none);
+        end
+        foreach (domains[n]) begin
+          // +break=no_test leaves out the first start, so nothing is refused
+          if (n != 0 || break_name != "no_test")
+            sram_test_start(0);
+          #(20us);
+          host_read(SRAM_TEST_STATUS, test_status);
+          host_read(STATUS, status);
+          if (test_status[0] !== 1'b1 || status[28] !== 1'b1)
+            fail($sformatf("SRAM_TEST_STATUS %h, STATUS %h 20 us after a start, expected busy", test_status, status));
+          if (n == 0) begin
+            for (int p = 0; p < 2; p++)
+              flush_before[p] = tb_host_flush_done(p, cycle);
+            for (int request = 0; request < 7; request++) begin
+              string name;
+              case (request)
+                0: begin name = "enable";     host_write(CONTROL, 32'h3); end
+                1: begin name = "flush";      host_write(CONTROL, 32'h10); end
+                2: begin name = "select";     host_write(SOURCE_CONTROL, source_control(1'b1, 0, 0)); end
+                3: begin name = "apply";      host_write(MASK_CONTROL, 32'h1); end
+                4: begin name = "words";      host_write(SRAM_TEST_WORDS, 32'h400); end
+                5: begin name = "background"; host_write(SRAM_TEST_CONTROL, 32'h10); end
+                default: begin name = "start"; host_write(SRAM_TEST_CONTROL, 32'h1); end
+              endcase
+              host_read(STATUS, status);
+              case (request)
+                0: host_read(CONTROL, value_read);
+                2: host_read(SOURCE_CONTROL, value_read);
+                4: host_read(SRAM_TEST_WORDS, value_read);
+                5: host_read(SRAM_TEST_CONTROL, value_read);
+                default: value_read = 32'h0;
+              endcase
+              $display("%0t ps: %s request during the SRAM test: STATUS %h, register %h", $time, name, status,
+                       value_read);
+              if (status[29] !== 1'b1 || status[28] !== 1'b1 || status[6] !== 1'b0 || status[16] !== 1'b0
+                  || status[26] !== 1'b0 || status[22] !== 1'b0
+                  || (request == 2 && status[24] !== 1'b1)
+                  || (request == 4 ? value_read !== 32'(sram_words) : value_read !== 32'h0))
+                fail($sformatf("%s request during the SRAM test: STATUS %h, register %h; expected it refused with the SRAM test error bit",
+                               name, status, value_read));
+              host_write(SRAM_TEST_CONTROL, 32'h100);
+              if (request == 2)
+                host_write(SOURCE_CONTROL, 32'h1_0000);
+              if (request == 3)
+                host_write(MASK_CONTROL, 32'h100);
+              host_read(STATUS, status);
+              if (status[29] !== 1'b0 || status[24] !== 1'b0 || status[18] !== 1'b0)
+                fail($sformatf("STATUS %h after the error bits were cleared", status));
+            end
+            #(5us);
+            for (int p = 0; p < 2; p++)
+              if (tb_host_flush_done(p, cycle) != flush_before[p])
+                fail($sformatf("port %0d sent FLUSH_DONE for a flush refused during the SRAM test", p));
+            if (link_pins != 2'b00)
+              fail("a port came up after an enable refused during the SRAM test");
+          end
+
+          domain_reset(domains[n], 2, SRAM_TEST_STATUS);
+          $display("%0t ps: SRAM_TEST_STATUS %h in the first read after the %s reset", $time, reset_read, domains[n]);
+          if (domains[n] inside {"core", "sram"})
+            expected_epochs++;
+          if (domains[n] == "sram") begin
+            sram_test_finish(0, sram_words, 1'b0, test_status);
+            if (test_status !== 32'h0000_0008)
+              fail($sformatf("SRAM_TEST_STATUS %h after a sram reset during the test, expected aborted", test_status));
+            // The core reset that comes with it keeps core quiet low for 32 core cycles
+            // after it, and a start judged then is refused
+            #(10us);
+            continue;
+          end
+          if (reset_read[0] !== 1'b1)
+            fail($sformatf("SRAM_TEST_STATUS %h right after the %s reset, the test must run on", reset_read, domains[n]));
+          if (domains[n] == "reg") begin
+            host_read(CONTROL, value_read);
+            host_read(SRAM_TEST_WORDS, status);
+            if (value_read !== 32'h3 || status !== 32'h0010_0000)
+              fail($sformatf("CONTROL %h and SRAM_TEST_WORDS %h after the reg reset during the test", value_read, status));
+            // The link monitors hold both ports down while the test runs
+            up_in_test = 1'b0;
+            start = $time;
+            do begin
+              #5us;
+              host_read(SRAM_TEST_STATUS, test_status);
+              if (test_status[0] === 1'b1 && link_pins != 2'b00)
+                up_in_test = 1'b1;
+            end while (test_status[0] !== 1'b0 && $time - start < 1000us);
+            if (up_in_test)
+              fail("a port came up during the SRAM test after the reg reset returned CONTROL to 0x3");
+          end
+          sram_test_finish(0, sram_words, 1'b1, test_status);
+          if (test_status !== 32'h0000_0002)
+            fail($sformatf("SRAM_TEST_STATUS %h after the %s reset during the test, expected passed", test_status,
+                           domains[n]));
+          host_read(SRAM_TEST_ERRORS, value_read);
+          if (value_read !== 32'h0)
+            fail($sformatf("SRAM_TEST_ERRORS %0d after the %s reset during the test", value_read, domains[n]));
+        end
+
+        // CONTROL is 0x3 since the reg reset, so both ports train once the test has ended
+        wait_link(0, 300);
+        wait_link(1, 300);
+        for (int p = 0; p < 2; p++)
+          tb_check_risk(p, longint'(fault_start[p]) - 1_000_000, longint'($time) + 2_000_000);
+        expected_segments = '{2, 2};
+      end
+      "test_burst_resets": begin
+        // A TEST burst in traffic while each domain alone is reset, with a read of
+        // TEST_CONTROL waiting at the release. Only the bridge reset ends the burst, and a
+        // new burst written after it is numbered from 0.
+        int  test_packets, bursts, packets_seen;
+        longint last_sequence;
+        logic [31:0] value_read;
+        string domains [6];
+        domains = '{"rx0", "rx1", "core", "sram", "reg", "bridge"};
+        // The bridge reset resends unacknowledged pages and the sram reset cuts short the
+        // page packet in progress
+        tb_check_allow(1, 1);
+        if (!$value$plusargs("test_packets=%d", test_packets)) test_packets = 20000;
+        #(60us);
+        bursts = tb_host_test_bursts();
+        host_write(TEST_CONTROL, 32'(test_packets));
+        while (tb_host_test_bursts() == bursts)
+          #1us;
+        bursts = tb_host_test_bursts();
+        host_read(TEST_CONTROL, value_read);
+        if (value_read !== (32'h8000_0000 | 32'(test_packets)))
+          fail($sformatf("TEST_CONTROL %h during a burst of %0d", value_read, test_packets));
+        foreach (domains[n]) begin
+          last_sequence = tb_host_test_burst(-1, 4);
+          domain_reset(domains[n], 2, TEST_CONTROL);
+          $display("%0t ps: TEST_CONTROL %h in the first read after the %s reset, TEST packet %0d", $time, reset_read,
+                   domains[n], tb_host_test_burst(-1, 4));
+          if (domains[n] inside {"core", "sram"})
+            expected_epochs++;
+          if (domains[n] == "bridge") begin
+            // The reg reset before cleared the value that TEST_CONTROL reads back
+            if (reset_read !== 32'h0)
+              fail($sformatf("TEST_CONTROL %h after the bridge reset, the burst must end and [23:0] read as before it",
+                             reset_read));
+            // No TEST packet until TEST_CONTROL is written again
+            packets_seen = int'(tb_host_test_burst(-1, 0) + tb_host_test_burst(-1, 1));
+            last_sequence = tb_host_test_burst(-1, 4);
+            #(30us);
+            if (tb_host_test_bursts() != bursts || tb_host_test_burst(-1, 4) != last_sequence
+                || tb_host_test_burst(-1, 0) + tb_host_test_burst(-1, 1) != longint'(packets_seen))
+              fail("TEST packets went on after the bridge reset");
+            if (tb_host_test_burst(-1, 1) > 1 || tb_host_test_burst(-1, 2) != 0 || tb_host_test_burst(-1, 3) != 0)
+              fail($sformatf("burst ended by the bridge reset: %0d good, %0d bad, %0d missing, from %0d",
+                             tb_host_test_burst(-1, 0), tb_host_test_burst(-1, 1), tb_host_test_burst(-1, 2),
+                             tb_host_test_burst(-1, 3)));
+            $display("%0t ps: burst ended by the bridge reset after %0d good packets", $time, tb_host_test_burst(-1, 0));
+            break;
+          end
+          if (domains[n] == "reg" ? reset_read !== 32'h8000_0000 : reset_read !== (32'h8000_0000 | 32'(test_packets)))
+            fail($sformatf("TEST_CONTROL %h after the %s reset during the burst", reset_read, domains[n]));
+          if (domains[n] inside {"rx0", "rx1", "core", "sram"}) begin
+            if (domains[n] != "rx1") wait_link(0, 300);
+            if (domains[n] != "rx0") wait_link(1, 300);
+          end
+          #(10us);
+          if (tb_host_test_bursts() != bursts || tb_host_test_burst(-1, 4) <= last_sequence
+              || tb_host_test_burst(-1, 1) != 0 || tb_host_test_burst(-1, 2) != 0)
+            fail($sformatf("the burst did not run on through the %s reset: %0d bursts, packet %0d (%0d before), %0d bad, %0d missing",
+                           domains[n], tb_host_test_bursts() - bursts + 1, tb_host_test_burst(-1, 4), last_sequence,
+                           tb_host_test_burst(-1, 1), tb_host_test_burst(-1, 2)));
+        end
+
+        // A new burst after the bridge reset, numbered from 0
+        begin
+          real gbps;
+          test_burst(500, 2000, gbps);
+          host_read(TEST_CONTROL, value_read);
+          if (value_read !== 32'd500)
+            fail($sformatf("TEST_CONTROL %h once the burst of 500 has ended", value_read));
+        end
+        for (int p = 0; p < 2; p++)
+          tb_check_risk(p, 0, longint'($time) + 2_000_000);
+        expected_segments = '{-1, -1};
+      end
+      "source_resets": begin
+        // Port 0's source runs while each domain alone is reset, with a read of its
+        // SOURCE_CONTROL waiting at the release. The source, its registers and its select
+        // must come through every reset, a reset of rx0 must not touch the port in source
+        // mode, and after the reg reset the enable that CONTROL's reset value sets must be
+        // ignored and a deselect refused until the host writes it 0 again.
+        logic [31:0] status, value_read;
+        string domains [6];
+        longint taken;
+        int events;
+        longint drops;
+        longint unsigned target;
+        time start;
+        domains = '{"rx0", "rx1", "bridge", "reg", "core", "sram"};
+        // The bridge reset resends unacknowledged pages and the sram reset cuts short the
+        // page packet in progress
+        tb_check_allow(1, 1);
+        #(60us);
+        fault_start[0] = $time;
+        host_write(CONTROL, 32'h2);
+        wait_link_low(2'b01, 20);
+        #(5us);
+        source_configure(0, 32'h0000_0051, 1, 1, 50, (tb_emulator_next_cycle(0) + 48'h1000) & ~48'hFFF);
+        source_select(0, 1'b1, 1, 1, 500, status);
+        source_frames_wait(0, 20, 300);
+        events = tb_host_link_events(0, 1) + tb_host_link_events(0, 2);
+        drops  = link_drops[0];
+        foreach (domains[n]) begin
+          taken = tb_source_frames(0);
+          domain_reset(domains[n], 2, SOURCE_CONTROL);
+          $display("%0t ps: SOURCE_CONTROL %h in the first read after the %s reset, %0d source frames taken", $time,
+                   reset_read, domains[n], tb_source_frames(0) - taken);
+          if (reset_read !== source_control(1'b1, 1, 1))
+            fail($sformatf("SOURCE_CONTROL %h after the %s reset, the select and configuration must be kept",
+                           reset_read, domains[n]));
+          if (domains[n] inside {"core", "sram"})
+            expected_epochs++;
+          if (domains[n] inside {"rx1", "core", "sram"})
+            wait_link(1, 300);
+          if (domains[n] == "reg") begin
+            host_read(CONTROL, value_read);
+            host_write(SOURCE_CONTROL, source_control(1'b0, 1, 1));
+            host_read(STATUS, status);
+            $display("%0t ps: CONTROL %h after the reg reset, STATUS %h after a deselect", $time, value_read, status);
+            if (value_read !== 32'h3 || status[24] !== 1'b1 || status[26] !== 1'b1 || status[22] !== 1'b0)
+              fail($sformatf("CONTROL %h after the reg reset, STATUS %h after a deselect with port 0 enabled, expected it refused",
+                             value_read, status));
+            host_write(CONTROL, 32'h2);
+            host_write(SOURCE_CONTROL, 32'h1_0000 | source_control(1'b1, 1, 1));
+            host_read(STATUS, status);
+            if (status[24] !== 1'b0 || status[26] !== 1'b1)
+              fail($sformatf("STATUS %h after the source error was cleared", status));
+          end
+          #(20us);
+          host_read(STATUS, status);
+          if (tb_source_frames(0) < taken + 20 || status[26] !== 1'b1 || status[22] !== 1'b0)
+            fail($sformatf("port 0 source after the %s reset: %0d frames taken, STATUS %h", domains[n],
+                           tb_source_frames(0) - taken, status));
+          if (link_drops[0] != drops || link_pins[0] !== 1'b0
+              || tb_host_link_events(0, 1) + tb_host_link_events(0, 2) != events)
+            fail($sformatf("port 0 in source mode: link-status %b, %0d drops and %0d events since the select, after the %s reset",
+                           link_pins[0], link_drops[0] - drops, tb_host_link_events(0, 1) + tb_host_link_events(0, 2) - events,
+                           domains[n]));
+        end
+
+        // Back to the cable, the emulator's cycles above the source's
+        source_select(0, 1'b0, 1, 1, 500, status);
+        target = tb_source_last(0) + 48'h100;
+        emulator0.jump_next = longint'(target - tb_emulator_next_cycle(0));
+        host_write(CONTROL, 32'h3);
+        wait_link(0, 300);
+        // The sram reset loses the pages in the ring, so nothing before it is required
+        for (int p = 0; p < 2; p++)
+          tb_check_risk(p, 0, longint'($time) + 2_000_000);
+        expected_segments   = '{-1, -1};
+        expected_link_drops = '{1, -1};
+      end
+      "source_pull": begin
+        // Cable 0 pulled while port 0 is in source mode and put back before the return to
+        // the cable. No loss, cause, training, event or gap may follow, the lane figures
+        // stay, the cable clock reads absent and then 0 kHz, and port 1 runs on.
+        logic [31:0] status, value_read, lanes [16], counts_before [3], counts_after [3];
+        int  events;
+        longint drops, frames_port1;
+        longint unsigned target;
+        #(60us);
+        fault_start[0] = $time;
+        host_write(CONTROL, 32'h2);
+        wait_link_low(2'b01, 20);
+        #(5us);
+        source_configure(0, 32'h0000_0052, 1, 2, 50, (tb_emulator_next_cycle(0) + 48'h1000) & ~48'hFFF);
+        source_select(0, 1'b1, 1, 2, 500, status);
+        source_frames_wait(0, 20, 300);
+        for (int i = 0; i < 16; i++)
+          host_read(LANE_FIGURES + 16'(i), lanes[i]);
+        host_read(PORT_LINK_LOSSES, counts_before[0]);
+        host_read(PORT_CAUSES, counts_before[1]);
+        host_read(PORT_TRAININGS, counts_before[2]);
+        events = tb_host_link_events(0, 1) + tb_host_link_events(0, 2);
+        drops  = link_drops[1];
+        frames_port1 = frames_started(1);
+        $display("%0t ps: cable 0 pulled with port 0 in source mode", $time);
+        set_fault(0, "pull", 1'b1);
+        #(10us);
+        host_read(CLOCK_STATUS, value_read);
+        if (value_read[3] !== 1'b0 || value_read[4] !== 1'b1)
+          fail($sformatf("CLOCK_STATUS %h with cable 0 pulled, cable 0 clock must read absent and cable 1 present",
+                         value_read));
+        #(40us);
+        if (link_drops[1] != drops || frames_started(1) < frames_port1 + 80)
+          fail($sformatf("port 1 with cable 0 pulled: %0d link drops, %0d frames in 50 us", link_drops[1] - drops,
+                         frames_started(1) - frames_port1));
+        // A whole gate with the clock stopped
+        #(2050us);
+        host_read(CABLE0_FREQUENCY, value_read);
+        if (value_read !== 32'h0)
+          fail($sformatf("CABLE0_FREQUENCY %0d two gates after cable 0 was pulled", value_read));
+        host_read(PORT_LINK_LOSSES, counts_after[0]);
+        host_read(PORT_CAUSES, counts_after[1]);
+        host_read(PORT_TRAININGS, counts_after[2]);
+        host_read(STATUS, status);
+        $display("%0t ps: port 0 link losses %0d, causes %h, trainings %0d, STATUS %h", $time, counts_after[0], counts_after[1],
+                 counts_after[2], status);
+        if (counts_after[0] !== counts_before[0] || counts_after[1] !== counts_before[1]
+            || counts_after[2] !== counts_before[2] || status[26] !== 1'b1
+            || tb_host_link_events(0, 1) + tb_host_link_events(0, 2) != events)
+          fail($sformatf("port 0 in source mode with its cable pulled: link losses %0d, causes %h, trainings %0d (before %0d, %h, %0d), %0d events, STATUS %h",
+                         counts_after[0], counts_after[1], counts_after[2], counts_before[0], counts_before[1], counts_before[2],
+                         tb_host_link_events(0, 1) + tb_host_link_events(0, 2) - events, status));
+        for (int i = 0; i < 16; i++) begin
+          host_read(LANE_FIGURES + 16'(i), value_read);
+          if (break_name == "figures_changed" && i == 3)
+            value_read ^= 32'h1;
+          if (value_read !== lanes[i])
+            fail($sformatf("port 0 lane %0d figures %h after the pull in source mode, %h before", i, value_read,
+                           lanes[i]));
+        end
+        set_fault(0, "pull", 1'b0);
+        #(5us);
+        source_select(0, 1'b0, 1, 2, 500, status);
+        target = tb_source_last(0) + 48'h100;
+        emulator0.jump_next = longint'(target - tb_emulator_next_cycle(0));
+        host_write(CONTROL, 32'h3);
+        wait_link(0, 300);
+        tb_check_risk(0, longint'(fault_start[0]) - 1_000_000, longint'($time) + 2_000_000);
+        // Cable, one source run with no gap in it, cable
+        expected_segments[0] = 3;
+      end
+      "lane_figures": begin
+        // The lane figures of both ports after power-up, kept through a pulled cable and its
+        // failed trainings, replaced by the retraining's, cleared by a reg reset alone, and
+        // valid again only for the port that trains after it.
+        logic [31:0] lanes [16], value_read, trainings, failures, causes;
+        for (int p = 0; p < 2; p++)
+          check_lanes(p);
+        for (int i = 0; i < 16; i++)
+          host_read(LANE_FIGURES + 16'(i), lanes[i]);
+
+        #(40us);
+        fault_start[0] = $time;
+        set_fault(0, "pull", 1'b1);
+        while (link_pins[0] && $time - fault_start[0] < 20us)
+          #100ns;
+        #(150us);
+        host_read(PORT_TRAININGS, trainings);
+        host_read(PORT_TRAINING_FAILURES, failures);
+        host_read(PORT_CAUSES, causes);
+        $display("%0t ps: cable 0 pulled 150 us: PORT_TRAININGS %0d, PORT_TRAINING_FAILURES %0d, PORT_CAUSES %h", $time,
+                 trainings, failures, causes);
+        if (causes[2:0] === 3'd0)
+          fail($sformatf("PORT_CAUSES %h after cable 0 was pulled, no cause of the link loss", causes));
+        for (int i = 0; i < 16; i++) begin
+          host_read(LANE_FIGURES + 16'(i), value_read);
+          if (break_name == "figures_changed" && i == 3)
+            value_read ^= 32'h1;
+          if (value_read !== lanes[i])
+            fail($sformatf("port 0 lane %0d figures %h with the cable pulled, %h before", i, value_read, lanes[i]));
+        end
+        set_fault(0, "pull", 1'b0);
+        wait_link(0, 400);
+        host_read(PORT_TRAININGS, value_read);
+        host_read(PORT_TRAINING_FAILURES, causes);
+        $display("%0t ps: port 0 up again: PORT_TRAININGS %0d, PORT_TRAINING_FAILURES %0d", $time, value_read, causes);
+        if (value_read - causes !== 32'd2)
+          fail($sformatf("PORT_TRAININGS %0d and PORT_TRAINING_FAILURES %0d after two good trainings", value_read, causes));
+        check_lanes(0);
+
+        // A reg reset alone clears the copies; only port 0 trains after it
+        #(20us);
+        domain_reset("reg", 2, LANE_FIGURES);
+        if (reset_read !== 32'h0)
+          fail($sformatf("LANE_FIGURES %h in the first read after the reg reset", reset_read));
+        host_read(CLOCK_STATUS, value_read);
+        host_read(CABLE0_FREQUENCY, causes);
+        if (value_read[8] !== 1'b0 || causes !== 32'h0)
+          fail($sformatf("CLOCK_STATUS %h and CABLE0_FREQUENCY %0d right after the reg reset", value_read, causes));
+        for (int p = 0; p < 2; p++)
+          for (int i = 0; i < 16; i++) begin
+            host_read(LANE_FIGURES + 16'(16 * p + i), value_read);
+            if (value_read !== 32'h0)
+              fail($sformatf("port %0d lane %0d figures %h after the reg reset", p, i, value_read));
+          end
+        host_write(CONTROL, 32'h2);
+        wait_link_low(2'b01, 20);
+        host_write(CONTROL, 32'h3);
+        wait_link(0, 300);
+        #(5us);
+        check_lanes(0);
+        for (int i = 0; i < 16; i++) begin
+          host_read(LANE_FIGURES + 16'(16 + i), value_read);
+          if (value_read !== 32'h0)
+            fail($sformatf("port 1 lane %0d figures %h after port 0 alone trained", i, value_read));
+        end
+        tb_check_risk(0, longint'(fault_start[0]) - 1_000_000, longint'($time) + 2_000_000);
+        expected_segments[0] = 3;
+      end
       "gap_queued": begin
         // Port 0 all-toggling, so pages queue for the flush reader when the
         // cable is pulled and the gap pass must wait for their halves
@@ -2036,6 +3698,122 @@ module tb_top;
         mask_set(2'b01, masks);
         #(40us);
       end
+      "mask_restart_sweep": begin
+        // An apply to port 0, then RESTART's core reset asserted in the core cycle after
+        // admission issues visit v of the mask pass, for every v in +restart_visits=
+        // (a list, or all for 0 to 31). The host keeps acknowledging meanwhile.
+        masks_t masks [2];
+        string visits_arg;
+        int visits [$];
+        int hits [$];
+        time start;
+        bit hit;
+        if (!$value$plusargs("restart_visits=%s", visits_arg) || visits_arg == "all")
+          for (int v = 0; v < 32; v++) visits.push_back(v);
+        else begin
+          int value_now = 0;
+          visits_arg = {visits_arg, ","};
+          foreach (visits_arg[i])
+            if (visits_arg[i] == ",") begin visits.push_back(value_now); value_now = 0; end
+            else value_now = value_now * 10 + (visits_arg[i] - "0");
+        end
+        #(60us);
+        foreach (visits[n]) begin
+          random_masks(masks[0]);
+          mask_stage(0, masks[0]);
+          mask_apply(2'b01, 2'b01);
+          mask_drops[0]++;
+          start = $time;
+          hit = 1'b0;
+          while (!hit && $time - start < 400us) begin
+            @(posedge dut.core_clk);
+            #1ps;
+            hit = `TB_ADMISSION0.visit_valid && `TB_ADMISSION0.visit_kind == 2'd3
+                  && `TB_ADMISSION0.visit_k == 5'(visits[n]);
+          end
+          if (!hit) begin
+            fail($sformatf("no visit %0d of a port 0 mask pass within 400 us of the apply", visits[n]));
+            break;
+          end
+          force dut.core_reset_async = 1'b1;
+          repeat (8) @(posedge dut.core_clk);
+          release dut.core_reset_async;
+          hits.push_back(visits[n]);
+          $display("%0t ps: core reset at visit %0d of the mask pass", $time, visits[n]);
+          expected_epochs++;
+          wait_link(0, 300);
+          wait_link(1, 300);
+          mask_wait(0, 400, value);
+          if (value[18] !== 1'b0 || value[20] !== 1'b1)
+            fail($sformatf("STATUS %h after the reset at visit %0d, mask error set or no mask in force",
+                           value, visits[n]));
+          #(20us);
+        end
+        for (int p = 0; p < 2; p++)
+          tb_check_risk(p, 0, longint'($time) + 2_000_000);
+        expected_segments = '{-1, -1};
+        $display("%0t ps: core resets landed at %0d visits of a mask pass", $time, hits.size());
+        if (hits.size() != visits.size())
+          fail($sformatf("core resets landed at %0d of %0d visits", hits.size(), visits.size()));
+        #(40us);
+      end
+      "mask_apply_tight": begin
+        // The apply executes in the reg_clk cycle right after the 128th staging write. The
+        // register file's command input is held while the last eight staging words and the
+        // apply queue in the command FIFO, so the two then run back to back.
+        masks_t masks [2];
+        longint write_cycle, apply_cycle, cycle;
+        int staged;
+        time start;
+        #(60us);
+        for (int round = 0; round < 2; round++) begin
+          random_masks(masks[0]);
+          mask_stage(0, masks[0], 0, 119);
+          start = $time;
+          do begin
+            read_mask_staged(0, staged);
+          end while (staged != 120 && $time - start < 100us);
+          if (staged != 120)
+            fail($sformatf("MASK_STAGED %0d, expected 120 before the held burst", staged));
+          force `TB_REGISTERS.command_valid = 1'b0;
+          mask_stage(0, masks[0], 120, 127);
+          mask_apply(2'b01, 2'b01);
+          #(3us);
+          write_cycle = -1;
+          apply_cycle = -1;
+          cycle = 0;
+          @(negedge dut.reg_clk);
+          release `TB_REGISTERS.command_valid;
+          while (apply_cycle < 0 && cycle < 100) begin
+            @(posedge dut.reg_clk);
+            if (`TB_REGISTERS.command_take && `TB_REGISTERS.command_write) begin
+              // +break=apply_split holds the apply back for one cycle
+              if (`TB_REGISTERS.command_address == MASK_STAGING + 16'd127) begin
+                write_cycle = cycle;
+                if (break_name == "apply_split")
+                  fork begin
+                    #1ps;
+                    force `TB_REGISTERS.command_valid = 1'b0;
+                    @(posedge dut.reg_clk);
+                    #1ps;
+                    release `TB_REGISTERS.command_valid;
+                  end join_none
+              end
+              if (`TB_REGISTERS.command_address == MASK_CONTROL)
+                apply_cycle = cycle;
+            end
+            cycle++;
+          end
+          $display("%0t ps: 128th staging write in reg_clk cycle %0d, apply in cycle %0d", $time, write_cycle,
+                   apply_cycle);
+          if (write_cycle < 0 || apply_cycle != write_cycle + 1)
+            fail("the apply did not execute in the reg_clk cycle after the 128th staging write");
+          mask_wait(0, 400, value);
+          if (value[18] !== 1'b0 || value[20] !== 1'b1)
+            fail($sformatf("STATUS %h after the tight apply, mask error set or no mask in force", value));
+          #(40us);
+        end
+      end
       "mask_lost_words": begin
         // With upstream held, the register answers fill the response FIFO and a read
         // waits at the head of the command FIFO with staging writes behind it. The bridge
@@ -2053,7 +3831,7 @@ module tb_top;
           #1us;
         #(5us);
         repeat (18)
-          bridge.send_command({8'h5A, 4'h2, 4'h0, VERSION}, 32'h0);
+          send_command(OP_READ, VERSION, 32'h0);
         mask_stage(0, masks[0]);
         read_before = -1;
         while (bridge.words_read != read_before) begin
@@ -2296,10 +4074,23 @@ module tb_top;
     // A page drains in about 3.8 us at the bridge's rate
     drain_and_flush(3000 + 4 * int'(ring_level_seen()));
 
+    // RING LEVEL SLOPE
+    // +max_slope= and +min_slope= bound the fitted ring level slope (pages/s) over the
+    // sampling window, for runs on either side of the no-stall threshold.
+    begin
+      int bound;
+      if ($value$plusargs("max_slope=%d", bound) && level_slope() > real'(bound))
+        fail($sformatf("ring level slope %.0f pages/s above %0d", level_slope(), bound));
+      if ($value$plusargs("min_slope=%d", bound) && level_slope() < real'(bound))
+        fail($sformatf("ring level slope %.0f pages/s below %0d", level_slope(), bound));
+    end
+
     // CHECKS
     for (int p = 0; p < 2; p++) begin
       int expected_drops;
-      expected_drops = expected_segments[p] < 0 ? -1 : expected_segments[p] - 1;
+      // Each source run adds a trace segment without a drop at the pins
+      expected_drops = expected_link_drops[p] >= 0 ? expected_link_drops[p] :
+                       expected_segments[p] < 0 ? -1 : expected_segments[p] - 1 - tb_source_runs(p);
       tb_check_expect(p, expected_segments[p], expected_epochs);
       if (expected_drops >= 0 && link_drops[p] != expected_drops)
         fail($sformatf("port %0d link-status dropped %0d times, expected %0d", p, link_drops[p], expected_drops));

@@ -7,27 +7,41 @@ bridge chip with its host. The ECP5 primitives that the RTL instantiates are mod
 It makes the emulators' frames from the model's stimulus generator, parses every upstream
 word, feeds the host decoder and, at the end, checks the run against the coder model.
 
+The host sends every command in command format 2, with word 0's CRC-16 check made by the
+model. Before its first command each run checks the model's words against the example
+commands of the interface specification, and it reads VERSION as 0x0000_0202.
+
 ## Checks
 
-At the end of a run we compare three things.
+At the end of a run three things are compared.
 
-- Every cycle of the decoded traces equals the frame the emulator sent for that cycle in
-  every unmasked signal, masked signals read 0, and the decoded mask of every bank is
-  exactly the mask in force in that cycle. Every frame sent whole outside a fault window is
-  in the trace. A cycle decoded twice, one never sent, or one sent with a bad CRC fails the
-  run.
+- Every cycle of the decoded traces equals the frame the emulator sent for that cycle, or
+  the model's source words for a cycle that a pattern source run took, in every unmasked
+  signal, masked signals read 0, and the decoded mask of every bank is exactly the mask in
+  force in that cycle. Every frame sent whole outside a fault window, and every source
+  cycle taken in a run with no core reset in it, is in the trace. A cycle decoded twice,
+  one never sent or taken, one sent with a bad CRC, or one at or below an earlier cycle of
+  its epoch fails the run.
 - Every page packet received equals, word for word, the page that the coder model makes
   from the same frames and passes. After the final flush every page of the model must have
-  arrived. With no trace decoded, the model is fed every frame sent whole, so a broken page
-  is still named.
-- The number of trace segments per port, the link-status drops at the pins, the LINK_EVENT
-  down packets, the FLUSH_DONE cycle and the bus checks of the SRAM, bridge and I/O cell
+  arrived. The RTL build feeds the model, per epoch, exactly the frames whose last pair
+  admission issued in that epoch (see below), and every decoded cycle must be one of them.
+  The netlist build feeds it the decoded frames and, with no trace decoded, every frame sent
+  whole from the epoch's START pages on, so a broken page is still named.
+- The number of trace segments per port, the link-status drops at the pins (each source
+  run adds a segment without a drop), the LINK_EVENT down packets, the FLUSH_DONE cycle
+  (the last cycle of the final epoch) and the bus checks of the SRAM, bridge and I/O cell
   models.
 
 The RTL build records the first visit of every pass at both port admission units (kind,
-port and visit cycle, in order) and the end of every core reset. The model replays exactly
-these passes, each before the first frame at or above its visit cycle, and each FLUSH_DONE
-must carry the last coded cycle of a recorded flush pass. The netlist build has no probes,
+port and visit cycle, in order), the cycle of every frame whose last pair admission issued,
+and the end of every core reset. The model replays exactly these passes, each before the
+first frame at or above its visit cycle, and each FLUSH_DONE must carry the last coded cycle
+of a recorded flush pass. A core reset drops the frame being read, which the skid buffer
+presents again in the new epoch, and a frame that the emulator sent whole can still be lost
+in the reset's gap, so the frame record and not the emulator's list decides what each
+epoch coded. A visit that a reset clears in the visit register reaches no lane and is not
+recorded. The netlist build has no probes,
 so it takes a gap at every trace segment, a flush after the cycle that each FLUSH_DONE
 carries and the final flush. It places mask passes from the pages. A page closed with MASK
 ends at its port's pass, and the next page of its bank opens at the pass's visit cycle, so
@@ -35,7 +49,7 @@ each such page names the cycle of one pass. The passes of a port, in cycle order
 masks of its applies in order, and their number must equal the applies taken. A pass that
 closes no page (an apply before the first frame, or two applies with no frame between)
 cannot be placed this way and fails that count, so only `mask_apply` runs on the netlist.
-`+no_pass_record` makes the RTL build place its passes the same way.
+`+no_pass_record` makes the RTL build place its passes and take its frames the same way.
 
 The masks in force come from what the host wrote. It keeps both staging copies of each
 port from its own MASK_STAGING writes, and a probe on the register file's selection tells
@@ -44,10 +58,30 @@ the testbench expects to be taken. Without the probe the host takes every apply 
 expects to be accepted as switched when it writes MASK_CONTROL, and STATUS must then show
 busy clear, no mask error and a mask in force. A mask pass brings the register file's mask into force
 from its visit cycle on, and each epoch opens with the mask in force at the end of its core
-reset. At both admission units we check that, once the new selection has arrived, no frame
+reset. At both admission units the testbench checks that, once the new selection has arrived, no frame
 and no gap or flush pass starts before the mask pass, and that admission never waits at a
 frame boundary with the pass due. The time from the selection step to the pass's first
 visit is reported, since it includes the wait for free halves.
+
+Source runs come from what the host wrote and from probes at admission. The host records
+the seed, profile, N and base that it writes before each select. A probe on each admission
+unit's acknowledge opens a run at the switch to the source and closes it at the switch
+back, and the source frames that admission takes (its source frame pulse and cycle) go to
+the host, which checks that they step one cycle at a time from the base. A decoded cycle
+belongs to a run if the run's epochs contain it and the run took it, and is compared with
+the model's source words for the run's configuration. The page comparison feeds the coder
+model these frames in place of the emulator's, and the switch's gap pass is replayed from
+the pass record like any other. The host writes each base above every cycle that it holds
+for the port in the epoch, so a cable cycle is never one that a run took. While a port is
+in source mode its skid level must stay 0, and no cable frame that the emulator began
+before a switch to the source may be taken after it. The netlist build has no probes, so
+the source scenarios do not run on it.
+
+TEST and ERROR packets are parsed beside the others and never reach the page checks or
+ACK. A TEST packet whose sequence number is not above the last one begins a burst, and
+each burst counts its good packets, its bad ones (a payload other than the walking
+patterns, or a failed CRC) and its missing sequence numbers. ERROR packets are kept with
+their command-format version and rejected word. The scenarios read both through DPI.
 
 The host writes ACK every 20 us with the last page received in order. At the end it waits
 for the last sent cycle to be committed, requests a flush and waits for both FLUSH_DONE
@@ -67,15 +101,25 @@ written to the ring and no further page is written in the next 10 us.
 | ODDRX1F, OFS1P3DX/BX | pad delay `ecp5_board::output_ps` |
 | IFS1P3DX/BX | setup check `ecp5_board::input_setup_ps` |
 | emulator | forwarded clock with ppm offset and drift, 16 lanes with skew up to 2 UI and edge jitter, training, idle beats and frames, credit with an 8-frame overrun, link-status through a 100 ns synchroniser, faults |
+| ZBT SRAM | every word of a 1M x 36 device, pipelined reads and writes with byte writes, bus timing and contention checks, planted faults |
 
 The SRAM model runs at the minimum or maximum corner of the interface timing budget
-(`+corner=min|max`, odd seeds take the maximum).
+(`+corner=min|max`, odd seeds take the maximum). Faults are planted in device 0 or 1 by
+plusargs named after the instance (`sram0` or `sram1`). A short is taken as a wired AND and
+an open address input as low, so every fault repeats from run to run.
+
+| Plusarg | Fault |
+|---|---|
+| `+sram0_stuck_cell=A,B,V` | bit B of the cell at address A (hex) always holds V |
+| `+sram0_short_address=J,K` | address lines J and K shorted, both read as their AND |
+| `+sram0_open_address=J` | address line J open, read as 0 by the device |
+| `+sram0_short_data=I,J` | data lines I and J shorted, both carry their AND in writes and reads |
 
 ## Runs
 
 | Target | Runs |
 |---|---|
-| `tb-top-env` | checker self-test on model-made streams (five clean streams, two of them with mask passes from a pass record and one with mask passes placed from the pages, and 13 planted faults), `tb_ecp5` (primitive models), `tb_cable` (emulators, cable I/O, receive ports and link monitors; traffic and six cable faults), `tb_top +test=env` at both corners |
+| `tb-top-env` | checker self-test on model-made streams (seven clean streams, three of them with mask passes and a frame record, two of those with a core reset and one with a frame sent whole and lost in the reset, one with mask passes placed from the pages and one with a source run between two cable runs, and 18 planted faults; every stream carries a TEST burst and an ERROR packet), `tb_ecp5` (primitive models), `tb_cable` (emulators, cable I/O, receive ports and link monitors; traffic and six cable faults), `tb_top +test=env` at both corners |
 | `tb-top-smoke` | the scenarios of `tests/cases/top/smoke.txt`, three at a time |
 | `tb-top-directed` | the directed cases of `tests/cases/top/directed.txt` |
 | `tb-top-full` | the long runs of `tests/cases/top/full.txt` |
@@ -85,17 +129,20 @@ The SRAM model runs at the minimum or maximum corner of the interface timing bud
 Scenarios of `tb_top` (`+test=`): `idle`, `sparse`, `toggle`, `edge`, `stall`,
 `stall_ring`, `pull`, `pull_chatter`, `dead_clock`, `chatter`, `crc`, `jump`, `stuck`,
 `reset_rx0`, `reset_rx1`, `reset_core`, `reset_sram`, `reset_bridge`, `reset_reg`,
-`bridge_unacked`, `env`, `noisy_unmasked`, `noisy_masked`, and the directed and mask cases
-below. Other plusargs: `+frames=`, `+seed=`, `+corner=`, `+no_stall`,
+`bridge_unacked`, `env`, `noisy_unmasked`, `noisy_masked`, and the directed, mask and
+bring-up cases below. Other plusargs: `+frames=`, `+seed=`, `+corner=`, `+no_stall`,
 `+activity=`, `+fraction=` (stimulus of both ports), `+activity1=`, `+fraction1=` (port 1 alone),
 `+file0=` (port 0 frames from a frame file), `+dump=` (upstream words and traces),
 `+limit_us=`, `+break=` (see below), `+flush_at_once` (the final flush is asked for as soon
 as the last frames are committed, not 20 to 40 us later), `+no_pass_record` (see Checks)
 and `+expect_stall=P`. With `+expect_stall=P` a run passes only if port P's credit drops
 while its link-status is high, so a case that must stall is listed as a run that passes.
+The bring-up cases also take `+sram_words=`, `+test_packets=` and `+source_us=` (see
+there) and the SRAM faults above.
 
-At the end of every run the host waits until PORT_LAST_CYCLE shows each emulator's last
-cycle, asks for a flush, and checks that each FLUSH_DONE carries that cycle.
+At the end of every run the host waits until PORT_LAST_CYCLE shows each port's last cycle
+(the emulator's last, or the last source cycle taken if that came later), asks for a
+flush, and checks that each FLUSH_DONE carries that cycle.
 
 ## Directed cases
 
@@ -152,8 +199,12 @@ acknowledges pages nor sees register answers until it resumes. The bridge model'
 also empties them.
 
 A domain reset alone is forced on the domain's reset net in the board top and released just
-after a falling edge of the domain's clock, with a register read already waiting in the
-bridge chip. Cable faults are timed from the fault to link-status low at the pin.
+after a falling edge of the domain's clock, with a register read waiting. For a bridge or
+reg reset the read waits in the bridge chip. For the other domains it waits at the register
+file, whose command input the testbench holds low until the release, and the run fails
+unless the read executes in the first reg_clk cycle after the reset ends. The ACK loop
+pauses meanwhile, so that no ACK write goes ahead of the read. Cable faults are timed from
+the fault to link-status low at the pin.
 
 ## Mask cases
 
@@ -163,7 +214,7 @@ apply busy clears, with the ACK loop still running. It then expects the mask err
 a mask in force and MASK_STAGED at 0. One apply can close 64 pages of a port, and a pass
 waits at each bank pair whose other half is still queued, so busy may last a few hundred
 microseconds in traffic. Random masks mask whole banks, leave others free and mask random
-signals, and no staging word begins with the command sync.
+signals.
 
 Each case also checks that every apply taken ran one mask pass, or none when a core reset
 may have dropped it, and that the run ends in the expected epoch. The short cases are in
@@ -179,6 +230,8 @@ may have dropped it, and that the run ends in the expected epoch. The short case
 | `mask_flush` | `mask_flush`: a flush request and an apply of both ports back to back, in both orders | both FLUSH_DONE arrive, each the last coded cycle of a recorded flush pass |
 | `m1_mask_restart` | `mask_restart`: an apply with RESTART right behind it, then a new mask written and applied | busy clear and a mask in force after the reset, the new epoch opens with the applied mask |
 | `m3_mask_lost_words` | `mask_lost_words`: upstream held until the answers fill the response FIFO and a read waits at the head of the command FIFO with staging writes behind it, then the bridge clock stopped for 3 us | MASK_STAGED below 128, the apply refused with the mask error set and the map kept, the error cleared, all words written again and applied |
+| `restart_mask_sweep` | `mask_restart_sweep`: applies to port 0 at fraction 8192, each followed by a core reset forced in the core cycle after admission issues visit v of its mask pass, for v in `+restart_visits=` (0, 1, 15, 30 and 31 here, all 32 in `restart_mask_sweep_all`) | a reset lands at every visit, busy clears with a mask in force after each, the pages of every epoch against the frame record |
+| `apply_after_last_word` | `mask_apply_tight`: the register file's command input held while the last eight staging words and the apply queue, twice | the apply executes in the reg_clk cycle after the 128th staging write (R35) and is taken |
 | `m5_mask_reset_core` | `mask_reset_core`: an apply taken and at once a core reset alone, staging writes of the next mask through its end | a staging write taken in the first reg_clk cycle after the reset, busy clear, MASK_STAGED 128, the next apply taken |
 | `m5_mask_reset_reg` | `mask_reset_reg`: an apply taken and at once a reg reset alone, staging word 0 waiting in the bridge chip | the pass runs through the reset, CONTROL 0x3, MASK_STAGED 1, the other 127 words written and the apply taken with word 0 kept |
 | `m2_mask_ring_full` | `mask_ring_full`: both ports all-toggling, ACKs held until the ring is full, then an apply | busy and ring full 100 us later, a staging write meanwhile refused with the mask error, busy clear once ACKs resume |
@@ -196,3 +249,42 @@ staging write has been seen waiting at the register file at a falling edge of re
 that write is taken in the first reg_clk cycle after the reset. A reg reset empties the
 command FIFO with the reg domain, so in `m5_mask_reset_reg` the waiting word can only
 arrive a few cycles later, and the run reports the cycle.
+
+## Bring-up cases
+
+These cases drive the pattern sources, the SRAM test, TEST bursts and the clock and lane
+figures through the registers, as a host following the interface specification would, and
+run the end checks above on the traces and pages that the sources and emulators produce.
+The host records each source's base with bit 47 set, since the register file sets it
+whatever is written. A run is measured from its first frames, because the switch's gap
+pass waits at each bank pair whose other half an earlier run's pages still hold, which
+after a run can take some tens of microseconds. The read waiting at the end of a domain reset in these cases (see
+Directed cases) is of one of the new registers (SRAM_TEST_STATUS, TEST_CONTROL,
+SOURCE_CONTROL or LANE_FIGURES), and its answer is checked. The short cases are in
+`tests/cases/top/directed.txt`, the long ones in `tests/cases/top/full.txt`.
+
+| Case | Scenario | Own check | `+break=` |
+|---|---|---|---|
+| `bringup_sequence` | `bringup_sequence`: the steps of the board bring-up guide in order, both cables pulled until the cable step, 2,048 SRAM words, 2,000 TEST packets, 200 us source runs | CLOCK_STATUS 0x107, LEDs 0011, BRIDGE_FREQUENCY against the testbench's clock, cable frequencies 0, COMMAND_ERRORS 0; SCRATCH with 36 patterns and no ERROR packet; the TEST burst whole, in order and within 90 % of the host's rate; each background passed with March C-'s accesses counted at both SRAM models; SOURCE_BASE_HI bit 15; sparse N = 1 at D = 50 on port 0, on port 1 and on both, 2 frames a microsecond taken at admission between the executions of two PORT_FRAMES reads, PORT_FRAMES up by those frames and PORT_STALL_US and PORT_SOURCE_HELD unchanged, FLUSH_DONE and PORT_LAST_CYCLE the last source cycle; the epoch step and PORT_FRAMES 0 after RESTART; CLOCK_STATUS 0x11F and both cable frequencies against the emulators' clocks; one training each, no failure or cause, every lane's tap and deskew against the emulator's skew; the emulator run at 2 M cycles/s a port with no stall and one up event a port | `cable_attached`, cables attached from power-up; `lane_skew`, lane 5's skew taken 200 ps off |
+| `r41_source_committed` | `source_committed`: port 0 all-toggling, disabled, selected and flushed with frames committed in its skid buffer, back to the cable after 60 us | up to the switch every committed frame is coded, FLUSH_DONE carries a cable cycle, no cable frame begun before the switch is taken after it, skid level 0 in source mode | `switch_early`, admission shown the port drained from the requests on (with seed 72 the run still passes, so this check has not been seen to fail) |
+| `r54_source_stall`, `r42_source_rate` | `source_rate`: port 0's source sparse N = 1, all-toggling, then random literal with port 1 idle, 150 us and 2 ms each | sparse at 2 M cycles/s with PORT_STALL_US and PORT_SOURCE_HELD unchanged; all-toggling stalls in a quarter of the microseconds or more, at 0.7 to 1.4 times the lower of the SRAM write limit (3.664 Gb/s of codes) and the flush reader's copy limit measured in the run, with at least one held cycle a stalled microsecond, the rate reported against both; the idle port unstalled at 2 M cycles/s | `divider`, the sparse run at D = 60 |
+| `r43_sram_test_after_flush` | `sram_test_after_flush`: both ports all-toggling, disabled with a flush, a start as soon as flush busy clears | the start refused with the error bit, neither passed, failed nor aborted; once the ring is empty the test passes with RING_WRITTEN unchanged, and every page is decoded | `late_start`, the start after the ring has emptied |
+| `r44_source_base` | `source_base`: a cable run on port 0, two source runs in one epoch, each from a base above every cycle held, a flush, RESTART and the cable | FLUSH_DONE and PORT_LAST_CYCLE the last source cycle above the cable's, no cycle repeated or backward | `base_repeat`, the second run from the first one's base |
+| `r45_stale_command` | `stale_command`: a staging write's first word read, a bridge reset alone, its data word (0x5A10_0002) left in the chip, then a SCRATCH write and a format 1 read | one ERROR packet of version 2 carrying the stale word, COMMAND_ERRORS up by one, the SCRATCH write executed, MASK_STAGED 0; the format 1 command answered by two ERROR packets | `no_reset` |
+| `sram_test_clean`, `sram_test_planted`, `sram_test_open_address`, `sram_test_short_data` | `sram_test`: both ports disabled, the ring emptied, each background on 1,024 or 4,096 words, then traffic again; with a fault planted by plusarg | clean: each background passed with no error; a stuck cell: failed in device and element as the guide reads it, at its address, one bit wrong, one to three errors; an open address line j: first failure at 2^j in element 1 with every bit wrong; two shorted data lines: solid passes, checkerboard fails first at address 0 on the line that should read 1 | `unplanned`, a planted run checked as clean; `expect_other`, the address expected one higher |
+| `sram_test_resets` | `sram_test_resets`: a 2,048-word test under a reset of rx0, rx1, bridge, core, sram and reg alone in turn; during the first, an enable, a flush, a select, an apply (with 128 staging words written), a SRAM_TEST_WORDS write, a change of background and another start | each request refused with the SRAM test error bit and no effect; busy in the first read after each reset; passed with March C-'s accesses counted after each but the sram reset, aborted after that one; after the reg reset CONTROL 0x3 and SRAM_TEST_WORDS 0x10_0000, no port up until the test ends, then both train. The next start waits 10 us after the abort, since the core reset that a sram reset brings holds core quiet low and a start judged then is refused | `no_test`, the first start left out; `late_read`, the read held a cycle past the release |
+| `test_burst_resets` | `test_burst_resets`: a burst of 20,000 TEST packets in traffic under a reset of rx0, rx1, core, sram, reg and bridge alone in turn, then a burst of 500 | TEST_CONTROL as written with bit 31 set in the first read after each reset but the reg reset (0x8000_0000) and the bridge reset (0, the value that the reg reset left, bit 31 clear); the burst runs on with no packet missing or bad through all but the bridge reset, which ends it with at most the cut packet bad and no packet for 30 us after; the new burst whole from 0 | none |
+| `source_resets` | `source_resets`: port 0's source (sparse N = 1) under a reset of rx0, rx1, bridge, reg, core and sram alone in turn, then back to the cable | SOURCE_CONTROL as written in the first read after each reset, the source taking frames with STATUS showing it selected, port 0's link-status low with no drop or event; after the reg reset CONTROL 0x3, a deselect refused with the source error bit until port 0's enable is written 0 | none |
+| `source_pull` | `source_pull`: cable 0 pulled for 2.1 ms while port 0 is in source mode | CLOCK_STATUS cable 0 clock absent and cable 1 present, CABLE0_FREQUENCY 0 after a whole gate, PORT_LINK_LOSSES, PORT_CAUSES, PORT_TRAININGS and the lane figures unchanged, no event, one source segment with no gap, port 1 with no drop and its frames moving | `figures_changed`, one figure read taken as changed |
+| `lane_figures` | `lane_figures`: cable 0 pulled for 150 us in traffic, a reg reset alone, port 0 disabled and enabled | both ports' figures against the emulators' skew after power-up; port 0's kept through the pull, with a link-loss cause; two good trainings counted; new figures after the retraining; LANE_FIGURES, CABLE0_FREQUENCY and CLOCK_STATUS bit 8 read 0 after the reg reset; only port 0's figures valid again after its training | `figures_changed` |
+
+`bringup_full` in the long list runs the same sequence with 65,536 SRAM words, 100,000 TEST
+packets, 2 ms source runs and the lanes through the pin models. The whole device would take
+141.6 ms of simulated time a background and is not run.
+
+With a planted fault the guide's signature has the first failure, in the solid background,
+in element 1 for a cell stuck at 1 and in element 2 for one stuck at 0, since solid writes
+0 first. An open
+address line j aliases address 2^j to 0, whose cell element 1 has just inverted. Shorted
+data lines carry the AND of both, so solid (all lines equal) passes and checkerboard at
+address 0 reads the even line low.
