@@ -98,7 +98,9 @@ an I/O cell clocked by sram_clk.
        parity data[32+i]
    * - sramN_cen_n
      - out
-     - clock enable, low except in reset
+     - clock enable, low in every cycle, in reset too, so that a write launched in one of
+       the two cycles before a reset has its data cycle during the reset with its data
+       driven
    * - sramN_ce_n
      - out
      - chip enable, low for a read or write cycle, high for an idle cycle and in reset

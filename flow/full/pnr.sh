@@ -12,7 +12,7 @@ seed=$3
 pre_place=${4:-}
 lpf=${FULL_LPF:-constraints/wicket_tu.lpf}
 
-for tool in nextpnr-ecp5 sha256sum; do
+for tool in nextpnr-ecp5 sha256sum timeout; do
     command -v "$tool" >/dev/null || { echo "pnr: $tool not found" >&2; exit 2; }
 done
 for file in "$netlist" "$lpf" ${pre_place:+"$pre_place"}; do
@@ -32,8 +32,11 @@ netlist_sum=$(sha256sum "$out/wicket_tu.json" | cut -c1-16)
 # checks decide.
 pre_place_options=()
 [[ -n $pre_place ]] && pre_place_options=(--pre-place "$pre_place")
+# A run past PNR_TIMEOUT seconds is stopped and fails with status 124: the static placer's
+# strict legaliser has been seen to run on for over an hour on one seed.
+pnr_timeout=${PNR_TIMEOUT:-5400}
 TIMEFORMAT='%R %U %S'
-{ time OMP_NUM_THREADS=1 nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
+{ time OMP_NUM_THREADS=1 timeout "$pnr_timeout" nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
     --json "$out/wicket_tu.json" \
     --lpf "$lpf" \
     --seed "$seed" \
@@ -52,4 +55,5 @@ TIMEFORMAT='%R %U %S'
     echo "netlist $netlist_sum"
     echo "pre-place ${pre_place:-none}"
     echo "time $(cat "$out/time.txt")"
+    echo "timeout $pnr_timeout"
 } >"$out/run.txt"

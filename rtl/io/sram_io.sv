@@ -37,8 +37,8 @@ module sram_io (
 
   // ADDRESS
   // The output and tristate registers take the reset through their D
-  // inputs, so a reset deselects the SRAM and releases the bus at the next
-  // rising edge, launched like any other cycle. An asynchronous clear would
+  // inputs, so a reset deselects the SRAM and releases the bus at a rising
+  // edge, launched like any other cycle. An asynchronous clear would
   // move the pins inside the SRAM's setup window. At configuration the
   // preset registers start high.
 
@@ -62,10 +62,14 @@ module sram_io (
 
   // CONTROLS
 
+  // In reset the SRAM is deselected with its clock still enabled: ce_n,
+  // we_n, oe_n and bw_n high and cen_n low. A clock enable held high would
+  // freeze a write issued just before the reset in the SRAM's pipeline, and
+  // its data cycle would come after the release with the bus released.
   logic [7:0] control;
   logic [7:0] pad_control;
 
-  assign control = reset ? 8'hFF : {bw_n, oe_n, we_n, ce_n, cen_n};
+  assign control = reset ? 8'hFE : {bw_n, oe_n, we_n, ce_n, cen_n};
   assign {pad_bw_n, pad_oe_n, pad_we_n, pad_ce_n, pad_cen_n} = pad_control;
 
   for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : gen_control
@@ -77,6 +81,25 @@ module sram_io (
       .Q    (pad_control[bit_index])
     );
   end
+
+  // WRITES IN FLIGHT
+  // A write launched on the pins in the cycle before a reset, or the one
+  // before that, has its data cycle during the reset. These two registers
+  // follow each launched write to its data cycle without a reset of their
+  // own, so the bus is driven there with the write's data, which the
+  // controller's data stages carry on without a reset. A reset is sampled
+  // high on at least two edges, so only these writes are still in flight.
+  logic write_launched = 1'b0;
+  logic write_in_flight = 1'b0;
+
+  always_ff @(posedge clk) begin
+    write_launched  <= !reset && !cen_n && !ce_n && !we_n;
+    write_in_flight <= write_launched;
+  end
+
+  logic release_bus;
+
+  assign release_bus = reset ? !write_in_flight : !write_drive;
 
   // DATA
 
@@ -100,7 +123,7 @@ module sram_io (
       .SCLK (clk),
       .SP   (1'b1),
       .PD   (1'b0),
-      .D    (reset || !write_drive),
+      .D    (release_bus),
       .Q    (tristate)
     );
 

@@ -700,10 +700,12 @@ module tb_top;
       "reg":    force dut.reg_reset = 1'b1;
       default:  $fatal(1, "unknown domain %s", domain);
     endcase
-    // The SRAM pins change at rising edges of sram_clk, so the access launched
-    // at the last one before the reset still reaches the SRAM half a cycle later
+    // The SRAM pins change at rising edges of sram_clk, and the models count an
+    // access at its data cycle, two SRAM edges after its address. An access
+    // launched at the last edge before the reset is counted two and a half
+    // cycles later, so the count is taken after three edges.
     if (domain == "sram")
-      @(posedge dut.sram_clk);
+      repeat (3) @(posedge dut.sram_clk);
     sram_accesses = sram0.reads + sram0.writes + sram1.reads + sram1.writes;
     #(hold_us * 1us - 1us);
     if (held) begin

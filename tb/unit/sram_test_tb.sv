@@ -893,6 +893,10 @@ module sram_pins_cycle (
   logic [35:0] drive_value = '0;
   logic        tristate    = 1'b1;
   logic [35:0] settled     = '0;
+  // As in the pin cells: a write launched just before a reset keeps its
+  // data cycle, with the bus driven, during the reset.
+  logic        write_launched  = 1'b0;
+  logic        write_in_flight = 1'b0;
 
   initial begin
     pad_address = '0;
@@ -907,9 +911,11 @@ module sram_pins_cycle (
   always_ff @(posedge clk) begin
     pad_address <= address;
     pad_adv_ld  <= adv_ld;
-    {pad_bw_n, pad_oe_n, pad_we_n, pad_ce_n, pad_cen_n} <= reset ? 8'hFF : {bw_n, oe_n, we_n, ce_n, cen_n};
+    {pad_bw_n, pad_oe_n, pad_we_n, pad_ce_n, pad_cen_n} <= reset ? 8'hFE : {bw_n, oe_n, we_n, ce_n, cen_n};
     drive_value <= write_data;
-    tristate    <= reset || !write_drive;
+    tristate    <= reset ? !write_in_flight : !write_drive;
+    write_launched  <= !reset && !cen_n && !ce_n && !we_n;
+    write_in_flight <= write_launched;
   end
 
   // The model drives a read from its edge after R2, which R3 already sees.
