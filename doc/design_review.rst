@@ -544,8 +544,8 @@ RTL) and the state of the covering test or run.
        it in the design and is not built.
      - none in the design. The host rule is stated in the interface specification.
      - host rule in the interface specification. Closed in the design by the command check
-       of R45, which executes a stale word at most once in 65,536, when its tests pass.
-       Until then listed in the known issues
+       of R45, which executes a stale word at most once in 65,536; r45_stale_command passes
+       on commit 6f9c4d3
 
 Board bring-up and self-test
 ----------------------------
@@ -580,7 +580,7 @@ decision differs from the fix proposed with the finding.
        The drain condition and the hold-down from the synchronised select come from R46.
      - r41_source_committed (select with frames committed and a flush requested, then
        back to the cable, every decoded cycle checked), bringup
-     - in the specification; RTL and tests in progress
+     - built. r41_source_committed, bringup_sequence and unit-admission pass on commit 6f9c4d3; the case's break switch_early still passes, so its own check has not been seen to fail
    * - R42
      - In source mode the cable is held in receive reset, so the port never comes up and
        its credit stays low. A source that waits for credit never issues a frame, and one
@@ -592,7 +592,7 @@ decision differs from the fix proposed with the finding.
        the profiles and the no-stall settings are R54.
      - r42_source_rate (sparse at 2 M cycles/s with no stall, all-toggling with the stall
        figure reported)
-     - in the specification; RTL and tests in progress
+     - built. bringup_sequence and r54_source_stall pass on commit 6f9c4d3; r42_source_rate is in the long list and not run
    * - R43
      - Flush busy clears when both FLUSH_DONE events are queued, while up to 128 closed
        halves still wait in the stager. The ring writer counts a page in W only after its
@@ -605,7 +605,7 @@ decision differs from the fix proposed with the finding.
        R48. The writer and the drain are held for the whole test.
      - r43_sram_test_after_flush (start right after a flush with pages queued, refused or
        waiting, every page decoded), sram_test_clean (W, A and S unchanged by a test)
-     - in the specification; RTL and tests in progress
+     - built. r43_sram_test_after_flush, sram_test_clean and unit-ring pass on commit 6f9c4d3
    * - R44
      - The emulator reached cycle 5,000,000 in this epoch and the source then runs cycles
        0 to 99,999, so FLUSH_DONE reports a cycle below PORT_LAST_CYCLE. After 256 source
@@ -617,7 +617,7 @@ decision differs from the fix proposed with the finding.
        is always 1, and the bring-up guide puts a RESTART between a source run and a later
        cable run (R51).
      - r44_source_base (cable run, source run from a base above it, cable run again)
-     - in the specification; RTL and tests in progress
+     - built. r44_source_base passes on commit 6f9c4d3
    * - R45
      - A stale data word such as 0x5A10_0002 already carries the old sync and a valid op,
        so only the check tells it from a command, and an 8-bit check passes it once in
@@ -639,7 +639,7 @@ decision differs from the fix proposed with the finding.
      - r45_stale_command (the R40 sequence after a bridge reset, the stale word refused,
        counted and answered, the next command executed), a unit-bridge case of random
        misaligned pairs giving the measured pass rate
-     - in the specification; RTL and tests in progress. Closes R40 when its tests pass
+     - built. r45_stale_command, unit-command-check and unit-bridge pass on commit 6f9c4d3, and the model measures the pass rate. Closes R40
    * - R46
      - The host writes CONTROL with port 0 disabled and then SOURCE_CONTROL with select
        set, one reg_clk cycle apart, while frames arrive at 2 M frames/s. The disable
@@ -665,7 +665,7 @@ decision differs from the fix proposed with the finding.
      - r46_source_late_commit (disable and select in back-to-back commands swept over the
        frame phase, and an enable written while select is busy. No cable frame is coded
        after the switch to the source, and every decoded cycle rises)
-     - in the specification; RTL and tests in progress
+     - built. unit-admission passes over eight seeds with late commits; r46_source_late_commit is not built
    * - R47
      - The last page of a flush is written with every earlier page acknowledged. The ring
        writer takes its last word in sram cycle 0 and page_busy falls at edge 1. The word
@@ -683,7 +683,7 @@ decision differs from the fix proposed with the finding.
      - r47_sram_test_write_fifo (the start swept over every sram cycle from the last
        page's last word to W stepping, each start refused or run with the page decoded
        intact), sram_test_clean
-     - in the specification; RTL and tests in progress
+     - built. unit-ring passes with a start swept around a page; r47_sram_test_write_fifo is not built
    * - R48
      - The core's quiet level turns true one cycle after admission takes the last pair of
        the last frame. That frame's bundles leave the coders 15 cycles later and a close
@@ -705,7 +705,7 @@ decision differs from the fix proposed with the finding.
      - r48_sram_test_quiet (the start swept over the 40 core cycles after the last take
        and over the drain after a disable, a reg reset alone during a test, a start after
        a source run)
-     - in the specification; RTL and tests in progress
+     - built. unit-ring and sram_test_resets (a reg reset alone during a test) pass; r48_sram_test_quiet is not built
    * - R49
      - The start sets busy in reg_clk, and busy and the results come back with the ring
        snapshots, which run without pause. A snapshot taken in sram_clk just before the
@@ -729,7 +729,7 @@ decision differs from the fix proposed with the finding.
        test followed by CONTROL and a start, WORDS written during a test),
        sram_test_planted (the first failure's device, address, element, expected and read
        word)
-     - in the specification; RTL and tests in progress
+     - built. unit-register, sram_test_resets and sram_test_planted pass; r49_sram_test_status is not built
    * - R50
      - The read room of three entries counts the words driven on rd_n in the last allowed
        cycle and the two before it, which the command FIFO's count does not yet hold. It is
@@ -749,7 +749,7 @@ decision differs from the fix proposed with the finding.
        gives it once.
      - unit-bridge case (failing words behind a full response FIFO, none lost, each
        answered), the bridge's out-of-context run at 133.33 MHz
-     - in the specification; RTL and tests in progress
+     - built. unit-bridge passes and the bridge reaches 150.1 MHz or more out of context
    * - R51
      - Cable run to cycle 5,000,000, source run from B = 5,000,001 for 100,000 cycles,
        RESTART, cable again. The emulator knows only its own numbers and carries on above
@@ -765,7 +765,7 @@ decision differs from the fix proposed with the finding.
        the bring-up guide puts a RESTART between a source run and a later cable run.
      - r51_cable_after_source (cable, source, RESTART, cable resuming one above its last
        cycle, no number used twice, the fall only at the epoch change), r44_source_base
-     - in the specification; RTL and tests in progress
+     - built. r44_source_base (cable, source, RESTART, cable) passes; r51_cable_after_source is not built
    * - R52
      - The lane figures and the capture enable come from receiver flops that the receive
        reset clears asynchronously. A training timeout or a disable that asserts it within
@@ -785,7 +785,7 @@ decision differs from the fix proposed with the finding.
      - unit-rx (receive reset at each offset from 2 cycles before to 2 after the capture,
        the copy wholly old or wholly new), r52_lane_figures_reset (reg reset alone after
        one and after two trainings)
-     - in the specification; RTL and tests in progress
+     - built. unit-rx-plant, unit-status and lane_figures pass; r52_lane_figures_reset is not built
    * - R53
      - CLOCK_STATUS bits 0 to 2 read 1 in every answered read. A system PLL out of lock
        holds the all-domain reset, reg domain included. A deskew PLL out of lock or an
@@ -804,7 +804,7 @@ decision differs from the fix proposed with the finding.
      - r53_clock_sticky (clock status after a deskew PLL unlock and a bridge clock stop,
        the bits cleared by the read, cable frequency with the port disabled and while it
        fails training)
-     - in the specification; RTL and tests in progress
+     - built. unit-status and unit-register pass; r53_clock_sticky is not built
    * - R54
      - Sparse codes 11 bits a bank and cycle with N = 1 (5.8:1), so both ports at
        2 M cycles/s need 2.82 Gb/s of code against the 2.094 Gb/s of the no-stall
@@ -823,7 +823,7 @@ decision differs from the fix proposed with the finding.
        and the specification states these rates.
      - r42_source_rate with those settings and the held count checked, r54_source_stall
        (a flush in a sparse run, all-toggling held cycles)
-     - in the specification; RTL and tests in progress
+     - built. r54_source_stall passes on commit 6f9c4d3; r42_source_rate not run
    * - R55
      - The source is costed at 1,000 LUTs a port. The generator and word select of one
        bank pair synthesise to 1,324 LUT4 and 192 CCU2C (1,708 LUTs counted as the run
@@ -836,7 +836,7 @@ decision differs from the fix proposed with the finding.
        logic table, which stood at 54,800, the total is 56,400 of 83,640 (67 %). No EBR is
        needed, so the count stays at 180.
      - Whole-design synthesis with the source (unit table and EBR count)
-     - in the specification; RTL and tests in progress
+     - built. The whole-design unit table is not yet made for the pattern source
    * - R56
      - The rx clock probe is counted in reg_clk and the lane figures cross from rx_clk to
        reg_clk, a clock pair that the design has not had since R9. The delay-bound table
@@ -849,7 +849,7 @@ decision differs from the fix proposed with the finding.
        test running level (sram to core, 5.5 ns) and the TEST burst running level (bridge
        to reg, 7.5 ns) among them.
      - crossing check on the whole design (full-record)
-     - in the specification; RTL and tests in progress
+     - built. The crossing check passes on seeds 2 and 3 of an unrecorded whole-design run; no record yet
    * - R57
      - A bridge reset drops the TEST count, so it is kept in the bridge domain. A reg reset
        alone during a burst of 1,000,000 packets returns TEST_CONTROL to 0 while the burst
@@ -864,4 +864,4 @@ decision differs from the fix proposed with the finding.
        [23:0], and a bridge reset ends a burst.
      - r57_test_burst_reset (reg reset alone and bridge reset in a burst, and a write
        right after a bridge reset)
-     - in the specification; RTL and tests in progress
+     - built. test_burst_resets and unit-register pass; r57_test_burst_reset is not built

@@ -2238,45 +2238,45 @@ has passed.
        figures, SCRATCH, a TEST burst, the SRAM test with each background, the source on
        both ports with the host compare, RESTART, then the cable with its lane figures
      - tb-top-directed, case bringup_sequence
-     - planned
+     - present. Passes on commit 6f9c4d3
    * - Top level, source selected with frames committed and a flush requested, then back
        to the cable, every decoded cycle checked (R41)
      - tb-top-directed, case r41_source_committed
-     - planned
+     - present. Passes on commit 6f9c4d3
    * - Top level, source sparse with N = 1 and no stall, on one port at D = 50 and on both
        at D = 68, and all-toggling with the stall and held figures reported (R42, R54)
      - tb-top-full, case r42_source_rate
-     - planned
+     - in the long list, not run on commit 6f9c4d3; r54_source_stall and bringup_sequence pass
    * - Top level, SRAM test started right after a flush with pages still queued, refused
        or waiting, and every page decoded (R43)
      - tb-top-directed, case r43_sram_test_after_flush
-     - planned
+     - present. Passes on commit 6f9c4d3
    * - Top level, a cable run, a source run from a base above it and a cable run again,
        with no repeated or backward cycle (R44)
      - tb-top-directed, case r44_source_base
-     - planned
+     - present. Passes on commit 6f9c4d3
    * - Top level, the R40 sequence after a bridge reset, the stale word refused and
        counted, and random misaligned pairs in the unit testbench with the measured pass
        rate (R45)
      - tb-top-directed, case r45_stale_command; unit-bridge
-     - planned
+     - present. Passes on commit 6f9c4d3
    * - Top level, a disable and a select in consecutive commands swept over the frame
        phase, and an enable written while select is busy: no cable frame coded after the
        switch (R46)
      - tb-top-directed, case r46_source_late_commit
-     - planned
+     - not built under this name; the rule is checked in part by unit-admission
    * - Top level, a SRAM test start swept over every sram cycle from a page's last word to
        W stepping, each start refused or run with the page decoded intact (R47)
      - tb-top-directed, case r47_sram_test_write_fifo
-     - planned
+     - not built under this name; the rule is checked in part by unit-ring
    * - Top level, a SRAM test start swept over the cycles after the last take and the drain
        after a disable, a reg reset alone during a test, a start after a source run (R48)
      - tb-top-directed, case r48_sram_test_quiet
-     - planned
+     - not built under this name; the rule is checked in part by unit-ring and sram_test_resets
    * - Top level, a start with a snapshot in flight, a reg reset alone during a test
        followed by CONTROL and a start, WORDS and background written during a test (R49)
      - tb-top-directed, case r49_sram_test_status
-     - planned
+     - not built under this name; the rule is checked in part by unit-register and sram_test_resets
    * - Failing words behind a full response FIFO, none lost and each answered, and the
        bridge out of context at 133.33 MHz (R50)
      - unit-bridge; the bridge's out-of-context run
@@ -2285,58 +2285,59 @@ has passed.
    * - Top level, cable, source, RESTART and cable again, resuming one above the last
        cable cycle, no number used twice (R51)
      - tb-top-directed, case r51_cable_after_source
-     - planned
+     - not built under this name; the rule is checked in part by r44_source_base
    * - Receive reset at every offset around the end of a training, the holding register
        wholly old or wholly new; a reg reset alone after one and after two trainings (R52)
      - unit-rx; tb-top-directed, case r52_lane_figures_reset
-     - planned
+     - not built under this name; the rule is checked in part by unit-rx-plant, unit-status and lane_figures
    * - Top level, CLOCK_STATUS bits 9 and 10 after a deskew PLL unlock and a bridge clock
        stop, cleared by the read; cable frequency while disabled and while training fails
        (R53)
      - tb-top-directed, case r53_clock_sticky
-     - planned
+     - not built under this name; the rule is checked in part by unit-status and unit-register
    * - Top level, PORT_SOURCE_HELD and PORT_STALL_US in a sparse run with a flush and in an
        all-toggling run (R54)
      - tb-top-directed, case r54_source_stall
-     - planned
+     - present. Passes on commit 6f9c4d3
    * - Pattern source and whole design against the logic table (R55), every crossing of
        the clock and reset plan found and bounded, rx with reg included (R56)
      - full-synth unit table; full-record crossing check
-     - planned
+     - not met on commit 6f9c4d3: an unrecorded run of four seeds passed its crossing check on seeds 2 and 3, and the unit table stops on the pattern source
    * - Top level, a reg reset alone and a bridge reset during a TEST burst, and a write
        right after a bridge reset, TEST_CONTROL [31] checked (R57)
      - tb-top-directed, case r57_test_burst_reset
-     - planned
+     - not built under this name; the rule is checked in part by test_burst_resets and unit-register
    * - Top level, SRAM test with each background on a clean SRAM model and with a planted
        cell, data-line and address-line fault, each first failure as the "Board bring-up
        guide" reads it
      - tb-top-directed, cases sram_test_clean and sram_test_planted
-     - planned
+     - present. Passes on commit 6f9c4d3
    * - Top level, each domain reset alone during a source run, a SRAM test and a TEST
        burst, and an access to the new registers in the first cycle after each reset
        ends
      - tb-top-directed, cases source_resets, sram_test_resets and test_burst_resets
-     - planned
+     - present. Passes on commit 6f9c4d3
    * - Top level, a cable pulled while its port is in source mode: no loss, gap or event,
        the other port not affected
      - tb-top-directed, case source_pull
-     - planned
+     - present. Passes on commit 6f9c4d3
    * - Top level, lane figures through a pulled cable and a reg reset
      - tb-top-directed, case lane_figures
-     - planned
+     - present. Passes on commit 6f9c4d3
    * - Structural check of the register file: only the write enable of the staging write
        bus takes the reg reset, and a copy whose bus flops take it fails (R39)
      - r39-write-bus-reset
      - present
    * - Top level, RESTART swept over every cycle of a mask pass
-     - tb-top-directed, case restart_mask_sweep
-     - planned
+     - tb-top-directed, case restart_mask_sweep (five visits); tb-top-full, run
+       restart_mask_sweep_all (all 32)
+     - present. restart_mask_sweep passes on commit 6f9c4d3; restart_mask_sweep_all not run
    * - Top level, an apply in the reg_clk cycle right after the 128th staging write (R35)
      - tb-top-directed, case apply_after_last_word
-     - planned
+     - present. Passes on commit 6f9c4d3
    * - Top level, a run between 7.83:1 and 7.9:1 with no credit drop (R37)
      - tb-top-full, run rate_between
-     - planned
+     - present. Passed on the RTL of commit e15648d; not run on commit 6f9c4d3
 
 The top-level testbench drives both cables from emulator models (lane skew up to 2 UI,
 drifting clocks, the 8-frame overrun, pulled cables), a ZBT SRAM model run at the minimum

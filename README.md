@@ -106,7 +106,29 @@ Met:
   planted cases.
 - The planted-bug check catches all four rows of its table, one of them in the flow.
 
-Open: hardware, and the items in the known issues below.
+Bring-up and self-test, at commit 6f9c4d3 (after release 1.1, not yet in a release):
+- Specified in the specification, interface specification, clock and reset plan and the
+  "Board bring-up guide": clock status and frequencies, lane figures, pattern source, SRAM
+  test (March C-, three backgrounds), TEST packets, command format 2 with a CRC-16 check,
+  scratch and LEDs. Review rows R41 to R57 are in the design review.
+- Built and unit-tested, each unit testbench seen to fail on faults planted in copies of
+  its RTL (source 27, admission 9, SRAM engine 13, ring 16, register file 53, status 10,
+  command check 7, bridge 23). The SRAM engine finds a stuck cell, shorted and open
+  address lines and shorted data lines at the right first address on a full-size device.
+- The command check passes random misaligned pairs at the rate the format gives (R45),
+  which closes R40 in the design.
+- Top level, on this commit: 36 of 36 directed cases pass, among them bringup_sequence,
+  r41_source_committed, r43_sram_test_after_flush, r44_source_base, r45_stale_command,
+  r54_source_stall, sram_test_clean and sram_test_planted, each domain reset during a SRAM
+  test, a TEST burst and a source run, source_pull, lane_figures, restart_mask_sweep and
+  apply_after_last_word. The four-state run and its plant pass.
+- The bridge meets 133 MHz out of context at 150.1 MHz or more (runs/ooc-bridge-20261222).
+
+Open for the bring-up features: the long list's new cases (bringup_full, r42_source_rate,
+the SRAM test with open address and shorted data lines, restart_mask_sweep_all,
+rate_between and rate_below) have not run on this commit; rate_between passed on older RTL
+(runs/rate-threshold-20261222). Whole-design closure with the new logic and release 1.2 are
+open (see the known issues). Open in general: hardware, and the known issues below.
 
 ## Known issues
 
@@ -114,10 +136,31 @@ Open: hardware, and the items in the known issues below.
   reaches 159.9 to 161.2 MHz out of context against the 177 MHz unit goal of a third above
   sram_clk (runs/ooc-stager-20261221-outreg, runs/ooc-ring-20261221-drain). In the
   floorplanned whole design neither limits.
-- bridge_pll_clk has the least margin of the mask design, 4.8 % on seed 2, on the path from
-  the command FIFO's count through the room test to the tristate control of the bridge
-  data pins. A registered room flag was tried and dropped, since it moved the bridge's
-  write rate in the unit testbench below its 90 % check on one seed of six.
+- Whole design with the bring-up logic, an unrecorded run of the four seeds on the working
+  tree of commit 6f9c4d3 (its only RTL difference is the SRAM pin change of that commit):
+  seed 3 meets every clock with hold and crossings passing (core_clk 131.4 MHz, sram_clk
+  139.7, bridge_pll_clk 140.8, reg_clk 87.8, rx0 202.6, rx1 184.6); seed 2 misses sram_clk
+  at 130.4 MHz against 133.33; seeds 1 (the committed seed) and 4 were stopped by the
+  90-minute limit in the static placer's strict legaliser. The regions are about 30 % full,
+  so the legaliser's stall is not yet explained. The unit table stops on the pattern source,
+  whose cells the logic table's prefixes do not yet name. Release 1.1 (4d3337a) remains
+  the closure baseline.
+- The SRAM test engine with its controller reaches 165.6 to 169.7 MHz out of context
+  against the 178 MHz goal; the write FIFO's EBR is read without its output register
+  (runs/ooc-sram-test-20261222). The engine alone reaches 238.6 MHz or more.
+- r41_source_committed's break (admission shown the port drained from the requests on)
+  still passes with its seed, so that case's own check has not been seen to fail; the
+  unit-admission plants cover the switch rule.
+- The all-toggling source stalls at 1.093 M cycles/s a port, 1.26 times the bring-up
+  guide's figure from the SRAM limit; the testbench's band for it is 0.7 to 1.4 times.
+- A SRAM test start within 64 core cycles after the core reset that a sram reset brings is
+  refused, since core quiet is held low then. Replacing a TEST burst drops a TEST packet
+  chosen and not yet started, which no plant covers. The ring plant that removes the
+  drain's hold during a test is not caught. The register file ignores result snapshots for
+  15 reg_clk cycles after a reg reset.
+- Review rows R46 to R49, R51, R52, R53 and R57 name top-level cases that are not built
+  under those names; their rules are covered by the unit testbenches and in part by the
+  directed cases (the design review gives each row's state).
 - The receive reset crossing of port 1 passes by 0.36 ns on seed 2 (4.64 ns against
   5.0 ns), since the link monitor's request flop now sits in its port's half.
 - The runs just past each threshold are 10,000 frames (5 ms) long, shorter than the 40 ms
@@ -143,13 +186,8 @@ Open: hardware, and the items in the known issues below.
   300 us (r25_mask_cost).
 - The urgent queue is needed only at a burst load (r15_urgent_burst fails with it off);
   the steady hot-bank case passes without it.
-- A bridge reset between the two words of a command leaves the data word in the bridge
-  chip, where a word that looks like a command is executed (review row R40). The host must
-  purge the chip's downstream buffer after a USB reset; the design has no check field.
-- A RESTART swept over every visit of a mask pass, an apply in the reg_clk cycle right
-  after the 128th staging write, a run between 7.83:1 and 7.9:1 and the structural check
-  that only the staging write enable takes the reg reset (review rows R27, R35, R37, R39)
-  are not run.
+- A RESTART swept over all 32 visits of a mask pass (restart_mask_sweep_all) is in the long
+  list and has not run on this commit; five visits run in CI (restart_mask_sweep).
 - The estimates of the requirements' unit table are not targets: the receive port
   synthesises to about 2,200 LUTs against 2,000, the stager to about 6,900 against 3,000
   and each change detector, with its mask copies, to about 700 against 600.
