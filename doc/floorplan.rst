@@ -24,8 +24,8 @@ row and 112 in all, the right half 24 per row and 96, as design review row R11 f
 
 A port needs 88 block RAMs. R11 counts 78 (64 page RAMs, 4 skid buffer, 4 prior-cycle store,
 6 coder state) and leaves out the 10 header RAMs of the port's two lanes (words 0 to 2,
-4 and 5 of each page), which the stager added later (R24, R30). The four ring RAMs (two
-ZBT write FIFOs, two for the drain FIFO) are not constrained. The mask copies are
+4 and 5 of each page), which the stager added later (R24, R30). The six ring RAMs (two for
+each ZBT write FIFO, two for the drain FIFO) are not constrained. The mask copies are
 distributed RAM and go to their port's half with the rest of its detectors.
 
 ==========  =====  ====  ====  =====  ====  =======  =====  ==========
@@ -36,7 +36,7 @@ right, 1    64     10    4     4      6     88       96     8
 ==========  =====  ====  ====  =====  ====  =======  =====  ==========
 
 Port 1 takes the right half because its cable is in bank 3 on the right side. Its 8 spare
-sites hold at most the four ring RAMs, so the right half must not take a third coder lane
+sites hold at most the four ring RAMs kept at the centre of row 22, so the right half must not take a third coder lane
 or more FIFOs without moving a ring RAM to the left.
 
 Page RAM groups
@@ -49,8 +49,8 @@ share, and fixes each group to 8 adjacent sites in one row of its port's half:
 
 - Rows fill from the top (row 22, nearest the flush reader and the SRAM corners), then rows
   70 and 82, from the centre of the die outward.
-- The four centre sites of row 22 in each half are kept for the ring's two ZBT write FIFOs
-  and two drain FIFO RAMs, which the placer puts there beside the ring and the bridge.
+- The four centre sites of row 22 in each half are kept for the ring's four ZBT write FIFO
+  RAMs and two drain FIFO RAMs, which the placer puts there beside the ring and the bridge.
 - Row 46, beside the cable clock pins (rows 47 to 77), is kept for the skid buffers, the
   coder state and prior-cycle stores and the header RAMs, and would take pages only if the
   other rows were full.

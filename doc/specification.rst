@@ -1461,7 +1461,7 @@ written, and the level is W - A (at most 8,192).
 - A bridge reset empties the drain FIFO from both sides and sets S = A, so the drain
   restarts at the oldest unacknowledged page.
 
-Each ZBT controller has a write FIFO (512 x 36, one EBR) and arbitrates between it and the
+Each ZBT controller has a write FIFO (512 x 34 in two EBRs, read through their output registers) and arbitrates between it and the
 drain reads in runs of up to 8 accesses in one direction, with one idle data cycle at
 each change of direction. Pipelined ZBT timing and the I/O cells are described in the
 interface specification. The drain stream to the bridge side carries
@@ -1758,14 +1758,14 @@ Block RAM
      - 12
      - 32 x 79 bits, three 36-bit-wide EBRs per lane, 4 lanes
    * - ZBT write FIFOs
-     - 2
-     - 512 x 36, one per controller
+     - 4
+     - 512 x 34, two 32-bit-wide EBRs per controller, read through the output register
    * - Drain FIFO
      - 2
      - 1,024 x 36 (word and tag), sram to bridge
    * - Total
-     - 180
-     - of 208, 87 %
+     - 182
+     - of 208, 88 %
 
 The stager's event and free-half FIFOs, the bridge's event, command and response FIFOs and
 the skid slot tags and the mask copies are in distributed RAM, and the stager write slots

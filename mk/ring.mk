@@ -1,12 +1,12 @@
 # PAGE RING AND ZBT CONTROLLERS
 RING_BUILD := $(BUILD)/ring
 RING_RTL := rtl/clocking/bit_sync.sv rtl/clocking/reset_sync.sv rtl/lib/sync_2ff.sv rtl/lib/handshake_sync.sv \
-            rtl/sram/ring_fifo.sv rtl/sram/ring_lut_fifo.sv rtl/sram/ring_drain_fifo.sv \
+            rtl/core/stager_ram.sv rtl/sram/ring_fifo.sv rtl/sram/ring_lut_fifo.sv rtl/sram/ring_drain_fifo.sv \
             rtl/sram/ring_ack_crossing.sv rtl/sram/ring_status_crossing.sv \
             rtl/sram/ring_writer.sv rtl/sram/ring_drain_reader.sv \
             rtl/sram/sram_test.sv rtl/sram/sram_test_crossing.sv \
             rtl/sram/zbt_controller.sv rtl/sram/page_ring.sv
-RING_TB := tb/unit/ring_io_cells.sv tb/models/zbt_sram.sv rtl/io/sram_io.sv tb/unit/ring_tb.sv
+RING_TB := tb/unit/ring_io_cells.sv tb/models/zbt_sram.sv tb/models/ecp5/block_ram.sv rtl/io/sram_io.sv tb/unit/ring_tb.sv
 RING_SEED ?= 1
 
 .PHONY: lint-ring unit-ring unit-ring-fifo unit-ring-plant ooc-ring ooc-sram-test
@@ -17,7 +17,7 @@ FULL_TARGETS += unit-ring-plant ooc-ring ooc-sram-test
 # slang as well, because synthesis reads the RTL through it and it is the
 # stricter on declaration order
 lint-ring:
-	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module page_ring $(RING_RTL)
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-PINCONNECTEMPTY --top-module page_ring $(RING_RTL) tb/models/ecp5/block_ram.sv
 	TMPDIR=/tmp yosys -q -p "read_slang $(RING_RTL) --top page_ring"
 
 RING_VERILATOR := verilator --binary --timing --assert -Wno-DECLFILENAME -Wno-ZERODLY -O2 --timescale 1ps/1ps \
@@ -61,10 +61,12 @@ unit-ring-plant: $(RING_PLANTS) $(RING_TB) $(RING_RTL)
 	done < $(RING_PLANTS); exit $$status
 
 # The write FIFO behind a registered writer, filled and drained
-$(RING_BUILD)/fifo/ring_fifo_tb: tb/unit/ring_fifo_tb.sv rtl/sram/ring_fifo.sv
+RING_FIFO_RTL := rtl/core/stager_ram.sv rtl/sram/ring_fifo.sv tb/models/ecp5/block_ram.sv
+
+$(RING_BUILD)/fifo/ring_fifo_tb: tb/unit/ring_fifo_tb.sv $(RING_FIFO_RTL)
 	@mkdir -p $(@D)
 	verilator --binary --timing --assert -Wno-fatal -O2 --timescale 1ns/1ps \
-	  --top-module ring_fifo_tb -Mdir $(@D) -o ring_fifo_tb rtl/sram/ring_fifo.sv tb/unit/ring_fifo_tb.sv
+	  --top-module ring_fifo_tb -Mdir $(@D) -o ring_fifo_tb $(RING_FIFO_RTL) tb/unit/ring_fifo_tb.sv
 
 unit-ring-fifo: $(RING_BUILD)/fifo/ring_fifo_tb
 	timeout 60 $< +verilator+seed+$(RING_SEED)
@@ -75,7 +77,7 @@ ooc-ring: $(OOC_FLOW) $(RING_RTL)
 
 # One test engine with its controller between stand-in pad flops, and the
 # engine alone, at a third above the 133.33 MHz sram_clk
-SRAM_TEST_UNIT := rtl/sram/ring_fifo.sv rtl/sram/ring_lut_fifo.sv rtl/sram/zbt_controller.sv \
+SRAM_TEST_UNIT := rtl/core/stager_ram.sv rtl/sram/ring_fifo.sv rtl/sram/ring_lut_fifo.sv rtl/sram/zbt_controller.sv \
                   rtl/sram/sram_test.sv tests/cases/ring/sram_test_unit.sv
 
 ooc-sram-test: $(OOC_FLOW) $(SRAM_TEST_UNIT)

@@ -1,7 +1,8 @@
 # SRAM TEST ENGINE UNIT TESTBENCH
 SRAM_TEST_BUILD := $(BUILD)/sram-test
 SRAM_TEST_ENGINE := rtl/sram/sram_test.sv
-SRAM_TEST_RTL := rtl/sram/zbt_controller.sv rtl/sram/ring_fifo.sv rtl/sram/ring_lut_fifo.sv rtl/io/sram_io.sv
+SRAM_TEST_RTL := rtl/sram/zbt_controller.sv rtl/core/stager_ram.sv rtl/sram/ring_fifo.sv rtl/sram/ring_lut_fifo.sv \
+                 rtl/io/sram_io.sv tb/models/ecp5/block_ram.sv
 SRAM_TEST_PIN_MODELS := tb/models/ecp5/ecp5_board.sv tb/models/ecp5/io_registers.sv tb/models/ecp5/input_gearing.sv
 SRAM_TEST_CASES := tests/cases/sram_test
 SRAM_TEST_SEED ?= 1

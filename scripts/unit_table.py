@@ -26,6 +26,16 @@ UNITS = [
         ["gen_uploader.uploader.page_ring.controller1", "sram1_io"]], ["gen_uploader.uploader.page_ring"]),
     ("Upload engine, bridge, registers", [["gen_uploader.uploader.upload_unit", "bridge_io"]], []),
     ("Credit flow, link monitor, counters", [["gen_uploader.uploader.link_control"]], []),
+    ("Pattern source", [
+        [f"gen_uploader.uploader.gen_coder[{port}].coder_port.source"] for port in (0, 1)], []),
+    ("SRAM test engine", [
+        [f"gen_uploader.uploader.page_ring.gen_engine[{device}].engine"] for device in (0, 1)],
+     ["gen_uploader.uploader.page_ring.test_crossing"]),
+    ("Clock status, lane figures, training counts", [[
+        "gen_uploader.uploader.clock_status", "gen_uploader.uploader.status_sync",
+        "gen_uploader.uploader.lane_figure_copy",
+        "gen_uploader.uploader.gen_rx[0].rx_port.receiver.lane_figure",
+        "gen_uploader.uploader.gen_rx[1].rx_port.receiver.lane_figure"]], []),
 ]
 
 # Rows of the specification's block RAM table, by the unit that holds them
@@ -128,15 +138,17 @@ def count_units(path):
     cells = tops[0].get("cells", {})
     if not cells:
         raise TableError(f"{path}: the top module has no cells")
-    # Instance prefixes first, so that a shared prefix takes only what is left
+    # The longest prefix wins, so that a unit inside another (the lane figures inside a
+    # receiver, an engine inside the ring) and the instances inside a shared part take
+    # their own cells
     prefixes = []
-    for name, instances, _ in UNITS:
+    for name, instances, shared in UNITS:
         for index, instance in enumerate(instances):
             for prefix in instance:
                 prefixes.append((prefix + ".", name, index))
-    for name, instances, shared in UNITS:
         for prefix in shared:
             prefixes.append((prefix + ".", name, "shared"))
+    prefixes.sort(key=lambda item: -len(item[0]))
     counts = {}
     total = Counter()
     for cell_name, cell in cells.items():

@@ -35,12 +35,14 @@ pre_place_options=()
 # A run past PNR_TIMEOUT seconds is stopped and fails with status 124: the static placer's
 # strict legaliser has been seen to run on for over an hour on one seed.
 pnr_timeout=${PNR_TIMEOUT:-5400}
+router=${PNR_ROUTER:-router1}
 TIMEFORMAT='%R %U %S'
 { time OMP_NUM_THREADS=1 timeout "$pnr_timeout" nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
     --json "$out/wicket_tu.json" \
     --lpf "$lpf" \
     --seed "$seed" \
     --placer static --threads 1 \
+    --router "$router" \
     "${pre_place_options[@]}" \
     --write "$out/wicket_tu_routed.json" \
     --textcfg "$out/wicket_tu.config" \
@@ -56,4 +58,5 @@ TIMEFORMAT='%R %U %S'
     echo "pre-place ${pre_place:-none}"
     echo "time $(cat "$out/time.txt")"
     echo "timeout $pnr_timeout"
+    echo "router $router"
 } >"$out/run.txt"

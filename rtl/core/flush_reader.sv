@@ -367,10 +367,19 @@ module flush_reader (
   logic        output_push;
   logic        output_pop;
   logic [40:0] output_head;
+  logic        output_any;        // output_level != 0, as a flop
+  logic [3:0]  read_next;
+  logic [4:0]  level_up;
+  logic [4:0]  level_down;
 
+  // The ring writer's ready arrives late, so the pop only enables and selects
+  // values formed from flops, and reaches no adder.
   assign output_push = pipe_valid[READ_LATENCY-1];
-  assign output_pop  = output_level != '0 && (!page_valid || page_ready);
+  assign output_pop  = output_any && (!page_valid || page_ready);
   assign output_head = output_storage[output_read];
+  assign read_next   = output_read + 4'd1;
+  assign level_up    = output_level + 5'd1;
+  assign level_down  = output_level - 5'd1;
 
   always_ff @(posedge sram_clk)
     if (output_push)
@@ -382,11 +391,17 @@ module flush_reader (
       output_write <= '0;
       output_read  <= '0;
       output_level <= '0;
+      output_any   <= 1'b0;
       page_valid   <= 1'b0;
     end else begin
       output_write <= output_write + 4'(output_push);
-      output_read  <= output_read + 4'(output_pop);
-      output_level <= output_level + 5'(output_push) - 5'(output_pop);
+      if (output_pop)
+        output_read <= read_next;
+      if (output_push && !output_pop)
+        output_level <= level_up;
+      else if (!output_push && output_pop)
+        output_level <= level_down;
+      output_any <= output_push || output_level > 5'd1 || (output_level == 5'd1 && !output_pop);
       if (output_pop) page_valid <= 1'b1;
       else if (page_ready) page_valid <= 1'b0;
     end
@@ -437,6 +452,8 @@ module flush_reader (
       if (output_push)
         assert (output_level != 5'(OUTPUT_DEPTH) || output_pop)
           else $error("flush_reader: output queue overflow");
+      assert (output_any == (output_level != '0))
+        else $error("flush_reader: output_any differs from the level");
     end
 `endif
 

@@ -16,20 +16,18 @@ module ring_fifo #(
 
   localparam int DEPTH = 1 << ADDRESS_BITS;
 
-  logic [WIDTH-1:0]        memory [DEPTH];
   logic [ADDRESS_BITS-1:0] write_address;
   logic [ADDRESS_BITS-1:0] read_address;
-  logic [WIDTH-1:0]        fetched;
   logic [WIDTH-1:0]        arriving;
   logic                    fetch;
   logic [1:0]              fetch_pending;
   logic                    push;
   logic                    pop;
 
-  // The block RAM output goes straight into a flop, because its clock to
-  // output delay leaves no room for logic at sram_clk. A read thus takes
-  // two cycles, and a four-entry buffer behind it lets the fetch decision
-  // ignore this cycle's pop, so the head is always a flop.
+  // The block RAM is read through its output register, because its clock to
+  // output delay without it leaves no room even for routing at sram_clk. A
+  // read thus takes two cycles, and a four-entry buffer behind it lets the
+  // fetch decision ignore this cycle's pop, so the head is always a flop.
   logic [WIDTH-1:0] buffer [4];
   logic [2:0]       buffer_count;
 
@@ -48,16 +46,35 @@ module ring_fifo #(
   assign read_data   = buffer[0];
 
   // STORAGE
-  always_ff @(posedge clk)
-    if (push)
-      memory[write_address] <= write_data;
+  // 512 x 32 blocks side by side. Each reads the current read address at every
+  // edge, and arriving is used only two edges after a fetch, when it holds the
+  // word at the address that the fetch read.
+  localparam int BLOCKS = (WIDTH + 31) / 32;
 
-  always_ff @(posedge clk)
-    if (fetch)
-      fetched <= memory[read_address];
+  if (ADDRESS_BITS != 9) begin : gen_depth_check
+    $error("ring_fifo: each block RAM holds 512 words");
+  end
 
-  always_ff @(posedge clk)
-    arriving <= fetched;
+  logic [32*BLOCKS-1:0] padded_write;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [32*BLOCKS-1:0] padded_read;   // bits above WIDTH read as 0
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign padded_write = (32*BLOCKS)'(write_data);
+  assign arriving     = padded_read[WIDTH-1:0];
+
+  for (genvar block = 0; block < BLOCKS; block++) begin : gen_block
+    stager_ram storage (
+      .write_clk     (clk),
+      .write_enable  (push),
+      .write_address (write_address),
+      .write_data    (padded_write[32*block +: 32]),
+      .read_clk      (clk),
+      .read_address  (read_address),
+      .read_zero     (1'b0),
+      .read_data     (padded_read[32*block +: 32])
+    );
+  end
 
   always_ff @(posedge clk or posedge reset)
     if (reset) begin

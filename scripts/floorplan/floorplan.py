@@ -5,7 +5,10 @@ import re
 # name, first unit wins). {port} is the port number. Only prefixes are matched, so leaf
 # cells may be renamed or added inside a unit.
 UNITS = [
-    ("receiver {port}", [r"\.gen_rx\[{port}\]\.rx_port\.receiver\.", r"(^|\.)rx{port}_(fifo_)?reset_sync\.(chain|reset)_"]),
+    # The lane figures' staging and holding flops are read from reg_clk at the top of the
+    # die, so they go to the half: in the box the legaliser had to pull them in from there.
+    ("receiver {port}", [r"\.gen_rx\[{port}\]\.rx_port\.receiver\.(?!figures_staged|lane_figures)",
+                         r"(^|\.)rx{port}_(fifo_)?reset_sync\.(chain|reset)_"]),
     ("half {port}", [r"\.gen_rx\[{port}\]\.rx_port\.", r"\.gen_coder\[{port}\]\.coder_port\.",
                      r"\.link_control\.gen_port\[{port}\]\.",
                      r"(^|\.)rx{port}_reset_sync\.async_reset_",
