@@ -59,8 +59,27 @@ and checked at the pins by unit-ring. Step 4 changed only the engine (busy ends 
 that counts the last read, and the figures take no reset), and its spread against step 3 is
 placement.
 
+## The OUTREG FIFO in the tree
+
+Commit 7e79180 puts the OUTREG FIFO into the tree: `ring_fifo` stores its 34-bit words in two
+`stager_ram` blocks (512 x 32, REGMODE OUTREG) that read the current read address at every
+edge, so a word still arrives two edges after its fetch and the controller is unchanged
+cycle for cycle. `make ooc-sram-test` at that commit:
+
+| Unit | sram_clk, seeds 1/2/3 (MHz) | LUT | FF | EBR |
+|---|---|---|---|---|
+| engine alone | 251.0 / 238.6 / 243.8 | 551 | 525 | 0 |
+| engine and controller | 191.6 / 203.8 / 204.0 | 1,277 | 968 | 2 |
+
+```
+seed1 posedge sram_clk -> posedge sram_clk: 5.22 ns (1.13 logic, 4.09 routing, 4 logic steps)
+  from controller.write_fifo.fetch_pending_TRELLIS_FF_DI_Q_TRELLIS_FF_Q_1.Q to controller.write_fifo.buffer[0]_TRELLIS_FF_Q_30.CE
+```
+
+Both units now meet 178 MHz on every seed. The worst path is the FIFO's fetch flags into
+the output buffer's enables, mostly routing. unit-ring, unit-ring-fifo and unit-sram-test
+pass on that commit. The whole design needs two more EBRs (182 of 208).
+
 ## Not done
 
-- The OUTREG FIFO is not in the tree, for the reason that the ring record gives (a second
-  DP16KD declaration needs a change of the source list). Until it is, ooc-sram-test fails.
 - No floorplan region was used, and hold is not checked out of context.
