@@ -219,11 +219,12 @@ module flush_reader (
   logic          issue;
   logic [3:0]    in_flight;
   logic [4:0]    output_level;
+  logic          issue_room;
 
   assign take       = state == PICK && ring_slot_free && (urgent_valid || normal_valid);
   assign take_entry = urgent_valid ? urgent_entry : normal_entry;
   assign take_half  = urgent_valid ? urgent_candidate_half : normal_half;
-  assign issue     = state == STREAM && 5'(in_flight) + output_level < 5'(OUTPUT_DEPTH);
+  assign issue     = state == STREAM && issue_room;
 
   always_ff @(posedge sram_clk or posedge reader_reset)
     if (reader_reset) begin
@@ -357,6 +358,14 @@ module flush_reader (
     in_flight = '0;
     for (int i = 0; i < READ_LATENCY; i++) in_flight = in_flight + 4'(pipe_valid[i]);
   end
+
+  // Words in flight and queued grow by at most one a cycle, so room judged a cycle early
+  // against one entry less still keeps them within the queue, with no adder before issue.
+  always_ff @(posedge sram_clk or posedge reader_reset)
+    if (reader_reset)
+      issue_room <= 1'b1;
+    else
+      issue_room <= 5'(in_flight) + output_level < 5'(OUTPUT_DEPTH - 1);
 
   // OUTPUT QUEUE
   // Reads are issued only while the queue has room for all of them, so
