@@ -77,15 +77,15 @@ Regions
 ===========  ================  =================================================  ==================================
 Region       Box (tiles)       Cells                                              Reason
 ===========  ================  =================================================  ==================================
-receiver 0   X0-24, Y41-83     ``gen_rx[0].rx_port.receiver``, the flops of the   150 MHz gearing, alignment,
-                               rx0 reset synchronisers                            deskew and frame check beside
-                                                                                  bank 6
+receiver 0   X0-24, Y41-83     ``gen_rx[0].rx_port.receiver`` except the lane     150 MHz gearing, alignment,
+                               figures' staging and holding flops, the flops of   deskew and frame check beside
+                               the rx0 reset synchronisers                        bank 6
 receiver 1   X102-126, Y41-83  as receiver 0, port 1                              as receiver 0, beside bank 3
-half 0       X0-66, Y0-95      rest of ``gen_rx[0].rx_port`` (skid buffer),       the port's coder lanes and block
-                               coder port 0, link monitor 0 with the logic in     RAMs stay on the side of its
-                               front of the rx0 reset synchroniser, stager lanes  cable and page RAMs
-                               0 and 1 with their events, headers and half
-                               states
+half 0       X0-66, Y0-95      rest of ``gen_rx[0].rx_port`` (skid buffer, lane   the port's coder lanes and block
+                               figures), coder port 0 with its pattern source,    RAMs stay on the side of its
+                               link monitor 0 with the logic in front of the rx0  cable and page RAMs
+                               reset synchroniser, stager lanes 0 and 1 with
+                               their events, headers and half states
 half 1       X67-126, Y0-95    as half 0, port 1, stager lanes 2 and 3            as half 0
 ===========  ================  =================================================  ==================================
 
@@ -126,6 +126,29 @@ The half counts exclude the receiver's own cells, which lie inside the half too.
 stops nextpnr with a message when a region holds no cell, when a region needs more than
 80 % of its logic sites or more block RAMs than it has, or when a half cannot hold its
 port's block RAMs.
+
+Bring-up logic
+--------------
+
+The bring-up units add about 4,800 LUTs and 4,400 flip-flops and no block RAM of their own.
+They are placed as follows.
+
+- Each pattern source is part of its coder port, so it goes to its port's half with the
+  admission that it feeds. Its largest clusters are the generator's 64-bit adders, carry
+  chains of 32 CCU2C, the longest of the design.
+- The lane figures are captured in each receiver, but their staging and holding flops
+  (736 a port) are read from reg_clk near the register file. In the receiver box they
+  made the box's flip-flops grow from 1,814 to 2,682, and the legaliser had to pull them
+  in from where the solver put them, near the top of the die. They now go to the half, and
+  the box holds 1,946.
+- The SRAM test engines, the clock status, the status synchronisers and the reg_clk copy of
+  the lane figures are not constrained. The engines sit beside their ZBT controllers.
+
+The ZBT write FIFOs now read through the block RAM output register and take two block RAMs
+each, so the ring has six. On the committed seed of commit 61f9d51 each port's 88 block
+RAMs lie in its own half, the ring's split 4 and 2, and the halves hold 92 of 112 and 90
+of 96 (``scripts/floorplan/placement_report.py``). The picture
+``runs/full-20261222-closure/placement.png`` shows that seed.
 
 Rules that keep the floorplan legal
 -----------------------------------
@@ -239,9 +262,17 @@ RAMs of each port lie in the other half.
 Open
 ----
 
-- The ring, the upload unit and the register file are placed freely. bridge_pll_clk has
+- The static placer's strict legaliser never returned on one or two of four seeds in each
+  whole-design run with the bring-up logic (runs/full-20261222-bringup and
+  runs/full-20261222-closure), on a different seed each time the netlist changed. Where it
+  finished it printed its result within a minute. The legaliser places clusters with a
+  random search that may not rip up a placed cluster, and it loops without limit when a
+  cluster finds no legal site, but we have not found which cluster that is here.
+  ``flow/full/pnr.sh`` stops a legaliser that has printed nothing for 20 minutes.
+- The ring, the upload unit and the register file are placed freely. bridge_pll_clk had
   the least margin of the mask design, 4.8 % on seed 2, on the path from the command
-  FIFO's count to the tristate control of the bridge data pins.
+  FIFO's count to the tristate control of the bridge data pins, before the bridge's
+  restructure.
 - The link monitor's receive reset request flop now sits in its port's half, and the
   receive reset crossing of port 1 passes by 0.36 ns on seed 2 (4.64 ns against 5.0 ns).
   Its leaf name is yosys's, so the script does not pick it out by name.

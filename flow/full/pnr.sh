@@ -36,6 +36,26 @@ pre_place_options=()
 # strict legaliser has been seen to run on for over an hour on one seed.
 pnr_timeout=${PNR_TIMEOUT:-5400}
 router=${PNR_ROUTER:-router1}
+
+# A legaliser that has printed nothing for PNR_LEGALISE_LIMIT seconds is stopped: where it
+# finished at all it took under a minute, and where it ran past 20 minutes it never finished
+# (runs/full-20261222-closure). nextpnr then ends with status 143.
+legalise_limit=${PNR_LEGALISE_LIMIT:-1200}
+rm -f "$out/stalled.txt"
+watch_legaliser() {
+    while sleep 30; do
+        [[ -f $out/nextpnr.log ]] || continue
+        if [[ $(tail -n 1 "$out/nextpnr.log") == "Info: Strict legalising"* ]] &&
+           (( $(date +%s) - $(stat -c %Y "$out/nextpnr.log") > legalise_limit )); then
+            echo "legaliser stopped after $legalise_limit s without output" >"$out/stalled.txt"
+            pkill -f -- "--log $out/nextpnr.log"
+            return
+        fi
+    done
+}
+watch_legaliser &
+watcher=$!
+
 TIMEFORMAT='%R %U %S'
 { time OMP_NUM_THREADS=1 timeout "$pnr_timeout" nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
     --json "$out/wicket_tu.json" \
@@ -51,12 +71,15 @@ TIMEFORMAT='%R %U %S'
     --sdf "$out/wicket_tu.sdf" \
     --log "$out/nextpnr.log" \
     --quiet >"$out/nextpnr.out" 2>&1; echo $? >"$out/nextpnr.status"; } 2>"$out/time.txt"
+kill "$watcher" 2>/dev/null
+wait "$watcher" 2>/dev/null
 
 {
     echo "seed $seed"
     echo "netlist $netlist_sum"
     echo "pre-place ${pre_place:-none}"
-    echo "time $(cat "$out/time.txt")"
+    echo "time $(tail -n 1 "$out/time.txt")"
     echo "timeout $pnr_timeout"
     echo "router $router"
+    [[ -f $out/stalled.txt ]] && cat "$out/stalled.txt"
 } >"$out/run.txt"
