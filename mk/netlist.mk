@@ -13,7 +13,9 @@ NETLIST_MODELS := tb/models/ecp5/ecp5_board.sv tb/models/ecp5/io_registers.sv tb
                   tb/models/emulator.sv tb/models/zbt_sram.sv tb/models/usb_bridge.sv
 NETLIST_TESTBENCH ?= tb/top/tb_top.sv
 NETLIST_BENCH := tb/netlist/probes.svh $(NETLIST_TESTBENCH) tb/top/tb_host.cpp
-NETLIST_VERILATOR := verilator --binary --timing --assert -j $(NETLIST_JOBS) -Wno-fatal -Wno-lint -Wno-style \
+# Scenarios of the netlist build, included by the testbench
+NETLIST_SCENARIOS := tb/netlist/source_registers.svh
+NETLIST_VERILATOR := verilator --binary --timing --assert -j $(NETLIST_JOBS) +incdir+tb/top +incdir+tb/netlist -Wno-fatal -Wno-lint -Wno-style \
                      -Wno-ZERODLY -Wno-SPECIFYIGN -Werror-MODDUP --timescale 1ps/1ps \
                      -CFLAGS "-std=c++17 -O1 -I$(abspath model/include)"
 NETLIST_RUN := python3 tb/top/run_tests.py --jobs $(NETLIST_JOBS)
@@ -38,7 +40,7 @@ $(NETLIST_BUILD)/plant/wicket_tu.v: $(NETLIST_BUILD)/plant/wicket_tu.json $(NETL
 	python3 tb/netlist/block_ram_check.py $< $(@D)/block_rams.md
 	NETLIST_JSON=$< NETLIST_VERILOG=$@ yosys -q -l $(@D)/prepare.log -c tb/netlist/prepare.tcl
 
-$(NETLIST_BUILD)/%/tb_top: $(NETLIST_BUILD)/%/wicket_tu.v $(NETLIST_MODELS) $(NETLIST_BENCH) $(MODEL_LIB)
+$(NETLIST_BUILD)/%/tb_top: $(NETLIST_BUILD)/%/wicket_tu.v $(NETLIST_MODELS) $(NETLIST_BENCH) $(NETLIST_SCENARIOS) $(wildcard tb/top/*.svh) $(MODEL_LIB)
 	$(NETLIST_VERILATOR) -O2 -DUSB_BRIDGE_DPI -DTB_NETLIST -DNO_INCLUDES +incdir+$(NETLIST_CELLS) --top-module tb_top \
 	  -Mdir $(@D)/obj -o ../tb_top $(NETLIST_MODELS) $(NETLIST_CELLS)/common_sim.vh $(NETLIST_CELLS)/ccu2c_sim.vh \
 	  $< $(NETLIST_BENCH) $(abspath $(MODEL_LIB)) > $(@D)/verilator.log 2>&1 || { tail -20 $(@D)/verilator.log; exit 1; }

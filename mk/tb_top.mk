@@ -5,13 +5,14 @@ TB_TOP_MODELS := tb/models/ecp5/ecp5_board.sv tb/models/ecp5/io_registers.sv tb/
                  tb/models/ecp5/input_gearing.sv tb/models/ecp5/block_ram.sv tb/models/emulator.sv
 TB_TOP_BOARD_MODELS := tb/models/zbt_sram.sv tb/models/usb_bridge.sv
 TB_TOP_HOST := tb/top/tb_host.cpp
+TB_TOP_INCLUDES := $(wildcard tb/top/*.svh)
 TB_TOP_LIB := $(BUILD)/model/libwtu.a
 TB_TOP_RTL = $(shell cat flow/sources.f)
 TB_CABLE_RTL := rtl/clocking/reset_sync.sv rtl/clocking/bit_sync.sv rtl/cable_io.sv \
                 rtl/rx/rx_lane.sv rtl/rx/rx_frame_check.sv rtl/rx/cable_receiver.sv rtl/rx/skid_buffer.sv \
                 rtl/rx/rx_port.sv rtl/core/link_clock_window.sv rtl/core/link_monitor.sv rtl/core/credit_flow.sv \
                 rtl/core/link_event_merge.sv rtl/core/link_control.sv
-TB_TOP_VERILATOR := verilator --binary --timing --assert -j $(TB_TOP_JOBS) -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+TB_TOP_VERILATOR := verilator --binary --timing --assert -j $(TB_TOP_JOBS) +incdir+tb/top -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
                     --timescale 1ps/1ps -CFLAGS "-std=c++17 -O2 -I$(abspath model/include)"
 TB_TOP_RUN := python3 tb/top/run_tests.py --jobs $(TB_TOP_JOBS)
 
@@ -25,13 +26,13 @@ TEST_TARGETS += tb-top-env tb-top-smoke tb-top-directed
 FULL_TARGETS += tb-top-full tb-top-coverage
 
 # Board top with the emulators, SRAMs and bridge
-$(TB_TOP_BUILD)/top/tb_top: tb/top/tb_top.sv $(TB_TOP_MODELS) $(TB_TOP_BOARD_MODELS) $(TB_TOP_HOST) \
+$(TB_TOP_BUILD)/top/tb_top: tb/top/tb_top.sv $(TB_TOP_INCLUDES) $(TB_TOP_MODELS) $(TB_TOP_BOARD_MODELS) $(TB_TOP_HOST) \
                             $(TB_TOP_LIB) flow/sources.f $(TB_TOP_RTL)
 	@mkdir -p $(@D)
 	$(TB_TOP_VERILATOR) $(TB_TOP_OPT) -DUSB_BRIDGE_DPI --top-module tb_top -Mdir $(@D) -o tb_top \
 	  $(TB_TOP_MODELS) $(TB_TOP_BOARD_MODELS) $(TB_TOP_RTL) tb/top/tb_top.sv $(TB_TOP_HOST) $(abspath $(TB_TOP_LIB))
 
-$(TB_TOP_BUILD)/coverage/tb_top: tb/top/tb_top.sv $(TB_TOP_MODELS) $(TB_TOP_BOARD_MODELS) $(TB_TOP_HOST) \
+$(TB_TOP_BUILD)/coverage/tb_top: tb/top/tb_top.sv $(TB_TOP_INCLUDES) $(TB_TOP_MODELS) $(TB_TOP_BOARD_MODELS) $(TB_TOP_HOST) \
                                  $(TB_TOP_LIB) flow/sources.f $(TB_TOP_RTL)
 	@mkdir -p $(@D)
 	$(TB_TOP_VERILATOR) $(TB_TOP_OPT) --coverage-line -DUSB_BRIDGE_DPI --top-module tb_top -Mdir $(@D) -o tb_top \

@@ -1877,6 +1877,14 @@ module tb_top;
       default: ;
     endcase
 
+    // Review cases of the bring-up features
+    case (test)
+`include "review_source_setup.svh"
+`include "review_sram_setup.svh"
+`include "long_source_setup.svh"
+      default: ;
+    endcase
+
     if ($value$plusargs("activity=%d", activity)) begin
       activity1 = activity;
       fraction1 = fraction;
@@ -2836,6 +2844,8 @@ module tb_top;
         ack_enabled = 1'b1;
         tb_check_allow(1, 1);
       end
+`endif
+      // Pins, registers and the SRAM models only, so the netlist build keeps it
       "sram_test": begin
         // Both ports disabled and the ring empty, then March C- with each background. With
         // a fault planted in an SRAM model by plusarg, the first failure must read as the
@@ -2844,18 +2854,46 @@ module tb_top;
         // shorted data lines passing solid and failing checkerboard at address 0 on the line
         // that should read 1. +break=unplanned expects every background to pass whatever is
         // planted, and +break=expect_other expects the failure one address higher.
-        int  sram_words, device, first_background, element, error_limit;
-        string text;
-        bit  planted, known;
+        int  sram_words, device, first_background, last_background, element, error_limit;
+        string text, background_list;
+        bit  planted, known, stuck_cell, no_cable;
+        bit  selected [3];
         logic [19:0] address;
         logic [35:0] difference, expected_word, read_word;
         logic [31:0] status, errors_read, failure_address, failure_expected, failure_read, failure_parity;
         int  cell_bit, cell_value, line, other_line;
         if (!$value$plusargs("sram_words=%d", sram_words)) sram_words = 4096;
+
+        // Backgrounds to run, all three unless listed
+        // The control field takes 3 as solid, so anything but a list of distinct backgrounds
+        // 0 to 2 stops the run rather than testing solid twice or nothing.
+        selected = '{1'b1, 1'b1, 1'b1};
+        if ($test$plusargs("backgrounds=")) begin
+          background_list = "";
+          void'($value$plusargs("backgrounds=%s", background_list));
+          selected = '{1'b0, 1'b0, 1'b0};
+          if (background_list.len() % 2 == 0)
+            $fatal(1, "+backgrounds=%s is not a list of backgrounds 0 to 2", background_list);
+          for (int i = 0; i < background_list.len(); i++) begin
+            byte character;
+            character = background_list[i];
+            if (i % 2 == 1 && character == ",")
+              continue;
+            if (i % 2 == 0 && character inside {"0", "1", "2"} && !selected[character - "0"])
+              selected[character - "0"] = 1'b1;
+            else
+              $fatal(1, "+backgrounds=%s is not a list of backgrounds 0 to 2", background_list);
+          end
+        end
+        $display("SRAM test backgrounds: %s%s%s", selected[0] ? "0 " : "", selected[1] ? "1 " : "",
+                 selected[2] ? "2" : "");
+        no_cable   = $test$plusargs("no_cable");
+        stuck_cell = 1'b0;
         planted = 1'b0;
         known   = 1'b1;
         device  = 0;
         first_background = 0;
+        last_background = 2;
         error_limit = 3;
         for (int d = 0; d < 2; d++) begin
           string prefix;
@@ -2864,6 +2902,7 @@ module tb_top;
             int cell_address;
             void'($sscanf(text, "%h,%d,%d", cell_address, cell_bit, cell_value));
             planted    = 1'b1;
+            stuck_cell = 1'b1;
             device     = d;
             address    = 20'(cell_address);
             element    = cell_value ? 1 : 2;
@@ -2884,7 +2923,12 @@ module tb_top;
             first_background = 1;
             difference = 36'h1 << (line % 2 == 0 ? line : other_line);
             known      = (line % 2) != (other_line % 2);
-            error_limit = 3 * sram_words;
+            // Checkerboard fails every read of every word, five in March C-. Address-in-data
+            // puts address bits a[line % 20] on the two lines, which differ only if they are
+            // two bits and the test reaches an address with the lower one set.
+            error_limit = 5 * sram_words;
+            if (line % 20 == other_line % 20 || (1 << ((line % 20) < (other_line % 20) ? line % 20 : other_line % 20)) >= sram_words)
+              last_background = 1;
           end else if ($value$plusargs({prefix, "short_address=%s"}, text)) begin
             planted = 1'b1;
             device  = d;
@@ -2905,11 +2949,18 @@ module tb_top;
         host_read(STATUS, status);
         if (status[5] !== 1'b1 || status[29:22] !== 8'h0)
           fail($sformatf("STATUS %h before the SRAM test, expected the ring empty and bits 22 to 29 clear", status));
+        // With +no_cable both cables are pulled during the test, as the bring-up guide runs
+        // it, so that the cable and receive clocks stand still.
+        if (no_cable)
+          for (int p = 0; p < 2; p++)
+            set_fault(p, "pull", 1'b1);
         host_write(SRAM_TEST_WORDS, 32'(sram_words));
         for (int background = 0; background < 3; background++) begin
+          if (!selected[background])
+            continue;
           sram_test(background, sram_words, status);
           host_read(SRAM_TEST_ERRORS, errors_read);
-          if (!planted || background < first_background) begin
+          if (!planted || background < first_background || background > last_background) begin
             if (status !== 32'(2 | (background << 4)) || errors_read !== 32'h0) begin
               fail($sformatf("SRAM_TEST_STATUS %h and %0d errors after background %0d, expected passed", status,
                              errors_read, background));
@@ -2924,11 +2975,23 @@ module tb_top;
                    $time, background, status, errors_read, failure_address[24], failure_address[19:0],
                    failure_address[30:28], expected_word ^ read_word);
           figure($sformatf("background%0d_errors", background), $sformatf("%0d", errors_read));
+
+          // A stuck cell is known in every background. It fails first in element 1 where
+          // the background holds the other value, else in element 2.
+          if (stuck_cell) begin
+            logic [35:0] background_word;
+            case (background)
+              1:       background_word = address[0] ? 36'hA_AAAA_AAAA : 36'h5_5555_5555;
+              2:       background_word = {address[15:0], address};
+              default: background_word = '0;
+            endcase
+            element = background_word[cell_bit] === 1'(cell_value) ? 2 : 1;
+          end
           if (status[3:0] !== 4'b0100 || status[5:4] !== 2'(background) || status[8] !== 1'(device)
               || errors_read === 32'h0)
             fail($sformatf("SRAM_TEST_STATUS %h and %0d errors after background %0d with a fault planted in device %0d",
                            status, errors_read, background, device));
-          else if (background == first_background && known
+          else if ((background == first_background || stuck_cell) && known
                    && (failure_address[19:0] !== address || failure_address[24] !== 1'(device)
                        || failure_address[30:28] !== 3'(element) || (expected_word ^ read_word) !== difference
                        || errors_read > 32'(error_limit)))
@@ -2937,10 +3000,16 @@ module tb_top;
                            expected_word ^ read_word, errors_read, device, address, element, difference, error_limit));
         end
 
-        // Traffic again on both ports, with the ring as the tests left it
+        // Traffic again on both ports, with the ring as the tests left it. A planted fault
+        // is taken out first, as a board that fails its test is repaired before use.
+        sram0.clear_faults();
+        sram1.clear_faults();
         host_read(STATUS, status);
         if (status[5] !== 1'b1 || status[28] !== 1'b0)
           fail($sformatf("STATUS %h after the SRAM tests, expected the ring empty and no test busy", status));
+        if (no_cable)
+          for (int p = 0; p < 2; p++)
+            set_fault(p, "pull", 1'b0);
         host_write(CONTROL, 32'h3);
         wait_link(0, 300);
         wait_link(1, 300);
@@ -2948,6 +3017,7 @@ module tb_top;
           tb_check_risk(p, longint'(fault_start[p]) - 1_000_000, longint'($time) + 2_000_000);
         expected_segments = '{2, 2};
       end
+`ifndef TB_NETLIST
       "sram_test_resets": begin
         // A test runs while each domain alone is reset, with a read of SRAM_TEST_STATUS
         // waiting at the release. Only the sram reset ends it, as aborted. During the first
@@ -4052,8 +4122,12 @@ module tb_top;
         else
           $display("%s: both FLUSH_DONE within %0d us of the acknowledges resuming", test, ($time - start) / 1us);
       end
+`include "review_source.svh"
+`include "review_sram.svh"
+`include "long_source.svh"
 `endif
 `ifdef TB_NETLIST
+`include "source_registers.svh"
       default: $fatal(1, "%s: FAILED, not in the netlist build, which leaves out the scenarios that probe or force nets inside the board top", test);
 `else
       default: $fatal(1, "unknown test %s", test);

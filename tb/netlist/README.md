@@ -75,13 +75,29 @@ These scenarios run on the RTL only.
 | `ring_epoch`, `ring_reset`, `ring_flush` | `r19_ring_epoch`, `r20_ring_reset`, `r21_ring_flush` | the page ring's full flag and the reader's tables |
 | `gap_all`, `urgent_burst`, `mask_cost` | `r17_gap_all`, `r15_urgent_burst`, `r15_urgent_burst_off`, `r25_mask_cost` | the coders' closes, the reader's copies and takes, a force on the reader's urgent candidate |
 | the other mask scenarios, `noisy_unmasked`, `noisy_masked` | the other mask cases, the noisy runs | written against the pass record. Some run passes that close no page, which the pages cannot place (`noisy_masked` applies before the first frame), and some use the selection or ring watches or a domain reset |
+| `bringup_sequence`, `source_rate`, `source_committed`, `source_base`, `source_pull` | the bring-up sequence, R41, R42, R44, R54, the source pull | the source watch at port admission, which opens the host's source runs and counts their frames, and for some the reads' execution at the register file |
+| `sram_test_after_flush`, `stale_command`, `sram_test_resets`, `test_burst_resets`, `source_resets`, `lane_figures` | R43, R45, the resets during each bring-up operation, the lane figures | the reader's tables, or a force on a domain's reset net |
 
 The domain resets stay on the RTL because in the netlist a force reaches only the loads
 left on that name (`core_reset`, for one, is an alias assigned from another net). Every
 other scenario (`idle`, `sparse`, `toggle`, `edge`, `file`,
 `stall`, `stall_ring`, `ring_fill`, the cable faults, `bridge_unacked`, `pull_training`,
-`pulled_reads`, `pull_each`, `mask_apply` and `env`) builds for the netlist, and `sparse`,
-`pull`, `toggle` and `mask_apply` have been run on it.
+`pulled_reads`, `pull_each`, `mask_apply`, `sram_test` and `env`) builds for the netlist, and `sparse`,
+`pull`, `toggle`, `mask_apply` and `sram_test` have been run on it.
+
+`source_registers` is built for the netlist only (`source_registers.svh`). It runs port
+0's source alone and then both ports at 2 M cycles/s on sparse N = 1, each run ended with
+a deselect and a flush as the interface specification's section Pattern source asks. The
+host's record of a run comes from the host's own writes and the registers. The run is
+opened when select busy clears, and closed with every cycle from the base to
+PORT_LAST_CYCLE, which must equal the FLUSH_DONE cycle, and PORT_FRAMES must have risen by
+exactly that many frames. The checker then requires every one of these cycles in the
+trace and compares it with the model's source words. The host takes the power-up epoch
+from STATUS, since it cannot see the core reset end. The rate is bounded from both sides
+by two PORT_FRAMES reads, each executed between its command and its answer, and
+PORT_STALL_US and PORT_SOURCE_HELD must not move. Three breaks show the checks failing:
+`+break=divider` runs the sources at D = 60, `+break=seed` gives the host a seed one
+higher than the board's, and `+break=last_cycle` takes each run as one cycle longer.
 
 ## Runs
 
@@ -137,4 +153,52 @@ port 1 stays clean.
 ERROR sparse: port 0 epoch 1 bank 12 page 0 (packet 2) word 4 is 8c84ac4a, the model 8c84ac4b
 sparse: port 0 sent 1000 frames, 1000 required, 0 decoded in 0 segments over 1 epochs, 128 pages compared with 128 model pages
 sparse: port 1 sent 1000 frames, 1000 required, 1000 decoded in 1 segments over 1 epochs, 128 pages compared with 128 model pages
+```
+
+With the bring-up logic in, we ran `make tb-top-netlist tb-top-netlist-plant` with
+`NETLIST_JOBS=3` on 61f9d51. The target took 43 minutes 58 s on a shared, loaded machine.
+Synthesis and the two conversions took about 3 minutes, Verilator built the netlist in
+528 s and the planted netlist in 575 s, and the eight runs took 1,045 s, three at a time.
+The netlist had 34,322 LUT4, 44,497 TRELLIS_FF (393 in I/O cells), 2,752 CCU2C, 2,797
+PFUMX, 30 L6MUX21, 420 TRELLIS_DPR16X4 and 182 DP16KD (152 with OUTREG).
+
+| Run | Simulated | Wall | Speed | Result |
+|---|---|---|---|---|
+| sparse | 1,064 us | 319.0 s | 3.34 us/s | passed, 128 pages per port equal to the model's |
+| pull | 583 us | 190.5 s | 3.06 us/s | passed, port 0 in two segments |
+| mask_apply | 1,554 us | 467.9 s | 3.32 us/s | passed, 256 and 264 pages equal to the model's, 1,074 and 979 cycles decoded with a mask in force |
+| toggle | 723 us | 224.6 s | 3.22 us/s | passed, 128 pages per port equal to the model's |
+| source_registers | 1,539 us | 380.8 s | 4.04 us/s | passed, see below |
+| sram_test_clean | 1,097 us | 319.4 s | 3.44 us/s | passed, SRAM_TEST_STATUS 0x02, 0x12 and 0x22, 5,120 writes and reads per device and background |
+| sram_test_stuck_cell | 1,104 us | 315.6 s | 3.50 us/s | passed, first failure device 0 address 0x2A5 element 1 with bit 7 wrong, 3, 2 and 2 errors |
+| sram_test_open_address | 1,103 us | 344.9 s | 3.20 us/s | passed, first failure device 1 address 0x200 element 1 with every bit wrong, 2,048, 2,048 and 4,096 errors |
+
+In `source_registers` PORT_FRAMES rose by 605, 604 and 605 frames between reads 301.8 to
+302.8 us apart, 2.00 M cycles/s within the bounds, with no stall and no held cycle. The
+runs took 623 (port 0 alone), 671 and 679 cycles (both ports), each equal to the rise of
+PORT_FRAMES over the run, and the FLUSH_DONE cycles equalled PORT_LAST_CYCLE. All 1,294
+source cycles of port 0 and 679 of port 1 were decoded and compared with the model's
+source words, and 192 and 128 pages were equal to the model's. An earlier netlist of the
+working tree on 9e542a7 gave the same figures. On earlier netlists of that working tree
+the three breaks failed as they must: `+break=divider` with 3 errors, PORT_FRAMES up by
+504 in 301.8 to 302.6 us, `+break=seed` with 2,165 errors from the checker's comparison,
+the first at the base cycle (`decoded 1f9e3779a6, the source's word
+209e377999`), and `+break=last_cycle` with 10 errors, PORT_FRAMES one short of each run and the extra
+cycle missing from the trace. The break runs took 387 s, 352 s and 997 s, the last because
+the drain waits its full limit for a cycle that never comes. `sram_test_stuck_cell` with
+`+break=expect_other` failed there too, on the first failure at 0x2A5 where 0x2A6 was
+expected.
+
+The testbench's `sram_test` changed while the target ran, and the runs above took it from
+before the change. Built again on the same netlist with the changed testbench, the four new
+runs passed again with the same figures, in 417.8 s, 324.1 s, 354.3 s and 304.8 s three at
+a time.
+
+The planted netlist's sparse run failed again in the checker after 314.3 s with 74 errors,
+`plant_lut.py` having inverted the same LUT (INIT F1F0 to 0E0F). Port 0 decodes nothing,
+and its page words differ from the model's in bit 0 only:
+
+```
+ERROR sparse: port 0 epoch 1 bank 12 page 0 (packet 2) word 6 is 8c84ac4a, the model 8c84ac4b
+sparse: port 0 sent 1000 frames, 1000 required, 0 decoded in 0 segments over 1 epochs, 128 pages compared with 128 model pages
 ```
