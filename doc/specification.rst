@@ -2302,7 +2302,7 @@ has passed.
    * - Pattern source and whole design against the logic table (R55), every crossing of
        the clock and reset plan found and bounded, rx with reg included (R56)
      - full-synth unit table; full-record crossing check
-     - not met on commit 6f9c4d3: an unrecorded run of four seeds passed its crossing check on seeds 2 and 3, and the unit table stops on the pattern source
+     - present. On commit 61f9d51 the unit table counts each unit and the crossing check passes on seeds 1, 3 and 4; seed 2 did not finish placement (runs/full-20261222-closure)
    * - Top level, a reg reset alone and a bridge reset during a TEST burst, and a write
        right after a bridge reset, TEST_CONTROL [31] checked (R57)
      - tb-top-directed, case r57_test_burst_reset
