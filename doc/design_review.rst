@@ -665,7 +665,7 @@ decision differs from the fix proposed with the finding.
      - r46_source_late_commit (disable and select in back-to-back commands swept over the
        frame phase, and an enable written while select is busy. No cable frame is coded
        after the switch to the source, and every decoded cycle rises)
-     - built. unit-admission passes over eight seeds with late commits; r46_source_late_commit is not built
+     - built. unit-admission passes over eight seeds with late commits; r46_source_late_commit passes on commit 7689c2b (7 sweep points in CI, 38 in the long list's r46_source_late_commit_all), and its drain_skipped and enable_kept breaks fail. A commit lands before the select reaches admission in this RTL, so the drain wait alone is not shown to matter at the top level
    * - R47
      - The last page of a flush is written with every earlier page acknowledged. The ring
        writer takes its last word in sram cycle 0 and page_busy falls at edge 1. The word
@@ -683,7 +683,7 @@ decision differs from the fix proposed with the finding.
      - r47_sram_test_write_fifo (the start swept over every sram cycle from the last
        page's last word to W stepping, each start refused or run with the page decoded
        intact), sram_test_clean
-     - built. unit-ring passes with a start swept around a page; r47_sram_test_write_fifo is not built
+     - built. unit-ring passes with a start swept around a page; r47_sram_test_write_fifo passes on commit 7689c2b
    * - R48
      - The core's quiet level turns true one cycle after admission takes the last pair of
        the last frame. That frame's bundles leave the coders 15 cycles later and a close
@@ -705,7 +705,7 @@ decision differs from the fix proposed with the finding.
      - r48_sram_test_quiet (the start swept over the 40 core cycles after the last take
        and over the drain after a disable, a reg reset alone during a test, a start after
        a source run)
-     - built. unit-ring and sram_test_resets (a reg reset alone during a test) pass; r48_sram_test_quiet is not built
+     - built. unit-ring, sram_test_resets and r48_sram_test_quiet pass on commit 7689c2b
    * - R49
      - The start sets busy in reg_clk, and busy and the results come back with the ring
        snapshots, which run without pause. A snapshot taken in sram_clk just before the
@@ -729,7 +729,7 @@ decision differs from the fix proposed with the finding.
        test followed by CONTROL and a start, WORDS written during a test),
        sram_test_planted (the first failure's device, address, element, expected and read
        word)
-     - built. unit-register, sram_test_resets and sram_test_planted pass; r49_sram_test_status is not built
+     - built. unit-register, sram_test_resets, sram_test_planted and r49_sram_test_status pass on commit 7689c2b
    * - R50
      - The read room of three entries counts the words driven on rd_n in the last allowed
        cycle and the two before it, which the command FIFO's count does not yet hold. It is
@@ -765,7 +765,7 @@ decision differs from the fix proposed with the finding.
        the bring-up guide puts a RESTART between a source run and a later cable run.
      - r51_cable_after_source (cable, source, RESTART, cable resuming one above its last
        cycle, no number used twice, the fall only at the epoch change), r44_source_base
-     - built. r44_source_base (cable, source, RESTART, cable) passes; r51_cable_after_source is not built
+     - built. r44_source_base and r51_cable_after_source pass on commit 7689c2b; r51's no_restart break fails
    * - R52
      - The lane figures and the capture enable come from receiver flops that the receive
        reset clears asynchronously. A training timeout or a disable that asserts it within
@@ -785,7 +785,7 @@ decision differs from the fix proposed with the finding.
      - unit-rx (receive reset at each offset from 2 cycles before to 2 after the capture,
        the copy wholly old or wholly new), r52_lane_figures_reset (reg reset alone after
        one and after two trainings)
-     - built. unit-rx-plant, unit-status and lane_figures pass; r52_lane_figures_reset is not built
+     - built. unit-rx-plant, unit-status, lane_figures and r52_lane_figures_reset pass on commit 7689c2b; r52's sync_reset break fails
    * - R53
      - CLOCK_STATUS bits 0 to 2 read 1 in every answered read. A system PLL out of lock
        holds the all-domain reset, reg domain included. A deskew PLL out of lock or an
@@ -804,7 +804,7 @@ decision differs from the fix proposed with the finding.
      - r53_clock_sticky (clock status after a deskew PLL unlock and a bridge clock stop,
        the bits cleared by the read, cable frequency with the port disabled and while it
        fails training)
-     - built. unit-status and unit-register pass; r53_clock_sticky is not built
+     - built. unit-status, unit-register and r53_clock_sticky pass on commit 7689c2b; r53's sticky_cleared break fails. A deskew PLL unlock is modelled only from a stopped input clock
    * - R54
      - Sparse codes 11 bits a bank and cycle with N = 1 (5.8:1), so both ports at
        2 M cycles/s need 2.82 Gb/s of code against the 2.094 Gb/s of the no-stall
@@ -864,4 +864,4 @@ decision differs from the fix proposed with the finding.
        [23:0], and a bridge reset ends a burst.
      - r57_test_burst_reset (reg reset alone and bridge reset in a burst, and a write
        right after a bridge reset)
-     - built. test_burst_resets and unit-register pass; r57_test_burst_reset is not built
+     - built. test_burst_resets, unit-register and r57_test_burst_reset pass on commit 7689c2b

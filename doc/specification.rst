@@ -2149,10 +2149,12 @@ has passed.
        with a reason
    * - Smoke test on the synthesized netlist, and a planted netlist caught
      - tb-top-netlist, tb-top-netlist-plant
-     - present. Sparse, pull, a mask apply in traffic and all-toggling runs. The mask
-       passes are placed from the pages' MASK flag there, since the netlist has no probes;
-       the other mask cases need a pass that closes no page or a probe, and run on the RTL
-       only
+     - present. Sparse, pull, a mask apply in traffic, all-toggling, a pattern-source run
+       checked from pins and registers alone (source_registers) and the SRAM test clean,
+       with a stuck cell and with an open address line all pass on the netlist of commit
+       61f9d51, and the planted netlist fails. The mask passes are placed from the pages'
+       MASK flag there, since the netlist has no probes; the other mask cases need a pass
+       that closes no page or a probe, and run on the RTL only
    * - Four-state run in Icarus, no unknown control output after reset, and an unreset
        flop caught
      - fourstate, fourstate-plant
@@ -2246,7 +2248,8 @@ has passed.
    * - Top level, source sparse with N = 1 and no stall, on one port at D = 50 and on both
        at D = 68, and all-toggling with the stall and held figures reported (R42, R54)
      - tb-top-full, case r42_source_rate
-     - in the long list, not run on commit 6f9c4d3; r54_source_stall and bringup_sequence pass
+     - present. r42_source_rate passes on the RTL of commit 9e542a7, and the five
+       source_profile runs (10,000 cycles a port on each profile) pass on the same RTL
    * - Top level, SRAM test started right after a flush with pages still queued, refused
        or waiting, and every page decoded (R43)
      - tb-top-directed, case r43_sram_test_after_flush
@@ -2264,19 +2267,19 @@ has passed.
        phase, and an enable written while select is busy: no cable frame coded after the
        switch (R46)
      - tb-top-directed, case r46_source_late_commit
-     - not built under this name; the rule is checked in part by unit-admission
+     - present. Passes on commit 7689c2b
    * - Top level, a SRAM test start swept over every sram cycle from a page's last word to
        W stepping, each start refused or run with the page decoded intact (R47)
      - tb-top-directed, case r47_sram_test_write_fifo
-     - not built under this name; the rule is checked in part by unit-ring
+     - present. Passes on commit 7689c2b
    * - Top level, a SRAM test start swept over the cycles after the last take and the drain
        after a disable, a reg reset alone during a test, a start after a source run (R48)
      - tb-top-directed, case r48_sram_test_quiet
-     - not built under this name; the rule is checked in part by unit-ring and sram_test_resets
+     - present. Passes on commit 7689c2b
    * - Top level, a start with a snapshot in flight, a reg reset alone during a test
        followed by CONTROL and a start, WORDS and background written during a test (R49)
      - tb-top-directed, case r49_sram_test_status
-     - not built under this name; the rule is checked in part by unit-register and sram_test_resets
+     - present. Passes on commit 7689c2b
    * - Failing words behind a full response FIFO, none lost and each answered, and the
        bridge out of context at 133.33 MHz (R50)
      - unit-bridge; the bridge's out-of-context run
@@ -2285,16 +2288,16 @@ has passed.
    * - Top level, cable, source, RESTART and cable again, resuming one above the last
        cable cycle, no number used twice (R51)
      - tb-top-directed, case r51_cable_after_source
-     - not built under this name; the rule is checked in part by r44_source_base
+     - present. Passes on commit 7689c2b
    * - Receive reset at every offset around the end of a training, the holding register
        wholly old or wholly new; a reg reset alone after one and after two trainings (R52)
      - unit-rx; tb-top-directed, case r52_lane_figures_reset
-     - not built under this name; the rule is checked in part by unit-rx-plant, unit-status and lane_figures
+     - present. Passes on commit 7689c2b
    * - Top level, CLOCK_STATUS bits 9 and 10 after a deskew PLL unlock and a bridge clock
        stop, cleared by the read; cable frequency while disabled and while training fails
        (R53)
      - tb-top-directed, case r53_clock_sticky
-     - not built under this name; the rule is checked in part by unit-status and unit-register
+     - present. Passes on commit 7689c2b
    * - Top level, PORT_SOURCE_HELD and PORT_STALL_US in a sparse run with a flush and in an
        all-toggling run (R54)
      - tb-top-directed, case r54_source_stall
@@ -2306,7 +2309,7 @@ has passed.
    * - Top level, a reg reset alone and a bridge reset during a TEST burst, and a write
        right after a bridge reset, TEST_CONTROL [31] checked (R57)
      - tb-top-directed, case r57_test_burst_reset
-     - not built under this name; the rule is checked in part by test_burst_resets and unit-register
+     - present. Passes on commit 7689c2b
    * - Top level, SRAM test with each background on a clean SRAM model and with a planted
        cell, data-line and address-line fault, each first failure as the "Board bring-up
        guide" reads it
@@ -2331,13 +2334,14 @@ has passed.
    * - Top level, RESTART swept over every cycle of a mask pass
      - tb-top-directed, case restart_mask_sweep (five visits); tb-top-full, run
        restart_mask_sweep_all (all 32)
-     - present. restart_mask_sweep passes on commit 6f9c4d3; restart_mask_sweep_all not run
+     - present. restart_mask_sweep passes on commit 6f9c4d3; restart_mask_sweep_all passes
+       on the RTL of commit 9e542a7
    * - Top level, an apply in the reg_clk cycle right after the 128th staging write (R35)
      - tb-top-directed, case apply_after_last_word
      - present. Passes on commit 6f9c4d3
    * - Top level, a run between 7.83:1 and 7.9:1 with no credit drop (R37)
      - tb-top-full, run rate_between
-     - present. Passed on the RTL of commit e15648d; not run on commit 6f9c4d3
+     - present. rate_between and rate_below pass on the RTL of commit 9e542a7
 
 The top-level testbench drives both cables from emulator models (lane skew up to 2 UI,
 drifting clocks, the 8-frame overrun, pulled cables), a ZBT SRAM model run at the minimum

@@ -5,8 +5,10 @@ TEST_TARGETS += image-pack
 print-test-targets:
 	@echo $(LINT_TARGETS) $(TEST_TARGETS)
 
-# Inputs that several test targets read
-ci-prepare: $(MODEL_LIB) $(FULL_DIR)/wicket_tu.json
+# Inputs that several test targets read. The names are expanded in the recipe, since the
+# files that set them are read after this one.
+ci-prepare:
+	$(MAKE) --no-print-directory $(MODEL_LIB) $(FULL_DIR)/wicket_tu.json
 
 # One test target: its log, then a "name pass|fail seconds" line
 CI_LOG ?= $(BUILD)/ci

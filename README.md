@@ -106,29 +106,51 @@ Met:
   planted cases.
 - The planted-bug check catches all four rows of its table, one of them in the flow.
 
-Bring-up and self-test, at commit 6f9c4d3 (after release 1.1, not yet in a release):
+Bring-up and self-test, after release 1.1 and not yet in a release. Each figure names its
+commit or run:
 - Specified in the specification, interface specification, clock and reset plan and the
   "Board bring-up guide": clock status and frequencies, lane figures, pattern source, SRAM
   test (March C-, three backgrounds), TEST packets, command format 2 with a CRC-16 check,
-  scratch and LEDs. Review rows R41 to R57 are in the design review.
+  scratch and LEDs. Review rows R41 to R57 are in the design review, each with its case.
 - Built and unit-tested, each unit testbench seen to fail on faults planted in copies of
   its RTL (source 27, admission 9, SRAM engine 13, ring 16, register file 53, status 10,
   command check 7, bridge 23). The SRAM engine finds a stuck cell, shorted and open
   address lines and shorted data lines at the right first address on a full-size device.
 - The command check passes random misaligned pairs at the rate the format gives (R45),
   which closes R40 in the design.
-- Top level, on this commit: 36 of 36 directed cases pass, among them bringup_sequence,
-  r41_source_committed, r43_sram_test_after_flush, r44_source_base, r45_stale_command,
-  r54_source_stall, sram_test_clean and sram_test_planted, each domain reset during a SRAM
-  test, a TEST burst and a source run, source_pull, lane_figures, restart_mask_sweep and
-  apply_after_last_word. The four-state run and its plant pass.
-- The bridge meets 133 MHz out of context at 150.1 MHz or more (runs/ooc-bridge-20261222).
+- Top level: the directed list adds r46_source_late_commit, r47_sram_test_write_fifo,
+  r48_sram_test_quiet, r49_sram_test_status, r51_cable_after_source,
+  r52_lane_figures_reset, r53_clock_sticky and r57_test_burst_reset, which pass on commit
+  7689c2b in 43 to 155 s each, each with break variants seen to fail. The other 36 directed
+  cases passed on commit 6f9c4d3.
+- Long runs on the RTL of commit 9e542a7: bringup_full (the guide's sequence with a TEST
+  burst of 100,000 packets at 2.200 Gb/s, the SRAM test on 65,536 words, both sources at
+  2.000 M cycles/s and the cables trained) passes in 2.3 hours; r42_source_rate,
+  restart_mask_sweep_all, rate_between and rate_below pass; the five source_profile runs
+  (10,000 cycles a port at 2 M cycles/s) pass, idle and sparse with no stall, bank-edge at
+  1.82 M cycles/s a port and all-toggling and random literal at 0.47 M cycles/s with their
+  held cycles reported. sram_test_open_address and sram_test_short_data pass on the work
+  tree of commit 7e79180, after a fix of the testbench's expectation for shorted data lines.
+- The netlist smoke test adds a source run checked from pins and registers alone and the
+  SRAM test clean, with a stuck cell and with an open address line; all eight netlist runs
+  pass on commit 61f9d51 and the planted netlist fails.
+- Whole design, commit 61f9d51 (runs/full-20261222-closure): the committed seed 1 and
+  seeds 3 and 4 meet every clock (core_clk 127.2 to 131.4 MHz, sram_clk 143.4 to 147.2,
+  bridge_pll_clk 139.3 to 146.9, reg_clk 83.5 to 87.1, rx clocks 182.3 to 195.6), hold
+  (worst 0.317 ns) and every crossing bound (smallest margin 0.61 ns), and seed 1 packs.
+  41,506 LUT4 in synthesis, 44,497 FF, 182 of 208 EBRs, each port's 88 in its own half.
+- Out of context: the bridge at 150.1 MHz or more against 133.33 (runs/ooc-bridge-20261222),
+  the pattern source at 164.3 MHz or more against 133.33 (runs/ooc-source-20261222), the
+  SRAM test engine with its controller at 191.6 MHz or more against
+  178 (runs/ooc-sram-test-20261222, commit 7e79180) and the status units at 277 MHz or
+  more against 66.7 (runs/ooc-status-20261222).
+- The floorplan document gives where the bring-up logic is placed and the die-half EBR
+  counts, with a placement picture.
 
-Open for the bring-up features: the long list's new cases (bringup_full, r42_source_rate,
-the SRAM test with open address and shorted data lines, restart_mask_sweep_all,
-rate_between and rate_below) have not run on this commit; rate_between passed on older RTL
-(runs/rate-threshold-20261222). Whole-design closure with the new logic and release 1.2 are
-open (see the known issues). Open in general: hardware, and the known issues below.
+Open for the bring-up features: release 1.2 (`make release` from a clean clone) has not
+been run; seed 2 of the whole design did not finish placement; the full-device SRAM test
+runs (one background each, about two hours) have not finished on any commit, and
+r46_source_late_commit_all passed only on the work tree before commit 7689c2b. Open in general: hardware, and the known issues below.
 
 ## Known issues
 
