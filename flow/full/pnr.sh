@@ -81,5 +81,5 @@ wait "$watcher" 2>/dev/null
     echo "time $(tail -n 1 "$out/time.txt")"
     echo "timeout $pnr_timeout"
     echo "router $router"
-    [[ -f $out/stalled.txt ]] && cat "$out/stalled.txt"
+    if [[ -f $out/stalled.txt ]]; then cat "$out/stalled.txt"; fi
 } >"$out/run.txt"
