@@ -158,18 +158,15 @@ r46_source_late_commit_all passed only on the work tree before commit 7689c2b. O
   reaches 159.9 to 161.2 MHz out of context against the 177 MHz unit goal of a third above
   sram_clk (runs/ooc-stager-20261221-outreg, runs/ooc-ring-20261221-drain). In the
   floorplanned whole design neither limits.
-- Whole design with the bring-up logic, an unrecorded run of the four seeds on the working
-  tree of commit 6f9c4d3 (its only RTL difference is the SRAM pin change of that commit):
-  seed 3 meets every clock with hold and crossings passing (core_clk 131.4 MHz, sram_clk
-  139.7, bridge_pll_clk 140.8, reg_clk 87.8, rx0 202.6, rx1 184.6); seed 2 misses sram_clk
-  at 130.4 MHz against 133.33; seeds 1 (the committed seed) and 4 were stopped by the
-  90-minute limit in the static placer's strict legaliser. The regions are about 30 % full,
-  so the legaliser's stall is not yet explained. The unit table stops on the pattern source,
-  whose cells the logic table's prefixes do not yet name. Release 1.1 (4d3337a) remains
-  the closure baseline.
-- The SRAM test engine with its controller reaches 165.6 to 169.7 MHz out of context
-  against the 178 MHz goal; the write FIFO's EBR is read without its output register
-  (runs/ooc-sram-test-20261222). The engine alone reaches 238.6 MHz or more.
+- Whole design with the bring-up logic (commit 61f9d51, runs/full-20261222-closure): seed 2
+  did not finish placement. The static placer's strict legaliser printed nothing for 25
+  minutes and was stopped; in the three runs with the bring-up logic it stalled on one or
+  two of four seeds each time, on a different seed whenever the netlist changed, and we
+  have not found the cluster that it cannot place. The flow now stops a legaliser after
+  20 minutes without output. Routing also takes longer: 19 to 30 minutes a seed against 11
+  at release 1.1, and in the first run router1 did not finish seed 1 in 90 minutes. Against
+  release 1.1's worst seeds, core_clk, sram_clk and reg_clk lose 12, 5 and 20 MHz and keep
+  27 %, 8 % and 67 % of margin.
 - r41_source_committed's break (admission shown the port drained from the requests on)
   still passes with its seed, so that case's own check has not been seen to fail; the
   unit-admission plants cover the switch rule.
@@ -180,15 +177,27 @@ r46_source_late_commit_all passed only on the work tree before commit 7689c2b. O
   chosen and not yet started, which no plant covers. The ring plant that removes the
   drain's hold during a test is not caught. The register file ignores result snapshots for
   15 reg_clk cycles after a reg reset.
-- Review rows R46 to R49, R51, R52, R53 and R57 name top-level cases that are not built
-  under those names; their rules are covered by the unit testbenches and in part by the
-  directed cases (the design review gives each row's state).
 - The receive reset crossing of port 1 passes by 0.36 ns on seed 2 (4.64 ns against
   5.0 ns), since the link monitor's request flop now sits in its port's half.
 - The runs just past each threshold are 10,000 frames (5 ms) long, shorter than the 40 ms
   that the ring absorbs, so they show the ring level rising and no stall. A stall from
   coding worse than the bridge's rate is shown with the host slowed or paused (ring_fill,
   stall_ring), and from the SRAM limit by the all-toggling and noisy_unmasked runs.
+- The full-device SRAM test at the top level runs one background a run with the cables
+  pulled, about two hours each at 48 to 53 s of wall time a simulated millisecond; none has
+  finished yet. Most of the time goes to the simulator's scheduling and the I/O cell models'
+  delayed updates, and the emulator model still wakes every bit period while pulled.
+- r46_source_late_commit cannot show at the top level that admission's wait for a drained
+  port matters: in this RTL a late commit lands before the select reaches admission, so
+  its break also delays the receive reset. r53_clock_sticky models a deskew PLL unlock
+  only from a stopped input clock, and its frequency tolerance of 48 kHz is the
+  testbench's own.
+- The source_profile runs show the flush reader, not the specification's 3.664 Gb/s SRAM
+  figure, limiting the coded rate (the SRAM models took 4.076 Gb/s of writes), so their
+  band of 0.7 to 1.4 times the limit is loose. Sparse on both ports would fill the ring
+  only after about 90 ms, longer than the 5 ms runs.
+- The netlist smoke test's source run checks the source from pins and registers alone, so
+  it cannot check that no cable frame is taken after the switch, and it assumes epoch 1.
 - The netlist smoke test runs sparse, pull, a mask apply in traffic and all-toggling. The
   domain resets and the directed cases that read the uploader's internal state run on the
   RTL only. On the netlist the mask passes are placed from the pages, so an apply whose
@@ -208,8 +217,6 @@ r46_source_late_commit_all passed only on the work tree before commit 7689c2b. O
   300 us (r25_mask_cost).
 - The urgent queue is needed only at a burst load (r15_urgent_burst fails with it off);
   the steady hot-bank case passes without it.
-- A RESTART swept over all 32 visits of a mask pass (restart_mask_sweep_all) is in the long
-  list and has not run on this commit; five visits run in CI (restart_mask_sweep).
 - The estimates of the requirements' unit table are not targets: the receive port
   synthesises to about 2,200 LUTs against 2,000, the stager to about 6,900 against 3,000
   and each change detector, with its mask copies, to about 700 against 600.

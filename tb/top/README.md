@@ -278,9 +278,22 @@ SOURCE_CONTROL or LANE_FIGURES), and its answer is checked. The short cases are 
 | `source_pull` | `source_pull`: cable 0 pulled for 2.1 ms while port 0 is in source mode | CLOCK_STATUS cable 0 clock absent and cable 1 present, CABLE0_FREQUENCY 0 after a whole gate, PORT_LINK_LOSSES, PORT_CAUSES, PORT_TRAININGS and the lane figures unchanged, no event, one source segment with no gap, port 1 with no drop and its frames moving | `figures_changed`, one figure read taken as changed |
 | `lane_figures` | `lane_figures`: cable 0 pulled for 150 us in traffic, a reg reset alone, port 0 disabled and enabled | both ports' figures against the emulators' skew after power-up; port 0's kept through the pull, with a link-loss cause; two good trainings counted; new figures after the retraining; LANE_FIGURES, CABLE0_FREQUENCY and CLOCK_STATUS bit 8 read 0 after the reg reset; only port 0's figures valid again after its training | `figures_changed` |
 
+| `r46_source_late_commit` | `r46_source_late_commit`: a disable and a select released together one reg_clk cycle apart, swept over the frame phase after a commit (7 points, 38 in the long list's `r46_source_late_commit_all`), then an enable while select is busy, an enable with the source in force and a deselect | every frame committed before the switch taken before it, none committed in the microsecond after; the enable refused with the source error bit, the enable in force kept and ignored, the deselect refused | `drain_skipped`, the drained flag forced and the receive reset delayed; `enable_kept` |
+| `r47_sram_test_write_fifo` | `r47_sram_test_write_fifo`: pages reaching the ring one at a time after a flush, a start let in at cycles -2 to +12 from a page's last word, core quiet and flush idle forced high over each judgement | every start refused, W up by one with one page of 128 words a device; the unforced start on the flush's last page refused, a test on the empty ring passed with RING_WRITTEN unchanged | `fifo_ignored`, the ring's idle flag forced high |
+| `r48_sram_test_quiet` | `r48_sram_test_quiet`: starts 1 to 40 core cycles after port 0's last take and 1 to 32 after its receive reset (80 points in the long list's `r48_sram_test_quiet_all`), a reg reset during a test, a start right after a source run | every start refused with only core quiet low; after the reg reset no port trains and the test passes; the start after the source run refused | `quiet_short`, core quiet after one idle cycle |
+| `r49_sram_test_status` | `r49_sram_test_status`: a start in each reg_clk phase of the result snapshot, a reg reset during a test with CONTROL 0 and a start waiting, SRAM_TEST_WORDS and the background written during a test | busy from the start on, the results of the test that ran, the waiting start refused, the writes refused with the error bit, results kept through a reg reset | `busy_from_engine` |
+| `r51_cable_after_source` | `r51_cable_after_source`: a cable run, a source run with SOURCE_BASE_HI written 0, a flush, RESTART and the cable | the source from 2^47, the first cable frame after RESTART the emulator's next cycle in the new epoch, no cycle repeated or backward | `no_restart` |
+| `r52_lane_figures_reset` | `r52_lane_figures_reset`: a reg reset alone after one training on each port, and after a second training of port 0 | every lane reads 0 after each reset and each port's figures return only with its own training | `sync_reset`, the copy's synchroniser cleared by the reg reset |
+| `r53_clock_sticky` | `r53_clock_sticky`: three bridge clock stops (500 ns, 5 us with lock held, 5 us), then port 1 disabled and port 0 failing every training | bits 9 and 10 set as expected and cleared by the read, bits 0 to 2 at 1 in every answer; CABLE1_FREQUENCY of the disabled cable and CABLE0_FREQUENCY while training fails within 48 kHz of the count of rx_clk edges | `sticky_cleared` |
+| `r57_test_burst_reset` | `r57_test_burst_reset`: a reg reset and a bridge reset in a burst, a write waiting at the end of a bridge reset, bridge resets 0 to 80 ns after a write | TEST_CONTROL 0x8000_0000 then 0 after the reg reset, N with the burst cut after the bridge reset, a whole burst from 0 after the waiting write, bit 31 agreeing with the packets seen | `running_low` |
+
 `bringup_full` in the long list runs the same sequence with 65,536 SRAM words, 100,000 TEST
-packets, 2 ms source runs and the lanes through the pin models. The whole device would take
-141.6 ms of simulated time a background and is not run.
+packets, 2 ms source runs and the lanes through the pin models. The whole device runs in
+the long list one background a run (`+backgrounds=`), clean and with a stuck cell, with
+both cables pulled (`+no_cable`), about two hours each. The `source_profile` runs take the
+source at 2 M cycles/s a port for 10,000 cycles on each profile, every decoded cycle against
+the model's words, with the held and stalled figures checked where the profile codes past
+the SRAM or flush limit (`+break=seed` and `+break=divider` fail).
 
 With a planted fault the guide's signature has the first failure, in the solid background,
 in element 1 for a cell stuck at 1 and in element 2 for one stuck at 0, since solid writes
