@@ -42,9 +42,12 @@ Icarus Verilog, rumur, g++ and Python 3. The test command, which CI runs through
 It runs lint, the model and decoder tests, every unit testbench, the top-level testbench's
 environment, smoke and directed runs, the four-state run, the pin plan freeze check, the
 hold and crossing check self-tests, synthesis of the whole design, the pin-level image
-through place and route and pack, and the planted-bug check. On this machine (15 cores)
-it takes 20 minutes from a clean clone with an empty HOME on an otherwise idle machine
-(37 targets, all passing, commit 4d3337a, the release 1.1 commit). Other targets:
+through place and route and pack, and the planted-bug check. `.ci/run` runs these targets
+side by side under one make, each with its own log in build/ci. On this machine (15 cores)
+a dry run from a clean clone with an empty HOME took 33 minutes while other simulations
+ran (54 targets, commit 32738ea; 53 passed, and hold-selftest, which failed there on a
+pnr.sh exit status, passes on commit 68d6854). The top-level testbench's build (19
+minutes) and its directed runs (11 minutes) are the longest chain. Other targets:
 
 | Target | What it does |
 |---|---|
