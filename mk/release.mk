@@ -7,7 +7,7 @@ RELEASE_DIR := $(BUILD)/release
 RELEASE_SERIAL := full-record tb-top-coverage tb-top-netlist tb-top-netlist-plant fourstate fourstate-plant
 RELEASE_TB_JOBS ?= 10
 RELEASE_FULL_JOBS ?= 4
-RELEASE_COVERAGE_REASONS ?= runs/coverage-mask-20261222/uncovered_reasons.txt
+RELEASE_COVERAGE_REASONS ?= runs/coverage-bringup-20261223/uncovered_reasons.txt
 
 # One run: its log, then a "name pass|fail seconds" line in the status file
 define release_run
