@@ -77,10 +77,10 @@ Regions
 ===========  ================  =================================================  ==================================
 Region       Box (tiles)       Cells                                              Reason
 ===========  ================  =================================================  ==================================
-receiver 0   X0-24, Y41-83     ``gen_rx[0].rx_port.receiver`` except the lane     150 MHz gearing, alignment,
+receiver 0   X0-36, Y35-89     ``gen_rx[0].rx_port.receiver`` except the lane     150 MHz gearing, alignment,
                                figures' staging and holding flops, the flops of   deskew and frame check beside
                                the rx0 reset synchronisers                        bank 6
-receiver 1   X102-126, Y41-83  as receiver 0, port 1                              as receiver 0, beside bank 3
+receiver 1   X90-126, Y35-89   as receiver 0, port 1                              as receiver 0, beside bank 3
 half 0       X0-66, Y0-95      rest of ``gen_rx[0].rx_port`` (skid buffer, lane   the port's coder lanes and block
                                figures), coder port 0 with its pattern source,    RAMs stay on the side of its
                                link monitor 0 with the logic in front of the rx0  cable and page RAMs
@@ -89,8 +89,10 @@ half 0       X0-66, Y0-95      rest of ``gen_rx[0].rx_port`` (skid buffer, lane 
 half 1       X67-126, Y0-95    as half 0, port 1, stager lanes 2 and 3            as half 0
 ===========  ================  =================================================  ==================================
 
-The receiver boxes reach 6 rows above and below the cable pins and 24 columns in from the
-edge. Without them part of receiver 1's frame check went to column 76 on plain seed 1 and
+The receiver boxes reach 12 rows above and below the cable pins and 36 columns in from the
+edge. Until release 1.2 they reached 6 rows and 24 columns; they grew so that the
+legaliser always finds a tile for the receive flops whose LSR net is their own (see the
+rules below). Without them part of receiver 1's frame check went to column 76 on plain seed 1 and
 to column 59 on plain seed 3, 50 and 67 columns from its pins, and plain seed 3 missed
 rx1_clk. The stager's blocks are split by index, the
 lower half of each index range going to port 0, so the split follows the number of lanes and
@@ -172,6 +174,18 @@ Rules that keep the floorplan legal
   for over 28 minutes on every seed until the runs were stopped. The heap placer named
   the cell ("Unable to find legal placement"). The old script with the new check fails
   on that netlist with 295 pairs.
+- Every flip-flop of a PLC tile shares one clock net and one LSR net; only the clock
+  enable is per slice. The design has 44,890 flip-flops, 4.3 for each of the 10,455 PLC
+  tiles, in 179 such control sets, 24 of which hold one flip-flop. A flip-flop whose set
+  is its own therefore needs a tile with no other flip-flop, and the static placer's
+  legaliser, which can rip up only a lone cell at the site that it tries, searches without
+  limit when its region has none. On seed 1 of commit 61f9d51 the 25 by 43 tile box of
+  receiver 0 had flip-flops in 875 of its 877 used tiles, 593 of them holding the half's
+  coder and skid buffer cells as well, and each receiver has two one-flop sets (the
+  ``track_start`` and ``link_reset_request`` LSR nets) plus its reset synchronisers. The
+  boxes are now 37 by 55 tiles. With the same netlist, the larger boxes let seed 2's
+  legaliser finish, where it had never returned before, and all four seeds meet every
+  check (runs/full-20261223-boxes).
 - Regions are loose, a half or a box of a few thousand sites. The static placer ignores
   regions in its global placement, so a cell whose region lies far from where the solver
   put it is moved there only at legalisation, by a random search that widens slowly.
@@ -262,13 +276,17 @@ RAMs of each port lie in the other half.
 Open
 ----
 
-- The static placer's strict legaliser never returned on one or two of four seeds in each
-  whole-design run with the bring-up logic (runs/full-20261222-bringup and
-  runs/full-20261222-closure), on a different seed each time the netlist changed. Where it
-  finished it printed its result within a minute. The legaliser places clusters with a
-  random search that may not rip up a placed cluster, and it loops without limit when a
-  cluster finds no legal site, but we have not found which cluster that is here.
-  ``flow/full/pnr.sh`` stops a legaliser that has printed nothing for 20 minutes.
+- The legaliser stall is explained by the tile control-set rule above, but not proven
+  cell by cell: nextpnr names no cell when the static placer's legaliser loops, and the
+  binary has no symbols. The evidence is indirect. A trial that narrowed each half's
+  logic to the columns beside its box (half 1 at 60 % of its flip-flop sites) stalled all
+  four seeds; a trial that cut the box out of the half's logic sites let all four
+  legalise, but the annealer that refines the placement then spun on seed 4; a trial
+  without receiver boxes legalised all four seeds but missed sram_clk on two (127.4 and
+  128.6 MHz) and let core_clk fall to 103.5 MHz. On the larger boxes seed 2 still took a
+  few minutes to legalise, against under a minute on the others, so the margin is not
+  wide. ``flow/full/pnr.sh`` still stops a legaliser that has printed nothing for 20
+  minutes.
 - The ring, the upload unit and the register file are placed freely. bridge_pll_clk had
   the least margin of the mask design, 4.8 % on seed 2, on the path from the command
   FIFO's count to the tristate control of the bridge data pins, before the bridge's

@@ -21,9 +21,12 @@ STAGER_BLOCKS = ("pages", "lanes", "headers", "events", "half_free")
 # Only these cells are constrained. I/O cells, I/O logic, clocks and PLLs keep their sites.
 CONSTRAINED_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD")
 
-# Sizes in tiles
-RECEIVER_DEPTH = 24         # inward from the side edge
-RECEIVER_MARGIN = 6         # above and below the cable pins
+# Sizes in tiles. Every flip-flop of a tile shares one clock and one LSR net, and the
+# static placer's legaliser cannot move a placed cluster aside, so a receive flop with an
+# LSR net of its own needs a tile with no other flip-flop. At 25 by 43 tiles the box area
+# held flip-flops in all but two of its used tiles, and one seed's legaliser never returned.
+RECEIVER_DEPTH = 36         # inward from the side edge
+RECEIVER_MARGIN = 12        # above and below the cable pins
 RING_SITES = 4              # EBR sites per half kept free at the centre of the top row
 FILL_LIMIT = 0.80           # largest share of a region's logic sites that its cells may take
 
