@@ -283,9 +283,9 @@ Open
   four seeds; a trial that cut the box out of the half's logic sites let all four
   legalise, but the annealer that refines the placement then spun on seed 4; a trial
   without receiver boxes legalised all four seeds but missed sram_clk on two (127.4 and
-  128.6 MHz) and let core_clk fall to 103.5 MHz. On the larger boxes seed 2 still took a
-  few minutes to legalise, against under a minute on the others, so the margin is not
-  wide. ``flow/full/pnr.sh`` still stops a legaliser that has printed nothing for 20
+  128.6 MHz) and let core_clk fall to 103.5 MHz. On the larger boxes seed 2 was still
+  legalising 2.5 minutes after it began, when the other seeds had finished, so the margin
+  is not wide. ``flow/full/pnr.sh`` still stops a legaliser that has printed nothing for 20
   minutes.
 - The ring, the upload unit and the register file are placed freely. bridge_pll_clk had
   the least margin of the mask design, 4.8 % on seed 2, on the path from the command

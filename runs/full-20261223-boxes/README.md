@@ -21,8 +21,8 @@ floorplan document, section "Rules that keep the floorplan legal".
 | place and route, min | | 30.8 | 21.4 | 21.1 | 22.5 | 19.4 to 30.0 |
 
 Every seed passes the nextpnr, report, crossing, hold and placement checks. Seed 2, whose
-legaliser never returned on the closure run, legalised in a few minutes (the others in
-under one). The smallest crossing margin is core to rx1 on seed 1 (0.46 ns).
+legaliser never returned on the closure run, was still legalising 2.5 minutes after it
+began, when the other three had finished, and was done within 7 minutes. The smallest crossing margin is core to rx1 on seed 1 (0.46 ns).
 
 On seed 1 the box area of receiver 0 has 1,683 used tiles of 2,035, 6 of them without a
 flip-flop; on the closure run's seed 1 the old box had 877 used tiles of 897, 2 without.
