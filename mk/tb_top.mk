@@ -13,7 +13,8 @@ TB_CABLE_RTL := rtl/clocking/reset_sync.sv rtl/clocking/bit_sync.sv rtl/cable_io
                 rtl/rx/rx_port.sv rtl/core/link_clock_window.sv rtl/core/link_monitor.sv rtl/core/credit_flow.sv \
                 rtl/core/link_event_merge.sv rtl/core/link_control.sv
 TB_TOP_VERILATOR := verilator --binary --timing --assert -j $(TB_TOP_JOBS) +incdir+tb/top -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
-                    --timescale 1ps/1ps -CFLAGS "-std=c++17 -O2 -I$(abspath model/include)"
+                    --timescale 1ps/1ps -CFLAGS "-std=c++17 -O2 -I$(abspath model/include)" \
+                    -MAKEFLAGS "-f $(abspath tb/top/large_sources.mk)"
 TB_TOP_RUN := python3 tb/top/run_tests.py --jobs $(TB_TOP_JOBS)
 
 # Verilator -O3 took a quarter off the run time of tb_top against -O2. The C++ stays at
@@ -26,13 +27,13 @@ TEST_TARGETS += tb-top-env tb-top-smoke tb-top-directed
 FULL_TARGETS += tb-top-full tb-top-coverage
 
 # Board top with the emulators, SRAMs and bridge
-$(TB_TOP_BUILD)/top/tb_top: tb/top/tb_top.sv $(TB_TOP_INCLUDES) $(TB_TOP_MODELS) $(TB_TOP_BOARD_MODELS) $(TB_TOP_HOST) \
+$(TB_TOP_BUILD)/top/tb_top: tb/top/tb_top.sv tb/top/large_sources.mk $(TB_TOP_INCLUDES) $(TB_TOP_MODELS) $(TB_TOP_BOARD_MODELS) $(TB_TOP_HOST) \
                             $(TB_TOP_LIB) flow/sources.f $(TB_TOP_RTL)
 	@mkdir -p $(@D)
 	$(TB_TOP_VERILATOR) $(TB_TOP_OPT) -DUSB_BRIDGE_DPI --top-module tb_top -Mdir $(@D) -o tb_top \
 	  $(TB_TOP_MODELS) $(TB_TOP_BOARD_MODELS) $(TB_TOP_RTL) tb/top/tb_top.sv $(TB_TOP_HOST) $(abspath $(TB_TOP_LIB))
 
-$(TB_TOP_BUILD)/coverage/tb_top: tb/top/tb_top.sv $(TB_TOP_INCLUDES) $(TB_TOP_MODELS) $(TB_TOP_BOARD_MODELS) $(TB_TOP_HOST) \
+$(TB_TOP_BUILD)/coverage/tb_top: tb/top/tb_top.sv tb/top/large_sources.mk $(TB_TOP_INCLUDES) $(TB_TOP_MODELS) $(TB_TOP_BOARD_MODELS) $(TB_TOP_HOST) \
                                  $(TB_TOP_LIB) flow/sources.f $(TB_TOP_RTL)
 	@mkdir -p $(@D)
 	$(TB_TOP_VERILATOR) $(TB_TOP_OPT) --coverage-line -DUSB_BRIDGE_DPI --top-module tb_top -Mdir $(@D) -o tb_top \
