@@ -161,15 +161,16 @@ r46_source_late_commit_all passed only on the work tree before commit 7689c2b. O
   reaches 159.9 to 161.2 MHz out of context against the 177 MHz unit goal of a third above
   sram_clk (runs/ooc-stager-20261221-outreg, runs/ooc-ring-20261221-drain). In the
   floorplanned whole design neither limits.
-- Whole design with the bring-up logic (commit 61f9d51, runs/full-20261222-closure): seed 2
-  did not finish placement. The static placer's strict legaliser printed nothing for 25
-  minutes and was stopped; in the three runs with the bring-up logic it stalled on one or
-  two of four seeds each time, on a different seed whenever the netlist changed, and we
-  have not found the cluster that it cannot place. The flow now stops a legaliser after
-  20 minutes without output. Routing also takes longer: 19 to 30 minutes a seed against 11
-  at release 1.1, and in the first run router1 did not finish seed 1 in 90 minutes. Against
-  release 1.1's worst seeds, core_clk, sram_clk and reg_clk lose 12, 5 and 20 MHz and keep
-  27 %, 8 % and 67 % of margin.
+- The static placer's strict legaliser never returned on one or two of four seeds in each
+  whole-design run with the bring-up logic until the receiver boxes grew to 37 by 55 tiles
+  (runs/full-20261223-boxes). The cause we found is the ECP5 rule that the flip-flops of a
+  tile share one clock and one LSR net, with receive flops whose LSR net is their own and
+  a legaliser that cannot move placed clusters; nextpnr names no cell, so it is not proven
+  cell by cell. On the larger boxes seed 2 still legalises more slowly than the others,
+  and the flow still stops a legaliser after 20 minutes without output. Place and route
+  takes 21 to 31 minutes a seed against 11 at release 1.1. Against release 1.1's worst seeds,
+  core_clk, sram_clk and reg_clk lose 17.6, 8.8 and 17.8 MHz and keep 21.5 %, 4.6 % and
+  70.6 % of margin.
 - r41_source_committed's break (admission shown the port drained from the requests on)
   still passes with its seed, so that case's own check has not been seen to fail; the
   unit-admission plants cover the switch rule.
@@ -180,8 +181,9 @@ r46_source_late_commit_all passed only on the work tree before commit 7689c2b. O
   chosen and not yet started, which no plant covers. The ring plant that removes the
   drain's hold during a test is not caught. The register file ignores result snapshots for
   15 reg_clk cycles after a reg reset.
-- The receive reset crossing of port 1 passes by 0.36 ns on seed 2 (4.64 ns against
-  5.0 ns), since the link monitor's request flop now sits in its port's half.
+- The receive reset crossing is the tightest crossing of the plan: port 1's passes by
+  0.46 ns on seed 1 of runs/full-20261223-boxes (4.54 ns against 5.0 ns; 0.36 ns on seed 2 of release
+  1.1), since the link monitor's request flop sits in its port's half.
 - The runs just past each threshold are 10,000 frames (5 ms) long, shorter than the 40 ms
   that the ring absorbs, so they show the ring level rising and no stall. A stall from
   coding worse than the bridge's rate is shown with the host slowed or paused (ring_fill,
