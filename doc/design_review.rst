@@ -836,7 +836,7 @@ decision differs from the fix proposed with the finding.
        logic table, which stood at 54,800, the total is 56,400 of 83,640 (67 %). No EBR is
        needed, so the count stays at 180.
      - Whole-design synthesis with the source (unit table and EBR count)
-     - built. The unit table of commit 61f9d51 gives the two sources 3,126 LUTs (1,562 to 1,564 each) and 182 EBRs in all (runs/full-20261222-closure)
+     - built. The unit table of release 1.2 (commit 6e7f769) gives the two sources 3,128 LUTs (1,552 to 1,576 each) and 182 EBRs in all (runs/release-1.2)
    * - R56
      - The rx clock probe is counted in reg_clk and the lane figures cross from rx_clk to
        reg_clk, a clock pair that the design has not had since R9. The delay-bound table
@@ -849,7 +849,7 @@ decision differs from the fix proposed with the finding.
        test running level (sram to core, 5.5 ns) and the TEST burst running level (bridge
        to reg, 7.5 ns) among them.
      - crossing check on the whole design (full-record)
-     - built. The crossing check passes on seeds 1, 3 and 4 of commit 61f9d51, rx with reg by 11.79 ns or more (runs/full-20261222-closure); seed 2 did not finish placement
+     - built. The crossing check passes on all four seeds of release 1.2 (commit 6e7f769), rx with reg by 12.92 ns or more (runs/release-1.2)
    * - R57
      - A bridge reset drops the TEST count, so it is kept in the bridge domain. A reg reset
        alone during a burst of 1,000,000 packets returns TEST_CONTROL to 0 while the burst

@@ -105,19 +105,19 @@ about 100 cells of each port's link monitor, which then sat beside the cable pin
 core_clk at 107.5 MHz (runs/floorplan-pattern-20261221). That logic now goes to its port's
 half.
 
-The pre-place output of the mask design (runs/full-mask-20261221) gives the demand against
-the sites of each box:
+The pre-place output of the committed seed of release 1.2 (runs/release-1.2, commit
+6e7f769) gives the demand against the sites of each region:
 
 =============  ==========  ==========  ==================  ==========
 Region         LUT4        FF          EBR                 RAM writes
 =============  ==========  ==========  ==================  ==========
-receiver 0     1,707 of    1,814 of    none                6 of 897
-               7,176       7,176
-receiver 1     1,701 of    1,814 of    none                6 of 897
-               7,176       7,176
-half 0         11,442 of   12,809 of   24 of 112, plus 64  157 of
+receiver 0     1,704 of    1,946 of    none                6 of
+               14,280      14,280                          1,785
+receiver 1     1,707 of    1,946 of    none                6 of
+               14,280      14,280                          1,785
+half 0         13,121 of   14,321 of   24 of 112, plus 64  157 of
                44,200      44,200      page RAMs fixed     5,525
-half 1         11,315 of   12,732 of   24 of 96, plus 64   157 of
+half 1         13,108 of   14,279 of   24 of 96, plus 64   157 of
                39,440      39,440      page RAMs fixed     4,930
 =============  ==========  ==========  ==================  ==========
 
@@ -147,10 +147,10 @@ They are placed as follows.
   the lane figures are not constrained. The engines sit beside their ZBT controllers.
 
 The ZBT write FIFOs now read through the block RAM output register and take two block RAMs
-each, so the ring has six. On the committed seed of commit 61f9d51 each port's 88 block
-RAMs lie in its own half, the ring's split 4 and 2, and the halves hold 92 of 112 and 90
-of 96 (``scripts/floorplan/placement_report.py``). The picture
-``runs/full-20261222-closure/placement.png`` shows that seed.
+each, so the ring has six. On the committed seed of release 1.2 each port's 88 block RAMs
+lie in its own half, the ring's split 3 and 3, and the halves hold 91 of 112 and 91 of 96
+(``scripts/floorplan/placement_report.py``). The picture
+``runs/release-1.2/placement.png`` shows that seed with the regions outlined.
 
 Rules that keep the floorplan legal
 -----------------------------------

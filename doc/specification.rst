@@ -1853,6 +1853,12 @@ small sequencer, about 300. The status row holds the frequency counters and the 
 of the lane figures, about 400, and the lane figures' flops. The command check and the
 TEST packets are carried in the upload engine's 3,500.
 
+The unit table of the whole-design synthesis of release 1.2 (runs/release-1.2) gives the
+pattern sources 1,552 to 1,576 LUT4 each against 1,800, the SRAM test engines 381 and
+656 against 300 each (1,581 for the two with their crossings and 1,742 flip-flops), the
+status units 290 against 400, and the upload engine, bridge and registers 4,647 against
+3,500. The whole design synthesises to 41,506 LUT4 against the 56,400 of the table.
+
 Pins
 ~~~~
 
@@ -2305,7 +2311,7 @@ has passed.
    * - Pattern source and whole design against the logic table (R55), every crossing of
        the clock and reset plan found and bounded, rx with reg included (R56)
      - full-synth unit table; full-record crossing check
-     - present. On commit 61f9d51 the unit table counts each unit and the crossing check passes on seeds 1, 3 and 4; seed 2 did not finish placement (runs/full-20261222-closure)
+     - present. In release 1.2 (commit 6e7f769) the unit table counts each unit and the crossing check passes on all four seeds (runs/release-1.2)
    * - Top level, a reg reset alone and a bridge reset during a TEST burst, and a write
        right after a bridge reset, TEST_CONTROL [31] checked (R57)
      - tb-top-directed, case r57_test_burst_reset
