@@ -43,117 +43,88 @@ It runs lint, the model and decoder tests, every unit testbench, the top-level t
 environment, smoke and directed runs, the four-state run, the pin plan freeze check, the
 hold and crossing check self-tests, synthesis of the whole design, the pin-level image
 through place and route and pack, and the planted-bug check. `.ci/run` runs these targets
-side by side under one make, each with its own log in build/ci. On this machine (15 cores)
-a dry run from a clean clone with an empty HOME took 33 minutes while other simulations
-ran (54 targets, commit 32738ea; 53 passed, and hold-selftest, which failed there on a
-pnr.sh exit status, passes on commit 68d6854). The top-level testbench's build (19
-minutes) and its directed runs (11 minutes) are the longest chain. Other targets:
+side by side under one make, each with its own log in build/ci. A dry run of commit 6e7f769 from a clean clone with an empty HOME
+took 48 minutes (54 targets, all passing) with CI_JOBS=4, TB_TOP_JOBS=3 and
+UNIT_PLANT_JOBS=2 while a release run shared the machine; the longest targets were
+tb-top-directed (29 minutes), unit-register-plant (16) and tb-top-smoke (16), and the
+top-level testbench builds in under 2 minutes. Other targets:
 
 | Target | What it does |
 |---|---|
 | `make lint` | Verilator lint of every area, pin plan and Murphi syntax checks |
 | `make image` | pin-level image: synthesis, place and route on the committed seed, pack |
 | `make model` | Murphi link and page models and their self-test (outside CI, about 5 minutes) |
-| `make full-record` | whole design: synthesis, place and route with the floorplan on the committed seed and three others side by side, Fmax and hold per clock, crossing margins, unit table, and the bitstream of the committed seed when it passes (about 20 minutes) |
+| `make full-record` | whole design: synthesis, place and route with the floorplan on the committed seed and three others side by side, Fmax and hold per clock, crossing margins, unit table, and the bitstream of the committed seed when it passes (92 minutes in release 1.2, beside the long runs) |
 | `make full` | every full-size run outside CI: the above, out-of-context timing of every unit, long top-level runs, coverage, netlist smoke, four-state plant |
 | `make release` | every release run from a clean checkout, each with its own log: the long top-level runs beside the whole design, coverage, netlist and four-state runs in turn, then the release record with the commit (73 minutes for release 1.1) |
 
 ## Status
 
-Release 1.1 is the release run of commit 4d3337a (runs/release-1.1): `make release` from a
-clean clone, every run on that one commit, 73 minutes. It adds the per-signal mask
-(coded-format version 2). The figures below come from it unless another run is named.
-Later commits change only documents, comments and run records.
+Release 1.2 is the release run of commit 6e7f769 (runs/release-1.2): `make release` from a
+clean clone, every run on that one commit. It adds the bring-up and self-test features.
+When this was written its whole-design run (full-record) had passed and its long, coverage,
+netlist and four-state runs were still running; the figures of those below come from the
+run named with each. Later commits change only documents and run records.
 
-Met:
-- Whole design closed on the device with the mask: every clock meets its target on the
-  committed seed and the three others (core_clk 139.1 to 143.4 MHz against 100, sram_clk
-  148.3 to 158.3 against 133.33, bridge_pll_clk 104.8 to 120.4 against 100, reg_clk 103.1
-  to 111.4 against 50, rx clocks 181.0 to 192.8 against 150), hold passes on every seed
-  (worst 0.317 ns at the fast corner), all 33 crossings of the clock and reset plan are
-  within their routed bounds (smallest margin 0.36 ns), and the committed seed packs.
-  35,663 LUT4 (43 %), 36,745 FF, 180 of 208 EBRs, 88 in each die half.
-- The floorplan's receiver boxes take only the receive reset synchronisers' flops, which
-  lifts core_clk's worst seed from 107.5 MHz (release 1.0) to 139.1 MHz.
-- Pin, bank and clock plan frozen, with its freeze check and 23 bad inputs caught; the
-  pin-level image places, routes and packs (runs/image-2026-12-21).
-- Per-signal mask: specified (detector rule, copies, selection, apply, written map, resets,
-  collisions, crossings), reviewed (rows R27 to R40 of the design review), model-checked
-  in the page model, built, and covered by unit and top-level tests.
-- Coded-format version 2, bit-exact C++ model and host decoder: 96 unit tests pass, 15 for
-  the mask. Thresholds from the page format: 7.83:1 (no stall) and 4.47:1 (SRAM limit).
-  Noisy probes code at 2.6:1 unmasked and 14.8:1 masked (runs/compression-mask-20261221).
-- Both Murphi models pass within five minutes per configuration, the mask apply included.
-- Every unit has its own unit testbench; those of the coder port, stager, register file and
-  ring cover the mask, with 50 faults planted in copies of the RTL, each caught.
-- The top-level testbench passes its 20 smoke runs and 21 directed cases, among them ten
-  mask cases (review rows R27, R28, R29 and R31), a gap pass closing every bank, a load that
-  needs the urgent queue (and stalls without it) and the cost of mask applies. Every page
-  received is compared bit for bit with the model, every decoded cycle with the stimulus
-  and the mask in force, and every FLUSH_DONE with the last committed cycle.
-- All 30 long runs pass with testbench figures: noisy probes at 2 M cycles/s stall without
-  the mask (1.27 M cycles/s a port, about 50 credit drops) and run 10,000 frames a port
-  with no credit drop with it; 2.0000 M cycles/s a port at 8.1:1 with no credit drop; SRAM
-  writes of 3.569 and 3.716 Gb/s with no stall; the ring filled with credit held and
-  recovery; a pulled cable caught in 1.2 us and a dead clock in 0.7 us with a gap in that
-  port only and retraining in 30 us; the long idle, sparse, toggle, edge, stall, reset and
-  full-ring runs.
-- Line coverage of the RTL by the env, smoke and directed runs: 95.3 %, with a reason for
-  every missed line (runs/coverage-mask-20261222 gives the list).
-- The synthesised netlist passes sparse, pull, a mask apply in traffic and all-toggling;
-  a netlist with one coder LUT inverted fails.
-- The four-state Icarus run shows no unknown control output after reset, and fails on a
-  copy with an unreset link monitor.
-- Hold is timed on every seed by the flow's own check; the crossing check counts
-  distributed RAM read across domains as a crossing memory; both have self-tests with
-  planted cases.
-- The planted-bug check catches all four rows of its table, one of them in the flow.
-
-Bring-up and self-test, after release 1.1 and not yet in a release. Each figure names its
-commit or run:
-- Specified in the specification, interface specification, clock and reset plan and the
-  "Board bring-up guide": clock status and frequencies, lane figures, pattern source, SRAM
-  test (March C-, three backgrounds), TEST packets, command format 2 with a CRC-16 check,
-  scratch and LEDs. Review rows R41 to R57 are in the design review, each with its case.
+Met in release 1.2:
+- Whole design closed on the device with the bring-up logic: every clock meets its target
+  on the committed seed and the three others (core_clk 121.5 to 130.2 MHz against 100,
+  sram_clk 139.5 to 146.4 against 133.33, bridge_pll_clk 129.8 to 139.2 against 100,
+  reg_clk 85.3 to 89.6 against 50, rx clocks 170.8 to 192.8 against 150.01), hold passes
+  on every seed (worst 0.317 ns at the fast corner), all 49 crossings of the clock and
+  reset plan are within their routed bounds (smallest margin 0.46 ns), and the committed
+  seed packs. 41,506 LUT4 in synthesis (43,892 TRELLIS_COMB, 52.5 %, after packing),
+  44,497 FF, 182 of 208 EBRs, 91 in each die half. Against release 1.1's worst seeds,
+  bridge_pll_clk gains 25.0 MHz and core_clk, sram_clk, reg_clk and the receive clocks
+  lose 17.6, 8.8, 17.8, 5.7 and 10.2 MHz; the known issues give why.
+- Out of context, each new unit and the restructured bridge meet a third above their
+  clock: the pattern source at 164.3 MHz or more against 133.33 (runs/ooc-source-20261222),
+  the SRAM test engine with its controller at 191.6 MHz or more against 178
+  (runs/ooc-sram-test-20261222), the status units at 277 MHz or more against 66.7
+  (runs/ooc-status-20261222) and the bridge at 150.1 MHz or more against 133.33
+  (runs/ooc-bridge-20261222). Those runs are on earlier commits with the same RTL of the
+  unit and are not part of `make release`.
+- The floorplan document gives where the bring-up logic is placed, each region's demand,
+  the die-half EBR counts and the placement picture of release 1.2.
+- Pin, bank and clock plan frozen, its freeze check passing with no pin changed and 23
+  bad inputs caught in CI; the pin-level image places, routes and packs (CI).
+- Bring-up features specified in the specification, interface specification, clock and
+  reset plan and the "Board bring-up guide": clock status and frequencies, lane figures,
+  pattern source, SRAM test (March C-, three backgrounds), TEST packets, command format 2
+  with a CRC-16 check, scratch and LEDs. Review rows R41 to R57 are in the design review,
+  each with its case.
 - Built and unit-tested, each unit testbench seen to fail on faults planted in copies of
   its RTL (source 27, admission 9, SRAM engine 13, ring 16, register file 53, status 10,
-  command check 7, bridge 23). The SRAM engine finds a stuck cell, shorted and open
-  address lines and shorted data lines at the right first address on a full-size device.
-- The command check passes random misaligned pairs at the rate the format gives (R45),
-  which closes R40 in the design.
-- Top level: the directed list adds r46_source_late_commit, r47_sram_test_write_fifo,
-  r48_sram_test_quiet, r49_sram_test_status, r51_cable_after_source,
-  r52_lane_figures_reset, r53_clock_sticky and r57_test_burst_reset, which pass on commit
-  7689c2b in 43 to 155 s each, each with break variants seen to fail. The other 36 directed
-  cases passed on commit 6f9c4d3.
-- Long runs on the RTL of commit 9e542a7: bringup_full (the guide's sequence with a TEST
-  burst of 100,000 packets at 2.200 Gb/s, the SRAM test on 65,536 words, both sources at
-  2.000 M cycles/s and the cables trained) passes in 2.3 hours; r42_source_rate,
-  restart_mask_sweep_all, rate_between and rate_below pass; the five source_profile runs
-  (10,000 cycles a port at 2 M cycles/s) pass, idle and sparse with no stall, bank-edge at
-  1.82 M cycles/s a port and all-toggling and random literal at 0.47 M cycles/s with their
-  held cycles reported. sram_test_open_address and sram_test_short_data pass on the work
-  tree of commit 7e79180, after a fix of the testbench's expectation for shorted data lines.
-- The netlist smoke test adds a source run checked from pins and registers alone and the
-  SRAM test clean, with a stuck cell and with an open address line; all eight netlist runs
-  pass on commit 61f9d51 and the planted netlist fails.
-- Whole design, commit 61f9d51 (runs/full-20261222-closure): the committed seed 1 and
-  seeds 3 and 4 meet every clock (core_clk 127.2 to 131.4 MHz, sram_clk 143.4 to 147.2,
-  bridge_pll_clk 139.3 to 146.9, reg_clk 83.5 to 87.1, rx clocks 182.3 to 195.6), hold
-  (worst 0.317 ns) and every crossing bound (smallest margin 0.61 ns), and seed 1 packs.
-  41,506 LUT4 in synthesis, 44,497 FF, 182 of 208 EBRs, each port's 88 in its own half.
-- Out of context: the bridge at 150.1 MHz or more against 133.33 (runs/ooc-bridge-20261222),
-  the pattern source at 164.3 MHz or more against 133.33 (runs/ooc-source-20261222), the
-  SRAM test engine with its controller at 191.6 MHz or more against
-  178 (runs/ooc-sram-test-20261222, commit 7e79180) and the status units at 277 MHz or
-  more against 66.7 (runs/ooc-status-20261222).
-- The floorplan document gives where the bring-up logic is placed and the die-half EBR
-  counts, with a placement picture.
+  command check 7, bridge 23), all in CI.
+- The command check: random misaligned pairs pass the CRC-16 check at 1.5e-05 to 1.6e-05
+  against the format's 2^-16 (1.53e-05) on 2^24 pairs a kind, and R40's stale word is
+  always refused by its op field (runs/command-check-20261223). This closes R40 in the
+  design; the host rule of the interface specification stays.
+- Long runs, on the RTL of commit 9e542a7 and later commits before the release:
+  bringup_full (the guide's sequence with a TEST burst of 100,000 packets at 2.200 Gb/s,
+  the SRAM test on 65,536 words, both sources at 2.000 M cycles/s and the cables trained),
+  r42_source_rate, restart_mask_sweep_all, rate_between, rate_below and the five
+  source_profile runs pass; these runs have no run record of their own, and release 1.2
+  runs them all again. The full-device SRAM runs had not finished on any commit before
+  release 1.2.
+- The top-level testbench's 20 smoke runs and 44 directed cases pass in CI on commit
+  6e7f769 (the CI dry run below), among them the bring-up cases r41 to r57, whose break variants were seen
+  to fail when they were written, all but r41's (known issues). Line coverage of the RTL
+  by the env, smoke and directed runs is 97.1 % of 1,645 lines on commit edeb4a5, with a
+  reason for every one of the 48 missed lines (runs/coverage-bringup-20261223).
+- The synthesised netlist of commit 61f9d51 passes sparse, pull, a mask apply in traffic,
+  all-toggling, the pattern source through the whole path checked from pins and registers
+  alone, and the SRAM test clean, with a stuck cell and with an open address line (8 of
+  8); the netlist with one coder LUT inverted fails sparse.
+- The four-state Icarus run shows no unknown control output after reset (CI), and fails on
+  a copy with an unreset link monitor.
+- From release 1.1 and unchanged since: coded-format version 2 with the per-signal mask,
+  the bit-exact C++ model and host decoder, both Murphi models passing within five minutes
+  per configuration (`make model`, not run for release 1.2), the thresholds 7.83:1 (no
+  stall) and 4.47:1 (SRAM limit), the hold and crossing checks with their self-tests, and
+  the planted-bug check catching all four rows of its table.
 
-Open for the bring-up features: release 1.2 (`make release` from a clean clone) has not
-been run; seed 2 of the whole design did not finish placement; the full-device SRAM test
-runs (one background each, about two hours) have not finished on any commit, and
-r46_source_late_commit_all passed only on the work tree before commit 7689c2b. Open in general: hardware, and the known issues below.
+Open: hardware (no code has run on a board), and the known issues below.
 
 ## Known issues
 
@@ -168,9 +139,10 @@ r46_source_late_commit_all passed only on the work tree before commit 7689c2b. O
   a legaliser that cannot move placed clusters; nextpnr names no cell, so it is not proven
   cell by cell. On the larger boxes seed 2 still legalises more slowly than the others,
   and the flow still stops a legaliser after 20 minutes without output. Place and route
-  takes 21 to 31 minutes a seed against 11 at release 1.1. Against release 1.1's worst seeds,
-  core_clk, sram_clk and reg_clk lose 17.6, 8.8 and 17.8 MHz and keep 21.5 %, 4.6 % and
-  70.6 % of margin.
+  takes 21.6 to 34.1 minutes a seed in release 1.2 against 11 at release 1.1. Against
+  release 1.1's worst seeds, core_clk, sram_clk and reg_clk lose 17.6, 8.8 and 17.8 MHz
+  and keep 21.5 %, 4.6 % and 70.6 % of margin; sram_clk's 4.6 % is the smallest margin
+  of any clock.
 - r41_source_committed's break (admission shown the port drained from the requests on)
   still passes with its seed, so that case's own check has not been seen to fail; the
   unit-admission plants cover the switch rule.
@@ -182,7 +154,7 @@ r46_source_late_commit_all passed only on the work tree before commit 7689c2b. O
   drain's hold during a test is not caught. The register file ignores result snapshots for
   15 reg_clk cycles after a reg reset.
 - The receive reset crossing is the tightest crossing of the plan: port 1's passes by
-  0.46 ns on seed 1 of runs/full-20261223-boxes (4.54 ns against 5.0 ns; 0.36 ns on seed 2 of release
+  0.46 ns on seed 1 of release 1.2 (4.54 ns against 5.0 ns; 0.36 ns on seed 2 of release
   1.1), since the link monitor's request flop sits in its port's half.
 - The runs just past each threshold are 10,000 frames (5 ms) long, shorter than the 40 ms
   that the ring absorbs, so they show the ring level rising and no stall. A stall from
@@ -203,8 +175,8 @@ r46_source_late_commit_all passed only on the work tree before commit 7689c2b. O
   only after about 90 ms, longer than the 5 ms runs.
 - The netlist smoke test's source run checks the source from pins and registers alone, so
   it cannot check that no cable frame is taken after the switch, and it assumes epoch 1.
-- The netlist smoke test runs sparse, pull, a mask apply in traffic and all-toggling. The
-  domain resets and the directed cases that read the uploader's internal state run on the
+- The netlist smoke test runs sparse, pull, a mask apply in traffic, all-toggling, the
+  pattern source and the SRAM test clean and with two planted faults. The domain resets and the directed cases that read the uploader's internal state run on the
   RTL only. On the netlist the mask passes are placed from the pages, so an apply whose
   pass closes no page cannot run there.
 - The bridge clock watch samples the bridge clock pin on sram_clk and relies on the
@@ -224,5 +196,8 @@ r46_source_late_commit_all passed only on the work tree before commit 7689c2b. O
   the steady hot-bank case passes without it.
 - The estimates of the requirements' unit table are not targets: the receive port
   synthesises to about 2,200 LUTs against 2,000, the stager to about 6,900 against 3,000
-  and each change detector, with its mask copies, to about 700 against 600.
+  and each change detector, with its mask copies, to about 700 against 600. Of the
+  bring-up units in release 1.2, the SRAM test engines take 381 and 656 LUT4 against the
+  specification's 300 each, and the upload engine, bridge and registers 4,647 against
+  3,500.
 - No code has run on hardware.
