@@ -2147,8 +2147,11 @@ has passed.
      - present
    * - Top level, the long runs of every scenario, the full ring (R19 to R21)
      - tb-top-full
-     - present. All 27 runs pass in the release run. The first release run, on the
-       earlier flush rule, failed toggle (R26)
+     - present. All 50 long runs pass in release 1.2 (runs/release-1.2), among them the
+       SRAM test over every word of both devices clean and with a planted stuck cell,
+       bringup_full with a TEST burst of 100,000 packets at 2.200 Gb/s, and the five
+       source_profile runs of 10,000 frames a port. The first release run, on the earlier
+       flush rule, failed toggle (R26)
    * - Line coverage of the RTL, at least 90 %
      - tb-top-coverage
      - 94.7 % over the env, smoke and directed runs in the release run, every missed line
@@ -2254,8 +2257,8 @@ has passed.
    * - Top level, source sparse with N = 1 and no stall, on one port at D = 50 and on both
        at D = 68, and all-toggling with the stall and held figures reported (R42, R54)
      - tb-top-full, case r42_source_rate
-     - present. r42_source_rate passes on the RTL of commit 9e542a7, and the five
-       source_profile runs (10,000 cycles a port on each profile) pass on the same RTL
+     - present. r42_source_rate and the five source_profile runs (10,000 cycles a port on
+       each profile) pass in release 1.2 (runs/release-1.2)
    * - Top level, SRAM test started right after a flush with pages still queued, refused
        or waiting, and every page decoded (R43)
      - tb-top-directed, case r43_sram_test_after_flush

@@ -56,15 +56,14 @@ top-level testbench builds in under 2 minutes. Other targets:
 | `make model` | Murphi link and page models and their self-test (outside CI, about 5 minutes) |
 | `make full-record` | whole design: synthesis, place and route with the floorplan on the committed seed and three others side by side, Fmax and hold per clock, crossing margins, unit table, and the bitstream of the committed seed when it passes (92 minutes in release 1.2, beside the long runs) |
 | `make full` | every full-size run outside CI: the above, out-of-context timing of every unit, long top-level runs, coverage, netlist smoke, four-state plant |
-| `make release` | every release run from a clean checkout, each with its own log: the long top-level runs beside the whole design, coverage, netlist and four-state runs in turn, then the release record with the commit (73 minutes for release 1.1) |
+| `make release` | every release run from a clean checkout, each with its own log: the long top-level runs beside the whole design, coverage, netlist and four-state runs in turn, then the release record with the commit (355 minutes for release 1.2 on this machine, 73 for release 1.1 on a faster one) |
 
 ## Status
 
 Release 1.2 is the release run of commit 6e7f769 (runs/release-1.2): `make release` from a
-clean clone, every run on that one commit. It adds the bring-up and self-test features.
-When this was written its whole-design run (full-record) had passed and its long, coverage,
-netlist and four-state runs were still running; the figures of those below come from the
-run named with each. Later commits change only documents and run records.
+clean clone, every run on that one commit, 355 minutes on this machine; every run passed.
+It adds the bring-up and self-test features. The figures below come from it unless another
+run is named. Later commits change only documents and run records.
 
 Met in release 1.2:
 - Whole design closed on the device with the bring-up logic: every clock meets its target
@@ -100,24 +99,24 @@ Met in release 1.2:
   against the format's 2^-16 (1.53e-05) on 2^24 pairs a kind, and R40's stale word is
   always refused by its op field (runs/command-check-20261223). This closes R40 in the
   design; the host rule of the interface specification stays.
-- Long runs, on the RTL of commit 9e542a7 and later commits before the release:
-  bringup_full (the guide's sequence with a TEST burst of 100,000 packets at 2.200 Gb/s,
-  the SRAM test on 65,536 words, both sources at 2.000 M cycles/s and the cables trained),
-  r42_source_rate, restart_mask_sweep_all, rate_between, rate_below and the five
-  source_profile runs pass; these runs have no run record of their own, and release 1.2
-  runs them all again. The full-device SRAM runs had not finished on any commit before
-  release 1.2.
-- The top-level testbench's 20 smoke runs and 44 directed cases pass in CI on commit
-  6e7f769 (the CI dry run below), among them the bring-up cases r41 to r57, whose break variants were seen
+- All 50 long runs pass: the SRAM test over every word of both devices, each background
+  clean and with a planted stuck cell found at its address and element; bringup_full, the
+  guide's sequence with a TEST burst of 100,000 packets at 2.200 Gb/s and none missing;
+  the source at 2 M cycles/s a port for 10,000 frames on each profile, every decoded cycle
+  against the model (idle and sparse at 2.0000 M cycles/s with no stall, bank-edge at
+  1.82, all-toggling and random literal at 0.47 with their held cycles and stall share);
+  and the 30 long runs of release 1.1.
+- The top-level testbench's 20 smoke runs and 44 directed cases pass in the release's
+  coverage run, among them the bring-up cases r41 to r57, whose break variants were seen
   to fail when they were written, all but r41's (known issues). Line coverage of the RTL
-  by the env, smoke and directed runs is 97.1 % of 1,645 lines on commit edeb4a5, with a
+  by the env, smoke and directed runs is 97.1 % of 1,645 lines, with a
   reason for every one of the 48 missed lines (runs/coverage-bringup-20261223).
-- The synthesised netlist of commit 61f9d51 passes sparse, pull, a mask apply in traffic,
+- The synthesised netlist passes sparse, pull, a mask apply in traffic,
   all-toggling, the pattern source through the whole path checked from pins and registers
   alone, and the SRAM test clean, with a stuck cell and with an open address line (8 of
   8); the netlist with one coder LUT inverted fails sparse.
-- The four-state Icarus run shows no unknown control output after reset (CI), and fails on
-  a copy with an unreset link monitor.
+- The four-state Icarus run shows no unknown control output in 123,445 samples after
+  reset, and fails on a copy with an unreset link monitor.
 - From release 1.1 and unchanged since: coded-format version 2 with the per-signal mask,
   the bit-exact C++ model and host decoder, both Murphi models passing within five minutes
   per configuration (`make model`, not run for release 1.2), the thresholds 7.83:1 (no
@@ -139,7 +138,8 @@ Open: hardware (no code has run on a board), and the known issues below.
   a legaliser that cannot move placed clusters; nextpnr names no cell, so it is not proven
   cell by cell. On the larger boxes seed 2 still legalises more slowly than the others,
   and the flow still stops a legaliser after 20 minutes without output. Place and route
-  takes 21.6 to 34.1 minutes a seed in release 1.2 against 11 at release 1.1. Against
+  takes 56 to 84 minutes a seed in release 1.2 on this machine (21.6 to 34.1 on the faster
+  machine of runs/full-20261223-boxes) against 11 at release 1.1. Against
   release 1.1's worst seeds, core_clk, sram_clk and reg_clk lose 17.6, 8.8 and 17.8 MHz
   and keep 21.5 %, 4.6 % and 70.6 % of margin; sram_clk's 4.6 % is the smallest margin
   of any clock.
@@ -160,10 +160,11 @@ Open: hardware (no code has run on a board), and the known issues below.
   that the ring absorbs, so they show the ring level rising and no stall. A stall from
   coding worse than the bridge's rate is shown with the host slowed or paused (ring_fill,
   stall_ring), and from the SRAM limit by the all-toggling and noisy_unmasked runs.
-- The full-device SRAM test at the top level runs one background a run with the cables
-  pulled, about two hours each at 48 to 53 s of wall time a simulated millisecond; none has
-  finished yet. Most of the time goes to the simulator's scheduling and the I/O cell models'
-  delayed updates, and the emulator model still wakes every bit period while pulled.
+- The release takes 355 minutes on this machine, set by bringup_full (5.0 hours) and the
+  full-device SRAM runs (3.9 hours each, one background a run with the cables pulled). A
+  sample of bringup_full's profile puts about a third of its time in Verilator's trigger
+  evaluation and a fifth in the I/O register models; the emulator model still wakes every
+  bit period while pulled.
 - r46_source_late_commit cannot show at the top level that admission's wait for a drained
   port matters: in this RTL a late commit lands before the select reaches admission, so
   its break also delays the receive reset. r53_clock_sticky models a deskew PLL unlock

@@ -1,14 +1,27 @@
 # Release 1.2
 
-`make release` runs from a clean clone of commit 6e7f769 with a private build folder, from
-05:37 UTC on 2026-12-23, on an otherwise idle machine of 15 cores. The long top-level list
-runs ten at a time beside the other runs, which run one after another. An earlier `make
-release` of commit 83f74fa, with the same RTL, flow and test inputs, was cut off by a
-machine restart before its record was written. When this was written the whole-design
-run (full-record) had passed in 92 minutes and the other runs were still running; this
-record gives only the whole-design run, from its log (`full-record.md`, an excerpt). `placement.png` is the placement of
-the committed seed with the floorplan's regions outlined (`scripts/placement_png.py
---regions`).
+`make release` ran from a clean clone of commit 6e7f769 with a private build folder, from
+05:37 to 11:32 UTC on 2026-12-23 (355 minutes), on an otherwise idle machine of 15 cores.
+The long top-level list ran ten at a time beside the other runs, which ran one after
+another. This machine ran about 2.4 times slower than the one of release 1.1 (idle took
+5,916 s against 2,376 s). While the coverage run went, the two netlist simulators were
+built ahead in the release's own clone and build folder by the same make rule
+(`make build/netlist/clean/tb_top build/netlist/plant/tb_top`), which the netlist runs then
+found up to date. An earlier `make release` of commit 83f74fa, with the same RTL, flow and
+test inputs, was cut off by a machine restart before its record was written. `record.md`
+is the release record that `scripts/release_record.py` wrote from the build folder, with
+every figure; `full-record.md` is an excerpt of the whole-design run's log;
+`placement.png` is the placement of the committed seed with the floorplan's regions
+outlined (`scripts/placement_png.py --regions`). Every run passed.
+
+| Run | Result | Minutes |
+|---|---|---|
+| full-record | pass: all four seeds meet every clock, hold and all 49 crossing bounds; seed 1 packs | 92 |
+| tb-top-coverage | pass: 97.1 % of 1,645 lines, every missed line with a reason; 66 runs pass | 74 |
+| tb-top-full | pass: 50 of 50 long runs | 352 |
+| tb-top-netlist | pass: 8 of 8 netlist runs | 31 |
+| tb-top-netlist-plant | pass: the netlist with one coder LUT inverted fails sparse | 9 |
+| fourstate, fourstate-plant | pass: no unknown control output; the unreset copy fails | 2 and 2 |
 
 Release 1.2 adds the bring-up and self-test features of the "Board bring-up guide": clock
 status and frequencies, lane figures, the pattern source, the SRAM test (March C-, three
@@ -49,3 +62,19 @@ and the upload engine, bridge and registers 4,647 against 3,500.
 Out of context, each new unit and the restructured bridge meet a third above their clock
 (runs/ooc-source-20261222, runs/ooc-sram-test-20261222, runs/ooc-status-20261222,
 runs/ooc-bridge-20261222); those runs are not part of `make release`.
+
+## Long runs
+
+| Run | Figures from the testbench |
+|---|---|
+| sram_test_full_solid, _checkerboard, _address | each background over all 1,048,576 words of both devices in 141,561 us, 5,242,880 writes and reads a device, SRAM_TEST_STATUS passed, no error; every page before and after decoded |
+| sram_test_full_planted_solid, _checkerboard, _address | device 1 cell FEDCB bit 35 stuck at 0: SRAM_TEST_STATUS 0x104/0x114/0x124, first failure device 1 address fedcb, element 2 in solid (f_ffffffff read 7_ffffffff), element 1 in checkerboard (a_aaaaaaaa read 2_aaaaaaaa) and address-in-data (e_dcbfedcb read 6_dcbfedcb) |
+| bringup_full | the guide's sequence: TEST burst of 100,000 packets at 2.200 Gb/s, none missing; bridge 99,984 kHz; SRAM test on 65,536 words; sources 1.9998 to 2.0003 M cycles/s alone and together; cables 150,000 and 149,984 kHz; training 29.5 us, no stall |
+| source_profile_idle, _sparse | 2.0000 M cycles/s a port, no held cycle, no stall (sparse: 11 bits a bank and cycle, SRAM writes 2.875 Gb/s) |
+| source_profile_bank_edge | 1.824 and 1.827 M cycles/s a port, 9.3 % of the time stalled, 1.08 times the bridge limit of the profile |
+| source_profile_toggle, _literal | 0.4675 and 0.4707 M cycles/s a port, 77 % stalled, 1.08 times the bridge limit |
+| r46_source_late_commit_all, r48_sram_test_quiet_all | 38 and 80 sweep points, each as the case requires |
+| the 30 runs of release 1.1 | pass with their figures in `record.md` (noisy_unmasked 1.2650 and 1.2683 M cycles/s with 50 and 48 credit drops, as in release 1.1; noisy_masked 2.0000 M cycles/s) |
+
+The wall times in `record.md` are those of this machine: the full-device SRAM runs took
+3.9 hours each and bringup_full 5.0 hours, which set the release's length.
