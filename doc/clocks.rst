@@ -211,8 +211,8 @@ skid frames              rxN, core        EBR FIFO, Gray count of committed fram
                                           and Gray count of consumed frames back, slot cycle
                                           numbers and gap flags in a LUT memory written
                                           before the commit
-beat and status toggles  rxN, core        toggle per valid beat and per event, two-flop         5.0
-                                          synchronisers, Gray counters for counts
+beat and status toggles  rxN, core        toggle per event, at most one change in four          5.0
+                                          rx_clk cycles, two-flop synchronisers
 rx clock probe           rxN, core        rx_clk / 16 square wave from a divider that is        5.0
                                           never reset, two-flop synchroniser, edge counter
 receive reset            core, rxN        link monitor into the rx reset synchroniser and       5.0

@@ -273,7 +273,10 @@ Both loss detectors are timed in core_clk, which always runs.
   outside 8 to 11 means a bad clock (cause 1), so any clock below 112 MHz or above
   192 MHz is caught, a chattering open input included.
 - Symbol window. The receiver toggles a flag on every good idle, header and check beat.
-  The window is armed when link-status rises. With the port up, no toggle for 2 us of
+  The flag changes at most once in four rx_clk cycles (26.7 ns), and an event in between
+  is carried to the next change, because the check beat and the header of a frame sent
+  right after it come one rx_clk cycle apart, and two changes inside one core_clk period
+  can cancel at the synchroniser. The window is armed when link-status rises. With the port up, no toggle for 2 us of
   core_clk (200 cycles) means the link is lost (cause 2). Inside a frame the longest
   stretch without a toggle is the 64 payload beats (427 ns).
 - Frame check. A check failure reported by the receiver takes the port down at once
@@ -1032,7 +1035,8 @@ for the link monitor.
    * - symbol_toggle, check_fail_toggle
      - out
      - 1 each
-     - per good idle, header and check beat, at the first failure after a receive reset
+     - per good idle, header and check beat but at most once in four rx_clk cycles, at
+       the first failure after a receive reset
    * - status_training, status_aligned, status_locked
      - out
      - 1 each

@@ -592,13 +592,30 @@ module cable_receiver #(
     end
 
   // The toggles live outside the receive reset so that a reset never reads
-  // as an event in the core domain.
+  // as an event in the core domain. A check beat and the header right after
+  // it raise symbol events one rx_clk cycle apart, and two changes inside a
+  // core_clk period can cancel at the link monitor. So symbol_toggle changes
+  // at most once in four rx_clk cycles, and an event in between is held
+  // until the next change.
+  logic       symbol_pending;
+  logic [1:0] symbol_spacing;
+
   always_ff @(posedge rx_clk or posedge toggle_reset)
     if (toggle_reset) begin
       symbol_toggle     <= 1'b0;
+      symbol_pending    <= 1'b0;
+      symbol_spacing    <= '0;
       check_fail_toggle <= 1'b0;
     end else begin
-      symbol_toggle     <= symbol_toggle ^ symbol_event;
+      if (symbol_spacing != 2'd0)
+        symbol_spacing <= symbol_spacing - 2'd1;
+      if ((symbol_event || symbol_pending) && symbol_spacing == 2'd0) begin
+        symbol_toggle  <= !symbol_toggle;
+        symbol_pending <= 1'b0;
+        symbol_spacing <= 2'd3;
+      end else if (symbol_event) begin
+        symbol_pending <= 1'b1;
+      end
       check_fail_toggle <= check_fail_toggle ^ fail_event;
     end
 
