@@ -1201,6 +1201,12 @@ reg_clk cycles count from the cycle in which the register file executes the comm
      - The frame completes and is committed if it passes its check.
    * - Link-status drop while a frame is on the cable
      - The frame is discarded, and its cycle lies in the marked gap.
+   * - Receive clock stopping after a frame's check beat
+     - A frame is committed at the fourth rx_clk edge after its check beat enters the frame
+       check. If the clock stops before that edge, the receive reset clears the waiting
+       commit as it asserts, so the frame is discarded with the partial frame, its cycle
+       lies in the gap and the down event carries the cycle before it. A frame committed
+       before the clock stops is in the down event's cycle.
    * - Link events of both ports due together
      - They enter the event FIFO one at a time, alternating, starting with the port not
        served last.

@@ -50,12 +50,16 @@ module skid_buffer (
 
   // COMMITTED COUNT
   // The count, its synchronisers and the gap flag are kept through a
-  // receive reset. Commits pass through commit_q first because the receive
-  // reset may cut write_commit at any instant.
-  logic [4:0] committed;
-  logic [4:0] committed_plus;          // committed + 1
+  // receive reset. The count is held in Gray code and takes write_commit
+  // directly, so a commit cut by the receive reset at an edge can only
+  // upset the one bit that steps, and the count reads as before or after
+  // the frame. A commit waiting in the frame check when rx_clk stops is
+  // cleared by the receive reset, and its frame is dropped with the
+  // partial one. Everything else on this side follows the count.
   logic [4:0] committed_gray;
-  logic       commit_q;
+  logic [4:0] committed_gray_q;
+  logic [4:0] committed;
+  logic       commit_step;             // count stepped at the last edge
   logic       has_committed;
   logic       gap_pending;
   logic [4:0] consumed_rx;
@@ -66,12 +70,13 @@ module skid_buffer (
 
   logic [4:0] consumed_gray;
 
+  assign committed   = from_gray(committed_gray);
+  assign commit_step = committed_gray != committed_gray_q;
+
   always_ff @(posedge rx_clk or posedge rx_fifo_reset)
     if (rx_fifo_reset) begin
-      committed          <= '0;
-      committed_plus     <= 5'd1;
       committed_gray     <= '0;
-      commit_q           <= 1'b0;
+      committed_gray_q   <= '0;
       has_committed      <= 1'b0;
       gap_pending        <= 1'b0;
       reset_seen         <= '0;
@@ -79,13 +84,10 @@ module skid_buffer (
       consumed_gray_rx   <= '0;
       consumed_rx        <= '0;
     end else begin
-      commit_q <= write_commit;
-      if (commit_q) begin
-        committed      <= committed_plus;
-        committed_plus <= committed_plus + 5'd1;
-        committed_gray <= to_gray(committed_plus);
-      end
-      has_committed <= has_committed || commit_q;
+      if (write_commit)
+        committed_gray <= to_gray(committed + 5'd1);
+      committed_gray_q <= committed_gray;
+      has_committed    <= has_committed || commit_step;
 
       // Gap after any receive reset that follows a committed frame
       /* verilator lint_off SYNCASYNCNET */
@@ -93,7 +95,7 @@ module skid_buffer (
       /* verilator lint_on SYNCASYNCNET */
       if (reset_seen[1] && has_committed)
         gap_pending <= 1'b1;
-      else if (commit_q)
+      else if (commit_step)
         gap_pending <= 1'b0;
 
       consumed_gray_meta <= consumed_gray;
@@ -101,25 +103,24 @@ module skid_buffer (
       consumed_rx        <= from_gray(consumed_gray_rx);
     end
 
-  // A frame in commit_q is already counted, so the first beats of a frame
-  // that follows at once go to the slot after it. Every term here is kept
-  // through the receive reset.
+  // The count already holds the frame committed at the last edge, so the
+  // first beats of a frame that follows at once go to the slot after it.
   logic [4:0] slot_count;
 
-  assign slot_count = commit_q ? committed_plus : committed;
+  assign slot_count = committed;
 
-  // Fill is registered for timing. The registered value plus this cycle's
-  // commit can only overstate the fill, because frames are only ever taken
-  // away by the read side.
+  // Fill is registered for timing. The registered value plus the step of
+  // the last edge can only overstate the fill, because frames are only ever
+  // taken away by the read side.
   logic [4:0] fill_q;
   logic [5:0] fill_bound;
   logic       space_now;
 
-  assign fill_bound = 6'(fill_q) + 6'(commit_q);
+  assign fill_bound = 6'(fill_q) + 6'(commit_step);
   assign space_now  = fill_bound <= 6'd15;
 
   // The receiver asks one cycle into the frame; the frame in write_commit
-  // is counted too, as it reaches commit_q next.
+  // is counted too, as it reaches the count next.
   always_ff @(posedge rx_clk or posedge rx_fifo_reset)
     if (rx_fifo_reset) begin
       fill_q      <= '0;
@@ -155,7 +156,7 @@ module skid_buffer (
     write_address_q <= {slot_count[3:0], write_index[5:1]};
     write_data_q    <= write_data;
     info_address_q  <= slot_count[3:0];
-    info_data_q     <= {gap_pending && !commit_q, write_cycle};
+    info_data_q     <= {gap_pending && !commit_step, write_cycle};
   end
 
   always_ff @(posedge rx_clk) begin
