@@ -82,7 +82,7 @@ module zbt_exerciser #(
     if (reset) begin
       address <= '0;
       adv_ld  <= 1'b0;
-      cen_n   <= 1'b1;
+      cen_n   <= 1'b0;
       ce_n    <= 1'b1;
       we_n    <= 1'b1;
       oe_n    <= 1'b1;

@@ -204,7 +204,7 @@ module zbt_controller #(
     if (reset) begin
       sram_address <= '0;
       sram_adv_ld  <= 1'b0;
-      sram_cen_n   <= 1'b1;
+      sram_cen_n   <= 1'b0;
       sram_ce_n    <= 1'b1;
       sram_we_n    <= 1'b1;
       sram_bw_n    <= 4'hF;
