@@ -121,7 +121,11 @@ bridge_reset    all-domain reset, the deskew PLL not locked,  both ends of the d
 - The epoch counter is reset only by the all-domain reset. It keeps its value through a
   core reset alone and steps once at the end of each core reset.
 - A core reset alone leaves the ring as it is, so pages already written are still drained.
-  Its copy in sram_clk holds the flush reader and the sram ends of the stager FIFOs.
+  Its copy in sram_clk holds the flush reader, the ring writer's page in progress and
+  the sram ends of the stager FIFOs. It asserts on an sram_clk edge, two or three cycles
+  after the core reset, and at once with a sram reset.
+- A RESTART asserts the core reset on a core_clk edge, two or three cycles after
+  restart_hold, and the all-domain and sram resets assert it at once.
 - rx_fifo_reset and core_fifo_reset are asserted together and released each in its own
   domain. While a receive clock is absent, rx_fifo_reset stays asserted and the core side
   sees an empty skid buffer.
@@ -141,9 +145,14 @@ bridge_reset    all-domain reset, the deskew PLL not locked,  both ends of the d
 - Each receiver takes rxN_reset and rx_fifo_reset through one flop of its own, set at once
   and released one rx_clk cycle later, so their fan-out starts beside the receiver.
 - The bridge reset also reaches the sram ends of the drain FIFO and the reg and core ends
-  of the command, response and event FIFOs through synchronised copies, and the reg and
-  core resets reach the bridge ends of those FIFOs in the same way. Each of these FIFOs is
-  thus emptied from both sides at once.
+  of the command, response and event FIFOs through copies that assert on that side's
+  clock edge, and the reg and core resets reach the bridge ends of those FIFOs in the
+  same way, the sram reset the bridge end of the drain FIFO too. Each side's own reset
+  asserts its copy at once. Each of these FIFOs is thus emptied from both sides, and
+  the logic beside each side sees the side's valid and ready change on its own clock
+  edge. The other side's pointers pass two synchroniser flops and a register before
+  they reach the valid, so the side never reads the other side's reset before its own
+  copy has asserted.
 - A FIFO read side treats the FIFO as empty while its write side is in reset, and no port
   accepts a transfer while the logic behind it is in reset.
 

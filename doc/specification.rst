@@ -1896,6 +1896,8 @@ Resets
 ------
 
 Every domain has its own reset, asserted asynchronously and released in its own clock.
+A RESTART alone asserts the core reset on a core_clk edge, and a domain takes another
+domain's reset through a copy that asserts on its own clock edge (see below).
 The sources are in the "Clock and reset plan". The host resets the core domain alone with
 CONTROL RESTART. A crossing FIFO is emptied only with both of its sides in reset, and its
 read side sees it empty while its write side is in reset.
@@ -1903,6 +1905,19 @@ No port accepts a transfer while the logic behind it is in reset. Every valid an
 port holds ready low, a FIFO holds its write side full and its read side empty, the
 bridge pins stay idle and the SRAMs are deselected. Every port takes a transfer in the
 first cycle after its reset ends.
+
+A reset reaches its flops over a spread of arrival times, so flops that take it, or a
+change that it causes, as data can take different values at an edge inside that spread.
+Every such flop is reset by the same reset as well, or sees the term change only on its
+own clock edge. So the logic that a reset keeps (for example the ring writer beside the
+flush reader, or the register file beside the command FIFO) takes the other domain's
+reset through a copy whose first flop is set at once and whose output follows two
+synchroniser flops, and a FIFO side shows its valid and ready gated by its own reset.
+The all-domain reset, which clears that logic too, asserts every copy at once. The
+first flop of a synchroniser is exempt, and so is a flop without a reset when the reset
+also clears every reset flop on its clock. The receive side keeps the exceptions that
+the reset domain check lists with their reasons, since its reset must act while rx_clk
+is stopped.
 
 .. list-table::
    :header-rows: 1
@@ -2343,6 +2358,12 @@ has passed.
    * - Structural check of the register file: only the write enable of the staging write
        bus takes the reg reset, and a copy whose bus flops take it fails (R39)
      - r39-write-bus-reset
+     - present
+   * - Structural check of the whole design: every flop that takes an asynchronously
+       asserted reset, or a change that it causes, as data is reset by it too or sees it
+       change on its own clock edge, with the receive side's listed exceptions, and a copy
+       whose write pointer takes the bridge reset fails
+     - reset-domain-check
      - present
    * - Top level, RESTART swept over every cycle of a mask pass
      - tb-top-directed, case restart_mask_sweep (five visits); tb-top-full, run

@@ -4,6 +4,7 @@ rtl/cable_io.sv
 rtl/clocking/bit_sync.sv
 rtl/clocking/bridge_pll.sv
 rtl/clocking/reset_sync.sv
+rtl/clocking/reset_copy.sv
 rtl/clocking/system_pll.sv
 rtl/clocking/clock_watch.sv
 rtl/image/bridge_loopback.sv

@@ -1,6 +1,6 @@
 # PAGE RING AND ZBT CONTROLLERS
 RING_BUILD := $(BUILD)/ring
-RING_RTL := rtl/clocking/bit_sync.sv rtl/clocking/reset_sync.sv rtl/lib/sync_2ff.sv rtl/lib/handshake_sync.sv \
+RING_RTL := rtl/clocking/bit_sync.sv rtl/clocking/reset_sync.sv rtl/clocking/reset_copy.sv rtl/lib/sync_2ff.sv rtl/lib/handshake_sync.sv \
             rtl/core/stager_ram.sv rtl/sram/ring_fifo.sv rtl/sram/ring_lut_fifo.sv rtl/sram/ring_drain_fifo.sv \
             rtl/sram/ring_ack_crossing.sv rtl/sram/ring_status_crossing.sv \
             rtl/sram/ring_writer.sv rtl/sram/ring_drain_reader.sv \

@@ -2,7 +2,7 @@
 STAGER_BUILD := $(BUILD)/stager
 LIB_RTL := rtl/lib/sync_2ff.sv rtl/lib/gray_counter.sv rtl/lib/gray_to_binary.sv \
            rtl/lib/async_fifo.sv rtl/lib/pulse_sync.sv rtl/lib/handshake_sync.sv
-STAGER_RTL := rtl/clocking/reset_sync.sv rtl/lib/sync_2ff.sv rtl/lib/gray_counter.sv \
+STAGER_RTL := rtl/clocking/reset_sync.sv rtl/clocking/reset_copy.sv rtl/lib/sync_2ff.sv rtl/lib/gray_counter.sv \
               rtl/lib/gray_to_binary.sv rtl/lib/async_fifo.sv rtl/core/stager_ram.sv \
               rtl/core/stager_write_queue.sv rtl/core/stager_lane.sv rtl/core/flush_reader.sv \
               rtl/core/page_stager.sv

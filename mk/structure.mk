@@ -17,3 +17,34 @@ r39-write-bus-reset:
 	  echo "r39-write-bus-reset: planted copy passed the check"; exit 1; \
 	fi
 	@echo "r39-write-bus-reset: design passes, planted copy caught"
+
+# RESET DOMAINS
+RESET_DOMAIN_DIR := $(STRUCTURE_DIR)/reset_domain
+RESET_DOMAIN_CHECK := python3 scripts/structure/reset_as_data.py --sources flow/sources.f \
+  --top wicket_tu_top --waivers tests/cases/structure/reset_as_data.txt
+
+.PHONY: reset-domain-check
+TEST_TARGETS += reset-domain-check
+
+# Every flop that takes an asynchronously asserted reset as data must be reset by it too.
+# The planted copy's write pointer takes the bridge reset and must show a finding that the
+# design does not have. The plant is judged even when the design fails, and a run that
+# cannot finish (status 2) fails the target either way.
+reset-domain-check:
+	@rm -rf $(RESET_DOMAIN_DIR) && mkdir -p $(RESET_DOMAIN_DIR)/plant
+	@$(RESET_DOMAIN_CHECK) --work $(RESET_DOMAIN_DIR)/design --hits $(RESET_DOMAIN_DIR)/design.txt \
+	  | tee $(RESET_DOMAIN_DIR)/design.log; design=$${PIPESTATUS[0]}; \
+	if [ $$design -gt 1 ] || [ ! -f $(RESET_DOMAIN_DIR)/design.txt ]; then \
+	  echo "reset-domain-check: the check did not run on the design"; exit 1; \
+	fi; \
+	python3 scripts/structure/reset_plant.py rtl/sram/page_ring.sv $(RESET_DOMAIN_DIR)/plant/page_ring.sv || exit 1; \
+	plant=0; \
+	$(RESET_DOMAIN_CHECK) --work $(RESET_DOMAIN_DIR)/plant --replace rtl/sram/page_ring.sv=$(RESET_DOMAIN_DIR)/plant/page_ring.sv \
+	  --baseline $(RESET_DOMAIN_DIR)/design.txt > $(RESET_DOMAIN_DIR)/plant.log || plant=$$?; \
+	if [ $$plant -ne 1 ] || ! grep -q '^FAIL' $(RESET_DOMAIN_DIR)/plant.log; then \
+	  echo "reset-domain-check: planted copy not caught (status $$plant, see $(RESET_DOMAIN_DIR)/plant.log)"; exit 1; \
+	fi; \
+	grep '^FAIL' $(RESET_DOMAIN_DIR)/plant.log; \
+	echo "reset-domain-check: planted copy caught"; \
+	if [ $$design -ne 0 ]; then echo "reset-domain-check: the design has findings"; exit 1; fi; \
+	echo "reset-domain-check: design passes"

@@ -94,11 +94,16 @@ module wicket_tu_top #(
 
   assign system_reset_async = !board_reset_n || !system_locked;
   assign bridge_reset_async = system_reset_async || !bridge_locked || bridge_clock_absent;
-  assign core_reset_async   = system_reset_async || sram_reset || restart_hold[3];
+  assign core_reset_async   = system_reset_async || sram_reset;
 
-  reset_sync core_reset_sync (
+  // RESTART comes from reg_clk and asserts the core reset on a core_clk
+  // edge, because the logic that a core reset keeps takes the reset and its
+  // effects as data. The all-domain reset, which clears that logic too,
+  // asserts it at once.
+  reset_copy core_reset_sync (
     .clk         (core_clk),
-    .async_reset (core_reset_async),
+    .own_reset   (core_reset_async),
+    .other_reset (restart_hold[3]),
     .reset       (core_reset)
   );
 

@@ -82,9 +82,14 @@ module bridge_fifo #(
   logic [BITS-1:0] read_next;
   logic [ADDRESS_BITS-1:0] read_address;
   logic            pop;
+  logic            shown;
 
   (* async_reg = "true" *) logic [BITS-1:0] write_gray_sync [2];
 
+  // The valid is gated by the side's reset as the write side's ready is, so
+  // a reset copy that asserts on read_clk reaches the reader in the same
+  // cycle as it clears the flops, and never later through their clears.
+  assign read_valid = shown && !read_reset;
   assign pop        = read_valid && read_ready;
   assign write_seen = from_gray(write_gray_sync[1]);
   assign read_next  = read_count + 1'b1;
@@ -97,7 +102,7 @@ module bridge_fifo #(
   always_ff @(posedge read_clk)
     read_data <= memory[read_address];
 
-  // read_valid is registered from the next counts, so a reader's choice
+  // The valid flag is registered from the next counts, so a reader's choice
   // starts at a flop, and the pop only selects between two compares. Both
   // sides leave a common reset with equal counts, so the read side shows
   // empty until the write side has pushed.
@@ -107,11 +112,11 @@ module bridge_fifo #(
       read_gray          <= '0;
       write_gray_sync[0] <= '0;
       write_gray_sync[1] <= '0;
-      read_valid         <= 1'b0;
+      shown              <= 1'b0;
     end else begin
       write_gray_sync[0] <= write_gray;
       write_gray_sync[1] <= write_gray_sync[0];
-      read_valid         <= pop ? write_seen != read_next : write_seen != read_count;
+      shown              <= pop ? write_seen != read_next : write_seen != read_count;
       if (pop) begin
         read_count <= read_next;
         read_gray  <= to_gray(read_next);

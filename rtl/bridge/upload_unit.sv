@@ -128,45 +128,45 @@ module upload_unit (
   // FIFO RESETS
   // A crossing FIFO is emptied from both sides at once. The register FIFOs
   // follow a bridge or a reg reset, the event FIFO a bridge or a core reset.
-  // Each side sees its own domain reset directly and the other one through a
-  // synchroniser, so a side leaves reset with its own domain.
-  logic reg_reset_bridge;
-  logic core_reset_bridge;
-  logic bridge_reset_reg;
-  logic bridge_reset_core;
+  // Each side takes its own domain reset at once and the other one through
+  // a copy that asserts on the side's clock edge, so that the register file,
+  // the upload engine and the link event merge, which keep their state
+  // through the other reset, see the FIFO's valid and ready change on their
+  // own clock edges. A side leaves reset with its own domain.
   logic link_reset_bridge;
-  logic link_reset_reg;
+  /* verilator lint_off SYNCASYNCNET */
+  logic link_reset_reg;                  // also the register file's synchronous clear
+  /* verilator lint_on SYNCASYNCNET */
   logic event_reset_bridge;
   logic event_reset_core;
 
-  reset_sync reg_reset_bridge_sync (
+  reset_copy reg_reset_bridge_sync (
     .clk         (bridge_clk),
-    .async_reset (reg_reset),
-    .reset       (reg_reset_bridge)
+    .own_reset   (bridge_reset),
+    .other_reset (reg_reset),
+    .reset       (link_reset_bridge)
   );
 
-  reset_sync core_reset_bridge_sync (
+  reset_copy core_reset_bridge_sync (
     .clk         (bridge_clk),
-    .async_reset (core_reset),
-    .reset       (core_reset_bridge)
+    .own_reset   (bridge_reset),
+    .other_reset (core_reset),
+    .reset       (event_reset_bridge)
   );
 
-  reset_sync bridge_reset_reg_sync (
+  reset_copy bridge_reset_reg_sync (
     .clk         (reg_clk),
-    .async_reset (bridge_reset),
-    .reset       (bridge_reset_reg)
+    .own_reset   (reg_reset),
+    .other_reset (bridge_reset),
+    .reset       (link_reset_reg)
   );
 
-  reset_sync bridge_reset_core_sync (
+  reset_copy bridge_reset_core_sync (
     .clk         (core_clk),
-    .async_reset (bridge_reset),
-    .reset       (bridge_reset_core)
+    .own_reset   (core_reset),
+    .other_reset (bridge_reset),
+    .reset       (event_reset_core)
   );
-
-  assign link_reset_bridge  = bridge_reset || reg_reset_bridge;
-  assign link_reset_reg     = reg_reset || bridge_reset_reg;
-  assign event_reset_bridge = bridge_reset || core_reset_bridge;
-  assign event_reset_core   = core_reset || bridge_reset_core;
 
   // EVENT FIFO
   logic        queued_event_valid;
@@ -369,7 +369,7 @@ module upload_unit (
     .clk                    (reg_clk),
     .reset                  (reg_reset),
     .mask_reset             (mask_reset),
-    .bridge_reset_seen      (bridge_reset_reg),
+    .bridge_reset_seen      (link_reset_reg),
     .command_valid          (command_valid),
     .command_write          (command_write),
     .command_error          (command_error),

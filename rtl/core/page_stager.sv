@@ -39,13 +39,16 @@ module page_stager (
 );
 
   // RESET OF THE SRAM SIDE
-  // A core reset reaches the reader through a synchroniser. Both assert at
-  // once and the reader leaves reset two sram cycles after the core, so the
-  // crossing FIFOs restart empty from both ends. Events written in that gap
-  // stay in the FIFOs and are read after the release.
-  reset_sync reader_reset_sync (
+  // A core reset reaches the reader, the sram ends of the crossing FIFOs and
+  // the ring writer as a copy that asserts on an sram_clk edge, because the
+  // ring writer takes it as a synchronous term beside flops that keep their
+  // state. The copy leaves reset three sram cycles after the core, so the
+  // FIFOs restart empty from both ends. Events written in that gap stay in
+  // the FIFOs and are read after the release.
+  reset_copy reader_reset_sync (
     .clk         (sram_clk),
-    .async_reset (core_reset || sram_reset),
+    .own_reset   (sram_reset),
+    .other_reset (core_reset),
     .reset       (reader_reset)
   );
 

@@ -17,7 +17,9 @@ module page_ring #(
 
   // DRAIN STREAM TO THE UPLOAD ENGINE
   input  logic                 bridge_clk,
-  input  logic                 bridge_reset,
+  /* verilator lint_off SYNCASYNCNET */
+  input  logic                 bridge_reset,      // also sampled by the abort synchroniser
+  /* verilator lint_on SYNCASYNCNET */
   output logic                 drain_valid,
   input  logic                 drain_ready,
   output logic [31:0]          drain_data,
@@ -92,21 +94,26 @@ module page_ring #(
 
   // RESETS
   // The drain FIFO is emptied from both sides at once, by a bridge reset or
-  // a sram reset. The drain reader sees the bridge reset as a synchronised
-  // level and restarts from A when it ends.
+  // a sram reset. Each side takes its own domain's reset at once and the
+  // other through a copy that asserts on its own clock edge, so the drain
+  // reader and the upload engine see the FIFO's flags change on their own
+  // edges. The drain reader sees the bridge reset as a synchronised level
+  // and restarts from A when it ends.
   logic drain_write_reset;
   logic drain_read_reset;
   logic drain_abort;
 
-  reset_sync drain_write_reset_sync (
+  reset_copy drain_write_reset_sync (
     .clk         (sram_clk),
-    .async_reset (sram_reset || bridge_reset),
+    .own_reset   (sram_reset),
+    .other_reset (bridge_reset),
     .reset       (drain_write_reset)
   );
 
-  reset_sync drain_read_reset_sync (
+  reset_copy drain_read_reset_sync (
     .clk         (bridge_clk),
-    .async_reset (sram_reset || bridge_reset),
+    .own_reset   (bridge_reset),
+    .other_reset (sram_reset),
     .reset       (drain_read_reset)
   );
 

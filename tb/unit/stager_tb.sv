@@ -259,6 +259,9 @@ module stager_tb;
     if (kind == KIND_FRAME) begin
       bits = group_bits(b);
       if (bits == 0) begin
+        // The coder opens a bank's first page of an epoch at its first
+        // frame, since the detector's cleared valid bits make it a literal
+        if (!banks[b].opened) open_page(b, 1'b0, bundle);
         banks[b].run++;
         return bundle;
       end
