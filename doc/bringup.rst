@@ -117,7 +117,8 @@ the walking patterns:
 - Missing sequence numbers between good packets point to words lost between the bridge
   chip and the host.
 - A rate well below 2.2 Gb/s points to the host not emptying the chip (txe_n high), since
-  the FPGA writes a word whenever txe_n allows.
+  the FPGA offers TEST packets at 7 words in 9 bridge cycles (2.49 Gb/s), above the
+  bridge's rate.
 
 SRAM test
 ---------

@@ -51,7 +51,8 @@ Emulator to board
   (2.2 years at 2 M cycles/s).
 - Lane skew is at most 2 UI (assumed). The eye position of each lane is found in training,
   so the clock to data phase is free.
-- The emulator sends at most 2 M frames per second. The cable allows 2.27 M.
+- The emulator sends at most 2 M frames per second on average, and may send any number of
+  frames with no idle beat between them. The cable allows 2.27 M.
 
 Board to emulator
 ~~~~~~~~~~~~~~~~~
@@ -352,7 +353,8 @@ Upstream packets
 ~~~~~~~~~~~~~~~~
 
 Every packet is P + 3 words, sent without gaps in the upstream word stream, and packets
-never interleave.
+never interleave. A packet of P + 3 words takes P + 5 bridge cycles, two idle cycles
+coming before its CRC word.
 
 .. list-table::
    :header-rows: 1
@@ -409,7 +411,8 @@ never interleave.
   to the ring since the last sram reset, from 0, and wraps at 2^32.
 - LINK_EVENT event 1 is down, 2 is up. Cause 0 is none (port disabled, or an up event),
   1 a bad clock, 2 the symbol timeout, 3 a frame check failure, 4 the training timeout.
-  A down event carries the last committed cycle, an up event 0.
+  The first detector to fire gives the cause, so a pulled cable or a dead or chattering
+  clock can give cause 1, 2 or 3. A down event carries the last committed cycle, an up event 0.
 - FLUSH_DONE carries the last coded cycle of the port, 0 if none in this epoch. It is
   sent when the port's flush pass leaves the coder, so it arrives ahead of the pages that
   the pass closed. The pass waits until every frame committed before the request has been

@@ -148,8 +148,7 @@ Between two retrainings the cycle numbers step by exactly one from frame to fram
 a retraining the emulator carries on with a cycle number above every number it has sent
 before, so a cycle is never repeated. The frames in between are missing from the trace
 and the gap is marked. The emulator starts a frame only while it sees credit high, except
-that it may start up to 8 more frames after it sees credit drop (an assumed figure). It
-sends at most 2 M frames per second.
+that it may start up to 8 more frames after it sees credit drop (an assumed figure).
 
 Link training
 -------------
@@ -211,8 +210,9 @@ core reset alone. After a core reset the committed frames are still there, and t
 being read is presented again from pair 0 to the new epoch. The level stays valid through
 a core reset, because credit is built from it.
 
-The core reads at 3.125 M frames/s (32 core cycles per frame) against at most 2 M frames/s
-from the cable, so the skid stays nearly empty unless admission stalls. The credit level
+The core reads at 3.125 M frames/s (32 core cycles per frame), above the 2.27 M frames/s
+of frames sent back to back on the cable, so the skid stays nearly empty unless admission
+stalls. The credit level
 counts the committed frames not yet consumed (level) plus one frame always taken to be in
 reception.
 
@@ -560,7 +560,8 @@ pending run of 40,000 idle cycles when the cable is pulled.
   it.
 - The wait is bounded by the flush of the queued pages ahead of B. With all 128 banks
   queued it is 128 pages of 264 sram cycles, about 250 us, while the ring has
-  room. The port stalls for that time (its credit drops at 6 frames), which costs
+  room. While the ports go on coding, pages that fill meanwhile share the flush reader,
+  so the wait can be longer. It costs throughput only. The port stalls for that time (its credit drops at 6 frames), which costs
   throughput and never data. With the ring full it lasts until the host acknowledges
   pages.
 
