@@ -1,6 +1,6 @@
 # UPLOAD ENGINE, BRIDGE INTERFACE AND REGISTER FILE
 BRIDGE_BUILD := $(BUILD)/bridge
-BRIDGE_RTL := rtl/clocking/reset_sync.sv rtl/clocking/reset_copy.sv rtl/lib/sync_2ff.sv rtl/bridge/crc32_word.sv rtl/bridge/bridge_fifo.sv \
+BRIDGE_RTL := rtl/clocking/reset_sync.sv rtl/clocking/reset_copy.sv rtl/clocking/bit_sync.sv rtl/lib/sync_2ff.sv rtl/bridge/crc32_word.sv rtl/bridge/bridge_fifo.sv \
               rtl/bridge/test_burst_crossing.sv rtl/bridge/clock_probe_divider.sv \
               rtl/bridge/upload_engine.sv rtl/bridge/bridge_interface.sv \
               rtl/bridge/command_parser.sv rtl/reg/register_file.sv rtl/bridge/upload_unit.sv

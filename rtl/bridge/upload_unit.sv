@@ -137,7 +137,9 @@ module upload_unit (
   /* verilator lint_off SYNCASYNCNET */
   logic link_reset_reg;                  // also the register file's synchronous clear
   /* verilator lint_on SYNCASYNCNET */
-  logic event_reset_bridge;
+  /* verilator lint_off SYNCASYNCNET */
+  logic event_reset_bridge;              // also sampled by the core side
+  /* verilator lint_on SYNCASYNCNET */
   logic event_reset_core;
 
   reset_copy reg_reset_bridge_sync (
@@ -161,12 +163,36 @@ module upload_unit (
     .reset       (link_reset_reg)
   );
 
+  logic bridge_reset_core;
+  logic bridge_side_reset;               // event_reset_bridge in core_clk
+  logic bridge_side_owed;
+
   reset_copy bridge_reset_core_sync (
     .clk         (core_clk),
     .own_reset   (core_reset),
     .other_reset (bridge_reset),
-    .reset       (event_reset_core)
+    .reset       (bridge_reset_core)
   );
+
+  // The bridge side takes a core reset only on bridge_clk edges, and the
+  // bridge clock may stop for up to 2 us without a bridge reset. So after a
+  // core reset the core side stays in reset until it has seen the bridge
+  // side's, and never writes into a FIFO whose other side still holds old
+  // pointers. Events wait in the core meanwhile.
+  bit_sync bridge_side_sync (
+    .clk    (core_clk),
+    .reset  (1'b0),
+    .data   (event_reset_bridge),
+    .synced (bridge_side_reset)
+  );
+
+  always_ff @(posedge core_clk or posedge core_reset)
+    if (core_reset)
+      bridge_side_owed <= 1'b1;
+    else if (bridge_side_reset)
+      bridge_side_owed <= 1'b0;
+
+  assign event_reset_core = bridge_reset_core || bridge_side_owed;
 
   // EVENT FIFO
   logic        queued_event_valid;
