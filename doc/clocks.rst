@@ -90,7 +90,9 @@ Resets
 
 Every domain has its own reset, named ``<domain>_reset`` and active high. It is asserted
 asynchronously and released by a two-flop synchroniser in its own domain, so it releases on
-that domain's clock edge.
+that domain's clock edge. The core reset for a RESTART, and each domain's copy of another
+domain's reset, asserts on the taking domain's clock edge and releases on its third edge
+(see the notes below the table).
 
 ==============  ============================================  ===================================
 Reset           Asserted by                                   Also resets
@@ -153,8 +155,14 @@ bridge_reset    all-domain reset, the deskew PLL not locked,  both ends of the d
   edge. The other side's pointers pass two synchroniser flops and a register before
   they reach the valid, so the side never reads the other side's reset before its own
   copy has asserted.
-- A FIFO read side treats the FIFO as empty while its write side is in reset, and no port
-  accepts a transfer while the logic behind it is in reset.
+- A FIFO read side treats the FIFO as empty from its own copy's assertion, two or three of
+  its clock cycles after its write side's reset asserts, until that reset ends, and no
+  port accepts a transfer while the logic behind it is in reset. An entry already in the
+  FIFO can thus still be read in those cycles, as if the reset had come that much later.
+- After a core reset the core side of the event FIFO stays in reset until it has seen the
+  bridge side's reset through a two-flop synchroniser, because a RESTART reaches the bridge
+  side only on bridge_clk edges and the bridge clock may stop for up to 2.06 us without a
+  bridge reset. Events wait in the core meanwhile.
 
 The bring-up registers and state take these resets.
 
@@ -233,20 +241,20 @@ page data                core, sram       the page and header EBRs, written on c
 page descriptors         core, sram       one 16-entry FIFO per lane of close and urgent        5.5
                                           events (bank, half, urgent), Gray pointers
 free halves              sram, core       4-entry FIFO, Gray pointers                           5.5
-core reset copy          core, sram       reset synchroniser in sram_clk                        5.5
+core reset copy          core, sram       reset copy in sram_clk                                5.5
 sram reset copy          sram, core       core reset synchroniser                               5.5
 drain                    sram, bridge     EBR FIFO, Gray pointers both ways                     5.5
-bridge reset copy        bridge, sram     reset synchroniser and level synchroniser in          5.5
-                                          sram_clk
+bridge reset copy        bridge, sram     reset copy and level synchroniser in sram_clk         5.5
 acknowledge              reg, sram        ACK register, held data and a request toggle          5.5
 ring status              sram, reg        handshake snapshot of the ring counts and flags       5.5
 commands                 bridge, reg      16-entry FIFO, Gray pointers                          7.5
 responses                reg, bridge      16-entry FIFO, Gray pointers                          7.5
 events                   core, bridge     16-entry FIFO, Gray pointers                          7.5
-bridge reset copy        bridge, reg      reset synchroniser in reg_clk                         7.5
-reg reset copy           reg, bridge      reset synchroniser in bridge_pll_clk                  7.5
-core reset copy          core, bridge     reset synchroniser in bridge_pll_clk                  7.5
-bridge reset copy        bridge, core     reset synchroniser in core_clk                        7.5
+bridge reset copy        bridge, reg      reset copy in reg_clk                                 7.5
+reg reset copy           reg, bridge      reset copy in bridge_pll_clk                          7.5
+core reset copy          core, bridge     reset copy in bridge_pll_clk                          7.5
+bridge reset copy        bridge, core     reset copy in core_clk, and the event FIFO's bridge   7.5
+                                          side reset through a two-flop synchroniser
 core status              core, reg        handshake snapshot of port counters and epoch,        7.5
                                           training counts and causes and the cable clock
                                           present bits
@@ -254,7 +262,7 @@ flush complete           core, reg        pulse through a toggle and a two-flop 
 core reset to reg         core, reg        two-flop synchroniser, ends a waiting flush request   7.5
 control                  reg, core        two-flop synchronisers (port enables), pulse          7.5
                                           synchroniser (flush request)
-restart                  reg, core        RESTART held four cycles, core reset synchroniser     7.5
+restart                  reg, core        RESTART held four cycles, core reset copy             7.5
 mask copies              reg, core        distributed RAM in each detector, written on          none
                                           reg_clk, read on core_clk, only the copy that the
                                           core does not select is written

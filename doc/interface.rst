@@ -1065,7 +1065,9 @@ reg_clk cycles count from the cycle in which the register file executes the comm
        the host drops them as duplicates. The reader then goes on from A. A slot is
        written again only after the reader has left it.
    * - ACK write during a bridge reset
-     - No command arrives during the reset. An ACK already crossing to the ring is taken
+     - A command already in the command FIFO can still execute in the two or three reg_clk
+       cycles before the reg side's copy of the reset asserts, and none arrives after that
+       until the reset ends. An ACK already crossing to the ring is taken
        before or after S = A, and the order is free, since S = max(S, A) gives the same
        result.
    * - ACK or flush request during a reg reset
@@ -1226,7 +1228,10 @@ reg_clk cycles count from the cycle in which the register file executes the comm
        reset stays down until it ends.
    * - Bridge clock stopped for less than 2.06 us
      - No bridge reset from the watch. If the deskew PLL keeps its lock, the bridge domain
-       stops with its clock and goes on where it stopped.
+       stops with its clock and goes on where it stopped. A RESTART during the stop reaches
+       the event FIFO's bridge side when the clock runs again, and up to two events waiting
+       there from before the RESTART can still be sent first. The core holds its new events
+       until the bridge side has been reset.
    * - Event and page ready at one packet boundary
      - The event goes first, the page follows.
 

@@ -1901,7 +1901,8 @@ A RESTART alone asserts the core reset on a core_clk edge, and a domain takes an
 domain's reset through a copy that asserts on its own clock edge (see below).
 The sources are in the "Clock and reset plan". The host resets the core domain alone with
 CONTROL RESTART. A crossing FIFO is emptied only with both of its sides in reset, and its
-read side sees it empty while its write side is in reset.
+read side sees it empty from its own copy's assertion, two or three of its clock cycles
+after the write side's reset, until that reset ends.
 No port accepts a transfer while the logic behind it is in reset. Every valid and ready
 port holds ready low, a FIFO holds its write side full and its read side empty, the
 bridge pins stay idle and the SRAMs are deselected. Every port takes a transfer in the

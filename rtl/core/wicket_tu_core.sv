@@ -673,8 +673,9 @@ module wicket_tu_core (
     .sram1_read_data     (sram_read_data[1])
   );
 
-  // The drain FIFO's bridge side leaves reset with the ring's own copy of
-  // the same reset, so a page cut by a sram reset is ended at once.
+  // The upload engine sees the drain FIFO's resets at once, so a page cut by
+  // a sram reset is ended at once. It leaves reset an edge before the FIFO's
+  // bridge side, which shows no word until then.
   reset_sync drain_abort_sync (
     .clk         (bridge_clk),
     .async_reset (sram_reset || bridge_reset),
