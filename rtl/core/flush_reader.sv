@@ -221,7 +221,17 @@ module flush_reader (
   logic [4:0]    output_level;
   logic          issue_room;
 
-  assign take       = state == PICK && ring_slot_free && (urgent_valid || normal_valid);
+  // The ring's slot flag is made beside the SRAM controllers, across the die,
+  // so it is registered here before the take decision.
+  logic slot_free;
+
+  always_ff @(posedge sram_clk or posedge reader_reset)
+    if (reader_reset)
+      slot_free <= 1'b0;
+    else
+      slot_free <= ring_slot_free;
+
+  assign take       = state == PICK && slot_free && (urgent_valid || normal_valid);
   assign take_entry = urgent_valid ? urgent_entry : normal_entry;
   assign take_half  = urgent_valid ? urgent_candidate_half : normal_half;
   assign issue     = state == STREAM && issue_room;

@@ -370,8 +370,9 @@ module page_ring #(
 
   // Slot of the next page, held back while the drain reader still reads an
   // acknowledged page in the same slot. The figure follows a page start two
-  // cycles late, which the flush reader never sees, since it asks for a slot
-  // only after the last word of its page before.
+  // cycles late, and three at the flush reader, which registers it again. The
+  // reader never sees that, since it asks for a slot only after the last
+  // word of its page before.
   logic [31:0] next_page;
   logic [31:0] next_use;
 
