@@ -109,6 +109,11 @@ module tb_ecp5;
   logic register_in = 1'b0;
   OFS1P3DX output_register (.SCLK (ddr_clock), .SP (1'b1), .CD (1'b0), .D (register_in), .Q (register_out));
 
+  // Output registers on the divided clock, which a flop makes, and on the register clock
+  bit pads_running = 1'b0;
+  pad_follow_check divided_pads (.clock (sclk), .running (pads_running));
+  pad_follow_check register_pads (.clock (ddr_clock), .running (pads_running));
+
   initial begin
     time t;
 
@@ -134,6 +139,7 @@ module tb_ecp5;
     check(sclk == 1'b0, "CLKDIVF output not held low in reset");
     divider_reset = 1'b0;
     period(sclk, 4 * UI, "CLKDIVF");
+    pads_running = 1'b1;
 
     // Gearbox order with the delay at 0
     load_n = 1'b1;
@@ -201,6 +207,19 @@ module tb_ecp5;
     @(posedge register_out);
     check($time - t == 1800, $sformatf("OFS1P3DX pad delay %0d ps", $time - t));
 
+    // Pads behind a delay longer than the divided clock's period
+    ecp5_board::output_ps = 9000;
+    repeat (300) @(posedge sclk);
+    pads_running = 1'b0;
+    #20ns;
+    check(divided_pads.errors == 0 && register_pads.errors == 0,
+          $sformatf("output pads differ from their registers at %0d and %0d edges", divided_pads.errors,
+                    register_pads.errors));
+    check(divided_pads.checks > 1000 && register_pads.checks > 1000,
+          $sformatf("only %0d and %0d output register edges checked", divided_pads.checks, register_pads.checks));
+    $display("tb_ecp5: pads against their registers at %0d edges of the divided clock and %0d of the register clock",
+             divided_pads.checks, register_pads.checks);
+
     if (errors != 0)
       $fatal(1, "tb_ecp5: FAILED with %0d errors", errors);
     $display("tb_ecp5: PASSED");
@@ -212,4 +231,76 @@ module tb_ecp5;
     $fatal(1, "tb_ecp5: FAILED, time limit");
   end
 
+endmodule
+
+// Output registers of one clock against their pads. D and SP come from flops on the same
+// clock, as in the design, and the clear and preset are pulsed at random times. Every pad
+// must show, output_ps after each edge, the value that its register took at that edge.
+module pad_follow_check #(
+  parameter int BANK = 16
+) (
+  input  logic clock,
+  input  logic running
+);
+  logic [BANK-1:0] data = '0, enable = '1;
+  logic            clear = 1'b0, preset = 1'b0;
+  logic [BANK-1:0] clear_pad, preset_pad;
+  logic [BANK-1:0] clear_expected = '0, preset_expected = '1;
+  longint          checks = 0;
+  int              errors = 0;
+  string           name;
+
+  initial name = $sformatf("%m");
+
+  for (genvar i = 0; i < BANK; i++) begin : gen_bit
+    OFS1P3DX clear_register (.SCLK (clock), .SP (enable[i]), .CD (clear), .D (data[i]), .Q (clear_pad[i]));
+    OFS1P3BX preset_register (.SCLK (clock), .SP (enable[i]), .PD (preset), .D (data[i]), .Q (preset_pad[i]));
+  end
+
+  always @(posedge clock) begin
+    data   <= BANK'($urandom);
+    enable <= BANK'($urandom) | BANK'($urandom);
+  end
+
+  initial forever begin
+    int wait_ps;
+    wait_ps = int'($urandom_range(300_000, 50_000));
+    #(wait_ps * 1ps);
+    if ($urandom_range(1)) begin
+      clear = 1'b1;
+      #1500ps clear = 1'b0;
+    end else begin
+      preset = 1'b1;
+      #1500ps preset = 1'b0;
+    end
+  end
+
+  // REFERENCE REGISTERS
+  always @(posedge clock or posedge clear) begin
+    clear_expected = clear ? '0 : (enable & data) | (~enable & clear_expected);
+    if (running)
+      expect_pads(1'b0, clear_expected);
+  end
+
+  always @(posedge clock or posedge preset) begin
+    preset_expected = preset ? '1 : (enable & data) | (~enable & preset_expected);
+    if (running)
+      expect_pads(1'b1, preset_expected);
+  end
+
+  task automatic expect_pads(input bit preset_bank, input logic [BANK-1:0] value);
+    fork
+      begin
+        #(ecp5_board::output_ps * 1ps + 1ps);
+        checks++;
+        if ((preset_bank ? preset_pad : clear_pad) !== value) begin
+          errors++;
+          if (errors <= 5)
+            $display("%0t ps ERROR %s: %s pads %h, %0d ps after the edge the registers hold %h", $time, name,
+                     preset_bank ? "OFS1P3BX" : "OFS1P3DX", preset_bank ? preset_pad : clear_pad,
+                     ecp5_board::output_ps + 1, value);
+        end
+      end
+    join_none
+  endtask
 endmodule

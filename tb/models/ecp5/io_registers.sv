@@ -4,6 +4,11 @@
 // OUTPUT REGISTERS
 // The pad follows the register after ecp5_board::output_ps. Each change is
 // forked so that a delay longer than the clock period keeps every edge.
+// The state is written with a blocking assignment. Verilator 5.046 drops
+// a nonblocking one in a process that forks: when the fork starts in a
+// later active iteration of the same time step, as it does when the clock
+// comes from a flop, that iteration takes the copy of the old value again.
+// Nothing outside the register reads the state.
 module OFS1P3DX #(
   parameter string GSR = "ENABLED"
 ) (
@@ -22,7 +27,7 @@ module OFS1P3DX #(
     next = CD ? 1'b0 : SP ? D : state;
     if (next !== state)
       drive(next);
-    state <= next;
+    state = next;
   end
 
   task automatic drive(input logic value);
@@ -53,7 +58,7 @@ module OFS1P3BX #(
     next = PD ? 1'b1 : SP ? D : state;
     if (next !== state)
       drive(next);
-    state <= next;
+    state = next;
   end
 
   task automatic drive(input logic value);

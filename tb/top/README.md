@@ -98,7 +98,7 @@ written to the ring and no further page is written in the next 10 us.
 | CLKDIVF | divide by 2, RST holds the output low |
 | DELAYF, DELAYG | 128 steps of 25 ps, LOADN loads DEL_VALUE, MOVE steps, CFLAG at the end moved towards |
 | IDDRX2F | both ECLK edges, 4 bits per SCLK, Q0 earliest |
-| ODDRX1F, OFS1P3DX/BX | pad delay `ecp5_board::output_ps` |
+| ODDRX1F, OFS1P3DX/BX | pad delay `ecp5_board::output_ps`, every change of the register kept when the delay is longer than the clock period |
 | IFS1P3DX/BX | setup check `ecp5_board::input_setup_ps` |
 | emulator | forwarded clock with ppm offset and drift, 16 lanes with skew up to 2 UI and edge jitter, training, idle beats and frames, credit with an 8-frame overrun, link-status through a 100 ns synchroniser, faults |
 | ZBT SRAM | every word of a 1M x 36 device, pipelined reads and writes with byte writes, bus timing and contention checks, planted faults |
@@ -119,7 +119,7 @@ an open address input as low, so every fault repeats from run to run.
 
 | Target | Runs |
 |---|---|
-| `tb-top-env` | checker self-test on model-made streams (seven clean streams, three of them with mask passes and a frame record, two of those with a core reset and one with a frame sent whole and lost in the reset, one with mask passes placed from the pages and one with a source run between two cable runs, and 18 planted faults; every stream carries a TEST burst and an ERROR packet), `tb_ecp5` (primitive models), `tb_cable` (emulators, cable I/O, receive ports and link monitors; traffic and six cable faults), `tb_top +test=env` at both corners |
+| `tb-top-env` | checker self-test on model-made streams (seven clean streams, three of them with mask passes and a frame record, two of those with a core reset and one with a frame sent whole and lost in the reset, one with mask passes placed from the pages and one with a source run between two cable runs, and 18 planted faults; every stream carries a TEST burst and an ERROR packet), `tb_ecp5` (primitive models, with the pads of output registers on a divided and on a plain clock checked against the registers after every edge, also behind a pad delay longer than the clock period), `tb_cable` (emulators, cable I/O, receive ports and link monitors; traffic and six cable faults), `tb_top +test=env` at both corners |
 | `tb-top-smoke` | the scenarios of `tests/cases/top/smoke.txt`, three at a time |
 | `tb-top-directed` | the directed cases of `tests/cases/top/directed.txt` |
 | `tb-top-full` | the long runs of `tests/cases/top/full.txt` |
