@@ -260,6 +260,10 @@ module zbt_sram #(
     last_edge = $time;
     started   = 1'b1;
 
+    // The board holds the clock enable low in every cycle, in reset too
+    if (cen_n !== 1'b0)
+      fail($sformatf("cen_n %b at a clock edge", cen_n));
+
     if (!cen_n) begin
       // Write data two edges after its address
       if (stage[1].operation == WRITE) begin

@@ -105,8 +105,10 @@ module ODDRX1F (
 );
   logic state = 1'b0;
   initial Q = 1'b0;
+  // The nets settle at time 0, which is no clock edge
   always @(SCLK)
-    state <= RST ? 1'b0 : (SCLK ? D0 : D1);
+    if ($time > 0)
+      state <= RST ? 1'b0 : (SCLK ? D0 : D1);
   always @(state) delay_output(state);
 
   task automatic delay_output(input logic value);

@@ -835,8 +835,11 @@ module sram_test_tb;
     if (file == 0)
       $fatal(1, "sram_test_tb: cannot open %s", path);
 
+    // Released at a falling edge, so that the controller and the pin registers leave the
+    // reset at one rising edge, as they do behind the reset synchroniser
     repeat (8) @(posedge sram_clk);
-    sram_reset <= 1'b0;
+    @(negedge sram_clk);
+    sram_reset = 1'b0;
     repeat (8) @(posedge sram_clk);
 
     while ($fgets(line, file) != 0)
@@ -905,7 +908,14 @@ module sram_pins_cycle (
     read_data   = '0;
   end
 
-  assign pad_clk  = !clk;
+  // The forwarded clock first rises at the falling edge after a rising edge of clk, as the
+  // output DDR cell makes it, and not as the nets settle at time 0
+  logic clock_started = 1'b0;
+
+  always @(posedge clk)
+    clock_started <= 1'b1;
+
+  assign pad_clk  = !clk && clock_started;
   assign pad_data = tristate ? 36'bz : drive_value;
 
   always_ff @(posedge clk) begin
