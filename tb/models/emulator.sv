@@ -40,6 +40,9 @@ module emulator #(
   int     overrun        = 8;         // frames started after credit is seen low
   longint cycle_period_ps = 500_000;  // emulated cycle, 2 M cycles/s
   int     extra_idle_max = 0;         // random idle beats added between frames
+  int     run_frames     = 0;         // frames sent back to back, 0 keeps the cycle period's grid
+  int     run_idle       = 0;         // idle beats after each run
+  int     run_gap        = 0;         // idle beats between the frames of a run
   bit     frames_enabled = 1'b0;
 
   // FAULTS
@@ -62,6 +65,12 @@ module emulator #(
   longint stall_beats      = 0;       // beats where a frame was due and credit held it
   longint link_drops_seen  = 0;
   longint link_rises_seen  = 0;
+  longint runs_started     = 0;       // frames that open a run, and when the latest one's
+  longint run_start_ps     = 0;       // header leaves the pins, lane skew apart
+  int     run_length       = 0;       // frames of the current run whose header follows a check beat
+  int     run_longest      = 0;
+  longint runs_whole       = 0;       // runs sent back to back from the first frame to the last
+  longint check_beat       = -1;      // beat index of the latest check beat
 
   // CONTROL INPUTS
   // Both pairs reach the beat engine through the far end's synchroniser.
@@ -121,6 +130,7 @@ module emulator #(
   bit          in_frame      = 1'b0;
   int          frame_beat    = 0;
   int          idle_left     = 0;
+  int          run_left      = 0;
   int          overrun_left  = 0;
   longint      next_frame_ps = 0;
   logic        link_last     = 1'b0;
@@ -164,8 +174,15 @@ module emulator #(
       if (frame_beat == 66) begin
         in_frame = 1'b0;
         frames_sent++;
+        check_beat = index;
         tb_emulator_frame_end(PORT, now_ps, 0);
         idle_left = extra_idle_max > 0 ? int'($urandom_range(extra_idle_max)) : 0;
+        if (run_frames > 0) begin
+          run_left--;
+          idle_left = run_left > 0 ? run_gap : run_idle;
+          if (run_left == 0 && run_length >= run_frames)
+            runs_whole++;
+        end
       end
       return beat;
     end
@@ -175,8 +192,9 @@ module emulator #(
       return IDLE;
     end
 
-    // Start a frame when one is due, there is stimulus and credit allows
-    if (frames_enabled && now_ps >= next_frame_ps && tb_emulator_frames_left(PORT) != 0) begin
+    // Start a frame when one is due, there is stimulus and credit allows. In runs the
+    // frames follow the idle beats at once.
+    if (frames_enabled && (run_frames > 0 || now_ps >= next_frame_ps) && tb_emulator_frames_left(PORT) != 0) begin
       if (credit_seen || overrun_left > 0) begin
         if (!credit_seen) begin
           overrun_left--;
@@ -189,6 +207,14 @@ module emulator #(
         if (frames_started == 1)
           first_frame_ps = now_ps;
         last_frame_ps = now_ps;
+        if (run_frames > 0 && run_left <= 0) begin
+          run_left = run_frames;
+          runs_started++;
+          run_start_ps = longint'(ui_start(4 * index)) + longint'(base_ps);
+        end
+        run_length = index == check_beat + 1 ? run_length + 1 : 1;
+        if (run_length > run_longest)
+          run_longest = run_length;
         // Frame starts keep to the cycle period's grid, which restarts after a stall
         next_frame_ps = now_ps - next_frame_ps < cycle_period_ps ? next_frame_ps + cycle_period_ps
                                                                   : now_ps + cycle_period_ps;
@@ -199,6 +225,16 @@ module emulator #(
       stall_beats++;
     end
     return IDLE;
+  endfunction
+
+  // End of the last unit interval of the latest check beat on the latest lane
+  function automatic longint check_end_ps();
+    int latest;
+    latest = 0;
+    for (int i = 0; i < 16; i++)
+      if (skew_ps[i] > latest)
+        latest = skew_ps[i];
+    return longint'(ui_start(4 * check_beat + 4)) + longint'(base_ps + latest);
   endfunction
 
   function automatic logic [63:0] beat_at(input longint index);

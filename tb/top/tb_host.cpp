@@ -93,6 +93,7 @@ struct Upstream {
   std::array<std::vector<uint64_t>, 2> flush_done;
   std::array<std::array<int, 3>, 2> link_events{};   // [port][event]
   std::array<std::vector<int>, 2> down_causes;
+  std::array<std::vector<uint64_t>, 2> down_cycles;
   uint64_t packets = 0, truncated = 0, other = 0;
 } upstream;
 
@@ -288,8 +289,10 @@ void take_packet(const uint32_t* packet, size_t count) {
     const int cause = (payload[0] >> 16) & 0xFF;
     if (event == wtu::kLinkDown || event == wtu::kLinkUp)
       upstream.link_events[port][event]++;
-    if (event == wtu::kLinkDown)
+    if (event == wtu::kLinkDown) {
       upstream.down_causes[port].push_back(cause);
+      upstream.down_cycles[port].push_back(uint64_t(payload[1]) | (uint64_t(payload[2] & 0xFFFF) << 32));
+    }
   } else if (type == wtu::kPacketFlushDone) {
     const int port = payload[0] & 1;
     upstream.flush_done[port].push_back(uint64_t(payload[1]) | (uint64_t(payload[2] & 0xFFFF) << 32));
@@ -1264,6 +1267,33 @@ int tb_host_down_events(int port, int cause) {
   for (int seen : upstream.down_causes.at(port & 1))
     count += cause >= 0 ? seen == cause : seen != -cause;
   return count;
+}
+
+// Cause and cycle of down event index of a port; 0 if there is none
+int tb_host_down_event(int port, int index, int* cause, unsigned long long* cycle) {
+  const auto& causes = upstream.down_causes.at(port & 1);
+  if (index < 0 || index >= int(causes.size()))
+    return 0;
+  *cause = causes[index];
+  *cycle = upstream.down_cycles.at(port & 1)[index];
+  return 1;
+}
+
+// First and last cycle of trace segment index of a port, counted over its epochs in order
+// with empty segments left out; 0 if there is none
+int tb_host_segment(int port, int index, unsigned long long* first, unsigned long long* last) {
+  int count = 0;
+  for (const auto& trace : upstream.decoder.trace(port & 1))
+    for (const auto& segment : trace.segments) {
+      if (segment.words.empty())
+        continue;
+      if (count++ == index) {
+        *first = segment.first_cycle;
+        *last = segment.first_cycle + segment.words.size() - 1;
+        return 1;
+      }
+    }
+  return 0;
 }
 
 }  // extern "C"

@@ -19,6 +19,7 @@
 `define TB_ADMISSION1 `TB_CORE.gen_coder[1].coder_port.admission
 `define TB_UPLOAD     `TB_CORE.upload_unit
 `define TB_REGISTERS  `TB_CORE.upload_unit.register_file
+`define TB_SKID0      `TB_CORE.gen_rx[0].rx_port.skid
 `endif
 
 module tb_top;
@@ -34,6 +35,10 @@ module tb_top;
   import "DPI-C" function int tb_host_flush_done(input int port, output longint unsigned cycle);
   import "DPI-C" function int tb_host_link_events(input int port, input int event_kind);
   import "DPI-C" function int tb_host_down_events(input int port, input int cause);
+  import "DPI-C" function int tb_host_down_event(input int port, input int index, output int cause,
+                                                 output longint unsigned cycle);
+  import "DPI-C" function int tb_host_segment(input int port, input int index, output longint unsigned first,
+                                              output longint unsigned last);
   import "DPI-C" function longint tb_host_words();
   import "DPI-C" function longint tb_host_pages();
   import "DPI-C" function void tb_check_risk(input int port, input longint unsigned from_ps,
@@ -908,6 +913,46 @@ module tb_top;
 
   function automatic longint frames_started(input int p);
     return p == 0 ? emulator0.frames_started : emulator1.frames_started;
+  endfunction
+
+  // Numbers of a comma-separated plusarg
+  function automatic void parse_list(input string text, ref int values [$]);
+    int value;
+    value = 0;
+    values.delete();
+    text = {text, ","};
+    foreach (text[i])
+      if (text[i] == ",") begin
+        values.push_back(value);
+        value = 0;
+      end else
+        value = value * 10 + (text[i] - "0");
+  endfunction
+
+  // PULLS AFTER A FRAME
+  // Each down event of port 0 must carry the last cycle of the trace segment that it
+  // ends, which is the last cycle coded before the gap pass.
+  longint unsigned pull_frames [$];
+  string           pull_labels [$];
+
+  function automatic void pull_commit_check();
+    int cause;
+    longint unsigned cycle, first, last;
+    foreach (pull_labels[k]) begin
+      if (tb_host_down_event(0, k, cause, cycle) == 0) begin
+        fail($sformatf("no down event for the pull %s", pull_labels[k]));
+        continue;
+      end
+      if (tb_host_segment(0, k, first, last) == 0) begin
+        fail($sformatf("no trace segment before the pull %s", pull_labels[k]));
+        continue;
+      end
+      $display("%s: pull %s: down event cause %0d cycle %h, the segment before the gap %h to %h", test,
+               pull_labels[k], cause, cycle, first, last);
+      if (cycle != last)
+        fail($sformatf("the down event for the pull %s carries cycle %h, the last cycle coded before the gap is %h",
+                       pull_labels[k], cycle, last));
+    end
   endfunction
 
 `ifndef TB_NETLIST
@@ -1896,6 +1941,16 @@ module tb_top;
 
     board_corner(corner);
     cable_setup();
+    // Port 0 sends runs of back-to-back frames at a steady 100 ppm, so that the phase of
+    // the frames against core_clk moves by about 430 ps from one run to the next
+    if (test == "back_to_back") begin
+      if (!$value$plusargs("run_frames=%d", emulator0.run_frames))
+        emulator0.run_frames = 8;
+      emulator0.run_idle  = break_name == "no_idle" ? 0 : 120;
+      emulator0.run_gap   = break_name == "one_idle";
+      emulator0.ppm       = break_name == "steady_phase" ? 0.0 : 100.0;
+      emulator0.drift_ppm = 0.0;
+    end
     // The bring-up sequence starts with no cable attached
     if (test == "bringup_sequence" && break_name != "cable_attached")
       for (int p = 0; p < 2; p++)
@@ -2084,6 +2139,51 @@ module tb_top;
         tb_check_allow(test == "reset_bridge", test == "reset_bridge");
       end
 `endif
+      "board_reset": begin
+        // The all-domain reset in traffic. It restarts the ring's packet numbers and the
+        // epoch, which the host's decoder does not follow, so the run ends after its own checks.
+        longint writes;
+        longint unsigned done_cycle;
+        int done_before [2];
+        time start;
+        #(100us);
+        ack_enabled = 1'b0;
+        $display("%0t ps: board_reset_n low for 3 us", $time);
+        board_reset_n = 1'b0;
+        #(3us);
+        board_reset_n = 1'b1;
+        writes = sram0.writes + sram1.writes;
+        wait_link(0, 300);
+        wait_link(1, 300);
+        host_read(ID, value, 50);
+        if (value !== ID_VALUE)
+          fail($sformatf("ID read after the reset gave %h", value));
+        host_read(CONTROL, value);
+        if (value !== 32'h3)
+          fail($sformatf("CONTROL %h after the reset", value));
+
+        // A flush after 50 us of traffic writes the pages of both ports to the ring
+        #(50us);
+        for (int p = 0; p < 2; p++)
+          done_before[p] = tb_host_flush_done(p, done_cycle);
+        host_write(CONTROL, 32'h13);
+        start = $time;
+        while ((tb_host_flush_done(0, done_cycle) == done_before[0] || tb_host_flush_done(1, done_cycle) == done_before[1])
+               && $time - start < 500us)
+          #2us;
+        if (tb_host_flush_done(0, done_cycle) == done_before[0] || tb_host_flush_done(1, done_cycle) == done_before[1])
+          fail("no FLUSH_DONE for both ports within 500 us of the flush after the reset");
+        #(20us);
+        if (sram0.writes + sram1.writes == writes)
+          fail("no SRAM write after the reset");
+        errors += sram0.errors + sram1.errors + ecp5_board::errors + bridge.protocol_errors;
+        $display("%s: SRAM writes %0d/%0d reads %0d/%0d, %0d written after the reset", test, sram0.writes, sram1.writes,
+                 sram0.reads, sram1.reads, sram0.writes + sram1.writes - writes);
+        if (errors != 0)
+          $fatal(1, "%s: FAILED with %0d errors", test, errors);
+        $display("%s: PASSED", test);
+        $finish;
+      end
       "bridge_unacked": begin
         // Pages pile up unacknowledged, then the chip's USB reset stops the
         // bridge clock and the bridge domain resets
@@ -2094,6 +2194,101 @@ module tb_top;
         ack_enabled = 1'b1;
         tb_check_allow(1, 1);
       end
+`ifndef TB_NETLIST
+      "back_to_back": begin
+        // Every frame of a run starts at one phase against core_clk, since a frame takes 44
+        // core cycles. The phase is taken from the run's first header at the pins.
+        int  phase_runs [8];
+        int  covered;
+        longint runs;
+        time core_edge;
+        phase_runs = '{default: 0};
+        runs = 0;
+        @(posedge dut.core_clk);
+        core_edge = $time;
+        while (frames_started(0) < frames) begin
+          longint phase_ps;
+          #100ns;
+          if (emulator0.runs_started == runs)
+            continue;
+          runs = emulator0.runs_started;
+          phase_ps = (emulator0.run_start_ps - longint'(core_edge)) % 10_000;
+          phase_runs[phase_ps / 1250]++;
+          $display("%0t ps: port 0 run %0d, its first header %0d ps after a core_clk edge", $time, runs, phase_ps);
+        end
+        for (int wait_us = 0; wait_us < 10 && emulator0.frames_sent + emulator0.frames_abandoned < frames; wait_us++)
+          #1us;
+        covered = 0;
+        foreach (phase_runs[i])
+          covered += phase_runs[i] != 0;
+        $display("%s: port 0 sent %0d runs, %0d of them %0d frames back to back, the longest %0d, in %0d of 8 phases of core_clk, %.3f M frames/s",
+                 test, emulator0.runs_started, emulator0.runs_whole, emulator0.run_frames, emulator0.run_longest,
+                 covered, rate_mhz(0));
+        if (emulator0.run_longest < 8 || emulator0.runs_whole != emulator0.runs_started)
+          fail($sformatf("%0d of %0d runs sent back to back, the longest %0d frames, at least 8 wanted",
+                         emulator0.runs_whole, emulator0.runs_started, emulator0.run_longest));
+        if (covered < 8)
+          fail($sformatf("the runs started in %0d of 8 phases of core_clk, all 8 wanted", covered));
+        if (rate_mhz(0) > 2.0)
+          fail($sformatf("port 0 sent %.3f M frames/s, above the 2 M of the specification", rate_mhz(0)));
+      end
+      "pull_commit": begin
+        // Cable 0 pulled, its clock and lanes stopping together, and attached again 2 us
+        // later: at each point after the end of a frame's last bit on the latest lane, then
+        // 1 ns after the receiver presents a frame's commit to the skid buffer and 1 ns after
+        // the skid buffer registers it. A commit that the clock stop catches lies in a window
+        // of one rx_clk cycle, whose place moves with each training, so the fixed points alone
+        // can miss it. The gap pass of each pull waits until the flush reader has copied the
+        // pages that the pass before it closed, about 2 us a page, so port 0 stalls between
+        // pulls.
+        string text;
+        int    points [$];
+        if (!$value$plusargs("pull_ns=%s", text))
+          text = "20,40,60,80,100,120";
+        parse_list(text, points);
+        points.push_back(-1);
+        points.push_back(-2);
+        #(60us);
+        foreach (points[i]) begin
+          longint drops;
+          longint end_ps;
+          string  where;
+          drops = link_drops[0];
+          if (emulator0.frames_sent >= frames) begin
+            fail($sformatf("port 0 sent its %0d frames before pull %0d", frames, i + 1));
+            break;
+          end
+          @(emulator0.frames_sent);
+          end_ps = emulator0.check_end_ps();
+          pull_frames.push_back(tb_emulator_last_cycle(0));
+          where = "";
+          if (points[i] >= 0)
+            #(end_ps + longint'(points[i]) * 1000 - longint'($time));
+          else begin
+            if (points[i] == -1)
+              @(posedge `TB_SKID0.write_commit);
+            else
+              @(posedge `TB_SKID0.commit_q);
+            #1ns;
+            where = points[i] == -1 ? ", 1 ns after the receiver's commit" : ", 1 ns after the skid buffer's commit";
+          end
+          pull_labels.push_back($sformatf("%.1f ns after the last bit of frame %h%s",
+                                          real'(longint'($time) - end_ps) / 1000.0, pull_frames[$], where));
+          fault_start[0] = $time;
+          $display("%0t ps: port 0 pulled %s", $time, pull_labels[$]);
+          set_fault(0, "pull", 1'b1);
+          #(2us);
+          set_fault(0, "pull", 1'b0);
+          wait_link(0, 300);
+          if (link_drops[0] != drops + 1)
+            fail($sformatf("port 0 link-status dropped %0d times for the pull %s", link_drops[0] - drops,
+                           pull_labels[$]));
+          tb_check_risk(0, longint'(fault_start[0]) - 2_000_000, longint'($time) + 2_000_000);
+          #(10us);
+        end
+        expected_segments[0] = points.size() + 1;
+      end
+`endif
       "pull_training": begin
         // Cable 0 pulled in traffic, then pulled again while it trains
         int up_before;
@@ -4230,6 +4425,8 @@ module tb_top;
     if (test == "noisy_masked" && credit_drops[0] + credit_drops[1] != 0)
       fail($sformatf("credit dropped %0d/%0d times with the noisy signals masked", credit_drops[0], credit_drops[1]));
 `endif
+    if (test == "pull_commit")
+      pull_commit_check();
     errors += tb_check_run(test, int'(flushed), dump);
     errors += sram0.errors + sram1.errors + ecp5_board::errors + bridge.protocol_errors;
     $display("%s: credit drops %0d/%0d, overrun frames %0d/%0d, SRAM writes %0d/%0d reads %0d/%0d",

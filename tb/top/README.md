@@ -100,8 +100,12 @@ written to the ring and no further page is written in the next 10 us.
 | IDDRX2F | both ECLK edges, 4 bits per SCLK, Q0 earliest |
 | ODDRX1F, OFS1P3DX/BX | pad delay `ecp5_board::output_ps`, every change of the register kept when the delay is longer than the clock period |
 | IFS1P3DX/BX | setup check `ecp5_board::input_setup_ps` |
-| emulator | forwarded clock with ppm offset and drift, 16 lanes with skew up to 2 UI and edge jitter, training, idle beats and frames, credit with an 8-frame overrun, link-status through a 100 ns synchroniser, faults |
-| ZBT SRAM | every word of a 1M x 36 device, pipelined reads and writes with byte writes, bus timing and contention checks, planted faults |
+| emulator | forwarded clock with ppm offset and drift, 16 lanes with skew up to 2 UI and edge jitter, training, idle beats and frames on the 500 ns grid or in runs of back-to-back frames, credit with an 8-frame overrun, link-status through a 100 ns synchroniser, faults |
+| ZBT SRAM | every word of a 1M x 36 device, pipelined reads and writes with byte writes, bus timing and contention checks, cen_n low at every clock edge, planted faults |
+
+By the interface specification (SRAM), cen_n is low in every cycle, in reset too, so the
+SRAM model fails a run at any clock edge that sees it high. Every run releases the all-domain reset 2 us
+after time 0, so every run checks the first cycles after such a release.
 
 The SRAM model runs at the minimum or maximum corner of the interface timing budget
 (`+corner=min|max`, odd seeds take the maximum). Faults are planted in device 0 or 1 by
@@ -172,6 +176,20 @@ together at 13.5:1 (model, 4,000 frames). The short cases are in
 | `r15_urgent_burst` | `urgent_burst`: activity 4, the hot bank on port 1 only (bank 127), noisy masks applied to both ports in one write just after bank 127's other half returns, `+no_stall` | every bank of both ports closed by the passes, a page taken through the urgent path; figures of the apply | `urgent` |
 | `r15_urgent_burst_off` | the same with `+break=urgent` and `+expect_stall=1` | port 1 must drop credit | none |
 | `r25_mask_cost` | `mask_cost`: the load of `hot_bank`, applies to port 0, to port 1, to both, and to port 0 again while the pages of an apply to both are queued | every applied port's pass closes all 64 banks; figures of each apply | none |
+| `back_to_back` | `back_to_back`: port 0 sends runs of 8 frames (`+run_frames=`), each header in the beat after the check beat before it, with 120 idle beats after a run (1.86 M frames/s), at 100 ppm without drift, so that the runs step through the phases of core_clk by about 430 ps | port 0 keeps link-status with no down event and one trace segment; every run sent whole, the runs' first headers in all eight eighths of the core_clk period, at most 2 M frames/s | `one_idle`, an idle beat between the frames of a run; `steady_phase`, the cable at 0 ppm; `no_idle`, no idle beat after a run |
+| `board_reset` | `board_reset`: board_reset_n low for 3 us in traffic, then 50 us of traffic and a flush | both ports up again, ID and CONTROL 0x3 read, both FLUSH_DONE, SRAM writes after the reset, no error in the SRAM, bridge or I/O cell models | none |
+| `pull_commit` | `pull_commit`: cable 0 pulled, clock and lanes stopping together, 20 to 120 ns in steps of 20 ns (`+pull_ns=`) after the end of a frame's last bit on the latest lane, then 1 ns after the receiver presents a frame's commit to the skid buffer and 1 ns after the skid buffer registers it, each time attached again 2 us later | every down event carries the last cycle of the trace segment that it ends, which is the last cycle coded before the gap pass | none |
+
+A frame takes 440 ns, exactly 44 core cycles, so every frame boundary of a run meets
+core_clk at one phase, and `back_to_back` moves that phase from run to run instead. The
+all-domain reset of `board_reset` restarts the packet numbers and the epoch, which the
+host's decoder does not follow, so that case ends after its own check and leaves out the
+end checks. The clock stop of `pull_commit` catches a frame between the receiver's commit
+and the skid buffer's count only in a window of one rx_clk cycle, about 80 ns after the
+frame's last bit, whose place moves with each training, so the last two pulls are timed from
+probes on the skid buffer's write side. Each pull's gap pass waits until the flush reader
+has copied the 64 pages that the pass before it closed, so port 0 stalls for about 130 us
+between pulls.
 
 The pass cases count closes where each lane's coder decides them (a full page, or a gap,
 flush or mask pass) and page copies at the flush reader's output, from the take to the
