@@ -2264,8 +2264,15 @@ has passed.
    * - Bridge with TEST bursts, ERROR packets, the stale word after a bridge reset and
        failing words behind a full response FIFO (R45, R50, R57)
      - unit-bridge, unit-bridge-plant (outside CI)
-     - present. 23 faults planted, each caught. The bridge out of context reaches 150.1 MHz
+     - present. 24 faults planted, each caught. The bridge out of context reaches 150.1 MHz
        or more on bridge_pll_clk (runs/ooc-bridge-20261222)
+   * - Event FIFO through bridge clock stops under 2.06 us, a RESTART at six points of the
+       stops and new events after it: no new event taken before the clock runs again, at
+       most two from before the RESTART taken from the FIFO after the stop, every new one
+       sent once and in order, no event sent twice and no packet broken
+     - unit-bridge, unit-bridge-plant (outside CI)
+     - present. The upload unit of commit 9549f82, whose core side wrote during the stop,
+       fails it with new events sent twice and out of order
    * - Top level, the bring-up sequence of the "Board bring-up guide" as one case: clock
        figures, SCRATCH, a TEST burst, the SRAM test with each background, the source on
        both ports with the host compare, RESTART, then the cable with its lane figures

@@ -10,7 +10,7 @@ module bridge_tb;
 
   localparam int PAGES       = 96;
   localparam int PAGE_PERIOD = 1600;      // ns between pages entering the ring
-  localparam int EVENTS      = 400;
+  localparam int EVENTS      = 1200;
 
   localparam logic [15:0] ADDRESS_ID           = 16'h000;
   localparam logic [15:0] ADDRESS_VERSION      = 16'h001;
@@ -465,7 +465,9 @@ module bridge_tb;
   logic [95:0] sent_payload [EVENTS];
   bit          event_lossy  [EVENTS];
   bit          event_seen   [EVENTS];
+  int          event_arrivals [EVENTS];
   int          events_pushed = 0;
+  int          event_limit   = EVENTS;     // serials offered stop here
   int          last_event    = -1;
   bit          event_pause   = 1'b0;
 
@@ -483,6 +485,16 @@ module bridge_tb;
 
   bit event_eager = 1'b0;                  // offer an event every cycle
 
+  // Serials at the host while a clock stop is followed, and of the last
+  // event that the engine took from the FIFO
+  bit          stop_watch  = 1'b0;
+  int          stop_arrivals [$];
+  int          fifo_taken  = -1;
+
+  always @(posedge bridge_clk)
+    if (dut.queued_event_valid && dut.queued_event_take)
+      fifo_taken = int'(dut.queued_event_payload[63:32]);
+
   always @(posedge core_clk) begin
     logic [3:0]  kind;
     logic [95:0] payload;
@@ -495,7 +507,7 @@ module bridge_tb;
       event_valid <= 1'b0;
       free = 1'b1;
     end
-    if (free && events_pushed < EVENTS && !event_pause &&
+    if (free && events_pushed < event_limit && !event_pause &&
         (event_eager || $urandom_range(199) == 0)) begin
       payload        = make_event(events_pushed, kind);
       event_payload <= payload;
@@ -658,6 +670,13 @@ module bridge_tb;
     good_events++;
     if (packet[1] != 0)
       fail("event packet number not 0");
+    if (serial >= 0 && serial < events_pushed) begin
+      event_arrivals[serial]++;
+      if (event_arrivals[serial] == 2)
+        fail($sformatf("event %0d sent twice", serial));
+      if (stop_watch)
+        stop_arrivals.push_back(serial);
+    end
     if (serial <= last_event || serial >= events_pushed) begin
       fail($sformatf("event %0d after %0d", serial, last_event));
       return;
@@ -1896,6 +1915,113 @@ module bridge_tb;
     end
   endtask
 
+  // RESTART DURING A BRIDGE CLOCK STOP
+  // With slot 0 or above the stop begins as the engine is about to take the
+  // event in that FIFO slot, which the core side's first writes after a
+  // reset go to. With slot -1 the host stalls first, so the engine waits
+  // inside a packet with the FIFO full.
+  task automatic restart_in_stop(input int slot, input int stop_ns, input int reset_ns,
+                                 input int new_events);
+    int     truncated = bad_packets + skipped_words;
+    int     taken;
+    int     first_new;
+    int     next_new;
+    int     old_after = 0;
+    longint deadline  = $time + 50000;
+
+    $display("%0t stop of %0d ns, core reset at %0d ns, %0d new events, %s", $time, stop_ns,
+             reset_ns, new_events, slot >= 0 ? $sformatf("engine at slot %0d", slot) :
+             "host stalled");
+
+    // Events waiting in the FIFO
+    event_eager = 1'b1;
+    if (slot >= 0) begin
+      bridge.rate_numerator = 16;
+      #2000;
+      do begin
+        @(posedge bridge_clk);
+        #0.1;
+      end while (!(dut.upload_engine.choose && dut.queued_event_valid &&
+                   !dut.queued_response_valid && dut.event_fifo.read_count[3:0] == 4'(slot)) &&
+                 $time < deadline);
+    end else begin
+      bridge.rate_numerator = 0;
+      do #100;
+      while (!(bridge.txe_n && event_free == 0) && $time < deadline);
+    end
+    if ($time >= deadline)
+      fail($sformatf("testbench: no stop point found for slot %0d", slot));
+
+    fork
+      bridge.clock_stop(real'(stop_ns));
+    join_none
+    wait (!bridge.running);
+    taken         = fifo_taken;
+    stop_arrivals = {};
+    stop_watch    = 1'b1;
+
+    // Core reset on a core_clk edge for nine cycles, as from RESTART
+    #(reset_ns);
+    @(posedge core_clk);
+    #0.1 core_kill = 1'b1;
+    first_new   = events_pushed;
+    event_limit = first_new + new_events;
+    for (int i = 0; i < first_new; i++)
+      if (!event_seen[i])
+        event_lossy[i] = 1;
+    repeat (7) @(posedge core_clk);
+    #0.1 core_kill = 1'b0;
+
+    wait (bridge.running);
+    if (events_pushed != first_new)
+      fail($sformatf("%0d new events taken by the FIFO before the clock ran again",
+                     events_pushed - first_new));
+
+    // Host takes every word until the new events are in
+    bridge.rate_numerator = 16;
+    deadline = $time + 50000;
+    while (!(events_pushed == event_limit && event_arrivals[event_limit - 1] != 0) &&
+           $time < deadline)
+      #500;
+    #2000;
+    stop_watch  = 1'b0;
+    event_eager = 1'b0;
+    event_limit = EVENTS;
+
+    // Events taken from the FIFO after the stop began, old ones first and new
+    // ones in order. Events that the engine held at the stop are left out.
+    next_new = first_new;
+    foreach (stop_arrivals[i]) begin
+      automatic int serial = stop_arrivals[i];
+      if (serial <= taken)
+        continue;
+      if (serial < first_new) begin
+        old_after++;
+        if (next_new != first_new)
+          fail($sformatf("event %0d from before the RESTART sent after new event %0d", serial,
+                         next_new - 1));
+      end else begin
+        if (serial != next_new)
+          fail($sformatf("new event %0d sent where %0d was due", serial, next_new));
+        next_new = serial + 1;
+      end
+    end
+    if (old_after > 2)
+      fail($sformatf("%0d events from before the RESTART left the FIFO after the stop",
+                     old_after));
+    if (next_new != first_new + new_events)
+      fail($sformatf("new events %0d to %0d due, in order at the host up to %0d", first_new,
+                     first_new + new_events - 1, next_new - 1));
+    for (int serial = first_new; serial < first_new + new_events; serial++)
+      if (event_arrivals[serial] != 1)
+        fail($sformatf("new event %0d sent %0d times", serial, event_arrivals[serial]));
+    if (bad_packets + skipped_words != truncated)
+      fail($sformatf("%0d bad or skipped words after the stop",
+                     bad_packets + skipped_words - truncated));
+    $display("%0t %0d events from before the RESTART after the stop, %0d new", $time, old_after,
+             next_new - first_new);
+  endtask
+
   int          truncated_before;
   int          pages_before;
   bit          host_partial;
@@ -2265,6 +2391,24 @@ module bridge_tb;
     @(negedge dut.event_reset_core);
     @(posedge core_clk);
     event_eager = 1'b0;
+
+    // RESTART DURING A BRIDGE CLOCK STOP
+    // The clock stops for less than the watch's 2.06 us, so there is no
+    // bridge reset, and the bridge side of the event FIFO takes the core
+    // reset only when the clock runs again. Each stop has its own core reset
+    // point and number of new events.
+    $display("%0t RESTART during a bridge clock stop", $time);
+    bridge.txe_stall_permille = 0;
+    bridge.rxf_gap_percent    = 0;
+    restart_in_stop(0, 1500, 100, 1);
+    restart_in_stop(1, 1900, 900, 3);
+    restart_in_stop(2, 600, 350, 4);
+    restart_in_stop(5, 1900, 1500, 8);
+    restart_in_stop(-1, 1900, 200, 20);
+    restart_in_stop(0, 1000, 950, 2);
+    bridge.rate_numerator     = 11;
+    bridge.rxf_gap_percent    = 30;
+    bridge.txe_stall_permille = 60;
 
     // MASKS
     $display("%0t masks", $time);
