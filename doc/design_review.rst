@@ -865,3 +865,107 @@ decision differs from the fix proposed with the finding.
      - r57_test_burst_reset (reg reset alone and bridge reset in a burst, and a write
        right after a bridge reset)
      - built. test_burst_resets, unit-register and r57_test_burst_reset pass on commit 7689c2b
+
+Receive, reset and SRAM pin faults of release 1.2
+-------------------------------------------------
+
+After release 1.2 we read the receive path, the reset copies and the SRAM pins against
+the specification, the interface specification and the clock and reset plan, and worked
+the cases below through the RTL. R58 to R61 are faults of the RTL of release 1.2. The
+reset copies that mend R59 are a change of the architecture, and R62 and R63 come from
+working concrete cases through that change: RESTART with the flush reader mid-page, a
+page finishing as the sram copy asserts, RESTART during a short bridge clock stop, a
+bridge reset with commands and an ACK queued, a pull at every stage of the commit
+pipeline and frames sent back to back at every clock phase. Each test named here fails on
+the RTL of release 1.2, or on the RTL before its own fix, and passes on the present one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 9 25 18 12
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - R58
+     - Frames sent back to back: the check beat and the next header raise symbol events
+       one rx_clk cycle apart, the symbol flag toggles twice within 6.7 ns and the link
+       monitor's core_clk synchroniser sees neither change at some phases. Payload beats
+       raise no event, so a run of five or more frames shows no toggle for 2 us and the
+       port goes down with cause 2.
+     - serious
+     - The symbol flag changes at most once in four rx_clk cycles, and an event in
+       between is carried to the next change. The longest time between changes is then
+       65 rx_clk cycles. The check and figure flags change once per receive reset or
+       training, so they need no spacing.
+     - back_to_back (26 runs of eight frames back to back, all eight phases of the cable
+       clock against core_clk); its breaks one_idle, steady_phase and no_idle fail
+     - RTL and test present
+   * - R59
+     - The flush reader's reset copy asserts asynchronously and the ring writer takes it
+       as a synchronous term, beside write_valid and the page ring's finish_late, which
+       only the sram reset clears. An sram_clk edge inside the spread of its arrival can
+       leave W and P a page apart until the all-domain reset. A bridge reset copy in
+       reg_clk clears the command FIFO's valid and drops the response FIFO's ready the
+       same way, so a register can be half written. A structural search finds 144 such
+       registers in the RTL of release 1.2, the upload engine's event and drain choice and
+       the SRAM test start among them.
+     - serious
+     - A reset copy for logic that keeps its state asserts on that logic's clock edge and
+       at once with the logic's own reset (reset_copy): the flush reader and ring writer,
+       both sides of the four upload-unit FIFOs and of the drain FIFO, and the core reset
+       for RESTART. A bridge FIFO's valid is gated by its side's reset. The receive side
+       keeps five listed exceptions, since its reset must act with rx_clk stopped.
+     - reset-domain-check (no unlisted register, planted page ring copy caught), unit-ring
+       (core reset with the writer mid-page), unit-bridge, unit-stager
+     - RTL and test present
+   * - R60
+     - sramN_cen_n is high for one sram_clk cycle about 23 ns after every release of the
+       all-domain reset, since the controller resets it to 1 and the I/O cell forces the
+       pad only while the reset is held.
+     - minor
+     - The controller and the image's exerciser reset cen_n to 0.
+     - the SRAM model fails any clock edge with cen_n high, in every top-level run and in
+       unit-ring and unit-sram-test; board_reset (board_reset_n low for 3 us in traffic)
+     - RTL and test present
+   * - R61
+     - A frame whose commit waits in the skid buffer's commit register when the cable is
+       pulled is committed at the first rx_clk edge after the cable returns, long after the
+       link monitor's 32-cycle wait, so the down event gives the cycle before it and the
+       frame is coded ahead of the gap pages.
+     - serious
+     - The committed count is Gray-coded and takes the frame check's commit directly, so
+       no commit waits outside the receive reset. A frame not yet counted when rx_clk stops
+       is cleared with the partial frame and lies in the gap. The interface specification
+       states this.
+     - pull_commit (pulls 20 to 120 ns after a frame's last bit and 1 ns after each commit
+       stage, the down event's cycle against the last cycle coded before the gap)
+     - RTL and test present
+   * - R62
+     - With the reset copies of R59, the bridge side of the event FIFO takes a RESTART
+       only on bridge_clk edges. During a bridge clock stop under 2.06 us, with no bridge
+       reset, the core side leaves reset and writes new events from index 0 while the
+       bridge side keeps its old pointers, so when the clock returns a new event can be
+       sent twice or after an older one.
+     - serious
+     - After a core reset the core side of the event FIFO stays in reset until it has seen
+       the bridge side's reset through a two-flop synchroniser. Events wait in the core
+       meanwhile. Up to two events already waiting on the bridge side can still be sent
+       when the clock returns, which the interface specification states.
+     - unit-bridge, RESTART at six points of bridge clock stops (fails with the upload
+       unit before the fix), and the planted copy event_side_not_owed
+     - RTL and test present
+   * - R63
+     - With the reset copies, a FIFO read side empties two or three of its own cycles
+       after its write side's reset asserts. A command already queued can execute after a
+       bridge reset has asserted, and a link event queued in those core cycles is lost,
+       so a port that goes down then can come up again during a long bridge reset and its
+       up event reach the host without a down event.
+     - minor
+     - Kept. The command is one the host sent before the reset, as if the reset had come
+       those cycles later, and a lost event is allowed in a bridge reset. The clock and
+       reset plan and the interface specification state both.
+     - none
+     - documented

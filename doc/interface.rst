@@ -1225,7 +1225,9 @@ reg_clk cycles count from the cycle in which the register file executes the comm
        deskew PLL losing lock or the bridge clock watch
      - The packet is cut short and the host drops it. Pages are sent again from A,
        register answers and events in flight are lost. A port that goes down during the
-       reset stays down until it ends.
+       reset stays down until it ends, except that a down event queued in the two or three
+       core cycles before the core side's copy of the reset asserts is lost with the events
+       in flight.
    * - Bridge clock stopped for less than 2.06 us
      - No bridge reset from the watch. If the deskew PLL keeps its lock, the bridge domain
        stops with its clock and goes on where it stopped. A RESTART during the stop reaches

@@ -2374,6 +2374,18 @@ has passed.
        whose write pointer takes the bridge reset fails
      - reset-domain-check
      - present
+   * - Top level, frames sent back to back in runs of eight at every phase of the cable
+       clock against core_clk, the port staying up (R58)
+     - tb-top-directed, case back_to_back
+     - present
+   * - Top level, board_reset_n low for 3 us in traffic, and cen_n low at every SRAM clock
+       edge in every run (R60)
+     - tb-top-directed, case board_reset; the SRAM model's check in every run
+     - present
+   * - Top level, cable pulled 20 to 120 ns after a frame's last bit and at each commit
+       stage, the down event's cycle the last cycle coded before the gap (R61)
+     - tb-top-directed, case pull_commit
+     - present
    * - Top level, RESTART swept over every cycle of a mask pass
      - tb-top-directed, case restart_mask_sweep (five visits); tb-top-full, run
        restart_mask_sweep_all (all 32)
