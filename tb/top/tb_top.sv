@@ -705,12 +705,18 @@ module tb_top;
       "reg":    force dut.reg_reset = 1'b1;
       default:  $fatal(1, "unknown domain %s", domain);
     endcase
-    // The SRAM pins change at rising edges of sram_clk, and the models count an
-    // access at its data cycle, two SRAM edges after its address. An access
-    // launched at the last edge before the reset is counted two and a half
-    // cycles later, so the count is taken after three edges.
-    if (domain == "sram")
+    // The SRAM pins change at rising edges of sram_clk and the SRAM clock pin
+    // follows each edge by the same pad delay. A model samples a command at
+    // the clock edge after its launch and counts it at its data cycle, two
+    // edges later. An access launched at the last edge before the reset is
+    // then counted at the SRAM clock edge that follows the third sram_clk edge
+    // after the force, so the count is taken just after that edge. One
+    // launched in the reset would be counted an edge later.
+    if (domain == "sram") begin
       repeat (3) @(posedge dut.sram_clk);
+      @(posedge sram0_clk);
+      #1ps;
+    end
     sram_accesses = sram0.reads + sram0.writes + sram1.reads + sram1.writes;
     #(hold_us * 1us - 1us);
     if (held) begin
@@ -2268,7 +2274,7 @@ module tb_top;
             if (points[i] == -1)
               @(posedge `TB_SKID0.write_commit);
             else
-              @(posedge `TB_SKID0.commit_q);
+              @(`TB_SKID0.committed_gray);
             #1ns;
             where = points[i] == -1 ? ", 1 ns after the receiver's commit" : ", 1 ns after the skid buffer's commit";
           end
