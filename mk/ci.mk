@@ -20,3 +20,6 @@ ci-run-%:
 
 # The top-level runs share the testbench that tb-top-env builds
 ci-run-tb-top-smoke ci-run-tb-top-directed: ci-run-tb-top-env
+
+# The SRAM test plants run the cycle-level testbench that unit-sram-test builds
+ci-run-unit-sram-test-plant: ci-run-unit-sram-test

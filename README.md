@@ -43,27 +43,63 @@ It runs lint, the model and decoder tests, every unit testbench, the top-level t
 environment, smoke and directed runs, the four-state run, the pin plan freeze check, the
 hold and crossing check self-tests, synthesis of the whole design, the pin-level image
 through place and route and pack, and the planted-bug check. `.ci/run` runs these targets
-side by side under one make, each with its own log in build/ci. A dry run of commit 6e7f769 from a clean clone with an empty HOME
-took 48 minutes (54 targets, all passing) with CI_JOBS=4, TB_TOP_JOBS=3 and
-UNIT_PLANT_JOBS=2 while a release run shared the machine; the longest targets were
-tb-top-directed (29 minutes), unit-register-plant (16) and tb-top-smoke (16), and the
-top-level testbench builds in under 2 minutes. Other targets:
+side by side under one make, each with its own log in build/ci. A dry run of commit c670202 from a clean clone with an
+empty HOME took 28 minutes on an otherwise idle machine (55 targets, 54 passing): the
+longest targets were tb-top-directed (12 minutes), tb-top-env (11) and
+unit-register-plant (11). unit-sram-test failed there only because unit-sram-test-plant
+built the same cycle-level testbench at the same time ("Text file busy"); CI now runs the
+plant target after it, and that fix has not had a dry run of its own. Other targets:
 
 | Target | What it does |
 |---|---|
 | `make lint` | Verilator lint of every area, pin plan and Murphi syntax checks |
 | `make image` | pin-level image: synthesis, place and route on the committed seed, pack |
 | `make model` | Murphi link and page models and their self-test (outside CI, about 5 minutes) |
-| `make full-record` | whole design: synthesis, place and route with the floorplan on the committed seed and three others side by side, Fmax and hold per clock, crossing margins, unit table, and the bitstream of the committed seed when it passes (92 minutes in release 1.2, beside the long runs) |
+| `make full-record` | whole design: synthesis, place and route with the floorplan on the committed seed and three others side by side, Fmax and hold per clock, crossing margins, unit table, and the bitstream of the committed seed when it passes (55 minutes on commit 059f2eb, 92 in release 1.2 beside the long runs) |
 | `make full` | every full-size run outside CI: the above, out-of-context timing of every unit, long top-level runs, coverage, netlist smoke, four-state plant |
 | `make release` | every release run from a clean checkout, each with its own log: the long top-level runs beside the whole design, coverage, netlist and four-state runs in turn, then the release record with the commit (355 minutes for release 1.2 on this machine, 73 for release 1.1 on a faster one) |
 
 ## Status
 
+The RTL of commit 059f2eb mends four faults of release 1.2 and the two that the review of
+its reset change found (design review R58 to R63): frames sent back to back no longer take
+a port down, no commit waits outside the receive reset when a cable is pulled, cen_n stays
+low through the all-domain reset, and every reset copy that logic keeping its state takes
+as data now changes on that logic's own clock edge (reset_copy), with a structural check,
+reset-domain-check, that lists the registers where it does not. Later commits change only
+testbenches, documents and run records.
+
+Met on commit 059f2eb:
+- Whole design (runs/full-20261224-resets, `make full-record` from a clean clone): every
+  clock meets its target on the committed seed and the three others (core_clk 116.3 to
+  129.3 MHz against 100, sram_clk 136.3 to 147.7 against 133.33, reg_clk 76.9 to 86.2
+  against 50, bridge_pll_clk 133.9 to 141.8 against 100, rx clocks 162.4 to 180.0 against
+  150.01), hold passes on every seed (worst 0.317 ns), all 49 crossings are within their
+  routed bounds (smallest margin 0.38 ns), and the committed seed packs. 41,609 LUT4 in
+  synthesis (43,993 TRELLIS_COMB after packing), 44,896 FF, 182 of 208 EBRs.
+- The three new top-level cases pass, each seen to fail on the RTL of release 1.2:
+  back_to_back (26 runs of eight frames back to back at every phase of the cable clock),
+  board_reset (board_reset_n low for 3 us in traffic) with the SRAM model now failing any
+  clock edge with cen_n high in every run, and pull_commit (pulls 20 to 120 ns after a
+  frame's last bit and at each commit stage). The bridge unit testbench's RESTART during
+  bridge clock stops fails with the upload unit before R62's fix and a planted copy, and
+  reset-domain-check lists 144 registers on release 1.2, none now outside five waived
+  receive-side groups, and catches its planted copy.
+- The output register models (OFS1P3DX/BX) keep their pads with the register, checked at
+  every edge in tb_ecp5; Verilator had dropped their state update in some runs. The
+  top-level runs take 29 to 41 % less time with them.
+- The documents' four clarifications: the emulator's frame rate as an average with
+  back-to-back runs allowed, packet timing (P + 5 bridge cycles, TEST at 2.49 Gb/s), the
+  longer wait of a gap pass while the ports code, and which loss detector gives a
+  LINK_EVENT's cause.
+
+Not run on this RTL: `make release`, so the long top-level runs, coverage, the netlist
+smoke test and the four-state plant. Their figures below are release 1.2's, of commit
+6e7f769; the four-state run itself is in CI.
+
 Release 1.2 is the release run of commit 6e7f769 (runs/release-1.2): `make release` from a
 clean clone, every run on that one commit, 355 minutes on this machine; every run passed.
-It adds the bring-up and self-test features. The figures below come from it unless another
-run is named. Later commits change only documents and run records.
+It adds the bring-up and self-test features.
 
 Met in release 1.2:
 - Whole design closed on the device with the bring-up logic: every clock meets its target
@@ -137,12 +173,13 @@ Open: hardware (no code has run on a board), and the known issues below.
   tile share one clock and one LSR net, with receive flops whose LSR net is their own and
   a legaliser that cannot move placed clusters; nextpnr names no cell, so it is not proven
   cell by cell. On the larger boxes seed 2 still legalises more slowly than the others,
-  and the flow still stops a legaliser after 20 minutes without output. Place and route
-  takes 56 to 84 minutes a seed in release 1.2 on this machine (21.6 to 34.1 on the faster
-  machine of runs/full-20261223-boxes) against 11 at release 1.1. Against
-  release 1.1's worst seeds, core_clk, sram_clk and reg_clk lose 17.6, 8.8 and 17.8 MHz
-  and keep 21.5 %, 4.6 % and 70.6 % of margin; sram_clk's 4.6 % is the smallest margin
-  of any clock.
+  and the flow still stops a legaliser after 20 minutes without output; on the first
+  netlist with the reset copies (commit 9549f82) it stopped seed 3, while on commit
+  059f2eb all four seeds legalised. Place and route takes 38 to 48 minutes a seed on
+  commit 059f2eb and took 56 to 84 in release 1.2 on this machine, against 11 at release
+  1.1. On commit 059f2eb the worst seeds keep 16.3 % of margin on core_clk, 2.2 % on
+  sram_clk (seed 4) and 53.8 % on reg_clk; sram_clk's is the smallest margin of any clock,
+  and release 1.2's worst seed kept 4.6 %.
 - r41_source_committed's break (admission shown the port drained from the requests on)
   still passes with its seed, so that case's own check has not been seen to fail; the
   unit-admission plants cover the switch rule.
@@ -153,9 +190,10 @@ Open: hardware (no code has run on a board), and the known issues below.
   chosen and not yet started, which no plant covers. The ring plant that removes the
   drain's hold during a test is not caught. The register file ignores result snapshots for
   15 reg_clk cycles after a reg reset.
-- The receive reset crossing is the tightest crossing of the plan: port 1's passes by
-  0.46 ns on seed 1 of release 1.2 (4.54 ns against 5.0 ns; 0.36 ns on seed 2 of release
-  1.1), since the link monitor's request flop sits in its port's half.
+- The tightest crossings are the sram reset into the core reset copy, 0.38 ns of margin
+  on seed 4 of commit 059f2eb (5.12 ns against 5.5 ns), and the receive reset, which passed
+  by 0.46 ns on seed 1 of release 1.2 since the link monitor's request flop sits in its
+  port's half.
 - The runs just past each threshold are 10,000 frames (5 ms) long, shorter than the 40 ms
   that the ring absorbs, so they show the ring level rising and no stall. A stall from
   coding worse than the bridge's rate is shown with the host slowed or paused (ring_fill,
@@ -201,4 +239,22 @@ Open: hardware (no code has run on a board), and the known issues below.
   bring-up units in release 1.2, the SRAM test engines take 381 and 656 LUT4 against the
   specification's 300 each, and the upload engine, bridge and registers 4,647 against
   3,500.
+- A FIFO read side empties two or three of its own clock cycles after the other side's
+  reset asserts (design review R63). A command already in the command FIFO can still
+  execute after a bridge reset has asserted, and a down event queued in those core cycles
+  is lost with the events in flight, so during a long bridge reset a port can go down and
+  come up again and the host see its up event without the down event. No test covers
+  these windows.
+- reset-domain-check takes every clock as running, so it could not see R62 (a RESTART
+  during a short bridge clock stop), which a unit-bridge case covers. It does not check
+  reset release or recovery, nor reset trees slower than a clock period, and it checks a
+  flop without a reset only against resets that leave some reset flop on its clock
+  running. Five receive-side groups are waived with their reasons
+  (tests/cases/structure/reset_as_data.txt), since the receive reset must act with
+  rx_clk stopped.
+- The stager unit testbench's model closed a bank's first page of an epoch without
+  opening it when the bank's first frames after a core reset were idle, which the coder
+  never does. The shifted reset timing of the reset copies drew that case and the model
+  now opens the page at the first frame. test_burst_resets' sram-reset check counted the
+  SRAM accesses at the same time step as the last legal one and now counts just after it.
 - No code has run on hardware.
